@@ -1,0 +1,520 @@
+Lowick-FRX specification
+========================
+
+Lowick-FRX is the fabric receive and reassembly block of a line-card fabric
+interface chip. It takes one 5 Gb/s lane from each of four switch planes,
+aligns and checks the cells on each lane, deskews the planes, puts each
+source's cells back in sequence order and sends them out on one 128-bit
+egress stream. Each source's packets leave complete and in order, or end
+with an abort beat.
+
+The block is built in IHP SG13G2 as a top level, ``frx_top``, holding four
+copies of one hardened lane partition, ``frx_lane`` (instances ``u_lane0`` to
+``u_lane3``). ``core_clk`` runs at 137.5 MHz.
+
+The ports and registers that you see from outside are given in the Lowick-FRX
+interface description. This document gives the behaviour behind them, the
+floorplan, the clocking and the budgets.
+
+Line format
+-----------
+
+Words and bytes
+~~~~~~~~~~~~~~~
+
+Each PHY delivers one 32-bit decoded word per ``rxclkN`` cycle with four K
+flags. Byte *i* of a word is ``data[8i+7:8i]`` and ``k[i]`` is its K flag.
+Byte 0 is the first byte on the line. The PHY does not align words, so the
+first byte of a line word can sit in any of the four byte positions.
+
+.. list-table:: Control words
+   :header-rows: 1
+
+   * - word
+     - byte 0
+     - bytes 1 to 3
+   * - idle
+     - K28.5 (0xBC, K flag set)
+     - D21.5 (0xB5), K flags clear
+   * - alignment marker
+     - K28.3 (0x7C, K flag set)
+     - D21.5 (0xB5), K flags clear
+
+A comma is byte 0xBC or 0x7C with its K flag set. Cell words carry no K flag.
+
+Frames and slots
+~~~~~~~~~~~~~~~~
+
+A frame is one alignment marker word followed by 64 slots of 16 words, so a
+frame lasts 1,025 words (8.2 us at 125 MHz). The marker is sent on all four
+planes in the same word. Slots are numbered 0 to 63 within their frame. A
+slot holds either one cell (16 words, 64 bytes) or 16 idle words. A slot
+whose first word is an idle word is an idle slot.
+
+Cells
+~~~~~
+
+A cell is 64 bytes: an 8-byte header and 56 bytes of payload. Cell byte *n*
+is byte *n* mod 4 of slot word *n* div 4.
+
+.. list-table:: Cell header
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 2
+     - ``h = {byte2, byte1, byte0}``: ``h[23]`` start, ``h[22:17]`` last-cell
+       length L, ``h[16:12]`` source, ``h[11:0]`` sequence
+   * - 3 to 6
+     - CRC-32 over the 56 payload bytes, byte 3 holding bits 7:0
+   * - 7
+     - CRC-8 over bytes 0 to 6
+
+Start marks a packet's first cell. L is 0 for a cell that does not end its
+packet, and 1 to 56 (the payload bytes used) for the packet's last cell. A
+cell can be both first and last. L values of 57 to 63 are treated as 56.
+Sequence numbers count cells per source modulo 4,096.
+
+CRC-8 uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of 0x00,
+no reflection and no final inversion. Bytes 0 to 6 enter in order, each most
+significant bit first.
+
+CRC-32 is the Ethernet CRC: polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+each byte entered least significant bit first, result reflected and inverted.
+Bytes 8 to 63 enter in order. The check value of the ASCII string
+"123456789" is 0xCBF43926. Bytes 3 to 6 hold the result least significant
+byte first.
+
+Line rates
+~~~~~~~~~~
+
+At full load every slot carries a cell, so each lane offers 125 MHz x 32 bit x
+1024/1025 = 3.996 Gb/s of cells and the block 15.98 Gb/s. One slot lasts
+16 x 8 ns = 128 ns, which is 17.6 ``core_clk`` cycles. The egress carries one
+128-bit beat per ``core_clk`` cycle, 17.6 Gb/s, so a full cell of four beats
+leaves 1.6 spare cycles per slot time across the four lanes.
+
+Lane partition
+--------------
+
+Receive side (``rxclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Word alignment.** The aligner looks for commas in each byte position of the
+raw word stream. After four consecutive commas at one position, each in a
+different word, it locks to that position. Once locked it rotates the stream
+so that the comma position becomes byte 0: the aligned word is bytes *p* to
+*p*\ +3 of the previous and current raw words taken as one 8-byte stream, the
+previous word first. It loses lock when a comma is seen at another position
+four times in a row. Loss of lock is reported to the core side.
+
+**Frame and slot delineation.** A marker word in byte 0 while aligned starts
+a frame. The delineator then counts 64 slots of 16 words, and expects the
+next marker exactly 1,024 words after the last marker word. The frame is
+locked from the first marker on. A marker that is missing or early counts as
+a marker-lock loss, drops frame lock and clears word alignment. Any marker
+restarts the slot count.
+
+**CRC checks.** The CRC unit computes CRC-8 over header bytes 0 to 6 and
+CRC-32 over the 14 payload words, 32 bits a cycle. A cell word with any K
+flag set fails the cell CRC. Each slot ends with a status:
+
+.. list-table:: Slot status
+   :header-rows: 1
+
+   * - kind
+     - code
+     - meaning
+   * - idle
+     - 0
+     - the slot's first word is an idle word
+   * - good
+     - 1
+     - CRC-8 and CRC-32 passed
+   * - header error
+     - 2
+     - CRC-8 failed; nothing in the header can be trusted
+   * - cell error
+     - 3
+     - CRC-8 passed and CRC-32 failed
+
+The status also holds the slot number (0 to 63) and a gap flag, set on the
+first slot written after slots were lost to an overrun.
+
+**Buffer write.** Every slot of a locked frame, idle or not, is written into
+the lane buffer, so the buffer is a delay line of slots. The marker word is
+not written. The buffer holds 512 words, 32 slots, in two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros: even words in one and odd words in
+the other, at address (word count / 2) mod 256. Port A writes on ``rxclk``.
+The slot status goes into a 32-entry flop array at the end of the slot,
+indexed by the slot's buffer position.
+
+Before writing a slot, the writer checks for room for all 16 words against
+the synchronized read pointer. If there is no room, the slot is not written,
+the overrun is flagged and the writer writes nothing more until the next
+marker.
+
+Pointers and flush
+~~~~~~~~~~~~~~~~~~
+
+Both pointers count words modulo 1,024 and cross in 10-bit Gray code, each
+through a two-flop synchronizer. A Gray pointer register changes by at most
+one count per clock cycle, so exactly one bit changes at a time.
+
+* The write pointer that crosses is the count of words whose slot status is
+  already in the status array. It lags the write position by the CRC pipeline
+  and is stepped by one word per ``rxclk`` cycle toward the committed count.
+  A slot is committed once the synchronized write pointer has passed its last
+  word.
+* The read pointer that crosses is stepped by one word per ``core_clk`` cycle
+  toward the core side's true read position. Because 137.5 MHz is above
+  125 MHz, the published pointer keeps up with the line rate.
+
+The Gray pointer registers and their synchronizers have no asynchronous
+reset, because an asynchronous clear would change several bits at once under
+the other side's sampling. They are cleared by a flush instead:
+
+1. The core side raises the flush request and clears its read pointer.
+2. The receive side sees the request, clears its write pointer and slot
+   count, and raises its acknowledge once the synchronized read pointer reads
+   zero. It also sets its live flag.
+3. The core side sees the acknowledge and a synchronized write pointer of
+   zero, and lowers the request.
+4. The receive side lowers the acknowledge and starts writing at the next
+   marker.
+5. The core side sees the acknowledge low and enters the running state.
+
+The core side flushes after its own reset, and whenever the synchronized live
+flag is low in the running state. A receive-side reset clears the live flag,
+so either reset alone is followed by a flush. A lane whose ``rxclk`` is
+stopped never acknowledges, so it stays in the flush and is reported as down.
+``lane_up`` is high when the core side is running and the receive side is
+aligned and frame-locked (each synchronized).
+
+While running, the core side discards whole slots from the head, counted,
+whenever the write pointer leads the read pointer by more than 496 words.
+This bounds the skew that the lane can hold at 31 slots.
+
+Core side (``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Header prefetch.** For each committed slot whose kind is good or cell
+error, the prefetch reads words 0 and 1 (one 64-bit read of both macros) and
+pushes an entry into the header queue: source, sequence, start, length, slot
+number and a cell-error flag. The read port gives cell staging priority. A
+full queue delays prefetch and never data.
+
+**Header queue.** ``HEADER_QUEUE_DEPTH`` entries of flops, default 32. An
+entry leaves the queue when its slot is popped or skipped. The lookup port
+takes a source and sequence and returns, three cycles later, whether a good
+cell (not a cell error) with that source and sequence is in the queue, and
+its start flag, length and slot number. Request and result are registered at
+both ends. With two matches the oldest is returned.
+
+**Cell staging.** The lane reads the eight 64-bit words of the head slot's
+cell into a 512-bit staging register, in eight cycles. The head is presented
+to the top once its status is known and, for a good or cell-error slot, once
+its cell is staged. On a pop, the lane drives the four 128-bit beats on four
+consecutive cycles, and refill of the next cell starts at once, each word
+pair overwriting a beat that has already left. On a skip the head slot is
+released in one cycle.
+
+**Counters.** Eight 16-bit counters in ``core_clk``, saturating at 0xFFFF,
+cleared together by the counter clear input. Slot kinds are counted as the
+slot is popped or skipped. Receive-side events (overrun, loss of alignment,
+loss of marker lock) cross as levels or toggles through two-flop
+synchronizers and are counted on their edges. The top reads them by a select
+and value port. See the interface description for the list.
+
+Lane to top interface
+~~~~~~~~~~~~~~~~~~~~~
+
+All signals are on ``core_clk`` and registered at both ends.
+
+.. list-table:: ``frx_lane`` core-side ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``head_valid``
+     - out
+     - the head slot is presented, as below
+   * - ``head_kind[1:0]``
+     - out
+     - slot kind (idle, good, header error, cell error)
+   * - ``head_slot[5:0]``
+     - out
+     - slot number in its frame
+   * - ``head_gap``
+     - out
+     - slots were lost before this one (overrun or discard)
+   * - ``head_start``, ``head_length[5:0]``, ``head_source[4:0]``, ``head_sequence[11:0]``
+     - out
+     - header fields, valid for good and cell-error slots
+   * - ``head_pop``
+     - in
+     - take the head cell as four beats; only with ``head_valid`` and kind good
+   * - ``head_skip``
+     - in
+     - release the head slot without data; only with ``head_valid``
+   * - ``beat_valid``, ``beat_data[127:0]``
+     - out
+     - beats 0 to 3 of a popped cell, in the four cycles that start two cycles
+       after the pop
+   * - ``lookup_valid``, ``lookup_source[4:0]``, ``lookup_sequence[11:0]``
+     - in
+     - lookup request
+   * - ``lookup_done``, ``lookup_hit``, ``lookup_start``, ``lookup_length[5:0]``, ``lookup_slot[5:0]``
+     - out
+     - result, three cycles after the request
+   * - ``counter_select[2:0]``
+     - in
+     - counter to read
+   * - ``counter_value[15:0]``
+     - out
+     - the selected counter, two cycles after the select
+   * - ``counter_clear``
+     - in
+     - clears every lane counter
+   * - ``lane_up``
+     - out
+     - flushed, aligned and frame-locked
+
+``head_valid`` falls in the cycle after the lane's input register captures
+``head_pop`` or ``head_skip``, and stays low for at least one cycle before the
+next head is presented. The top issues no second command to a lane until it
+has seen that lane's ``head_valid`` low. Beat *b* of a cell holds cell bytes
+16\ *b* to 16\ *b*\ +15, byte *j* of the beat in ``beat_data[8j+7:8j]``.
+
+Top level
+---------
+
+Lockstep merge
+~~~~~~~~~~~~~~
+
+The merge reads the four lanes in lockstep. It keeps a current slot number
+*k* and a lockstep flag per lane. For slot *k* it serves each lane in
+lockstep in lane order: it waits for that lane's head, checks that its slot
+number is *k*, and pops or skips it. Then it moves to the next lane, and
+after the last one to slot *k*\ +1 modulo 64. The earliest lane therefore
+waits in its buffer for the latest, which is the deskew.
+
+* A lane in lockstep whose head is not slot *k*, or has its gap flag set,
+  leaves lockstep (counted).
+* When a lane in lockstep has not presented slot *k* within 275 cycles
+  (2.0 us) of the first lane that did, it leaves lockstep (counted).
+* A lane out of lockstep has its heads skipped as they arrive, except a
+  head with slot number 0 while *k* is 32 or more, which is held. When the
+  merge moves to slot 0, every enabled lane that is up and holds slot 0 at
+  its head joins lockstep.
+* When no lane is in lockstep, the merge waits for any enabled lane that is
+  up to present slot 0, starts at *k* = 0, and takes in every lane that
+  presents slot 0 within the 275 cycles.
+* A disabled lane, or one that is not up, is out of lockstep and its heads
+  are skipped.
+
+The merge never stops for lack of room. A cell that can neither be forwarded
+nor stored is skipped and counted as dropped, so the lane buffers hold no more
+than the skew.
+
+Sequence tracking
+~~~~~~~~~~~~~~~~~
+
+For each of 32 sources the tracker holds in flops: a synchronized flag, the
+expected sequence *E* (the next sequence to leave on egress), an 8-bit stored
+bitmap *W* (bit *i* set when cell *E*\ +\ *i* is in the reorder buffer), an
+8-bit lost bitmap *X* (bit *i* set when cell *E*\ +\ *i* was reported lost by
+a lane), start and end bitmaps for the stored cells, an open flag (a packet of
+this source has started on egress and not ended), a discard flag (cells are
+freed until the next start cell), and a gap age.
+
+One head cell is judged per cycle. The lookup of the source's entry, the
+compare of its sequence with *E* and the decision and table write form a
+one-cycle loop. With *d* = (sequence - *E*) mod 4,096:
+
+.. list-table:: Decision for a good head cell
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - source not synchronized, start clear
+     - dropped, counted as unsynchronized
+   * - source not synchronized, start set
+     - the source becomes synchronized with *E* set to the sequence, then as
+       *d* = 0
+   * - *d* of 2,048 or more, or *W* bit *d* set
+     - dropped as a duplicate
+   * - *d* = 0, forwardable
+     - forwarded, *E* advances
+   * - *d* = 0, start clear, not open, not discarding
+     - the packet's start was lost: dropped as stranded, *E* advances, the
+       discard flag is set
+   * - *d* = 0, discarding, start clear
+     - dropped as stranded, *E* advances
+   * - *d* from 0 to 7, otherwise
+     - stored, if a buffer slot is free; else dropped as buffer full
+   * - *d* from 8 to 2,047, *W* and *X* empty
+     - cells *E* to sequence - 1 are declared lost, *E* becomes the sequence,
+       then as *d* = 0
+   * - *d* from 8 to 2,047, *W* or *X* not empty
+     - the missing cells in front of the first stored or lost one are declared
+       lost; the cell is then stored if it lies within the window, else
+       dropped as beyond the window
+
+A start cell clears the discard flag. A cell at *d* = 0 is forwardable when
+the source is not discarding, the egress FIFO has room for all its beats and
+every beat in flight, and either the packet is open or the cell is a start
+cell that is released (below). A far-ahead cell moves the window only past
+missing cells, never past stored ones.
+
+When cells are declared lost while the source's packet is open, the packet is
+ended by one abort beat naming the first lost sequence, and the discard flag
+is set. Stored cells reached while discarding are freed without egress and
+counted as stranded, until a start cell.
+
+A cell-error head (good header, bad CRC-32) is skipped and reported to the
+tracker as lost: at *d* = 0 it closes the gap at once, within the window it
+sets *X* bit *d*, further ahead it acts as a far-ahead cell. Before
+synchronization, or at *d* of 2,048 or more, it is only counted.
+
+Front of window
+~~~~~~~~~~~~~~~
+
+A drain engine works at the front of each source's window, one source per
+cycle, and yields to the decision when both would write the same source:
+
+* *W* bit 0 set, not discarding, and the packet open or the cell a released
+  start: the cell is read from the reorder buffer into the egress FIFO once
+  the FIFO has room for it, its slot is freed and *E* advances.
+* *W* bit 0 set while discarding: a start cell clears the flag; any other
+  cell is freed and *E* advances.
+* *X* bit 0 set: the cell is declared lost and *E* advances.
+* The gap age exceeds the gap timeout register: the missing cells in front of
+  the first stored or lost one (at least one cell) are declared lost. A held
+  start at *E* that times out is freed as stranded and the discard flag is
+  set.
+
+The gap age counts in ticks of 16 cycles while *E* is missing and the packet
+is open or *W* is not empty, or while a start at *E* is held. Any change of
+*E* clears it. A gap timeout of 0 turns the timeout off.
+
+Underrun predictor
+~~~~~~~~~~~~~~~~~~
+
+A packet may start on egress only when the receiver will not run dry. The
+start cell at *E* is released directly from the tracker's state when the
+packet has no known gap: no cell of the packet's range is missing below a
+stored or lost cell. The packet's range runs from *E* to the first stored
+cell with its end flag set, or to the window's end. A single-cell packet and
+an in-order start with nothing stored behind it are therefore released at
+once. A lost cell inside the range frees the held packet as stranded.
+
+For a packet with a known gap, the predictor looks up each missing cell of
+the range in all four lanes' header queues, one lookup per cycle. A cell
+found in lane queue with slot number *s* is due within the budget when
+((*s* - *k*) mod 64 + 1) x 18 is at most the budget register, in
+``core_clk`` cycles, *k* being the merge's current slot. The packet is
+released when every missing cell of its range is due within the budget. Each
+result is tied to the start sequence it was computed for, and is void once
+*E* changes.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer holds 128 cells of four 128-bit beats, 512 x 128 bits, in
+eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros as two banks of four 32-bit
+slices. Buffer slots 0 to 63 are in bank 0 and 64 to 127 in bank 1, at
+address {slot[5:0], beat[1:0]}. Port A writes and port B reads, both on
+``core_clk``. A free list of 128 flops gives the lowest free slot.
+
+The slot pointer table is one ``RM_IHPSG13_2P_256x16_c2_bm_bist``, indexed by
+{source, sequence[2:0]}. Each entry holds the buffer slot (7 bits), start and
+length. The decision writes an entry when it stores a cell. A read of an
+entry in the same cycle as its write returns the written value through a
+bypass register, since the macro returns the old value there. A stored cell
+is read only once all four of its beats are written.
+
+Egress
+~~~~~~
+
+Egress sends whole cells, each source's in sequence order, and cells of
+different sources may alternate. A cell that does not end its packet takes
+four beats. A last cell with L payload bytes takes beats 0 to (7 + L) div 16;
+``egress_end`` marks its last beat and ``egress_bytes`` gives that beat's
+valid bytes, ((7 + L) mod 16) + 1. Every other beat has ``egress_bytes`` = 16.
+``egress_start`` marks beat 0 of a packet's first cell. The header stays in
+bytes 0 to 7 of beat 0.
+
+The abort beat has ``egress_end`` and ``egress_error`` high, ``egress_bytes``
+= 8, and a header with start 0, length 0, the source and the first lost
+sequence in bytes 0 to 2 and zeros elsewhere.
+
+The output register loads when ``egress_valid`` is low or ``egress_ready`` is
+high, straight from the pin. Behind it a 16-beat egress FIFO takes forwarded
+beats, drained beats and abort beats, through one write port in the order of
+issue. A forward is issued only when the FIFO has room for the whole cell and
+every beat already in flight.
+
+An in-order head cell is registered at the top's lane input (cycle 0),
+selected by the merge multiplexer (1), pipelined toward the northeast corner
+(2), and written into the egress FIFO and the output register (3 and 4) when
+egress is free. An assertion in the RTL checks that beat 0 of a forwarded cell
+reaches ``egress_data`` within 8 cycles of its registering at the lane input
+when the FIFO was empty and ``egress_ready`` high.
+
+Registers
+~~~~~~~~~
+
+The register port runs on ``reg_clk``. Configuration is held in ``reg_clk``
+flops and passed to ``core_clk`` by a four-phase handshake that carries the
+whole configuration. It runs after every register write, after a register
+reset, and whenever the core side leaves reset. Until the first transfer
+after a core reset, the merge is disabled, so the core never works on
+defaults that differ from the registers. Counters and status live in
+``core_clk`` and are read through a second handshake.
+
+Resets and modes
+----------------
+
+Every domain of every level has its own reset synchronizer, with
+asynchronous assertion and synchronous release. While a domain is in reset
+its ports accept nothing: ``egress_valid`` stays low and ``reg_ack`` is not
+given.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what the other side does
+     - minimum length
+   * - ``rst_rxN_n``
+     - lane N's receive side: alignment, delineation, CRC, write side,
+       live flag
+     - lane N's core side sees the live flag low, flushes, and the lane
+       rejoins lockstep at a later slot 0
+     - 4 ``rxclkN`` cycles (32 ns)
+   * - ``rst_core_n``
+     - the core side of all lanes and the top: merge, tracker (every source
+       unsynchronized), reorder control, egress, counters
+     - each lane flushes; the register side completes a pending counter read
+       with zero and sends the configuration again
+     - 4 ``reg_clk`` cycles (100 ns), so the register side sees it
+   * - ``rst_reg_n``
+     - registers to defaults, the register side of both handshakes
+     - the core side receives the default configuration
+     - 4 ``reg_clk`` cycles (100 ns)
+
+In ``shift`` mode every clock runs at 25 MHz with ``scan_en`` and
+``test_mode`` at 1. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with
+the test enable from ``scan_en`` or ``test_mode``. The reset wrapper passes the
+raw reset pin when ``test_mode`` is 1, so the tester controls every reset and
+no shifted value can clear a domain. Reset synchronizer flops stay out of the
+chains.
+
+Each chain holds one clock domain of one level: in each lane one ``rxclk`` and
+one ``core_clk`` chain, at the top four ``core_clk`` chains and one
+``reg_clk`` chain. No chain ends on a synchronizer's first stage.
+
+.. include:: floorplan.rst
