@@ -305,9 +305,13 @@ waits in its buffer for the latest, which is the deskew.
 * When a lane in lockstep has not presented slot *k* within 275 cycles
   (2.0 us) of the first lane that did, it leaves lockstep (counted).
 * A lane out of lockstep has its heads skipped as they arrive, except a
-  head with slot number 0 while *k* is 32 or more, which is held. When the
-  merge moves to slot 0, every enabled lane that is up and holds slot 0 at
-  its head joins lockstep.
+  head with slot number 0 while *k* is 32 or more, or while the merge waits
+  at slot 0, which is held.
+* When the merge moves to slot 0, it also waits for every enabled lane that
+  is up, out of lockstep, and shows slot 0 or a slot of 48 or more at its
+  head. Each such lane that presents slot 0 within the 275 cycles joins
+  lockstep. A lane that lags the others by less than 2.0 us therefore
+  rejoins at the next frame, and one that lags by more is not waited for.
 * When no lane is in lockstep, the merge waits for any enabled lane that is
   up to present slot 0, starts at *k* = 0, and takes in every lane that
   presents slot 0 within the 275 cycles.

@@ -1,0 +1,207 @@
+Lowick-FRX design review
+========================
+
+The plan was reviewed before design work began, by engineers who had no part
+in writing it and were given only the requirements and the plan. They worked
+concrete cases through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards), recomputed its budgets, and reported
+only faults they could show with a failing case. A second review of the
+revised plan worked the sequence tracker and the predictor at full load and
+found three more. Each fix below is now in the Lowick-FRX specification,
+in the section named. The last column gives the bench run, model or layout
+check that exercises each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - one packet at a time on egress
+     - Two sources send 16-cell packets at once, spread over the planes.
+       While egress carries packet A, the in-order cells of B must be stored.
+       B8 lands on the pointer table entry of B0 before A ends, so B is
+       broken, or the merge stalls waiting for A9 forever.
+     - serious
+     - Egress interleaves whole cells of different sources, each source in
+       sequence order, and beat 0 carries the header that names the source.
+       The predictor gates only packet starts (Egress, Underrun predictor).
+     - ``+test=workload``, ``+test=reorder``, the message model
+   * - lost cell left open
+     - The last cell of a source fails CRC-32 and the source then goes quiet.
+       Its started packet stays open, and its stored cells stay in the buffer.
+     - serious
+     - A cell-error slot reaches the tracker as a lost cell and closes its
+       gap. A gap timeout register closes the oldest gap of a source. An open
+       packet is ended by an abort beat, and stranded cells are freed and
+       counted (Sequence tracking, Front of window).
+     - ``+test=errors`` with CRC-32 errors on first, middle and last cells
+       and with header errors, the message model with loss and timeout
+   * - registered egress ready
+     - ``egress_ready`` falls while beat X is offered. A registered copy still
+       reads high, so X is replaced before it is taken. A two-entry skid
+       buffer also cannot hold the beats already committed once a forward pop
+       has left the lane.
+     - serious
+     - The output register loads straight from the ``egress_ready`` pin,
+       with about 3.4 ns left. A forward is issued only when the 16-beat egress
+       FIFO has room for the whole cell and every beat in flight, and the cell
+       is stored otherwise (Egress, Budgets).
+     - ``+test=backpressure`` with random ``egress_ready`` at full load, its
+       scoreboard checking that no beat is lost or repeated
+   * - lane buffer overwrite and stale replay
+     - A long egress stall lets the writer lap the reader, so one cell is
+       delivered twice and another lost without a count. After a core reset
+       with ``rxclk3`` stopped, the core side rejoins on stale pointers and
+       status. An asynchronous clear of a Gray register changes several bits
+       at once.
+     - serious
+     - The merge does not stall. It drops and counts what it cannot place. The
+       writer refuses a slot without room, so the lane leaves lockstep. The
+       core side discards slots beyond a lead of 496 words. Gray registers have
+       no asynchronous reset and are cleared by a flush after any reset, and
+       a lane whose clock is stopped stays in the flush and reads as down
+       (Pointers and flush, Lockstep merge).
+     - ``+test=backpressure`` with ``egress_ready`` low for 20 us at full
+       load, ``+test=resets``, ``+test=rxclk_stop``
+   * - duplicates after a core reset
+     - After ``rst_core_n`` the expected sequence returns to 0 while a source
+       is at 3000. (3000 - 0) mod 4,096 lies in the older half, so each cell
+       is dropped as a duplicate for up to 2,048 sequences.
+     - serious
+     - Each source starts unsynchronized, and its first start cell sets the
+       expected sequence. Earlier cells are dropped and counted apart
+       (Sequence tracking).
+     - ``+test=resets`` with ``rst_core_n`` pulsed in mid-traffic and the
+       sequence near 3000 and near 4095
+   * - queue position taken as time to head
+     - Lane 0 runs 8 slots ahead of lane 2. A cell one entry deep in lane 0's
+       queue reaches the head only after about 123 cycles, so the predictor
+       releases a packet that then underruns. Without an end flag a complete
+       packet is held.
+     - serious
+     - The lookup returns hit, start, length and slot number. The predictor
+       turns the distance from the merge's current slot into cycles, 18 for
+       each slot (Core side, Underrun predictor).
+     - ``+test=predictor`` with 1.0 us of skew and idle slots, checking that
+       no started packet waits longer than the budget
+   * - end beat of short last cells
+     - A last cell with 20 payload bytes fills beats 0 and 1 (28 bytes), so
+       four beats per cell with ``egress_end`` on beat 3 would need a byte
+       count of 0.
+     - serious
+     - A last cell with L payload bytes takes beats 0 to (7 + L) div 16,
+       ``egress_end`` marks its last beat, and ``egress_bytes`` is
+       ((7 + L) mod 16) + 1 (Egress).
+     - ``+test=lengths`` with L = 1, 8, 9, 24, 25, 40, 41 and 56
+   * - top grid without a vertical layer
+     - Metal1, Metal5 and TopMetal2 all run east to west, and TopMetal2 straps
+       3.78 um apart break its spacing rule. Most top rails and the Row 1
+       SRAM pins are left unconnected.
+     - serious
+     - TopMetal1 straps run north to south over the band, the channel, the
+       northeast corner and the gaps between Row 1 macros. The SRAMs' Metal5
+       stripes run out to them, and wide TopMetal2 lines keep 5 um apart
+       (Power).
+     - sign-off's grid and ir checks at the top, the floorplan check script
+   * - lane outline too small
+     - About 2,900 scan flops of 63.5 um2 take 0.184 mm2. At 52% of
+       850 x 1,080 um that leaves 8.3 um2 for each of the 12,000 other cells.
+     - serious
+     - The lane is planned at about 870 x 1,140 um (0.99 mm2) and the block at
+       about 3,570 x 1,785 um, both replaced by the trial synthesis figures
+       (Floorplan, Budgets).
+     - the floorplan check script, on the utilization at the first placement
+   * - full reorder buffer
+     - 32 sources with 7 stored cells each need 224 slots against 128. A
+       stall for a free slot would deadlock.
+     - minor
+     - A cell that finds no free slot is dropped and counted as buffer full,
+       and the loss rules close its gap (Sequence tracking).
+     - ``+test=reorder``, filling the buffer
+   * - repeated cell inside the window
+     - A cell already stored arrives again within the window and takes a
+       second slot, and the first one leaks.
+     - minor
+     - A cell whose stored bit is already set is dropped as a duplicate
+       (Sequence tracking).
+     - ``+test=reorder``, duplicate case
+   * - configuration after a core reset alone
+     - After ``rst_core_n`` alone the core copies of the configuration return
+       to defaults, while the registers still read the programmed values.
+     - minor
+     - The core side runs the configuration transfer again when it leaves
+       reset, and the merge stays disabled until it arrives (Registers).
+     - ``+test=registers`` with a lane disabled and a budget set, then
+       ``rst_core_n`` pulsed
+   * - reset during scan shift
+     - A shifted 0 at the output of a reset synchronizer clears its domain in
+       the middle of a shift.
+     - minor
+     - The reset wrapper passes the raw reset pin when ``test_mode`` is 1,
+       and reset synchronizer flops stay out of the chains (Resets and modes).
+     - the scan shift simulation through every chain
+   * - errors counted at the top
+     - Error counts were kept at the top, while the requirements ask each
+       lane to count its errors.
+     - minor
+     - Each lane counts in ``core_clk`` on its core side, and the top reads
+       the counters through the select and value port (Core side).
+     - ``+test=errors``, ``+test=registers`` reading every counter
+   * - top utilization figure
+     - Sign-off counts the lanes as macros of the top and reads about 80%,
+       against the planned 50%.
+     - minor
+     - The floorplan check script measures the top as its cells and SRAMs
+       over the core less the lane outlines, and both figures are given
+       (Budgets).
+     - the floorplan check script
+   * - lookup latency
+     - The latency of the lookup port was not fixed, so neither side could be
+       timed against it.
+     - minor
+     - The port is registered at both ends and answers in three cycles, so
+       no path runs through a lane (Core side, Budgets).
+     - ``+test=predictor``
+   * - PHY inputs timed from the mean clock arrival
+     - Proposed to spare the hold buffers on the 36 PHY inputs of each lane.
+       The PHY abuts the block and launches on the clock that enters at the
+       pin, so the lane's rx insertion delays capture against the data and
+       the proposal would time a path that does not exist.
+     - not taken
+     - Pin timing is kept, with a minimum input delay of 0 because the PHY's
+       minimum is not given, and the hold buffers are accepted (Budgets).
+     - sign-off's timing checks on ``frx_top`` at the fast corner
+   * - predictor hold overflowing the reorder buffer
+     - With no loss at full load, 32 sources send 8-cell packets interleaved
+       over the planes. Each start waits for a predictor result while the
+       cells behind it are stored, and 32 sources soon fill the 128 slots, so
+       cells of loss-free traffic are dropped as buffer full.
+     - serious
+     - An in-order start with nothing stored behind it, and any packet
+       without a known gap, is released directly from the tracker's state
+       (Underrun predictor).
+     - ``+test=workload``, checking that nothing is dropped, the tracker
+       model
+   * - full window without a gap
+     - Cells 20 to 27 are stored with 20 expected and egress stalled, and
+       cell 28 arrives. Nothing in front of the stored cells is missing, so
+       the far-ahead rule had no valid action.
+     - serious
+     - A far-ahead cell moves the window only past missing cells, never past
+       stored ones, and is dropped as beyond the window if it still lies
+       outside (Sequence tracking).
+     - ``+test=reorder`` with ``egress_ready`` held low, the tracker model
+   * - stale ready bit at a packet boundary
+     - One ready bit per source, computed for one packet, still reads ready
+       after *E* has moved to the next packet's start. That packet is then
+       released without any of its missing cells looked up.
+     - serious
+     - Each predictor result is tied to the start sequence it was computed
+       for and is void once *E* changes. Packets without a known gap are
+       released directly (Underrun predictor).
+     - ``+test=predictor``, the tracker model

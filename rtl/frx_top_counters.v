@@ -1,0 +1,71 @@
+// Top event counters
+
+module frx_top_counters (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [13:0] count_event,
+    input  wire [11:0] lost_amount,
+    input  wire        clear,
+    input  wire [3:0]  select,
+    output reg  [15:0] value
+);
+
+    localparam COUNTERS     = 14;
+    localparam LOST_COUNTER = 7;
+
+    // Register the events
+    reg [COUNTERS-1:0] event_q;
+    reg [11:0]         amount_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_q  <= {COUNTERS{1'b0}};
+            amount_q <= 12'd0;
+        end else begin
+            event_q  <= count_event;
+            amount_q <= lost_amount;
+        end
+    end
+
+    // Count with saturation
+    wire [16*COUNTERS-1:0] counts;
+
+    genvar index;
+    generate
+        for (index = 0; index < COUNTERS; index = index + 1) begin : counter
+            reg  [15:0] count;
+            wire [11:0] step = (index == LOST_COUNTER) ? amount_q : 12'd1;
+            wire [16:0] sum  = {1'b0, count} + {5'd0, step};
+
+            // Let a clear win over an event in the same cycle
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 16'd0;
+                end else if (clear) begin
+                    count <= 16'd0;
+                end else if (event_q[index]) begin
+                    count <= sum[16] ? 16'hFFFF : sum[15:0];
+                end
+            end
+
+            assign counts[16*index +: 16] = count;
+        end
+    endgenerate
+
+    // Select the counter to read
+    integer slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            value <= 16'd0;
+        end else begin
+            value <= 16'd0;
+            for (slot = 0; slot < COUNTERS; slot = slot + 1) begin
+                if (select == slot[3:0]) begin
+                    value <= counts[16*slot +: 16];
+                end
+            end
+        end
+    end
+
+endmodule
