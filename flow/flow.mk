@@ -1,0 +1,104 @@
+# Physical flow to global placement
+
+FLOW_BUILD    ?= build/flow
+LANE_NETLIST  ?= build/synth/frx_lane.v
+TOP_NETLIST   ?= build/synth/frx_top.v
+LANE_SDC      ?= constraints/frx_lane.sdc
+TOP_SDC       ?= constraints/frx_top.sdc
+OPENROAD      ?= openroad
+PICTURE_WIDTH ?= 800
+
+LANE_BUILD := $(FLOW_BUILD)/frx_lane
+TOP_BUILD  := $(FLOW_BUILD)/frx_top
+KIT_VIEWS  := flow/common.tcl flow/tracks.tcl
+
+LANE_ENV := DESIGN=frx_lane BUILD_DIR=$(LANE_BUILD) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) PARTITION_DIR=$(FLOW_BUILD)
+TOP_ENV  := DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(FLOW_BUILD)
+
+# Run one stage, keeping its log beside the database
+# $(1): environment, $(2): script, $(3): log
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(dir $(3))
+	@echo "Running $(2)"
+	@bash -o pipefail -c '$(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)'
+endef
+
+.PHONY: lane-place top-place pictures check-floorplan check-floorplan-bad
+
+# Lane stages
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) $(KIT_VIEWS) flow/frx_lane/settings.tcl flow/frx_lane/floorplan.tcl
+	$(call run_stage,$(LANE_ENV),flow/frx_lane/floorplan.tcl,$(LANE_BUILD)/logs/1_floorplan.log)
+
+$(LANE_BUILD)/2_scan.odb: $(LANE_BUILD)/1_floorplan.odb flow/scan.tcl flow/frx_lane/scan_replace.tcl
+	$(call run_stage,$(LANE_ENV),flow/frx_lane/scan_replace.tcl,$(LANE_BUILD)/logs/2_scan.log)
+
+$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_scan.odb flow/frx_lane/pdn.tcl
+	$(call run_stage,$(LANE_ENV),flow/frx_lane/pdn.tcl,$(LANE_BUILD)/logs/3_pdn.log)
+
+$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/3_pdn.odb flow/frx_lane/place.tcl
+	$(call run_stage,$(LANE_ENV),flow/frx_lane/place.tcl,$(LANE_BUILD)/logs/4_place.log)
+
+$(LANE_BUILD)/5_stitch.odb: $(LANE_BUILD)/4_place.odb flow/scan.tcl flow/frx_lane/scan_stitch.tcl
+	$(call run_stage,$(LANE_ENV),flow/frx_lane/scan_stitch.tcl,$(LANE_BUILD)/logs/5_stitch.log)
+
+# The abstract leaves out the SDC's input drivers, which would count twice at the top.
+$(LANE_BUILD)/frx_lane.lef: $(LANE_BUILD)/5_stitch.odb flow/frx_lane/abstract.tcl
+	$(call run_stage,SDC_NO_DRIVERS=1 $(LANE_ENV),flow/frx_lane/abstract.tcl,$(LANE_BUILD)/logs/6_abstract.log)
+
+lane-place: $(LANE_BUILD)/5_stitch.odb $(LANE_BUILD)/frx_lane.lef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-lane
+
+# Top stages
+TOP_LANE_VIEWS := $(LANE_BUILD)/frx_lane.lef
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_VIEWS) $(KIT_VIEWS) flow/frx_top/settings.tcl flow/frx_top/floorplan.tcl
+	$(call run_stage,$(TOP_ENV),flow/frx_top/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb flow/scan.tcl flow/frx_top/scan_replace.tcl
+	$(call run_stage,$(TOP_ENV),flow/frx_top/scan_replace.tcl,$(TOP_BUILD)/logs/2_scan.log)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb flow/frx_top/pdn.tcl
+	$(call run_stage,$(TOP_ENV),flow/frx_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/frx_top/place.tcl
+	$(call run_stage,$(TOP_ENV),flow/frx_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)
+
+$(TOP_BUILD)/5_stitch.odb: $(TOP_BUILD)/4_place.odb flow/scan.tcl flow/frx_top/scan_stitch.tcl
+	$(call run_stage,$(TOP_ENV),flow/frx_top/scan_stitch.tcl,$(TOP_BUILD)/logs/5_stitch.log)
+
+top-place: $(TOP_BUILD)/5_stitch.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-top
+
+# Pictures
+$(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/5_stitch.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/$*/5_stitch.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	EXTRA_LEFS="$(if $(filter frx_top,$*),$(TOP_LANE_VIEWS))" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/picture.tcl
+
+pictures: $(LANE_BUILD)/placed.png $(if $(wildcard $(TOP_BUILD)/5_stitch.def),$(TOP_BUILD)/placed.png)
+
+# Floorplan and scan check
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-lane check-floorplan-top
+check-floorplan-lane: $(LANE_BUILD)/5_stitch.odb
+	CHECK_DESIGN=frx_lane CHECK_DEF=$(LANE_BUILD)/5_stitch.def CHECK_START_DEF=$(LANE_BUILD)/2_scan.def CHECK_SETTINGS=flow/frx_lane/settings.tcl $(CHECK_FLOORPLAN)
+
+check-floorplan-top: $(TOP_BUILD)/5_stitch.odb
+	CHECK_DESIGN=frx_top CHECK_DEF=$(TOP_BUILD)/5_stitch.def CHECK_START_DEF=$(TOP_BUILD)/2_scan.def CHECK_SETTINGS=flow/frx_top/settings.tcl \
+	CHECK_LEFS="$(TOP_LANE_VIEWS)" $(CHECK_FLOORPLAN)
+
+check-floorplan: check-floorplan-lane $(if $(wildcard $(TOP_BUILD)/5_stitch.def),check-floorplan-top)
+
+# The bad case must fail, and for the planted faults only.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if CHECK_DESIGN=frx_lane CHECK_DEF=tests/cases/floorplan_bad_lane.def \
+	    CHECK_SETTINGS=tests/cases/floorplan_bad_lane_settings.tcl \
+	    $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    cat $(FLOW_BUILD)/check_floorplan_bad.log; echo "FAIL: the bad floorplan passed the check"; exit 1; fi
+	@cat $(FLOW_BUILD)/check_floorplan_bad.log
+	@for fault in $$(cat tests/cases/floorplan_bad_lane.expect); do \
+	    grep -q "^FAIL $$fault" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "FAIL: fault $$fault not reported"; exit 1; }; done
+	@echo "PASS: the bad floorplan failed for each planted fault"

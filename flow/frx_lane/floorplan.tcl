@@ -1,0 +1,97 @@
+# Lane floorplan
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing
+set block [ord::get_db_block]
+
+# Count cell area with every flop at its scan twin's size and a tie cell for each tie load
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + $area}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set twin_master [[ord::get_db] findMaster $twin]
+        set area [expr {[microns [$twin_master getWidth]] * [microns [$twin_master getHeight]]}]
+    }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        set loads 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+            }
+        }
+        set area [expr {$area * max(1, $loads)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+puts [format "Cell area with scan %.0f um2, SRAM area %.0f um2" $cell_area $memory_area]
+
+# Size the core from the SRAM column and the PHY corridor
+set memories [instances_of RM_IHPSG13_2P_256x32*]
+if {[llength $memories] != 2} {
+    error "expected two buffer SRAMs, found [llength $memories]"
+}
+set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+
+set core_area [expr {($cell_area + $memory_area) / $target_utilization}]
+set core_width [expr {ceil(($memory_width + $phy_corridor) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $flow_dir/tracks.tcl
+
+# Give each tie load its own cell, so placement does not buffer constants
+repair_tie_fanout
+foreach tie [instances_of sg13g2_tie*] {
+    $tie setPlacementStatus NONE
+}
+
+# Stack both SRAMs at the southwest corner, pins facing north
+set x $core_margin_x
+set y $core_margin_y
+foreach memory $memories {
+    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation MX -exact
+    $memory setPlacementStatus FIRM
+    set y [expr {$y + $memory_height + $buffer_channel}]
+}
+set memory_top [expr {$y - $buffer_channel}]
+
+# Keep cells off a ring around each SRAM
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the PHY pins in the corridor, test pins west above the SRAMs, the rest north
+set corridor_start [expr {$core_margin_x + $memory_width + $macro_halo}]
+set corridor_end [expr {$die_width - $core_margin_x}]
+set phy_ports [port_names {rx_data* rx_k* rxclk rst_rx_n}]
+set test_ports [port_names {scan_* test_mode}]
+set core_ports {}
+foreach port [port_names *] {
+    if {[lsearch -exact [concat $phy_ports $test_ports] $port] < 0} {
+        lappend core_ports $port
+    }
+}
+set_io_pin_constraint -pin_names $phy_ports -region bottom:$corridor_start-$corridor_end
+set_io_pin_constraint -pin_names $test_ports -region left:[expr {$memory_top + $macro_halo}]-[expr {$die_height - $core_margin_y}]
+set_io_pin_constraint -pin_names $core_ports -region top:*
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+save_stage 1_floorplan

@@ -1,0 +1,47 @@
+# Top flow settings
+
+set memory_masters    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set partition_masters {frx_lane}
+
+# Outline
+set target_utilization 0.50
+set lane_edge          10.0
+set lane_channel       20.0
+set core_margin_x      4.8
+set core_margin_y      7.56
+set min_band_height    120.0
+set buffer_row_end     2900.0
+set buffer_row_channel 70.0
+set egress_corner      670.0
+set macro_halo         10.0
+
+# Reorder buffer rows by instance name
+set bank0_pattern *bank0*
+set bank1_pattern *bank1*
+
+# Routing and supply
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# Power grid
+set strap_width          3.2
+set strap_pitch          60.0
+set top_strap_width      4.0
+set top_strap_pitch      40.0
+set memory_stripe_width  2.0
+set memory_stripe_pitch  10.0
+set memory_stripe_offset 3.0
+
+# Placement
+set place_density 0.60
+
+# Scan chains as {scan_in index, clock port}, several on one clock share its flops
+set scan_chains {
+    {0 core_clk}
+    {1 core_clk}
+    {2 core_clk}
+    {3 core_clk}
+    {4 reg_clk}
+}
+set scan_band 40.0
+set memory_grid_reach    10.0

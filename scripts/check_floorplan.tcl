@@ -1,0 +1,482 @@
+# Floorplan and scan check
+
+set design $::env(CHECK_DESIGN)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set failures 0
+
+# Project targets
+set rules(frx_lane,utilization) 0.52
+set rules(frx_top,utilization)  0.50
+set rules(utilization_tolerance) 0.01
+set rules(frx_lane,max_signal_layer) Metal5
+set rules(frx_top,max_signal_layer)  TopMetal1
+set rules(frx_lane,supply_pin_layer) TopMetal1
+set rules(min_macro_halo) 5.0
+set rules(max_lane_channel) 30.0
+set rules(wide_metal) 5.0
+set rules(wide_spacing) 5.0
+set rules(parallel_run) 50.0
+set rules(frx_lane,scan_chains) {{0 rxclk} {1 core_clk}}
+set rules(frx_top,scan_chains)  {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 reg_clk}}
+set rules(frx_lane,pin_sides) {
+    {rx_data* bottom} {rx_k* bottom} {rxclk bottom} {rst_rx_n bottom}
+    {scan_* left} {test_mode left}
+    {* top}
+}
+set rules(frx_top,pin_sides) {
+    {rx*_data* bottom} {rx*_k* bottom} {rxclk* bottom} {rst_rx*_n bottom}
+    {scan_* left} {test_mode left} {reg_* left} {rst_reg_n left}
+    {egress_* top} {core_clk top} {rst_core_n top}
+}
+
+proc report {ok item text} {
+    if {$ok} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        incr ::failures
+    }
+}
+
+# Read views and the layout
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach memory {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$memory.lef
+}
+if {[info exists ::env(CHECK_LEFS)]} {
+    foreach lef [split [string trim $::env(CHECK_LEFS)]] {
+        read_lef $lef
+    }
+}
+read_def $::env(CHECK_DEF)
+source $::env(CHECK_SETTINGS)
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "Checking $design in $::env(CHECK_DEF)"
+
+proc um {value} {
+    return [expr {$value / $::units}]
+}
+
+proc box_area {box} {
+    return [expr {[um [$box dx]] * [um [$box dy]]}]
+}
+
+# Sort instances
+set memories {}
+set partitions {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        lappend cells $inst
+    } elseif {[string match RM_IHPSG13_* [$master getName]]} {
+        lappend memories $inst
+    } else {
+        lappend partitions $inst
+    }
+}
+puts "Found [llength $cells] cells, [llength $memories] SRAMs and [llength $partitions] partitions"
+
+# Starting utilization, from the scan-replaced floorplan where given
+proc utilization {block partitions} {
+    set own 0.0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $partitions $inst] >= 0} {
+            continue
+        }
+        set master [$inst getMaster]
+        set own [expr {$own + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set free [box_area [$block getCoreArea]]
+    foreach inst $partitions {
+        set free [expr {$free - [box_area [$inst getBBox]]}]
+    }
+    return [expr {$own / $free}]
+}
+
+# Read the masters of a DEF's components as text, so that the start needs no second database
+proc start_utilization {def_file partitions} {
+    set channel [open $def_file]
+    set in_components 0
+    set own 0.0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS} $line]} {
+            set in_components 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "unknown master $master_name in $def_file"
+            }
+            if {[$master isBlock] && ![string match RM_IHPSG13_* $master_name]} {
+                continue
+            }
+            set own [expr {$own + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    close $channel
+    set free [box_area [[ord::get_db_block] getCoreArea]]
+    foreach inst $partitions {
+        set free [expr {$free - [box_area [$inst getBBox]]}]
+    }
+    return [expr {$own / $free}]
+}
+
+set target $rules($design,utilization)
+set placed [utilization $block $partitions]
+set start $placed
+if {[info exists ::env(CHECK_START_DEF)]} {
+    set start [start_utilization $::env(CHECK_START_DEF) $partitions]
+}
+report [expr {abs($start - $target) <= $rules(utilization_tolerance)}] utilization \
+    [format "starting %.1f%% against %.0f%%, placed %.1f%%" [expr {100 * $start}] [expr {100 * $target}] [expr {100 * $placed}]]
+report [expr {abs($target_utilization - $target) < 1e-6}] settings_utilization \
+    "flow sizes the outline for [expr {100 * $target_utilization}]%"
+
+# Keep-outs around every block
+report [expr {$macro_halo >= $rules(min_macro_halo)}] settings_halo "flow halo $macro_halo um, least $rules(min_macro_halo) um"
+set halo [expr {round($macro_halo * $units)}]
+set intruders 0
+set first ""
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro [concat $memories $partitions] {
+        set outer [$macro getBBox]
+        if {[$box xMax] > [$outer xMin] - $halo && [$box xMin] < [$outer xMax] + $halo &&
+            [$box yMax] > [$outer yMin] - $halo && [$box yMin] < [$outer yMax] + $halo} {
+            incr intruders
+            if {$first eq ""} {
+                set first "[$inst getName] at [$macro getName]"
+            }
+        }
+    }
+}
+report [expr {$intruders == 0}] keepout "$intruders cells inside a block halo $first"
+
+# SRAM orientation
+foreach inst $memories {
+    set orient [$inst getOrient]
+    set expected {R0 MX}
+    if {$design eq "frx_lane"} {
+        set expected MX
+    }
+    report [expr {[lsearch -exact $expected $orient] >= 0}] orientation "[$inst getName] is $orient"
+}
+
+# Pin sides
+proc pin_side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box yMin] <= [$die yMin]} { return bottom }
+    if {[$box yMax] >= [$die yMax]} { return top }
+    if {[$box xMin] <= [$die xMin]} { return left }
+    if {[$box xMax] >= [$die xMax]} { return right }
+    return inside
+}
+
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set side [pin_side $bterm]
+    foreach rule $rules($design,pin_sides) {
+        lassign $rule pattern expected
+        if {[string match $pattern $name]} {
+            incr counted
+            if {$side ne $expected} {
+                lappend misplaced "$name on $side"
+            }
+            break
+        }
+    }
+}
+report [expr {[llength $misplaced] == 0}] pin_sides "$counted pins, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+# PHY pins of the lane in the corridor beside the SRAMs
+if {$design eq "frx_lane" && [llength $memories] > 0} {
+    set memory_east 0
+    foreach inst $memories {
+        set memory_east [expr {max($memory_east, [[$inst getBBox] xMax])}]
+    }
+    set outside 0
+    foreach bterm [$block getBTerms] {
+        if {[pin_side $bterm] eq "bottom" && [[$bterm getBBox] xMin] < $memory_east} {
+            incr outside
+        }
+    }
+    report [expr {$outside == 0}] phy_corridor "$outside south pins beside the SRAMs"
+}
+
+# Routing layers
+set limit $rules($design,max_signal_layer)
+set tech [$block getTech]
+set limit_level [[$tech findLayer $limit] getRoutingLevel]
+report [expr {[[$tech findLayer $max_signal_layer] getRoutingLevel] == $limit_level}] settings_layers \
+    "flow routes signals up to $max_signal_layer, limit $limit"
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
+                lappend high [$bterm getName]
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {[$shape isVia]} {
+            continue
+        }
+        if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+            lappend high [$net getName]
+            break
+        }
+    }
+}
+report [expr {[llength $high] == 0}] signal_layers "[llength $high] signal pins or wires above $limit [lrange $high 0 4]"
+if {[info exists rules($design,supply_pin_layer)]} {
+    set supply_layers {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend supply_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    set supply_layers [lsort -unique $supply_layers]
+    report [expr {$supply_layers eq $rules($design,supply_pin_layer)}] supply_pins "supply pins on [join $supply_layers {, }]"
+}
+
+# Channels between lanes
+if {$design eq "frx_top"} {
+    set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    report [expr {[llength $lanes] == 4}] lanes "[llength $lanes] lane partitions"
+    for {set index 1} {$index < [llength $lanes]} {incr index} {
+        set west [[lindex $lanes [expr {$index - 1}]] getBBox]
+        set east [[lindex $lanes $index] getBBox]
+        set gap [um [expr {[$east xMin] - [$west xMax]}]]
+        report [expr {$gap >= 0 && $gap <= $rules(max_lane_channel)}] lane_channel \
+            [format "%.2f um between [[lindex $lanes [expr {$index - 1}]] getName] and [[lindex $lanes $index] getName]" $gap]
+    }
+}
+
+# Wide TopMetal2 lines side by side
+set wide {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                lappend wide [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+}
+set close 0
+set wide_limit [expr {$rules(wide_metal) * $units}]
+set spacing_limit [expr {$rules(wide_spacing) * $units}]
+set run_limit [expr {$rules(parallel_run) * $units}]
+for {set i 0} {$i < [llength $wide]} {incr i} {
+    lassign [lindex $wide $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $wide]} {incr j} {
+        lassign [lindex $wide $j] bx0 by0 bx1 by1
+        if {$ay1 - $ay0 <= $wide_limit && $by1 - $by0 <= $wide_limit} {
+            continue
+        }
+        set run [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        set gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        if {$run > $run_limit && $gap >= 0 && $gap < $spacing_limit} {
+            incr close
+        }
+    }
+}
+report [expr {$close == 0}] topmetal2_spacing "[llength $wide] TopMetal2 shapes, $close wide pairs closer than $rules(wide_spacing) um"
+
+# Scan chains
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc constant_one {net} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match sg13g2_tiehi* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        if {![is_buffer $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set reset_sync {}
+foreach inst $cells {
+    if {![regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [constant_one [$data getNet]]} {
+        lappend reset_sync $prefix
+    }
+}
+puts "Reset synchronizers: [join [lsort -unique $reset_sync] {, }]"
+
+# Whether a net reaches a port, through buffers
+proc reaches_port {net bterm} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {[lsearch -exact [$current getBTerms] $bterm] >= 0} {
+            return 1
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# Scan inputs behind a net, through buffers
+proc scan_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set chained {}
+foreach entry $rules($design,scan_chains) {
+    lassign $entry index clock
+    set in_bterm [$block findBTerm scan_in\[$index\]]
+    set out_bterm [$block findBTerm scan_out\[$index\]]
+    if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+        report 0 chain$index "no scan_in\[$index\] or scan_out\[$index\] port"
+        continue
+    }
+    set net [$in_bterm getNet]
+    set flops {}
+    set problem ""
+    while {$net ne "NULL" && ![reaches_port $net $out_bterm]} {
+        set next [scan_sinks $net]
+        if {[llength $next] != 1} {
+            set problem "net [$net getName] feeds [llength $next] scan inputs"
+            break
+        }
+        set flop [lindex $next 0]
+        if {[lsearch -exact $flops $flop] >= 0} {
+            set problem "loop at [$flop getName]"
+            break
+        }
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    if {$problem eq "" && $net eq "NULL"} {
+        set problem "chain ends without reaching scan_out\[$index\]"
+    }
+    if {$problem ne "" || [llength $flops] == 0} {
+        report 0 chain$index "broken: $problem"
+        continue
+    }
+    set clocks {}
+    set resets 0
+    foreach flop $flops {
+        lappend clocks [clock_root [$flop findITerm CLK]]
+        foreach prefix $reset_sync {
+            if {[string match "$prefix.stage*" [$flop getName]]} {
+                incr resets
+            }
+        }
+        lappend chained $flop
+    }
+    set clocks [lsort -unique $clocks]
+    set last [[lindex $flops end] getName]
+    report [expr {$clocks eq [list $clock]}] chain${index}_domain "[llength $flops] flops on [join $clocks {, }], expected $clock"
+    report [expr {![regexp {\.stage1(\[[0-9]+\])?(\$.*)?$} $last]}] chain${index}_end "ends on $last"
+    report [expr {$resets == 0}] chain${index}_reset_sync "$resets reset synchronizer flops"
+}
+
+# Every scan flop sits in a chain
+set loose 0
+foreach inst $cells {
+    if {[$inst findITerm SCD] ne "NULL" && [lsearch -exact $chained $inst] < 0} {
+        incr loose
+    }
+}
+report [expr {$loose == 0}] scan_coverage "$loose scan flops outside the chains"
+
+if {$failures > 0} {
+    puts "Floorplan check of $design: $failures failed"
+    exit 1
+}
+puts "Floorplan check of $design: all passed"
+exit 0
