@@ -118,7 +118,7 @@ tells them apart.
      - 8
 
 For example, L = 8 gives one beat with 16 bytes, L = 9 two beats with 1 byte
-in the second, and L = 56 four beats with 15 bytes in the last.
+in the second, and L = 56 four beats with 16 bytes in the last.
 ``egress_start`` is high on beat 0 of a cell whose start flag is set. An abort
 beat carries the header fields start 0, length 0, the source and the first
 lost sequence in bytes 0 to 2, and zeros in bytes 3 to 15. Beat 0 of every

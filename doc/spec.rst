@@ -300,8 +300,8 @@ number is *k*, and pops or skips it. Then it moves to the next lane, and
 after the last one to slot *k*\ +1 modulo 64. The earliest lane therefore
 waits in its buffer for the latest, which is the deskew.
 
-* A lane in lockstep whose head is not slot *k*, or has its gap flag set,
-  leaves lockstep (counted).
+* A lane in lockstep whose head is not slot *k*, or has its gap flag set on
+  a slot other than 0, leaves lockstep (counted).
 * When a lane in lockstep has not presented slot *k* within 275 cycles
   (2.0 us) of the first lane that did, it leaves lockstep (counted).
 * A lane out of lockstep has its heads skipped as they arrive, except a
@@ -458,7 +458,11 @@ The output register loads when ``egress_valid`` is low or ``egress_ready`` is
 high, straight from the pin. Behind it a 16-beat egress FIFO takes forwarded
 beats, drained beats and abort beats, through one write port in the order of
 issue. A forward is issued only when the FIFO has room for the whole cell and
-every beat already in flight.
+every beat already in flight. Forwards, drains and abort beats all reach the
+FIFO write port six cycles after issue, which keeps the order of issue.
+Drains and abort beats issue only in cycles with no decision, so a good head
+can wait up to one cycle for the write port. While a source's abort beat
+waits for FIFO room, that source's cells are stored rather than forwarded.
 
 An in-order head cell is registered at the top's lane input (cycle 0),
 selected by the merge multiplexer (1), pipelined toward the northeast corner

@@ -1,0 +1,122 @@
+// Underrun predictor
+
+module frx_top_predictor (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [15:0]  cfg_budget,
+    input  wire [5:0]   current_slot,
+
+    input  wire         handoff_valid,
+    input  wire [4:0]   handoff_source,
+    input  wire [11:0]  handoff_expected,
+    input  wire [7:0]   handoff_missing,
+    input  wire         write_valid,
+    input  wire [4:0]   write_source,
+    input  wire         write_change,
+    output wire         idle,
+
+    output reg          lookup_valid,
+    output reg  [4:0]   lookup_source,
+    output reg  [11:0]  lookup_sequence,
+    input  wire [3:0]   lookup_done,
+    input  wire [3:0]   lookup_hit,
+    input  wire [23:0]  lookup_slot,
+
+    output wire         release_valid,
+    output wire [4:0]   release_source
+);
+
+    integer lane;
+    integer position;
+
+    reg         busy;
+    reg  [4:0]  source;
+    reg  [11:0] expected;
+    reg  [7:0]  remaining;
+    reg  [2:0]  outstanding;
+    reg         all_due;
+    reg         stale;
+    reg  [3:0]  result_tag;
+
+    // Pick the next missing cell of the range
+    reg  [2:0]  next_position;
+    always @* begin
+        next_position = 3'd0;
+        for (position = 7; position >= 0; position = position - 1) begin
+            if (remaining[position])
+                next_position = position[2:0];
+        end
+    end
+
+    wire issue = busy && (remaining != 8'd0);
+    wire result = result_tag[3];
+
+    // A cell in slot s reaches the head about ((s - k) mod 64 + 1) x 18 cycles from now
+    reg  [3:0]  due_lane;
+    reg  [5:0]  distance;
+    reg  [6:0]  slots_away;
+    reg  [11:0] cycles_away;
+    always @* begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            distance = lookup_slot[lane*6 +: 6] - current_slot;
+            slots_away = {1'b0, distance} + 7'd1;
+            cycles_away = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
+            due_lane[lane] = lookup_done[lane] && lookup_hit[lane] && ({4'd0, cycles_away} <= cfg_budget);
+        end
+    end
+
+    wire finish = busy && (remaining == 8'd0) && (outstanding == 3'd0) && !result;
+    wire changed = write_valid && (write_source == source) && write_change;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            source <= 5'd0;
+            expected <= 12'd0;
+            remaining <= 8'd0;
+            outstanding <= 3'd0;
+            all_due <= 1'b0;
+            stale <= 1'b0;
+        end else if (!busy) begin
+            if (handoff_valid) begin
+                busy <= 1'b1;
+                source <= handoff_source;
+                expected <= handoff_expected;
+                remaining <= handoff_missing;
+                outstanding <= 3'd0;
+                all_due <= 1'b1;
+                stale <= 1'b0;
+            end
+        end else begin
+            if (issue)
+                remaining[next_position] <= 1'b0;
+            outstanding <= outstanding + {2'd0, issue} - {2'd0, result};
+            if (result && due_lane == 4'd0)
+                all_due <= 1'b0;
+            if (changed)
+                stale <= 1'b1;
+            if (finish)
+                busy <= 1'b0;
+        end
+    end
+
+    // Send one lookup per cycle to every lane
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+            lookup_source <= 5'd0;
+            lookup_sequence <= 12'd0;
+            result_tag <= 4'd0;
+        end else begin
+            lookup_valid <= issue;
+            lookup_source <= source;
+            lookup_sequence <= expected + {9'd0, next_position};
+            result_tag <= {result_tag[2:0], lookup_valid};
+        end
+    end
+
+    assign idle = !busy;
+    assign release_valid = finish && all_due && !stale && !changed;
+    assign release_source = source;
+
+endmodule

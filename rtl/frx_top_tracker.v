@@ -1,0 +1,583 @@
+// Sequence tracker and drain engine
+
+module frx_top_tracker (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [15:0]  cfg_gap_timeout,
+
+    input  wire         judge_valid,
+    input  wire [1:0]   judge_lane,
+    input  wire         judge_error,
+    input  wire [4:0]   judge_source,
+    input  wire [11:0]  judge_sequence,
+    input  wire         judge_start,
+    input  wire [5:0]   judge_length,
+    input  wire         merge_pass,
+
+    output reg          command_valid,
+    output reg  [1:0]   command_lane,
+    output reg          command_pop,
+    output reg          command_store,
+    output reg  [6:0]   command_slot,
+    output reg  [5:0]   command_length,
+    output reg          command_start,
+    output reg  [4:0]   command_source,
+    output reg  [2:0]   command_index,
+
+    input  wire [6:0]   free_slot,
+    input  wire         free_any,
+    output wire         drain_valid,
+    output wire         drain_send,
+    output wire [4:0]   drain_source,
+    output wire [2:0]   drain_index,
+    output wire [4:0]   pending_source,
+    output wire [2:0]   pending_index,
+    input  wire         pending_match,
+
+    input  wire [4:0]   credit_free,
+    input  wire [1:0]   port_wait,
+    output wire         issue_valid,
+    output wire [2:0]   issue_beats,
+    output wire         abort_valid,
+    output wire [4:0]   abort_source,
+    output wire [11:0]  abort_sequence,
+
+    input  wire         predictor_idle,
+    output wire         handoff_valid,
+    output wire [4:0]   handoff_source,
+    output wire [11:0]  handoff_expected,
+    output wire [7:0]   handoff_missing,
+    input  wire         release_valid,
+    input  wire [4:0]   release_source,
+    output wire         write_valid,
+    output wire [4:0]   write_source,
+    output wire         write_change,
+
+    output wire [10:0]  events,
+    output wire         event_report,
+    output wire [11:0]  lost_amount
+);
+
+    // Per-source state
+    reg  [31:0]     synced;
+    reg  [32*12-1:0] expected;
+    reg  [32*8-1:0] stored;
+    reg  [32*8-1:0] lost;
+    reg  [32*8-1:0] starts;
+    reg  [32*8-1:0] ends;
+    reg  [31:0]     open_flag;
+    reg  [31:0]     discard_flag;
+    reg  [31:0]     release_flag;
+    reg  [31:0]     abort_pending;
+    reg  [32*12-1:0] abort_first;
+    reg  [32*16-1:0] gap_age;
+    reg  [3:0]      tick_count;
+    reg  [4:0]      scan;
+    integer         judge_bit;
+    integer         drain_bit;
+    integer         abort_bit;
+    integer         age_source;
+    integer         entry;
+
+    // Look up the judged source
+    wire        j_synced   = synced[judge_source];
+    wire [11:0] j_expected = expected[judge_source*12 +: 12];
+    wire [7:0]  j_stored   = stored[judge_source*8 +: 8];
+    wire [7:0]  j_lost     = lost[judge_source*8 +: 8];
+    wire [7:0]  j_starts   = starts[judge_source*8 +: 8];
+    wire [7:0]  j_ends     = ends[judge_source*8 +: 8];
+    wire        j_open     = open_flag[judge_source];
+    wire        j_discard  = discard_flag[judge_source];
+    wire        j_aborting = abort_pending[judge_source];
+
+    // Compare the sequence with E
+    wire [11:0] j_distance = judge_sequence - j_expected;
+    wire        j_old      = j_distance[11];
+    wire        j_inside   = (j_distance[11:3] == 9'd0);
+    wire        j_zero     = (j_distance == 12'd0);
+    wire [2:0]  j_position = j_distance[2:0];
+    wire        j_last     = (judge_length != 6'd0);
+    wire [5:0]  j_length   = (judge_length > 6'd56) ? 6'd56 : judge_length;
+    wire [2:0]  j_beats    = !j_last ? 3'd4 : (j_length <= 6'd8) ? 3'd1 : (j_length <= 6'd24) ? 3'd2 : (j_length <= 6'd40) ? 3'd3 : 3'd4;
+    wire [7:0]  j_occupied = j_stored | j_lost;
+
+    reg  [2:0]  j_first;
+    always @* begin
+        j_first = 3'd0;
+        for (judge_bit = 7; judge_bit >= 0; judge_bit = judge_bit - 1) begin
+            if (j_occupied[judge_bit])
+                j_first = judge_bit[2:0];
+        end
+    end
+
+    wire [11:0] j_after = j_distance - {9'd0, j_first};
+    wire        j_after_inside = (j_after[11:3] == 9'd0);
+
+    wire        j_gap;
+    wire        j_lost_range;
+    // verilator lint_off UNUSEDSIGNAL
+    // The judge needs only the gap flags of the range.
+    wire [7:0]  j_missing;
+    // verilator lint_on UNUSEDSIGNAL
+
+    frx_top_window u_judge_window (
+        .stored        (j_stored),
+        .lost          (j_lost),
+        .ends          (j_ends),
+        .known_gap     (j_gap),
+        .lost_in_range (j_lost_range),
+        .missing       (j_missing)
+    );
+
+    // Decide the head cell
+    reg         n_synced;
+    reg  [11:0] n_expected;
+    reg  [7:0]  n_stored;
+    reg  [7:0]  n_lost;
+    reg  [7:0]  n_starts;
+    reg  [7:0]  n_ends;
+    reg         n_open;
+    reg         n_discard;
+    reg         j_abort;
+    reg  [11:0] j_lost_count;
+    reg         j_front;
+    reg         j_released;
+    reg         j_store;
+    reg  [2:0]  j_store_position;
+    reg         j_forward;
+    reg         ev_forward;
+    reg         ev_stored;
+    reg         ev_duplicate;
+    reg         ev_beyond;
+    reg         ev_unsynced;
+    reg         ev_full;
+    reg         ev_judge_stranded;
+    reg         ev_report;
+
+    always @* begin
+        n_synced = j_synced;
+        n_expected = j_expected;
+        n_stored = j_stored;
+        n_lost = j_lost;
+        n_starts = j_starts;
+        n_ends = j_ends;
+        n_open = j_open;
+        n_discard = j_discard;
+        j_abort = 1'b0;
+        j_lost_count = 12'd0;
+        j_front = 1'b0;
+        j_released = j_last | (~j_gap & ~j_lost_range);
+        j_store = 1'b0;
+        j_store_position = j_position;
+        j_forward = 1'b0;
+        ev_forward = 1'b0;
+        ev_stored = 1'b0;
+        ev_duplicate = 1'b0;
+        ev_beyond = 1'b0;
+        ev_unsynced = 1'b0;
+        ev_full = 1'b0;
+        ev_judge_stranded = 1'b0;
+        ev_report = judge_error;
+
+        if (!j_synced) begin
+            if (!judge_error && !judge_start) begin
+                ev_unsynced = 1'b1;
+            end else if (!judge_error) begin
+                n_synced = 1'b1;
+                n_expected = judge_sequence;
+                n_stored = 8'd0;
+                n_lost = 8'd0;
+                n_starts = 8'd0;
+                n_ends = 8'd0;
+                n_open = 1'b0;
+                n_discard = 1'b0;
+                j_front = 1'b1;
+                j_released = 1'b1;
+            end
+        end else if (j_old) begin
+            ev_duplicate = ~judge_error;
+        end else if (j_inside) begin
+            if (judge_error) begin
+                if (j_zero)
+                    j_front = 1'b1;
+                else if (!j_stored[j_position])
+                    n_lost[j_position] = 1'b1;
+            end else if (j_stored[j_position]) begin
+                ev_duplicate = 1'b1;
+            end else if (j_zero) begin
+                j_front = 1'b1;
+            end else begin
+                j_store = 1'b1;
+            end
+        end else if (j_occupied == 8'd0) begin
+            // Far ahead of an empty window: close the gap up to the cell
+            j_lost_count = j_distance;
+            n_expected = judge_sequence;
+            n_stored = 8'd0;
+            n_lost = 8'd0;
+            n_starts = 8'd0;
+            n_ends = 8'd0;
+            if (j_open) begin
+                j_abort = 1'b1;
+                n_open = 1'b0;
+                n_discard = 1'b1;
+            end
+            j_front = 1'b1;
+            j_released = 1'b1;
+        end else begin
+            // Far ahead of stored or lost cells: move only past missing ones
+            j_lost_count = {9'd0, j_first};
+            n_expected = j_expected + {9'd0, j_first};
+            n_stored = j_stored >> j_first;
+            n_lost = j_lost >> j_first;
+            n_starts = j_starts >> j_first;
+            n_ends = j_ends >> j_first;
+            if (j_open && j_first != 3'd0) begin
+                j_abort = 1'b1;
+                n_open = 1'b0;
+                n_discard = 1'b1;
+            end
+            if (!j_after_inside) begin
+                ev_beyond = ~judge_error;
+            end else if (judge_error) begin
+                if (!n_stored[j_after[2:0]])
+                    n_lost[j_after[2:0]] = 1'b1;
+            end else begin
+                j_store = 1'b1;
+                j_store_position = j_after[2:0];
+            end
+        end
+
+        if (j_front) begin
+            if (judge_error) begin
+                j_lost_count = j_lost_count + 12'd1;
+                n_expected = n_expected + 12'd1;
+                n_stored = n_stored >> 1;
+                n_lost = n_lost >> 1;
+                n_starts = n_starts >> 1;
+                n_ends = n_ends >> 1;
+                if (n_open) begin
+                    j_abort = 1'b1;
+                    n_open = 1'b0;
+                    n_discard = 1'b1;
+                end
+            end else begin
+                if (judge_start)
+                    n_discard = 1'b0;
+                if (!n_discard && (n_open || (judge_start && j_released)) && (credit_free >= {2'd0, j_beats}) && !j_aborting && !j_abort) begin
+                    j_forward = 1'b1;
+                    ev_forward = 1'b1;
+                    n_expected = n_expected + 12'd1;
+                    n_stored = n_stored >> 1;
+                    n_lost = n_lost >> 1;
+                    n_starts = n_starts >> 1;
+                    n_ends = n_ends >> 1;
+                    n_open = (judge_start | n_open) & ~j_last;
+                end else if (!judge_start && (n_discard || !n_open)) begin
+                    ev_judge_stranded = 1'b1;
+                    n_expected = n_expected + 12'd1;
+                    n_stored = n_stored >> 1;
+                    n_lost = n_lost >> 1;
+                    n_starts = n_starts >> 1;
+                    n_ends = n_ends >> 1;
+                    n_discard = 1'b1;
+                end else begin
+                    j_store = 1'b1;
+                    j_store_position = 3'd0;
+                end
+            end
+        end
+
+        if (j_store) begin
+            if (free_any) begin
+                ev_stored = 1'b1;
+                n_stored[j_store_position] = 1'b1;
+                n_starts[j_store_position] = judge_start;
+                n_ends[j_store_position] = j_last;
+            end else begin
+                j_store = 1'b0;
+                ev_full = 1'b1;
+            end
+        end
+    end
+
+    // Look up the drained source
+    wire        d_synced   = synced[scan];
+    wire [11:0] d_expected = expected[scan*12 +: 12];
+    wire [7:0]  d_stored   = stored[scan*8 +: 8];
+    wire [7:0]  d_lost     = lost[scan*8 +: 8];
+    wire [7:0]  d_starts   = starts[scan*8 +: 8];
+    wire [7:0]  d_ends     = ends[scan*8 +: 8];
+    wire        d_open     = open_flag[scan];
+    wire        d_discard  = discard_flag[scan];
+    wire        d_release  = release_flag[scan];
+    wire        d_aborting = abort_pending[scan];
+    wire [15:0] d_age      = gap_age[scan*16 +: 16];
+    wire [7:0]  d_occupied = d_stored | d_lost;
+
+    reg  [2:0]  d_first;
+    always @* begin
+        d_first = 3'd0;
+        for (drain_bit = 7; drain_bit >= 0; drain_bit = drain_bit - 1) begin
+            if (d_occupied[drain_bit])
+                d_first = drain_bit[2:0];
+        end
+    end
+
+    wire        d_gap;
+    wire        d_lost_range;
+    wire [7:0]  d_missing;
+
+    frx_top_window u_drain_window (
+        .stored        (d_stored),
+        .lost          (d_lost),
+        .ends          (d_ends),
+        .known_gap     (d_gap),
+        .lost_in_range (d_lost_range),
+        .missing       (d_missing)
+    );
+
+    // Pick the oldest abort waiting for the port
+    reg  [4:0]  abort_pick;
+    always @* begin
+        abort_pick = 5'd0;
+        for (abort_bit = 31; abort_bit >= 0; abort_bit = abort_bit - 1) begin
+            if (abort_pending[abort_bit])
+                abort_pick = abort_bit[4:0];
+        end
+    end
+
+    wire port_free = (port_wait == 2'd0) && !judge_valid && !merge_pass;
+    wire abort_issue = port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
+
+    wire d_single   = d_ends[0];
+    wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
+    wire d_expired  = (cfg_gap_timeout != 16'd0) && (d_age > cfg_gap_timeout);
+    wire d_port_ok  = port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
+    wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
+
+    // Act at the front of the scanned window
+    reg  [2:0]  d_step;
+    reg         m_open;
+    reg         m_discard;
+    reg         d_act;
+    reg         d_send;
+    reg         d_free;
+    reg         d_stay;
+    reg         d_abort;
+    reg  [11:0] d_lost_count;
+    reg         d_handoff;
+    reg         ev_sent;
+    reg         ev_drain_stranded;
+    reg         ev_timeout;
+
+    always @* begin
+        d_step = 3'd0;
+        m_open = d_open;
+        m_discard = d_discard;
+        d_act = 1'b0;
+        d_send = 1'b0;
+        d_free = 1'b0;
+        d_stay = 1'b0;
+        d_abort = 1'b0;
+        d_lost_count = 12'd0;
+        d_handoff = 1'b0;
+        ev_sent = 1'b0;
+        ev_drain_stranded = 1'b0;
+        ev_timeout = 1'b0;
+
+        if (!judge_valid && d_synced) begin
+            if (d_stored[0]) begin
+                if (pending_match) begin
+                    d_stay = 1'b1;
+                end else if (d_discard && d_starts[0]) begin
+                    d_act = 1'b1;
+                    m_discard = 1'b0;
+                end else if (d_discard || (!d_open && !d_starts[0]) || (!d_open && d_lost_range && !d_single)) begin
+                    d_act = 1'b1;
+                    d_free = 1'b1;
+                    d_step = 3'd1;
+                    m_discard = 1'b1;
+                    ev_drain_stranded = 1'b1;
+                end else if (d_open || d_released) begin
+                    if (d_port_ok) begin
+                        d_act = 1'b1;
+                        d_send = 1'b1;
+                        d_step = 3'd1;
+                        m_open = (d_starts[0] | d_open) & ~d_ends[0];
+                        ev_sent = 1'b1;
+                    end else begin
+                        d_stay = d_credit;
+                    end
+                end else if (d_expired) begin
+                    d_act = 1'b1;
+                    d_free = 1'b1;
+                    d_step = 3'd1;
+                    m_discard = 1'b1;
+                    ev_drain_stranded = 1'b1;
+                    ev_timeout = 1'b1;
+                end else begin
+                    d_handoff = d_gap && predictor_idle && !d_release && !d_aborting;
+                end
+            end else if (d_lost[0]) begin
+                d_act = 1'b1;
+                d_step = 3'd1;
+                d_lost_count = 12'd1;
+            end else if (d_expired && (d_open || d_stored != 8'd0)) begin
+                d_act = 1'b1;
+                d_step = (d_occupied != 8'd0) ? d_first : 3'd1;
+                d_lost_count = {9'd0, d_step};
+                ev_timeout = 1'b1;
+            end
+            if (d_lost_count != 12'd0 && d_open) begin
+                d_abort = 1'b1;
+                m_open = 1'b0;
+                m_discard = 1'b1;
+            end
+        end
+    end
+
+    // Merge the two writers onto one write port
+    wire        w_valid    = judge_valid | d_act;
+    wire [4:0]  w_source   = judge_valid ? judge_source : scan;
+    wire        w_synced   = judge_valid ? n_synced : 1'b1;
+    wire [11:0] w_expected = judge_valid ? n_expected : (d_expected + {9'd0, d_step});
+    wire [7:0]  w_stored   = judge_valid ? n_stored : (d_stored >> d_step);
+    wire [7:0]  w_lost     = judge_valid ? n_lost : (d_lost >> d_step);
+    wire [7:0]  w_starts   = judge_valid ? n_starts : (d_starts >> d_step);
+    wire [7:0]  w_ends     = judge_valid ? n_ends : (d_ends >> d_step);
+    wire        w_open     = judge_valid ? n_open : m_open;
+    wire        w_discard  = judge_valid ? n_discard : m_discard;
+    wire        w_abort    = judge_valid ? j_abort : d_abort;
+    wire [11:0] w_first    = judge_valid ? j_expected : d_expected;
+    wire        w_change   = judge_valid ? ((n_expected != j_expected) | (n_synced & ~j_synced)) : (d_step != 3'd0);
+
+    // Count gap age per source
+    reg  [31:0] age_running;
+    always @* begin
+        for (age_source = 0; age_source < 32; age_source = age_source + 1) begin
+            age_running[age_source] = synced[age_source] & (
+                (~stored[age_source*8] & ~lost[age_source*8] & (open_flag[age_source] | (stored[age_source*8 +: 8] != 8'd0))) |
+                (stored[age_source*8] & starts[age_source*8] & ~open_flag[age_source] & ~discard_flag[age_source]));
+        end
+    end
+
+    wire tick = (tick_count == 4'd15);
+
+    // Write the state table
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            synced <= 32'd0;
+            expected <= {32*12{1'b0}};
+            stored <= {32*8{1'b0}};
+            lost <= {32*8{1'b0}};
+            starts <= {32*8{1'b0}};
+            ends <= {32*8{1'b0}};
+            open_flag <= 32'd0;
+            discard_flag <= 32'd0;
+            release_flag <= 32'd0;
+            abort_pending <= 32'd0;
+            abort_first <= {32*12{1'b0}};
+            gap_age <= {32*16{1'b0}};
+            tick_count <= 4'd0;
+        end else begin
+            tick_count <= tick_count + 4'd1;
+            for (entry = 0; entry < 32; entry = entry + 1) begin
+                if (w_valid && w_source == entry[4:0]) begin
+                    synced[entry] <= w_synced;
+                    expected[entry*12 +: 12] <= w_expected;
+                    stored[entry*8 +: 8] <= w_stored;
+                    lost[entry*8 +: 8] <= w_lost;
+                    starts[entry*8 +: 8] <= w_starts;
+                    ends[entry*8 +: 8] <= w_ends;
+                    open_flag[entry] <= w_open;
+                    discard_flag[entry] <= w_discard;
+                end
+
+                if (w_valid && w_source == entry[4:0] && w_change)
+                    gap_age[entry*16 +: 16] <= 16'd0;
+                else if (tick && age_running[entry] && gap_age[entry*16 +: 16] != 16'hffff)
+                    gap_age[entry*16 +: 16] <= gap_age[entry*16 +: 16] + 16'd1;
+
+                if (w_valid && w_source == entry[4:0] && w_change)
+                    release_flag[entry] <= 1'b0;
+                else if (release_valid && release_source == entry[4:0])
+                    release_flag[entry] <= 1'b1;
+
+                if (w_valid && w_source == entry[4:0] && w_abort) begin
+                    abort_pending[entry] <= 1'b1;
+                    abort_first[entry*12 +: 12] <= w_first;
+                end else if (abort_issue && abort_pick == entry[4:0]) begin
+                    abort_pending[entry] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Move the drain scan on when the source has nothing to do, straight to
+    // a source that the predictor has just released
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            scan <= 5'd0;
+        else if (judge_valid || d_act || d_stay)
+            scan <= scan;
+        else if (release_valid)
+            scan <= release_source;
+        else
+            scan <= scan + 5'd1;
+    end
+
+    // Lane command
+    always @* begin
+        command_valid = judge_valid;
+        command_lane = judge_lane;
+        command_pop = j_forward | j_store;
+        command_store = j_store;
+        command_slot = free_slot;
+        command_length = j_length;
+        command_start = judge_start;
+        command_source = judge_source;
+        command_index = judge_sequence[2:0];
+    end
+
+    assign drain_valid = d_send | d_free;
+    assign drain_send = d_send;
+    assign drain_source = scan;
+    assign drain_index = d_expected[2:0];
+    assign pending_source = scan;
+    assign pending_index = d_expected[2:0];
+
+    assign issue_valid = (judge_valid & j_forward) | abort_issue | d_send;
+    assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
+    assign abort_valid = abort_issue;
+    assign abort_source = abort_pick;
+    assign abort_sequence = abort_first[abort_pick*12 +: 12];
+
+    assign handoff_valid = d_handoff;
+    assign handoff_source = scan;
+    assign handoff_expected = d_expected;
+    assign handoff_missing = d_missing;
+
+    assign write_valid = w_valid;
+    assign write_source = w_source;
+    assign write_change = w_change;
+
+    // Top counter events 0 to 10 and 12
+    wire judge_lost = judge_valid & (j_lost_count != 12'd0);
+    wire drain_lost = ~judge_valid & (d_lost_count != 12'd0);
+
+    assign events[0]  = judge_valid & ev_forward;
+    assign events[1]  = judge_valid & ev_stored;
+    assign events[2]  = ev_sent;
+    assign events[3]  = judge_valid & ev_duplicate;
+    assign events[4]  = judge_valid & ev_beyond;
+    assign events[5]  = judge_valid & ev_unsynced;
+    assign events[6]  = judge_valid & ev_full;
+    assign events[7]  = judge_lost | drain_lost;
+    assign events[8]  = ev_timeout;
+    assign events[9]  = abort_issue;
+    assign events[10] = (judge_valid & ev_judge_stranded) | ev_drain_stranded;
+    assign event_report = judge_valid & ev_report;
+    assign lost_amount = judge_valid ? j_lost_count : d_lost_count;
+
+endmodule

@@ -1,0 +1,41 @@
+// Packet range of a source window
+
+module frx_top_window (
+    input  wire [7:0] stored,
+    input  wire [7:0] lost,
+    input  wire [7:0] ends,
+    output wire       known_gap,
+    output wire       lost_in_range,
+    output wire [7:0] missing
+);
+
+    reg [7:0] in_range;
+    reg [7:0] occupied;
+    reg [7:0] above;
+    reg [7:0] missing_bits;
+    integer   position;
+
+    // Walk positions 1 to 7, up to and including the first stored end cell
+    always @* begin
+        in_range = 8'd0;
+        in_range[1] = 1'b1;
+        for (position = 2; position < 8; position = position + 1) begin
+            in_range[position] = in_range[position - 1] & ~(stored[position - 1] & ends[position - 1]);
+        end
+    end
+
+    // Find missing cells and what lies above them
+    always @* begin
+        occupied = (stored | lost) & in_range;
+        missing_bits = ~stored & ~lost & in_range;
+        above = 8'd0;
+        for (position = 6; position >= 0; position = position - 1) begin
+            above[position] = above[position + 1] | occupied[position + 1];
+        end
+    end
+
+    assign known_gap = |(missing_bits & above);
+    assign lost_in_range = |(lost & ~stored & in_range);
+    assign missing = missing_bits;
+
+endmodule
