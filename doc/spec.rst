@@ -284,7 +284,10 @@ All signals are on ``core_clk`` and registered at both ends.
 ``head_valid`` falls in the cycle after the lane's input register captures
 ``head_pop`` or ``head_skip``, and stays low for at least one cycle before the
 next head is presented. The top issues no second command to a lane until it
-has seen that lane's ``head_valid`` low. Beat *b* of a cell holds cell bytes
+has seen that lane's ``head_valid`` low. A presented head can be withdrawn
+when the lane discards its slot (write pointer more than 496 words ahead):
+``head_valid`` then falls without a command, and a command that reaches the
+lane within four cycles of the fall still applies to that head. Beat *b* of a cell holds cell bytes
 16\ *b* to 16\ *b*\ +15, byte *j* of the beat in ``beat_data[8j+7:8j]``.
 
 Top level
