@@ -203,21 +203,38 @@ proc stitch_chain {chain scan_in scan_out} {
         }
     }
 
-    # Drive the output port from the last flop in place of its tie cell
+    # Drive the output port from the last flop in place of its constant
     set out_bterm [$block findBTerm $scan_out]
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
         $out_bterm disconnect
-        if {[llength [$old_net getITerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_unloaded_constant $old_net
     }
     $out_bterm connect $previous
     puts "Chain $scan_in to $scan_out: [llength $chain] flops, last [[lindex $chain end] getName]"
+}
+
+# Remove a net that no longer has a load, with the tie cell or buffers that drove only it
+proc remove_unloaded_constant {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                set next [[$driver findITerm A] getNet]
+            } elseif {![string match sg13g2_tie* $master]} {
+                return
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }

@@ -36,7 +36,7 @@ module frx_top_predictor (
     reg  [2:0]  outstanding;
     reg         all_due;
     reg         stale;
-    reg  [3:0]  result_tag;
+    reg  [4:0]  result_tag;
 
     // Pick the next missing cell of the range
     reg  [2:0]  next_position;
@@ -49,19 +49,40 @@ module frx_top_predictor (
     end
 
     wire issue = busy && (remaining != 8'd0);
-    wire result = result_tag[3];
+    wire result = result_tag[4];
 
     // A cell in slot s reaches the head about ((s - k) mod 64 + 1) x 18 cycles from now
-    reg  [3:0]  due_lane;
     reg  [5:0]  distance;
     reg  [6:0]  slots_away;
-    reg  [11:0] cycles_away;
+    reg  [47:0] cycles_away;
+    reg  [3:0]  found;
     always @* begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             distance = lookup_slot[lane*6 +: 6] - current_slot;
             slots_away = {1'b0, distance} + 7'd1;
-            cycles_away = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
-            due_lane[lane] = lookup_done[lane] && lookup_hit[lane] && ({4'd0, cycles_away} <= cfg_budget);
+            cycles_away[lane*12 +: 12] = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
+            found[lane] = lookup_done[lane] && lookup_hit[lane];
+        end
+    end
+
+    // Register the distance before the budget compare, to keep the slot
+    // counter's path to the due flag within one cycle
+    reg  [47:0] cycles_held;
+    reg  [3:0]  found_held;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycles_held <= 48'd0;
+            found_held <= 4'd0;
+        end else begin
+            cycles_held <= cycles_away;
+            found_held <= found;
+        end
+    end
+
+    reg  [3:0]  due_lane;
+    always @* begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            due_lane[lane] = found_held[lane] && ({4'd0, cycles_held[lane*12 +: 12]} <= cfg_budget);
         end
     end
 
@@ -106,12 +127,12 @@ module frx_top_predictor (
             lookup_valid <= 1'b0;
             lookup_source <= 5'd0;
             lookup_sequence <= 12'd0;
-            result_tag <= 4'd0;
+            result_tag <= 5'd0;
         end else begin
             lookup_valid <= issue;
             lookup_source <= source;
             lookup_sequence <= expected + {9'd0, next_position};
-            result_tag <= {result_tag[2:0], lookup_valid};
+            result_tag <= {result_tag[3:0], lookup_valid};
         end
     end
 

@@ -61,8 +61,21 @@ proc um {value} {
     return [expr {$value / $::units}]
 }
 
+# Area of a Rect or a dbBox, which name their sizes differently
 proc box_area {box} {
-    return [expr {[um [$box dx]] * [um [$box dy]]}]
+    return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# Core area from the die and the flow's margins, because a DEF keeps no core and its rows
+# leave out the cut regions; without margins in the settings, the rows' extent
+proc core_area {} {
+    set block [ord::get_db_block]
+    if {![info exists ::core_margin_x] || ![info exists ::core_margin_y]} {
+        return [box_area [$block getCoreArea]]
+    }
+    set die [$block getDieArea]
+    return [expr {([um [expr {[$die xMax] - [$die xMin]}]] - 2 * $::core_margin_x) *
+                  ([um [expr {[$die yMax] - [$die yMin]}]] - 2 * $::core_margin_y)}]
 }
 
 # Sort instances
@@ -91,7 +104,7 @@ proc utilization {block partitions} {
         set master [$inst getMaster]
         set own [expr {$own + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set free [box_area [$block getCoreArea]]
+    set free [core_area]
     foreach inst $partitions {
         set free [expr {$free - [box_area [$inst getBBox]]}]
     }
@@ -120,7 +133,7 @@ proc start_utilization {def_file partitions} {
         }
     }
     close $channel
-    set free [box_area [[ord::get_db_block] getCoreArea]]
+    set free [core_area]
     foreach inst $partitions {
         set free [expr {$free - [box_area [$inst getBBox]]}]
     }

@@ -34,9 +34,9 @@ set lanes [instances_of frx_lane]
 set bank0 {}
 set bank1 {}
 foreach memory [instances_of RM_IHPSG13_2P_256x32*] {
-    if {[string match $bank0_pattern [$memory getName]]} {
+    if {[regexp $bank0_pattern [$memory getName]]} {
         lappend bank0 $memory
-    } elseif {[string match $bank1_pattern [$memory getName]]} {
+    } elseif {[regexp $bank1_pattern [$memory getName]]} {
         lappend bank1 $memory
     }
 }
@@ -51,10 +51,11 @@ set buffer_master [[lindex $bank0 0] getMaster]
 set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 
-set die_width [expr {4 * $lane_width + 3 * $lane_channel + 2 * $lane_edge}]
+set lane_west [expr {$core_margin_x + $lane_channel}]
+set die_width [expr {$lane_west + 4 * $lane_width + 3 * $lane_channel + $lane_edge}]
 set rows_height [expr {2 * $buffer_height + $buffer_row_channel}]
 set area_height [expr {(4 * $lane_width * $lane_height + $own_area / $target_utilization) / ($die_width - 2 * $core_margin_x) + 2 * $core_margin_y}]
-set least_height [expr {$lane_edge + $lane_height + $min_band_height + $rows_height + $core_margin_y}]
+set least_height [expr {$lane_edge + $lane_height + $min_band_height + $rows_height + $row2_clearance + $core_margin_y}]
 set die_height [expr {max($area_height, $least_height)}]
 set row_height 3.78
 set die_height [expr {ceil(($die_height - 2 * $core_margin_y) / $row_height) * $row_height + 2 * $core_margin_y}]
@@ -69,8 +70,8 @@ proc on_sites {x} {
     return [expr {floor($x / 0.48) * 0.48}]
 }
 
-# Set the lanes in a row along the south edge
-set x $lane_edge
+# Set the lanes in a row along the south edge, lane 0 with a channel of its own for its west pins
+set x $lane_west
 foreach lane $lanes {
     place_macro -macro_name [$lane getName] -location [list $x $lane_edge] -orientation R0 -exact
     $lane setPlacementStatus FIRM
@@ -78,10 +79,10 @@ foreach lane $lanes {
 }
 set lane_top [expr {$lane_edge + $lane_height}]
 
-# Set bank 1 against the north edge with pins south and bank 0 below it with pins north
+# Set bank 1 below the north clearance with pins south and bank 0 below it with pins north
 set row_start [expr {$core_margin_x + 2 * $macro_halo}]
 set row_gap [expr {($buffer_row_end - $row_start - 4 * $buffer_width) / 3.0}]
-set row2_y [expr {$die_height - $core_margin_y - $buffer_height}]
+set row2_y [expr {$die_height - $core_margin_y - $row2_clearance - $buffer_height}]
 set row1_y [expr {$row2_y - $buffer_row_channel - $buffer_height}]
 foreach memories [list $bank0 $bank1] y [list $row1_y $row2_y] orient {MX R0} {
     set x $row_start
@@ -91,6 +92,7 @@ foreach memories [list $bank0 $bank1] y [list $row1_y $row2_y] orient {MX R0} {
         set x [expr {$x + $buffer_width + $row_gap}]
     }
 }
+set row_east [expr {$x - $row_gap}]
 
 # Set the pointer table at the east end of the band, pins north
 set table [lindex $pointer_tables 0]
@@ -99,8 +101,8 @@ place_macro -macro_name [$table getName] \
     -location [list [on_sites [expr {$die_width - $core_margin_x - $table_width}]] [expr {$lane_top + $macro_halo}]] -orientation MX -exact
 $table setPlacementStatus FIRM
 
-# Keep cells off a ring around each block
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Keep cells off a ring around each block, wider beside the SRAMs for their Metal5 stripes
+cut_rows -halo_width_x [expr {max($macro_halo, $memory_reach)}] -halo_width_y $macro_halo
 
 # Give each tie load its own cell, so placement does not buffer constants
 repair_tie_fanout
@@ -109,7 +111,7 @@ foreach tie [instances_of sg13g2_tie*] {
 }
 
 # Place PHY pins under their lane, test and register pins west, egress north in the free corner
-set x $lane_edge
+set x $lane_west
 foreach index {0 1 2 3} {
     set_io_pin_constraint -pin_names [port_names [list rx${index}_data* rx${index}_k* rxclk$index rst_rx${index}_n]] \
         -region bottom:[expr {$x + $macro_halo}]-[expr {$x + $lane_width - $macro_halo}]
@@ -117,8 +119,8 @@ foreach index {0 1 2 3} {
 }
 set_io_pin_constraint -pin_names [port_names {reg_* rst_reg_n scan_* test_mode}] \
     -region left:[expr {$lane_top + $macro_halo}]-[expr {$row1_y - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names {egress_*}] \
-    -region top:[expr {$die_width - $egress_corner}]-[expr {$die_width - 100}]
+set egress_start [expr {max($die_width - $egress_corner, $row_east + 2 * $macro_halo)}]
+set_io_pin_constraint -pin_names [port_names {egress_*}] -region top:$egress_start-[expr {$die_width - 100}]
 set_io_pin_constraint -pin_names [port_names {core_clk rst_core_n}] \
     -region top:[expr {$die_width - 80}]-[expr {$die_width - $core_margin_x}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

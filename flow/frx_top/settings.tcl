@@ -5,32 +5,36 @@ set partition_masters {frx_lane}
 
 # Outline
 set target_utilization 0.50
-set lane_edge          10.0
-set lane_channel       20.0
+set lane_edge          10.08
+set lane_channel       20.16
 set core_margin_x      4.8
 set core_margin_y      7.56
 set min_band_height    120.0
 set buffer_row_end     2900.0
 set buffer_row_channel 70.0
+set row2_clearance     40.0
 set egress_corner      670.0
 set macro_halo         10.0
 
-# Reorder buffer rows by instance name
-set bank0_pattern *bank0*
-set bank1_pattern *bank1*
+# Reorder buffer rows by instance name, as regular expressions that take bank0 and bank[0] alike
+set bank0_pattern {bank\\?\[?0\\?\]?[._]}
+set bank1_pattern {bank\\?\[?1\\?\]?[._]}
 
 # Routing and supply
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+set supply_pin_layer TopMetal2
 
 # Power grid
 set strap_width          3.2
+set strap_spacing        4.0
 set strap_pitch          60.0
-set top_strap_width      4.0
-set top_strap_pitch      40.0
+set top_strap_width      10.0
+set top_strap_pitch      50.0
 set memory_stripe_width  2.0
 set memory_stripe_pitch  10.0
 set memory_stripe_offset 3.0
+set memory_reach         16.0
 
 # Placement
 set place_density 0.60
@@ -44,4 +48,3 @@ set scan_chains {
     {4 reg_clk}
 }
 set scan_band 40.0
-set memory_grid_reach    10.0
