@@ -215,7 +215,8 @@ module frx_top_egress (
 
     // Check that issuers never share a port cycle
     always @(posedge clk) begin
-        assert ({2'd0, forward_valid} + {2'd0, drain_beat_valid} + {2'd0, abort_ready} <= 3'd1) else $error("egress write port collision");
+        if (rst_n)
+            assert ({2'd0, forward_valid} + {2'd0, drain_beat_valid} + {2'd0, abort_ready} <= 3'd1) else $error("egress write port collision");
     end
 
     // Count credit for beats in the FIFO and in flight

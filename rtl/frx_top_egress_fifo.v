@@ -77,7 +77,8 @@ module frx_top_egress_fifo (
 
     // Check the FIFO never overflows
     always @(posedge clk) begin
-        assert (!(write_valid && count == 5'd16)) else $error("egress FIFO written while full");
+        if (rst_n)
+            assert (!(write_valid && count == 5'd16)) else $error("egress FIFO written while full");
     end
 
 endmodule

@@ -104,10 +104,7 @@ module frx_top_merge (
                     advance = 1'b1;
                 end
             end else if (joining[turn]) begin
-                if (!eligible[turn]) begin
-                    drop_join = 1'b1;
-                    advance = 1'b1;
-                end else if (ready[turn] && slot_zero[turn]) begin
+                if (eligible[turn] && ready[turn] && slot_zero[turn]) begin
                     join_now = 1'b1;
                 end else if (late) begin
                     drop_join = 1'b1;
@@ -192,7 +189,7 @@ module frx_top_merge (
                 slot_k <= 6'd0;
                 turn <= 2'd0;
                 member <= starters;
-                joining <= eligible & ~starters;
+                joining <= lane_enable & ~starters;
                 timer <= 9'd0;
                 timer_run <= 1'b1;
             end

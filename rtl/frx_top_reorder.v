@@ -325,9 +325,12 @@ module frx_top_reorder (
 
     // Check the pointers
     always @(posedge clk) begin
-        assert (!(store_valid && pending_full)) else $error("store list full");
-        assert (!(store_valid && !free_map[store_slot])) else $error("buffer slot allocated twice");
-        assert (!(entry_go && sequence_valid)) else $error("buffer read overlap");
+        if (rst_n)
+            assert (!(store_valid && pending_full)) else $error("store list full");
+        if (rst_n)
+            assert (!(store_valid && !free_map[store_slot])) else $error("buffer slot allocated twice");
+        if (rst_n)
+            assert (!(entry_go && sequence_valid)) else $error("buffer read overlap");
     end
 
 endmodule

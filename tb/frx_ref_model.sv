@@ -1,0 +1,320 @@
+// Ordering and egress rules
+
+`timescale 1ns/1ps
+
+package frx_ref_model_pkg;
+  import frx_tb_pkg::*;
+
+  class frx_ref_model;
+
+    // One cell as sent, with what the egress may do with it
+    typedef struct {
+      bit [511:0] data;
+      bit         bad;
+      bit         must;
+      bit         forbid;
+      int         sends;
+      int         delivered;
+      int         slot_number;
+      int         lane;
+    } record_t;
+
+    record_t    records [int][$];
+
+    // Egress state of each source
+    bit         synced   [SOURCES];
+    bit [11:0]  last_seq [SOURCES];
+    bit         open     [SOURCES];
+    longint     open_since [SOURCES];
+
+    // Cell being assembled from beats
+    bit         in_cell;
+    int         beat_index;
+    int         beats_expected;
+    bit [511:0] cell_data;
+    bit         cell_start_flag;
+
+    // Results
+    int         errors;
+    int         cells_delivered;
+    int         aborts;
+    int         beats_taken;
+    int         max_open_wait;
+    int         open_wait_limit;
+    int         verbose;
+    real        delivery_time [$];
+    int         delivery_slot [$];
+    int         abort_source  [$];
+    int         abort_seq     [$];
+    int         cells_by_source [SOURCES];
+    int         lengths_seen [64];
+    bit [31:0]  wait_sources;
+    int         watch_source = -1;
+    real        delivered_at [int];
+
+    function new();
+      errors          = 0;
+      cells_delivered = 0;
+      aborts          = 0;
+      beats_taken     = 0;
+      max_open_wait   = 0;
+      open_wait_limit = 0;
+      verbose         = 0;
+      in_cell         = 0;
+      beat_index      = 0;
+      beats_expected  = 0;
+      cell_data       = '0;
+      cell_start_flag = 0;
+      reset_sources();
+      foreach (cells_by_source[source]) cells_by_source[source] = 0;
+      foreach (lengths_seen[length]) lengths_seen[length] = 0;
+      wait_sources = '1;
+    endfunction
+
+    static function int key_of(bit [4:0] source, bit [11:0] sequence_number);
+      return int'(source) * 4096 + int'(sequence_number);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("BENCH FAIL: model: %s (t=%0t)", text, $realtime);
+    endfunction
+
+    // Forget every source's egress state, as a core reset does
+    function void reset_sources();
+      foreach (synced[source]) begin
+        synced[source]     = 0;
+        last_seq[source]   = '0;
+        open[source]       = 0;
+        open_since[source] = 0;
+      end
+      in_cell = 0;
+      beat_index = 0;
+    endfunction
+
+    // Note a cell put on a lane
+    function void sent(bit [511:0] data, int slot_number, int lane, bit bad, bit must);
+      int key = key_of(data[16:12], data[11:0]);
+      record_t entry;
+      if (records.exists(key)) begin
+        for (int index = 0; index < records[key].size(); index++) begin
+          if (records[key][index].data == data) begin
+            records[key][index].sends++;
+            if (!must) records[key][index].must = 0;
+            return;
+          end
+        end
+      end
+      entry.data        = data;
+      entry.bad         = bad;
+      entry.must        = must && !bad;
+      entry.forbid      = bad;
+      entry.sends       = 1;
+      entry.delivered   = 0;
+      entry.slot_number = slot_number;
+      entry.lane        = lane;
+      records[key].push_back(entry);
+    endfunction
+
+    // Change what is expected of a cell already sent
+    function void set_fate(bit [4:0] source, bit [11:0] sequence_number, bit must, bit forbid);
+      int key = key_of(source, sequence_number);
+      if (!records.exists(key)) return;
+      for (int index = 0; index < records[key].size(); index++) begin
+        records[key][index].must   = must;
+        records[key][index].forbid = forbid;
+      end
+    endfunction
+
+    // Take one beat from the egress
+    function void beat(bit [127:0] data, bit start, bit end_flag, bit [4:0] bytes,
+                       bit error, longint cycle);
+      beats_taken++;
+      if (!in_cell) begin
+        bit [23:0] header = data[23:0];
+        bit [4:0]  source = header[16:12];
+        if (error) begin
+          check_abort(data, start, end_flag, bytes, cycle);
+          return;
+        end
+        in_cell         = 1;
+        beat_index      = 0;
+        cell_data       = '0;
+        cell_start_flag = header[23];
+        beats_expected  = cell_beats(header[22:17]);
+        if (start != header[23])
+          fail($sformatf("source %0d seq %0d: egress_start %0b on beat 0 with header start %0b",
+                         source, header[11:0], start, header[23]));
+        note_wait(source, cycle);
+      end else begin
+        if (start) fail($sformatf("egress_start on beat %0d of a cell", beat_index));
+        if (error) fail($sformatf("egress_error on beat %0d of a cell", beat_index));
+      end
+
+      cell_data[128*beat_index +: 128] = data;
+
+      // Check the flags of this beat against its place in the cell
+      begin
+        bit [5:0] length = cell_data[22:17];
+        bit last = (beat_index == beats_expected - 1);
+        bit want_end = last && (length != 0);
+        int want_bytes = last ? last_bytes(length) : 16;
+        if (end_flag != want_end)
+          fail($sformatf("source %0d seq %0d L %0d beat %0d: egress_end %0b, expected %0b",
+                         cell_data[16:12], cell_data[11:0], length, beat_index, end_flag, want_end));
+        if (bytes != want_bytes)
+          fail($sformatf("source %0d seq %0d L %0d beat %0d: egress_bytes %0d, expected %0d",
+                         cell_data[16:12], cell_data[11:0], length, beat_index, bytes, want_bytes));
+        beat_index++;
+        if (last) begin
+          in_cell = 0;
+          check_cell(cell_data, beats_expected, cycle);
+        end
+      end
+    endfunction
+
+    // Track how long an open packet waits for its next cell
+    function void note_wait(bit [4:0] source, longint cycle);
+      if (open[source]) begin
+        int wait_cycles = int'(cycle - open_since[source]);
+        if (verbose > 0 && source == watch_source)
+          $display("[model] source %0d waited %0d cycles", source, wait_cycles);
+        if (wait_sources[source] && wait_cycles > max_open_wait) max_open_wait = wait_cycles;
+        if (open_wait_limit > 0 && wait_sources[source] && wait_cycles > open_wait_limit)
+          fail($sformatf("source %0d: open packet waited %0d cycles for its next cell, limit %0d",
+                         source, wait_cycles, open_wait_limit));
+      end
+    endfunction
+
+    function void check_abort(bit [127:0] data, bit start, bit end_flag, bit [4:0] bytes,
+                              longint cycle);
+      bit [4:0]  source   = data[16:12];
+      bit [11:0] sequence_number = data[11:0];
+      aborts++;
+      abort_source.push_back(source);
+      abort_seq.push_back(sequence_number);
+      note_wait(source, cycle);
+      if (verbose > 0)
+        $display("[model] abort source %0d seq %0d", source, sequence_number);
+      if (!end_flag || bytes != 8 || start)
+        fail($sformatf("abort beat source %0d: end %0b bytes %0d start %0b",
+                       source, end_flag, bytes, start));
+      if (data[23:17] != 0 || data[127:24] != 0)
+        fail($sformatf("abort beat source %0d: header or fill not zero: %032h", source, data));
+      if (!open[source]) begin
+        fail($sformatf("abort beat for source %0d seq %0d with no open packet", source, sequence_number));
+      end else if (sequence_number != last_seq[source] + 12'd1) begin
+        fail($sformatf("abort beat for source %0d names seq %0d, first lost is %0d",
+                       source, sequence_number, last_seq[source] + 12'd1));
+      end
+      open[source]     = 0;
+      last_seq[source] = sequence_number;
+    endfunction
+
+    function void check_cell(bit [511:0] data, int beats, longint cycle);
+      bit [4:0]  source   = data[16:12];
+      bit [11:0] sequence_number = data[11:0];
+      bit        start    = data[23];
+      bit [5:0]  length   = data[22:17];
+      int        key      = key_of(source, sequence_number);
+      int        valid_bytes = (length == 0) ? 64 : 8 + ((length > 56) ? 56 : int'(length));
+      bit [511:0] mask    = '0;
+      int        found    = -1;
+
+      for (int index = 0; index < valid_bytes; index++) mask[8*index +: 8] = 8'hFF;
+      cells_delivered++;
+      cells_by_source[source]++;
+      lengths_seen[length]++;
+      delivery_time.push_back($realtime);
+
+      // Match the cell with one that was sent
+      if (records.exists(key)) begin
+        for (int index = 0; index < records[key].size(); index++) begin
+          if (((records[key][index].data ^ data) & mask) == 0) begin
+            if (found < 0 || records[key][found].delivered > 0) found = index;
+          end
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("source %0d seq %0d: cell matches nothing that was sent", source, sequence_number));
+        delivery_slot.push_back(-1);
+      end else begin
+        delivery_slot.push_back(records[key][found].slot_number);
+        if (records[key][found].bad)
+          fail($sformatf("source %0d seq %0d: cell sent with a CRC error was delivered",
+                         source, sequence_number));
+        else if (records[key][found].forbid)
+          fail($sformatf("source %0d seq %0d: cell that must be dropped was delivered",
+                         source, sequence_number));
+        if (records[key][found].delivered > 0)
+          fail($sformatf("source %0d seq %0d: cell delivered twice", source, sequence_number));
+        records[key][found].delivered++;
+        delivered_at[key] = $realtime;
+      end
+      if (verbose > 1 || (verbose == 1 && source == watch_source))
+        $display("[model] cell source %0d seq %0d start %0b L %0d t=%0t", source, sequence_number, start, length, $realtime);
+
+      // Per-source order and packet framing
+      if (synced[source]) begin
+        int distance = int'(sequence_number - last_seq[source]) & 12'hFFF;
+        if (distance == 0 || distance >= 2048)
+          fail($sformatf("source %0d: seq %0d after %0d is out of order",
+                         source, sequence_number, last_seq[source]));
+        else if (open[source] && distance != 1)
+          fail($sformatf("source %0d: open packet skipped from seq %0d to %0d without abort",
+                         source, last_seq[source], sequence_number));
+      end
+      if (open[source] && start)
+        fail($sformatf("source %0d seq %0d: start cell inside an open packet", source, sequence_number));
+      if (!open[source] && !start)
+        fail($sformatf("source %0d seq %0d: cell outside a packet", source, sequence_number));
+      synced[source]     = 1;
+      last_seq[source]   = sequence_number;
+      open[source]       = (length == 0);
+      open_since[source] = cycle;
+    endfunction
+
+    // Count what must have arrived and did not
+    function int missing_cells(bit report);
+      int count = 0;
+      foreach (records[key]) for (int index = 0; index < records[key].size(); index++) begin
+        if (records[key][index].must && records[key][index].delivered == 0) begin
+          count++;
+          if (report && count <= 8)
+            $display("BENCH FAIL: model: source %0d seq %0d (slot %0d lane %0d) was never delivered",
+                     key / 4096, key % 4096, records[key][index].slot_number,
+                     records[key][index].lane);
+        end
+      end
+      return count;
+    endfunction
+
+    // Open packets whose next cell was sent and neither delivered nor aborted
+    function int open_packets();
+      int count = 0;
+      foreach (open[source])
+        if (open[source] && records.exists(key_of(5'(source), last_seq[source] + 12'd1))) count++;
+      return count;
+    endfunction
+
+    function int final_check(bit packets_closed);
+      int missing = missing_cells(1);
+      if (missing > 0) begin
+        errors++;
+        $display("BENCH FAIL: model: %0d cells that must arrive were not delivered", missing);
+      end
+      if (in_cell) fail("egress stopped inside a cell");
+      if (packets_closed && open_packets() > 0) begin
+        foreach (open[source])
+          if (open[source] && records.exists(key_of(5'(source), last_seq[source] + 12'd1)))
+            $display("BENCH FAIL: model: source %0d packet open after seq %0d", source, last_seq[source]);
+        fail($sformatf("%0d packets left open", open_packets()));
+      end
+      $display("[model] %0d cells, %0d aborts, %0d beats, longest open wait %0d cycles",
+               cells_delivered, aborts, beats_taken, max_open_wait);
+      return errors;
+    endfunction
+
+  endclass
+
+endpackage

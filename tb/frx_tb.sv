@@ -1,0 +1,1315 @@
+// Lowick-FRX top-level testbench
+
+`timescale 1ns/1ps
+
+module frx_tb;
+  import frx_tb_pkg::*;
+  import frx_ref_model_pkg::*;
+  import frx_tb_traffic_pkg::*;
+
+  // Clocks and resets
+  real  core_period = 7.2727;
+  real  reg_period  = 25.0;
+  real  rx_period [LANES] = '{7.9992, 7.99944, 7.99968, 7.99992};
+  real  rx_phase  [LANES] = '{0.0, 2.1, 4.45, 6.3};
+  bit   rx_run    [LANES] = '{default: 1};
+
+  logic core_clk = 0;
+  logic reg_clk  = 0;
+  logic rxclk [LANES] = '{default: 0};
+
+  logic rst_core_n = 0;
+  logic rst_reg_n  = 0;
+  logic rst_rx_n [LANES] = '{default: 0};
+
+  // Ports of the block
+  logic [31:0]  rx_data [LANES];
+  logic [3:0]   rx_k    [LANES];
+  logic [127:0] egress_data;
+  logic         egress_valid;
+  logic         egress_ready = 0;
+  logic         egress_start;
+  logic         egress_end;
+  logic [4:0]   egress_bytes;
+  logic         egress_error;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [15:0]  reg_wdata;
+  logic         reg_ack;
+  logic [15:0]  reg_rdata;
+  logic [12:0]  scan_out;
+
+  frx_top dut (
+    .rxclk0       (rxclk[0]),
+    .rxclk1       (rxclk[1]),
+    .rxclk2       (rxclk[2]),
+    .rxclk3       (rxclk[3]),
+    .rst_rx0_n    (rst_rx_n[0]),
+    .rst_rx1_n    (rst_rx_n[1]),
+    .rst_rx2_n    (rst_rx_n[2]),
+    .rst_rx3_n    (rst_rx_n[3]),
+    .rx0_data     (rx_data[0]),
+    .rx0_k        (rx_k[0]),
+    .rx1_data     (rx_data[1]),
+    .rx1_k        (rx_k[1]),
+    .rx2_data     (rx_data[2]),
+    .rx2_k        (rx_k[2]),
+    .rx3_data     (rx_data[3]),
+    .rx3_k        (rx_k[3]),
+    .core_clk     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .egress_data  (egress_data),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready),
+    .egress_start (egress_start),
+    .egress_end   (egress_end),
+    .egress_bytes (egress_bytes),
+    .egress_error (egress_error),
+    .reg_clk      (reg_clk),
+    .rst_reg_n    (rst_reg_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (13'd0),
+    .scan_out     (scan_out)
+  );
+
+  frx_tb_phy u_phy0 (.lane(0), .rxclk(rxclk[0]), .data(rx_data[0]), .k(rx_k[0]));
+  frx_tb_phy u_phy1 (.lane(1), .rxclk(rxclk[1]), .data(rx_data[1]), .k(rx_k[1]));
+  frx_tb_phy u_phy2 (.lane(2), .rxclk(rxclk[2]), .data(rx_data[2]), .k(rx_k[2]));
+  frx_tb_phy u_phy3 (.lane(3), .rxclk(rxclk[3]), .data(rx_data[3]), .k(rx_k[3]));
+
+  frx_tb_reg_driver u_reg (
+    .reg_clk   (reg_clk),
+    .rst_reg_n (rst_reg_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  frx_tb_egress_check u_check (
+    .core_clk     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .egress_data  (egress_data),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready),
+    .egress_start (egress_start),
+    .egress_end   (egress_end),
+    .egress_bytes (egress_bytes),
+    .egress_error (egress_error)
+  );
+
+  // Register map
+  localparam bit [7:0] REG_ID          = 8'h00;
+  localparam bit [7:0] REG_CTRL        = 8'h01;
+  localparam bit [7:0] REG_BUDGET      = 8'h02;
+  localparam bit [7:0] REG_GAP_TIMEOUT = 8'h03;
+  localparam bit [7:0] REG_CLEAR       = 8'h04;
+  localparam bit [7:0] REG_STATUS      = 8'h05;
+
+  localparam int LANE_HEADER_ERRORS = 0;
+  localparam int LANE_CELL_ERRORS   = 1;
+  localparam int LANE_IDLE_SLOTS    = 2;
+  localparam int LANE_OVERRUNS      = 3;
+  localparam int LANE_ALIGN_LOSSES  = 4;
+  localparam int LANE_MARKER_LOSSES = 5;
+  localparam int LANE_DISCARDS      = 6;
+  localparam int LANE_GOOD_CELLS    = 7;
+
+  localparam int TOP_FORWARDED    = 0;
+  localparam int TOP_STORED       = 1;
+  localparam int TOP_DRAINED      = 2;
+  localparam int TOP_DUPLICATES   = 3;
+  localparam int TOP_BEYOND       = 4;
+  localparam int TOP_UNSYNCED     = 5;
+  localparam int TOP_BUFFER_FULL  = 6;
+  localparam int TOP_LOST         = 7;
+  localparam int TOP_TIMEOUTS     = 8;
+  localparam int TOP_ABORTS       = 9;
+  localparam int TOP_STRANDED     = 10;
+  localparam int TOP_LOCKSTEP_OUT = 11;
+  localparam int TOP_LOST_REPORTS = 12;
+  localparam int TOP_SKIPPED      = 13;
+
+  // Bench state
+  frx_ref_model  model;
+  frx_tb_traffic traffic;
+  frx_tb_random  ready_rng;
+  string         test_name    = "workload";
+  int            seed         = 1;
+  int            errors       = 0;
+  longint        core_cycle   = 0;
+  int            ready_mode   = 0;
+  int            ready_percent = 100;
+  real           watchdog_us  = 200.0;
+  int            start_words  = 150;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // Core and register clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial forever begin
+    #(reg_period / 2.0);
+    reg_clk = ~reg_clk;
+  end
+
+  // Receive clocks, each with its own period and phase
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rxclk
+    initial begin
+      real next_edge;
+      next_edge = rx_phase[lane];
+      forever begin
+        next_edge = next_edge + rx_period[lane] / 2.0;
+        #(next_edge - $realtime);
+        rxclk[lane] = rx_run[lane] ? ~rxclk[lane] : 1'b0;
+      end
+    end
+  end
+
+  // Egress ready pattern
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    case (ready_mode)
+      READY_HIGH: egress_ready <= 1'b1;
+      READY_LOW:  egress_ready <= 1'b0;
+      default:    egress_ready <= (ready_rng != null) ? ready_rng.chance(ready_percent) : 1'b1;
+    endcase
+  end
+
+  // Egress monitor
+  always @(posedge core_clk) begin
+    if (rst_core_n && egress_valid && egress_ready && model != null)
+      model.beat(egress_data, egress_start, egress_end, egress_bytes, egress_error, core_cycle);
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < watchdog_us * 1000.0) #1000;
+    $display("BENCH FAIL: watchdog expired at %0t in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  // Common tasks
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL: %s (t=%0t)", text, $realtime);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition) fail(text);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_us(real microseconds);
+    #(microseconds * 1000.0);
+  endtask
+
+  // Frame time of lane 0, used to place waits on the frame grid
+  function automatic real frame_ns();
+    return FRAME_WORDS * rx_period[0];
+  endfunction
+
+  // Wait until lane 0 has sent the marker of a frame
+  task automatic wait_frame(int frame);
+    while (phy_frame[0] < frame) @(posedge rxclk[0]);
+  endtask
+
+  // Wait until lane 0 sends a given slot
+  task automatic wait_slot(int slot_number);
+    int frame = slot_number / SLOTS;
+    wait_frame(frame);
+    while (1) begin
+      real slot_time = phy_frame_time[0][frame] + (1 + (slot_number % SLOTS) * SLOT_WORDS) * rx_period[0];
+      if ($realtime >= slot_time) break;
+      #(slot_time - $realtime + 0.001);
+    end
+  endtask
+
+  // Wait until the egress has been quiet for a while
+  task automatic drain(int quiet_cycles = 400, int limit_cycles = 20000);
+    int quiet = 0;
+    int spent = 0;
+    while (quiet < quiet_cycles && spent < limit_cycles) begin
+      @(posedge core_clk);
+      spent++;
+      if (egress_valid) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  function automatic bit [7:0] lane_counter_address(int lane, int index);
+    return 8'(8'h10 + 8 * lane + index);
+  endfunction
+
+  task automatic read_lane_counter(int lane, int index, output int value);
+    bit [15:0] data;
+    u_reg.read(lane_counter_address(lane, index), data);
+    value = data;
+  endtask
+
+  task automatic read_top_counter(int index, output int value);
+    bit [15:0] data;
+    u_reg.read(8'(8'h40 + index), data);
+    value = data;
+  endtask
+
+  task automatic expect_lane_counter(int lane, int index, int low, int high, string name);
+    int value;
+    read_lane_counter(lane, index, value);
+    $display("[tb] lane %0d %s = %0d", lane, name, value);
+    check(value >= low && value <= high,
+          $sformatf("lane %0d counter %0d (%s) is %0d, expected %0d to %0d",
+                    lane, index, name, value, low, high));
+  endtask
+
+  task automatic expect_top_counter(int index, int low, int high, string name);
+    int value;
+    read_top_counter(index, value);
+    $display("[tb] top %s = %0d", name, value);
+    check(value >= low && value <= high,
+          $sformatf("top counter %0d (%s) is %0d, expected %0d to %0d",
+                    index, name, value, low, high));
+  endtask
+
+  task automatic read_status(output bit [15:0] status);
+    u_reg.read(REG_STATUS, status);
+  endtask
+
+  // Wait for the lanes in a mask to be up and in lockstep
+  task automatic wait_lockstep(bit [3:0] lanes, real limit_us, string what);
+    bit [15:0] status = 0;
+    real give_up = $realtime + limit_us * 1000.0;
+    while ($realtime < give_up) begin
+      read_status(status);
+      if ((status[3:0] & lanes) == lanes && (status[7:4] & lanes) == lanes) break;
+      wait_us(0.5);
+    end
+    check((status[3:0] & lanes) == lanes && (status[7:4] & lanes) == lanes,
+          $sformatf("%s: STATUS 0x%04h, lanes 0x%0h not up and in lockstep after %0.1f us",
+                    what, status, lanes, limit_us));
+  endtask
+
+  // Release resets after a start with all of them asserted
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_reg_n  = 0;
+    foreach (rst_rx_n[lane]) rst_rx_n[lane] = 0;
+    #60;
+    foreach (rst_rx_n[lane]) rst_rx_n[lane] = 1;
+    #90.3;
+    rst_reg_n  = 1;
+    #20.1;
+    rst_core_n = 1;
+    $display("[tb] resets released at %0t", $realtime);
+  endtask
+
+  // Place each lane's first marker, with skew in words
+  task automatic set_skew(int skew0, int skew1, int skew2, int skew3);
+    phy_start_words[0] = start_words + skew0;
+    phy_start_words[1] = start_words + skew1;
+    phy_start_words[2] = start_words + skew2;
+    phy_start_words[3] = start_words + skew3;
+  endtask
+
+  // Count cells delivered in a time window, by their beat 0
+  function automatic int cells_between(real from_ns, real to_ns);
+    int count = 0;
+    foreach (model.delivery_time[index])
+      if (model.delivery_time[index] >= from_ns && model.delivery_time[index] < to_ns) count++;
+    return count;
+  endfunction
+
+  // Print every counter
+  task automatic dump_counters();
+    int value;
+    string text = "[tb] lane counters:";
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 8; index++) begin
+        read_lane_counter(lane, index, value);
+        text = {text, $sformatf(" %0d", value)};
+      end
+    $display("%s", text);
+    text = "[tb] top counters:";
+    for (int index = 0; index <= TOP_SKIPPED; index++) begin
+      read_top_counter(index, value);
+      text = {text, $sformatf(" %0d", value)};
+    end
+    $display("%s", text);
+  endtask
+
+  // Counters that must stay at zero when nothing is lost
+  task automatic expect_no_drops(string what);
+    int value;
+    int lane_drops [4] = '{LANE_HEADER_ERRORS, LANE_CELL_ERRORS, LANE_OVERRUNS, LANE_DISCARDS};
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_drops[index]) begin
+        read_lane_counter(lane, lane_drops[index], value);
+        check(value == 0, $sformatf("%s: lane %0d counter %0d is %0d, expected 0",
+                                    what, lane, lane_drops[index], value));
+      end
+    end
+    for (int index = TOP_DUPLICATES; index <= TOP_SKIPPED; index++) begin
+      read_top_counter(index, value);
+      check(value == 0, $sformatf("%s: top counter %0d is %0d, expected 0", what, index, value));
+    end
+  endtask
+
+  // Runs
+
+  // Put one cell of given fields into a lane's slot
+  function automatic bit [511:0] place(int slot_number, int lane, int source, bit start,
+                                       int length, int sequence_number, fault_t fault = FAULT_NONE,
+                                       bit must = 1);
+    bit [511:0] data = traffic.exact_cell(source, start, length, sequence_number);
+    traffic.put(slot_number, lane, data, fault, must);
+    return data;
+  endfunction
+
+  // Send a copy of a cell already sent
+  function automatic void place_copy(int slot_number, int lane, bit [511:0] data);
+    slot_t entry;
+    entry.has_cell  = 1;
+    entry.fault = FAULT_NONE;
+    entry.data  = data;
+    lane_plan[lane][slot_number] = entry;
+    model.sent(data, slot_number, lane, 0, 0);
+  endfunction
+
+  // Cells a lane was given without a fault
+  function automatic int planned_good(int lane);
+    int count = 0;
+    slot_t plan [int] = lane_plan[lane];
+    foreach (plan[slot_number])
+      if (plan[slot_number].has_cell && plan[slot_number].fault == FAULT_NONE) count++;
+    return count;
+  endfunction
+
+  task automatic write_reg(bit [7:0] address, bit [15:0] value);
+    u_reg.write(address, value);
+  endtask
+
+  // Wait for the configuration to reach the core side
+  task automatic wait_config(real limit_us = 5.0);
+    bit [15:0] status = 0;
+    real give_up = $realtime + limit_us * 1000.0;
+    do begin
+      read_status(status);
+    end while (!status[8] && $realtime < give_up);
+    check(status[8], $sformatf("STATUS 0x%04h: configuration not applied", status));
+  endtask
+
+  task automatic finish_traffic(bit packets_closed = 1, int quiet_cycles = 400);
+    drain(quiet_cycles);
+    if (model.verbose > 0) dump_counters();
+    void'(model.final_check(packets_closed));
+  endtask
+
+  // 1: full load on four lanes, throughput figure
+  task automatic run_workload();
+    int   frames = 5;
+    real  window_start = 0.0;
+    real  window_ns;
+    int   in_window;
+    int   forwarded, drained;
+    real  gbps;
+    watchdog_us = 150.0;
+    phy_offset = '{0, 1, 2, 3};
+    traffic.fill(0, frames * SLOTS);
+    void'(traffic.close_packets(frames * SLOTS));
+    set_skew(0, 5, 11, 17);
+    power_up();
+    $display("[tb] workload: %0d frames at full load, 32 sources", frames);
+    wait_frame(frames);
+    finish_traffic();
+
+    // Measure over three whole frames from the first cell of frame 1
+    window_start = 1.0e12;
+    foreach (model.delivery_slot[index])
+      if (model.delivery_slot[index] >= SLOTS && model.delivery_time[index] < window_start)
+        window_start = model.delivery_time[index];
+    window_ns = 3 * frame_ns();
+    in_window = cells_between(window_start, window_start + window_ns);
+    for (int frame = 0; frame < frames; frame++) begin
+      int count = 0;
+      real first = 1.0e12, last = 0.0;
+      foreach (model.delivery_slot[index])
+        if (model.delivery_slot[index] / SLOTS == frame) begin
+          count++;
+          if (model.delivery_time[index] < first) first = model.delivery_time[index];
+          if (model.delivery_time[index] > last) last = model.delivery_time[index];
+        end
+      $display("[tb] frame %0d: %0d cells from %0.1f to %0.1f ns", frame, count, first, last);
+    end
+    gbps = in_window * 512.0 / window_ns;
+    $display("[tb] %0d cells in %0.1f ns from %0.1f ns", in_window, window_ns, window_start);
+    $display("FIGURE egress_gbps %0.3f", gbps);
+    check(gbps >= 15.9, $sformatf("egress rate %0.3f Gb/s is below 15.9", gbps));
+
+    // Every cell arrived, nothing was dropped
+    expect_no_drops("workload");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_lane_counter(lane, LANE_GOOD_CELLS, planned_good(lane), planned_good(lane), "good cells");
+    read_top_counter(TOP_FORWARDED, forwarded);
+    read_top_counter(TOP_DRAINED, drained);
+    $display("[tb] forwarded %0d, from reorder buffer %0d", forwarded, drained);
+    check(forwarded + drained == model.cells_delivered,
+          $sformatf("forwarded %0d + drained %0d differ from %0d cells delivered",
+                    forwarded, drained, model.cells_delivered));
+    expect_top_counter(TOP_STORED, drained, drained, "stored");
+  endtask
+
+  // 2: deskew, a lane falling out of lockstep and rejoining, a start with skew
+  task automatic run_deskew();
+    int rejoin_frame = 6;
+    int reset_frame  = 8;
+    int reset_slot;
+    bit [15:0] status;
+    watchdog_us = 150.0;
+    phy_offset = '{2, 0, 3, 1};
+
+    // Lane 3 carries no cells while it is out of lockstep
+    traffic.fill(0, 2 * SLOTS);
+    traffic.fill(2 * SLOTS, (rejoin_frame - 2) * SLOTS, 0, 1, 4'b0111);
+    traffic.fill(rejoin_frame * SLOTS, 2 * SLOTS);
+    reset_slot = traffic.close_packets(reset_frame * SLOTS) + 16;
+    traffic.must_from_slot = (reset_frame + 1) * SLOTS;
+    traffic.fill((reset_frame + 1) * SLOTS, SLOTS);
+    void'(traffic.close_packets((reset_frame + 2) * SLOTS));
+    set_skew(0, 2, 4, 6);
+    power_up();
+
+    // Make lanes 1 and 2 1.0 and 1.5 us late by stopping their clocks
+    wait_slot(10);
+    $display("[tb] deskew: lanes 1 and 2 made 1.0 and 1.5 us late");
+    rx_run[1] = 0;
+    rx_run[2] = 0;
+    wait_us(1.0);
+    rx_run[1] = 1;
+    wait_us(0.5);
+    rx_run[2] = 1;
+    wait_frame(1);
+    wait_lockstep(4'b1111, 1.0, "skewed lanes");
+    wait_frame(2);
+    expect_no_drops("skewed lanes");
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+
+    // Make lane 3 2.5 us later than lane 2 by stopping its clock
+    wait_slot(2 * SLOTS + 8);
+    $display("[tb] deskew: stopping rxclk3 for 4.0 us");
+    rx_run[3] = 0;
+    wait_us(4.0);
+    rx_run[3] = 1;
+    wait_us(3.0);
+    read_status(status);
+    $display("[tb] STATUS 0x%04h after the late lane", status);
+    check(status[7:4] == 4'b0111, $sformatf("STATUS 0x%04h: lane 3 still in lockstep", status));
+    expect_top_counter(TOP_LOCKSTEP_OUT, 1, 1, "lanes leaving lockstep");
+
+    // Realign lane 3 to lane 0, now the earliest, so it joins at slot 0
+    wait_slot((rejoin_frame - 2) * SLOTS + 8);
+    phy_resync_ref[3] = 0;
+    phy_resync_ns[3]  = 0.0;
+    phy_resync[3]     = 1;
+    $display("[tb] deskew: lane 3 realigns at frame %0d", rejoin_frame);
+    wait_frame(rejoin_frame + 1);
+    wait_lockstep(4'b1111, 1.0, "rejoin");
+    wait_frame(reset_frame);
+    expect_top_counter(TOP_LOCKSTEP_OUT, 1, 1, "lanes leaving lockstep");
+    for (int lane = 0; lane < 3; lane++) expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards");
+
+    // Restart the merge by a core reset, lanes at 0, 1.0, 1.5 and 0 us
+    wait_slot(reset_slot);
+    $display("[tb] deskew: core reset, merge starts with lanes 1.0 and 1.5 us apart");
+    @(posedge reg_clk);
+    #1 rst_core_n = 0;
+    model.reset_sources();
+    repeat (4) @(posedge reg_clk);
+    #1 rst_core_n = 1;
+    wait_frame(reset_frame + 1);
+    wait_lockstep(4'b1111, 3.0, "start with skewed lanes");
+    wait_frame(reset_frame + 2);
+    finish_traffic();
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep after the core reset");
+  endtask
+
+  // 2b: power-up with lanes 1.0 and 1.5 us apart
+  task automatic run_deskew_start();
+    watchdog_us = 60.0;
+    phy_offset = '{1, 2, 3, 0};
+    traffic.fill(0, 2 * SLOTS);
+    void'(traffic.close_packets(2 * SLOTS));
+    set_skew(0, 125, 188, 63);
+    power_up();
+    $display("[tb] deskew_start: first markers at 0, 1.0, 1.5 and 0.5 us");
+    wait_frame(1);
+    wait_lockstep(4'b1111, 1.0, "start with skewed lanes");
+    wait_frame(2);
+    finish_traffic();
+    expect_no_drops("start with skewed lanes");
+  endtask
+
+  // 3: idle slots, CRC errors, duplicates and a cell beyond the window
+  task automatic run_errors();
+    int header_errors [LANES] = '{default: 0};
+    int cell_errors   [LANES] = '{default: 0};
+    int good_cells    [LANES] = '{default: 0};
+    int idle_planned  [LANES];
+    int last_slot = 3 * SLOTS + 16;
+    bit [511:0] copy_first, copy_second;
+    watchdog_us = 120.0;
+    phy_offset = '{1, 3, 0, 2};
+    traffic.source_count = 24;
+
+    // One case per source 24 to 31, eight slots each
+    for (int case_index = 0; case_index < 8; case_index++) begin
+      int source = 24 + case_index;
+      int base   = 2 + 8 * case_index;
+      fault_t faults [5] = '{default: FAULT_NONE};
+      bit send [5] = '{default: 1};
+      int lane;
+      case (case_index)
+        0: faults[1] = FAULT_CELL;
+        1: faults[2] = FAULT_CELL;
+        2: faults[4] = FAULT_CELL;
+        3: faults[2] = FAULT_HEADER;
+        4: faults[4] = FAULT_HEADER;
+        5: faults[1] = FAULT_HEADER;
+        6: faults[2] = FAULT_KFLAG;
+        default: ;
+      endcase
+      lane = case_index % 4;
+      if (case_index == 0) copy_first = place(base, lane, source, 1, 20, 0);
+      else void'(place(base, lane, source, 1, 20, 0));
+      if (case_index == 7) begin
+        // Cells 1, 3, 4 and then 12, eight ahead of the gap at 2
+        void'(place(base + 1, (lane + 1) % 4, source, 1, 0, 1));
+        void'(place(base + 2, (lane + 2) % 4, source, 0, 0, 3, FAULT_NONE, 0));
+        void'(place(base + 3, (lane + 3) % 4, source, 0, 0, 4, FAULT_NONE, 0));
+        void'(place(base + 4, lane, source, 0, 0, 12, FAULT_NONE, 0));
+        model.set_fate(5'(source), 12'd3, 0, 1);
+        model.set_fate(5'(source), 12'd4, 0, 1);
+        model.set_fate(5'(source), 12'd12, 0, 1);
+      end else begin
+        // Packet A, cells 1 to 4, whose cells ahead of the fault must arrive
+        int fault_cell = 5;
+        for (int position = 4; position >= 1; position--) if (faults[position] != FAULT_NONE) fault_cell = position;
+        for (int position = 1; position <= 4; position++) begin
+          int cell_lane = (lane + position) % 4;
+          void'(place(base + position, cell_lane, source, position == 1, (position == 4) ? 33 : 0, position,
+                      faults[position], position < fault_cell));
+          if (faults[position] == FAULT_HEADER) header_errors[cell_lane]++;
+          else if (faults[position] != FAULT_NONE) cell_errors[cell_lane]++;
+        end
+        // A packet that loses its start must never show
+        if (faults[1] != FAULT_NONE)
+          for (int position = 2; position <= 4; position++) model.set_fate(5'(source), 12'(position), 0, 1);
+        if (case_index == 2) copy_second = lane_plan[(lane + 1) % 4][base + 1].data;
+      end
+
+      // Packet B, cells 5 and 6, must arrive except after a lost first cell header
+      void'(place(base + 5, (lane + 1) % 4, source, 1, 0, 5, FAULT_NONE, case_index != 5));
+      void'(place(base + 6, (lane + 2) % 4, source, 0, 7, 6, FAULT_NONE, case_index != 5));
+    end
+
+    // Two duplicates of cells already delivered
+    place_copy(100, 1, copy_first);
+    place_copy(110, 2, copy_second);
+
+    // Background traffic on sources 0 to 23 with idle slots
+    traffic.fill(0, 3 * SLOTS, 15);
+    void'(traffic.close_packets(3 * SLOTS));
+    for (int lane = 0; lane < LANES; lane++) begin
+      good_cells[lane] = planned_good(lane);
+      idle_planned[lane] = traffic.idle_slots(lane, 0, last_slot);
+    end
+
+    set_skew(0, 3, 6, 9);
+    power_up();
+    $display("[tb] errors: faults on sources 24 to 31");
+    wait_frame(3);
+    $display("[tb] errors: waiting for the gap timeouts");
+    wait_us(16.0);
+    finish_traffic(1, 600);
+
+    // Lane counters
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, LANE_HEADER_ERRORS, header_errors[lane], header_errors[lane], "header CRC errors");
+      expect_lane_counter(lane, LANE_CELL_ERRORS, cell_errors[lane], cell_errors[lane], "cell CRC errors");
+      expect_lane_counter(lane, LANE_GOOD_CELLS, good_cells[lane], good_cells[lane], "good cells");
+      expect_lane_counter(lane, LANE_IDLE_SLOTS, idle_planned[lane], idle_planned[lane] + 4 * SLOTS, "idle slots");
+      expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns");
+      expect_lane_counter(lane, LANE_ALIGN_LOSSES, 0, 0, "alignment losses");
+      expect_lane_counter(lane, LANE_MARKER_LOSSES, 0, 0, "marker losses");
+      expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards");
+    end
+
+    // Top counters, case by case
+    expect_top_counter(TOP_DUPLICATES, 2, 2, "duplicates");
+    expect_top_counter(TOP_BEYOND, 1, 1, "beyond the window");
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized");
+    expect_top_counter(TOP_BUFFER_FULL, 0, 0, "buffer full");
+    expect_top_counter(TOP_LOST, 8, 8, "cells declared lost");
+    expect_top_counter(TOP_TIMEOUTS, 3, 3, "gap timeouts");
+    expect_top_counter(TOP_ABORTS, 6, 6, "abort beats");
+    expect_top_counter(TOP_STRANDED, 11, 16, "stranded");
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+    expect_top_counter(TOP_LOST_REPORTS, 4, 4, "lost-cell reports");
+    check(model.aborts == 6, $sformatf("%0d abort beats seen, expected 6", model.aborts));
+  endtask
+
+  // 4: out-of-order cells, a full reorder buffer and gap timeouts
+  task automatic run_reorder();
+    int order0 [8] = '{0, 2, 1, 4, 3, 5, 7, 6};
+    int order1 [4] = '{2, 3, 4, 1};
+    int order2 [6] = '{1, 4, 2, 6, 3, 5};
+    int slot_number;
+    int first_seq [SOURCES];
+    int stored, drained, forwarded;
+    watchdog_us = 120.0;
+    phy_offset = '{0, 2, 1, 3};
+
+    // Synchronize every source with a one-cell packet
+    for (int source = 0; source < SOURCES; source++)
+      void'(place(source / 4, source % 4, source, 1, 12, 0));
+
+    // Source 0: one packet out of order
+    for (int index = 0; index < 8; index++)
+      void'(place(10 + index, index % 4, 0, order0[index] == 0, (order0[index] == 7) ? 40 : 0,
+                  1 + order0[index]));
+    // Source 1: start arrives last, after the rest of its packet
+    for (int index = 0; index < 4; index++)
+      void'(place(10 + index, (index + 1) % 4, 1, order1[index] == 1, (order1[index] == 4) ? 3 : 0,
+                  order1[index]));
+    // Source 2: another packet out of order
+    for (int index = 0; index < 6; index++)
+      void'(place(10 + index, (index + 2) % 4, 2, order2[index] == 1, (order2[index] == 6) ? 56 : 0,
+                  order2[index]));
+    // Source 3: cell 3 never comes, so the gap timeout ends the packet
+    void'(place(20, 3, 3, 1, 0, 1));
+    void'(place(21, 3, 3, 0, 0, 2));
+    void'(place(23, 3, 3, 0, 9, 4, FAULT_NONE, 0));
+    model.set_fate(5'd3, 12'd4, 0, 1);
+    void'(place(24, 3, 3, 1, 0, 5));
+    void'(place(25, 3, 3, 0, 30, 6));
+
+    // Every source: cells 1 to 7 of an 8-cell packet, then its start
+    foreach (first_seq[source]) first_seq[source] = (source == 0) ? 9 : (source == 1) ? 5 : (source < 4) ? 7 : 1;
+    slot_number = SLOTS;
+    for (int position = 1; position < 8; position++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        int index = (position - 1) * SOURCES + source;
+        void'(place(SLOTS + index / 4, index % 4, source, 0, (position == 7) ? 17 : 0,
+                    first_seq[source] + position, FAULT_NONE, position <= 4));
+        if (position > 4) model.set_fate(5'(source), 12'(first_seq[source] + position), 0, 1);
+      end
+    end
+    for (int source = 0; source < SOURCES; source++)
+      void'(place(SLOTS + 56 + source / 4, source % 4, source, 1, 0, first_seq[source]));
+
+    set_skew(0, 2, 4, 6);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+    $display("[tb] reorder: out-of-order packets on sources 0 to 3");
+    wait_slot(50);
+    write_reg(REG_GAP_TIMEOUT, 16'h0080);
+    expect_top_counter(TOP_TIMEOUTS, 1, 1, "gap timeouts");
+    $display("[tb] reorder: 224 cells behind 32 missing starts");
+    wait_slot(2 * SLOTS + 8);
+    expect_top_counter(TOP_BUFFER_FULL, 96, 96, "buffer full");
+    write_reg(REG_GAP_TIMEOUT, 16'h0020);
+    wait_us(10.0);
+    finish_traffic(1, 600);
+
+    // A start that meets a full egress FIFO is stored too, so allow for those
+    read_top_counter(TOP_STORED, stored);
+    read_top_counter(TOP_DRAINED, drained);
+    read_top_counter(TOP_FORWARDED, forwarded);
+    $display("[tb] stored %0d, sent from the reorder buffer %0d, forwarded %0d", stored, drained, forwarded);
+    check(stored >= 139 && stored <= 139 + SOURCES, $sformatf("%0d cells stored, expected 139 to 171", stored));
+    check(drained == stored - 1, $sformatf("%0d cells sent from the reorder buffer, expected %0d",
+                                           drained, stored - 1));
+    check(forwarded + drained == model.cells_delivered,
+          $sformatf("forwarded %0d + drained %0d differ from %0d cells delivered",
+                    forwarded, drained, model.cells_delivered));
+    expect_top_counter(TOP_BUFFER_FULL, 96, 96, "buffer full");
+    expect_top_counter(TOP_ABORTS, 33, 33, "abort beats");
+    expect_top_counter(TOP_STRANDED, 1, 1, "stranded");
+    expect_top_counter(TOP_TIMEOUTS, 33, 97, "gap timeouts");
+    expect_top_counter(TOP_LOST, 33, 97, "cells declared lost");
+    expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates");
+    expect_top_counter(TOP_BEYOND, 0, 0, "beyond the window");
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized");
+    foreach (first_seq[source]) begin
+      int aborted = 0;
+      foreach (model.abort_source[index])
+        if (model.abort_source[index] == source && model.abort_seq[index] == first_seq[source] + 5)
+          aborted++;
+      check(aborted == 1, $sformatf("source %0d: %0d aborts naming seq %0d", source, aborted,
+                                    first_seq[source] + 5));
+    end
+  endtask
+
+  // 5: random and stalled egress_ready at full load
+  task automatic run_backpressure();
+    int stored_before, beyond_before, delivered_before, burst_cells;
+    int stored_after, beyond_after;
+    watchdog_us = 160.0;
+    phy_offset = '{3, 2, 1, 0};
+
+    // Frame 0: full load, ready 93% of cycles
+    traffic.active_count = 4;
+    traffic.fill(0, SLOTS);
+    // Frame 1: one source alone at full load while ready is low
+    for (int index = 0; index < 40; index++)
+      void'(place(SLOTS + 8 + index / 4, index % 4, 5, index == 0, (index == 39) ? 50 : 0,
+                  traffic.next_seq[5] + index, FAULT_NONE, 0));
+    traffic.next_seq[5] += 40;
+    traffic.fill(SLOTS, 32, 100);
+    traffic.fill(SLOTS + 32, SLOTS - 32, 0, 0);
+    // Frames 2 and 3: full load through a 20 us stall
+    traffic.fill(2 * SLOTS, 2 * SLOTS, 0, 0);
+    traffic.fill_idle(4 * SLOTS, SLOTS);
+    // Start every source eight ahead, so that cells still missing from the stall close at once
+    foreach (traffic.remaining[source]) begin
+      traffic.remaining[source] = 0;
+      traffic.next_seq[source] += 8;
+    end
+    traffic.must_from_slot = 5 * SLOTS;
+    traffic.fill(5 * SLOTS, SLOTS, 30, 1);
+    void'(traffic.close_packets(6 * SLOTS));
+
+    for (int lane = 0; lane < LANES && model.verbose > 0; lane++) begin
+      slot_t plan [int] = lane_plan[lane];
+      foreach (plan[slot_number])
+        if (plan[slot_number].has_cell && plan[slot_number].data[16:12] == model.watch_source)
+          $display("[tb] plan slot %0d lane %0d: start %0b L %0d seq %0d", slot_number, lane,
+                   plan[slot_number].data[23], plan[slot_number].data[22:17], plan[slot_number].data[11:0]);
+    end
+    set_skew(0, 4, 8, 12);
+    ready_percent = 93;
+    ready_mode = READY_RANDOM;
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0020);
+    $display("[tb] backpressure: egress_ready high in 93%% of cycles");
+    wait_frame(1);
+    wait_slot(SLOTS + 4);
+    ready_mode = READY_LOW;
+    read_top_counter(TOP_STORED, stored_before);
+    read_top_counter(TOP_BEYOND, beyond_before);
+    delivered_before = model.cells_by_source[5];
+    $display("[tb] backpressure: source 5 alone, egress_ready low");
+    wait_slot(SLOTS + 22);
+    ready_mode = READY_HIGH;
+    wait_slot(SLOTS + 30);
+    read_top_counter(TOP_STORED, stored_after);
+    read_top_counter(TOP_BEYOND, beyond_after);
+    burst_cells = model.cells_by_source[5] - delivered_before;
+    $display("[tb] source 5: %0d cells left, %0d stored, %0d beyond the window", burst_cells,
+             stored_after - stored_before, beyond_after - beyond_before);
+    check(stored_after - stored_before == 8,
+          $sformatf("source 5: %0d cells stored, expected 8", stored_after - stored_before));
+    check(burst_cells > 8 && burst_cells + beyond_after - beyond_before == 40,
+          $sformatf("source 5: %0d delivered and %0d beyond the window of 40",
+                    burst_cells, beyond_after - beyond_before));
+
+    // 20 us with egress_ready low at full load
+    wait_slot(2 * SLOTS + 4);
+    $display("[tb] backpressure: egress_ready low for 20 us");
+    ready_mode = READY_LOW;
+    wait_us(20.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 93;
+    $display("[tb] backpressure: egress_ready random again");
+    wait_frame(6);
+    wait_us(5.0);
+    finish_traffic(1, 600);
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized");
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+  endtask
+
+  // 6: underrun predictor and budget
+  task automatic run_predictor();
+    int base;
+    int seq24, seq25;
+    int value;
+    watchdog_us = 120.0;
+    phy_offset = '{1, 1, 2, 2};
+
+    // Frame 0: 32 sources, 8-cell packets, one cell each in turn
+    for (int index = 0; index < SLOTS * LANES; index++) begin
+      int source = index % SOURCES;
+      int position   = index / SOURCES;
+      void'(place(index / 4, index % 4, source, position == 0, (position == 7) ? 1 + index % 56 : 0, position));
+    end
+    foreach (traffic.next_seq[source]) traffic.next_seq[source] = 8;
+
+    // Frame 1: lane 3 1.0 us late, background with idle slots
+    base  = SLOTS + 20;
+    seq24 = 8;
+    seq25 = 8;
+    // Packet P is seq24 to +3, and Q is +4 to +6 with +5 sent 20 slots late
+    void'(place(base, 0, 24, 0, 0, seq24 + 1));
+    void'(place(base, 1, 24, 0, 30, seq24 + 3));
+    void'(place(base, 2, 24, 0, 20, seq24 + 6));
+    void'(place(base, 3, 24, 1, 0, seq24));
+    void'(place(base + 3, 0, 24, 0, 0, seq24 + 2));
+    void'(place(base + 4, 1, 24, 1, 0, seq24 + 4));
+    void'(place(base + 24, 0, 24, 0, 0, seq24 + 5));
+    // Source 25: cell 2 of 5 four slots late, within the budget
+    void'(place(base + 6, 0, 25, 0, 0, seq25 + 1));
+    void'(place(base + 6, 1, 25, 0, 0, seq25 + 3));
+    void'(place(base + 6, 2, 25, 0, 44, seq25 + 4));
+    void'(place(base + 6, 3, 25, 1, 0, seq25));
+    void'(place(base + 10, 1, 25, 0, 0, seq25 + 2));
+    traffic.source_count = 24;
+    traffic.fill(SLOTS, SLOTS, 20);
+    void'(traffic.close_packets(2 * SLOTS));
+
+    set_skew(0, 1, 2, 3);
+    power_up();
+    $display("[tb] predictor: 32 sources, 8-cell packets, one cell each");
+    wait_slot(SLOTS + 1);
+    expect_top_counter(TOP_BUFFER_FULL, 0, 0, "buffer full");
+
+    // Budget of 8 slots, lane 3 made 1.0 us late
+    write_reg(REG_BUDGET, 16'd144);
+    wait_slot(SLOTS + 4);
+    $display("[tb] predictor: lane 3 1.0 us late, budget 144 cycles");
+    rx_run[3] = 0;
+    wait_us(1.0);
+    rx_run[3] = 1;
+    model.open_wait_limit = 144 + 64;
+    model.wait_sources = 32'h0300_0000;
+    model.max_open_wait = 0;
+    wait_frame(2);
+    finish_traffic(1, 600);
+    $display("[tb] longest wait of an open packet %0d cycles, limit %0d", model.max_open_wait,
+             model.open_wait_limit);
+    expect_top_counter(TOP_BUFFER_FULL, 0, 0, "buffer full");
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+    expect_top_counter(TOP_ABORTS, 0, 0, "abort beats");
+    expect_top_counter(TOP_STRANDED, 0, 0, "stranded");
+    read_top_counter(TOP_STORED, value);
+    check(value >= 5, $sformatf("only %0d cells stored, the held packets did not wait", value));
+
+    // Q waits for its late cell to come within the budget, P does not wait for Q
+    begin
+      int  key_p = frx_ref_model::key_of(5'd24, 12'(seq24));
+      int  key_p_end = frx_ref_model::key_of(5'd24, 12'(seq24 + 3));
+      int  key_q = frx_ref_model::key_of(5'd24, 12'(seq24 + 4));
+      if (model.delivered_at.exists(key_p) && model.delivered_at.exists(key_p_end) &&
+          model.delivered_at.exists(key_q)) begin
+        real p_time = model.delivered_at[key_p_end] - model.delivered_at[key_p];
+        real q_hold = model.delivered_at[key_q] - model.delivered_at[key_p_end];
+        $display("[tb] packet P took %0.1f ns, Q started %0.1f ns after P ended", p_time, q_hold);
+        check(p_time < 8 * SLOT_WORDS * rx_period[0],
+              $sformatf("packet P took %0.1f ns, it waited for packet Q", p_time));
+        check(q_hold > 10 * SLOT_WORDS * rx_period[0],
+              $sformatf("packet Q started %0.1f ns after P, before its late cell was due", q_hold));
+      end
+    end
+  endtask
+
+  // 7: last-cell lengths
+  task automatic run_lengths();
+    int lengths [10] = '{1, 8, 9, 24, 25, 40, 41, 56, 57, 63};
+    watchdog_us = 80.0;
+    phy_offset = '{0, 3, 2, 1};
+    foreach (lengths[index]) traffic.length_list.push_back(lengths[index]);
+    traffic.min_cells = 1;
+    traffic.max_cells = 3;
+    traffic.fill(0, 2 * SLOTS);
+    void'(traffic.close_packets(2 * SLOTS));
+    set_skew(0, 7, 3, 9);
+    ready_percent = 90;
+    ready_mode = READY_RANDOM;
+    power_up();
+    $display("[tb] lengths: L = 1, 8, 9, 24, 25, 40, 41, 56, 57, 63");
+    wait_frame(2);
+    finish_traffic();
+    foreach (lengths[index]) begin
+      $display("[tb] L %0d: %0d cells", lengths[index], model.lengths_seen[lengths[index]]);
+      check(model.lengths_seen[lengths[index]] > 0, $sformatf("no cell with L %0d", lengths[index]));
+    end
+    expect_no_drops("lengths");
+  endtask
+
+  // 8: each reset alone, all together, and resets during configuration transfers
+  task automatic run_resets();
+    int unsynced;
+    bit [15:0] value;
+    watchdog_us = 200.0;
+    phy_offset = '{1, 0, 2, 3};
+    for (int source = 0; source < SOURCES; source++)
+      traffic.next_seq[source] = (source < 16) ? 12'd2985 : 12'd4080;
+    traffic.must_from_slot = 5 * SLOTS;
+    traffic.active_count = 4;
+    traffic.fill(0, 6 * SLOTS, 10);
+    void'(traffic.close_packets(6 * SLOTS));
+    set_skew(30, 0, 32, 34);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+    wait_frame(0);
+
+    // Receive reset of lane 1, four rxclk1 cycles
+    wait_slot(30);
+    $display("[tb] resets: rst_rx1_n low for 4 cycles");
+    @(posedge rxclk[1]);
+    #0.5 rst_rx_n[1] = 0;
+    repeat (4) @(posedge rxclk[1]);
+    #0.5 rst_rx_n[1] = 1;
+
+    // Register reset, 4 reg_clk cycles, with an access in the first cycle after
+    wait_slot(40);
+    write_reg(REG_BUDGET, 16'h0123);
+    $display("[tb] resets: rst_reg_n low for 4 cycles, with a request raised inside it");
+    @(posedge reg_clk);
+    #1 rst_reg_n = 0;
+    fork
+      begin
+        bit [15:0] ignored;
+        @(posedge reg_clk);
+        u_reg.read(REG_ID, ignored);
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        #1 rst_reg_n = 1;
+      end
+    join
+    u_reg.expect_read(REG_BUDGET, 16'h0400, 16'hFFFF, "BUDGET after register reset");
+    u_reg.expect_read(REG_ID, 16'h4658, 16'hFFFF, "ID after register reset");
+    wait_config();
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+
+    // Core reset, 4 reg_clk cycles, with sequences near 3000 and 4095
+    wait_slot(SLOTS + 20);
+    $display("[tb] resets: rst_core_n low for 4 reg_clk cycles, sequences %0d and %0d",
+             model.last_seq[0], model.last_seq[16]);
+    @(posedge reg_clk);
+    #1 rst_core_n = 0;
+    model.reset_sources();
+    repeat (4) @(posedge reg_clk);
+    #1 rst_core_n = 1;
+    u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0010, 16'hFFFF, "GAP_TIMEOUT after core reset");
+    wait_config();
+    wait_lockstep(4'b1111, 12.0, "after core reset");
+    wait_slot(3 * SLOTS + 10);
+    read_top_counter(TOP_UNSYNCED, unsynced);
+    $display("[tb] cells dropped ahead of their source's synchronization: %0d", unsynced);
+    check(unsynced > 0, "no cell counted as unsynchronized after the core reset");
+
+    // All resets together
+    wait_slot(3 * SLOTS + 20);
+    $display("[tb] resets: all together for 4 reg_clk cycles");
+    @(posedge reg_clk);
+    #1;
+    rst_core_n = 0;
+    rst_reg_n  = 0;
+    foreach (rst_rx_n[lane]) rst_rx_n[lane] = 0;
+    model.reset_sources();
+    repeat (4) @(posedge reg_clk);
+    #1;
+    rst_core_n = 1;
+    rst_reg_n  = 1;
+    foreach (rst_rx_n[lane]) rst_rx_n[lane] = 1;
+    u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL after all resets");
+    u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT after all resets");
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+    wait_frame(6);
+    finish_traffic(1, 600);
+    wait_lockstep(4'b1111, 1.0, "after all resets");
+
+    // Hold the core in reset, where counters and STATUS read 0
+    $display("[tb] resets: rst_core_n held for 2 us");
+    @(posedge reg_clk);
+    #1 rst_core_n = 0;
+    model.reset_sources();
+    wait_us(0.5);
+    u_reg.expect_read(REG_STATUS, 16'h0000, 16'hFFFF, "STATUS in core reset");
+    u_reg.expect_read(lane_counter_address(0, LANE_IDLE_SLOTS), 16'h0000, 16'hFFFF,
+                      "lane 0 idle slots in core reset");
+    u_reg.expect_read(8'h40 + TOP_FORWARDED, 16'h0000, 16'hFFFF, "forwarded in core reset");
+    write_reg(REG_CLEAR, 16'h0001);
+    u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL in core reset");
+    wait_us(1.0);
+    #1 rst_core_n = 1;
+    wait_config();
+    wait_lockstep(4'b1111, 12.0, "after the long core reset");
+
+    // Core reset landing in each reg_clk cycle of a configuration transfer
+    for (int offset = 0; offset < 10; offset++) begin
+      bit [15:0] written = (offset % 2) ? 16'h00F1 : 16'h00E1;
+      fork
+        write_reg(REG_CTRL, written);
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge reg_clk);
+          #1 rst_core_n = 0;
+          repeat (4) @(posedge reg_clk);
+          #1 rst_core_n = 1;
+        end
+      join
+      u_reg.expect_read(REG_CTRL, written, 16'hFFFF, $sformatf("CTRL, core reset at cycle %0d", offset));
+      wait_config();
+    end
+
+    // Register reset landing in each reg_clk cycle of a configuration transfer
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        write_reg(REG_BUDGET, 16'h0155);
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge reg_clk);
+          #1 rst_reg_n = 0;
+          repeat (4) @(posedge reg_clk);
+          #1 rst_reg_n = 1;
+        end
+      join
+      u_reg.expect_read(REG_BUDGET, 16'h0400, 16'hFFFF,
+                        $sformatf("BUDGET, register reset at cycle %0d", offset));
+      wait_config();
+    end
+
+    // A register reset brings lane 1 back through the default configuration
+    write_reg(REG_CTRL, 16'h00D1);
+    wait_us(0.5);
+    read_status(value);
+    check(value[5] == 0, $sformatf("STATUS 0x%04h: disabled lane 1 still in lockstep", value));
+    @(posedge reg_clk);
+    #1 rst_reg_n = 0;
+    repeat (4) @(posedge reg_clk);
+    #1 rst_reg_n = 1;
+    wait_lockstep(4'b1111, 10.0, "default configuration after register reset");
+  endtask
+
+  // 9: a stopped receive clock
+  task automatic run_rxclk_stop();
+    bit [15:0] status;
+    watchdog_us = 120.0;
+    phy_offset = '{2, 1, 0, 3};
+    traffic.must_from_slot = 3 * SLOTS;
+    traffic.active_count = 4;
+    traffic.fill(0, 4 * SLOTS, 10);
+    void'(traffic.close_packets(4 * SLOTS));
+    set_skew(30, 32, 0, 34);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+    wait_frame(1);
+    wait_lockstep(4'b1111, 1.0, "start");
+
+    // Stop rxclk2 with its receive reset held, as a PHY that lost its clock does
+    wait_slot(SLOTS + 10);
+    $display("[tb] rxclk_stop: rxclk2 stopped");
+    rx_run[2] = 0;
+    #20 rst_rx_n[2] = 0;
+    wait_us(1.5);
+    read_status(status);
+    $display("[tb] STATUS 0x%04h with rxclk2 stopped", status);
+    check(status[2] == 0, $sformatf("STATUS 0x%04h: lane 2 reads up with its clock stopped", status));
+    check(status[6] == 0, $sformatf("STATUS 0x%04h: lane 2 in lockstep with its clock stopped", status));
+    check(status[3:0] == 4'b1011 && status[7:4] == 4'b1011,
+          $sformatf("STATUS 0x%04h: other lanes left", status));
+    wait_us(1.5);
+    read_status(status);
+    check(status[2] == 0, $sformatf("STATUS 0x%04h: lane 2 up while stopped", status));
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 1, "lanes leaving lockstep");
+
+    // Restart it and release its reset
+    rx_run[2] = 1;
+    phy_resync_ref[2] = 0;
+    phy_resync_ns[2]  = (phy_start_words[2] - phy_start_words[0]) * rx_period[0];
+    phy_resync_ahead[2] = 1;
+    phy_resync[2]     = 1;
+    $display("[tb] rxclk_stop: rxclk2 restarted");
+    repeat (8) @(posedge rxclk[2]);
+    #0.5 rst_rx_n[2] = 1;
+    if (model.verbose > 0)
+      for (int frame = 1; frame <= 3; frame++)
+        $display("[tb] frame %0d: lane 0 at %0.1f, lane 2 at %0.1f", frame, phy_frame_time[0][frame],
+                 phy_frame_time[2].exists(frame) ? phy_frame_time[2][frame] : -1.0);
+    while (model.verbose > 0 && phy_frame[0] < 4) begin
+      read_status(status);
+      $display("[tb] STATUS 0x%04h at %0t", status, $realtime);
+      wait_us(0.4);
+    end
+    wait_frame(3);
+    wait_lockstep(4'b1111, 0.5, "rejoin");
+    wait_frame(4);
+    finish_traffic(1, 600);
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 1, "lanes leaving lockstep");
+  endtask
+
+  // 10: every register and counter
+  task automatic run_registers();
+    int value;
+    int previous;
+    int idle_planned;
+    real clear_time;
+    bit [7:0] unmapped [10] = '{8'h06, 8'h07, 8'h0F, 8'h30, 8'h3F, 8'h4E, 8'h4F, 8'h50, 8'h80, 8'hFF};
+    bit [15:0] patterns [4] = '{16'hFFFF, 16'h0000, 16'hA5C3, 16'h5A3C};
+    bit [15:0] data;
+    watchdog_us = 100.0;
+    phy_offset = '{3, 0, 1, 2};
+    traffic.fill(0, SLOTS, 10);
+    void'(traffic.close_packets(SLOTS));
+    set_skew(30, 32, 0, 34);
+    power_up();
+
+    // Defaults
+    $display("[tb] registers: defaults");
+    u_reg.expect_read(REG_ID, 16'h4658, 16'hFFFF, "ID");
+    u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL");
+    u_reg.expect_read(REG_BUDGET, 16'h0400, 16'hFFFF, "BUDGET");
+    u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT");
+    u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR");
+    wait_config();
+    u_reg.expect_read(REG_STATUS, 16'h0100, 16'hFE00, "STATUS reserved bits");
+
+    // Read and write patterns that leave the traffic alone
+    $display("[tb] registers: read and write");
+    foreach (patterns[index]) begin
+      write_reg(REG_BUDGET, patterns[index]);
+      write_reg(REG_GAP_TIMEOUT, ~patterns[index]);
+      u_reg.expect_read(REG_BUDGET, patterns[index], 16'hFFFF, "BUDGET");
+      u_reg.expect_read(REG_GAP_TIMEOUT, ~patterns[index], 16'hFFFF, "GAP_TIMEOUT");
+    end
+    write_reg(REG_BUDGET, 16'h0400);
+    write_reg(REG_GAP_TIMEOUT, 16'h0080);
+    write_reg(REG_ID, 16'h1234);
+    u_reg.expect_read(REG_ID, 16'h4658, 16'hFFFF, "ID after a write");
+    write_reg(REG_STATUS, 16'h0000);
+    write_reg(REG_CLEAR, 16'h0000);
+    u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR");
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[index]) begin
+      write_reg(unmapped[index], 16'hFFFF);
+      u_reg.expect_read(unmapped[index], 16'h0000, 16'hFFFF, $sformatf("unmapped 0x%02h", unmapped[index]));
+    end
+    u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL after unmapped writes");
+    u_reg.expect_read(REG_BUDGET, 16'h0400, 16'hFFFF, "BUDGET after unmapped writes");
+    u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT after unmapped writes");
+    wait_config();
+
+    // Counters after one frame of traffic
+    wait_lockstep(4'b1111, 12.0, "registers");
+    wait_frame(1);
+    drain();
+    $display("[tb] registers: counters");
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_planned = traffic.idle_slots(lane, 0, SLOTS - 1);
+      expect_lane_counter(lane, LANE_GOOD_CELLS, planned_good(lane), planned_good(lane), "good cells");
+      expect_lane_counter(lane, LANE_IDLE_SLOTS, idle_planned, 3 * SLOTS, "idle slots");
+      for (int index = 0; index < 8; index++)
+        if (index != LANE_GOOD_CELLS && index != LANE_IDLE_SLOTS)
+          expect_lane_counter(lane, index, 0, 0, $sformatf("counter %0d", index));
+    end
+    expect_top_counter(TOP_FORWARDED, 1, model.cells_delivered, "forwarded");
+    for (int index = TOP_DUPLICATES; index <= TOP_SKIPPED; index++)
+      expect_top_counter(index, 0, 0, $sformatf("counter %0d", index));
+
+    // Counters ignore writes
+    read_lane_counter(0, LANE_GOOD_CELLS, previous);
+    write_reg(lane_counter_address(0, LANE_GOOD_CELLS), 16'h0000);
+    write_reg(8'h40, 16'h0000);
+    expect_lane_counter(0, LANE_GOOD_CELLS, previous, previous, "good cells after a write");
+    expect_top_counter(TOP_FORWARDED, 1, model.cells_delivered, "forwarded after a write");
+
+    // COUNTER_CLEAR with bit 0 clear does nothing, with bit 0 set clears all
+    write_reg(REG_CLEAR, 16'hFFFE);
+    expect_lane_counter(0, LANE_GOOD_CELLS, previous, previous, "good cells after writing 0xFFFE");
+    clear_time = $realtime;
+    write_reg(REG_CLEAR, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int elapsed;
+      expect_lane_counter(lane, LANE_GOOD_CELLS, 0, 0, "good cells after clear");
+      elapsed = int'(($realtime - clear_time) / (SLOT_WORDS * rx_period[lane])) + 2;
+      expect_lane_counter(lane, LANE_IDLE_SLOTS, 0, elapsed, "idle slots after clear");
+    end
+    expect_top_counter(TOP_FORWARDED, 0, 0, "forwarded after clear");
+    expect_top_counter(TOP_DRAINED, 0, 0, "drained after clear");
+    u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR after a clear");
+    void'(model.final_check(1));
+
+    // CTRL keeps only its defined bits
+    $display("[tb] registers: CTRL");
+    foreach (patterns[index]) begin
+      write_reg(REG_CTRL, patterns[index]);
+      u_reg.expect_read(REG_CTRL, patterns[index] & 16'h00F1, 16'hFFFF, "CTRL");
+    end
+    write_reg(REG_CTRL, 16'h00F1);
+    wait_lockstep(4'b1111, 12.0, "all lanes enabled again");
+
+    // One lane disabled and enabled again, rejoining at slot 0
+    write_reg(REG_CTRL, 16'h00B1);
+    wait_us(0.5);
+    read_status(data);
+    check(data[6] == 0 && data[7:4] == 4'b1011,
+          $sformatf("STATUS 0x%04h with lane 2 disabled", data));
+    write_reg(REG_CTRL, 16'h00F1);
+    wait_lockstep(4'b1111, 10.0, "lane 2 enabled again");
+  endtask
+
+  // Run selection and verdict
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    foreach (phy_period[lane]) phy_period[lane] = rx_period[lane];
+    void'($value$plusargs("seed=%d", seed));
+    model     = new();
+    void'($value$plusargs("verbose=%d", model.verbose));
+    void'($value$plusargs("watch=%d", model.watch_source));
+    traffic   = new(model, 64'(seed) * 64'h2545F4914F6CDD1D + 64'd17);
+    ready_rng = new(64'(seed) + 64'd99);
+    $display("[tb] test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+
+    if (crc_self_test() != 0) fail("CRC check values are wrong");
+
+    case (test_name)
+      "workload":     run_workload();
+      "deskew":       run_deskew();
+      "deskew_start": run_deskew_start();
+      "errors":       run_errors();
+      "reorder":      run_reorder();
+      "backpressure": run_backpressure();
+      "predictor":    run_predictor();
+      "lengths":      run_lengths();
+      "resets":       run_resets();
+      "rxclk_stop":   run_rxclk_stop();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    errors += model.errors + u_reg.errors + u_check.errors;
+    if (errors == 0) begin
+      $display("[tb] test %s finished at %0t", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
