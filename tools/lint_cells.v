@@ -1,0 +1,9 @@
+// Kit cells that the RTL instantiates, as ports for lint
+
+module sg13g2_slgcp_1 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+endmodule
