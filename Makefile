@@ -1,0 +1,193 @@
+# Lowick-FRX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+BUILD := build
+SYNTH := $(BUILD)/synth
+
+# Read the source lists from the design descriptions
+json_words = $(shell python3 -c "import json; d = json.load(open('$(1)')); print(' '.join($(2)))")
+TOP_RTL := $(call json_words,design.json,d['files'])
+LANE_RTL := $(call json_words,designs/frx_lane.json,d['files'])
+BENCH_TOP := $(call json_words,design.json,[d['bench']['top']])
+BENCH_FILES := $(call json_words,design.json,d['bench']['files'])
+BENCH_TESTS := $(call json_words,design.json,[p.split('=', 1)[1] for p in d['bench']['plusargs']])
+SRAM_MODELS := $(wildcard tb/models/*.v)
+
+include tools/tools.mk
+
+# Stages of the layout flow
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+place: lane-place $(if $(wildcard flow/frx_top/place.tcl),top-place)
+else
+place check-floorplan:
+	@echo "make: flow/flow.mk is missing, so there is no layout flow"
+	@exit 1
+endif
+
+# Protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "make: model/model.mk is missing, so there are no protocol models"
+	@exit 1
+endif
+
+# What the layout flow hands on
+LANE_PLACE_TARGET ?= lane-place
+LANE_BUILD ?= $(BUILD)/flow/frx_lane
+TOP_BUILD ?= $(BUILD)/flow/frx_top
+LANE_PLACED_DEF ?= $(LANE_BUILD)/5_stitch.def
+LANE_PLACED_NETLIST ?= $(BUILD)/ci/frx_lane_placed.v
+LAYOUT_TARGET ?= layout
+FLOORPLAN_CHECK_TARGET ?= check-floorplan
+
+# Checks that CI runs from the bench's sign-off; mutants join once the bench passes
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: synth lint bench model place early equivalence ci signoff clean FORCE
+.PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan
+
+# Record the content of a stage's inputs
+# The stamp is rewritten only when a hash differs, so a stage reruns when its
+# inputs change and not when they are only touched or checked out again.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH)/frx_lane.v $(SYNTH)/frx_top.v
+
+$(SYNTH)/frx_lane.inputs: FORCE
+	$(call content_stamp,$(LANE_RTL) constraints/frx_lane.sdc tools/synth.tcl tools/tools.mk)
+
+$(SYNTH)/frx_lane.v: $(SYNTH)/frx_lane.inputs
+	@echo "synth: frx_lane"
+	@rm -rf $(SYNTH)/frx_lane.stages
+	$(call synthesize,frx_lane,constraints/frx_lane.sdc,$@,$(SYNTH)/frx_lane.stages,-,$(LANE_RTL),$(SYNTH)/frx_lane.log)
+	@grep -h "FLOW-040" $(SYNTH)/frx_lane.log
+
+$(SYNTH)/frx_top.inputs: FORCE
+	$(call content_stamp,$(TOP_RTL) constraints/frx_top.sdc tools/synth.tcl tools/tools.mk)
+
+# The lane is a hardened block, so the top is built with the lane as a black box.
+$(SYNTH)/frx_top.v: $(SYNTH)/frx_top.inputs
+	@echo "synth: frx_top with frx_lane as a black box"
+	@rm -rf $(SYNTH)/frx_top.stages
+	$(call synthesize,frx_top,constraints/frx_top.sdc,$@,$(SYNTH)/frx_top.stages,frx_lane,$(TOP_RTL),$(SYNTH)/frx_top.log)
+	@grep -h "FLOW-040" $(SYNTH)/frx_top.log
+
+# Lint
+lint: $(BUILD)/lint/frx_top.done
+
+$(BUILD)/lint/frx_top.inputs: FORCE
+	$(call content_stamp,$(TOP_RTL) tools/lint_cells.v tools/tools.mk)
+
+$(BUILD)/lint/frx_top.done: $(BUILD)/lint/frx_top.inputs
+	@echo "lint: frx_top and its lanes"
+	$(call lint_rtl,frx_top,$(TOP_RTL),$(BUILD)/lint/frx_top.log)
+	@touch $@
+
+# Testbench on the RTL
+BENCH := $(BUILD)/bench
+BENCH_SEED ?= 1
+
+bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS)))
+
+$(BENCH)/files.inputs: FORCE
+	$(call content_stamp,$(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) tools/tools.mk)
+
+$(BENCH)/files.f: $(BENCH)/files.inputs
+	@printf '%s\n' -Itb $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) > $@
+
+$(BENCH)/%.pass: $(BENCH)/files.f
+	@echo "bench: $* (seed $(BENCH_SEED))"
+	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH)/$*.log)
+	@touch $@
+
+# Write the placed lane as a netlist
+define netlist_script
+read_lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def $(LANE_PLACED_DEF)
+write_verilog $(BUILD)/ci/frx_lane_placed.v
+endef
+export netlist_script
+
+$(BUILD)/ci/frx_lane_placed.v: $(LANE_PLACED_DEF)
+	@echo "netlist: $(LANE_PLACED_DEF)"
+	@mkdir -p $(@D)
+	@echo "$$netlist_script" > $(BUILD)/ci/frx_lane_placed.tcl
+	$(PNR) $(PNR_FLAGS) $(BUILD)/ci/frx_lane_placed.tcl > $(BUILD)/ci/frx_lane_placed.log 2>&1 || { tail -20 $(BUILD)/ci/frx_lane_placed.log; exit 1; }
+
+# Equivalence of the lane's placed netlist with the RTL
+EQUIV := $(BUILD)/equivalence
+
+equivalence: $(EQUIV)/frx_lane.pass
+
+$(EQUIV)/frx_lane.inputs: $(LANE_PLACED_NETLIST) FORCE
+	$(call content_stamp,$(LANE_PLACED_NETLIST) $(LANE_RTL) $(PROVE_EQUAL_FILES))
+
+$(EQUIV)/frx_lane.pass: $(EQUIV)/frx_lane.inputs
+	@echo "equivalence: $(LANE_PLACED_NETLIST)"
+	@$(call prove_equal,frx_lane,$(LANE_PLACED_NETLIST),$(SYNTH)/frx_lane.stages,$(EQUIV)/frx_lane,core_clk$(comma)rxclk,$(LANE_RTL))
+	@touch $@
+
+comma := ,
+
+# Constraints before routing
+# The lane is judged on its placed DEF where one exists, the top on its netlist.
+LANE_EARLY_VIEW ?= $(LANE_PLACED_DEF)
+
+early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
+	@lane_view=$(LANE_EARLY_VIEW); \
+	if [ ! -f "$$lane_view" ]; then lane_view=$(SYNTH)/frx_lane.v; fi; \
+	echo "early: frx_lane on $$lane_view"; \
+	signoff run signoff/frx_lane.toml --early "$$lane_view" --out $(BUILD)/signoff-early-frx_lane
+	@echo "early: frx_top on $(SYNTH)/frx_top.v"
+	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
+
+# Continuous integration
+ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan
+	@echo "ci: every part passed"
+
+ci-bench:
+	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of frx_top"
+	signoff run signoff/frx_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
+
+ci-place: synth
+	@echo "ci: lane flow through global placement"
+	$(MAKE) $(LANE_PLACE_TARGET)
+
+ci-equivalence: ci-place
+	@echo "ci: placed lane netlist against the RTL"
+	$(MAKE) equivalence
+
+ci-early: ci-place
+	@echo "ci: early sign-off of both levels"
+	$(MAKE) early
+
+ci-floorplan: ci-place
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+# Sign-off of both levels, lane first
+signoff: synth
+	$(MAKE) $(LAYOUT_TARGET)
+	@echo "signoff: frx_lane"
+	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane
+	@echo "signoff: frx_top"
+	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top
+
+clean:
+	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*
+
+FORCE:
