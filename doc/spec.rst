@@ -396,6 +396,9 @@ cycle, and yields to the decision when both would write the same source:
   the FIFO has room for it, its slot is freed and *E* advances.
 * *W* bit 0 set while discarding: a start cell clears the flag; any other
   cell is freed and *E* advances.
+* *W* bit 0 set, a cell that is not a start, with no packet open and not
+  discarding: the packet's start was lost, so the cell is freed as stranded,
+  *E* advances and the discard flag is set.
 * *X* bit 0 set: the cell is declared lost and *E* advances.
 * The gap age exceeds the gap timeout register: the missing cells in front of
   the first stored or lost one (at least one cell) are declared lost. A held
@@ -464,8 +467,12 @@ issue. A forward is issued only when the FIFO has room for the whole cell and
 every beat already in flight. Forwards, drains and abort beats all reach the
 FIFO write port six cycles after issue, which keeps the order of issue.
 Drains and abort beats issue only in cycles with no decision, so a good head
-can wait up to one cycle for the write port. While a source's abort beat
-waits for FIFO room, that source's cells are stored rather than forwarded.
+can wait up to one cycle for the write port. Every issue reserves the write
+port for its beats, and its credit check counts every beat already in the
+FIFO or in flight, including those issued in the same cycle. An abort beat
+waits in a register of its source until the FIFO has room for it, and the
+source sends nothing else until it has been issued, so its cells are stored
+rather than forwarded meanwhile.
 
 An in-order head cell is registered at the top's lane input (cycle 0),
 selected by the merge multiplexer (1), pipelined toward the northeast corner
