@@ -45,7 +45,9 @@ module frx_top_egress (
     input  wire         egress_ready
 );
 
-    integer lane;
+    integer pop_lane;
+
+    integer beat_index;
 
     // Remember what each lane's popped cell is for
     reg  [3:0]  cell_store;
@@ -69,17 +71,17 @@ module frx_top_egress (
             cell_start <= 4'd0;
             beat_count <= 8'd0;
         end else begin
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                if (command_valid && command_pop && command_lane == lane[1:0]) begin
-                    cell_store[lane] <= command_store;
-                    cell_slot[lane*7 +: 7] <= command_slot;
-                    cell_last_beat[lane*2 +: 2] <= command_last ? command_span[5:4] : 2'd3;
-                    cell_end[lane] <= command_last;
-                    cell_bytes[lane*5 +: 5] <= {1'b0, command_span[3:0]} + 5'd1;
-                    cell_start[lane] <= command_start;
-                    beat_count[lane*2 +: 2] <= 2'd0;
-                end else if (beat_valid[lane]) begin
-                    beat_count[lane*2 +: 2] <= beat_count[lane*2 +: 2] + 2'd1;
+            for (pop_lane = 0; pop_lane < 4; pop_lane = pop_lane + 1) begin
+                if (command_valid && command_pop && command_lane == pop_lane[1:0]) begin
+                    cell_store[pop_lane] <= command_store;
+                    cell_slot[pop_lane*7 +: 7] <= command_slot;
+                    cell_last_beat[pop_lane*2 +: 2] <= command_last ? command_span[5:4] : 2'd3;
+                    cell_end[pop_lane] <= command_last;
+                    cell_bytes[pop_lane*5 +: 5] <= {1'b0, command_span[3:0]} + 5'd1;
+                    cell_start[pop_lane] <= command_start;
+                    beat_count[pop_lane*2 +: 2] <= 2'd0;
+                end else if (beat_valid[pop_lane]) begin
+                    beat_count[pop_lane*2 +: 2] <= beat_count[pop_lane*2 +: 2] + 2'd1;
                 end
             end
         end
@@ -89,9 +91,9 @@ module frx_top_egress (
     reg  [1:0] beat_lane;
     always @* begin
         beat_lane = 2'd0;
-        for (lane = 3; lane >= 0; lane = lane - 1) begin
-            if (beat_valid[lane])
-                beat_lane = lane[1:0];
+        for (beat_index = 3; beat_index >= 0; beat_index = beat_index - 1) begin
+            if (beat_valid[beat_index])
+                beat_lane = beat_index[1:0];
         end
     end
 

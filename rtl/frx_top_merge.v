@@ -44,7 +44,10 @@ module frx_top_merge (
     reg         timer_run;
     reg  [3:0]  busy;
     reg  [1:0]  pop_gap;
-    integer     lane;
+    integer lane_a;
+    integer lane_b;
+    integer lane_c;
+    integer lane_d;
 
     wire [3:0] eligible = lane_enable & lane_up & {4{merge_on}};
     wire [3:0] ready = head_valid & ~busy;
@@ -54,9 +57,9 @@ module frx_top_merge (
     reg  [3:0] slot_zero;
     reg  [3:0] slot_match;
     always @* begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            slot_zero[lane] = (head_slot[lane*6 +: 6] == 6'd0);
-            slot_match[lane] = (head_slot[lane*6 +: 6] == slot_k);
+        for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
+            slot_zero[lane_a] = (head_slot[lane_a*6 +: 6] == 6'd0);
+            slot_match[lane_a] = (head_slot[lane_a*6 +: 6] == slot_k);
         end
     end
 
@@ -122,10 +125,10 @@ module frx_top_merge (
     always @* begin
         drop = 1'b0;
         drop_lane = 2'd0;
-        for (lane = 3; lane >= 0; lane = lane - 1) begin
-            if (member[lane] && !eligible[lane]) begin
+        for (lane_b = 3; lane_b >= 0; lane_b = lane_b - 1) begin
+            if (member[lane_b] && !eligible[lane_b]) begin
                 drop = merge_on && !leave;
-                drop_lane = lane[1:0];
+                drop_lane = lane_b[1:0];
             end
         end
     end
@@ -136,10 +139,10 @@ module frx_top_merge (
     always @* begin
         hold = slot_zero & eligible & ({4{slot_k[5] | idle_state}} | joining);
         skip_other = 4'd0;
-        for (lane = 3; lane >= 0; lane = lane - 1) begin
-            if (merge_on && ready[lane] && !member[lane] && !hold[lane]) begin
+        for (lane_c = 3; lane_c >= 0; lane_c = lane_c - 1) begin
+            if (merge_on && ready[lane_c] && !member[lane_c] && !hold[lane_c]) begin
                 skip_other = 4'd0;
-                skip_other[lane] = 1'b1;
+                skip_other[lane_c] = 1'b1;
             end
         end
     end
@@ -147,8 +150,8 @@ module frx_top_merge (
     // Find lanes close behind, to wait for at slot 0
     reg  [3:0] slot_tail;
     always @* begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            slot_tail[lane] = (head_slot[lane*6+4 +: 2] == 2'b11);
+        for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
+            slot_tail[lane_d] = (head_slot[lane_d*6+4 +: 2] == 2'b11);
         end
     end
 

@@ -26,7 +26,9 @@ module frx_top_predictor (
     output wire [4:0]   release_source
 );
 
-    integer lane;
+    integer lane_a;
+
+    integer lane_b;
     integer position;
 
     reg         busy;
@@ -57,11 +59,11 @@ module frx_top_predictor (
     reg  [47:0] cycles_away;
     reg  [3:0]  found;
     always @* begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            distance = lookup_slot[lane*6 +: 6] - current_slot;
+        for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
+            distance = lookup_slot[lane_a*6 +: 6] - current_slot;
             slots_away = {1'b0, distance} + 7'd1;
-            cycles_away[lane*12 +: 12] = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
-            found[lane] = lookup_done[lane] && lookup_hit[lane];
+            cycles_away[lane_a*12 +: 12] = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
+            found[lane_a] = lookup_done[lane_a] && lookup_hit[lane_a];
         end
     end
 
@@ -81,8 +83,8 @@ module frx_top_predictor (
 
     reg  [3:0]  due_lane;
     always @* begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            due_lane[lane] = found_held[lane] && ({4'd0, cycles_held[lane*12 +: 12]} <= cfg_budget);
+        for (lane_b = 0; lane_b < 4; lane_b = lane_b + 1) begin
+            due_lane[lane_b] = found_held[lane_b] && ({4'd0, cycles_held[lane_b*12 +: 12]} <= cfg_budget);
         end
     end
 

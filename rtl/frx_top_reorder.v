@@ -36,7 +36,11 @@ module frx_top_reorder (
     output wire [1:0]   credit_return_beats
 );
 
-    integer position;
+    integer free_position;
+
+    integer pending_position;
+
+    integer clear_position;
 
     // Slot pointer table write, one cycle after the decision
     reg         table_write_valid;
@@ -145,9 +149,9 @@ module frx_top_reorder (
 
     always @* begin
         lowest_next = 7'd0;
-        for (position = 127; position >= 0; position = position - 1) begin
-            if (free_map[position])
-                lowest_next = position[6:0];
+        for (free_position = 127; free_position >= 0; free_position = free_position - 1) begin
+            if (free_map[free_position])
+                lowest_next = free_position[6:0];
         end
     end
 
@@ -182,12 +186,12 @@ module frx_top_reorder (
         pending_free = 2'd0;
         pending_full = 1'b1;
         pending_hit = 1'b0;
-        for (position = 3; position >= 0; position = position - 1) begin
-            if (!pending_valid[position]) begin
-                pending_free = position[1:0];
+        for (pending_position = 3; pending_position >= 0; pending_position = pending_position - 1) begin
+            if (!pending_valid[pending_position]) begin
+                pending_free = pending_position[1:0];
                 pending_full = 1'b0;
             end
-            if (pending_valid[position] && pending_source_list[position*5 +: 5] == pending_source && pending_index_list[position*3 +: 3] == pending_index)
+            if (pending_valid[pending_position] && pending_source_list[pending_position*5 +: 5] == pending_source && pending_index_list[pending_position*3 +: 3] == pending_index)
                 pending_hit = 1'b1;
         end
     end
@@ -201,9 +205,9 @@ module frx_top_reorder (
             pending_index_list <= 12'd0;
             pending_slot_list <= 28'd0;
         end else begin
-            for (position = 0; position < 4; position = position + 1) begin
-                if (store_done && pending_valid[position] && pending_slot_list[position*7 +: 7] == store_write_slot)
-                    pending_valid[position] <= 1'b0;
+            for (clear_position = 0; clear_position < 4; clear_position = clear_position + 1) begin
+                if (store_done && pending_valid[clear_position] && pending_slot_list[clear_position*7 +: 7] == store_write_slot)
+                    pending_valid[clear_position] <= 1'b0;
             end
             if (store_valid) begin
                 pending_valid[pending_free] <= 1'b1;

@@ -13,14 +13,15 @@ module frx_top_window (
     reg [7:0] occupied;
     reg [7:0] above;
     reg [7:0] missing_bits;
-    integer   position;
+    integer position_a;
+    integer position_b;
 
     // Walk positions 1 to 7, up to and including the first stored end cell
     always @* begin
         in_range = 8'd0;
         in_range[1] = 1'b1;
-        for (position = 2; position < 8; position = position + 1) begin
-            in_range[position] = in_range[position - 1] & ~(stored[position - 1] & ends[position - 1]);
+        for (position_a = 2; position_a < 8; position_a = position_a + 1) begin
+            in_range[position_a] = in_range[position_a - 1] & ~(stored[position_a - 1] & ends[position_a - 1]);
         end
     end
 
@@ -29,8 +30,8 @@ module frx_top_window (
         occupied = (stored | lost) & in_range;
         missing_bits = ~stored & ~lost & in_range;
         above = 8'd0;
-        for (position = 6; position >= 0; position = position - 1) begin
-            above[position] = above[position + 1] | occupied[position + 1];
+        for (position_b = 6; position_b >= 0; position_b = position_b - 1) begin
+            above[position_b] = above[position_b + 1] | occupied[position_b + 1];
         end
     end
 

@@ -18,9 +18,11 @@ module frx_tb;
   logic reg_clk  = 0;
   logic rxclk [LANES] = '{default: 0};
 
-  logic rst_core_n = 0;
-  logic rst_reg_n  = 0;
-  logic rst_rx_n [LANES] = '{default: 0};
+  // Start the resets high so that asserting them makes an edge, which a
+  // random start state needs to be cleared
+  logic rst_core_n = 1;
+  logic rst_reg_n  = 1;
+  logic rst_rx_n [LANES] = '{default: 1};
 
   // Ports of the block
   logic [31:0]  rx_data [LANES];
@@ -314,6 +316,7 @@ module frx_tb;
 
   // Release resets after a start with all of them asserted
   task automatic power_up();
+    #1;
     rst_core_n = 0;
     rst_reg_n  = 0;
     foreach (rst_rx_n[lane]) rst_rx_n[lane] = 0;
