@@ -16,16 +16,46 @@ foreach memory $memory_masters {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 
-# Read slow corner timing
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach memory $memory_masters {
-    read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+# Liberty of one corner, by its supply voltage
+proc corner_liberty {directory cell corner} {
+    set supply [dict get {slow 1p08V typ 1p20V fast 1p32V} $corner]
+    set files [glob -nocomplain $directory/${cell}_${corner}_${supply}_*.lib]
+    if {[llength $files] != 1} {
+        error "expected one $corner Liberty file of $cell in $directory, found [llength $files]"
+    }
+    return [lindex $files 0]
 }
 
-# Read hardened partitions
-foreach partition $partition_masters {
-    read_lef $::env(PARTITION_DIR)/$partition/$partition.lef
-    read_liberty $::env(PARTITION_DIR)/$partition/${partition}_slow.lib
+if {![info exists ::timing_corners]} {
+
+    # Read slow corner timing
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach memory $memory_masters {
+        read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+    }
+
+    # Read hardened partitions
+    foreach partition $partition_masters {
+        read_lef $::env(PARTITION_DIR)/$partition/$partition.lef
+        read_liberty $::env(PARTITION_DIR)/$partition/${partition}_slow.lib
+    }
+
+} else {
+
+    # Read each corner that the stage names, before anything else is timed
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+        read_liberty -corner $corner [corner_liberty $kit/sg13g2_stdcell/lib sg13g2_stdcell $corner]
+        foreach memory $memory_masters {
+            read_liberty -corner $corner [corner_liberty $kit/sg13g2_sram/lib $memory $corner]
+        }
+    }
+    foreach partition $partition_masters {
+        read_lef $::env(PARTITION_DIR)/$partition/$partition.lef
+        foreach corner $::timing_corners {
+            read_liberty -corner $corner $::env(PARTITION_DIR)/$partition/${partition}_$corner.lib
+        }
+    }
 }
 
 proc open_stage {name} {
@@ -90,4 +120,119 @@ proc port_names {patterns} {
         lappend names [get_name $port]
     }
     return $names
+}
+
+# Setup and hold at each corner of the session
+proc report_stage_timing {} {
+    foreach corner [corner_names] {
+        foreach {kind check} {max setup min hold} {
+            lassign [corner_slack $corner $kind] worst total failing
+            puts [format "Timing %s %s: worst slack %.3f ns, total negative %.3f ns, %d ends failing" \
+                $corner $check $worst $total $failing]
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Worst slack, total negative slack and failing ends of one corner
+proc corner_slack {corner kind} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        set worst 0.0
+    }
+    return [list $worst $total $failing]
+}
+
+proc corner_names {} {
+    if {[info exists ::timing_corners]} {
+        return $::timing_corners
+    }
+    return {slow}
+}
+
+# Clock insertion and skew at the flops, and each SRAM clock pin against its flops
+# Arrivals are the late ones of the slowest corner and the early ones of the fastest.
+proc report_clock_trees {} {
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set pins [all_registers -clock $name -clock_pins]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set late {}
+        set early {}
+        set own {}
+        foreach pin $pins {
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0
+                || [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            lappend own $pin
+            lappend late [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+        set late [lsort -real $late]
+        set early [lsort -real $early]
+        puts [format "Clock %s: %d flops, late insertion %.3f to %.3f ns (skew %.3f), early %.3f to %.3f ns" \
+            $name [llength $own] [lindex $late 0] [lindex $late end] \
+            [expr {[lindex $late end] - [lindex $late 0]}] [lindex $early 0] [lindex $early end]]
+        foreach corner [corner_names] {
+            report_clock_latency -clock $name -corner $corner -digits 3
+            report_clock_skew -clock $name -corner $corner -digits 3
+        }
+    }
+    foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        report_memory_clock [get_name $memory] A_CLK [get_pins -of_objects $memory -filter "name =~ A_DIN*"] fanin
+        report_memory_clock [get_name $memory] B_CLK [get_pins -of_objects $memory -filter "name =~ B_DOUT*"] fanout
+    }
+}
+
+proc report_memory_clock {memory clock_pin data_pins direction} {
+    if {$direction eq "fanout"} {
+        set ends [get_fanout -from $data_pins -endpoints_only]
+    } else {
+        set ends [get_fanin -to $data_pins -startpoints_only]
+    }
+    set flops {}
+    foreach pin $ends {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $cell ref_name] ne [get_property [get_cells $memory] ref_name]} {
+            lappend flops [get_name $cell]
+        }
+    }
+    set flops [lsort -unique $flops]
+    if {[llength $flops] == 0} {
+        puts "SRAM $memory/$clock_pin: no flops on its $direction"
+        return
+    }
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [get_property [get_pins $flop/CLK] arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $flops]}]
+    set arrival [get_property [get_pins $memory/$clock_pin] arrival_max_rise]
+    puts [format "SRAM %s/%s: late arrival %.3f ns, %d flops on its data %s at %.3f ns mean, offset %+.3f ns" \
+        $memory $clock_pin $arrival [llength $flops] $direction $mean [expr {$arrival - $mean}]]
+}
+
+# Extracted parasitics for every corner of the session
+proc extract_for_timing {spef} {
+    global platform
+    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

@@ -21,6 +21,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
+# The lane is tested where it stands, so the bench also builds the top's table SRAM
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
+
 # Port budgets of the lane
 # The core side is registered at both ends with up to 1,500 um of wire
 # between, and the top keeps 60% of the period on its side of the pin.
@@ -76,6 +81,12 @@ from = ["rst_rx_n", "rst_core_n"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset wrapper passes each reset pin straight to its domain, so the tester controls every reset"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_en", "test_mode"]
+modes = ["shift"]
+reason = "held at 1 by case analysis while the chains shift"
+
 # Crossings in functional use
 [[crossing]]
 scheme = "reset"
@@ -96,8 +107,14 @@ reason = "flush handshake, live flag, link state and event toggles, each a level
 
 [[crossing]]
 scheme = "qualified"
-from = ["*slot_status*"]
+from = ["*slot_status*", "*status_array*"]
 reason = "a slot's status is written before the write pointer that crosses passes the slot, and is read only once the synchronized pointer has passed it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+modes = ["func"]
+reason = "test controls timed from core_clk that also reach the receive side; both are 0 in functional use"
 
 # Scan is added in the layout
 [[inserted]]

@@ -28,9 +28,9 @@ model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
 
 [[macro]]
 name = "frx_lane"
-lef = "$lane/frx_lane.lef"
+lef = "$lane/views/frx_lane.lef"
 gds = "$lane/final.gds"
-lib = { slow = "$lane/frx_lane_slow.lib", typical = "$lane/frx_lane_typ.lib", fast = "$lane/frx_lane_fast.lib" }
+lib = { slow = "$lane/views/frx_lane_slow.lib", typical = "$lane/views/frx_lane_typ.lib", fast = "$lane/views/frx_lane_fast.lib" }
 report = "build/signoff/frx_lane/report.json"
 
 [[mode]]

@@ -1,0 +1,47 @@
+# Lane clock trees
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage 5_stitch
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# Build both trees from their own pins
+# IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+# The skew bound keeps the builder from spending skew on data paths, and
+# leaves room under the 0.5 ns rxclk limit for routing and the SRAM pins.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.2
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_size $clock_cluster_size \
+    -max_skew $clock_max_skew \
+    -apply_ndr none
+report_cts
+
+# Time against the built tree
+# Port budgets count from the mean clock arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+report_clock_trees
+report_stage_timing
+
+# Repair setup first, then hold with margin into the SRAMs
+repair_design
+repair_timing -setup -setup_margin 0.1
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_trees
+report_stage_timing
+
+save_stage 6_cts
