@@ -15,7 +15,7 @@ const
   LANES: 2;
   LOSSES: 1;
 
-  -- Proposed rules, off for the specification as written
+  -- Rules adopted from the first model runs; false shows each counterexample
   STRANDED_AT_FRONT: true;
   ABORT_WAITS: true;
   ISSUE_ORDERED: true;

@@ -2,16 +2,13 @@
 
 MODEL_BUILD ?= build/model
 MODEL_NAMES ?= frx_messages frx_tracker
-MODEL_VARIANTS ?= written
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -O2 -mcx16
 
-# Each model is checked twice: with the rules of the specification as
-# written, and with every proposed rule of its "Proposed rules" group on.
-# A variant passes only on "No error found", so a crash, a time-out or a
+# A model passes only on "No error found", so a crash, a time-out or a
 # missing tool fails the target.
 .PHONY: model
 model:
@@ -20,20 +17,14 @@ model:
 	@mkdir -p $(MODEL_BUILD)
 	@failed=0; \
 	for name in $(MODEL_NAMES); do \
-	  for variant in $(MODEL_VARIANTS); do \
-	    base=$(MODEL_BUILD)/$$name-$$variant; \
-	    echo "model: checking $$name ($$variant rules)"; \
-	    if [ $$variant = proposed ]; then \
-	      sed '/-- Proposed rules/,/^$$/s/: false;/: true;/' model/$$name.m > $$base.m; \
-	    else \
-	      cp model/$$name.m $$base.m; \
-	    fi; \
+	    base=$(MODEL_BUILD)/$$name; \
+	    echo "model: checking $$name"; \
 	    if ! $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck \
-	         --output $$base.c $$base.m; then \
-	      echo "model: $$name $$variant: FAIL (rumur)"; failed=1; continue; \
+	         --output $$base.c model/$$name.m; then \
+	      echo "model: $$name: FAIL (rumur)"; failed=1; continue; \
 	    fi; \
 	    if ! $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; then \
-	      echo "model: $$name $$variant: FAIL (compiler)"; failed=1; continue; \
+	      echo "model: $$name: FAIL (compiler)"; failed=1; continue; \
 	    fi; \
 	    start=$$(date +%s); \
 	    timeout $(MODEL_SECONDS) ./$$base > $$base.log 2>&1; status=$$?; \
@@ -46,8 +37,7 @@ model:
 	      reason=$$(grep -A2 "error trace for" $$base.log | sed -n '3s/^[[:space:]]*//p'); \
 	      [ $$status -eq 124 ] && reason="no result within $(MODEL_SECONDS) s"; \
 	    fi; \
-	    echo "model: $$name $$variant: $$verdict, $${states:-no} states, $$seconds s$${reason:+, $$reason}"; \
+	    echo "model: $$name: $$verdict, $${states:-no} states, $$seconds s$${reason:+, $$reason}"; \
 	    reason=; \
-	  done; \
 	done; \
 	exit $$failed
