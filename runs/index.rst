@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a
+record of its own below. Slacks are at the slow corner (1.08 V, 125 C) for
+setup and the fast corner for hold, unless the row says otherwise. The
+figures of a placed layout rest on the placer's wire estimates and ideal
+clocks. Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - `01 <01_trial_synthesis.rst>`_
+     - lane, top
+     - synthesis
+     - +0.08, +0.004 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - `02 <02_lane_placement.rst>`_
+     - lane
+     - global placement
+     - +0.288
+     - 0
+     - not timed
+     - none (1% of bins over 100%)
+     - 
+     - 0.928
+   * - `03 <03_top_placement.rst>`_
+     - top
+     - global placement
+     - -0.433
+     - -0.754
+     - not timed
+     - none (1% of bins over 100%)
+     - 
+     - 6.917
+   * - `04 <04_models.rst>`_
+     - top rules
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `05 <05_bench.rst>`_
+     - top, lanes
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `06 <06_lane_route.rst>`_
+     - lane
+     - GDS, whole sign-off
+     - +0.078
+     - 0
+     - +0.059
+     - none
+     - 0
+     - 1.028
+   * - `07 <07_mutants_baseline.rst>`_
+     - top
+     - mutants (baseline)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
