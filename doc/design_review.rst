@@ -195,7 +195,7 @@ check that exercises each case.
      - A far-ahead cell moves the window only past missing cells, never past
        stored ones, and is dropped as beyond the window if it still lies
        outside (Sequence tracking).
-     - ``+test=reorder`` with ``egress_ready`` held low, the tracker model
+     - ``+test=backpressure`` (cells 20 to 28), the tracker model
    * - stale ready bit at a packet boundary
      - One ready bit per source, computed for one packet, still reads ready
        after *E* has moved to the next packet's start. That packet is then
@@ -205,3 +205,39 @@ check that exercises each case.
        for and is void once *E* changes. Packets without a known gap are
        released directly (Underrun predictor).
      - ``+test=predictor``, the tracker model
+   * - abort beat without FIFO room
+     - Found by the message and tracker models. With ``egress_ready`` low
+       and the FIFO full, a gap timeout closes a gap in an open packet, and
+       the abort beat has nowhere to go, or lands between the beats of
+       another source's forwarded cell.
+     - serious
+     - The abort beat waits in its source's register until the FIFO has
+       room, the source sends nothing meanwhile, and every issue reserves
+       the write port and counts every beat in flight (Egress).
+     - both models, ``+test=backpressure``
+   * - stored cell stranded at the front
+     - Found by the message model. A single-cell packet is forwarded, the
+       next start fails its header CRC, and the middle cell after it is
+       stored. The timeout declares the start lost with no packet open, and
+       the middle cell stays at *E* with no rule to free it.
+     - serious
+     - A non-start cell at the front with no packet open is freed as
+       stranded and sets the discard flag (Front of window).
+     - the message model, ``+test=errors``
+   * - late lane never rejoining
+     - A lane that lags the others by a few slots after its own reset shows
+       slot 0 while *k* is already past it, so slot 0 is skipped in every
+       frame and the lane never rejoins. Lanes whose first marker comes
+       after the first lane's slot 0 were likewise left out at start.
+     - serious
+     - The merge waits at slot 0 for lanes that show a slot of 48 or more,
+       and at the start for every enabled lane, up to 275 cycles (Lockstep
+       merge).
+     - ``+test=deskew``, ``+test=deskew_start``, ``+test=resets``
+   * - gap flag at a frame start
+     - After an overrun the lane resumes at the next marker, and its slot 0
+       carries the gap flag, so the lane would leave lockstep again at once
+       and lose a whole frame.
+     - minor
+     - The gap flag counts only on slots other than 0 (Lockstep merge).
+     - ``+test=backpressure``
