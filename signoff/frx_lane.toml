@@ -81,12 +81,6 @@ from = ["rst_rx_n", "rst_core_n"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset wrapper passes each reset pin straight to its domain, so the tester controls every reset"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_en", "test_mode"]
-modes = ["shift"]
-reason = "held at 1 by case analysis while the chains shift"
-
 # Crossings in functional use
 [[crossing]]
 scheme = "reset"
@@ -107,7 +101,7 @@ reason = "flush handshake, live flag, link state and event toggles, each a level
 
 [[crossing]]
 scheme = "qualified"
-from = ["*slot_status*", "*status_array*"]
+from = ["*slot_status*"]
 reason = "a slot's status is written before the write pointer that crosses passes the slot, and is read only once the synchronized pointer has passed it"
 
 [[crossing]]
