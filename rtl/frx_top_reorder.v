@@ -42,6 +42,8 @@ module frx_top_reorder (
 
     integer clear_position;
 
+    integer store_position;
+
     // Slot pointer table write, one cycle after the decision
     reg         table_write_valid;
     reg  [7:0]  table_write_address;
@@ -209,11 +211,17 @@ module frx_top_reorder (
                 if (store_done && pending_valid[clear_position] && pending_slot_list[clear_position*7 +: 7] == store_write_slot)
                     pending_valid[clear_position] <= 1'b0;
             end
-            if (store_valid) begin
-                pending_valid[pending_free] <= 1'b1;
-                pending_source_list[pending_free*5 +: 5] <= store_source;
-                pending_index_list[pending_free*3 +: 3] <= store_index;
-                pending_slot_list[pending_free*7 +: 7] <= store_slot;
+            // Write the free entry through a loop of fixed positions. Synthesis
+            // reads a part-select at a computed position as a shift whose spare
+            // bits are undefined, and a two-state simulation of that netlist
+            // loses or randomizes the written value.
+            for (store_position = 0; store_position < 4; store_position = store_position + 1) begin
+                if (store_valid && pending_free == store_position[1:0]) begin
+                    pending_valid[store_position] <= 1'b1;
+                    pending_source_list[store_position*5 +: 5] <= store_source;
+                    pending_index_list[store_position*3 +: 3] <= store_index;
+                    pending_slot_list[store_position*7 +: 7] <= store_slot;
+                end
             end
         end
     end
