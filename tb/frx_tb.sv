@@ -380,6 +380,25 @@ module frx_tb;
     end
   endtask
 
+  // Every counter reads 0 after COUNTER_CLEAR, but idle slots, which keep coming
+  task automatic expect_cleared(real clear_time, string what);
+    int value;
+    $display("[tb] %s: every counter after COUNTER_CLEAR", what);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 8; index++) begin
+        int limit = 0;
+        read_lane_counter(lane, index, value);
+        if (index == LANE_IDLE_SLOTS)
+          limit = int'(($realtime - clear_time) / (SLOT_WORDS * rx_period[lane])) + 2;
+        check(value <= limit, $sformatf("%s: lane %0d counter %0d is %0d after a clear, expected 0 to %0d",
+                                        what, lane, index, value, limit));
+      end
+    for (int index = 0; index <= TOP_SKIPPED; index++) begin
+      read_top_counter(index, value);
+      check(value == 0, $sformatf("%s: top counter %0d is %0d after a clear", what, index, value));
+    end
+  endtask
+
   // Runs
 
   // Put one cell of given fields into a lane's slot
@@ -581,6 +600,7 @@ module frx_tb;
     int good_cells    [LANES] = '{default: 0};
     int idle_planned  [LANES];
     int last_slot = 3 * SLOTS + 16;
+    real clear_time;
     bit [511:0] copy_first, copy_second;
     watchdog_us = 120.0;
     phy_offset = '{1, 3, 0, 2};
@@ -681,6 +701,11 @@ module frx_tb;
     expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
     expect_top_counter(TOP_LOST_REPORTS, 4, 4, "lost-cell reports");
     check(model.aborts == 6, $sformatf("%0d abort beats seen, expected 6", model.aborts));
+
+    // Clear the error counts
+    clear_time = $realtime;
+    write_reg(REG_CLEAR, 16'h0001);
+    expect_cleared(clear_time, "errors");
   endtask
 
   // 4: out-of-order cells, a full reorder buffer and gap timeouts
@@ -854,11 +879,17 @@ module frx_tb;
   endtask
 
   // 6: underrun predictor and budget
+  localparam int LOOKUP_PACKETS = 96;
+
   task automatic run_predictor();
+    int lookup_source [LOOKUP_PACKETS];
+    int lookup_first  [LOOKUP_PACKETS];
+    int next_seq [SOURCES];
+    real min_lead_ns;
     int base;
     int seq24, seq25;
     int value;
-    watchdog_us = 120.0;
+    watchdog_us = 150.0;
     phy_offset = '{1, 1, 2, 2};
 
     // Frame 0: 32 sources, 8-cell packets, one cell each in turn
@@ -934,6 +965,60 @@ module frx_tb;
               $sformatf("packet Q started %0.1f ns after P, before its late cell was due", q_hold));
       end
     end
+
+    // Frames 4 to 6: held packets, one every other slot, each with its
+    // missing cell in lane 0 ten slots ahead. Lane 0 runs 1.5 us ahead of
+    // the other lanes, so the cell is in its queue when the start arrives.
+    // The second 48 packets take the complements of the first 48's sources.
+    wait_slot(3 * SLOTS + 8);
+    check(phy_frame[0] < 4, "lookup packets planned too late");
+    write_reg(REG_BUDGET, 16'd216);
+    model.open_wait_limit = 216 + 64;
+    foreach (next_seq[source]) next_seq[source] = int'(model.last_seq[source]) + 1;
+    for (int index = 0; index < LOOKUP_PACKETS; index++) begin
+      int slot_number = 4 * SLOTS + 1 + 2 * index;
+      int source = (index < 48) ? index % SOURCES : SOURCES - 1 - (index - 48) % SOURCES;
+      int first = next_seq[source];
+      next_seq[source] += 3;
+      lookup_source[index] = source;
+      lookup_first[index]  = first;
+      void'(place(slot_number - 1, 2 + index % 2, source, 0, 1 + index % 56, first + 2));
+      void'(place(slot_number, 1, source, 1, 0, first));
+      void'(place(slot_number + 10, 0, source, 0, 0, first + 1));
+    end
+    model.wait_sources = '1;
+    model.max_open_wait = 0;
+    $display("[tb] predictor: lanes 1 to 3 made 1.5 us late, %0d packets held on lane 0's queue",
+             LOOKUP_PACKETS);
+    rx_run[1] = 0;
+    rx_run[2] = 0;
+    rx_run[3] = 0;
+    wait_us(0.5);
+    rx_run[3] = 1;
+    wait_us(1.0);
+    rx_run[1] = 1;
+    rx_run[2] = 1;
+    wait_slot(7 * SLOTS + 4);
+    finish_traffic(1, 600);
+    $display("[tb] longest wait of an open packet %0d cycles, limit %0d", model.max_open_wait,
+             model.open_wait_limit);
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+    expect_top_counter(TOP_STRANDED, 0, 0, "stranded");
+
+    // Each start leaves at least two slot times ahead of its missing cell
+    min_lead_ns = 1.0e9;
+    for (int index = 0; index < LOOKUP_PACKETS; index++) begin
+      int key_start = frx_ref_model::key_of(5'(lookup_source[index]), 12'(lookup_first[index]));
+      int key_gap = frx_ref_model::key_of(5'(lookup_source[index]), 12'(lookup_first[index] + 1));
+      if (model.delivered_at.exists(key_start) && model.delivered_at.exists(key_gap)) begin
+        real lead_ns = model.delivered_at[key_gap] - model.delivered_at[key_start];
+        if (lead_ns < min_lead_ns) min_lead_ns = lead_ns;
+        check(lead_ns >= 2 * SLOT_WORDS * rx_period[0],
+              $sformatf("source %0d seq %0d: start left only %0.1f ns ahead of its missing cell",
+                        lookup_source[index], lookup_first[index], lead_ns));
+      end
+    end
+    $display("[tb] shortest lead of a released start over its missing cell %0.1f ns", min_lead_ns);
   endtask
 
   // 7: last-cell lengths
@@ -963,6 +1048,7 @@ module frx_tb;
   // 8: each reset alone, all together, and resets during configuration transfers
   task automatic run_resets();
     int unsynced;
+    int frame;
     bit [15:0] value;
     watchdog_us = 200.0;
     phy_offset = '{1, 0, 2, 3};
@@ -1106,6 +1192,36 @@ module frx_tb;
     repeat (4) @(posedge reg_clk);
     #1 rst_reg_n = 1;
     wait_lockstep(4'b1111, 10.0, "default configuration after register reset");
+
+    // Two receive resets of lane 0, the second after the first flush and
+    // before the lane has written a slot. Lane 0 sends no marker in between,
+    // so its read pointer is still zero when the second flush starts.
+    frame = phy_frame[0] + 1;
+    phy_word_override[0][(frame + 1) * FRAME_WORDS] = {4'b0001, IDLE_WORD};
+
+    // Put lane 0 0.5 us ahead of the others, so that it rejoins at the first
+    // slot 0 after its flush
+    rx_run[1] = 0;
+    rx_run[2] = 0;
+    rx_run[3] = 0;
+    wait_us(0.75);
+    rx_run[1] = 1;
+    rx_run[2] = 1;
+    rx_run[3] = 1;
+    wait_slot(frame * SLOTS + 40);
+    $display("[tb] resets: rst_rx0_n low twice, 10 us apart, with no marker between");
+    @(posedge rxclk[0]);
+    #0.5 rst_rx_n[0] = 0;
+    repeat (4) @(posedge rxclk[0]);
+    #0.5 rst_rx_n[0] = 1;
+    wait_us(10.0);
+    read_status(value);
+    check(value[0] == 0, $sformatf("STATUS 0x%04h: lane 0 up with no marker", value));
+    @(posedge rxclk[0]);
+    #0.5 rst_rx_n[0] = 0;
+    repeat (4) @(posedge rxclk[0]);
+    #0.5 rst_rx_n[0] = 1;
+    wait_lockstep(4'b1111, 14.0, "lane 0 after two receive resets");
   endtask
 
   // 9: a stopped receive clock
@@ -1163,6 +1279,119 @@ module frx_tb;
     wait_frame(4);
     finish_traffic(1, 600);
     expect_top_counter(TOP_LOCKSTEP_OUT, 0, 1, "lanes leaving lockstep");
+    run_line_events();
+  endtask
+
+  // Line word of one lane's frame, word 0 being the marker
+  function automatic int line_word(int frame, int slot_number, int word);
+    return frame * FRAME_WORDS + 1 + slot_number * SLOT_WORDS + word;
+  endfunction
+
+  // Stop planned cells of lane 0 from counting as lost or from being delivered
+  function automatic void excuse_lane0(int first_slot, int last_slot, bit forbid);
+    slot_t plan [int] = lane_plan[0];
+    foreach (plan[slot_number])
+      if (slot_number >= first_slot && slot_number <= last_slot && plan[slot_number].has_cell)
+        model.set_fate(plan[slot_number].data[16:12], plan[slot_number].data[11:0], 0, forbid);
+  endfunction
+
+  // 9b: stray commas, loss of word alignment, a missing and an early marker on lane 0
+  task automatic run_line_events();
+    int first = 6;
+    int last = first + 4;
+    bit [15:0] status;
+    bit [35:0] stray = {4'b0100, 32'hB5BCB5B5};
+    watchdog_us = 160.0;
+
+    // Single-cell packets from every source, lane 0 idle where the events go
+    foreach (phy_frame[lane])
+      check(phy_frame[lane] < first, $sformatf("line events planned too late, lane %0d in frame %0d",
+                                              lane, phy_frame[lane]));
+    traffic.active_count = 0;
+    traffic.min_cells = 1;
+    traffic.max_cells = 1;
+    traffic.short_percent = 0;
+    traffic.put_idle(first * SLOTS + 8, 0);
+    traffic.put_idle(first * SLOTS + 16, 0);
+    traffic.put_idle(first * SLOTS + 40, 0);
+    traffic.put_idle((first + 2) * SLOTS + 2, 0);
+    traffic.put_idle((first + 3) * SLOTS + 24, 0);
+    traffic.fill(first * SLOTS, (last - first + 1) * SLOTS, 15);
+
+    // Put lane 0 0.5 us ahead of the others, so that it holds its slot 0
+    // for the merge and rejoins at the frame after each event
+    rx_run[1] = 0;
+    rx_run[2] = 0;
+    rx_run[3] = 0;
+    wait_us(0.75);
+    rx_run[1] = 1;
+    rx_run[2] = 1;
+    rx_run[3] = 1;
+
+    // One comma at another byte position, and later three in a row
+    phy_word_override[0][line_word(first, 8, 5)] = stray;
+    for (int word = 4; word < 7; word++) phy_word_override[0][line_word(first, 16, word)] = stray;
+
+    // Four in a row, which lose word alignment. The slots that lane 0 holds
+    // ahead of the merge are skipped once it is down, so its cells from
+    // eight slots before each event may be lost.
+    for (int word = 4; word < 8; word++) phy_word_override[0][line_word(first, 40, word)] = stray;
+    excuse_lane0(first * SLOTS + 32, (first + 1) * SLOTS - 1, 0);
+
+    // A missing marker, and in the next frame an early one, after which the
+    // lane writes nothing until the next marker
+    phy_word_override[0][(first + 2) * FRAME_WORDS] = {4'b0001, IDLE_WORD};
+    excuse_lane0((first + 2) * SLOTS - 8, (first + 2) * SLOTS - 1, 0);
+    excuse_lane0((first + 2) * SLOTS, (first + 3) * SLOTS - 1, 1);
+    phy_word_override[0][line_word(first + 3, 24, 5)] = {4'b0001, MARKER_WORD};
+    excuse_lane0((first + 3) * SLOTS + 16, (first + 3) * SLOTS + 24, 0);
+    excuse_lane0((first + 3) * SLOTS + 25, (first + 4) * SLOTS - 1, 1);
+
+    // Fewer than four stray commas leave the lane alone
+    wait_slot(first * SLOTS + 30);
+    $display("[tb] line events: stray commas on lane 0");
+    read_status(status);
+    check(status[0] && status[4], $sformatf("STATUS 0x%04h: lane 0 left after fewer than four stray commas", status));
+    expect_lane_counter(0, LANE_ALIGN_LOSSES, 0, 0, "alignment losses after stray commas");
+    expect_lane_counter(0, LANE_MARKER_LOSSES, 0, 0, "marker losses after stray commas");
+
+    // Four in a row are one loss of word alignment, and lane 0 is up a frame later
+    wait_slot((first + 1) * SLOTS + 40);
+    $display("[tb] line events: four stray commas on lane 0");
+    expect_lane_counter(0, LANE_ALIGN_LOSSES, 1, 1, "alignment losses");
+    expect_lane_counter(0, LANE_MARKER_LOSSES, 0, 0, "marker losses");
+    read_status(status);
+    check(status[0], $sformatf("STATUS 0x%04h: lane 0 not up a frame after realigning", status));
+
+    // Missing marker: lane 0 down until the next marker
+    wait_slot((first + 2) * SLOTS + 20);
+    $display("[tb] line events: lane 0 missed its marker");
+    read_status(status);
+    check(!status[0] && !status[4], $sformatf("STATUS 0x%04h: lane 0 up after a missing marker", status));
+    expect_lane_counter(0, LANE_MARKER_LOSSES, 1, 1, "marker losses after a missing marker");
+    wait_slot((first + 3) * SLOTS + 10);
+    read_status(status);
+    check(status[0], $sformatf("STATUS 0x%04h: lane 0 not up at the marker after the missing one", status));
+
+    // Early marker: lane 0 down at once
+    wait_slot((first + 3) * SLOTS + 26);
+    $display("[tb] line events: early marker on lane 0");
+    read_status(status);
+    check(!status[0] && !status[4], $sformatf("STATUS 0x%04h: lane 0 up after an early marker", status));
+    expect_lane_counter(0, LANE_MARKER_LOSSES, 2, 2, "marker losses after an early marker");
+
+    // Back in lockstep, nothing else lost
+    wait_frame(last);
+    wait_lockstep(4'b1111, 2.0, "after the line events");
+    wait_frame(last + 1);
+    finish_traffic(1, 600);
+    expect_lane_counter(0, LANE_HEADER_ERRORS, 0, 0, "header CRC errors");
+    expect_lane_counter(0, LANE_CELL_ERRORS, 0, 0, "cell CRC errors");
+    expect_lane_counter(0, LANE_MARKER_LOSSES, 2, 2, "marker losses");
+    for (int lane = 1; lane < LANES; lane++) begin
+      expect_lane_counter(lane, LANE_ALIGN_LOSSES, 0, 0, "alignment losses");
+      expect_lane_counter(lane, LANE_MARKER_LOSSES, 0, 0, "marker losses");
+    end
   endtask
 
   // 10: every register and counter
@@ -1274,6 +1503,33 @@ module frx_tb;
           $sformatf("STATUS 0x%04h with lane 2 disabled", data));
     write_reg(REG_CTRL, 16'h00F1);
     wait_lockstep(4'b1111, 10.0, "lane 2 enabled again");
+
+    // Spread the lanes at least two slots apart, so that each one that
+    // leaves lockstep below holds its slot 0 for the merge and rejoins
+    rx_run[1] = 0;
+    rx_run[3] = 0;
+    wait_us(0.4);
+    rx_run[1] = 1;
+    wait_us(0.4);
+    rx_run[3] = 1;
+
+    // Stop the merge for longer than a lane buffer lasts, so that every lane discards
+    $display("[tb] registers: merge disabled for 6 us");
+    write_reg(REG_CTRL, 16'h00F0);
+    wait_us(6.0);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_lane_counter(lane, LANE_DISCARDS, 1, 16'hFFFF, "discards with the merge stopped");
+    write_reg(REG_CTRL, 16'h00F1);
+
+    // The lanes overran while stopped, so they leave once more where their
+    // slots jump and rejoin at the slot 0 after
+    wait_frame(phy_frame[0] + 2);
+    wait_lockstep(4'b1111, 10.0, "merge enabled again");
+    write_reg(REG_CLEAR, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns after clear");
+      expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards after clear");
+    end
   endtask
 
   // Run selection and verdict

@@ -89,6 +89,8 @@ module frx_tb_phy (
       end else begin
         slot_word(frame, word_index - 1, word, flags);
       end
+      if (phy_word_override[lane].exists(frame * FRAME_WORDS + word_index))
+        {flags, word} = phy_word_override[lane][frame * FRAME_WORDS + word_index];
       word_index++;
       if (word_index == FRAME_WORDS) begin
         word_index = 0;

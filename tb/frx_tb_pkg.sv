@@ -42,6 +42,10 @@ package frx_tb_pkg;
   int    phy_frame       [LANES] = '{default: -1};
   real   phy_frame_time  [LANES][int];
 
+  // Line words sent in place of the planned ones, {k, data} keyed by
+  // frame * FRAME_WORDS + word, where word 0 is the marker
+  bit [35:0] phy_word_override [LANES][int];
+
   // CRC-8, polynomial 0x07, MSB first
   function automatic bit [7:0] crc8_byte(bit [7:0] crc, bit [7:0] value);
     crc = crc ^ value;
