@@ -26,3 +26,6 @@ prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) $(6)
 # Layout tool, which takes OpenROAD's command line and scripts
 PNR := laypnr
 PNR_FLAGS := -exit -no_splash -threads 4
+
+# Four-state simulation for the project's own checks
+SIM := poppy sim --threads 1
