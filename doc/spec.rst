@@ -204,7 +204,8 @@ pushes an entry into the header queue: source, sequence, start, length, slot
 number and a cell-error flag. The read port gives cell staging priority. A
 full queue delays prefetch and never data.
 
-**Header queue.** ``HEADER_QUEUE_DEPTH`` entries of flops, default 32. An
+**Header queue.** ``HEADER_QUEUE_DEPTH`` entries of flops, default 32. The
+buffer holds at most 32 slots, so a deeper queue would never fill. An
 entry leaves the queue when its slot is popped or skipped. The lookup port
 takes a source and sequence and returns, three cycles later, whether a good
 cell (not a cell error) with that source and sequence is in the queue, and
@@ -309,12 +310,16 @@ waits in its buffer for the latest, which is the deskew.
   (2.0 us) of the first lane that did, it leaves lockstep (counted).
 * A lane out of lockstep has its heads skipped as they arrive, except a
   head with slot number 0 while *k* is 32 or more, or while the merge waits
-  at slot 0, which is held.
+  for that lane at slot 0, which is held.
 * When the merge moves to slot 0, it also waits for every enabled lane that
   is up, out of lockstep, and shows slot 0 or a slot of 48 or more at its
-  head. Each such lane that presents slot 0 within the 275 cycles joins
+  head at that moment. Each such lane that presents slot 0 within the 275 cycles joins
   lockstep. A lane that lags the others by less than 2.0 us therefore
   rejoins at the next frame, and one that lags by more is not waited for.
+  A lane that shows no head at that moment, because its last head is still
+  being skipped, is not waited for. Lanes that run within a slot of each
+  other can miss their slot 0 this way in several frames in a row, so a lane
+  that must rejoin should lag or lead the latest lane by two slots or more.
 * When no lane is in lockstep, the merge waits for any enabled lane that is
   up to present slot 0, starts at *k* = 0, and takes in every lane that
   presents slot 0 within the 275 cycles.

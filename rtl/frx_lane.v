@@ -1,7 +1,7 @@
 // Lowick-FRX lane partition
 
 module frx_lane #(
-    parameter HEADER_QUEUE_DEPTH = 48
+    parameter HEADER_QUEUE_DEPTH = 32
 ) (
     input  wire         rxclk,
     input  wire         rst_rx_n,

@@ -57,6 +57,8 @@ module frx_top_egress_fifo (
     end
 
     // Load the output register
+    // Clear the flags with an empty FIFO, whose entry may never have been
+    // written, so that no control output is unknown while valid is low.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             egress_valid <= 1'b0;
@@ -68,10 +70,10 @@ module frx_top_egress_fifo (
         end else if (load) begin
             egress_valid <= !empty;
             egress_data <= entry_data[read_pointer];
-            egress_start <= head_flags[7];
-            egress_end <= head_flags[6];
-            egress_bytes <= head_flags[5:1];
-            egress_error <= head_flags[0];
+            egress_start <= head_flags[7] & !empty;
+            egress_end <= head_flags[6] & !empty;
+            egress_bytes <= head_flags[5:1] & {5{!empty}};
+            egress_error <= head_flags[0] & !empty;
         end
     end
 
