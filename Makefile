@@ -18,6 +18,7 @@ BENCH_TESTS := $(call json_words,design.json,[p.split('=', 1)[1] for p in d['ben
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Stages of the layout flow
 ifneq ($(wildcard flow/flow.mk),)

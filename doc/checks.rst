@@ -1,0 +1,296 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own, with the lane as a macro
+of the top. A few targets of the Lowick-FRX specification can only be
+measured across the hierarchy, on the layout or in simulation, and the
+scripts in ``scripts/`` measure them. Each script reads the final layout or
+the RTL of both levels, prints its progress and a short table, and exits
+non-zero on a miss. A script that can't run (a missing file, an unread report, no
+simulator) also fails, with a ``FAIL setup`` line.
+
+Running the checks
+------------------
+
+The make include ``scripts/checks.mk`` holds one target for each check, and
+is read after ``tools/tools.mk``, whose commands it uses. You run every check
+with ``make own-checks``, and every check on its bad input with
+``make own-checks-bad``. Results go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - netlists and parasitics of both levels, ``constraints/frx_top.sdc``
+   * - ``clock-tree``
+     - ``clock_tree_report.tcl``
+     - the same, in ``func``
+   * - ``gray-report``
+     - ``gray_report.tcl``
+     - the same, in ``func``
+   * - ``tm2-spacing``
+     - ``tm2_spacing.py``
+     - the final GDS of both levels
+   * - ``scan-shift``
+     - ``scan_shift/prepare.py`` and its testbench
+     - the final netlists of both levels
+   * - ``xcheck``
+     - ``xcheck/xcheck_lane_tb.sv`` and ``xcheck/xcheck_top_tb.sv``
+     - the RTL of both levels
+
+The timing scripts run in the layout tool, which takes OpenROAD's Tcl. The
+simulations need ``SIM``, the simulator's command line from the tool
+include, which takes a file list with ``-f`` and the bench with ``--top``.
+Without it, both simulation targets fail.
+
+The paths of the final layouts can be changed on the make command line
+(``CHECKS_LANE_DIR``, ``CHECKS_TOP_DIR`` and the ``*_FINAL_*`` names).
+
+Parasitics
+~~~~~~~~~~
+
+The flow writes one nominal SPEF for each level. ``extract_corners.tcl``
+extracts each level again from its final DEF with the platform's RC rules in
+OpenROAD, and writes one file per corner with the capacitance scaled by 1.12
+for the slow corner and 0.88 for the fast one, as sign-off does. The timing
+scripts read the top's file for the top's own nets and the lane's file for
+each lane instance. They report the drivers left without parasitics, which
+are the unused read outputs of the SRAMs, and fail if a net has parasitics in
+part only.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` links the top's final netlist with the lane's final
+netlist in all four lane instances and times setup and hold at both corners,
+once for each mode (``SIGNOFF_MODE`` set to ``func`` and ``shift``). It uses
+the top's constraints with their uncertainty and a derate of 0.95 early and
+1.05 late. Any negative slack fails. The table gives the worst and total
+negative slack and the failing ends, and a second table splits the failing
+ends by level. The five worst paths of each check are kept in
+``build/checks/reports/``.
+
+The top's constraints bound only the crossings that start at the top's
+registers or pins. In each lane instance the script therefore adds the lane's
+own bound of 4.0 ns from ``rxclkN`` to ``core_clk`` (Lowick-FRX
+specification, Clock-domain crossings). Without it, those paths would be
+timed as synchronous paths between unrelated clocks. The opposite direction
+keeps the top's bound of 7.0 ns.
+
+Clock tree
+----------
+
+``clock_tree_report.tcl`` reports the insertion delay of every clock at each
+corner, over every register and SRAM clock pin of the flat design, so
+``core_clk`` is measured across the top and all four lanes together. Clock
+gates are no sinks. The figures are taken without the on-chip derate, since
+they describe the tree at the corner. Skew is the latest sink's insertion
+less the earliest one's.
+
+.. list-table:: Limits (Lowick-FRX specification, Clocks)
+   :header-rows: 1
+
+   * - clock
+     - insertion (ns)
+     - skew (ns)
+   * - ``core_clk``
+     - 5.1
+     - 0.6
+   * - ``rxclkN``
+     - 2.7
+     - 0.5
+   * - ``reg_clk``
+     - 2.7
+     - 0.5
+
+Gray pointer buses
+------------------
+
+``gray_report.tcl`` finds the eight 10-bit buses by name in the flat design:
+``u_buffer_write.write_pointer_gray`` into ``u_write_pointer_sync.stage1``
+and ``u_read_pointer.read_pointer_gray`` into ``u_read_pointer_sync.stage1``
+in each lane instance. For every bit and corner it takes the path from the
+launch register's clock pin to the first stage's D pin, with the
+constraints' derate.
+
+* The datapath delay of every bit must be at most 4.0 ns.
+* The spread of arrival at the first stage, which adds the launch clock's
+  insertion, must be at most 1.0 ns within a bus.
+
+The report for the hand-off, with a table for every bus and corner, is
+``build/checks/gray_report.txt``.
+
+TopMetal2 spacing
+-----------------
+
+``tm2_spacing.py`` reads each level's final GDS in KLayout and takes
+TopMetal2 from the kit's layer map (134/0). Lines 5 um wide or more must
+keep 5 um to any other TopMetal2 line where the two run side by side for
+more than 50 um, which is the kit's rule TM2.bR. Power straps and pins are
+included. The table gives the closest such spacing found within 20 um.
+
+Clock-path slew
+---------------
+
+Neither ``constraints/frx_lane.sdc`` nor ``constraints/frx_top.sdc`` sets
+``set_max_transition -clock_path``, so there is no separate clock slew limit
+to check. Clock pins are held to the Liberty limits that sign-off checks.
+
+Scan shift
+----------
+
+``scan_shift/prepare.py`` traces every chain in the final netlists from its
+``scan_in`` pin through buffers, inverters and the scan data pins of the
+flops to its ``scan_out`` pin, and through a lane instance for chains 5 to
+12 of the top. It writes cell models from the functions in the kit's
+Liberty, the testbench and the file list. The testbench holds ``scan_en``,
+``test_mode`` and every reset pin at 1, runs every clock at 25 MHz, shifts a
+random pattern into all chains at once and checks that each chain gives the
+pattern back after exactly its traced length, over the last 128 shifts.
+
+Unknown outputs after reset
+---------------------------
+
+The ``xcheck`` benches run the RTL in four states with idle inputs (idle
+words on the lanes, ``egress_ready`` high, no register request). Resets are
+held for 200 ns. The check starts eight ``reg_clk`` cycles after their
+release at the top, and eight ``core_clk`` cycles after it in the lane, and
+lasts 3,000 ``core_clk`` cycles. At the top, every output but
+``egress_data``, ``reg_rdata`` and ``scan_out`` must be 0 or 1. In the lane,
+``head_valid``, ``head_kind``, ``beat_valid``, ``lookup_done``,
+``lookup_hit`` and ``lane_up`` must be.
+
+Bad inputs
+----------
+
+Each check must fail on a bad input in ``tests/cases/``, and
+``own-checks-bad`` fails unless each does, for every line of the case's
+``.expect`` file. The timing cases run on the lane alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - expected failures
+   * - ``flat-timing-bad``
+     - ``flat_timing_bad.sdc``, setup uncertainty of 7.2 ns and hold of
+       3.0 ns
+     - setup and hold at both corners
+   * - ``clock-tree-bad``
+     - ``clock_tree_bad.sdc``, one leaf buffer of each tree slowed 30 and
+       50 times
+     - insertion and skew of both clocks
+   * - ``gray-report-bad``
+     - ``gray_report_bad.sdc``, the launch register of write pointer bit 3
+       slowed 15 times
+     - datapath and spread of the write bus
+   * - ``tm2-spacing-bad``
+     - ``tm2_bad.gds``, five pairs of lines of which two are 4 um apart
+     - the two close pairs
+   * - ``scan-shift-bad``
+     - ``scan_shift_bad_lane.v``, one flop of chain 1 with its scan enable
+       tied low
+     - chain 1
+   * - ``xcheck-bad``
+     - ``xcheck_bad_lane.v``, a lane whose ``lane_up`` has no reset
+     - ``lane_up``
+
+Last run
+--------
+
+The last run was ``make own-checks`` of 25 December 2026, on the lane layout
+whose ``8_final.def`` starts with SHA-256 ``c18124c11c4b`` and the top
+layout whose ``8_final.def`` starts with ``b5d34c15ade5``, with the
+constraints of commit ``b875a08``. ``own-checks-bad`` caught all six bad
+inputs in the same session.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+     - result
+   * - flat timing, ``func``, slow
+     - setup -0.033 ns (9 ends), hold 0.148 ns
+     - 0
+     - fail
+   * - flat timing, ``func``, fast
+     - setup 2.127 ns, hold 0.002 ns
+     - 0
+     - pass
+   * - flat timing, ``shift``, slow
+     - setup 1.190 ns, hold 0.148 ns
+     - 0
+     - pass
+   * - flat timing, ``shift``, fast
+     - setup 2.960 ns, hold 0.002 ns
+     - 0
+     - pass
+   * - ``core_clk`` insertion and skew, slow
+     - 1.845 to 2.313 ns, skew 0.468 ns
+     - 5.1 ns, 0.6 ns
+     - pass
+   * - ``core_clk`` insertion and skew, fast
+     - 0.863 to 1.034 ns, skew 0.171 ns
+     - 5.1 ns, 0.6 ns
+     - pass
+   * - ``rxclkN`` insertion and skew, slow
+     - 0.648 to 0.846 ns, skew 0.198 ns, each lane
+     - 2.7 ns, 0.5 ns
+     - pass
+   * - ``reg_clk`` insertion and skew, slow
+     - 0.487 to 0.510 ns, skew 0.023 ns
+     - 2.7 ns, 0.5 ns
+     - pass
+   * - Gray pointer datapath, slow
+     - 0.440 ns (write), 0.445 ns (read), each lane
+     - 4.0 ns
+     - pass
+   * - Gray pointer spread, slow
+     - 0.060 ns (write), 0.055 ns (read), each lane
+     - 1.0 ns
+     - pass
+   * - TopMetal2 spacing
+     - 83 wide lines at the top, closest 15.0 um, none in the lane
+     - 5.0 um
+     - pass
+   * - scan shift, lane
+     - chains of 686 and 2,872 flops
+     - exact length
+     - pass
+   * - scan shift, top
+     - chains 0 to 4 of 1,818, 1,818, 1,818, 1,816 and 138 flops, 5 to 12
+       through the lanes
+     - exact length
+     - pass
+   * - unknown outputs, lane
+     - none
+     - none
+     - pass
+   * - unknown outputs, top
+     - ``egress_start``, ``egress_end``, ``egress_bytes`` and
+       ``egress_error``
+     - none
+     - fail
+
+The fast corner figures of the clocks and buses are smaller and pass as
+well. The two misses are these.
+
+* All nine failing ends in ``func`` are the test enable pins of clock gates
+  in the lane header queue of ``u_lane3``, the lane farthest from the west
+  edge. The paths start at the ``scan_en`` pin, whose input delay is a
+  quarter of the ``core_clk`` period, and miss the gating check by up to
+  33 ps.
+* At the top, the egress output register loads the head entry of the egress
+  FIFO while the FIFO is empty, and the flag bits of an entry that was never
+  written have no reset. The four flag outputs are therefore unknown from
+  the release of reset, while ``egress_valid`` is low.
+
+Recovery and removal are timed with setup and hold. The clock tree and the
+Gray buses were measured in ``func`` only.

@@ -1,0 +1,206 @@
+# Project checks beyond sign-off
+
+CHECKS_BUILD    ?= build/checks
+CHECKS_LANE_DIR ?= build/flow/frx_lane
+CHECKS_TOP_DIR  ?= build/flow/frx_top
+CHECKS_TIMER    ?= $(PNR) $(PNR_FLAGS)
+CHECKS_OPENROAD ?= openroad -no_splash -threads 4 -exit
+CHECKS_PYTHON   ?= python3
+CHECKS_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECKS_MODES    ?= func shift
+
+CHECKS_KIT       := $(PDK_ROOT)/ihp-sg13g2
+CHECKS_LAYER_MAP := $(CHECKS_KIT)/libs.tech/klayout/tech/sg13g2.map
+CHECKS_LIBERTY   := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+LANE_FINAL_NETLIST ?= $(CHECKS_LANE_DIR)/8_final.v
+LANE_FINAL_DEF     ?= $(CHECKS_LANE_DIR)/8_final.def
+LANE_FINAL_GDS     ?= $(CHECKS_LANE_DIR)/final.gds
+LANE_FINAL_LEF     ?= $(CHECKS_LANE_DIR)/views/frx_lane.lef
+TOP_FINAL_NETLIST  ?= $(CHECKS_TOP_DIR)/8_final.v
+TOP_FINAL_DEF      ?= $(CHECKS_TOP_DIR)/8_final.def
+TOP_FINAL_GDS      ?= $(CHECKS_TOP_DIR)/final.gds
+
+# Sources of the RTL checks, from the design descriptions
+checks_json = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+CHECKS_TOP_RTL  := $(call checks_json,design.json)
+CHECKS_LANE_RTL := $(call checks_json,designs/frx_lane.json)
+CHECKS_MEMORY_MODELS := tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks own-checks-bad check-parasitics flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
+.PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad
+
+# Run a check into its log, keeping its status
+# $(1): environment and command, $(2): log
+define checks_run
+	@mkdir -p $(dir $(2))
+	@echo "Running $(notdir $(2:.log=))"
+	@rm -f $(2).status; ( set +e; $(1); echo $$? > $(2).status ) 2>&1 | tee $(2); \
+	status=$$(cat $(2).status 2>/dev/null || echo 1); \
+	if [ "$$status" != 0 ]; then echo "$(notdir $(2:.log=)) failed, see $(2)"; exit 1; fi; \
+	grep -q '^RESULT PASS' $(2) || { echo "$(notdir $(2:.log=)) gave no result, see $(2)"; exit 1; }
+endef
+
+# Run a check on a bad input, which must fail with every line of its expect file
+# $(1): environment and command, $(2): log, $(3): expect file
+define checks_run_bad
+	@mkdir -p $(dir $(2))
+	@echo "Running $(notdir $(2:.log=)) on $(3:.expect=)"
+	@rm -f $(2).status; ( set +e; $(1); echo $$? > $(2).status ) 2>&1 | tee $(2); \
+	status=$$(cat $(2).status 2>/dev/null || echo missing); \
+	if [ "$$status" = missing ]; then echo "FAIL: the check left no exit status"; exit 1; fi; \
+	if [ "$$status" = 0 ]; then echo "FAIL: the bad input passed, see $(2)"; exit 1; fi; \
+	while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(2) || { echo "FAIL: '$$expected' was not reported, see $(2)"; exit 1; }; \
+	done < $(3); \
+	echo "PASS: the bad input failed for each planted fault"
+endef
+
+# Parasitics of each level at both corners
+$(CHECKS_BUILD)/frx_lane.spef.done: $(LANE_FINAL_DEF) scripts/extract_corners.tcl
+	$(call checks_run,EXTRACT_DEF=$(LANE_FINAL_DEF) EXTRACT_PREFIX=$(CHECKS_BUILD)/frx_lane \
+	    $(CHECKS_OPENROAD) scripts/extract_corners.tcl && echo "RESULT PASS",$(CHECKS_BUILD)/extract_frx_lane.log)
+	@touch $@
+
+$(CHECKS_BUILD)/frx_top.spef.done: $(TOP_FINAL_DEF) $(LANE_FINAL_LEF) scripts/extract_corners.tcl
+	$(call checks_run,EXTRACT_DEF=$(TOP_FINAL_DEF) EXTRACT_LEFS=$(LANE_FINAL_LEF) EXTRACT_PREFIX=$(CHECKS_BUILD)/frx_top \
+	    $(CHECKS_OPENROAD) scripts/extract_corners.tcl && echo "RESULT PASS",$(CHECKS_BUILD)/extract_frx_top.log)
+	@touch $@
+
+check-parasitics: $(CHECKS_BUILD)/frx_lane.spef.done $(CHECKS_BUILD)/frx_top.spef.done
+
+# The flat design: the top's netlist with the lane's netlist in every lane instance
+CHECKS_FLAT_TOP = CHECK_DESIGN=frx_top CHECK_NETLISTS="$(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
+	CHECK_SPEF=$(CHECKS_BUILD)/frx_top CHECK_LANE_SPEF=$(CHECKS_BUILD)/frx_lane CHECK_SDC=constraints/frx_top.sdc \
+	CHECK_REPORT_DIR=$(CHECKS_BUILD)/reports CHECK_GRAY_REPORT=$(CHECKS_BUILD)/gray_report.txt
+
+# The lane alone, for the bad inputs
+CHECKS_LANE_ALONE = CHECK_DESIGN=frx_lane CHECK_NETLISTS="$(LANE_FINAL_NETLIST)" CHECK_SPEF=$(CHECKS_BUILD)/frx_lane \
+	CHECK_REPORT_DIR=$(CHECKS_BUILD)/bad CHECK_GRAY_REPORT=$(CHECKS_BUILD)/bad/gray_report.txt
+
+# Timing runs in the layout tool, which sums the parasitics of several
+# instances where a plain read in sta keeps only the last file.
+checks_timer = @test -n "$(strip $(CHECKS_TIMER))" || { echo "FAIL setup: PNR is not set, so there is no timer: include tools/tools.mk"; exit 1; }
+
+# Flat timing in every mode
+flat-timing: check-parasitics
+	@failed=0; for mode in $(CHECKS_MODES); do \
+	    $(CHECKS_MAKE) flat-timing-$$mode || failed=1; done; \
+	exit $$failed
+
+flat-timing-%: check-parasitics
+	$(checks_timer)
+	$(call checks_run,SIGNOFF_MODE=$* $(CHECKS_FLAT_TOP) $(CHECKS_TIMER) scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_timing_$*.log)
+
+flat-timing-bad: $(CHECKS_BUILD)/frx_lane.spef.done
+	$(checks_timer)
+	$(call checks_run_bad,SIGNOFF_MODE=func $(CHECKS_LANE_ALONE) CHECK_SDC="constraints/frx_lane.sdc tests/cases/flat_timing_bad.sdc" \
+	    $(CHECKS_TIMER) scripts/flat_timing.tcl,$(CHECKS_BUILD)/bad/flat_timing.log,tests/cases/flat_timing_bad.expect)
+
+# Clock insertion and skew
+clock-tree: check-parasitics
+	$(checks_timer)
+	$(call checks_run,SIGNOFF_MODE=func $(CHECKS_FLAT_TOP) $(CHECKS_TIMER) scripts/clock_tree_report.tcl,$(CHECKS_BUILD)/clock_tree.log)
+
+clock-tree-bad: $(CHECKS_BUILD)/frx_lane.spef.done
+	$(checks_timer)
+	$(call checks_run_bad,SIGNOFF_MODE=func $(CHECKS_LANE_ALONE) CHECK_SDC="constraints/frx_lane.sdc tests/cases/clock_tree_bad.sdc" \
+	    $(CHECKS_TIMER) scripts/clock_tree_report.tcl,$(CHECKS_BUILD)/bad/clock_tree.log,tests/cases/clock_tree_bad.expect)
+
+# Gray pointer buses
+gray-report: check-parasitics
+	$(checks_timer)
+	$(call checks_run,SIGNOFF_MODE=func $(CHECKS_FLAT_TOP) $(CHECKS_TIMER) scripts/gray_report.tcl,$(CHECKS_BUILD)/gray_report.log)
+
+gray-report-bad: $(CHECKS_BUILD)/frx_lane.spef.done
+	$(checks_timer)
+	$(call checks_run_bad,SIGNOFF_MODE=func $(CHECKS_LANE_ALONE) CHECK_SDC="constraints/frx_lane.sdc tests/cases/gray_report_bad.sdc" \
+	    $(CHECKS_TIMER) scripts/gray_report.tcl,$(CHECKS_BUILD)/bad/gray_report.log,tests/cases/gray_report_bad.expect)
+
+# TopMetal2 spacing of wide lines
+tm2-spacing:
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run,$(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py --map $(CHECKS_LAYER_MAP) \
+	    --report $(CHECKS_BUILD)/tm2_spacing.txt frx_lane=$(LANE_FINAL_GDS) frx_top=$(TOP_FINAL_GDS),$(CHECKS_BUILD)/tm2_spacing.log)
+
+tm2-spacing-bad:
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run_bad,$(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py --map $(CHECKS_LAYER_MAP) \
+	    --report $(CHECKS_BUILD)/bad/tm2_spacing.txt tm2_bad=tests/cases/tm2_bad.gds,$(CHECKS_BUILD)/bad/tm2_spacing.log,tests/cases/tm2_bad.expect)
+
+# Simulations
+# SIM is the simulator's command line from the tool include. It takes a file
+# list with -f and the bench with --top, and fails on $error.
+checks_simulator = @test -n "$(SIM)" || { echo "FAIL setup: SIM is not set, so there is no simulator to run"; exit 1; }
+
+# Scan shift on the final netlists
+define checks_scan_shift
+	$(checks_simulator)
+	$(call checks_run,$(CHECKS_PYTHON) scripts/scan_shift/prepare.py --top $(1) --liberty $(CHECKS_LIBERTY) \
+	    --macro-models $(CHECKS_MEMORY_MODELS) --out $(CHECKS_BUILD)/scan_$(1) $(2) && echo "RESULT PASS",$(CHECKS_BUILD)/scan_$(1)_prepare.log)
+	$(call checks_run,$(SIM) -f $(CHECKS_BUILD)/scan_$(1)/files.f --top scan_shift_tb \
+	    && grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan_$(1).log && echo "RESULT PASS",$(CHECKS_BUILD)/scan_$(1).log)
+endef
+
+scan-shift:
+	$(call checks_scan_shift,frx_lane,$(LANE_FINAL_NETLIST))
+	$(call checks_scan_shift,frx_top,$(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+
+scan-shift-bad:
+	$(checks_simulator)
+	$(call checks_run_bad,$(CHECKS_PYTHON) scripts/scan_shift/prepare.py --top frx_lane --liberty $(CHECKS_LIBERTY) \
+	    --out $(CHECKS_BUILD)/bad/scan tests/cases/scan_shift_bad_lane.v && $(SIM) -f $(CHECKS_BUILD)/bad/scan/files.f --top scan_shift_tb, \
+	    $(CHECKS_BUILD)/bad/scan_shift.log,tests/cases/scan_shift_bad_lane.expect)
+
+# Unknown control outputs after reset, on the RTL
+define checks_xcheck
+	$(checks_simulator)
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@$(CHECKS_PYTHON) scripts/scan_shift/liberty.py $(CHECKS_LIBERTY) $(CHECKS_BUILD)/xcheck/cells.v sg13g2_slgcp_1
+	@printf '%s\n' $(CHECKS_BUILD)/xcheck/cells.v $(2) scripts/xcheck/xcheck_$(1)_tb.sv > $(CHECKS_BUILD)/xcheck/$(1).f
+	$(call checks_run,$(SIM) -f $(CHECKS_BUILD)/xcheck/$(1).f --top xcheck_$(1)_tb \
+	    && grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xcheck_$(1).log && echo "RESULT PASS",$(CHECKS_BUILD)/xcheck_$(1).log)
+endef
+
+xcheck:
+	@failed=0; \
+	$(CHECKS_MAKE) xcheck-lane || failed=1; \
+	$(CHECKS_MAKE) xcheck-top || failed=1; \
+	exit $$failed
+
+.PHONY: xcheck-lane xcheck-top
+xcheck-lane:
+	$(call checks_xcheck,lane,$(firstword $(CHECKS_MEMORY_MODELS)) $(CHECKS_LANE_RTL))
+
+xcheck-top:
+	$(call checks_xcheck,top,$(CHECKS_MEMORY_MODELS) $(CHECKS_TOP_RTL))
+
+xcheck-bad:
+	$(checks_simulator)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@$(CHECKS_PYTHON) scripts/scan_shift/liberty.py $(CHECKS_LIBERTY) $(CHECKS_BUILD)/bad/cells.v sg13g2_slgcp_1
+	@printf '%s\n' $(CHECKS_BUILD)/bad/cells.v tests/cases/xcheck_bad_lane.v scripts/xcheck/xcheck_lane_tb.sv > $(CHECKS_BUILD)/bad/xcheck.f
+	$(call checks_run_bad,$(SIM) -f $(CHECKS_BUILD)/bad/xcheck.f --top xcheck_lane_tb,$(CHECKS_BUILD)/bad/xcheck.log,tests/cases/xcheck_bad_lane.expect)
+
+# Every check, and every check on its bad input
+CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
+
+own-checks:
+	@failed=""; for check in $(CHECKS_ALL); do \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
+	echo ""; echo "Own checks"; \
+	for check in $(CHECKS_ALL); do \
+	    case " $$failed " in *" $$check "*) echo "  $$check FAIL";; *) echo "  $$check PASS";; esac; done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
+
+own-checks-bad:
+	@failed=""; for check in $(CHECKS_ALL); do \
+	    $(CHECKS_MAKE) $$check-bad || failed="$$failed $$check"; done; \
+	echo ""; echo "Own checks on bad inputs"; \
+	for check in $(CHECKS_ALL); do \
+	    case " $$failed " in *" $$check "*) echo "  $$check-bad FAIL (the bad input was not caught)";; *) echo "  $$check-bad PASS";; esac; done; \
+	if [ -n "$$failed" ]; then echo "own-checks-bad: not caught:$$failed"; exit 1; fi; \
+	echo "own-checks-bad: every bad input was caught"
