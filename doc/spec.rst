@@ -429,8 +429,11 @@ For a packet with a known gap, the predictor looks up each missing cell of
 the range in all four lanes' header queues, one lookup per cycle. A cell
 found in lane queue with slot number *s* is due within the budget when
 ((*s* - *k*) mod 64 + 1) x 18 is at most the budget register, in
-``core_clk`` cycles, *k* being the merge's current slot. The packet is
-released when every missing cell of its range is due within the budget. Each
+``core_clk`` cycles, *k* being the merge's current slot. The lookups go in
+sequence order. A queued cell whose start flag is set ends the range before
+it, and a queued end cell (length not 0) that is due ends the range after it,
+so no later cell is looked up. The packet is released when every missing
+cell of its range is due within the budget. Each
 result is tied to the start sequence it was computed for, and is void once
 *E* changes.
 

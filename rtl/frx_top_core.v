@@ -64,6 +64,8 @@ module frx_top_core (
     reg  [3:0]   lookup_done_in;
     reg  [3:0]   lookup_hit_in;
     reg  [23:0]  lookup_slot_in;
+    reg  [3:0]   lookup_start_in;
+    reg  [23:0]  lookup_length_in;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -80,6 +82,8 @@ module frx_top_core (
             lookup_done_in <= 4'd0;
             lookup_hit_in <= 4'd0;
             lookup_slot_in <= 24'd0;
+            lookup_start_in <= 4'd0;
+            lookup_length_in <= 24'd0;
         end else begin
             lane_up_in <= lane_up;
             head_valid_in <= head_valid;
@@ -94,6 +98,8 @@ module frx_top_core (
             lookup_done_in <= lookup_done;
             lookup_hit_in <= lookup_hit;
             lookup_slot_in <= lookup_slot;
+            lookup_start_in <= lookup_start;
+            lookup_length_in <= lookup_length;
         end
     end
 
@@ -258,6 +264,8 @@ module frx_top_core (
         .lookup_done      (lookup_done_in),
         .lookup_hit       (lookup_hit_in),
         .lookup_slot      (lookup_slot_in),
+        .lookup_start     (lookup_start_in),
+        .lookup_length    (lookup_length_in),
         .release_valid    (release_valid),
         .release_source   (release_source)
     );

@@ -21,6 +21,8 @@ module frx_top_predictor (
     input  wire [3:0]   lookup_done,
     input  wire [3:0]   lookup_hit,
     input  wire [23:0]  lookup_slot,
+    input  wire [3:0]   lookup_start,
+    input  wire [23:0]  lookup_length,
 
     output wire         release_valid,
     output wire [4:0]   release_source
@@ -37,6 +39,7 @@ module frx_top_predictor (
     reg  [7:0]  remaining;
     reg  [2:0]  outstanding;
     reg         all_due;
+    reg         range_closed;
     reg         stale;
     reg  [4:0]  result_tag;
 
@@ -50,7 +53,7 @@ module frx_top_predictor (
         end
     end
 
-    wire issue = busy && (remaining != 8'd0);
+    wire issue = busy && (remaining != 8'd0) && !range_closed;
     wire result = result_tag[4];
 
     // A cell in slot s reaches the head about ((s - k) mod 64 + 1) x 18 cycles from now
@@ -58,12 +61,16 @@ module frx_top_predictor (
     reg  [6:0]  slots_away;
     reg  [47:0] cycles_away;
     reg  [3:0]  found;
+    reg  [3:0]  found_start;
+    reg  [3:0]  found_end;
     always @* begin
         for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
             distance = lookup_slot[lane_a*6 +: 6] - current_slot;
             slots_away = {1'b0, distance} + 7'd1;
             cycles_away[lane_a*12 +: 12] = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
             found[lane_a] = lookup_done[lane_a] && lookup_hit[lane_a];
+            found_start[lane_a] = found[lane_a] && lookup_start[lane_a];
+            found_end[lane_a] = found[lane_a] && (lookup_length[lane_a*6 +: 6] != 6'd0);
         end
     end
 
@@ -71,13 +78,19 @@ module frx_top_predictor (
     // counter's path to the due flag within one cycle
     reg  [47:0] cycles_held;
     reg  [3:0]  found_held;
+    reg  [3:0]  start_held;
+    reg  [3:0]  end_held;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycles_held <= 48'd0;
             found_held <= 4'd0;
+            start_held <= 4'd0;
+            end_held <= 4'd0;
         end else begin
             cycles_held <= cycles_away;
             found_held <= found;
+            start_held <= found_start;
+            end_held <= found_end;
         end
     end
 
@@ -88,7 +101,7 @@ module frx_top_predictor (
         end
     end
 
-    wire finish = busy && (remaining == 8'd0) && (outstanding == 3'd0) && !result;
+    wire finish = busy && ((remaining == 8'd0) || range_closed) && (outstanding == 3'd0) && !result;
     wire changed = write_valid && (write_source == source) && write_change;
 
     always @(posedge clk or negedge rst_n) begin
@@ -99,6 +112,7 @@ module frx_top_predictor (
             remaining <= 8'd0;
             outstanding <= 3'd0;
             all_due <= 1'b0;
+            range_closed <= 1'b0;
             stale <= 1'b0;
         end else if (!busy) begin
             if (handoff_valid) begin
@@ -108,14 +122,25 @@ module frx_top_predictor (
                 remaining <= handoff_missing;
                 outstanding <= 3'd0;
                 all_due <= 1'b1;
+                range_closed <= 1'b0;
                 stale <= 1'b0;
             end
         end else begin
             if (issue)
                 remaining[next_position] <= 1'b0;
             outstanding <= outstanding + {2'd0, issue} - {2'd0, result};
-            if (result && due_lane == 4'd0)
-                all_due <= 1'b0;
+            // Close the range at a queued start, which begins the next
+            // packet, or after a queued end cell that is due
+            if (result && !range_closed) begin
+                if (start_held != 4'd0) begin
+                    range_closed <= 1'b1;
+                end else begin
+                    if (due_lane == 4'd0)
+                        all_due <= 1'b0;
+                    if ((due_lane & end_held) != 4'd0)
+                        range_closed <= 1'b1;
+                end
+            end
             if (changed)
                 stale <= 1'b1;
             if (finish)
