@@ -48,8 +48,8 @@ LANE_PLACED_NETLIST ?= $(BUILD)/ci/frx_lane_placed.v
 LAYOUT_TARGET ?= layout
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
-# Checks that CI runs from the bench's sign-off; mutants join once the bench passes
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# Checks that CI runs from the bench's sign-off, coverage and mutants included
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth lint bench model place early equivalence ci signoff clean FORCE
 .PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan

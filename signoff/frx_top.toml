@@ -49,6 +49,15 @@ modes = ["shift"]
 reason = "with test_mode at 1 the reset wrapper passes each reset pin straight to its domain, so the tester controls every reset"
 
 # Crossings in functional use
+# Each lane takes the raw reset pins and releases them through reset
+# synchronizers of its own, which the lane's own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_rx*_n", "rst_core_n"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "each lane releases its resets through its own reset synchronizers, checked by the lane's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx*_n", "rst_core_n", "rst_reg_n"]
@@ -72,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and stitched into five chains after placement"
+
+# The kit's extra DRC rules run on one core and took over 45 minutes on the
+# 6.9 mm2 top, so the top runs the main deck alone, as a release of a block
+# over 10,000 cells does. The lane runs both.
+[decks]
+extra_rules = false
