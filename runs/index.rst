@@ -82,3 +82,30 @@ clocks. Area is the die area.
      - 
      - 
      - 
+   * - `08 <08_own_checks.rst>`_
+     - both, flat
+     - own checks
+     - -0.033 (flat)
+     - -0.237
+     - +0.002
+     - 
+     - 
+     - 
+   * - `09 <09_final_layouts.rst>`_
+     - lane
+     - GDS, whole sign-off
+     - +0.115
+     - 0
+     - +0.070
+     - none
+     - 0
+     - 0.922
+   * - `09 <09_final_layouts.rst>`_
+     - top
+     - GDS, whole sign-off
+     - +0.136
+     - 0
+     - +0.035
+     - none
+     - 0
+     - 6.904
