@@ -6,18 +6,7 @@ endif
 
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views FORCE
-
-FORCE:
-
-# Record the content of a stage's inputs
-# A stage depends on this stamp, which changes only when a hash does, so the
-# stage reruns when an input changes and not when it is only rewritten.
-define stage_inputs
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-endef
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views
 
 LANE_STAGE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
 
@@ -71,3 +60,61 @@ lane-route: $(LANE_BUILD)/7_route.odb
 lane-final: $(LANE_BUILD)/final.def
 lane-gds: $(LANE_BUILD)/final.gds
 lane-views: $(LANE_BUILD)/views/views.done
+
+# Top physical flow from the clock tree to the GDS
+# From the clock tree on, the top reads the lane's final abstract and one
+# timing view per corner, through a link to the lane's views folder.
+TOP_PARTITIONS := $(TOP_BUILD)/partitions
+TOP_FINAL_ENV := DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITIONS)
+TOP_FINAL_VIEWS := $(addprefix $(LANE_BUILD)/views/frx_lane,.lef _slow.lib _typ.lib _fast.lib)
+TOP_STAGE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_FINAL_VIEWS)
+TOP_MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+.PHONY: top-cts top-route top-final top-gds layout
+
+$(TOP_PARTITIONS)/frx_lane: | $(LANE_BUILD)/views/views.done
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(LANE_BUILD)/views) $@
+
+# Clock trunk and leaves, timing and hold repair
+$(TOP_BUILD)/6_cts.inputs: FORCE | $(TOP_BUILD)/5_stitch.odb $(LANE_BUILD)/views/views.done $(TOP_PARTITIONS)/frx_lane
+	$(call stage_inputs,$(TOP_BUILD)/5_stitch.odb $(TOP_STAGE_COMMON) flow/frx_top/clocks.tcl flow/frx_top/cts.tcl)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.inputs
+	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/cts.tcl,$(TOP_BUILD)/logs/6_cts.log)
+
+# Lane edge diodes, global route, antenna repair and detailed route
+$(TOP_BUILD)/7_route.inputs: FORCE | $(TOP_BUILD)/6_cts.odb
+	$(call stage_inputs,$(TOP_BUILD)/6_cts.odb $(TOP_STAGE_COMMON) flow/frx_top/route.tcl)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.inputs
+	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/route.tcl,$(TOP_BUILD)/logs/7_route.log)
+
+# Fill, final database, DEF and netlist
+$(TOP_BUILD)/8_final.inputs: FORCE | $(TOP_BUILD)/7_route.odb
+	$(call stage_inputs,$(TOP_BUILD)/7_route.odb $(TOP_STAGE_COMMON) flow/frx_top/clocks.tcl flow/frx_top/finish.tcl)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.inputs
+	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/finish.tcl,$(TOP_BUILD)/logs/8_final.log)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.odb
+	cp $(TOP_BUILD)/8_final.def $@
+
+# GDS merge with the lane's GDS and the SRAMs
+$(TOP_BUILD)/9_gds.inputs: FORCE | $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds
+	$(call stage_inputs,$(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/views/frx_lane.lef flow/gds.py flow/frx_top/gds.py)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/9_gds.inputs
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "PYTHON_EXE is not set: it names the Python that has the klayout module"; exit 1; }
+	@echo "Running flow/frx_top/gds.py"
+	@bash -o pipefail -c 'DESIGN=frx_top MEMORY_MASTERS="$(TOP_MEMORIES)" \
+	    BLOCK_LEFS="$(LANE_BUILD)/views/frx_lane.lef" BLOCK_GDS="$(LANE_BUILD)/final.gds" \
+	    $(PYTHON_KLAYOUT) flow/frx_top/gds.py $(TOP_BUILD)/final.def $@ 2>&1 | tee $(TOP_BUILD)/logs/9_gds.log'
+
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
+
+# Both levels to GDS, and the lane views that the top's sign-off reads
+layout: lane-views lane-gds top-gds

@@ -24,51 +24,104 @@ define run_stage
 	@bash -o pipefail -c '$(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)'
 endef
 
-.PHONY: lane-place top-place pictures check-floorplan check-floorplan-bad
+.PHONY: lane-place top-place pictures check-floorplan check-floorplan-bad FORCE
+
+FORCE:
+
+# Record the content of a stage's inputs
+# A stage depends on this stamp, which changes only when a hash does, so the
+# stage reruns when an input changes and not when it is only rewritten.
+define stage_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
 
 # Lane stages
-$(LANE_BUILD)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) $(KIT_VIEWS) flow/frx_lane/settings.tcl flow/frx_lane/floorplan.tcl
+LANE_PLACE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
+
+$(LANE_BUILD)/1_floorplan.inputs: FORCE
+	$(call stage_inputs,$(LANE_NETLIST) $(LANE_PLACE_COMMON) flow/frx_lane/floorplan.tcl)
+
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/floorplan.tcl,$(LANE_BUILD)/logs/1_floorplan.log)
 
-$(LANE_BUILD)/2_scan.odb: $(LANE_BUILD)/1_floorplan.odb flow/scan.tcl flow/frx_lane/scan_replace.tcl
+$(LANE_BUILD)/2_scan.inputs: FORCE | $(LANE_BUILD)/1_floorplan.odb
+	$(call stage_inputs,$(LANE_BUILD)/1_floorplan.odb $(LANE_PLACE_COMMON) flow/scan.tcl flow/frx_lane/scan_replace.tcl)
+
+$(LANE_BUILD)/2_scan.odb: $(LANE_BUILD)/2_scan.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/scan_replace.tcl,$(LANE_BUILD)/logs/2_scan.log)
 
-$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_scan.odb flow/frx_lane/pdn.tcl
+$(LANE_BUILD)/3_pdn.inputs: FORCE | $(LANE_BUILD)/2_scan.odb
+	$(call stage_inputs,$(LANE_BUILD)/2_scan.odb $(LANE_PLACE_COMMON) flow/frx_lane/pdn.tcl)
+
+$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/3_pdn.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/pdn.tcl,$(LANE_BUILD)/logs/3_pdn.log)
 
-$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/3_pdn.odb flow/frx_lane/place.tcl
+$(LANE_BUILD)/4_place.inputs: FORCE | $(LANE_BUILD)/3_pdn.odb
+	$(call stage_inputs,$(LANE_BUILD)/3_pdn.odb $(LANE_PLACE_COMMON) flow/frx_lane/place.tcl)
+
+$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_place.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/place.tcl,$(LANE_BUILD)/logs/4_place.log)
 
-$(LANE_BUILD)/5_stitch.odb: $(LANE_BUILD)/4_place.odb flow/scan.tcl flow/frx_lane/scan_stitch.tcl
+$(LANE_BUILD)/5_stitch.inputs: FORCE | $(LANE_BUILD)/4_place.odb
+	$(call stage_inputs,$(LANE_BUILD)/4_place.odb $(LANE_PLACE_COMMON) flow/scan.tcl flow/frx_lane/scan_stitch.tcl)
+
+$(LANE_BUILD)/5_stitch.odb: $(LANE_BUILD)/5_stitch.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/scan_stitch.tcl,$(LANE_BUILD)/logs/5_stitch.log)
 
 # The abstract leaves out the SDC's input drivers, which would count twice at the top.
-$(LANE_BUILD)/frx_lane.lef: $(LANE_BUILD)/5_stitch.odb flow/frx_lane/abstract.tcl
+$(LANE_BUILD)/abstract.inputs: FORCE | $(LANE_BUILD)/5_stitch.odb
+	$(call stage_inputs,$(LANE_BUILD)/5_stitch.odb $(LANE_PLACE_COMMON) flow/frx_lane/abstract.tcl)
+
+$(LANE_BUILD)/frx_lane.lef: $(LANE_BUILD)/abstract.inputs
 	$(call run_stage,SDC_NO_DRIVERS=1 $(LANE_ENV),flow/frx_lane/abstract.tcl,$(LANE_BUILD)/logs/6_abstract.log)
 
 lane-place: $(LANE_BUILD)/5_stitch.odb $(LANE_BUILD)/frx_lane.lef
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-lane
 
 # Top stages
+# The top is placed against the lane's placed abstract and slow view.
 TOP_LANE_VIEWS := $(LANE_BUILD)/frx_lane.lef
+TOP_PLACE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(LANE_BUILD)/frx_lane_slow.lib
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_VIEWS) $(KIT_VIEWS) flow/frx_top/settings.tcl flow/frx_top/floorplan.tcl
+$(TOP_BUILD)/1_floorplan.inputs: FORCE | $(TOP_LANE_VIEWS)
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_PLACE_COMMON) flow/frx_top/floorplan.tcl)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
 
-$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb flow/scan.tcl flow/frx_top/scan_replace.tcl
+$(TOP_BUILD)/2_scan.inputs: FORCE | $(TOP_BUILD)/1_floorplan.odb
+	$(call stage_inputs,$(TOP_BUILD)/1_floorplan.odb $(TOP_PLACE_COMMON) flow/scan.tcl flow/frx_top/scan_replace.tcl)
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_scan.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/scan_replace.tcl,$(TOP_BUILD)/logs/2_scan.log)
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb flow/frx_top/pdn.tcl
+$(TOP_BUILD)/3_pdn.inputs: FORCE | $(TOP_BUILD)/2_scan.odb
+	$(call stage_inputs,$(TOP_BUILD)/2_scan.odb $(TOP_PLACE_COMMON) flow/frx_top/pdn.tcl)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/frx_top/place.tcl
+$(TOP_BUILD)/4_place.inputs: FORCE | $(TOP_BUILD)/3_pdn.odb
+	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) flow/frx_top/place.tcl)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 
-$(TOP_BUILD)/5_stitch.odb: $(TOP_BUILD)/4_place.odb flow/scan.tcl flow/frx_top/scan_stitch.tcl
+$(TOP_BUILD)/5_stitch.inputs: FORCE | $(TOP_BUILD)/4_place.odb
+	$(call stage_inputs,$(TOP_BUILD)/4_place.odb $(TOP_PLACE_COMMON) flow/scan.tcl flow/frx_top/scan_stitch.tcl)
+
+$(TOP_BUILD)/5_stitch.odb: $(TOP_BUILD)/5_stitch.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/scan_stitch.tcl,$(TOP_BUILD)/logs/5_stitch.log)
 
 top-place: $(TOP_BUILD)/5_stitch.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-top
+
+# Stages from the clock tree on, unless this file was read from there
+ifeq ($(filter %backend.mk,$(MAKEFILE_LIST)),)
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
+endif
 
 # Pictures
 $(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/5_stitch.odb flow/picture.tcl

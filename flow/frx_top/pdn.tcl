@@ -56,7 +56,8 @@ if {[lindex $gap_centers 0] - $pair_width / 2 < $core_x} {
 # Fit the regular pitch to the macro pitch and put its pairs midway between the gap pairs
 set strap_count [expr {max(1, round($macro_pitch / $strap_pitch))}]
 set regular_pitch [on_grid [expr {$macro_pitch / $strap_count}]]
-set regular_offset [on_grid [expr {fmod([lindex $gap_centers 1] + $regular_pitch / 2 - $pair_width / 2 - $core_x, $regular_pitch)}]]
+# The grid takes -offset to the centre line of a pair's first strap, not to its edge.
+set regular_offset [on_grid [expr {fmod([lindex $gap_centers 1] + $regular_pitch / 2 - $pair_width / 2 + $strap_width / 2 - $core_x, $regular_pitch)}]]
 puts [format "TopMetal1 pairs every %.3f um, gap pairs at %s um" $regular_pitch \
     [join [lmap center $gap_centers {format %.2f $center}] {, }]]
 
@@ -84,11 +85,11 @@ foreach inst $row1 {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Also clear the band's foot above each lane channel, where the channel pairs are drawn after the grid
+# Also clear each lane channel and the band's foot above it, where the channel pairs are drawn after the grid
 foreach center $channel_centers {
     set half [expr {$pair_width / 2 + $strap_spacing}]
     lappend strap_blockages [odb::dbObstruction_create $block $top_metal1 \
-        [dbu [expr {$center - $half}]] [dbu $lane_top] [dbu [expr {$center + $half}]] [dbu [expr {$channel_top + $strap_spacing}]]]
+        [dbu [expr {$center - $half}]] [dbu $lane_bottom] [dbu [expr {$center + $half}]] [dbu [expr {$channel_top + $strap_spacing}]]]
 }
 
 # Build rails, TopMetal1 pairs and TopMetal2 straps, which become the supply pins
@@ -98,7 +99,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
     -pitch $regular_pitch -offset $regular_offset
 foreach center $gap_centers {
     add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-        -pitch $regular_pitch -offset [on_grid [expr {$center - $pair_width / 2 - $core_x}]] -number_of_straps 1
+        -pitch $regular_pitch -offset [on_grid [expr {$center - $pair_width / 2 + $strap_width / 2 - $core_x}]] -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -160,11 +161,12 @@ proc supply_boxes {layer} {
 }
 
 # Strap of a pair centred at x: power west, ground east
+# The edges are rounded as the grid's offsets are, so vias land flush on the straps.
 proc pair_strap {center net} {
-    global pair_width strap_width
-    set west [expr {$center - $pair_width / 2}]
+    global pair_width strap_width strap_spacing core_x
+    set west [expr {[on_grid [expr {$center - $pair_width / 2 + $strap_width / 2 - $core_x}]] + $core_x - $strap_width / 2}]
     if {$net eq "VSS"} {
-        set west [expr {$center + $pair_width / 2 - $strap_width}]
+        set west [expr {$west + $strap_width + $strap_spacing}]
     }
     return [list [dbu $west] [dbu [expr {$west + $strap_width}]]]
 }

@@ -5,7 +5,7 @@ set partition_masters {frx_lane}
 
 # Outline
 set target_utilization 0.50
-set lane_edge          10.08
+set lane_edge          37.8
 set lane_channel       20.16
 set core_margin_x      4.8
 set core_margin_y      7.56
@@ -48,3 +48,9 @@ set scan_chains {
     {4 reg_clk}
 }
 set scan_band 40.0
+
+# Clock tree
+# The lane's own core_clk tree, late at the slow corner with derates, from
+# the routed lane. The top reaches each lane pin this much ahead of its flops.
+set lane_insertion_min 1.031
+set lane_insertion_max 1.164

@@ -1,0 +1,149 @@
+# Top routing
+
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage 6_cts
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+
+# Guard the nets across the lane edges with diodes
+# The lane's abstract in this database carries no antenna areas, so the
+# antenna check cannot see the gates behind its inputs or the drivers behind
+# its outputs. A diode goes beside each lane input that a top cell drives and
+# beside each top gate that a lane drives. Inputs fed straight from a port get
+# none, because the top's wire there is only the pin stub.
+set antenna_diode sg13g2_antennanp
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master lane_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [dbu [expr {round($x / 0.48) * 0.48}]] [dbu [expr {round(($y - 7.56) / 3.78) * 3.78 + 7.56}]]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach lane [instances_of frx_lane] {
+    set lane_box [$lane getBBox]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [microns $x]
+        set y [microns $y]
+        if {[$iterm isInputSignal]} {
+            set driven 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
+                continue
+            }
+
+            # Step off the lane's edge, past its halo
+            if {$y >= [microns [$lane_box yMax]] - 1.0} {
+                set y [expr {$y + $macro_halo + 1.0}]
+            } elseif {$x <= [microns [$lane_box xMin]] + 1.0} {
+                set x [expr {$x - $macro_halo - 1.0}]
+            } elseif {$x >= [microns [$lane_box xMax]] - 1.0} {
+                set x [expr {$x + $macro_halo + 1.0}]
+            }
+            add_diode $net $x $y
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [$load getAvgXY] found x y
+                    add_diode $net [microns $x] [microns $y]
+                }
+            }
+        }
+    }
+}
+puts "Antenna diodes at the lane edges: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# Global route
+# Metal2 is kept clear for pin access, which shortens detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+global_route -congestion_report_file $build_dir/7_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing
+
+# Repair timing on the global routes
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+
+# Buffer each port that still meets logic directly
+# Sign-off wants a buffer at every port that switches, also where the port
+# meets only a lane pin. Inverters and the hold delay cells that repair put
+# there count as buffers.
+set port_buffer sg13g2_buf_4
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk rxclk0 rxclk1 rxclk2 rxclk3}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        set master [[$iterm getInst] getMaster]
+        if {$facing && ![regexp {^sg13g2_(buf|dlygate|inv|antenna)} [$master getName]]} {
+            lappend buffered [$bterm getName]
+            break
+        }
+    }
+}
+foreach name $buffered {
+    insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $name] getNet] getName] \
+        -buffer_name port_buffer -net_name port_net
+}
+puts "Port buffers inserted: [llength $buffered]"
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_trees
+report_stage_timing
+
+# Protect long nets from antenna charge
+repair_antennas $antenna_diode -ratio_margin 10
+check_placement
+global_connect
+check_antennas -report_file $build_dir/7_route_antenna_global.rpt
+
+# Detailed route on up to eight threads
+set_thread_count 8
+detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -output_drc $build_dir/7_route_drc.rpt \
+    -verbose 1
+set_thread_count 4
+
+# Count what the router and the antenna check leave
+set report [open $build_dir/7_route_drc.rpt]
+set drc_text [read $report]
+close $report
+set drc_count [llength [regexp -all -inline -line {^\s*violation type} $drc_text]]
+if {$drc_count == 0 && [string trim $drc_text] ne ""} {
+    error "7_route_drc.rpt is not empty but lists no violation"
+}
+puts "Router violations after detailed route: $drc_count"
+set antenna_count [check_antennas -report_file $build_dir/7_route_antenna.rpt]
+puts "Antenna violations after detailed route: $antenna_count"
+
+save_stage 7_route
