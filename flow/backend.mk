@@ -70,7 +70,7 @@ TOP_FINAL_VIEWS := $(addprefix $(LANE_BUILD)/views/frx_lane,.lef _slow.lib _typ.
 TOP_STAGE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_FINAL_VIEWS)
 TOP_MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
-.PHONY: top-cts top-route top-final top-gds layout
+.PHONY: top-cts top-route top-eco top-final top-gds layout
 
 $(TOP_PARTITIONS)/frx_lane: | $(LANE_BUILD)/views/views.done
 	@mkdir -p $(@D)
@@ -97,8 +97,15 @@ $(TOP_BUILD)/8_final.inputs: FORCE | $(TOP_BUILD)/7_route.odb
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.inputs
 	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/finish.tcl,$(TOP_BUILD)/logs/8_final.log)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.odb
-	cp $(TOP_BUILD)/8_final.def $@
+# Hold ECO on the routed database
+$(TOP_BUILD)/9_eco.inputs: FORCE | $(TOP_BUILD)/8_final.odb
+	$(call stage_inputs,$(TOP_BUILD)/8_final.odb $(TOP_STAGE_COMMON) flow/frx_top/eco.tcl)
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.inputs
+	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/eco.tcl,$(TOP_BUILD)/logs/9_eco.log)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/9_eco.odb
+	cp $(TOP_BUILD)/9_eco.def $@
 
 # GDS merge with the lane's GDS and the SRAMs
 $(TOP_BUILD)/9_gds.inputs: FORCE | $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds
@@ -113,6 +120,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/9_gds.inputs
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 

@@ -60,7 +60,7 @@ reason = "each lane releases its resets through its own reset synchronizers, che
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_rx*_n", "rst_core_n", "rst_reg_n"]
+from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain"
 

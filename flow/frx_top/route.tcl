@@ -116,6 +116,14 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Repair hold again on the input paths that the port buffers changed
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_clock_trees
 report_stage_timing
 

@@ -1,0 +1,72 @@
+# Top hold ECO on the routed database
+
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/frx_top/settings.tcl
+
+open_stage 8_final
+set block [ord::get_db_block]
+
+# Time the routed wires
+# Sign-off's extraction reads hold on the top's port-to-lane paths up to
+# 0.015 ns shorter than this one, so ends below the margin get a delay cell.
+extract_for_timing $build_dir/9_eco_before.spef
+set hold_margin 0.03
+set delay_cell sg13g2_dlygate4sd3_1
+
+# Collect the hold ends below the margin at the fast corner
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $ends} {
+        lappend ends $pin
+    }
+}
+puts "Hold ends below $hold_margin ns at the fast corner: [llength $ends]"
+
+# Put a delay cell in front of each such end
+remove_fillers
+set touched {}
+set index 0
+foreach pin $ends {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    puts "Delaying $pin on $net"
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched $net eco_hold_net_$index
+    incr index
+}
+
+# Place the new cells and route only what changed
+detailed_placement
+check_placement
+global_route -start_incremental
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+set_thread_count 8
+detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -output_drc $build_dir/9_eco_drc.rpt \
+    -verbose 1
+set_thread_count 4
+
+# Refill and write the database
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+set antenna_count [check_antennas -report_file $build_dir/9_eco_antenna.rpt]
+puts "Antenna violations after the ECO: $antenna_count"
+puts "Delay cells added: $index"
+write_verilog $build_dir/9_eco.v
+save_stage 9_eco
+
+# Report timing on the new wires
+extract_for_timing $build_dir/9_eco.spef
+report_stage_timing
