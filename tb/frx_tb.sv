@@ -742,9 +742,20 @@ module frx_tb;
     model.set_fate(5'd3, 12'd4, 0, 1);
     void'(place(24, 3, 3, 1, 0, 5));
     void'(place(25, 3, 3, 0, 30, 6));
+    // Source 4: start 1 held behind missing cell 4 times out, so it and the
+    // stored cells 2 and 3 are freed in consecutive cycles. Cell 4 comes
+    // after the timeout, cell 5 is freed, and the single cell 6 clears the discard.
+    void'(place(22, 2, 4, 0, 0, 2, FAULT_NONE, 0));
+    void'(place(23, 2, 4, 0, 0, 3, FAULT_NONE, 0));
+    void'(place(24, 2, 4, 0, 10, 5, FAULT_NONE, 0));
+    void'(place(25, 2, 4, 1, 0, 1, FAULT_NONE, 0));
+    void'(place(46, 2, 4, 0, 0, 4, FAULT_NONE, 0));
+    void'(place(47, 2, 4, 1, 7, 6));
+    for (int sequence_number = 1; sequence_number <= 5; sequence_number++)
+      model.set_fate(5'd4, 12'(sequence_number), 0, 1);
 
     // Every source: cells 1 to 7 of an 8-cell packet, then its start
-    foreach (first_seq[source]) first_seq[source] = (source == 0) ? 9 : (source == 1) ? 5 : (source < 4) ? 7 : 1;
+    foreach (first_seq[source]) first_seq[source] = (source == 0) ? 9 : (source == 1) ? 5 : (source < 5) ? 7 : 1;
     slot_number = SLOTS;
     for (int position = 1; position < 8; position++) begin
       for (int source = 0; source < SOURCES; source++) begin
@@ -763,7 +774,8 @@ module frx_tb;
     $display("[tb] reorder: out-of-order packets on sources 0 to 3");
     wait_slot(50);
     write_reg(REG_GAP_TIMEOUT, 16'h0080);
-    expect_top_counter(TOP_TIMEOUTS, 1, 1, "gap timeouts");
+    expect_top_counter(TOP_TIMEOUTS, 2, 2, "gap timeouts");
+    expect_top_counter(TOP_STRANDED, 6, 6, "stranded");
     $display("[tb] reorder: 224 cells behind 32 missing starts");
     wait_slot(2 * SLOTS + 8);
     expect_top_counter(TOP_BUFFER_FULL, 96, 96, "buffer full");
@@ -776,16 +788,16 @@ module frx_tb;
     read_top_counter(TOP_DRAINED, drained);
     read_top_counter(TOP_FORWARDED, forwarded);
     $display("[tb] stored %0d, sent from the reorder buffer %0d, forwarded %0d", stored, drained, forwarded);
-    check(stored >= 139 && stored <= 139 + SOURCES, $sformatf("%0d cells stored, expected 139 to 171", stored));
-    check(drained == stored - 1, $sformatf("%0d cells sent from the reorder buffer, expected %0d",
-                                           drained, stored - 1));
+    check(stored >= 143 && stored <= 143 + SOURCES, $sformatf("%0d cells stored, expected 143 to 175", stored));
+    check(drained == stored - 5, $sformatf("%0d cells sent from the reorder buffer, expected %0d",
+                                           drained, stored - 5));
     check(forwarded + drained == model.cells_delivered,
           $sformatf("forwarded %0d + drained %0d differ from %0d cells delivered",
                     forwarded, drained, model.cells_delivered));
     expect_top_counter(TOP_BUFFER_FULL, 96, 96, "buffer full");
     expect_top_counter(TOP_ABORTS, 33, 33, "abort beats");
-    expect_top_counter(TOP_STRANDED, 1, 1, "stranded");
-    expect_top_counter(TOP_TIMEOUTS, 33, 97, "gap timeouts");
+    expect_top_counter(TOP_STRANDED, 6, 6, "stranded");
+    expect_top_counter(TOP_TIMEOUTS, 34, 98, "gap timeouts");
     expect_top_counter(TOP_LOST, 33, 97, "cells declared lost");
     expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates");
     expect_top_counter(TOP_BEYOND, 0, 0, "beyond the window");
@@ -1019,6 +1031,188 @@ module frx_tb;
       end
     end
     $display("[tb] shortest lead of a released start over its missing cell %0.1f ns", min_lead_ns);
+
+    run_range_ends(next_seq);
+    run_lane_lookups(next_seq);
+  endtask
+
+  // Packets whose range is ended by a queued cell, or runs on past one
+  localparam int RANGE_PACKETS = 16;
+
+  task automatic run_range_ends(ref int next_seq [SOURCES]);
+    int end_lengths [RANGE_PACKETS] = '{1, 2, 4, 8, 16, 32, 56, 11, 45, 0, 0, 0, 0, 0, 0, 0};
+    int first_seq [RANGE_PACKETS];
+    int first_slot = 8 * SLOTS + 16;
+    int filler_source = 20;
+    int late_source [$];
+    int late_first [$];
+    int late_gap [$];
+    real min_lead_ns = 1.0e9;
+    real max_late_ns = 0.0;
+
+    // Packets 9 to 15 come first, then 0 to 8.
+    // Packets 0 to 6: start E held, E+1 ends P from lane 0's queue ten slots
+    // ahead, Q's start E+2 comes 30 slots late and its end E+3 is stored first.
+    // Packets 7 and 8: P is the single cell E, E+1 starts Q from the queue.
+    // Packets 9 to 15: E+1 is queued and due but does not end P, and the end
+    // E+2 comes 30 slots late, behind the single-cell Q at E+3.
+    foreach (phy_frame[lane])
+      check(phy_frame[lane] < 8, $sformatf("range cases planned too late, lane %0d in frame %0d",
+                                          lane, phy_frame[lane]));
+    for (int index = 0; index < RANGE_PACKETS; index++) begin
+      int slot_number = (index < 9) ? first_slot + 49 + 4 * index : first_slot + 7 * (index - 9);
+      int first = next_seq[index];
+      first_seq[index] = first;
+      if (index < 7) begin
+        void'(place(slot_number - 1, 2 + index % 2, index, 0, 20, first + 3));
+        void'(place(slot_number, 1, index, 1, 0, first));
+        void'(place(slot_number + 10, 0, index, 0, end_lengths[index], first + 1));
+        void'(place(slot_number + 30, 3, index, 1, 0, first + 2));
+        next_seq[index] += 4;
+      end else if (index < 9) begin
+        void'(place(slot_number - 1, 2 + index % 2, index, 0, 20, first + 2));
+        void'(place(slot_number, 1, index, 1, end_lengths[index], first));
+        void'(place(slot_number + 10, 0, index, 1, 0, first + 1));
+        next_seq[index] += 3;
+      end else begin
+        void'(place(slot_number - 1, 2 + index % 2, index, 1, 36, first + 3));
+        void'(place(slot_number, 1, index, 1, 0, first));
+        void'(place(slot_number + 10, 0, index, 0, 0, first + 1));
+        void'(place(slot_number + 30, 3, index, 0, 24, first + 2));
+        late_source.push_back(index);
+        late_first.push_back(first);
+        late_gap.push_back(2);
+        next_seq[index] += 4;
+      end
+    end
+
+    // Source 16: cells E+1 to E+7 but E+6 come ahead of the start E, and E+6
+    // comes 30 slots late and is not queued, so E must wait for it
+    begin
+      int slot_number = first_slot + 3;
+      int first = next_seq[16];
+      int placed = 0;
+      for (int position = 1; position < 8; position++) begin
+        if (position == 6) continue;
+        void'(place(slot_number - 2 + placed / 3, 1 + placed % 3, 16, 0, (position == 7) ? 27 : 0,
+                    first + position));
+        placed++;
+      end
+      void'(place(slot_number, 1, 16, 1, 0, first));
+      void'(place(slot_number + 30, 2, 16, 0, 0, first + 6));
+      late_source.push_back(16);
+      late_first.push_back(first);
+      late_gap.push_back(6);
+      next_seq[16] += 8;
+    end
+
+    // Source 17: the single cell P at E+2 waits behind E+1 with the lost
+    // single cell E+3 after it, and must be sent once E+1 arrives
+    begin
+      int slot_number = first_slot + 8;
+      int first = next_seq[17];
+      void'(place(slot_number, 2, 17, 1, 0, first));
+      void'(place(slot_number + 1, 2, 17, 1, 20, first + 2));
+      void'(place(slot_number + 2, 2, 17, 1, 5, first + 3, FAULT_CELL));
+      void'(place(slot_number + 3, 2, 17, 0, 10, first + 1));
+      next_seq[17] += 4;
+    end
+
+    // Fill lane 0's other slots with single cells whose length has bit 2 set,
+    // so that most header queue entries hold a nonzero length when the
+    // packets of zero-length cells, seven slots apart, are looked up
+    for (int slot_number = 8 * SLOTS; slot_number < first_slot + 49 + 36 + 12; slot_number++) begin
+      if (lane_plan[0].exists(slot_number)) continue;
+      void'(place(slot_number, 0, filler_source, 1, 4 + 8 * (slot_number % 7), next_seq[filler_source]));
+      next_seq[filler_source]++;
+      filler_source = (filler_source == SOURCES - 1) ? 20 : filler_source + 1;
+    end
+
+    $display("[tb] predictor: %0d packets whose range ends at or runs past a queued cell", RANGE_PACKETS);
+    wait_slot(10 * SLOTS + 8);
+    finish_traffic(1, 600);
+    expect_top_counter(TOP_STRANDED, 0, 0, "stranded");
+    expect_top_counter(TOP_ABORTS, 0, 0, "abort beats");
+
+    // P leaves at least two slot times ahead of E+1 where E+1 ends it or
+    // starts Q, and no more than the budget of 12 slots and one slot of
+    // margin ahead of a late cell that is missing from its range
+    for (int index = 0; index < RANGE_PACKETS; index++) begin
+      int key_start = frx_ref_model::key_of(5'(index), 12'(first_seq[index]));
+      int key_next = frx_ref_model::key_of(5'(index), 12'(first_seq[index] + 1));
+      if (index < 9 && model.delivered_at.exists(key_start) && model.delivered_at.exists(key_next)) begin
+        real lead_ns = model.delivered_at[key_next] - model.delivered_at[key_start];
+        if (lead_ns < min_lead_ns) min_lead_ns = lead_ns;
+        check(lead_ns >= 2 * SLOT_WORDS * rx_period[0],
+              $sformatf("source %0d seq %0d (E+1 L %0d): start left only %0.1f ns ahead of E+1",
+                        index, first_seq[index], end_lengths[index], lead_ns));
+      end
+    end
+    foreach (late_source[index]) begin
+      int key_start = frx_ref_model::key_of(5'(late_source[index]), 12'(late_first[index]));
+      int key_late = frx_ref_model::key_of(5'(late_source[index]), 12'(late_first[index] + late_gap[index]));
+      if (model.delivered_at.exists(key_start) && model.delivered_at.exists(key_late)) begin
+        real late_ns = model.delivered_at[key_late] - model.delivered_at[key_start];
+        if (late_ns > max_late_ns) max_late_ns = late_ns;
+        check(late_ns <= 13 * SLOT_WORDS * rx_period[0],
+              $sformatf("source %0d seq %0d: start left %0.1f ns ahead of its late cell E+%0d",
+                        late_source[index], late_first[index], late_ns, late_gap[index]));
+      end
+    end
+    $display("[tb] shortest lead of P over its queued cell %0.1f ns", min_lead_ns);
+    $display("[tb] longest lead of P over its late end cell %0.1f ns", max_late_ns);
+  endtask
+
+  // Packets ended by a cell in the queue of lane 1 or 2, both 1.5 us ahead
+  task automatic run_lane_lookups(ref int next_seq [SOURCES]);
+    int sources [6] = '{2, 3, 6, 7, 10, 11};
+    int end_lengths [6] = '{1, 6, 40, 56, 3, 17};
+    int first_seq [6];
+    int first_slot = 12 * SLOTS + 16;
+    real min_lead_ns = 1.0e9;
+
+    // Move the lead from lane 0 to lanes 1 and 2
+    $display("[tb] predictor: lanes 0 and 3 made 1.5 us later than lanes 1 and 2");
+    rx_run[0] = 0;
+    rx_run[3] = 0;
+    wait_us(1.5);
+    rx_run[3] = 1;
+    wait_us(1.5);
+    rx_run[0] = 1;
+    foreach (phy_frame[lane])
+      check(phy_frame[lane] < 12, $sformatf("lane lookup cases planned too late, lane %0d in frame %0d",
+                                           lane, phy_frame[lane]));
+
+    // Start E held behind the stored E+3, E+1 ends P from lane 2's queue,
+    // or from lane 1's for the last two sources
+    foreach (sources[index]) begin
+      int slot_number = first_slot + 4 * index;
+      int source = sources[index];
+      int first = next_seq[source];
+      first_seq[index] = first;
+      void'(place(slot_number - 1, 3, source, 0, 20, first + 3));
+      void'(place(slot_number, 0, source, 1, 0, first));
+      void'(place(slot_number + 10, (index < 4) ? 2 : 1, source, 0, end_lengths[index], first + 1));
+      void'(place(slot_number + 30, 3, source, 1, 0, first + 2));
+      next_seq[source] += 4;
+    end
+    wait_slot(13 * SLOTS + 24);
+    finish_traffic(1, 600);
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+
+    // Each P leaves at least two slot times ahead of E+1
+    foreach (sources[index]) begin
+      int key_start = frx_ref_model::key_of(5'(sources[index]), 12'(first_seq[index]));
+      int key_next = frx_ref_model::key_of(5'(sources[index]), 12'(first_seq[index] + 1));
+      if (model.delivered_at.exists(key_start) && model.delivered_at.exists(key_next)) begin
+        real lead_ns = model.delivered_at[key_next] - model.delivered_at[key_start];
+        if (lead_ns < min_lead_ns) min_lead_ns = lead_ns;
+        check(lead_ns >= 2 * SLOT_WORDS * rx_period[0],
+              $sformatf("source %0d seq %0d: start left only %0.1f ns ahead of E+1 in lane %0d",
+                        sources[index], first_seq[index], lead_ns, (index < 4) ? 2 : 1));
+      end
+    end
+    $display("[tb] shortest lead of P over its cell in lane 1 or 2 %0.1f ns", min_lead_ns);
   endtask
 
   // 7: last-cell lengths
@@ -1095,6 +1289,7 @@ module frx_tb;
 
     // Core reset, 4 reg_clk cycles, with sequences near 3000 and 4095
     wait_slot(SLOTS + 20);
+    expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates before the core reset");
     $display("[tb] resets: rst_core_n low for 4 reg_clk cycles, sequences %0d and %0d",
              model.last_seq[0], model.last_seq[16]);
     @(posedge reg_clk);
@@ -1109,6 +1304,7 @@ module frx_tb;
     read_top_counter(TOP_UNSYNCED, unsynced);
     $display("[tb] cells dropped ahead of their source's synchronization: %0d", unsynced);
     check(unsynced > 0, "no cell counted as unsynchronized after the core reset");
+    expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates after the core reset");
 
     // All resets together
     wait_slot(3 * SLOTS + 20);
@@ -1130,6 +1326,7 @@ module frx_tb;
     wait_frame(6);
     finish_traffic(1, 600);
     wait_lockstep(4'b1111, 1.0, "after all resets");
+    expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates after all resets");
 
     // Hold the core in reset, where counters and STATUS read 0
     $display("[tb] resets: rst_core_n held for 2 us");
