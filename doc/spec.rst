@@ -13,7 +13,11 @@ copies of one hardened lane partition, ``frx_lane`` (instances ``u_lane0`` to
 ``u_lane3``). ``core_clk`` runs at 137.5 MHz.
 
 The ports and registers that you see from outside are given in the Lowick-FRX
-interface description. This document gives the behaviour behind them, the
+interface description.
+
+The RTL is frozen. The benches reach the sign-off's coverage bar on both
+levels, and any later RTL change names the report, review or failing test
+that calls for it. This document gives the behaviour behind them, the
 floorplan, the clocking and the budgets.
 
 Line format
