@@ -109,3 +109,21 @@ clocks. Area is the die area.
      - none
      - 0
      - 6.904
+   * - `10 <10_final_signoff.rst>`_
+     - lane
+     - SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.070
+     - none
+     - 0
+     - 0.922
+   * - `10 <10_final_signoff.rst>`_
+     - top
+     - SIGNOFF PASS
+     - +0.112
+     - 0
+     - +0.060
+     - none
+     - 0
+     - 6.918
