@@ -86,9 +86,11 @@ sign-off's slack check passes.
      - pass
 
 The flat miss sits on a path that the top's own sign-off times at +0.112 ns
-or better. The flat check re-extracts both levels with OpenROAD, whose wire
-resistance came out about four times sign-off's on the lane, and the
-difference was not resolved in this run. It stands in signoff/pending.
+or better. A second flat run on the sign-off's own netlists and parasitics
+gave the same -0.069 ns, so the extraction is not the cause. The path runs
+from a flop on clock tap 2 to one on tap 1, and in the flat view tap 2's
+leaf is 0.37 ns later than tap 1's, where the top alone, with the lanes as
+Liberty pins, sees a smaller difference. It stands in signoff/pending.
 
 An excerpt of the Gray bus report (all eight buses, both corners)::
 

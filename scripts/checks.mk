@@ -17,8 +17,8 @@ LANE_FINAL_NETLIST ?= $(CHECKS_LANE_DIR)/8_final.v
 LANE_FINAL_DEF     ?= $(CHECKS_LANE_DIR)/8_final.def
 LANE_FINAL_GDS     ?= $(CHECKS_LANE_DIR)/final.gds
 LANE_FINAL_LEF     ?= $(CHECKS_LANE_DIR)/views/frx_lane.lef
-TOP_FINAL_NETLIST  ?= $(CHECKS_TOP_DIR)/8_final.v
-TOP_FINAL_DEF      ?= $(CHECKS_TOP_DIR)/8_final.def
+TOP_FINAL_NETLIST  ?= $(CHECKS_TOP_DIR)/9_eco.v
+TOP_FINAL_DEF      ?= $(CHECKS_TOP_DIR)/9_eco.def
 TOP_FINAL_GDS      ?= $(CHECKS_TOP_DIR)/final.gds
 
 # Sources of the RTL checks, from the design descriptions
