@@ -37,3 +37,8 @@ name = "rxclk*"
 modes = ["func"]
 period_ns = 7.9992
 uncertainty_ns = [0.05, 0.24]
+
+# outline at RTL freeze: 852.48 x 1,081.08 um, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 930000

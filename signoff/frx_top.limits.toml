@@ -96,3 +96,8 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 15.9
+
+# outline at RTL freeze: 3,533.16 x 1,958.04 um, sized for 50% starting utilization of the top's own area
+[[goal]]
+figure = "die_area_um2"
+max = 6950000
