@@ -1729,6 +1729,8 @@ module frx_tb;
     end
   endtask
 
+  `include "frx_tb_rejoin.svh"
+
   // Run selection and verdict
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1755,6 +1757,7 @@ module frx_tb;
       "resets":       run_resets();
       "rxclk_stop":   run_rxclk_stop();
       "registers":    run_registers();
+      "rejoin":       run_rejoin();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
