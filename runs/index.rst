@@ -127,3 +127,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 6.918
+   * - `11 <11_lane_rejoin.rst>`_
+     - top, lanes
+     - RTL bench (fails)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
