@@ -65,8 +65,8 @@ lane-views: $(LANE_BUILD)/views/views.done
 # From the clock tree on, the top reads the lane's final abstract and one
 # timing view per corner, through a link to the lane's views folder.
 TOP_PARTITIONS := $(TOP_BUILD)/partitions
-TOP_FINAL_ENV := DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITIONS)
-TOP_FINAL_VIEWS := $(addprefix $(LANE_BUILD)/views/frx_lane,.lef _slow.lib _typ.lib _fast.lib)
+TOP_FINAL_ENV := EXTRACTOR="$(EXTRACTOR)" DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITIONS)
+TOP_FINAL_VIEWS := $(addprefix $(LANE_BUILD)/views/frx_lane,.lef _slow.lib _typ.lib _fast.lib _insertion.tcl)
 TOP_STAGE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_FINAL_VIEWS)
 TOP_MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 

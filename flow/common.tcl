@@ -229,10 +229,31 @@ proc report_memory_clock {memory clock_pin data_pins direction} {
 }
 
 # Extracted parasitics for every corner of the session
-proc extract_for_timing {spef} {
-    global platform
-    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+# The layout tool's own extraction, with the via resistances that the
+# platform's RC script leaves in the database, read the tracker's longest
+# paths 0.24 ns shorter than sign-off's parasitics. The project's corner
+# extraction, which matches sign-off, runs on the stage's DEF instead.
+proc extract_for_timing {prefix} {
+    global build_dir
+    set def $prefix.def
+    write_def $def
+    set lefs {}
+    if {[info exists ::env(PARTITION_DIR)]} {
+        foreach partition $::partition_masters {
+            lappend lefs $::env(PARTITION_DIR)/$partition/$partition.lef
+        }
+    }
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_LEFS) [join $lefs]
+    set ::env(EXTRACT_PREFIX) $prefix
+    set ::env(EXTRACT_CORNERS) [corner_names]
+    puts "Extracting $def for [corner_names]"
+    exec {*}$::env(EXTRACTOR) [file dirname $::flow_dir]/scripts/extract_corners.tcl >@ stdout 2>@ stderr
+    foreach corner [corner_names] {
+        if {[info exists ::timing_corners]} {
+            read_spef -corner $corner $prefix.$corner.spef
+        } else {
+            read_spef $prefix.$corner.spef
+        }
+    }
 }

@@ -10,10 +10,13 @@ PICTURE_WIDTH ?= 800
 
 LANE_BUILD := $(FLOW_BUILD)/frx_lane
 TOP_BUILD  := $(FLOW_BUILD)/frx_top
-KIT_VIEWS  := flow/common.tcl flow/tracks.tcl
+KIT_VIEWS  := flow/common.tcl flow/tracks.tcl scripts/extract_corners.tcl
 
-LANE_ENV := DESIGN=frx_lane BUILD_DIR=$(LANE_BUILD) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) PARTITION_DIR=$(FLOW_BUILD)
-TOP_ENV  := DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(FLOW_BUILD)
+# Corner extraction of the routed stages, the same as the own checks'
+EXTRACTOR ?= $(OPENROAD) -no_splash -threads 4 -exit
+
+LANE_ENV := EXTRACTOR="$(EXTRACTOR)" DESIGN=frx_lane BUILD_DIR=$(LANE_BUILD) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) PARTITION_DIR=$(FLOW_BUILD)
+TOP_ENV  := EXTRACTOR="$(EXTRACTOR)" DESIGN=frx_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PARTITION_DIR=$(FLOW_BUILD)
 
 # Run one stage, keeping its log beside the database
 # $(1): environment, $(2): script, $(3): log

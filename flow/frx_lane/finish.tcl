@@ -19,7 +19,7 @@ write_verilog $build_dir/8_final.v
 save_stage 8_final
 
 # Report timing on extracted wires
-extract_for_timing $build_dir/8_final.spef
+extract_for_timing $build_dir/8_final_rc
 report_clock_trees
 report_stage_timing
 foreach corner [corner_names] {

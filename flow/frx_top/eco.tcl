@@ -1,4 +1,4 @@
-# Top hold ECO on the routed database
+# Top setup and hold ECO on the routed database
 
 set timing_corners {slow fast}
 set clock_tree_built 1
@@ -9,13 +9,33 @@ open_stage 8_final
 set block [ord::get_db_block]
 
 # Time the routed wires
-# Sign-off's extraction reads hold on the top's port-to-lane paths up to
-# 0.015 ns shorter than this one, so ends below the margin get a delay cell.
-extract_for_timing $build_dir/9_eco_before.spef
-set hold_margin 0.03
-set delay_cell sg13g2_dlygate4sd3_1
+extract_for_timing $build_dir/9_eco_before_rc
+report_stage_timing
+
+# Note each cell's master and place, to find what the repairs change
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+remove_fillers
+set before [cell_states]
+
+# Repair setup against the extracted wires
+# The global route estimate reads the longest tracker paths up to 0.07 ns
+# shorter than the extraction, so the routed database gets a sizing pass
+# with margin. Sizing keeps the netlist, so only the resized cells' nets and
+# their neighbours' move.
+set setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
 
 # Collect the hold ends below the margin at the fast corner
+# Sign-off's extraction reads hold on the top's port-to-lane paths up to
+# 0.015 ns shorter than this one, so ends below the margin get a delay cell.
+set hold_margin 0.03
+set delay_cell sg13g2_dlygate4sd3_1
 set ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_full_name [get_property $path endpoint]]
@@ -26,25 +46,38 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
 puts "Hold ends below $hold_margin ns at the fast corner: [llength $ends]"
 
 # Put a delay cell in front of each such end
-remove_fillers
-set touched {}
 set index 0
 foreach pin $ends {
     set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
     puts "Delaying $pin on $net"
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend touched $net eco_hold_net_$index
     incr index
 }
 
 # Place the new cells and route only what changed
 detailed_placement
 check_placement
+set after [cell_states]
+set changed 0
+set touched [dict create]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts "Cells new, resized or moved: $changed, nets to route again: [dict size $touched]"
 global_route -start_incremental
-foreach name $touched {
+foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
@@ -68,5 +101,5 @@ write_verilog $build_dir/9_eco.v
 save_stage 9_eco
 
 # Report timing on the new wires
-extract_for_timing $build_dir/9_eco.spef
+extract_for_timing $build_dir/9_eco_rc
 report_stage_timing

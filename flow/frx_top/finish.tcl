@@ -20,7 +20,7 @@ write_verilog $build_dir/8_final.v
 save_stage 8_final
 
 # Report timing on extracted wires
-extract_for_timing $build_dir/8_final.spef
+extract_for_timing $build_dir/8_final_rc
 report_taps
 report_sram_clocks
 report_clock_corners

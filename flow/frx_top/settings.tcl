@@ -50,7 +50,9 @@ set scan_chains {
 set scan_band 40.0
 
 # Clock tree
-# The lane's own core_clk tree, late at the slow corner with derates, from
-# the routed lane. The top reaches each lane pin this much ahead of its flops.
-set lane_insertion_min 1.031
-set lane_insertion_max 1.164
+# The lane's own core_clk insertion comes from the routed lane's view stage
+# (lane_insertion_min and lane_insertion_max), so a lane change moves the
+# top's balance. The top reaches each lane pin that much ahead of its flops.
+if {[info exists ::env(PARTITION_DIR)] && [file exists $::env(PARTITION_DIR)/frx_lane/frx_lane_insertion.tcl]} {
+    source $::env(PARTITION_DIR)/frx_lane/frx_lane_insertion.tcl
+}
