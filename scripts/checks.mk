@@ -29,7 +29,7 @@ CHECKS_MEMORY_MODELS := tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM
 
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks own-checks-bad check-parasitics flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
+.PHONY: own-checks own-checks-bad check-parasitics views-vs-flat flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
 .PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad
 
 # Run a check into its log, keeping its status
@@ -98,6 +98,15 @@ flat-timing-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	$(checks_timer)
 	$(call checks_run_bad,SIGNOFF_MODE=func $(CHECKS_LANE_ALONE) CHECK_SDC="constraints/frx_lane.sdc tests/cases/flat_timing_bad.sdc" \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl,$(CHECKS_BUILD)/bad/flat_timing.log,tests/cases/flat_timing_bad.expect)
+
+# Slack with the lane views beside slack flat, for the run records
+views-vs-flat: check-parasitics
+	$(checks_timer)
+	$(call checks_run,SIGNOFF_MODE=func CHECK_VIEW=views $(CHECKS_FLAT_TOP) CHECK_NETLISTS="$(TOP_FINAL_NETLIST)" \
+	    CHECK_LANE_VIEWS=$(CHECKS_LANE_DIR)/views/frx_lane $(CHECKS_TIMER) scripts/views_vs_flat.tcl,$(CHECKS_BUILD)/views_vs_flat_views.log)
+	$(call checks_run,SIGNOFF_MODE=func CHECK_VIEW=flat $(CHECKS_FLAT_TOP) $(CHECKS_TIMER) scripts/views_vs_flat.tcl,$(CHECKS_BUILD)/views_vs_flat_flat.log)
+	$(CHECKS_PYTHON) scripts/views_vs_flat.py $(CHECKS_BUILD)/reports/views_vs_flat_views.tsv \
+	    $(CHECKS_BUILD)/reports/views_vs_flat_flat.tsv | tee $(CHECKS_BUILD)/views_vs_flat.txt
 
 # Clock insertion and skew
 clock-tree: check-parasitics

@@ -41,6 +41,9 @@ set netlists [setting CHECK_NETLISTS]
 set sdc_files [setting CHECK_SDC]
 set ::SIGNOFF_MODE $mode
 
+# With CHECK_LANE_VIEWS the lanes are their timing views instead of netlists
+set lane_views [expr {[info exists ::env(CHECK_LANE_VIEWS)] ? $::env(CHECK_LANE_VIEWS) : ""}]
+
 # Read the Liberty of each corner
 progress "Reading Liberty for corners $corners"
 define_corners {*}$corners
@@ -48,6 +51,9 @@ foreach corner $corners {
     read_liberty -corner $corner [existing $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib]
     foreach memory $memories {
         read_liberty -corner $corner [existing $kit/sg13g2_sram/lib/${memory}_$memory_corner($corner).lib]
+    }
+    if {$lane_views ne ""} {
+        read_liberty -corner $corner [existing ${lane_views}_$corner.lib]
     }
 }
 
@@ -64,6 +70,10 @@ if {[catch {link_design $design} message]} {
 set lane_instances {}
 foreach instance [get_cells *] {
     if {[get_property $instance ref_name] eq "frx_lane"} {
+        if {$lane_views ne ""} {
+            lappend lane_instances [get_full_name $instance]
+            continue
+        }
         if {[get_property $instance is_hierarchical] != 1} {
             cannot_run "[get_full_name $instance] is a black box, so the lane netlist was not linked"
         }
@@ -93,7 +103,7 @@ foreach corner $corners {
             cannot_run "$file could not be read"
         }
     }
-    if {[llength $lane_instances]} {
+    if {[llength $lane_instances] && $lane_views eq ""} {
         set lane_file [existing [setting CHECK_LANE_SPEF].$corner.spef]
         foreach instance $lane_instances {
             progress "Reading $lane_file for $instance at $corner"
@@ -135,3 +145,26 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 progress "Constraints read"
+
+# Add the lane's bound from rxclk to core_clk in each lane instance
+# The top's constraints bound only the crossings that leave the top's own
+# registers, so without this the lane's pointer and flag crossings would be
+# timed as synchronous paths between unrelated clocks. The opposite direction
+# keeps the top's bound, which also covers the test controls from the pins.
+proc bound_lane_crossings {} {
+    global lane_instances
+    set crossing_bound 4.0
+    foreach instance $lane_instances {
+        if {![regexp {u_lane([0-9]+)$} $instance -> lane]} {
+            cannot_run "$instance is not named after its lane"
+        }
+        set rx_clock [get_clocks -quiet rxclk$lane]
+        set core_clock [get_clocks -quiet core_clk]
+        if {[llength $rx_clock] != 1 || [llength $core_clock] != 1} {
+            cannot_run "$instance: no clocks rxclk$lane and core_clk"
+        }
+        puts "Bounding $instance crossings from [get_name $rx_clock] to [get_name $core_clock] to $crossing_bound ns"
+        set_max_delay -ignore_clock_latency -from $rx_clock -to $core_clock $crossing_bound
+        set_false_path -hold -from $rx_clock -to $core_clock
+    }
+}

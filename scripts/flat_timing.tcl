@@ -5,25 +5,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set report_dir [setting CHECK_REPORT_DIR]
 file mkdir $report_dir
 
-# Add the lane's bound from rxclk to core_clk in each lane instance
-# The top's constraints bound only the crossings that leave the top's own
-# registers, so without this the lane's pointer and flag crossings would be
-# timed as synchronous paths between unrelated clocks. The opposite direction
-# keeps the top's bound, which also covers the test controls from the pins.
-set crossing_bound 4.0
-foreach instance $lane_instances {
-    if {![regexp {u_lane([0-9]+)$} $instance -> lane]} {
-        cannot_run "$instance is not named after its lane"
-    }
-    set rx_clock [get_clocks -quiet rxclk$lane]
-    set core_clock [get_clocks -quiet core_clk]
-    if {[llength $rx_clock] != 1 || [llength $core_clock] != 1} {
-        cannot_run "$instance: no clocks rxclk$lane and core_clk"
-    }
-    puts "Bounding $instance crossings from [get_name $rx_clock] to [get_name $core_clock] to $crossing_bound ns"
-    set_max_delay -ignore_clock_latency -from $rx_clock -to $core_clock $crossing_bound
-    set_false_path -hold -from $rx_clock -to $core_clock
-}
+bound_lane_crossings
 
 # Apply the sign-off derate
 set_timing_derate -early 0.95
