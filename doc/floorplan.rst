@@ -65,6 +65,14 @@ for bit.
 Lane placement
 ~~~~~~~~~~~~~~
 
+.. image:: images/frx_lane.png
+   :width: 640
+   :alt: Outline of the lane with its two buffer SRAMs and port sides
+
+The picture shows the lane's final layout (run 10), drawn like the top's in
+the README, with the pins of each port group as a coloured bar outside the
+die.
+
 Both buffer SRAMs are placed in the southwest corner of the lane in
 orientation FS, with their pins facing north. The lower macro sits at the
 south edge and the upper one 60 um above it. The 60 um channel between them

@@ -124,5 +124,27 @@ top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
-# Both levels to GDS, and the lane views that the top's sign-off reads
-layout: lane-views lane-gds top-gds
+# Pictures for the documents
+# flow/gds_picture.py draws them from each level's final GDS and DEF. The PNGs
+# in doc/images are generated files that are committed, so a new layout
+# rewrites them and they go in with it.
+.PHONY: layout-pictures
+PICTURE_LANE_DIR ?= $(LANE_BUILD)
+PICTURE_TOP_DIR ?= $(TOP_BUILD)
+PICTURE_MEMORY_LEFS := $(foreach memory,$(TOP_MEMORIES),$(KIT_REFS)/sg13g2_sram/lef/$(memory).lef)
+PICTURE_FLAGS := --width 640 $(addprefix --memory ,$(TOP_MEMORIES)) $(addprefix --lef ,$(PICTURE_MEMORY_LEFS))
+
+doc/images/frx_lane.png: $(PICTURE_LANE_DIR)/final.gds $(PICTURE_LANE_DIR)/final.def flow/gds_picture.py
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "PYTHON_EXE is not set: it names the Python that has the klayout module"; exit 1; }
+	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --gds $(PICTURE_LANE_DIR)/final.gds \
+	    --def $(PICTURE_LANE_DIR)/final.def --png $@
+
+doc/images/frx_top.png: $(PICTURE_TOP_DIR)/final.gds $(PICTURE_TOP_DIR)/final.def $(PICTURE_LANE_DIR)/views/frx_lane.lef flow/gds_picture.py
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "PYTHON_EXE is not set: it names the Python that has the klayout module"; exit 1; }
+	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --partition frx_lane --lef $(PICTURE_LANE_DIR)/views/frx_lane.lef \
+	    --gds $(PICTURE_TOP_DIR)/final.gds --def $(PICTURE_TOP_DIR)/final.def --png $@
+
+layout-pictures: doc/images/frx_lane.png doc/images/frx_top.png
+
+# Both levels to GDS, the lane views that the top's sign-off reads, and the pictures
+layout: lane-views lane-gds top-gds layout-pictures
