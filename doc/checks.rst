@@ -190,7 +190,8 @@ Each check must fail on a bad input in ``tests/cases/``, and
        slowed 15 times
      - datapath and spread of the write bus
    * - ``tm2-spacing-bad``
-     - ``tm2_bad.gds``, five pairs of lines of which two are 4 um apart
+     - ``tm2_bad.py``, which writes a GDS of five pairs of lines of which
+       two are 4 um apart
      - the two close pairs
    * - ``scan-shift-bad``
      - ``scan_shift_bad_lane.v``, one flop of chain 1 with its scan enable

@@ -125,10 +125,12 @@ tm2-spacing:
 	$(call checks_run,$(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py --map $(CHECKS_LAYER_MAP) \
 	    --report $(CHECKS_BUILD)/tm2_spacing.txt frx_lane=$(LANE_FINAL_GDS) frx_top=$(TOP_FINAL_GDS),$(CHECKS_BUILD)/tm2_spacing.log)
 
+# The bad GDS is written by its script at each run
 tm2-spacing-bad:
 	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(CHECKS_KLAYOUT_PYTHON) tests/cases/tm2_bad.py $(CHECKS_BUILD)/bad/tm2_bad.gds
 	$(call checks_run_bad,$(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py --map $(CHECKS_LAYER_MAP) \
-	    --report $(CHECKS_BUILD)/bad/tm2_spacing.txt tm2_bad=tests/cases/tm2_bad.gds,$(CHECKS_BUILD)/bad/tm2_spacing.log,tests/cases/tm2_bad.expect)
+	    --report $(CHECKS_BUILD)/bad/tm2_spacing.txt tm2_bad=$(CHECKS_BUILD)/bad/tm2_bad.gds,$(CHECKS_BUILD)/bad/tm2_spacing.log,tests/cases/tm2_bad.expect)
 
 # Simulations
 # SIM is the simulator's command line from the tool include. It takes a file
