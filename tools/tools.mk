@@ -4,8 +4,9 @@ KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_THREADS ?= 4
 
 # synthesize: top, SDC, netlist, stages folder, black boxes, sources, log
+# FLOW-040 is the line that sums up the netlist's cells and slack.
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(7) 2>&1 \
-	|| { tail -20 $(7); exit 1; }
+	|| { tail -20 $(7); exit 1; }; grep -h "FLOW-040" $(7)
 
 # lint_rtl: top, sources, log
 lint_rtl = gatesyn lint --top $(1) --rules chip --empty-blackboxes --ours tools/lint_cells.v \
