@@ -21,23 +21,11 @@ include tools/tools.mk
 include scripts/checks.mk
 
 # Stages of the layout flow
-ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-place: lane-place $(if $(wildcard flow/frx_top/place.tcl),top-place)
-else
-place check-floorplan:
-	@echo "make: flow/flow.mk is missing, so there is no layout flow"
-	@exit 1
-endif
+place: lane-place top-place
 
 # Protocol models
-ifneq ($(wildcard model/model.mk),)
 include model/model.mk
-else
-model:
-	@echo "make: model/model.mk is missing, so there are no protocol models"
-	@exit 1
-endif
 
 # What the layout flow hands on
 LANE_PLACE_TARGET ?= lane-place
@@ -73,7 +61,6 @@ $(SYNTH)/frx_lane.v: $(SYNTH)/frx_lane.inputs
 	@echo "synth: frx_lane"
 	@rm -rf $(SYNTH)/frx_lane.stages
 	$(call synthesize,frx_lane,constraints/frx_lane.sdc,$@,$(SYNTH)/frx_lane.stages,-,$(LANE_RTL),$(SYNTH)/frx_lane.log)
-	@grep -h "FLOW-040" $(SYNTH)/frx_lane.log
 
 $(SYNTH)/frx_top.inputs: FORCE
 	$(call content_stamp,$(TOP_RTL) constraints/frx_top.sdc tools/synth.tcl tools/tools.mk)
@@ -83,7 +70,6 @@ $(SYNTH)/frx_top.v: $(SYNTH)/frx_top.inputs
 	@echo "synth: frx_top with frx_lane as a black box"
 	@rm -rf $(SYNTH)/frx_top.stages
 	$(call synthesize,frx_top,constraints/frx_top.sdc,$@,$(SYNTH)/frx_top.stages,frx_lane,$(TOP_RTL),$(SYNTH)/frx_top.log)
-	@grep -h "FLOW-040" $(SYNTH)/frx_top.log
 
 # Lint
 lint: $(BUILD)/lint/frx_top.done

@@ -3,7 +3,7 @@
 
 With the header queue back at 32 entries, the lane shrank to 852.48 x
 1,081.08 um, and both levels were rebuilt from synthesis to GDS in 3 min 47 s
-(laypnr on 6 threads). The lane's whole sign-off is OPEN on its mutant bar
+(the layout tool on 6 threads). The lane's whole sign-off is OPEN on its mutant bar
 alone. The top's first whole sign-off passed every layout, timing, power,
 DRC and LVS check; what failed was the pending rows written before the
 layout existed, 148 ports that meet a lane pin with no buffer, the reset
