@@ -6,7 +6,7 @@ endif
 
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views
+.PHONY: lane-cts lane-route lane-eco lane-final lane-gds lane-views
 
 LANE_STAGE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
 
@@ -31,9 +31,16 @@ $(LANE_BUILD)/8_final.inputs: FORCE | $(LANE_BUILD)/7_route.odb
 $(LANE_BUILD)/8_final.odb: $(LANE_BUILD)/8_final.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/finish.tcl,$(LANE_BUILD)/logs/8_final.log)
 
+# Setup and hold ECO on the routed database
+$(LANE_BUILD)/9_eco.inputs: FORCE | $(LANE_BUILD)/8_final.odb
+	$(call stage_inputs,$(LANE_BUILD)/8_final.odb $(LANE_STAGE_COMMON) flow/eco.tcl)
+
+$(LANE_BUILD)/9_eco.odb: $(LANE_BUILD)/9_eco.inputs
+	$(call run_stage,$(LANE_ENV),flow/eco.tcl,$(LANE_BUILD)/logs/9_eco.log)
+
 # Sign-off reads the final layout under a fixed name
-$(LANE_BUILD)/final.def: $(LANE_BUILD)/8_final.odb
-	cp $(LANE_BUILD)/8_final.def $@
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/9_eco.odb
+	cp $(LANE_BUILD)/9_eco.def $@
 
 # GDS merge
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds.py
@@ -45,8 +52,8 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds.py
 # Abstract and one timing view per corner, each corner in a session of its own
 # They go to a folder of their own, apart from the placed abstract that the
 # top's floorplan starts from.
-$(LANE_BUILD)/views/views.inputs: FORCE | $(LANE_BUILD)/8_final.odb
-	$(call stage_inputs,$(LANE_BUILD)/8_final.odb $(LANE_STAGE_COMMON) flow/frx_lane/views.tcl)
+$(LANE_BUILD)/views/views.inputs: FORCE | $(LANE_BUILD)/9_eco.odb
+	$(call stage_inputs,$(LANE_BUILD)/9_eco.odb $(LANE_STAGE_COMMON) flow/frx_lane/views.tcl)
 
 $(LANE_BUILD)/views/views.done: $(LANE_BUILD)/views/views.inputs
 	$(call run_stage,SDC_NO_DRIVERS=1 VIEW_CORNER=abstract $(LANE_ENV),flow/frx_lane/views.tcl,$(LANE_BUILD)/logs/10_abstract.log)
@@ -57,6 +64,7 @@ $(LANE_BUILD)/views/views.done: $(LANE_BUILD)/views/views.inputs
 
 lane-cts: $(LANE_BUILD)/6_cts.odb
 lane-route: $(LANE_BUILD)/7_route.odb
+lane-eco: $(LANE_BUILD)/9_eco.odb
 lane-final: $(LANE_BUILD)/final.def
 lane-gds: $(LANE_BUILD)/final.gds
 lane-views: $(LANE_BUILD)/views/views.done
@@ -97,12 +105,12 @@ $(TOP_BUILD)/8_final.inputs: FORCE | $(TOP_BUILD)/7_route.odb
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.inputs
 	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/finish.tcl,$(TOP_BUILD)/logs/8_final.log)
 
-# Hold ECO on the routed database
+# Setup and hold ECO on the routed database
 $(TOP_BUILD)/9_eco.inputs: FORCE | $(TOP_BUILD)/8_final.odb
-	$(call stage_inputs,$(TOP_BUILD)/8_final.odb $(TOP_STAGE_COMMON) flow/frx_top/eco.tcl)
+	$(call stage_inputs,$(TOP_BUILD)/8_final.odb $(TOP_STAGE_COMMON) flow/eco.tcl)
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.inputs
-	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/eco.tcl,$(TOP_BUILD)/logs/9_eco.log)
+	$(call run_stage,$(TOP_FINAL_ENV),flow/eco.tcl,$(TOP_BUILD)/logs/9_eco.log)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/9_eco.odb
 	cp $(TOP_BUILD)/9_eco.def $@

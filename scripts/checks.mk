@@ -13,8 +13,8 @@ CHECKS_KIT       := $(PDK_ROOT)/ihp-sg13g2
 CHECKS_LAYER_MAP := $(CHECKS_KIT)/libs.tech/klayout/tech/sg13g2.map
 CHECKS_LIBERTY   := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-LANE_FINAL_NETLIST ?= $(CHECKS_LANE_DIR)/8_final.v
-LANE_FINAL_DEF     ?= $(CHECKS_LANE_DIR)/8_final.def
+LANE_FINAL_NETLIST ?= $(CHECKS_LANE_DIR)/9_eco.v
+LANE_FINAL_DEF     ?= $(CHECKS_LANE_DIR)/9_eco.def
 LANE_FINAL_GDS     ?= $(CHECKS_LANE_DIR)/final.gds
 LANE_FINAL_LEF     ?= $(CHECKS_LANE_DIR)/views/frx_lane.lef
 TOP_FINAL_NETLIST  ?= $(CHECKS_TOP_DIR)/9_eco.v

@@ -8,8 +8,8 @@ if {$view ne "abstract"} {
 }
 source [file join [file dirname [info script]] .. common.tcl]
 
-puts "Opening 8_final"
-read_db $build_dir/8_final.odb
+puts "Opening 9_eco"
+read_db $build_dir/9_eco.odb
 
 if {$view eq "abstract"} {
 

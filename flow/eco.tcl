@@ -1,9 +1,8 @@
-# Top setup and hold ECO on the routed database
+# Setup and hold ECO on the routed database
 
 set timing_corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. common.tcl]
-source $flow_dir/frx_top/settings.tcl
 
 open_stage 8_final
 set block [ord::get_db_block]
@@ -32,8 +31,8 @@ set setup_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
 
 # Collect the hold ends below the margin at the fast corner
-# Sign-off's extraction reads hold on the top's port-to-lane paths up to
-# 0.015 ns shorter than this one, so ends below the margin get a delay cell.
+# Sign-off's extraction has read hold on the top's port-to-lane paths up to
+# 0.015 ns shorter than the flow's, so ends below the margin get a delay cell.
 set hold_margin 0.03
 set delay_cell sg13g2_dlygate4sd3_1
 set ends {}
