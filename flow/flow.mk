@@ -43,7 +43,7 @@ endef
 # Lane stages
 LANE_PLACE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
 
-$(LANE_BUILD)/1_floorplan.inputs: FORCE
+$(LANE_BUILD)/1_floorplan.inputs: FORCE $(LANE_NETLIST)
 	$(call stage_inputs,$(LANE_NETLIST) $(LANE_PLACE_COMMON) flow/frx_lane/floorplan.tcl)
 
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
@@ -88,7 +88,7 @@ lane-place: $(LANE_BUILD)/5_stitch.odb $(LANE_BUILD)/frx_lane.lef
 TOP_LANE_VIEWS := $(LANE_BUILD)/frx_lane.lef
 TOP_PLACE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(LANE_BUILD)/frx_lane_slow.lib
 
-$(TOP_BUILD)/1_floorplan.inputs: FORCE | $(TOP_LANE_VIEWS)
+$(TOP_BUILD)/1_floorplan.inputs: FORCE $(TOP_NETLIST) | $(TOP_LANE_VIEWS)
 	$(call stage_inputs,$(TOP_NETLIST) $(TOP_PLACE_COMMON) flow/frx_top/floorplan.tcl)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
