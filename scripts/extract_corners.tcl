@@ -6,7 +6,12 @@ set output $::env(EXTRACT_PREFIX)
 
 # Scale capacitance for the corners as sign-off does
 set scale(slow) 1.12
+set scale(typ)  1.0
 set scale(fast) 0.88
+set corners {slow fast}
+if {[info exists ::env(EXTRACT_CORNERS)]} {
+    set corners $::env(EXTRACT_CORNERS)
+}
 
 foreach file [list $::env(EXTRACT_DEF) $rules] {
     if {![file exists $file]} {
@@ -33,7 +38,7 @@ extract_parasitics -ext_model_file $rules
 
 # Write one file per corner
 # Each adjustment scales the extracted values, not the last adjusted ones.
-foreach corner {slow fast} {
+foreach corner $corners {
     adjust_rc -res_factor 1.0 -cc_factor $scale($corner) -gndc_factor $scale($corner)
     write_spef $output.$corner.spef
     puts "Wrote $output.$corner.spef with capacitance x$scale($corner)"

@@ -119,9 +119,18 @@ foreach prefix $prefixes {
     }
 }
 
+# Name the commit that the report comes from
+set repository [file dirname [file dirname [file normalize [info script]]]]
+if {[catch {exec -ignorestderr git -C $repository rev-parse HEAD} revision]
+    || [catch {exec -ignorestderr git -C $repository status --porcelain} changes]} {
+    cannot_run "the commit of $repository can't be read"
+}
+set tree [expr {[string trim $changes] eq "" ? "clean" : "with uncommitted changes"}]
+
 # Write the hand-off report and print the summary
 set lines {}
 lappend lines "Gray pointer buses of $design, mode $mode, with the constraints' derate"
+lappend lines "Commit $revision, tree $tree"
 lappend lines [format "%-16s %-5s %9s %14s %12s  %s" bus corner "worst bit" "datapath (ns)" "spread (ns)" result]
 foreach row $summary {
     lappend lines [format "%-16s %-5s %9d %14.3f %12.3f  %s" {*}$row]
