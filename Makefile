@@ -23,9 +23,10 @@ include scripts/checks.mk
 # Stages of the layout flow
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/handoff.mk
 place: lane-place $(if $(wildcard flow/frx_top/place.tcl),top-place)
 else
-place check-floorplan:
+place check-floorplan handoff:
 	@echo "make: flow/flow.mk is missing, so there is no layout flow"
 	@exit 1
 endif
@@ -189,23 +190,6 @@ signoff: synth
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top
 	@echo "signoff: the project's own checks"
 	$(MAKE) own-checks
-
-# Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
-
-handoff: layout gray-report
-	@echo "handoff: collecting the views in $(HANDOFF)"
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/frx_top.gds
-	cp $(TOP_BUILD)/9_eco.v $(HANDOFF)/frx_top.v
-	cp $(TOP_BUILD)/9_eco.spef $(HANDOFF)/frx_top.spef
-	cp $(LANE_BUILD)/final.gds $(HANDOFF)/frx_lane.gds
-	cp $(LANE_BUILD)/8_final.v $(HANDOFF)/frx_lane.v
-	cp $(LANE_BUILD)/8_final.spef $(HANDOFF)/frx_lane.spef
-	cp $(LANE_BUILD)/views/frx_lane.lef $(LANE_BUILD)/views/frx_lane_slow.lib $(LANE_BUILD)/views/frx_lane_typ.lib $(LANE_BUILD)/views/frx_lane_fast.lib $(HANDOFF)/
-	cp constraints/frx_top.sdc constraints/frx_lane.sdc $(HANDOFF)/
-	cp $(BUILD)/checks/gray_report.txt $(HANDOFF)/gray_report.txt
-	@ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*

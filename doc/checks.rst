@@ -57,11 +57,11 @@ The flow writes one nominal SPEF for each level. ``extract_corners.tcl``
 extracts each level again from its final DEF with the platform's RC rules in
 OpenROAD, and writes one file per corner with the capacitance scaled by 1.12
 for the slow corner and 0.88 for the fast one, as sign-off does.
-It also writes a typical corner, not scaled, when ``EXTRACT_CORNERS`` names it. The timing
-scripts read the top's file for the top's own nets and the lane's file for
-each lane instance. They report the drivers left without parasitics, which
-are the unused read outputs of the SRAMs, and fail if a net has parasitics in
-part only.
+``make handoff`` also asks it for the typical corner, which is not scaled.
+The timing scripts read the top's file for the top's own nets and the lane's
+file for each lane instance. They report the drivers left without
+parasitics, which are the unused read outputs of the SRAMs, and fail if a
+net has parasitics in part only.
 
 Flat timing
 -----------
@@ -123,7 +123,9 @@ constraints' derate.
   insertion, must be at most 1.0 ns within a bus.
 
 The report, with a table for every bus and corner and the commit it comes
-from, is ``build/checks/gray_report.txt``.
+from, is ``build/checks/gray_report.txt``. ``make handoff`` runs the same
+script on the hand-off netlists and parasitics into
+``build/handoff/gray_report.txt``.
 
 TopMetal2 spacing
 -----------------

@@ -1,0 +1,163 @@
+# Hand-off views for chip integration
+
+# The views come from the layout in HANDOFF_FROM, which is this checkout's own
+# layout unless the command line names another folder. Only the own layout is
+# brought up to date first, and another one is taken as it stands.
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_FROM ?= $(FLOW_BUILD)
+HANDOFF_LANE := $(HANDOFF_FROM)/frx_lane
+HANDOFF_TOP  := $(HANDOFF_FROM)/frx_top
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
+
+# Environment of a session on one routed level
+# $(1): level
+handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_FROM)/$(1) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
+	HANDOFF_DEF=$(HANDOFF_FROM)/$(1)/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
+
+HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
+	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
+	$(foreach level,frx_top frx_lane,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).spef $(level)_$(corner).lib)) \
+	$(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
+	gray_report.txt frx_top_pins.rst
+HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
+	$(HANDOFF_REPORTS)/liberty_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
+	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt
+
+.PHONY: handoff handoff-views
+
+handoff:
+	@if [ "$(HANDOFF_FROM)" = "$(FLOW_BUILD)" ]; then \
+	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
+	else \
+	    echo "handoff: taking the layout in $(HANDOFF_FROM) as it stands"; \
+	fi
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
+	@date -u +%Y-%m-%dT%H:%M:%SZ > $(HANDOFF_WORK)/started
+	$(MAKE) --no-print-directory handoff-views
+	@echo "handoff: every view is in $(HANDOFF), started $$(cat $(HANDOFF_WORK)/started), ended $$(date -u +%Y-%m-%dT%H:%M:%SZ)"
+
+handoff-views: $(HANDOFF)/manifest.txt
+	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+$(HANDOFF_WORK)/partitions/frx_lane:
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(HANDOFF_LANE)/views) $@
+
+# Parasitics at each corner that sign-off reads
+# The layout tool can't scale extracted values, so OpenROAD extracts, as for the own checks.
+HANDOFF_SPEFS := $(foreach level,frx_top frx_lane,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(corner).spef))
+
+$(HANDOFF_SPEFS) &:
+	$(call checks_run,EXTRACT_CORNERS="$(HANDOFF_CORNERS)" EXTRACT_DEF=$(HANDOFF_LANE)/final.def EXTRACT_PREFIX=$(HANDOFF)/frx_lane \
+	    $(CHECKS_OPENROAD) scripts/extract_corners.tcl && echo "RESULT PASS",$(HANDOFF_LOGS)/extract_frx_lane.log)
+	$(call checks_run,EXTRACT_CORNERS="$(HANDOFF_CORNERS)" EXTRACT_DEF=$(HANDOFF_TOP)/final.def EXTRACT_LEFS=$(HANDOFF_LANE)/views/frx_lane.lef \
+	    EXTRACT_PREFIX=$(HANDOFF)/frx_top $(CHECKS_OPENROAD) scripts/extract_corners.tcl && echo "RESULT PASS",$(HANDOFF_LOGS)/extract_frx_top.log)
+
+# Netlists, with and without supply pins, and the top's abstract
+$(HANDOFF)/frx_lane.v $(HANDOFF)/frx_lane_pg.v &: | $(HANDOFF_WORK)/partitions/frx_lane
+	$(call checks_run,$(call handoff_env,frx_lane) HANDOFF_OUT=$(HANDOFF) $(HANDOFF_TIMER) flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/netlists_frx_lane.log)
+
+$(HANDOFF)/frx_top.v $(HANDOFF)/frx_top_pg.v $(HANDOFF)/frx_top.lef &: | $(HANDOFF_WORK)/partitions/frx_lane
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_OUT=$(HANDOFF) HANDOFF_ABSTRACT=1 $(HANDOFF_TIMER) flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/netlists_frx_top.log)
+
+# The lane's abstract, timing views and GDS as the layout flow wrote them
+$(HANDOFF)/frx_lane.lef:
+	cp $(HANDOFF_LANE)/views/frx_lane.lef $@
+
+$(HANDOFF)/frx_lane_%.lib:
+	cp $(HANDOFF_LANE)/views/frx_lane_$*.lib $@
+
+$(HANDOFF)/frx_lane.gds:
+	cp $(HANDOFF_LANE)/final.gds $@
+
+$(HANDOFF)/frx_top.gds:
+	cp $(HANDOFF_TOP)/final.gds $@
+
+# Top timing views, one corner a session, without the input drivers
+$(HANDOFF)/frx_top_%.lib: $(HANDOFF)/frx_top.%.spef | $(HANDOFF_WORK)/partitions/frx_lane
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_CORNERS=$* SDC_NO_DRIVERS=1 SIGNOFF_MODE=func SDC=constraints/frx_top.sdc \
+	    HANDOFF_OUT=$(HANDOFF) $(HANDOFF_TIMER) flow/handoff/liberty.tcl,$(HANDOFF_LOGS)/liberty_frx_top_$*.log)
+
+# Standalone constraints of each level and mode, and their read-back check
+# The check runs in a fresh session with SIGNOFF_MODE unset.
+define handoff_constraints
+$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_SPEFS) | $(HANDOFF_WORK)/partitions/frx_lane
+	$$(call checks_run,$(call handoff_env,$(1)) HANDOFF_STEP=write HANDOFF_CORNERS="slow fast" SIGNOFF_MODE=$$* \
+	    SDC=constraints/$(1).sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1)_$$*.figures HANDOFF_SDC_OUT=$$@ \
+	    $(HANDOFF_TIMER) flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/constraints_$(1)_$$*.log)
+
+$(HANDOFF_REPORTS)/constraints_$(1)_%.txt: $(HANDOFF)/$(1)_%.sdc
+	$$(call checks_run,$(call handoff_env,$(1)) HANDOFF_STEP=check HANDOFF_CORNERS="slow fast" HANDOFF_MODE=$$* \
+	    HANDOFF_SDC_FILES=$(HANDOFF)/$(1)_$$*.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1)_$$*.figures HANDOFF_REPORT=$$@ \
+	    env -u SIGNOFF_MODE $(HANDOFF_TIMER) flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/readback_$(1)_$$*.log)
+endef
+$(eval $(call handoff_constraints,frx_top))
+$(eval $(call handoff_constraints,frx_lane))
+
+# The top's slow Liberty against the routed top, port group by port group
+$(HANDOFF_REPORTS)/liberty_frx_top.txt: $(HANDOFF)/frx_top_slow.lib $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top.v $(HANDOFF)/frx_top.lef \
+		$(HANDOFF_SPEFS)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=routed HANDOFF_CORNERS=slow SIGNOFF_MODE=func \
+	    SDC=constraints/frx_top.sdc HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_routed.csv \
+	    $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_routed.log)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=liberty HANDOFF_CORNERS=slow HANDOFF_LEF=$(HANDOFF)/frx_top.lef \
+	    HANDOFF_LIBERTY=$(HANDOFF)/frx_top_slow.lib HANDOFF_NETLIST=$(HANDOFF)/frx_top.v HANDOFF_SDC=$(HANDOFF)/frx_top_func.sdc \
+	    HANDOFF_ROUTED_FIGURES=$(HANDOFF_WORK)/ports_routed.csv HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_liberty.csv \
+	    HANDOFF_PLAIN_FIGURES=$(HANDOFF_WORK)/ports_liberty_plain.csv $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_liberty.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_slow.lib \
+	    --routed $(HANDOFF_WORK)/ports_routed.csv --model $(HANDOFF_WORK)/ports_liberty.csv \
+	    --plain $(HANDOFF_WORK)/ports_liberty_plain.csv --report $@,$(HANDOFF_LOGS)/liberty_frx_top.log)
+
+# Gray pointer buses, flat with the routed lanes in the top
+$(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)
+	$(call checks_run,SIGNOFF_MODE=func CHECK_DESIGN=frx_top CHECK_NETLISTS="$(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v" \
+	    CHECK_SPEF=$(HANDOFF)/frx_top CHECK_LANE_SPEF=$(HANDOFF)/frx_lane CHECK_SDC=constraints/frx_top.sdc \
+	    CHECK_REPORT_DIR=$(HANDOFF_WORK)/gray CHECK_GRAY_REPORT=$@ $(HANDOFF_TIMER) scripts/gray_report.tcl,$(HANDOFF_LOGS)/gray_report.log)
+
+# GDS: the lanes drawn into the top, and what each level leaves to the kit
+$(HANDOFF_REPORTS)/gds_cells_frx_top.txt: $(HANDOFF)/frx_top.gds $(HANDOFF)/frx_lane.gds
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run,$(CHECKS_KLAYOUT_PYTHON) flow/handoff/gds_check.py --gds $(HANDOFF)/frx_top.gds --top frx_top \
+	    --block frx_lane=$(HANDOFF)/frx_lane.gds=4 --cells $@,$(HANDOFF_LOGS)/gds_frx_top.log)
+
+$(HANDOFF_REPORTS)/gds_cells_frx_lane.txt: $(HANDOFF)/frx_lane.gds
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run,$(CHECKS_KLAYOUT_PYTHON) flow/handoff/gds_check.py --gds $(HANDOFF)/frx_lane.gds --top frx_lane \
+	    --cells $@,$(HANDOFF_LOGS)/gds_frx_lane.log)
+
+# Pin table for the integration notes
+$(HANDOFF)/frx_top_pins.rst:
+	$(call checks_run,$(CHECKS_PYTHON) scripts/pin_table.py $(HANDOFF_TOP)/final.def $@ && echo "RESULT PASS",$(HANDOFF_LOGS)/pin_table.log)
+
+# Contents of each level's views
+$(HANDOFF_REPORTS)/views_frx_top.txt: $(addprefix $(HANDOFF)/,frx_top.lef frx_top.v frx_top_pg.v frx_top_func.sdc frx_top_shift.sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_top.$(corner).spef $(HANDOFF)/frx_top_$(corner).lib)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/check_views.py --design frx_top --def $(HANDOFF_TOP)/final.def \
+	    --lef $(HANDOFF)/frx_top.lef --supply-layer TopMetal2 --layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
+	    --netlist $(HANDOFF)/frx_top.v --pg-netlist $(HANDOFF)/frx_top_pg.v \
+	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_top.$(corner).spef) \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_top_$(corner).lib) \
+	    --sdc $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top_shift.sdc --files $(HANDOFF)/frx_top.gds | tee $@,$(HANDOFF_LOGS)/views_frx_top.log)
+
+$(HANDOFF_REPORTS)/views_frx_lane.txt: $(addprefix $(HANDOFF)/,frx_lane.lef frx_lane.v frx_lane_pg.v frx_lane_func.sdc frx_lane_shift.sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_lane.$(corner).spef $(HANDOFF)/frx_lane_$(corner).lib)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/check_views.py --design frx_lane --def $(HANDOFF_LANE)/final.def \
+	    --lef $(HANDOFF)/frx_lane.lef --supply-layer TopMetal1 --layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	    --netlist $(HANDOFF)/frx_lane.v --pg-netlist $(HANDOFF)/frx_lane_pg.v \
+	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_lane.$(corner).spef) \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frx_lane_$(corner).lib) \
+	    --sdc $(HANDOFF)/frx_lane_func.sdc $(HANDOFF)/frx_lane_shift.sdc --files $(HANDOFF)/frx_lane.gds | tee $@,$(HANDOFF_LOGS)/views_frx_lane.log)
+
+# Manifest of every file, which also fails on a missing or empty view
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) \
+	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) on $(HANDOFF_FROM)" \
+	    $(foreach file,frx_lane/final.def frx_lane/final.gds frx_lane/views/frx_lane.lef frx_top/final.def frx_top/final.gds,--source $(HANDOFF_FROM)/$(file)) \
+	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
+	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
