@@ -167,6 +167,21 @@ lasts 3,000 ``core_clk`` cycles. At the top, every output but
 ``head_valid``, ``head_kind``, ``beat_valid``, ``lookup_done``,
 ``lookup_hit`` and ``lane_up`` must be.
 
+Constraint read-back
+--------------------
+
+``make handoff`` writes each level's constraints of each mode as a
+standalone file with ``write_sdc``, after reading the project's file with
+the sign-off helper and ``SIGNOFF_MODE``. ``flow/handoff/constraints.tcl``
+then reads the standalone file on the routed level in a fresh session,
+without either, and compares it with the project's file: the clocks by
+name, period and source, the unconstrained endpoints, and the worst setup
+and hold slack at the slow and fast corners, which must agree to the
+picosecond. No endpoint may stay unconstrained, except the reset pins of
+the lane instances at the top in ``func``. The lane's Liberty times only
+the release of those pins, so their asserting edge has no arc there. Flat
+timing covers the same paths. The reports go to ``build/handoff/reports/``.
+
 Bad inputs
 ----------
 
@@ -202,6 +217,10 @@ Each check must fail on a bad input in ``tests/cases/``, and
    * - ``xcheck-bad``
      - ``xcheck_bad_lane.v``, a lane whose ``lane_up`` has no reset
      - ``lane_up``
+   * - ``sdc-readback-bad``
+     - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
+       constraints with ``rxclk`` removed
+     - the clock, the unconstrained endpoints and the slack
 
 Last run
 --------

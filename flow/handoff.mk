@@ -28,7 +28,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/liberty_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views sdc-readback-bad
 
 handoff:
 	@if [ "$(HANDOFF_FROM)" = "$(FLOW_BUILD)" ]; then \
@@ -161,3 +161,16 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	    $(foreach file,frx_lane/final.def frx_lane/final.gds frx_lane/views/frx_lane.lef frx_top/final.def frx_top/final.gds,--source $(HANDOFF_FROM)/$(file)) \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
+
+# Read-back check on its bad input: the lane's constraints with one clock removed
+sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
+	$(checks_timer)
+	$(call checks_run,DESIGN=frx_lane BUILD_DIR=$(CHECKS_LANE_DIR) PARTITION_DIR=$(CHECKS_BUILD) HANDOFF_DEF=$(LANE_FINAL_DEF) \
+	    HANDOFF_SPEF=$(CHECKS_BUILD)/frx_lane HANDOFF_STEP=write HANDOFF_CORNERS="slow fast" SIGNOFF_MODE=func \
+	    SDC=constraints/frx_lane.sdc HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures \
+	    HANDOFF_SDC_OUT=$(CHECKS_BUILD)/bad/frx_lane_func.sdc $(CHECKS_TIMER) flow/handoff/constraints.tcl,$(CHECKS_BUILD)/bad/sdc_readback_write.log)
+	$(call checks_run_bad,DESIGN=frx_lane BUILD_DIR=$(CHECKS_LANE_DIR) PARTITION_DIR=$(CHECKS_BUILD) HANDOFF_DEF=$(LANE_FINAL_DEF) \
+	    HANDOFF_SPEF=$(CHECKS_BUILD)/frx_lane HANDOFF_STEP=check HANDOFF_CORNERS="slow fast" HANDOFF_MODE=func \
+	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc tests/cases/sdc_readback_bad.sdc" \
+	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
+	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)

@@ -185,7 +185,10 @@ xcheck-bad:
 	$(call checks_run_bad,$(SIM) -f $(CHECKS_BUILD)/bad/xcheck.f --top xcheck_lane_tb,$(CHECKS_BUILD)/bad/xcheck.log,tests/cases/xcheck_bad_lane.expect)
 
 # Every check, and every check on its bad input
+# The constraint read-back runs on the final layout in make handoff, and here
+# on its bad input only.
 CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
+CHECKS_BAD := $(CHECKS_ALL) sdc-readback
 
 own-checks:
 	@failed=""; for check in $(CHECKS_ALL); do \
@@ -197,10 +200,10 @@ own-checks:
 	echo "own-checks: every check passed"
 
 own-checks-bad:
-	@failed=""; for check in $(CHECKS_ALL); do \
+	@failed=""; for check in $(CHECKS_BAD); do \
 	    $(CHECKS_MAKE) $$check-bad || failed="$$failed $$check"; done; \
 	echo ""; echo "Own checks on bad inputs"; \
-	for check in $(CHECKS_ALL); do \
+	for check in $(CHECKS_BAD); do \
 	    case " $$failed " in *" $$check "*) echo "  $$check-bad FAIL (the bad input was not caught)";; *) echo "  $$check-bad PASS";; esac; done; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: not caught:$$failed"; exit 1; fi; \
 	echo "own-checks-bad: every bad input was caught"
