@@ -56,11 +56,12 @@ Parasitics
 The flow writes one nominal SPEF for each level. ``extract_corners.tcl``
 extracts each level again from its final DEF with the platform's RC rules in
 OpenROAD, and writes one file per corner with the capacitance scaled by 1.12
-for the slow corner and 0.88 for the fast one, as sign-off does. The timing
-scripts read the top's file for the top's own nets and the lane's file for
-each lane instance. They report the drivers left without parasitics, which
-are the unused read outputs of the SRAMs, and fail if a net has parasitics in
-part only.
+for the slow corner and 0.88 for the fast one, as sign-off does.
+``make handoff`` also asks it for the typical corner, which is not scaled.
+The timing scripts read the top's file for the top's own nets and the lane's
+file for each lane instance. They report the drivers left without
+parasitics, which are the unused read outputs of the SRAMs, and fail if a
+net has parasitics in part only.
 
 Flat timing
 -----------
@@ -121,8 +122,10 @@ constraints' derate.
 * The spread of arrival at the first stage, which adds the launch clock's
   insertion, must be at most 1.0 ns within a bus.
 
-The report for the hand-off, with a table for every bus and corner, is
-``build/checks/gray_report.txt``.
+The report, with a table for every bus and corner and the commit it comes
+from, is ``build/checks/gray_report.txt``. ``make handoff`` runs the same
+script on the hand-off netlists and parasitics into
+``build/handoff/gray_report.txt``.
 
 TopMetal2 spacing
 -----------------
@@ -164,6 +167,21 @@ lasts 3,000 ``core_clk`` cycles. At the top, every output but
 ``head_valid``, ``head_kind``, ``beat_valid``, ``lookup_done``,
 ``lookup_hit`` and ``lane_up`` must be.
 
+Constraint read-back
+--------------------
+
+``make handoff`` writes each level's constraints of each mode as a
+standalone file with ``write_sdc``, after reading the project's file with
+the sign-off helper and ``SIGNOFF_MODE``. ``flow/handoff/constraints.tcl``
+then reads the standalone file on the routed level in a fresh session,
+without either, and compares it with the project's file: the clocks by
+name, period and source, the unconstrained endpoints, and the worst setup
+and hold slack at the slow and fast corners, which must agree to the
+picosecond. No endpoint may stay unconstrained, except the reset pins of
+the lane instances at the top in ``func``. The lane's Liberty times only
+the release of those pins, so their asserting edge has no arc there. Flat
+timing covers the same paths. The reports go to ``build/handoff/reports/``.
+
 Bad inputs
 ----------
 
@@ -200,6 +218,10 @@ Each check must fail on a bad input in ``tests/cases/``, and
    * - ``xcheck-bad``
      - ``xcheck_bad_lane.v``, a lane whose ``lane_up`` has no reset
      - ``lane_up``
+   * - ``sdc-readback-bad``
+     - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
+       constraints with ``rxclk`` removed
+     - the clock, the unconstrained endpoints and the slack
 
 Last run
 --------

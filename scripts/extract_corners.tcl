@@ -6,9 +6,12 @@ set output $::env(EXTRACT_PREFIX)
 
 # Scale capacitance for the corners as sign-off does
 set scale(slow) 1.12
-set scale(typ) 1.0
+set scale(typ)  1.0
 set scale(fast) 0.88
-set corners [expr {[info exists ::env(EXTRACT_CORNERS)] ? $::env(EXTRACT_CORNERS) : "slow fast"}]
+set corners {slow fast}
+if {[info exists ::env(EXTRACT_CORNERS)]} {
+    set corners $::env(EXTRACT_CORNERS)
+}
 
 foreach file [list $::env(EXTRACT_DEF) $rules] {
     if {![file exists $file]} {
