@@ -2,7 +2,7 @@
 
 set timing_corners {slow fast}
 set clock_tree_built 1
-source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 open_stage 8_final
 set block [ord::get_db_block]
