@@ -19,6 +19,16 @@ simulate = status=0; \
 	tail -n 3 $(5); \
 	test $$status -eq 0 && test "$$(tail -n 1 $(5))" = "BENCH PASS"
 
+# simulate_random: bench top, file list, test, seed, log, part
+# Every flop and memory word of the part, the SRAM models inside it too,
+# starts at a value drawn from the seed and runs in two states. The bench
+# stays in four.
+simulate_random = status=0; \
+	poppy sim $(addprefix -v ,$(KIT_CELL_MODELS)) -f $(2) --top $(1) +test=$(3) +start_seed=$(4) \
+		--two-state=random:$(4) --two-state-module $(6) --seed $(4) --threads 1 > $(5) 2> $(5:.log=.messages) || status=$$?; \
+	tail -n 3 $(5); \
+	test $$status -eq 0 && test "$$(tail -n 1 $(5))" = "BENCH PASS"
+
 # prove_equal: top, netlist, stages folder or -, job folder, clocks, sources
 PROVE_EQUAL_FILES := tools/eqcheck.sh
 prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) $(6)
