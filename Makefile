@@ -100,7 +100,14 @@ $(BUILD)/lint/frx_top.done: $(BUILD)/lint/frx_top.inputs
 BENCH := $(BUILD)/bench
 BENCH_SEED ?= 1
 
-bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS)))
+# Reset runs that only this target takes, since sign-off allows twelve runs,
+# and the run of each reset alone again from random start states
+RESET_TESTS := reset_flush_rx reset_flush_core reset_config reset_counters reset_access reset_rejoin
+RANDOM_START_SEEDS ?= 1 2 3 4 5
+DESIGN_TOP := $(call json_words,design.json,[d['top']])
+
+bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS) $(RESET_TESTS))) \
+	$(addprefix $(BENCH)/random_start_,$(addsuffix .pass,$(RANDOM_START_SEEDS)))
 
 $(BENCH)/files.inputs: FORCE
 	$(call content_stamp,$(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) tools/tools.mk)
@@ -111,6 +118,11 @@ $(BENCH)/files.f: $(BENCH)/files.inputs
 $(BENCH)/%.pass: $(BENCH)/files.f
 	@echo "bench: $* (seed $(BENCH_SEED))"
 	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH)/$*.log)
+	@touch $@
+
+$(BENCH)/random_start_%.pass: $(BENCH)/files.f
+	@echo "bench: reset_alone from a random start state (seed $*)"
+	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
 
 # Write the placed lane as a netlist

@@ -1729,6 +1729,8 @@ module frx_tb;
     end
   endtask
 
+  `include "frx_tb_reset_cases.svh"
+
   // Run selection and verdict
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1755,6 +1757,13 @@ module frx_tb;
       "resets":       run_resets();
       "rxclk_stop":   run_rxclk_stop();
       "registers":    run_registers();
+      "reset_alone":      run_reset_alone();
+      "reset_flush_rx":   run_reset_flush_rx();
+      "reset_flush_core": run_reset_flush_core();
+      "reset_config":     run_reset_config();
+      "reset_counters":   run_reset_counters();
+      "reset_access":     run_reset_access();
+      "reset_rejoin":     run_reset_rejoin();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
