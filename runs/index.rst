@@ -127,3 +127,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 6.918
+   * - `12 <12_reset_runs.rst>`_
+     - top, lanes
+     - RTL bench, resets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
