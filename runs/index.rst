@@ -136,3 +136,12 @@ clocks. Area is the die area.
      - 
      - 
      - 
+   * - `12 <12_reset_runs.rst>`_
+     - top, lanes
+     - RTL bench, resets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

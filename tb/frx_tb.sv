@@ -1730,6 +1730,7 @@ module frx_tb;
   endtask
 
   `include "frx_tb_rejoin.svh"
+  `include "frx_tb_reset_cases.svh"
 
   // Run selection and verdict
   initial begin
@@ -1758,6 +1759,13 @@ module frx_tb;
       "rxclk_stop":   run_rxclk_stop();
       "registers":    run_registers();
       "rejoin":       run_rejoin();
+      "reset_alone":      run_reset_alone();
+      "reset_flush_rx":   run_reset_flush_rx();
+      "reset_flush_core": run_reset_flush_core();
+      "reset_config":     run_reset_config();
+      "reset_counters":   run_reset_counters();
+      "reset_access":     run_reset_access();
+      "reset_rejoin":     run_reset_rejoin();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
