@@ -69,6 +69,9 @@ proc read_timing {} {
     global platform
     read_sdc $::env(SDC)
     source $platform/setRC.tcl
+    if {[llength [info procs design_constraints]]} {
+        design_constraints
+    }
 }
 
 proc save_stage {name} {
@@ -256,4 +259,7 @@ proc extract_for_timing {prefix} {
             read_spef $prefix.$corner.spef
         }
     }
+
+    # Read the constraints again, so the port budgets follow the extracted clock arrivals
+    read_timing
 }

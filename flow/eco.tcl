@@ -23,12 +23,11 @@ remove_fillers
 set before [cell_states]
 
 # Repair setup against the extracted wires
-# The global route estimate reads the longest tracker paths up to 0.07 ns
-# shorter than the extraction, so the routed database gets a sizing pass
-# with margin. Sizing keeps the netlist, so only the resized cells' nets and
-# their neighbours' move.
+# The global route estimate reads the longest paths up to 0.1 ns shorter
+# than the extraction, so the routed database gets one repair pass with
+# margin. Only the nets of new, resized or moved cells are routed again.
 set setup_margin 0.05
-repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Collect the hold ends below the margin at the fast corner
 # Sign-off's extraction has read hold on the top's port-to-lane paths up to

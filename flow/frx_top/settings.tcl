@@ -56,3 +56,21 @@ set scan_band 40.0
 if {[info exists ::env(PARTITION_DIR)] && [file exists $::env(PARTITION_DIR)/frx_lane/frx_lane_insertion.tcl]} {
     source $::env(PARTITION_DIR)/frx_lane/frx_lane_insertion.tcl
 }
+
+# Stage constraints
+# The lane views count the lane's own rxclk insertion against the SDC's
+# bound on core_clk to rxclkN crossings, which flat timing does not, so the
+# stages bound those crossings by that insertion less than the SDC does.
+set lane_crossing_bound 7.0
+
+proc design_constraints {} {
+    global lane_crossing_bound lane_rx_insertion_max
+    if {![info exists lane_rx_insertion_max]} {
+        return
+    }
+    set bound [expr {$lane_crossing_bound - $lane_rx_insertion_max}]
+    foreach clock [get_clocks rxclk*] {
+        set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $clock $bound
+    }
+    puts [format "Stage bound on core_clk to rxclk crossings: %.3f ns" $bound]
+}
