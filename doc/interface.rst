@@ -275,6 +275,13 @@ Requests that meet
    * - a register write and a core reset
      - the register holds the written value, and the core receives it once it
        leaves reset
+   * - a counter or status read, or a counter clear, in the first cycles
+       after ``rst_reg_n``
+     - it waits up to three ``reg_clk`` cycles, then reads or clears the core
+       side as usual; it returns 0, or clears nothing, only while the core
+       side is in reset
+   * - a ``STATUS`` read and the configuration transfer after a reset
+     - bit 8 shows whether the transfer has completed; the order is free
    * - ``egress_ready`` falling while a beat is offered
      - the beat holds until taken; nothing is lost or repeated
    * - a head cell and the drain engine on one source in one cycle

@@ -314,16 +314,19 @@ waits in its buffer for the latest, which is the deskew.
   (2.0 us) of the first lane that did, it leaves lockstep (counted).
 * A lane out of lockstep has its heads skipped as they arrive, except a
   head with slot number 0 while *k* is 32 or more, or while the merge waits
-  for that lane at slot 0, which is held.
+  for that lane at slot 0, which is held. For each such lane the merge keeps
+  one flag: whether the last head that it skipped on that lane had a slot
+  number of 48 or more. The flag is cleared while the lane is disabled, not
+  up, or in lockstep.
 * When the merge moves to slot 0, it also waits for every enabled lane that
-  is up, out of lockstep, and shows slot 0 or a slot of 48 or more at its
-  head at that moment. Each such lane that presents slot 0 within the 275 cycles joins
-  lockstep. A lane that lags the others by less than 2.0 us therefore
-  rejoins at the next frame, and one that lags by more is not waited for.
-  A lane that shows no head at that moment, because its last head is still
-  being skipped, is not waited for. Lanes that run within a slot of each
-  other can miss their slot 0 this way in several frames in a row, so a lane
-  that must rejoin should lag or lead the latest lane by two slots or more.
+  is up and out of lockstep, and that either shows slot 0 or a slot of 48 or
+  more at its head at that moment, or shows no head and has its flag set. A
+  lane shows no head while a skip of its last head is in flight or while its
+  next slot has not arrived. Each such lane that presents slot 0 within the
+  275 cycles joins lockstep. A lane that lags the latest lane in lockstep by
+  less than 2.0 us, or leads it by less than 1.5 us, therefore rejoins at
+  the next frame, whatever the fraction of a slot between them. One that
+  lags by more is not waited for.
 * When no lane is in lockstep, the merge waits for any enabled lane that is
   up to present slot 0, starts at *k* = 0, and takes in every lane that
   presents slot 0 within the 275 cycles.
@@ -502,7 +505,11 @@ whole configuration. It runs after every register write, after a register
 reset, and whenever the core side leaves reset. Until the first transfer
 after a core reset, the merge is disabled, so the core never works on
 defaults that differ from the registers. Counters and status live in
-``core_clk`` and are read through a second handshake.
+``core_clk`` and are read through a second handshake. The register side
+learns whether the core side runs through a synchronized flag, which a
+register reset clears. For three ``reg_clk`` cycles after a register reset
+it therefore starts no counter or status access, so that a running core is
+never taken for one in reset.
 
 Resets and modes
 ----------------

@@ -287,7 +287,7 @@ module frx_top_egress (
     end
 
     always @(posedge clk) begin
-        if (latency_armed)
+        if (rst_n && latency_armed)
             assert (latency_age < 4'd8) else $error("in-order cell missed the 8-cycle egress latency");
     end
 

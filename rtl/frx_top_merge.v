@@ -43,6 +43,7 @@ module frx_top_merge (
     reg  [8:0]  timer;
     reg         timer_run;
     reg  [3:0]  busy;
+    reg  [3:0]  tail_seen;
     reg  [1:0]  pop_gap;
     integer lane_a;
     integer lane_b;
@@ -204,7 +205,7 @@ module frx_top_merge (
                 slot_k <= slot_k + 6'd1;
                 turn <= 2'd0;
                 if (slot_k == 6'd63)
-                    joining <= eligible & ready & slot_tail & ~member_next;
+                    joining <= eligible & ~member_next & ((ready & slot_tail) | (~ready & tail_seen));
                 else
                     joining <= 4'd0;
                 timer <= 9'd0;
@@ -226,6 +227,16 @@ module frx_top_merge (
             busy <= 4'd0;
         else
             busy <= (busy & head_valid) | issued;
+    end
+
+    // Remember whether the last head skipped out of lockstep was late in its frame
+    // A lane whose next head has not arrived at the move to slot 0 is then
+    // still waited for there, whatever the fraction of a slot it lags.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tail_seen <= 4'd0;
+        else
+            tail_seen <= ((tail_seen & ~skip_other) | (skip_other & slot_tail)) & eligible & ~member;
     end
 
     // Space pops by one cell of beats

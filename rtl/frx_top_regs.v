@@ -98,12 +98,25 @@ module frx_top_regs (
     wire core_clear         = request_write && request_address == ADDR_COUNTER_CLEAR && request_data[0];
     wire core_access        = core_read || core_clear;
 
+    // Hold core accesses until the synchronized running flag has settled
+    // The flag's synchronizer is cleared with the register side, so for two
+    // cycles after rst_reg_n it reads a running core as stopped.
+    reg  [1:0] settle_count;
+    wire       core_known = settle_count == 2'd3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settle_count <= 2'd0;
+        else if (!core_known)
+            settle_count <= settle_count + 2'd1;
+    end
+
     reg  access_load;
     wire access_idle        = !access_load && !access_req && !reg_ack;
     wire access_start       = access_idle && request;
     wire local_access       = access_start && !core_access;
-    wire core_access_early  = access_start && core_access && !core_running_sync;
-    wire core_access_launch = access_start && core_access && core_running_sync && !access_ack_sync;
+    wire core_access_early  = access_start && core_access && core_known && !core_running_sync;
+    wire core_access_launch = access_start && core_access && core_known && core_running_sync && !access_ack_sync;
     wire register_write     = local_access && request_write;
 
     // Write the configuration registers

@@ -469,7 +469,10 @@
           egress_ready = 1;
         end
       join
-      check(data == 0, $sformatf("STATUS read 0x%04h just after all resets", data));
+      // The core side has left reset when the read reaches it, so no lane is
+      // up or in lockstep yet, and bit 8 follows the configuration transfer
+      // that runs beside the read.
+      check((data & 16'hFEFF) == 0, $sformatf("STATUS read 0x%04h just after all resets", data));
       for (int lane = 0; lane < LANES; lane++) expect_rx_loss(lane, slots[lane], (frame + 1) * SLOTS - 1);
     end
     u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL after all resets");
