@@ -124,7 +124,8 @@
       "+test=lengths",
       "+test=resets",
       "+test=rxclk_stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

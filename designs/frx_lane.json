@@ -83,7 +83,8 @@
       "+test=lengths",
       "+test=resets",
       "+test=rxclk_stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,6 +13,7 @@ module frx_tb;
   real  rx_period [LANES] = '{7.9992, 7.99944, 7.99968, 7.99992};
   real  rx_phase  [LANES] = '{0.0, 2.1, 4.45, 6.3};
   bit   rx_run    [LANES] = '{default: 1};
+  bit   core_run = 1;
 
   logic core_clk = 0;
   logic reg_clk  = 0;
@@ -164,7 +165,7 @@ module frx_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_run ? ~core_clk : 1'b0;
     end
   end
 
@@ -1729,6 +1730,8 @@ module frx_tb;
     end
   endtask
 
+  `include "frx_tb_corners.svh"
+
   // Run selection and verdict
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1755,6 +1758,7 @@ module frx_tb;
       "resets":       run_resets();
       "rxclk_stop":   run_rxclk_stop();
       "registers":    run_registers();
+      "corners":      run_corners();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
