@@ -10,7 +10,7 @@
     int first_slot = 3 * SLOTS + 24;
     int key_p1_start, key_p1_end, key_p2_start, key_p2_end;
     real lead_limit_ns = 13 * SLOT_WORDS * rx_period[0];
-    watchdog_us = 120.0;
+    watchdog_us = 160.0;
     phy_offset = '{2, 3, 0, 1};
 
     // Frame 0: one single-cell packet for each source used later
@@ -92,4 +92,60 @@
             $sformatf("P2 started %0.1f ns ahead of its late end cell, past a queued cell that is not a start",
                       p2_lead));
     end
+
+    run_gap_turn(5);
+  endtask
+
+  // Wait until a given lane sends a given slot
+  task automatic wait_lane_slot(int lane, int slot_number);
+    int frame = slot_number / SLOTS;
+    while (phy_frame[lane] < frame) @(posedge rxclk[lane]);
+    while (1) begin
+      real slot_time = phy_frame_time[lane][frame] + (1 + (slot_number % SLOTS) * SLOT_WORDS) * rx_period[lane];
+      if ($realtime >= slot_time) break;
+      #(slot_time - $realtime + 0.001);
+    end
+  endtask
+
+  // Lanes 0 and 2 alone. With the merge stopped for a frame both lanes
+  // overrun at slot 1, so after the restart at slot 0 they hold nothing
+  // behind it. Lane 0 is then stopped, and the merge waits for it at slot 1
+  // while lane 2 fills its buffer from its next marker, discards that
+  // slot 0 and presents slot 1 with the gap flag. Once lane 0 is late,
+  // lane 2 must leave lockstep on its gap flag.
+  task automatic run_gap_turn(int frame);
+    int left_before, left_after;
+    bit [15:0] status;
+    read_top_counter(TOP_LOCKSTEP_OUT, left_before);
+    wait_slot(frame * SLOTS + 10);
+    $display("[tb] corners: lanes 0 and 2 alone, merge stopped for a frame");
+    write_reg(REG_CTRL, 16'h0050);
+    wait_slot((frame + 1) * SLOTS + 20);
+    write_reg(REG_CTRL, 16'h0051);
+    wait_slot((frame + 1) * SLOTS + 44);
+    read_status(status);
+    check(status[7:4] == 4'b0101, $sformatf("STATUS 0x%04h: lanes 0 and 2 not in lockstep after the merge restart", status));
+
+    // Stop lane 0 before its next marker
+    $display("[tb] corners: rxclk0 stopped, lane 2 fills its buffer from its next marker");
+    rx_run[0] = 0;
+    wait_lane_slot(2, (frame + 2) * SLOTS + 16);
+    read_status(status);
+    check(status[7:4] == 4'b0101, $sformatf("STATUS 0x%04h: the merge no longer waits for lane 0", status));
+
+    // Lane 2 discards its slot 0 once 32 slots are written, then lane 0 is late
+    wait_lane_slot(2, (frame + 2) * SLOTS + 32);
+    wait_us(2.8);
+    read_status(status);
+    read_top_counter(TOP_LOCKSTEP_OUT, left_after);
+    $display("[tb] STATUS 0x%04h, %0d lanes left lockstep, after lane 2's gap flag", status, left_after - left_before);
+    check(status[7:4] == 4'b0000, $sformatf("STATUS 0x%04h: lane 2 still in lockstep after a head with the gap flag on slot 1",
+                                            status));
+    check(left_after - left_before == 2, $sformatf("%0d lanes left lockstep, expected lane 0 late and lane 2 on its gap flag",
+                                                   left_after - left_before));
+
+    // Every lane back
+    rx_run[0] = 1;
+    write_reg(REG_CTRL, 16'h00F1);
+    wait_lockstep(4'b1111, 30.0, "all lanes after the gap flag");
   endtask
