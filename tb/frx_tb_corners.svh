@@ -1,7 +1,7 @@
 // Corner runs of the bench
 
   // 11: a power-up reset with the core clock stopped, a merge restart on
-  // full lane buffers, and lookups answered from lane 3's queue
+  // held slots, lookups answered from lane 3's queue, and a gap flag at slot 1
   task automatic run_corners();
     int catchup_lanes [6] = '{0, 1, 2, 3, 2, 0};
     int p1 = 19;
@@ -91,6 +91,8 @@
       check(p2_lead <= lead_limit_ns,
             $sformatf("P2 started %0.1f ns ahead of its late end cell, past a queued cell that is not a start",
                       p2_lead));
+    end else begin
+      fail("P1 or P2 was not delivered whole");
     end
 
     run_gap_turn(5);
@@ -107,12 +109,10 @@
     end
   endtask
 
-  // Lanes 0 and 2 alone. With the merge stopped for a frame both lanes
-  // overrun at slot 1, so after the restart at slot 0 they hold nothing
-  // behind it. Lane 0 is then stopped, and the merge waits for it at slot 1
-  // while lane 2 fills its buffer from its next marker, discards that
-  // slot 0 and presents slot 1 with the gap flag. Once lane 0 is late,
-  // lane 2 must leave lockstep on its gap flag.
+  // A frame with the merge stopped makes lanes 0 and 2 overrun at slot 1,
+  // so after the restart they hold nothing behind slot 0. While the merge
+  // waits at slot 1 for the stopped lane 0, lane 2 discards the slot 0 of
+  // its next frame and presents slot 1 with the gap flag.
   task automatic run_gap_turn(int frame);
     int left_before, left_after;
     bit [15:0] status;
