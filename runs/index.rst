@@ -127,3 +127,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 6.918
+   * - `13 <13_mutants.rst>`_
+     - top, lane
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
