@@ -87,13 +87,13 @@ $(BUILD)/lint/frx_top.done: $(BUILD)/lint/frx_top.inputs
 BENCH := $(BUILD)/bench
 BENCH_SEED ?= 1
 
-# Reset runs that only this target takes, since sign-off allows twelve runs,
-# and the run of each reset alone again from random start states
-RESET_TESTS := reset_alone reset_flush_rx reset_flush_core reset_config reset_counters reset_access reset_rejoin
+# Runs that only this target takes, since sign-off allows twelve, and the
+# run of each reset alone again from random start states
+MAKE_ONLY_TESTS := deskew_start reset_alone reset_flush_rx reset_flush_core reset_config reset_counters reset_access reset_rejoin
 RANDOM_START_SEEDS ?= 1 2 3 4 5
 DESIGN_TOP := $(call json_words,design.json,[d['top']])
 
-bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS) $(RESET_TESTS))) \
+bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS) $(MAKE_ONLY_TESTS))) \
 	$(addprefix $(BENCH)/random_start_,$(addsuffix .pass,$(RANDOM_START_SEEDS)))
 
 $(BENCH)/files.inputs: FORCE

@@ -116,7 +116,6 @@
     "plusargs": [
       "+test=workload",
       "+test=deskew",
-      "+test=deskew_start",
       "+test=errors",
       "+test=reorder",
       "+test=backpressure",
@@ -125,7 +124,8 @@
       "+test=resets",
       "+test=rxclk_stop",
       "+test=registers",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -145,3 +145,12 @@ clocks. Area is the die area.
      - 
      - 
      - 
+   * - `13 <13_mutants.rst>`_
+     - top, lane
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
