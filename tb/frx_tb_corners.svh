@@ -99,7 +99,7 @@
   endtask
 
   // Wait until a given lane sends a given slot
-  task automatic wait_lane_slot(int lane, int slot_number);
+  task automatic wait_slot_start(int lane, int slot_number);
     int frame = slot_number / SLOTS;
     while (phy_frame[lane] < frame) @(posedge rxclk[lane]);
     while (1) begin
@@ -129,12 +129,12 @@
     // Stop lane 0 before its next marker
     $display("[tb] corners: rxclk0 stopped, lane 2 fills its buffer from its next marker");
     rx_run[0] = 0;
-    wait_lane_slot(2, (frame + 2) * SLOTS + 16);
+    wait_slot_start(2, (frame + 2) * SLOTS + 16);
     read_status(status);
     check(status[7:4] == 4'b0101, $sformatf("STATUS 0x%04h: the merge no longer waits for lane 0", status));
 
     // Lane 2 discards its slot 0 once 32 slots are written, then lane 0 is late
-    wait_lane_slot(2, (frame + 2) * SLOTS + 32);
+    wait_slot_start(2, (frame + 2) * SLOTS + 32);
     wait_us(2.8);
     read_status(status);
     read_top_counter(TOP_LOCKSTEP_OUT, left_after);
