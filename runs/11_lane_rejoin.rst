@@ -250,3 +250,22 @@ With this run in the bench, the sign-off's bench check fails (19 of 20
 items), and so does the sign-off step of CI, until the merge is fixed. The
 mutant check, which needs every run to pass with no mutant on, was not
 run. The bench now has twelve runs, the sign-off's maximum.
+
+After the fix
+-------------
+
+Commit ``954fd62`` gives the merge one flag per lane out of lockstep, set
+when the last head it skipped there had a slot number of 48 or more, and
+waits at slot 0 for a lane that shows no head but has its flag set. The
+same run then passes every case::
+
+   rejoin 0: lane 0 level (7.4 ns against lane 3), rejoined at the second slot 0, cells lost 88 expected 88: pass
+   rejoin 4: lane 0 1/4 slot lagging (32.2 ns against lane 1), rejoined at the first slot 0, cells lost 88 expected 88: pass
+   rejoin 7: lane 3 1.5 us lagging (1502.9 ns against lane 1), rejoined at the first slot 0, cells lost 88 expected 88: pass
+   rejoin: cells declared lost 816, cells the scoreboard misses 816
+   rejoin: 10 of 10 cases pass
+
+Leading lanes rejoin at the second slot 0 and lagging lanes at the first;
+no case loses more than its outage. ``rejoin`` is one of the sign-off's
+twelve runs from commit ``bf27b0d`` on.
+

@@ -11,9 +11,10 @@ through ten ``reg_clk`` cycles of a configuration transfer only. Seven runs
 were added in ``tb/frx_tb_reset_cases.svh``. The bench ran on commit
 ``bbf2952``.
 
-``reset_alone`` joins the sign-off's list as its twelfth run. The other six
-and the random starts run under ``make bench`` only, because the sign-off
-takes at most twelve runs. Two of the new runs fail on the current RTL, and
+``reset_alone`` was meant as the sign-off's twelfth run. Once the
+``rejoin`` and ``corners`` runs were merged, the sign-off's list kept
+those two, and ``reset_alone``, the other six and the random starts run
+under ``make bench`` only, because the sign-off takes at most twelve runs. Two of the new runs fail on the current RTL, and
 one random start fails on an RTL assertion. The causes are given below.
 
 .. list-table:: The requirements' paragraph and the runs
@@ -358,3 +359,15 @@ Not checked
   their minimum other than the existing run's 2 us core reset.
 * Metastability. The RTL runs without delays, so a reset landing near a
   clock edge is taken at that edge or the next.
+
+After the fixes
+---------------
+
+Commit ``954fd62`` changed the merge (the flag described in run 11) and the
+register side, which now starts no counter or status access for three
+``reg_clk`` cycles after a register reset, and gated the egress latency
+assertion by reset. ``reset_alone``'s first STATUS read after all resets
+now leaves bit 8 free, because the core side has left reset by the time
+the read reaches it. On commit ``f356e02`` all 25 runs of ``make bench``
+pass, the five random starts among them.
+
