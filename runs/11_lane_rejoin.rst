@@ -259,9 +259,9 @@ when the last head it skipped there had a slot number of 48 or more, and
 waits at slot 0 for a lane that shows no head but has its flag set. The
 same run then passes every case::
 
-   rejoin 0: lane 0 level (7.4 ns against lane 3), rejoined at the second slot 0, cells lost 88 expected 88: pass
-   rejoin 4: lane 0 1/4 slot lagging (32.2 ns against lane 1), rejoined at the first slot 0, cells lost 88 expected 88: pass
-   rejoin 7: lane 3 1.5 us lagging (1502.9 ns against lane 1), rejoined at the first slot 0, cells lost 88 expected 88: pass
+   rejoin 0: lane 0 level (7.4 ns against lane 3), up in frame 3, rejoined at the second slot 0 (frame 4), cells lost 88 expected 88, 64 slots skipped: pass
+   rejoin 4: lane 0 1/4 slot lagging (32.2 ns against lane 1), up in frame 23, rejoined at the first slot 0 (frame 24), cells lost 88 expected 88, 64 slots skipped: pass
+   rejoin 7: lane 3 1.5 us lagging (1502.9 ns against lane 1), up in frame 38, rejoined at the first slot 0 (frame 39), cells lost 88 expected 88, 64 slots skipped: pass
    rejoin: cells declared lost 816, cells the scoreboard misses 816
    rejoin: 10 of 10 cases pass
 
