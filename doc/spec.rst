@@ -316,17 +316,25 @@ waits in its buffer for the latest, which is the deskew.
   head with slot number 0 while *k* is 32 or more, or while the merge waits
   for that lane at slot 0, which is held. For each such lane the merge keeps
   one flag: whether the last head that it skipped on that lane had a slot
-  number of 48 or more. The flag is cleared while the lane is disabled, not
-  up, or in lockstep.
+  number of 51 or more. The flag is cleared while the lane is disabled, not
+  up, or in lockstep, and at every move to slot 0, so that it serves one
+  move only.
 * When the merge moves to slot 0, it also waits for every enabled lane that
-  is up and out of lockstep, and that either shows slot 0 or a slot of 48 or
-  more at its head at that moment, or shows no head and has its flag set. A
-  lane shows no head while a skip of its last head is in flight or while its
+  is up and out of lockstep once the move is made (a lane that leaves
+  lockstep at slot 63 included), and that either shows a slot of 51 or more
+  at its head at that moment, or shows no head and has its flag set. A lane
+  shows no head while a skip of its last head is in flight or while its
   next slot has not arrived. Each such lane that presents slot 0 within the
-  275 cycles joins lockstep. A lane that lags the latest lane in lockstep by
-  less than 2.0 us, or leads it by less than 1.5 us, therefore rejoins at
-  the next frame, whatever the fraction of a slot between them. One that
-  lags by more is not waited for.
+  275 cycles joins lockstep, and one that goes down or is disabled meanwhile
+  is no longer waited for. A lane that lags the latest lane in lockstep by
+  less than 1.5 us shows slot 51 or later at the move, and its slot 0
+  arrives within 13 slots (229 cycles), so it rejoins at the next frame,
+  whatever the fraction of a slot between them. A lane that leads by less
+  than 1.5 us holds its slot 0 and joins at the move. A lane that lags by
+  more is not waited for, and stays out of lockstep while it lags that far.
+  With the lanes in lockstep within the 1.5 us deskew range, a rejoining
+  lane therefore stretches their spread to 3.0 us at most (375 words of a
+  lane buffer, whose discard threshold is 496).
 * When no lane is in lockstep, the merge waits for any enabled lane that is
   up to present slot 0, starts at *k* = 0, and takes in every lane that
   presents slot 0 within the 275 cycles.

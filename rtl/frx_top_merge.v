@@ -148,16 +148,30 @@ module frx_top_merge (
         end
     end
 
-    // Find lanes close behind, to wait for at slot 0
+    // Find heads of slot 51 or more, from lanes less than 1.5 us behind
+    // Such a lane's slot 0 comes within 13 slots, well inside the 275 cycles
+    // that the merge waits at slot 0.
     reg  [3:0] slot_tail;
     always @* begin
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
-            slot_tail[lane_d] = (head_slot[lane_d*6+4 +: 2] == 2'b11);
+            slot_tail[lane_d] = (head_slot[lane_d*6 +: 6] >= 6'd51);
         end
     end
 
     wire [3:0] issued = skip_other | direct_skip | (pass ? (4'd1 << turn) : 4'd0);
     wire       wrap = advance && (turn == 2'd3);
+    wire       frame_wrap = wrap && (slot_k == 6'd63);
+
+    // Find lanes that go down or are disabled, which are no longer waited for
+    reg  [3:0] eligible_q;
+    wire [3:0] lost = eligible_q & ~eligible;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            eligible_q <= 4'd0;
+        else
+            eligible_q <= eligible;
+    end
 
     // Keep the slot, turn and lockstep flags
     reg  [3:0] member_next;
@@ -199,12 +213,13 @@ module frx_top_merge (
             end
         end else begin
             member <= member_next;
+            joining <= joining & ~lost;
             if (join_now || drop_join)
                 joining[turn] <= 1'b0;
             if (wrap) begin
                 slot_k <= slot_k + 6'd1;
                 turn <= 2'd0;
-                if (slot_k == 6'd63)
+                if (frame_wrap)
                     joining <= eligible & ~member_next & ((ready & slot_tail) | (~ready & tail_seen));
                 else
                     joining <= 4'd0;
@@ -231,12 +246,14 @@ module frx_top_merge (
 
     // Remember whether the last head skipped out of lockstep was late in its frame
     // A lane whose next head has not arrived at the move to slot 0 is then
-    // still waited for there, whatever the fraction of a slot it lags.
+    // still waited for there, whatever the fraction of a slot it lags. The
+    // flag serves one move only, so a lane that stops sending without going
+    // down holds the merge once.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             tail_seen <= 4'd0;
         else
-            tail_seen <= ((tail_seen & ~skip_other) | (skip_other & slot_tail)) & eligible & ~member;
+            tail_seen <= ((tail_seen & ~skip_other) | (skip_other & slot_tail)) & eligible & ~member & ~{4{frame_wrap}};
     end
 
     // Space pops by one cell of beats
