@@ -241,3 +241,90 @@ check that exercises each case.
      - minor
      - The gap flag counts only on slots other than 0 (Lockstep merge).
      - ``+test=backpressure``
+
+Changes after RTL freeze
+------------------------
+
+Runs written after the freeze found three faults. The change to the
+lockstep merge that fixes the first two was reviewed as the plan was: with
+only the requirements, the Lockstep merge section with the change and the
+planned logic, and by no one who took part in the change, concrete cases
+were worked through it in simulation. That review found the four faults
+and one gap that follow the first three rows. The message and tracker models leave the
+merge out (Lowick-FRX protocol models), so they were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - lane within a slot of the latest missing slot 0
+     - Lane 1 leaves lockstep by a receive reset and comes back a quarter
+       of a slot ahead of the latest lane. At each move to slot 0 its skip
+       of slot 63 is still in flight, so it shows no head and is not waited
+       for, and its slot 0 is skipped frame after frame. Eight of ten skews
+       from level to 1.5 us failed.
+     - serious
+     - The merge keeps one flag per lane out of lockstep, set when the last
+       head it skipped there was late in its frame, and waits at slot 0 for
+       a lane that shows no head but has the flag set (Lockstep merge).
+     - ``+test=rejoin`` (run 11)
+   * - lagging lane never rejoining
+     - Lane 3, 2.25 slots behind lane 2 after its own reset, shows a head
+       for about 4 of every 17.6 cycles. At the move to slot 0 its
+       ``head_valid`` was low, so it was never waited for.
+     - serious
+     - The same flag (Lockstep merge).
+     - ``reset_rejoin`` in ``make bench`` (run 12)
+   * - counter access just after a register reset
+     - The synchronized running flag is cleared with the register side, so
+       for two ``reg_clk`` cycles after ``rst_reg_n`` a counter read returns
+       0 and a clear clears nothing while the core runs (a counter read 135
+       after the clear, 117 before).
+     - serious
+     - The register side starts no counter or status access for three
+       cycles after a register reset (Registers).
+     - ``reset_access`` in ``make bench`` (run 12)
+   * - rejoin beyond the deskew range overrunning a lane buffer
+     - Lanes in lockstep 1.76 us apart, and lane 3 back 1.86 us behind the
+       latest: the first rule waited for it (lag under 2.0 us), the spread
+       grew to 3.62 us, and lane 0 overran and left lockstep every frame.
+     - serious
+     - Only a lane showing, or last skipping, slot 51 or later is waited
+       for, which is a lag under 1.5 us; the spread then stays within
+       3.0 us, 375 words of the 496 (Lockstep merge).
+     - ``+test=rejoin``, lanes spread by 1.5 us
+   * - lane waited for and dropped every frame
+     - Lockstep lanes 1.5 us apart and lane 3 about 1.93 us behind: it was
+       waited for, its slot 0 came after 275 cycles, and the merge gave up
+       in 20 of 20 frames, idling about 263 cycles a frame.
+     - moderate
+     - The same slot 51 rule; the text claims a rejoin for lags under
+       1.5 us only.
+     - ``+test=rejoin``, lane 1.9 us behind
+   * - late flag never expiring
+     - Lane 3, out of lockstep, loses ``rxclk3`` without a reset and stays
+       up. Its flag stayed set, and the merge waited about 285 cycles at
+       every move to slot 0.
+     - moderate
+     - The flag is cleared at every move to slot 0, so it serves one move.
+     - ``+test=rejoin``, rxclk stopped
+   * - lane lost while waited for
+     - Lane 3 is waited for at slot 0 and then goes down, or is disabled;
+       the merge still waited the whole 275 cycles.
+     - moderate
+     - A lane that goes down or is disabled is no longer waited for
+       (Lockstep merge).
+     - ``+test=rejoin``, lane lost at slot 0
+   * - lane leaving lockstep at the move
+     - The plan named lanes "not in lockstep", the logic lanes out of
+       lockstep after the move's own decisions, which differ for a lane
+       that leaves at slot 63.
+     - minor
+     - The text names the lanes out of lockstep once the move is made,
+       including one that leaves at slot 63, as the logic does.
+     - by reading; no run aims at it

@@ -154,3 +154,12 @@ clocks. Area is the die area.
      - 
      - 
      - 
+   * - `14 <14_flat_timing.rst>`_
+     - top, lanes, flat
+     - ECO, own checks
+     - +0.057 flat (+0.244 top, sign-off)
+     - 0
+     - +0.042 flat
+     - 
+     - 
+     - 6.918
