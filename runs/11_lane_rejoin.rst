@@ -269,3 +269,168 @@ Leading lanes rejoin at the second slot 0 and lagging lanes at the first;
 no case loses more than its outage. ``rejoin`` is one of the sign-off's
 twelve runs from commit ``bf27b0d`` on.
 
+
+Lanes far behind and lanes that go away
+---------------------------------------
+
+Commit ``f9e0594`` narrowed the wait at slot 0 to lanes that show slot 51
+or more, let the late flag serve one move only, and stopped the wait for a
+lane that goes down or is disabled. Five cases after the ten above check
+this at the ports and registers alone. Each has a spare frame before it, in
+which the run reads the lane counters and, before cases 10 and 12, stops
+receive clocks to set the lanes' skew. A case lane sends 16 idle slots
+before its reset instead of 4, because in case 10 it leads the latest lane
+by 1.5 us and its buffer holds that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lane
+     - set-up
+     - expected
+   * - 10
+     - 0
+     - ``rxclk3`` is stopped so that lane 3 lags the others by 1.5 us. Lane 0
+       returns 1.4 us behind lane 3.
+     - rejoins at the first slot 0 after coming up
+   * - 11
+     - 1
+     - The same spread. Lane 1 returns 1.9 us behind lane 3.
+     - is not waited for and stays out of lockstep
+   * - 12
+     - 2
+     - The lanes are level again. Lane 2 returns 0.5 us behind, and its
+       ``rxclk2`` stops with no reset at slot 60 of the latest lane, before
+       its slot 0.
+     - holds the merge at one move to slot 0 at most
+   * - 13
+     - 0
+     - Lane 0 returns 1.0 us behind. ``rst_rx0_n`` falls 0.5 us after the
+       latest lane's marker, while the merge waits for lane 0, and stays low.
+     - the wait ends when the lane goes down
+   * - 14
+     - 1
+     - Lane 1 returns 1.0 us behind, is disabled through ``CTRL`` 0.6 us
+       after the latest lane's marker, and is enabled again a frame later.
+     - the wait ends at the disable, and the lane rejoins one frame later
+
+The run records every gap in ``egress_valid`` with ``egress_ready`` high,
+and takes the longest one that starts from 1 us before to 3 us after the
+latest lane's marker as the gap of that move to slot 0. Each case checks
+the moves of the four frames after its reset against these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - bound (``core_clk`` cycles)
+     - reason
+   * - no lane out of lockstep waited for
+     - 18
+     - the latest lane in lockstep presents a slot every 17.6 cycles
+   * - a lane rejoining within range (cases 10 and 14)
+     - 247
+     - its slot 0 comes within 229 cycles of the move, plus one slot time
+   * - a lane that never comes (case 12)
+     - 293
+     - the 275-cycle wait plus one slot time
+   * - reset while waited for (case 13)
+     - time from marker to reset, plus 8 and 18
+     - the merge cannot move before the latest lane's marker, and sees
+       ``lane_up`` low within 8 cycles
+   * - disable while waited for (case 14)
+     - time from marker to the write's acknowledge, plus 14 and 18
+     - the configuration transfer reaches the core within 14 cycles
+
+Case 12 passes with at most one move over 18 cycles. Every case also checks
+its losses as above (all of the lane's cells from its reset where it does
+not rejoin), that the other lanes stay up and in lockstep, that the count
+of lanes leaving lockstep rises by one, and that no lane counts an overrun
+or a discard from the spare frame before the case to the one after it.
+Cases 10 and 11 check that the lanes in lockstep are 1.5 us apart within
+two ``rxclk`` periods.
+
+The five cases pass on ``f9e0594``::
+
+   rejoin 10: lane 0 1.4 us lagging, lanes 1.5 us apart (1405.5 ns against lane 3, others 1502.3 ns apart), up in frame 54, rejoined at the slot 0 of frame 55, cells lost 88 expected 88, 64 slots skipped: pass
+   rejoin 11: lane 1 1.9 us lagging, lanes 1.5 us apart (1902.0 ns against lane 3, others 1500.4 ns apart), up in frame 60, stayed out of lockstep, cells lost 240 expected 240, 198 slots skipped: pass
+   rejoin 12: longest egress gaps at slot 0 of frames 66 to 69: 9 (limit 293), 270 (limit 293), 9 (limit 293), 9 (limit 293) cycles
+   rejoin 13: longest egress gaps at slot 0 of frames 72 to 75: 9 (limit 18), 24 (limit 95), 9 (limit 18), 9 (limit 18) cycles
+   rejoin: 15 of 15 cases pass
+
+The same run with the merge of ``954fd62`` (threshold 48, the flag kept
+across moves, no end to the wait for a lane that goes down), built outside
+the repository, fails cases 11 to 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - gaps at the four moves, ``f9e0594``
+     - gaps at the four moves, ``954fd62``
+     - verdict on ``954fd62``
+   * - 10
+     - 9, 210, 0, 0
+     - 9, 210, 0, 0
+     - pass
+   * - 11
+     - 9, 9, 9, 9
+     - 9, 270, 270, 270
+     - fail, gap over 18 at three moves
+   * - 12
+     - 9, 270, 9, 9
+     - 9, 270, 270, 269
+     - fail, held at three moves
+   * - 13
+     - 9, 24 (limit 95), 9, 9
+     - 9, 284 (limit 95), 8, 9
+     - fail, gap
+   * - 14
+     - 9, 53 (limit 136), 10, 151
+     - 9, 272 (limit 136), 10, 151
+     - fail, gap
+
+Case 10 passes on both, since both wait for a lane 1.4 us behind. Its
+checks, and the others that the old merge does not trip, were seen to fail
+on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - what failed
+   * - ``954fd62``, lanes 1.76 us apart and case 10's lane 1.86 us behind
+     - In case 10 the gap was 273 cycles (limit 247), lane 1 left, five
+       lanes left in all and the lanes counted 6 overruns. In case 11 the
+       lane rejoined at frame 62 and 3 more overruns followed. 288 cells of
+       the other lanes were lost.
+   * - ``954fd62``, lanes level in case 11
+     - Case 11 rejoined at frame 61 after a 259-cycle gap and lost 88 cells
+       against 240, with the lanes 2.4 ns apart.
+   * - ``f9e0594`` waiting only for slot 60 or more
+     - Cases 10 and 14 (and 7) did not rejoin, and lost 240 cells each.
+   * - ``f9e0594`` with a 330-cycle wait
+     - Case 12 held for a 325-cycle gap (limit 293).
+   * - case 13 without its reset
+     - Case 13 rejoined at frame 73 and stayed up, with a 149-cycle gap
+       (limit 95) and 88 cells lost against 240.
+
+The discard half of the overflow check, and the check that the lane comes
+up at its first marker, did not fire on any of these inputs.
+
+The run now simulates 701 us. On a shared machine it took 4.4 to 5.8 s in
+the simulator, compile included, and 4.0 to 6.3 s in the sign-off's bench,
+where all twelve runs took 9.8 to 13.6 s. ``make bench`` and the sign-off's
+bench check (20 of 20 items) pass.
+
+Not checked:
+
+* Whether the merge was waiting at the moment of the reset or the disable,
+  which the ports do not show. The old merge's 275-cycle holds in cases 13
+  and 14 show that it was.
+* Lanes from 1.5 to 1.6 us behind. With internal signals printed, a lane
+  returning 1.60 us behind level lanes was still waited for and one at
+  1.62 us was not. With the lanes 1.5 us apart and a lane 1.56 us behind,
+  the leading lane held 411 words, which is above the 375 that the Lockstep
+  merge section gives and below the discard threshold of 496.
