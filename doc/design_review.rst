@@ -232,7 +232,8 @@ check that exercises each case.
      - serious
      - The merge waits at slot 0 for lanes that show a slot of 48 or more,
        and at the start for every enabled lane, up to 275 cycles (Lockstep
-       merge).
+       merge). After the freeze the slot became 51 and a late flag was
+       added, as the table below gives.
      - ``+test=deskew``, ``+test=deskew_start``, ``+test=resets``
    * - gap flag at a frame start
      - After an overrun the lane resumes at the next marker, and its slot 0
@@ -295,9 +296,9 @@ merge out (Lowick-FRX protocol models), so they were not run again.
        grew to 3.62 us, and lane 0 overran and left lockstep every frame.
      - serious
      - Only a lane showing, or last skipping, slot 51 or later is waited
-       for, which is a lag under 1.5 us; the spread then stays within
-       3.0 us, 375 words of the 496 (Lockstep merge).
-     - ``+test=rejoin``, lanes spread by 1.5 us
+       for, which is a lag under about 1.6 us; the spread then stays within
+       about 3.1 us, below the 496-word threshold (Lockstep merge).
+     - ``+test=rejoin`` case 10, lanes spread by 1.5 us
    * - lane waited for and dropped every frame
      - Lockstep lanes 1.5 us apart and lane 3 about 1.93 us behind: it was
        waited for, its slot 0 came after 275 cycles, and the merge gave up
@@ -305,21 +306,21 @@ merge out (Lowick-FRX protocol models), so they were not run again.
      - moderate
      - The same slot 51 rule; the text claims a rejoin for lags under
        1.5 us only.
-     - ``+test=rejoin``, lane 1.9 us behind
+     - ``+test=rejoin`` case 11, lane 1.9 us behind
    * - late flag never expiring
      - Lane 3, out of lockstep, loses ``rxclk3`` without a reset and stays
        up. Its flag stayed set, and the merge waited about 285 cycles at
        every move to slot 0.
      - moderate
      - The flag is cleared at every move to slot 0, so it serves one move.
-     - ``+test=rejoin``, rxclk stopped
+     - ``+test=rejoin`` case 12, rxclk stopped
    * - lane lost while waited for
      - Lane 3 is waited for at slot 0 and then goes down, or is disabled;
        the merge still waited the whole 275 cycles.
      - moderate
      - A lane that goes down or is disabled is no longer waited for
        (Lockstep merge).
-     - ``+test=rejoin``, lane lost at slot 0
+     - ``+test=rejoin`` cases 13 and 14, reset and disable at slot 0
    * - lane leaving lockstep at the move
      - The plan named lanes "not in lockstep", the logic lanes out of
        lockstep after the move's own decisions, which differ for a lane

@@ -369,8 +369,10 @@ Rates and buffering
      - 18 cycles
      - 17.6 cycles rounded up
 
-A lane in lockstep holds at most about 250 words and the slot being read,
-well below the 496-word discard threshold.
+A lane in lockstep holds at most about 250 words and the slot being read.
+While a lane up to 1.6 us behind rejoins at slot 0 (Lockstep merge), the
+leading lane holds more: 411 words with the lanes 1.5 us apart and the
+rejoining lane 1.56 us behind, still below the 496-word discard threshold.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~

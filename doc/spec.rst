@@ -331,13 +331,16 @@ waits in its buffer for the latest, which is the deskew.
   arrives within 13 slots (229 cycles), so it rejoins at the next frame,
   whatever the fraction of a slot between them. A lane that leads by less
   than 1.5 us holds its slot 0 and joins at the move. A lane that lags by
-  more is not waited for, and stays out of lockstep while it lags that far.
-  With the lanes in lockstep within the 1.5 us deskew range, a rejoining
-  lane therefore stretches their spread to 3.0 us at most (375 words of a
-  lane buffer, whose discard threshold is 496).
+  more than about 1.6 us (slot 50 or earlier at the move) is not waited
+  for, and stays out of lockstep while it lags that far. With the lanes in
+  lockstep within the 1.5 us deskew range, a rejoining lane therefore
+  stretches their spread to about 3.1 us, which the lane buffers hold below
+  their 496-word discard threshold.
 * When no lane is in lockstep, the merge waits for any enabled lane that is
-  up to present slot 0, starts at *k* = 0, and takes in every lane that
-  presents slot 0 within the 275 cycles.
+  up to present slot 0, starts at *k* = 0, and takes in every enabled lane
+  that presents slot 0 within the 275 cycles, one that comes up meanwhile
+  included. It waits out the 275 cycles for an enabled lane that stays
+  down.
 * A disabled lane, or one that is not up, is out of lockstep and its heads
   are skipped.
 
