@@ -40,7 +40,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 # Checks that CI runs from the bench's sign-off, coverage and mutants included
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: synth lint bench model place early equivalence ci signoff handoff clean FORCE
+.PHONY: synth lint bench model place early equivalence ci signoff release handoff clean FORCE
 .PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 # Record the content of a stage's inputs
@@ -180,14 +180,24 @@ ci-floorplan: ci-place
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
 # Sign-off of both levels, lane first
+# Whole sign-off of both levels, then the own checks
+# SIGNOFF_FLAGS takes --record for a run of record.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: synth
 	$(MAKE) $(LAYOUT_TARGET)
 	@echo "signoff: frx_lane"
-	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane
+	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: frx_top"
-	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top
+	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: the project's own checks"
 	$(MAKE) own-checks
+
+# The release bars of both levels on the signed-off layout, where nothing may be open
+release:
+	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/release/frx_lane -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/release/frx_top -j $(SIGNOFF_JOBS) --release
 
 clean:
 	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*
