@@ -8,32 +8,7 @@ set stdcell_corner(fast) fast_1p32V_m40C
 set memory_corner(slow) slow_1p08V_125C
 set memory_corner(fast) fast_1p32V_m55C
 
-set start_time [clock seconds]
-
-proc progress {text} {
-    puts [format "\[%4d s\] %s" [expr {[clock seconds] - $::start_time}] $text]
-}
-
-# Stop on anything that keeps the check from running
-proc cannot_run {text} {
-    puts "FAIL setup: $text"
-    puts "RESULT FAIL (the check could not run)"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        cannot_run "$name is not set"
-    }
-    return [string trim $::env($name)]
-}
-
-proc existing {path} {
-    if {![file exists $path]} {
-        cannot_run "$path is missing"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] check_helpers.tcl]
 
 set design [setting CHECK_DESIGN]
 set mode [setting SIGNOFF_MODE]

@@ -6,7 +6,7 @@ if {$source_kind eq "routed"} {
 } else {
     set timing_corners $::env(HANDOFF_CORNERS)
     source [file join [file dirname [info script]] .. common.tcl]
-    source [file join $flow_dir handoff helpers.tcl]
+    source [file join $flow_dir .. scripts check_helpers.tcl]
 }
 set corner [lindex [corner_names] 0]
 if {[llength [corner_names]] != 1} {

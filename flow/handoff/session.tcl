@@ -5,7 +5,7 @@ if {[info exists ::env(HANDOFF_CORNERS)]} {
     set timing_corners $::env(HANDOFF_CORNERS)
 }
 source [file join [file dirname [info script]] .. common.tcl]
-source [file join $flow_dir handoff helpers.tcl]
+source [file join $flow_dir .. scripts check_helpers.tcl]
 
 # Read the final DEF that sign-off reads
 set def_file [existing [setting HANDOFF_DEF]]

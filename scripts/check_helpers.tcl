@@ -1,4 +1,4 @@
-# Progress and stops shared by the hand-off steps
+# Progress and stops shared by the checks and hand-off steps
 
 set start_time [clock seconds]
 
@@ -6,10 +6,10 @@ proc progress {text} {
     puts [format "\[%4d s\] %s" [expr {[clock seconds] - $::start_time}] $text]
 }
 
-# Stop on anything that keeps the step from running
+# Stop on anything that keeps the check from running
 proc cannot_run {text} {
     puts "FAIL setup: $text"
-    puts "RESULT FAIL (the step could not run)"
+    puts "RESULT FAIL (the check could not run)"
     exit 1
 }
 
