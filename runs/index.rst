@@ -163,3 +163,12 @@ clocks. Area is the die area.
      - 
      - 
      - 6.918
+   * - `15 <15_signoff_of_record.rst>`_
+     - lane, top
+     - whole sign-off of record
+     - +0.113, +0.244
+     - 0
+     - +0.070, +0.056
+     - none
+     - 0
+     - 0.922, 6.918
