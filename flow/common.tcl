@@ -234,7 +234,7 @@ proc report_memory_clock {memory clock_pin data_pins direction} {
 # Extracted parasitics for every corner of the session
 # The layout tool's own extraction, with the via resistances that the
 # platform's RC script leaves in the database, read the tracker's longest
-# paths 0.24 ns shorter than sign-off's parasitics. The project's corner
+# paths 0.16 ns shorter than sign-off's parasitics. The project's corner
 # extraction, which matches sign-off, runs on the stage's DEF instead.
 proc extract_for_timing {prefix} {
     global build_dir
