@@ -1,196 +1,656 @@
 Lowick-FRX integration notes
 ============================
 
-``frx_top`` is a hard block of about 3,570 x 1,785 um in IHP SG13G2. It holds
-four copies of the hardened lane partition ``frx_lane`` (``u_lane0`` to
-``u_lane3``), takes one PHY lane per switch plane on its south edge, sends one
-128-bit egress stream from its north edge and is configured through a
-register port on its west edge. Its ports and registers are given in the
-Lowick-FRX interface description, and its behaviour, floorplan and budgets in
-the Lowick-FRX specification.
+``frx_top`` is the fabric receive and reassembly block, a hard block of
+3,533.16 x 1,958.04 um in IHP SG13G2. It takes one 5 Gb/s PHY lane from
+each of four switch planes on its south edge, puts each source's cells back
+in sequence order and sends them out of its north edge on one 128-bit egress
+stream at the 137.5 MHz ``core_clk``. A register port on the west edge
+configures it. The block holds four copies of the hardened lane partition
+``frx_lane`` (852.48 x 1,081.08 um, instances ``u_lane0`` to ``u_lane3``)
+in a row along the south edge, and 17 SRAMs: two 256x32 macros in each
+lane, eight 256x32 macros for the reorder buffer and one 256x16 macro for
+the pointer table. The ports and registers are given in the Lowick-FRX
+interface description, and the behaviour, floorplan and budgets in the
+Lowick-FRX specification.
 
-Hand-off
---------
+The layout, timing and IR figures in these notes come from run 15, the
+sign-off of record, and the figures of the views from the hand-off of
+run 15. Both were made on the same final layout.
 
-.. list-table::
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff``.
+
+.. list-table:: Views (the hand-off of run 15)
    :header-rows: 1
 
    * - view
-     - covers
+     - files
+     - contents
    * - GDS
-     - ``frx_top`` with the four lanes merged in
-   * - netlists
-     - ``frx_top`` and ``frx_lane`` as routed, with the scan chains stitched
-   * - constraints
-     - ``frx_top`` in ``func`` and in ``shift``
-   * - abstract LEF
-     - ``frx_lane``
-   * - Liberty
-     - ``frx_lane``, at the slow (1.08 V, 125 C) and fast corners
+     - ``frx_top.gds``, ``frx_lane.gds``
+     - Every cell is drawn in. The top's file holds the four lanes, both
+       SRAM masters, 62 standard cell masters and 30 vias, and the lane's
+       file one SRAM master, 53 standard cell masters and 16 vias. No cell
+       is left as a reference to the kit's layouts, so you merge nothing
+       from the PDK.
+   * - netlists with scan
+     - ``frx_top.v``, ``frx_lane.v``
+     - The routed netlists with the scan chains stitched, 7,455 scan flops
+       in the top and 2,948 in a lane. The top instantiates ``frx_lane``
+       four times as a cell.
+   * - netlists with supplies
+     - ``frx_top_pg.v``, ``frx_lane_pg.v``
+     - The same netlists with ``VDD`` and ``VSS`` connected on every
+       instance (150,229 in the top, 47,706 in a lane).
    * - SPEF
-     - each level, at the slow and fast corners
-   * - Gray skew report
-     - datapath delay and bit spread of each of the eight Gray pointer buses,
-       at both corners
+     - ``frx_top.slow.spef``, ``frx_top.typ.spef``, ``frx_top.fast.spef``
+       and the same three for ``frx_lane``
+     - Extracted from each level's final DEF, with the capacitance scaled
+       by 1.12 at the slow corner, 1.0 at typical and 0.88 at fast. The
+       top's files hold the top's own nets, and the lane's files serve each
+       lane instance.
+   * - LEF abstracts
+     - ``frx_top.lef``, ``frx_lane.lef``
+     - The outline and 367 pins of the top (267 of the lane), the supplies
+       included. The obstructions cover the whole outline on every layer
+       from Metal1 to TopMetal2 at the top, and from Metal1 to TopMetal1 in
+       the lane.
+   * - Liberty
+     - ``frx_top_slow.lib``, ``frx_top_typ.lib``, ``frx_top_fast.lib`` and
+       the same three for ``frx_lane``
+     - One cell a file, in ``func``, at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C). The top's files time each
+       lane through the lane's own view.
+   * - constraints
+     - ``frx_top_func.sdc``, ``frx_top_shift.sdc``, ``frx_lane_func.sdc``,
+       ``frx_lane_shift.sdc``
+     - Each level's constraints of each mode as one standalone file, which
+       needs neither the project's helper nor a mode variable.
+   * - Gray report
+     - ``gray_report.txt``
+     - Datapath delay and bit spread of the eight Gray pointer buses at the
+       slow and fast corners, timed flat on the hand-off netlists and SPEF.
+   * - pin table
+     - ``frx_top_pins.rst``
+     - The top's pins by group, with edge, layer and span.
+   * - manifest
+     - ``manifest.txt``
+     - Every file with its size, SHA-256 and the step that wrote it, the
+       commit, the layout databases that the views were made from, and the
+       GDS cells drawn in or left as references.
 
-Clocks and resets
+``make handoff`` first brings synthesis and both layouts up to date. If
+``HANDOFF_FROM`` names another layout folder, that layout is taken as it
+stands. The target then writes the views, checks them and fails if any
+check fails. The reports are in ``build/handoff/reports``.
+
+.. list-table:: Checks of the views (the hand-off of run 15)
+   :header-rows: 1
+
+   * - check
+     - what is compared
+     - result
+   * - constraint read-back, each level and mode
+     - The standalone file, read on the routed level in a fresh session,
+       against the project's constraints: clocks by name, period and
+       source, unconstrained endpoints, and worst setup and hold slack at
+       the slow and fast corners to the picosecond.
+     - All four files agree. Only the reset pins of the lane instances
+       stay unconstrained at the top in ``func`` (8 endpoints), which is
+       allowed because the lane's Liberty times only their release.
+   * - top Liberty against the routed top
+     - Setup, hold and clock to output of each port group at the slow
+       corner, once from the Liberty cell alone and once from the routed top
+       with its parasitics. A group fails where the Liberty is more than
+       10 ps optimistic or a port has no arc.
+     - Every group passes. The Liberty is at most 9.4 ps optimistic
+       (``scan_in`` against ``core_clk``, setup).
+   * - GDS cells
+     - Every cell is drawn in, and each lane in the top's GDS matches the
+       lane's GDS.
+     - Pass, 4 lane instances.
+   * - contents
+     - Pins, outline, supply layer and obstructions of the abstract, ports
+       and scan flops of the netlists, supply connections, SPEF units,
+       Liberty cells and the clocks of the constraints.
+     - Pass, both levels.
+   * - manifest
+     - Every expected file is present and not empty.
+     - Pass, 79 files.
+
+.. list-table:: Worst slack of the standalone constraints (the hand-off of run 15)
+   :header-rows: 1
+
+   * - level and mode
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+   * - ``frx_top``, ``func``
+     - 0.0574
+     - 0.1989
+     - 2.1096
+     - 0.0424
+   * - ``frx_top``, ``shift``
+     - 5.7967
+     - 0.1989
+     - 6.5356
+     - 0.0424
+   * - ``frx_lane``, ``func``
+     - 0.0505
+     - 0.1834
+     - 1.2344
+     - 0.0623
+   * - ``frx_lane``, ``shift``
+     - 1.4908
+     - 0.1834
+     - 3.0556
+     - 0.0455
+
+The top's figures treat each lane as its Liberty cell. Timed flat, with the
+lane netlists in place, run 15 reads a worst slack of 0.057 ns for setup at
+the slow corner and 0.042 ns for hold at the fast corner in ``func``, and
+1.491 ns and 0.042 ns in ``shift``.
+
+Outline and pins
+----------------
+
+The origin is the southwest corner of the outline. The lanes are placed in
+orientation N at y = 37.80 um, with their west edges at x = 24.96, 897.60,
+1,770.24 and 2,642.88 um, so they repeat every 872.64 um with 20.16 um
+channels between them. Each lane's PHY pins lie on the south edge within
+that lane's width, so place PHY N below lane N.
+
+The table below is generated by ``scripts/pin_table.py`` from the top's
+final DEF and is included here as ``make handoff`` writes it. A span runs
+from the first pin's edge to the last pin's edge along the block's edge.
+For the supplies it gives the centre lines of the first and last strap
+(Supply connection).
+
+.. include:: frx_top_pins.rst
+
+Every signal pin is 0.20 um wide. The pins of each group sit together:
+
+* South edge: the PHY group of lane N (``rxN_data``, ``rxN_k``, ``rxclkN``,
+  ``rst_rxN_n``) on Metal2 and Metal4 within 30 um, starting at
+  x = 742.94 um for lane 0 and 872.64 um further east for each next lane.
+* North edge: the egress stream on Metal2 and Metal4 between x = 2,920.22
+  and 3,218.98 um, and ``core_clk`` (Metal4) with ``rst_core_n`` (Metal2)
+  at x = 3,453.98 um, 79 um from the northeast corner.
+* West edge: the register port, ``reg_clk``, ``rst_reg_n``, the scan ports
+  and ``test_mode``, all on Metal3 between y = 1,128.86 and 1,556.62 um.
+
+Routing layers and keep-outs
+----------------------------
+
+.. list-table:: Layers used (run 15)
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supply
+   * - ``frx_lane``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 stripes over the SRAMs, TopMetal1 straps (the
+       lane's supply pins)
+   * - ``frx_top``
+     - Metal2 to TopMetal1
+     - Metal1 rails, Metal5 stripes over the SRAMs, TopMetal1 straps,
+       TopMetal2 straps (the block's supply pins)
+
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, and TopMetal2 is the kit's top metal, so the chip can't
+route over any part of the block. Route your wiring around the block, and
+reach the signal pins at the block's edges and the supply straps at their
+ends.
+
+TopMetal2 lines 5 um wide or more must keep 5 um apart wherever they run
+side by side for more than 50 um (the kit's rule TM2.bR). The block's own
+straps are 15.0 um apart at the closest (run 15). The northernmost strap
+ends 7.98 um inside the north edge and the southernmost 15.06 um inside the
+south edge, so a wide chip line along either edge meets the rule if it
+stays outside the outline.
+
+Supply connection
 -----------------
 
-The clocks are asynchronous to one another.
+The block has two supply nets, ``VDD`` (1.2 V) and ``VSS``. Its supply
+pins are horizontal TopMetal2 straps that cross the whole block, lanes
+included. Below them they join the top's TopMetal1 straps and each lane's
+TopMetal1 supply pins.
 
-.. list-table::
+.. list-table:: Supply straps (run 15)
+   :header-rows: 1
+
+   * - item
+     - ``VDD``
+     - ``VSS``
+   * - layer
+     - TopMetal2
+     - TopMetal2
+   * - straps
+     - 39
+     - 39
+   * - width
+     - 10.00 um
+     - 10.00 um
+   * - pitch
+     - 50 um
+     - 50 um
+   * - centre lines
+     - y = 20.06 to 1,920.06 um
+     - y = 45.06 to 1,945.06 um
+   * - span
+     - x = 4.80 to 3,528.00 um
+     - x = 4.80 to 3,528.00 um
+
+``VDD`` and ``VSS`` alternate every 25 um, 15 um apart edge to edge.
+Connect your grid to every strap. No layer lies above TopMetal2, so you
+feed each strap from its west end, its east end or both, in TopMetal2.
+
+The static drop limit of 3% (36 mV) on each rail is shared by the two
+levels, because a cell in a lane sees the lane's drop on top of the top's.
+The top takes 1.5% from its TopMetal2 pins to its cells and to the lane
+pins, and each lane 1.5% from its own TopMetal1 pins. Your grid's drop to
+the block's TopMetal2 pins is outside the 3%, so budget it in your own
+supply plan.
+
+.. list-table:: Static IR drop, estimate with ideal supplies (run 15)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+     - supplies held ideal at
+   * - ``frx_top``
+     - 1.5%
+     - 0.052% (0.619 mV)
+     - 0.732% (8.78 mV)
+     - each of the 39 TopMetal2 straps of the net, along its whole length
+   * - ``frx_lane``
+     - 1.5%
+     - 0.051% (0.616 mV)
+     - 0.041% (0.495 mV)
+     - each of the 14 TopMetal1 straps of the net in the lane
+
+The drops are estimates. They take every supply pin as an ideal source
+along its whole length, because the chip's feed points are not known inside
+the block, so they show the block's own grid only. The drop along each
+TopMetal2 strap from your feed points is not in them. The sum of the two
+levels, an upper bound on what a lane cell sees, is 0.10% on ``VDD`` and
+0.77% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
+in the rows below lane 1.
+
+The block takes about 145.3 mW at the typical corner (run 15), of which
+each lane takes 18.52 mW. This is an estimate on the bench's workload
+test, with activity from a simulation without cell delays, so glitch power
+is left out.
+
+Clocks
+------
+
+The clocks are asynchronous to one another. In ``shift`` every clock runs
+at 25 MHz (Scan and test).
+
+.. list-table:: Clocks
    :header-rows: 1
 
    * - clock
      - frequency
-     - from
      - enters
-   * - ``rxclk0`` to ``rxclk3``
-     - 125 MHz +/-100 ppm
-     - PHY N
-     - south edge, at lane N
+     - drives
    * - ``core_clk``
-     - 137.5 MHz
-     - chip clock generator
-     - northeast corner
+     - 137.5 MHz (7.2727 ns)
+     - north edge, x = 3,453.98 um, Metal4
+     - the top and the core side of every lane
+   * - ``rxclk0`` to ``rxclk3``
+     - 125 MHz +/-100 ppm, timed at 7.9992 ns
+     - south edge, x = 748.70 um for lane 0 and 872.64 um further east for
+       each next lane, Metal4
+     - the receive side of lane N and the write ports of its SRAMs
    * - ``reg_clk``
-     - 40 MHz
-     - host bridge
-     - west edge
+     - 40 MHz (25 ns)
+     - west edge, y = 1,218.74 um, Metal3
+     - the register block at the west end of the top
 
-Each reset is asserted asynchronously and released through a synchronizer
-inside the block, so you can release it at any point of its clock. Each reset
-can be applied alone, and the block recovers as the specification's Resets
-table describes. A reset must be held low for at least its minimum length.
+``core_clk`` is balanced flat across the top and all four lanes. Inside
+each lane the tree adds 0.938 to 1.031 ns below the lane's ``core_clk`` pin
+(slow corner, late, with derates), and the top's tree reaches the lane pins
+that much ahead of the top's own registers.
 
-.. list-table::
+The table gives the insertion from each clock pin to the registers and its
+skew, as the Liberty's clock pins give them and as the flat clock tree
+check measures them. The Liberty figures are those of the rising edge. At
+the slow corner they are read at the clock slew of the routed top
+(0.055 ns for ``core_clk``, 0.09 ns for the others), and at the fast corner
+from the fast file at the same slew. The flat check times the netlists of
+both levels together, with the ``sg13g2_buf_4`` that the constraints put in
+front of each input, over all 19,301 register and SRAM clock pins and
+without derates.
+
+.. list-table:: Clock insertion and skew at the block's pins (run 15 and the hand-off of run 15)
+   :header-rows: 1
+
+   * - clock
+     - from
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - insertion, fast (ns)
+     - skew, fast (ns)
+   * - ``core_clk``
+     - Liberty
+     - 1.886 to 2.228
+     - 0.342
+     - 0.857 to 1.018
+     - 0.161
+   * - ``core_clk``
+     - flat check
+     - 1.904 to 2.253
+     - 0.349
+     - 0.854 to 1.013
+     - 0.158
+   * - ``rxclkN``
+     - Liberty
+     - 0.688 to 0.967
+     - 0.273 to 0.274
+     - 0.318 to 0.444
+     - 0.122
+   * - ``rxclkN``
+     - flat check
+     - 0.742 to 1.023
+     - 0.278
+     - 0.316 to 0.441
+     - 0.122 to 0.123
+   * - ``reg_clk``
+     - Liberty
+     - 0.400 to 0.416
+     - 0.016
+     - 0.193 to 0.206
+     - 0.013
+   * - ``reg_clk``
+     - flat check
+     - 0.447 to 0.468
+     - 0.020
+     - 0.189 to 0.203
+     - 0.014
+
+The ``rxclkN`` rows span all four lanes, whose figures differ by at most
+6 ps. The limits are 5.1 ns insertion and 0.6 ns skew for ``core_clk``, and
+2.7 ns and 0.5 ns for the others (Lowick-FRX specification, Clocks).
+
+.. list-table:: Other clock pin figures of the Liberty (the hand-off of run 15)
+   :header-rows: 1
+
+   * - clock
+     - pin capacitance, slow (pF)
+     - high pulse, slow / fast (ns)
+     - minimum period, slow / fast (ns)
+   * - ``core_clk``
+     - 0.0191
+     - 0.665 / 0.266
+     - 7.215 / 3.113
+   * - ``rxclkN``
+     - 0.0468 to 0.0477
+     - 0.499 to 0.500 / 0.164 to 0.165
+     - 
+   * - ``reg_clk``
+     - 0.0429
+     - 0.208 / 0.080
+     - 4.592 / 2.276
+
+The minimum period of ``core_clk`` at the slow corner is the clock period
+less the block's worst setup slack, so run ``core_clk`` no faster than
+137.5 MHz.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer of its own domain, in each lane too. You can
+therefore release a reset at any point of its clock, and the domain leaves
+reset two edges of that clock later. The clock must run for the release to
+take effect. Each reset can be applied alone, and the block recovers as the
+Lowick-FRX specification describes (Resets and modes).
+
+.. list-table:: Resets
    :header-rows: 1
 
    * - reset
      - minimum length
+     - clears
+     - released on
    * - ``rst_rx0_n`` to ``rst_rx3_n``
      - 4 ``rxclkN`` cycles (32 ns)
+     - lane N's receive side: alignment, delineation, CRC, write side and
+       live flag
+     - ``rxclkN``, in lane N
    * - ``rst_core_n``
-     - 4 ``reg_clk`` cycles (100 ns)
+     - 4 ``reg_clk`` cycles (100 ns), so that the register side sees it
+     - the core side of all lanes and the top: merge, tracker, reorder
+       control, egress and counters
+     - ``core_clk``, in the top and in each lane
    * - ``rst_reg_n``
      - 4 ``reg_clk`` cycles (100 ns)
+     - the registers, to their defaults, and the register side of both
+       handshakes
+     - ``reg_clk``
 
-While ``test_mode`` is 1 the synchronizers are bypassed and each domain
+While ``test_mode`` is 1 the synchronizers are bypassed, and each domain
 follows its reset pin directly.
 
-Port budgets
-------------
+Timing with the block's views
+-----------------------------
 
-The constraints assume a ``sg13g2_buf_4`` driving each input and a load of
-30 fF on each output.
+For a chip timing run you can read the top's Liberty and abstract, or the
+netlists of both levels with their SPEF. The top's Liberty at each corner
+describes the routed top in ``func`` as one cell. It was written from the
+block's constraints without input drivers, so your own drivers count once,
+and it times the lanes through their own views.
 
-.. list-table::
+.. list-table:: Arcs of the top's Liberty (the hand-off of run 15)
+   :header-rows: 1
+
+   * - pins
+     - arcs
+   * - ``rxN_data``, ``rxN_k``
+     - setup and hold against ``rxclkN`` at its pin
+   * - ``egress_ready``, ``scan_en``, ``scan_in`` of the ``core_clk``
+       chains (bits 0 to 3, 6, 8, 10 and 12)
+     - setup and hold against ``core_clk``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``scan_in[4]``
+     - setup and hold against ``reg_clk``
+   * - ``scan_in`` of the ``rxclkN`` chains (bits 5, 7, 9 and 11)
+     - setup and hold against ``rxclkN``
+   * - every output
+     - late and early clock to output from the clock that launches it
+   * - ``rst_rxN_n``, ``rst_core_n``, ``rst_reg_n``
+     - a release check against the domain's clock
+   * - ``core_clk``, ``rxclkN``, ``reg_clk``
+     - load, minimum and maximum insertion, minimum pulse width, and for
+       ``core_clk`` and ``reg_clk`` a minimum period
+   * - ``test_mode``
+     - load only
+
+``scan_en`` also carries setup and hold arcs against ``reg_clk`` and each
+``rxclkN``, which are discussed below.
+
+.. list-table:: Port arcs of the functional ports, slow corner (the hand-off of run 15)
    :header-rows: 1
 
    * - ports
      - clock
-     - input delay (ns)
-     - output delay (ns)
-     - timed from
+     - setup / hold (ns)
+     - clock to output, early to late (ns)
    * - ``rxN_data``, ``rxN_k``
      - ``rxclkN``
-     - 0 to 3.2
-     -
-     - ``rxclkN`` at the block's pin
-   * - ``egress_ready``, ``egress_*`` outputs
+     - 1.570 / -0.818
+     - 
+   * - ``egress_ready``
      - ``core_clk``
-     - 0 to 3.6
-     - 0 to 3.6
-     - mean ``core_clk`` arrival at the block's registers
-   * - ``reg_*``
+     - 1.061 / 1.097
+     - 
+   * - ``egress_data``
+     - ``core_clk``
+     - 
+     - 2.422 to 3.839
+   * - ``egress_valid``
+     - ``core_clk``
+     - 
+     - 2.675 to 3.026
+   * - ``egress_start``, ``egress_end``, ``egress_bytes``,
+       ``egress_error``
+     - ``core_clk``
+     - 
+     - 2.415 to 2.966
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
-     - 0 to 10
-     - 0 to 10
-     - mean ``reg_clk`` arrival at the block's registers
-   * - ``scan_*``, ``test_mode`` in ``shift``
-     - the chain's clock at 25 MHz
-     - 0 to 10
-     - 0 to 10
-     - mean clock arrival at the block's registers
+     - 0.167 / 0.057
+     - 
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 
+     - 1.159 to 1.459
+   * - ``scan_en``
+     - ``core_clk``
+     - 2.671 / 1.474
+     - 
 
-The PHY must abut the block and launch its data on the clock it drives into
-``rxclkN``, because the inputs are timed against that clock at the pin. For
-the egress and register ports the budgets count from the mean clock arrival
-at the block's port registers. Balance the chip registers on these
-interfaces to the block's clock insertion, which you can read from the
-netlist and SPEF.
+Each figure is the worst port of its group, counted from the clock at the
+block's pin. Note that ``egress_ready`` must hold for 1.097 ns after
+``core_clk`` at the pin, because the block's own insertion delays its
+capture. Balance the chip registers that drive and capture the egress and
+register ports to the block's insertion, so that their clocks arrive near
+the block's registers and not at its pins. The mean arrival at the top's
+port registers is 2.133 ns for ``core_clk`` and 0.458 ns for ``reg_clk`` at
+the slow corner, and 0.960 ns and 0.197 ns at the fast corner (run 15).
 
-Scan
-----
+The Liberty leaves the following out, and your timing run must add it:
 
-The block has 13 scan chains, one for each clock domain of each level, on
-``scan_in[12:0]`` and ``scan_out[12:0]`` as the interface description lists
-them. Connect each pair to the chip's test controller. The chain lengths are
-fixed at stitching and can be read from the netlist.
+* **Clock uncertainty.** No arc holds any. Apply your own, at least the
+  block's: setup 0.218 ns for ``core_clk``, 0.240 ns for ``rxclkN`` and
+  0.75 ns for ``reg_clk`` (3% of each period), and hold 0.05 ns.
+* **Derates.** The setup and hold arcs include the block's 5% derates
+  (0.95 early, 1.05 late), but the clock to output and insertion arcs do
+  not. Apply 5% derates in your run, because without them the Liberty
+  reads up to 0.18 ns optimistic on ``egress_data`` and 0.31 ns on the
+  ``core_clk`` scan outputs.
+* **Port budgets and their reference points.** The block was built to the
+  budgets of the Lowick-FRX specification (Budgets, Ports). The PHY inputs
+  count from ``rxclkN`` at the pin, and the egress and register ports from
+  the mean clock arrival at the block's registers. The Liberty replaces
+  these budgets by arcs at the clock pins, so meet the arcs. The PHY must
+  abut the block and launch its data on the clock that it drives into
+  ``rxclkN``.
+* **Path exceptions.** None are in the Liberty. The block bounds the
+  crossings from ``core_clk`` into ``reg_clk`` and into each ``rxclkN`` to
+  7.0 ns, with clock latency ignored and no hold check. In the Liberty
+  these become plain setup and hold arcs on ``scan_en`` against
+  ``reg_clk`` and ``rxclkN``. Cut them, or bound them to 7.0 ns as the
+  block does, because ``scan_en`` is static in functional use and crosses
+  into clocks that are asynchronous to it.
+* **Reset assertion.** The resets carry only a release check, and their
+  falling edges have no arc. Hold each reset low at the pin for at least
+  its minimum length (Resets). The block bounds each reset from its pin to
+  7.0 ns with no hold check, for the case of ``test_mode`` at 1, where the
+  pin clears its domain directly. Because every release
+  in ``func`` passes a synchronizer, you may also cut the release arcs of
+  a reset that is asynchronous to the block's clocks.
+* **Test mode and shift.** ``test_mode`` has no arc, so hold it at 0 with
+  case analysis in ``func``. The Liberty covers ``func`` only. Time
+  ``shift`` with the netlists and SPEF and the standalone ``shift``
+  constraints, in which every port has a quarter of the 40 ns period
+  (10 ns) outside, counted from the mean arrival of its clock at the
+  block's registers.
 
-.. list-table::
+If you time the block flat, read the standalone ``func`` constraints of the
+top and add the lanes' own bound of 4.0 ns from ``rxclkN`` to ``core_clk``
+in each lane instance (Lowick-FRX specification, Clock-domain crossings).
+The top's constraints bound only the crossings that start at the top's
+registers or pins, and without this bound the Gray pointer paths would be
+timed as synchronous paths between unrelated clocks. The Gray report gives
+those paths at most 0.512 ns of datapath and 0.140 ns of spread against
+limits of 4.0 ns and 1.0 ns (the hand-off of run 15).
+
+Scan and test
+-------------
+
+The block has 13 scan chains, each holding one clock domain of one level.
+Connect each ``scan_in`` and ``scan_out`` pair to the chip's test
+controller.
+
+.. list-table:: Scan chains (run 15)
+   :header-rows: 1
+
+   * - bits
+     - level
+     - clock
+     - flops each
+   * - 0, 1 and 2
+     - top
+     - ``core_clk``
+     - 1,829
+   * - 3
+     - top
+     - ``core_clk``
+     - 1,828
+   * - 4
+     - top
+     - ``reg_clk``
+     - 140
+   * - 5 + 2N
+     - lane N
+     - ``rxclkN``
+     - 686
+   * - 6 + 2N
+     - lane N
+     - ``core_clk``
+     - 2,262
+
+No chain inverts its data. The longest chain holds 2,262 flops, so a full
+load takes 2,262 shifts (90.5 us at 25 MHz). In run 15's shift check every
+chain returned its pattern after exactly its length. The reset
+synchronizer flops are in no chain.
+
+.. list-table:: Test controls
    :header-rows: 1
 
    * - use
      - ``test_mode``
      - ``scan_en``
      - clocks
+     - resets
    * - functional
      - 0
      - 0
-     - as above
+     - as in Clocks
+     - through the synchronizers
    * - shift
      - 1
      - 1
-     - all clocks at 25 MHz
+     - all at 25 MHz
+     - follow their pins, held high
 
-Note that ``rxclk0`` to ``rxclk3`` must also run at 25 MHz in shift, so the
-chip must be able to replace the recovered PHY clocks with its test clock.
-Hold all reset pins high while shifting, because with ``test_mode`` at 1 a
-low reset pin clears its domain at once. With ``test_mode`` at 1 and
-``scan_en`` at 0 the clock gates stay open and the resets still follow their
-pins.
+The clock gates take ``scan_en`` or ``test_mode`` as their test enable, so
+every gate stays open while ``test_mode`` is 1. With ``test_mode`` at 1 and
+``scan_en`` at 0 (capture), the resets still follow their pins. ``rxclk0``
+to ``rxclk3`` must also run at 25 MHz in shift, so the chip must be able to
+replace the recovered PHY clocks with its test clock. Hold every reset pin
+high while shifting, because with ``test_mode`` at 1 a low reset pin clears
+its domain at once.
 
-Power
------
-
-The block has two supply nets, ``VDD`` (1.2 V) and ``VSS``. Its supply pins
-are the horizontal TopMetal2 straps that cross the whole block from the west
-edge to the east edge. Connect the chip's grid to them at both edges. Route no
-chip wiring across the block, because its TopMetal2 carries the block's grid
-and every layer below it is in use.
-
-The 3% static drop limit is used up inside the block, 1.5% in each lane and
-1.5% in the top, counted from the TopMetal2 pins. The drop of the chip
-grid to those pins comes on top of it. Where a chip TopMetal2 line wider than
-5 um runs beside one of the block's straps for more than 50 um, keep the two
-at least 5 um apart.
-
-Floorplan
+SRAM BIST
 ---------
 
-The outline is about 3,570 x 1,785 um and is fixed at RTL freeze. The lanes
-stand in a row along the south edge, lane 0 at the west end, so each PHY
-should sit below its lane.
-
-.. list-table:: Pin sides
-   :header-rows: 1
-
-   * - edge
-     - ports
-   * - south, at lane N
-     - ``rxN_data``, ``rxN_k``, ``rxclkN``, ``rst_rxN_n``
-   * - north, over the northeast corner
-     - ``egress_*``
-   * - northeast corner
-     - ``core_clk``, ``rst_core_n``
-   * - west, above lane 0
-     - ``reg_*``, ``reg_clk``, ``rst_reg_n``, ``scan_*``, ``test_mode``
-
-``core_clk`` enters at the northeast corner, next to the egress stage, so
-bring the chip clock to that corner.
-
-Open items
-----------
-
-The release notes in the README list what is not yet signed off.
+The block has no BIST ports. Each of the 17 SRAMs has both ports' BIST
+inputs tied inactive by tie cells inside the block: ``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and their
+``B_`` counterparts low, and ``*_BIST_ADDR``, ``*_BIST_DIN`` and
+``*_BIST_BM`` at zero. ``A_DLY`` and ``B_DLY`` are tied high. Port A only
+writes (``A_REN`` low, ``A_BM`` all ones) and port B only reads (``B_WEN``
+low, ``B_DIN`` and ``B_BM`` at zero). The chip's memory test can't reach
+the arrays, and the scan chains hold no SRAM.
