@@ -49,7 +49,7 @@ def check_lef(path, design, pins, size, supply_layer, layers):
     lef_pins = {}
     for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
         layer_names = set(re.findall(r"LAYER (\S+) ;", pin))
-        lef_pins[name] = (layer_names, len(re.findall(r"RECT", pin)), re.search(r"USE (\w+)", pin))
+        lef_pins[name] = (layer_names, len(re.findall(r"\bRECT\b", pin)), re.search(r"USE (\w+)", pin))
     missing = sorted(pins - set(lef_pins))
     extra = sorted(set(lef_pins) - pins)
     if missing or extra:
