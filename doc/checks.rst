@@ -53,10 +53,11 @@ The paths of the final layouts can be changed on the make command line
 Parasitics
 ~~~~~~~~~~
 
-The flow writes one nominal SPEF for each level. ``extract_corners.tcl``
-extracts each level again from its final DEF with the platform's RC rules in
-OpenROAD, and writes one file per corner with the capacitance scaled by 1.12
-for the slow corner and 0.88 for the fast one, as sign-off does.
+``extract_corners.tcl`` extracts a level from its final DEF with the
+platform's RC rules in OpenROAD, and writes one file per corner with the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one,
+which times as sign-off's parasitics do (run 14). The flow's routed stages
+use the same script, so the flow and the checks time the same wires.
 ``make handoff`` also asks it for the typical corner, which is not scaled.
 The timing scripts read the top's file for the top's own nets and the lane's
 file for each lane instance. They report the drivers left without
@@ -81,6 +82,17 @@ own bound of 4.0 ns from ``rxclkN`` to ``core_clk`` (Lowick-FRX
 specification, Clock-domain crossings). Without it, those paths would be
 timed as synchronous paths between unrelated clocks. The opposite direction
 keeps the top's bound of 7.0 ns.
+
+Views against flat
+~~~~~~~~~~~~~~~~~~
+
+``make views-vs-flat`` runs ``views_vs_flat.tcl`` twice, once with the
+lanes as their Liberty views and once flat, on the same netlists,
+parasitics and constraints, and ``views_vs_flat.py`` sets the two side by
+side: the late clock arrival at every tap and lane clock pin, the 20 worst
+top-level setup and hold ends, and the 20 worst setup and hold paths
+through a lane pin, with the rows that differ by more than 50 ps marked.
+It is a report for the run records and fails only when it can't run.
 
 Clock tree
 ----------

@@ -172,3 +172,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `16 <16_release_1_0.rst>`_
+     - lane, top
+     - release 1.0
+     - +0.113, +0.244
+     - 0
+     - +0.070, +0.056
+     - none
+     - 0
+     - 0.922, 6.918
