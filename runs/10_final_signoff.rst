@@ -8,10 +8,8 @@ stage on the routed database. The predictor now closes a packet's range at
 a queued start or end cell, and the bench catches 26 of 30 mutants at both
 levels.
 
-The first route after the port buffers stopped in global routing::
-
-   [ERROR GRT-0232] Routing congestion too high.
-
+The first route after the port buffers stopped in global routing, on
+congestion too high to route.
 The PHY pins enter on the south edge inside the lanes' outlines, so the new
 buffers had no rows near their pins and were pulled into the 20 um
 channels. With rows under the lanes the top routed with 0 violations.
