@@ -28,7 +28,7 @@ lane's Liberty gives the pin that load within a few fF:
      - 0.0386 + 0.0150 to 0.0173
    * - typical
      - 0.0536
-     - 
+     - 0.0345 + 0.0158 to 0.0185
    * - fast
      - 0.0551
      - 0.0304 + 0.0168 to 0.0201
@@ -159,6 +159,106 @@ of the final layout: core_clk insertion 1.904 to 2.253 ns (skew 0.349 ns)
 at the slow corner and 0.854 to 1.013 ns (0.158 ns) at the fast one,
 rxclkN at most 1.023 ns (skew 0.278 ns), reg_clk 0.468 ns (0.020 ns), and
 the Gray buses at most 0.512 ns datapath and 0.140 ns spread.
+
+The tables
+----------
+
+``make views-vs-flat`` on the release build of the same layout (run 16),
+as the script prints them::
+
+   20 worst top-level setup ends, slow corner (ns)
+   path end or pin                                                    views      flat     diff
+   u_core.u_tracker.ends[210]$_DFF_PP0_/D                             0.057     0.057   +0.000
+   u_core.u_tracker.release_flag[14]$_DFFE_PP0P_/D                    0.101     0.101   +0.000
+   u_core.u_tracker.gap_age[8]$_DFFE_PP0P_/D                          0.112     0.112   +0.000
+   u_core.u_tracker.release_flag[24]$_DFFE_PP0P_/D                    0.118     0.118   +0.000
+   u_core.u_tracker.release_flag[12]$_DFFE_PP0P_/D                    0.122     0.122   +0.000
+   u_core.u_tracker.release_flag[9]$_DFFE_PP0P_/D                     0.122     0.122   +0.000
+   u_core.u_tracker.scan[3]$_DFFE_PP0P_/D                             0.127     0.127   +0.000
+   u_core.u_tracker.gap_age[408]$_DFFE_PP0P_/D                        0.129     0.129   +0.000
+   u_core.u_egress.u_fifo.egress_data[78]$_DFFE_PP0P_/D               0.131     0.130   -0.001
+   u_core.u_tracker.gap_age[413]$_DFFE_PP0P_/D                        0.136     0.136   +0.000
+   u_core.u_tracker.gap_age[415]$_DFFE_PP0P_/D                        0.137     0.137   +0.000
+   u_core.u_tracker.gap_age[412]$_DFFE_PP0P_/D                        0.138     0.138   +0.000
+   u_core.u_tracker.gap_age[414]$_DFFE_PP0P_/D                        0.138     0.138   +0.000
+   u_core.u_tracker.gap_age[409]$_DFFE_PP0P_/D                        0.138     0.138   +0.000
+   u_core.u_tracker.gap_age[410]$_DFFE_PP0P_/D                        0.140     0.140   +0.000
+   u_core.u_tracker.gap_age[411]$_DFFE_PP0P_/D                        0.140     0.140   +0.000
+   u_core.u_tracker.release_flag[11]$_DFFE_PP0P_/D                    0.142     0.142   +0.000
+   u_core.u_tracker.gap_age[406]$_DFFE_PP0P_/D                        0.143     0.143   +0.000
+   u_core.u_tracker.ends[217]$_DFF_PP0_/D                             0.144     0.144   +0.000
+   u_core.u_tracker.gap_age[151]$_DFFE_PP0P_/D                        0.146     0.146   +0.000
+
+   20 worst top-level hold ends, fast corner (ns)
+   path end or pin                                                    views      flat     diff
+   egress_end                                                         0.042     0.042   -0.001
+   egress_bytes[4]                                                    0.045     0.044   -0.001
+   egress_bytes[2]                                                    0.046     0.045   -0.001
+   egress_data[91]                                                    0.046     0.045   -0.001
+   egress_data[22]                                                    0.046     0.045   -0.001
+   egress_bytes[1]                                                    0.046     0.045   -0.001
+   egress_bytes[0]                                                    0.047     0.046   -0.001
+   egress_data[31]                                                    0.048     0.047   -0.001
+   egress_start                                                       0.048     0.047   -0.001
+   egress_bytes[3]                                                    0.049     0.048   -0.001
+   egress_data[26]                                                    0.050     0.049   -0.001
+   egress_data[29]                                                    0.051     0.050   -0.001
+   egress_data[23]                                                    0.055     0.055   -0.001
+   egress_data[81]                                                    0.056     0.056   -0.001
+   egress_data[93]                                                    0.056     0.056   -0.001
+   egress_data[80]                                                    0.057     0.057   -0.001
+   egress_data[73]                                                    0.058     0.057   -0.001
+   egress_data[20]                                                    0.058     0.057   -0.001
+   egress_data[75]                                                    0.059     0.058   -0.001
+   egress_data[84]                                                    0.059     0.059   -0.001
+
+   20 worst paths through a lane pin, setup, slow corner (ns)
+   path end or pin                                                    views      flat     diff
+   u_lane3/scan_in[1]                                                 0.564     0.561   -0.003
+   u_lane3/scan_out[1]                                                0.782     0.790   +0.007
+   u_lane3/scan_in[0]                                                 1.953     0.980   -0.973  > 50 ps
+   u_lane1/scan_en                                                    1.877     1.103   -0.774  > 50 ps
+   u_lane2/scan_en                                                    1.904     1.131   -0.773  > 50 ps
+   u_lane3/scan_en                                                    1.954     1.180   -0.773  > 50 ps
+   u_lane0/scan_en                                                    2.100     1.327   -0.773  > 50 ps
+   u_lane3/lookup_source[4]                                           1.989     1.984   -0.005
+   u_lane3/lookup_slot[1]                                             2.031     2.039   +0.008
+   u_lane1/scan_out[1]                                                2.052     2.057   +0.005
+   u_lane0/rst_core_n                                                 2.985     2.105   -0.879  > 50 ps
+   u_lane2/scan_in[1]                                                 2.120     2.118   -0.002
+   u_lane3/lookup_source[1]                                           2.125     2.120   -0.005
+   u_lane2/scan_out[1]                                                2.207     2.214   +0.007
+   u_lane3/lookup_slot[3]                                             2.282     2.288   +0.006
+   u_lane1/scan_in[1]                                                 2.371     2.371   -0.000
+   u_lane3/lookup_source[0]                                           2.380     2.375   -0.005
+   u_lane3/scan_out[0]                                                2.385     3.276   +0.891  > 50 ps
+   u_lane3/lookup_slot[5]                                             2.441     2.447   +0.005
+   u_lane2/lookup_source[0]                                           2.470     2.465   -0.005
+
+   20 worst paths through a lane pin, hold, fast corner (ns)
+   path end or pin                                                    views      flat     diff
+   u_lane0/scan_in[0]                                                 0.053     0.430   +0.377  > 50 ps
+   u_lane0/beat_data[55]                                              0.135     0.134   -0.001
+   u_lane0/beat_data[26]                                              0.137     0.135   -0.003
+   u_lane1/head_source[4]                                             0.140     0.137   -0.003
+   u_lane0/beat_data[7]                                               0.140     0.138   -0.003
+   u_lane0/beat_data[46]                                              0.140     0.139   -0.001
+   u_lane0/beat_data[23]                                              0.142     0.139   -0.003
+   u_lane0/beat_data[45]                                              0.141     0.141   -0.001
+   u_lane0/head_source[4]                                             0.143     0.141   -0.003
+   u_lane1/beat_data[123]                                             0.145     0.142   -0.003
+   u_lane0/lookup_slot[0]                                             0.145     0.143   -0.003
+   u_lane0/beat_data[43]                                              0.145     0.144   -0.001
+   u_lane0/head_source[0]                                             0.145     0.144   -0.001
+   u_lane0/beat_data[61]                                              0.145     0.144   -0.001
+   u_lane1/head_source[1]                                             0.148     0.145   -0.003
+   u_lane0/lookup_slot[4]                                             0.148     0.146   -0.003
+   u_lane0/head_sequence[7]                                           0.148     0.147   -0.001
+   u_lane0/beat_data[18]                                              0.149     0.147   -0.003
+   u_lane0/head_sequence[0]                                           0.147     0.147   -0.001
+   u_lane1/beat_data[57]                                              0.151     0.148   -0.003
+
+   Rows differing by more than 50 ps or without a path in one view: 8
 
 Not checked
 -----------
