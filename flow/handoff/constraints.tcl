@@ -81,7 +81,18 @@ if {$step eq "write"} {
     read_sdc $sdc
     set out [setting HANDOFF_SDC_OUT]
     write_sdc -digits 6 $out
-    progress "Wrote $out"
+
+    # Drop the library from the driving cells
+    # write_sdc names the library of the first corner read, the slow one, and a
+    # session that reads only the typical or fast corner can't find it.
+    set handle [open $out]
+    set text [read $handle]
+    close $handle
+    set dropped [regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text]
+    set handle [open $out w]
+    puts -nonewline $handle $text
+    close $handle
+    progress "Wrote $out, $dropped driving cells without their library"
 
     set figures [all_figures project]
     dict set figures source "$sdc in mode [setting SIGNOFF_MODE]"
@@ -103,6 +114,11 @@ foreach file [setting HANDOFF_SDC_FILES] {
     close $handle
     if {[regexp -line {^\s*source\s|::env|SIGNOFF_MODE|clock_tree_built|at_mean_arrival} $text match]} {
         puts "FAIL standalone: $file still needs '[string trim $match]'"
+        puts "RESULT FAIL"
+        exit 1
+    }
+    if {[regexp -line {^\s*set_driving_cell .*-library (\S+)} $text -> library]} {
+        puts "FAIL standalone: $file names the library $library, which only its own corner has"
         puts "RESULT FAIL"
         exit 1
     }
