@@ -1,12 +1,12 @@
 # Hand-off views for chip integration
 
-# The views come from the layout in HANDOFF_FROM, which is this checkout's own
-# layout unless the command line names another folder. Only the own layout is
-# brought up to date first, and another one is taken as it stands.
+# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP, both in this
+# checkout's own layout folder unless the command line names others. Only the
+# own layout is brought up to date first, and any other is taken as it stands.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(FLOW_BUILD)
-HANDOFF_LANE := $(HANDOFF_FROM)/frx_lane
-HANDOFF_TOP  := $(HANDOFF_FROM)/frx_top
+HANDOFF_LANE ?= $(HANDOFF_FROM)/frx_lane
+HANDOFF_TOP  ?= $(HANDOFF_FROM)/frx_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -14,10 +14,18 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
-# Environment of a session on one routed level
+# Release of the views
+# The own layout is release 1.0, and release 1.1 is its lane with the top of
+# ECO 1. Any other layout must be named on the command line.
+HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
+HANDOFF_ECO1 := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(BUILD)/eco1/flow/frx_top,$(HANDOFF_TOP)))
+HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),1.0,$(if $(HANDOFF_ECO1),1.1 (release 1.0 with ECO 1)))
+
+# Folder of a level and the environment of a session on it
 # $(1): level
-handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_FROM)/$(1) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
-	HANDOFF_DEF=$(HANDOFF_FROM)/$(1)/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
+handoff_level = $(if $(filter frx_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_LANE))
+handoff_env = DESIGN=$(1) BUILD_DIR=$(call handoff_level,$(1)) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
+	HANDOFF_DEF=$(call handoff_level,$(1))/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
 
 HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
@@ -31,10 +39,11 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 .PHONY: handoff handoff-views sdc-readback-bad
 
 handoff:
-	@if [ "$(HANDOFF_FROM)" = "$(FLOW_BUILD)" ]; then \
+	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
+	@if [ -n "$(HANDOFF_OWN)" ]; then \
 	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
 	else \
-	    echo "handoff: taking the layout in $(HANDOFF_FROM) as it stands"; \
+	    echo "handoff: release $(HANDOFF_RELEASE), taking the lane in $(HANDOFF_LANE) and the top in $(HANDOFF_TOP) as they stand"; \
 	fi
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
@@ -156,9 +165,13 @@ $(HANDOFF_REPORTS)/views_frx_lane.txt: $(addprefix $(HANDOFF)/,frx_lane.lef frx_
 
 # Manifest of every file, which also fails on a missing or empty view
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) \
-	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) on $(HANDOFF_FROM)" \
-	    $(foreach file,frx_lane/final.def frx_lane/final.gds frx_lane/views/frx_lane.lef frx_top/final.def frx_top/final.gds,--source $(HANDOFF_FROM)/$(file)) \
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) --release "$(HANDOFF_RELEASE)" \
+	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
+	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
+	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) \
+	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef,--origin $(view)=$(HANDOFF_TOP)/final.def) \
+	    $(foreach view,frx_lane.v frx_lane_pg.v,--origin $(view)=$(HANDOFF_LANE)/final.def) \
+	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
 

@@ -67,11 +67,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--run", required=True, help="name of the run")
+    parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--source", action="append", default=[], help="layout database the views come from")
+    parser.add_argument("--base", help="database of the released top whose pins the top must keep")
+    parser.add_argument("--origin", action="append", default=[], help="VIEW=DATABASE it was written from")
     parser.add_argument("--expect", nargs="+", required=True, help="views that must be there")
     parser.add_argument("--cells", nargs="*", default=[], help="cell lists of the GDS checks")
     options = parser.parse_args()
     output = os.path.join(options.folder, "manifest.txt")
+    if not options.release.strip():
+        sys.exit("manifest: no release is named")
+    origins = dict(item.split("=", 1) for item in options.origin)
 
     missing = [path for path in options.expect
                if not os.path.isfile(os.path.join(options.folder, path))
@@ -95,16 +101,21 @@ def main():
         print(f"FAIL {relative} is empty")
 
     revision, state = commit()
-    lines = ["Hand-off views of Lowick-FRX", "",
+    lines = [f"Hand-off views of Lowick-FRX, release {options.release}", "",
              f"Commit: {revision}, tree {state}",
              f"Run: {options.run}", "", "Made from these layout databases:"]
     for source in options.source:
         lines.append(f"  {source}  sha256 {digest(source)}")
+    if options.base:
+        lines += ["", "The top's pins and outline compared with those of the released top in:",
+                  f"  {options.base}  sha256 {digest(options.base)}"]
     lines += ["", "Files (bytes, SHA-256, the step that made it, the tool that wrote it):"]
     for relative, size, checksum, step, tool in files:
         lines.append(f"  {relative}")
         lines.append(f"      {size} bytes  sha256 {checksum}")
         lines.append(f"      {step}; written by {tool}")
+        if relative in origins:
+            lines.append(f"      from {origins[relative]}")
     lines += ["", "GDS cells, drawn in or left as references to the kit's layouts:"]
     for path in options.cells:
         with open(path) as handle:
