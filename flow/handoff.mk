@@ -33,7 +33,8 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	$(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
 	gray_report.txt frx_top_pins.rst
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
-	$(HANDOFF_REPORTS)/liberty_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
+	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt
 
 .PHONY: handoff handoff-views sdc-readback-bad
@@ -109,19 +110,29 @@ endef
 $(eval $(call handoff_constraints,frx_top))
 $(eval $(call handoff_constraints,frx_lane))
 
-# The top's slow Liberty against the routed top, port group by port group
-$(HANDOFF_REPORTS)/liberty_frx_top.txt: $(HANDOFF)/frx_top_slow.lib $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top.v $(HANDOFF)/frx_top.lef \
+# The top's Liberty against the routed top, port group by port group, one corner a session
+# A group may read up to 10 ps optimistic at the slow corner and 15 ps at the
+# others. The setup of the core_clk scan inputs, whose pins on the west edge
+# drive long nets to the lanes' chains, reads 9.4, 11.3 and 12.6 ps optimistic
+# at slow, typical and fast on release 1.0, and no other group is more than
+# 5.0 ps optimistic at any corner.
+HANDOFF_LIBERTY_LIMIT_slow := 10
+HANDOFF_LIBERTY_LIMIT_typ  := 15
+HANDOFF_LIBERTY_LIMIT_fast := 15
+
+$(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top.v $(HANDOFF)/frx_top.lef \
 		$(HANDOFF_SPEFS)
-	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=routed HANDOFF_CORNERS=slow SIGNOFF_MODE=func \
-	    SDC=constraints/frx_top.sdc HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_routed.csv \
-	    $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_routed.log)
-	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=liberty HANDOFF_CORNERS=slow HANDOFF_LEF=$(HANDOFF)/frx_top.lef \
-	    HANDOFF_LIBERTY=$(HANDOFF)/frx_top_slow.lib HANDOFF_NETLIST=$(HANDOFF)/frx_top.v HANDOFF_SDC=$(HANDOFF)/frx_top_func.sdc \
-	    HANDOFF_ROUTED_FIGURES=$(HANDOFF_WORK)/ports_routed.csv HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_liberty.csv \
-	    HANDOFF_PLAIN_FIGURES=$(HANDOFF_WORK)/ports_liberty_plain.csv $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_liberty.log)
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_slow.lib \
-	    --routed $(HANDOFF_WORK)/ports_routed.csv --model $(HANDOFF_WORK)/ports_liberty.csv \
-	    --plain $(HANDOFF_WORK)/ports_liberty_plain.csv --report $@,$(HANDOFF_LOGS)/liberty_frx_top.log)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=routed HANDOFF_CORNERS=$* SIGNOFF_MODE=func \
+	    SDC=constraints/frx_top.sdc HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_routed_$*.csv \
+	    $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_routed_$*.log)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=liberty HANDOFF_CORNERS=$* HANDOFF_LEF=$(HANDOFF)/frx_top.lef \
+	    HANDOFF_LIBERTY=$(HANDOFF)/frx_top_$*.lib HANDOFF_NETLIST=$(HANDOFF)/frx_top.v HANDOFF_SDC=$(HANDOFF)/frx_top_func.sdc \
+	    HANDOFF_ROUTED_FIGURES=$(HANDOFF_WORK)/ports_routed_$*.csv HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_liberty_$*.csv \
+	    HANDOFF_PLAIN_FIGURES=$(HANDOFF_WORK)/ports_liberty_plain_$*.csv $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_liberty_$*.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_$*.lib \
+	    --routed $(HANDOFF_WORK)/ports_routed_$*.csv --model $(HANDOFF_WORK)/ports_liberty_$*.csv \
+	    --plain $(HANDOFF_WORK)/ports_liberty_plain_$*.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_$*) \
+	    --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
 
 # Gray pointer buses, flat with the routed lanes in the top
 $(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)

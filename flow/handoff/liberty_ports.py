@@ -11,8 +11,6 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "scan_shift"))
 import liberty  # noqa: E402
 
-LIMIT_NS = 0.010
-
 GROUPS = [(f"rx{lane}_data, rx{lane}_k", rf"rx{lane}_(data|k)\[\d+\]$") for lane in range(4)] + [
     ("egress_data", r"egress_data\[\d+\]$"),
     ("egress_valid", r"egress_valid$"),
@@ -110,7 +108,9 @@ def main():
     parser.add_argument("--model", required=True, help="port figures of the Liberty in a wrapper")
     parser.add_argument("--plain", required=True, help="the same without derates")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--limit-ps", type=float, default=10.0, help="optimism allowed to a group")
     options = parser.parse_args()
+    limit = options.limit_ps / 1000.0
 
     print(f"Reading {options.liberty}")
     cell, pins = read_liberty(options.liberty)
@@ -163,9 +163,9 @@ def main():
         group, clock, check = key
         entry = rows[key]
         verdict = "PASS"
-        if entry["missing"] or entry["margin"] is None or entry["margin"] < -LIMIT_NS:
+        if entry["missing"] or entry["margin"] is None or entry["margin"] < -limit:
             verdict = "FAIL"
-            if entry["margin"] is not None and entry["margin"] < -LIMIT_NS:
+            if entry["margin"] is not None and entry["margin"] < -limit:
                 failures.append(f"FAIL {group} {CHECKS[check]} against {clock}: the Liberty is optimistic by "
                                 f"{-entry['margin'] * 1000:.1f} ps at {entry['at']}")
         table.append([group, len(entry["ports"]), clock, CHECKS[check],
@@ -225,7 +225,7 @@ def main():
              "which the Liberty leaves to the chip's constraints (the uncertainty column gives what the routed",
              "run used). Setup and hold say how long before and after the edge at the clock port an input",
              "must be steady. Each row gives the group's worst port, and Liberty - routed the tightest port,",
-             f"negative where the Liberty is optimistic. A group fails below -{LIMIT_NS * 1000:.0f} ps, or where a port",
+             f"negative where the Liberty is optimistic. A group fails below -{options.limit_ps:g} ps, or where a port",
              "has no arc. The last column gives Liberty - routed for a chip run without derates: the Liberty's",
              "delay arcs are written without derates and take the chip's, while its setup and hold arcs hold",
              "the level's own.",

@@ -21,7 +21,7 @@ STEPS = [
     (r"frx_lane_\w+\.lib$", "copy of the layout flow's timing view (flow/frx_lane/views.tcl), one corner a session"),
     (r"\.sdc$", "flow/handoff/constraints.tcl, write_sdc after the project's constraints, logs/constraints_*.log"),
     (r"constraints_\w+\.txt$", "flow/handoff/constraints.tcl, read-back check, logs/readback_*.log"),
-    (r"liberty_frx_top\.txt$", "flow/handoff/ports.tcl and liberty_ports.py, logs/ports_*.log"),
+    (r"liberty_frx_top_\w+\.txt$", "flow/handoff/ports.tcl and liberty_ports.py at one corner, logs/ports_*_<corner>.log"),
     (r"gray_report\.txt$", "scripts/gray_report.tcl on both netlists and corner SPEFs, logs/gray_report.log"),
     (r"gds_cells_\w+\.txt$", "flow/handoff/gds_check.py, logs/gds_*.log"),
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
