@@ -194,6 +194,11 @@ the lane instances at the top in ``func``. The lane's Liberty times only
 the release of those pins, so their asserting edge has no arc there. Flat
 timing covers the same paths. The reports go to ``build/handoff/reports/``.
 
+In the same run ``flow/handoff/lef_compare.py`` compares the top's abstract
+with one written in the same way from the release 1.0 top
+(``HANDOFF_BASE``): the outline, every pin's name, direction, use, layers
+and shapes, and the obstructions must be equal.
+
 Bad inputs
 ----------
 
@@ -234,6 +239,12 @@ Each check must fail on a bad input in ``tests/cases/``, and
      - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
        constraints with ``rxclk`` removed
      - the clock, the unconstrained endpoints and the slack
+   * - ``lef-pins-bad``
+     - ``lef_pins_bad.py``, which copies the abstract that ``make
+       handoff`` writes from the release 1.0 top, with one pin moved
+       0.48 um, one turned into an output, one on another layer, the
+       outline 0.48 um wider and one pin's antenna figure changed
+     - the four changes, and nothing for the antenna figure
 
 Last run
 --------

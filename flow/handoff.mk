@@ -14,12 +14,13 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
-# Release of the views
+# Release of the views, and the released top whose pins and outline they must keep
 # The own layout is release 1.0, and release 1.1 is its lane with the top of
 # ECO 1. Any other layout must be named on the command line.
 HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
 HANDOFF_ECO1 := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(BUILD)/eco1/flow/frx_top,$(HANDOFF_TOP)))
 HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),1.0,$(if $(HANDOFF_ECO1),1.1 (release 1.0 with ECO 1)))
+HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
 
 # Folder of a level and the environment of a session on it
 # $(1): level
@@ -35,9 +36,9 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
 	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
-	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt
+	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt $(HANDOFF_REPORTS)/lef_frx_top.txt
 
-.PHONY: handoff handoff-views sdc-readback-bad
+.PHONY: handoff handoff-views sdc-readback-bad lef-pins-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -134,6 +135,23 @@ $(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/fr
 	    --plain $(HANDOFF_WORK)/ports_liberty_plain_$*.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_$*) \
 	    --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
 
+# The top's abstract against the released top's, written from that database in the same way
+# $(1): released top folder, $(2): output folder, $(3): partition folder, $(4): log
+define handoff_base_abstract
+	@mkdir -p $(2) $(3)
+	ln -sfn $(abspath $(HANDOFF_LANE)/views) $(3)/frx_lane
+	$(call checks_run,DESIGN=frx_top BUILD_DIR=$(1) PARTITION_DIR=$(3) HANDOFF_DEF=$(1)/final.def HANDOFF_OUT=$(2) HANDOFF_ABSTRACT=1 \
+	    $(HANDOFF_TIMER) flow/handoff/netlists.tcl,$(4))
+endef
+
+$(HANDOFF_WORK)/base/frx_top.lef:
+	$(call handoff_base_abstract,$(HANDOFF_BASE),$(@D),$(HANDOFF_WORK)/base/partitions,$(HANDOFF_LOGS)/netlists_base_frx_top.log)
+
+$(HANDOFF_REPORTS)/lef_frx_top.txt: $(HANDOFF)/frx_top.lef $(HANDOFF_WORK)/base/frx_top.lef
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
+	    --reference $(HANDOFF_WORK)/base/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
+	    --lef $(HANDOFF)/frx_top.lef --source $(HANDOFF_TOP)/final.def --report $@,$(HANDOFF_LOGS)/lef_frx_top.log)
+
 # Gray pointer buses, flat with the routed lanes in the top
 $(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)
 	$(call checks_run,SIGNOFF_MODE=func CHECK_DESIGN=frx_top CHECK_NETLISTS="$(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v" \
@@ -179,7 +197,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) --release "$(HANDOFF_RELEASE)" \
 	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
 	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
-	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) \
+	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --base $(HANDOFF_BASE)/final.def \
 	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef,--origin $(view)=$(HANDOFF_TOP)/final.def) \
 	    $(foreach view,frx_lane.v frx_lane_pg.v,--origin $(view)=$(HANDOFF_LANE)/final.def) \
 	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
@@ -198,3 +216,17 @@ sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc tests/cases/sdc_readback_bad.sdc" \
 	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
 	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)
+
+# Abstract comparison on its bad input: the released top's abstract with pins moved
+LEF_PINS_BAD := $(CHECKS_BUILD)/bad/lef_pins
+
+lef-pins-bad:
+	$(checks_timer)
+	$(call handoff_base_abstract,$(HANDOFF_BASE),$(LEF_PINS_BAD),$(LEF_PINS_BAD)/partitions,$(LEF_PINS_BAD)/netlists.log)
+	$(CHECKS_PYTHON) tests/cases/lef_pins_bad.py $(LEF_PINS_BAD)/frx_top.lef $(LEF_PINS_BAD)/frx_top_bad.lef
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
+	    --reference $(LEF_PINS_BAD)/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
+	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
+	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
+
+CHECKS_BAD += lef-pins

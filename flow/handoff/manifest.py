@@ -10,6 +10,7 @@ import sys
 
 # What made each file, by its name in the folder
 STEPS = [
+    (r"^work/base/", "the released top's abstract and netlists, flow/handoff/netlists.tcl, logs/netlists_base_frx_top.log"),
     (r"frx_top\.gds$", "copy of the layout flow's GDS of the top with the lanes merged in (flow/frx_top/gds.py)"),
     (r"frx_lane\.gds$", "copy of the layout flow's GDS of the lane (flow/gds.py)"),
     (r"_pg\.v$", "flow/handoff/netlists.tcl from the final DEF, with supply pins, logs/netlists_*.log"),
@@ -22,6 +23,7 @@ STEPS = [
     (r"\.sdc$", "flow/handoff/constraints.tcl, write_sdc after the project's constraints, logs/constraints_*.log"),
     (r"constraints_\w+\.txt$", "flow/handoff/constraints.tcl, read-back check, logs/readback_*.log"),
     (r"liberty_frx_top_\w+\.txt$", "flow/handoff/ports.tcl and liberty_ports.py at one corner, logs/ports_*_<corner>.log"),
+    (r"lef_frx_top\.txt$", "flow/handoff/lef_compare.py against the released top's abstract, logs/lef_frx_top.log"),
     (r"gray_report\.txt$", "scripts/gray_report.tcl on both netlists and corner SPEFs, logs/gray_report.log"),
     (r"gds_cells_\w+\.txt$", "flow/handoff/gds_check.py, logs/gds_*.log"),
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
