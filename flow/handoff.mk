@@ -38,7 +38,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt $(HANDOFF_REPORTS)/lef_frx_top.txt
 
-.PHONY: handoff handoff-views sdc-readback-bad lef-pins-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -203,6 +203,12 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
+
+# Power of both levels as a sign-off folder gives it, for the documents
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+handoff-power:
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
 # Read-back check on its bad input: the lane's constraints with one clock removed
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
