@@ -1,12 +1,12 @@
 # Hand-off views for chip integration
 
-# The views come from the layout in HANDOFF_FROM, which is this checkout's own
-# layout unless the command line names another folder. Only the own layout is
-# brought up to date first, and another one is taken as it stands.
+# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP, both in this
+# checkout's own layout folder unless the command line names others. Only the
+# own layout is brought up to date first, and any other is taken as it stands.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(FLOW_BUILD)
-HANDOFF_LANE := $(HANDOFF_FROM)/frx_lane
-HANDOFF_TOP  := $(HANDOFF_FROM)/frx_top
+HANDOFF_LANE ?= $(HANDOFF_FROM)/frx_lane
+HANDOFF_TOP  ?= $(HANDOFF_FROM)/frx_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -14,10 +14,19 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
-# Environment of a session on one routed level
+# Release of the views, and the released top whose pins and outline they must keep
+# The own layout is release 1.0, and release 1.1 is its lane with the top of
+# ECO 1. Any other layout must be named on the command line.
+HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
+HANDOFF_ECO1 := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(BUILD)/eco1/flow/frx_top,$(HANDOFF_TOP)))
+HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),1.0,$(if $(HANDOFF_ECO1),1.1 (release 1.0 with ECO 1)))
+HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
+
+# Folder of a level and the environment of a session on it
 # $(1): level
-handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_FROM)/$(1) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
-	HANDOFF_DEF=$(HANDOFF_FROM)/$(1)/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
+handoff_level = $(if $(filter frx_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_LANE))
+handoff_env = DESIGN=$(1) BUILD_DIR=$(call handoff_level,$(1)) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
+	HANDOFF_DEF=$(call handoff_level,$(1))/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
 
 HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
@@ -25,16 +34,18 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	$(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
 	gray_report.txt frx_top_pins.rst
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
-	$(HANDOFF_REPORTS)/liberty_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
-	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
+	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
+	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt $(HANDOFF_REPORTS)/lef_frx_top.txt
 
-.PHONY: handoff handoff-views sdc-readback-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad
 
 handoff:
-	@if [ "$(HANDOFF_FROM)" = "$(FLOW_BUILD)" ]; then \
+	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
+	@if [ -n "$(HANDOFF_OWN)" ]; then \
 	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
 	else \
-	    echo "handoff: taking the layout in $(HANDOFF_FROM) as it stands"; \
+	    echo "handoff: release $(HANDOFF_RELEASE), taking the lane in $(HANDOFF_LANE) and the top in $(HANDOFF_TOP) as they stand"; \
 	fi
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
@@ -100,19 +111,46 @@ endef
 $(eval $(call handoff_constraints,frx_top))
 $(eval $(call handoff_constraints,frx_lane))
 
-# The top's slow Liberty against the routed top, port group by port group
-$(HANDOFF_REPORTS)/liberty_frx_top.txt: $(HANDOFF)/frx_top_slow.lib $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top.v $(HANDOFF)/frx_top.lef \
+# The top's Liberty against the routed top, port group by port group, one corner a session
+# A group may read up to 10 ps optimistic at the slow corner and 15 ps at the
+# others. The setup of the core_clk scan inputs, whose pins on the west edge
+# drive long nets to the lanes' chains, reads 9.4, 11.3 and 12.6 ps optimistic
+# at slow, typical and fast on release 1.0, and no other group is more than
+# 5.0 ps optimistic at any corner.
+HANDOFF_LIBERTY_LIMIT_slow := 10
+HANDOFF_LIBERTY_LIMIT_typ  := 15
+HANDOFF_LIBERTY_LIMIT_fast := 15
+
+$(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/frx_top_func.sdc $(HANDOFF)/frx_top.v $(HANDOFF)/frx_top.lef \
 		$(HANDOFF_SPEFS)
-	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=routed HANDOFF_CORNERS=slow SIGNOFF_MODE=func \
-	    SDC=constraints/frx_top.sdc HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_routed.csv \
-	    $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_routed.log)
-	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=liberty HANDOFF_CORNERS=slow HANDOFF_LEF=$(HANDOFF)/frx_top.lef \
-	    HANDOFF_LIBERTY=$(HANDOFF)/frx_top_slow.lib HANDOFF_NETLIST=$(HANDOFF)/frx_top.v HANDOFF_SDC=$(HANDOFF)/frx_top_func.sdc \
-	    HANDOFF_ROUTED_FIGURES=$(HANDOFF_WORK)/ports_routed.csv HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_liberty.csv \
-	    HANDOFF_PLAIN_FIGURES=$(HANDOFF_WORK)/ports_liberty_plain.csv $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_liberty.log)
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_slow.lib \
-	    --routed $(HANDOFF_WORK)/ports_routed.csv --model $(HANDOFF_WORK)/ports_liberty.csv \
-	    --plain $(HANDOFF_WORK)/ports_liberty_plain.csv --report $@,$(HANDOFF_LOGS)/liberty_frx_top.log)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=routed HANDOFF_CORNERS=$* SIGNOFF_MODE=func \
+	    SDC=constraints/frx_top.sdc HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_routed_$*.csv \
+	    $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_routed_$*.log)
+	$(call checks_run,$(call handoff_env,frx_top) HANDOFF_PORT_SOURCE=liberty HANDOFF_CORNERS=$* HANDOFF_LEF=$(HANDOFF)/frx_top.lef \
+	    HANDOFF_LIBERTY=$(HANDOFF)/frx_top_$*.lib HANDOFF_NETLIST=$(HANDOFF)/frx_top.v HANDOFF_SDC=$(HANDOFF)/frx_top_func.sdc \
+	    HANDOFF_ROUTED_FIGURES=$(HANDOFF_WORK)/ports_routed_$*.csv HANDOFF_PORT_FIGURES=$(HANDOFF_WORK)/ports_liberty_$*.csv \
+	    HANDOFF_PLAIN_FIGURES=$(HANDOFF_WORK)/ports_liberty_plain_$*.csv $(HANDOFF_TIMER) flow/handoff/ports.tcl,$(HANDOFF_LOGS)/ports_liberty_$*.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_$*.lib \
+	    --routed $(HANDOFF_WORK)/ports_routed_$*.csv --model $(HANDOFF_WORK)/ports_liberty_$*.csv \
+	    --plain $(HANDOFF_WORK)/ports_liberty_plain_$*.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_$*) \
+	    --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
+
+# The top's abstract against the released top's, written from that database in the same way
+# $(1): released top folder, $(2): output folder, $(3): partition folder, $(4): log
+define handoff_base_abstract
+	@mkdir -p $(2) $(3)
+	ln -sfn $(abspath $(HANDOFF_LANE)/views) $(3)/frx_lane
+	$(call checks_run,DESIGN=frx_top BUILD_DIR=$(1) PARTITION_DIR=$(3) HANDOFF_DEF=$(1)/final.def HANDOFF_OUT=$(2) HANDOFF_ABSTRACT=1 \
+	    $(HANDOFF_TIMER) flow/handoff/netlists.tcl,$(4))
+endef
+
+$(HANDOFF_WORK)/base/frx_top.lef:
+	$(call handoff_base_abstract,$(HANDOFF_BASE),$(@D),$(HANDOFF_WORK)/base/partitions,$(HANDOFF_LOGS)/netlists_base_frx_top.log)
+
+$(HANDOFF_REPORTS)/lef_frx_top.txt: $(HANDOFF)/frx_top.lef $(HANDOFF_WORK)/base/frx_top.lef
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
+	    --reference $(HANDOFF_WORK)/base/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
+	    --lef $(HANDOFF)/frx_top.lef --source $(HANDOFF_TOP)/final.def --report $@,$(HANDOFF_LOGS)/lef_frx_top.log)
 
 # Gray pointer buses, flat with the routed lanes in the top
 $(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)
@@ -156,11 +194,21 @@ $(HANDOFF_REPORTS)/views_frx_lane.txt: $(addprefix $(HANDOFF)/,frx_lane.lef frx_
 
 # Manifest of every file, which also fails on a missing or empty view
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) \
-	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) on $(HANDOFF_FROM)" \
-	    $(foreach file,frx_lane/final.def frx_lane/final.gds frx_lane/views/frx_lane.lef frx_top/final.def frx_top/final.gds,--source $(HANDOFF_FROM)/$(file)) \
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) --release "$(HANDOFF_RELEASE)" \
+	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
+	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
+	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --base $(HANDOFF_BASE)/final.def \
+	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef,--origin $(view)=$(HANDOFF_TOP)/final.def) \
+	    $(foreach view,frx_lane.v frx_lane_pg.v,--origin $(view)=$(HANDOFF_LANE)/final.def) \
+	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
+
+# Power of both levels as a sign-off folder gives it, for the documents
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+handoff-power:
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
 # Read-back check on its bad input: the lane's constraints with one clock removed
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
@@ -174,3 +222,17 @@ sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc tests/cases/sdc_readback_bad.sdc" \
 	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
 	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)
+
+# Abstract comparison on its bad input: the released top's abstract with pins moved
+LEF_PINS_BAD := $(CHECKS_BUILD)/bad/lef_pins
+
+lef-pins-bad:
+	$(checks_timer)
+	$(call handoff_base_abstract,$(HANDOFF_BASE),$(LEF_PINS_BAD),$(LEF_PINS_BAD)/partitions,$(LEF_PINS_BAD)/netlists.log)
+	$(CHECKS_PYTHON) tests/cases/lef_pins_bad.py $(LEF_PINS_BAD)/frx_top.lef $(LEF_PINS_BAD)/frx_top_bad.lef
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
+	    --reference $(LEF_PINS_BAD)/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
+	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
+	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
+
+CHECKS_BAD += lef-pins

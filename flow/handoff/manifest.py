@@ -10,6 +10,7 @@ import sys
 
 # What made each file, by its name in the folder
 STEPS = [
+    (r"^work/base/", "the released top's abstract and netlists, flow/handoff/netlists.tcl, logs/netlists_base_frx_top.log"),
     (r"frx_top\.gds$", "copy of the layout flow's GDS of the top with the lanes merged in (flow/frx_top/gds.py)"),
     (r"frx_lane\.gds$", "copy of the layout flow's GDS of the lane (flow/gds.py)"),
     (r"_pg\.v$", "flow/handoff/netlists.tcl from the final DEF, with supply pins, logs/netlists_*.log"),
@@ -21,7 +22,8 @@ STEPS = [
     (r"frx_lane_\w+\.lib$", "copy of the layout flow's timing view (flow/frx_lane/views.tcl), one corner a session"),
     (r"\.sdc$", "flow/handoff/constraints.tcl, write_sdc after the project's constraints, logs/constraints_*.log"),
     (r"constraints_\w+\.txt$", "flow/handoff/constraints.tcl, read-back check, logs/readback_*.log"),
-    (r"liberty_frx_top\.txt$", "flow/handoff/ports.tcl and liberty_ports.py, logs/ports_*.log"),
+    (r"liberty_frx_top_\w+\.txt$", "flow/handoff/ports.tcl and liberty_ports.py at one corner, logs/ports_*_<corner>.log"),
+    (r"lef_frx_top\.txt$", "flow/handoff/lef_compare.py against the released top's abstract, logs/lef_frx_top.log"),
     (r"gray_report\.txt$", "scripts/gray_report.tcl on both netlists and corner SPEFs, logs/gray_report.log"),
     (r"gds_cells_\w+\.txt$", "flow/handoff/gds_check.py, logs/gds_*.log"),
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
@@ -67,11 +69,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--run", required=True, help="name of the run")
+    parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--source", action="append", default=[], help="layout database the views come from")
+    parser.add_argument("--base", help="database of the released top whose pins the top must keep")
+    parser.add_argument("--origin", action="append", default=[], help="VIEW=DATABASE it was written from")
     parser.add_argument("--expect", nargs="+", required=True, help="views that must be there")
     parser.add_argument("--cells", nargs="*", default=[], help="cell lists of the GDS checks")
     options = parser.parse_args()
     output = os.path.join(options.folder, "manifest.txt")
+    if not options.release.strip():
+        sys.exit("manifest: no release is named")
+    origins = dict(item.split("=", 1) for item in options.origin)
 
     missing = [path for path in options.expect
                if not os.path.isfile(os.path.join(options.folder, path))
@@ -95,16 +103,21 @@ def main():
         print(f"FAIL {relative} is empty")
 
     revision, state = commit()
-    lines = ["Hand-off views of Lowick-FRX", "",
+    lines = [f"Hand-off views of Lowick-FRX, release {options.release}", "",
              f"Commit: {revision}, tree {state}",
              f"Run: {options.run}", "", "Made from these layout databases:"]
     for source in options.source:
         lines.append(f"  {source}  sha256 {digest(source)}")
+    if options.base:
+        lines += ["", "The top's pins and outline compared with those of the released top in:",
+                  f"  {options.base}  sha256 {digest(options.base)}"]
     lines += ["", "Files (bytes, SHA-256, the step that made it, the tool that wrote it):"]
     for relative, size, checksum, step, tool in files:
         lines.append(f"  {relative}")
         lines.append(f"      {size} bytes  sha256 {checksum}")
         lines.append(f"      {step}; written by {tool}")
+        if relative in origins:
+            lines.append(f"      from {origins[relative]}")
     lines += ["", "GDS cells, drawn in or left as references to the kit's layouts:"]
     for path in options.cells:
         with open(path) as handle:
