@@ -71,7 +71,7 @@ $(ECO1)/patch.tcl: $(ECO1)/patch.inputs
 	@echo "eco1 patch: $(ECO1_SYNTH)/frx_top.v against $(TOP_BUILD)/9_eco.v"
 	python3 eco/patch_cones.py --liberty $(ECO1_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(addprefix --lef ,$(ECO1_PATCH_LEFS)) --layout $(TOP_BUILD)/9_eco.v --synth $(ECO1_SYNTH)/frx_top.v \
-	    --hold scan_en=0 --hold test_mode=0 --inserted scan_out --prefix eco1 \
+	    --hold scan_en=0 --inserted scan_out --prefix eco1 \
 	    --tcl $@ --report $(ECO1)/patch.txt
 
 # The patch on the routed release top, then the release's setup and hold ECO

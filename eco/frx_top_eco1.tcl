@@ -59,7 +59,7 @@ proc fanout {net} {
     return $loads
 }
 
-proc nearest_net {names x y} {
+proc nearest_net {names x y {limit 1}} {
     global block max_fanout
     set best ""
     set best_distance ""
@@ -68,7 +68,7 @@ proc nearest_net {names x y} {
         if {$net eq "NULL"} {
             error "patch names net $name, which the database lacks"
         }
-        if {[fanout $net] >= $max_fanout} {
+        if {$limit && [fanout $net] >= $max_fanout} {
             continue
         }
         set distance [net_distance $net $x $y]
@@ -78,6 +78,46 @@ proc nearest_net {names x y} {
         }
     }
     return $best
+}
+
+# Copy of a net that can take one more load
+# Where every copy is at the fanout limit, the nearest one hands its two
+# loads nearest to the point to a new buffer, which takes the new load too.
+set splits {}
+proc net_with_room {names x y} {
+    global block db splits
+    set net [nearest_net $names $x $y]
+    if {$net ne ""} {
+        return $net
+    }
+    set net [nearest_net $names $x $y 0]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getInst]] px py
+            lappend loads [list [expr {abs($px - $x) + abs($py - $y)}] $iterm]
+        }
+    }
+    set loads [lrange [lsort -integer -index 0 $loads] 0 1]
+    set name eco1_split_[llength $splits]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set points {}
+    foreach load $loads {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $output
+        lappend points [centre [$iterm getInst]]
+    }
+    lappend points [list $x $y]
+    lassign [mean_point $points] bx by
+    $buffer setLocation [expr {$bx - [[$buffer getMaster] getWidth] / 2}] [expr {$by - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend splits $buffer
+    puts "Split [$net getName] at its fanout limit: $name takes [llength $loads] of its loads"
+    return $output
 }
 
 proc centre {inst} {
@@ -214,9 +254,32 @@ for {set round 0} {$round < 10} {incr round} {
     }
 }
 
-# Legalize the new cells alone
+# Legalize new cells alone
 # Every other cell is locked, so detailed placement moves only the new ones
 # into free sites, and each cell gets its start status back afterwards.
+proc legalize {cells} {
+    global block start_cells
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $cells $inst] < 0 && [$inst isPlaced]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name]} {
+            $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+        } elseif {[lsearch -exact $cells $inst] < 0 && [$inst isPlaced]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        puts [format "Placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+    }
+}
+
 foreach inst $new_cells {
     lassign [dict get $positions [$inst getName]] x y
     set width [[$inst getMaster] getWidth]
@@ -224,33 +287,14 @@ foreach inst $new_cells {
     $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
     $inst setPlacementStatus PLACED
 }
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst isPlaced]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-    }
-}
-check_placement
-foreach inst $new_cells {
-    lassign [centre $inst] x y
-    puts [format "Placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
-}
+legalize $new_cells
 
 # Connect the nets that the layout already carries, at the nearest copy
 foreach inst $new_cells {
     lassign [centre $inst] x y
     dict for {pin reference} [dict get $connections [$inst getName]] {
         if {[lindex $reference 0] eq "layout"} {
-            set net [nearest_net [lrange $reference 1 end] $x $y]
-            if {$net eq ""} {
-                error "every copy of the net for [$inst getName]/$pin is at the fanout limit"
-            }
+            set net [net_with_room [lrange $reference 1 end] $x $y]
             [$inst findITerm $pin] connect $net
             puts "Connected [$inst getName]/$pin to [$net getName]"
         }
@@ -299,7 +343,16 @@ foreach name $register_names {
 }
 
 # Stitch each new register into the scan chain of the nearest flop of its clock
-# The new flop goes just ahead of that flop, so the chain keeps its ends.
+# The new flop goes just ahead of that flop, so the chain keeps its ends. Its
+# scan enable comes from the nearest copy of scan_en with room.
+set scan_enables {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL" && [lsearch -exact $new_cells $inst] < 0} {
+        lappend scan_enables [[$enable getNet] getName]
+    }
+}
+set scan_enables [lsort -unique $scan_enables]
 foreach name $register_names {
     set inst [$block findInst $name]
     set port [lindex [dict get [dict get $connections $name] CLK] 1]
@@ -323,8 +376,9 @@ foreach name $register_names {
     [$best findITerm SCD] disconnect
     [$inst findITerm SCD] connect $scan_net
     [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
-    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
-    puts [format "Stitched %s ahead of %s (%.1f um away), scan data from %s" $name [$best getName] [microns $best_distance] [$scan_net getName]]
+    [$inst findITerm SCE] connect [net_with_room $scan_enables $x $y]
+    puts [format "Stitched %s ahead of %s (%.1f um away), scan data from %s, scan enable from %s" $name [$best getName] \
+        [microns $best_distance] [$scan_net getName] [[[$inst findITerm SCE] getNet] getName]]
 }
 
 # Move the changed register inputs onto the new logic
@@ -338,14 +392,17 @@ foreach entry $patch_rewired {
         set net [$block findNet [lindex $reference 1]]
     } else {
         lassign [centre [$block findInst $name]] x y
-        set net [nearest_net [lrange $reference 1 end] $x $y]
-        if {$net eq ""} {
-            error "every copy of the net for $name/$pin is at the fanout limit"
-        }
+        set net [net_with_room [lrange $reference 1 end] $x $y]
     }
     $iterm connect $net
     puts "Rewired $name/$pin from [$old getName] to [$net getName]"
     lappend freed $old
+}
+
+# Legalize the buffers that split nets at their fanout limit
+if {[llength $splits]} {
+    legalize $splits
+    set new_cells [concat $new_cells $splits]
 }
 
 # Sweep the logic that no longer has a load

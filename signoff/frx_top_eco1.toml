@@ -26,7 +26,7 @@ reason = "the new drop_seen flop joins a core_clk leaf of the tree; the six cell
 # Bounds of the change, from the patch that the ECO's record derives
 [[goal]]
 figure = "cells_added"
-max = 11
+max = 12
 
 [[goal]]
 figure = "cells_removed"
