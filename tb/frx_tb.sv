@@ -1733,6 +1733,7 @@ module frx_tb;
   `include "frx_tb_rejoin.svh"
   `include "frx_tb_reset_cases.svh"
   `include "frx_tb_corners.svh"
+  `include "frx_tb_flush_frame.svh"
 
   // Run selection and verdict
   initial begin

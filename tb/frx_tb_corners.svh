@@ -96,6 +96,7 @@
     end
 
     run_gap_turn(5);
+    run_flush_frame();
   endtask
 
   // Wait until a given lane sends a given slot
