@@ -184,8 +184,8 @@ the other side's sampling. They are cleared by a flush instead:
    zero. It also sets its live flag.
 3. The core side sees the acknowledge and a synchronized write pointer of
    zero, and lowers the request.
-4. The receive side lowers the acknowledge and starts writing at the next
-   marker.
+4. The receive side lowers the acknowledge and starts writing at a marker,
+   as given below.
 5. The core side sees the acknowledge low and enters the running state.
 
 The core side flushes after its own reset, and whenever the synchronized live
@@ -194,6 +194,46 @@ so either reset alone is followed by a flush. A lane whose ``rxclk`` is
 stopped never acknowledges, so it stays in the flush and is reported as down.
 ``lane_up`` is high when the core side is running and the receive side is
 aligned and frame-locked (each synchronized).
+
+Every signal of the handshake crosses through a two-flop synchronizer, and
+each side acts on it at the next edge of its own clock, so each step takes
+place at a known clock edge. The table gives the steps of the flush that
+follows a release of ``rst_core_n`` while the receive side is out of reset
+and idle and the read pointer is not zero. Edge 1 after an event is the
+first edge of the named clock that is strictly later than the event.
+
+.. list-table:: Flush after a core reset
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the core side raises the request
+     - ``core_clk`` edge 3 after ``rst_core_n`` rises
+   * - the core side clears its read pointer
+     - the next ``core_clk`` edge
+   * - the receive side starts clearing
+     - ``rxclk`` edge 3 after the request rises
+   * - the receive side sees the read pointer zero
+     - ``rxclk`` edge 3 after the read pointer is cleared
+   * - the receive side raises the acknowledge and sets the live flag
+     - the ``rxclk`` edge after the later of the two steps above
+   * - the core side lowers the request
+     - ``core_clk`` edge 3 after the acknowledge rises
+   * - the receive side lowers the acknowledge
+     - ``rxclk`` edge 3 after the request falls
+
+The receive side clears its write pointer at its first edge in the clearing
+state, which is no later than the acknowledge, so the write pointer never
+holds up the core side. In silicon a synchronizer can take one edge more
+when the sending and the sampling edge nearly coincide.
+
+Writing starts with the first frame whose marker the lane samples at the
+third ``rxclk`` edge before the edge that lowers the acknowledge, or later.
+A marker counts as sampled at the edge that registers the port word holding
+its first byte (K28.3), in whichever byte position it arrives. A marker
+sampled at the fourth edge before, or earlier, still gives frame lock, but
+none of its frame is written, and the first frame written is the next one,
+1,025 words later.
 
 While running, the core side discards whole slots from the head, counted,
 whenever the write pointer leads the read pointer by more than 496 words.
