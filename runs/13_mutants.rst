@@ -153,7 +153,8 @@ frame nor the length of the handshake, and the rules that the mutants break
 are internal to the lane. The sign-off's rules keep the bench out of the
 design, and the frozen RTL has no assertion on the handshake, so no check
 that follows the documents at the ports can tell these mutants from the
-design.
+design. Run 17 has since fixed that frame in the specification, and
+the ``corners`` run now catches both mutants.
 
 Figures
 -------

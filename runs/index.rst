@@ -181,3 +181,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `17 <17_flush_frame.rst>`_
+     - top, lane
+     - mutants, first frame after a flush
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
