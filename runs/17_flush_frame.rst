@@ -129,14 +129,17 @@ and 30, each shown equivalent in run 13.
    * - ``make bench`` in the simulator
      - pass, 25 runs (the twelve, ``deskew_start``, the seven further reset
        runs and five random starts) in 24 s with ``make -j4``
+   * - sign-off gatesim, lane, on the release build's netlists of the same RTL
+     - pass, 22 of 22, ``corners`` with all six flushes from three random
+       starts and from all ones, on both netlists
 
 Not checked
 -----------
 
 No whole sign-off was run, and the mutant checks ran with the default
-draw only. Gate-level simulation and coverage were not run again. The new
-case hangs on the exact cycles of the flush logic, which synthesis keeps,
-but no netlist ran it. The specification times only the flush after a core
+draw only. Coverage and the top's gate-level simulation were not run again.
+The lane's gate-level run used ``-D synth`` and ``-D layout`` pointing at
+the release build, whose netlists come from the same RTL. The specification times only the flush after a core
 reset with the receive side idle, which is the one the case uses. A flush
 started by a receive reset alone passes through the same last five steps,
 but its start is not timed. Only lane 2 is swept, and only at the phases that keep the

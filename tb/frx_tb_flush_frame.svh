@@ -186,7 +186,7 @@
   // moved one rxclk cycle at a time across the end of the flush
   task automatic run_flush_frame();
     int index = 0;
-    watchdog_us = $realtime / 1000.0 + 60.0;
+    if (watchdog_us < $realtime / 1000.0 + 60.0) watchdog_us = $realtime / 1000.0 + 60.0;
     $display("[tb] flush_frame: lane %0d alone, markers from %0d to %0d rxclk edges around the acknowledge's fall",
              FLUSH_LANE, FLUSH_EARLIEST, FLUSH_LATEST);
     write_reg(REG_CTRL, 16'h0001 | (16'h0010 << FLUSH_LANE));
