@@ -28,9 +28,6 @@ place: lane-place top-place
 # Protocol models
 include model/model.mk
 
-# ECO 1 on the released top
-include eco/eco.mk
-
 # What the layout flow hands on
 LANE_PLACE_TARGET ?= lane-place
 LANE_BUILD ?= $(BUILD)/flow/frx_lane
@@ -114,6 +111,9 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 	@echo "bench: reset_alone from a random start state (seed $*)"
 	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
+
+# ECO 1 on the released top, after the bench's run lists that it takes
+include eco/eco.mk
 
 # Write the placed lane as a netlist
 define netlist_script
