@@ -522,6 +522,14 @@ register reset clears. For three ``reg_clk`` cycles after a register reset
 it therefore starts no counter or status access, so that a running core is
 never taken for one in reset.
 
+From release 1.1 (ECO 1), ``STATUS`` bit 9, ``DROP_SEEN``, tells you that the
+top has counted a drop or a loss, an event of top counters 3 to 7, since the
+later of the last core reset and the last ``COUNTER_CLEAR``. It is kept in
+``core_clk`` with the top counters, set by the same events and cleared by
+``rst_core_n`` and by the counter clear. A clear wins over an event in the
+same cycle, as it does for the counters, so the bit then stays 0. Receive
+and register resets leave it as it is.
+
 Resets and modes
 ----------------
 
@@ -545,7 +553,8 @@ given.
      - 4 ``rxclkN`` cycles (32 ns)
    * - ``rst_core_n``
      - the core side of all lanes and the top: merge, tracker (every source
-       unsynchronized), reorder control, egress, counters
+       unsynchronized), reorder control, egress, counters and, from release
+       1.1 (ECO 1), the ``STATUS`` drop flag
      - each lane flushes; the register side completes a pending counter read
        with zero and sends the configuration again
      - 4 ``reg_clk`` cycles (100 ns), so the register side sees it
