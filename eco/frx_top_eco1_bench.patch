@@ -1,7 +1,7 @@
 diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
 --- a/tb/frx_ref_model.sv	2026-12-25 13:18:07.416440667 +0000
-+++ b/tb/frx_ref_model.sv	2026-12-25 13:18:13.448234600 +0000
-@@ -297,6 +297,72 @@
++++ b/tb/frx_ref_model.sv	2026-12-25 13:29:14.987420796 +0000
+@@ -297,6 +297,68 @@
        return count;
      endfunction
  
@@ -10,22 +10,19 @@ diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
 +    // counters (top counters 3 to 7) read on the same port before and after.
 +    // A clear or a core reset edge starts a new epoch, and a read that one
 +    // overlaps proves nothing.
-+    typedef struct {
-+      real      read_at;
-+      bit [4:0] zero_after;
-+    } drop_read_t;
-+
-+    int         drop_epoch      = 0;
-+    int         drop_set_epoch  = -1;
-+    drop_read_t drop_reads [$];
-+    int         drop_checks     = 0;
-+    int         access_epoch    = 0;
-+    bit         access_known    = 0;
-+    bit         access_in_reset = 0;
++    int       drop_epoch      = 0;
++    int       drop_set_epoch  = -1;
++    real      drop_read_at [$];
++    bit [4:0] drop_zero_after [$];
++    int       drop_checks     = 0;
++    int       access_epoch    = 0;
++    bit       access_known    = 0;
++    bit       access_in_reset = 0;
 +
 +    function void drop_cleared();
 +      drop_epoch++;
-+      drop_reads.delete();
++      drop_read_at.delete();
++      drop_zero_after.delete();
 +    endfunction
 +
 +    // Set once a drop counter has read nonzero in this epoch
@@ -47,10 +44,8 @@ diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
 +      end else if (access_known && !value) begin
 +        fail("STATUS bit 9 reads 0 after a drop counter read nonzero since the last clear");
 +      end else if (value) begin
-+        drop_read_t entry;
-+        entry.read_at    = $realtime;
-+        entry.zero_after = '0;
-+        drop_reads.push_back(entry);
++        drop_read_at.push_back($realtime);
++        drop_zero_after.push_back('0);
 +      end
 +    endfunction
 +
@@ -61,12 +56,13 @@ diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
 +        drop_set_epoch = drop_epoch;
 +        return;
 +      end
-+      for (int entry = drop_reads.size() - 1; entry >= 0; entry--) begin
-+        drop_reads[entry].zero_after[index - 3] = 1;
-+        if (&drop_reads[entry].zero_after) begin
++      for (int entry = drop_read_at.size() - 1; entry >= 0; entry--) begin
++        drop_zero_after[entry] = drop_zero_after[entry] | 5'(1 << (index - 3));
++        if (&drop_zero_after[entry]) begin
 +          fail($sformatf("STATUS bit 9 read 1 at %0t, but top counters 3 to 7 read 0 after it",
-+                         drop_reads[entry].read_at));
-+          drop_reads.delete(entry);
++                         drop_read_at[entry]));
++          drop_read_at.delete(entry);
++          drop_zero_after.delete(entry);
 +        end
 +      end
 +    endfunction
