@@ -1,6 +1,6 @@
 diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
---- a/tb/frx_ref_model.sv	2026-12-25 13:18:07.416440667 +0000
-+++ b/tb/frx_ref_model.sv	2026-12-25 13:29:14.987420796 +0000
+--- a/tb/frx_ref_model.sv
++++ b/tb/frx_ref_model.sv
 @@ -297,6 +297,68 @@
        return count;
      endfunction
@@ -71,8 +71,8 @@ diff -ruN a/tb/frx_ref_model.sv b/tb/frx_ref_model.sv
        int missing = missing_cells(1);
        if (missing > 0) begin
 diff -ruN a/tb/frx_tb.sv b/tb/frx_tb.sv
---- a/tb/frx_tb.sv	2026-12-25 13:18:07.416546195 +0000
-+++ b/tb/frx_tb.sv	2026-12-25 13:19:39.733495971 +0000
+--- a/tb/frx_tb.sv
++++ b/tb/frx_tb.sv
 @@ -1616,7 +1616,7 @@
      u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT");
      u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR");
@@ -94,8 +94,8 @@ diff -ruN a/tb/frx_tb.sv b/tb/frx_tb.sv
    `include "frx_tb_reset_cases.svh"
    `include "frx_tb_corners.svh"
 diff -ruN a/tb/frx_tb_drop_seen.svh b/tb/frx_tb_drop_seen.svh
---- a/tb/frx_tb_drop_seen.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/frx_tb_drop_seen.svh	2026-12-25 13:22:15.984909115 +0000
+--- a/tb/frx_tb_drop_seen.svh
++++ b/tb/frx_tb_drop_seen.svh
 @@ -0,0 +1,346 @@
 +// STATUS drop flag
 +

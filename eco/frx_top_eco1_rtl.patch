@@ -1,6 +1,6 @@
 diff -ru a/rtl/frx_top.v b/rtl/frx_top.v
---- a/rtl/frx_top.v	2026-12-25 13:10:16.070365271 +0000
-+++ b/rtl/frx_top.v	2026-12-25 13:10:16.214720859 +0000
+--- a/rtl/frx_top.v
++++ b/rtl/frx_top.v
 @@ -302,6 +302,7 @@
      // Top counters
      wire [3:0]  top_counter_select;
@@ -28,8 +28,8 @@ diff -ru a/rtl/frx_top.v b/rtl/frx_top.v
          .lane_counter_value  (lane_counter_value),
          .top_counter_select  (top_counter_select),
 diff -ru a/rtl/frx_top_counters.v b/rtl/frx_top_counters.v
---- a/rtl/frx_top_counters.v	2026-12-25 13:10:16.070563041 +0000
-+++ b/rtl/frx_top_counters.v	2026-12-25 13:10:16.214416299 +0000
+--- a/rtl/frx_top_counters.v
++++ b/rtl/frx_top_counters.v
 @@ -7,11 +7,14 @@
      input  wire [11:0] lost_amount,
      input  wire        clear,
@@ -65,8 +65,8 @@ diff -ru a/rtl/frx_top_counters.v b/rtl/frx_top_counters.v
      integer slot;
  
 diff -ru a/rtl/frx_top_status_port.v b/rtl/frx_top_status_port.v
---- a/rtl/frx_top_status_port.v	2026-12-25 13:10:16.070972949 +0000
-+++ b/rtl/frx_top_status_port.v	2026-12-25 13:10:16.214581869 +0000
+--- a/rtl/frx_top_status_port.v
++++ b/rtl/frx_top_status_port.v
 @@ -13,6 +13,7 @@
      input  wire [3:0]  lane_up,
      input  wire [3:0]  lockstep,
