@@ -42,8 +42,9 @@ The ECO adds one bit to ``STATUS``:
      - ``rst_core_n``, and a write of 1 to bit 0 of ``COUNTER_CLEAR``
 
 The bit stays set until it is cleared, and a clear in the same
-``core_clk`` cycle as an event wins. Bits 15:10 of ``STATUS`` still read 0, and like the other bits ``DROP_SEEN``
-reads 0 while the core side is in reset.
+``core_clk`` cycle as an event wins. Bits 15:10 of ``STATUS`` still read 0,
+and like the other bits ``DROP_SEEN`` reads 0 while the core side is in
+reset.
 
 Every view of the top is written again from the ECO's routed top: the GDS
 with the lanes merged in, both netlists, the SPEF and Liberty at each

@@ -1,12 +1,12 @@
 # Hand-off views for chip integration
 
-# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP, both in this
-# checkout's own layout folder unless the command line names others. Only the
+# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP. By default
+# they are release 1.1: this checkout's own lane and ECO 1's top. Only the
 # own layout is brought up to date first, and any other is taken as it stands.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(FLOW_BUILD)
 HANDOFF_LANE ?= $(HANDOFF_FROM)/frx_lane
-HANDOFF_TOP  ?= $(HANDOFF_FROM)/frx_top
+HANDOFF_TOP  ?= $(if $(filter $(FLOW_BUILD),$(HANDOFF_FROM)),$(BUILD)/eco1/flow/frx_top,$(HANDOFF_FROM)/frx_top)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -44,6 +44,8 @@ handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
 	@if [ -n "$(HANDOFF_OWN)" ]; then \
 	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
+	elif [ -n "$(HANDOFF_ECO1)" ]; then \
+	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET) eco1-layout; \
 	else \
 	    echo "handoff: release $(HANDOFF_RELEASE), taking the lane in $(HANDOFF_LANE) and the top in $(HANDOFF_TOP) as they stand"; \
 	fi
