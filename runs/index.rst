@@ -190,3 +190,12 @@ clocks. Area is the die area.
      - 
      - 
      - 
+   * - `18 <18_eco1.rst>`_
+     - top with ECO 1
+     - sign-off of the ECO (third layout)
+     - +0.244
+     - 0
+     - +0.056
+     - none
+     - 0
+     - 6.918
