@@ -15,8 +15,13 @@ interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
 The layout, timing and IR figures in these notes come from run 15, the
-sign-off of record, and the figures of the views from the hand-off of
-run 15. Both were made on the same final layout.
+sign-off of record of release 1.0, and the figures of the views from the
+hand-off of run 15. Both were made on the same final layout. Release 1.1's
+run (run 19) reproduced every one of them on the top with ECO 1, except
+where a table or line names run 19 or release 1.1: its hand-off reports
+differ from release 1.0's only in the names and digests of the top's
+database, the scan flop and instance counts, and the comparison of the
+typical and fast Liberty, which release 1.0 did not make.
 
 Changes in release 1.1
 ----------------------
@@ -74,13 +79,14 @@ Hand-off views
        from the PDK.
    * - netlists with scan
      - ``frx_top.v``, ``frx_lane.v``
-     - The routed netlists with the scan chains stitched, 7,455 scan flops
-       in the top and 2,948 in a lane. The top instantiates ``frx_lane``
+     - The routed netlists with the scan chains stitched, 7,456 scan flops
+       in the top (7,455 in release 1.0) and 2,948 in a lane. The top instantiates ``frx_lane``
        four times as a cell.
    * - netlists with supplies
      - ``frx_top_pg.v``, ``frx_lane_pg.v``
      - The same netlists with ``VDD`` and ``VSS`` connected on every
-       instance (150,229 in the top, 47,706 in a lane).
+       instance (150,240 in the top, 150,229 in release 1.0, and 47,706 in
+       a lane).
    * - SPEF
      - ``frx_top.slow.spef``, ``frx_top.typ.spef``, ``frx_top.fast.spef``
        and the same three for ``frx_lane``
@@ -203,7 +209,7 @@ fails. The reports are in ``build/handoff/reports``.
      - Pass, both levels.
    * - manifest
      - Every expected file is present and not empty.
-     - Pass, 79 files.
+     - Pass, 101 files in release 1.1 (run 19), 79 in release 1.0.
 
 The typical and fast Liberty comparisons and the abstract comparison were
 first run on the release 1.0 build (run 16), whose layout is run 15's to
@@ -378,8 +384,9 @@ levels, an upper bound on what a lane cell sees, is 0.10% on ``VDD`` and
 0.77% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
 in the rows below lane 1.
 
-The block takes about 145.3 mW at the typical corner (run 15), of which
-each lane takes 18.52 mW. This is an estimate on the bench's workload
+The block takes about 145.3 mW at the typical corner (release 1.1, run 19),
+of which each lane takes 18.52 mW and the top's own cells and SRAMs
+71.23 mW. This is an estimate on the bench's workload
 test, with activity from a simulation without cell delays, so glitch power
 is left out. ``make handoff-power`` prints both levels' figures from a
 sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
@@ -678,17 +685,21 @@ The block has 13 scan chains, each holding one clock domain of one level.
 Connect each ``scan_in`` and ``scan_out`` pair to the chip's test
 controller.
 
-.. list-table:: Scan chains (run 15)
+.. list-table:: Scan chains (release 1.1, run 19)
    :header-rows: 1
 
    * - bits
      - level
      - clock
      - flops each
-   * - 0, 1 and 2
+   * - 0 and 2
      - top
      - ``core_clk``
      - 1,829
+   * - 1
+     - top
+     - ``core_clk``
+     - 1,830 (1,829 in release 1.0; ECO 1's drop flag flop was stitched in)
    * - 3
      - top
      - ``core_clk``

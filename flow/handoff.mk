@@ -209,8 +209,11 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 # Power of both levels as a sign-off folder gives it, for the documents
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
+# Release 1.1's top is the ECO's sign-off run
+HANDOFF_POWER_TOP ?= frx_top_eco1
+
 handoff-power:
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
 # Read-back check on its bad input: the lane's constraints with one clock removed
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done

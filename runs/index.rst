@@ -199,3 +199,12 @@ clocks. Area is the die area.
      - none
      - 0
      - 6.918
+   * - `19 <19_release_1_1.rst>`_
+     - lane, top with ECO 1
+     - release 1.1
+     - +0.113, +0.244
+     - 0
+     - +0.070, +0.056
+     - none
+     - 0
+     - 0.922, 6.918

@@ -8,7 +8,6 @@ import json
 import os
 import sys
 
-LEVELS = ("frx_lane", "frx_top")
 PARTITION = "frx_lane"
 
 
@@ -18,7 +17,7 @@ def cannot_run(text):
     sys.exit(1)
 
 
-def read_level(folder, level):
+def read_level(folder, level, design):
     path = os.path.join(folder, level, "report.json")
     if not os.path.isfile(path):
         cannot_run(f"{path} is missing")
@@ -42,7 +41,7 @@ def read_level(folder, level):
                 partitions += 1
 
     layout = next((digest for name, digest in report.get("inputs", {}).items()
-                   if name.endswith(f"{level}/final.def")), None)
+                   if name.endswith(f"{design}/final.def")), None)
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return {
         "path": path,
@@ -58,13 +57,15 @@ def read_level(folder, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="sign-off folder with one folder a level")
+    parser.add_argument("--top", default="frx_top", help="sign-off run of the top, such as frx_top_eco1")
     options = parser.parse_args()
 
-    levels = {level: read_level(options.folder, level) for level in LEVELS}
+    designs = {PARTITION: PARTITION, options.top: "frx_top"}
+    levels = {level: read_level(options.folder, level, design) for level, design in designs.items()}
     failures = []
     lane_mw = levels[PARTITION]["report"]["figures"]["power_mw"]
 
-    for level in LEVELS:
+    for level, design in designs.items():
         entry = levels[level]
         report = entry["report"]
         figures = report["figures"]
@@ -74,7 +75,7 @@ def main():
               f"power check {entry['power'].get('status', '?')}"
               + (", release bars" if report.get("release") else ""))
         if entry["layout"]:
-            print(f"  layout {level}/final.def sha256 {entry['layout']}")
+            print(f"  layout {design}/final.def sha256 {entry['layout']}")
         print(f"  total: {total}")
         own = sum(figures.get(f"{kind}_power_mw", 0.0) for kind in ("internal", "switching", "leakage"))
         print(f"  own cells and SRAMs {own:.2f} mW (internal {figures.get('internal_power_mw', 0.0):.2f}, "
