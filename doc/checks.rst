@@ -15,7 +15,10 @@ Running the checks
 The make include ``scripts/checks.mk`` holds one target for each check, and
 is read after ``tools/tools.mk``, whose commands it uses. You run every check
 with ``make own-checks``, and every check on its bad input with
-``make own-checks-bad``. Results go to ``build/checks/``.
+``make own-checks-bad``. Results go to ``build/checks/``. ``make
+eco1-own-checks`` runs the same checks on ECO 1's top with release 1.0's
+lane, and on ECO 1's patched RTL for the unknown-output check, into
+``build/checks-eco1/``.
 
 .. list-table::
    :header-rows: 1
@@ -249,94 +252,60 @@ Each check must fail on a bad input in ``tests/cases/``, and
 Last run
 --------
 
-The last run was ``make own-checks`` of 25 December 2026, on the lane layout
-whose ``8_final.def`` starts with SHA-256 ``c18124c11c4b`` and the top
-layout whose ``8_final.def`` starts with ``b5d34c15ade5``, with the
-constraints of commit ``b875a08``. ``own-checks-bad`` caught all six bad
-inputs in the same session.
+The last run of every check was release 1.1's (run 19), in ``make
+signoff``: ``make own-checks`` on release 1.0's rebuilt top and ``make
+eco1-own-checks`` on ECO 1's, each with release 1.0's lane. Every check
+passed on both. The figures are ECO 1's, and release 1.0's where they
+differ are given in parentheses.
 
-.. list-table:: Results
+.. list-table:: Results (run 19)
    :header-rows: 1
 
    * - check
      - figure
      - limit
      - result
-   * - flat timing, ``func``, slow
-     - setup -0.033 ns (9 ends), hold 0.148 ns
-     - 0
-     - fail
-   * - flat timing, ``func``, fast
-     - setup 2.127 ns, hold 0.002 ns
+   * - flat timing, ``func``
+     - setup 0.057 ns (slow), hold 0.042 ns (fast)
      - 0
      - pass
-   * - flat timing, ``shift``, slow
-     - setup 1.190 ns, hold 0.148 ns
-     - 0
-     - pass
-   * - flat timing, ``shift``, fast
-     - setup 2.960 ns, hold 0.002 ns
+   * - flat timing, ``shift``
+     - setup 1.491 ns (slow), hold 0.042 ns (fast)
      - 0
      - pass
    * - ``core_clk`` insertion and skew, slow
-     - 1.845 to 2.313 ns, skew 0.468 ns
-     - 5.1 ns, 0.6 ns
-     - pass
-   * - ``core_clk`` insertion and skew, fast
-     - 0.863 to 1.034 ns, skew 0.171 ns
+     - 1.904 to 2.256 ns, skew 0.351 ns (2.253 and 0.349 ns)
      - 5.1 ns, 0.6 ns
      - pass
    * - ``rxclkN`` insertion and skew, slow
-     - 0.648 to 0.846 ns, skew 0.198 ns, each lane
+     - 0.742 to 1.023 ns, skew 0.278 ns at the most
      - 2.7 ns, 0.5 ns
      - pass
    * - ``reg_clk`` insertion and skew, slow
-     - 0.487 to 0.510 ns, skew 0.023 ns
+     - 0.447 to 0.468 ns, skew 0.020 ns
      - 2.7 ns, 0.5 ns
      - pass
-   * - Gray pointer datapath, slow
-     - 0.440 ns (write), 0.445 ns (read), each lane
-     - 4.0 ns
-     - pass
-   * - Gray pointer spread, slow
-     - 0.060 ns (write), 0.055 ns (read), each lane
-     - 1.0 ns
+   * - Gray pointer buses, all eight at both corners
+     - datapath 0.512 ns, spread 0.140 ns at the most
+     - 4.0 ns, 1.0 ns
      - pass
    * - TopMetal2 spacing
-     - 83 wide lines at the top, closest 15.0 um, none in the lane
+     - 78 wide lines at the top, closest 15.0 um, none in the lane
      - 5.0 um
      - pass
    * - scan shift, lane
-     - chains of 686 and 2,872 flops
+     - chains of 686 and 2,262 flops
      - exact length
      - pass
    * - scan shift, top
-     - chains 0 to 4 of 1,818, 1,818, 1,818, 1,816 and 138 flops, 5 to 12
-       through the lanes
+     - chains 0 to 4 of 1,829, 1,830 (1,829), 1,829, 1,828 and 140 flops,
+       5 to 12 through the lanes
      - exact length
      - pass
-   * - unknown outputs, lane
-     - none
+   * - unknown outputs, lane and top
+     - none, on the top's patched RTL too
      - none
      - pass
-   * - unknown outputs, top
-     - ``egress_start``, ``egress_end``, ``egress_bytes`` and
-       ``egress_error``
-     - none
-     - fail
 
-The fast corner figures of the clocks and buses are smaller and pass as
-well. The two misses are these.
-
-* All nine failing ends in ``func`` are the test enable pins of clock gates
-  in the lane header queue of ``u_lane3``, the lane farthest from the west
-  edge. The paths start at the ``scan_en`` pin, whose input delay is a
-  quarter of the ``core_clk`` period, and miss the gating check by up to
-  33 ps.
-* At the top, the egress output register loads the head entry of the egress
-  FIFO while the FIFO is empty, and the flag bits of an entry that was never
-  written have no reset. The four flag outputs are therefore unknown from
-  the release of reset, while ``egress_valid`` is low.
-
-Recovery and removal are timed with setup and hold. The clock tree and the
-Gray buses were measured in ``func`` only.
+``make own-checks-bad`` then ran on the same build and caught each of its
+eight bad inputs, ``lef-pins-bad`` included.
