@@ -150,13 +150,15 @@ comma := ,
 # The lane is judged on its placed DEF where one exists, the top on its netlist.
 LANE_EARLY_VIEW ?= $(LANE_PLACED_DEF)
 
-early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
+early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v $(ECO1_SYNTH)/frx_top.v
 	@lane_view=$(LANE_EARLY_VIEW); \
 	if [ ! -f "$$lane_view" ]; then lane_view=$(SYNTH)/frx_lane.v; fi; \
 	echo "early: frx_lane on $$lane_view"; \
 	signoff run signoff/frx_lane.toml --early "$$lane_view" --out $(BUILD)/signoff-early-frx_lane
 	@echo "early: frx_top on $(SYNTH)/frx_top.v"
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
+	@echo "early: frx_top_eco1 on $(ECO1_SYNTH)/frx_top.v"
+	signoff run signoff/frx_top_eco1.toml --early $(ECO1_SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top_eco1
 
 # Continuous integration
 ci: bench ci-bench eco1-bench ci-eco1-bench ci-place ci-equivalence ci-early ci-floorplan
