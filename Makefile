@@ -41,7 +41,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth lint bench model place early equivalence ci signoff release handoff clean FORCE
-.PHONY: ci-bench ci-eco1-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when a hash differs, so a stage reruns when its
@@ -112,7 +112,7 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
 
-# ECO 1 on the released top, after the bench's run lists that it takes
+# Functional ECOs on the routed top, after the bench's run lists that they take
 include eco/eco.mk
 
 # Write the placed lane as a netlist
@@ -150,27 +150,21 @@ comma := ,
 # The lane is judged on its placed DEF where one exists, the top on its netlist.
 LANE_EARLY_VIEW ?= $(LANE_PLACED_DEF)
 
-early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v $(ECO1_SYNTH)/frx_top.v
+early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
 	@lane_view=$(LANE_EARLY_VIEW); \
 	if [ ! -f "$$lane_view" ]; then lane_view=$(SYNTH)/frx_lane.v; fi; \
 	echo "early: frx_lane on $$lane_view"; \
 	signoff run signoff/frx_lane.toml --early "$$lane_view" --out $(BUILD)/signoff-early-frx_lane
 	@echo "early: frx_top on $(SYNTH)/frx_top.v"
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
-	@echo "early: frx_top_eco1 on $(ECO1_SYNTH)/frx_top.v"
-	signoff run signoff/frx_top_eco1.toml --early $(ECO1_SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top_eco1
 
 # Continuous integration
-ci: bench ci-bench eco1-bench ci-eco1-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: bench ci-bench ci-place ci-equivalence ci-early ci-floorplan
 	@echo "ci: every part passed"
 
 ci-bench:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of frx_top"
 	signoff run signoff/frx_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
-
-ci-eco1-bench: eco1-sources
-	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of frx_top_eco1 on the patched copies"
-	signoff run signoff/frx_top_eco1.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-eco1
 
 ci-place: synth
 	@echo "ci: lane flow through global placement"
@@ -188,9 +182,7 @@ ci-floorplan: ci-place
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
-# Sign-off of both levels and of ECO 1, lane first, then the own checks
-# ECO 1 starts from the routed release top, which make builds first, and
-# reads the release lane's views and sign-off report.
+# Sign-off of both levels, lane first, then the own checks
 # SIGNOFF_FLAGS takes --record for a run of record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -201,17 +193,13 @@ signoff: synth
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: frx_top"
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco1-layout
-	@echo "signoff: frx_top_eco1"
-	signoff run signoff/frx_top_eco1.toml -D lane=$(LANE_BUILD) -D release=$(TOP_BUILD) -D layout=$(ECO1_TOP) --out $(BUILD)/signoff/frx_top_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: the project's own checks, on release 1.0 and on ECO 1"
+	@echo "signoff: the project's own checks"
 	$(MAKE) own-checks
-	$(MAKE) eco1-own-checks
 
-# The release bars of release 1.1 (the lane and the top with ECO 1), where nothing may be open
+# The release bars of both levels, where nothing may be open
 release:
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/release/frx_lane -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/frx_top_eco1.toml -D lane=$(LANE_BUILD) -D release=$(TOP_BUILD) -D layout=$(ECO1_TOP) --out $(BUILD)/release/frx_top_eco1 -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/release/frx_top -j $(SIGNOFF_JOBS) --release
 
 clean:
 	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*

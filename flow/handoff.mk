@@ -1,12 +1,12 @@
 # Hand-off views for chip integration
 
-# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP. By default
-# they are release 1.1: this checkout's own lane and ECO 1's top. Only the
-# own layout is brought up to date first, and any other is taken as it stands.
+# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP, by default this
+# checkout's own layout. Only the own layout is brought up to date first, and
+# any other is taken as it stands.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(FLOW_BUILD)
 HANDOFF_LANE ?= $(HANDOFF_FROM)/frx_lane
-HANDOFF_TOP  ?= $(if $(filter $(FLOW_BUILD),$(HANDOFF_FROM)),$(BUILD)/eco1/flow/frx_top,$(HANDOFF_FROM)/frx_top)
+HANDOFF_TOP  ?= $(HANDOFF_FROM)/frx_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -15,11 +15,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
 # Release of the views, and the released top whose pins and outline they must keep
-# The own layout is release 1.0, and release 1.1 is its lane with the top of
-# ECO 1. Any other layout must be named on the command line.
+# The own layout is release 2.0. Any other layout must be named on the command line.
 HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
-HANDOFF_ECO1 := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(BUILD)/eco1/flow/frx_top,$(HANDOFF_TOP)))
-HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),1.0,$(if $(HANDOFF_ECO1),1.1 (release 1.0 with ECO 1)))
+HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),2.0)
 HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
 
 # Folder of a level and the environment of a session on it
@@ -44,8 +42,6 @@ handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
 	@if [ -n "$(HANDOFF_OWN)" ]; then \
 	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
-	elif [ -n "$(HANDOFF_ECO1)" ]; then \
-	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET) eco1-layout; \
 	else \
 	    echo "handoff: release $(HANDOFF_RELEASE), taking the lane in $(HANDOFF_LANE) and the top in $(HANDOFF_TOP) as they stand"; \
 	fi
@@ -209,8 +205,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 # Power of both levels as a sign-off folder gives it, for the documents
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
-# Release 1.1's top is the ECO's sign-off run
-HANDOFF_POWER_TOP ?= frx_top_eco1
+HANDOFF_POWER_TOP ?= frx_top
 
 handoff-power:
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)

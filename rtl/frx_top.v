@@ -302,6 +302,7 @@ module frx_top (
     // Top counters
     wire [3:0]  top_counter_select;
     wire [15:0] top_counter_value;
+    wire        drop_seen;
 
     frx_top_counters u_counters (
         .clk         (core_clk),
@@ -310,7 +311,8 @@ module frx_top (
         .lost_amount (lost_amount),
         .clear       (counter_clear),
         .select      (top_counter_select),
-        .value       (top_counter_value)
+        .value       (top_counter_value),
+        .drop_seen   (drop_seen)
     );
 
     // Register port and its two handshakes
@@ -378,6 +380,7 @@ module frx_top (
         .lane_up             (lane_up),
         .lockstep            (lockstep),
         .cfg_valid           (cfg_valid),
+        .drop_seen           (drop_seen),
         .lane_counter_select (lane_counter_select),
         .lane_counter_value  (lane_counter_value),
         .top_counter_select  (top_counter_select),

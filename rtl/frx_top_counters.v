@@ -7,11 +7,14 @@ module frx_top_counters (
     input  wire [11:0] lost_amount,
     input  wire        clear,
     input  wire [3:0]  select,
-    output reg  [15:0] value
+    output reg  [15:0] value,
+    output reg         drop_seen
 );
 
     localparam COUNTERS     = 14;
     localparam LOST_COUNTER = 7;
+    localparam FIRST_DROP   = 3;
+    localparam LAST_DROP    = 7;
 
     // Register the events
     reg [COUNTERS-1:0] event_q;
@@ -51,6 +54,17 @@ module frx_top_counters (
             assign counts[16*index +: 16] = count;
         end
     endgenerate
+
+    // Note a drop or loss since the last clear
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_seen <= 1'b0;
+        end else if (clear) begin
+            drop_seen <= 1'b0;
+        end else if (|event_q[LAST_DROP:FIRST_DROP]) begin
+            drop_seen <= 1'b1;
+        end
+    end
 
     // Select the counter to read
     integer slot;

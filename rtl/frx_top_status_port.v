@@ -13,6 +13,7 @@ module frx_top_status_port (
     input  wire [3:0]  lane_up,
     input  wire [3:0]  lockstep,
     input  wire        cfg_valid,
+    input  wire        drop_seen,
 
     output wire [2:0]  lane_counter_select,
     input  wire [63:0] lane_counter_value,
@@ -115,7 +116,7 @@ module frx_top_status_port (
                 default: read_value = lane_value[63:48];
             endcase
         end else begin
-            read_value = {7'd0, cfg_valid, lockstep_q, lane_up_q};
+            read_value = {6'd0, drop_seen, cfg_valid, lockstep_q, lane_up_q};
         end
     end
 

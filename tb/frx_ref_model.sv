@@ -297,6 +297,68 @@ package frx_ref_model_pkg;
       return count;
     endfunction
 
+    // STATUS bit 9, DROP_SEEN (ECO 1 of release 1.1). The bench sees the
+    // flag through the register port only, so it is judged by the drop
+    // counters (top counters 3 to 7) read on the same port before and after.
+    // A clear or a core reset edge starts a new epoch, and a read that one
+    // overlaps proves nothing.
+    int       drop_epoch      = 0;
+    int       drop_set_epoch  = -1;
+    real      drop_read_at [$];
+    bit [4:0] drop_zero_after [$];
+    int       drop_checks     = 0;
+    int       access_epoch    = 0;
+    bit       access_known    = 0;
+    bit       access_in_reset = 0;
+
+    function void drop_cleared();
+      drop_epoch++;
+      drop_read_at.delete();
+      drop_zero_after.delete();
+    endfunction
+
+    // Set once a drop counter has read nonzero in this epoch
+    function bit drop_known();
+      return drop_set_epoch == drop_epoch;
+    endfunction
+
+    function void drop_access_begin(bit core_in_reset);
+      access_epoch    = drop_epoch;
+      access_known    = drop_known();
+      access_in_reset = core_in_reset;
+    endfunction
+
+    function void drop_status_read(bit value);
+      if (access_epoch != drop_epoch) return;
+      drop_checks++;
+      if (access_in_reset) begin
+        if (value) fail("STATUS bit 9 reads 1 while the core side is in reset");
+      end else if (access_known && !value) begin
+        fail("STATUS bit 9 reads 0 after a drop counter read nonzero since the last clear");
+      end else if (value) begin
+        drop_read_at.push_back($realtime);
+        drop_zero_after.push_back('0);
+      end
+    endfunction
+
+    // A drop counter that reads 0 was 0 at every earlier STATUS read of the epoch
+    function void drop_counter_read(int index, bit [15:0] value);
+      if (access_epoch != drop_epoch || access_in_reset || index < 3 || index > 7) return;
+      if (value != 0) begin
+        drop_set_epoch = drop_epoch;
+        return;
+      end
+      for (int entry = drop_read_at.size() - 1; entry >= 0; entry--) begin
+        drop_zero_after[entry] = drop_zero_after[entry] | 5'(1 << (index - 3));
+        if (&drop_zero_after[entry]) begin
+          fail($sformatf("STATUS bit 9 read 1 at %0t, but top counters 3 to 7 read 0 after it",
+                         drop_read_at[entry]));
+          drop_read_at.delete(entry);
+          drop_zero_after.delete(entry);
+        end
+      end
+    endfunction
+
     function int final_check(bit packets_closed);
       int missing = missing_cells(1);
       if (missing > 0) begin

@@ -1616,7 +1616,7 @@ module frx_tb;
     u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT");
     u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR");
     wait_config();
-    u_reg.expect_read(REG_STATUS, 16'h0100, 16'hFE00, "STATUS reserved bits");
+    u_reg.expect_read(REG_STATUS, 16'h0100, 16'hFC00, "STATUS reserved bits");
 
     // Read and write patterns that leave the traffic alone
     $display("[tb] registers: read and write");
@@ -1728,8 +1728,10 @@ module frx_tb;
       expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns after clear");
       expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards after clear");
     end
+    run_drop_seen();
   endtask
 
+  `include "frx_tb_drop_seen.svh"
   `include "frx_tb_rejoin.svh"
   `include "frx_tb_reset_cases.svh"
   `include "frx_tb_corners.svh"

@@ -57,7 +57,7 @@ def read_level(folder, level, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="sign-off folder with one folder a level")
-    parser.add_argument("--top", default="frx_top", help="sign-off run of the top, such as frx_top_eco1")
+    parser.add_argument("--top", default="frx_top", help="sign-off run of the top")
     options = parser.parse_args()
 
     designs = {PARTITION: PARTITION, options.top: "frx_top"}

@@ -1,11 +1,12 @@
-# ECO 1 on the routed top
+# Functional ECO on the routed top
 
 set timing_corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow common.tcl]
 source $flow_dir/scan.tcl
 
-puts "Opening $::env(ECO_START)"
+set eco_name $::env(ECO_NAME)
+puts "Opening $::env(ECO_START) for $eco_name"
 read_db $::env(ECO_START)
 read_timing
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -99,7 +100,7 @@ proc net_with_room {names x y} {
         }
     }
     set loads [lrange [lsort -integer -index 0 $loads] 0 1]
-    set name eco1_split_[llength $splits]
+    set name ${eco_name}_split_[llength $splits]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
     set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
@@ -148,7 +149,7 @@ foreach entry $patch_registers {
 set index 0
 foreach entry $patch_cells {
     lassign $entry synth_name master pins
-    set name eco1_cell_$index
+    set name ${eco_name}_cell_$index
     incr index
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     lappend new_cells $inst
@@ -474,15 +475,15 @@ set_thread_count 8
 detailed_route \
     -bottom_routing_layer $min_signal_layer \
     -top_routing_layer $max_signal_layer \
-    -output_drc $build_dir/eco1_drc.rpt \
+    -output_drc $build_dir/${eco_name}_drc.rpt \
     -verbose 1
 set_thread_count 4
 
 # Check the antennas on the new wires
-set antenna_count [check_antennas -report_file $build_dir/eco1_antenna.rpt]
+set antenna_count [check_antennas -report_file $build_dir/${eco_name}_antenna.rpt]
 puts "Antenna violations after the patch: $antenna_count"
 if {$antenna_count > 0} {
-    error "the patch's wires break the antenna rule, see $build_dir/eco1_antenna.rpt"
+    error "the patch's wires break the antenna rule, see $build_dir/${eco_name}_antenna.rpt"
 }
 
 # Refill and write the patched database
