@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area with scan %.0f um2, SRAM area %.0f um2" $cell_area $memory_area]
 
-# Size the core from the SRAM column and the PHY corridor
+# Check the fixed outline against the SRAM column and the PHY corridor
 set memories [instances_of RM_IHPSG13_2P_256x32*]
 if {[llength $memories] != 2} {
     error "expected two buffer SRAMs, found [llength $memories]"
@@ -47,12 +47,13 @@ set memory_master [[lindex $memories 0] getMaster]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
 
-set core_area [expr {($cell_area + $memory_area) / $target_utilization}]
-set core_width [expr {ceil(($memory_width + $phy_corridor) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {$core_width < $memory_width + $phy_corridor} {
+    error [format "core width %.2f um leaves no PHY corridor of %.1f um beside the SRAMs" $core_width $phy_corridor]
+}
+puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height \
+    $core_width $core_height [expr {100.0 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -4,6 +4,9 @@ set memory_masters    {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition_masters {}
 
 # Outline
+# The die is release 1.1's, so the pins and the outline stay as they were.
+set die_width          852.48
+set die_height         1081.08
 set target_utilization 0.52
 set core_margin_x      4.8
 set core_margin_y      3.78
@@ -18,6 +21,27 @@ set supply_pin_layer TopMetal1
 
 # Placement
 set place_density 0.60
+
+# Spare cells
+# Every cluster holds these spares, each input tied low through a tie cell of
+# its own cluster. The mix and spacing are derived in the specification.
+set spare_kinds {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_a22oi_1   1
+    sg13g2_mux2_1    1
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach      200.0
+set spare_plan_reach 170.0
+set spare_prefix     lane_spare
+set spare_cluster_registers 320
+set spare_clusters_least    10
 
 # Scan chains as {scan_in index, clock port}
 set scan_chains {

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     set own_area [expr {$own_area + $area}]
 }
 
-# Size the die from the lane row and the area that the top needs beside the lanes
+# Check the fixed outline against the lane row and the SRAM rows
 set lanes [instances_of frx_lane]
 set bank0 {}
 set bank1 {}
@@ -52,15 +52,19 @@ set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 
 set lane_west [expr {$core_margin_x + $lane_channel}]
-set die_width [expr {$lane_west + 4 * $lane_width + 3 * $lane_channel + $lane_edge}]
+set lane_row_width [expr {$lane_west + 4 * $lane_width + 3 * $lane_channel + $lane_edge}]
+if {abs($lane_row_width - $die_width) > 0.001} {
+    error [format "the lane row needs a die %.2f um wide, the outline is %.2f um" $lane_row_width $die_width]
+}
 set rows_height [expr {2 * $buffer_height + $buffer_row_channel}]
-set area_height [expr {(4 * $lane_width * $lane_height + $own_area / $target_utilization) / ($die_width - 2 * $core_margin_x) + 2 * $core_margin_y}]
 set least_height [expr {$lane_edge + $lane_height + $min_band_height + $rows_height + $row2_clearance + $core_margin_y}]
-set die_height [expr {max($area_height, $least_height)}]
-set row_height 3.78
-set die_height [expr {ceil(($die_height - 2 * $core_margin_y) / $row_height) * $row_height + 2 * $core_margin_y}]
-puts [format "Own area %.0f um2, outline %.2f x %.2f um (%.2f:1), band %.1f um" $own_area $die_width $die_height \
-    [expr {$die_width / $die_height}] [expr {$die_height - $least_height + $min_band_height}]]
+if {$die_height < $least_height} {
+    error [format "the outline is %.2f um high, the lanes and SRAM rows need %.2f um" $die_height $least_height]
+}
+set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+puts [format "Own area %.0f um2, outline %.2f x %.2f um (%.2f:1), band %.1f um, starting utilization %.1f%%" $own_area \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_height - $least_height + $min_band_height}] \
+    [expr {100.0 * $own_area / ($core_area - 4 * $lane_width * $lane_height)}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]

@@ -4,6 +4,10 @@ set memory_masters    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_b
 set partition_masters {frx_lane}
 
 # Outline
+# The die is release 1.1's, so the pins and the outline stay as they were.
+# The lane row sets its width, and the area of release 1.1's netlist its height.
+set die_width          3533.16
+set die_height         1958.04
 set target_utilization 0.50
 set lane_edge          37.8
 set lane_channel       20.16
@@ -38,6 +42,27 @@ set memory_reach         16.0
 
 # Placement
 set place_density 0.60
+
+# Spare cells
+# Every cluster holds these spares, each input tied low through a tie cell of
+# its own cluster. The mix and spacing are derived in the specification.
+set spare_kinds {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_a22oi_1   1
+    sg13g2_mux2_1    1
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach      200.0
+set spare_plan_reach 170.0
+set spare_prefix     top_spare
+set spare_cluster_registers 256
+set spare_clusters_least    35
 
 # Scan chains as {scan_in index, clock port}, several on one clock share its flops
 set scan_chains {
