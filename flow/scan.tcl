@@ -139,6 +139,10 @@ proc scan_flops_of {clock} {
         if {$scan_data eq "NULL"} {
             continue
         }
+        # Leave the spare flops out of every chain
+        if {[info exists ::spare_prefix] && [string match "${::spare_prefix}_c*" [$inst getName]]} {
+            continue
+        }
         if {[clock_root [$inst findITerm CLK]] eq $clock} {
             lappend flops $inst
         }

@@ -22,6 +22,10 @@ clock_tree_synthesis \
     -apply_ndr none
 report_cts
 
+# Protect the spare flops, now that the tree is built
+source $flow_dir/spares.tcl
+protect_spare_flops
+
 # Time against the built tree
 # Port budgets count from the mean clock arrival, so the SDC is read again.
 set ::clock_tree_built 1

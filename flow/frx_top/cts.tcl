@@ -212,6 +212,10 @@ clock_tree_synthesis \
     -apply_ndr none
 report_cts
 
+# Protect the spare flops, now that the tree is built
+source $flow_dir/spares.tcl
+protect_spare_flops
+
 # Keep the trunk on Metal5 and TopMetal1
 set_net_routing -layers Metal5-TopMetal1 [get_nets [lmap net $trunk_nets {$net getName}]]
 

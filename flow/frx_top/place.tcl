@@ -11,4 +11,11 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_design_area
 
+# Legalize, then set the spare clusters into free sites
+detailed_placement
+source $flow_dir/spares.tcl
+place_spare_clusters
+check_placement
+report_design_area
+
 save_stage 4_place

@@ -48,8 +48,8 @@ set place_density 0.60
 # its own cluster. The mix and spacing are derived in the specification.
 set spare_kinds {
     sg13g2_sdfrbpq_1 1
-    sg13g2_nand2_1   2
-    sg13g2_nor2_1    2
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
     sg13g2_inv_1     1
     sg13g2_a21oi_1   1
     sg13g2_o21ai_1   1
@@ -59,7 +59,7 @@ set spare_kinds {
 set spare_tie_master sg13g2_tielo
 set spare_tie_fanout 8
 set spare_reach      200.0
-set spare_plan_reach 170.0
+set spare_plan_reach 190.0
 set spare_prefix     top_spare
 set spare_cluster_registers 256
 set spare_clusters_least    35
