@@ -143,13 +143,35 @@ proc start_utilization {def_file partitions} {
 set target $rules($design,utilization)
 set placed [utilization $block $partitions]
 set start $placed
+set start_from "placed layout"
 if {[info exists ::env(CHECK_START_DEF)]} {
     set start [start_utilization $::env(CHECK_START_DEF) $partitions]
+    set start_from "scan-replaced floorplan"
 }
+set layout_width [um [expr {[$die xMax] - [$die xMin]}]]
+set layout_height [um [expr {[$die yMax] - [$die yMin]}]]
 report [expr {abs($start - $target) <= $rules(utilization_tolerance)}] utilization \
-    [format "starting %.1f%% against %.0f%%, placed %.1f%%" [expr {100 * $start}] [expr {100 * $target}] [expr {100 * $placed}]]
-report [expr {abs($target_utilization - $target) < 1e-6}] settings_utilization \
-    "flow sizes the outline for [expr {100 * $target_utilization}]%"
+    [format "starting %.1f%% (%s) on the %.2f x %.2f um die, target %.0f%% within %.1f points, placed %.1f%%" \
+        [expr {100 * $start}] $start_from $layout_width $layout_height [expr {100 * $target}] \
+        [expr {100 * $rules(utilization_tolerance)}] [expr {100 * $placed}]]
+
+# Fixed die and target in the settings
+# The floorplan takes the die from the settings and no longer sizes it for
+# target_utilization, which is only held to the target here.
+if {![info exists die_width] || ![info exists die_height]} {
+    report 0 settings_utilization "settings fix no die (die_width, die_height)"
+} else {
+    set same_die [expr {abs($die_width - $layout_width) < 0.001 && abs($die_height - $layout_height) < 0.001}]
+    set same_target 1
+    set target_text "no target"
+    if {[info exists target_utilization]} {
+        set same_target [expr {abs($target_utilization - $target) < 1e-6}]
+        set target_text [format "a target of %.1f%%" [expr {100 * $target_utilization}]]
+    }
+    report [expr {$same_die && $same_target}] settings_utilization \
+        [format "settings fix the die at %.2f x %.2f um and give %s, layout die %.2f x %.2f um, target %.0f%%" \
+            $die_width $die_height $target_text $layout_width $layout_height [expr {100 * $target}]]
+}
 
 # Keep-outs around every block
 report [expr {$macro_halo >= $rules(min_macro_halo)}] settings_halo "flow halo $macro_halo um, least $rules(min_macro_halo) um"

@@ -4,6 +4,8 @@ set memory_masters    {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition_masters {}
 
 # Outline
+set die_width          852.48
+set die_height         1084.86
 set target_utilization 0.52
 set core_margin_x      4.8
 set core_margin_y      3.78
