@@ -16,6 +16,7 @@ set rules(max_lane_channel) 30.0
 set rules(wide_metal) 5.0
 set rules(wide_spacing) 5.0
 set rules(parallel_run) 50.0
+set rules(spare_share) 0.02
 set rules(frx_lane,scan_chains) {{0 rxclk} {1 core_clk}}
 set rules(frx_top,scan_chains)  {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 reg_clk}}
 set rules(frx_lane,pin_sides) {
@@ -28,6 +29,8 @@ set rules(frx_top,pin_sides) {
     {scan_* left} {test_mode left} {reg_* left} {rst_reg_n left}
     {egress_* top} {core_clk top} {rst_core_n top}
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 proc report {ok item text} {
     if {$ok} {
@@ -500,14 +503,178 @@ foreach entry $rules($design,scan_chains) {
     report [expr {$resets == 0}] chain${index}_reset_sync "$resets reset synchronizer flops"
 }
 
-# Every scan flop sits in a chain
-set loose 0
-foreach inst $cells {
-    if {[$inst findITerm SCD] ne "NULL" && [lsearch -exact $chained $inst] < 0} {
-        incr loose
+# Spare clusters
+set spare_names {spare_kinds spare_tie_master spare_tie_fanout spare_reach spare_prefix spare_clusters_least}
+set spare_missing {}
+foreach name $spare_names {
+    if {![info exists $name]} {
+        lappend spare_missing $name
     }
 }
-report [expr {$loose == 0}] scan_coverage "$loose scan flops outside the chains"
+set clusters [dict create]
+set strays {}
+set spare_flops_unused {}
+if {[llength $spare_missing] > 0} {
+    report 0 spare_settings "settings lack [join $spare_missing {, }]"
+} else {
+    lassign [spare_clusters $block $spare_prefix] clusters strays
+    dict for {number insts} $clusters {
+        foreach inst $insts {
+            if {[$inst findITerm SCD] ne "NULL" && ![spare_used $inst]} {
+                lappend spare_flops_unused $inst
+            }
+        }
+    }
+}
+
+# Every scan flop sits in a chain, unused spare flops aside
+set loose 0
+set first_loose ""
+set aside 0
+foreach inst $cells {
+    if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $chained $inst] >= 0} {
+        continue
+    }
+    if {[lsearch -exact $spare_flops_unused $inst] >= 0} {
+        incr aside
+        continue
+    }
+    incr loose
+    if {$first_loose eq ""} {
+        set first_loose [$inst getName]
+    }
+}
+if {$first_loose ne ""} {
+    set first_loose " (first $first_loose)"
+}
+report [expr {$loose == 0}] scan_coverage "$loose scan flops outside the chains$first_loose, $aside unused spare flops set aside"
+
+# Spare plan
+if {[llength $spare_missing] == 0} {
+    lassign [ties_needed $spare_kinds $spare_tie_fanout] spare_inputs ties
+    set complete {}
+    set incomplete {}
+    dict for {number insts} $clusters {
+        set faults [cluster_faults $insts $spare_kinds $spare_tie_master $ties]
+        if {[llength $faults] == 0} {
+            lappend complete $number
+        } else {
+            lappend incomplete "$number holds [join $faults {, }]"
+        }
+    }
+    set cluster_count [dict size $clusters]
+    puts "Spares under ${spare_prefix}_: $cluster_count clusters, a cluster's $spare_inputs inputs on at least $ties $spare_tie_master cells"
+    set stray_text ""
+    if {[llength $strays] > 0} {
+        set stray_text ", [llength $strays] spares named outside a cluster: [join [lrange $strays 0 2] {, }]"
+    }
+    report [expr {$cluster_count > 0 && [llength $incomplete] == 0 && [llength $strays] == 0}] spare_complete \
+        "[llength $complete] of $cluster_count clusters complete[join [concat {{}} [lrange $incomplete 0 2]] {; }]$stray_text"
+
+    # Inputs of unused spares on their own cluster's tie nets
+    set inputs_checked 0
+    set unused 0
+    set used {}
+    set off_tie {}
+    dict for {number insts} $clusters {
+        foreach inst $insts {
+            set master [$inst getMaster]
+            if {[$master getName] eq $spare_tie_master} {
+                continue
+            }
+            if {[spare_used $inst]} {
+                lappend used [$inst getName]
+                continue
+            }
+            incr unused
+            foreach pin [input_pins $master] {
+                incr inputs_checked
+                set driver [net_driver [[$inst findITerm $pin] getNet]]
+                if {$driver eq "" || [[$driver getMaster] getName] ne $spare_tie_master || [cluster_of $driver $spare_prefix] ne $number} {
+                    lappend off_tie "[$inst getName]/$pin"
+                }
+            }
+        }
+    }
+    report [expr {$inputs_checked > 0 && [llength $off_tie] == 0}] spare_ties \
+        "$inputs_checked inputs of $unused unused spares, [llength $off_tie] off their cluster's tie nets[join [concat {{}} [lrange $off_tie 0 4]] {, }]"
+    puts "Spares in use: [llength $used][join [concat {{}} [lrange $used 0 9]] {, }]"
+
+    # Tie fanout
+    set tie_count 0
+    set over 0
+    set worst_fanout 0
+    set worst_tie ""
+    dict for {number insts} $clusters {
+        foreach inst $insts {
+            if {[[$inst getMaster] getName] ne $spare_tie_master} {
+                continue
+            }
+            incr tie_count
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set fanout [net_loads [$iterm getNet] $inst]
+                if {$fanout > $spare_tie_fanout} {
+                    incr over
+                }
+                if {$fanout > $worst_fanout || $worst_tie eq ""} {
+                    set worst_fanout $fanout
+                    set worst_tie [$inst getName]
+                }
+            }
+        }
+    }
+    if {$worst_tie ne ""} {
+        set worst_tie " on $worst_tie"
+    }
+    report [expr {$tie_count > 0 && $over == 0}] spare_tie_fanout \
+        "$tie_count tie cells, $over above $spare_tie_fanout loads, most $worst_fanout$worst_tie"
+
+    report [expr {[llength $complete] >= $spare_clusters_least}] spare_clusters \
+        "[llength $complete] complete clusters, least $spare_clusters_least"
+
+    # Reach from every register to the farthest cell of a complete cluster
+    set registers [level_registers $block $spare_prefix]
+    set spans {}
+    foreach number $complete {
+        lappend spans [cluster_span [dict get $clusters $number]]
+    }
+    if {[llength $spans] == 0} {
+        report 0 spare_reach "[llength $registers] registers and no complete cluster"
+    } else {
+        lassign [worst_reach $registers $spans] reach farthest
+        report [expr {$reach <= $spare_reach}] spare_reach \
+            [format "%d registers, the farthest %.1f um from a whole cluster (%s), limit %.0f um" \
+                [llength $registers] $reach $farthest $spare_reach]
+    }
+
+    # Share of the standard cells, fill, tap and decap cells aside
+    set standard 0
+    set standard_area 0.0
+    set spare_count 0
+    set spare_area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {fill|decap|tap} [$master getName]]} {
+            continue
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        incr standard
+        set standard_area [expr {$standard_area + $area}]
+        if {[string match ${spare_prefix}_* [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+    set count_share [expr {$standard > 0 ? double($spare_count) / $standard : 0.0}]
+    set area_share [expr {$standard_area > 0 ? $spare_area / $standard_area : 0.0}]
+    report [expr {$spare_count > 0 && $count_share < $rules(spare_share) && $area_share < $rules(spare_share)}] spare_share \
+        [format "%d spares of %d standard cells (%.2f%%), %.0f of %.0f um2 (%.2f%%), limit %.0f%%" \
+            $spare_count $standard [expr {100 * $count_share}] $spare_area $standard_area \
+            [expr {100 * $area_share}] [expr {100 * $rules(spare_share)}]]
+}
 
 if {$failures > 0} {
     puts "Floorplan check of $design: $failures failed"

@@ -1,0 +1,176 @@
+# Spare cell clusters
+
+# Flops and latches, scan flops among them, by master name
+proc is_register {master} {
+    return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+}
+
+# Group the level's spares by cluster, from names such as lane_spare_c03_nand2_1,
+# and return the clusters with the names that fit no cluster
+proc spare_clusters {block prefix} {
+    set clusters [dict create]
+    set strays {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ${prefix}_* $name]} {
+            continue
+        }
+        if {[regexp "^${prefix}_c(\[0-9\]+)_\[a-z0-9\]+_\[0-9\]+\$" $name -> number]} {
+            dict lappend clusters c$number $inst
+        } else {
+            lappend strays $name
+        }
+    }
+    return [list $clusters $strays]
+}
+
+proc cluster_of {inst prefix} {
+    if {[regexp "^${prefix}_c(\[0-9\]+)_" [$inst getName] -> number]} {
+        return c$number
+    }
+    return ""
+}
+
+proc input_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+# Tie cells that a cluster needs for the inputs of its mix
+proc ties_needed {kinds fanout} {
+    set inputs 0
+    foreach {master_name count} $kinds {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spare master $master_name is in no LEF"
+        }
+        incr inputs [expr {$count * [llength [input_pins $master]]}]
+    }
+    return [list $inputs [expr {($inputs + $fanout - 1) / $fanout}]]
+}
+
+# A spare is taken into use once its output reaches a load
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# What a cluster lacks or holds beyond the plan, empty for a complete cluster
+proc cluster_faults {insts kinds tie_master ties} {
+    set held [dict create]
+    foreach inst $insts {
+        dict incr held [[$inst getMaster] getName]
+    }
+    set faults {}
+    foreach {master_name count} $kinds {
+        set found [expr {[dict exists $held $master_name] ? [dict get $held $master_name] : 0}]
+        if {$found != $count} {
+            lappend faults "$found $master_name"
+        }
+        dict unset held $master_name
+    }
+    set found [expr {[dict exists $held $tie_master] ? [dict get $held $tie_master] : 0}]
+    if {$found < $ties} {
+        lappend faults "$found $tie_master"
+    }
+    dict unset held $tie_master
+    dict for {master_name count} $held {
+        lappend faults "$count $master_name"
+    }
+    return $faults
+}
+
+# Span of a cluster's cell centres along both diagonals, from which the
+# farthest cell in Manhattan distance follows in four comparisons
+proc cluster_span {insts} {
+    set sums {}
+    set differences {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    set sums [lsort -real $sums]
+    set differences [lsort -real $differences]
+    return [list [lindex $sums 0] [lindex $sums end] [lindex $differences 0] [lindex $differences end]]
+}
+
+# Farthest register from the clusters, each register taken to the cluster
+# whose farthest cell is nearest; registers are {name x y}
+proc worst_reach {registers spans} {
+    set worst -1.0
+    set worst_name ""
+    foreach register $registers {
+        lassign $register name x y
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        set nearest 1e12
+        foreach span $spans {
+            lassign $span sum_min sum_max difference_min difference_max
+            set far [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
+            if {$far < $nearest} {
+                set nearest $far
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+    }
+    return [list $worst $worst_name]
+}
+
+# Registers of the level that are not spares, as {name x y}
+proc level_registers {block prefix} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![is_register $master] || [string match ${prefix}_* [$inst getName]]} {
+            continue
+        }
+        lappend registers [concat [list [$inst getName]] [centre $inst]]
+    }
+    return $registers
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc net_loads {net driver} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $driver} {
+            incr loads
+        }
+    }
+    return $loads
+}
