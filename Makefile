@@ -189,6 +189,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: synth
 	$(MAKE) $(LAYOUT_TARGET)
+	$(MAKE) check-floorplan-lane check-floorplan-top
 	@echo "signoff: frx_lane"
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: frx_top"
