@@ -559,7 +559,7 @@ if {[llength $spare_missing] == 0} {
         if {[llength $faults] == 0} {
             lappend complete $number
         } else {
-            lappend incomplete "$number holds [join $faults {, }]"
+            lappend incomplete "$number has [join $faults {, }]"
         }
     }
     set cluster_count [dict size $clusters]
@@ -640,6 +640,14 @@ if {[llength $spare_missing] == 0} {
     set spans {}
     foreach number $complete {
         lappend spans [cluster_span [dict get $clusters $number]]
+    }
+    if {[llength $incomplete] > 0} {
+        set every {}
+        dict for {number insts} $clusters {
+            lappend every [cluster_span $insts]
+        }
+        lassign [worst_reach $registers $every] reach farthest
+        puts [format "Reach with incomplete clusters counted too: %.1f um (%s)" $reach $farthest]
     }
     if {[llength $spans] == 0} {
         report 0 spare_reach "[llength $registers] registers and no complete cluster"

@@ -85,17 +85,17 @@ proc cluster_faults {insts kinds tie_master ties} {
     foreach {master_name count} $kinds {
         set found [expr {[dict exists $held $master_name] ? [dict get $held $master_name] : 0}]
         if {$found != $count} {
-            lappend faults "$found $master_name"
+            lappend faults "$found of $count $master_name"
         }
         dict unset held $master_name
     }
     set found [expr {[dict exists $held $tie_master] ? [dict get $held $tie_master] : 0}]
     if {$found < $ties} {
-        lappend faults "$found $tie_master"
+        lappend faults "$found of $ties $tie_master"
     }
     dict unset held $tie_master
     dict for {master_name count} $held {
-        lappend faults "$count $master_name"
+        lappend faults "$count $master_name beyond the plan"
     }
     return $faults
 }
