@@ -181,6 +181,8 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+	@echo "ci: floorplan check on the lane without a spare cluster"
+	$(MAKE) check-floorplan-spares-bad
 
 # Sign-off of both levels, lane first, then the own checks
 # SIGNOFF_FLAGS takes --record for a run of record.

@@ -27,7 +27,7 @@ define run_stage
 	@bash -o pipefail -c '$(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)'
 endef
 
-.PHONY: lane-place top-place pictures check-floorplan check-floorplan-bad FORCE
+.PHONY: lane-place top-place pictures check-floorplan check-floorplan-bad check-floorplan-spares-bad FORCE
 
 FORCE:
 
@@ -158,3 +158,26 @@ check-floorplan-bad:
 	@for fault in $$(cat tests/cases/floorplan_bad_lane.expect); do \
 	    grep -q "^FAIL $$fault" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "FAIL: fault $$fault not reported"; exit 1; }; done
 	@echo "PASS: the bad floorplan failed for each planted fault"
+
+# The placed lane less the spare cluster whose loss leaves a register farthest
+# out must fail the spare items of the expect file, which pass on the lane itself.
+SPARES_BAD := $(FLOW_BUILD)/spares_bad
+LANE_CHECK_ENV := CHECK_DESIGN=frx_lane CHECK_START_DEF=$(LANE_BUILD)/2_scan.def CHECK_SETTINGS=flow/frx_lane/settings.tcl
+
+check-floorplan-spares-bad: $(LANE_BUILD)/5_stitch.odb
+	@mkdir -p $(SPARES_BAD)
+	@echo "check-floorplan-spares-bad: dropping one spare cluster from $(LANE_BUILD)/5_stitch.def"
+	@CHECK_DEF=$(LANE_BUILD)/5_stitch.def CHECK_SETTINGS=flow/frx_lane/settings.tcl CUT_DEF=$(SPARES_BAD)/5_stitch.def \
+	    $(OPENROAD) -exit -no_splash scripts/drop_spare_cluster.tcl > $(SPARES_BAD)/drop.log 2>&1 \
+	    || { grep -v '^\[INFO' $(SPARES_BAD)/drop.log; echo "FAIL: no layout to check"; exit 1; }
+	@grep -v '^\[INFO' $(SPARES_BAD)/drop.log
+	@$(LANE_CHECK_ENV) CHECK_DEF=$(LANE_BUILD)/5_stitch.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/placed.log 2>&1 || true
+	@if $(LANE_CHECK_ENV) CHECK_DEF=$(SPARES_BAD)/5_stitch.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/check.log 2>&1; then \
+	    grep -v '^\[INFO' $(SPARES_BAD)/check.log; echo "FAIL: the lane without a spare cluster passed the check"; exit 1; fi
+	@grep -v '^\[INFO' $(SPARES_BAD)/check.log
+	@for item in $$(cat tests/cases/floorplan_spares_bad_lane.expect); do \
+	    grep -q "^FAIL $$item:" $(SPARES_BAD)/check.log || { echo "FAIL: $$item not reported"; exit 1; }; \
+	    grep -q "^PASS $$item:" $(SPARES_BAD)/placed.log || { echo "FAIL: $$item does not pass on the placed lane"; exit 1; }; done
+	@for item in $$(sed -n 's/^FAIL \(spare_[a-z_]*\):.*/\1/p' $(SPARES_BAD)/check.log); do \
+	    grep -qx "$$item" tests/cases/floorplan_spares_bad_lane.expect || { echo "FAIL: $$item failed unexpectedly"; exit 1; }; done
+	@echo "PASS: the lane without a spare cluster failed for the expected items"
