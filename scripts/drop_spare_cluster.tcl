@@ -24,6 +24,11 @@ read_def $def_file
 source $settings
 set block [ord::get_db_block]
 progress "read $def_file"
+foreach name {spare_kinds spare_tie_master spare_tie_fanout spare_prefix} {
+    if {![info exists $name]} {
+        cannot_run "$settings has no $name"
+    }
+}
 
 # Complete clusters and the registers they serve
 lassign [spare_clusters $block $spare_prefix] clusters strays

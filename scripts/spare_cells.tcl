@@ -1,6 +1,8 @@
 # Spare cell clusters
 
 # Flops and latches, scan flops among them, by master name
+# Clock gate cells hold a latch too, but they are left out because they
+# gate a clock and hold no state of the design.
 proc is_register {master} {
     return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]
 }
