@@ -635,7 +635,7 @@ if {[llength $spare_missing] == 0} {
     report [expr {[llength $complete] >= $spare_clusters_least}] spare_clusters \
         "[llength $complete] complete clusters, least $spare_clusters_least"
 
-    # Reach from every register to the farthest cell of a complete cluster
+    # Reach from every register to the middle of a complete cluster
     set registers [level_registers $block $spare_prefix]
     set spans {}
     foreach number $complete {
@@ -654,7 +654,7 @@ if {[llength $spare_missing] == 0} {
     } else {
         lassign [worst_reach $registers $spans] reach farthest
         report [expr {$reach <= $spare_reach}] spare_reach \
-            [format "%d registers, the farthest %.1f um from a whole cluster (%s), limit %.0f um" \
+            [format "%d registers, the farthest %.1f um from a complete cluster (%s), limit %.0f um" \
                 [llength $registers] $reach $farthest $spare_reach]
     }
 

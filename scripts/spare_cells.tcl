@@ -102,23 +102,18 @@ proc cluster_faults {insts kinds tie_master ties} {
     return $faults
 }
 
-# Span of a cluster's cell centres along both diagonals, from which the
-# farthest cell in Manhattan distance follows in four comparisons
+# A cluster lies at the middle of its cells' bounding box, given here along
+# both diagonals, where a Manhattan distance is the larger of two differences
 proc cluster_span {insts} {
-    set sums {}
-    set differences {}
-    foreach inst $insts {
-        lassign [centre $inst] x y
-        lappend sums [expr {$x + $y}]
-        lappend differences [expr {$x - $y}]
-    }
-    set sums [lsort -real $sums]
-    set differences [lsort -real $differences]
-    return [list [lindex $sums 0] [lindex $sums end] [lindex $differences 0] [lindex $differences end]]
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes [lmap inst $insts {$inst getBBox}]
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0 / $scale}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0 / $scale}]
+    return [list [expr {$x + $y}] [expr {$x + $y}] [expr {$x - $y}] [expr {$x - $y}]]
 }
 
-# Farthest register from the clusters, each register taken to the cluster
-# whose farthest cell is nearest; registers are {name x y}
+# Farthest register from the clusters, each register taken to its nearest
+# cluster; registers are {name x y}
 proc worst_reach {registers spans} {
     set worst -1.0
     set worst_name ""
