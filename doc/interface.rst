@@ -182,9 +182,9 @@ counter clear completes without effect.
      - RO
      - 0
      - bits 3:0 lane up; bits 7:4 lane in lockstep; bit 8 configuration
-       applied in ``core_clk``; bit 9 ``DROP_SEEN``, a cell dropped or
-       declared lost (top counters 3 to 7) since the later of the last core
-       reset and the last counter clear (ECO 1, release 1.1)
+       applied in ``core_clk``; bit 9 ``DROP_SEEN`` (added in release 1.1),
+       a cell dropped or declared lost (top counters 3 to 7) since the later
+       of the last core reset and the last counter clear; other bits read 0
    * - 0x10 + 8N + i
      - ``LANE_COUNTER``
      - RO
@@ -271,12 +271,11 @@ Requests that meet
      - the clear wins; the counter reads 0 after it
    * - a counter read while the counter counts
      - the value before or after the event; the order is free
-   * - an event of top counters 3 to 7 in the cycle of a clear (ECO 1,
-       release 1.1)
+   * - an event of top counters 3 to 7 in the cycle of a clear
      - the clear wins; ``STATUS`` bit 9 reads 0 after it
-   * - a ``STATUS`` read while such an event sets bit 9 (ECO 1, release 1.1)
+   * - a ``STATUS`` read while such an event sets bit 9
      - bit 9 reads 0 or 1; the order is free
-   * - a ``STATUS`` read while the core side is in reset (ECO 1, release 1.1)
+   * - a ``STATUS`` read while the core side is in reset
      - it returns 0, bit 9 included
    * - a register write while a configuration transfer is in flight
      - the transfer in flight completes, and a second one carries the new

@@ -562,7 +562,7 @@ register reset clears. For three ``reg_clk`` cycles after a register reset
 it therefore starts no counter or status access, so that a running core is
 never taken for one in reset.
 
-From release 1.1 (ECO 1), ``STATUS`` bit 9, ``DROP_SEEN``, tells you that the
+``STATUS`` bit 9, ``DROP_SEEN`` (added in release 1.1), tells you that the
 top has counted a drop or a loss, an event of top counters 3 to 7, since the
 later of the last core reset and the last ``COUNTER_CLEAR``. It is kept in
 ``core_clk`` with the top counters, set by the same events and cleared by
@@ -593,8 +593,8 @@ given.
      - 4 ``rxclkN`` cycles (32 ns)
    * - ``rst_core_n``
      - the core side of all lanes and the top: merge, tracker (every source
-       unsynchronized), reorder control, egress, counters and, from release
-       1.1 (ECO 1), the ``STATUS`` drop flag
+       unsynchronized), reorder control, egress, counters and the
+       ``STATUS`` drop flag
      - each lane flushes; the register side completes a pending counter read
        with zero and sends the configuration again
      - 4 ``reg_clk`` cycles (100 ns), so the register side sees it
