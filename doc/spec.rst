@@ -612,6 +612,276 @@ chains.
 
 Each chain holds one clock domain of one level: in each lane one ``rxclk`` and
 one ``core_clk`` chain, at the top four ``core_clk`` chains and one
-``reg_clk`` chain. No chain ends on a synchronizer's first stage.
+``reg_clk`` chain. No chain ends on a synchronizer's first stage. Spare
+flops join a chain only when a change puts them to use (Spare cells).
 
 .. include:: floorplan.rst
+
+Spare cells
+-----------
+
+From release 2.0 both levels hold spare cells, so that a later functional fix
+can be made in metal alone. The spares stand in small clusters spread over
+each level, and every register has a cluster near it. An unused spare is tied
+off and protected from the flow. A fix moves the inputs of the spares it needs
+from their ties to functional nets and connects their outputs, and the base
+layers stay as they are.
+
+Fixes to allow
+~~~~~~~~~~~~~~
+
+The spares are sized for the fixes below. ECO 1, ten gates and one flop,
+is the model of a larger fix (ECOs on the released layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - spares it takes
+   * - a patch of ECO 1's size: one a21oi, three a22oi, two nand2, one
+       nand3, one nor2, one nor4, one o21ai and one flop
+     - 15 gates and one flop of two clusters (below)
+   * - a changed condition of one or two gates
+     - one or two of the AOI, OAI, nand2 and nor2 gates
+   * - an inverted polarity
+     - the inverter, or a nand2 or nor2 with both inputs joined
+   * - one more pipeline flop
+     - the spare flop
+
+The plan holds room for three fixes of ECO 1's size anywhere in the top's
+``core_clk`` logic. In each lane it holds room for one in the ``rxclk``
+logic and one in the ``core_clk`` logic.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same ten spares and four ``sg13g2_tielo`` cells. The
+flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that the design uses.
+
+.. list-table:: Cells of a cluster (areas from the kit's LEF)
+   :header-rows: 1
+
+   * - master
+     - cells
+     - inputs each
+     - area each (um2)
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 5
+     - 63.50
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 2
+     - 7.26
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 2
+     - 7.26
+   * - ``sg13g2_inv_1``
+     - 1
+     - 1
+     - 5.44
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+     - 9.07
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - 9.07
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+     - 10.89
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - 18.14
+   * - ``sg13g2_tielo``
+     - 4
+     - 
+     - 7.26
+   * - cluster
+     - 14 (9 gates, 1 flop, 4 ties)
+     - 27
+     - 174.18 in all
+
+Each spare input is tied low through a tie cell of its own cluster. A tie
+cell drives at most 8 inputs, the library's fanout limit, so the four tie
+cells take 7, 7, 7 and 6 of the 27 inputs.
+
+A patch of ECO 1's size fits two clusters. Mapped onto the cluster's mix,
+ECO 1's ten gates become 15:
+
+.. list-table:: ECO 1's gates on the spares
+   :header-rows: 1
+
+   * - ECO 1 gate
+     - spares
+   * - a21oi, two a22oi, two nand2, nor2, o21ai
+     - the same gates, one to one
+   * - third a22oi, NOT(ab + cd)
+     - a21oi(a, b, AND(c, d)), with AND(c, d) an inverter after a nand2
+   * - nand3 of a, b and c
+     - a nand2 of c and AND(a, b), with AND(a, b) a mux2 selected by a that
+       takes data 0 from the cluster's tie and data 1 from b
+   * - nor4 of a, b, c and d
+     - two nor2, whose outputs meet in a mux2 used as an AND gate in the
+       same way
+
+.. list-table:: Spares that ECO 1 takes, against two clusters
+   :header-rows: 1
+
+   * - kind
+     - ECO 1 on the spares
+     - two clusters
+   * - a21oi
+     - 2
+     - 2
+   * - a22oi
+     - 2
+     - 2
+   * - nand2
+     - 4
+     - 4
+   * - inv
+     - 1
+     - 2
+   * - nor2
+     - 3
+     - 4
+   * - o21ai
+     - 1
+     - 2
+   * - mux2
+     - 2
+     - 2
+   * - all gates
+     - 15
+     - 18
+   * - flop
+     - 1
+     - 2
+
+A changed condition takes one or two of the AOI, OAI, nand2 and nor2 gates,
+an inverted polarity the inverter (or a nand2 or nor2 with both inputs
+joined), and a pipeline flop the spare flop. Three fixes of ECO 1's size in
+the top therefore take six clusters, and a lane's two fixes take four.
+
+Placement
+~~~~~~~~~
+
+Every register of a level must lie within 200 um (Manhattan) of a cluster,
+so a cluster covers a diamond of 2 x 200\ :sup:`2` = 80,000 um2 of
+standard-cell area. The placement plans with a reach of 170 um (57,800 um2),
+which leaves room for the cluster's own width and for where free sites are
+found. A cluster also serves at most 256 registers in the top and 320 in a
+lane, so clusters lie closer together where registers are dense.
+
+The clusters are placed by query after global placement. The flow takes the
+densest registers that no cluster serves yet, sets a cluster where they are,
+and repeats until every register is served. Each cluster's cells then go
+into free sites near its centre as FIRM, outside the macro halos and outside
+the channels between lanes.
+
+.. list-table:: Least number of clusters (estimate)
+   :header-rows: 1
+
+   * - level
+     - standard-cell area
+     - clusters at least
+     - spare cells
+     - share of the synthesized cells (run 19)
+   * - ``frx_top``
+     - about 2.8 mm2
+     - 35
+     - 490
+     - 1.5% of 32,768
+   * - ``frx_lane``
+     - about 0.8 mm2
+     - 10
+     - 140
+     - 1.5% of 9,549
+
+Spares may take at most 2% of a level's cells. The final counts, areas and
+shares are given in the Lowick-FRX integration notes, from the release run of
+release 2.0.
+
+Names
+~~~~~
+
+Every spare and tie net is named by its cluster, so a later script finds each
+spare by name alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - example
+   * - spare or tie cell
+     - ``PREFIX_cNN_KIND_I``
+     - ``top_spare_c12_a22oi_0``
+   * - tie net
+     - ``PREFIX_cNN_tie_I``
+     - ``lane_spare_c04_tie_3``
+
+``PREFIX`` is ``top_spare`` in the top and ``lane_spare`` in the lane, ``NN``
+the cluster number, ``KIND`` the master without ``sg13g2_`` and the drive
+suffix (``sdfrbpq``, ``nand2``, ``tielo``), and ``I`` counts from 0 over
+the cells of that kind, or the tie nets, in the cluster.
+
+Unused spares
+~~~~~~~~~~~~~
+
+An unused spare has every input on a tie net of its cluster and its output
+open. The spare flop has ``D``, ``SCD``, ``SCE``, ``RESET_B`` and ``CLK`` tied
+low. It is held in reset with ``Q`` low, so it never toggles and shows no
+unknown in four-state simulation. It is off the clock tree, so it costs no
+clock power, and the tree is built and balanced without it.
+
+The spare gates and tie cells are marked ``dont_touch`` when they are placed,
+so repair and resizing leave them alone. The spare flops are marked only
+after the clock tree is built, because the clock tree builder stops at a
+``dont_touch`` flop.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change moves a spare's inputs from the tie nets to functional
+nets and connects its output. Every functional net that it takes must stay
+within the fanout limit of 8. A spare flop that is put to use is wired as
+below.
+
+.. list-table:: Pins of a spare flop
+   :header-rows: 1
+
+   * - pin
+     - unused
+     - used
+   * - ``D``
+     - tie net
+     - the functional net
+   * - ``CLK``
+     - tie net
+     - the nearest clock leaf net of its domain with room under the fanout
+       limit
+   * - ``RESET_B``
+     - tie net
+     - the local reset net of its domain
+   * - ``SCD``
+     - tie net
+     - ``Q`` of the flop ahead of it in the nearest chain of its clock
+   * - ``SCE``
+     - tie net
+     - the ``scan_en`` net
+   * - ``Q``
+     - open
+     - the functional loads and ``SCD`` of the next flop in that chain
+
+A used flop adds one sink to one clock leaf. ECO 1's flop took a leaf from 7
+to 8 sinks, and the top's ``core_clk`` skew was 0.351 ns with it (run 19).
+It also adds one flop to its chain, as ECO 1's flop took ``core_clk`` chain 1
+from 1,829 to 1,830 flops. The floorplan check's scan coverage sets unused
+spare flops apart by name and prints their count. Every other flop, a used
+spare included, must be in a chain.
