@@ -329,3 +329,71 @@ merge out (Lowick-FRX protocol models), so they were not run again.
      - The text names the lanes out of lockstep once the move is made,
        including one that leaves at slot 63, as the logic does.
      - by reading; no run aims at it
+
+Release 2.0
+-----------
+
+The plan of release 2.0 takes ECO 1 into the RTL, fixes both dies at release
+1.1's size and adds spare cells to both levels. It was reviewed before the
+work in the same way as the first plan, with concrete cases worked through
+the make targets, the flow and the checks that it changes. The review found
+the five faults below. Runs 20 and 21 are the first layouts with spares and
+the release run of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - ECO 1's targets after the RTL change
+     - The ECO 1 targets in ``make ci``, ``make early``, ``make
+       eco1-bench`` and the hand-off's defaults apply ECO 1's RTL patch to
+       a copy of ``rtl/`` that already holds it. ``patch`` stops, and with it CI and
+       the release run.
+     - serious
+     - The commit that changes ``rtl/`` takes ECO 1 out of every such
+       target (ECOs on the released layout).
+     - ``make ci`` on that commit
+   * - spare flop stopping the clock tree
+     - Spares go in after global placement, ahead of the tree. A spare flop
+       marked ``dont_touch`` stops the clock tree builder.
+     - serious
+     - Spare flops are marked ``dont_touch`` only after the tree is built
+       (Lowick-FRX specification, Spare cells).
+     - both levels' layouts through the tree and the setup and hold ECO
+       (run 20)
+   * - unused spare flops outside the chains
+     - The floorplan check fails any flop with a scan pin outside a chain,
+       so every unused spare flop fails scan coverage. CI places only the
+       lane, so the top's failure would first show in the release run.
+     - serious
+     - The check sets spare flops apart by name and prints their count, and
+       ``make signoff`` checks the top's spare plan (Lowick-FRX
+       specification, Spare cells).
+     - the floorplan check on both levels (run 20), and once on a placement
+       with one cluster removed
+   * - top outline moving with a smaller netlist
+     - The top's die height was derived from its synthesized area, and ECO
+       1's RTL synthesizes 507 cells smaller (run 18). That is enough to lose
+       a row and move the north edge and the west pins. The hand-off
+       compared the top with a base from the same build, so it would not see
+       the move.
+     - serious
+     - Both dies are fixed at release 1.1's size in the floorplan settings.
+       The hand-off compares the abstracts with release 1.1's pins and
+       outline from outside the release 2.0 build, in a committed pin table
+       of release 1.1 with its generator.
+     - ``make handoff`` (run 21), and once with pins moved
+   * - extra DRC run emptying the release records
+     - A run of the kit's extra DRC rules without an output folder of its
+       own empties the top's sign-off folder, and a lane sign-off in
+       parallel empties the lane report that the top's check reads (run
+       19).
+     - moderate
+     - The extra rules run after the release and the hand-off, with an
+       output folder of their own.
+     - the release record (run 21)
