@@ -23,6 +23,53 @@ differ from release 1.0's only in the names and digests of the top's
 database, the scan flop and instance counts, and the comparison of the
 typical and fast Liberty, which release 1.0 did not make.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 changes the base layers. Both levels were rebuilt from the RTL
+with spare cells, so every view of both levels is new and replaces release
+1.1's. The function is release 1.1's, because ``STATUS`` bit 9
+(``DROP_SEEN``) is now part of the RTL and behaves as the next section
+gives. The pins and outlines did not change. The hand-off compares both
+abstracts with release 1.1's pin table, so each level takes the same place
+in your floorplan as before.
+
+The spares are there for later metal-only changes (Lowick-FRX
+specification, Spare cells). The inventory files in the hand-off folder list
+them by cluster, kind, location and use.
+
+.. list-table:: Release 2.0 (run 21)
+   :header-rows: 1
+
+   * - figure
+     - ``frx_lane``
+     - ``frx_top``
+   * - cells
+     - 
+     - 
+   * - spare clusters
+     - 
+     - 
+   * - spare cells
+     - 
+     - 
+   * - spare area (um2)
+     - 
+     - 
+   * - spare share of the cells
+     - 
+     - 
+   * - starting utilization
+     - 
+     - 
+   * - power at the typical corner with the spares' leakage (estimate)
+     - 
+     - 
+
+The figures of this table come from run 21, the release run of release
+2.0. Elsewhere these notes still give release 1.0's and 1.1's figures,
+each with the run that made it.
+
 Changes in release 1.1
 ----------------------
 
