@@ -640,7 +640,7 @@ is the model of a larger fix (ECOs on the released layout).
      - spares it takes
    * - a patch of ECO 1's size: one a21oi, three a22oi, two nand2, one
        nand3, one nor2, one nor4, one o21ai and one flop
-     - 15 gates and one flop of two clusters (below)
+     - 13 gates and one flop of three clusters (below)
    * - a changed condition of one or two gates
      - one or two of the AOI, OAI, nand2 and nor2 gates
    * - an inverted polarity
@@ -655,8 +655,11 @@ logic and one in the ``core_clk`` logic.
 Cluster
 ~~~~~~~
 
-Every cluster holds the same ten spares and four ``sg13g2_tielo`` cells. The
-flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that the design uses.
+Every cluster holds one spare of each of eight kinds and three
+``sg13g2_tielo`` cells. The flop is ``sg13g2_sdfrbpq_1``, the scan flop with
+reset that the design uses. Each gate kind appears once, so that a cluster
+near any register holds every kind, and the count of clusters rather than
+their size gives the room for larger fixes.
 
 .. list-table:: Cells of a cluster (areas from the kit's LEF)
    :header-rows: 1
@@ -670,11 +673,11 @@ flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that the design uses.
      - 5
      - 63.50
    * - ``sg13g2_nand2_1``
-     - 2
+     - 1
      - 2
      - 7.26
    * - ``sg13g2_nor2_1``
-     - 2
+     - 1
      - 2
      - 7.26
    * - ``sg13g2_inv_1``
@@ -698,30 +701,28 @@ flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that the design uses.
      - 3
      - 18.14
    * - ``sg13g2_tielo``
-     - 4
+     - 3
      - 
      - 7.26
    * - cluster
-     - 14 (9 gates, 1 flop, 4 ties)
-     - 27
-     - 174.18 in all
+     - 11 (7 gates, 1 flop, 3 ties)
+     - 23
+     - 152.41 in all
 
 Each spare input is tied low through a tie cell of its own cluster. A tie
-cell drives at most 8 inputs, the library's fanout limit, so the four tie
-cells take 7, 7, 7 and 6 of the 27 inputs.
+cell drives at most 8 inputs, the library's fanout limit, so the three tie
+cells take 8, 8 and 7 of the 23 inputs.
 
-A patch of ECO 1's size fits two clusters. Mapped onto the cluster's mix,
-ECO 1's ten gates become 15:
+A patch of ECO 1's size fits three clusters. Mapped onto the spares, ECO 1's
+ten gates become 13:
 
 .. list-table:: ECO 1's gates on the spares
    :header-rows: 1
 
    * - ECO 1 gate
      - spares
-   * - a21oi, two a22oi, two nand2, nor2, o21ai
+   * - a21oi, three a22oi, two nand2, nor2, o21ai
      - the same gates, one to one
-   * - third a22oi, NOT(ab + cd)
-     - a21oi(a, b, AND(c, d)), with AND(c, d) an inverter after a nand2
    * - nand3 of a, b and c
      - a nand2 of c and AND(a, b), with AND(a, b) a mux2 selected by a that
        takes data 0 from the cluster's tie and data 1 from b
@@ -729,83 +730,102 @@ ECO 1's ten gates become 15:
      - two nor2, whose outputs meet in a mux2 used as an AND gate in the
        same way
 
-.. list-table:: Spares that ECO 1 takes, against two clusters
+.. list-table:: Spares that ECO 1 takes, against three clusters
    :header-rows: 1
 
    * - kind
      - ECO 1 on the spares
-     - two clusters
+     - three clusters
    * - a21oi
-     - 2
-     - 2
-   * - a22oi
-     - 2
-     - 2
-   * - nand2
-     - 4
-     - 4
-   * - inv
      - 1
-     - 2
+     - 3
+   * - a22oi
+     - 3
+     - 3
+   * - nand2
+     - 3
+     - 3
+   * - inv
+     - 0
+     - 3
    * - nor2
      - 3
-     - 4
+     - 3
    * - o21ai
      - 1
-     - 2
+     - 3
    * - mux2
      - 2
-     - 2
+     - 3
    * - all gates
-     - 15
-     - 18
+     - 13
+     - 21
    * - flop
      - 1
-     - 2
+     - 3
 
 A changed condition takes one or two of the AOI, OAI, nand2 and nor2 gates,
 an inverted polarity the inverter (or a nand2 or nor2 with both inputs
 joined), and a pipeline flop the spare flop. Three fixes of ECO 1's size in
-the top therefore take six clusters, and a lane's two fixes take four.
+the top therefore take nine clusters, and a lane's two fixes take six. Both
+levels hold far more than that, because the reach from every register sets
+their count.
 
 Placement
 ~~~~~~~~~
 
-Every register of a level must lie within 200 um (Manhattan) of a cluster,
-so a cluster covers a diamond of 2 x 200\ :sup:`2` = 80,000 um2 of
-standard-cell area. The placement plans with a reach of 170 um (57,800 um2),
-which leaves room for the cluster's own width and for where free sites are
-found. A cluster also serves at most 256 registers in the top and 320 in a
+Every register of a level must lie within 200 um (Manhattan) of the middle of
+a cluster's bounding box, so a cluster covers a diamond of
+2 x 200\ :sup:`2` = 80,000 um2 of standard-cell area. The placement plans
+with a reach of 190 um, which leaves 10 um for the free sites that the cells
+land in. A cluster also serves at most 256 registers in the top and 320 in a
 lane, so clusters lie closer together where registers are dense.
 
-The clusters are placed by query after global placement. The flow takes the
-densest registers that no cluster serves yet, sets a cluster where they are,
-and repeats until every register is served. Each cluster's cells then go
-into free sites near its centre as FIRM, outside the macro halos and outside
-the channels between lanes.
+The clusters are placed by query after global placement, once the cells are
+legalized, in these steps:
 
-.. list-table:: Least number of clusters (estimate)
+1. Diamonds of the planning reach tile the plane when their centres lie on
+   rows 190 um apart, 380 um apart along a row, with every other row shifted
+   by 190 um. The flow tries 16 phases of this lattice over the level's
+   registers, drops the points that reach no register, moves the rest to the
+   nearest free site, and keeps the phase that needs the fewest clusters.
+2. Registers that the moves left out of reach get a cluster where the most of
+   them lie within reach, until every register is reached.
+3. While a cluster serves more registers than its capacity, a second cluster
+   goes halfway between it and its farthest register.
+4. Each cluster's cells go into the free sites nearest its centre, the widest
+   first, as FIRM, outside the macro halos and the channels between lanes.
+   A register that is still over 200 um from every cluster's middle gets one
+   more cluster at the free site nearest to it.
+
+The first estimate, a tiling of whole diamonds, gave about 35 clusters for
+the top and 10 for a lane. The levels' standard-cell areas are narrow bands
+beside the SRAMs and lanes, where most of a diamond falls outside, so the
+placement needs more.
+
+.. list-table:: Spares as placed (run 20)
    :header-rows: 1
 
    * - level
-     - standard-cell area
-     - clusters at least
+     - clusters (least in the settings)
      - spare cells
-     - share of the synthesized cells (run 19)
+     - share of the placed standard cells
+     - area (share)
+     - farthest register
    * - ``frx_top``
-     - about 2.8 mm2
-     - 35
-     - 490
-     - 1.5% of 32,768
+     - 67 (35)
+     - 737
+     - 1.62% of 45,426
+     - 10,211 um2 (1.25%)
+     - 196.3 um
    * - ``frx_lane``
-     - about 0.8 mm2
-     - 10
-     - 140
-     - 1.5% of 9,549
+     - 19 (10)
+     - 209
+     - 1.49% of 13,980
+     - 2,896 um2 (1.00%)
+     - 186.0 um
 
-Spares may take at most 2% of a level's cells. The final counts, areas and
-shares are given in the Lowick-FRX integration notes, from the release run of
-release 2.0.
+Spares may take at most 2% of a level's standard cells, fill cells aside.
 
 Names
 ~~~~~
