@@ -144,12 +144,12 @@ PICTURE_FLAGS := --width 640 $(addprefix --memory ,$(TOP_MEMORIES)) $(addprefix 
 
 doc/images/frx_lane.png: $(PICTURE_LANE_DIR)/final.gds $(PICTURE_LANE_DIR)/final.def flow/gds_picture.py
 	@test -n "$(PYTHON_KLAYOUT)" || { echo "PYTHON_EXE is not set: it names the Python that has the klayout module"; exit 1; }
-	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --gds $(PICTURE_LANE_DIR)/final.gds \
+	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --spare 'lane_spare_c*' --gds $(PICTURE_LANE_DIR)/final.gds \
 	    --def $(PICTURE_LANE_DIR)/final.def --png $@
 
 doc/images/frx_top.png: $(PICTURE_TOP_DIR)/final.gds $(PICTURE_TOP_DIR)/final.def $(PICTURE_LANE_DIR)/views/frx_lane.lef flow/gds_picture.py
 	@test -n "$(PYTHON_KLAYOUT)" || { echo "PYTHON_EXE is not set: it names the Python that has the klayout module"; exit 1; }
-	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --partition frx_lane --lef $(PICTURE_LANE_DIR)/views/frx_lane.lef \
+	$(PYTHON_KLAYOUT) flow/gds_picture.py $(PICTURE_FLAGS) --spare 'top_spare_c*' --partition frx_lane --lef $(PICTURE_LANE_DIR)/views/frx_lane.lef \
 	    --gds $(PICTURE_TOP_DIR)/final.gds --def $(PICTURE_TOP_DIR)/final.def --png $@
 
 layout-pictures: doc/images/frx_lane.png doc/images/frx_top.png

@@ -39,6 +39,8 @@ MEMORY_FILL = 0xf6d7a7
 MEMORY_FRAME = 0xa0522d
 TEXT_COLOUR = 0x202020
 OUTSIDE_COLOUR = 0xff0000
+SPARE_COLOUR = 0x00a000
+SPARE_MARK = 3
 
 # KLayout's bitmap font, which keeps its size in pixels at any scale
 FONT_SIZE = 1
@@ -121,6 +123,25 @@ def read_def(path, masters, sizes):
                    (y - die.bottom, "south"), (die.top - y, "north"))[1]
         ports.append({"name": name.replace("\\", ""), "direction": direction.lower(), "x": x, "y": y, "edge": edge})
     return design, die, components, ports
+
+
+# Spare clusters by instance name, each at the mean of its cells' origins
+def spare_clusters(path, pattern):
+    with open(path) as source:
+        text = source.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    cells = {}
+    for entry in re.finditer(r"-\s+(\S+)\s+(\S+)([^;]*);", def_section(text, "COMPONENTS")):
+        name, _, rest = entry.groups()
+        if not fnmatch.fnmatchcase(name, pattern):
+            continue
+        cluster = re.search(r"_c(\d+)_", name)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if not cluster or not place:
+            sys.exit(f"gds_picture: spare {name} has no cluster number or no place")
+        cells.setdefault(cluster.group(1), []).append((int(place.group(1)) / units, int(place.group(2)) / units))
+    return [db.DPoint(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            for points in cells.values()]
 
 
 # Memories at any depth of the GDS, by master name
@@ -268,6 +289,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF that gives the size of a partition or memory")
     parser.add_argument("--partition", action="append", default=[], help="master name of a partition")
     parser.add_argument("--memory", action="append", default=[], help="master name pattern of a memory")
+    parser.add_argument("--spare", help="instance name pattern of the spare cells, marked by cluster")
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--png", required=True)
     arguments = parser.parse_args()
@@ -302,6 +324,12 @@ def main():
               die.right / um_per_px + sides["east"]["margin"] - EDGE_PAD)
     edges = dict(sides, **{edge: plan_edge(edge, groups, um_per_px, bounds) for edge in ("north", "south")})
     title = f"{design}  {die.width():.2f} x {die.height():.2f} um"
+    spares = spare_clusters(arguments.def_file, arguments.spare) if arguments.spare else []
+    if arguments.spare:
+        if not spares:
+            sys.exit(f"gds_picture: no spare cell matches {arguments.spare}")
+        title += f", {len(spares)} spare clusters in green"
+        progress(f"{len(spares)} spare clusters")
     header = LINE_HEIGHT + EDGE_PAD
     picture_height = int(round(die.height() / um_per_px + edges["north"]["margin"] + header + edges["south"]["margin"]))
     frame = db.DBox(die.left - edges["west"]["margin"] * um_per_px, die.bottom - edges["south"]["margin"] * um_per_px,
@@ -326,6 +354,7 @@ def main():
     style("memory", MEMORY_FILL, MEMORY_FRAME, 1)
     style("partition", 0, PARTITION_COLOUR, 2, hollow=True)
     style("die", 0, DIE_COLOUR, 2, hollow=True)
+    style("spare", SPARE_COLOUR, SPARE_COLOUR)
     for colour in colours:
         style(colour, colour, colour)
     style("backing", 0xffffff, 0xffffff)
@@ -368,6 +397,9 @@ def main():
         string = f"{partition['master']}\n{partition['name']}"
         label("text", string, db.DPoint(box.center().x, box.top - (text_size(string)[1] / 2 + 10) * um_per_px),
               backing=True)
+
+    for centre in spares:
+        draw("spare", db.DBox(centre, centre).enlarged(SPARE_MARK * um_per_px, SPARE_MARK * um_per_px))
 
     # Port bars on each edge, with their labels beyond them
     for edge, plan in edges.items():
