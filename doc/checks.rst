@@ -201,6 +201,9 @@ In the same run ``flow/handoff/lef_compare.py`` compares the top's abstract
 with one written in the same way from the release 1.0 top
 (``HANDOFF_BASE``): the outline, every pin's name, direction, use, layers
 and shapes, and the obstructions must be equal.
+``scripts/spare_inventory.py`` lists each level's spare cells from its
+final DEF and checks every cluster against the level's flow settings
+(Lowick-FRX integration notes, Spare cells).
 
 Bad inputs
 ----------
@@ -248,6 +251,12 @@ Each check must fail on a bad input in ``tests/cases/``, and
        0.48 um, one turned into an output, one on another layer, the
        outline 0.48 um wider and one pin's antenna figure changed
      - the four changes, and nothing for the antenna figure
+   * - ``spare-inventory-bad``
+     - ``spare_inventory_bad.def``, two lane clusters, one with a spare
+       misnamed, its ``a22oi`` missing and a tie net driving 9 inputs,
+       read with ``spare_inventory_bad_settings.tcl``
+     - the name, both missing kinds, the tie net and the number of
+       clusters, with two spares of the other cluster listed as used
 
 Last run
 --------

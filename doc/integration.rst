@@ -119,6 +119,10 @@ Hand-off views
    * - pin table
      - ``frx_top_pins.rst``
      - The top's pins by group, with edge, layer and span.
+   * - spare cells
+     - ``frx_top_spares.txt``, ``frx_lane_spares.txt``
+     - Each level's spare and tie cells by cluster, with master, placement
+       and state, and the totals by kind (Spare cells).
    * - manifest
      - ``manifest.txt``
      - The release, every file with its size, SHA-256 and the step that
@@ -198,6 +202,10 @@ fails. The reports are in ``build/handoff/reports``.
        the same way from the release 1.0 top. Antenna figures are listed
        and not judged.
      - Pass, 367 pins, release 1.0 against itself.
+   * - spare cells
+     - Each level's final DEF against the spare settings of its flow
+       (Spare cells).
+     - Not yet run on release 2.0.
    * - GDS cells
      - Every cell is drawn in, and each lane in the top's GDS matches the
        lane's GDS.
@@ -748,6 +756,36 @@ to ``rxclk3`` must also run at 25 MHz in shift, so the chip must be able to
 replace the recovered PHY clocks with its test clock. Hold every reset pin
 high while shifting, because with ``test_mode`` at 1 a low reset pin clears
 its domain at once.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for later metal-only changes. Each
+cluster contains one scan flop (``sg13g2_sdfrbpq_1``) and gates of the kinds
+``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``a22oi`` and ``mux2``
+(the ``sg13g2_*_1`` masters), and every spare input is tied low by a tie
+cell (``sg13g2_tielo``) of its own cluster, which drives at most 8 inputs.
+The number of each kind is set by ``spare_kinds`` in the level's flow
+settings, and each inventory states it in its first lines.
+
+A spare is named ``PREFIX_cNN_KIND_I``, where the prefix is ``lane_spare``
+in the lane and ``top_spare`` in the top, ``NN`` is the cluster from 00 and
+``I`` counts the cells of one kind in the cluster from 0 (for example
+``top_spare_c07_nand2_0``). The tie net ``PREFIX_cNN_tie_I`` is driven by
+the tie cell ``PREFIX_cNN_tielo_I``.
+
+``frx_top_spares.txt`` and ``frx_lane_spares.txt`` list every spare with its
+cluster, kind, master, placement point (the lower-left corner of the placed
+cell in um) and orientation, and whether it is used. A spare is unused while
+each of its inputs is on a tie net of its own cluster and its output (``Y``,
+``X`` or ``Q``) drives nothing. Otherwise it is listed as used, with the pins
+that make it so. The spare flop's ``D``, ``SCD``, ``SCE``, ``RESET_B`` and
+``CLK`` are all tied low, so it is in no scan chain. The files also list the
+tie cells with their nets and loads, the totals by kind, and the number of
+clusters. ``make handoff`` fails where a level has no spare, a spare's name
+can't be read, a cluster's cells differ from the level's flow settings
+(with as few tie cells as its inputs need at 8 each), a level has fewer
+clusters than its settings ask for, or a tie net drives more than 8 inputs.
 
 SRAM BIST
 ---------

@@ -19,6 +19,7 @@ HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
 HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),2.0)
 HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
+HANDOFF_TYP_LIBERTY := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # Folder of a level and the environment of a session on it
 # $(1): level
@@ -30,13 +31,13 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
 	$(foreach level,frx_top frx_lane,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).spef $(level)_$(corner).lib)) \
 	$(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-	gray_report.txt frx_top_pins.rst
+	gray_report.txt frx_top_pins.rst frx_top_spares.txt frx_lane_spares.txt
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
 	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt $(HANDOFF_REPORTS)/lef_frx_top.txt
 
-.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -150,6 +151,11 @@ $(HANDOFF_REPORTS)/lef_frx_top.txt: $(HANDOFF)/frx_top.lef $(HANDOFF_WORK)/base/
 	    --reference $(HANDOFF_WORK)/base/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
 	    --lef $(HANDOFF)/frx_top.lef --source $(HANDOFF_TOP)/final.def --report $@,$(HANDOFF_LOGS)/lef_frx_top.log)
 
+# Spare cells of each level, cluster by cluster
+$(HANDOFF)/%_spares.txt:
+	$(call checks_run,$(CHECKS_PYTHON) scripts/spare_inventory.py --def $(call handoff_level,$*)/final.def \
+	    --settings flow/$*/settings.tcl --liberty $(HANDOFF_TYP_LIBERTY) --report $@,$(HANDOFF_LOGS)/spares_$*.log)
+
 # Gray pointer buses, flat with the routed lanes in the top
 $(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)
 	$(call checks_run,SIGNOFF_MODE=func CHECK_DESIGN=frx_top CHECK_NETLISTS="$(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v" \
@@ -196,8 +202,8 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
 	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
 	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --base $(HANDOFF_BASE)/final.def \
-	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef,--origin $(view)=$(HANDOFF_TOP)/final.def) \
-	    $(foreach view,frx_lane.v frx_lane_pg.v,--origin $(view)=$(HANDOFF_LANE)/final.def) \
+	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef frx_top_spares.txt,--origin $(view)=$(HANDOFF_TOP)/final.def) \
+	    $(foreach view,frx_lane.v frx_lane_pg.v frx_lane_spares.txt,--origin $(view)=$(HANDOFF_LANE)/final.def) \
 	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
@@ -235,4 +241,11 @@ lef-pins-bad:
 	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
 	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
 
-CHECKS_BAD += lef-pins
+# Spare inventory on its bad input: two lane clusters with a misnamed spare, a missing kind and an overloaded tie net
+spare-inventory-bad:
+	$(call checks_run_bad,$(CHECKS_PYTHON) scripts/spare_inventory.py --def tests/cases/spare_inventory_bad.def \
+	    --settings tests/cases/spare_inventory_bad_settings.tcl --liberty $(HANDOFF_TYP_LIBERTY) \
+	    --report $(CHECKS_BUILD)/bad/spare_inventory.txt, \
+	    $(CHECKS_BUILD)/bad/spare_inventory.log,tests/cases/spare_inventory_bad.expect)
+
+CHECKS_BAD += lef-pins spare-inventory

@@ -27,6 +27,7 @@ STEPS = [
     (r"gray_report\.txt$", "scripts/gray_report.tcl on both netlists and corner SPEFs, logs/gray_report.log"),
     (r"gds_cells_\w+\.txt$", "flow/handoff/gds_check.py, logs/gds_*.log"),
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
+    (r"_spares\.txt$", "scripts/spare_inventory.py from the final DEF, logs/spares_*.log"),
     (r"views_\w+\.txt$", "flow/handoff/check_views.py"),
     (r"^logs/", "log of a hand-off step"),
     (r"^work/", "intermediate file of a hand-off step"),
