@@ -197,10 +197,11 @@ the lane instances at the top in ``func``. The lane's Liberty times only
 the release of those pins, so their asserting edge has no arc there. Flat
 timing covers the same paths. The reports go to ``build/handoff/reports/``.
 
-In the same run ``flow/handoff/lef_compare.py`` compares the top's abstract
-with one written in the same way from the release 1.0 top
-(``HANDOFF_BASE``): the outline, every pin's name, direction, use, layers
-and shapes, and the obstructions must be equal.
+In the same run ``flow/handoff/lef_compare.py`` compares the abstract of
+each level with the pin table of release 1.1
+(``flow/handoff/release_1_1_pins.csv``): the outline, every pin's name,
+direction, use, layers and shapes to the nanometre, and the obstructions
+must be equal, and each difference is reported with the pin's name.
 ``scripts/spare_inventory.py`` lists each level's spare cells from its
 final DEF and checks every cluster against the level's flow settings
 (Lowick-FRX integration notes, Spare cells).
@@ -246,11 +247,11 @@ Each check must fail on a bad input in ``tests/cases/``, and
        constraints with ``rxclk`` removed
      - the clock, the unconstrained endpoints and the slack
    * - ``lef-pins-bad``
-     - ``lef_pins_bad.py``, which copies the abstract that ``make
-       handoff`` writes from the release 1.0 top, with one pin moved
-       0.48 um, one turned into an output, one on another layer, the
-       outline 0.48 um wider and one pin's antenna figure changed
-     - the four changes, and nothing for the antenna figure
+     - ``lef_pins_bad.py``, which writes the top's abstract from the pin
+       table of release 1.1 with one pin moved 0.48 um, one turned into
+       an output, one on another layer, one left out, one added and the
+       outline 0.48 um wider
+     - the six changes and no other
    * - ``spare-inventory-bad``
      - ``spare_inventory_bad.def``, two lane clusters, one with a spare
        misnamed, its ``a22oi`` missing and a tie net driving 9 inputs,

@@ -127,15 +127,16 @@ Hand-off views
      - ``manifest.txt``
      - The release, every file with its size, SHA-256 and the step that
        wrote it, the commit, the layout databases that the views were made
-       from and the database behind each netlist and abstract, and the GDS
-       cells drawn in or left as references.
+       from and the database behind each netlist and abstract, the pin
+       table that the abstracts were compared with, and the GDS cells drawn
+       in or left as references.
 
 ``make handoff`` takes the lane and the top from the folders that the
 variables below name. Each must hold the level's ``final.def`` and
 ``final.gds``, and the lane's folder also its ``views`` folder with the
 abstract and the Liberty files. Every view of a level is written from its
 ``final.def``, which the layout flow writes from the level's ECO database
-(``9_eco.odb``). With the defaults, the views are those of release 1.0 from
+(``9_eco.odb``). With the defaults, the views are those of release 2.0 from
 this checkout's own layout, which the target first brings up to date with
 synthesis and both layouts. A folder that is not the checkout's own is
 taken as it stands.
@@ -155,23 +156,27 @@ taken as it stands.
    * - ``HANDOFF_TOP``
      - ``$(HANDOFF_FROM)/frx_top``
      - the top's routed layout
-   * - ``HANDOFF_BASE``
-     - ``$(HANDOFF_FROM)/frx_top``
-     - the top of release 1.0, whose pins and outline the top must keep
+   * - ``HANDOFF_PINS``
+     - ``flow/handoff/release_1_1_pins.csv``
+     - the pin table of the release whose pins and outlines both levels
+       must keep
    * - ``HANDOFF_RELEASE``
-     - ``1.0`` for the own layout, and ``1.1 (release 1.0 with ECO 1)``
-       for the own lane with the top in ``build/eco1/flow/frx_top``
+     - ``2.0`` for the own layout
      - the release that the manifest names, which you must give for any
        other pair of folders
 
-For release 1.1 you therefore run::
+The target writes the views, checks them and fails if any check fails. The
+reports are in ``build/handoff/reports``.
 
-   make handoff HANDOFF_TOP=build/eco1/flow/frx_top
+The pin table holds the outline, every pin's name, direction, use, layer
+and shapes, and the obstructions of both levels as release 1.1's hand-off
+abstracts give them. It is written by ``flow/handoff/release_pins.py``, and
+its first lines name the abstracts and their SHA-256. Regenerate it only
+for a release that is allowed to move pins, from that release's hand-off
+folder::
 
-which takes the lane from ``build/flow/frx_lane`` and compares the ECO's
-top with release 1.0's in ``build/flow/frx_top``, which ``make layout``
-keeps. The target writes the views, checks them and fails if any check
-fails. The reports are in ``build/handoff/reports``.
+   python3 flow/handoff/release_pins.py --release 1.1 --origin "run 19, built from commit 9d0679d" \
+       --out flow/handoff/release_1_1_pins.csv frx_top=HANDOFF/frx_top.lef frx_lane=HANDOFF/frx_lane.lef
 
 .. list-table:: Checks of the views (the hand-off of run 15)
    :header-rows: 1
@@ -196,12 +201,13 @@ fails. The reports are in ``build/handoff/reports``.
      - Every group passes at each corner. The Liberty is at most 9.4, 11.3
        and 12.6 ps optimistic at slow, typical and fast, each time on
        ``scan_in`` against ``core_clk`` (setup).
-   * - top abstract against release 1.0
+   * - abstracts against release 1.1
      - The outline, every pin's name, direction, use, layers and shapes to
-       the nanometre, and the obstructions, against an abstract written in
-       the same way from the release 1.0 top. Antenna figures are listed
-       and not judged.
-     - Pass, 367 pins, release 1.0 against itself.
+       the nanometre, and the obstructions of ``frx_top.lef`` and
+       ``frx_lane.lef``, against the pin table of release 1.1. Any
+       difference fails with the pin named.
+     - Not yet run on release 2.0. Release 1.1's own abstracts pass with
+       367 and 267 pins, and a copy with one pin moved one track fails.
    * - spare cells
      - Each level's final DEF against the spare settings of its flow
        (Spare cells).

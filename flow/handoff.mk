@@ -14,11 +14,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
-# Release of the views, and the released top whose pins and outline they must keep
+# Release of the views, and the pin table of the release whose pins and outlines they must keep
 # The own layout is release 2.0. Any other layout must be named on the command line.
 HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
 HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),2.0)
-HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
+HANDOFF_PINS ?= flow/handoff/release_1_1_pins.csv
 HANDOFF_TYP_LIBERTY := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # Folder of a level and the environment of a session on it
@@ -26,6 +26,7 @@ HANDOFF_TYP_LIBERTY := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 handoff_level = $(if $(filter frx_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_LANE))
 handoff_env = DESIGN=$(1) BUILD_DIR=$(call handoff_level,$(1)) PARTITION_DIR=$(HANDOFF_WORK)/partitions \
 	HANDOFF_DEF=$(call handoff_level,$(1))/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)
+handoff_abstract_source = $(if $(filter frx_top,$(1)),$(HANDOFF_TOP)/final.def,$(HANDOFF_LANE)/views/frx_lane.lef)
 
 HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
@@ -35,7 +36,8 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
 	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
-	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt $(HANDOFF_REPORTS)/lef_frx_top.txt
+	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
+	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
 .PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad
 
@@ -134,22 +136,10 @@ $(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/fr
 	    --plain $(HANDOFF_WORK)/ports_liberty_plain_$*.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_$*) \
 	    --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
 
-# The top's abstract against the released top's, written from that database in the same way
-# $(1): released top folder, $(2): output folder, $(3): partition folder, $(4): log
-define handoff_base_abstract
-	@mkdir -p $(2) $(3)
-	ln -sfn $(abspath $(HANDOFF_LANE)/views) $(3)/frx_lane
-	$(call checks_run,DESIGN=frx_top BUILD_DIR=$(1) PARTITION_DIR=$(3) HANDOFF_DEF=$(1)/final.def HANDOFF_OUT=$(2) HANDOFF_ABSTRACT=1 \
-	    $(HANDOFF_TIMER) flow/handoff/netlists.tcl,$(4))
-endef
-
-$(HANDOFF_WORK)/base/frx_top.lef:
-	$(call handoff_base_abstract,$(HANDOFF_BASE),$(@D),$(HANDOFF_WORK)/base/partitions,$(HANDOFF_LOGS)/netlists_base_frx_top.log)
-
-$(HANDOFF_REPORTS)/lef_frx_top.txt: $(HANDOFF)/frx_top.lef $(HANDOFF_WORK)/base/frx_top.lef
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
-	    --reference $(HANDOFF_WORK)/base/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
-	    --lef $(HANDOFF)/frx_top.lef --source $(HANDOFF_TOP)/final.def --report $@,$(HANDOFF_LOGS)/lef_frx_top.log)
+# Each level's abstract against the pin table of release 1.1
+$(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF_PINS)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design $* --table $(HANDOFF_PINS) \
+	    --lef $(HANDOFF)/$*.lef --source $(call handoff_abstract_source,$*) --report $@,$(HANDOFF_LOGS)/lef_$*.log)
 
 # Spare cells of each level, cluster by cluster
 $(HANDOFF)/%_spares.txt:
@@ -201,7 +191,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) --release "$(HANDOFF_RELEASE)" \
 	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
 	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
-	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --base $(HANDOFF_BASE)/final.def \
+	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --pin-table $(HANDOFF_PINS) \
 	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef frx_top_spares.txt,--origin $(view)=$(HANDOFF_TOP)/final.def) \
 	    $(foreach view,frx_lane.v frx_lane_pg.v frx_lane_spares.txt,--origin $(view)=$(HANDOFF_LANE)/final.def) \
 	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
@@ -229,15 +219,13 @@ sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
 	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)
 
-# Abstract comparison on its bad input: the released top's abstract with pins moved
+# Abstract comparison on its bad input: the top's abstract written from the pin table, with pins moved
 LEF_PINS_BAD := $(CHECKS_BUILD)/bad/lef_pins
 
 lef-pins-bad:
-	$(checks_timer)
-	$(call handoff_base_abstract,$(HANDOFF_BASE),$(LEF_PINS_BAD),$(LEF_PINS_BAD)/partitions,$(LEF_PINS_BAD)/netlists.log)
-	$(CHECKS_PYTHON) tests/cases/lef_pins_bad.py $(LEF_PINS_BAD)/frx_top.lef $(LEF_PINS_BAD)/frx_top_bad.lef
-	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top \
-	    --reference $(LEF_PINS_BAD)/frx_top.lef --reference-source $(HANDOFF_BASE)/final.def \
+	@mkdir -p $(LEF_PINS_BAD)
+	$(CHECKS_PYTHON) tests/cases/lef_pins_bad.py $(HANDOFF_PINS) $(LEF_PINS_BAD)/frx_top_bad.lef
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top --table $(HANDOFF_PINS) \
 	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
 	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
 

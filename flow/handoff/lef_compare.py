@@ -1,45 +1,43 @@
 #!/usr/bin/env python3
-# Pins and outline of an abstract against a reference release
+# Pins and outline of an abstract against a released pin table
 
 import argparse
+import csv
 import os
 import re
 import sys
 
-# Outline statements of the macro, compared word for word
+# Macro statements that make up the outline
 OUTLINE = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
-
-# Pin statements that follow the cells behind the pin, listed but not judged
-ANTENNA = re.compile(r"^ANTENNA\w+")
+COLUMNS = ("level", "item", "name", "direction", "use", "port", "layer", "shape", "points")
 
 
-def read_macro(path, design):
-    if not os.path.isfile(path) or os.path.getsize(path) == 0:
-        print(f"FAIL setup: {path} is missing or empty")
-        print("RESULT FAIL (the check could not run)")
-        sys.exit(1)
-    with open(path, errors="replace") as handle:
-        text = handle.read()
-    macro = re.search(rf"^MACRO {re.escape(design)}\s*$(.*?)^END {re.escape(design)}\s*$", text, re.S | re.M)
-    if not macro:
-        print(f"FAIL setup: {path} has no MACRO {design}")
-        print("RESULT FAIL (the check could not run)")
-        sys.exit(1)
-    return macro.group(1)
+def cannot_run(text):
+    print(f"FAIL setup: {text}")
+    print("RESULT FAIL (the check could not run)")
+    sys.exit(1)
 
 
-def words(line):
-    return " ".join(line.replace(";", " ").split())
+# Coordinates in um, kept to the nanometre
+def length(text):
+    return f"{round(float(text) * 1000) / 1000:.3f}".rstrip("0").rstrip(".")
 
 
-def number(text):
-    return f"{float(text):.3f}"
+def canonical(words):
+    return " ".join(length(word) if re.fullmatch(r"-?\d+(\.\d*)?", word) else word for word in words)
 
 
-# Shapes as sorted tuples of layer and rounded coordinates
+def shape_key(shape):
+    return shape[0], shape[1], [float(value) for value in shape[2].split()]
+
+
+def port_key(port):
+    return [shape_key(shape) for shape in port]
+
+
 def shapes(lines):
     found = []
-    layer = None
+    layer = ""
     for line in lines:
         parts = line.replace(";", " ").split()
         if not parts:
@@ -47,53 +45,60 @@ def shapes(lines):
         if parts[0] == "LAYER":
             layer = parts[1]
         elif parts[0] in ("RECT", "POLYGON"):
-            points = [item for item in parts[1:] if item != "MASK" and not item.isalpha()]
-            if parts[1] == "MASK":
-                points = points[1:]
-            found.append((layer, parts[0], tuple(number(item) for item in points)))
-    return sorted(found)
+            points = parts[1:]
+            if points and points[0] == "MASK":
+                points = points[2:]
+            found.append((layer, parts[0], canonical(points)))
+    return sorted(found, key=shape_key)
 
 
-def parse(path, design):
-    body = read_macro(path, design)
+def read_abstract(path, design):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        cannot_run(f"{path} is missing or empty")
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    macro = re.search(rf"^\s*MACRO {re.escape(design)}\s*$(.*?)^\s*END {re.escape(design)}\s*$", text, re.S | re.M)
+    if not macro:
+        cannot_run(f"{path} has no MACRO {design}")
     outline = {}
     pins = {}
     obstructions = []
-    lines = body.splitlines()
+    lines = [line.strip() for line in macro.group(1).splitlines()]
     index = 0
     while index < len(lines):
-        line = lines[index].strip()
-        head = line.split()[0] if line.split() else ""
+        parts = lines[index].replace(";", " ").split()
+        head = parts[0] if parts else ""
         if head in OUTLINE:
-            outline[head] = words(line)
+            outline[head] = canonical(parts[1:])
         elif head == "PIN":
-            name = line.split()[1]
+            name = parts[1]
             block = []
             index += 1
-            while index < len(lines) and lines[index].strip() != f"END {name}":
-                block.append(lines[index].strip())
+            while index < len(lines) and lines[index] != f"END {name}":
+                block.append(lines[index])
                 index += 1
-            pins[name] = pin_record(block)
+            pins[name] = read_pin(block)
         elif head == "OBS":
-            index += 1
             block = []
-            while index < len(lines) and lines[index].strip() != "END":
-                block.append(lines[index].strip())
+            index += 1
+            while index < len(lines) and lines[index] != "END":
+                block.append(lines[index])
                 index += 1
             obstructions = shapes(block)
         index += 1
-    return outline, pins, obstructions
+    return {"outline": outline, "pins": pins, "obstructions": obstructions}
 
 
-def pin_record(block):
-    record = {"DIRECTION": None, "USE": None, "SHAPE": None, "antenna": [], "ports": []}
+def read_pin(block):
+    record = {"direction": "", "use": "", "ports": []}
     port = None
     for line in block:
-        head = line.split()[0] if line.split() else ""
-        if head in ("DIRECTION", "USE", "SHAPE"):
-            record[head] = words(line).split(" ", 1)[1]
-        elif ANTENNA.match(head):
-            record["antenna"].append(words(line))
+        parts = line.replace(";", " ").split()
+        head = parts[0] if parts else ""
+        if head == "DIRECTION":
+            record["direction"] = parts[1]
+        elif head == "USE":
+            record["use"] = parts[1]
         elif head == "PORT":
             port = []
         elif head == "END" and port is not None:
@@ -101,9 +106,57 @@ def pin_record(block):
             port = None
         elif port is not None:
             port.append(line)
-    record["ports"] = sorted(record["ports"])
-    record["antenna"] = sorted(record["antenna"])
+    record["ports"] = sorted(record["ports"], key=port_key)
     return record
+
+
+# Table rows of one level, ports numbered in sorted order
+def table_rows(level, abstract):
+    rows = []
+    for key in OUTLINE:
+        if key in abstract["outline"]:
+            rows.append({"level": level, "item": "outline", "name": key, "points": abstract["outline"][key]})
+    for name in sorted(abstract["pins"]):
+        record = abstract["pins"][name]
+        common = {"level": level, "item": "pin", "name": name, "direction": record["direction"], "use": record["use"]}
+        if not record["ports"]:
+            rows.append(dict(common))
+        for number, port in enumerate(record["ports"]):
+            for layer, shape, points in port or [("", "", "")]:
+                rows.append(dict(common, port=str(number), layer=layer, shape=shape, points=points))
+    for layer, shape, points in abstract["obstructions"]:
+        rows.append({"level": level, "item": "obstruction", "layer": layer, "shape": shape, "points": points})
+    return [{column: row.get(column, "") for column in COLUMNS} for row in rows]
+
+
+def read_table(path, level):
+    if not os.path.isfile(path):
+        cannot_run(f"{path} is missing")
+    with open(path) as handle:
+        lines = handle.readlines()
+    header = [line[1:].strip() for line in lines if line.startswith("#")]
+    release = next((found.group(1) for line in header for found in [re.search(r"\brelease (\d[\w.]*)", line)] if found), "")
+    rows = [row for row in csv.DictReader(line for line in lines if not line.startswith("#")) if row["level"] == level]
+    if not rows:
+        cannot_run(f"{path} holds no row of {level}")
+    outline = {}
+    pins = {}
+    ports = {}
+    obstructions = []
+    for row in rows:
+        if row["item"] == "outline":
+            outline[row["name"]] = row["points"]
+        elif row["item"] == "pin":
+            pin = pins.setdefault(row["name"], {"direction": row["direction"], "use": row["use"], "ports": []})
+            if row["port"] != "":
+                port = ports.setdefault(row["name"], {}).setdefault(int(row["port"]), [])
+                if row["shape"]:
+                    port.append((row["layer"], row["shape"], row["points"]))
+        elif row["item"] == "obstruction":
+            obstructions.append((row["layer"], row["shape"], row["points"]))
+    for name, numbered in ports.items():
+        pins[name]["ports"] = sorted((sorted(port, key=shape_key) for port in numbered.values()), key=port_key)
+    return header, release, {"outline": outline, "pins": pins, "obstructions": sorted(obstructions, key=shape_key)}
 
 
 def layers(record):
@@ -114,107 +167,100 @@ def describe(port_list):
     flat = [shape for port in port_list for shape in port]
     if not flat:
         return "no shapes"
-    text = ", ".join(f"{layer} {kind} {' '.join(points)}" for layer, kind, points in flat[:3])
+    text = ", ".join(f"{layer} {kind} {points}" for layer, kind, points in flat[:3])
     return text + (f" and {len(flat) - 3} more" if len(flat) > 3 else "")
+
+
+def compare(reference, abstract, label):
+    failures = []
+    rows = []
+
+    # Compare the outline
+    for key in OUTLINE:
+        before = reference["outline"].get(key, "none")
+        after = abstract["outline"].get(key, "none")
+        rows.append((f"outline {key}", before, after, "PASS" if before == after else "FAIL"))
+        if before != after:
+            failures.append(f"FAIL outline {key}: {label} {before}, abstract {after}")
+
+    # Compare the pin names
+    names, reference_names = set(abstract["pins"]), set(reference["pins"])
+    for name in sorted(reference_names - names):
+        failures.append(f"FAIL pin {name}: missing from the abstract")
+    for name in sorted(names - reference_names):
+        failures.append(f"FAIL pin {name}: not in {label}")
+    rows.append(("pin names", str(len(reference_names)), str(len(names)),
+                 "PASS" if names == reference_names else "FAIL"))
+
+    # Compare direction, use, layers and shapes pin by pin
+    counts = {"direction": 0, "use": 0, "layers": 0, "shapes": 0}
+    for name in sorted(names & reference_names):
+        before, after = reference["pins"][name], abstract["pins"][name]
+        for key in ("direction", "use"):
+            if before[key] != after[key]:
+                counts[key] += 1
+                failures.append(f"FAIL pin {name} {key}: {label} {before[key] or 'none'}, abstract {after[key] or 'none'}")
+        if layers(before) != layers(after):
+            counts["layers"] += 1
+            failures.append(f"FAIL pin {name} layers: {label} {' '.join(layers(before)) or 'none'}, "
+                            f"abstract {' '.join(layers(after)) or 'none'}")
+        elif before["ports"] != after["ports"]:
+            counts["shapes"] += 1
+            failures.append(f"FAIL pin {name} shapes: {label} {describe(before['ports'])}, "
+                            f"abstract {describe(after['ports'])}")
+    common = len(names & reference_names)
+    for key, count in counts.items():
+        rows.append((f"pin {key}", f"{common} pins", f"{count} differ", "PASS" if count == 0 else "FAIL"))
+
+    # Compare the obstructions
+    same = reference["obstructions"] == abstract["obstructions"]
+    rows.append(("obstructions", f"{len(reference['obstructions'])} shapes", f"{len(abstract['obstructions'])} shapes",
+                 "PASS" if same else "FAIL"))
+    if not same:
+        failures.append(f"FAIL obstructions: {label} {describe([reference['obstructions']])}, "
+                        f"abstract {describe([abstract['obstructions']])}")
+    return rows, failures
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True)
-    parser.add_argument("--reference", required=True, help="abstract of the reference release")
-    parser.add_argument("--reference-source", default="", help="database the reference came from")
+    parser.add_argument("--design", required=True, help="macro and level of the table")
+    parser.add_argument("--table", required=True, help="pin table of the released abstracts")
     parser.add_argument("--lef", required=True, help="abstract to check")
     parser.add_argument("--source", default="", help="database the abstract came from")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
-    print(f"Reading {options.reference}")
-    reference_outline, reference_pins, reference_obstructions = parse(options.reference, options.design)
+    print(f"Reading {options.table}")
+    header, release, reference = read_table(options.table, options.design)
+    label = f"release {release}" if release else "the table"
     print(f"Reading {options.lef}")
-    outline, pins, obstructions = parse(options.lef, options.design)
-    print(f"Comparing {len(pins)} pins with the reference's {len(reference_pins)}")
-    if not reference_pins or "SIZE" not in reference_outline:
-        print(f"FAIL setup: {options.reference} has no pins or no SIZE")
-        print("RESULT FAIL (the check could not run)")
-        sys.exit(1)
-
-    failures = []
-    rows = []
-
-    # Outline
-    for key in OUTLINE:
-        before = reference_outline.get(key, "none")
-        after = outline.get(key, "none")
-        verdict = "PASS" if before == after else "FAIL"
-        rows.append((f"outline {key}", before, after, verdict))
-        if verdict == "FAIL":
-            failures.append(f"FAIL outline {key}: reference '{before}', abstract '{after}'")
-
-    # Pin names
-    missing = sorted(set(reference_pins) - set(pins))
-    extra = sorted(set(pins) - set(reference_pins))
-    for name in missing:
-        failures.append(f"FAIL pin {name}: missing from the abstract")
-    for name in extra:
-        failures.append(f"FAIL pin {name}: not in the reference")
-    rows.append(("pin names", str(len(reference_pins)), str(len(pins)),
-                 "PASS" if not missing and not extra else "FAIL"))
-
-    # Direction, use, layers and shapes of each pin
-    counts = {"direction and use": 0, "layers": 0, "shapes": 0}
-    antenna = []
-    for name in sorted(set(reference_pins) & set(pins)):
-        before, after = reference_pins[name], pins[name]
-        for key in ("DIRECTION", "USE", "SHAPE"):
-            if before[key] != after[key]:
-                counts["direction and use"] += 1
-                failures.append(f"FAIL pin {name} {key}: reference {before[key]}, abstract {after[key]}")
-        if layers(before) != layers(after):
-            counts["layers"] += 1
-            failures.append(f"FAIL pin {name} layers: reference {' '.join(layers(before))}, "
-                            f"abstract {' '.join(layers(after))}")
-        elif before["ports"] != after["ports"]:
-            counts["shapes"] += 1
-            failures.append(f"FAIL pin {name} shapes: reference {describe(before['ports'])}, "
-                            f"abstract {describe(after['ports'])}")
-        if before["antenna"] != after["antenna"]:
-            antenna.append(name)
-    common = len(set(reference_pins) & set(pins))
-    for key, count in counts.items():
-        rows.append((f"pin {key}", f"{common} pins", f"{count} differ", "PASS" if count == 0 else "FAIL"))
-
-    # Obstructions
-    same = reference_obstructions == obstructions
-    rows.append(("obstructions", f"{len(reference_obstructions)} shapes", f"{len(obstructions)} shapes",
-                 "PASS" if same else "FAIL"))
-    if not same:
-        failures.append(f"FAIL obstructions: reference {describe([reference_obstructions])}, "
-                        f"abstract {describe([obstructions])}")
+    abstract = read_abstract(options.lef, options.design)
+    if not reference["pins"] or "SIZE" not in reference["outline"]:
+        cannot_run(f"{options.table} gives {options.design} no pins or no SIZE")
+    print(f"Comparing {len(abstract['pins'])} pins with the {len(reference['pins'])} of {label}")
+    rows, failures = compare(reference, abstract, label)
 
     # Write the report
-    reference_name = options.reference_source or options.reference
-    source_name = options.source or options.lef
-    lines = [f"Abstract of {options.design} against the reference release",
+    source = f", written from {options.source}" if options.source else ""
+    lines = [f"Abstract of {options.design} against {label}",
              "",
-             f"reference: {options.reference}, written from {reference_name}",
-             f"abstract:  {options.lef}, written from {source_name}",
+             f"table:    {options.table}"] + [f"          {line}" for line in header] + [
+             f"abstract: {options.lef}{source}",
              "",
              "The outline, every pin's name, direction, use, layers and shapes, and the obstructions must",
-             "equal the reference's, with coordinates to the nanometre. Antenna figures follow the cells",
-             "behind each pin and are listed, not judged.",
+             f"equal those of {label}, with coordinates to the nanometre.",
              ""]
-    widths = [max(len(row[index]) for row in rows + [("item", "reference", "abstract", "result")])
-              for index in range(4)]
-    for row in [("item", "reference", "abstract", "result"), tuple("-" * width for width in widths)] + rows:
+    heading = ("item", label, "abstract", "result")
+    widths = [max(len(row[index]) for row in rows + [heading]) for index in range(4)]
+    for row in [heading, tuple("-" * width for width in widths)] + rows:
         lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
-    lines += ["", f"Pins whose antenna figures differ: {len(antenna)}"]
-    if antenna:
-        lines.append("  " + ", ".join(antenna[:20]) + (f" and {len(antenna) - 20} more" if len(antenna) > 20 else ""))
     if failures:
-        lines += [""] + failures[:60]
-        if len(failures) > 60:
-            lines.append(f"and {len(failures) - 60} more differences")
-    lines += ["", f"RESULT FAIL ({len(failures)} differences)" if failures else "RESULT PASS"]
+        lines += [""] + failures[:80]
+        if len(failures) > 80:
+            lines.append(f"and {len(failures) - 80} more differences")
+    count = len(failures)
+    lines += ["", f"RESULT FAIL ({count} difference{'' if count == 1 else 's'})" if failures else "RESULT PASS"]
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -10,7 +10,6 @@ import sys
 
 # What made each file, by its name in the folder
 STEPS = [
-    (r"^work/base/", "the released top's abstract and netlists, flow/handoff/netlists.tcl, logs/netlists_base_frx_top.log"),
     (r"frx_top\.gds$", "copy of the layout flow's GDS of the top with the lanes merged in (flow/frx_top/gds.py)"),
     (r"frx_lane\.gds$", "copy of the layout flow's GDS of the lane (flow/gds.py)"),
     (r"_pg\.v$", "flow/handoff/netlists.tcl from the final DEF, with supply pins, logs/netlists_*.log"),
@@ -23,7 +22,7 @@ STEPS = [
     (r"\.sdc$", "flow/handoff/constraints.tcl, write_sdc after the project's constraints, logs/constraints_*.log"),
     (r"constraints_\w+\.txt$", "flow/handoff/constraints.tcl, read-back check, logs/readback_*.log"),
     (r"liberty_frx_top_\w+\.txt$", "flow/handoff/ports.tcl and liberty_ports.py at one corner, logs/ports_*_<corner>.log"),
-    (r"lef_frx_top\.txt$", "flow/handoff/lef_compare.py against the released top's abstract, logs/lef_frx_top.log"),
+    (r"lef_\w+\.txt$", "flow/handoff/lef_compare.py against the released pin table, logs/lef_*.log"),
     (r"gray_report\.txt$", "scripts/gray_report.tcl on both netlists and corner SPEFs, logs/gray_report.log"),
     (r"gds_cells_\w+\.txt$", "flow/handoff/gds_check.py, logs/gds_*.log"),
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
@@ -72,7 +71,7 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run")
     parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--source", action="append", default=[], help="layout database the views come from")
-    parser.add_argument("--base", help="database of the released top whose pins the top must keep")
+    parser.add_argument("--pin-table", help="pin table of the release whose pins and outlines the views must keep")
     parser.add_argument("--origin", action="append", default=[], help="VIEW=DATABASE it was written from")
     parser.add_argument("--expect", nargs="+", required=True, help="views that must be there")
     parser.add_argument("--cells", nargs="*", default=[], help="cell lists of the GDS checks")
@@ -109,9 +108,12 @@ def main():
              f"Run: {options.run}", "", "Made from these layout databases:"]
     for source in options.source:
         lines.append(f"  {source}  sha256 {digest(source)}")
-    if options.base:
-        lines += ["", "The top's pins and outline compared with those of the released top in:",
-                  f"  {options.base}  sha256 {digest(options.base)}"]
+    if options.pin_table:
+        with open(options.pin_table) as handle:
+            header = [line[1:].strip() for line in handle if line.startswith("#")]
+        lines += ["", "The pins and outlines of both levels compared with the pin table:",
+                  f"  {options.pin_table}  sha256 {digest(options.pin_table)}"]
+        lines += [f"    {line}" for line in header]
     lines += ["", "Files (bytes, SHA-256, the step that made it, the tool that wrote it):"]
     for relative, size, checksum, step, tool in files:
         lines.append(f"  {relative}")
