@@ -406,6 +406,16 @@ is left out. ``make handoff-power`` prints both levels' figures from a
 sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
 the report, sign-off version and layout that each comes from.
 
+The same target adds the leakage of the spare cells at the typical corner,
+for each level and for the block with its four lanes. It counts the unused
+spares and the tie cells of each level in the final DEF that
+``HANDOFF_LANE`` and ``HANDOFF_TOP`` name, which must be the layout that
+the sign-off read, and multiplies each master's count by its
+``cell_leakage_power`` in the kit's typical Liberty. That attribute is the
+cell's default leakage and not the leakage of the state in which the tied
+inputs hold it, so the figure is an estimate. The target fails where a
+level holds no spare.
+
 Clocks
 ------
 

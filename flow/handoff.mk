@@ -203,8 +203,10 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 HANDOFF_POWER_TOP ?= frx_top
 
+# The spares' leakage is counted from the final DEF of each level, which must be the one that sign-off read.
 handoff-power:
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) --liberty $(HANDOFF_TYP_LIBERTY) \
+	    --def frx_lane=$(HANDOFF_LANE)/final.def --def frx_top=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
 # Read-back check on its bad input: the lane's constraints with one clock removed
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done

@@ -4,11 +4,17 @@
 import argparse
 import csv
 import datetime
+import hashlib
 import json
 import os
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import spare_inventory  # noqa: E402
+
 PARTITION = "frx_lane"
+NANOWATTS = {"fW": 1e-6, "pW": 1e-3, "nW": 1.0, "uW": 1e3, "mW": 1e6, "W": 1e9}
 
 
 def cannot_run(text):
@@ -54,11 +60,74 @@ def read_level(folder, level, design):
     }
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def nanowatts(unit):
+    for suffix in sorted(NANOWATTS, key=len, reverse=True):
+        if unit.endswith(suffix):
+            scale = unit[:-len(suffix)] or "1"
+            try:
+                return float(scale) * NANOWATTS[suffix]
+            except ValueError:
+                break
+    cannot_run(f"leakage_power_unit '{unit}' of the Liberty is not understood")
+
+
+# Leakage of a level's spare cells from its DEF, at the Liberty's default leakage of each master
+def spare_leakage(level, design, path, entry, liberty_path, failures):
+    settings_path = os.path.join(ROOT, "flow", design, "settings.tcl")
+    settings, library, layout, result = spare_inventory.inventory(path, settings_path, liberty_path)
+    for failure in result["failures"]:
+        failures.append(f"{level} spares: {failure}")
+    if entry["layout"] and digest(path) != entry["layout"]:
+        failures.append(f"{level}: {path} is not the layout that {entry['path']} signed off "
+                        f"(sha256 {entry['layout'][:12]}...)")
+    elif not entry["layout"]:
+        failures.append(f"{level}: {entry['path']} names no final.def, so {path} can't be matched to it")
+    scale = nanowatts(library["leakage_unit"])
+    cells = library["cells"]
+    rows = []
+    for master in settings["kinds"]:
+        unused = sum(1 for spare in result["spares"] if spare["master"] == master and not spare["used"])
+        if cells[master]["leakage"] is None:
+            failures.append(f"{master} has no cell_leakage_power in {liberty_path}")
+            continue
+        rows.append((master, unused, cells[master]["leakage"], unused * cells[master]["leakage"] * scale))
+    tie_master = settings["tie_master"]
+    ties = len(result["ties"])
+    if cells[tie_master]["leakage"] is None:
+        failures.append(f"{tie_master} has no cell_leakage_power in {liberty_path}")
+    tie_leakage = ties * (cells[tie_master]["leakage"] or 0.0) * scale
+    return {
+        "path": path,
+        "library": library,
+        "clusters": len(result["clusters"]),
+        "spares": len(result["spares"]),
+        "unused": sum(row[1] for row in rows),
+        "rows": rows,
+        "tie_master": tie_master,
+        "ties": ties,
+        "tie_leakage": tie_leakage,
+        "spare_nw": sum(row[3] for row in rows),
+        "lanes": layout["masters"].get(PARTITION, 0),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="sign-off folder with one folder a level")
     parser.add_argument("--top", default="frx_top", help="sign-off run of the top")
+    parser.add_argument("--def", dest="defs", action="append", default=[],
+                        help="LEVEL=DEF, the final DEF of each level for its spares")
+    parser.add_argument("--liberty", required=True, help="the kit's typical standard-cell Liberty")
     options = parser.parse_args()
+    defs = dict(item.split("=", 1) for item in options.defs if "=" in item)
 
     designs = {PARTITION: PARTITION, options.top: "frx_top"}
     levels = {level: read_level(options.folder, level, design) for level, design in designs.items()}
@@ -97,9 +166,40 @@ def main():
         if entry["power"].get("status") != "pass":
             failures.append(f"{level}: the power check did not pass, so its figures can't be quoted")
 
+    # Leakage of the spare cells at the typical corner
+    spares = {}
+    for level, design in designs.items():
+        if design not in defs:
+            cannot_run(f"no final DEF of {design} is given (--def {design}=PATH)")
+        spares[level] = spare_leakage(level, design, defs[design], levels[level], options.liberty, failures)
+    library = spares[PARTITION]["library"]
+    unit = library["leakage_unit"][1:] if library["leakage_unit"].startswith("1") else library["leakage_unit"]
+    print(f"Spare cells' leakage at the typical corner, an estimate from each master's cell_leakage_power in "
+          f"{library['name']} ({library['path']}, unit {library['leakage_unit']}), which is the Liberty's "
+          f"default leakage and not its state-dependent leakage_power")
+    for level, entry in spares.items():
+        print(f"{level}: {entry['path']}, {entry['clusters']} clusters, {entry['spares']} spares of which "
+              f"{entry['unused']} unused")
+        for master, unused, leakage, total in entry["rows"]:
+            print(f"  {master:<18} {unused:>5} unused x {leakage:9.3f} {unit} = {total:9.3f} nW")
+        signed = levels[level]["report"]["figures"].get("leakage_power_mw", 0.0) * 1e6
+        share = f", {100.0 * (entry['spare_nw'] + entry['tie_leakage']) / signed:.2f}% of the level's leakage in sign-off" \
+            if signed else ""
+        print(f"  unused spares {entry['spare_nw']:.3f} nW, and their {entry['ties']} {entry['tie_master']} cells "
+              f"{entry['tie_leakage']:.3f} nW, {entry['spare_nw'] + entry['tie_leakage']:.3f} nW in all{share}")
+    top = spares[options.top]
+    lane = spares[PARTITION]
+    if top["lanes"] == 0:
+        failures.append(f"{top['path']} holds no {PARTITION} instance, so the block's figure can't be made")
+    chip_spares = top["lanes"] * lane["spare_nw"] + top["spare_nw"]
+    chip_all = chip_spares + top["lanes"] * lane["tie_leakage"] + top["tie_leakage"]
+    print(f"{options.top} with its {top['lanes']} lanes: unused spares {chip_spares:.3f} nW, "
+          f"{chip_all:.3f} nW with their tie cells (estimate)")
+
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"RESULT FAIL ({len(failures)} failures)" if failures else "RESULT PASS")
+    count = len(failures)
+    print(f"RESULT FAIL ({count} failure{'' if count == 1 else 's'})" if failures else "RESULT PASS")
     sys.exit(1 if failures else 0)
 
 
