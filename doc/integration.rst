@@ -166,19 +166,24 @@ Hand-off views
    * - pin table
      - ``frx_top_pins.rst``
      - The top's pins by group, with edge, layer and span.
+   * - spare cells
+     - ``frx_top_spares.txt``, ``frx_lane_spares.txt``
+     - Each level's spare and tie cells by cluster, with master, placement
+       and state, and the totals by kind (Spare cells).
    * - manifest
      - ``manifest.txt``
      - The release, every file with its size, SHA-256 and the step that
        wrote it, the commit, the layout databases that the views were made
-       from and the database behind each netlist and abstract, and the GDS
-       cells drawn in or left as references.
+       from and the database behind each netlist and abstract, the pin
+       table that the abstracts were compared with, and the GDS cells drawn
+       in or left as references.
 
 ``make handoff`` takes the lane and the top from the folders that the
 variables below name. Each must hold the level's ``final.def`` and
 ``final.gds``, and the lane's folder also its ``views`` folder with the
 abstract and the Liberty files. Every view of a level is written from its
 ``final.def``, which the layout flow writes from the level's ECO database
-(``9_eco.odb``). With the defaults, the views are those of release 1.0 from
+(``9_eco.odb``). With the defaults, the views are those of release 2.0 from
 this checkout's own layout, which the target first brings up to date with
 synthesis and both layouts. A folder that is not the checkout's own is
 taken as it stands.
@@ -198,23 +203,27 @@ taken as it stands.
    * - ``HANDOFF_TOP``
      - ``$(HANDOFF_FROM)/frx_top``
      - the top's routed layout
-   * - ``HANDOFF_BASE``
-     - ``$(HANDOFF_FROM)/frx_top``
-     - the top of release 1.0, whose pins and outline the top must keep
+   * - ``HANDOFF_PINS``
+     - ``flow/handoff/release_1_1_pins.csv``
+     - the pin table of the release whose pins and outlines both levels
+       must keep
    * - ``HANDOFF_RELEASE``
-     - ``1.0`` for the own layout, and ``1.1 (release 1.0 with ECO 1)``
-       for the own lane with the top in ``build/eco1/flow/frx_top``
+     - ``2.0`` for the own layout
      - the release that the manifest names, which you must give for any
        other pair of folders
 
-For release 1.1 you therefore run::
+The target writes the views, checks them and fails if any check fails. The
+reports are in ``build/handoff/reports``.
 
-   make handoff HANDOFF_TOP=build/eco1/flow/frx_top
+The pin table holds the outline, every pin's name, direction, use, layer
+and shapes, and the obstructions of both levels as release 1.1's hand-off
+abstracts give them. It is written by ``flow/handoff/release_pins.py``, and
+its first lines name the abstracts and their SHA-256. Regenerate it only
+for a release that is allowed to move pins, from that release's hand-off
+folder::
 
-which takes the lane from ``build/flow/frx_lane`` and compares the ECO's
-top with release 1.0's in ``build/flow/frx_top``, which ``make layout``
-keeps. The target writes the views, checks them and fails if any check
-fails. The reports are in ``build/handoff/reports``.
+   python3 flow/handoff/release_pins.py --release 1.1 --origin "run 19, built from commit 9d0679d" \
+       --out flow/handoff/release_1_1_pins.csv frx_top=HANDOFF/frx_top.lef frx_lane=HANDOFF/frx_lane.lef
 
 .. list-table:: Checks of the views (the hand-off of run 15)
    :header-rows: 1
@@ -239,12 +248,17 @@ fails. The reports are in ``build/handoff/reports``.
      - Every group passes at each corner. The Liberty is at most 9.4, 11.3
        and 12.6 ps optimistic at slow, typical and fast, each time on
        ``scan_in`` against ``core_clk`` (setup).
-   * - top abstract against release 1.0
+   * - abstracts against release 1.1
      - The outline, every pin's name, direction, use, layers and shapes to
-       the nanometre, and the obstructions, against an abstract written in
-       the same way from the release 1.0 top. Antenna figures are listed
-       and not judged.
-     - Pass, 367 pins, release 1.0 against itself.
+       the nanometre, and the obstructions of ``frx_top.lef`` and
+       ``frx_lane.lef``, against the pin table of release 1.1. Any
+       difference fails with the pin named.
+     - Not yet run on release 2.0. Release 1.1's own abstracts pass with
+       367 and 267 pins, and a copy with one pin moved one track fails.
+   * - spare cells
+     - Each level's final DEF against the spare settings of its flow
+       (Spare cells).
+     - Not yet run on release 2.0.
    * - GDS cells
      - Every cell is drawn in, and each lane in the top's GDS matches the
        lane's GDS.
@@ -438,6 +452,16 @@ test, with activity from a simulation without cell delays, so glitch power
 is left out. ``make handoff-power`` prints both levels' figures from a
 sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
 the report, sign-off version and layout that each comes from.
+
+The same target adds the leakage of the spare cells at the typical corner,
+for each level and for the block with its four lanes. It counts the unused
+spares and the tie cells of each level in the final DEF that
+``HANDOFF_LANE`` and ``HANDOFF_TOP`` name, which must be the layout that
+the sign-off read, and multiplies each master's count by its
+``cell_leakage_power`` in the kit's typical Liberty. That attribute is the
+cell's default leakage and not the leakage of the state in which the tied
+inputs hold it, so the figure is an estimate. The target fails where a
+level holds no spare.
 
 Clocks
 ------
@@ -795,6 +819,36 @@ to ``rxclk3`` must also run at 25 MHz in shift, so the chip must be able to
 replace the recovered PHY clocks with its test clock. Hold every reset pin
 high while shifting, because with ``test_mode`` at 1 a low reset pin clears
 its domain at once.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for later metal-only changes. Each
+cluster contains one scan flop (``sg13g2_sdfrbpq_1``) and gates of the kinds
+``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``a22oi`` and ``mux2``
+(the ``sg13g2_*_1`` masters), and every spare input is tied low by a tie
+cell (``sg13g2_tielo``) of its own cluster, which drives at most 8 inputs.
+The number of each kind is set by ``spare_kinds`` in the level's flow
+settings, and each inventory states it in its first lines.
+
+A spare is named ``PREFIX_cNN_KIND_I``, where the prefix is ``lane_spare``
+in the lane and ``top_spare`` in the top, ``NN`` is the cluster from 00 and
+``I`` counts the cells of one kind in the cluster from 0 (for example
+``top_spare_c07_nand2_0``). The tie net ``PREFIX_cNN_tie_I`` is driven by
+the tie cell ``PREFIX_cNN_tielo_I``.
+
+``frx_top_spares.txt`` and ``frx_lane_spares.txt`` list every spare with its
+cluster, kind, master, placement point (the lower-left corner of the placed
+cell in um) and orientation, and whether it is used. A spare is unused while
+each of its inputs is on a tie net of its own cluster and its output (``Y``,
+``X`` or ``Q``) drives nothing. Otherwise it is listed as used, with the pins
+that make it so. The spare flop's ``D``, ``SCD``, ``SCE``, ``RESET_B`` and
+``CLK`` are all tied low, so it is in no scan chain. The files also list the
+tie cells with their nets and loads, the totals by kind, and the number of
+clusters. ``make handoff`` fails where a level has no spare, a spare's name
+can't be read, a cluster's cells differ from the level's flow settings
+(with as few tie cells as its inputs need at 8 each), a level has fewer
+clusters than its settings ask for, or a tie net drives more than 8 inputs.
 
 SRAM BIST
 ---------
