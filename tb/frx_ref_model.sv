@@ -297,66 +297,152 @@ package frx_ref_model_pkg;
       return count;
     endfunction
 
-    // STATUS bit 9, DROP_SEEN (ECO 1 of release 1.1). The bench sees the
-    // flag through the register port only, so it is judged by the drop
-    // counters (top counters 3 to 7) read on the same port before and after.
-    // A clear or a core reset edge starts a new epoch, and a read that one
-    // overlaps proves nothing.
-    int       drop_epoch      = 0;
-    int       drop_set_epoch  = -1;
-    real      drop_read_at [$];
-    bit [4:0] drop_zero_after [$];
-    int       drop_checks     = 0;
-    int       access_epoch    = 0;
-    bit       access_known    = 0;
-    bit       access_in_reset = 0;
+    // STATUS bit 9, DROP_SEEN (ECO 1 of release 1.1). The flag is 1 exactly
+    // while one of top counters 3 to 7 is above 0, since the same events
+    // raise both and the same clear and core reset zero both. No port shows
+    // the events, so each STATUS read is judged by the drop counter reads
+    // before and after it on the register port. Accesses never overlap, so
+    // their order is the order of their samples in core_clk.
+    localparam int DROP_NONE = 32'h7FFFFFFF;
 
-    function void drop_cleared();
-      drop_epoch++;
-      drop_read_at.delete();
-      drop_zero_after.delete();
+    typedef struct {
+      int  access;
+      bit  value;
+      real read_at;
+    } drop_read_t;
+
+    // Evidence of the current epoch, which a clear or a core reset edge ends
+    int         drop_epoch       = 0;
+    int         drop_access      = 0;
+    int         drop_first_count = DROP_NONE;
+    int         drop_zero_at [5] = '{default: -1};
+    int         drop_first_one   = DROP_NONE;
+    real        drop_first_one_at;
+    real        drop_zero_ns [5] = '{default: 0.0};
+    real        drop_zero_time   = 0.0;
+    drop_read_t drop_pending [$];
+
+    // Register access in flight
+    int         access_index     = 0;
+    int         access_epoch     = 0;
+    bit         access_in_reset  = 0;
+    real        access_begun_at  = 0.0;
+
+    // Outcomes
+    int         drop_exact       = 0;
+    int         drop_windowed    = 0;
+    int         drop_unbracketed = 0;
+    int         drop_overlapped  = 0;
+    real        drop_widest_ns   = 0.0;
+
+    // Access index at which every drop counter has read 0
+    function int drop_all_zero();
+      int lowest = drop_zero_at[0];
+      foreach (drop_zero_at[index]) if (drop_zero_at[index] < lowest) lowest = drop_zero_at[index];
+      return lowest;
     endfunction
 
-    // Set once a drop counter has read nonzero in this epoch
+    // Close the epoch at a clear or a core reset edge
+    function void drop_cleared();
+      if (drop_pending.size() > 0 && verbose > 0)
+        $display("[model] %0d STATUS reads from %0t left open: no drop counter read after them",
+                 drop_pending.size(), drop_pending[0].read_at);
+      drop_unbracketed += drop_pending.size();
+      drop_pending.delete();
+      drop_epoch++;
+      drop_first_count = DROP_NONE;
+      drop_zero_at     = '{default: -1};
+      drop_zero_ns     = '{default: $realtime};
+      drop_first_one   = DROP_NONE;
+      drop_zero_time   = $realtime;
+    endfunction
+
+    // Set once a drop counter has read above 0 in this epoch
     function bit drop_known();
-      return drop_set_epoch == drop_epoch;
+      return drop_first_count != DROP_NONE;
+    endfunction
+
+    // STATUS reads of this epoch still waiting for a drop counter read
+    function int drop_open();
+      return drop_pending.size();
     endfunction
 
     function void drop_access_begin(bit core_in_reset);
+      drop_access++;
+      access_index    = drop_access;
       access_epoch    = drop_epoch;
-      access_known    = drop_known();
       access_in_reset = core_in_reset;
+      access_begun_at = $realtime;
     endfunction
 
+    // Judge one STATUS read of bit 9
     function void drop_status_read(bit value);
-      if (access_epoch != drop_epoch) return;
-      drop_checks++;
-      if (access_in_reset) begin
+      if (access_in_reset && access_epoch == drop_epoch) begin
+        drop_exact++;
         if (value) fail("STATUS bit 9 reads 1 while the core side is in reset");
-      end else if (access_known && !value) begin
-        fail("STATUS bit 9 reads 0 after a drop counter read nonzero since the last clear");
-      end else if (value) begin
-        drop_read_at.push_back($realtime);
-        drop_zero_after.push_back('0);
+        return;
+      end
+
+      // A core reset edge during the read lets it sample either side of
+      // the edge, and nothing read after the edge speaks for the other side
+      if (access_epoch != drop_epoch) begin
+        drop_overlapped++;
+        return;
+      end
+
+      if (!value && drop_first_one < access_index)
+        fail($sformatf("STATUS bit 9 reads 0 after it read 1 at %0t with no clear between",
+                       drop_first_one_at));
+      if (value && drop_first_one == DROP_NONE) begin
+        drop_first_one    = access_index;
+        drop_first_one_at = $realtime;
+      end
+
+      if (drop_first_count < access_index) begin
+        drop_exact++;
+        if (!value) fail("STATUS bit 9 reads 0 after a drop counter read above 0 since the last clear");
+      end else begin
+        drop_read_t entry;
+        entry.access  = access_index;
+        entry.value   = value;
+        entry.read_at = $realtime;
+        drop_pending.push_back(entry);
       end
     endfunction
 
-    // A drop counter that reads 0 was 0 at every earlier STATUS read of the epoch
+    // Judge the waiting STATUS reads by a drop counter read
     function void drop_counter_read(int index, bit [15:0] value);
       if (access_epoch != drop_epoch || access_in_reset || index < 3 || index > 7) return;
       if (value != 0) begin
-        drop_set_epoch = drop_epoch;
+        if (access_index < drop_first_count) drop_first_count = access_index;
+
+        // The first drop fell between the last zero of all five and now
+        if (drop_pending.size() > 0 && access_begun_at - drop_zero_time > drop_widest_ns)
+          drop_widest_ns = access_begun_at - drop_zero_time;
+        drop_windowed += drop_pending.size();
+        drop_pending.delete();
         return;
       end
-      for (int entry = drop_read_at.size() - 1; entry >= 0; entry--) begin
-        drop_zero_after[entry] = drop_zero_after[entry] | 5'(1 << (index - 3));
-        if (&drop_zero_after[entry]) begin
+
+      drop_zero_at[index - 3] = access_index;
+      drop_zero_ns[index - 3] = access_begun_at;
+      if (drop_all_zero() < 0) return;
+      foreach (drop_zero_ns[counter])
+        if (drop_zero_at[counter] == drop_all_zero()) drop_zero_time = drop_zero_ns[counter];
+      while (drop_pending.size() > 0 && drop_pending[0].access < drop_all_zero()) begin
+        drop_exact++;
+        if (drop_pending[0].value)
           fail($sformatf("STATUS bit 9 read 1 at %0t, but top counters 3 to 7 read 0 after it",
-                         drop_read_at[entry]));
-          drop_read_at.delete(entry);
-          drop_zero_after.delete(entry);
-        end
+                         drop_pending[0].read_at));
+        void'(drop_pending.pop_front());
       end
+    endfunction
+
+    function void drop_summary();
+      drop_unbracketed += drop_pending.size();
+      drop_pending.delete();
+      $display("[model] STATUS bit 9: %0d reads judged exactly, %0d within the first drop's window (widest %0.1f us), %0d with no drop count after them, %0d across a core reset edge",
+               drop_exact, drop_windowed, drop_widest_ns / 1000.0, drop_unbracketed, drop_overlapped);
     endfunction
 
     function int final_check(bit packets_closed);

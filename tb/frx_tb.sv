@@ -299,6 +299,7 @@ module frx_tb;
 
   task automatic read_status(output bit [15:0] status);
     u_reg.read(REG_STATUS, status);
+    drop_follow(status);
   endtask
 
   // Wait for the lanes in a mask to be up and in lockstep
@@ -564,6 +565,7 @@ module frx_tb;
     for (int lane = 0; lane < 3; lane++) expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards");
 
     // Restart the merge by a core reset, lanes at 0, 1.0, 1.5 and 0 us
+    drop_settle();
     wait_slot(reset_slot);
     $display("[tb] deskew: core reset, merge starts with lanes 1.0 and 1.5 us apart");
     @(posedge reg_clk);
@@ -1330,6 +1332,7 @@ module frx_tb;
     expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates after all resets");
 
     // Hold the core in reset, where counters and STATUS read 0
+    drop_settle();
     $display("[tb] resets: rst_core_n held for 2 us");
     @(posedge reg_clk);
     #1 rst_core_n = 0;
@@ -1345,6 +1348,7 @@ module frx_tb;
     #1 rst_core_n = 1;
     wait_config();
     wait_lockstep(4'b1111, 12.0, "after the long core reset");
+    drop_settle();
 
     // Core reset landing in each reg_clk cycle of a configuration transfer
     for (int offset = 0; offset < 10; offset++) begin
@@ -1361,6 +1365,7 @@ module frx_tb;
       join
       u_reg.expect_read(REG_CTRL, written, 16'hFFFF, $sformatf("CTRL, core reset at cycle %0d", offset));
       wait_config();
+      drop_settle();
     end
 
     // Register reset landing in each reg_clk cycle of a configuration transfer
@@ -1723,6 +1728,7 @@ module frx_tb;
     // slots jump and rejoin at the slot 0 after
     wait_frame(phy_frame[0] + 2);
     wait_lockstep(4'b1111, 10.0, "merge enabled again");
+    drop_settle();
     write_reg(REG_CLEAR, 16'h0001);
     for (int lane = 0; lane < LANES; lane++) begin
       expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns after clear");
@@ -1775,6 +1781,7 @@ module frx_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
+    drop_close();
     errors += model.errors + u_reg.errors + u_check.errors;
     if (errors == 0) begin
       $display("[tb] test %s finished at %0t", test_name, $realtime);

@@ -43,6 +43,26 @@
     end
   end
 
+  // Read the drop counters while STATUS reads wait for them
+  task automatic drop_settle();
+    int value;
+    if (model == null || model.drop_open() == 0 || !rst_core_n || !rst_reg_n) return;
+    for (int index = TOP_DUPLICATES; index <= TOP_LOST; index++) read_top_counter(index, value);
+  endtask
+
+  // Judge a STATUS read of 1 that no drop count explains yet at once, so
+  // that a clear or a core reset can't end its epoch first
+  task automatic drop_follow(bit [15:0] status);
+    if (status[9] && model != null && !model.drop_known()) drop_settle();
+  endtask
+
+  // Judge the STATUS reads still open at the end of a run
+  task automatic drop_close();
+    if (model == null) return;
+    drop_settle();
+    model.drop_summary();
+  endtask
+
   // Line time of word 0 of a slot, later frames included
   function automatic real drop_line_ns(int lane, int slot_number);
     int frame = phy_frame[lane];
@@ -111,7 +131,7 @@
     int base;
     int value;
     bit [15:0] status;
-    watchdog_us = $realtime / 1000.0 + 160.0;
+    watchdog_us = $realtime / 1000.0 + 200.0;
     $display("[tb] drop_seen: STATUS bit 9 from %0.1f us", $realtime / 1000.0);
     drop_clear("after COUNTER_CLEAR");
     for (int source = 0; source < source_unsynced; source++)
@@ -272,7 +292,6 @@
 
     run_drop_sweep();
     finish_traffic();
-    $display("[tb] drop_seen: %0d STATUS reads judged against the drop counters", model.drop_checks);
   endtask
 
   // One cell of an unsynchronized source on lane 3, the latest lane, and a
@@ -306,6 +325,7 @@
     if ($realtime < drop_line_ns(3, best) + wait_ns) #(drop_line_ns(3, best) + wait_ns - $realtime);
     read_status(status);
     read_top_counter(TOP_UNSYNCED, counted);
+    drop_settle();
     $display("[tb] drop_seen: clear sampled %0.1f ns after slot %0d on lane 3: unsynchronized %0d, STATUS bit 9 %0b",
              actual_ns, best, counted, status[9]);
     check(status[9] == (counted > 0), $sformatf("clear %0.1f ns after the slot: STATUS 0x%04h with %0d unsynchronized",

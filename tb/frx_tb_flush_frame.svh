@@ -177,6 +177,7 @@
     check(good_cells == 1, $sformatf("flush_frame: lane %0d counted %0d good cells, expected 1", FLUSH_LANE, good_cells));
     check(status[FLUSH_LANE] && status[4 + FLUSH_LANE],
           $sformatf("flush_frame: STATUS 0x%04h, lane %0d not up and in lockstep", status, FLUSH_LANE));
+    drop_settle();
     $display("[tb] flush_frame: marker sampled %0d rxclk edges from the fall: %0s, expected %0s frame",
              marker_edge, (errors + model.errors == errors_before) ? "pass" : "FAIL",
              expect_first ? "the marker's" : "the next");
@@ -189,6 +190,7 @@
     if (watchdog_us < $realtime / 1000.0 + 60.0) watchdog_us = $realtime / 1000.0 + 60.0;
     $display("[tb] flush_frame: lane %0d alone, markers from %0d to %0d rxclk edges around the acknowledge's fall",
              FLUSH_LANE, FLUSH_EARLIEST, FLUSH_LATEST);
+    drop_settle();
     write_reg(REG_CTRL, 16'h0001 | (16'h0010 << FLUSH_LANE));
     for (int marker_edge = FLUSH_EARLIEST; marker_edge <= FLUSH_LATEST; marker_edge++) begin
       flush_case(index, marker_edge);

@@ -309,6 +309,7 @@
     write_reg(REG_GAP_TIMEOUT, RESET_GAP_TIMEOUT);
     wait_slot(30);
     wait_lockstep(4'b1111, 1.0, "start");
+    drop_settle();
   endtask
 
   task automatic reset_finish();
@@ -688,6 +689,7 @@
         u_reg.expect_read(REG_CTRL, 16'h00F1, 16'hFFFF, "CTRL after a register reset");
         write_reg(REG_GAP_TIMEOUT, RESET_GAP_TIMEOUT);
         wait_lockstep(4'b1111, 0.2, $sformatf("counters reg %0d", cycle));
+        drop_settle();
       end
     check_counters("after the register resets", 0);
     reset_finish();
