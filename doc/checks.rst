@@ -15,10 +15,10 @@ Running the checks
 The make include ``scripts/checks.mk`` holds one target for each check, and
 is read after ``tools/tools.mk``, whose commands it uses. You run every check
 with ``make own-checks``, and every check on its bad input with
-``make own-checks-bad``. Results go to ``build/checks/``. ``make
-eco1-own-checks`` runs the same checks on ECO 1's top with release 1.0's
-lane, and on ECO 1's patched RTL for the unknown-output check, into
-``build/checks-eco1/``.
+``make own-checks-bad``. Results go to ``build/checks/``. For a functional
+ECO, ``make eco-own-checks ECO_NAME=NAME`` runs the same checks on the ECO's
+top with the released lane, and on its patched RTL for the unknown-output
+check, into ``build/checks-NAME/``.
 
 .. list-table::
    :header-rows: 1
