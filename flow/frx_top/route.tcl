@@ -8,6 +8,39 @@ open_stage 6_cts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 
+# Give the lane master its pins' antenna areas from the lane's final abstract
+# The database took the lane from the placed abstract, which has none, so
+# without them antenna repair and checks miss the gates behind lane inputs.
+set tech [[ord::get_db] getTech]
+foreach partition $partition_masters {
+    set master [[ord::get_db] findMaster $partition]
+    set lef [open $::env(PARTITION_DIR)/$partition/$partition.lef]
+    set pin ""
+    set areas 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin [$master findMTerm $name]
+            set model ""
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $pin ne "" && $pin ne "NULL" && $name eq [$pin getName]} {
+            set pin ""
+        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+            if {$model eq ""} {
+                set model [$pin getDefaultAntennaModel]
+                if {$model eq "NULL"} {
+                    set model [$pin createDefaultAntennaModel]
+                }
+            }
+            $model addGateAreaEntry $area [$tech findLayer $layer]
+            incr areas
+        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNADIFFAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+            $pin addDiffAreaEntry $area [$tech findLayer $layer]
+            incr areas
+        }
+    }
+    close $lef
+    puts "Antenna areas of $partition: $areas entries"
+}
+
 # Guard the nets across the lane edges with diodes
 # The lane's abstract in this database carries no antenna areas, so the
 # antenna check cannot see the gates behind its inputs or the drivers behind
@@ -27,46 +60,60 @@ proc add_diode {net x y} {
     incr diodes
 }
 
-foreach lane [instances_of frx_lane] {
-    set lane_box [$lane getBBox]
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
+proc has_diode {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $::diode_master} {
+            return 1
         }
-        lassign [$iterm getAvgXY] found x y
-        set x [microns $x]
-        set y [microns $y]
-        if {[$iterm isInputSignal]} {
-            set driven 0
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-                    set driven 1
-                }
-            }
-            if {!$driven} {
+    }
+    return 0
+}
+
+proc guard_lane_edges {skip_guarded} {
+    global block macro_halo diode_master
+    foreach lane [instances_of frx_lane] {
+        set lane_box [$lane getBBox]
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ($skip_guarded && [has_diode $net])} {
                 continue
             }
+            lassign [$iterm getAvgXY] found x y
+            set x [microns $x]
+            set y [microns $y]
+            if {[$iterm isInputSignal]} {
+                set driven 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                        set driven 1
+                    }
+                }
+                if {!$driven} {
+                    continue
+                }
 
-            # Step off the lane's edge, past its halo
-            if {$y >= [microns [$lane_box yMax]] - 1.0} {
-                set y [expr {$y + $macro_halo + 1.0}]
-            } elseif {$x <= [microns [$lane_box xMin]] + 1.0} {
-                set x [expr {$x - $macro_halo - 1.0}]
-            } elseif {$x >= [microns [$lane_box xMax]] - 1.0} {
-                set x [expr {$x + $macro_halo + 1.0}]
-            }
-            add_diode $net $x $y
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lassign [$load getAvgXY] found x y
-                    add_diode $net [microns $x] [microns $y]
+                # Step off the lane's edge, past its halo
+                if {$y >= [microns [$lane_box yMax]] - 1.0} {
+                    set y [expr {$y + $macro_halo + 1.0}]
+                } elseif {$x <= [microns [$lane_box xMin]] + 1.0} {
+                    set x [expr {$x - $macro_halo - 1.0}]
+                } elseif {$x >= [microns [$lane_box xMax]] - 1.0} {
+                    set x [expr {$x + $macro_halo + 1.0}]
+                }
+                add_diode $net $x $y
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lassign [$load getAvgXY] found x y
+                        add_diode $net [microns $x] [microns $y]
+                    }
                 }
             }
         }
     }
 }
+
+guard_lane_edges 0
 puts "Antenna diodes at the lane edges: $diodes"
 global_connect
 detailed_placement
@@ -127,6 +174,18 @@ estimate_parasitics -global_routing
 report_clock_trees
 report_stage_timing
 
+# Guard the lane-edge nets that repair split off since the first pass
+# A buffer that repair puts on a net into a lane leaves the diode on its
+# driver's side, so the new wire to the lane pin has none.
+set before $diodes
+guard_lane_edges 1
+puts "Antenna diodes at the lane edges after repair: [expr {$diodes - $before}] more"
+global_connect
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
 # Protect long nets from antenna charge
 repair_antennas $antenna_diode -ratio_margin 10
 check_placement
@@ -142,7 +201,25 @@ detailed_route \
     -verbose 1
 set_thread_count 4
 
-# Count what the router and the antenna check leave
+# Repair the antenna faults that detailed routing left, at most three rounds
+set antenna_count [check_antennas -report_file $build_dir/7_route_antenna.rpt]
+puts "Antenna violations after detailed route: $antenna_count"
+for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin 10
+    check_placement
+    global_connect
+    set_thread_count 8
+    detailed_route \
+        -bottom_routing_layer $min_signal_layer \
+        -top_routing_layer $max_signal_layer \
+        -output_drc $build_dir/7_route_drc.rpt \
+        -verbose 1
+    set_thread_count 4
+    set antenna_count [check_antennas -report_file $build_dir/7_route_antenna.rpt]
+    puts "Antenna violations after repair round $round: $antenna_count"
+}
+
+# Count what the router leaves
 set report [open $build_dir/7_route_drc.rpt]
 set drc_text [read $report]
 close $report
@@ -151,7 +228,6 @@ if {$drc_count == 0 && [string trim $drc_text] ne ""} {
     error "7_route_drc.rpt is not empty but lists no violation"
 }
 puts "Router violations after detailed route: $drc_count"
-set antenna_count [check_antennas -report_file $build_dir/7_route_antenna.rpt]
-puts "Antenna violations after detailed route: $antenna_count"
+puts "Antenna violations left: $antenna_count"
 
 save_stage 7_route
