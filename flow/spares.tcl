@@ -91,6 +91,12 @@ proc place_spare_clusters {} {
         }
     }
 
+    # Keep out of placement blockages
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        puts $channel "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+
     # Keep the channels between neighbouring lanes clear
     set lanes [lsort -integer -index 0 $lanes]
     for {set index 1} {$index < [llength $lanes]} {incr index} {

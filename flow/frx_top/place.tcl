@@ -5,7 +5,62 @@ source [file join [file dirname [info script]] .. common.tcl]
 open_stage 3_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Hold the core reset root in the middle of the band between lanes and SRAM rows
+# Its output resets nearly every flop of the top, so from the middle its
+# farthest load is half the die away. Left to the placer it went to the west
+# end, and the recovery path to the egress FIFO at the east end bound setup.
+set block [ord::get_db_block]
+set lane_top 0
+foreach lane [instances_of frx_lane] {
+    set lane_top [expr {max($lane_top, [[$lane getBBox] yMax])}]
+}
+set rows_bottom [[$block getDieArea] yMax]
+foreach memory [instances_of RM_IHPSG13_2P_256x32*] {
+    if {[[$memory getBBox] yMin] > $lane_top} {
+        set rows_bottom [expr {min($rows_bottom, [[$memory getBBox] yMin])}]
+    }
+}
+set root_x [expr {[[$block getDieArea] xMax] / 2}]
+set root_y [expr {($lane_top + $rows_bottom) / 2}]
+set root_cells {}
+foreach name {u_core_reset_sync.stage1$_DFF_PN0_ u_core_reset_sync.stage2$_DFF_PN0_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no core reset synchronizer flop $name"
+    }
+    lappend root_cells $inst
+}
+foreach iterm [[[[lindex $root_cells 1] findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_cells [$iterm getInst]
+    }
+}
+set site [[lindex [$block getRows] 0] getSite]
+foreach inst $root_cells {
+    set x [expr {$root_x / [$site getWidth] * [$site getWidth]}]
+    set y [expr {$root_y / [$site getHeight] * [$site getHeight]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set root_x [expr {$root_x + [[$inst getMaster] getWidth] + [$site getWidth]}]
+}
+puts "Core reset root: [llength $root_cells] cells at ([microns $x], [microns $y]) um"
+
+# Keep the strip under the lanes for the PHY port buffers
+# Its rows lie below every lane, a lane's height from the rest of the top's
+# logic. A flop placed there drew the clock tree of its column down past the
+# lanes, ten levels deep. The blockage goes once the spares are placed, so
+# the port buffers of the routing stage can use the strip.
+set core [$block getCoreArea]
+set lane_bottom [[$block getDieArea] yMax]
+foreach lane [instances_of frx_lane] {
+    set lane_bottom [expr {min($lane_bottom, [[$lane getBBox] yMin])}]
+}
+set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $lane_bottom]
+
 global_placement -timing_driven -density $place_density
+foreach inst $root_cells {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -15,6 +70,7 @@ report_design_area
 detailed_placement
 source $flow_dir/spares.tcl
 place_spare_clusters
+odb::dbBlockage_destroy $strip
 check_placement
 report_design_area
 
