@@ -57,3 +57,18 @@ set memory_stripe_width  2.0
 set memory_stripe_pitch  10.0
 set memory_stripe_offset 3.0
 set scan_band 40.0
+
+# Stage constraints
+# At the top, scan_en and test_mode reach the farthest lane about 1 ns after
+# their pin, which the lane's own quarter-period budget leaves out, so the
+# stages take them that much later. Their bound into rxclk keeps its room.
+set scan_control_top_reach 1.2
+
+proc design_constraints {} {
+    global scan_control_top_reach
+    set controls [get_ports {scan_en test_mode}]
+    set period [get_property [get_clocks core_clk] period]
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.25 * $period + $scan_control_top_reach}] $controls
+    set_max_delay -ignore_clock_latency -from $controls -to [get_clocks rxclk] [expr {4.0 + $scan_control_top_reach}]
+    puts [format "Stage budget of scan_en and test_mode: %.3f ns" [expr {0.25 * $period + $scan_control_top_reach}]]
+}
