@@ -27,17 +27,3 @@ frx_top,setup_slack_ns,0.244282
 frx_top,synth_cells,33275
 frx_top,timed_endpoints,47127
 frx_top,wire_length_um,3.78823e+06
-frx_top_eco1,bench_egress_gbps,15.986
-frx_top_eco1,cell_area_um2,832893
-frx_top_eco1,core_area_um2,6.8453e+06
-frx_top_eco1,die_area_um2,6.91807e+06
-frx_top_eco1,excepted_endpoints,592
-frx_top_eco1,exceptions,15
-frx_top_eco1,hold_slack_ns,0.055707
-frx_top_eco1,max_delays_ns,7
-frx_top_eco1,period_ns,7.2727
-frx_top_eco1,power_mw,145.308
-frx_top_eco1,setup_slack_ns,0.244203
-frx_top_eco1,synth_cells,32768
-frx_top_eco1,timed_endpoints,47134
-frx_top_eco1,wire_length_um,3.78965e+06
