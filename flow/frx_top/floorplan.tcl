@@ -114,19 +114,33 @@ foreach tie [instances_of sg13g2_tie*] {
     $tie setPlacementStatus NONE
 }
 
-# Place PHY pins under their lane, test and register pins west, egress north in the free corner
-set x $lane_west
-foreach index {0 1 2 3} {
-    set_io_pin_constraint -pin_names [port_names [list rx${index}_data* rx${index}_k* rxclk$index rst_rx${index}_n]] \
-        -region bottom:[expr {$x + $macro_halo}]-[expr {$x + $lane_width - $macro_halo}]
-    set x [expr {$x + $lane_width + $lane_channel}]
+# Place every signal pin where release 1.1 had it
+# Release 1.1's pins came from regions: PHY pins under their lane, test and
+# register pins west, egress north in the free corner, core_clk and
+# rst_core_n at the northeast corner. The pin placer orders pins within a
+# region by the netlist, which moved 197 egress and scan pins on release
+# 2.0's netlist, so the pins are now taken from release 1.1's pin table.
+set table [open $pin_table]
+set placed 0
+while {[gets $table line] >= 0} {
+    set fields [split $line ,]
+    if {[lindex $fields 0] ne "frx_top" || [lindex $fields 1] ne "pin" || [lindex $fields 4] ne "SIGNAL"} {
+        continue
+    }
+    lassign [lrange $fields 2 end] name - - - layer shape points
+    if {$shape ne "RECT"} {
+        error "pin $name has a $shape shape in $pin_table"
+    }
+    lassign $points x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
-set_io_pin_constraint -pin_names [port_names {reg_* rst_reg_n scan_* test_mode}] \
-    -region left:[expr {$lane_top + $macro_halo}]-[expr {$row1_y - $macro_halo}]
-set egress_start [expr {max($die_width - $egress_corner, $row_east + 2 * $macro_halo)}]
-set_io_pin_constraint -pin_names [port_names {egress_*}] -region top:$egress_start-[expr {$die_width - 100}]
-set_io_pin_constraint -pin_names [port_names {core_clk rst_core_n}] \
-    -region top:[expr {$die_width - 80}]-[expr {$die_width - $core_margin_x}]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+close $table
+set ports [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] getSigType] eq "SIGNAL" ? 1 : [continue]}}]]
+if {$placed != $ports} {
+    error "$pin_table places $placed signal pins, the top has $ports"
+}
+puts "Signal pins placed from release 1.1's pin table: $placed"
 
 save_stage 1_floorplan

@@ -8,6 +8,7 @@ set partition_masters {frx_lane}
 # The lane row sets its width, and the area of release 1.1's netlist its height.
 set die_width          3533.16
 set die_height         1958.04
+set pin_table          [file join [file dirname [info script]] .. handoff release_1_1_pins.csv]
 set target_utilization 0.50
 set lane_edge          37.8
 set lane_channel       20.16
