@@ -133,22 +133,43 @@ repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 
-# Buffer each port that still meets logic directly
+# Buffer each port that still meets logic directly, or an input whose first cell is far off
 # Sign-off wants a buffer at every port that switches, also where the port
 # meets only a lane pin. Inverters and the hold delay cells that repair put
-# there count as buffers.
+# there count as buffers. An input wire that runs far to its first cell
+# makes the top's Liberty optimistic, because the view lumps that wire at
+# the pin: run 21 read scan_in[2], 1.5 mm from its first buffer, up to 21.6
+# ps optimistic. Such an input gets a buffer beside its pin.
 set port_buffer sg13g2_buf_4
+set port_buffer_reach 80.0
+set core [$block getCoreArea]
 set buffered {}
+set placed_near {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk rxclk0 rxclk1 rxclk2 rxclk3}} {
         continue
     }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach iterm [$net getITerms] {
-        set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        set master [[$iterm getInst] getMaster]
-        if {$facing && ![regexp {^sg13g2_(buf|dlygate|inv|antenna)} [$master getName]]} {
+        set facing [expr {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$facing} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![regexp {^sg13g2_(buf|dlygate|inv|antenna)} [$master getName]]} {
             lappend buffered [$bterm getName]
+            break
+        }
+        lassign [$inst getLocation] x y
+        if {$input && ![$master isBlock] && [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $port_buffer_reach} {
+            lappend placed_near [list [$bterm getName] \
+                [microns [expr {min(max($pin_x, [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 5.0])}]] \
+                [microns [expr {min(max($pin_y, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]]]
             break
         }
     }
@@ -157,7 +178,12 @@ foreach name $buffered {
     insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $name] getNet] getName] \
         -buffer_name port_buffer -net_name port_net
 }
-puts "Port buffers inserted: [llength $buffered]"
+foreach entry $placed_near {
+    lassign $entry name x y
+    insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $name] getNet] getName] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net
+}
+puts "Port buffers inserted: [llength $buffered], and [llength $placed_near] beside inputs whose first cell was far off"
 detailed_placement
 check_placement
 global_route -start_incremental
