@@ -14,16 +14,16 @@ frx_lane,synth_cells,9549
 frx_lane,timed_endpoints,16350
 frx_lane,wire_length_um,805665
 frx_top,bench_egress_gbps,15.986
-frx_top,cell_area_um2,838231
+frx_top,cell_area_um2,838748
 frx_top,core_area_um2,6.8453e+06
 frx_top,die_area_um2,6.91807e+06
 frx_top,excepted_endpoints,602
 frx_top,exceptions,15
-frx_top,hold_slack_ns,0.05288
+frx_top,hold_slack_ns,0.053542
 frx_top,max_delays_ns,7
 frx_top,period_ns,7.2727
-frx_top,power_mw,146.659
-frx_top,setup_slack_ns,0.398103
+frx_top,power_mw,146.662
+frx_top,setup_slack_ns,0.412594
 frx_top,synth_cells,32768
 frx_top,timed_endpoints,47139
-frx_top,wire_length_um,3.79036e+06
+frx_top,wire_length_um,3.79028e+06
