@@ -262,13 +262,10 @@ Each check must fail on a bad input in ``tests/cases/``, and
 Last run
 --------
 
-The last run of every check was release 1.1's (run 19), in ``make
-signoff``: ``make own-checks`` on release 1.0's rebuilt top and ``make
-eco1-own-checks`` on ECO 1's, each with release 1.0's lane. Every check
-passed on both. The figures are ECO 1's, and release 1.0's where they
-differ are given in parentheses.
+The last run of every check was release 2.0's (run 21), in ``make signoff``
+on the layouts with spare cells. Every check passed.
 
-.. list-table:: Results (run 19)
+.. list-table:: Results (run 21)
    :header-rows: 1
 
    * - check
@@ -276,27 +273,27 @@ differ are given in parentheses.
      - limit
      - result
    * - flat timing, ``func``
-     - setup 0.057 ns (slow), hold 0.042 ns (fast)
+     - setup 0.148 ns (slow), hold 0.057 ns (fast)
      - 0
      - pass
    * - flat timing, ``shift``
-     - setup 1.491 ns (slow), hold 0.042 ns (fast)
+     - setup 1.499 ns (slow), hold 0.043 ns (fast)
      - 0
      - pass
    * - ``core_clk`` insertion and skew, slow
-     - 1.904 to 2.256 ns, skew 0.351 ns (2.253 and 0.349 ns)
+     - 1.957 to 2.333 ns, skew 0.376 ns
      - 5.1 ns, 0.6 ns
      - pass
    * - ``rxclkN`` insertion and skew, slow
-     - 0.742 to 1.023 ns, skew 0.278 ns at the most
+     - 0.736 to 0.903 ns, skew 0.165 ns at the most
      - 2.7 ns, 0.5 ns
      - pass
    * - ``reg_clk`` insertion and skew, slow
-     - 0.447 to 0.468 ns, skew 0.020 ns
+     - 0.475 to 0.497 ns, skew 0.022 ns
      - 2.7 ns, 0.5 ns
      - pass
    * - Gray pointer buses, all eight at both corners
-     - datapath 0.512 ns, spread 0.140 ns at the most
+     - datapath 0.454 ns, spread 0.081 ns at the most
      - 4.0 ns, 1.0 ns
      - pass
    * - TopMetal2 spacing
@@ -308,14 +305,16 @@ differ are given in parentheses.
      - exact length
      - pass
    * - scan shift, top
-     - chains 0 to 4 of 1,829, 1,830 (1,829), 1,829, 1,828 and 140 flops,
-       5 to 12 through the lanes
+     - chains 0 to 4 of 1,829, 1,829, 1,829, 1,829 and 140 flops, 5 to 12
+       through the lanes
      - exact length
      - pass
    * - unknown outputs, lane and top
-     - none, on the top's patched RTL too
+     - none
      - none
      - pass
 
-``make own-checks-bad`` then ran on the same build and caught each of its
-eight bad inputs, ``lef-pins-bad`` included.
+The unused spare flops are in no chain (21 in a lane, 65 in the top), and
+the floorplan check sets them apart by name. ``make own-checks-bad`` then
+ran on the same build and caught each of its bad inputs, ``lef-pins-bad``
+and ``spare-inventory-bad`` included.

@@ -357,7 +357,7 @@ the release run of release 2.0.
      - serious
      - The commit that changes ``rtl/`` takes ECO 1 out of every such
        target (ECOs on the released layout).
-     - ``make ci`` on that commit
+     - ``.ci/run`` in a fresh clone of that commit, ``fbbe6e9`` (run 21)
    * - spare flop stopping the clock tree
      - Spares go in after global placement, ahead of the tree. A spare flop
        marked ``dont_touch`` stops the clock tree builder.
@@ -374,8 +374,9 @@ the release run of release 2.0.
      - The check sets spare flops apart by name and prints their count, and
        ``make signoff`` checks the top's spare plan (Lowick-FRX
        specification, Spare cells).
-     - the floorplan check on both levels (run 20), and once on a placement
-       with one cluster removed
+     - the floorplan check on both levels (runs 20 and 21), and once on a
+       placement with one cluster removed (``check-floorplan-spares-bad``,
+       in CI)
    * - top outline moving with a smaller netlist
      - The top's die height was derived from its synthesized area, and ECO
        1's RTL synthesizes 507 cells smaller (run 18). That is enough to lose
@@ -387,7 +388,7 @@ the release run of release 2.0.
        The hand-off compares the abstracts with release 1.1's pins and
        outline from outside the release 2.0 build, in a committed pin table
        of release 1.1 with its generator.
-     - ``make handoff`` (run 21), and once with pins moved
+     - ``make handoff`` (run 21), and once with pins moved (``lef-pins-bad``)
    * - extra DRC run emptying the release records
      - A run of the kit's extra DRC rules without an output folder of its
        own empties the top's sign-off folder, and a lane sign-off in

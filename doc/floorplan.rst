@@ -392,31 +392,35 @@ same layout it reads about 80%.
      - measured
    * - lane scan flops
      - about 2,900 at 63.5 um2, 0.184 mm2
-     - to be measured at the first synthesis
+     - 2,952 (run 21)
    * - other lane cells
      - about 12,000 at 11 to 12 um2, 0.13 to 0.14 mm2
-     - to be measured at the first synthesis
+     - 6,597 synthesized (run 21)
    * - lane cells in total
      - about 15,000
-     - to be measured at the first synthesis
+     - 9,549 synthesized, 13,214 placed with the spares (run 21)
    * - lane SRAMs
      - 2 x 256x32, 0.193 mm2
      - from the kit's LEF
    * - lane utilization
      - 52% of 0.99 mm2
-     - to be measured at the first placement
+     - 51.9% of 0.905 mm2 at the start (run 21)
    * - top cells
      - about 16,000, about 0.27 mm2
-     - to be measured at the first synthesis
+     - 32,768 synthesized, 45,850 placed with the spares (run 21)
    * - top SRAMs
      - 8 x 256x32 and 1 x 256x16, 0.828 mm2
      - from the kit's LEF
    * - top utilization
      - 50% of about 2.2 mm2
-     - to be measured at the first placement
+     - 49.8% at the start (run 21)
    * - top utilization as sign-off counts it
      - about 80%
-     - to be measured at the first placement
+     - 78.2% as placed (run 21)
+
+From release 2.0 both dies are fixed at release 1.1's outlines in the flow
+settings, so that the pins and outlines stay where chip integration placed
+them, and the starting utilization follows from the netlist.
 
 The top's 2.2 mm2 is the 6.37 mm2 block less the four lane outlines
 (3.97 mm2), the channels and the core margin. At 50% its cells and SRAMs take

@@ -14,14 +14,13 @@ the pointer table. The ports and registers are given in the Lowick-FRX
 interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
-The layout, timing and IR figures in these notes come from run 15, the
-sign-off of record of release 1.0, and the figures of the views from the
-hand-off of run 15. Both were made on the same final layout. Release 1.1's
-run (run 19) reproduced every one of them on the top with ECO 1, except
-where a table or line names run 19 or release 1.1: its hand-off reports
-differ from release 1.0's only in the names and digests of the top's
-database, the scan flop and instance counts, and the comparison of the
-typical and fast Liberty, which release 1.0 did not make.
+Release 2.0 (run 21) is current. Its own figures are in the next section,
+in the power and scan sections, and in the README. The other layout,
+timing and IR figures in these notes come from run 15, the sign-off of
+record of release 1.0, or from run 19 (release 1.1) where a table or line
+names it, and the figures of the views from those runs' hand-offs. Release
+2.0's layouts are new, so their detailed figures differ slightly from
+those tables. Run 21's sign-off reports hold them.
 
 Changes in release 2.0
 ----------------------
@@ -44,31 +43,30 @@ them by cluster, kind, location and use.
    * - figure
      - ``frx_lane``
      - ``frx_top``
-   * - cells
-     - 
-     - 
+   * - cells, synthesized and placed
+     - 9,549 and 13,214
+     - 32,768 and 45,850
    * - spare clusters
-     - 
-     - 
-   * - spare cells
-     - 
-     - 
-   * - spare area (um2)
-     - 
-     - 
-   * - spare share of the cells
-     - 
-     - 
-   * - starting utilization
-     - 
-     - 
-   * - power at the typical corner with the spares' leakage (estimate)
-     - 
-     - 
-
-The figures of this table come from run 21, the release run of release
-2.0. Elsewhere these notes still give release 1.0's and 1.1's figures,
-each with the run that made it.
+     - 21
+     - 65
+   * - spare cells, ties included
+     - 231 (1.65% of the standard cells)
+     - 715 (1.57%)
+   * - spare area
+     - 3,201 um2 (1.10%)
+     - 9,907 um2 (1.21%)
+   * - farthest register from a cluster
+     - 191.4 um
+     - 190.9 um
+   * - starting utilization on release 1.1's die
+     - 51.9%
+     - 49.8%
+   * - power at the typical corner (estimate)
+     - 18.88 mW (18.52 mW in release 1.1)
+     - 146.7 mW with the lanes, 71.14 mW own (145.3 and 71.23 mW)
+   * - spares' leakage at the typical corner (estimate)
+     - 36.7 nW
+     - 113.6 nW, 260.4 nW with the four lanes
 
 Changes in release 1.1
 ----------------------
@@ -445,9 +443,9 @@ levels, an upper bound on what a lane cell sees, is 0.10% on ``VDD`` and
 0.77% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
 in the rows below lane 1.
 
-The block takes about 145.3 mW at the typical corner (release 1.1, run 19),
-of which each lane takes 18.52 mW and the top's own cells and SRAMs
-71.23 mW. This is an estimate on the bench's workload
+The block takes about 146.7 mW at the typical corner (release 2.0, run 21),
+of which each lane takes 18.88 mW and the top's own cells and SRAMs
+71.14 mW (release 1.1: 145.3, 18.52 and 71.23 mW). This is an estimate on the bench's workload
 test, with activity from a simulation without cell delays, so glitch power
 is left out. ``make handoff-power`` prints both levels' figures from a
 sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
@@ -756,25 +754,17 @@ The block has 13 scan chains, each holding one clock domain of one level.
 Connect each ``scan_in`` and ``scan_out`` pair to the chip's test
 controller.
 
-.. list-table:: Scan chains (release 1.1, run 19)
+.. list-table:: Scan chains (release 2.0, run 21)
    :header-rows: 1
 
    * - bits
      - level
      - clock
      - flops each
-   * - 0 and 2
+   * - 0 to 3
      - top
      - ``core_clk``
      - 1,829
-   * - 1
-     - top
-     - ``core_clk``
-     - 1,830 (1,829 in release 1.0; ECO 1's drop flag flop was stitched in)
-   * - 3
-     - top
-     - ``core_clk``
-     - 1,828
    * - 4
      - top
      - ``reg_clk``
@@ -790,8 +780,10 @@ controller.
 
 No chain inverts its data. The longest chain holds 2,262 flops, so a full
 load takes 2,262 shifts (90.5 us at 25 MHz). In run 15's shift check every
-chain returned its pattern after exactly its length. The reset
-synchronizer flops are in no chain.
+chain returned its pattern after exactly its length, and in run 21's too.
+The reset synchronizer flops and the unused spare flops are in no chain. A
+spare flop that a later change puts to use joins the nearest chain of its
+clock, one flop longer (Lowick-FRX specification, Spare cells).
 
 .. list-table:: Test controls
    :header-rows: 1

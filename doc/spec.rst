@@ -803,7 +803,7 @@ the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares as placed (run 20)
+.. list-table:: Spares as placed (run 21)
    :header-rows: 1
 
    * - level
@@ -813,17 +813,17 @@ placement needs more.
      - area (share)
      - farthest register
    * - ``frx_top``
-     - 67 (35)
-     - 737
-     - 1.62% of 45,426
-     - 10,211 um2 (1.25%)
-     - 196.3 um
+     - 65 (35)
+     - 715
+     - 1.57% of 45,519
+     - 9,907 um2 (1.21%)
+     - 190.9 um
    * - ``frx_lane``
-     - 19 (10)
-     - 209
-     - 1.49% of 13,980
-     - 2,896 um2 (1.00%)
-     - 186.0 um
+     - 21 (10)
+     - 231
+     - 1.65% of 13,980
+     - 3,201 um2 (1.10%)
+     - 191.4 um
 
 Spares may take at most 2% of a level's standard cells, fill cells aside.
 

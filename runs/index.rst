@@ -208,3 +208,22 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `20 <20_spares.rst>`_
+     - lane, top with spares
+     - sign-off checks of the layouts with spares (antenna, reset root,
+       clock column, ``scan_en``)
+     - +0.092, +0.062
+     - 0
+     - +0.071, +0.053
+     - none
+     - 0
+     - 0.922, 6.918
+   * - `21 <21_release_2_0.rst>`_
+     - lane, top
+     - release 2.0
+     - +0.027, +0.413
+     - 0
+     - +0.066, +0.054
+     - none
+     - 0
+     - 0.922, 6.918
