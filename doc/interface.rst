@@ -184,7 +184,10 @@ counter clear completes without effect.
      - bits 3:0 lane up; bits 7:4 lane in lockstep; bit 8 configuration
        applied in ``core_clk``; bit 9 ``DROP_SEEN`` (added in release 1.1),
        a cell dropped or declared lost (top counters 3 to 7) since the later
-       of the last core reset and the last counter clear; other bits read 0
+       of the last core reset and the last counter clear; bit 10
+       ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
+       ``egress_valid`` high and ``egress_ready`` low since the later of the
+       last core reset and the last counter clear; other bits read 0
    * - 0x10 + 8N + i
      - ``LANE_COUNTER``
      - RO
@@ -275,8 +278,16 @@ Requests that meet
      - the clear wins; ``STATUS`` bit 9 reads 0 after it
    * - a ``STATUS`` read while such an event sets bit 9
      - bit 9 reads 0 or 1; the order is free
+   * - a ``core_clk`` cycle with ``egress_valid`` high and ``egress_ready``
+       low, in the cycle of a clear
+     - the clear wins; ``STATUS`` bit 10 reads 0 after it, and is set again
+       by the next such cycle
+   * - a ``STATUS`` read while such a cycle sets bit 10
+     - bit 10 reads 0 or 1 only where the read's ``core_clk`` sample falls
+       in the cycles that the request's crossing leaves open; before them it
+       reads 0, after them 1
    * - a ``STATUS`` read while the core side is in reset
-     - it returns 0, bit 9 included
+     - it returns 0, bits 9 and 10 included
    * - a register write while a configuration transfer is in flight
      - the transfer in flight completes, and a second one carries the new
        value

@@ -570,6 +570,18 @@ later of the last core reset and the last ``COUNTER_CLEAR``. It is kept in
 same cycle, as it does for the counters, so the bit then stays 0. Receive
 and register resets leave it as it is.
 
+``STATUS`` bit 10, ``EGRESS_HELD`` (added in release 2.1), tells you that the
+egress has held a beat, that is, a ``core_clk`` cycle ended with
+``egress_valid`` high and ``egress_ready`` low, since the later of the last
+core reset and the last ``COUNTER_CLEAR``. It is set at the end of that
+cycle, cleared by ``rst_core_n`` and by the counter clear, and reads 0 while
+the core side is in reset. A clear wins over a held beat in the same cycle,
+as it does for bit 9, so the bit then stays 0 and is set again by the next
+held beat. Receive and register resets leave it as it is. The bit is made
+in metal alone on release 2.0's spare cells (see Spare cells), so its flop
+sits beside the egress output register and the value is carried to the
+status port through spare inverting stages.
+
 Resets and modes
 ----------------
 
@@ -594,7 +606,7 @@ given.
    * - ``rst_core_n``
      - the core side of all lanes and the top: merge, tracker (every source
        unsynchronized), reorder control, egress, counters and the
-       ``STATUS`` drop flag
+       ``STATUS`` drop and held flags
      - each lane flushes; the register side completes a pending counter read
        with zero and sends the configuration again
      - 4 ``reg_clk`` cycles (100 ns), so the register side sees it
