@@ -129,7 +129,7 @@ class Library:
 
 
 class Netlist:
-    def __init__(self, path, library, held):
+    def __init__(self, path, library, held, pool=()):
         modules = read_netlist(path)
         if len(modules) != 1:
             fail(f"{path}: expected one module, found {len(modules)}")
@@ -141,8 +141,15 @@ class Netlist:
         self.driver = {}
         self.loads = {}
         widths = self.module.widths
+        self.pool = {}
         for kind, name, connections in self.module.instances:
             name = plain(name)
+
+            # Set unused spare cells apart, since the new synthesis has none
+            if any(name.startswith(prefix) for prefix in pool):
+                self.pool[name] = kind
+                continue
+
             pins = {}
             for pin, net in connections.items():
                 for pin_bit, net_bit in library.pin_bits(kind, pin, net, widths):
@@ -298,6 +305,8 @@ def main():
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--pool", action="append", default=[],
+                        help="instance name prefix of spare cells, set apart from the comparison")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -310,7 +319,9 @@ def main():
     # Read both netlists
     library = Library(arguments.liberty, arguments.lef)
     print(f"patch: reading {arguments.layout}")
-    layout = Netlist(arguments.layout, library, held)
+    layout = Netlist(arguments.layout, library, held, arguments.pool)
+    if arguments.pool:
+        print(f"patch: {len(layout.pool)} spare cells set apart as the pool ({', '.join(arguments.pool)})")
     print(f"patch: reading {arguments.synth}")
     synth = Netlist(arguments.synth, library, held)
     vectors = Vectors(arguments.vectors, arguments.seed)
