@@ -187,7 +187,8 @@ counter clear completes without effect.
        of the last core reset and the last counter clear; bit 10
        ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
        ``egress_valid`` high and ``egress_ready`` low since the later of the
-       last core reset and the last counter clear; other bits read 0
+       last core reset and the last counter clear, seen by a read from the
+       second ``core_clk`` cycle after it; other bits read 0
    * - 0x10 + 8N + i
      - ``LANE_COUNTER``
      - RO

@@ -577,10 +577,14 @@ core reset and the last ``COUNTER_CLEAR``. It is set at the end of that
 cycle, cleared by ``rst_core_n`` and by the counter clear, and reads 0 while
 the core side is in reset. A clear wins over a held beat in the same cycle,
 as it does for bit 9, so the bit then stays 0 and is set again by the next
-held beat. Receive and register resets leave it as it is. The bit is made
-in metal alone on release 2.0's spare cells (see Spare cells), so its flop
-sits beside the egress output register and the value is carried to the
-status port through spare inverting stages.
+held beat. Receive and register resets leave it as it is. The status port
+registers the flag once more, as it does the lane status, so a ``STATUS``
+read shows a held beat from the second ``core_clk`` cycle after it. The bit
+is made in metal alone on release 2.0's spare cells (see Spare cells). Its
+flop sits beside the egress output register in the northeast corner, and the
+status port's copy halfway to the status port on the west edge, because a
+chain of unit-drive spare stages takes about 8.6 ns over the whole 3.4 mm at
+the slow corner, more than a ``core_clk`` cycle.
 
 Resets and modes
 ----------------

@@ -69,18 +69,35 @@ $(ECO_SYNTH)/frx_top.v: $(ECO_SYNTH)/frx_top.inputs
 	@rm -rf $(ECO_SYNTH)/frx_top.stages
 	$(call synthesize,frx_top,constraints/frx_top.sdc,$@,$(ECO_SYNTH)/frx_top.stages,frx_lane,$(ECO_TOP_RTL),$(ECO_SYNTH)/frx_top.log)
 
+# How the change is made
+# metal: on the released spares alone, with no cell placed, moved or added
+# place: new cells placed in free sites, then the flow's setup and hold ECO
+ECO_STAGE ?= metal
+ECO_POOL := top_spare
+ECO_PATCH_FLAGS := $(if $(filter metal,$(ECO_STAGE)),--pool $(ECO_POOL) --rectify)
+
+# Longest wire of one spare stage in microns, and the router's threads
+ECO_STAGE_REACH ?= 400
+ECO_THREADS ?= 8
+
 # The functional patch: what the new netlist computes that the routed top does not
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_PATCH_LEFS := $(foreach memory,$(TOP_MEMORIES),$(ECO_KIT)/sg13g2_sram/lef/$(memory).lef) $(LANE_BUILD)/views/frx_lane.lef
 
-$(ECO)/patch.inputs: FORCE | $(ECO_SYNTH)/frx_top.v $(TOP_BUILD)/9_eco.odb
-	$(call content_stamp,$(ECO_SYNTH)/frx_top.v $(TOP_BUILD)/9_eco.v $(ECO_PATCH_LEFS) eco/patch_cones.py scripts/scan_shift/liberty.py scripts/scan_shift/prepare.py)
+# Settings of the change, rewritten only when they differ
+$(ECO)/settings.txt: FORCE | eco-name
+	@mkdir -p $(@D)
+	@echo "stage $(ECO_STAGE) flags $(ECO_PATCH_FLAGS) reach $(ECO_STAGE_REACH)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO)/patch.inputs: FORCE | $(ECO)/settings.txt $(ECO_SYNTH)/frx_top.v $(TOP_BUILD)/9_eco.odb
+	$(call content_stamp,$(ECO)/settings.txt $(ECO_SYNTH)/frx_top.v $(TOP_BUILD)/9_eco.v $(ECO_PATCH_LEFS) eco/patch_cones.py scripts/scan_shift/liberty.py scripts/scan_shift/prepare.py)
 
 $(ECO)/patch.tcl: $(ECO)/patch.inputs
 	@echo "$(ECO_NAME) patch: $(ECO_SYNTH)/frx_top.v against $(TOP_BUILD)/9_eco.v"
 	python3 eco/patch_cones.py --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(addprefix --lef ,$(ECO_PATCH_LEFS)) --layout $(TOP_BUILD)/9_eco.v --synth $(ECO_SYNTH)/frx_top.v \
-	    --hold scan_en=0 --inserted scan_out --prefix $(ECO_NAME) \
+	    --hold scan_en=0 --inserted scan_out --prefix $(ECO_NAME) $(ECO_PATCH_FLAGS) \
 	    --tcl $@ --report $(ECO)/patch.txt
 
 # The patch on the routed top, then the flow's setup and hold ECO
@@ -89,6 +106,19 @@ $(ECO)/patch.tcl: $(ECO)/patch.inputs
 ECO_TOP := $(ECO)/flow/frx_top
 ECO_ENV := EXTRACTOR="$(EXTRACTOR)" DESIGN=frx_top BUILD_DIR=$(ECO_TOP) NETLIST=$(ECO_SYNTH)/frx_top.v SDC=$(TOP_SDC) \
 	PARTITION_DIR=$(TOP_PARTITIONS) ECO_START=$(TOP_BUILD)/9_eco.odb ECO_PATCH=$(ECO)/patch.tcl ECO_NAME=$(ECO_NAME)
+
+ifeq ($(ECO_STAGE),metal)
+
+# Spares rewired and their nets routed again on the released top
+$(ECO_TOP)/9_eco.inputs: FORCE | $(ECO)/patch.tcl $(TOP_BUILD)/9_eco.odb
+	$(call stage_inputs,$(ECO)/settings.txt $(ECO)/patch.tcl $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) eco/metal_stage.tcl flow/scan.tcl)
+
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.inputs
+	$(call run_stage,$(ECO_ENV) ECO_STAGE_REACH=$(ECO_STAGE_REACH) ECO_THREADS=$(ECO_THREADS),eco/metal_stage.tcl,$(ECO_TOP)/logs/9_metal.log)
+
+eco-patch: $(ECO_TOP)/9_eco.odb
+
+else
 
 $(ECO_TOP)/8_final.inputs: FORCE | $(ECO)/patch.tcl $(TOP_BUILD)/9_eco.odb
 	$(call stage_inputs,$(ECO)/patch.tcl $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) eco/patch_stage.tcl flow/scan.tcl)
@@ -102,6 +132,10 @@ $(ECO_TOP)/9_eco.inputs: FORCE | $(ECO_TOP)/8_final.odb
 $(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.inputs
 	$(call run_stage,$(ECO_ENV),flow/eco.tcl,$(ECO_TOP)/logs/9_eco.log)
 
+eco-patch: $(ECO_TOP)/8_final.odb
+
+endif
+
 $(ECO_TOP)/final.def: $(ECO_TOP)/9_eco.odb
 	cp $(ECO_TOP)/9_eco.def $@
 
@@ -114,7 +148,6 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/9_gds.inputs
 	    BLOCK_LEFS="$(LANE_BUILD)/views/frx_lane.lef" BLOCK_GDS="$(LANE_BUILD)/final.gds" \
 	    $(PYTHON_KLAYOUT) flow/frx_top/gds.py $(ECO_TOP)/final.def $@ 2>&1 | tee $(ECO_TOP)/logs/9_gds.log'
 
-eco-patch: $(ECO_TOP)/8_final.odb
 eco-layout: $(ECO_TOP)/final.gds
 
 # The project's own checks on the ECO's top, with the released lane

@@ -83,12 +83,38 @@ diff -ru a/rtl/frx_top_status_port.v b/rtl/frx_top_status_port.v
  
      output wire [2:0]  lane_counter_select,
      input  wire [63:0] lane_counter_value,
-@@ -116,7 +117,7 @@
+@@ -47,16 +48,19 @@
+     reg [63:0] lane_value;
+     reg [3:0]  lane_up_q;
+     reg [3:0]  lockstep_q;
++    reg        egress_held_q;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            lane_value <= 64'd0;
+-            lane_up_q  <= 4'd0;
+-            lockstep_q <= 4'd0;
++            lane_value    <= 64'd0;
++            lane_up_q     <= 4'd0;
++            lockstep_q    <= 4'd0;
++            egress_held_q <= 1'b0;
+         end else begin
+-            lane_value <= lane_counter_value;
+-            lane_up_q  <= lane_up;
+-            lockstep_q <= lockstep;
++            lane_value    <= lane_counter_value;
++            lane_up_q     <= lane_up;
++            lockstep_q    <= lockstep;
++            egress_held_q <= egress_held;
+         end
+     end
+ 
+@@ -116,7 +120,7 @@
                  default: read_value = lane_value[63:48];
              endcase
          end else begin
 -            read_value = {6'd0, drop_seen, cfg_valid, lockstep_q, lane_up_q};
-+            read_value = {5'd0, egress_held, drop_seen, cfg_valid, lockstep_q, lane_up_q};
++            read_value = {5'd0, egress_held_q, drop_seen, cfg_valid, lockstep_q, lane_up_q};
          end
      end
  

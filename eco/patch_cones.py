@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import itertools
 import os
 import random
 import re
@@ -260,6 +261,64 @@ def support(netlist, net, memo):
     return memo[net]
 
 
+def cofactor(netlist, net, leaf, fixed):
+    # Signature of a net with some register states held at 0 or 1
+    saved = netlist.values
+    netlist.values = {}
+    try:
+        return netlist.value(net, lambda key: fixed.get(key, leaf(key)))
+    finally:
+        netlist.values = saved
+
+
+def and_forms(literals, make):
+    # Cheapest true and inverted forms of an AND of literals, in nand2, nor2
+    # and inv; make(kind, pins) adds a cell and returns its output reference
+    if len(literals) == 1:
+        positive, names = literals[0]
+        plain_form = (0, lambda: ["layout"] + names)
+        inverted = (1, lambda: make("sg13g2_inv_1", {"A": ["layout"] + names}))
+        return {True: plain_form, False: inverted} if positive else {True: inverted, False: plain_form}
+    best = {True: None, False: None}
+    for index in range(len(literals)):
+        rest = literals[:index] + literals[index + 1:]
+        if index and len(literals) == 2:
+            break
+        left = and_forms([literals[index]], make)
+        right = and_forms(rest, make)
+        for polarity, kind, side in ((True, "sg13g2_nor2_1", False), (False, "sg13g2_nand2_1", True)):
+            cost = left[side][0] + right[side][0] + 1
+            if best[polarity] is None or cost < best[polarity][0]:
+                best[polarity] = (cost, lambda kind=kind, side=side, left=left, right=right:
+                                  make(kind, {"A": left[side][1](), "B": right[side][1]()}))
+    for polarity in (True, False):
+        other = best[not polarity]
+        if other[0] + 1 < best[polarity][0]:
+            best[polarity] = (other[0] + 1, lambda other=other: make("sg13g2_inv_1", {"A": other[1]()}))
+    return best
+
+
+def and_cost(literals):
+    return and_forms(literals, None)[True][0]
+
+
+# Spare-kind forms of cells that the spare mix lacks, as lists of
+# (kind, pins); a pin names an input of the original cell, an inner net
+# (a word starting with a dot) or the output (Y)
+DECOMPOSITIONS = {
+    "sg13g2_and2_1": [("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+    "sg13g2_or2_1": [("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+    "sg13g2_buf_1": [("sg13g2_inv_1", {"A": "A", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+    "sg13g2_a21o_1": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
+                      ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+    "sg13g2_o21a_1": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
+                      ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+    "sg13g2_a221oi_1": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": ".n"}),
+                        ("sg13g2_inv_1", {"A": ".n", "Y": ".p"}),
+                        ("sg13g2_nor2_1", {"A": ".p", "B": "C1", "Y": "Y"})],
+}
+
+
 class Vectors:
     # Random states in eight blocks, each with its own chance of a one
     # A block where ones are rare or common reaches the corners of wide
@@ -305,6 +364,8 @@ def main():
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--rectify", action="store_true",
+                        help="patch a changed input at its old net where a new register decides it")
     parser.add_argument("--pool", action="append", default=[],
                         help="instance name prefix of spare cells, set apart from the comparison")
     parser.add_argument("--tcl", required=True)
@@ -421,6 +482,67 @@ def main():
         return nets[net]
 
     new_names = set(new_registers)
+
+    # Rectify a changed input at its old net where one new register decides it
+    # A pin whose new function equals the old one with the new register at 0
+    # becomes old | (new & G), for a net G that the layout already carries,
+    # which costs an a21oi and an inverter instead of a copy of the new cone.
+    rectified = {}
+    new_keys = {base_name(name): name for name in new_registers}
+    signatures = None
+    for layout_name, synth_name, pin in changed:
+        if layout_name == "port" or not arguments.rectify:
+            continue
+        kind, pins = synth.instances[synth_name]
+        layout_kind, layout_pins = layout.instances[layout_name]
+        old = layout.value(layout_pins[pin], vectors) & mask
+        wanted = support(synth, pins[pin], synth_support)
+        for key, register in new_keys.items():
+            if ("register", key) not in wanted:
+                continue
+            low = cofactor(synth, pins[pin], vectors, {("state", key): 0}) & mask
+            high = cofactor(synth, pins[pin], vectors, {("state", key): -1}) & mask
+            if low != old or high & old != old:
+                continue
+            if signatures is None:
+                signatures = sorted(by_signature.items(), key=lambda item: item[1][0])
+            others = wanted - {("register", key)}
+            exact = high & ~old & mask
+
+            # Literals that each cover the needed ones, true or inverted
+            # A single net can serve alone, else an AND of two or three;
+            # the tightest literals are tried first.
+            literals = []
+            for signature, names in signatures:
+                for positive, value in ((True, signature), (False, ~signature & mask)):
+                    if value & exact != exact or value == mask:
+                        continue
+                    names = [name for name in names if support(layout, name, layout_support) <= others]
+                    if names:
+                        literals.append((bin(value).count("1"), positive, value, sorted(names)))
+            literals.sort(key=lambda item: (item[0], item[3][0]))
+            literals = literals[:200]
+            best = None
+            for size in (1, 2, 3):
+                for combo in itertools.combinations(literals, size):
+                    value = mask
+                    for literal in combo:
+                        value &= literal[2]
+                    if value & ~high & mask:
+                        continue
+                    cost = and_cost([(literal[1], literal[3]) for literal in combo])
+                    rank = (cost, sum(literal[0] for literal in combo))
+                    if best is None or rank < best[0]:
+                        best = (rank, [(literal[1], literal[3]) for literal in combo])
+                if best is not None:
+                    break
+            if best is None:
+                continue
+            rectified[(layout_name, pin)] = (register, best[1], layout_pins[pin])
+            print(f"patch: {layout_name}/{pin} rectified as its old net | ({key} & an AND of "
+                  f"{len(best[1])} layout nets, {best[0][0]} gates)")
+            break
+
     patch_registers = []
     for name in new_registers:
         kind, pins = synth.instances[name]
@@ -440,7 +562,122 @@ def main():
         if layout_name == "port":
             fail(f"output port {synth_name} changed; the patch handles register inputs only")
         kind, pins = synth.instances[synth_name]
+        if (layout_name, pin) in rectified:
+            register, factors, old_net = rectified[(layout_name, pin)]
+            register_output = net_name(synth.instances[register][1]["Q"])
+
+            def fresh():
+                name = f"{arguments.prefix}_net_{len(nets)}"
+                nets[name] = name
+                return name
+
+            stem = f"{arguments.prefix}_rectify_{len(order)}"
+
+            def make(kind, pins):
+                output = ["net", fresh()]
+                name = f"{stem}_{len(order)}"
+                cells[name] = (kind, dict(pins, Y=output))
+                order.append(name)
+                return output
+
+            gate = and_forms(factors, make)[True][1]()
+            inverse = fresh()
+            output = fresh()
+            cells[stem + "_or"] = ("sg13g2_a21oi_1", {"A1": ["net", register_output], "A2": gate,
+                                                      "B1": ["old", old_net], "Y": ["net", inverse]})
+            cells[stem + "_out"] = ("sg13g2_inv_1", {"A": ["net", inverse], "Y": ["net", output]})
+            order.extend([stem + "_or", stem + "_out"])
+            rewired.append((layout_name, pin, ["net", output]))
+            continue
         rewired.append((layout_name, pin, net_reference(pins[pin])))
+
+    # Express the patch in the pool's kinds
+    # Registers take the scan twin of their kind, and logic that the pool
+    # lacks is rewritten from the table above; anything else stops the patch.
+    if arguments.pool:
+        kinds = set(layout.pool.values())
+        for index, (name, kind, references) in enumerate(patch_registers):
+            twin = kind.replace("sg13g2_d", "sg13g2_sd", 1)
+            if twin not in kinds:
+                fail(f"register {name} ({kind}) has no spare kind in the pool")
+        mapped = []
+        for instance in order:
+            kind, references = cells[instance]
+            if kind in kinds:
+                mapped.append(instance)
+                continue
+            if kind not in DECOMPOSITIONS:
+                fail(f"{instance} ({kind}) has no form in the spare kinds {', '.join(sorted(kinds))}")
+            inner = {}
+            for part, (part_kind, part_pins) in enumerate(DECOMPOSITIONS[kind]):
+                if part_kind not in kinds:
+                    fail(f"{instance} ({kind}) needs {part_kind}, which the pool lacks")
+                part_references = {}
+                for part_pin, source in part_pins.items():
+                    if source.startswith("."):
+                        if source not in inner:
+                            inner[source] = f"{arguments.prefix}_net_{len(nets)}"
+                            nets[inner[source]] = inner[source]
+                        part_references[part_pin] = ["net", inner[source]]
+                    else:
+                        part_references[part_pin] = references[source]
+                part_name = f"{instance}_{part}"
+                cells[part_name] = (part_kind, part_references)
+                mapped.append(part_name)
+            print(f"patch: {instance} ({kind}) rewritten as {len(DECOMPOSITIONS[kind])} spare cells")
+        order[:] = mapped
+
+    # Anchor each cell at the registers and ports that it reads
+    # A cell that feeds a changed register input sits at that register.
+    anchors = {}
+    for layout_name, pin, reference in rewired:
+        stack = [reference]
+        while stack:
+            item = stack.pop()
+            if item[0] != "net":
+                continue
+            for instance in order:
+                kind, references = cells[instance]
+                outputs = [ref for pin_name, ref in references.items() if library.direction(kind, pin_name) == "output"]
+                if ["net", item[1]] in outputs and instance not in anchors:
+                    anchors[instance] = [layout_name]
+                    stack.extend(ref for pin_name, ref in references.items()
+                                 if library.direction(kind, pin_name) == "input")
+    for name, kind, references in patch_registers:
+        synth_kind, synth_pins = synth.instances[name]
+        reads = sorted(layout.registers[key] if kind_item == "register" else key
+                       for kind_item, key in support(synth, synth_pins["D"], synth_support)
+                       if kind_item == "port" or key in layout.registers)
+        anchors[name] = reads
+        stack = [references["D"]]
+        while stack:
+            item = stack.pop()
+            if item[0] != "net":
+                continue
+            for instance in order:
+                kind, cell_references = cells[instance]
+                outputs = [ref for pin_name, ref in cell_references.items() if library.direction(kind, pin_name) == "output"]
+                if ["net", item[1]] in outputs and instance not in anchors:
+                    anchors[instance] = reads
+                    stack.extend(ref for pin_name, ref in cell_references.items()
+                                 if library.direction(kind, pin_name) == "input")
+
+    # A register that reads only new registers sits halfway between them and
+    # the cells that it feeds, as a pipeline stage does
+    between = {}
+    for name, kind, references in patch_registers:
+        if anchors.get(name):
+            continue
+        synth_kind, synth_pins = synth.instances[name]
+        sources = sorted({reference for kind_item, key in support(synth, synth_pins["D"], synth_support)
+                          if kind_item == "register" and key in new_keys
+                          for reference in anchors.get(new_keys[key], [])})
+        output = references["Q"]
+        loads = sorted({reference for instance in order if output in cells[instance][1].values()
+                        for reference in anchors.get(instance, [])})
+        if not sources or not loads:
+            fail(f"register {name} reads no layout register or port and has no anchored source and load")
+        between[name] = [sources, loads]
 
     # Write the patch for the layout stage
     def tcl_list(items):
@@ -464,6 +701,12 @@ def main():
         handle.write("}\n\nset patch_rewired {\n")
         for layout_name, pin, reference in rewired:
             handle.write(f"    {tcl_list([layout_name, pin, reference])}\n")
+        handle.write("}\n\nset patch_anchors {\n")
+        for name in [entry[0] for entry in patch_registers] + order:
+            if name in between:
+                handle.write(f"    {tcl_list([name, between[name], 'between'])}\n")
+            else:
+                handle.write(f"    {tcl_list([name, anchors.get(name, []), 'median'])}\n")
         handle.write("}\n")
 
     # Summarize
