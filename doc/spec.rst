@@ -921,3 +921,38 @@ It also adds one flop to its chain, as ECO 1's flop took ``core_clk`` chain 1
 from 1,829 to 1,830 flops. The floorplan check's scan coverage sets unused
 spare flops apart by name and prints their count. Every other flop, a used
 spare included, must be in a chain.
+
+ECO 2 on the spares
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (``STATUS`` bit 10, release 2.1) is the first change made on the
+spares. The metal-only stage in ``eco/`` takes the patch that the patch
+finder derives from the patched RTL's synthesis, with the unused spares set
+apart as the pool. A changed register input becomes its old net OR the new
+register AND a product of nets that the layout already carries, and every
+gate is expressed in the spare kinds. Each patch cell then takes the unused
+spare of its kind, or of a kind that computes the same with joined inputs
+(a nor2 as an a21oi, a nand2 as an o21ai, an inverter as a nand2 or nor2),
+nearest the registers and ports that it reads. Nothing is placed, moved,
+added or removed, and only the nets whose pins changed are routed again.
+
+The run teaches the following about the spares of release 2.0.
+
+* Most ``core_clk`` leaves already drive eight sinks, so a used flop reaches
+  farther for its clock than for its data. ECO 2's two flops took leaves with
+  room 351 um and 196 um away, and their scan neighbours from the same
+  leaves, so that the scan path keeps a common clock arrival.
+* The spares are unit-drive cells. A stage drives at most 400 um of wire in
+  the stage (about 0.08 pF with the pins), well inside the kinds'
+  capacitance and slew limits. Eight such stages over the 3.4 mm from the
+  egress to the status port took 8.6 ns at the slow corner, so a path that
+  long needs a pipeline flop halfway, which the RTL change must hold too.
+* Spare inverting stages go in pairs, so a carried net keeps its polarity.
+* ECO 2 took 18 spares (2 flops, 6 gates, 10 repeater stages) of 520 unused,
+  in 12 of the 65 clusters (run 22).
+
+The full leaves are a weakness of release 2.0's base. A later base revision
+would hold one sink free on one ``core_clk`` leaf near each cluster (a
+cluster size of 7 where a spare flop lies), and give each cluster a
+stronger inverter (``sg13g2_inv_4``) or buffer as a repeater kind, so that
+a long patch net needs fewer stages and no pipeline flop.

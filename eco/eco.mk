@@ -154,3 +154,29 @@ eco-layout: $(ECO_TOP)/final.gds
 eco-own-checks: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory own-checks CHECKS_BUILD=$(BUILD)/checks-$(ECO_NAME) CHECKS_TOP_DIR=$(ECO_TOP) \
 	    CHECKS_TOP_RTL="$(ECO_TOP_RTL)"
+
+# The patch finder and the metal stage, each seen to stop on a bad input
+# Without the pool the finder takes the spare flops for registers gone from
+# the new netlist. With a reach of 50 um no spare stage is near enough to
+# carry the change's long nets, and the stage stops before it routes.
+ECO_BAD := $(BUILD)/$(ECO_NAME)-bad
+
+eco-checks-bad: $(ECO)/patch.tcl
+	@mkdir -p $(ECO_BAD)
+	@echo "$(ECO_NAME) bad: patch finder without the spare pool"
+	@if python3 eco/patch_cones.py --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(addprefix --lef ,$(ECO_PATCH_LEFS)) --layout $(TOP_BUILD)/9_eco.v --synth $(ECO_SYNTH)/frx_top.v \
+	    --hold scan_en=0 --inserted scan_out --prefix $(ECO_NAME) \
+	    --tcl $(ECO_BAD)/patch.tcl --report $(ECO_BAD)/patch.txt > $(ECO_BAD)/patch.log 2>&1; then \
+	    echo "FAIL: the patch finder passed with the spares in the comparison"; exit 1; fi
+	@grep "registers of the layout are gone" $(ECO_BAD)/patch.log
+	@echo "$(ECO_NAME) bad: metal stage with a reach of 50 um"
+	@if $(MAKE) --no-print-directory $(ECO_BAD)/flow/frx_top/9_eco.odb > $(ECO_BAD)/stage.log 2>&1; then \
+	    echo "FAIL: the metal stage passed with a reach of 50 um"; exit 1; fi
+	@grep "no unused inverting spare within" $(ECO_BAD)/flow/frx_top/logs/9_metal.log
+	@echo "$(ECO_NAME) bad: both stopped as they should"
+
+$(ECO_BAD)/flow/frx_top/9_eco.odb: $(ECO)/patch.tcl
+	$(call run_stage,$(subst BUILD_DIR=$(ECO_TOP),BUILD_DIR=$(ECO_BAD)/flow/frx_top,$(ECO_ENV)) ECO_STAGE_REACH=50 ECO_THREADS=$(ECO_THREADS),eco/metal_stage.tcl,$(ECO_BAD)/flow/frx_top/logs/9_metal.log)
+
+.PHONY: eco-checks-bad

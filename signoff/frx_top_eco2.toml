@@ -17,6 +17,8 @@ gds = "$layout/final.gds"
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["top_spare_c30_sdfrbpq_0", "top_spare_c44_sdfrbpq_0"]
+reason = "the change's two flops are spare flops that leave their cluster's tie for a core_clk leaf with room, each one new sink of the tree; the tree's cells and places stay as released"
 
 # Bounds of a metal-only change
 [[goal]]
