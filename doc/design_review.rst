@@ -398,3 +398,73 @@ the release run of release 2.0.
      - The extra rules run after the release and the hand-off, with an
        output folder of their own.
      - the release record (run 21)
+
+Release 2.1
+-----------
+
+The plan of release 2.1 makes ECO 2 (``STATUS`` bit 10) in metal alone on
+release 2.0's spares. It was read against release 2.0's project and routed
+top before the work, with concrete cases worked through the patch finder,
+the patch stage and the sign-off configuration. The review found the five
+faults below. Run 22 is the first run of the metal-only stage and run 23 the
+release run of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - T1, patch finder stopping on the spare flops
+     - The finder counts every flop of the routed top as a register, and
+       the new synthesis has none of the 65 spare flops, so it stops with
+       "registers of the layout are gone from the new netlist". ECO 1 ran on
+       a top without spares.
+     - serious
+     - The finder sets the unused spares apart by their prefix as the pool
+       (``--pool top_spare``) before the comparison.
+     - the ECO 2 patch (run 22), and the finder without the pool
+       (``eco-checks-bad``), which stops on the spare flops
+   * - T2, nearest taps breaking the fanout limit and the reset crossing
+     - About 842 of 930 ``core_clk`` leaves drive 8 sinks, and for 61 of the
+       65 spare flops the nearest leaf is full. 532 of 1,315 ``scan_en``
+       copies are full. The raw ``rst_core_n`` buffers run past the egress
+       corner, and a functional flop on them fails the reset crossing.
+     - serious
+     - The stage takes a leaf with fewer than 8 sinks, a ``scan_en`` copy
+       with room and ``RESET_B`` from the nearest copy of the synchronized
+       core reset with room, and stops when none has room. The reset copies
+       come from the patch, which matches them by function, so they lie
+       behind the test-mode multiplexer.
+     - sign-off's electrical, crossing and clock checks and the own
+       clock-tree check on ``frx_top_eco2`` (runs 22 and 23)
+   * - T3, one spare driving 3.4 mm
+     - The ``egress_valid`` flop and bit 10 of the status read data are
+       3,440 um apart, about 0.6 pF of wire against the spare kinds' 0.3 pF.
+       The ``egress_ready`` budget ties the set logic to the egress end.
+     - serious
+     - The flop and its set logic take the spares nearest the egress, and
+       nets beyond 400 um are carried through spare inverting stages in
+       pairs. The first run showed that eight stages over the whole distance
+       take 8.6 ns at the slow corner (slack -2.98 ns), so the RTL change
+       registers the flag once more at the status port, and that flop sits
+       halfway, with four stages on each side.
+     - sign-off's capacitance, slew and setup checks on ``frx_top_eco2``,
+       and the spare map in the run records (runs 22 and 23)
+   * - T4, a bound on rerouted nets equal to the patch's count
+     - Run 18's stage routed 44 nets and sign-off counted 54, because the
+       router also moves neighbouring wires and clock trunks.
+     - moderate
+     - The goal is the stage's own count with room, as ECO 1's was.
+     - the goals of ``frx_top_eco2`` (run 23)
+   * - T5, rewiring refused on ``dont_touch`` spares
+     - The spare gates, ties and tie nets are marked ``dont_touch`` at
+       placement and the flops after the tree, and the database refuses to
+       reconnect such a cell or net.
+     - serious
+     - The stage lifts ``dont_touch`` from the chosen spares and the tie nets
+       that they leave, rewires them, and sets it again.
+     - the metal-only stage's runs (runs 22 and 23)

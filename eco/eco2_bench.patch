@@ -295,7 +295,7 @@ diff -ruN a/tb/frx_tb_drop_seen.svh b/tb/frx_tb_drop_seen.svh
 diff -ruN a/tb/frx_tb_egress_held.svh b/tb/frx_tb_egress_held.svh
 --- a/tb/frx_tb_egress_held.svh
 +++ b/tb/frx_tb_egress_held.svh
-@@ -0,0 +1,269 @@
+@@ -0,0 +1,274 @@
 +// STATUS egress flag
 +
 +  // Time after a reset edge, in reg_clk cycles, from which a request is
@@ -304,6 +304,10 @@ diff -ruN a/tb/frx_tb_egress_held.svh b/tb/frx_tb_egress_held.svh
 +
 +  // core_clk edges from the edge that takes a request to the acknowledge
 +  localparam int HELD_ACK_EDGES = 8;
++
++  // The status port loads its read data six edges after it takes the
++  // request, from its own copy of the flag, which lags the flag by one edge.
++  localparam int HELD_READ_EDGES = 5;
 +
 +  // Register port monitor that feeds the model's egress flag
 +  bit  held_access_open     = 0;
@@ -372,10 +376,11 @@ diff -ruN a/tb/frx_tb_egress_held.svh b/tb/frx_tb_egress_held.svh
 +    else last = model.held_edge_before($realtime - 2 * reg_period, 1) - HELD_ACK_EDGES;
 +
 +    // Judge the read or note the clear
-+    // The status port samples the flag six edges after it takes the
-+    // request, and a clear acts three edges after it.
++    // A read samples the flag as of HELD_READ_EDGES after the request is
++    // taken, and a clear acts three edges after it.
 +    if (held_access_status)
-+      model.held_status_read(reg_rdata[10], first + 6, last + 6, held_access_in_reset || last < first, overlapped);
++      model.held_status_read(reg_rdata[10], first + HELD_READ_EDGES, last + HELD_READ_EDGES,
++                             held_access_in_reset || last < first, overlapped);
 +    else if (overlapped)
 +      model.held_cleared(0, last + 3, 0);
 +    else if (!held_access_in_reset && last >= first)
@@ -463,7 +468,7 @@ diff -ruN a/tb/frx_tb_egress_held.svh b/tb/frx_tb_egress_held.svh
 +        longint target;
 +        real launch_ns;
 +        held_wait_launch(edge_ns, launch_ns);
-+        target = model.held_edge_before(launch_ns, 0) + 1 + 6 + offset;
++        target = model.held_edge_before(launch_ns, 0) + 1 + HELD_READ_EDGES + offset;
 +        while (model.held_edges < target - 1) begin
 +          @(posedge core_clk);
 +          #0.1;
