@@ -2,6 +2,7 @@
 
 set design $::env(CHECK_DESIGN)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set spare_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set failures 0
 
 # Project targets
@@ -272,15 +273,18 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# Walk routed wires with a decoder, since a wire lists no shapes of its own
+set decoder [odb::dbWireDecoder]
+set wire_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in $wire_ops && [[$decoder getLayer] getRoutingLevel] > $limit_level} {
             lappend high [$net getName]
             break
         }
@@ -416,40 +420,62 @@ foreach inst $cells {
 }
 puts "Reset synchronizers: [join [lsort -unique $reset_sync] {, }]"
 
-# Whether a net reaches a port, through buffers
-proc reaches_port {net bterm} {
+# Output net of a buffer or inverter, empty for other cells
+# Routed layouts carry chains through inverter pairs that the repair added,
+# so the chain walk passes inverters as well as buffers.
+proc repeater_net {inst} {
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Nets behind a net through buffers and inverters, the net itself first
+proc repeated_nets {net} {
+    set seen [list $net]
     set nets [list $net]
     while {[llength $nets] > 0} {
         set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set next [repeater_net [$iterm getInst]]
+            if {$next ne "" && [lsearch -exact $seen $next] < 0} {
+                lappend seen $next
+                lappend nets $next
+            }
+        }
+    }
+    return $seen
+}
+
+# Whether a net reaches a port, through buffers and inverters
+proc reaches_port {net bterm} {
+    foreach current [repeated_nets $net] {
         if {[lsearch -exact [$current getBTerms] $bterm] >= 0} {
             return 1
-        }
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
-            }
         }
     }
     return 0
 }
 
-# Scan inputs behind a net, through buffers
+# Scan inputs behind a net, through buffers and inverters
 proc scan_sinks {net} {
     set found {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
+    foreach current [repeated_nets $net] {
         foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend found $inst
-            } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
+                lappend found [$iterm getInst]
             }
         }
     }
-    return $found
+    return [lsort -unique $found]
 }
 
 set chained {}
@@ -571,34 +597,92 @@ if {[llength $spare_missing] == 0} {
     report [expr {$cluster_count > 0 && [llength $incomplete] == 0 && [llength $strays] == 0}] spare_complete \
         "[llength $complete] of $cluster_count clusters complete[join [concat {{}} [lrange $incomplete 0 2]] {; }]$stray_text"
 
-    # Inputs of unused spares on their own cluster's tie nets
+    # Use of the spares
+    puts "Spare rule: a spare is used once its output drives a load. An unused spare keeps every input on a tie cell\
+of its own cluster. A used flop has every input on a functional net and its clock from a clock port. A used gate\
+may keep inputs on ties only where its output still depends on each of its other inputs. No spare input floats."
     set inputs_checked 0
     set unused 0
     set used {}
     set off_tie {}
+    set floating {}
+    set misused {}
+    set functions [dict create]
     dict for {number insts} $clusters {
         foreach inst $insts {
             set master [$inst getMaster]
             if {[$master getName] eq $spare_tie_master} {
                 continue
             }
-            if {[spare_used $inst]} {
-                lappend used [$inst getName]
-                continue
-            }
-            incr unused
+            set sources [dict create]
             foreach pin [input_pins $master] {
-                incr inputs_checked
-                set driver [net_driver [[$inst findITerm $pin] getNet]]
-                if {$driver eq "" || [[$driver getMaster] getName] ne $spare_tie_master || [cluster_of $driver $spare_prefix] ne $number} {
-                    lappend off_tie "[$inst getName]/$pin"
+                set source [spare_input_source $inst $pin $spare_prefix $spare_tie_master]
+                dict set sources $pin $source
+                if {$source eq "floating"} {
+                    lappend floating "[$inst getName]/$pin"
                 }
             }
+            if {![spare_used $inst]} {
+                incr unused
+                dict for {pin source} $sources {
+                    incr inputs_checked
+                    if {$source in {functional foreign_tie}} {
+                        lappend off_tie "[$inst getName]/$pin"
+                    }
+                }
+                continue
+            }
+
+            # Used spares
+            set name [$inst getName]
+            if {[is_register $master]} {
+                set tied [dict keys [dict filter $sources value *tie]]
+                set root [clock_root [$inst findITerm CLK]]
+                if {[llength $tied] > 0} {
+                    lappend misused "$name flop with [join $tied {, }] on a tie"
+                } elseif {$root eq ""} {
+                    lappend misused "$name flop with a clock from no port"
+                }
+                lappend used "$name (clock $root)"
+                continue
+            }
+            if {[dict size $functions] == 0} {
+                set gates {}
+                foreach master_name [dict keys $spare_kinds] {
+                    if {![is_register [[ord::get_db] findMaster $master_name]]} {
+                        lappend gates $master_name
+                    }
+                }
+                set functions [liberty_functions $spare_liberty $gates]
+            }
+            set constants [dict create]
+            dict for {pin source} $sources {
+                if {$source in {tie foreign_tie}} {
+                    set driver [net_driver [[$inst findITerm $pin] getNet]]
+                    dict set constants $pin [string match *tiehi* [[$driver getMaster] getName]]
+                }
+            }
+            set master_name [$master getName]
+            if {![dict exists $functions $master_name]} {
+                dict set functions $master_name [dict get [liberty_functions $spare_liberty [list $master_name]] $master_name]
+            }
+            set fault [gate_use_fault [dict get $functions $master_name] [input_pins $master] $constants]
+            if {$fault ne ""} {
+                lappend misused "$name $fault"
+            }
+            lappend used $name
         }
     }
     report [expr {$inputs_checked > 0 && [llength $off_tie] == 0}] spare_ties \
         "$inputs_checked inputs of $unused unused spares, [llength $off_tie] off their cluster's tie nets[join [concat {{}} [lrange $off_tie 0 4]] {, }]"
-    puts "Spares in use: [llength $used][join [concat {{}} [lrange $used 0 9]] {, }]"
+    report [expr {[llength $floating] == 0}] spare_floating \
+        "[llength $floating] spare inputs without a driver[join [concat {{}} [lrange $floating 0 4]] {, }]"
+    report [expr {[llength $misused] == 0}] spare_use \
+        "[llength $used] used spares, [llength $misused] against the rule[join [concat {{}} [lrange $misused 0 4]] {; }]"
+    puts "Spares in use: [llength $used]"
+    foreach name $used {
+        puts "  $name"
+    }
 
     # Tie fanout
     set tie_count 0

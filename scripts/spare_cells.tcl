@@ -171,3 +171,94 @@ proc net_loads {net driver} {
     }
     return $loads
 }
+
+# Source of one spare input: tie (a tie cell of the spare's own cluster),
+# foreign_tie (another tie cell), floating (no net or no driver) or functional
+proc spare_input_source {inst pin prefix tie_master} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return floating
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] in {INPUT INOUT}} {
+                return functional
+            }
+        }
+        return floating
+    }
+    set master_name [[$driver getMaster] getName]
+    if {$master_name eq $tie_master && [cluster_of $driver $prefix] eq [cluster_of $inst $prefix]} {
+        return tie
+    }
+    if {[regexp {^sg13g2_tie(lo|hi)} $master_name]} {
+        return foreign_tie
+    }
+    return functional
+}
+
+# Output functions of the given masters, from the kit's Liberty
+proc liberty_functions {liberty masters} {
+    set channel [open $liberty]
+    set text [read $channel]
+    close $channel
+    set functions [dict create]
+    foreach master_name $masters {
+        if {![regexp -indices "cell\\s*\\(\\s*\"?$master_name\"?\\s*\\)" $text where]} {
+            error "$master_name is not in $liberty"
+        }
+        if {![regexp -start [lindex $where 1] {function\s*:\s*"([^"]*)"} $text -> function]} {
+            error "$master_name has no function in $liberty"
+        }
+        dict set functions $master_name $function
+    }
+    return $functions
+}
+
+# Value of a Liberty function for a dict of pin values
+proc liberty_value {function values} {
+    set tcl_expression [string map {* && + || & && | ||} $function]
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $tcl_expression {[dict get $values &]} tcl_expression
+    return [expr "($tcl_expression) ? 1 : 0"]
+}
+
+# Why a used gate is wrong, empty when sound
+# Tied inputs are held at their constants; the output must still depend on
+# every input on a functional net, or the gate is constant or wastes a pin.
+proc gate_use_fault {function pins constants} {
+    set free {}
+    foreach pin $pins {
+        if {![dict exists $constants $pin]} {
+            lappend free $pin
+        }
+    }
+    if {[llength $free] == 0} {
+        return "every input tied"
+    }
+    foreach pin $free {
+        set others [lsearch -all -inline -not -exact $free $pin]
+        set depends 0
+        for {set code 0} {$code < (1 << [llength $others]) && !$depends} {incr code} {
+            set values $constants
+            set bit 0
+            foreach other $others {
+                dict set values $other [expr {($code >> $bit) & 1}]
+                incr bit
+            }
+            dict set values $pin 0
+            set low [liberty_value $function $values]
+            dict set values $pin 1
+            if {[liberty_value $function $values] != $low} {
+                set depends 1
+            }
+        }
+        if {!$depends && [dict size $constants] == 0} {
+            return "output ignores $pin"
+        }
+        if {!$depends} {
+            return "output ignores $pin with [join [dict keys $constants] {, }] tied"
+        }
+    }
+    return ""
+}
