@@ -21,6 +21,11 @@ TOP_FINAL_NETLIST  ?= $(CHECKS_TOP_DIR)/9_eco.v
 TOP_FINAL_DEF      ?= $(CHECKS_TOP_DIR)/9_eco.def
 TOP_FINAL_GDS      ?= $(CHECKS_TOP_DIR)/final.gds
 
+# The scan-replaced floorplans give the starting utilization. A change in
+# metal alone keeps its release's, so an ECO's top names the release's here.
+LANE_START_DEF ?= $(CHECKS_LANE_DIR)/2_scan.def
+TOP_START_DEF  ?= $(CHECKS_TOP_DIR)/2_scan.def
+
 # Sources of the RTL checks, from the design descriptions
 checks_json = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 CHECKS_TOP_RTL  := $(call checks_json,design.json)
@@ -29,8 +34,8 @@ CHECKS_MEMORY_MODELS := tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM
 
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks own-checks-bad check-parasitics views-vs-flat flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
-.PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad
+.PHONY: own-checks own-checks-bad check-parasitics views-vs-flat flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
+.PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad floorplan-bad
 
 # Run a check into its log, keeping its status
 # $(1): environment and command, $(2): log
@@ -195,10 +200,47 @@ xcheck-bad:
 	@printf '%s\n' $(CHECKS_BUILD)/bad/cells.v tests/cases/xcheck_bad_lane.v scripts/xcheck/xcheck_lane_tb.sv > $(CHECKS_BUILD)/bad/xcheck.f
 	$(call checks_run_bad,$(SIM) -f $(CHECKS_BUILD)/bad/xcheck.f --top xcheck_lane_tb,$(CHECKS_BUILD)/bad/xcheck.log,tests/cases/xcheck_bad_lane.expect)
 
+# Floorplan, scan chains and spare cells on the final layouts
+CHECKS_FLOORPLAN := scripts/check_floorplan.tcl
+
+floorplan:
+	$(call checks_run,CHECK_DESIGN=frx_lane CHECK_DEF=$(LANE_FINAL_DEF) CHECK_START_DEF=$(LANE_START_DEF) \
+	    CHECK_SETTINGS=flow/frx_lane/settings.tcl $(CHECKS_OPENROAD) $(CHECKS_FLOORPLAN) && echo "RESULT PASS",$(CHECKS_BUILD)/floorplan_frx_lane.log)
+	$(call checks_run,CHECK_DESIGN=frx_top CHECK_DEF=$(TOP_FINAL_DEF) CHECK_START_DEF=$(TOP_START_DEF) \
+	    CHECK_SETTINGS=flow/frx_top/settings.tcl CHECK_LEFS=$(LANE_FINAL_LEF) \
+	    $(CHECKS_OPENROAD) $(CHECKS_FLOORPLAN) && echo "RESULT PASS",$(CHECKS_BUILD)/floorplan_frx_top.log)
+
+# The placed lane with spares used, misused and cut loose must fail exactly
+# the items of the expect file, which pass on the lane itself, and must list
+# the spare that was used as a change would use it.
+CHECKS_SPARES_BAD := $(CHECKS_BUILD)/bad/spares_used
+CHECKS_SPARES_ENV := CHECK_DESIGN=frx_lane CHECK_START_DEF=$(LANE_START_DEF) CHECK_SETTINGS=flow/frx_lane/settings.tcl
+
+floorplan-bad:
+	@mkdir -p $(CHECKS_SPARES_BAD)
+	@echo "Running floorplan on $(CHECKS_LANE_DIR)/5_stitch.def with spares used, misused and cut loose"
+	@CHECK_DEF=$(CHECKS_LANE_DIR)/5_stitch.def CHECK_SETTINGS=flow/frx_lane/settings.tcl BAD_DEF=$(CHECKS_SPARES_BAD)/5_stitch.def \
+	    $(CHECKS_OPENROAD) scripts/misuse_spares.tcl > $(CHECKS_SPARES_BAD)/misuse.log 2>&1 \
+	    || { grep -v '^\[INFO' $(CHECKS_SPARES_BAD)/misuse.log; echo "FAIL: no layout to check"; exit 1; }
+	@grep -v '^\[INFO' $(CHECKS_SPARES_BAD)/misuse.log
+	@$(CHECKS_SPARES_ENV) CHECK_DEF=$(CHECKS_LANE_DIR)/5_stitch.def $(CHECKS_OPENROAD) $(CHECKS_FLOORPLAN) > $(CHECKS_SPARES_BAD)/placed.log 2>&1 || true
+	@if $(CHECKS_SPARES_ENV) CHECK_DEF=$(CHECKS_SPARES_BAD)/5_stitch.def $(CHECKS_OPENROAD) $(CHECKS_FLOORPLAN) > $(CHECKS_SPARES_BAD)/check.log 2>&1; then \
+	    grep -v '^\[INFO' $(CHECKS_SPARES_BAD)/check.log; echo "FAIL: the bad input passed, see $(CHECKS_SPARES_BAD)/check.log"; exit 1; fi
+	@grep -E '^(FAIL|Spare rule|Spares in use|  [a-z])' $(CHECKS_SPARES_BAD)/check.log
+	@for item in $$(cat tests/cases/floorplan_spares_used_lane.expect); do \
+	    grep -q "^FAIL $$item:" $(CHECKS_SPARES_BAD)/check.log || { echo "FAIL: $$item was not reported"; exit 1; }; \
+	    grep -q "^PASS $$item:" $(CHECKS_SPARES_BAD)/placed.log || { echo "FAIL: $$item does not pass on the placed lane"; exit 1; }; done
+	@for item in $$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/\1/p' $(CHECKS_SPARES_BAD)/check.log); do \
+	    grep -qx "$$item" tests/cases/floorplan_spares_used_lane.expect || { echo "FAIL: $$item failed unexpectedly"; exit 1; }; done
+	@used=$$(sed -n 's/^\[ *[0-9]* s\] used \([^ ]*_inv_[0-9]*\) .*/\1/p' $(CHECKS_SPARES_BAD)/misuse.log); \
+	if [ -z "$$used" ] || ! grep -qx "  $$used" $(CHECKS_SPARES_BAD)/check.log; then \
+	    echo "FAIL: the used inverter $$used is not listed among the used spares"; exit 1; fi
+	@echo "PASS: the bad input failed for each planted fault"
+
 # Every check, and every check on its bad input
 # The constraint read-back runs on the final layout in make handoff, and here
 # on its bad input only.
-CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck
+CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
 CHECKS_BAD := $(CHECKS_ALL) sdc-readback
 
 own-checks:
