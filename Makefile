@@ -41,7 +41,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth lint bench model place early equivalence ci signoff release handoff clean FORCE
-.PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-bench ci-eco-bench ci-place ci-equivalence ci-early ci-floorplan
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when a hash differs, so a stage reruns when its
@@ -115,6 +115,11 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 # Functional ECOs on the routed top, after the bench's run lists that they take
 include eco/eco.mk
 
+# The change in metal alone that the release carries, signed off beside both levels
+RELEASE_ECO ?= eco2
+RELEASE_ECO_TOP := $(BUILD)/$(RELEASE_ECO)/flow/frx_top
+RELEASE_ECO_NETLIST := $(BUILD)/$(RELEASE_ECO)/synth/frx_top.v
+
 # Write the placed lane as a netlist
 define netlist_script
 read_lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -151,20 +156,28 @@ comma := ,
 LANE_EARLY_VIEW ?= $(LANE_PLACED_DEF)
 
 early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
+	$(MAKE) $(RELEASE_ECO_NETLIST) ECO_NAME=$(RELEASE_ECO)
 	@lane_view=$(LANE_EARLY_VIEW); \
 	if [ ! -f "$$lane_view" ]; then lane_view=$(SYNTH)/frx_lane.v; fi; \
 	echo "early: frx_lane on $$lane_view"; \
 	signoff run signoff/frx_lane.toml --early "$$lane_view" --out $(BUILD)/signoff-early-frx_lane
 	@echo "early: frx_top on $(SYNTH)/frx_top.v"
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
+	@echo "early: frx_top_$(RELEASE_ECO) on $(RELEASE_ECO_NETLIST)"
+	signoff run signoff/frx_top_$(RELEASE_ECO).toml --early $(RELEASE_ECO_NETLIST) -D lane=$(LANE_BUILD) \
+	    --out $(BUILD)/signoff-early-frx_top_$(RELEASE_ECO)
 
 # Continuous integration
-ci: bench ci-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: bench ci-bench ci-eco-bench ci-place ci-equivalence ci-early ci-floorplan
 	@echo "ci: every part passed"
 
 ci-bench:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of frx_top"
 	signoff run signoff/frx_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
+
+ci-eco-bench:
+	@echo "ci: every bench run on $(RELEASE_ECO)'s patched copies"
+	$(MAKE) eco-bench ECO_NAME=$(RELEASE_ECO)
 
 ci-place: synth
 	@echo "ci: lane flow through global placement"
@@ -183,8 +196,13 @@ ci-floorplan: ci-place
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 	@echo "ci: floorplan check on the lane without a spare cluster"
 	$(MAKE) check-floorplan-spares-bad
+	@echo "ci: floorplan check on the lane with spares misused"
+	$(MAKE) floorplan-bad
 
-# Sign-off of both levels, lane first, then the own checks
+# Sign-off of both levels, lane first, then of the change on the routed top,
+# then the own checks on both tops
+# The change's own checks take the release's scan-replaced floorplan for the
+# starting utilization, since its folder holds the routed stages alone.
 # SIGNOFF_FLAGS takes --record for a run of record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -192,17 +210,26 @@ SIGNOFF_FLAGS ?=
 signoff: synth
 	$(MAKE) $(LAYOUT_TARGET)
 	$(MAKE) check-floorplan-lane check-floorplan-top
+	@echo "signoff: the final DEFs against release 2.0's"
+	$(MAKE) base-digests
 	@echo "signoff: frx_lane"
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: frx_top"
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: the project's own checks"
+	$(MAKE) eco-layout ECO_NAME=$(RELEASE_ECO)
+	@echo "signoff: frx_top_$(RELEASE_ECO)"
+	signoff run signoff/frx_top_$(RELEASE_ECO).toml -D lane=$(LANE_BUILD) -D layout=$(RELEASE_ECO_TOP) -D release=$(TOP_BUILD) \
+	    --out $(BUILD)/signoff/frx_top_$(RELEASE_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: the project's own checks on the release's top and on $(RELEASE_ECO)'s"
 	$(MAKE) own-checks
+	$(MAKE) eco-own-checks ECO_NAME=$(RELEASE_ECO) TOP_START_DEF=$(TOP_BUILD)/2_scan.def
 
-# The release bars of both levels, where nothing may be open
+# The release bars of both levels and of the change, where nothing may be open
 release:
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/release/frx_lane -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/release/frx_top -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/frx_top_$(RELEASE_ECO).toml -D lane=$(LANE_BUILD) -D layout=$(RELEASE_ECO_TOP) -D release=$(TOP_BUILD) \
+	    --out $(BUILD)/release/frx_top_$(RELEASE_ECO) -j $(SIGNOFF_JOBS) --release
 
 clean:
 	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*
