@@ -18,7 +18,9 @@ with ``make own-checks``, and every check on its bad input with
 ``make own-checks-bad``. Results go to ``build/checks/``. For a functional
 ECO, ``make eco-own-checks ECO_NAME=NAME`` runs the same checks on the ECO's
 top with the released lane, and on its patched RTL for the unknown-output
-check, into ``build/checks-NAME/``.
+check, into ``build/checks-NAME/``. Its top folder holds the routed stages
+only, so you give it the release's scan-replaced floorplan with
+``TOP_START_DEF=build/flow/frx_top/2_scan.def``, as ``make signoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,9 @@ check, into ``build/checks-NAME/``.
    * - ``xcheck``
      - ``xcheck/xcheck_lane_tb.sv`` and ``xcheck/xcheck_top_tb.sv``
      - the RTL of both levels
+   * - ``floorplan``
+     - ``check_floorplan.tcl``
+     - the final DEF of both levels, and their scan-replaced floorplans
 
 The timing scripts run in the layout tool, which takes OpenROAD's Tcl. The
 simulations need ``SIM``, the simulator's command line from the tool
@@ -182,6 +187,42 @@ lasts 3,000 ``core_clk`` cycles. At the top, every output but
 ``head_valid``, ``head_kind``, ``beat_valid``, ``lookup_done``,
 ``lookup_hit`` and ``lane_up`` must be.
 
+Floorplan and spare cells
+-------------------------
+
+``check_floorplan.tcl`` is the check that the flow runs on each placed
+level, and the ``floorplan`` target runs it again on the final DEFs. It
+walks the routed wires for the layer limit, and it follows the scan chains
+through buffers and inverters, because the repair puts inverter pairs into
+some chains. The chain lengths are traced from the layout, not given.
+
+A spare is used once its output drives a load, and the check lists every
+used spare by name. The spares are judged by these rules:
+
+* An unused spare keeps every input on a tie cell of its own cluster.
+* A used flop has no input on a tie, and its clock traces back to a clock
+  port. Like every other scan flop it must sit in a chain of its clock.
+* A used gate may keep an input on its tie only where, with the tied
+  inputs low, the output still depends on each of its other inputs. The
+  function comes from the kit's Liberty.
+* No spare input floats.
+
+The items are ``spare_ties``, ``spare_use`` and ``spare_floating``. The
+cluster count, reach and share count used spares as before, since they
+stay where they were placed.
+
+Release 2.0's base
+------------------
+
+A change in metal alone must start from release 2.0's layout.
+``signoff/release_2_0.sha256`` holds the sha256 of each level's whole final
+DEF from the release run (run 21), and ``make base-digests`` compares the
+final DEFs of the build with it and fails on any difference. ``make
+write-base-digests BASE_DIGEST_BUILD=FOLDER`` writes the file from a build
+folder. A rebuild from a clean checkout gave byte-equal DEFs, so no line is
+left out of the digest. The GDS files differ between the two builds and are
+not digested.
+
 Constraint read-back
 --------------------
 
@@ -242,6 +283,16 @@ Each check must fail on a bad input in ``tests/cases/``, and
    * - ``xcheck-bad``
      - ``xcheck_bad_lane.v``, a lane whose ``lane_up`` has no reset
      - ``lane_up``
+   * - ``floorplan-bad``
+     - the placed lane, rewritten by ``misuse_spares.tcl`` with one
+       inverter used as a change would, one unused nand2 with an input on
+       a functional net, one nor2 input left floating, one nand2 used with
+       an input still tied, and one flop clocked but left out of the chain
+     - ``scan_coverage``, ``spare_ties``, ``spare_floating`` and
+       ``spare_use``, no other item, with the inverter listed as used
+   * - ``base-digests-bad``
+     - a copy of the final top with one cell moved, beside the final lane
+     - the top and no other
    * - ``sdc-readback-bad``
      - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
        constraints with ``rxclk`` removed
