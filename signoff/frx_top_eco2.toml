@@ -17,6 +17,8 @@ gds = "$layout/final.gds"
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["top_spare_c*_sdfrbpq_*"]
+reason = "a spare flop that the change uses takes its clock from a core_clk leaf in place of its cluster's tie, which the clock tree counts as a new sink"
 
 # Bounds of a metal-only change
 [[goal]]
