@@ -31,6 +31,15 @@ set_timing_derate -late 1.0
 set sinks [llength [all_registers -clock_pins]]
 progress "The tree drives $sinks register and SRAM clock pins"
 
+# Count each clock's own sinks
+# The total above counts unused spare flops too, whose clock pins are tied,
+# so only these counts show a spare flop that a change has clocked.
+set clock_sinks {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lappend clock_sinks "$clock [llength [all_registers -clock $clock -clock_pins]]"
+}
+progress "Sinks by clock: [join $clock_sinks {, }]"
+
 # Report the latency of every clock at each corner
 # The report is written to a file and read back, because capturing it in a
 # variable loses the corner option.
@@ -84,6 +93,7 @@ foreach corner $corners {
 # Print the table
 set lines {}
 lappend lines "Clock insertion and skew of $design, mode $mode, without derate, $sinks sinks"
+lappend lines "Sinks by clock: [join $clock_sinks {, }]"
 lappend lines [format "%-9s %-5s %9s %9s %9s %11s %11s  %s" clock corner "min (ns)" "max (ns)" "skew (ns)" "max ins (ns)" "max skew (ns)" result]
 foreach row [lsort -index 0 $rows] {
     lappend lines [format "%-9s %-5s %9.3f %9.3f %9.3f %11.1f %11.1f  %s" {*}[lrange $row 0 7]]
