@@ -110,7 +110,9 @@ corner, over every register and SRAM clock pin of the flat design, so
 ``core_clk`` is measured across the top and all four lanes together. Clock
 gates are no sinks. The figures are taken without the on-chip derate, since
 they describe the tree at the corner. Skew is the latest sink's insertion
-less the earliest one's.
+less the earliest one's. The report also gives each clock's count of sinks,
+which rises by one for every spare flop that a change clocks. The total
+count does not, because it includes the tied clock pins of unused spares.
 
 .. list-table:: Limits (Lowick-FRX specification, Clocks)
    :header-rows: 1
