@@ -112,13 +112,13 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
 
-# Functional ECOs on the routed top, after the bench's run lists that they take
-include eco/eco.mk
-
 # The change in metal alone that the release carries, signed off beside both levels
 RELEASE_ECO ?= eco2
 RELEASE_ECO_TOP := $(BUILD)/$(RELEASE_ECO)/flow/frx_top
 RELEASE_ECO_NETLIST := $(BUILD)/$(RELEASE_ECO)/synth/frx_top.v
+
+# Functional ECOs on the routed top, after the bench's run lists that they take
+include eco/eco.mk
 
 # Write the placed lane as a netlist
 define netlist_script

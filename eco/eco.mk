@@ -3,14 +3,14 @@
 # A change after release keeps rtl/, tb/ and the flow as they are, so that
 # make rebuilds the released database. The change stands in eco/ as patches
 # to copies of rtl/ and tb/ under build/ECO_NAME, with its own sign-off
-# configuration. Name it on the command line:
+# configuration. The release's change is RELEASE_ECO; name another on the
+# command line:
 #
 #   make eco-layout ECO_NAME=eco2
 #
-# which reads eco/ECO_NAME_rtl.patch and eco/ECO_NAME_bench.patch. No target
-# of ci, signoff or release takes an ECO until one is listed here.
+# which reads eco/ECO_NAME_rtl.patch and eco/ECO_NAME_bench.patch.
 
-ECO_NAME ?=
+ECO_NAME ?= $(RELEASE_ECO)
 ECO := $(BUILD)/$(ECO_NAME)
 ECO_RTL_PATCH := eco/$(ECO_NAME)_rtl.patch
 ECO_BENCH_PATCH := eco/$(ECO_NAME)_bench.patch
@@ -153,7 +153,7 @@ eco-layout: $(ECO_TOP)/final.gds
 # The project's own checks on the ECO's top, with the released lane
 eco-own-checks: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory own-checks CHECKS_BUILD=$(BUILD)/checks-$(ECO_NAME) CHECKS_TOP_DIR=$(ECO_TOP) \
-	    CHECKS_TOP_RTL="$(ECO_TOP_RTL)"
+	    CHECKS_TOP_RTL="$(ECO_TOP_RTL)" TOP_START_DEF=$(TOP_BUILD)/2_scan.def
 
 # The patch finder and the metal stage, each seen to stop on a bad input
 # Without the pool the finder takes the spare flops for registers gone from
