@@ -36,3 +36,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The stage routes 49 nets again (run 22), and sign-off counted the same.
+# The room is for neighbouring wires that the router may also move, as
+# ECO 1's 44 nets became 54 in sign-off's count.
+[[goal]]
+figure = "nets_rerouted"
+max = 70
