@@ -224,24 +224,27 @@ def analyse(layout, settings, library):
             notes.append(f"tie net {net} of cluster {tie['cluster']} also drives {', '.join(outside[:4])}"
                          + (f" and {len(outside) - 4} more" if len(outside) > 4 else ""))
 
-    # Judge each spare as used or unused
+    # Judge each spare as used once an input has left its cluster's tie nets
     for spare in spares:
         cell = library["cells"][spare["master"]]
         connected = pins_of.get(spare["name"], {})
         reasons = []
-        for pin in cell["outputs"]:
-            net = connected.get(pin)
-            if net and any(item[0] != spare["name"] for item in layout["nets"].get(net, [])):
-                reasons.append(f"{pin} drives {net}")
         for pin in cell["inputs"]:
             net = connected.get(pin)
             if net is None:
-                reasons.append(f"{pin} floats")
-                notes.append(f"spare {spare['name']}: input {pin} is on no net")
+                failures.append(f"spare {spare['name']}: input {pin} is on no net")
             elif tie_nets.get(net) != spare["cluster"]:
                 reasons.append(f"{pin} on {net}")
+        loads = [(pin, connected[pin]) for pin in cell["outputs"] if connected.get(pin)
+                 and any(item[0] != spare["name"] for item in layout["nets"].get(connected[pin], []))]
         spare["used"] = bool(reasons)
         spare["reasons"] = reasons
+        spare["pins"] = [(pin, connected.get(pin, "-")) for pin in cell["inputs"] + cell["outputs"]]
+        if reasons and not loads:
+            failures.append(f"spare {spare['name']} is used ({', '.join(reasons[:2])}), but its output drives nothing")
+        if not reasons and loads:
+            failures.append(f"spare {spare['name']} has every input on a tie net, but "
+                            f"{', '.join(f'{pin} drives {net}' for pin, net in loads)}")
 
     # Compare each cluster's mix with the settings
     inputs = sum(count * len(library["cells"][master]["inputs"]) for master, count in settings["kinds"].items())
@@ -271,6 +274,7 @@ def analyse(layout, settings, library):
         "inputs": inputs,
         "tie_count": tie_count,
         "mix": expected_mix,
+        "tie_nets": tie_nets,
         "failures": failures,
         "notes": notes,
     }
@@ -309,6 +313,16 @@ def report(layout, settings, library, result):
             if spare["used"] else "unused"
         rows.append((spare["cluster"], spare["name"], spare["kind"], spare["master"], x, y, orient, state))
     lines += table(rows, ("cluster", "instance", "kind", "master", "x", "y", "orient", "state"))
+
+    # Nets on every pin of each used spare
+    used = [spare for spare in spares if spare["used"]]
+    lines += ["", f"Used spares and the nets on their pins ({len(used)})", ""]
+    rows = []
+    for spare in sorted(used, key=lambda entry: (entry["cluster"], entry["kind"], entry["index"])):
+        for number, (pin, net) in enumerate(spare["pins"]):
+            tie = " (tie)" if result["tie_nets"].get(net) == spare["cluster"] else ""
+            rows.append((spare["name"] if number == 0 else "", spare["kind"] if number == 0 else "", pin, net + tie))
+    lines += table(rows, ("instance", "kind", "pin", "net")) if rows else ["none"]
 
     lines += ["", "Tie cells", ""]
     rows = []

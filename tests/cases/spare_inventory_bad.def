@@ -35,14 +35,14 @@ COMPONENTS 28 ;
     - lane_spare_c01_mux2_0 sg13g2_mux2_1 + PLACED ( 530720 600060 ) N ;
     - u_ctrl_reg sg13g2_dfrbpq_1 + PLACED ( 300000 400140 ) FS ;
 END COMPONENTS
-NETS 10 ;
+NETS 11 ;
     - lane_spare_c00_tie_0 ( lane_spare_c00_tielo_0 L_LO ) ( lane_spare_c00_sdfrbpq_0 CLK )
       ( lane_spare_c00_sdfrbpq_0 D ) ( lane_spare_c00_sdfrbpq_0 RESET_B )
       ( lane_spare_c00_sdfrbpq_0 SCD ) ( lane_spare_c00_sdfrbpq_0 SCE ) ( lane_spare_c00_nand2_0 A )
       ( lane_spare_c00_nand2_0 B ) ( lane_spare_c00_nand2_1 A ) + USE TIE ;
     - lane_spare_c00_tie_1 ( lane_spare_c00_tielo_1 L_LO ) ( lane_spare_c00_nand2_1 B )
-      ( lane_spare_c00_nor2_0 A ) ( lane_spare_c00_nor2_0 B ) ( lane_spare_c00_nor2_1 A )
-      ( lane_spare_c00_nor2_1 B ) ( lane_spare_c00_inv_0 A ) ( lane_spare_c00_a21oi_0 A1 )
+      ( lane_spare_c00_nor2_0 A ) ( lane_spare_c00_nor2_0 B ) ( lane_spare_c00_nor2_1 B )
+      ( lane_spare_c00_inv_0 A ) ( lane_spare_c00_a21oi_0 A1 )
       ( lane_spare_c00_a21oi_0 A2 ) + USE TIE ;
     - lane_spare_c00_tie_2 ( lane_spare_c00_tielo_2 L_LO ) ( lane_spare_c00_a21oi_0 B1 )
       ( lane_spare_c00_o21ai_0 A1 ) ( lane_spare_c00_o21ai_0 A2 ) ( lane_spare_c00_o21ai_0 B1 )
@@ -61,7 +61,8 @@ NETS 10 ;
       ( lane_spare_c01_o21ai_0 A1 ) ( lane_spare_c01_o21ai_0 A2 ) ( lane_spare_c01_o21ai_0 B1 )
       ( lane_spare_c01_mux2_0 A0 ) ( lane_spare_c01_mux2_0 A1 ) ( lane_spare_c01_mux2_0 S ) + USE TIE ;
     - lane_spare_c01_tie_3 ( lane_spare_c01_tielo_3 L_LO ) + USE TIE ;
-    - eco_select ( u_ctrl_reg Q ) ( lane_spare_c00_mux2_0 S ) + USE SIGNAL ;
-    - eco_fix ( lane_spare_c00_nand2_0 Y ) ( u_ctrl_reg D ) + USE SIGNAL ;
+    - eco_select ( u_ctrl_reg Q ) ( lane_spare_c00_mux2_0 S ) ( lane_spare_c00_nor2_1 A ) + USE SIGNAL ;
+    - eco_fix ( lane_spare_c00_mux2_0 X ) ( u_ctrl_reg D ) + USE SIGNAL ;
+    - eco_stray ( lane_spare_c00_nand2_0 Y ) ( u_ctrl_reg RESET_B ) + USE SIGNAL ;
 END NETS
 END DESIGN
