@@ -7,6 +7,7 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -123,13 +124,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="sign-off folder with one folder a level")
     parser.add_argument("--top", default="frx_top", help="sign-off run of the top")
+    parser.add_argument("--before", help="sign-off run of the top that the change starts from, such as frx_top")
     parser.add_argument("--def", dest="defs", action="append", default=[],
-                        help="LEVEL=DEF, the final DEF of each level for its spares")
+                        help="RUN=DEF, the final DEF that each sign-off run read, for its spares")
     parser.add_argument("--liberty", required=True, help="the kit's typical standard-cell Liberty")
     options = parser.parse_args()
     defs = dict(item.split("=", 1) for item in options.defs if "=" in item)
+    if options.before == options.top:
+        options.before = None
 
     designs = {PARTITION: PARTITION, options.top: "frx_top"}
+    if options.before:
+        designs = {PARTITION: PARTITION, options.before: "frx_top", options.top: "frx_top"}
     levels = {level: read_level(options.folder, level, design) for level, design in designs.items()}
     failures = []
     lane_mw = levels[PARTITION]["report"]["figures"]["power_mw"]
@@ -139,6 +145,7 @@ def main():
         report = entry["report"]
         figures = report["figures"]
         total = next((item["text"] for item in entry["power"].get("items", []) if item.get("name") == "total"), "-")
+        entry["total"] = total
         print(f"{level}: {entry['path']}, written {entry['written']}")
         print(f"  sign-off {report.get('version', '?')}, verdict {report.get('verdict', '?')}, "
               f"power check {entry['power'].get('status', '?')}"
@@ -147,6 +154,7 @@ def main():
             print(f"  layout {design}/final.def sha256 {entry['layout']}")
         print(f"  total: {total}")
         own = sum(figures.get(f"{kind}_power_mw", 0.0) for kind in ("internal", "switching", "leakage"))
+        entry["own"] = own
         print(f"  own cells and SRAMs {own:.2f} mW (internal {figures.get('internal_power_mw', 0.0):.2f}, "
               f"switching {figures.get('switching_power_mw', 0.0):.2f}, leakage {figures.get('leakage_power_mw', 0.0):.3f}), "
               f"of which SRAMs {entry['memories']:.2f} and clock tree {figures.get('clock_power_mw', 0.0):.2f} mW")
@@ -166,12 +174,26 @@ def main():
         if entry["power"].get("status") != "pass":
             failures.append(f"{level}: the power check did not pass, so its figures can't be quoted")
 
+    # The change's cost, on the same lane run and workload
+    if options.before:
+        before, after = levels[options.before], levels[options.top]
+        conditions = [re.sub(r"^[\d.]+\s*\w*W\s*", "", entry["total"]) for entry in (before, after)]
+        if conditions[0] != conditions[1]:
+            failures.append(f"{options.before} gives its power '{conditions[0]}' and {options.top} '{conditions[1]}', "
+                            f"so the two can't be compared")
+        for label, old, new in (("block", before["report"]["figures"]["power_mw"], after["report"]["figures"]["power_mw"]),
+                                ("top's own cells and SRAMs", before["own"], after["own"])):
+            change = new - old
+            share = f" ({100.0 * change / old:+.2f}%)" if old else ""
+            print(f"Power of the {label} at the typical corner: {old:.3f} mW before ({options.before}), "
+                  f"{new:.3f} mW after ({options.top}), {change:+.3f} mW{share}")
+
     # Leakage of the spare cells at the typical corner
     spares = {}
     for level, design in designs.items():
-        if design not in defs:
-            cannot_run(f"no final DEF of {design} is given (--def {design}=PATH)")
-        spares[level] = spare_leakage(level, design, defs[design], levels[level], options.liberty, failures)
+        if level not in defs:
+            cannot_run(f"no final DEF of {level} is given (--def {level}=PATH)")
+        spares[level] = spare_leakage(level, design, defs[level], levels[level], options.liberty, failures)
     library = spares[PARTITION]["library"]
     unit = library["leakage_unit"][1:] if library["leakage_unit"].startswith("1") else library["leakage_unit"]
     print(f"Spare cells' leakage at the typical corner, an estimate from each master's cell_leakage_power in "
