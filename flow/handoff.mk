@@ -1,12 +1,22 @@
 # Hand-off views for chip integration
 
-# The lane and the top come from HANDOFF_LANE and HANDOFF_TOP, by default this
-# checkout's own layout. Only the own layout is brought up to date first, and
-# any other is taken as it stands.
+# Release 2.1 is release 2.0's lane with release 2.0's routed top changed in
+# metal by ECO 2. RELEASE_ECO names the change, and the top's folder, its
+# sign-off run and the release's name follow from it. Give RELEASE_ECO empty
+# to hand off release 2.0 from the base top.
+RELEASE_ECO ?= eco2
+RELEASE_NAME := $(if $(RELEASE_ECO),2.1,2.0)
+
+# The lane, the base top and the top to hand off, by default this checkout's
+# own. Only the own layout is brought up to date first, and any other is
+# taken as it stands.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(FLOW_BUILD)
+HANDOFF_ECO_FROM ?= $(BUILD)/$(RELEASE_ECO)/flow
 HANDOFF_LANE ?= $(HANDOFF_FROM)/frx_lane
-HANDOFF_TOP  ?= $(HANDOFF_FROM)/frx_top
+HANDOFF_BASE ?= $(HANDOFF_FROM)/frx_top
+HANDOFF_TOP  ?= $(if $(RELEASE_ECO),$(HANDOFF_ECO_FROM)/frx_top,$(HANDOFF_BASE))
+HANDOFF_ECO_TARGET ?= eco-layout ECO_NAME=$(RELEASE_ECO)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
@@ -15,11 +25,13 @@ HANDOFF_MODES   := func shift
 HANDOFF_TIMER    = $(PNR) $(PNR_FLAGS)
 
 # Release of the views, and the pin table of the release whose pins and outlines they must keep
-# The own layout is release 2.0. Any other layout must be named on the command line.
-HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_TOP)))
-HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),2.0)
+# Any layout other than the own must be named on the command line.
+HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $(FLOW_BUILD)/frx_top,$(HANDOFF_BASE)),\
+	$(filter $(if $(RELEASE_ECO),$(BUILD)/$(RELEASE_ECO)/flow/frx_top,$(FLOW_BUILD)/frx_top),$(HANDOFF_TOP)))
+HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),$(RELEASE_NAME))
 HANDOFF_PINS ?= flow/handoff/release_1_1_pins.csv
 HANDOFF_TYP_LIBERTY := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_LAYER_TABLE := $(CHECKS_KIT)/libs.tech/klayout/tech/sg13g2.lyp
 
 # Folder of a level and the environment of a session on it
 # $(1): level
@@ -32,22 +44,24 @@ HANDOFF_VIEWS := frx_top.gds frx_lane.gds \
 	frx_top.v frx_top_pg.v frx_lane.v frx_lane_pg.v frx_top.lef frx_lane.lef \
 	$(foreach level,frx_top frx_lane,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).spef $(level)_$(corner).lib)) \
 	$(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-	gray_report.txt frx_top_pins.rst frx_top_spares.txt frx_lane_spares.txt
+	gray_report.txt frx_top_pins.rst frx_top_spares.txt frx_lane_spares.txt frx_top_scan_chains.txt \
+	$(if $(RELEASE_ECO),frx_top_mask_layers.txt)
 HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/constraints_$(level)_$(mode).txt)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/liberty_frx_top_$(corner).txt) \
 	$(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt \
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
 	@if [ -n "$(HANDOFF_OWN)" ]; then \
-	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET); \
+	    $(MAKE) --no-print-directory synth $(LAYOUT_TARGET) $(if $(RELEASE_ECO),$(HANDOFF_ECO_TARGET)); \
 	else \
-	    echo "handoff: release $(HANDOFF_RELEASE), taking the lane in $(HANDOFF_LANE) and the top in $(HANDOFF_TOP) as they stand"; \
+	    echo "handoff: taking the lane in $(HANDOFF_LANE), the top in $(HANDOFF_TOP) and the base top in $(HANDOFF_BASE) as they stand"; \
 	fi
+	@echo "handoff: release $(HANDOFF_RELEASE)$(if $(RELEASE_ECO), with $(RELEASE_ECO) on the base top)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
 	@date -u +%Y-%m-%dT%H:%M:%SZ > $(HANDOFF_WORK)/started
@@ -146,6 +160,18 @@ $(HANDOFF)/%_spares.txt:
 	$(call checks_run,$(CHECKS_PYTHON) scripts/spare_inventory.py --def $(call handoff_level,$*)/final.def \
 	    --settings flow/$*/settings.tcl --liberty $(HANDOFF_TYP_LIBERTY) --report $@,$(HANDOFF_LOGS)/spares_$*.log)
 
+# Scan chains of the top as handed off, against the base top's
+$(HANDOFF)/frx_top_scan_chains.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/scan_chains.py --top frx_top --liberty $(CHECKS_LIBERTY) \
+	    --netlists $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v --base $(HANDOFF_LANE)/9_eco.v $(HANDOFF_BASE)/9_eco.v \
+	    --spare-prefix top_spare --report $@,$(HANDOFF_LOGS)/scan_chains.log)
+
+# GDS layers that the change draws on, which must all be metal or via
+$(HANDOFF)/frx_top_mask_layers.txt: $(HANDOFF)/frx_top.gds
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run,$(CHECKS_KLAYOUT_PYTHON) flow/handoff/gds_layers.py --base $(HANDOFF_BASE)/final.gds \
+	    --changed $(HANDOFF)/frx_top.gds --top frx_top --layers $(HANDOFF_LAYER_TABLE) --report $@,$(HANDOFF_LOGS)/mask_layers.log)
+
 # Gray pointer buses, flat with the routed lanes in the top
 $(HANDOFF)/gray_report.txt: $(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v $(HANDOFF_SPEFS)
 	$(call checks_run,SIGNOFF_MODE=func CHECK_DESIGN=frx_top CHECK_NETLISTS="$(HANDOFF)/frx_lane.v $(HANDOFF)/frx_top.v" \
@@ -192,21 +218,28 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
 	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
 	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --pin-table $(HANDOFF_PINS) \
+	    $(if $(RELEASE_ECO),--change "$(RELEASE_ECO) in metal on release 2.0's routed top" \
+	        $(foreach file,final.def final.gds 9_eco.v,--base $(HANDOFF_BASE)/$(file))) \
 	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef frx_top_spares.txt,--origin $(view)=$(HANDOFF_TOP)/final.def) \
+	    --origin frx_top_scan_chains.txt="frx_top.v against $(HANDOFF_BASE)/9_eco.v" \
+	    $(if $(RELEASE_ECO),--origin frx_top_mask_layers.txt="frx_top.gds against $(HANDOFF_BASE)/final.gds") \
 	    $(foreach view,frx_lane.v frx_lane_pg.v frx_lane_spares.txt,--origin $(view)=$(HANDOFF_LANE)/final.def) \
 	    --origin frx_lane.lef=$(HANDOFF_LANE)/views/frx_lane.lef \
 	    --expect $(HANDOFF_VIEWS) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_CHECKS)) \
 	    --cells $(HANDOFF_REPORTS)/gds_cells_frx_top.txt $(HANDOFF_REPORTS)/gds_cells_frx_lane.txt,$(HANDOFF_LOGS)/manifest.log)
 
 # Power of both levels as a sign-off folder gives it, for the documents
+# The top's figure is given before and after the change, each from its own
+# sign-off run. The spares' leakage is counted from the final DEF of each
+# level, which must be the one that sign-off read.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_POWER_BASE ?= frx_top
+HANDOFF_POWER_TOP ?= $(if $(RELEASE_ECO),frx_top_$(RELEASE_ECO),frx_top)
 
-HANDOFF_POWER_TOP ?= frx_top
-
-# The spares' leakage is counted from the final DEF of each level, which must be the one that sign-off read.
 handoff-power:
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) --liberty $(HANDOFF_TYP_LIBERTY) \
-	    --def frx_lane=$(HANDOFF_LANE)/final.def --def frx_top=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) --before $(HANDOFF_POWER_BASE) \
+	    --liberty $(HANDOFF_TYP_LIBERTY) --def frx_lane=$(HANDOFF_LANE)/final.def --def $(HANDOFF_POWER_BASE)=$(HANDOFF_BASE)/final.def \
+	    --def $(HANDOFF_POWER_TOP)=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
 # Read-back check on its bad input: the lane's constraints with one clock removed
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
@@ -238,4 +271,17 @@ spare-inventory-bad:
 	    --report $(CHECKS_BUILD)/bad/spare_inventory.txt, \
 	    $(CHECKS_BUILD)/bad/spare_inventory.log,tests/cases/spare_inventory_bad.expect)
 
-CHECKS_BAD += lef-pins spare-inventory
+# Layer comparison on its bad inputs: the base GDS against itself, and against a copy with a contact added
+GDS_LAYERS_BAD := $(CHECKS_BUILD)/bad/gds_layers
+
+gds-layers-bad:
+	@test -n "$(CHECKS_KLAYOUT_PYTHON)" || { echo "FAIL setup: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(call checks_run_bad,$(CHECKS_KLAYOUT_PYTHON) flow/handoff/gds_layers.py --base $(HANDOFF_BASE)/final.gds \
+	    --changed $(HANDOFF_BASE)/final.gds --top frx_top --layers $(HANDOFF_LAYER_TABLE) --report $(GDS_LAYERS_BAD)/same.txt, \
+	    $(CHECKS_BUILD)/bad/gds_layers_same.log,tests/cases/gds_layers_same.expect)
+	$(CHECKS_KLAYOUT_PYTHON) tests/cases/gds_layers_bad.py $(HANDOFF_BASE)/final.gds frx_top Cont $(GDS_LAYERS_BAD)/frx_top_cont.gds
+	$(call checks_run_bad,$(CHECKS_KLAYOUT_PYTHON) flow/handoff/gds_layers.py --base $(HANDOFF_BASE)/final.gds \
+	    --changed $(GDS_LAYERS_BAD)/frx_top_cont.gds --top frx_top --layers $(HANDOFF_LAYER_TABLE) --report $(GDS_LAYERS_BAD)/cont.txt, \
+	    $(CHECKS_BUILD)/bad/gds_layers_cont.log,tests/cases/gds_layers_cont.expect)
+
+CHECKS_BAD += lef-pins spare-inventory gds-layers

@@ -28,6 +28,8 @@ STEPS = [
     (r"_pins\.rst$", "scripts/pin_table.py from the top's final DEF"),
     (r"_spares\.txt$", "scripts/spare_inventory.py from the final DEF, logs/spares_*.log"),
     (r"views_\w+\.txt$", "flow/handoff/check_views.py"),
+    (r"_scan_chains\.txt$", "flow/handoff/scan_chains.py on the hand-off netlists and the base top's, logs/scan_chains.log"),
+    (r"_mask_layers\.txt$", "flow/handoff/gds_layers.py on the top's GDS and the base top's, logs/mask_layers.log"),
     (r"^logs/", "log of a hand-off step"),
     (r"^work/", "intermediate file of a hand-off step"),
 ]
@@ -71,6 +73,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run")
     parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--source", action="append", default=[], help="layout database the views come from")
+    parser.add_argument("--change", help="the change on the base top that makes the release")
+    parser.add_argument("--base", action="append", default=[], help="database of the base top that the change starts from")
     parser.add_argument("--pin-table", help="pin table of the release whose pins and outlines the views must keep")
     parser.add_argument("--origin", action="append", default=[], help="VIEW=DATABASE it was written from")
     parser.add_argument("--expect", nargs="+", required=True, help="views that must be there")
@@ -108,6 +112,9 @@ def main():
              f"Run: {options.run}", "", "Made from these layout databases:"]
     for source in options.source:
         lines.append(f"  {source}  sha256 {digest(source)}")
+    if options.change:
+        lines += ["", f"The top is {options.change}, from these databases of the base top:"]
+        lines += [f"  {base}  sha256 {digest(base)}" for base in options.base]
     if options.pin_table:
         with open(options.pin_table) as handle:
             header = [line[1:].strip() for line in handle if line.startswith("#")]
