@@ -52,7 +52,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -284,4 +284,12 @@ gds-layers-bad:
 	    --changed $(GDS_LAYERS_BAD)/frx_top_cont.gds --top frx_top --layers $(HANDOFF_LAYER_TABLE) --report $(GDS_LAYERS_BAD)/cont.txt, \
 	    $(CHECKS_BUILD)/bad/gds_layers_cont.log,tests/cases/gds_layers_cont.expect)
 
-CHECKS_BAD += lef-pins spare-inventory gds-layers
+# Scan chain comparison on its bad input: the base top with a spare flop put to use outside every chain
+scan-chains-bad:
+	$(CHECKS_PYTHON) tests/cases/scan_chains_bad.py $(HANDOFF_BASE)/9_eco.v $(CHECKS_BUILD)/bad/scan_chains/frx_top.v
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/scan_chains.py --top frx_top --liberty $(CHECKS_LIBERTY) \
+	    --netlists $(HANDOFF_LANE)/9_eco.v $(CHECKS_BUILD)/bad/scan_chains/frx_top.v --base $(HANDOFF_LANE)/9_eco.v \
+	    $(HANDOFF_BASE)/9_eco.v --spare-prefix top_spare --report $(CHECKS_BUILD)/bad/scan_chains/report.txt, \
+	    $(CHECKS_BUILD)/bad/scan_chains.log,tests/cases/scan_chains_bad.expect)
+
+CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains

@@ -157,6 +157,22 @@ def main():
             failures.append(f"chain {index} gained {len(others)} flops that are no spare, such as {', '.join(others[:3])}")
         if chain["parts"] != before["parts"]:
             failures.append(f"chain {index} runs through {route}, the base through {', '.join(before['parts']) or options.top}")
+    # Spare flops put to use must join a chain, and unused ones stay out
+    spare = re.compile(rf"{re.escape(options.spare_prefix)}_c(\d+)_sdfrbpq_\d+$")
+    tie = re.compile(rf"{re.escape(options.spare_prefix)}_c\d+_tie_\d+$")
+    chained = {name: index for index, chain in chains.items() if chain for name in chain["flops"]}
+    used_flops = []
+    for kind, name, connections in handoff.modules[options.top].instances:
+        if not spare.match(name):
+            continue
+        used = not tie.match(connections.get("D", "").strip())
+        if used:
+            used_flops.append(name)
+            if name not in chained:
+                failures.append(f"spare flop {name} is used (D on {connections.get('D', '').strip()}), but in no chain")
+        elif name in chained:
+            failures.append(f"spare flop {name} is unused, but in chain {chained[name]}")
+
     if len(base_chains) != len(chains):
         failures.append(f"{len(chains)} chains, the base has {len(base_chains)}")
 
@@ -173,13 +189,14 @@ def main():
     total = sum(chain["length"] for chain in chains.values() if chain)
     base_total = sum(chain["length"] for chain in base_chains.values() if chain)
     lines += ["", f"Flops in all chains: {total} ({total - base_total:+d} on the base), "
-                  f"spare flops joined: {len(added_spares)}"]
+                  f"spare flops joined: {len(added_spares)}, spare flops used: {len(used_flops)}"]
     lines += [""] + [f"FAIL {failure}" for failure in failures]
     count = len(failures)
     lines.append(f"RESULT FAIL ({count} failure{'' if count == 1 else 's'})" if failures else "RESULT PASS")
+    print("\n".join(lines))
+    os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
     progress(f"Wrote {options.report}")
     sys.exit(1 if failures else 0)
 
