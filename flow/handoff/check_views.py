@@ -90,6 +90,21 @@ def netlist_ports(text, design):
     return ports
 
 
+# Names that a module declares as a net or port and also gives an instance
+def name_clashes(text):
+    nets = set()
+    instances = set()
+    for statement in statements(text):
+        declared = re.match(r"(wire|input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(.*)$", statement)
+        if declared:
+            nets |= {name.strip() for name in declared.group(2).split(",")}
+            continue
+        match = re.match(r"(\S+) (\\\S+ |\S+ )\(", statement)
+        if match and match.group(1) not in ("assign", "endmodule", "module"):
+            instances.add(match.group(2).strip())
+    return sorted(nets & instances)
+
+
 # Ports and scan flops in the netlist, and every instance on a supply in the LVS one
 def check_netlists(path, pg_path, design, pins):
     text = read(path)
@@ -104,6 +119,10 @@ def check_netlists(path, pg_path, design, pins):
         fail(f"{path}: no scan flops or scan ports")
     else:
         print(f"{path}: {len(ports)} ports, {scan_flops} scan flops")
+    clashes = name_clashes(text)
+    if clashes:
+        fail(f"{path}: {len(clashes)} names are both a net and an instance, which Verilog readers refuse, "
+             f"such as {clashes[:3]}")
     pg_text = read(pg_path)
     pg_ports = netlist_ports(pg_text, design)
     if pg_ports is None or not {"VDD", "VSS"} <= pg_ports:
