@@ -204,7 +204,18 @@ direction, use, layers and shapes to the nanometre, and the obstructions
 must be equal, and each difference is reported with the pin's name.
 ``scripts/spare_inventory.py`` lists each level's spare cells from its
 final DEF and checks every cluster against the level's flow settings
-(Lowick-FRX integration notes, Spare cells).
+(Lowick-FRX integration notes, Spare cells). A spare counts as used once
+one of its inputs has left its cluster's tie nets, and then its output must
+drive a load. A spare with every input tied must leave its output open.
+
+For a change on the routed top, ``flow/handoff/gds_layers.py`` compares the
+top's GDS with the base top's, cell by cell and layer by layer. A shape
+counts once in each cell that draws it, and a placement added or removed
+counts on every layer of the placed cell. Only the metal and via layers
+from ``Metal1`` to ``TopMetal2`` may differ, and at least one must.
+``flow/handoff/scan_chains.py`` traces every chain of the hand-off netlists
+and of the base top's, and fails where a chain loses a flop of the base,
+gains a flop that is no spare, or where a used spare flop is in no chain.
 
 Bad inputs
 ----------
@@ -253,11 +264,22 @@ Each check must fail on a bad input in ``tests/cases/``, and
        outline 0.48 um wider
      - the six changes and no other
    * - ``spare-inventory-bad``
-     - ``spare_inventory_bad.def``, two lane clusters, one with a spare
-       misnamed, its ``a22oi`` missing and a tie net driving 9 inputs,
-       read with ``spare_inventory_bad_settings.tcl``
-     - the name, both missing kinds, the tie net and the number of
-       clusters, with two spares of the other cluster listed as used
+     - ``spare_inventory_bad.def``, two lane clusters read with
+       ``spare_inventory_bad_settings.tcl``. One has a spare misnamed, its
+       ``a22oi`` missing and a tie net driving 9 inputs. In the other the
+       ``mux2`` is used correctly, a ``nor2`` is used with its output open
+       and a ``nand2`` drives a load with both inputs tied.
+     - the name, both missing kinds, the tie net, both misused spares and
+       the number of clusters, with the ``mux2`` listed as used with its
+       nets
+   * - ``gds-layers-bad``
+     - the base top's GDS against itself, and ``gds_layers_bad.py``, which
+       copies it with one square added on ``Cont`` in the top cell
+     - no layer differs, and ``Cont`` lies below ``Metal1``
+   * - ``scan-chains-bad``
+     - ``scan_chains_bad.py``, which copies the base top's netlist with
+       the ``D`` of ``top_spare_c00_sdfrbpq_0`` moved to ``test_mode``
+     - the used spare flop in no chain
 
 Last run
 --------

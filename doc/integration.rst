@@ -180,11 +180,11 @@ Hand-off views
 variables below name. Each must hold the level's ``final.def`` and
 ``final.gds``, and the lane's folder also its ``views`` folder with the
 abstract and the Liberty files. Every view of a level is written from its
-``final.def``, which the layout flow writes from the level's ECO database
-(``9_eco.odb``). With the defaults, the views are those of release 2.0 from
-this checkout's own layout, which the target first brings up to date with
-synthesis and both layouts. A folder that is not the checkout's own is
-taken as it stands.
+``final.def``. With the defaults, the views are those of release 2.1: this
+checkout's own lane with ECO 2's top, which the target first brings up to
+date with synthesis, both layouts and the ECO's layout. A folder that is
+not the checkout's own is taken as it stands. Give ``RELEASE_ECO`` empty to
+hand off release 2.0 from the base top.
 
 .. list-table:: Variables of ``make handoff``
    :header-rows: 1
@@ -192,23 +192,42 @@ taken as it stands.
    * - variable
      - default
      - names
+   * - ``RELEASE_ECO``
+     - ``eco2``
+     - the change on release 2.0's routed top, which also sets the top's
+       folder, its sign-off run (``frx_top_eco2``) and the release (2.1,
+       or 2.0 when empty)
    * - ``HANDOFF_FROM``
      - ``build/flow``
-     - the folder that holds ``frx_lane`` and ``frx_top``
+     - the folder that holds ``frx_lane`` and the base ``frx_top``
    * - ``HANDOFF_LANE``
      - ``$(HANDOFF_FROM)/frx_lane``
      - the lane's routed layout
-   * - ``HANDOFF_TOP``
+   * - ``HANDOFF_BASE``
      - ``$(HANDOFF_FROM)/frx_top``
-     - the top's routed layout
+     - release 2.0's routed top, which the change starts from
+   * - ``HANDOFF_ECO_FROM``
+     - ``build/$(RELEASE_ECO)/flow``
+     - the folder that holds the changed ``frx_top``
+   * - ``HANDOFF_TOP``
+     - ``$(HANDOFF_ECO_FROM)/frx_top``, or ``$(HANDOFF_BASE)`` without an
+       ECO
+     - the top to hand off
    * - ``HANDOFF_PINS``
      - ``flow/handoff/release_1_1_pins.csv``
      - the pin table of the release whose pins and outlines both levels
        must keep
    * - ``HANDOFF_RELEASE``
-     - ``2.0`` for the own layout
+     - ``2.1`` for the own layout (``2.0`` without an ECO)
      - the release that the manifest names, which you must give for any
-       other pair of folders
+       other set of folders
+
+For a release made on the routed top, the hand-off also lists the scan
+chains against the base top (``frx_top_scan_chains.txt``) and the GDS
+layers whose shapes differ from the base top's
+(``frx_top_mask_layers.txt``), which are the masks the change needs. Only
+metal and via layers may differ. The manifest names the base top's
+databases.
 
 The target writes the views, checks them and fails if any check fails. The
 reports are in ``build/handoff/reports``.
@@ -449,7 +468,10 @@ of which each lane takes 18.88 mW and the top's own cells and SRAMs
 test, with activity from a simulation without cell delays, so glitch power
 is left out. ``make handoff-power`` prints both levels' figures from a
 sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
-the report, sign-off version and layout that each comes from.
+the report, sign-off version and layout that each comes from. For a change
+on the routed top it gives the top before (sign-off run ``frx_top``) and
+after (``frx_top_eco2``) and the difference, which must come from the same
+workload and corner.
 
 The same target adds the leakage of the spare cells at the typical corner,
 for each level and for the block with its four lanes. It counts the unused
