@@ -25,8 +25,8 @@ def cannot_run(text):
     sys.exit(1)
 
 
+# Every chain of one set of netlists, with the flops that each holds at its own level
 class Chains:
-    """Every chain of one netlist set, with the flops that each holds at its own level"""
 
     def __init__(self, paths, top, cells):
         self.modules = {}
