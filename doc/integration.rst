@@ -222,12 +222,12 @@ hand off release 2.0 from the base top.
      - the release that the manifest names, which you must give for any
        other set of folders
 
-For a release made on the routed top, the hand-off also lists the scan
-chains against the base top (``frx_top_scan_chains.txt``) and the GDS
-layers whose shapes differ from the base top's
-(``frx_top_mask_layers.txt``), which are the masks the change needs. Only
-metal and via layers may differ. The manifest names the base top's
-databases.
+The hand-off also lists the top's scan chains against the base top's
+(``frx_top_scan_chains.txt``). For a release made on the routed top it
+lists the GDS layers whose shapes differ from the base top's
+(``frx_top_mask_layers.txt``), which are the masks the change needs, and
+the manifest names the base top's databases. Only metal and via layers may
+differ.
 
 The target writes the views, checks them and fails if any check fails. The
 reports are in ``build/handoff/reports``.
