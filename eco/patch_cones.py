@@ -478,7 +478,9 @@ def main():
 
     def net_name(net):
         if net not in nets:
-            nets[net] = net if net not in layout.driver and net not in layout.loads else f"{arguments.prefix}_net_{len(nets)}"
+            # A name that the layout has for a net or a cell gets one of the patch's own
+            taken = net in layout.driver or net in layout.loads or net in layout.instances or net in layout.pool
+            nets[net] = f"{arguments.prefix}_net_{len(nets)}" if taken else net
         return nets[net]
 
     new_names = set(new_registers)
