@@ -337,59 +337,63 @@ Each check must fail on a bad input in ``tests/cases/``, and
 Last run
 --------
 
-The last run of every check was release 2.0's (run 21), in ``make signoff``
-on the layouts with spare cells. Every check passed.
+The last run of every check was release 2.1's (run 23), in ``make signoff``
+on release 2.0's rebuilt layouts and on ECO 2's changed top. Every check
+passed on both tops.
 
-.. list-table:: Results (run 21)
+.. list-table:: Results (run 23)
    :header-rows: 1
 
    * - check
-     - figure
+     - release 2.0's top
+     - ECO 2's top
      - limit
-     - result
-   * - flat timing, ``func``
-     - setup 0.148 ns (slow), hold 0.057 ns (fast)
+   * - flat timing, ``func``, setup (slow) and hold (fast)
+     - 0.148 ns, 0.057 ns
+     - 0.148 ns, 0.057 ns
      - 0
-     - pass
-   * - flat timing, ``shift``
-     - setup 1.499 ns (slow), hold 0.043 ns (fast)
+   * - flat timing, ``shift``, setup (slow) and hold (fast)
+     - 1.499 ns, 0.043 ns
+     - 1.499 ns, 0.043 ns
      - 0
-     - pass
    * - ``core_clk`` insertion and skew, slow
      - 1.957 to 2.333 ns, skew 0.376 ns
+     - 1.957 to 2.382 ns, skew 0.426 ns
      - 5.1 ns, 0.6 ns
-     - pass
    * - ``rxclkN`` insertion and skew, slow
      - 0.736 to 0.903 ns, skew 0.165 ns at the most
+     - the same
      - 2.7 ns, 0.5 ns
-     - pass
    * - ``reg_clk`` insertion and skew, slow
      - 0.475 to 0.497 ns, skew 0.022 ns
+     - the same
      - 2.7 ns, 0.5 ns
-     - pass
    * - Gray pointer buses, all eight at both corners
      - datapath 0.454 ns, spread 0.081 ns at the most
+     - the same
      - 4.0 ns, 1.0 ns
-     - pass
    * - TopMetal2 spacing
-     - 78 wide lines at the top, closest 15.0 um, none in the lane
+     - 78 wide lines, closest 15.0 um
+     - the same
      - 5.0 um
-     - pass
+   * - scan shift, top
+     - chains 0 to 4 of 1,829, 1,829, 1,829, 1,829 and 140 flops
+     - 1,829, 1,829, 1,830, 1,830 and 140
+     - exact length
    * - scan shift, lane
      - chains of 686 and 2,262 flops
+     - 
      - exact length
-     - pass
-   * - scan shift, top
-     - chains 0 to 4 of 1,829, 1,829, 1,829, 1,829 and 140 flops, 5 to 12
-       through the lanes
-     - exact length
-     - pass
-   * - unknown outputs, lane and top
+   * - unknown outputs after reset
      - none
      - none
-     - pass
+     - none
+   * - floorplan, spares
+     - 520 unused spares on their ties, none used
+     - 502 unused on their ties, 18 used, none against the rule
+     - 
 
-The unused spare flops are in no chain (21 in a lane, 65 in the top), and
-the floorplan check sets them apart by name. ``make own-checks-bad`` then
-ran on the same build and caught each of its bad inputs, ``lef-pins-bad``
-and ``spare-inventory-bad`` included.
+The unused spare flops are in no chain (21 in a lane, 65 in release 2.0's
+top and 63 in ECO 2's), and the floorplan check sets them apart by name.
+``make own-checks-bad`` then ran on the same build and caught each of its
+14 bad inputs.

@@ -14,13 +14,66 @@ the pointer table. The ports and registers are given in the Lowick-FRX
 interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
-Release 2.0 (run 21) is current. Its own figures are in the next section,
-in the power and scan sections, and in the README. The other layout,
+Release 2.1 (run 23) is current. It is release 2.0 with one change made in
+metal alone, so every figure of release 2.0 holds for it except those that
+the next section gives. Release 2.0's own figures are in the section after
+that, in the power and scan sections, and in the README. The other layout,
 timing and IR figures in these notes come from run 15, the sign-off of
 record of release 1.0, or from run 19 (release 1.1) where a table or line
 names it, and the figures of the views from those runs' hand-offs. Release
 2.0's layouts are new, so their detailed figures differ slightly from
 those tables. Run 21's sign-off reports hold them.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds ``STATUS`` bit 10, ``EGRESS_HELD``: it reads 1 once a
+``core_clk`` cycle has ended with ``egress_valid`` high and ``egress_ready``
+low since the later of the last core reset and the last counter clear. A
+read shows such a beat from the second ``core_clk`` cycle after it. Bits 0
+to 9 and every other register, port and counter behave as in release 2.0.
+
+The change was made on release 2.0's routed top by rewiring spare cells, so
+the base layers (front-end layers and contacts) are release 2.0's and only
+metal and via masks change. The lane, its views and its spares are release
+2.0's. The top's pins, outline and abstract are unchanged, and the hand-off
+compares the abstract with release 1.1's pin table as before.
+
+.. list-table:: Release 2.1 against release 2.0 (run 23)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - mask layers that differ from release 2.0's GDS
+     - 
+     - Metal1 to Metal5, TopMetal1 and the vias between them (Via1 to
+       Via4, TopVia1); no front-end layer, contact or TopMetal2
+   * - cells of the top, placed
+     - 45,850
+     - 45,850 (none added, removed, resized or moved)
+   * - top spares used, of 520 unused (2 flops, 6 gates, 10 repeaters)
+     - 0
+     - 18, in 12 of the 65 clusters; 502 left
+   * - ``core_clk`` scan chains 0 to 4
+     - 1,829, 1,829, 1,829, 1,829, 140
+     - 1,829, 1,829, 1,830, 1,830, 140
+   * - ``core_clk`` insertion and skew, slow corner
+     - 2.333 ns, 0.376 ns
+     - 2.382 ns, 0.426 ns
+   * - setup and hold of the top, sign-off
+     - +0.413 ns, +0.054 ns
+     - +0.412 ns, +0.054 ns
+   * - power at the typical corner (estimate)
+     - 146.662 mW with the lanes, 71.135 mW own
+     - 146.697 mW with the lanes, 71.171 mW own (+0.036 mW)
+
+The two chains are each one flop longer because each of the change's two
+flops joined the chain of the ``core_clk`` leaf that clocks it, ahead of a
+flop on that leaf. A test program for the scan chains must take the new
+lengths. The inventory file ``frx_top_spares.txt`` in the hand-off folder
+lists the used spares with the nets on their pins, and
+``frx_top_mask_layers.txt`` the layers that differ.
 
 Changes in release 2.0
 ----------------------

@@ -227,3 +227,21 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `22 <22_eco2_stage.rst>`_
+     - ECO top
+     - ECO 2's metal-only stage, first runs (the stage's own timing)
+     - -2.98, then +0.64 on the patch paths (estimate)
+     - 
+     - +0.045
+     - none
+     - 
+     - 6.918
+   * - `23 <23_release_2_1.rst>`_
+     - lane, top, ECO top
+     - release 2.1
+     - +0.027, +0.413, +0.412
+     - 0
+     - +0.066, +0.054, +0.054
+     - none
+     - 0
+     - 0.922, 6.918, 6.918
