@@ -14,9 +14,10 @@ lint_rtl = gatesyn lint --top $(1) --rules chip --empty-blackboxes --ours tools/
 
 # simulate: bench top, file list, test, seed, log
 # The kit's cell models come in as libraries, for the clock gate cell.
+# BENCH_PLUSARGS carries the clock period to every run.
 KIT_CELL_MODELS := $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 simulate = status=0; \
-	poppy sim $(addprefix -v ,$(KIT_CELL_MODELS)) -f $(2) --top $(1) +test=$(3) --seed $(4) --threads 1 > $(5) 2> $(5:.log=.messages) || status=$$?; \
+	poppy sim $(addprefix -v ,$(KIT_CELL_MODELS)) -f $(2) --top $(1) +test=$(3) $(BENCH_PLUSARGS) --seed $(4) --threads 1 > $(5) 2> $(5:.log=.messages) || status=$$?; \
 	tail -n 3 $(5); \
 	test $$status -eq 0 && test "$$(tail -n 1 $(5))" = "BENCH PASS"
 
@@ -25,7 +26,7 @@ simulate = status=0; \
 # starts at a value drawn from the seed and runs in two states. The bench
 # stays in four.
 simulate_random = status=0; \
-	poppy sim $(addprefix -v ,$(KIT_CELL_MODELS)) -f $(2) --top $(1) +test=$(3) +start_seed=$(4) \
+	poppy sim $(addprefix -v ,$(KIT_CELL_MODELS)) -f $(2) --top $(1) +test=$(3) +start_seed=$(4) $(BENCH_PLUSARGS) \
 		--two-state=random:$(4) --two-state-module $(6) --seed $(4) --threads 1 > $(5) 2> $(5:.log=.messages) || status=$$?; \
 	tail -n 3 $(5); \
 	test $$status -eq 0 && test "$$(tail -n 1 $(5))" = "BENCH PASS"
