@@ -41,7 +41,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth lint bench model place early equivalence ci signoff release handoff clean FORCE
-.PHONY: ci-bench ci-eco-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when a hash differs, so a stage reruns when its
@@ -89,6 +89,10 @@ BENCH_SEED ?= 1
 
 # Runs that only this target takes, since sign-off allows twelve, and the
 # run of each reset alone again from random start states
+# Every run takes core_clk's period from the design file, as sign-off does.
+CORE_PERIOD := $(call json_words,design.json,[str(c['period_ns']) for c in d['clocks'] if c['port'] == 'core_clk'])
+BENCH_PLUSARGS ?= +period_ns=$(CORE_PERIOD)
+
 MAKE_ONLY_TESTS := deskew_start reset_alone reset_flush_rx reset_flush_core reset_config reset_counters reset_access reset_rejoin
 RANDOM_START_SEEDS ?= 1 2 3 4 5
 DESIGN_TOP := $(call json_words,design.json,[d['top']])
@@ -111,11 +115,6 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 	@echo "bench: reset_alone from a random start state (seed $*)"
 	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
-
-# The change in metal alone that the release carries, signed off beside both levels
-RELEASE_ECO ?= eco2
-RELEASE_ECO_TOP := $(BUILD)/$(RELEASE_ECO)/flow/frx_top
-RELEASE_ECO_NETLIST := $(BUILD)/$(RELEASE_ECO)/synth/frx_top.v
 
 # Functional ECOs on the routed top, after the bench's run lists that they take
 include eco/eco.mk
@@ -156,28 +155,20 @@ comma := ,
 LANE_EARLY_VIEW ?= $(LANE_PLACED_DEF)
 
 early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
-	$(MAKE) $(RELEASE_ECO_NETLIST) ECO_NAME=$(RELEASE_ECO)
 	@lane_view=$(LANE_EARLY_VIEW); \
 	if [ ! -f "$$lane_view" ]; then lane_view=$(SYNTH)/frx_lane.v; fi; \
 	echo "early: frx_lane on $$lane_view"; \
 	signoff run signoff/frx_lane.toml --early "$$lane_view" --out $(BUILD)/signoff-early-frx_lane
 	@echo "early: frx_top on $(SYNTH)/frx_top.v"
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
-	@echo "early: frx_top_$(RELEASE_ECO) on $(RELEASE_ECO_NETLIST)"
-	signoff run signoff/frx_top_$(RELEASE_ECO).toml --early $(RELEASE_ECO_NETLIST) -D lane=$(LANE_BUILD) \
-	    --out $(BUILD)/signoff-early-frx_top_$(RELEASE_ECO)
 
 # Continuous integration
-ci: bench ci-bench ci-eco-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: bench ci-bench ci-place ci-equivalence ci-early ci-floorplan
 	@echo "ci: every part passed"
 
 ci-bench:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of frx_top"
 	signoff run signoff/frx_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
-
-ci-eco-bench:
-	@echo "ci: every bench run on $(RELEASE_ECO)'s patched copies"
-	$(MAKE) eco-bench ECO_NAME=$(RELEASE_ECO)
 
 ci-place: synth
 	@echo "ci: lane flow through global placement"
@@ -199,10 +190,7 @@ ci-floorplan: ci-place
 	@echo "ci: floorplan check on the lane with spares misused"
 	$(MAKE) floorplan-bad
 
-# Sign-off of both levels, lane first, then of the change on the routed top,
-# then the own checks on both tops
-# The change's own checks take the release's scan-replaced floorplan for the
-# starting utilization, since its folder holds the routed stages alone.
+# Sign-off of both levels, lane first, then the own checks
 # SIGNOFF_FLAGS takes --record for a run of record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -210,26 +198,17 @@ SIGNOFF_FLAGS ?=
 signoff: synth
 	$(MAKE) $(LAYOUT_TARGET)
 	$(MAKE) check-floorplan-lane check-floorplan-top
-	@echo "signoff: the final DEFs against release 2.0's"
-	$(MAKE) base-digests
 	@echo "signoff: frx_lane"
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/signoff/frx_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: frx_top"
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/signoff/frx_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-layout ECO_NAME=$(RELEASE_ECO)
-	@echo "signoff: frx_top_$(RELEASE_ECO)"
-	signoff run signoff/frx_top_$(RELEASE_ECO).toml -D lane=$(LANE_BUILD) -D layout=$(RELEASE_ECO_TOP) -D release=$(TOP_BUILD) \
-	    --out $(BUILD)/signoff/frx_top_$(RELEASE_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: the project's own checks on the release's top and on $(RELEASE_ECO)'s"
+	@echo "signoff: the project's own checks"
 	$(MAKE) own-checks
-	$(MAKE) eco-own-checks ECO_NAME=$(RELEASE_ECO) TOP_START_DEF=$(TOP_BUILD)/2_scan.def
 
-# The release bars of both levels and of the change, where nothing may be open
+# The release bars of both levels, where nothing may be open
 release:
 	signoff run signoff/frx_lane.toml -D layout=$(LANE_BUILD) --out $(BUILD)/release/frx_lane -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/frx_top.toml -D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD) --out $(BUILD)/release/frx_top -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/frx_top_$(RELEASE_ECO).toml -D lane=$(LANE_BUILD) -D layout=$(RELEASE_ECO_TOP) -D release=$(TOP_BUILD) \
-	    --out $(BUILD)/release/frx_top_$(RELEASE_ECO) -j $(SIGNOFF_JOBS) --release
 
 clean:
 	rm -rf $(SYNTH) $(BUILD)/lint $(BENCH) $(EQUIV) $(BUILD)/signoff-*

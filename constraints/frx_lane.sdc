@@ -20,9 +20,9 @@ if {$mode eq "shift"} {
     set core_setup_margin 1.2
     set rx_setup_margin 1.2
 } else {
-    set core_period 7.2727
+    set core_period 6.6667
     set rx_period 7.9992
-    set core_setup_margin 0.2182
+    set core_setup_margin 0.2
     set rx_setup_margin 0.24
 }
 
@@ -85,7 +85,7 @@ if {$mode eq "func"} {
 
     # Core side toward the top
     # Both ends are registered with up to 1,500 um of wire between them. The
-    # top keeps 60% of the period (4.36 ns) from its register to the lane pin
+    # top keeps 60% of the period (4.00 ns) from its register to the lane pin
     # and from the lane pin to its register, so the lane keeps 40% inside.
     set core_budget [expr {0.6 * $core_period}]
     set core_at_mean [at_mean_arrival core_clk]

@@ -24,10 +24,10 @@ if {$mode eq "shift"} {
     set rx_setup_margin 1.2
     set reg_setup_margin 1.2
 } else {
-    set core_period 7.2727
+    set core_period 6.6667
     set rx_period 7.9992
     set reg_period 25.0
-    set core_setup_margin 0.2182
+    set core_setup_margin 0.2
     set rx_setup_margin 0.24
     set reg_setup_margin 0.75
 }

@@ -3,10 +3,9 @@
 # A change after release keeps rtl/, tb/ and the flow as they are, so that
 # make rebuilds the released database. The change stands in eco/ as patches
 # to copies of rtl/ and tb/ under build/ECO_NAME, with its own sign-off
-# configuration. The release's change is RELEASE_ECO; name another on the
-# command line:
+# configuration. Name the change on the command line:
 #
-#   make eco-layout ECO_NAME=eco2
+#   make eco-layout ECO_NAME=eco3
 #
 # which reads eco/ECO_NAME_rtl.patch and eco/ECO_NAME_bench.patch.
 
@@ -20,7 +19,7 @@ ECO_BENCH_FILES := $(addprefix $(ECO)/,$(BENCH_FILES))
 .PHONY: eco-name eco-sources eco-bench eco-patch eco-layout eco-own-checks
 
 eco-name:
-	@test -n "$(ECO_NAME)" || { echo "eco: name the change, as in make eco-layout ECO_NAME=eco2"; exit 1; }
+	@test -n "$(ECO_NAME)" || { echo "eco: name the change, as in make eco-layout ECO_NAME=eco3"; exit 1; }
 	@test -f $(ECO_RTL_PATCH) || { echo "eco: $(ECO_RTL_PATCH) is missing"; exit 1; }
 
 # Patched copies of the RTL and the bench

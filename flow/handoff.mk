@@ -1,11 +1,10 @@
 # Hand-off views for chip integration
 
-# Release 2.1 is release 2.0's lane with release 2.0's routed top changed in
-# metal by ECO 2. RELEASE_ECO names the change, and the top's folder, its
-# sign-off run and the release's name follow from it. Give RELEASE_ECO empty
-# to hand off release 2.0 from the base top.
-RELEASE_ECO ?= eco2
-RELEASE_NAME := $(if $(RELEASE_ECO),2.1,2.0)
+# Release 3.0 hands off both levels as built. A later change in metal alone
+# on release 3.0's routed top is named in RELEASE_ECO and RELEASE_NAME, and
+# the top's folder and its sign-off run follow from it.
+RELEASE_ECO ?=
+RELEASE_NAME ?= 3.0
 
 # The lane, the base top and the top to hand off, by default this checkout's
 # own. Only the own layout is brought up to date first, and any other is

@@ -303,16 +303,20 @@ module frx_top (
     wire [3:0]  top_counter_select;
     wire [15:0] top_counter_value;
     wire        drop_seen;
+    wire        egress_held;
+    wire        egress_stall = egress_valid && !egress_ready;
 
     frx_top_counters u_counters (
-        .clk         (core_clk),
-        .rst_n       (core_rst_n),
-        .count_event (count_event),
-        .lost_amount (lost_amount),
-        .clear       (counter_clear),
-        .select      (top_counter_select),
-        .value       (top_counter_value),
-        .drop_seen   (drop_seen)
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .count_event  (count_event),
+        .lost_amount  (lost_amount),
+        .clear        (counter_clear),
+        .egress_stall (egress_stall),
+        .select       (top_counter_select),
+        .value        (top_counter_value),
+        .drop_seen    (drop_seen),
+        .egress_held  (egress_held)
     );
 
     // Register port and its two handshakes
@@ -381,6 +385,7 @@ module frx_top (
         .lockstep            (lockstep),
         .cfg_valid           (cfg_valid),
         .drop_seen           (drop_seen),
+        .egress_held         (egress_held),
         .lane_counter_select (lane_counter_select),
         .lane_counter_value  (lane_counter_value),
         .top_counter_select  (top_counter_select),

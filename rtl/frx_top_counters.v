@@ -6,9 +6,11 @@ module frx_top_counters (
     input  wire [13:0] count_event,
     input  wire [11:0] lost_amount,
     input  wire        clear,
+    input  wire        egress_stall,
     input  wire [3:0]  select,
     output reg  [15:0] value,
-    output reg         drop_seen
+    output reg         drop_seen,
+    output reg         egress_held
 );
 
     localparam COUNTERS     = 14;
@@ -63,6 +65,17 @@ module frx_top_counters (
             drop_seen <= 1'b0;
         end else if (|event_q[LAST_DROP:FIRST_DROP]) begin
             drop_seen <= 1'b1;
+        end
+    end
+
+    // Note a beat held at the egress since the last clear
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            egress_held <= 1'b0;
+        end else if (clear) begin
+            egress_held <= 1'b0;
+        end else if (egress_stall) begin
+            egress_held <= 1'b1;
         end
     end
 

@@ -14,6 +14,7 @@ module frx_top_status_port (
     input  wire [3:0]  lockstep,
     input  wire        cfg_valid,
     input  wire        drop_seen,
+    input  wire        egress_held,
 
     output wire [2:0]  lane_counter_select,
     input  wire [63:0] lane_counter_value,
@@ -47,16 +48,19 @@ module frx_top_status_port (
     reg [63:0] lane_value;
     reg [3:0]  lane_up_q;
     reg [3:0]  lockstep_q;
+    reg        egress_held_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_value <= 64'd0;
-            lane_up_q  <= 4'd0;
-            lockstep_q <= 4'd0;
+            lane_value    <= 64'd0;
+            lane_up_q     <= 4'd0;
+            lockstep_q    <= 4'd0;
+            egress_held_q <= 1'b0;
         end else begin
-            lane_value <= lane_counter_value;
-            lane_up_q  <= lane_up;
-            lockstep_q <= lockstep;
+            lane_value    <= lane_counter_value;
+            lane_up_q     <= lane_up;
+            lockstep_q    <= lockstep;
+            egress_held_q <= egress_held;
         end
     end
 
@@ -116,7 +120,7 @@ module frx_top_status_port (
                 default: read_value = lane_value[63:48];
             endcase
         end else begin
-            read_value = {6'd0, drop_seen, cfg_valid, lockstep_q, lane_up_q};
+            read_value = {5'd0, egress_held_q, drop_seen, cfg_valid, lockstep_q, lane_up_q};
         end
     end
 

@@ -237,35 +237,11 @@ floorplan-bad:
 	    echo "FAIL: the used inverter $$used is not listed among the used spares"; exit 1; fi
 	@echo "PASS: the bad input failed for each planted fault"
 
-# Release 2.0's final layouts, which a change in metal alone starts from
-# make write-base-digests BASE_DIGEST_BUILD=FOLDER writes the file again
-# from the build folder of a release run.
-BASE_DIGESTS      ?= signoff/release_2_0.sha256
-BASE_DIGEST_BUILD ?= $(BUILD)
-BASE_DIGEST_RUN   ?= release 2.0's release run (run 21)
-
-.PHONY: write-base-digests base-digests base-digests-bad
-write-base-digests:
-	$(CHECKS_PYTHON) scripts/base_digests.py write $(BASE_DIGESTS) --build $(BASE_DIGEST_BUILD) --run "$(BASE_DIGEST_RUN)"
-
-base-digests:
-	$(call checks_run,$(CHECKS_PYTHON) scripts/base_digests.py check $(BASE_DIGESTS) --build $(BASE_DIGEST_BUILD),$(CHECKS_BUILD)/base_digests.log)
-
-# The bad input is the final top with one cell moved, beside the final lane
-CHECKS_BASE_BAD := $(CHECKS_BUILD)/bad/base
-
-base-digests-bad:
-	@mkdir -p $(CHECKS_BASE_BAD)/flow/frx_top $(CHECKS_BASE_BAD)/flow/frx_lane
-	sed '0,/ PLACED ( /s// PLACED ( 1/' $(BASE_DIGEST_BUILD)/flow/frx_top/final.def > $(CHECKS_BASE_BAD)/flow/frx_top/final.def
-	ln -sf $(abspath $(BASE_DIGEST_BUILD)/flow/frx_lane/final.def) $(CHECKS_BASE_BAD)/flow/frx_lane/final.def
-	$(call checks_run_bad,$(CHECKS_PYTHON) scripts/base_digests.py check $(BASE_DIGESTS) --build $(CHECKS_BASE_BAD), \
-	    $(CHECKS_BUILD)/bad/base_digests.log,tests/cases/base_digests_bad.expect)
-
 # Every check, and every check on its bad input
 # The constraint read-back runs on the final layout in make handoff, and here
 # on its bad input only.
 CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
-CHECKS_BAD := $(CHECKS_ALL) sdc-readback base-digests eco-checks
+CHECKS_BAD := $(CHECKS_ALL) sdc-readback eco-checks
 
 own-checks:
 	@failed=""; for check in $(CHECKS_ALL); do \

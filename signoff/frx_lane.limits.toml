@@ -24,12 +24,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# core clock, 137.5 MHz
+# core clock, 150 MHz speed grade
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.2727
-uncertainty_ns = [0.05, 0.2182]
+period_ns = 6.6667
+uncertainty_ns = [0.05, 0.2]
 
 # recovered clock, 125 MHz + 100 ppm
 [[timing.clock]]

@@ -445,6 +445,160 @@ package frx_ref_model_pkg;
                drop_exact, drop_windowed, drop_widest_ns / 1000.0, drop_unbracketed, drop_overlapped);
     endfunction
 
+    // STATUS bit 10, EGRESS_HELD (ECO 2 of release 2.1). Every core_clk edge
+    // that samples egress_valid high and egress_ready low sets the flag, and
+    // both are ports, so the model keeps those edges. The request
+    // synchronizer leaves open by one edge where the status port samples a
+    // read or acts on a clear, so a read is judged exactly unless the first
+    // held beat after the last clear falls within the edges it may sample.
+    localparam longint HELD_NONE = 64'h7FFF_FFFF_FFFF_FFFF;
+    localparam int     HELD_EDGES_KEPT = 1024;
+
+    // Rising core_clk edges from 1, and the times of the latest
+    longint     held_edges = 0;
+    longint     held_edge_number [$];
+    real        held_edge_time [$];
+
+    // Edges that sampled a held beat, in runs
+    longint     held_run_first [$];
+    longint     held_run_last [$];
+
+    // Edges where the last clear or core reset may have acted
+    bit         held_known      = 0;
+    int         held_epoch      = 0;
+    longint     held_clear_low  = 0;
+    longint     held_clear_high = 0;
+
+    // Outcomes
+    int         held_exact      = 0;
+    int         held_exact_ones = 0;
+    int         held_windowed   = 0;
+    int         held_overlapped = 0;
+    int         held_unknown    = 0;
+    int         held_clears     = 0;
+    longint     held_widest     = 0;
+
+    function void held_core_edge();
+      held_edges++;
+      held_edge_number.push_back(held_edges);
+      held_edge_time.push_back($realtime);
+      if (held_edge_time.size() > HELD_EDGES_KEPT) begin
+        void'(held_edge_number.pop_front());
+        void'(held_edge_time.pop_front());
+      end
+    endfunction
+
+    // Note a held beat for the next rising edge
+    function void held_sample(bit stalled);
+      longint edge_number = held_edges + 1;
+      if (!stalled || !held_known) return;
+      if (held_run_last.size() > 0 && held_run_last[held_run_last.size() - 1] >= edge_number - 1) begin
+        held_run_last[held_run_last.size() - 1] = edge_number;
+        return;
+      end
+      held_run_first.push_back(edge_number);
+      held_run_last.push_back(edge_number);
+    endfunction
+
+    // Find the last edge before a time, or at it
+    function longint held_edge_before(real at_ns, bit inclusive);
+      for (int index = held_edge_time.size() - 1; index >= 0; index--)
+        if (held_edge_time[index] < at_ns || (inclusive && held_edge_time[index] == at_ns))
+          return held_edge_number[index];
+      return (held_edge_number.size() > 0) ? held_edge_number[0] - 1 : 0;
+    endfunction
+
+    // Mean core_clk period over the kept edges
+    function real held_period();
+      int last = held_edge_time.size() - 1;
+      if (last < 1) return 0.0;
+      return (held_edge_time[last] - held_edge_time[0]) / last;
+    endfunction
+
+    function real held_last_edge_ns();
+      return (held_edge_time.size() > 0) ? held_edge_time[$] : 0.0;
+    endfunction
+
+    // First edge after a given one that sampled a held beat
+    function longint held_first_after(longint edge_number);
+      foreach (held_run_last[index])
+        if (held_run_last[index] > edge_number)
+          return (held_run_first[index] > edge_number) ? held_run_first[index] : edge_number + 1;
+      return HELD_NONE;
+    endfunction
+
+    // Wipe the flag at a core reset, and start an epoch at either edge
+    function void held_reset_edge(bit asserted);
+      held_epoch++;
+      if (!asserted) return;
+      held_known      = 1;
+      held_clear_low  = held_edges;
+      held_clear_high = held_edges;
+      held_run_first.delete();
+      held_run_last.delete();
+    endfunction
+
+    // Note a clear that acted between two edges, or may have
+    function void held_cleared(longint low, longint high, bit certain);
+      if (!certain) begin
+        if (high > held_clear_high) held_clear_high = high;
+        return;
+      end
+      held_clears++;
+      held_clear_low  = low;
+      held_clear_high = high;
+      while (held_run_last.size() > 0 && held_run_last[0] <= low) begin
+        void'(held_run_first.pop_front());
+        void'(held_run_last.pop_front());
+      end
+    endfunction
+
+    // Judge bit 10 of a STATUS read that sampled the flag at an edge from low to high
+    function void held_status_read(bit value, longint low, longint high, bit in_reset, bit overlapped);
+      longint must_edge;
+      longint may_edge;
+      if (!held_known) begin
+        held_unknown++;
+        return;
+      end
+      if (overlapped) begin
+        held_overlapped++;
+        return;
+      end
+      if (in_reset) begin
+        held_exact++;
+        if (value) fail("STATUS bit 10 reads 1 while the core side is in reset");
+        return;
+      end
+
+      must_edge = held_first_after(held_clear_high);
+      may_edge  = held_first_after(held_clear_low);
+      if (must_edge <= low) begin
+        held_exact++;
+        held_exact_ones++;
+        if (!value)
+          fail($sformatf("STATUS bit 10 reads 0, but core_clk edge %0d held a beat after the last clear, and the read sampled edge %0d or later",
+                         must_edge, low));
+      end else if (may_edge > high) begin
+        held_exact++;
+        if (value)
+          fail($sformatf("STATUS bit 10 reads 1 with no beat held from the last clear (edge %0d to %0d) to the last edge the read may sample (%0d)",
+                         held_clear_low, held_clear_high, high));
+      end else begin
+        held_windowed++;
+        if (high - low > held_widest) held_widest = high - low;
+        if (verbose > 0)
+          $display("[model] STATUS bit 10 reads %0b, first held beat at edge %0d, read sampled edges %0d to %0d",
+                   value, may_edge, low, high);
+      end
+    endfunction
+
+    function void held_summary();
+      $display("[model] STATUS bit 10: %0d reads judged exactly (%0d at 1), %0d within a crossing window (widest %0d edges), %0d across a core reset edge, %0d before the first core reset, %0d clears",
+               held_exact, held_exact_ones, held_windowed, (held_windowed > 0) ? held_widest + 1 : 0,
+               held_overlapped, held_unknown, held_clears);
+    endfunction
+
     function int final_check(bit packets_closed);
       int missing = missing_cells(1);
       if (missing > 0) begin

@@ -819,6 +819,7 @@ module frx_tb;
   task automatic run_backpressure();
     int stored_before, beyond_before, delivered_before, burst_cells;
     int stored_after, beyond_after;
+    real stall_start;
     watchdog_us = 160.0;
     phy_offset = '{3, 2, 1, 0};
 
@@ -878,11 +879,19 @@ module frx_tb;
           $sformatf("source 5: %0d delivered and %0d beyond the window of 40",
                     burst_cells, beyond_after - beyond_before));
 
-    // 20 us with egress_ready low at full load
+    // 20 us with egress_ready low at full load, and counter clears in it
+    // The clears would hide these two counts, so they are read just before.
     wait_slot(2 * SLOTS + 4);
     $display("[tb] backpressure: egress_ready low for 20 us");
     ready_mode = READY_LOW;
-    wait_us(20.0);
+    stall_start = $realtime;
+    wait_us(1.2);
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized before the clears");
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep before the clears");
+    run_held_stall_clears(stall_start + 20000.0);
+
+    // STATUS bit 10 while the stall's backlog drains
+    run_held_traffic();
     ready_mode = READY_RANDOM;
     ready_percent = 93;
     $display("[tb] backpressure: egress_ready random again");
@@ -1290,19 +1299,31 @@ module frx_tb;
     wait_config();
     write_reg(REG_GAP_TIMEOUT, 16'h0010);
 
-    // Core reset, 4 reg_clk cycles, with sequences near 3000 and 4095
+    // Core reset, 4 reg_clk cycles in a stall, with sequences near 3000 and 4095
     wait_slot(SLOTS + 20);
     expect_top_counter(TOP_DUPLICATES, 0, 0, "duplicates before the core reset");
-    $display("[tb] resets: rst_core_n low for 4 reg_clk cycles, sequences %0d and %0d",
+    begin
+      bit found;
+      held_wait_beat(2.0, found);
+      check(found, "no beat offered before the core reset");
+      ready_mode = READY_LOW;
+      egress_ready = 0;
+      held_expect(1, "a beat held before the core reset");
+    end
+    $display("[tb] resets: rst_core_n low for 4 reg_clk cycles in a stall, sequences %0d and %0d",
              model.last_seq[0], model.last_seq[16]);
     @(posedge reg_clk);
     #1 rst_core_n = 0;
     model.reset_sources();
+    ready_mode = READY_HIGH;
     repeat (4) @(posedge reg_clk);
     #1 rst_core_n = 1;
     u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0010, 16'hFFFF, "GAP_TIMEOUT after core reset");
     wait_config();
+    held_expect(0, "after a core reset in mid-stall");
     wait_lockstep(4'b1111, 12.0, "after core reset");
+    held_stall(2, "a beat held after the core reset");
+    held_expect(1, "a beat held after the core reset");
     wait_slot(3 * SLOTS + 10);
     read_top_counter(TOP_UNSYNCED, unsynced);
     $display("[tb] cells dropped ahead of their source's synchronization: %0d", unsynced);
@@ -1621,7 +1642,7 @@ module frx_tb;
     u_reg.expect_read(REG_GAP_TIMEOUT, 16'h0080, 16'hFFFF, "GAP_TIMEOUT");
     u_reg.expect_read(REG_CLEAR, 16'h0000, 16'hFFFF, "COUNTER_CLEAR");
     wait_config();
-    u_reg.expect_read(REG_STATUS, 16'h0100, 16'hFC00, "STATUS reserved bits");
+    u_reg.expect_read(REG_STATUS, 16'h0100, 16'hF800, "STATUS reserved bits");
 
     // Read and write patterns that leave the traffic alone
     $display("[tb] registers: read and write");
@@ -1665,6 +1686,8 @@ module frx_tb;
     expect_top_counter(TOP_FORWARDED, 1, model.cells_delivered, "forwarded");
     for (int index = TOP_DUPLICATES; index <= TOP_SKIPPED; index++)
       expect_top_counter(index, 0, 0, $sformatf("counter %0d", index));
+    held_expect(0, "a frame of traffic with egress_ready high");
+    run_held_idle();
 
     // Counters ignore writes
     read_lane_counter(0, LANE_GOOD_CELLS, previous);
@@ -1738,6 +1761,7 @@ module frx_tb;
   endtask
 
   `include "frx_tb_drop_seen.svh"
+  `include "frx_tb_egress_held.svh"
   `include "frx_tb_rejoin.svh"
   `include "frx_tb_reset_cases.svh"
   `include "frx_tb_corners.svh"
@@ -1782,6 +1806,7 @@ module frx_tb;
     endcase
 
     drop_close();
+    held_close();
     errors += model.errors + u_reg.errors + u_check.errors;
     if (errors == 0) begin
       $display("[tb] test %s finished at %0t", test_name, $realtime);

@@ -230,7 +230,8 @@
       expect_drop_seen(1, TOP_LOST, "cells declared lost");
     end
 
-    // Neither a receive nor a register reset clears the flag
+    // Neither a receive nor a register reset clears either flag
+    held_stall_cell(source_order, "a cell held before the receive and register resets");
     for (int lane = 0; lane < LANES; lane++) begin
       real release_ns;
       $display("[tb] drop_seen: STATUS read in the first reg_clk cycle after rst_rx%0d_n", lane);
@@ -247,6 +248,7 @@
       $display("[tb] drop_seen: STATUS 0x%04h after rst_rx%0d_n", status, lane);
       check(status[9] == model.drop_known(), $sformatf("STATUS 0x%04h just after rst_rx%0d_n, bit 9 expected %0b",
                                                        status, lane, model.drop_known()));
+      check(status[10], $sformatf("STATUS 0x%04h just after rst_rx%0d_n, bit 10 expected 1", status, lane));
     end
     $display("[tb] drop_seen: STATUS read in the first reg_clk cycle after rst_reg_n");
     @(posedge reg_clk);
@@ -258,6 +260,7 @@
     $display("[tb] drop_seen: STATUS 0x%04h after rst_reg_n", status);
     check(status[9] == model.drop_known(), $sformatf("STATUS 0x%04h just after rst_reg_n, bit 9 expected %0b",
                                                      status, model.drop_known()));
+    check(status[10], $sformatf("STATUS 0x%04h just after rst_reg_n, bit 10 expected 1", status));
     wait_lockstep(4'b1111, 24.0, "after the receive resets");
     expect_drop_seen(1, TOP_LOST, "after the receive and register resets");
 
