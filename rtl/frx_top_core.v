@@ -60,12 +60,18 @@ module frx_top_core (
     reg  [19:0]  head_source_in;
     reg  [47:0]  head_sequence_in;
     reg  [3:0]   beat_valid_in;
+    reg  [3:0]   beat_select_in;
     reg  [511:0] beat_data_in;
     reg  [3:0]   lookup_done_in;
     reg  [3:0]   lookup_hit_in;
     reg  [23:0]  lookup_slot_in;
     reg  [3:0]   lookup_start_in;
     reg  [23:0]  lookup_length_in;
+
+    // Decode the egress merge select as the beats are registered
+    // The lowest streaming lane wins, and lane 0 when none streams, so the
+    // merge multiplexer takes a one-hot select straight from flops.
+    wire [3:0]   beat_select = {beat_valid[3] && beat_valid[2:0] == 3'd0, beat_valid[2] && beat_valid[1:0] == 2'd0, beat_valid[1] && !beat_valid[0], beat_valid[0] || beat_valid[3:1] == 3'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,6 +85,7 @@ module frx_top_core (
             head_source_in <= 20'd0;
             head_sequence_in <= 48'd0;
             beat_valid_in <= 4'd0;
+            beat_select_in <= 4'b0001;
             lookup_done_in <= 4'd0;
             lookup_hit_in <= 4'd0;
             lookup_slot_in <= 24'd0;
@@ -95,6 +102,7 @@ module frx_top_core (
             head_source_in <= head_source;
             head_sequence_in <= head_sequence;
             beat_valid_in <= beat_valid;
+            beat_select_in <= beat_select;
             lookup_done_in <= lookup_done;
             lookup_hit_in <= lookup_hit;
             lookup_slot_in <= lookup_slot;
@@ -319,6 +327,7 @@ module frx_top_core (
         .clk                 (clk),
         .rst_n               (rst_n),
         .beat_valid          (beat_valid_in),
+        .beat_select         (beat_select_in),
         .beat_data           (beat_data_in),
         .command_valid       (command_valid),
         .command_lane        (command_lane),

@@ -5,6 +5,7 @@ module frx_top_egress (
     input  wire         rst_n,
 
     input  wire [3:0]   beat_valid,
+    input  wire [3:0]   beat_select,
     input  wire [511:0] beat_data,
     input  wire         command_valid,
     input  wire [1:0]   command_lane,
@@ -47,7 +48,7 @@ module frx_top_egress (
 
     integer pop_lane;
 
-    integer beat_index;
+    integer merge_lane;
 
     // Remember what each lane's popped cell is for
     reg  [3:0]  cell_store;
@@ -88,12 +89,34 @@ module frx_top_egress (
     end
 
     // Select the lane that is streaming beats
-    reg  [1:0] beat_lane;
+    // The select is one-hot from flops and picks lane 0 when no lane streams.
+    reg  [127:0] lane_data;
+    reg  [1:0]   lane_beat;
+    reg          lane_store;
+    reg  [6:0]   lane_slot;
+    reg  [1:0]   lane_last_beat;
+    reg          lane_end;
+    reg  [4:0]   lane_bytes;
+    reg          lane_start;
+
     always @* begin
-        beat_lane = 2'd0;
-        for (beat_index = 3; beat_index >= 0; beat_index = beat_index - 1) begin
-            if (beat_valid[beat_index])
-                beat_lane = beat_index[1:0];
+        lane_data = 128'd0;
+        lane_beat = 2'd0;
+        lane_store = 1'b0;
+        lane_slot = 7'd0;
+        lane_last_beat = 2'd0;
+        lane_end = 1'b0;
+        lane_bytes = 5'd0;
+        lane_start = 1'b0;
+        for (merge_lane = 0; merge_lane < 4; merge_lane = merge_lane + 1) begin
+            lane_data = lane_data | (beat_data[merge_lane*128 +: 128] & {128{beat_select[merge_lane]}});
+            lane_beat = lane_beat | (beat_count[merge_lane*2 +: 2] & {2{beat_select[merge_lane]}});
+            lane_store = lane_store | (cell_store[merge_lane] & beat_select[merge_lane]);
+            lane_slot = lane_slot | (cell_slot[merge_lane*7 +: 7] & {7{beat_select[merge_lane]}});
+            lane_last_beat = lane_last_beat | (cell_last_beat[merge_lane*2 +: 2] & {2{beat_select[merge_lane]}});
+            lane_end = lane_end | (cell_end[merge_lane] & beat_select[merge_lane]);
+            lane_bytes = lane_bytes | (cell_bytes[merge_lane*5 +: 5] & {5{beat_select[merge_lane]}});
+            lane_start = lane_start | (cell_start[merge_lane] & beat_select[merge_lane]);
         end
     end
 
@@ -119,18 +142,18 @@ module frx_top_egress (
             merged_start <= 1'b0;
         end else begin
             merged_valid <= beat_valid != 4'd0;
-            merged_beat <= beat_count[beat_lane*2 +: 2];
-            merged_store <= cell_store[beat_lane];
-            merged_slot <= cell_slot[beat_lane*7 +: 7];
-            merged_last_beat <= cell_last_beat[beat_lane*2 +: 2];
-            merged_end <= cell_end[beat_lane];
-            merged_bytes <= cell_bytes[beat_lane*5 +: 5];
-            merged_start <= cell_start[beat_lane];
+            merged_beat <= lane_beat;
+            merged_store <= lane_store;
+            merged_slot <= lane_slot;
+            merged_last_beat <= lane_last_beat;
+            merged_end <= lane_end;
+            merged_bytes <= lane_bytes;
+            merged_start <= lane_start;
         end
     end
 
     always @(posedge clk) begin
-        merged_data <= beat_data[beat_lane*128 +: 128];
+        merged_data <= lane_data;
     end
 
     // Send stored cells' beats to the reorder buffer
@@ -222,18 +245,27 @@ module frx_top_egress (
     end
 
     // Count credit for beats in the FIFO and in flight
-    wire        fifo_take;
+    // The count is summed both with and without a beat taken, and the take
+    // picks the sum last. egress_ready picks the take from two values of
+    // flops alone, which keeps the pin out of the adders, where the issue
+    // and the returned credit arrive late too.
+    wire        fifo_take_ready;
+    wire        fifo_take_held;
     wire        fifo_empty;
     reg  [4:0]  credit_used;
     wire [4:0]  credit_add = issue_valid ? {2'd0, issue_beats} : 5'd0;
     wire [4:0]  credit_back = credit_return_valid ? {3'd0, credit_return_beats} : 5'd0;
+    wire [4:0]  credit_used_less = credit_used - 5'd1;
+    (* keep *) wire [4:0]  credit_kept = credit_used + credit_add - credit_back;
+    (* keep *) wire [4:0]  credit_taken = credit_used_less + credit_add - credit_back;
+    wire        fifo_take = egress_ready ? fifo_take_ready : fifo_take_held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_used <= 5'd0;
             port_wait <= 2'd0;
         end else begin
-            credit_used <= credit_used + credit_add - credit_back - {4'd0, fifo_take};
+            credit_used <= fifo_take ? credit_taken : credit_kept;
             if (issue_valid)
                 port_wait <= issue_beats[1:0] - 2'd1;
             else if (port_wait != 2'd0)
@@ -253,7 +285,8 @@ module frx_top_egress (
         .write_bytes  (port_bytes),
         .write_error  (port_error),
         .empty        (fifo_empty),
-        .take         (fifo_take),
+        .take_ready   (fifo_take_ready),
+        .take_held    (fifo_take_held),
         .egress_data  (egress_data),
         .egress_valid (egress_valid),
         .egress_start (egress_start),
@@ -269,7 +302,7 @@ module frx_top_egress (
     reg         latency_armed;
     reg  [3:0]  latency_age;
     reg  [23:0] latency_header;
-    wire        cycle_zero = (beat_valid != 4'd0) && !cell_store[beat_lane] && (beat_count[beat_lane*2 +: 2] == 2'd0);
+    wire        cycle_zero = (beat_valid != 4'd0) && !lane_store && (lane_beat == 2'd0);
     wire        latency_seen = egress_valid && (egress_data[23:0] == latency_header);
 
     always @(posedge clk or negedge rst_n) begin
@@ -280,7 +313,7 @@ module frx_top_egress (
         end else if (!latency_armed || !egress_ready || latency_seen) begin
             latency_armed <= cycle_zero && fifo_empty && egress_ready && !latency_armed;
             latency_age <= 4'd0;
-            latency_header <= beat_data[beat_lane*128 +: 24];
+            latency_header <= lane_data[23:0];
         end else begin
             latency_age <= latency_age + 4'd1;
         end
