@@ -540,12 +540,26 @@ waits in a register of its source until the FIFO has room for it, and the
 source sends nothing else until it has been issued, so its cells are stored
 rather than forwarded meanwhile.
 
+``egress_ready`` arrives late in the cycle, because the egress ports spend
+3.6 ns of it outside the top. The next states of the output register, the
+FIFO read pointer and the FIFO count are therefore worked out for both levels
+of ``egress_ready`` from flops alone, and the pin only selects one of the two
+at each flop. The credit count is summed both with and without a taken beat,
+and the take, which the pin selects from two values of flops, picks the sum
+last. This keeps the pin out of the adders, where the decision's issue and
+the returned credit also arrive late.
+
 An in-order head cell is registered at the top's lane input (cycle 0),
 selected by the merge multiplexer (1), pipelined toward the northeast corner
 (2), and written into the egress FIFO and the output register (3 and 4) when
 egress is free. An assertion in the RTL checks that beat 0 of a forwarded cell
 reaches ``egress_data`` within 8 cycles of its registering at the lane input
-when the FIFO was empty and ``egress_ready`` high.
+when the FIFO was empty and ``egress_ready`` high. Beat 0 is in
+``egress_data`` in cycle 4, which leaves 4 of the 8 cycles spare. The merge
+multiplexer's select is decoded one-hot from the lanes' beat valid flags and
+registered beside them in cycle 0, so the multiplexer takes it straight from
+flops. The lowest streaming lane wins, and lane 0 is selected when no lane
+streams.
 
 Registers
 ~~~~~~~~~
