@@ -28,6 +28,12 @@ set place_density 0.60
 set capture_fanout 8
 set capture_buffer sg13g2_buf_2
 
+# SRAM read clock
+# B_CLK is driven from this many levels above its leaf, which sets it early
+# against its capture flops by about 0.2 ns a level.
+set memory_clock_levels 3
+set memory_clock_buffer sg13g2_buf_8
+
 # Spare cells
 # Every cluster holds these spares, each input tied low through a tie cell of
 # its own cluster. The mix and spacing are derived in the specification.
