@@ -11,7 +11,7 @@ set target_utilization 0.52
 set core_margin_x      4.8
 set core_margin_y      3.78
 set phy_corridor       140.0
-set buffer_channel     90.0
+set buffer_channel     60.0
 set macro_halo         10.0
 
 # Routing and supply
@@ -21,12 +21,6 @@ set supply_pin_layer TopMetal1
 
 # Placement
 set place_density 0.60
-
-# SRAM read capture
-# The kit's fanout limit is 8, so a read data bit with more loads drives
-# seven of them and one buffer for the rest.
-set capture_fanout 8
-set capture_buffer sg13g2_buf_2
 
 # SRAM read clock
 # B_CLK is driven from this many levels above its leaf, which sets it early
