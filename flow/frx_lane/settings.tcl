@@ -22,6 +22,12 @@ set supply_pin_layer TopMetal1
 # Placement
 set place_density 0.60
 
+# SRAM read clock
+# B_CLK is driven from this many levels above its leaf, which sets it early
+# against its capture flops by about 0.2 ns a level.
+set memory_clock_levels 3
+set memory_clock_buffer sg13g2_buf_8
+
 # Spare cells
 # Every cluster holds these spares, each input tied low through a tie cell of
 # its own cluster. The mix and spacing are derived in the specification.
