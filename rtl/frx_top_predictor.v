@@ -1,6 +1,8 @@
 // Underrun predictor
 
-module frx_top_predictor (
+module frx_top_predictor #(
+    parameter SLOT_CYCLES = 20
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [15:0]  cfg_budget,
@@ -28,10 +30,18 @@ module frx_top_predictor (
     output wire [4:0]   release_source
 );
 
-    integer lane_a;
+    // Count no less than a slot's 128 ns at the clock in use
+    // A slot takes 17.6 cycles at 137.5 MHz and 19.2 cycles at 150 MHz, so
+    // 20 serves both. A cell counted early can leave a released packet
+    // waiting on egress for longer than the budget.
+    localparam integer SLOT_SIZE = SLOT_CYCLES;
+    localparam [11:0] SLOT_COUNT = SLOT_SIZE[11:0];
 
+    integer lane_a;
     integer lane_b;
+    integer lane_c;
     integer position;
+    integer slot_index;
 
     reg         busy;
     reg  [4:0]  source;
@@ -56,7 +66,7 @@ module frx_top_predictor (
     wire issue = busy && (remaining != 8'd0) && !range_closed;
     wire result = result_tag[4];
 
-    // A cell in slot s reaches the head about ((s - k) mod 64 + 1) x 18 cycles from now
+    // Count a cell in slot s due ((s - k) mod 64 + 1) slot times from now
     reg  [5:0]  distance;
     reg  [6:0]  slots_away;
     reg  [47:0] cycles_away;
@@ -67,7 +77,7 @@ module frx_top_predictor (
         for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
             distance = lookup_slot[lane_a*6 +: 6] - current_slot;
             slots_away = {1'b0, distance} + 7'd1;
-            cycles_away[lane_a*12 +: 12] = {1'b0, slots_away, 4'd0} + {4'd0, slots_away, 1'b0};
+            cycles_away[lane_a*12 +: 12] = {5'd0, slots_away} * SLOT_COUNT;
             found[lane_a] = lookup_done[lane_a] && lookup_hit[lane_a];
             found_start[lane_a] = found[lane_a] && lookup_start[lane_a];
             found_end[lane_a] = found[lane_a] && (lookup_length[lane_a*6 +: 6] != 6'd0);
@@ -77,17 +87,20 @@ module frx_top_predictor (
     // Register the distance before the budget compare, to keep the slot
     // counter's path to the due flag within one cycle
     reg  [47:0] cycles_held;
+    reg  [23:0] slot_held;
     reg  [3:0]  found_held;
     reg  [3:0]  start_held;
     reg  [3:0]  end_held;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycles_held <= 48'd0;
+            slot_held <= 24'd0;
             found_held <= 4'd0;
             start_held <= 4'd0;
             end_held <= 4'd0;
         end else begin
             cycles_held <= cycles_away;
+            slot_held <= lookup_slot;
             found_held <= found;
             start_held <= found_start;
             end_held <= found_end;
@@ -161,6 +174,69 @@ module frx_top_predictor (
             lookup_sequence <= expected + {9'd0, next_position};
             result_tag <= {result_tag[3:0], lookup_valid};
         end
+    end
+
+    // Check that each cell counted due reaches the head within the budget
+    // A cell has reached the head once the merge's current slot steps past
+    // its slot s, since the merge serves s in every lane in lockstep first.
+    // Cycle 0 is the cycle that read k, and each slot keeps the shortest
+    // time left. A jump of the current slot (merge turned off or restarted)
+    // clears the slots, because those counted are then not served.
+    reg  [5:0]    slot_seen;
+    reg  [63:0]   watch_armed;
+    reg  [1023:0] watch_left;
+    reg  [3:0]    watch_new;
+    reg  [3:0]    watch_shorter;
+    reg  [5:0]    watch_slot;
+    reg  [15:0]   watch_count;
+    reg           watch_late;
+
+    wire slot_step = (current_slot == slot_seen + 6'd1);
+    wire slot_jump = (current_slot != slot_seen) && !slot_step;
+
+    always @* begin
+        watch_count = cfg_budget - 16'd2;
+        for (lane_c = 0; lane_c < 4; lane_c = lane_c + 1) begin
+            watch_slot = slot_held[lane_c*6 +: 6];
+            watch_new[lane_c] = result && due_lane[lane_c] && !slot_jump && !(slot_step && slot_seen == watch_slot);
+            watch_shorter[lane_c] = !watch_armed[watch_slot] || (watch_count < watch_left[watch_slot*16 +: 16]);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_seen <= 6'd0;
+            watch_armed <= 64'd0;
+            watch_left <= 1024'd0;
+        end else begin
+            slot_seen <= current_slot;
+            for (slot_index = 0; slot_index < 64; slot_index = slot_index + 1) begin
+                if (watch_left[slot_index*16 +: 16] != 16'd0)
+                    watch_left[slot_index*16 +: 16] <= watch_left[slot_index*16 +: 16] - 16'd1;
+            end
+            if (slot_step)
+                watch_armed[slot_seen] <= 1'b0;
+            if (slot_jump)
+                watch_armed <= 64'd0;
+            for (lane_c = 0; lane_c < 4; lane_c = lane_c + 1) begin
+                if (watch_new[lane_c])
+                    watch_armed[slot_held[lane_c*6 +: 6]] <= 1'b1;
+                if (watch_new[lane_c] && watch_shorter[lane_c])
+                    watch_left[slot_held[lane_c*6 +: 6]*16 +: 16] <= watch_count;
+            end
+        end
+    end
+
+    always @* begin
+        watch_late = 1'b0;
+        for (slot_index = 0; slot_index < 64; slot_index = slot_index + 1) begin
+            watch_late = watch_late | (watch_armed[slot_index] && watch_left[slot_index*16 +: 16] == 16'd0 && !(slot_step && slot_seen == slot_index[5:0]));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!watch_late) else $error("cell counted due did not reach the head within the budget");
     end
 
     assign idle = !busy;
