@@ -97,8 +97,14 @@ MAKE_ONLY_TESTS := deskew_start reset_alone reset_flush_rx reset_flush_core rese
 RANDOM_START_SEEDS ?= 1 2 3 4 5
 DESIGN_TOP := $(call json_words,design.json,[d['top']])
 
+# Every run once more at 137.5 MHz, since a chip at that clock takes the
+# same release
+BENCH_137 := $(BENCH)/clock_137
+CORE_PERIOD_137 := 7.2727
+
 bench: $(addprefix $(BENCH)/,$(addsuffix .pass,$(BENCH_TESTS) $(MAKE_ONLY_TESTS))) \
-	$(addprefix $(BENCH)/random_start_,$(addsuffix .pass,$(RANDOM_START_SEEDS)))
+	$(addprefix $(BENCH)/random_start_,$(addsuffix .pass,$(RANDOM_START_SEEDS))) \
+	$(addprefix $(BENCH_137)/,$(addsuffix .pass,$(BENCH_TESTS) $(MAKE_ONLY_TESTS)))
 
 $(BENCH)/files.inputs: FORCE
 	$(call content_stamp,$(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) tools/tools.mk)
@@ -109,6 +115,14 @@ $(BENCH)/files.f: $(BENCH)/files.inputs
 $(BENCH)/%.pass: $(BENCH)/files.f
 	@echo "bench: $* (seed $(BENCH_SEED))"
 	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH)/$*.log)
+	@touch $@
+
+$(BENCH_137)/%.pass: BENCH_PLUSARGS = +period_ns=$(CORE_PERIOD_137)
+$(BENCH_137)/%.pass: $(BENCH)/files.f
+	@echo "bench: $* at $(CORE_PERIOD_137) ns (seed $(BENCH_SEED))"
+	@mkdir -p $(@D)
+	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH_137)/$*.log)
+	@grep -q "core period $(CORE_PERIOD_137) ns" $(BENCH_137)/$*.log || { echo "bench: $* did not run at $(CORE_PERIOD_137) ns"; exit 1; }
 	@touch $@
 
 $(BENCH)/random_start_%.pass: $(BENCH)/files.f
