@@ -208,7 +208,10 @@ Clock periods
 
 Setup uncertainty is 3% of each period, and hold uncertainty is 0.05 ns for
 all clocks. The receive clocks are timed at their fastest, 125 MHz plus
-100 ppm. In ``shift`` all clocks run at 25 MHz.
+100 ppm. In ``shift`` all clocks run at 25 MHz. ``core_clk`` is timed at
+150 MHz. At 137.5 MHz every ``core_clk`` setup check gains about 0.59 ns
+(0.606 ns of period less 0.018 ns of uncertainty), and hold does not depend
+on the period, so the budgets below give both clocks where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +221,10 @@ all clocks. The receive clocks are timed at their fastest, 125 MHz plus
      - period (ns)
      - setup uncertainty (ns)
    * - ``core_clk``
+     - 150 MHz
+     - 6.6667
+     - 0.200
+   * - ``core_clk`` of a 137.5 MHz chip
      - 137.5 MHz
      - 7.2727
      - 0.218
@@ -244,16 +251,22 @@ time.
    :header-rows: 1
 
    * - item
-     - ns
+     - at 150 MHz (ns)
+     - at 137.5 MHz (ns)
    * - ``core_clk`` period
+     - 6.67
      - 7.27
    * - setup uncertainty
+     - -0.20
      - -0.22
    * - clock to read data
      - -5.2 to -5.5
+     - -5.2 to -5.5
    * - capture flop setup
      - about -0.25
+     - about -0.25
    * - left for wire
+     - about 0.7 to 1.0
      - about 1.3 to 1.6
 
 Sign-off's 5% late derate on the macro's delay takes about 0.28 ns more.
@@ -262,17 +275,49 @@ pins, with no logic in front of it.
 
 **Sequence tracker loop.** The lookup of a source's entry, the compare with
 *E*, the decision and the table write close in one cycle. The period less
-uncertainty, clock to output and setup leaves about 6.3 ns. About 4 ns of
-logic is planned, which keeps about 2 ns for the wires across the 32-entry
-table, the derate and local skew.
+uncertainty, clock to output and setup leaves about 5.7 ns at 150 MHz
+(6.3 ns at 137.5 MHz). About 4 ns of logic is planned, which keeps about
+1.7 ns (2 ns) for the wires across the 32-entry table, the derate and local
+skew.
 
 **Lane to top.** All lane-to-top signals are registered at both ends, so a
 path holds only wire and buffers. The farthest pair, the pins of lane 0 or
 lane 3 and the middle of the band, are about 1,350 um apart east to west and
 150 um north to south, so up to 1,500 um of wire must fit in one cycle. With
-the whole 0.6 ns ``core_clk`` skew taken against it, about 5.7 ns remain for
-that wire. The lookup port takes three cycles and is registered at both ends,
-so no path runs through a lane.
+the whole 0.6 ns ``core_clk`` skew taken against it, about 5.1 ns remain for
+that wire at 150 MHz (5.7 ns at 137.5 MHz). The lookup port takes three
+cycles and is registered at both ends, so no path runs through a lane.
+
+The lane's own constraints split each lane-to-top cycle at the lane pin, so
+that wire must fit in the top's share. The top takes 60% of the ``core_clk``
+period outside the lane, from its register to an input pin and from an output
+pin to its register, and the lane keeps 40% between the pin and its own
+register. The lane's scan ports in ``func`` take a quarter of their chain
+clock's period outside.
+
+.. list-table:: Lane pin budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - share of the period
+     - at 150 MHz
+     - at 137.5 MHz
+   * - core-side inputs and outputs, outside the lane
+     - 60%
+     - 4.00 ns
+     - 4.36 ns
+   * - core-side inputs and outputs, inside the lane
+     - 40%
+     - 2.67 ns
+     - 2.91 ns
+   * - ``scan_in[1]``, ``scan_out[1]``, ``scan_en``, ``test_mode``, outside
+     - 25% of ``core_clk``
+     - 1.67 ns
+     - 1.82 ns
+   * - ``scan_in[0]``, ``scan_out[0]``, outside
+     - 25% of ``rxclk``
+     - 2.00 ns
+     - 2.00 ns
 
 Ports
 ~~~~~
@@ -292,15 +337,20 @@ Ports
    * - ``egress_*`` outputs
      - 0 to 3.6
      - mean ``core_clk`` arrival
-     - 3.45 ns for clock to output and the pin wire
+     - 2.87 ns for clock to output and the pin wire (3.45 ns at 137.5 MHz)
    * - ``egress_ready``
      - 0 to 3.6
      - mean ``core_clk`` arrival
-     - about 3.4 ns to the output register enables
+     - about 2.8 ns to the output register enables (3.4 ns at 137.5 MHz)
    * - ``reg_*``
      - 0 to 10
      - mean ``reg_clk`` arrival
      - 14.25 ns
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - a quarter of the chain clock's period: 1.67 (1.82 at 137.5 MHz) for
+       ``core_clk``, 2.0 for ``rxclkN``, 6.25 for ``reg_clk``
+     - mean arrival of the chain's clock
+     - the rest of the period
    * - ``scan_*``, ``test_mode`` in ``shift``
      - 0 to 10, a quarter of the period
      - mean arrival of the chain's clock
@@ -317,7 +367,7 @@ The egress outputs come straight from registers beside the pins in the
 northeast corner. The output register loads whenever ``egress_valid`` is low
 or ``egress_ready`` is high, straight from the pin, so ``egress_ready`` must
 reach the enables of all 137 output register bits and the FIFO read within
-about 3.4 ns. The register port is registered at the band's west end, beside
+about 2.8 ns at 150 MHz (3.4 ns at 137.5 MHz). The register port is registered at the band's west end, beside
 its pins.
 
 Clock-domain crossings
@@ -327,7 +377,7 @@ The eight Gray pointer buses (the write and the read pointer of each lane, 10
 bits each) cross between ``rxclkN`` and ``core_clk``. Each bit's datapath is
 limited to 4.0 ns and the spread of arrival between the bits of one bus to
 1.0 ns, at both corners. A pointer register changes by at most one count per
-cycle of its clock, at least 7.27 ns apart, so with both limits met the
+cycle of its clock, at least 6.67 ns apart, so with both limits met the
 synchronizer samples either the old count or the new one. The launch flop
 and the first synchronizer stage of each bit are placed within 50 um of each
 other to keep both figures small.
@@ -342,17 +392,17 @@ Rates and buffering
      - value
      - how it follows
    * - slot time
-     - 128 ns, 17.6 ``core_clk`` cycles
+     - 128 ns, 19.2 ``core_clk`` cycles (17.6 at 137.5 MHz)
      - 16 words of 8 ns
    * - cells offered at full load
      - 15.98 Gb/s
      - four lanes of 3.996 Gb/s
    * - egress capacity
-     - 17.6 Gb/s
-     - 128 bits at 137.5 MHz
+     - 19.2 Gb/s (17.6 Gb/s at 137.5 MHz)
+     - 128 bits per ``core_clk`` cycle
    * - spare egress cycles
-     - 1.6 per slot time
-     - 17.6 cycles less four cells of four beats
+     - 3.2 per slot time (1.6 at 137.5 MHz)
+     - the slot time less four cells of four beats
    * - lane buffer
      - 512 words, 32 slots, 4.1 us
      - 512 words of 8 ns
@@ -360,16 +410,18 @@ Rates and buffering
      - 1.5 us, 188 words
      - 1.5 us in words of 8 ns
    * - lockstep timeout
-     - 2.0 us, 275 ``core_clk`` cycles, 250 words
-     - the skew with 0.5 us of margin
+     - 275 ``core_clk`` cycles, 1.83 us and 229 words (2.00 us and 250 words
+       at 137.5 MHz)
+     - the skew with 0.33 us of margin (0.5 us)
    * - discard threshold
      - 496 words, 31 slots
      - one slot short of the buffer
    * - predictor slot time
-     - 18 cycles
-     - 17.6 cycles rounded up
+     - 20 cycles
+     - no less than the slot time at either clock
 
-A lane in lockstep holds at most about 250 words and the slot being read.
+A lane in lockstep holds at most about 250 words and the slot being read
+(229 words at 150 MHz, where the timeout is shorter).
 While a lane up to 1.6 us behind rejoins at slot 0 (Lockstep merge), the
 leading lane holds more: 411 words with the lanes 1.5 us apart and the
 rejoining lane 1.56 us behind, still below the 496-word discard threshold.

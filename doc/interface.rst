@@ -165,12 +165,18 @@ counter clear completes without effect.
      - ``BUDGET``
      - RW
      - 0x0400
-     - predictor budget, in ``core_clk`` cycles
+     - predictor budget in ``core_clk`` cycles. A queued cell *d* slots
+       from the head is due within it when (*d* + 1) x 20 cycles is at most
+       the budget, because 20 cycles are no less than a slot's 128 ns at
+       150 MHz (19.2 cycles) or at 137.5 MHz (17.6 cycles). The reset value
+       lasts 6.83 us at 150 MHz and 7.45 us at 137.5 MHz.
    * - 0x03
      - ``GAP_TIMEOUT``
      - RW
      - 0x0080
-     - gap timeout in units of 16 ``core_clk`` cycles; 0 turns it off
+     - gap timeout in units of 16 ``core_clk`` cycles (107 ns at 150 MHz,
+       116 ns at 137.5 MHz), where 0 turns it off. The reset value lasts
+       13.7 us at 150 MHz and 14.9 us at 137.5 MHz.
    * - 0x04
      - ``COUNTER_CLEAR``
      - WO

@@ -10,7 +10,9 @@ with an abort beat.
 
 The block is built in IHP SG13G2 as a top level, ``frx_top``, holding four
 copies of one hardened lane partition, ``frx_lane`` (instances ``u_lane0`` to
-``u_lane3``). ``core_clk`` runs at 137.5 MHz.
+``u_lane3``). ``core_clk`` runs at 150 MHz. A chip whose ``core_clk`` runs
+at 137.5 MHz, the clock of releases before 3.0, takes the same design (Cycle
+counts at both clocks).
 
 The ports and registers that you see from outside are given in the Lowick-FRX
 interface description.
@@ -94,9 +96,11 @@ Line rates
 
 At full load every slot carries a cell, so each lane offers 125 MHz x 32 bit x
 1024/1025 = 3.996 Gb/s of cells and the block 15.98 Gb/s. One slot lasts
-16 x 8 ns = 128 ns, which is 17.6 ``core_clk`` cycles. The egress carries one
-128-bit beat per ``core_clk`` cycle, 17.6 Gb/s, so a full cell of four beats
-leaves 1.6 spare cycles per slot time across the four lanes.
+16 x 8 ns = 128 ns, which is 19.2 ``core_clk`` cycles at 150 MHz and 17.6 at
+137.5 MHz. The egress carries one 128-bit beat per ``core_clk`` cycle,
+19.2 Gb/s at 150 MHz and 17.6 Gb/s at 137.5 MHz. A full cell of four beats
+from each of the four lanes therefore leaves 3.2 spare cycles per slot time at
+150 MHz, and 1.6 at 137.5 MHz.
 
 Lane partition
 --------------
@@ -171,8 +175,9 @@ one count per clock cycle, so exactly one bit changes at a time.
   A slot is committed once the synchronized write pointer has passed its last
   word.
 * The read pointer that crosses is stepped by one word per ``core_clk`` cycle
-  toward the core side's true read position. Because 137.5 MHz is above
-  125 MHz, the published pointer keeps up with the line rate.
+  toward the core side's true read position. Because ``core_clk`` (150 or
+  137.5 MHz) is faster than 125 MHz, the published pointer keeps up with the
+  line rate.
 
 The Gray pointer registers and their synchronizers have no asynchronous
 reset, because an asynchronous clear would change several bits at once under
@@ -351,7 +356,8 @@ waits in its buffer for the latest, which is the deskew.
 * A lane in lockstep whose head is not slot *k*, or has its gap flag set on
   a slot other than 0, leaves lockstep (counted).
 * When a lane in lockstep has not presented slot *k* within 275 cycles
-  (2.0 us) of the first lane that did, it leaves lockstep (counted).
+  (1.83 us at 150 MHz, 2.00 us at 137.5 MHz) of the first lane that did, it
+  leaves lockstep (counted).
 * A lane out of lockstep has its heads skipped as they arrive, except a
   head with slot number 0 while *k* is 32 or more, or while the merge waits
   for that lane at slot 0, which is held. For each such lane the merge keeps
@@ -368,7 +374,8 @@ waits in its buffer for the latest, which is the deskew.
   275 cycles joins lockstep, and one that goes down or is disabled meanwhile
   is no longer waited for. A lane that lags the latest lane in lockstep by
   less than 1.5 us shows slot 51 or later at the move, and its slot 0
-  arrives within 13 slots (229 cycles), so it rejoins at the next frame,
+  arrives within 13 slots (250 cycles at 150 MHz, 229 at 137.5 MHz), so it
+  rejoins at the next frame,
   whatever the fraction of a slot between them. A lane that leads by less
   than 1.5 us holds its slot 0 and joins at the move. A lane that lags by
   more than about 1.6 us (slot 50 or earlier at the move) is not waited
@@ -483,17 +490,32 @@ cell with its end flag set, or to the window's end. A single-cell packet and
 an in-order start with nothing stored behind it are therefore released at
 once. A lost cell inside the range frees the held packet as stranded.
 
-For a packet with a known gap, the predictor looks up each missing cell of
-the range in all four lanes' header queues, one lookup per cycle. A cell
-found in lane queue with slot number *s* is due within the budget when
-((*s* - *k*) mod 64 + 1) x 18 is at most the budget register, in
-``core_clk`` cycles, *k* being the merge's current slot. The lookups go in
-sequence order. A queued cell whose start flag is set ends the range before
-it, and a queued end cell (length not 0) that is due ends the range after it,
-so no later cell is looked up. The packet is released when every missing
-cell of its range is due within the budget. Each
-result is tied to the start sequence it was computed for, and is void once
-*E* changes.
+For a packet with a known gap, the predictor looks up each missing cell of the
+range in all four lanes' header queues, one lookup per cycle. A cell found in
+a lane queue with slot number *s* is counted due in ((*s* - *k*) mod 64 + 1) x
+20 ``core_clk`` cycles, *k* being the merge's current slot, and is due within
+the budget when that count is at most the budget register. The 20 cycles stand
+for one slot time, which is 19.2 cycles at 150 MHz and 17.6 at 137.5 MHz. They
+are set by the RTL parameter ``SLOT_CYCLES``, which must be no less than the
+slot's 128 ns in cycles of the clock in use, rounded up, so that no cell is
+counted due before it can arrive. The lookups go in sequence order. A queued
+cell whose start flag is set ends the range before it, and a queued end cell
+(length not 0) that is due ends the range after it, so no later cell is looked
+up. The packet is released when every missing cell of its range is due within
+the budget. Each result is tied to the start sequence it was computed for, and
+is void once *E* changes.
+
+An assertion in the RTL checks in every bench run that each cell counted due
+reaches the head within the budget. The time runs from the cycle in which the
+predictor read *k*. The cell has reached the head once the merge's current
+slot steps from *s* to *s* + 1, because the merge serves slot *s* in every
+lane in lockstep before it moves on. A change of the current slot other than
+one step (the merge turned off or restarted) cancels the checks of the cells
+counted before it. The check follows the merge's slot and not the cell's
+lane, so a cell that the merge skips because its lane has left lockstep still
+passes once the merge steps past its slot. It is held to the budget and not
+to the cell's own count, because the merge can fall a few cycles behind the
+line while drains and abort beats share the egress write port.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -630,6 +652,79 @@ Each chain holds one clock domain of one level: in each lane one ``rxclk`` and
 one ``core_clk`` chain, at the top four ``core_clk`` chains and one
 ``reg_clk`` chain. No chain ends on a synchronizer's first stage. Spare
 flops join a chain only when a change puts them to use (Spare cells).
+
+Cycle counts at both clocks
+---------------------------
+
+Release 3.0 is timed with ``core_clk`` at 150 MHz (6.6667 ns), and a chip
+that runs it at 137.5 MHz (7.2727 ns) takes the same RTL and layout. Each
+count of ``core_clk`` cycles in the RTL that stands for a time is given below
+at both clocks. The bench runs once at each clock. Counts on ``rxclkN`` and
+``reg_clk``, such as the minimum reset lengths, the three ``reg_clk`` cycles
+after a register reset and the 16 ``reg_clk`` cycles of a counter read, do
+not depend on ``core_clk`` and stay as given. Latencies that the
+specification fixes in cycles, such as the lookup's three cycles, stay in
+cycles and take less time at 150 MHz.
+
+.. list-table:: ``core_clk`` counts that stand for a time
+   :header-rows: 1
+
+   * - count
+     - cycles
+     - at 137.5 MHz
+     - at 150 MHz
+     - set by
+   * - lockstep timeout
+     - 275
+     - 2.00 us
+     - 1.83 us
+     - ``frx_top_merge``, fixed
+   * - gap age tick
+     - 16
+     - 116 ns
+     - 107 ns
+     - ``frx_top_tracker``, fixed
+   * - gap timeout after reset
+     - 2,048 (128 ticks)
+     - 14.9 us
+     - 13.7 us
+     - ``GAP_TIMEOUT``
+   * - predictor budget after reset
+     - 1,024
+     - 7.45 us
+     - 6.83 us
+     - ``BUDGET``
+   * - predictor slot time
+     - 20
+     - 145 ns
+     - 133 ns
+     - ``SLOT_CYCLES`` of ``frx_top_predictor``
+   * - in-order head cell to ``egress_data``
+     - 8
+     - 58.2 ns
+     - 53.3 ns
+     - the egress pipeline
+   * - two-flop synchronizer into ``core_clk`` (flush handshake, pointers,
+       lane events, register requests)
+     - 2
+     - 14.5 ns
+     - 13.3 ns
+     - ``frx_sync_bit``, ``frx_sync_gray``
+   * - release of ``rst_core_n`` through its synchronizer
+     - 2
+     - 14.5 ns
+     - 13.3 ns
+     - ``frx_reset_sync``
+   * - counter or status access, request to acknowledge in ``core_clk``
+     - 9
+     - 65 ns
+     - 60 ns
+     - ``frx_top_status_port``
+
+The lockstep timeout must exceed the 1.5 us deskew reach, and leaves 0.33 us
+above it at 150 MHz against 0.50 us at 137.5 MHz. The predictor's slot time
+must be no less than a slot's 128 ns. With the budget after reset, cells up
+to 50 slots from the head are counted due, since 51 x 20 = 1,020 cycles.
 
 .. include:: floorplan.rst
 
