@@ -107,7 +107,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 $(TOP_BUILD)/4_place.inputs: FORCE | $(TOP_BUILD)/3_pdn.odb
-	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) flow/frx_top/place.tcl)
+	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) flow/frx_top/place.tcl flow/frx_top/egress_ready.tcl)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)

@@ -24,8 +24,11 @@ set place_density 0.60
 
 # SRAM read clock
 # B_CLK is driven from this many levels above its leaf, which sets it early
-# against its capture flops by about 0.2 ns a level.
-set memory_clock_levels 3
+# against its capture flops by about 0.1 to 0.15 ns a level. Three levels
+# made the even SRAM's B_CLK the earliest core_clk sink of the chip, and
+# core_clk's skew across the top and lanes rose to 0.724 ns against the
+# limit of 0.6, so one level is taken.
+set memory_clock_levels 1
 set memory_clock_buffer sg13g2_buf_8
 
 # Spare cells

@@ -62,6 +62,9 @@ foreach inst $root_cells {
     $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+
+# Give egress_ready a buffer tree of its own
+source $flow_dir/frx_top/egress_ready.tcl
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_design_area
