@@ -139,10 +139,6 @@ proc scan_flops_of {clock} {
         if {$scan_data eq "NULL"} {
             continue
         }
-        # Leave the spare flops out of every chain
-        if {[info exists ::spare_prefix] && [string match "${::spare_prefix}_c*" [$inst getName]]} {
-            continue
-        }
         if {[clock_root [$inst findITerm CLK]] eq $clock} {
             lappend flops $inst
         }
@@ -187,9 +183,30 @@ proc keep_first_stage_off_end {chain} {
     return $chain
 }
 
+# Move spare flops off both ends of a chain
+# The routing stage buffers the scan ports, and a spare flop is dont_touch
+# by then, so it can't have its output net split for that buffer.
+proc keep_spares_off_ends {chain} {
+    if {![info exists ::spare_prefix]} {
+        return $chain
+    }
+    set spare [lmap inst $chain {string match "${::spare_prefix}_c*" [$inst getName]}]
+    set first [lsearch -exact $spare 0]
+    set last [lsearch -exact -all $spare 0]
+    set last [lindex $last end]
+    if {$first < 0 || $first == $last} {
+        error "a chain needs two flops other than spares to hold its spares off its ends"
+    }
+    set leading [lrange $chain 0 [expr {$first - 1}]]
+    set trailing [lrange $chain [expr {$last + 1}] end]
+    set middle [lrange $chain $first $last]
+    return [concat [lrange $middle 0 0] $leading [lrange $middle 1 end-1] $trailing [lrange $middle end end]]
+}
+
 # Wire one chain from a scan input port through the flops to a scan output port
 proc stitch_chain {chain scan_in scan_out} {
     set block [ord::get_db_block]
+    set chain [keep_spares_off_ends $chain]
     set previous [$block findNet $scan_in]
     if {$previous eq "NULL"} {
         error "no net on port $scan_in"

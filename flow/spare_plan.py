@@ -24,7 +24,8 @@ def read_layout(path):
                     x, y, sites, site_width, height = (int(word) for word in words[1:6])
                     layout["rows"].append((x, y, sites, site_width, height, words[6]))
                 elif kind == "register":
-                    layout["registers"].append((int(words[1]), int(words[2]), words[3]))
+                    domain = words[4] if len(words) > 4 and words[4] != "-" else None
+                    layout["registers"].append((int(words[1]), int(words[2]), words[3], domain))
                 elif kind in ("placed", "keepout"):
                     box = tuple(int(word) for word in words[1:5])
                     layout["blocked"].append((kind, box))
@@ -131,7 +132,7 @@ def lattice(points, candidates, reach, phase_x, phase_y):
 # between it and its farthest register until none is over: dense areas
 # thus get clusters closer together.
 def plan_clusters(registers, candidates, reach, capacity, least, pitch):
-    points = numpy.array([(x, y) for x, y, _ in registers], dtype=float)
+    points = numpy.array([(x, y) for x, y, _, _ in registers], dtype=float)
     counter = WindowCounter(points, candidates, reach, pitch)
     best = None
     steps = 4
@@ -172,6 +173,24 @@ def site_map(layout):
             if last > first:
                 occupied[index][first:last] = True
     return rows, occupied
+
+
+# Clock domain of the registers nearest a cluster
+# The domain that most of them share wins, and a tie goes to the domain whose
+# registers lie nearer in sum.
+def cluster_domain(registers, points, middle, count):
+    known = [index for index, register in enumerate(registers) if register[3]]
+    if not known:
+        return None, 0
+    distances = manhattan(points[known], middle)
+    nearest = numpy.argsort(distances, kind="stable")[:count]
+    votes = {}
+    for index in nearest:
+        domain = registers[known[index]][3]
+        number, total = votes.get(domain, (0, 0.0))
+        votes[domain] = (number + 1, total + distances[index])
+    domain = min(votes, key=lambda name: (-votes[name][0], votes[name][1]))
+    return domain, votes[domain][0]
 
 
 # Put each cell of a cluster in the free run of sites nearest the centre
@@ -220,6 +239,8 @@ def main():
     parser.add_argument("--rule", type=float, required=True, help="reach in um that every register must have")
     parser.add_argument("--pitch", type=float, default=10.0, help="candidate grid in um")
     parser.add_argument("--window", type=float, default=60.0, help="how far a cell may land from its centre, in um")
+    parser.add_argument("--domain-registers", type=int, default=16,
+                        help="registers nearest a cluster that choose its flop's clock domain")
     arguments = parser.parse_args()
 
     layout = read_layout(arguments.layout)
@@ -242,7 +263,7 @@ def main():
     candidates = numpy.array(candidates, dtype=float) / dbu
     if len(candidates) == 0:
         sys.exit("FAIL no free site for a cluster centre")
-    registers = [(x / dbu, y / dbu, name) for x, y, name in layout["registers"]]
+    registers = [(x / dbu, y / dbu, name, domain) for x, y, name, domain in layout["registers"]]
     clusters = plan_clusters(registers, candidates, arguments.reach, arguments.capacity, arguments.least,
                              arguments.pitch / 2)
     print(f"spare plan: {len(clusters)} clusters for {len(registers)} registers, "
@@ -257,9 +278,10 @@ def main():
     cells = sorted(layout["cells"], key=lambda cell: -cell[2])
     widths = {name: width for name, _, width in cells}
     height = rows[0][4]
-    reg_points = numpy.array([(x, y) for x, y, _ in registers])
+    reg_points = numpy.array([(x, y) for x, y, _, _ in registers])
     placements = []
     farthest = []
+    middles = []
     while True:
         for number in range(len(placements), len(clusters)):
             x, y, served = clusters[number]
@@ -272,6 +294,7 @@ def main():
             middle = ((min(low[0] for low in lows) + max(high[0] for high in highs)) / 2 / dbu,
                       (min(low[1] for low in lows) + max(high[1] for high in highs)) / 2 / dbu)
             reach = manhattan(reg_points, middle)
+            middles.append(middle)
             placements.append(placed)
             farthest.append(reach)
         reach = numpy.array(farthest).min(axis=0)
@@ -285,16 +308,23 @@ def main():
     # Write the plan
     owner = numpy.array(farthest).argmin(axis=0)
     served = numpy.bincount(owner, minlength=len(clusters))
+    domains = {}
     with open(arguments.plan, "w") as output:
-        for number, ((x, y, _), placed) in enumerate(zip(clusters, placements)):
-            output.write(f"cluster {number:02d} {round(x * dbu)} {round(y * dbu)} {served[number]}\n")
+        for number, ((x, y, _), placed, middle) in enumerate(zip(clusters, placements, middles)):
+            domain, votes = cluster_domain(registers, reg_points, middle, arguments.domain_registers)
+            if domain is None:
+                sys.exit("FAIL no register has a clock domain that a spare flop may join")
+            domains[domain] = domains.get(domain, 0) + 1
+            output.write(f"cluster {number:02d} {round(x * dbu)} {round(y * dbu)} {served[number]} {domain}\n")
             for name, master, cell_x, cell_y, orient in placed:
                 output.write(f"cell {number:02d} {name} {master} {cell_x} {cell_y} {orient}\n")
             spread = max(abs(cx - x * dbu) + abs(cy - y * dbu) for _, _, cx, cy, _ in placed) / dbu
             print(f"spare plan: cluster {number:02d} at ({x:.1f}, {y:.1f}) um serves {served[number]} registers, "
-                  f"cells within {spread:.1f} um")
+                  f"cells within {spread:.1f} um, flop on {domain} ({votes} of the "
+                  f"{arguments.domain_registers} nearest registers)")
     print(f"spare plan: {len(clusters)} clusters, every register within {reach[worst]:.1f} um of a "
           f"cluster, farthest {registers[worst][2]}")
+    print("spare plan: flops by domain: " + ", ".join(f"{name} {count}" for name, count in sorted(domains.items())))
     print(f"spare plan: wrote {arguments.plan}")
 
 

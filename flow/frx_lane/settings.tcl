@@ -23,7 +23,7 @@ set supply_pin_layer TopMetal1
 set place_density 0.60
 
 # Spare cells
-# Every cluster holds these spares, each input tied low through a tie cell of
+# Every cluster holds these spares, each gate input tied through a tie cell of
 # its own cluster. The mix and spacing are derived in the specification.
 set spare_kinds {
     sg13g2_sdfrbpq_1 1
@@ -34,9 +34,21 @@ set spare_kinds {
     sg13g2_o21ai_1   1
     sg13g2_a22oi_1   1
     sg13g2_mux2_1    1
+    sg13g2_buf_4     1
 }
-set spare_tie_master sg13g2_tielo
+set spare_tie_master      sg13g2_tielo
+set spare_tie_high_master sg13g2_tiehi
 set spare_tie_fanout 8
+
+# The spare flop holds D low and RESET_B high on its cluster's ties, and its
+# CLK, SCE and SCD are wired as any scan flop of the domain around it: the
+# clock of most of the registers nearest the cluster.
+set spare_flop_ties {D low RESET_B high}
+set spare_domain_registers 16
+
+# Gates whose inputs are held high, so that the tie-high cell that the flop
+# needs takes them and a cluster needs one tie-low cell less
+set spare_high_kinds {sg13g2_nand2_1 sg13g2_o21ai_1}
 set spare_reach      200.0
 set spare_plan_reach 190.0
 set spare_prefix     lane_spare
