@@ -12,7 +12,7 @@ LANE_STAGE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
 
 # Clock tree, timing and hold repair
 $(LANE_BUILD)/6_cts.inputs: FORCE | $(LANE_BUILD)/5_stitch.odb
-	$(call stage_inputs,$(LANE_BUILD)/5_stitch.odb $(LANE_STAGE_COMMON) flow/frx_lane/cts.tcl)
+	$(call stage_inputs,$(LANE_BUILD)/5_stitch.odb $(LANE_STAGE_COMMON) $(SPARE_FLOW) flow/frx_lane/cts.tcl)
 
 $(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/6_cts.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/cts.tcl,$(LANE_BUILD)/logs/6_cts.log)
@@ -86,7 +86,7 @@ $(TOP_PARTITIONS)/frx_lane: | $(LANE_BUILD)/views/views.done
 
 # Clock trunk and leaves, timing and hold repair
 $(TOP_BUILD)/6_cts.inputs: FORCE | $(TOP_BUILD)/5_stitch.odb $(LANE_BUILD)/views/views.done $(TOP_PARTITIONS)/frx_lane
-	$(call stage_inputs,$(TOP_BUILD)/5_stitch.odb $(TOP_STAGE_COMMON) flow/frx_top/clocks.tcl flow/frx_top/cts.tcl)
+	$(call stage_inputs,$(TOP_BUILD)/5_stitch.odb $(TOP_STAGE_COMMON) $(SPARE_FLOW) flow/frx_top/clocks.tcl flow/frx_top/cts.tcl)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.inputs
 	$(call run_stage,$(TOP_FINAL_ENV),flow/frx_top/cts.tcl,$(TOP_BUILD)/logs/6_cts.log)

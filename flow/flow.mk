@@ -11,6 +11,7 @@ PICTURE_WIDTH ?= 800
 LANE_BUILD := $(FLOW_BUILD)/frx_lane
 TOP_BUILD  := $(FLOW_BUILD)/frx_top
 KIT_VIEWS  := flow/common.tcl flow/tracks.tcl scripts/extract_corners.tcl
+SPARE_FLOW := flow/spares.tcl flow/spare_plan.py flow/scan.tcl
 
 # Corner extraction of the routed stages, the same as the own checks'
 EXTRACTOR ?= $(OPENROAD) -no_splash -threads 4 -exit
@@ -62,7 +63,7 @@ $(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/3_pdn.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/pdn.tcl,$(LANE_BUILD)/logs/3_pdn.log)
 
 $(LANE_BUILD)/4_place.inputs: FORCE | $(LANE_BUILD)/3_pdn.odb
-	$(call stage_inputs,$(LANE_BUILD)/3_pdn.odb $(LANE_PLACE_COMMON) flow/frx_lane/place.tcl)
+	$(call stage_inputs,$(LANE_BUILD)/3_pdn.odb $(LANE_PLACE_COMMON) $(SPARE_FLOW) flow/frx_lane/place.tcl)
 
 $(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_place.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/place.tcl,$(LANE_BUILD)/logs/4_place.log)
@@ -107,7 +108,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 $(TOP_BUILD)/4_place.inputs: FORCE | $(TOP_BUILD)/3_pdn.odb
-	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) flow/frx_top/place.tcl)
+	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) $(SPARE_FLOW) flow/frx_top/place.tcl)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)
