@@ -18,6 +18,9 @@ set rules(wide_metal) 5.0
 set rules(wide_spacing) 5.0
 set rules(parallel_run) 50.0
 set rules(spare_share) 0.02
+set rules(spare_repeater) sg13g2_buf_4
+set rules(spare_flop_ties) {D low RESET_B high}
+set rules(spare_domain_registers) 16
 set rules(frx_lane,scan_chains) {{0 rxclk} {1 core_clk}}
 set rules(frx_top,scan_chains)  {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 reg_clk}}
 set rules(frx_lane,pin_sides) {
@@ -530,7 +533,8 @@ foreach entry $rules($design,scan_chains) {
 }
 
 # Spare clusters
-set spare_names {spare_kinds spare_tie_master spare_tie_fanout spare_reach spare_prefix spare_clusters_least}
+set spare_names {spare_kinds spare_tie_master spare_tie_high_master spare_tie_fanout spare_reach spare_prefix
+    spare_clusters_least}
 set spare_missing {}
 foreach name $spare_names {
     if {![info exists $name]} {
@@ -539,30 +543,32 @@ foreach name $spare_names {
 }
 set clusters [dict create]
 set strays {}
-set spare_flops_unused {}
+set spare_flops {}
 if {[llength $spare_missing] > 0} {
     report 0 spare_settings "settings lack [join $spare_missing {, }]"
 } else {
     lassign [spare_clusters $block $spare_prefix] clusters strays
     dict for {number insts} $clusters {
         foreach inst $insts {
-            if {[$inst findITerm SCD] ne "NULL" && ![spare_used $inst]} {
-                lappend spare_flops_unused $inst
+            if {[is_register [$inst getMaster]]} {
+                lappend spare_flops $inst
             }
         }
     }
 }
 
-# Every scan flop sits in a chain, unused spare flops aside
+# Every scan flop sits in a chain, the spare flops too
 set loose 0
 set first_loose ""
-set aside 0
+set spares_chained 0
 foreach inst $cells {
-    if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $chained $inst] >= 0} {
+    if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[lsearch -exact $spare_flops_unused $inst] >= 0} {
-        incr aside
+    if {[lsearch -exact $chained $inst] >= 0} {
+        if {[lsearch -exact $spare_flops $inst] >= 0} {
+            incr spares_chained
+        }
         continue
     }
     incr loose
@@ -573,15 +579,19 @@ foreach inst $cells {
 if {$first_loose ne ""} {
     set first_loose " (first $first_loose)"
 }
-report [expr {$loose == 0}] scan_coverage "$loose scan flops outside the chains$first_loose, $aside unused spare flops set aside"
+report [expr {$loose == 0}] scan_coverage "$loose scan flops outside the chains$first_loose, $spares_chained spare flops among the chained"
 
 # Spare plan
 if {[llength $spare_missing] == 0} {
-    lassign [ties_needed $spare_kinds $spare_tie_fanout] spare_inputs ties
+    set tie_masters [dict create low $spare_tie_master high $spare_tie_high_master]
+    if {![info exists spare_high_kinds]} {
+        set spare_high_kinds {}
+    }
+    set ties [ties_needed $spare_kinds $spare_tie_fanout $rules(spare_flop_ties) $spare_high_kinds]
     set complete {}
     set incomplete {}
     dict for {number insts} $clusters {
-        set faults [cluster_faults $insts $spare_kinds $spare_tie_master $ties]
+        set faults [cluster_faults $insts $spare_kinds $tie_masters $ties]
         if {[llength $faults] == 0} {
             lappend complete $number
         } else {
@@ -589,7 +599,10 @@ if {[llength $spare_missing] == 0} {
         }
     }
     set cluster_count [dict size $clusters]
-    puts "Spares under ${spare_prefix}_: $cluster_count clusters, a cluster's $spare_inputs inputs on at least $ties $spare_tie_master cells"
+    lassign [dict get $ties low] low_inputs low_ties
+    lassign [dict get $ties high] high_inputs high_ties
+    puts "Spares under ${spare_prefix}_: $cluster_count clusters, a cluster's $low_inputs inputs held low on at least\
+$low_ties $spare_tie_master cells and $high_inputs held high on at least $high_ties $spare_tie_high_master"
     set stray_text ""
     if {[llength $strays] > 0} {
         set stray_text ", [llength $strays] spares named outside a cluster: [join [lrange $strays 0 2] {, }]"
@@ -597,10 +610,32 @@ if {[llength $spare_missing] == 0} {
     report [expr {$cluster_count > 0 && [llength $incomplete] == 0 && [llength $strays] == 0}] spare_complete \
         "[llength $complete] of $cluster_count clusters complete[join [concat {{}} [lrange $incomplete 0 2]] {; }]$stray_text"
 
+    # A repeater in every cluster, whatever the settings list
+    set repeaters 0
+    set lacking {}
+    dict for {number insts} $clusters {
+        set found 0
+        foreach inst $insts {
+            if {[[$inst getMaster] getName] eq $rules(spare_repeater)} {
+                incr found
+            }
+        }
+        if {$found > 0} {
+            incr repeaters
+        } else {
+            lappend lacking $number
+        }
+    }
+    report [expr {$cluster_count > 0 && [llength $lacking] == 0}] spare_buffer \
+        "$repeaters of $cluster_count clusters hold a $rules(spare_repeater)[join [concat {{}} [lrange $lacking 0 4]] {, }]"
+
     # Use of the spares
-    puts "Spare rule: a spare is used once its output drives a load. An unused spare keeps every input on a tie cell\
-of its own cluster. A used flop has every input on a functional net and its clock from a clock port. A used gate\
-may keep inputs on ties only where its output still depends on each of its other inputs. No spare input floats."
+    puts "Spare rule: a spare is used once its output drives a load, beyond its chain for a flop. An unused spare\
+keeps its gate inputs at their level and its flop's D low and RESET_B high on tie cells of its own cluster. Every spare flop is\
+clocked through buffers alone from a clock port, in an unused one the domain of at least a quarter of the\
+registers nearest its cluster, and has SCE on scan_en and SCD in a chain. A used flop has D on a functional net\
+and RESET_B on a functional net or its tie. A used gate may keep inputs on ties only where its output still\
+depends on each of its other inputs. No spare input floats."
     set inputs_checked 0
     set unused 0
     set used {}
@@ -608,15 +643,17 @@ may keep inputs on ties only where its output still depends on each of its other
     set floating {}
     set misused {}
     set functions [dict create]
+    set used_flops {}
     dict for {number insts} $clusters {
         foreach inst $insts {
             set master [$inst getMaster]
-            if {[$master getName] eq $spare_tie_master} {
+            if {[$master getName] in [dict values $tie_masters]} {
                 continue
             }
+            set levels [spare_input_levels $master $rules(spare_flop_ties) $spare_high_kinds]
             set sources [dict create]
-            foreach pin [input_pins $master] {
-                set source [spare_input_source $inst $pin $spare_prefix $spare_tie_master]
+            foreach {pin level} $levels {
+                set source [spare_input_source $inst $pin $spare_prefix $tie_masters]
                 dict set sources $pin $source
                 if {$source eq "floating"} {
                     lappend floating "[$inst getName]/$pin"
@@ -624,9 +661,12 @@ may keep inputs on ties only where its output still depends on each of its other
             }
             if {![spare_used $inst]} {
                 incr unused
-                dict for {pin source} $sources {
+                foreach {pin level} $levels {
+                    if {$level eq "live"} {
+                        continue
+                    }
                     incr inputs_checked
-                    if {$source in {functional foreign_tie}} {
+                    if {[dict get $sources $pin] ne "tie_$level"} {
                         lappend off_tie "[$inst getName]/$pin"
                     }
                 }
@@ -636,14 +676,15 @@ may keep inputs on ties only where its output still depends on each of its other
             # Used spares
             set name [$inst getName]
             if {[is_register $master]} {
-                set tied [dict keys [dict filter $sources value *tie]]
-                set root [clock_root [$inst findITerm CLK]]
-                if {[llength $tied] > 0} {
-                    lappend misused "$name flop with [join $tied {, }] on a tie"
-                } elseif {$root eq ""} {
-                    lappend misused "$name flop with a clock from no port"
+                lappend used_flops $inst
+                set data [dict get $sources D]
+                set reset [dict get $sources RESET_B]
+                if {$data ne "functional"} {
+                    lappend misused "$name flop with D on a [string map {_ { }} $data]"
+                } elseif {$reset ni {functional tie_high}} {
+                    lappend misused "$name flop with RESET_B on a [string map {_ { }} $reset]"
                 }
-                lappend used "$name (clock $root)"
+                lappend used "$name (clock [tree_root [$inst findITerm CLK]])"
                 continue
             }
             if {[dict size $functions] == 0} {
@@ -657,7 +698,7 @@ may keep inputs on ties only where its output still depends on each of its other
             }
             set constants [dict create]
             dict for {pin source} $sources {
-                if {$source in {tie foreign_tie}} {
+                if {$source in {tie_low tie_high foreign_tie}} {
                     set driver [net_driver [[$inst findITerm $pin] getNet]]
                     dict set constants $pin [string match *tiehi* [[$driver getMaster] getName]]
                 }
@@ -674,7 +715,7 @@ may keep inputs on ties only where its output still depends on each of its other
         }
     }
     report [expr {$inputs_checked > 0 && [llength $off_tie] == 0}] spare_ties \
-        "$inputs_checked inputs of $unused unused spares, [llength $off_tie] off their cluster's tie nets[join [concat {{}} [lrange $off_tie 0 4]] {, }]"
+        "$inputs_checked tied inputs of $unused unused spares, [llength $off_tie] off their cluster's tie nets of their level[join [concat {{}} [lrange $off_tie 0 4]] {, }]"
     report [expr {[llength $floating] == 0}] spare_floating \
         "[llength $floating] spare inputs without a driver[join [concat {{}} [lrange $floating 0 4]] {, }]"
     report [expr {[llength $misused] == 0}] spare_use \
@@ -684,6 +725,61 @@ may keep inputs on ties only where its output still depends on each of its other
         puts "  $name"
     }
 
+    # Spare flops on their domain's clock tree
+    # The flow gives a flop the clock of most of the registers nearest its
+    # cluster. A quarter is enough here, because legalization and repair move
+    # the registers of a cluster on a domain's edge.
+    set domains [lsort -unique [lmap entry $rules($design,scan_chains) {lindex $entry 1}]]
+    set domain_registers {}
+    foreach register [level_registers $block $spare_prefix] {
+        set root [clock_root [[$block findInst [lindex $register 0]] findITerm CLK]]
+        if {$root in $domains} {
+            lappend domain_registers [concat $register [list $root]]
+        }
+    }
+    set nearest $rules(spare_domain_registers)
+    set least [expr {($nearest + 3) / 4}]
+    set on_tree [dict create]
+    set off_tree {}
+    foreach inst $spare_flops {
+        set root [tree_root [$inst findITerm CLK]]
+        set name [$inst getName]
+        if {$root eq ""} {
+            lappend off_tree "$name off every clock tree"
+            continue
+        }
+        if {$root ni $domains} {
+            lappend off_tree "$name on $root, which has no chain"
+            continue
+        }
+        if {[lsearch -exact $used_flops $inst] < 0} {
+            set insts [dict get $clusters [cluster_of $inst $spare_prefix]]
+            lassign [cluster_span $insts] sum - difference
+            set votes [nearest_domains $domain_registers [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}] $nearest]
+            set count [expr {[dict exists $votes $root] ? [dict get $votes $root] : 0}]
+            if {$count < $least} {
+                lappend off_tree "$name on $root, which clocks $count of the $nearest registers nearest its cluster"
+                continue
+            }
+        }
+        dict incr on_tree $root
+    }
+    set tree_text [join [lmap {clock count} $on_tree {list $clock $count}] {, }]
+    report [expr {[llength $spare_flops] > 0 && [llength $off_tree] == 0}] spare_clock \
+        "[llength $spare_flops] spare flops, on the trees of $tree_text, [llength $off_tree] off their domain's tree[join [concat {{}} [lrange $off_tree 0 4]] {; }]"
+
+    # Spare flops in their domain's chain, with scan enable from its port
+    set off_chain {}
+    foreach inst $spare_flops {
+        set name [$inst getName]
+        if {[lsearch -exact $chained $inst] < 0} {
+            lappend off_chain "$name in no chain"
+        } elseif {[tree_root [$inst findITerm SCE]] ne "scan_en"} {
+            lappend off_chain "$name with SCE off scan_en"
+        }
+    }
+    report [expr {[llength $spare_flops] > 0 && [llength $off_chain] == 0}] spare_scan \
+        "[llength $spare_flops] spare flops, $spares_chained in chains, [llength $off_chain] against the rule[join [concat {{}} [lrange $off_chain 0 4]] {; }]"
     # Tie fanout
     set tie_count 0
     set over 0
@@ -691,7 +787,7 @@ may keep inputs on ties only where its output still depends on each of its other
     set worst_tie ""
     dict for {number insts} $clusters {
         foreach inst $insts {
-            if {[[$inst getMaster] getName] ne $spare_tie_master} {
+            if {[[$inst getMaster] getName] ni [dict values $tie_masters]} {
                 continue
             }
             incr tie_count

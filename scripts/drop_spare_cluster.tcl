@@ -24,7 +24,7 @@ read_def $def_file
 source $settings
 set block [ord::get_db_block]
 progress "read $def_file"
-foreach name {spare_kinds spare_tie_master spare_tie_fanout spare_prefix} {
+foreach name {spare_kinds spare_tie_master spare_tie_high_master spare_tie_fanout spare_flop_ties spare_prefix} {
     if {![info exists $name]} {
         cannot_run "$settings has no $name"
     }
@@ -32,10 +32,14 @@ foreach name {spare_kinds spare_tie_master spare_tie_fanout spare_prefix} {
 
 # Complete clusters and the registers they serve
 lassign [spare_clusters $block $spare_prefix] clusters strays
-lassign [ties_needed $spare_kinds $spare_tie_fanout] inputs ties
+set tie_masters [dict create low $spare_tie_master high $spare_tie_high_master]
+if {![info exists spare_high_kinds]} {
+    set spare_high_kinds {}
+}
+set ties [ties_needed $spare_kinds $spare_tie_fanout $spare_flop_ties $spare_high_kinds]
 set spans [dict create]
 dict for {number insts} $clusters {
-    if {[llength [cluster_faults $insts $spare_kinds $spare_tie_master $ties]] == 0} {
+    if {[llength [cluster_faults $insts $spare_kinds $tie_masters $ties]] == 0} {
         dict set spans $number [cluster_span $insts]
     }
 }
@@ -57,6 +61,27 @@ dict for {number span} $spans {
         set dropped $number
         set dropped_reach $without
     }
+}
+
+# Join the chain around its flop, so that only the reach falls short
+foreach inst [dict get $clusters $dropped] {
+    set scan_data [$inst findITerm SCD]
+    set output [$inst findITerm Q]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set scan_in [$scan_data getNet]
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $scan_in
+        }
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_in
+    }
+    progress "joined the chain around [$inst getName]"
 }
 
 # Remove its cells and the nets left empty

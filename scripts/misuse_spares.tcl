@@ -30,11 +30,11 @@ foreach name {spare_tie_master spare_prefix} {
     }
 }
 
-# Pick five clusters
+# Pick seven clusters
 lassign [spare_clusters $block $spare_prefix] clusters strays
 set numbers [lsort [dict keys $clusters]]
-if {[llength $numbers] < 5} {
-    cannot_run "[llength $numbers] spare clusters under ${spare_prefix}_, five are needed"
+if {[llength $numbers] < 7} {
+    cannot_run "[llength $numbers] spare clusters under ${spare_prefix}_, seven are needed"
 }
 
 proc spare_of {number kind} {
@@ -119,14 +119,14 @@ set floating [spare_of [lindex $numbers 2] nor2]
 rewire $floating B NULL
 progress "left [$floating getName]/B floating"
 
-# Use a nand2 with one input left on its tie, so its output stays at 1
+# Use a mux2 with its select left on its tie, so its output stays at its tied A0
 lassign $third net load
-set constant [spare_of [lindex $numbers 3] nand2]
-rewire $constant A $net
+set constant [spare_of [lindex $numbers 3] mux2]
+rewire $constant A1 $net
 take_load $constant $load
-progress "used [$constant getName] on [$net getName] with B still tied low"
+progress "used [$constant getName] on [$net getName] with S and A0 still tied low"
 
-# Clock a flop from a register's leaf but leave it out of the chain
+# Use a flop as a change would, moving only D and RESET_B
 set register ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![string match ${spare_prefix}_* [$inst getName]]} {
@@ -138,12 +138,69 @@ if {$register eq ""} {
     cannot_run "no sg13g2_sdfrbpq_1 register outside the spares"
 }
 set flop [spare_of [lindex $numbers 4] sdfrbpq]
-foreach pin {CLK RESET_B} {
-    rewire $flop $pin [[$register findITerm $pin] getNet]
-}
+rewire $flop RESET_B [[$register findITerm RESET_B] getNet]
 rewire $flop D [lindex $first 0]
 take_load $flop [lindex $fourth 1]
-progress "used [$flop getName] on the clock of [$register getName] with SCD and SCE still tied low"
+progress "used [$flop getName] on [[lindex $first 0] getName] with the reset of [$register getName]"
+
+# Tie net of a spare's cluster with the fewest loads, so a planted tie keeps to the fanout limit
+proc loosest_tie {inst} {
+    set best "NULL"
+    set best_loads 0
+    foreach net [$::block getNets] {
+        if {![regexp "^[cluster_net_prefix $inst]_tie_\[0-9\]+\$" [$net getName]]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set loads [net_loads $net $driver]
+        if {$best eq "NULL" || $loads < $best_loads} {
+            set best $net
+            set best_loads $loads
+        }
+    }
+    if {$best eq "NULL"} {
+        cannot_run "[$inst getName] has no tie net in its cluster"
+    }
+    return $best
+}
+
+proc cluster_net_prefix {inst} {
+    regexp "^(${::spare_prefix}_c\[0-9\]+)_" [$inst getName] -> prefix
+    return $prefix
+}
+
+# Take a flop out of its chain, joining its neighbours, and tie its SCD
+proc take_out_of_chain {flop} {
+    set scan_in [[$flop findITerm SCD] getNet]
+    set scan_out [[$flop findITerm Q] getNet]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        cannot_run "[$flop getName] is in no chain to take it out of"
+    }
+    foreach iterm [$scan_out getITerms] {
+        if {[$iterm isInputSignal]} {
+            rewire [$iterm getInst] [[$iterm getMTerm] getName] $scan_in
+        }
+    }
+    foreach bterm [$scan_out getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_in
+    }
+    rewire $flop SCD [loosest_tie $flop]
+}
+
+# Take one flop out of its chain, and another off its clock tree too
+# A flop off its tree but still chained would also break its chain's single
+# domain, so that one leaves its chain as well.
+set off_chain [spare_of [lindex $numbers 6] sdfrbpq]
+take_out_of_chain $off_chain
+progress "took [$off_chain getName] out of its chain, its SCD on [[[$off_chain findITerm SCD] getNet] getName]"
+set off_tree [spare_of [lindex $numbers 5] sdfrbpq]
+take_out_of_chain $off_tree
+rewire $off_tree CLK [loosest_tie $off_tree]
+progress "moved [$off_tree getName]/CLK onto [[[$off_tree findITerm CLK] getNet] getName], off the clock tree and its chain"
 
 file mkdir [file dirname $bad_def]
 write_def $bad_def

@@ -50,27 +50,97 @@ proc input_pins {master} {
     return $pins
 }
 
-# Tie cells that a cluster needs for the inputs of its mix
-proc ties_needed {kinds fanout} {
-    set inputs 0
+# Tie level of each input of a spare master, low, high or live
+# A gate's inputs are held high where high_kinds lists its master, else low.
+# A flop keeps the ties that flop_ties names, as {D low RESET_B high}, and
+# its other inputs are live on the clock tree, scan enable and chain.
+proc spare_input_levels {master flop_ties high_kinds} {
+    set levels {}
+    foreach pin [input_pins $master] {
+        if {![is_register $master]} {
+            lappend levels $pin [expr {[$master getName] in $high_kinds ? "high" : "low"}]
+        } elseif {[dict exists $flop_ties $pin]} {
+            lappend levels $pin [dict get $flop_ties $pin]
+        } else {
+            lappend levels $pin live
+        }
+    }
+    return $levels
+}
+
+# Tied inputs of a cluster's mix and the tie cells they need, as a dict of
+# level to {inputs cells}
+proc ties_needed {kinds fanout flop_ties high_kinds} {
+    set needed [dict create low {0 0} high {0 0}]
+    set inputs [dict create low 0 high 0]
     foreach {master_name count} $kinds {
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
             error "spare master $master_name is in no LEF"
         }
-        incr inputs [expr {$count * [llength [input_pins $master]]}]
+        foreach {pin level} [spare_input_levels $master $flop_ties $high_kinds] {
+            if {$level ne "live"} {
+                dict incr inputs $level $count
+            }
+        }
     }
-    return [list $inputs [expr {($inputs + $fanout - 1) / $fanout}]]
+    dict for {level count} $inputs {
+        dict set needed $level [list $count [expr {($count + $fanout - 1) / $fanout}]]
+    }
+    return $needed
+}
+
+# Whether every load behind a net, through buffers and inverters, is a scan
+# input or a scan output port
+proc scan_only_loads {net} {
+    set seen [list $net]
+    set nets [list $net]
+    set loads 0
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            incr loads
+            if {![string match scan_out* [$bterm getName]]} {
+                return 0
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+                return 0
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $seen [$output getNet]] < 0} {
+                    lappend seen [$output getNet]
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return 1
 }
 
 # A spare is taken into use once its output reaches a load
+# A flop's output feeds its chain from the base on, so only a load beyond
+# the chain counts for a flop.
 proc spare_used {inst} {
+    set flop [is_register [$inst getMaster]]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         set net [$iterm getNet]
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+            continue
+        }
+        if {!$flop || ![scan_only_loads $net]} {
             return 1
         }
     }
@@ -78,7 +148,8 @@ proc spare_used {inst} {
 }
 
 # What a cluster lacks or holds beyond the plan, empty for a complete cluster
-proc cluster_faults {insts kinds tie_master ties} {
+# tie_masters and ties give each tie level's master and the cells it needs.
+proc cluster_faults {insts kinds tie_masters ties} {
     set held [dict create]
     foreach inst $insts {
         dict incr held [[$inst getMaster] getName]
@@ -91,11 +162,14 @@ proc cluster_faults {insts kinds tie_master ties} {
         }
         dict unset held $master_name
     }
-    set found [expr {[dict exists $held $tie_master] ? [dict get $held $tie_master] : 0}]
-    if {$found < $ties} {
-        lappend faults "$found of $ties $tie_master"
+    dict for {level tie_master} $tie_masters {
+        set least [lindex [dict get $ties $level] 1]
+        set found [expr {[dict exists $held $tie_master] ? [dict get $held $tie_master] : 0}]
+        if {$found < $least} {
+            lappend faults "$found of $least $tie_master"
+        }
+        dict unset held $tie_master
     }
-    dict unset held $tie_master
     dict for {master_name count} $held {
         lappend faults "$count $master_name beyond the plan"
     }
@@ -172,9 +246,10 @@ proc net_loads {net driver} {
     return $loads
 }
 
-# Source of one spare input: tie (a tie cell of the spare's own cluster),
-# foreign_tie (another tie cell), floating (no net or no driver) or functional
-proc spare_input_source {inst pin prefix tie_master} {
+# Source of one spare input: tie_low or tie_high (a tie cell of the spare's
+# own cluster, by the masters of tie_masters), foreign_tie (another tie cell),
+# floating (no net or no driver) or functional
+proc spare_input_source {inst pin prefix tie_masters} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
         return floating
@@ -189,8 +264,12 @@ proc spare_input_source {inst pin prefix tie_master} {
         return floating
     }
     set master_name [[$driver getMaster] getName]
-    if {$master_name eq $tie_master && [cluster_of $driver $prefix] eq [cluster_of $inst $prefix]} {
-        return tie
+    if {[cluster_of $driver $prefix] eq [cluster_of $inst $prefix]} {
+        dict for {level tie_master} $tie_masters {
+            if {$master_name eq $tie_master} {
+                return tie_$level
+            }
+        }
     }
     if {[regexp {^sg13g2_tie(lo|hi)} $master_name]} {
         return foreign_tie
@@ -261,4 +340,45 @@ proc gate_use_fault {function pins constants} {
         }
     }
     return ""
+}
+
+# Port behind a pin through buffers and inverter pairs alone, so a pin behind
+# a clock gate, a tie or an odd count of inverters has none
+proc tree_root {iterm} {
+    set inverted 0
+    for {set depth 0} {$depth < 256} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {$inverted ? "" : [$bterm getName]}]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] -> kind]} {
+            return ""
+        }
+        if {$kind eq "inv"} {
+            set inverted [expr {!$inverted}]
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+
+# Votes of the clock domains among the registers nearest a point; registers
+# are {name x y domain}
+proc nearest_domains {registers x y count} {
+    set distances {}
+    foreach register $registers {
+        lassign $register name register_x register_y domain
+        lappend distances [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $domain]
+    }
+    set votes [dict create]
+    foreach entry [lrange [lsort -real -index 0 $distances] 0 [expr {$count - 1}]] {
+        dict incr votes [lindex $entry 1]
+    }
+    return $votes
 }
