@@ -263,7 +263,7 @@ lef-pins-bad:
 	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
 	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
 
-# Spare inventory on its bad input: two lane clusters with a misnamed spare, a missing kind and an overloaded tie net
+# Spare inventory on its bad input: two lane clusters with a misnamed spare, a missing kind, an overloaded tie net and a flop off its clock
 spare-inventory-bad:
 	$(call checks_run_bad,$(CHECKS_PYTHON) scripts/spare_inventory.py --def tests/cases/spare_inventory_bad.def \
 	    --settings tests/cases/spare_inventory_bad_settings.tcl --liberty $(HANDOFF_TYP_LIBERTY) \
@@ -283,7 +283,7 @@ gds-layers-bad:
 	    --changed $(GDS_LAYERS_BAD)/frx_top_cont.gds --top frx_top --layers $(HANDOFF_LAYER_TABLE) --report $(GDS_LAYERS_BAD)/cont.txt, \
 	    $(CHECKS_BUILD)/bad/gds_layers_cont.log,tests/cases/gds_layers_cont.expect)
 
-# Scan chain comparison on its bad input: the base top with a spare flop put to use outside every chain
+# Scan chain comparison on its bad input: the base top with a spare flop taken out of its chain
 scan-chains-bad:
 	$(CHECKS_PYTHON) tests/cases/scan_chains_bad.py $(HANDOFF_BASE)/9_eco.v $(CHECKS_BUILD)/bad/scan_chains/frx_top.v
 	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/scan_chains.py --top frx_top --liberty $(CHECKS_LIBERTY) \

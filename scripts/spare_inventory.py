@@ -26,7 +26,7 @@ def cannot_run(text):
 
 def kind_of(master):
     kind = master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
-    return kind[:-2] if kind.endswith("_1") else kind
+    return re.sub(r"_\d+$", "", kind)
 
 
 def read_settings(path):
@@ -37,7 +37,8 @@ def read_settings(path):
     values = {}
     for name, braced, plain in re.findall(r"^\s*set\s+(\w+)\s+(?:\{(.*?)\}|(\S+))", text, re.S | re.M):
         values[name] = braced if braced else plain
-    needed = ("spare_kinds", "spare_prefix", "spare_tie_master", "spare_tie_fanout")
+    needed = ("spare_kinds", "spare_prefix", "spare_tie_master", "spare_tie_high_master", "spare_tie_fanout",
+              "spare_flop_ties")
     missing = [name for name in needed if name not in values]
     if missing:
         cannot_run(f"{path} sets no {', '.join(missing)}")
@@ -47,11 +48,17 @@ def read_settings(path):
     kinds = {}
     for master, count in zip(words[0::2], words[1::2]):
         kinds[master] = int(count)
+    words = values["spare_flop_ties"].split()
+    if not words or len(words) % 2 or any(level not in ("low", "high") for level in words[1::2]):
+        cannot_run(f"spare_flop_ties in {path} is not a list of pin and level, low or high")
     return {
         "path": path,
         "kinds": kinds,
         "prefix": values["spare_prefix"],
         "tie_master": values["spare_tie_master"],
+        "tie_masters": {"low": values["spare_tie_master"], "high": values["spare_tie_high_master"]},
+        "flop_ties": dict(zip(words[0::2], words[1::2])),
+        "high_kinds": set(values.get("spare_high_kinds", "").split()),
         "tie_fanout": int(values["spare_tie_fanout"]),
         "clusters_least": int(values.get("spare_clusters_least", "1")),
     }
@@ -79,6 +86,7 @@ def read_liberty(path, masters):
             "inputs": sorted(pin for pin, direction in pins.items() if direction == "input"),
             "outputs": sorted(pin for pin, direction in pins.items() if direction == "output"),
             "leakage": float(leakage) if leakage is not None else None,
+            "register": bool(cell.find("ff")),
         }
     missing = sorted(set(masters) - set(cells))
     if missing:
@@ -87,8 +95,8 @@ def read_liberty(path, masters):
 
 
 # Components and connections of the spare and tie cells
-# Only nets that touch an instance named with the prefix are kept, because a
-# top's routed DEF holds far more than the inventory needs.
+# Only the spares' placements are kept, but every net's connections, so
+# that a flop's output can be followed along its chain.
 def read_def(path, prefix):
     if not os.path.isfile(path):
         cannot_run(f"{path} is missing")
@@ -97,6 +105,7 @@ def read_def(path, prefix):
     design = None
     components = {}
     masters = {}
+    instances = {}
     nets = {}
     section = None
     statement = []
@@ -117,7 +126,7 @@ def read_def(path, prefix):
                     section = "nets"
                 continue
             if stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
-                if section == "nets" and net_name is not None and any(prefix in item[0] for item in net_pins):
+                if section == "nets" and net_name is not None:
                     nets[net_name] = net_pins
                 section = None
                 net_name = None
@@ -134,6 +143,7 @@ def read_def(path, prefix):
                     continue
                 name, master = words[1], words[2]
                 masters[master] = masters.get(master, 0) + 1
+                instances[name] = master
                 if prefix not in name:
                     continue
                 place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
@@ -149,7 +159,7 @@ def read_def(path, prefix):
             # Read the connections of each net, which end at its first property
             start = re.match(r"-\s+(\S+)(.*)", stripped)
             if start:
-                if net_name is not None and any(prefix in item[0] for item in net_pins):
+                if net_name is not None:
                     nets[net_name] = net_pins
                 net_name, stripped = start.groups()
                 net_pins = []
@@ -163,14 +173,54 @@ def read_def(path, prefix):
         cannot_run(f"{path} gives no UNITS DISTANCE MICRONS")
     if not masters:
         cannot_run(f"{path} has no COMPONENTS")
-    return {"path": path, "design": design, "units": units, "components": components, "masters": masters, "nets": nets}
+    return {"path": path, "design": design, "units": units, "components": components, "masters": masters,
+            "instances": instances, "nets": nets}
+
+
+# Tie level of each input of a spare master, low, high or live
+# A gate's inputs are held high where the settings list its master, else
+# low. A flop keeps the ties of its settings, and its other inputs take the
+# clock tree, scan enable and chain.
+def input_levels(master, cell, settings):
+    if not cell["register"]:
+        level = "high" if master in settings["high_kinds"] else "low"
+        return {pin: level for pin in cell["inputs"]}
+    return {pin: settings["flop_ties"].get(pin, "live") for pin in cell["inputs"]}
+
+
+# Loads behind a net, through buffers and inverters, that are no scan input or scan output port
+def loads_beyond_chain(layout, net, own):
+    seen = {net}
+    queue = [net]
+    loads = []
+    while queue:
+        current = queue.pop()
+        for instance, pin in layout["nets"].get(current, []):
+            if instance == own:
+                continue
+            if instance == "PIN":
+                if not pin.startswith("scan_out"):
+                    loads.append(f"port {pin}")
+                continue
+            if pin == "SCD":
+                continue
+            master = layout["instances"].get(instance, "")
+            if not re.match(r"sg13g2_(buf|dlygate|inv)", master) or pin != "A":
+                loads.append(f"{instance}/{pin}")
+                continue
+            for following, items in layout["outputs"].get(instance, {}).items():
+                if following not in seen:
+                    seen.add(following)
+                    queue.append(following)
+    return loads
 
 
 def analyse(layout, settings, library):
     prefix = settings["prefix"]
-    tie_master = settings["tie_master"]
+    tie_masters = settings["tie_masters"]
     kinds = {kind_of(master): master for master in settings["kinds"]}
-    kinds[kind_of(tie_master)] = tie_master
+    for master in tie_masters.values():
+        kinds[kind_of(master)] = master
     pattern = re.compile(rf"^{re.escape(prefix)}_c(\d\d)_([a-z0-9]+)_(\d+)$")
     failures = []
     notes = []
@@ -191,28 +241,45 @@ def analyse(layout, settings, library):
             failures.append(f"name {name} says {kinds[kind]}, but the instance is a {component['master']}")
             continue
         entry = dict(component, name=name, cluster=cluster, kind=kind, index=index)
-        (ties if component["master"] == tie_master else spares).append(entry)
+        (ties if component["master"] in tie_masters.values() else spares).append(entry)
     if not spares:
         failures.append(f"no spare: {layout['path']} holds no instance {prefix}_cNN_KIND_I of a spare master")
 
-    # Connections by instance and pin
+    # Connections by instance and pin, and the outputs of buffers and inverters
     pins_of = {}
     for net, pins in layout["nets"].items():
         for instance, pin in pins:
-            pins_of.setdefault(instance, {})[pin] = net
+            if instance in layout["components"]:
+                pins_of.setdefault(instance, {})[pin] = net
+    layout["outputs"] = {}
+    for net, pins in layout["nets"].items():
+        for instance, pin in pins:
+            if pin in ("X", "Y") and re.match(r"sg13g2_(buf|dlygate|inv)", layout["instances"].get(instance, "")):
+                layout["outputs"].setdefault(instance, {})[net] = pins
 
-    # Tie nets of each cluster, found by their driver
+    # Tied inputs of a cluster and the tie cells that they need
+    inputs = {"low": 0, "high": 0}
+    for master, count in settings["kinds"].items():
+        for level in input_levels(master, library["cells"][master], settings).values():
+            if level != "live":
+                inputs[level] += count
+    tie_count = {level: math.ceil(number / settings["tie_fanout"]) for level, number in inputs.items()}
+
+    # Tie nets of each cluster and their level, found by their driver
+    # A cluster numbers its tie nets from its low ties on.
     tie_nets = {}
-    tie_pin = library["cells"][tie_master]["outputs"][0]
+    tie_levels = {}
     for tie in ties:
-        net = pins_of.get(tie["name"], {}).get(tie_pin)
+        level = next(level for level, master in tie_masters.items() if master == tie["master"])
+        net = pins_of.get(tie["name"], {}).get(library["cells"][tie["master"]]["outputs"][0])
         tie["net"] = net
         tie["loads"] = [item for item in layout["nets"].get(net, []) if item[0] != tie["name"]] if net else []
         if net is None:
             notes.append(f"tie cell {tie['name']} drives no net")
             continue
         tie_nets[net] = tie["cluster"]
-        expected = f"{prefix}_c{tie['cluster']}_tie_{tie['index']}"
+        tie_levels[net] = level
+        expected = f"{prefix}_c{tie['cluster']}_tie_{tie['index'] + (tie_count['low'] if level == 'high' else 0)}"
         if net != expected:
             notes.append(f"tie cell {tie['name']} drives {net}, not {expected}")
         if len(tie["loads"]) > settings["tie_fanout"]:
@@ -224,33 +291,46 @@ def analyse(layout, settings, library):
             notes.append(f"tie net {net} of cluster {tie['cluster']} also drives {', '.join(outside[:4])}"
                          + (f" and {len(outside) - 4} more" if len(outside) > 4 else ""))
 
-    # Judge each spare as used once an input has left its cluster's tie nets
+    # Judge each spare as used once a tied input has left its cluster's tie nets
+    # of its level. A flop's live inputs must be on no tie net, and its output
+    # counts only beyond its chain.
     for spare in spares:
         cell = library["cells"][spare["master"]]
         connected = pins_of.get(spare["name"], {})
         reasons = []
-        for pin in cell["inputs"]:
+        for pin, level in input_levels(spare["master"], cell, settings).items():
             net = connected.get(pin)
             if net is None:
                 failures.append(f"spare {spare['name']}: input {pin} is on no net")
-            elif tie_nets.get(net) != spare["cluster"]:
+            elif level == "live":
+                if net in tie_levels:
+                    failures.append(f"spare flop {spare['name']}: {pin} is on tie net {net}, "
+                                    f"off its {'clock tree' if pin == 'CLK' else 'chain'}")
+            elif tie_nets.get(net) != spare["cluster"] or tie_levels[net] != level:
                 reasons.append(f"{pin} on {net}")
-        loads = [(pin, connected[pin]) for pin in cell["outputs"] if connected.get(pin)
-                 and any(item[0] != spare["name"] for item in layout["nets"].get(connected[pin], []))]
+        loads = []
+        for pin in cell["outputs"]:
+            net = connected.get(pin)
+            if not net:
+                continue
+            if cell["register"]:
+                loads += [(pin, f"{net} to {load}") for load in loads_beyond_chain(layout, net, spare["name"])[:1]]
+            elif any(item[0] != spare["name"] for item in layout["nets"].get(net, [])):
+                loads.append((pin, net))
         spare["used"] = bool(reasons)
         spare["reasons"] = reasons
         spare["pins"] = [(pin, connected.get(pin, "-")) for pin in cell["inputs"] + cell["outputs"]]
+        spare["register"] = cell["register"]
         if reasons and not loads:
             failures.append(f"spare {spare['name']} is used ({', '.join(reasons[:2])}), but its output drives nothing")
         if not reasons and loads:
-            failures.append(f"spare {spare['name']} has every input on a tie net, but "
+            failures.append(f"spare {spare['name']} has every tied input on a tie net, but "
                             f"{', '.join(f'{pin} drives {net}' for pin, net in loads)}")
 
     # Compare each cluster's mix with the settings
-    inputs = sum(count * len(library["cells"][master]["inputs"]) for master, count in settings["kinds"].items())
-    tie_count = math.ceil(inputs / settings["tie_fanout"])
     expected_mix = {kind_of(master): count for master, count in settings["kinds"].items()}
-    expected_mix[kind_of(tie_master)] = tie_count
+    for level, master in tie_masters.items():
+        expected_mix[kind_of(master)] = tie_count[level]
     clusters = sorted({entry["cluster"] for entry in spares + ties})
     last = max((int(cluster) for cluster in clusters), default=-1)
     for number in range(last + 1):
@@ -301,8 +381,10 @@ def report(layout, settings, library, result):
     lines = [f"Spare cells of {layout['design']} in {layout['path']}",
              "",
              f"Settings {settings['path']}: prefix {settings['prefix']}, a cluster of {mix}",
-             f"({result['inputs']} spare inputs, at most {settings['tie_fanout']} on each tie net), "
-             f"at least {settings['clusters_least']} clusters.",
+             f"({result['inputs']['low']} spare inputs held low and {result['inputs']['high']} held high, "
+             f"at most {settings['tie_fanout']} on each tie net), at least {settings['clusters_least']} clusters.",
+             "A spare flop holds " + " and ".join(f"{pin} {level}" for pin, level in settings["flop_ties"].items())
+             + " on its ties, and takes its other inputs from its clock tree, scan enable and chain.",
              f"Pins from {library['path']}.",
              "Locations are the DEF placement points in um, the lower-left corner of the placed cell.",
              "", "Spares", ""]
@@ -324,6 +406,16 @@ def report(layout, settings, library, result):
             rows.append((spare["name"] if number == 0 else "", spare["kind"] if number == 0 else "", pin, net + tie))
     lines += table(rows, ("instance", "kind", "pin", "net")) if rows else ["none"]
 
+    # Clock, scan and output nets of every spare flop
+    flops = [spare for spare in spares if spare["register"]]
+    lines += ["", f"Spare flops on their clock trees and chains ({len(flops)})", ""]
+    rows = []
+    for spare in sorted(flops, key=lambda entry: (entry["cluster"], entry["index"])):
+        pins = dict(spare["pins"])
+        rows.append((spare["cluster"], spare["name"], pins.get("CLK", "-"), pins.get("SCE", "-"),
+                     pins.get("SCD", "-"), pins.get("Q", "-"), "used" if spare["used"] else "unused"))
+    lines += table(rows, ("cluster", "instance", "CLK", "SCE", "SCD", "Q", "state")) if rows else ["none"]
+
     lines += ["", "Tie cells", ""]
     rows = []
     for tie in sorted(ties, key=lambda entry: (entry["cluster"], entry["index"])):
@@ -339,7 +431,8 @@ def report(layout, settings, library, result):
         rows.append((kind_of(master), master, len(members), used, len(members) - used))
     used = sum(1 for spare in spares if spare["used"])
     rows.append(("all spares", "", len(spares), used, len(spares) - used))
-    rows.append((kind_of(settings["tie_master"]), settings["tie_master"], len(ties), "", ""))
+    for master in settings["tie_masters"].values():
+        rows.append((kind_of(master), master, sum(1 for tie in ties if tie["master"] == master), "", ""))
     lines += table(rows, ("kind", "master", "cells", "used", "unused"))
     lines += ["", f"Clusters: {len(result['clusters'])}"]
 
@@ -359,9 +452,10 @@ def report(layout, settings, library, result):
 
 def inventory(def_path, settings_path, liberty_path):
     settings = read_settings(settings_path)
-    library = read_liberty(liberty_path, list(settings["kinds"]) + [settings["tie_master"]])
-    if not library["cells"][settings["tie_master"]]["outputs"]:
-        cannot_run(f"{settings['tie_master']} has no output pin in {liberty_path}")
+    library = read_liberty(liberty_path, list(settings["kinds"]) + list(settings["tie_masters"].values()))
+    for master in settings["tie_masters"].values():
+        if not library["cells"][master]["outputs"]:
+            cannot_run(f"{master} has no output pin in {liberty_path}")
     layout = read_def(def_path, settings["prefix"])
     progress(f"{layout['design']}: {sum(layout['masters'].values())} components, "
              f"{len(layout['components'])} named with {settings['prefix']}")

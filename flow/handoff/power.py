@@ -100,11 +100,12 @@ def spare_leakage(level, design, path, entry, liberty_path, failures):
             failures.append(f"{master} has no cell_leakage_power in {liberty_path}")
             continue
         rows.append((master, unused, cells[master]["leakage"], unused * cells[master]["leakage"] * scale))
-    tie_master = settings["tie_master"]
+    tie_master = " and ".join(settings["tie_masters"].values())
     ties = len(result["ties"])
-    if cells[tie_master]["leakage"] is None:
-        failures.append(f"{tie_master} has no cell_leakage_power in {liberty_path}")
-    tie_leakage = ties * (cells[tie_master]["leakage"] or 0.0) * scale
+    for master in settings["tie_masters"].values():
+        if cells[master]["leakage"] is None:
+            failures.append(f"{master} has no cell_leakage_power in {liberty_path}")
+    tie_leakage = sum(cells[tie["master"]]["leakage"] or 0.0 for tie in result["ties"]) * scale
     return {
         "path": path,
         "library": library,

@@ -157,21 +157,23 @@ def main():
             failures.append(f"chain {index} gained {len(others)} flops that are no spare, such as {', '.join(others[:3])}")
         if chain["parts"] != before["parts"]:
             failures.append(f"chain {index} runs through {route}, the base through {', '.join(before['parts']) or options.top}")
-    # Spare flops put to use must join a chain, and unused ones stay out
+    # Every spare flop sits in a chain from the base on, used or not
     spare = re.compile(rf"{re.escape(options.spare_prefix)}_c(\d+)_sdfrbpq_\d+$")
     tie = re.compile(rf"{re.escape(options.spare_prefix)}_c\d+_tie_\d+$")
     chained = {name: index for index, chain in chains.items() if chain for name in chain["flops"]}
+    spare_flops = []
     used_flops = []
     for kind, name, connections in handoff.modules[options.top].instances:
         if not spare.match(name):
             continue
-        used = not tie.match(connections.get("D", "").strip())
+        spare_flops.append(name)
+        data = connections.get("D", "").strip()
+        used = not tie.match(data)
         if used:
             used_flops.append(name)
-            if name not in chained:
-                failures.append(f"spare flop {name} is used (D on {connections.get('D', '').strip()}), but in no chain")
-        elif name in chained:
-            failures.append(f"spare flop {name} is unused, but in chain {chained[name]}")
+        if name not in chained:
+            failures.append(f"spare flop {name} is in no chain" + (f" (used, D on {data})" if used else ""))
+    spares_chained = sum(1 for name in spare_flops if name in chained)
 
     if len(base_chains) != len(chains):
         failures.append(f"{len(chains)} chains, the base has {len(base_chains)}")
@@ -189,7 +191,8 @@ def main():
     total = sum(chain["length"] for chain in chains.values() if chain)
     base_total = sum(chain["length"] for chain in base_chains.values() if chain)
     lines += ["", f"Flops in all chains: {total} ({total - base_total:+d} on the base), "
-                  f"spare flops joined: {len(added_spares)}, spare flops used: {len(used_flops)}"]
+                  f"spare flops in chains: {spares_chained} of {len(spare_flops)}, joined: {len(added_spares)}, "
+                  f"used: {len(used_flops)}"]
     lines += [""] + [f"FAIL {failure}" for failure in failures]
     count = len(failures)
     lines.append(f"RESULT FAIL ({count} failure{'' if count == 1 else 's'})" if failures else "RESULT PASS")

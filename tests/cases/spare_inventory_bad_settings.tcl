@@ -12,7 +12,9 @@ set spare_kinds {
     sg13g2_a22oi_1   1
     sg13g2_mux2_1    1
 }
-set spare_tie_master sg13g2_tielo
+set spare_tie_master      sg13g2_tielo
+set spare_tie_high_master sg13g2_tiehi
 set spare_tie_fanout 8
+set spare_flop_ties {D low RESET_B high}
 set spare_prefix     lane_spare
 set spare_clusters_least 10
