@@ -638,10 +638,14 @@ Spare cells
 
 From release 2.0 both levels hold spare cells, so that a later functional fix
 can be made in metal alone. The spares stand in small clusters spread over
-each level, and every register has a cluster near it. An unused spare is tied
-off and protected from the flow. A fix moves the inputs of the spares it needs
-from their ties to functional nets and connects their outputs, and the base
-layers stay as they are.
+each level, and every register has a cluster near it. A fix moves the inputs
+of the spares it needs from their ties to functional nets and connects their
+outputs, and the base layers stay as they are.
+
+Release 3.0's base takes the two lessons of ECO 2. Each spare flop is a sink
+of the clock tree of the domain around it and a member of that domain's scan
+chain from the base on, so a change rewires only its ``D`` and ``RESET_B``.
+Each cluster also holds a drive-4 buffer as a repeater for long patch nets.
 
 Fixes to allow
 ~~~~~~~~~~~~~~
@@ -663,6 +667,8 @@ is the model of a larger fix (ECOs on the released layout).
      - the inverter, or a nand2 or nor2 with both inputs joined
    * - one more pipeline flop
      - the spare flop
+   * - a patch net across a level
+     - the buffers of the clusters along its way
 
 The plan holds room for three fixes of ECO 1's size anywhere in the top's
 ``core_clk`` logic. In each lane it holds room for one in the ``rxclk``
@@ -671,26 +677,28 @@ logic and one in the ``core_clk`` logic.
 Cluster
 ~~~~~~~
 
-Every cluster holds one spare of each of eight kinds and three
-``sg13g2_tielo`` cells. The flop is ``sg13g2_sdfrbpq_1``, the scan flop with
-reset that the design uses. Each gate kind appears once, so that a cluster
-near any register holds every kind, and the count of clusters rather than
-their size gives the room for larger fixes.
+Every cluster holds one spare of each of nine kinds, two ``sg13g2_tielo``
+cells and one ``sg13g2_tiehi`` cell. The flop is ``sg13g2_sdfrbpq_1``, the
+scan flop with reset that the design uses. The repeater is ``sg13g2_buf_4``,
+whose capacitance limit at the slow corner is 1.2 pF against the 0.3 pF of
+the unit-drive kinds. Each kind appears once, so that a cluster near any
+register holds every kind, and the count of clusters rather than their size
+gives the room for larger fixes.
 
 .. list-table:: Cells of a cluster (areas from the kit's LEF)
    :header-rows: 1
 
    * - master
      - cells
-     - inputs each
+     - tied inputs each
      - area each (um2)
    * - ``sg13g2_sdfrbpq_1``
      - 1
-     - 5
+     - 2 (``D`` low, ``RESET_B`` high)
      - 63.50
    * - ``sg13g2_nand2_1``
      - 1
-     - 2
+     - 2 (high)
      - 7.26
    * - ``sg13g2_nor2_1``
      - 1
@@ -706,7 +714,7 @@ their size gives the room for larger fixes.
      - 9.07
    * - ``sg13g2_o21ai_1``
      - 1
-     - 3
+     - 3 (high)
      - 9.07
    * - ``sg13g2_a22oi_1``
      - 1
@@ -716,18 +724,31 @@ their size gives the room for larger fixes.
      - 1
      - 3
      - 18.14
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - 14.52
    * - ``sg13g2_tielo``
-     - 3
+     - 2
+     - 
+     - 7.26
+   * - ``sg13g2_tiehi``
+     - 1
      - 
      - 7.26
    * - cluster
-     - 11 (7 gates, 1 flop, 3 ties)
-     - 23
-     - 152.41 in all
+     - 12 (7 gates, 1 buffer, 1 flop, 3 ties)
+     - 15 low, 6 high
+     - 166.93 in all
 
-Each spare input is tied low through a tie cell of its own cluster. A tie
-cell drives at most 8 inputs, the library's fanout limit, so the three tie
-cells take 8, 8 and 7 of the 23 inputs.
+The flop's ``RESET_B`` is tied high through the cluster's
+``sg13g2_tiehi``, which also holds the inputs of the nand2 and the o21ai
+high. A nand2 with one input left on that tie is an inverter, and an o21ai
+with ``B1`` left there is a nor2. Every other gate and buffer input and the
+flop's ``D`` are tied low. A tie cell drives at most 8 inputs, the
+library's fanout limit, so the two ``sg13g2_tielo`` cells take 8 and 7 of
+the 15 low inputs and the ``sg13g2_tiehi`` takes 6. The flop's ``CLK``,
+``SCE`` and ``SCD`` are not tied (Unused spares).
 
 A patch of ECO 1's size fits three clusters. Mapped onto the spares, ECO 1's
 ten gates become 13:
@@ -813,13 +834,15 @@ legalized, in these steps:
    first, as FIRM, outside the macro halos and the channels between lanes.
    A register that is still over 200 um from every cluster's middle gets one
    more cluster at the free site nearest to it.
+5. Each cluster's flop takes the clock domain of most of the 16 registers
+   nearest the cluster's middle, among the domains that have a scan chain.
 
 The first estimate, a tiling of whole diamonds, gave about 35 clusters for
 the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares as placed (run 21)
+.. list-table:: Spares as placed (release 3.0, at 150 MHz)
    :header-rows: 1
 
    * - level
@@ -829,19 +852,25 @@ placement needs more.
      - area (share)
      - farthest register
    * - ``frx_top``
-     - 65 (35)
-     - 715
-     - 1.57% of 45,519
-     - 9,907 um2 (1.21%)
-     - 190.9 um
+     - 67 (35)
+     - 804
+     - 1.73% of 46,524
+     - 11,184 um2 (1.36%)
+     - 196.0 um
    * - ``frx_lane``
-     - 21 (10)
-     - 231
-     - 1.65% of 13,980
-     - 3,201 um2 (1.10%)
-     - 191.4 um
+     - 20 (10)
+     - 240
+     - 1.70% of 14,099
+     - 3,338 um2 (1.15%)
+     - 189.7 um
 
 Spares may take at most 2% of a level's standard cells, fill cells aside.
+The final layouts count fewer standard cells in the lane and more in the
+top, so the share there is 1.81% in the lane and 1.62% in the top. The
+buffer and the tie-high cell took the cluster from 11 to 12 cells, since the
+tie-high cell's spare room holds five gate inputs and saves a tie-low cell.
+A thirteenth cell would have put the final lane at 1.97%, and a lane with
+one more cluster over the limit.
 
 Names
 ~~~~~
@@ -860,67 +889,123 @@ spare by name alone.
      - ``top_spare_c12_a22oi_0``
    * - tie net
      - ``PREFIX_cNN_tie_I``
-     - ``lane_spare_c04_tie_3``
+     - ``lane_spare_c04_tie_2``
 
 ``PREFIX`` is ``top_spare`` in the top and ``lane_spare`` in the lane, ``NN``
 the cluster number, ``KIND`` the master without ``sg13g2_`` and the drive
-suffix (``sdfrbpq``, ``nand2``, ``tielo``), and ``I`` counts from 0 over
-the cells of that kind, or the tie nets, in the cluster.
+suffix (``sdfrbpq``, ``buf``, ``tielo``, ``tiehi``), and ``I`` counts from 0
+over the cells of that kind in the cluster. Tie nets count from 0 over the
+``sg13g2_tielo`` nets first, so ``tie_2`` is the net of the ``sg13g2_tiehi``.
 
 Unused spares
 ~~~~~~~~~~~~~
 
-An unused spare has every input on a tie net of its cluster and its output
-open. The spare flop has ``D``, ``SCD``, ``SCE``, ``RESET_B`` and ``CLK`` tied
-low. It is held in reset with ``Q`` low, so it never toggles and shows no
-unknown in four-state simulation. It is off the clock tree, so it costs no
-clock power, and the tree is built and balanced without it.
+An unused spare gate or buffer has every input on a tie net of its cluster,
+high for the nand2 and the o21ai and low for the rest, and its output open. The spare flop is wired as below from the base on.
 
-The spare gates and tie cells are marked ``dont_touch`` when they are placed,
-so repair and resizing leave them alone. The spare flops are marked only
-after the clock tree is built, because the clock tree builder stops at a
-``dont_touch`` flop.
+.. list-table:: Pins of an unused spare flop
+   :header-rows: 1
+
+   * - pin
+     - net
+   * - ``D``
+     - a ``sg13g2_tielo`` net of its cluster
+   * - ``RESET_B``
+     - the ``sg13g2_tiehi`` net of its cluster
+   * - ``CLK``
+     - a leaf of its domain's clock tree, reached from the clock port
+       through buffers alone
+   * - ``SCE``
+     - the ``scan_en`` net
+   * - ``SCD``
+     - ``Q`` of the flop ahead of it in its domain's chain
+   * - ``Q``
+     - ``SCD`` of the next flop in that chain
+
+The domain is the clock of most of the 16 registers nearest the cluster.
+The floorplan check accepts a domain that clocks at least 4 of them, because
+legalization and repair move the registers around a cluster on a domain's
+edge.
+In a lane that is ``rxclk`` or ``core_clk``, and in the top ``core_clk`` or
+``reg_clk``, since the top holds no ``rxclkN`` register. The flop is placed
+before the clock tree is built, so the tree builder balances it with the
+domain's other sinks and no change has to find it room on a full leaf. It
+is stitched by its place, as any flop of the domain, except that it never
+stands first or last in a chain, because the routing stage buffers the scan
+ports and cannot split the output net of a ``dont_touch`` flop.
+
+.. list-table:: Spare flops by domain, as placed (release 3.0, at 150 MHz)
+   :header-rows: 1
+
+   * - level
+     - domain
+     - spare flops
+     - chains and their lengths with the spares
+   * - ``frx_lane``
+     - ``rxclk``
+     - 9
+     - chain 0, 695 flops
+   * - ``frx_lane``
+     - ``core_clk``
+     - 11
+     - chain 1, 2,273 flops
+   * - ``frx_top``
+     - ``core_clk``
+     - 65
+     - chains 0 to 3, 1,846, 1,846, 1,846 and 1,845 flops
+   * - ``frx_top``
+     - ``reg_clk``
+     - 2
+     - chain 4, 142 flops
+
+In functional use the flop loads its tied ``D`` on every edge, so ``Q`` is 0
+from the first clock edge on. It holds no reset, so ``Q`` is unknown before
+that edge in four-state simulation, which is seen only at the next flop's
+``SCD`` while ``scan_en`` is 0. In shift the flop shifts like any other, and
+the scan shift check counts it.
+
+The spare gates, the buffers and the tie cells are marked ``dont_touch``
+when they are placed, so repair and resizing leave them alone. The spare
+flops are marked only after the clock tree is built, because the clock tree
+builder stops at a ``dont_touch`` flop.
 
 Using a spare
 ~~~~~~~~~~~~~
 
 A metal-only change moves a spare's inputs from the tie nets to functional
 nets and connects its output. Every functional net that it takes must stay
-within the fanout limit of 8. A spare flop that is put to use is wired as
-below.
+within the fanout limit of 8. A spare flop that is put to use changes as
+below, and its ``CLK``, ``SCE`` and ``SCD`` stay as they are.
 
-.. list-table:: Pins of a spare flop
+.. list-table:: Pins of a spare flop put to use
    :header-rows: 1
 
    * - pin
      - unused
      - used
    * - ``D``
-     - tie net
+     - tie net (low)
      - the functional net
-   * - ``CLK``
-     - tie net
-     - the nearest clock leaf net of its domain with room under the fanout
-       limit
    * - ``RESET_B``
-     - tie net
-     - the local reset net of its domain
-   * - ``SCD``
-     - tie net
-     - ``Q`` of the flop ahead of it in the nearest chain of its clock
-   * - ``SCE``
-     - tie net
-     - the ``scan_en`` net
+     - tie net (high)
+     - the local reset net of its domain, or the tie where the flop needs no
+       reset
    * - ``Q``
-     - open
-     - the functional loads and ``SCD`` of the next flop in that chain
+     - ``SCD`` of the next flop in the chain
+     - the same, and the functional loads
 
-A used flop adds one sink to one clock leaf. ECO 1's flop took a leaf from 7
-to 8 sinks, and the top's ``core_clk`` skew was 0.351 ns with it (run 19).
-It also adds one flop to its chain, as ECO 1's flop took ``core_clk`` chain 1
-from 1,829 to 1,830 flops. The floorplan check's scan coverage sets unused
-spare flops apart by name and prints their count. Every other flop, a used
-spare included, must be in a chain.
+A used flop thus adds no clock sink and no chain member, so the clock tree's
+skew and the chain lengths of the base stay as they are. It must be used in
+its own domain. A change that needs a flop of the other domain takes one
+from a cluster of that domain.
+
+A long patch net is carried on the buffers of the clusters along its way.
+A spare inverting stage still goes in pairs, so a carried net keeps its
+polarity.
+
+The floorplan check sets used spares apart by their loads. A gate or buffer
+counts as used once its output drives a load, and a flop once ``Q`` drives
+a load other than the next ``SCD`` of its chain or a scan output port.
 
 ECO 2 on the spares
 ~~~~~~~~~~~~~~~~~~~
@@ -936,23 +1021,22 @@ spare of its kind, or of a kind that computes the same with joined inputs
 nearest the registers and ports that it reads. Nothing is placed, moved,
 added or removed, and only the nets whose pins changed are routed again.
 
-The run teaches the following about the spares of release 2.0.
+The run taught the following about the spares of release 2.0, whose flops
+had every input tied and stood outside the clock tree and the chains.
 
-* Most ``core_clk`` leaves already drive eight sinks, so a used flop reaches
+* Most ``core_clk`` leaves already drove eight sinks, so a used flop reached
   farther for its clock than for its data. ECO 2's two flops took leaves with
   room 351 um and 196 um away, and their scan neighbours from the same
-  leaves, so that the scan path keeps a common clock arrival.
-* The spares are unit-drive cells. A stage drives at most 400 um of wire in
+  leaves, so that the scan path kept a common clock arrival.
+* The spares were unit-drive cells. A stage drove at most 400 um of wire in
   the stage (about 0.08 pF with the pins), well inside the kinds'
   capacitance and slew limits. Eight such stages over the 3.4 mm from the
   egress to the status port took 8.6 ns at the slow corner, so a path that
-  long needs a pipeline flop halfway, which the RTL change must hold too.
+  long needed a pipeline flop halfway, which the RTL change had to hold too.
 * Spare inverting stages go in pairs, so a carried net keeps its polarity.
 * ECO 2 took 18 spares (2 flops, 6 gates, 10 repeater stages) of 520 unused,
   in 12 of the 65 clusters (run 22).
 
-The full leaves are a weakness of release 2.0's base. A later base revision
-would hold one sink free on one ``core_clk`` leaf near each cluster (a
-cluster size of 7 where a spare flop lies), and give each cluster a
-stronger inverter (``sg13g2_inv_4``) or buffer as a repeater kind, so that
-a long patch net needs fewer stages and no pipeline flop.
+Release 3.0's base answers the first two points with flops already on the
+tree and in the chains (Unused spares) and with the buffer in every
+cluster.
