@@ -3,7 +3,7 @@
 set timing_corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow common.tcl]
-source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 set eco_name $::env(ECO_NAME)
 set max_fanout 8
@@ -113,10 +113,29 @@ proc tap {names point what} {
     return [lindex $best 0]
 }
 
+# Level of the tie cell behind a pin, with the tie's cluster
+proc tie_of {iterm} {
+    global tie_levels
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        set driver [$other getInst]
+        set master [[$driver getMaster] getName]
+        if {[$other isOutputSignal] && [dict exists $tie_levels $master]} {
+            return [list [dict get $tie_levels $master] [cluster_of [$driver getName]]]
+        }
+    }
+    return ""
+}
+
 # Gather the pool
-# A spare is unused while every input sits on a tie net of its own cluster.
+# A spare is unused while each tied input sits on a tie cell of its own
+# cluster at the level that the flow gave it. A spare flop's CLK, SCE and SCD
+# are live from the base on, so they are not looked at.
 set pool_prefix $spare_prefix
-set tie_master $spare_tie_master
+set tie_levels [dict create $spare_tie_master low $spare_tie_high_master high]
 proc cluster_of {name} {
     global pool_prefix
     if {![regexp "^${pool_prefix}_(c\[0-9\]+)_" $name -> cluster]} {
@@ -126,24 +145,12 @@ proc cluster_of {name} {
 }
 
 proc unused {inst} {
-    global tie_master
     set cluster [cluster_of [$inst getName]]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
+    foreach {pin level} [spare_input_levels [$inst getMaster]] {
+        if {$level eq "live"} {
             continue
         }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-        set tied 0
-        foreach other [$net getITerms] {
-            set driver [$other getInst]
-            if {[$other isOutputSignal] && [[$driver getMaster] getName] eq $tie_master && [cluster_of [$driver getName]] eq $cluster} {
-                set tied 1
-            }
-        }
-        if {!$tied} {
+        if {[tie_of [$inst findITerm $pin]] ne [list $level $cluster]} {
             return 0
         }
     }
@@ -151,23 +158,37 @@ proc unused {inst} {
 }
 
 set pool {}
+set spare_clocks [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match ${pool_prefix}_* $name] && [[$inst getMaster] getName] ne $tie_master && [unused $inst]} {
-        lappend pool $inst
+    set master_name [[$inst getMaster] getName]
+    if {![string match ${pool_prefix}_* $name] || [dict exists $tie_levels $master_name] || ![unused $inst]} {
+        continue
+    }
+    lappend pool $inst
+    if {[is_register_master $master_name]} {
+        dict set spare_clocks $inst [clock_root [$inst findITerm CLK]]
     }
 }
 set pool [lsort -command compare_names $pool]
-puts "Unused spares in the pool: [llength $pool]"
+set pool_kinds [dict create]
+foreach inst $pool {
+    dict incr pool_kinds [[$inst getMaster] getName]
+}
+puts "Unused spares in the pool: [llength $pool] ([join [lmap {kind count} $pool_kinds {list $kind $count}] {, }])"
 
 # Take the unused spare of a kind nearest to a point
 # With a limit and a goal, take the one within the limit nearest the goal.
+# With a clock, take only a flop on that clock's tree.
 set used {}
-proc take {kinds point {limit ""} {goal ""}} {
-    global pool used
+proc take {kinds point {limit ""} {goal ""} {clock ""}} {
+    global pool used spare_clocks
     set best ""
     foreach inst $pool {
         if {[lsearch -exact $used $inst] >= 0 || [lsearch -exact $kinds [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        if {$clock ne "" && (![dict exists $spare_clocks $inst] || [dict get $spare_clocks $inst] ne $clock)} {
             continue
         }
         set gap [distance [centre $inst] $point]
@@ -188,30 +209,60 @@ proc take {kinds point {limit ""} {goal ""}} {
     return [lindex $best 0]
 }
 
-# Free a spare for rewiring
-# Its dont_touch and that of the tie nets that it leaves are lifted, and its
-# inputs come off the tie nets.
+# Free the named inputs of a spare for rewiring
+# Its dont_touch and that of the tie nets that it leaves are lifted. Inputs
+# that the patch does not name stay on their ties, where a substitute kind
+# needs them.
 set tie_nets {}
-proc free_spare {inst} {
-    global tie_nets
+set lifted [dict create]
+proc free_spare {inst pins} {
+    global tie_nets lifted
     $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            error "[$inst getName] has no input $pin"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
             $net setDoNotTouch 0
             lappend tie_nets $net
             $iterm disconnect
         }
+        dict lappend lifted $inst $pin
     }
 }
 
+# Name of a patch net, or the net that a spare's output already drives
+set aliases [dict create]
 proc patch_net {name} {
-    global block
+    global block aliases
+    if {[dict exists $aliases $name]} {
+        return [dict get $aliases $name]
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
     }
     return $net
+}
+
+# Tie net of a spare's own cluster at a level, with room for one more input
+proc cluster_tie {inst level} {
+    global block tie_levels max_fanout
+    set cluster [cluster_of [$inst getName]]
+    foreach net [$block getNets] {
+        if {![string match "${::pool_prefix}_${cluster}_tie_*" [$net getName]] || [fanout $net] >= $max_fanout} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] && [dict exists $tie_levels $master] && [dict get $tie_levels $master] eq $level} {
+                return $net
+            }
+        }
+    }
+    error "cluster $cluster has no tie-$level net with room for [$inst getName]"
 }
 
 # Anchor every patch cell
@@ -250,28 +301,69 @@ foreach entry $patch_anchors {
     dict set anchors $name $point
 }
 
-# Bind each patch cell to the nearest unused spare of its kind
+# Bind each new register to the nearest unused spare flop on its clock
+# The spare is already a sink of that clock's tree and a member of its scan
+# chain, so its CLK, SCD and SCE stay, and its Q keeps the chain's net.
 set bound [dict create]
 set connections [dict create]
 set registers {}
+set chain_loads [dict create]
 foreach entry $patch_registers {
     lassign $entry name master pins
     set twin [scan_twin $master]
-    set spare [take [list $twin] [dict get $anchors $name]]
+    set clock [lindex [dict get $pins CLK] 1]
+    set spare [take [list $twin] [dict get $anchors $name] "" "" $clock]
     if {$spare eq ""} {
-        error "no unused $twin is left for register $name"
+        error "no unused $twin on the $clock tree is left for register $name"
+    }
+    set output [$spare findITerm Q]
+    if {[$output getNet] ne "NULL"} {
+        dict set aliases [lindex [dict get $pins Q] 1] [$output getNet]
+        dict set chain_loads $spare [lmap iterm [[$output getNet] getITerms] {$iterm getInst}]
     }
     dict set bound $name $spare
     dict set connections $name $pins
     lappend registers $name
 }
+
 # A gate can also take a spare of a kind that computes the same with joined
-# inputs (a nor2 as an a21oi with A1 and A2 joined), so that a cone stays in
-# the cluster nearest its anchor.
-set substitutes {
-    sg13g2_nor2_1  {sg13g2_a21oi_1 {A1 A A2 A B1 B Y Y}}
-    sg13g2_nand2_1 {sg13g2_o21ai_1 {A1 A A2 A B1 B Y Y}}
-    sg13g2_inv_1   {sg13g2_nand2_1 {A A B A Y Y} sg13g2_nor2_1 {A A B A Y Y}}
+# inputs or with an input left on its tie (a nand2 with B on tie-high as an
+# inverter), so that a cone stays in the cluster nearest its anchor. A form
+# is kept only where the base ties the left input at the level it needs.
+set substitute_forms {
+    sg13g2_inv_1 {
+        {sg13g2_nand2_1 {A A Y Y} {B high}}
+        {sg13g2_o21ai_1 {A1 A A2 A Y Y} {B1 high}}
+        {sg13g2_nor2_1 {A A B A Y Y} {}}
+        {sg13g2_nand2_1 {A A B A Y Y} {}}
+    }
+    sg13g2_nor2_1 {
+        {sg13g2_o21ai_1 {A1 A A2 B Y Y} {B1 high}}
+        {sg13g2_a21oi_1 {A1 A A2 A B1 B Y Y} {}}
+    }
+    sg13g2_nand2_1 {
+        {sg13g2_o21ai_1 {A1 A A2 A B1 B Y Y} {}}
+    }
+}
+set substitutes [dict create]
+dict for {master forms} $substitute_forms {
+    foreach form $forms {
+        lassign $form kind pins tied
+        set master_object [$db findMaster $kind]
+        if {![dict exists $pool_kinds $kind] || $master_object eq "NULL"} {
+            continue
+        }
+        set levels [spare_input_levels $master_object]
+        set fits 1
+        dict for {pin level} $tied {
+            if {![dict exists $levels $pin] || [dict get $levels $pin] ne $level} {
+                set fits 0
+            }
+        }
+        if {$fits && ![dict exists $substitutes $master $kind]} {
+            dict set substitutes $master $kind $pins
+        }
+    }
 }
 foreach entry $patch_cells {
     lassign $entry name master pins
@@ -290,15 +382,44 @@ foreach entry $patch_cells {
             dict set mapped $spare_pin [dict get $pins $patch_pin]
         }
         set pins $mapped
-        puts "Patch cell $name ($master) takes a $kind with joined inputs"
+        puts "Patch cell $name ($master) takes a $kind ([join [dict keys $pins] {, }] wired)"
     }
     dict set bound $name $spare
     dict set connections $name $pins
 }
+
+# Lift the inputs that the patch wires from their ties
+# A clock pin is checked against the spare's tree, and a tie-high reset is
+# left on the cluster's tie.
 dict for {name spare} $bound {
     puts [format "Bound %s to %s (%s), %s um from its anchor" $name [$spare getName] [[$spare getMaster] getName] \
         [um [distance [centre $spare] [dict get $anchors $name]]]]
-    free_spare $spare
+    set pins {}
+    dict for {pin reference} [dict get $connections $name] {
+        set iterm [$spare findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "[$spare getName] has no pin $pin for $name"
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        switch [lindex $reference 0] {
+            clock {
+                if {[clock_root $iterm] ne [lindex $reference 1]} {
+                    error "[$spare getName]/$pin is not on the [lindex $reference 1] tree"
+                }
+            }
+            tie {
+                if {[lindex [tie_of $iterm] 0] ne [lindex $reference 1]} {
+                    lappend pins $pin
+                }
+            }
+            default {
+                lappend pins $pin
+            }
+        }
+    }
+    free_spare $spare $pins
 }
 
 # Move the changed register inputs off their old nets
@@ -309,7 +430,7 @@ foreach entry $patch_rewired {
     dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
     $iterm disconnect
     $iterm connect [patch_net [lindex $reference 1]]
-    puts "Rewired $name/$pin to [lindex $reference 1]"
+    puts "Rewired $name/$pin to [[$iterm getNet] getName]"
 }
 
 # Connect the patch cells
@@ -322,7 +443,10 @@ dict for {name spare} $bound {
         set iterm [$spare findITerm $pin]
         switch [lindex $reference 0] {
             net {
-                $iterm connect [patch_net [lindex $reference 1]]
+                set net [patch_net [lindex $reference 1]]
+                if {[$iterm getNet] ne $net} {
+                    $iterm connect $net
+                }
             }
             old {
                 $iterm connect [dict get $old_nets [lindex $reference 1]]
@@ -332,107 +456,88 @@ dict for {name spare} $bound {
                 $iterm connect $net
                 lappend taps [list [$spare getName]/$pin [$net getName]]
             }
+            tie {
+                if {[$iterm getNet] eq "NULL"} {
+                    set net [cluster_tie $spare [lindex $reference 1]]
+                    $net setDoNotTouch 0
+                    $iterm connect $net
+                    lappend tie_nets $net
+                    lappend taps [list [$spare getName]/$pin [$net getName]]
+                }
+            }
+            clock {
+            }
+            default {
+                error "patch cell $name/$pin has a reference of unknown kind: $reference"
+            }
         }
     }
 }
 
-# Clock each new register from the nearest leaf of its clock with room
-# A leaf is a net that clocks flops of the same clock port. Most leaves
-# already drive eight sinks, so the nearest leaf with room can be far off.
-set clock_leaves [dict create]
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL" || [lsearch -exact $used $inst] >= 0} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {$net ne "NULL" && ![string match ${pool_prefix}_* [$net getName]]} {
-        dict set clock_leaves [$net getName] [clock_root $clock_pin]
-    }
-}
-set leaves_used [dict create]
+# Report each new register's clock leaf and chain
 foreach name $registers {
     set spare [dict get $bound $name]
-    set port [lindex [dict get [dict get $connections $name] CLK] 1]
-    set point [centre $spare]
-    set best ""
-    dict for {leaf root} $clock_leaves {
-        if {$root ne $port} {
-            continue
-        }
-        set net [$block findNet $leaf]
-        if {[fanout $net] >= $max_fanout} {
-            continue
-        }
-        set gap [lindex [nearest_pin $net $point] 1]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $net
-            set best_gap $gap
+    set leaf [[$spare findITerm CLK] getNet]
+    set chain {}
+    foreach inst [expr {[dict exists $chain_loads $spare] ? [dict get $chain_loads $spare] : {}}] {
+        if {$inst ne $spare} {
+            lappend chain [$inst getName]
         }
     }
-    if {$best eq ""} {
-        error "no $port leaf has room for $name"
-    }
-    set sinks [fanout $best]
-    [$spare findITerm CLK] connect $best
-    dict set leaves_used $name $best
-    lappend taps [list [$spare getName]/CLK [$best getName]]
-    puts [format "Clocked %s from leaf %s (%d sinks before, nearest pin %s um away)" [$spare getName] [$best getName] \
-        $sinks [um $best_gap]]
+    puts [format "Register %s on spare flop %s: clock leaf %s (%d sinks), reset from %s, chain on to %s" $name \
+        [$spare getName] [$leaf getName] [fanout $leaf] [[[$spare findITerm RESET_B] getNet] getName] \
+        [expr {[llength $chain] ? [join $chain {, }] : "a scan output"}]]
 }
 
-# Stitch each new register into the scan chain of its leaf
-# The register goes just ahead of the nearest chain flop on the same leaf,
-# so both share a clock arrival and the shift hold margin stays as it was.
-set scan_enables {}
-foreach inst [$block getInsts] {
-    set enable [$inst findITerm SCE]
-    if {$enable ne "NULL" && [$enable getNet] ne "NULL" && [lsearch -exact $used $inst] < 0 && \
-        ![string match ${pool_prefix}_* [$inst getName]]} {
-        lappend scan_enables [[$enable getNet] getName]
+# Carry long nets through spare repeater stages
+# Each stage takes an unused repeater within reach of the last point and
+# nearest the load. The drive-4 buffer is taken where one lies within reach,
+# and an inverting stage (the inverter or its substitutes) otherwise. An even
+# count of inverting stages keeps the polarity.
+set buffer_kinds [lsearch -all -inline -glob [dict keys $pool_kinds] sg13g2_buf_*]
+set inverting_forms [dict create]
+if {[dict exists $pool_kinds sg13g2_inv_1]} {
+    dict set inverting_forms sg13g2_inv_1 {A}
+}
+if {[dict exists $substitutes sg13g2_inv_1]} {
+    dict for {kind pins} [dict get $substitutes sg13g2_inv_1] {
+        set inputs {}
+        foreach {pin patch_pin} $pins {
+            if {$patch_pin eq "A"} {
+                lappend inputs $pin
+            }
+        }
+        dict set inverting_forms $kind $inputs
     }
 }
-set scan_enables [lsort -unique $scan_enables]
-foreach name $registers {
-    set spare [dict get $bound $name]
-    set leaf [dict get $leaves_used $name]
-    set point [centre $spare]
-    set best ""
-    foreach iterm [$leaf getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $spare || [$other findITerm SCD] eq "NULL" || [[$other findITerm SCD] getNet] eq "NULL"} {
-            continue
-        }
-        set gap [distance [centre $other] $point]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $other
-            set best_gap $gap
-        }
-    }
-    if {$best eq ""} {
-        error "no chain flop on leaf [$leaf getName] for $name"
-    }
-    set scan_net [[$best findITerm SCD] getNet]
-    [$best findITerm SCD] disconnect
-    [$spare findITerm SCD] connect $scan_net
-    [$best findITerm SCD] connect [[$spare findITerm Q] getNet]
-    set enable [tap $scan_enables $point "scan_en"]
-    [$spare findITerm SCE] connect $enable
-    lappend taps [list [$spare getName]/SCD [$scan_net getName]] [list [$best getName]/SCD [[[$spare findITerm Q] getNet] getName]] \
-        [list [$spare getName]/SCE [$enable getName]]
-    puts [format "Stitched %s ahead of %s (%s um away), scan data from %s, scan enable from %s" [$spare getName] \
-        [$best getName] [um $best_gap] [$scan_net getName] [$enable getName]]
-}
-
-# Carry long nets through spare inverting stages
-# Each stage takes an unused inv, nand2 or nor2 (inputs joined) within reach
-# of the last point and nearest the load, and an even count of stages keeps
-# the polarity.
-set repeater_kinds {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1}
 set repeaters {}
 set carries 0
+set longest_stages 32
+
+# Take the stage nearest the target among kinds within reach of a point
+proc next_stage {kinds point target} {
+    global stage_reach
+    set best ""
+    foreach kind $kinds {
+        set spare [take [list $kind] $point $stage_reach $target]
+        if {$spare eq ""} {
+            continue
+        }
+        set left [distance [centre $spare] $target]
+        if {$best eq "" || $left < [lindex $best 1]} {
+            if {$best ne ""} {
+                release [lindex $best 0]
+            }
+            set best [list $spare $left]
+        } else {
+            release $spare
+        }
+    }
+    return $best
+}
+
 proc carry {net target_inst} {
-    global stage_reach repeater_kinds repeaters eco_name block carries
+    global stage_reach buffer_kinds inverting_forms repeaters eco_name block carries longest_stages
 
     # Measure from the nearest pin of the net off the load cell
     set loads {}
@@ -459,30 +564,31 @@ proc carry {net target_inst} {
 
     # Pick stages toward the load
     set stages {}
+    set inverting 0
     set point $start
-    while {[distance $point $target] > $stage_reach || [llength $stages] % 2} {
+    while {[distance $point $target] > $stage_reach || $inverting % 2} {
+        set remaining [distance $point $target]
         set best ""
-        foreach kind $repeater_kinds {
-            set spare [take [list $kind] $point $stage_reach $target]
-            if {$spare eq ""} {
-                continue
-            }
-            set left [distance [centre $spare] $target]
-            if {$best eq "" || $left < [lindex $best 1]} {
-                if {$best ne ""} {
-                    release [lindex $best 0]
-                }
-                set best [list $spare $left]
-            } else {
-                release $spare
+        if {$remaining > $stage_reach} {
+            set best [next_stage $buffer_kinds $point $target]
+            if {$best ne "" && [lindex $best 1] >= $remaining} {
+                release [lindex $best 0]
+                set best ""
             }
         }
-        if {$best eq "" || ([lindex $best 1] >= [distance $point $target] && [distance $point $target] > $stage_reach)} {
-            error [format "no unused inverting spare within %s um of %s on the way from %s to %s" [um $stage_reach] \
+        if {$best eq ""} {
+            set best [next_stage [dict keys $inverting_forms] $point $target]
+        }
+        if {$best eq "" || ([lindex $best 1] >= $remaining && $remaining > $stage_reach) || [llength $stages] >= $longest_stages} {
+            error [format "no unused repeater spare within %s um of %s on the way from %s to %s" [um $stage_reach] \
                 [list [um [lindex $point 0]] [um [lindex $point 1]]] [$net getName] [$target_inst getName]]
         }
-        lappend stages [lindex $best 0]
-        set point [centre [lindex $best 0]]
+        set spare [lindex $best 0]
+        lappend stages $spare
+        if {[lsearch -exact $buffer_kinds [[$spare getMaster] getName]] < 0} {
+            incr inverting
+        }
+        set point [centre $spare]
     }
 
     # Wire the stages in
@@ -492,14 +598,18 @@ proc carry {net target_inst} {
     set from $net
     set index 0
     foreach spare $stages {
-        free_spare $spare
+        set kind [[$spare getMaster] getName]
+        set pins [expr {[dict exists $inverting_forms $kind] ? [dict get $inverting_forms $kind] : {A}}]
+        free_spare $spare $pins
+        foreach pin $pins {
+            [$spare findITerm $pin] connect $from
+        }
+        set from [odb::dbNet_create $block ${eco_name}_carry_${carries}_$index]
         foreach iterm [$spare getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isOutputSignal]} {
                 $iterm connect $from
             }
         }
-        set from [odb::dbNet_create $block ${eco_name}_carry_${carries}_$index]
-        [$spare findITerm Y] connect $from
         lappend repeaters [list [$spare getName] [$net getName]]
         incr index
     }
@@ -507,8 +617,8 @@ proc carry {net target_inst} {
         $load connect $from
     }
     incr carries
-    puts [format "Carried %s to %s through %d stages: %s" [$net getName] [$target_inst getName] \
-        [llength $stages] [join [lmap spare $stages {$spare getName}] ", "]]
+    puts [format "Carried %s to %s through %d stages (%d inverting): %s" [$net getName] [$target_inst getName] \
+        [llength $stages] $inverting [join [lmap spare $stages {$spare getName}] ", "]]
 }
 
 proc release {spare} {
@@ -517,21 +627,36 @@ proc release {spare} {
     set used [lreplace $used $index $index]
 }
 
-# Check every net of the used spares for a load beyond reach
+# Check every net that the change wired for a load beyond reach
+# A spare flop's clock, scan pins and chain load belong to the base and are
+# left alone.
 foreach spare [lsort -unique $used] {
+    set wired [expr {[dict exists $lifted $spare] ? [dict get $lifted $spare] : {}}]
+    set base_loads [expr {[dict exists $chain_loads $spare] ? [dict get $chain_loads $spare] : {}}]
     foreach iterm [$spare getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         if {[$iterm isInputSignal]} {
-            carry $net $spare
+            if {[lsearch -exact $wired [[$iterm getMTerm] getName]] >= 0 && [tie_of $iterm] eq ""} {
+                carry $net $spare
+            }
         } elseif {[$iterm isOutputSignal]} {
             foreach load [lsort -unique [lmap other [$net getITerms] {$other getInst}]] {
-                if {$load ne $spare} {
+                if {$load ne $spare && [lsearch -exact $base_loads $load] < 0} {
                     carry $net $load
                 }
             }
+        }
+    }
+}
+
+# Check the fanout of every net that a used spare drives
+foreach spare [lsort -unique $used] {
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [fanout [$iterm getNet]] > $max_fanout} {
+            error "[$spare getName] drives [fanout [$iterm getNet]] loads on [[$iterm getNet] getName], above the limit of $max_fanout"
         }
     }
 }
@@ -546,11 +671,17 @@ foreach net [lsort -unique $tie_nets] {
 puts "Spares used: [llength [lsort -unique $used]] ([llength $repeaters] of them repeater stages)"
 
 # Route again only the nets whose pins changed
+# These are the nets on the pins that the change wired and on the outputs of
+# the used spares, never a spare flop's clock leaf or scan enable.
 set touched [dict create]
 foreach spare [lsort -unique $used] {
+    set wired [expr {[dict exists $lifted $spare] ? [dict get $lifted $spare] : {}}]
     foreach iterm [$spare getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal] || [lsearch -exact $wired [[$iterm getMTerm] getName]] >= 0} {
             dict set touched [$net getName] 1
         }
     }
@@ -612,16 +743,18 @@ puts "Base layers unchanged: [dict size $start_cells] cells in their start place
 # Write the map from RTL names to spares, the taps and the routed nets
 set handle [open $build_dir/spare_map.txt w]
 puts $handle "# Spares that $eco_name uses, generated by eco/metal_stage.tcl"
-puts $handle "# patch cell, spare, kind, x um, y um"
+puts $handle "# patch cell, spare, kind, x um, y um, inputs taken off their ties"
 dict for {name spare} $bound {
     lassign [centre $spare] x y
-    puts $handle [format "%s %s %s %s %s" $name [$spare getName] [[$spare getMaster] getName] [um $x] [um $y]]
+    puts $handle [format "%s %s %s %s %s %s" $name [$spare getName] [[$spare getMaster] getName] [um $x] [um $y] \
+        [join [dict get $lifted $spare] ,]]
 }
 foreach item $repeaters {
     lassign $item name net
     set spare [$block findInst $name]
     lassign [centre $spare] x y
-    puts $handle [format "repeater:%s %s %s %s %s" $net $name [[$spare getMaster] getName] [um $x] [um $y]]
+    puts $handle [format "repeater:%s %s %s %s %s %s" $net $name [[$spare getMaster] getName] [um $x] [um $y] \
+        [join [dict get $lifted $spare] ,]]
 }
 puts $handle "# taps: pin, net"
 foreach item $taps {
@@ -642,8 +775,9 @@ report_stage_timing
 set patch_pins {}
 foreach spare [lsort -unique $used] {
     foreach iterm [$spare getITerms] {
-        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-            lappend patch_pins [$spare getName]/[[$iterm getMTerm] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && ([$iterm isOutputSignal] || [lsearch -exact [dict get $lifted $spare] $pin] >= 0)} {
+            lappend patch_pins [$spare getName]/$pin
         }
     }
 }

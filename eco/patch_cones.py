@@ -302,21 +302,34 @@ def and_cost(literals):
     return and_forms(literals, None)[True][0]
 
 
-# Spare-kind forms of cells that the spare mix lacks, as lists of
-# (kind, pins); a pin names an input of the original cell, an inner net
-# (a word starting with a dot) or the output (Y)
+# Spare-kind forms of cells that the spare mix lacks, each a list of
+# (kind, pins), best first; a pin names an input of the original cell, an
+# inner net (a word starting with a dot) or the output
+BUFFER_FORMS = [
+    [("sg13g2_buf_4", {"A": "A", "X": "X"})],
+    [("sg13g2_inv_1", {"A": "A", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
+]
 DECOMPOSITIONS = {
-    "sg13g2_and2_1": [("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
-    "sg13g2_or2_1": [("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
-    "sg13g2_buf_1": [("sg13g2_inv_1", {"A": "A", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
-    "sg13g2_a21o_1": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
-                      ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
-    "sg13g2_o21a_1": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
-                      ("sg13g2_inv_1", {"A": ".n", "Y": "X"})],
-    "sg13g2_a221oi_1": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": ".n"}),
-                        ("sg13g2_inv_1", {"A": ".n", "Y": ".p"}),
-                        ("sg13g2_nor2_1", {"A": ".p", "B": "C1", "Y": "Y"})],
+    "sg13g2_and2_1": [[("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})]],
+    "sg13g2_or2_1": [[("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": "X"})]],
+    "sg13g2_a21o_1": [[("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
+                       ("sg13g2_inv_1", {"A": ".n", "Y": "X"})]],
+    "sg13g2_o21a_1": [[("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": ".n"}),
+                       ("sg13g2_inv_1", {"A": ".n", "Y": "X"})]],
+    "sg13g2_a221oi_1": [[("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": ".n"}),
+                         ("sg13g2_inv_1", {"A": ".n", "Y": ".p"}),
+                         ("sg13g2_nor2_1", {"A": ".p", "B": "C1", "Y": "Y"})]],
+    "sg13g2_nor2b_1": [[("sg13g2_inv_1", {"A": "B_N", "Y": ".n"}), ("sg13g2_nor2_1", {"A": "A", "B": ".n", "Y": "Y"})]],
+    "sg13g2_nand2b_1": [[("sg13g2_inv_1", {"A": "A_N", "Y": ".n"}), ("sg13g2_nand2_1", {"A": ".n", "B": "B", "Y": "Y"})]],
+    "sg13g2_nand3_1": [[("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": ".p"}),
+                        ("sg13g2_nand2_1", {"A": ".p", "B": "C", "Y": "Y"})]],
+    "sg13g2_nor3_1": [[("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": ".n"}), ("sg13g2_inv_1", {"A": ".n", "Y": ".p"}),
+                       ("sg13g2_nor2_1", {"A": ".p", "B": "C", "Y": "Y"})]],
+    "sg13g2_xor2_1": [[("sg13g2_inv_1", {"A": "B", "Y": ".n"}), ("sg13g2_mux2_1", {"A0": "B", "A1": ".n", "S": "A", "X": "X"})]],
+    "sg13g2_xnor2_1": [[("sg13g2_inv_1", {"A": "B", "Y": ".n"}), ("sg13g2_mux2_1", {"A0": ".n", "A1": "B", "S": "A", "X": "Y"})]],
 }
+for drive in (1, 2, 4, 8, 16):
+    DECOMPOSITIONS.setdefault(f"sg13g2_buf_{drive}", BUFFER_FORMS)
 
 
 class Vectors:
@@ -367,7 +380,9 @@ def main():
     parser.add_argument("--rectify", action="store_true",
                         help="patch a changed input at its old net where a new register decides it")
     parser.add_argument("--pool", action="append", default=[],
-                        help="instance name prefix of spare cells, set apart from the comparison")
+                        help="instance name prefix of spare cells, set apart from the comparison and taken for the patch")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="instance name prefix of spare cells, set apart from the comparison alone")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -380,9 +395,9 @@ def main():
     # Read both netlists
     library = Library(arguments.liberty, arguments.lef)
     print(f"patch: reading {arguments.layout}")
-    layout = Netlist(arguments.layout, library, held, arguments.pool)
-    if arguments.pool:
-        print(f"patch: {len(layout.pool)} spare cells set apart as the pool ({', '.join(arguments.pool)})")
+    layout = Netlist(arguments.layout, library, held, arguments.pool + arguments.spares)
+    if layout.pool:
+        print(f"patch: {len(layout.pool)} spare cells set apart ({', '.join(arguments.pool + arguments.spares)})")
     print(f"patch: reading {arguments.synth}")
     synth = Netlist(arguments.synth, library, held)
     vectors = Vectors(arguments.vectors, arguments.seed)
@@ -447,6 +462,11 @@ def main():
         driver = synth.driver.get(net)
         if driver and driver[0] == "cell" and driver[1] in new_names:
             return ["net", net_name(net)]
+
+        # A constant stays on, or goes to, a tie of the spare's own cluster
+        constant = re.fullmatch(r"1'b[01]", net) or (driver is not None and not support(synth, net, synth_support))
+        if arguments.pool and constant:
+            return ["tie", "high" if synth.value(net, vectors) & mask else "low"]
         signature = synth.value(net, vectors) & mask
         # A match must also read the same registers and ports, so that a
         # net that differs only in a corner no random state reached is
@@ -597,7 +617,7 @@ def main():
     # Registers take the scan twin of their kind, and logic that the pool
     # lacks is rewritten from the table above; anything else stops the patch.
     if arguments.pool:
-        kinds = set(layout.pool.values())
+        kinds = {kind for kind in layout.pool.values() if kind in library.cells and library.cells[kind].inputs}
         for index, (name, kind, references) in enumerate(patch_registers):
             twin = kind.replace("sg13g2_d", "sg13g2_sd", 1)
             if twin not in kinds:
@@ -610,10 +630,11 @@ def main():
                 continue
             if kind not in DECOMPOSITIONS:
                 fail(f"{instance} ({kind}) has no form in the spare kinds {', '.join(sorted(kinds))}")
+            forms = [form for form in DECOMPOSITIONS[kind] if all(part_kind in kinds for part_kind, _ in form)]
+            if not forms:
+                fail(f"{instance} ({kind}) needs kinds that the pool lacks")
             inner = {}
-            for part, (part_kind, part_pins) in enumerate(DECOMPOSITIONS[kind]):
-                if part_kind not in kinds:
-                    fail(f"{instance} ({kind}) needs {part_kind}, which the pool lacks")
+            for part, (part_kind, part_pins) in enumerate(forms[0]):
                 part_references = {}
                 for part_pin, source in part_pins.items():
                     if source.startswith("."):
@@ -626,7 +647,7 @@ def main():
                 part_name = f"{instance}_{part}"
                 cells[part_name] = (part_kind, part_references)
                 mapped.append(part_name)
-            print(f"patch: {instance} ({kind}) rewritten as {len(DECOMPOSITIONS[kind])} spare cells")
+            print(f"patch: {instance} ({kind}) rewritten as {len(forms[0])} spare cells")
         order[:] = mapped
 
     # Anchor each cell at the registers and ports that it reads
