@@ -1,18 +1,22 @@
 # Functional ECO on the routed top
 #
 # A change after release keeps rtl/, tb/ and the flow as they are, so that
-# make rebuilds the released database. The change stands in eco/ as patches
-# to copies of rtl/ and tb/ under build/ECO_NAME, with its own sign-off
+# make rebuilds the released database. The change stands as patches to
+# copies of rtl/ and tb/ under build/ECO_NAME, with its own sign-off
 # configuration. Name the change on the command line:
 #
 #   make eco-layout ECO_NAME=eco3
 #
-# which reads eco/ECO_NAME_rtl.patch and eco/ECO_NAME_bench.patch.
+# which reads eco/ECO_NAME_rtl.patch and eco/ECO_NAME_bench.patch. The change
+# named eco_trial is the stage's own test, and its patches stand in
+# tests/cases.
 
+ECO_TRIAL := eco_trial
 ECO_NAME ?= $(RELEASE_ECO)
 ECO := $(BUILD)/$(ECO_NAME)
-ECO_RTL_PATCH := eco/$(ECO_NAME)_rtl.patch
-ECO_BENCH_PATCH := eco/$(ECO_NAME)_bench.patch
+ECO_PATCH_DIR ?= $(if $(filter $(ECO_TRIAL),$(ECO_NAME)),tests/cases,eco)
+ECO_RTL_PATCH := $(ECO_PATCH_DIR)/$(ECO_NAME)_rtl.patch
+ECO_BENCH_PATCH := $(ECO_PATCH_DIR)/$(ECO_NAME)_bench.patch
 ECO_TOP_RTL := $(addprefix $(ECO)/,$(TOP_RTL))
 ECO_BENCH_FILES := $(addprefix $(ECO)/,$(BENCH_FILES))
 
@@ -73,11 +77,11 @@ $(ECO_SYNTH)/frx_top.v: $(ECO_SYNTH)/frx_top.inputs
 # place: new cells placed in free sites, then the flow's setup and hold ECO
 ECO_STAGE ?= metal
 ECO_POOL := top_spare
-ECO_PATCH_FLAGS := $(if $(filter metal,$(ECO_STAGE)),--pool $(ECO_POOL) --rectify)
+ECO_PATCH_FLAGS := $(if $(filter metal,$(ECO_STAGE)),--pool $(ECO_POOL) --rectify,--spares $(ECO_POOL))
 
 # Longest wire of one spare stage in microns, and the router's threads
 ECO_STAGE_REACH ?= 400
-ECO_THREADS ?= 8
+ECO_THREADS ?= 4
 
 # The functional patch: what the new netlist computes that the routed top does not
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -155,12 +159,18 @@ eco-own-checks: $(ECO_TOP)/final.gds
 	    CHECKS_TOP_RTL="$(ECO_TOP_RTL)" TOP_START_DEF=$(TOP_BUILD)/2_scan.def
 
 # The patch finder and the metal stage, each seen to stop on a bad input
-# Without the pool the finder takes the spare flops for registers gone from
-# the new netlist. With a reach of 50 um no spare stage is near enough to
-# carry the change's long nets, and the stage stops before it routes.
+# Both take the trial change unless another is named. Without the pool the
+# finder takes the spare flops for registers gone from the new netlist. With
+# a reach of 50 um no spare stage is near enough to carry the change's long
+# nets, and the stage stops before it routes.
 ECO_BAD := $(BUILD)/$(ECO_NAME)-bad
 
-eco-checks-bad: $(ECO)/patch.tcl
+.PHONY: eco-checks-bad eco-checks-bad-run
+
+eco-checks-bad:
+	@$(MAKE) --no-print-directory eco-checks-bad-run ECO_NAME=$(or $(ECO_NAME),$(ECO_TRIAL))
+
+eco-checks-bad-run: $(ECO)/patch.tcl
 	@mkdir -p $(ECO_BAD)
 	@echo "$(ECO_NAME) bad: patch finder without the spare pool"
 	@if python3 eco/patch_cones.py --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -170,12 +180,12 @@ eco-checks-bad: $(ECO)/patch.tcl
 	    echo "FAIL: the patch finder passed with the spares in the comparison"; exit 1; fi
 	@grep "registers of the layout are gone" $(ECO_BAD)/patch.log
 	@echo "$(ECO_NAME) bad: metal stage with a reach of 50 um"
+	@rm -f $(ECO_BAD)/flow/frx_top/9_eco.odb $(ECO_BAD)/flow/frx_top/logs/9_metal.log
 	@if $(MAKE) --no-print-directory $(ECO_BAD)/flow/frx_top/9_eco.odb > $(ECO_BAD)/stage.log 2>&1; then \
 	    echo "FAIL: the metal stage passed with a reach of 50 um"; exit 1; fi
-	@grep "no unused inverting spare within" $(ECO_BAD)/flow/frx_top/logs/9_metal.log
+	@test -f $(ECO_BAD)/flow/frx_top/logs/9_metal.log || { echo "FAIL: the metal stage did not run, see $(ECO_BAD)/stage.log"; exit 1; }
+	@grep "no unused repeater spare within" $(ECO_BAD)/flow/frx_top/logs/9_metal.log
 	@echo "$(ECO_NAME) bad: both stopped as they should"
 
 $(ECO_BAD)/flow/frx_top/9_eco.odb: $(ECO)/patch.tcl
 	$(call run_stage,$(subst BUILD_DIR=$(ECO_TOP),BUILD_DIR=$(ECO_BAD)/flow/frx_top,$(ECO_ENV)) ECO_STAGE_REACH=50 ECO_THREADS=$(ECO_THREADS),eco/metal_stage.tcl,$(ECO_BAD)/flow/frx_top/logs/9_metal.log)
-
-.PHONY: eco-checks-bad
