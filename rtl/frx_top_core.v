@@ -119,6 +119,7 @@ module frx_top_core (
     wire [11:0]  judge_sequence;
     wire         judge_start;
     wire [5:0]   judge_length;
+    wire [4:0]   next_source;
     wire [5:0]   current_slot;
     wire         event_leave;
     wire         event_skip;
@@ -147,6 +148,7 @@ module frx_top_core (
         .judge_sequence (judge_sequence),
         .judge_start    (judge_start),
         .judge_length   (judge_length),
+        .next_source    (next_source),
         .lockstep       (lockstep),
         .current_slot   (current_slot),
         .event_leave    (event_leave),
@@ -203,6 +205,7 @@ module frx_top_core (
         .judge_sequence   (judge_sequence),
         .judge_start      (judge_start),
         .judge_length     (judge_length),
+        .next_source      (next_source),
         .merge_pass       (merge_pass),
         .command_valid    (command_valid),
         .command_lane     (command_lane),

@@ -25,6 +25,7 @@ module frx_top_merge (
     output reg  [11:0]  judge_sequence,
     output reg          judge_start,
     output reg  [5:0]   judge_length,
+    output wire [4:0]   next_source,
 
     output wire [3:0]   lockstep,
     output wire [5:0]   current_slot,
@@ -280,12 +281,15 @@ module frx_top_merge (
             judge_valid <= pass;
             judge_lane <= turn;
             judge_error <= (turn_kind == KIND_CELL_ERROR);
-            judge_source <= head_source[turn*5 +: 5];
+            judge_source <= next_source;
             judge_sequence <= head_sequence[turn*12 +: 12];
             judge_start <= head_start[turn];
             judge_length <= head_length[turn*6 +: 6];
         end
     end
+
+    // Pass the next head's source on for the tracker's early read
+    assign next_source = head_source[turn*5 +: 5];
 
     assign skip = skip_other | direct_skip;
     assign merge_pass = pass;

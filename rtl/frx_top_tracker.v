@@ -12,6 +12,7 @@ module frx_top_tracker (
     input  wire [11:0]  judge_sequence,
     input  wire         judge_start,
     input  wire [5:0]   judge_length,
+    input  wire [4:0]   next_source,
     input  wire         merge_pass,
 
     output reg          command_valid,
@@ -72,6 +73,7 @@ module frx_top_tracker (
     reg  [32*12-1:0] abort_first;
     reg  [32*16-1:0] gap_age;
     reg  [3:0]      tick_count;
+    reg             tick;
     reg  [4:0]      scan;
     integer         judge_bit;
     integer         drain_bit;
@@ -79,16 +81,17 @@ module frx_top_tracker (
     integer         age_source;
     integer         entry;
 
-    // Look up the judged source
-    wire        j_synced   = synced[judge_source];
-    wire [11:0] j_expected = expected[judge_source*12 +: 12];
-    wire [7:0]  j_stored   = stored[judge_source*8 +: 8];
-    wire [7:0]  j_lost     = lost[judge_source*8 +: 8];
-    wire [7:0]  j_starts   = starts[judge_source*8 +: 8];
-    wire [7:0]  j_ends     = ends[judge_source*8 +: 8];
-    wire        j_open     = open_flag[judge_source];
-    wire        j_discard  = discard_flag[judge_source];
-    wire        j_aborting = abort_pending[judge_source];
+    // Hold the judged source's entry, read a cycle early
+    reg  [31:0] judge_select;
+    reg         j_synced;
+    reg  [11:0] j_expected;
+    reg  [7:0]  j_stored;
+    reg  [7:0]  j_lost;
+    reg  [7:0]  j_starts;
+    reg  [7:0]  j_ends;
+    reg         j_open;
+    reg         j_discard;
+    reg         j_aborting;
 
     // Compare the sequence with E
     wire [11:0] j_distance = judge_sequence - j_expected;
@@ -110,8 +113,14 @@ module frx_top_tracker (
         end
     end
 
-    wire [11:0] j_after = j_distance - {9'd0, j_first};
+    wire [11:0] j_after = judge_sequence - j_expected - {9'd0, j_first};
     wire        j_after_inside = (j_after[11:3] == 9'd0);
+
+    // Form the sums before the decision selects one
+    wire [11:0] j_expected_next = j_expected + 12'd1;
+    wire [11:0] j_expected_first = j_expected + {9'd0, j_first};
+    wire [11:0] j_sequence_next = judge_sequence + 12'd1;
+    wire [11:0] j_distance_next = judge_sequence - j_expected + 12'd1;
 
     wire        j_gap;
     wire        j_lost_range;
@@ -139,8 +148,10 @@ module frx_top_tracker (
     reg         n_open;
     reg         n_discard;
     reg         j_abort;
+    reg         j_change;
     reg  [11:0] j_lost_count;
     reg         j_front;
+    reg         j_fresh;
     reg         j_released;
     reg         j_store;
     reg  [2:0]  j_store_position;
@@ -164,8 +175,10 @@ module frx_top_tracker (
         n_open = j_open;
         n_discard = j_discard;
         j_abort = 1'b0;
+        j_change = 1'b0;
         j_lost_count = 12'd0;
         j_front = 1'b0;
+        j_fresh = 1'b0;
         j_released = j_last | (~j_gap & ~j_lost_range);
         j_store = 1'b0;
         j_store_position = j_position;
@@ -183,6 +196,7 @@ module frx_top_tracker (
             if (!judge_error && !judge_start) begin
                 ev_unsynced = 1'b1;
             end else if (!judge_error) begin
+                j_change = 1'b1;
                 n_synced = 1'b1;
                 n_expected = judge_sequence;
                 n_stored = 8'd0;
@@ -192,6 +206,7 @@ module frx_top_tracker (
                 n_open = 1'b0;
                 n_discard = 1'b0;
                 j_front = 1'b1;
+                j_fresh = 1'b1;
                 j_released = 1'b1;
             end
         end else if (j_old) begin
@@ -211,6 +226,7 @@ module frx_top_tracker (
             end
         end else if (j_occupied == 8'd0) begin
             // Far ahead of an empty window: close the gap up to the cell
+            j_change = 1'b1;
             j_lost_count = j_distance;
             n_expected = judge_sequence;
             n_stored = 8'd0;
@@ -223,11 +239,13 @@ module frx_top_tracker (
                 n_discard = 1'b1;
             end
             j_front = 1'b1;
+            j_fresh = 1'b1;
             j_released = 1'b1;
         end else begin
             // Far ahead of stored or lost cells: move only past missing ones
+            j_change = (j_first != 3'd0);
             j_lost_count = {9'd0, j_first};
-            n_expected = j_expected + {9'd0, j_first};
+            n_expected = j_expected_first;
             n_stored = j_stored >> j_first;
             n_lost = j_lost >> j_first;
             n_starts = j_starts >> j_first;
@@ -250,8 +268,9 @@ module frx_top_tracker (
 
         if (j_front) begin
             if (judge_error) begin
-                j_lost_count = j_lost_count + 12'd1;
-                n_expected = n_expected + 12'd1;
+                j_change = 1'b1;
+                j_lost_count = j_fresh ? j_distance_next : 12'd1;
+                n_expected = j_fresh ? j_sequence_next : j_expected_next;
                 n_stored = n_stored >> 1;
                 n_lost = n_lost >> 1;
                 n_starts = n_starts >> 1;
@@ -266,8 +285,9 @@ module frx_top_tracker (
                     n_discard = 1'b0;
                 if (!n_discard && (n_open || (judge_start && j_released)) && (credit_free >= {2'd0, j_beats}) && !j_aborting && !j_abort) begin
                     j_forward = 1'b1;
+                    j_change = 1'b1;
                     ev_forward = 1'b1;
-                    n_expected = n_expected + 12'd1;
+                    n_expected = j_fresh ? j_sequence_next : j_expected_next;
                     n_stored = n_stored >> 1;
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
@@ -275,7 +295,8 @@ module frx_top_tracker (
                     n_open = (judge_start | n_open) & ~j_last;
                 end else if (!judge_start && (n_discard || !n_open)) begin
                     ev_judge_stranded = 1'b1;
-                    n_expected = n_expected + 12'd1;
+                    j_change = 1'b1;
+                    n_expected = j_fresh ? j_sequence_next : j_expected_next;
                     n_stored = n_stored >> 1;
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
@@ -356,8 +377,12 @@ module frx_top_tracker (
     wire d_port_ok  = port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
+    wire [11:0] d_expected_next = d_expected + 12'd1;
+    wire [11:0] d_expected_first = d_expected + {9'd0, d_first};
+
     // Act at the front of the scanned window
     reg  [2:0]  d_step;
+    reg  [11:0] d_new_expected;
     reg         m_open;
     reg         m_discard;
     reg         d_act;
@@ -373,6 +398,7 @@ module frx_top_tracker (
 
     always @* begin
         d_step = 3'd0;
+        d_new_expected = d_expected;
         m_open = d_open;
         m_discard = d_discard;
         d_act = 1'b0;
@@ -397,6 +423,7 @@ module frx_top_tracker (
                     d_act = 1'b1;
                     d_free = 1'b1;
                     d_step = 3'd1;
+                    d_new_expected = d_expected_next;
                     m_discard = 1'b1;
                     ev_drain_stranded = 1'b1;
                 end else if (d_open || d_released) begin
@@ -404,6 +431,7 @@ module frx_top_tracker (
                         d_act = 1'b1;
                         d_send = 1'b1;
                         d_step = 3'd1;
+                        d_new_expected = d_expected_next;
                         m_open = (d_starts[0] | d_open) & ~d_ends[0];
                         ev_sent = 1'b1;
                     end else begin
@@ -413,6 +441,7 @@ module frx_top_tracker (
                     d_act = 1'b1;
                     d_free = 1'b1;
                     d_step = 3'd1;
+                    d_new_expected = d_expected_next;
                     m_discard = 1'b1;
                     ev_drain_stranded = 1'b1;
                     ev_timeout = 1'b1;
@@ -422,10 +451,12 @@ module frx_top_tracker (
             end else if (d_lost[0]) begin
                 d_act = 1'b1;
                 d_step = 3'd1;
+                d_new_expected = d_expected_next;
                 d_lost_count = 12'd1;
             end else if (d_expired && (d_open || d_stored != 8'd0)) begin
                 d_act = 1'b1;
                 d_step = (d_occupied != 8'd0) ? d_first : 3'd1;
+                d_new_expected = (d_occupied != 8'd0) ? d_expected_first : d_expected_next;
                 d_lost_count = {9'd0, d_step};
                 ev_timeout = 1'b1;
             end
@@ -438,10 +469,15 @@ module frx_top_tracker (
     end
 
     // Merge the two writers onto one write port
+    // The drain engine writes its source in every cycle without a decision.
+    // An idle engine writes back what it read, so the write enables come
+    // from registers alone.
     wire        w_valid    = judge_valid | d_act;
     wire [4:0]  w_source   = judge_valid ? judge_source : scan;
-    wire        w_synced   = judge_valid ? n_synced : 1'b1;
-    wire [11:0] w_expected = judge_valid ? n_expected : (d_expected + {9'd0, d_step});
+    wire [31:0] scan_select = 32'd1 << scan;
+    wire [31:0] w_select   = judge_valid ? judge_select : scan_select;
+    wire        w_synced   = judge_valid ? n_synced : d_synced;
+    wire [11:0] w_expected = judge_valid ? n_expected : d_new_expected;
     wire [7:0]  w_stored   = judge_valid ? n_stored : (d_stored >> d_step);
     wire [7:0]  w_lost     = judge_valid ? n_lost : (d_lost >> d_step);
     wire [7:0]  w_starts   = judge_valid ? n_starts : (d_starts >> d_step);
@@ -450,7 +486,7 @@ module frx_top_tracker (
     wire        w_discard  = judge_valid ? n_discard : m_discard;
     wire        w_abort    = judge_valid ? j_abort : d_abort;
     wire [11:0] w_first    = judge_valid ? j_expected : d_expected;
-    wire        w_change   = judge_valid ? ((n_expected != j_expected) | (n_synced & ~j_synced)) : (d_step != 3'd0);
+    wire        w_change   = judge_valid ? j_change : (d_step != 3'd0);
 
     // Count gap age per source
     reg  [31:0] age_running;
@@ -462,7 +498,47 @@ module frx_top_tracker (
         end
     end
 
-    wire tick = (tick_count == 4'd15);
+    // Read the next head's entry and bypass this cycle's writes to it
+    // The bypass takes every write to that source in this cycle, from the
+    // decision or the drain engine on the shared port, and the clear of its
+    // abort flag by an abort issue.
+    wire        r_synced   = synced[next_source];
+    wire [11:0] r_expected = expected[next_source*12 +: 12];
+    wire [7:0]  r_stored   = stored[next_source*8 +: 8];
+    wire [7:0]  r_lost     = lost[next_source*8 +: 8];
+    wire [7:0]  r_starts   = starts[next_source*8 +: 8];
+    wire [7:0]  r_ends     = ends[next_source*8 +: 8];
+    wire        r_open     = open_flag[next_source];
+    wire        r_discard  = discard_flag[next_source];
+    wire        r_aborting = abort_pending[next_source];
+    wire        r_write    = judge_valid ? (judge_source == next_source) : (scan == next_source);
+    wire        r_issued   = abort_issue && (abort_pick == next_source);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judge_select <= 32'd1;
+            j_synced <= 1'b0;
+            j_expected <= 12'd0;
+            j_stored <= 8'd0;
+            j_lost <= 8'd0;
+            j_starts <= 8'd0;
+            j_ends <= 8'd0;
+            j_open <= 1'b0;
+            j_discard <= 1'b0;
+            j_aborting <= 1'b0;
+        end else begin
+            judge_select <= 32'd1 << next_source;
+            j_synced <= r_write ? w_synced : r_synced;
+            j_expected <= r_write ? w_expected : r_expected;
+            j_stored <= r_write ? w_stored : r_stored;
+            j_lost <= r_write ? w_lost : r_lost;
+            j_starts <= r_write ? w_starts : r_starts;
+            j_ends <= r_write ? w_ends : r_ends;
+            j_open <= r_write ? w_open : r_open;
+            j_discard <= r_write ? w_discard : r_discard;
+            j_aborting <= (r_write & w_abort) | (r_aborting & ~r_issued);
+        end
+    end
 
     // Write the state table
     always @(posedge clk or negedge rst_n) begin
@@ -480,10 +556,12 @@ module frx_top_tracker (
             abort_first <= {32*12{1'b0}};
             gap_age <= {32*16{1'b0}};
             tick_count <= 4'd0;
+            tick <= 1'b0;
         end else begin
             tick_count <= tick_count + 4'd1;
+            tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (w_valid && w_source == entry[4:0]) begin
+                if (w_select[entry]) begin
                     synced[entry] <= w_synced;
                     expected[entry*12 +: 12] <= w_expected;
                     stored[entry*8 +: 8] <= w_stored;
@@ -494,17 +572,17 @@ module frx_top_tracker (
                     discard_flag[entry] <= w_discard;
                 end
 
-                if (w_valid && w_source == entry[4:0] && w_change)
+                if (w_select[entry] && w_change)
                     gap_age[entry*16 +: 16] <= 16'd0;
                 else if (tick && age_running[entry] && gap_age[entry*16 +: 16] != 16'hffff)
                     gap_age[entry*16 +: 16] <= gap_age[entry*16 +: 16] + 16'd1;
 
-                if (w_valid && w_source == entry[4:0] && w_change)
+                if (w_select[entry] && w_change)
                     release_flag[entry] <= 1'b0;
                 else if (release_valid && release_source == entry[4:0])
                     release_flag[entry] <= 1'b1;
 
-                if (w_valid && w_source == entry[4:0] && w_abort) begin
+                if (w_select[entry] && w_abort) begin
                     abort_pending[entry] <= 1'b1;
                     abort_first[entry*12 +: 12] <= w_first;
                 end else if (abort_issue && abort_pick == entry[4:0]) begin
@@ -561,6 +639,17 @@ module frx_top_tracker (
     assign write_valid = w_valid;
     assign write_source = w_source;
     assign write_change = w_change;
+
+    // Check the early entry against the table
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
+        if (rst_n)
+            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_aborting} ==
+                {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
+                 starts[judge_source*8 +: 8], ends[judge_source*8 +: 8], open_flag[judge_source], discard_flag[judge_source],
+                 abort_pending[judge_source]}) else $error("early entry differs from the table");
+    end
 
     // Top counter events 0 to 10 and 12
     wire judge_lost = judge_valid & (j_lost_count != 12'd0);
