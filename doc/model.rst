@@ -6,8 +6,9 @@ with the explicit state model checker rumur. The first model,
 ``model/frx_messages.m``, follows the messages between the lane heads, the
 sequence tracker and egress, one whole message at a time. The second,
 ``model/frx_tracker.m``, steps the tracker pipeline one ``core_clk`` cycle at
-a time with its flops, the pointer table macro, the free list, the drain
-engine and the egress FIFO port. The rules come from the Lowick-FRX
+a time with its flops, the early read of the judged source's entry, the
+pointer table macro, the free list, the drain engine and the egress FIFO
+port. The rules come from the Lowick-FRX
 specification, sections "Sequence tracking", "Front of window", "Underrun
 predictor", "Reorder buffer" and "Egress".
 
@@ -67,10 +68,12 @@ Tracker model
 -------------
 
 One firing of the rule "cycle" is one ``core_clk`` cycle. In a cycle the
-environment chooses a head cell from either lane or none, whether the drain
-engine serves this source, ``egress_ready``, whether a 16-cycle age tick
-ends, and whether the second source forwards a cell. Within the cycle the
-model works from the values at the start of the cycle, in this order:
+environment chooses the head cell that the merge passes from either lane or
+none, whether the drain engine serves this source, ``egress_ready``, whether
+a 16-cycle age tick ends, and whether the second source forwards a cell. A
+good head is passed only while the merge bus is free, and a cell-error head
+at any time, as in the merge. Within the cycle the model works from the
+values at the start of the cycle, in this order:
 
 #. The pointer table write of the last cycle goes to the macro port. A read
    of that entry in this cycle gets the old macro value, so it takes the
@@ -81,21 +84,30 @@ model works from the values at the start of the cycle, in this order:
 #. A table read issued in the last cycle returns its slot. A read for a
    drain starts the buffer read once all beats of the cell are written and
    frees the slot. A read for a stranded cell frees the slot at once.
-#. The decision judges the head cell, stores it (lowest free slot, table
-   write in the next cycle, beats written two to five cycles after the pop)
-   or forwards it (beats at the FIFO port two to five cycles later).
-#. The drain engine acts on the source only when no head of the source is
-   judged in the cycle. A drain or a free reads the table entry at *E*,
-   and *E* advances at once. The table read pipeline holds one read.
-#. The gap age, the FIFO port, the FIFO fill and egress, the macro write
-   and the slot fill counters advance.
+#. The decision judges the head cell passed in the last cycle. It starts
+   from the entry read when the head was passed, not from the tracker's
+   flops, and writes the whole entry back, as the RTL does. It stores the
+   cell (lowest free slot, table write in the next cycle, beats written two
+   to five cycles after the pop) or forwards it (beats at the FIFO port two
+   to five cycles later).
+#. The drain engine acts on the source only in a cycle with no decision. A
+   drain or a free reads the table entry at *E*, and *E* advances at once.
+   The table read pipeline holds one read. A drain and an abort beat wait
+   while the merge passes a head, since the decision of the next cycle may
+   take the FIFO port.
+#. The gap age, the FIFO port, the FIFO fill and egress advance.
+#. The merge passes the chosen head, and its source's entry is read for the
+   next cycle's decision. Every write of this cycle to the entry, from the
+   decision or the drain engine, is bypassed into the read.
+#. The macro write and the slot fill counters advance.
 
 The tracker model adds these checks to those of the message model: no two
 beats reach the FIFO port in one cycle, the FIFO never overflows, an abort
 beat is issued only with FIFO room, no beat is read before it is written or
 after a new owner has overwritten it, each table read returns the slot of
-the cell at *E*, and each stored cell is found either in the macro or in
-the write register.
+the cell at *E*, each stored cell is found either in the macro or in the
+write register, and each decision starts from an entry equal to the
+tracker's flops (the RTL assertion).
 
 Sizes
 -----
@@ -168,11 +180,14 @@ What the models leave out
   table latency, the FIFO port and beats in flight.
 * In the tracker model, duplicates and a second lost cell, three buffer
   slots, four beats per cell and the 16-cycle tick period, which were cut
-  to finish within five minutes. A head is judged only while the merge bus
-  is free, so a skip during the beats of a pop is not modelled. Egress
+  to finish within five minutes. A good head is passed only while the merge
+  bus is free, so a skip during the beats of a pop is not modelled. Egress
   takes a beat only from a FIFO that held it at the start of the cycle,
   which delays egress by one cycle and so can only add pressure on the
-  FIFO.
+  FIFO. The second source's heads are not read early, and its forward
+  takes the decision of a cycle in which this source has none and passes
+  no head. The released flag and the gap age are not part of the early
+  read, because the decision reads neither.
 
 Rules decided for the models
 ----------------------------
@@ -236,8 +251,8 @@ with other jobs running beside them.
      - 141 s
    * - tracker
      - no error found
-     - 5,257,214
-     - 128 s
+     - 8,495,890
+     - 217 s
 
 With the rules of the first version, the message model failed after 820
 states (an abort beat issued into a full egress FIFO) and the tracker model
@@ -275,10 +290,22 @@ rule removes. The first error found is given.
      - the drain reads the table entry of a cell in the cycle of its
        write and gets no slot
      - 5,603
+   * - tracker
+     - every adopted rule, ``BYPASS_EVERY_WRITE`` off
+     - early entry differs from the table (counterexample 5)
+     - 7,331
+   * - tracker
+     - every adopted rule, ``BYPASS_EVERY_WRITE`` and
+       ``CHECK_EARLY_ENTRY`` off
+     - the open packet disagrees with egress (counterexample 5)
+     - 7,186
 
-The last run shows that the bypass register of the specification is
+The ``BYPASS`` run shows that the bypass register of the specification is
 needed: a cell stored in one cycle can be drained from the next, when its
-entry is still being written.
+entry is still being written. The last two show that the early read must
+bypass the drain engine's writes too, and that without the assertion a stale
+entry still breaks the egress order. Before the early read was modelled,
+the tracker model passed with 5,257,214 states in 126 s.
 
 Counterexamples
 ---------------
@@ -334,6 +361,23 @@ sizes, with ``GAP_TIMEOUT`` = 1 and the default ``BUDGET``.
    adopted rule: the drain waits, every beat reaches egress once, and
    each source's cells leave whole and in order.
 
+5. Gap timeout in the cycle of the next head's early read (tracker model,
+   once the decision starts from the early read, with a bypass of only a
+   decision on the same source). Set ``GAP_TIMEOUT`` to 0. Source 9 sends
+   sequence 40 as a start cell with L = 0, which is forwarded, so its
+   packet is open and *E* is 41. Sequence 41, which ends the packet, is
+   late. Set ``GAP_TIMEOUT`` to 1 in the cycle in which the drain engine
+   reaches source 9 after the gap age has passed 1, and let the merge pass
+   cell 41 in that cycle. The drain engine declares 41 lost, sets the
+   discard flag and leaves an abort beat naming 41. The early read took the
+   entry from before that write, so the decision sees *E* = 41 with the
+   packet open and forwards cell 41, and the abort beat naming 41 follows
+   it outside any packet. Expected with the adopted rule: cell 41 is
+   dropped as old, and egress carries cell 40 and the abort beat naming 41.
+   The case ``tests/cases/tracker_bypass_timeout.case`` replays it on the
+   tracker RTL (``make tracker-cases``), and two more cases do the same
+   for a stranded cell freed at *E* and a lost cell at *E*.
+
 Adopted rules
 -------------
 
@@ -361,6 +405,12 @@ counterexample, and the specification now states it.
        the drain checks room for its beats and every beat in flight, as a
        forward does.
      - 2, 4
+   * - ``BYPASS_EVERY_WRITE``
+     - The decision starts from the judged source's entry, read in the cycle
+       in which the merge passes the head. Every write to that entry in that
+       cycle is bypassed into the read: the decision's, the drain engine's
+       and an abort issue's.
+     - 5
    * - ``STRANDED_AT_FRONT``
      - A stored cell at *E* that is not a start, with no packet open and
        no discard, is freed as stranded, *E* advances and the discard flag

@@ -2,7 +2,8 @@
 
 -- One source is modelled in full. A second source forwards cells over the
 -- merge bus at any time. One firing of the rule "cycle" is one core_clk
--- cycle.
+-- cycle. The merge passes a head in one cycle and the decision judges it in
+-- the next, from the entry that was read when the head was passed.
 const
   WINDOW: 2;
   SEQUENCES: 8;
@@ -22,6 +23,14 @@ const
 
   -- Same-cycle bypass of the pointer table
   BYPASS: true;
+
+  -- Bypass of every write into the early entry read; false bypasses only a
+  -- decision on the same source
+  BYPASS_EVERY_WRITE: true;
+
+  -- Check at each decision that the early entry equals the table's, as the
+  -- RTL assertion does; false leaves a stale entry to the other checks
+  CHECK_EARLY_ENTRY: true;
 
 type
   lane_t: 0..LANES-1;
@@ -47,6 +56,19 @@ type
   lane_slot_t: record
     full: boolean;
     cell: cell_t;
+  end;
+
+  -- tracker entry of the source, as the early read registers it
+  entry_t: record
+    synced: boolean;
+    expected: sequence_t;
+    stored: array [offset_t] of boolean;
+    lost: array [offset_t] of boolean;
+    start: array [offset_t] of boolean;
+    last: array [offset_t] of boolean;
+    open: boolean;
+    discard: boolean;
+    aborting: boolean;
   end;
 
   table_write_t: record
@@ -93,6 +115,10 @@ var
   abort_waiting: boolean;
   abort_sequence: sequence_t;
 
+  -- head passed by the merge last cycle and its early entry
+  judged: lane_slot_t;
+  early: entry_t;
+
   -- pointer table macro and its write register
   table: array [offset_t] of slot_t;
   table_write: table_write_t;
@@ -118,6 +144,114 @@ var
   seen: boolean;
   egress_sequence: sequence_t;
   egress_in_packet: boolean;
+
+-- Early entry read
+
+procedure read_entry(var e: entry_t);
+begin
+  e.synced := synced;
+  if isundefined(expected) then
+    undefine e.expected;
+  else
+    e.expected := expected;
+  end;
+  for i: offset_t do
+    e.stored[i] := stored[i];
+    e.lost[i] := lost[i];
+    if isundefined(start[i]) then
+      undefine e.start[i];
+    else
+      e.start[i] := start[i];
+    end;
+    if isundefined(last[i]) then
+      undefine e.last[i];
+    else
+      e.last[i] := last[i];
+    end;
+  end;
+  e.open := open;
+  e.discard := discard;
+  e.aborting := abort_waiting;
+end;
+
+procedure copy_entry(var e: entry_t; f: entry_t);
+begin
+  e.synced := f.synced;
+  if isundefined(f.expected) then
+    undefine e.expected;
+  else
+    e.expected := f.expected;
+  end;
+  for i: offset_t do
+    e.stored[i] := f.stored[i];
+    e.lost[i] := f.lost[i];
+    if isundefined(f.start[i]) then
+      undefine e.start[i];
+    else
+      e.start[i] := f.start[i];
+    end;
+    if isundefined(f.last[i]) then
+      undefine e.last[i];
+    else
+      e.last[i] := f.last[i];
+    end;
+  end;
+  e.open := f.open;
+  e.discard := f.discard;
+  e.aborting := f.aborting;
+end;
+
+function entry_matches(e: entry_t): boolean;
+begin
+  if e.synced != synced | e.open != open | e.discard != discard |
+     e.aborting != abort_waiting then
+    return false;
+  end;
+  if synced then
+    if e.expected != expected then
+      return false;
+    end;
+  end;
+  for i: offset_t do
+    if e.stored[i] != stored[i] | e.lost[i] != lost[i] then
+      return false;
+    end;
+    if stored[i] then
+      if e.start[i] != start[i] | e.last[i] != last[i] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- The decision writes the whole entry back from what it read. The abort
+-- flag is only set by the decision, so it stays as it is.
+procedure load_entry(e: entry_t);
+begin
+  synced := e.synced;
+  if isundefined(e.expected) then
+    undefine expected;
+  else
+    expected := e.expected;
+  end;
+  for i: offset_t do
+    stored[i] := e.stored[i];
+    lost[i] := e.lost[i];
+    if isundefined(e.start[i]) then
+      undefine start[i];
+    else
+      start[i] := e.start[i];
+    end;
+    if isundefined(e.last[i]) then
+      undefine last[i];
+    else
+      last[i] := e.last[i];
+    end;
+  end;
+  open := e.open;
+  discard := e.discard;
+end;
 
 -- Sequence arithmetic
 
@@ -406,7 +540,6 @@ begin
   stored[d] := true;
   start[d] := c.start;
   last[d] := c.last;
-  bus_busy := BEATS - 1;
 end;
 
 procedure forward(c: cell_t);
@@ -414,16 +547,15 @@ begin
   check_cell(c.sequence, c.start, c.last);
   reserve(2, BEATS);
   open := !c.last;
-  bus_busy := BEATS - 1;
   advance(1);
 end;
 
-procedure judge_front(c: cell_t; fifo_room: boolean);
+procedure judge_front(c: cell_t; fifo_room: boolean; aborting: boolean);
 begin
   if c.start then
     discard := false;
   end;
-  if !discard & !abort_waiting & fifo_room & forward_port_ok() &
+  if !discard & !aborting & fifo_room & forward_port_ok() &
      (open | (c.start & (c.last | !gap_or_loss(range_end())))) then
     forward(c);
   elsif !c.start & !open & !discard then
@@ -472,9 +604,10 @@ begin
   end;
 end;
 
-procedure judge(c: cell_t; fifo_room: boolean);
+procedure judge(c: cell_t; fifo_room: boolean; aborting: boolean);
 var d: sequence_t;
 var first: count_t;
+var opened: boolean;
 begin
   if c.kind = CELL_ERROR then
     judge_lost(c);
@@ -499,8 +632,10 @@ begin
   end;
   if d >= WINDOW then
     if window_empty() then
+      -- An abort set by this decision also holds the cell back
+      opened := open;
       declare_lost(d);
-      judge_front(c, fifo_room);
+      judge_front(c, fifo_room, aborting | (ABORT_WAITS & opened));
       return;
     end;
     first := first_known();
@@ -514,7 +649,7 @@ begin
     return;
   end;
   if d = 0 then
-    judge_front(c, fifo_room);
+    judge_front(c, fifo_room, aborting);
   else
     store(d, c);
   end;
@@ -522,11 +657,11 @@ end;
 
 -- One step of the drain engine on the source. The table read pipeline
 -- holds one read, so the engine waits while it is busy.
-procedure drain_step(room: boolean);
+procedure drain_step(room: boolean; passing: boolean);
 var first: count_t;
 begin
   if ABORT_WAITS & abort_waiting then
-    if credit(1) & port_free(1, 1) then
+    if !passing & credit(1) & port_free(1, 1) then
       check_abort(abort_sequence);
       reserve(1, 1);
       abort_waiting := false;
@@ -550,7 +685,7 @@ begin
       discard := true;
       advance(1);
     elsif open | (start[0] & front_released()) then
-      if (ISSUE_ORDERED & credit(BEATS)) | (!ISSUE_ORDERED & room) then
+      if !passing & ((ISSUE_ORDERED & credit(BEATS)) | (!ISSUE_ORDERED & room)) then
         check_cell(expected, start[0], last[0]);
         open := !last[0];
         read_front(SEND);
@@ -606,6 +741,11 @@ begin
       return false;
     end;
   end;
+  if judged.full then
+    if behind(judged.cell.sequence) > HALF - 2 then
+      return false;
+    end;
+  end;
   return forall l: lane_t do
            !lanes[l].full | behind(lanes[l].cell.sequence) <= HALF - 2
          end;
@@ -622,6 +762,12 @@ begin
   end;
   if synced then
     expected := distance(expected, 1);
+  end;
+  if judged.full then
+    judged.cell.sequence := distance(judged.cell.sequence, 1);
+    if !isundefined(early.expected) then
+      early.expected := distance(early.expected, 1);
+    end;
   end;
   if abort_waiting then
     abort_sequence := distance(abort_sequence, 1);
@@ -669,7 +815,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return fifo = 0 & !open & !abort_waiting &
+  return fifo = 0 & !open & !abort_waiting & !judged.full &
          !table_read.valid & !buffer_read.valid & !table_write.valid &
          (forall l: lane_t do !lanes[l].full end) &
          (forall i: slot_t do free[i] end) &
@@ -693,6 +839,9 @@ begin
   released := false;
   abort_waiting := false;
   undefine abort_sequence;
+  judged.full := false;
+  undefine judged.cell;
+  undefine early;
   table_write.valid := false;
   undefine table_write.index;
   undefine table_write.slot;
@@ -775,16 +924,18 @@ rule "quiet"
 begin
 end;
 
--- One core_clk cycle. head picks the lane whose head is judged (LANES for
--- none), drain lets the engine serve this source, ready is egress_ready,
--- tick ends a 16-cycle age tick and other_forward is a forward of the
--- second source.
+-- One core_clk cycle. head picks the lane whose head the merge passes for
+-- the next cycle's decision (LANES for none), drain lets the engine serve
+-- this source, ready is egress_ready, tick ends a 16-cycle age tick and
+-- other_forward is a forward of the second source. A cell-error head is
+-- passed without waiting for the merge bus, as in the merge.
 ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
         other_forward: boolean do
   rule "cycle"
-    (head < LANES -> (lanes[head].full & bus_busy = 0)) &
-    (other_forward -> head = LANES) &
-    (drain -> head = LANES) &
+    (head < LANES -> (lanes[head].full &
+                      (lanes[head].cell.kind = CELL_ERROR | bus_busy = 0))) &
+    (other_forward -> (head = LANES & !judged.full)) &
+    (drain -> !judged.full) &
     (ready -> fifo > 0) &
     (tick -> (age_counting() & age <= TIMEOUT))
   ==>
@@ -797,8 +948,12 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
   var was_synced: boolean;
   var bus_free: boolean;
   var read_slot: slot_t;
+  var before: entry_t;
+  var decided: boolean;
   begin
     -- Sample the start of the cycle
+    read_entry(before);
+    decided := judged.full;
     room := fifo + in_flight() + BEATS <= FIFO_BEATS;
     freeing := false;
     counting := age_counting();
@@ -860,20 +1015,26 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
       end;
     end;
 
-    -- Decision on the head cell
-    if head < LANES then
-      c := lanes[head].cell;
-      lanes[head].full := false;
-      undefine lanes[head].cell;
+    -- Decision on the head passed last cycle, from its early entry
+    if judged.full then
+      c := judged.cell;
+      if CHECK_EARLY_ENTRY then
+        assert entry_matches(early) "early entry differs from the table";
+      end;
+      load_entry(early);
       if ISSUE_ORDERED then
         room := credit(BEATS);
       end;
-      judge(c, room);
+      judge(c, room, early.aborting);
+      judged.full := false;
+      undefine judged.cell;
+      undefine early;
     end;
 
-    -- Drain engine, which yields to the decision on the same source
-    if drain & head = LANES & synced then
-      drain_step(room);
+    -- Drain engine, in cycles without a decision. Its sends and abort
+    -- beats wait while the merge passes a head.
+    if drain & !decided & synced then
+      drain_step(room, head < LANES);
     end;
 
     -- Second source
@@ -911,6 +1072,23 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
         port[i] := port[i + 1];
       else
         port[i] := false;
+      end;
+    end;
+
+    -- Pass a head and read its entry early, with this cycle's writes
+    -- bypassed into it
+    if head < LANES then
+      judged.full := true;
+      judged.cell := lanes[head].cell;
+      lanes[head].full := false;
+      undefine lanes[head].cell;
+      if judged.cell.kind = GOOD then
+        bus_busy := BEATS - 1;
+      end;
+      if BYPASS_EVERY_WRITE | decided then
+        read_entry(early);
+      else
+        copy_entry(early, before);
       end;
     end;
 
