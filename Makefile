@@ -28,6 +28,9 @@ place: lane-place top-place
 # Protocol models
 include model/model.mk
 
+# Tracker cases
+include tests/tracker/tracker.mk
+
 # What the layout flow hands on
 LANE_PLACE_TARGET ?= lane-place
 LANE_BUILD ?= $(BUILD)/flow/frx_lane
