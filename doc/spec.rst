@@ -391,17 +391,76 @@ than the skew.
 Sequence tracking
 ~~~~~~~~~~~~~~~~~
 
-For each of 32 sources the tracker holds in flops: a synchronized flag, the
-expected sequence *E* (the next sequence to leave on egress), an 8-bit stored
-bitmap *W* (bit *i* set when cell *E*\ +\ *i* is in the reorder buffer), an
-8-bit lost bitmap *X* (bit *i* set when cell *E*\ +\ *i* was reported lost by
-a lane), start and end bitmaps for the stored cells, an open flag (a packet of
-this source has started on egress and not ended), a discard flag (cells are
-freed until the next start cell), and a gap age.
+The tracker holds an entry in flops for each of 32 sources.
 
-One head cell is judged per cycle. The lookup of the source's entry, the
-compare of its sequence with *E* and the decision and table write form a
-one-cycle loop. With *d* = (sequence - *E*) mod 4,096:
+.. list-table:: Tracker entry of a source
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+     - read early
+   * - synchronized
+     - 1
+     - the source has seen a start cell
+     - yes
+   * - *E*
+     - 12
+     - the next sequence to leave on egress
+     - yes
+   * - *W*
+     - 8
+     - stored bitmap, bit *i* set when cell *E*\ +\ *i* is in the reorder
+       buffer
+     - yes
+   * - *X*
+     - 8
+     - lost bitmap, bit *i* set when a lane reported cell *E*\ +\ *i* lost
+     - yes
+   * - start, end
+     - 8 each
+     - start and end flags of the stored cells
+     - yes
+   * - open
+     - 1
+     - a packet of the source has started on egress and not ended
+     - yes
+   * - discard
+     - 1
+     - cells are freed until the next start cell
+     - yes
+   * - abort pending, first lost
+     - 1, 12
+     - an abort beat waits to be issued, and the sequence that it names
+     - flag only
+   * - released
+     - 1
+     - the predictor has released the start cell at *E*
+     - no
+   * - gap age
+     - 16
+     - ticks of 16 cycles, below
+     - no
+
+One head cell is judged per cycle. The entry of its source is read in the
+cycle in which the merge selects the head, one cycle before the decision,
+and is held in registers with a one-hot copy of the source number. The
+decision starts from these registers, compares the sequence with *E* and
+writes the entry back, a loop of one cycle that has no table lookup in it.
+The head cell's 8-cycle latency to egress is not changed by the early read.
+
+The early read must see every write to its source in the cycle in which it
+is made, so each such write is bypassed into the registers. The table has one
+write port, which the decision and the drain engine share (the engine writes
+in every cycle without a decision), and an abort issue clears the source's
+abort flag beside it. A bypass of only a decision on the same source is not
+enough, because the drain engine can free a cell at *E*, declare a lost cell
+at *E* or time out a gap in the cycle in which the merge selects that
+source's next head. The decision reads neither the released flag nor the gap
+age, so neither is read early. An assertion in the RTL checks at every
+decision that the registers equal the table's entry for the judged source.
+
+With *d* = (sequence - *E*) mod 4,096:
 
 .. list-table:: Decision for a good head cell
    :header-rows: 1
