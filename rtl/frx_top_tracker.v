@@ -79,6 +79,8 @@ module frx_top_tracker (
     integer         drain_bit;
     integer         abort_bit;
     integer         age_source;
+    integer         expiry_source;
+    integer         read_source;
     integer         entry;
 
     // Hold the judged source's entry, read a cycle early
@@ -322,6 +324,14 @@ module frx_top_tracker (
         end
     end
 
+    // Compare every source's gap age with the timeout ahead of the lookup
+    reg  [31:0] age_expired;
+    always @* begin
+        for (expiry_source = 0; expiry_source < 32; expiry_source = expiry_source + 1) begin
+            age_expired[expiry_source] = (cfg_gap_timeout != 16'd0) && (gap_age[expiry_source*16 +: 16] > cfg_gap_timeout);
+        end
+    end
+
     // Look up the drained source
     wire        d_synced   = synced[scan];
     wire [11:0] d_expected = expected[scan*12 +: 12];
@@ -333,7 +343,6 @@ module frx_top_tracker (
     wire        d_discard  = discard_flag[scan];
     wire        d_release  = release_flag[scan];
     wire        d_aborting = abort_pending[scan];
-    wire [15:0] d_age      = gap_age[scan*16 +: 16];
     wire [7:0]  d_occupied = d_stored | d_lost;
 
     reg  [2:0]  d_first;
@@ -373,7 +382,7 @@ module frx_top_tracker (
 
     wire d_single   = d_ends[0];
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
-    wire d_expired  = (cfg_gap_timeout != 16'd0) && (d_age > cfg_gap_timeout);
+    wire d_expired  = age_expired[scan];
     wire d_port_ok  = port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
@@ -502,15 +511,42 @@ module frx_top_tracker (
     // The bypass takes every write to that source in this cycle, from the
     // decision or the drain engine on the shared port, and the clear of its
     // abort flag by an abort issue.
-    wire        r_synced   = synced[next_source];
-    wire [11:0] r_expected = expected[next_source*12 +: 12];
-    wire [7:0]  r_stored   = stored[next_source*8 +: 8];
-    wire [7:0]  r_lost     = lost[next_source*8 +: 8];
-    wire [7:0]  r_starts   = starts[next_source*8 +: 8];
-    wire [7:0]  r_ends     = ends[next_source*8 +: 8];
-    wire        r_open     = open_flag[next_source];
-    wire        r_discard  = discard_flag[next_source];
-    wire        r_aborting = abort_pending[next_source];
+    wire [31:0] next_select = 32'd1 << next_source;
+    reg         r_synced;
+    reg  [11:0] r_expected;
+    reg  [7:0]  r_stored;
+    reg  [7:0]  r_lost;
+    reg  [7:0]  r_starts;
+    reg  [7:0]  r_ends;
+    reg         r_open;
+    reg         r_discard;
+    reg         r_aborting;
+
+    always @* begin
+        r_synced = 1'b0;
+        r_expected = 12'd0;
+        r_stored = 8'd0;
+        r_lost = 8'd0;
+        r_starts = 8'd0;
+        r_ends = 8'd0;
+        r_open = 1'b0;
+        r_discard = 1'b0;
+        r_aborting = 1'b0;
+        for (read_source = 0; read_source < 32; read_source = read_source + 1) begin
+            if (next_select[read_source]) begin
+                r_synced = r_synced | synced[read_source];
+                r_expected = r_expected | expected[read_source*12 +: 12];
+                r_stored = r_stored | stored[read_source*8 +: 8];
+                r_lost = r_lost | lost[read_source*8 +: 8];
+                r_starts = r_starts | starts[read_source*8 +: 8];
+                r_ends = r_ends | ends[read_source*8 +: 8];
+                r_open = r_open | open_flag[read_source];
+                r_discard = r_discard | discard_flag[read_source];
+                r_aborting = r_aborting | abort_pending[read_source];
+            end
+        end
+    end
+
     wire        r_write    = judge_valid ? (judge_source == next_source) : (scan == next_source);
     wire        r_issued   = abort_issue && (abort_pick == next_source);
 
@@ -527,7 +563,7 @@ module frx_top_tracker (
             j_discard <= 1'b0;
             j_aborting <= 1'b0;
         end else begin
-            judge_select <= 32'd1 << next_source;
+            judge_select <= next_select;
             j_synced <= r_write ? w_synced : r_synced;
             j_expected <= r_write ? w_expected : r_expected;
             j_stored <= r_write ? w_stored : r_stored;
