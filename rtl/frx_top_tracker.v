@@ -75,12 +75,15 @@ module frx_top_tracker (
     reg  [3:0]      tick_count;
     reg             tick;
     reg  [4:0]      scan;
+    reg  [31:0]     scan_select;
+    reg  [31:0]     release_select;
     integer         judge_bit;
     integer         drain_bit;
     integer         abort_bit;
     integer         age_source;
     integer         expiry_source;
     integer         read_source;
+    integer         row_source;
     integer         entry;
 
     // Hold the judged source's entry, read a cycle early
@@ -332,17 +335,18 @@ module frx_top_tracker (
         end
     end
 
-    // Look up the drained source
-    wire        d_synced   = synced[scan];
-    wire [11:0] d_expected = expected[scan*12 +: 12];
-    wire [7:0]  d_stored   = stored[scan*8 +: 8];
-    wire [7:0]  d_lost     = lost[scan*8 +: 8];
-    wire [7:0]  d_starts   = starts[scan*8 +: 8];
-    wire [7:0]  d_ends     = ends[scan*8 +: 8];
-    wire        d_open     = open_flag[scan];
-    wire        d_discard  = discard_flag[scan];
-    wire        d_release  = release_flag[scan];
-    wire        d_aborting = abort_pending[scan];
+    // Hold the scanned source's entry in registers
+    reg  [46:0] drain_row;
+    reg         d_release;
+    reg         d_aborting;
+    wire        d_synced   = drain_row[46];
+    wire [11:0] d_expected = drain_row[45:34];
+    wire [7:0]  d_stored   = drain_row[33:26];
+    wire [7:0]  d_lost     = drain_row[25:18];
+    wire [7:0]  d_starts   = drain_row[17:10];
+    wire [7:0]  d_ends     = drain_row[9:2];
+    wire        d_open     = drain_row[1];
+    wire        d_discard  = drain_row[0];
     wire [7:0]  d_occupied = d_stored | d_lost;
 
     reg  [2:0]  d_first;
@@ -377,13 +381,17 @@ module frx_top_tracker (
         end
     end
 
-    wire port_free = (port_wait == 2'd0) && !judge_valid && !merge_pass;
-    wire abort_issue = port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
+    // Decide the drain as if no head were judged, and gate what leaves
+    // The write port takes the decision's values whenever a head is judged,
+    // so judge_valid only selects at the end of the engine's paths.
+    wire drain_port_free = (port_wait == 2'd0) && !merge_pass;
+    wire abort_ready = drain_port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
+    wire abort_issue = abort_ready && !judge_valid;
 
     wire d_single   = d_ends[0];
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
     wire d_expired  = age_expired[scan];
-    wire d_port_ok  = port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
+    wire d_port_ok  = drain_port_free && !abort_ready && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
     wire [11:0] d_expected_next = d_expected + 12'd1;
@@ -421,7 +429,7 @@ module frx_top_tracker (
         ev_drain_stranded = 1'b0;
         ev_timeout = 1'b0;
 
-        if (!judge_valid && d_synced) begin
+        if (d_synced) begin
             if (d_stored[0]) begin
                 if (pending_match) begin
                     d_stay = 1'b1;
@@ -483,7 +491,6 @@ module frx_top_tracker (
     // from registers alone.
     wire        w_valid    = judge_valid | d_act;
     wire [4:0]  w_source   = judge_valid ? judge_source : scan;
-    wire [31:0] scan_select = 32'd1 << scan;
     wire [31:0] w_select   = judge_valid ? judge_select : scan_select;
     wire        w_synced   = judge_valid ? n_synced : d_synced;
     wire [11:0] w_expected = judge_valid ? n_expected : d_new_expected;
@@ -630,15 +637,92 @@ module frx_top_tracker (
 
     // Move the drain scan on when the source has nothing to do, straight to
     // a source that the predictor has just released
+    wire scan_hold = judge_valid || d_act || d_stay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan <= 5'd0;
+            scan_select <= 32'd1;
+        end else if (scan_hold) begin
+            scan <= scan;
+            scan_select <= scan_select;
+        end else if (release_valid) begin
+            scan <= release_source;
+            scan_select <= release_select;
+        end else begin
+            scan <= scan + 5'd1;
+            scan_select <= {scan_select[30:0], scan_select[31]};
+        end
+    end
+
+    // Keep the one-hot source that the predictor takes with a handoff
+    // The predictor loads release_source from handoff_source when it is
+    // idle, so this copy saves decoding its register for the row read.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            scan <= 5'd0;
-        else if (judge_valid || d_act || d_stay)
-            scan <= scan;
-        else if (release_valid)
-            scan <= release_source;
-        else
-            scan <= scan + 5'd1;
+            release_select <= 32'd1;
+        else if (handoff_valid && predictor_idle)
+            release_select <= scan_select;
+    end
+
+    // Read the entries that the scan can move to
+    wire [31:0] step_select = {scan_select[30:0], scan_select[31]};
+    reg  [46:0] step_entry;
+    reg  [46:0] release_entry;
+    reg         step_release;
+    reg         step_aborting;
+    reg         release_aborting;
+
+    always @* begin
+        step_entry = 47'd0;
+        release_entry = 47'd0;
+        step_release = 1'b0;
+        step_aborting = 1'b0;
+        release_aborting = 1'b0;
+        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+            if (step_select[row_source]) begin
+                step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
+                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                step_release = step_release | release_flag[row_source];
+                step_aborting = step_aborting | abort_pending[row_source];
+            end
+            if (release_select[row_source]) begin
+                release_entry = release_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
+                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                release_aborting = release_aborting | abort_pending[row_source];
+            end
+        end
+    end
+
+    // Bypass this cycle's writes into the row, as the table takes them
+    wire [46:0] w_entry = {w_synced, w_expected, w_stored, w_lost, w_starts, w_ends, w_open, w_discard};
+    wire        hold_write = |(w_select & scan_select);
+    wire        step_write = |(w_select & step_select);
+    wire        release_write = |(w_select & release_select);
+    wire        hold_flag = release_valid && (release_source == scan);
+    wire        step_flag = release_valid && (release_source == scan + 5'd1);
+    wire        hold_issued = abort_issue && (abort_pick == scan);
+    wire        step_issued = abort_issue && (abort_pick == scan + 5'd1);
+    wire        release_issued = abort_issue && (abort_pick == release_source);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_row <= 47'd0;
+            d_release <= 1'b0;
+            d_aborting <= 1'b0;
+        end else if (scan_hold) begin
+            drain_row <= hold_write ? w_entry : drain_row;
+            d_release <= (hold_write && w_change) ? 1'b0 : (hold_flag | d_release);
+            d_aborting <= (hold_write && w_abort) | (d_aborting & ~hold_issued);
+        end else if (release_valid) begin
+            drain_row <= release_write ? w_entry : release_entry;
+            d_release <= (release_write && w_change) ? 1'b0 : 1'b1;
+            d_aborting <= (release_write && w_abort) | (release_aborting & ~release_issued);
+        end else begin
+            drain_row <= step_write ? w_entry : step_entry;
+            d_release <= (step_write && w_change) ? 1'b0 : (step_flag | step_release);
+            d_aborting <= (step_write && w_abort) | (step_aborting & ~step_issued);
+        end
     end
 
     // Lane command
@@ -654,20 +738,20 @@ module frx_top_tracker (
         command_index = judge_sequence[2:0];
     end
 
-    assign drain_valid = d_send | d_free;
-    assign drain_send = d_send;
+    assign drain_valid = (d_send | d_free) & ~judge_valid;
+    assign drain_send = d_send & ~judge_valid;
     assign drain_source = scan;
     assign drain_index = d_expected[2:0];
     assign pending_source = scan;
     assign pending_index = d_expected[2:0];
 
-    assign issue_valid = (judge_valid & j_forward) | abort_issue | d_send;
+    assign issue_valid = (judge_valid & j_forward) | abort_issue | (d_send & ~judge_valid);
     assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
     assign abort_valid = abort_issue;
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
 
-    assign handoff_valid = d_handoff;
+    assign handoff_valid = d_handoff & ~judge_valid;
     assign handoff_source = scan;
     assign handoff_expected = d_expected;
     assign handoff_missing = d_missing;
@@ -676,8 +760,14 @@ module frx_top_tracker (
     assign write_source = w_source;
     assign write_change = w_change;
 
-    // Check the early entry against the table
+    // Check the early entry and the drain row against the table
     always @(posedge clk) begin
+        if (rst_n)
+            assert (scan_select == (32'd1 << scan) && release_select == (32'd1 << release_source)) else $error("one-hot source copy differs");
+        if (rst_n)
+            assert ({drain_row, d_release, d_aborting} ==
+                {synced[scan], expected[scan*12 +: 12], stored[scan*8 +: 8], lost[scan*8 +: 8], starts[scan*8 +: 8], ends[scan*8 +: 8],
+                 open_flag[scan], discard_flag[scan], release_flag[scan], abort_pending[scan]}) else $error("drain row differs from the table");
         if (rst_n)
             assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
         if (rst_n)
@@ -693,15 +783,15 @@ module frx_top_tracker (
 
     assign events[0]  = judge_valid & ev_forward;
     assign events[1]  = judge_valid & ev_stored;
-    assign events[2]  = ev_sent;
+    assign events[2]  = ev_sent & ~judge_valid;
     assign events[3]  = judge_valid & ev_duplicate;
     assign events[4]  = judge_valid & ev_beyond;
     assign events[5]  = judge_valid & ev_unsynced;
     assign events[6]  = judge_valid & ev_full;
     assign events[7]  = judge_lost | drain_lost;
-    assign events[8]  = ev_timeout;
+    assign events[8]  = ev_timeout & ~judge_valid;
     assign events[9]  = abort_issue;
-    assign events[10] = (judge_valid & ev_judge_stranded) | ev_drain_stranded;
+    assign events[10] = (judge_valid & ev_judge_stranded) | (~judge_valid & ev_drain_stranded);
     assign event_report = judge_valid & ev_report;
     assign lost_amount = judge_valid ? j_lost_count : d_lost_count;
 
