@@ -128,6 +128,12 @@ module frx_tracker_tb;
         judge_length <= pass_length;
     end
 
+    // Take the source of each handoff, as the predictor does when idle
+    always @(posedge clk) begin
+        if (handoff_valid && predictor_idle)
+            release_source <= handoff_source;
+    end
+
     // Hand out buffer slots in turn
     always @(posedge clk) begin
         if (command_valid && command_store)
@@ -231,7 +237,6 @@ module frx_tracker_tb;
             pass_length = value(first, last, "length", 0);
         end else if (kind == "release") begin
             release_valid = 1'b1;
-            release_source = value(first, last, "source", 0);
         end else if (kind == "set") begin
             credit_free = value(first, last, "credit", credit_free);
             cfg_gap_timeout = value(first, last, "timeout", cfg_gap_timeout);

@@ -36,7 +36,7 @@ tracker-cases:
 tracker-cases-bad:
 	@test -n "$(TRACKER_BYPASS_CASES)" || { echo "tracker-cases-bad: no bypass case in tests/cases"; exit 1; }
 	@mkdir -p $(TRACKER_BUILD)/bad
-	@patch --quiet -o - rtl/frx_top_tracker.v $(TRACKER_NARROW_PATCH) > $(TRACKER_BUILD)/bad/frx_top_tracker.v \
+	@patch --quiet --reject-file=- -o - rtl/frx_top_tracker.v $(TRACKER_NARROW_PATCH) > $(TRACKER_BUILD)/bad/frx_top_tracker.v \
 	    || { echo "tracker-cases-bad: $(TRACKER_NARROW_PATCH) does not apply to rtl/frx_top_tracker.v"; exit 1; }
 	@failed=0; \
 	for case in $(TRACKER_BYPASS_CASES); do \
