@@ -187,7 +187,10 @@ What the models leave out
   FIFO. The second source's heads are not read early, and its forward
   takes the decision of a cycle in which this source has none and passes
   no head. The released flag and the gap age are not part of the early
-  read, because the decision reads neither.
+  read, because the decision reads neither. The drain engine reads the tracker's flops
+  directly, while the RTL holds its source's entry in registers. That copy
+  is not modelled, and an RTL assertion checks it against the table in every
+  cycle of every bench run.
 
 Rules decided for the models
 ----------------------------

@@ -531,6 +531,15 @@ The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
 *E* clears it. A gap timeout of 0 turns the timeout off.
 
+The drain engine also works from registers. It holds the entry of the
+source that it stands at, with the released and abort flags, and compares
+every source's gap age with the timeout in parallel. When the engine stays
+at its source, the held entry takes that cycle's write to the source. When
+it moves on, the entry of the next source, or of the source that the
+predictor has just released, is read with that cycle's writes to it
+bypassed in, as for the decision's early read. An assertion in the RTL
+checks the held entry against the table in every cycle.
+
 Underrun predictor
 ~~~~~~~~~~~~~~~~~~
 
