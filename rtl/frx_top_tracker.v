@@ -695,12 +695,12 @@ module frx_top_tracker (
     end
 
     // Bypass this cycle's writes into the row, as the table takes them
+    // The scan moves on only in a cycle with no decision in which the engine
+    // writes back what it read, so a moving row takes no entry write. The
+    // release and abort flags can still change there.
     wire [46:0] w_entry = {w_synced, w_expected, w_stored, w_lost, w_starts, w_ends, w_open, w_discard};
     wire        hold_write = |(w_select & scan_select);
-    wire        step_write = |(w_select & step_select);
-    wire        release_write = |(w_select & release_select);
     wire        hold_flag = release_valid && (release_source == scan);
-    wire        step_flag = release_valid && (release_source == scan + 5'd1);
     wire        hold_issued = abort_issue && (abort_pick == scan);
     wire        step_issued = abort_issue && (abort_pick == scan + 5'd1);
     wire        release_issued = abort_issue && (abort_pick == release_source);
@@ -715,13 +715,13 @@ module frx_top_tracker (
             d_release <= (hold_write && w_change) ? 1'b0 : (hold_flag | d_release);
             d_aborting <= (hold_write && w_abort) | (d_aborting & ~hold_issued);
         end else if (release_valid) begin
-            drain_row <= release_write ? w_entry : release_entry;
-            d_release <= (release_write && w_change) ? 1'b0 : 1'b1;
-            d_aborting <= (release_write && w_abort) | (release_aborting & ~release_issued);
+            drain_row <= release_entry;
+            d_release <= 1'b1;
+            d_aborting <= release_aborting & ~release_issued;
         end else begin
-            drain_row <= step_write ? w_entry : step_entry;
-            d_release <= (step_write && w_change) ? 1'b0 : (step_flag | step_release);
-            d_aborting <= (step_write && w_abort) | (step_aborting & ~step_issued);
+            drain_row <= step_entry;
+            d_release <= step_release;
+            d_aborting <= step_aborting & ~step_issued;
         end
     end
 
