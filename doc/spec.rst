@@ -535,10 +535,12 @@ The drain engine also works from registers. It holds the entry of the
 source that it stands at, with the released and abort flags, and compares
 every source's gap age with the timeout in parallel. When the engine stays
 at its source, the held entry takes that cycle's write to the source. When
-it moves on, the entry of the next source, or of the source that the
-predictor has just released, is read with that cycle's writes to it
-bypassed in, as for the decision's early read. An assertion in the RTL
-checks the held entry against the table in every cycle.
+it moves on, it reads the entry of the next source, or of the source that
+the predictor has just released. The engine moves on only in a cycle
+without a decision in which it changed nothing, so no entry write reaches
+the new source then, but a release or an abort issue in that cycle is
+taken into the held flags. An assertion in the RTL checks the held entry
+against the table in every cycle.
 
 Underrun predictor
 ~~~~~~~~~~~~~~~~~~
