@@ -12,6 +12,7 @@ module frx_top_tracker (
     input  wire [11:0]  judge_sequence,
     input  wire         judge_start,
     input  wire [5:0]   judge_length,
+    input  wire [4:0]   next_source,
     input  wire         merge_pass,
 
     output reg          command_valid,
@@ -72,23 +73,30 @@ module frx_top_tracker (
     reg  [32*12-1:0] abort_first;
     reg  [32*16-1:0] gap_age;
     reg  [3:0]      tick_count;
+    reg             tick;
     reg  [4:0]      scan;
+    reg  [31:0]     scan_select;
+    reg  [31:0]     release_select;
     integer         judge_bit;
     integer         drain_bit;
     integer         abort_bit;
     integer         age_source;
+    integer         expiry_source;
+    integer         read_source;
+    integer         row_source;
     integer         entry;
 
-    // Look up the judged source
-    wire        j_synced   = synced[judge_source];
-    wire [11:0] j_expected = expected[judge_source*12 +: 12];
-    wire [7:0]  j_stored   = stored[judge_source*8 +: 8];
-    wire [7:0]  j_lost     = lost[judge_source*8 +: 8];
-    wire [7:0]  j_starts   = starts[judge_source*8 +: 8];
-    wire [7:0]  j_ends     = ends[judge_source*8 +: 8];
-    wire        j_open     = open_flag[judge_source];
-    wire        j_discard  = discard_flag[judge_source];
-    wire        j_aborting = abort_pending[judge_source];
+    // Hold the judged source's entry, read a cycle early
+    reg  [31:0] judge_select;
+    reg         j_synced;
+    reg  [11:0] j_expected;
+    reg  [7:0]  j_stored;
+    reg  [7:0]  j_lost;
+    reg  [7:0]  j_starts;
+    reg  [7:0]  j_ends;
+    reg         j_open;
+    reg         j_discard;
+    reg         j_aborting;
 
     // Compare the sequence with E
     wire [11:0] j_distance = judge_sequence - j_expected;
@@ -110,8 +118,14 @@ module frx_top_tracker (
         end
     end
 
-    wire [11:0] j_after = j_distance - {9'd0, j_first};
+    wire [11:0] j_after = judge_sequence - j_expected - {9'd0, j_first};
     wire        j_after_inside = (j_after[11:3] == 9'd0);
+
+    // Form the sums before the decision selects one
+    wire [11:0] j_expected_next = j_expected + 12'd1;
+    wire [11:0] j_expected_first = j_expected + {9'd0, j_first};
+    wire [11:0] j_sequence_next = judge_sequence + 12'd1;
+    wire [11:0] j_distance_next = judge_sequence - j_expected + 12'd1;
 
     wire        j_gap;
     wire        j_lost_range;
@@ -139,8 +153,10 @@ module frx_top_tracker (
     reg         n_open;
     reg         n_discard;
     reg         j_abort;
+    reg         j_change;
     reg  [11:0] j_lost_count;
     reg         j_front;
+    reg         j_fresh;
     reg         j_released;
     reg         j_store;
     reg  [2:0]  j_store_position;
@@ -164,8 +180,10 @@ module frx_top_tracker (
         n_open = j_open;
         n_discard = j_discard;
         j_abort = 1'b0;
+        j_change = 1'b0;
         j_lost_count = 12'd0;
         j_front = 1'b0;
+        j_fresh = 1'b0;
         j_released = j_last | (~j_gap & ~j_lost_range);
         j_store = 1'b0;
         j_store_position = j_position;
@@ -183,6 +201,7 @@ module frx_top_tracker (
             if (!judge_error && !judge_start) begin
                 ev_unsynced = 1'b1;
             end else if (!judge_error) begin
+                j_change = 1'b1;
                 n_synced = 1'b1;
                 n_expected = judge_sequence;
                 n_stored = 8'd0;
@@ -192,6 +211,7 @@ module frx_top_tracker (
                 n_open = 1'b0;
                 n_discard = 1'b0;
                 j_front = 1'b1;
+                j_fresh = 1'b1;
                 j_released = 1'b1;
             end
         end else if (j_old) begin
@@ -211,6 +231,7 @@ module frx_top_tracker (
             end
         end else if (j_occupied == 8'd0) begin
             // Far ahead of an empty window: close the gap up to the cell
+            j_change = 1'b1;
             j_lost_count = j_distance;
             n_expected = judge_sequence;
             n_stored = 8'd0;
@@ -223,11 +244,13 @@ module frx_top_tracker (
                 n_discard = 1'b1;
             end
             j_front = 1'b1;
+            j_fresh = 1'b1;
             j_released = 1'b1;
         end else begin
             // Far ahead of stored or lost cells: move only past missing ones
+            j_change = (j_first != 3'd0);
             j_lost_count = {9'd0, j_first};
-            n_expected = j_expected + {9'd0, j_first};
+            n_expected = j_expected_first;
             n_stored = j_stored >> j_first;
             n_lost = j_lost >> j_first;
             n_starts = j_starts >> j_first;
@@ -250,8 +273,9 @@ module frx_top_tracker (
 
         if (j_front) begin
             if (judge_error) begin
-                j_lost_count = j_lost_count + 12'd1;
-                n_expected = n_expected + 12'd1;
+                j_change = 1'b1;
+                j_lost_count = j_fresh ? j_distance_next : 12'd1;
+                n_expected = j_fresh ? j_sequence_next : j_expected_next;
                 n_stored = n_stored >> 1;
                 n_lost = n_lost >> 1;
                 n_starts = n_starts >> 1;
@@ -266,8 +290,9 @@ module frx_top_tracker (
                     n_discard = 1'b0;
                 if (!n_discard && (n_open || (judge_start && j_released)) && (credit_free >= {2'd0, j_beats}) && !j_aborting && !j_abort) begin
                     j_forward = 1'b1;
+                    j_change = 1'b1;
                     ev_forward = 1'b1;
-                    n_expected = n_expected + 12'd1;
+                    n_expected = j_fresh ? j_sequence_next : j_expected_next;
                     n_stored = n_stored >> 1;
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
@@ -275,7 +300,8 @@ module frx_top_tracker (
                     n_open = (judge_start | n_open) & ~j_last;
                 end else if (!judge_start && (n_discard || !n_open)) begin
                     ev_judge_stranded = 1'b1;
-                    n_expected = n_expected + 12'd1;
+                    j_change = 1'b1;
+                    n_expected = j_fresh ? j_sequence_next : j_expected_next;
                     n_stored = n_stored >> 1;
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
@@ -301,18 +327,26 @@ module frx_top_tracker (
         end
     end
 
-    // Look up the drained source
-    wire        d_synced   = synced[scan];
-    wire [11:0] d_expected = expected[scan*12 +: 12];
-    wire [7:0]  d_stored   = stored[scan*8 +: 8];
-    wire [7:0]  d_lost     = lost[scan*8 +: 8];
-    wire [7:0]  d_starts   = starts[scan*8 +: 8];
-    wire [7:0]  d_ends     = ends[scan*8 +: 8];
-    wire        d_open     = open_flag[scan];
-    wire        d_discard  = discard_flag[scan];
-    wire        d_release  = release_flag[scan];
-    wire        d_aborting = abort_pending[scan];
-    wire [15:0] d_age      = gap_age[scan*16 +: 16];
+    // Compare every source's gap age with the timeout ahead of the lookup
+    reg  [31:0] age_expired;
+    always @* begin
+        for (expiry_source = 0; expiry_source < 32; expiry_source = expiry_source + 1) begin
+            age_expired[expiry_source] = (cfg_gap_timeout != 16'd0) && (gap_age[expiry_source*16 +: 16] > cfg_gap_timeout);
+        end
+    end
+
+    // Hold the scanned source's entry in registers
+    reg  [46:0] drain_row;
+    reg         d_release;
+    reg         d_aborting;
+    wire        d_synced   = drain_row[46];
+    wire [11:0] d_expected = drain_row[45:34];
+    wire [7:0]  d_stored   = drain_row[33:26];
+    wire [7:0]  d_lost     = drain_row[25:18];
+    wire [7:0]  d_starts   = drain_row[17:10];
+    wire [7:0]  d_ends     = drain_row[9:2];
+    wire        d_open     = drain_row[1];
+    wire        d_discard  = drain_row[0];
     wire [7:0]  d_occupied = d_stored | d_lost;
 
     reg  [2:0]  d_first;
@@ -347,17 +381,25 @@ module frx_top_tracker (
         end
     end
 
-    wire port_free = (port_wait == 2'd0) && !judge_valid && !merge_pass;
-    wire abort_issue = port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
+    // Decide the drain as if no head were judged, and gate what leaves
+    // The write port takes the decision's values whenever a head is judged,
+    // so judge_valid only selects at the end of the engine's paths.
+    wire drain_port_free = (port_wait == 2'd0) && !merge_pass;
+    wire abort_ready = drain_port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
+    wire abort_issue = abort_ready && !judge_valid;
 
     wire d_single   = d_ends[0];
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
-    wire d_expired  = (cfg_gap_timeout != 16'd0) && (d_age > cfg_gap_timeout);
-    wire d_port_ok  = port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
+    wire d_expired  = age_expired[scan];
+    wire d_port_ok  = drain_port_free && !abort_ready && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
+
+    wire [11:0] d_expected_next = d_expected + 12'd1;
+    wire [11:0] d_expected_first = d_expected + {9'd0, d_first};
 
     // Act at the front of the scanned window
     reg  [2:0]  d_step;
+    reg  [11:0] d_new_expected;
     reg         m_open;
     reg         m_discard;
     reg         d_act;
@@ -373,6 +415,7 @@ module frx_top_tracker (
 
     always @* begin
         d_step = 3'd0;
+        d_new_expected = d_expected;
         m_open = d_open;
         m_discard = d_discard;
         d_act = 1'b0;
@@ -386,7 +429,7 @@ module frx_top_tracker (
         ev_drain_stranded = 1'b0;
         ev_timeout = 1'b0;
 
-        if (!judge_valid && d_synced) begin
+        if (d_synced) begin
             if (d_stored[0]) begin
                 if (pending_match) begin
                     d_stay = 1'b1;
@@ -397,6 +440,7 @@ module frx_top_tracker (
                     d_act = 1'b1;
                     d_free = 1'b1;
                     d_step = 3'd1;
+                    d_new_expected = d_expected_next;
                     m_discard = 1'b1;
                     ev_drain_stranded = 1'b1;
                 end else if (d_open || d_released) begin
@@ -404,6 +448,7 @@ module frx_top_tracker (
                         d_act = 1'b1;
                         d_send = 1'b1;
                         d_step = 3'd1;
+                        d_new_expected = d_expected_next;
                         m_open = (d_starts[0] | d_open) & ~d_ends[0];
                         ev_sent = 1'b1;
                     end else begin
@@ -413,6 +458,7 @@ module frx_top_tracker (
                     d_act = 1'b1;
                     d_free = 1'b1;
                     d_step = 3'd1;
+                    d_new_expected = d_expected_next;
                     m_discard = 1'b1;
                     ev_drain_stranded = 1'b1;
                     ev_timeout = 1'b1;
@@ -422,10 +468,12 @@ module frx_top_tracker (
             end else if (d_lost[0]) begin
                 d_act = 1'b1;
                 d_step = 3'd1;
+                d_new_expected = d_expected_next;
                 d_lost_count = 12'd1;
             end else if (d_expired && (d_open || d_stored != 8'd0)) begin
                 d_act = 1'b1;
                 d_step = (d_occupied != 8'd0) ? d_first : 3'd1;
+                d_new_expected = (d_occupied != 8'd0) ? d_expected_first : d_expected_next;
                 d_lost_count = {9'd0, d_step};
                 ev_timeout = 1'b1;
             end
@@ -438,10 +486,14 @@ module frx_top_tracker (
     end
 
     // Merge the two writers onto one write port
+    // The drain engine writes its source in every cycle without a decision.
+    // An idle engine writes back what it read, so the write enables come
+    // from registers alone.
     wire        w_valid    = judge_valid | d_act;
     wire [4:0]  w_source   = judge_valid ? judge_source : scan;
-    wire        w_synced   = judge_valid ? n_synced : 1'b1;
-    wire [11:0] w_expected = judge_valid ? n_expected : (d_expected + {9'd0, d_step});
+    wire [31:0] w_select   = judge_valid ? judge_select : scan_select;
+    wire        w_synced   = judge_valid ? n_synced : d_synced;
+    wire [11:0] w_expected = judge_valid ? n_expected : d_new_expected;
     wire [7:0]  w_stored   = judge_valid ? n_stored : (d_stored >> d_step);
     wire [7:0]  w_lost     = judge_valid ? n_lost : (d_lost >> d_step);
     wire [7:0]  w_starts   = judge_valid ? n_starts : (d_starts >> d_step);
@@ -450,7 +502,7 @@ module frx_top_tracker (
     wire        w_discard  = judge_valid ? n_discard : m_discard;
     wire        w_abort    = judge_valid ? j_abort : d_abort;
     wire [11:0] w_first    = judge_valid ? j_expected : d_expected;
-    wire        w_change   = judge_valid ? ((n_expected != j_expected) | (n_synced & ~j_synced)) : (d_step != 3'd0);
+    wire        w_change   = judge_valid ? j_change : (d_step != 3'd0);
 
     // Count gap age per source
     reg  [31:0] age_running;
@@ -462,7 +514,74 @@ module frx_top_tracker (
         end
     end
 
-    wire tick = (tick_count == 4'd15);
+    // Read the next head's entry and bypass this cycle's writes to it
+    // The bypass takes every write to that source in this cycle, from the
+    // decision or the drain engine on the shared port, and the clear of its
+    // abort flag by an abort issue.
+    wire [31:0] next_select = 32'd1 << next_source;
+    reg         r_synced;
+    reg  [11:0] r_expected;
+    reg  [7:0]  r_stored;
+    reg  [7:0]  r_lost;
+    reg  [7:0]  r_starts;
+    reg  [7:0]  r_ends;
+    reg         r_open;
+    reg         r_discard;
+    reg         r_aborting;
+
+    always @* begin
+        r_synced = 1'b0;
+        r_expected = 12'd0;
+        r_stored = 8'd0;
+        r_lost = 8'd0;
+        r_starts = 8'd0;
+        r_ends = 8'd0;
+        r_open = 1'b0;
+        r_discard = 1'b0;
+        r_aborting = 1'b0;
+        for (read_source = 0; read_source < 32; read_source = read_source + 1) begin
+            if (next_select[read_source]) begin
+                r_synced = r_synced | synced[read_source];
+                r_expected = r_expected | expected[read_source*12 +: 12];
+                r_stored = r_stored | stored[read_source*8 +: 8];
+                r_lost = r_lost | lost[read_source*8 +: 8];
+                r_starts = r_starts | starts[read_source*8 +: 8];
+                r_ends = r_ends | ends[read_source*8 +: 8];
+                r_open = r_open | open_flag[read_source];
+                r_discard = r_discard | discard_flag[read_source];
+                r_aborting = r_aborting | abort_pending[read_source];
+            end
+        end
+    end
+
+    wire        r_write    = judge_valid ? (judge_source == next_source) : (scan == next_source);
+    wire        r_issued   = abort_issue && (abort_pick == next_source);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judge_select <= 32'd1;
+            j_synced <= 1'b0;
+            j_expected <= 12'd0;
+            j_stored <= 8'd0;
+            j_lost <= 8'd0;
+            j_starts <= 8'd0;
+            j_ends <= 8'd0;
+            j_open <= 1'b0;
+            j_discard <= 1'b0;
+            j_aborting <= 1'b0;
+        end else begin
+            judge_select <= next_select;
+            j_synced <= r_write ? w_synced : r_synced;
+            j_expected <= r_write ? w_expected : r_expected;
+            j_stored <= r_write ? w_stored : r_stored;
+            j_lost <= r_write ? w_lost : r_lost;
+            j_starts <= r_write ? w_starts : r_starts;
+            j_ends <= r_write ? w_ends : r_ends;
+            j_open <= r_write ? w_open : r_open;
+            j_discard <= r_write ? w_discard : r_discard;
+            j_aborting <= (r_write & w_abort) | (r_aborting & ~r_issued);
+        end
+    end
 
     // Write the state table
     always @(posedge clk or negedge rst_n) begin
@@ -480,10 +599,12 @@ module frx_top_tracker (
             abort_first <= {32*12{1'b0}};
             gap_age <= {32*16{1'b0}};
             tick_count <= 4'd0;
+            tick <= 1'b0;
         end else begin
             tick_count <= tick_count + 4'd1;
+            tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (w_valid && w_source == entry[4:0]) begin
+                if (w_select[entry]) begin
                     synced[entry] <= w_synced;
                     expected[entry*12 +: 12] <= w_expected;
                     stored[entry*8 +: 8] <= w_stored;
@@ -494,17 +615,17 @@ module frx_top_tracker (
                     discard_flag[entry] <= w_discard;
                 end
 
-                if (w_valid && w_source == entry[4:0] && w_change)
+                if (w_select[entry] && w_change)
                     gap_age[entry*16 +: 16] <= 16'd0;
                 else if (tick && age_running[entry] && gap_age[entry*16 +: 16] != 16'hffff)
                     gap_age[entry*16 +: 16] <= gap_age[entry*16 +: 16] + 16'd1;
 
-                if (w_valid && w_source == entry[4:0] && w_change)
+                if (w_select[entry] && w_change)
                     release_flag[entry] <= 1'b0;
                 else if (release_valid && release_source == entry[4:0])
                     release_flag[entry] <= 1'b1;
 
-                if (w_valid && w_source == entry[4:0] && w_abort) begin
+                if (w_select[entry] && w_abort) begin
                     abort_pending[entry] <= 1'b1;
                     abort_first[entry*12 +: 12] <= w_first;
                 end else if (abort_issue && abort_pick == entry[4:0]) begin
@@ -516,15 +637,92 @@ module frx_top_tracker (
 
     // Move the drain scan on when the source has nothing to do, straight to
     // a source that the predictor has just released
+    wire scan_hold = judge_valid || d_act || d_stay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan <= 5'd0;
+            scan_select <= 32'd1;
+        end else if (scan_hold) begin
+            scan <= scan;
+            scan_select <= scan_select;
+        end else if (release_valid) begin
+            scan <= release_source;
+            scan_select <= release_select;
+        end else begin
+            scan <= scan + 5'd1;
+            scan_select <= {scan_select[30:0], scan_select[31]};
+        end
+    end
+
+    // Keep the one-hot source that the predictor takes with a handoff
+    // The predictor loads release_source from handoff_source when it is
+    // idle, so this copy saves decoding its register for the row read.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            scan <= 5'd0;
-        else if (judge_valid || d_act || d_stay)
-            scan <= scan;
-        else if (release_valid)
-            scan <= release_source;
-        else
-            scan <= scan + 5'd1;
+            release_select <= 32'd1;
+        else if (handoff_valid && predictor_idle)
+            release_select <= scan_select;
+    end
+
+    // Read the entries that the scan can move to
+    wire [31:0] step_select = {scan_select[30:0], scan_select[31]};
+    reg  [46:0] step_entry;
+    reg  [46:0] release_entry;
+    reg         step_release;
+    reg         step_aborting;
+    reg         release_aborting;
+
+    always @* begin
+        step_entry = 47'd0;
+        release_entry = 47'd0;
+        step_release = 1'b0;
+        step_aborting = 1'b0;
+        release_aborting = 1'b0;
+        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+            if (step_select[row_source]) begin
+                step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
+                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                step_release = step_release | release_flag[row_source];
+                step_aborting = step_aborting | abort_pending[row_source];
+            end
+            if (release_select[row_source]) begin
+                release_entry = release_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
+                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                release_aborting = release_aborting | abort_pending[row_source];
+            end
+        end
+    end
+
+    // Bypass this cycle's writes into the row, as the table takes them
+    // The scan moves on only in a cycle with no decision in which the engine
+    // writes back what it read, so a moving row takes no entry write. The
+    // release and abort flags can still change there.
+    wire [46:0] w_entry = {w_synced, w_expected, w_stored, w_lost, w_starts, w_ends, w_open, w_discard};
+    wire        hold_write = |(w_select & scan_select);
+    wire        hold_flag = release_valid && (release_source == scan);
+    wire        hold_issued = abort_issue && (abort_pick == scan);
+    wire        step_issued = abort_issue && (abort_pick == scan + 5'd1);
+    wire        release_issued = abort_issue && (abort_pick == release_source);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_row <= 47'd0;
+            d_release <= 1'b0;
+            d_aborting <= 1'b0;
+        end else if (scan_hold) begin
+            drain_row <= hold_write ? w_entry : drain_row;
+            d_release <= (hold_write && w_change) ? 1'b0 : (hold_flag | d_release);
+            d_aborting <= (hold_write && w_abort) | (d_aborting & ~hold_issued);
+        end else if (release_valid) begin
+            drain_row <= release_entry;
+            d_release <= 1'b1;
+            d_aborting <= release_aborting & ~release_issued;
+        end else begin
+            drain_row <= step_entry;
+            d_release <= step_release;
+            d_aborting <= step_aborting & ~step_issued;
+        end
     end
 
     // Lane command
@@ -540,20 +738,20 @@ module frx_top_tracker (
         command_index = judge_sequence[2:0];
     end
 
-    assign drain_valid = d_send | d_free;
-    assign drain_send = d_send;
+    assign drain_valid = (d_send | d_free) & ~judge_valid;
+    assign drain_send = d_send & ~judge_valid;
     assign drain_source = scan;
     assign drain_index = d_expected[2:0];
     assign pending_source = scan;
     assign pending_index = d_expected[2:0];
 
-    assign issue_valid = (judge_valid & j_forward) | abort_issue | d_send;
+    assign issue_valid = (judge_valid & j_forward) | abort_issue | (d_send & ~judge_valid);
     assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
     assign abort_valid = abort_issue;
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
 
-    assign handoff_valid = d_handoff;
+    assign handoff_valid = d_handoff & ~judge_valid;
     assign handoff_source = scan;
     assign handoff_expected = d_expected;
     assign handoff_missing = d_missing;
@@ -562,21 +760,38 @@ module frx_top_tracker (
     assign write_source = w_source;
     assign write_change = w_change;
 
+    // Check the early entry and the drain row against the table
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (scan_select == (32'd1 << scan) && release_select == (32'd1 << release_source)) else $error("one-hot source copy differs");
+        if (rst_n)
+            assert ({drain_row, d_release, d_aborting} ==
+                {synced[scan], expected[scan*12 +: 12], stored[scan*8 +: 8], lost[scan*8 +: 8], starts[scan*8 +: 8], ends[scan*8 +: 8],
+                 open_flag[scan], discard_flag[scan], release_flag[scan], abort_pending[scan]}) else $error("drain row differs from the table");
+        if (rst_n)
+            assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
+        if (rst_n)
+            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_aborting} ==
+                {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
+                 starts[judge_source*8 +: 8], ends[judge_source*8 +: 8], open_flag[judge_source], discard_flag[judge_source],
+                 abort_pending[judge_source]}) else $error("early entry differs from the table");
+    end
+
     // Top counter events 0 to 10 and 12
     wire judge_lost = judge_valid & (j_lost_count != 12'd0);
     wire drain_lost = ~judge_valid & (d_lost_count != 12'd0);
 
     assign events[0]  = judge_valid & ev_forward;
     assign events[1]  = judge_valid & ev_stored;
-    assign events[2]  = ev_sent;
+    assign events[2]  = ev_sent & ~judge_valid;
     assign events[3]  = judge_valid & ev_duplicate;
     assign events[4]  = judge_valid & ev_beyond;
     assign events[5]  = judge_valid & ev_unsynced;
     assign events[6]  = judge_valid & ev_full;
     assign events[7]  = judge_lost | drain_lost;
-    assign events[8]  = ev_timeout;
+    assign events[8]  = ev_timeout & ~judge_valid;
     assign events[9]  = abort_issue;
-    assign events[10] = (judge_valid & ev_judge_stranded) | ev_drain_stranded;
+    assign events[10] = (judge_valid & ev_judge_stranded) | (~judge_valid & ev_drain_stranded);
     assign event_report = judge_valid & ev_report;
     assign lost_amount = judge_valid ? j_lost_count : d_lost_count;
 
