@@ -4,9 +4,11 @@
 # pin selects between finished next states at about 150 egress flops in the
 # northeast corner, and it has 2.87 ns inside the top at 150 MHz. The
 # inverter chains from synthesis spent about 1 ns of that, and each of its
-# leaves now drives only loads that lie near each other.
-set ready_leaf_size   12
+# leaves now drives only loads that lie near each other. No driver of the
+# tree takes more than the kit's fanout limit of 8.
+set ready_leaf_size   8
 set ready_root_cell   sg13g2_buf_16
+set ready_branch_cell sg13g2_buf_8
 set ready_buffer_cell sg13g2_buf_4
 set ready_invert_cell sg13g2_inv_4
 
@@ -122,8 +124,40 @@ foreach polarity {0 1} cell [list $ready_buffer_cell $ready_invert_cell] output 
         incr leaf_index
     }
 }
+
+# Hang the leaves on branches near them, so that the root drives 8 at most
+set leaf_inputs {}
+foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend leaf_inputs [list $iterm 0]
+    }
+}
+set branch_index 0
+foreach group [split_loads $leaf_inputs $ready_leaf_size] {
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster $ready_branch_cell] egress_ready_branch_$branch_index]
+    set branch_net [odb::dbNet_create $block egress_ready_branch_net_$branch_index]
+    [$branch findITerm A] connect $trunk
+    [$branch findITerm X] connect $branch_net
+    set sum_x 0
+    set sum_y 0
+    foreach leaf_input $group {
+        set iterm [lindex $leaf_input 0]
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    $branch setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $branch setPlacementStatus PLACED
+    set_dont_touch [get_nets egress_ready_branch_net_$branch_index]
+    incr branch_index
+}
+if {$branch_index > $ready_leaf_size} {
+    error "egress_ready: $branch_index branches, more than the root may drive"
+}
 set_dont_touch [get_nets egress_ready_trunk]
-puts "egress_ready: root $ready_root_cell and $leaf_index leaves of at most $ready_leaf_size pins"
+puts "egress_ready: root $ready_root_cell, $branch_index branches and $leaf_index leaves of at most $ready_leaf_size pins"
 
 # Report the port's paths on the new tree
 estimate_parasitics -placement
