@@ -81,7 +81,6 @@ module frx_top_tracker (
     integer         drain_bit;
     integer         abort_bit;
     integer         age_source;
-    integer         expiry_source;
     integer         read_source;
     integer         row_source;
     integer         entry;
@@ -327,14 +326,6 @@ module frx_top_tracker (
         end
     end
 
-    // Compare every source's gap age with the timeout ahead of the lookup
-    reg  [31:0] age_expired;
-    always @* begin
-        for (expiry_source = 0; expiry_source < 32; expiry_source = expiry_source + 1) begin
-            age_expired[expiry_source] = (cfg_gap_timeout != 16'd0) && (gap_age[expiry_source*16 +: 16] > cfg_gap_timeout);
-        end
-    end
-
     // Hold the scanned source's entry in registers
     reg  [46:0] drain_row;
     reg         d_release;
@@ -390,7 +381,8 @@ module frx_top_tracker (
 
     wire d_single   = d_ends[0];
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
-    wire d_expired  = age_expired[scan];
+    wire [15:0] d_age = gap_age[scan*16 +: 16];
+    wire d_expired  = (cfg_gap_timeout != 16'd0) && (d_age > cfg_gap_timeout);
     wire d_port_ok  = drain_port_free && !abort_ready && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
