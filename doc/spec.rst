@@ -540,7 +540,7 @@ is open or *W* is not empty, or while a start at *E* is held. Any change of
 
 The drain engine also works from registers. It holds the entry of the
 source that it stands at, with the released and abort flags, and compares
-every source's gap age with the timeout in parallel. When the engine stays
+that source's gap age with the timeout. When the engine stays
 at its source, the held entry takes that cycle's write to the source. When
 it moves on, it reads the entry of the next source, or of the source that
 the predictor has just released. The engine moves on only in a cycle
