@@ -45,7 +45,7 @@ foreach memory [instances_of RM_IHPSG13_2P_256x32*] {
     }
     set box [$pin getBBox]
     set buffer [odb::dbInst_create $block $memory_clock_master [$memory getName]_read_clock]
-    set buffer_net [odb::dbNet_create $block [$memory getName]_read_clock]
+    set buffer_net [odb::dbNet_create $block [$memory getName]_read_clock_net]
     $buffer_net setSigType CLOCK
     $pin disconnect
     [$buffer findITerm A] connect $net
