@@ -468,3 +468,89 @@ release run of release 2.1.
      - The stage lifts ``dont_touch`` from the chosen spares and the tie nets
        that they leave, rewires them, and sets it again.
      - the metal-only stage's runs (runs 22 and 23)
+
+Release 3.0
+-----------
+
+The plan of release 3.0 closes both levels with ``core_clk`` at 150 MHz
+(6.6667 ns) on new base layers, with ECO 2 in the RTL. It was read against
+release 2.1's project, release 2.0's sign-off timing and the kit's Liberty
+before the work, and the review found the five faults below. Run 24 is the
+first build at the new period, runs 25 to 27 the work that followed, and
+run 28 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - U1, an early table read that misses the drain engine's writes
+     - The tracker's table has two writers on one port, the decision and
+       the drain engine, and the drain writes in cycles with no judged
+       head. Source 9 has E = 40 and cell 40 stored. In cycle N-1 the
+       drain sends cell 40 and writes E = 41, and an early read for the
+       next head (sequence 41) keyed on "the same source was judged" gets
+       E = 40, so cell 41 is stored and cell 40 sent again.
+     - serious
+     - The early read takes every write to the judged source in the cycle
+       before, from the merged write port and the abort issue. The release
+       flags and gap ages are not read by the decision. An RTL assertion
+       compares the entry used with the table at every decision, and the
+       drain engine's held entry with the table in every cycle.
+     - ``make model`` with the early read and bypass in the tracker model,
+       which fails with the narrow bypass; its counterexamples as
+       ``make tracker-cases``, which fail on the narrow bypass
+       (``tracker-cases-bad``); the assertions in every bench run (runs 26
+       and 28)
+   * - U2, the wrong list of failing paths, and no remedy for
+       ``egress_ready``
+     - The plan's list took a slow-corner hold check for a setup path and
+       missed most of the 748 endpoints under 0.59 ns, among them
+       ``egress_ready`` into the output register (+0.434 ns at 137.5 MHz),
+       which cannot take a pipeline stage.
+     - serious
+     - The work list is sign-off's own list of endpoints under 0.59 ns.
+       ``egress_ready`` makes only the last 2:1 selection between
+       precomputed next states and has a buffer tree of its own, and the
+       beat path takes a one-hot select from flops.
+     - sign-off's setup check of ``frx_top`` at 150 MHz and the locked
+       bench (runs 24, 26 and 28)
+   * - U3, a predictor slot of 18 cycles
+     - At 150 MHz a slot takes 19.2 cycles, so with ``BUDGET`` at 216 a
+       cell 11 slots away is counted due in 216 cycles and can arrive 230
+       cycles later.
+     - moderate
+     - The slot time is a parameter of 20 cycles, at least the true slot
+       at either clock, stated in the specification and the ``BUDGET``
+       row. An RTL assertion checks that a cell counted due within the
+       budget reaches the head within it. The locked bench looks up cells
+       at most about 10 slots from the head, so it cannot show the fault
+       itself.
+     - the assertion in every bench run at 6.6667 and 7.2727 ns (runs 26
+       and 28)
+   * - U4, a bench period that sign-off does not read
+     - Sign-off appends ``+period_ns`` from the design file to every bench
+       run, so a period given elsewhere either loses or fails the check,
+       and no run covers release 3.0's RTL at 137.5 MHz.
+     - moderate
+     - ``core_clk``'s period and target are 6.6667 ns in both design files,
+       ``make bench`` passes the same period, and it also runs every bench
+       test at 7.2727 ns.
+     - sign-off's bench check and ``make bench`` (runs 26 and 28)
+   * - U5, unbuffered SRAM capture on 24 lane bits
+     - Every ``B_DOUT`` bit of a lane buffer feeds the eight staging groups,
+       and 24 bits of the even buffer also feed the header prefetch: nine
+       loads against the fanout limit of 8.
+     - moderate
+     - Taken as planned, one buffer on those bits with the capture flops in
+       the 60 um channel does not route: every net that leaves the channel
+       crosses its east end, where 225 tracks meet 381 to 429 nets. The
+       capture flops stay with the placer, whose repair buffers the pins
+       within the fanout limit, and each ``B_CLK`` is taken one level above
+       its leaf. The plan's 50 um goal stays open (README).
+     - sign-off's electrical and setup checks of ``frx_lane`` (runs 25 and
+       28)
