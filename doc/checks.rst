@@ -19,8 +19,8 @@ with ``make own-checks``, and every check on its bad input with
 ECO, ``make eco-own-checks ECO_NAME=NAME`` runs the same checks on the ECO's
 top with the released lane, and on its patched RTL for the unknown-output
 check, into ``build/checks-NAME/``. Its top folder holds the routed stages
-only, so you give it the release's scan-replaced floorplan with
-``TOP_START_DEF=build/flow/frx_top/2_scan.def``, as ``make signoff`` does.
+only, so the target gives the checks the release's scan-replaced
+floorplan (``TOP_START_DEF``) for the starting utilization.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +110,9 @@ corner, over every register and SRAM clock pin of the flat design, so
 ``core_clk`` is measured across the top and all four lanes together. Clock
 gates are no sinks. The figures are taken without the on-chip derate, since
 they describe the tree at the corner. Skew is the latest sink's insertion
-less the earliest one's. The report also gives each clock's count of sinks,
-which rises by one for every spare flop that a change clocks. The total
-count does not, because it includes the tied clock pins of unused spares.
+less the earliest one's. The report also gives each clock's count of sinks.
+Every spare flop is a sink of its domain's tree from the base on, so a
+change made on the spares leaves these counts as they are.
 
 .. list-table:: Limits (Lowick-FRX specification, Clocks)
    :header-rows: 1
@@ -196,34 +196,50 @@ Floorplan and spare cells
 level, and the ``floorplan`` target runs it again on the final DEFs. It
 walks the routed wires for the layer limit, and it follows the scan chains
 through buffers and inverters, because the repair puts inverter pairs into
-some chains. The chain lengths are traced from the layout, not given.
+some chains. The chain lengths are traced from the layout, not given. Every
+scan flop must sit in a chain, and the spare flops are no exception
+(``scan_coverage``).
 
-A spare is used once its output drives a load, and the check lists every
-used spare by name. The spares are judged by these rules:
+A spare gate or buffer counts as used once its output drives a load. A
+spare flop drives the next flop of its chain from the base on, so it counts
+as used only once ``Q`` drives a load beyond the chain, that is, other than
+a scan data input or a scan output port. The check lists every used spare
+by name, a flop with the clock port at the root of its tree. The spare
+items and their rules are as follows.
 
-* An unused spare keeps every input on a tie cell of its own cluster.
-* A used flop has no input on a tie, and its clock traces back to a clock
-  port. Like every other scan flop it must sit in a chain of its clock.
-* A used gate may keep an input on its tie only where, with the tied
-  inputs low, the output still depends on each of its other inputs. The
-  function comes from the kit's Liberty.
-* No spare input floats.
+.. list-table::
+   :header-rows: 1
 
-The items are ``spare_ties``, ``spare_use`` and ``spare_floating``. The
-cluster count, reach and share count used spares as before, since they
+   * - item
+     - rule
+   * - ``spare_ties``
+     - Each tied input of an unused spare sits on a tie cell of its own
+       cluster at its level: ``D`` low and ``RESET_B`` high on a flop, both
+       inputs of the nand2 and all three of the o21ai high, and every other
+       gate and buffer input low.
+   * - ``spare_use``
+     - A used flop has ``D`` on a functional net and ``RESET_B`` on a
+       functional net or on its tie-high. A used gate may keep an input on
+       a tie only where, with the tied inputs at their levels, the output
+       still depends on each of its other inputs. The function comes from
+       the kit's Liberty.
+   * - ``spare_floating``
+     - No spare input is left without a driver.
+   * - ``spare_clock``
+     - Every spare flop, used or not, is clocked from a clock port through
+       buffers and inverter pairs alone, on a clock that has a chain. An
+       unused flop must also take the domain of its cluster, by the rule of
+       the Lowick-FRX specification (Spare cells, Unused spares).
+   * - ``spare_scan``
+     - Every spare flop, used or not, is in a chain and has ``SCE`` on
+       ``scan_en``.
+   * - ``spare_buffer``
+     - Every cluster holds an ``sg13g2_buf_4``.
+
+The cluster contents, tie fanout, cluster count, reach and share
+(``spare_complete``, ``spare_tie_fanout``, ``spare_clusters``,
+``spare_reach`` and ``spare_share``) count used spares as well, since they
 stay where they were placed.
-
-Release 2.0's base
-------------------
-
-A change in metal alone must start from release 2.0's layout.
-``signoff/release_2_0.sha256`` holds the sha256 of each level's whole final
-DEF from the release run (run 21), and ``make base-digests`` compares the
-final DEFs of the build with it and fails on any difference. ``make
-write-base-digests BASE_DIGEST_BUILD=FOLDER`` writes the file from a build
-folder. A rebuild from a clean checkout gave byte-equal DEFs, so no line is
-left out of the digest. The GDS files differ between the two builds and are
-not digested.
 
 Constraint read-back
 --------------------
@@ -248,8 +264,10 @@ must be equal, and each difference is reported with the pin's name.
 ``scripts/spare_inventory.py`` lists each level's spare cells from its
 final DEF and checks every cluster against the level's flow settings
 (Lowick-FRX integration notes, Spare cells). A spare counts as used once
-one of its inputs has left its cluster's tie nets, and then its output must
-drive a load. A spare with every input tied must leave its output open.
+a tied input has left its cluster's tie net of its level, and then its
+output must drive a load. A spare with every tied input in place must leave
+its output open, where a flop's ``Q`` counts only beyond its chain. A spare
+flop's ``CLK``, ``SCE`` and ``SCD`` must be on no tie net.
 
 For a change on the routed top, ``flow/handoff/gds_layers.py`` compares the
 top's GDS with the base top's, cell by cell and layer by layer. A shape
@@ -257,17 +275,20 @@ counts once in each cell that draws it, and a placement added or removed
 counts on every layer of the placed cell. Only the metal and via layers
 from ``Metal1`` to ``TopMetal2`` may differ, and at least one must.
 ``flow/handoff/scan_chains.py`` traces every chain of the hand-off netlists
-and of the base top's, and fails where a chain loses a flop of the base,
-gains a flop that is no spare, or where a used spare flop is in no chain.
+and of the base top's, and fails where a chain loses a flop of the base or
+gains a flop that is no spare, or where a spare flop, used or not, is in no
+chain.
 
 Bad inputs
 ----------
 
-Each check must fail on a bad input in ``tests/cases/``, and
-``own-checks-bad`` fails unless each does, for every line of the case's
-``.expect`` file. The timing cases run on the lane alone.
+Each check must fail on a bad input in ``tests/cases/``, for every line of
+the case's ``.expect`` file. ``make own-checks-bad`` runs the bad input of
+each check of ``make own-checks``, and those of the constraint read-back,
+the metal-only ECO stage and the tracker cases, and fails unless each is
+caught. The timing cases run on the lane alone.
 
-.. list-table::
+.. list-table:: Bad inputs of ``make own-checks-bad``
    :header-rows: 1
 
    * - target
@@ -298,18 +319,43 @@ Each check must fail on a bad input in ``tests/cases/``, and
      - ``lane_up``
    * - ``floorplan-bad``
      - the placed lane, rewritten by ``misuse_spares.tcl`` with one
-       inverter used as a change would, one unused nand2 with an input on
-       a functional net, one nor2 input left floating, one nand2 used with
-       an input still tied, and one flop clocked but left out of the chain
-     - ``scan_coverage``, ``spare_ties``, ``spare_floating`` and
-       ``spare_use``, no other item, with the inverter listed as used
-   * - ``base-digests-bad``
-     - a copy of the final top with one cell moved, beside the final lane
-     - the top and no other
+       inverter used as a change would, one unused nand2 with an input on a
+       functional net, one nor2 input left floating, one mux2 used with its
+       select and data 0 still tied, one flop used as a change would, one
+       flop taken out of its chain, and one taken out of its chain and off
+       its clock tree
+     - ``scan_coverage``, ``spare_ties``, ``spare_floating``,
+       ``spare_use``, ``spare_clock`` and ``spare_scan``
+       (``floorplan_spares_used_lane.expect``), each of which passes on the
+       placed lane, no other item, and the inverter listed as used
    * - ``sdc-readback-bad``
      - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
        constraints with ``rxclk`` removed
      - the clock, the unconstrained endpoints and the slack
+   * - ``eco-checks-bad``
+     - the trial change (``eco_trial_rtl.patch`` and
+       ``eco_trial_bench.patch``) on the routed top, once through the patch
+       finder without the spare pool and once through the metal-only stage
+       with a reach of 50 um
+     - the finder stops on registers of the layout gone from the new
+       netlist, and the stage runs and stops on no unused repeater spare
+       within reach
+   * - ``tracker-cases-bad``
+     - ``tracker_narrow_bypass.patch``, which limits the tracker's early
+       entry read to bypassing a decision on the same source, with each
+       ``tracker_bypass_*.case``
+     - each bypass case, with the RTL assertion on the early entry and an
+       expectation not seen
+
+The hand-off's checks have bad inputs of their own. Each runs by its own
+target, and ``make own-checks-bad`` does not take them.
+
+.. list-table:: Bad inputs of the hand-off's checks
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - expected failures
    * - ``lef-pins-bad``
      - ``lef_pins_bad.py``, which writes the top's abstract from the pin
        table of release 1.1 with one pin moved 0.48 um, one turned into
@@ -318,21 +364,43 @@ Each check must fail on a bad input in ``tests/cases/``, and
      - the six changes and no other
    * - ``spare-inventory-bad``
      - ``spare_inventory_bad.def``, two lane clusters read with
-       ``spare_inventory_bad_settings.tcl``. One has a spare misnamed, its
-       ``a22oi`` missing and a tie net driving 9 inputs. In the other the
-       ``mux2`` is used correctly, a ``nor2`` is used with its output open
-       and a ``nand2`` drives a load with both inputs tied.
-     - the name, both missing kinds, the tie net, both misused spares and
-       the number of clusters, with the ``mux2`` listed as used with its
-       nets
+       ``spare_inventory_bad_settings.tcl``. One has its inverter misnamed,
+       its ``a22oi`` missing, and a tie net that drives 9 inputs, the
+       flop's ``CLK`` among them. In the other the ``mux2`` is used
+       correctly, a ``nor2`` is used with its output open and a ``nand2``
+       drives a load with both inputs tied.
+     - the name, both missing kinds, the tie net, the flop off its clock
+       tree, both misused spares and the number of clusters, with the
+       ``mux2`` listed as used with its nets and the tie-high cells counted
    * - ``gds-layers-bad``
      - the base top's GDS against itself, and ``gds_layers_bad.py``, which
        copies it with one square added on ``Cont`` in the top cell
      - no layer differs, and ``Cont`` lies below ``Metal1``
    * - ``scan-chains-bad``
      - ``scan_chains_bad.py``, which copies the base top's netlist with
-       the ``D`` of ``top_spare_c00_sdfrbpq_0`` moved to ``test_mode``
-     - the used spare flop in no chain
+       ``top_spare_c00_sdfrbpq_0`` taken out of its chain
+     - the spare flop in no chain, and the chain that lost it
+
+The flow's floorplan check has two bad cases of its own, which the flow
+targets run.
+
+.. list-table:: Bad inputs of the flow's floorplan check
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - expected failures
+   * - ``check-floorplan-bad``
+     - ``floorplan_bad_lane.def``, a small lane read with
+       ``floorplan_bad_lane_settings.tcl``
+     - the items of ``floorplan_bad_lane.expect``: orientation, pin sides,
+       signal layers, the layer, halo and utilization settings, keep-out,
+       chain 0, scan coverage and utilization
+   * - ``check-floorplan-spares-bad``
+     - the placed lane less the spare cluster whose loss leaves a register
+       farthest out, written by ``drop_spare_cluster.tcl``, which joins the
+       chain around the dropped flop
+     - ``spare_reach`` alone, which passes on the placed lane
 
 Last run
 --------
@@ -393,7 +461,8 @@ passed on both tops.
      - 502 unused on their ties, 18 used, none against the rule
      - 
 
-The unused spare flops are in no chain (21 in a lane, 65 in release 2.0's
-top and 63 in ECO 2's), and the floorplan check sets them apart by name.
-``make own-checks-bad`` then ran on the same build and caught each of its
-14 bad inputs.
+In release 2.0's layouts the unused spare flops stood in no chain (21 in a
+lane, 65 in release 2.0's top and 63 in ECO 2's), and the floorplan check of
+that release set them apart by name. ``make own-checks-bad`` then ran on
+the same build and caught each of its bad inputs. Release 3.0's checks, with
+every spare flop in a chain, run in its release run (run 28).
