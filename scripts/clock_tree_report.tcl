@@ -32,8 +32,6 @@ set sinks [llength [all_registers -clock_pins]]
 progress "The tree drives $sinks register and SRAM clock pins"
 
 # Count each clock's own sinks
-# The total above counts unused spare flops too, whose clock pins are tied,
-# so only these counts show a spare flop that a change has clocked.
 set clock_sinks {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lappend clock_sinks "$clock [llength [all_registers -clock $clock -clock_pins]]"
