@@ -5,24 +5,30 @@ Lowick-FRX integration notes
 3,533.16 x 1,958.04 um in IHP SG13G2. It takes one 5 Gb/s PHY lane from
 each of four switch planes on its south edge, puts each source's cells back
 in sequence order and sends them out of its north edge on one 128-bit egress
-stream at the 137.5 MHz ``core_clk``. A register port on the west edge
-configures it. The block holds four copies of the hardened lane partition
-``frx_lane`` (852.48 x 1,081.08 um, instances ``u_lane0`` to ``u_lane3``)
-in a row along the south edge, and 17 SRAMs: two 256x32 macros in each
+stream. It runs ``core_clk`` at 150 MHz, and a chip that runs ``core_clk``
+at 137.5 MHz, the clock of releases before 3.0, can take release 3.0 as it
+stands. A register port on the west edge configures it. The block holds
+four copies of the hardened lane partition ``frx_lane`` (852.48 x
+1,081.08 um, instances ``u_lane0`` to ``u_lane3``) in a row along the
+south edge, and 17 SRAMs: two 256x32 macros in each
 lane, eight 256x32 macros for the reorder buffer and one 256x16 macro for
 the pointer table. The ports and registers are given in the Lowick-FRX
 interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
-Release 2.1 (run 23) is current. It is release 2.0 with one change made in
-metal alone, so every figure of release 2.0 holds for it except those that
-the next section gives. Release 2.0's own figures are in the section after
-that, in the power and scan sections, and in the README. The other layout,
-timing and IR figures in these notes come from run 15, the sign-off of
-record of release 1.0, or from run 19 (release 1.1) where a table or line
-names it, and the figures of the views from those runs' hand-offs. Release
-2.0's layouts are new, so their detailed figures differ slightly from
-those tables. Run 21's sign-off reports hold them.
+Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
+new base layers, so every view of both levels is new. Its figures come with
+its release run (run 28), and until then the figures in these notes are
+those of the earlier releases that each table or line names. Release 2.1
+(run 23) is the last release signed off. It is release 2.0 with one change
+made in metal alone, so every figure of release 2.0 holds for it except
+those that the next section gives. Release 2.0's own figures are in the
+section after that, in the power and scan sections, and in the README. The
+other layout, timing and IR figures in these notes come from run 15, the
+sign-off of record of release 1.0, or from run 19 (release 1.1) where a
+table or line names it, and the figures of the views from those runs'
+hand-offs. Release 2.0's layouts are new, so their detailed figures differ
+slightly from those tables. Run 21's sign-off reports hold them.
 
 Changes in release 2.1
 ----------------------
@@ -233,11 +239,13 @@ Hand-off views
 variables below name. Each must hold the level's ``final.def`` and
 ``final.gds``, and the lane's folder also its ``views`` folder with the
 abstract and the Liberty files. Every view of a level is written from its
-``final.def``. With the defaults, the views are those of release 2.1: this
-checkout's own lane with ECO 2's top, which the target first brings up to
-date with synthesis, both layouts and the ECO's layout. A folder that is
-not the checkout's own is taken as it stands. Give ``RELEASE_ECO`` empty to
-hand off release 2.0 from the base top.
+``final.def``. With the defaults, the views are those of release 3.0, both
+levels of this checkout as built, which the target first brings up to date
+with synthesis and both layouts. A folder that is not the checkout's own is
+taken as it stands. For a later change made in metal alone on release
+3.0's routed top, name the change in ``RELEASE_ECO`` and its release in
+``RELEASE_NAME``, and the target also brings the change's layout up to
+date.
 
 .. list-table:: Variables of ``make handoff``
    :header-rows: 1
@@ -246,10 +254,12 @@ hand off release 2.0 from the base top.
      - default
      - names
    * - ``RELEASE_ECO``
-     - ``eco2``
-     - the change on release 2.0's routed top, which also sets the top's
-       folder, its sign-off run (``frx_top_eco2``) and the release (2.1,
-       or 2.0 when empty)
+     - empty
+     - a change in metal alone on the base top, which also sets the top's
+       folder and its sign-off run (``frx_top_NAME``)
+   * - ``RELEASE_NAME``
+     - ``3.0``
+     - the release of the own layout, with or without a change
    * - ``HANDOFF_FROM``
      - ``build/flow``
      - the folder that holds ``frx_lane`` and the base ``frx_top``
@@ -258,20 +268,20 @@ hand off release 2.0 from the base top.
      - the lane's routed layout
    * - ``HANDOFF_BASE``
      - ``$(HANDOFF_FROM)/frx_top``
-     - release 2.0's routed top, which the change starts from
+     - release 3.0's routed top, which a change starts from
    * - ``HANDOFF_ECO_FROM``
      - ``build/$(RELEASE_ECO)/flow``
      - the folder that holds the changed ``frx_top``
    * - ``HANDOFF_TOP``
-     - ``$(HANDOFF_ECO_FROM)/frx_top``, or ``$(HANDOFF_BASE)`` without an
-       ECO
+     - ``$(HANDOFF_BASE)``, or ``$(HANDOFF_ECO_FROM)/frx_top`` with a
+       change
      - the top to hand off
    * - ``HANDOFF_PINS``
      - ``flow/handoff/release_1_1_pins.csv``
      - the pin table of the release whose pins and outlines both levels
        must keep
    * - ``HANDOFF_RELEASE``
-     - ``2.1`` for the own layout (``2.0`` without an ECO)
+     - ``$(RELEASE_NAME)`` for the own layout
      - the release that the manifest names, which you must give for any
        other set of folders
 
@@ -515,16 +525,16 @@ levels, an upper bound on what a lane cell sees, is 0.10% on ``VDD`` and
 0.77% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
 in the rows below lane 1.
 
-The block takes about 146.7 mW at the typical corner (release 2.0, run 21),
-of which each lane takes 18.88 mW and the top's own cells and SRAMs
-71.14 mW (release 1.1: 145.3, 18.52 and 71.23 mW). This is an estimate on the bench's workload
-test, with activity from a simulation without cell delays, so glitch power
-is left out. ``make handoff-power`` prints both levels' figures from a
-sign-off folder (``HANDOFF_SIGNOFF``, by default ``build/signoff``), with
-the report, sign-off version and layout that each comes from. For a change
-on the routed top it gives the top before (sign-off run ``frx_top``) and
-after (``frx_top_eco2``) and the difference, which must come from the same
-workload and corner.
+The block takes about 146.7 mW at the typical corner (release 2.0 at
+137.5 MHz, run 21), of which each lane takes 18.88 mW and the top's own
+cells and SRAMs 71.14 mW (release 1.1: 145.3, 18.52 and 71.23 mW). This is
+an estimate on the bench's workload test, with activity from a simulation
+without cell delays, so glitch power is left out. ``make handoff-power``
+prints both levels' figures from a sign-off folder (``HANDOFF_SIGNOFF``, by
+default ``build/signoff``), with the report, sign-off version and layout
+that each comes from. For a change on the routed top it gives the top before
+(sign-off run ``frx_top``) and after (``frx_top_NAME``) and the difference,
+which must come from the same workload and corner.
 
 The same target adds the leakage of the spare cells at the typical corner,
 for each level and for the block with its four lanes. It counts the unused
@@ -550,7 +560,7 @@ at 25 MHz (Scan and test).
      - enters
      - drives
    * - ``core_clk``
-     - 137.5 MHz (7.2727 ns)
+     - 150 MHz (6.6667 ns)
      - north edge, x = 3,453.98 um, Metal4
      - the top and the core side of every lane
    * - ``rxclk0`` to ``rxclk3``
@@ -562,6 +572,10 @@ at 25 MHz (Scan and test).
      - 40 MHz (25 ns)
      - west edge, y = 1,218.74 um, Metal3
      - the register block at the west end of the top
+
+A chip may run ``core_clk`` at 137.5 MHz (7.2727 ns) instead. The
+Lowick-FRX specification (Cycle counts at both clocks) gives each
+``core_clk`` count that stands for a time at both clocks.
 
 ``core_clk`` is balanced flat across the top and all four lanes. Inside
 each lane the tree adds 0.938 to 1.031 ns below the lane's ``core_clk`` pin
@@ -649,8 +663,9 @@ The ``rxclkN`` rows span all four lanes, whose figures differ by at most
      - 4.592 / 2.276
 
 The minimum period of ``core_clk`` at the slow corner is the clock period
-less the block's worst setup slack, so run ``core_clk`` no faster than
-137.5 MHz.
+less the block's worst setup slack. Run 15's figure held release 1.0 to
+137.5 MHz. Run ``core_clk`` no faster than 150 MHz, and take release 3.0's
+figure from its Liberty.
 
 Resets
 ------
@@ -767,19 +782,22 @@ and it times the lanes through their own views.
      - 
 
 Each figure is the worst port of its group, counted from the clock at the
-block's pin. Note that ``egress_ready`` must hold for 1.097 ns after
-``core_clk`` at the pin, because the block's own insertion delays its
-capture. Balance the chip registers that drive and capture the egress and
-register ports to the block's insertion, so that their clocks arrive near
-the block's registers and not at its pins. The mean arrival at the top's
-port registers is 2.133 ns for ``core_clk`` and 0.458 ns for ``reg_clk`` at
-the slow corner, and 0.960 ns and 0.197 ns at the fast corner (run 15).
+block's pin. Note that in run 15's view ``egress_ready`` must hold for
+1.097 ns after ``core_clk`` at the pin, because the block's own insertion
+delays its capture. From release 3.0 the pin drives a buffer tree of its
+own, so take its arcs from release 3.0's Liberty. Balance the chip registers
+that drive and capture the egress and register ports to the block's
+insertion, so that their clocks arrive near the block's registers and not at
+its pins. The mean arrival at the top's port registers is 2.133 ns for
+``core_clk`` and 0.458 ns for ``reg_clk`` at the slow corner, and 0.960 ns
+and 0.197 ns at the fast corner (run 15).
 
 The Liberty leaves the following out, and your timing run must add it:
 
 * **Clock uncertainty.** No arc holds any. Apply your own, at least the
-  block's: setup 0.218 ns for ``core_clk``, 0.240 ns for ``rxclkN`` and
-  0.75 ns for ``reg_clk`` (3% of each period), and hold 0.05 ns.
+  block's: setup 0.200 ns for ``core_clk`` (0.218 ns at 137.5 MHz),
+  0.240 ns for ``rxclkN`` and 0.75 ns for ``reg_clk`` (3% of each period),
+  and hold 0.05 ns.
 * **Derates.** The setup and hold arcs include the block's 5% derates
   (0.95 early, 1.05 late), but the clock to output and insertion arcs do
   not. Apply 5% derates in your run, because without them the Liberty
@@ -853,12 +871,17 @@ controller.
      - ``core_clk``
      - 2,262
 
-No chain inverts its data. The longest chain holds 2,262 flops, so a full
-load takes 2,262 shifts (90.5 us at 25 MHz). In run 15's shift check every
-chain returned its pattern after exactly its length, and in run 21's too.
-The reset synchronizer flops and the unused spare flops are in no chain. A
-spare flop that a later change puts to use joins the nearest chain of its
-clock, one flop longer (Lowick-FRX specification, Spare cells).
+No chain inverts its data. In release 2.0 the longest chain held 2,262
+flops, so a full load took 2,262 shifts (90.5 us at 25 MHz). In run 15's
+shift check every chain returned its pattern after exactly its length, and
+in run 21's too. The reset synchronizer flops are in no chain.
+
+From release 3.0 every spare flop, used or not, is a member of its domain's
+chain (Lowick-FRX specification, Spare cells). Release 3.0's chains are
+therefore longer than the table's by their spare flops, and at the top by
+the registers that release 3.0 added. A later change made on the spares
+leaves every length as it is. Release 3.0's lengths come with its release
+run (run 28).
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -891,31 +914,46 @@ Spare cells
 -----------
 
 Both levels hold clusters of spare cells for later metal-only changes. Each
-cluster contains one scan flop (``sg13g2_sdfrbpq_1``) and gates of the kinds
-``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``a22oi`` and ``mux2``
-(the ``sg13g2_*_1`` masters), and every spare input is tied low by a tie
-cell (``sg13g2_tielo``) of its own cluster, which drives at most 8 inputs.
+cluster contains one scan flop (``sg13g2_sdfrbpq_1``), one buffer
+(``sg13g2_buf_4``) and gates of the kinds ``nand2``, ``nor2``, ``inv``,
+``a21oi``, ``o21ai``, ``a22oi`` and ``mux2`` (the ``sg13g2_*_1`` masters).
+Every tied input is held by a tie cell of its own cluster, which drives at
+most 8 inputs. The inputs of the ``nand2`` and the ``o21ai`` and the flop's
+``RESET_B`` are held high by an ``sg13g2_tiehi``, and every other gate and
+buffer input and the flop's ``D`` are held low by ``sg13g2_tielo`` cells.
 The number of each kind is set by ``spare_kinds`` in the level's flow
 settings, and each inventory states it in its first lines.
 
+Each spare flop is a working member of the scan logic from the base on. Its
+``CLK`` is a sink of the clock tree of the domain around its cluster, its
+``SCE`` is on ``scan_en``, and its ``SCD`` and ``Q`` are in that domain's
+chain. With ``D`` tied low it loads 0 on every functional clock edge, and in
+shift it shifts like any other flop.
+
 A spare is named ``PREFIX_cNN_KIND_I``, where the prefix is ``lane_spare``
-in the lane and ``top_spare`` in the top, ``NN`` is the cluster from 00 and
-``I`` counts the cells of one kind in the cluster from 0 (for example
-``top_spare_c07_nand2_0``). The tie net ``PREFIX_cNN_tie_I`` is driven by
-the tie cell ``PREFIX_cNN_tielo_I``.
+in the lane and ``top_spare`` in the top, ``NN`` is the cluster from 00,
+``KIND`` the master without ``sg13g2_`` and the drive suffix, and ``I``
+counts the cells of one kind in the cluster from 0 (for example
+``top_spare_c07_nand2_0`` or ``top_spare_c07_buf_0``). The tie cells are
+``PREFIX_cNN_tielo_I`` and ``PREFIX_cNN_tiehi_0``, and the tie nets
+``PREFIX_cNN_tie_I`` count the ``sg13g2_tielo`` nets first, so the
+``sg13g2_tiehi`` drives the last of them.
 
 ``frx_top_spares.txt`` and ``frx_lane_spares.txt`` list every spare with its
 cluster, kind, master, placement point (the lower-left corner of the placed
 cell in um) and orientation, and whether it is used. A spare is unused while
-each of its inputs is on a tie net of its own cluster and its output (``Y``,
-``X`` or ``Q``) drives nothing. Otherwise it is listed as used, with the pins
-that make it so. The spare flop's ``D``, ``SCD``, ``SCE``, ``RESET_B`` and
-``CLK`` are all tied low, so it is in no scan chain. The files also list the
-tie cells with their nets and loads, the totals by kind, and the number of
-clusters. ``make handoff`` fails where a level has no spare, a spare's name
-can't be read, a cluster's cells differ from the level's flow settings
-(with as few tie cells as its inputs need at 8 each), a level has fewer
-clusters than its settings ask for, or a tie net drives more than 8 inputs.
+each tied input sits on a tie net of its own cluster at its level and its
+output (``Y``, ``X`` or ``Q``) drives nothing, where a flop's ``Q`` counts
+only beyond its chain. Otherwise it is listed as used, with the pins that
+make it so. The files also list every spare flop's clock, scan and output
+nets, the tie cells with their nets and loads, the totals by kind, and the
+number of clusters. ``make handoff`` fails where a level has no spare, a
+spare's name can't be read, a cluster's cells differ from the level's flow
+settings (with as few tie cells of each level as its inputs need at 8
+each), a level has fewer clusters than its settings ask for, a tie net
+drives more than 8 inputs, a used spare's output drives nothing or an
+unused spare's output drives a load, or a spare flop's ``CLK``, ``SCE`` or
+``SCD`` sits on a tie net.
 
 SRAM BIST
 ---------
