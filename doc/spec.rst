@@ -685,12 +685,9 @@ the core side is in reset. A clear wins over a held beat in the same cycle,
 as it does for bit 9, so the bit then stays 0 and is set again by the next
 held beat. Receive and register resets leave it as it is. The status port
 registers the flag once more, as it does the lane status, so a ``STATUS``
-read shows a held beat from the second ``core_clk`` cycle after it. The bit
-is made in metal alone on release 2.0's spare cells (see Spare cells). Its
-flop sits beside the egress output register in the northeast corner, and the
-status port's copy halfway to the status port on the west edge, because a
-chain of unit-drive spare stages takes about 8.6 ns over the whole 3.4 mm at
-the slow corner, more than a ``core_clk`` cycle.
+read shows a held beat from the second ``core_clk`` cycle after it. Release
+2.1 made the bit in metal alone on release 2.0's spare cells, and release
+3.0 has it in the RTL (ECOs on the released layout).
 
 Resets and modes
 ----------------
@@ -734,8 +731,9 @@ chains.
 
 Each chain holds one clock domain of one level: in each lane one ``rxclk`` and
 one ``core_clk`` chain, at the top four ``core_clk`` chains and one
-``reg_clk`` chain. No chain ends on a synchronizer's first stage. Spare
-flops join a chain only when a change puts them to use (Spare cells).
+``reg_clk`` chain. No chain ends on a synchronizer's first stage. Every
+spare flop is a member of its domain's chain from the base on, used or not
+(Spare cells).
 
 Cycle counts at both clocks
 ---------------------------
@@ -1021,7 +1019,7 @@ the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares as placed (release 3.0, at 150 MHz)
+.. list-table:: Spares as placed at 150 MHz, before the egress and tracker changes
    :header-rows: 1
 
    * - level
@@ -1080,7 +1078,8 @@ Unused spares
 ~~~~~~~~~~~~~
 
 An unused spare gate or buffer has every input on a tie net of its cluster,
-high for the nand2 and the o21ai and low for the rest, and its output open. The spare flop is wired as below from the base on.
+high for the nand2 and the o21ai and low for the rest, and its output
+open. The spare flop is wired as below from the base on.
 
 .. list-table:: Pins of an unused spare flop
    :header-rows: 1
@@ -1113,7 +1112,7 @@ is stitched by its place, as any flop of the domain, except that it never
 stands first or last in a chain, because the routing stage buffers the scan
 ports and cannot split the output net of a ``dont_touch`` flop.
 
-.. list-table:: Spare flops by domain, as placed (release 3.0, at 150 MHz)
+.. list-table:: Spare flops by domain, as placed at 150 MHz, before the egress and tracker changes
    :header-rows: 1
 
    * - level
@@ -1136,6 +1135,11 @@ ports and cannot split the output net of a ``dont_touch`` flop.
      - ``reg_clk``
      - 2
      - chain 4, 142 flops
+
+The egress and tracker changes that followed added about 200 registers to
+the top's ``core_clk`` logic and left the lane's registers as they were, so
+the top's chains of release 3.0 are longer than the table gives. Its
+release run (run 28) gives the final counts of both tables.
 
 In functional use the flop loads its tied ``D`` on every edge, so ``Q`` is 0
 from the first clock edge on. It holds no reset, so ``Q`` is unknown before
