@@ -29,7 +29,8 @@ Ports
    * - ``core_clk``
      - in
      - 
-     - core clock, 137.5 MHz
+     - core clock, 150 MHz, or 137.5 MHz in a chip that keeps the clock
+       of releases before 3.0
    * - ``rst_core_n``
      - in
      - async
