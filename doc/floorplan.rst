@@ -82,12 +82,15 @@ lie just north of it.
 The read capture flops are left to the placer, which puts many of them far
 from their pins (up to about 1.2 mm, behind up to four inverters), so the
 clock tree gives the read data the time that the wire takes. Each SRAM's
-``B_CLK`` is driven by a buffer of its own beside the pin, fed from up to
-three levels above the leaf of the flops, which makes it about 0.3 ns (even
-SRAM) and 0.15 ns (odd SRAM) early against its capture flops. Note that the
-capture flops cannot simply be gathered in the channel. The SRAMs block
-Metal1 to Metal4 and Metal5 runs east to west, so every net that leaves the
-channel crosses its east end, where the router counts 225 tracks.
+``B_CLK`` is driven by a buffer of its own beside the pin, fed from one
+level above the leaf of the flops, which makes it early against its capture
+flops by roughly 0.1 to 0.15 ns. Three levels gave about 0.3 ns (even SRAM)
+and 0.15 ns (odd SRAM), but made the even SRAM's ``B_CLK`` the earliest
+``core_clk`` sink and took the flat ``core_clk`` skew over its limit
+(run 25). Note that the capture flops cannot simply be gathered in the
+channel. The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so
+every net that leaves the channel crosses its east end, where the router
+counts 225 tracks.
 
 East of the macros a corridor of about 140 um stays free. The PHY pins
 (``rx_data``, ``rx_k``, ``rxclk`` and ``rst_rx_n``) enter on the south edge
