@@ -137,9 +137,9 @@ if {$mode eq "func"} {
     # Every reset asserts asynchronously and is released through the
     # synchronizer of its domain, in the lanes too. With test_mode at 1 the
     # pin reaches the domain directly, so each pin is bounded to every
-    # register that it clears. The bound leaves a core_clk period for the
-    # reset tree, which reaches the top and all four lanes.
-    set reset_bound 7.0
+    # register that it clears. The bound is the functional core_clk period
+    # less 0.27 ns, for the reset tree that reaches the top and all four lanes.
+    set reset_bound 6.4
     foreach lane $lanes {
         set_max_delay -ignore_clock_latency -from [get_ports rst_rx${lane}_n] $reset_bound
         set_false_path -hold -from [get_ports rst_rx${lane}_n]
@@ -178,18 +178,19 @@ if {$mode eq "func"} {
 # Crossings between reg_clk and core_clk
 # Configuration and counter reads cross by handshakes whose request and
 # acknowledge pass two-flop synchronizers, and the data they qualify is held
-# while they cross. Only the delay is bounded, to one core_clk period less a
-# margin, so the data settles before the synchronized qualifier uses it.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 7.0
+# while they cross. Only the delay is bounded, to the functional core_clk
+# period less 0.27 ns in both directions, so the data settles before the
+# synchronized qualifier uses it.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 6.4
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 7.0
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 6.4
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Crossings from core_clk into the lanes' receive side
 # scan_en and test_mode are timed from core_clk and also reach the receive
 # side of every lane, whose registers take rxclkN. Both are static in
 # functional use, so the path from the west edge into each lane is bounded
-# to a core_clk period like the other crossings.
+# to 7.0 ns, within one period of the receiving rxclkN.
 foreach lane $lanes {
     set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rxclk$lane] 7.0
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rxclk$lane]
