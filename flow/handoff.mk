@@ -51,7 +51,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad
+.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -147,7 +147,7 @@ $(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/fr
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_$*.lib \
 	    --routed $(HANDOFF_WORK)/ports_routed_$*.csv --model $(HANDOFF_WORK)/ports_liberty_$*.csv \
 	    --plain $(HANDOFF_WORK)/ports_liberty_plain_$*.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_$*) \
-	    --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
+	    --max-period core_clk=$(CORE_PERIOD) --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
 
 # Each level's abstract against the pin table of release 1.1
 $(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF_PINS)
@@ -217,7 +217,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHE
 	    --run "make handoff started $$(cat $(HANDOFF_WORK)/started) with the lane from $(HANDOFF_LANE) and the top from $(HANDOFF_TOP)" \
 	    $(foreach file,final.def final.gds views/frx_lane.lef,--source $(HANDOFF_LANE)/$(file)) \
 	    $(foreach file,final.def final.gds,--source $(HANDOFF_TOP)/$(file)) --pin-table $(HANDOFF_PINS) \
-	    $(if $(RELEASE_ECO),--change "$(RELEASE_ECO) in metal on release 2.0's routed top" \
+	    $(if $(RELEASE_ECO),--change "$(RELEASE_ECO) in metal on the base release's routed top" \
 	        $(foreach file,final.def final.gds 9_eco.v,--base $(HANDOFF_BASE)/$(file))) \
 	    $(foreach view,frx_top.v frx_top_pg.v frx_top.lef frx_top_spares.txt,--origin $(view)=$(HANDOFF_TOP)/final.def) \
 	    --origin frx_top_scan_chains.txt="frx_top.v against $(HANDOFF_BASE)/9_eco.v" \
@@ -252,6 +252,14 @@ sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc tests/cases/sdc_readback_bad.sdc" \
 	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
 	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)
+
+# Liberty check on its bad input: the built slow Liberty held to a core_clk period 1 ns short
+liberty-period-bad: $(HANDOFF_REPORTS)/liberty_frx_top_slow.txt
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/liberty_ports.py --liberty $(HANDOFF)/frx_top_slow.lib \
+	    --routed $(HANDOFF_WORK)/ports_routed_slow.csv --model $(HANDOFF_WORK)/ports_liberty_slow.csv \
+	    --plain $(HANDOFF_WORK)/ports_liberty_plain_slow.csv --limit-ps $(HANDOFF_LIBERTY_LIMIT_slow) \
+	    --max-period core_clk=$(shell python3 -c "print($(CORE_PERIOD) - 1.0)") --report $(CHECKS_BUILD)/bad/liberty_period.txt, \
+	    $(CHECKS_BUILD)/bad/liberty_period.log,tests/cases/liberty_period_bad.expect)
 
 # Abstract comparison on its bad input: the top's abstract written from the pin table, with pins moved
 LEF_PINS_BAD := $(CHECKS_BUILD)/bad/lef_pins
@@ -291,4 +299,4 @@ scan-chains-bad:
 	    $(HANDOFF_BASE)/9_eco.v --spare-prefix top_spare --report $(CHECKS_BUILD)/bad/scan_chains/report.txt, \
 	    $(CHECKS_BUILD)/bad/scan_chains.log,tests/cases/scan_chains_bad.expect)
 
-CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains
+CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period

@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--plain", required=True, help="the same without derates")
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit-ps", type=float, default=10.0, help="optimism allowed to a group")
+    parser.add_argument("--max-period", action="append", default=[], metavar="CLOCK=NS",
+                        help="longest minimum period that the Liberty may give a clock pin")
     options = parser.parse_args()
     limit = options.limit_ps / 1000.0
 
@@ -197,6 +199,10 @@ def main():
             untimed.append(port)
 
     # Clock pins: load, insertion and period
+    max_periods = {}
+    for item in options.max_period:
+        clock, _, period = item.partition("=")
+        max_periods[clock] = float(period)
     clock_rows = []
     clock_slews = {item["clock"]: float(item["clock_slew_ns"]) for item in routed}
     for port, pin in sorted(pins.items()):
@@ -208,6 +214,12 @@ def main():
             rising = arc["tables"].get("cell_rise") or arc["tables"].get("rise_constraint")
             if rising is not None:
                 figures[arc["type"]] = rising.value({"input_net_transition": slew, "related_pin_transition": slew})
+        if port in max_periods:
+            if "minimum_period" not in figures:
+                failures.append(f"FAIL {port}: no minimum period in the Liberty")
+            elif figures["minimum_period"] > max_periods[port] + 1e-6:
+                failures.append(f"FAIL {port}: minimum period {figures['minimum_period']:.3f} ns, "
+                                f"longer than the clock's {max_periods[port]:g} ns")
         clock_rows.append([port, pin["attributes"].get("capacitance", "-")] +
                           [f"{figures[kind]:.3f}" if kind in figures else "-"
                            for kind in ("min_clock_tree_path", "max_clock_tree_path", "min_pulse_width", "minimum_period")])
