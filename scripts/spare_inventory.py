@@ -191,12 +191,12 @@ def input_levels(master, cell, settings):
 # Loads behind a net, through buffers and inverters, that are no scan input or scan output port
 def loads_beyond_chain(layout, net, own):
     seen = {net}
-    queue = [net]
+    queue = [(net, own)]
     loads = []
     while queue:
-        current = queue.pop()
+        current, driver = queue.pop()
         for instance, pin in layout["nets"].get(current, []):
-            if instance == own:
+            if instance == driver:
                 continue
             if instance == "PIN":
                 if not pin.startswith("scan_out"):
@@ -211,7 +211,7 @@ def loads_beyond_chain(layout, net, own):
             for following, items in layout["outputs"].get(instance, {}).items():
                 if following not in seen:
                     seen.add(following)
-                    queue.append(following)
+                    queue.append((following, instance))
     return loads
 
 
