@@ -117,6 +117,37 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# Place every signal pin of a level where a release's pin table has it
+proc place_pins_from_table {pin_table level} {
+    set table [open $pin_table]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        set fields [split $line ,]
+        if {[lindex $fields 0] ne $level || [lindex $fields 1] ne "pin" || [lindex $fields 4] ne "SIGNAL"} {
+            continue
+        }
+        lassign [lrange $fields 2 end] name - - - layer shape points
+        if {$shape ne "RECT"} {
+            error "pin $name has a $shape shape in $pin_table"
+        }
+        lassign $points x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    close $table
+    set ports 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
+            incr ports
+        }
+    }
+    if {$placed != $ports} {
+        error "$pin_table places $placed signal pins of $level, which has $ports"
+    }
+    puts "Signal pins placed from the pin table: $placed"
+}
+
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {

@@ -45,7 +45,7 @@ endef
 LANE_PLACE_COMMON := $(KIT_VIEWS) flow/frx_lane/settings.tcl $(LANE_SDC)
 
 $(LANE_BUILD)/1_floorplan.inputs: FORCE $(LANE_NETLIST)
-	$(call stage_inputs,$(LANE_NETLIST) $(LANE_PLACE_COMMON) flow/frx_lane/floorplan.tcl)
+	$(call stage_inputs,$(LANE_NETLIST) $(LANE_PLACE_COMMON) flow/frx_lane/floorplan.tcl flow/handoff/release_1_1_pins.csv)
 
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/1_floorplan.inputs
 	$(call run_stage,$(LANE_ENV),flow/frx_lane/floorplan.tcl,$(LANE_BUILD)/logs/1_floorplan.log)
@@ -90,7 +90,7 @@ TOP_LANE_VIEWS := $(LANE_BUILD)/frx_lane.lef
 TOP_PLACE_COMMON := $(KIT_VIEWS) flow/frx_top/settings.tcl $(TOP_SDC) $(TOP_LANE_VIEWS) $(LANE_BUILD)/frx_lane_slow.lib
 
 $(TOP_BUILD)/1_floorplan.inputs: FORCE $(TOP_NETLIST) | $(TOP_LANE_VIEWS)
-	$(call stage_inputs,$(TOP_NETLIST) $(TOP_PLACE_COMMON) flow/frx_top/floorplan.tcl)
+	$(call stage_inputs,$(TOP_NETLIST) $(TOP_PLACE_COMMON) flow/frx_top/floorplan.tcl flow/handoff/release_1_1_pins.csv)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)

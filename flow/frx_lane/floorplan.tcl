@@ -79,20 +79,11 @@ set memory_top [expr {$y - $buffer_channel}]
 # Keep cells off a ring around each SRAM
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the PHY pins in the corridor, test pins west above the SRAMs, the rest north
-set corridor_start [expr {$core_margin_x + $memory_width + $macro_halo}]
-set corridor_end [expr {$die_width - $core_margin_x}]
-set phy_ports [port_names {rx_data* rx_k* rxclk rst_rx_n}]
-set test_ports [port_names {scan_* test_mode}]
-set core_ports {}
-foreach port [port_names *] {
-    if {[lsearch -exact [concat $phy_ports $test_ports] $port] < 0} {
-        lappend core_ports $port
-    }
-}
-set_io_pin_constraint -pin_names $phy_ports -region bottom:$corridor_start-$corridor_end
-set_io_pin_constraint -pin_names $test_ports -region left:[expr {$memory_top + $macro_halo}]-[expr {$die_height - $core_margin_y}]
-set_io_pin_constraint -pin_names $core_ports -region top:*
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+# Place every signal pin where release 1.1 had it
+# Release 1.1's pins came from regions: PHY pins in the corridor, test pins
+# west above the SRAMs, the rest north. The pin placer orders pins within a
+# region by the netlist, which moved the beat and lookup pins on the netlist
+# synthesized for 150 MHz, so the pins are taken from release 1.1's table.
+place_pins_from_table $pin_table frx_lane
 
 save_stage 1_floorplan

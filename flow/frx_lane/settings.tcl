@@ -4,7 +4,8 @@ set memory_masters    {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition_masters {}
 
 # Outline
-# The die is release 1.1's, so the pins and the outline stay as they were.
+# The die and the pins are release 1.1's, so the outline stays as it was.
+set pin_table          [file join [file dirname [info script]] .. handoff release_1_1_pins.csv]
 set die_width          852.48
 set die_height         1081.08
 set target_utilization 0.52

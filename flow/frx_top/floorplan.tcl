@@ -120,27 +120,6 @@ foreach tie [instances_of sg13g2_tie*] {
 # rst_core_n at the northeast corner. The pin placer orders pins within a
 # region by the netlist, which moved 197 egress and scan pins on release
 # 2.0's netlist, so the pins are now taken from release 1.1's pin table.
-set table [open $pin_table]
-set placed 0
-while {[gets $table line] >= 0} {
-    set fields [split $line ,]
-    if {[lindex $fields 0] ne "frx_top" || [lindex $fields 1] ne "pin" || [lindex $fields 4] ne "SIGNAL"} {
-        continue
-    }
-    lassign [lrange $fields 2 end] name - - - layer shape points
-    if {$shape ne "RECT"} {
-        error "pin $name has a $shape shape in $pin_table"
-    }
-    lassign $points x1 y1 x2 y2
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-    incr placed
-}
-close $table
-set ports [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] getSigType] eq "SIGNAL" ? 1 : [continue]}}]]
-if {$placed != $ports} {
-    error "$pin_table places $placed signal pins, the top has $ports"
-}
-puts "Signal pins placed from release 1.1's pin table: $placed"
+place_pins_from_table $pin_table frx_top
 
 save_stage 1_floorplan
