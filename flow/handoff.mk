@@ -240,7 +240,8 @@ handoff-power:
 	    --liberty $(HANDOFF_TYP_LIBERTY) --def frx_lane=$(HANDOFF_LANE)/final.def --def $(HANDOFF_POWER_BASE)=$(HANDOFF_BASE)/final.def \
 	    --def $(HANDOFF_POWER_TOP)=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
-# Read-back check on its bad input: the lane's constraints with one clock removed
+# Read-back check on its bad inputs: the lane's constraints with one clock
+# removed, and the lane's own constraints held to a least slack of 10 ns
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	$(checks_timer)
 	$(call checks_run,DESIGN=frx_lane BUILD_DIR=$(CHECKS_LANE_DIR) PARTITION_DIR=$(CHECKS_BUILD) HANDOFF_DEF=$(LANE_FINAL_DEF) \
@@ -252,6 +253,11 @@ sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc tests/cases/sdc_readback_bad.sdc" \
 	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
 	    $(CHECKS_BUILD)/bad/sdc_readback.log,tests/cases/sdc_readback_bad.expect)
+	$(call checks_run_bad,DESIGN=frx_lane BUILD_DIR=$(CHECKS_LANE_DIR) PARTITION_DIR=$(CHECKS_BUILD) HANDOFF_DEF=$(LANE_FINAL_DEF) \
+	    HANDOFF_SPEF=$(CHECKS_BUILD)/frx_lane HANDOFF_STEP=check HANDOFF_CORNERS="slow fast" HANDOFF_MODE=func \
+	    HANDOFF_SDC_FILES="$(CHECKS_BUILD)/bad/frx_lane_func.sdc" HANDOFF_MIN_SLACK=10.0 \
+	    HANDOFF_FIGURES=$(CHECKS_BUILD)/bad/sdc_readback.figures env -u SIGNOFF_MODE $(CHECKS_TIMER) flow/handoff/constraints.tcl, \
+	    $(CHECKS_BUILD)/bad/sdc_readback_slack.log,tests/cases/sdc_readback_slack_bad.expect)
 
 # Liberty check on its bad input: the built slow Liberty held to a core_clk period 1 ns short
 liberty-period-bad: $(HANDOFF_REPORTS)/liberty_frx_top_slow.txt

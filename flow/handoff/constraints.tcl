@@ -179,10 +179,16 @@ foreach name [lrange $unexpected 0 19] {
 }
 
 # Compare worst slack to the picosecond, and the failing ends
+# The standalone constraints must also time the level without a negative
+# slack, or above HANDOFF_MIN_SLACK where given.
+set least_slack 0.0
+if {[info exists ::env(HANDOFF_MIN_SLACK)]} {
+    set least_slack $::env(HANDOFF_MIN_SLACK)
+}
 dict for {key figures} [dict get $project slack] {
     lassign $figures worst total failing
     lassign [dict get $standalone slack $key] worst_after total_after failing_after
-    set same [expr {abs($worst - $worst_after) < 0.0005 && $failing == $failing_after}]
+    set same [expr {abs($worst - $worst_after) < 0.0005 && $failing == $failing_after && $worst_after >= $least_slack}]
     row "$key worst slack" [format "%.4f ns, %d failing" $worst $failing] \
         [format "%.4f ns, %d failing" $worst_after $failing_after] [expr {$same ? "PASS" : "FAIL"}]
 }
@@ -192,7 +198,7 @@ set lines [list "Constraints of $design in mode [setting HANDOFF_MODE]" \
                "project: [dict get $project source], read with the sign-off helper" \
                "standalone: [join [setting HANDOFF_SDC_FILES] {, }], read in a fresh session without SIGNOFF_MODE or the helper" \
                "design: $def_file with [setting HANDOFF_SPEF].<corner>.spef at [join [corner_names] { and }]" \
-               "Unconstrained endpoints must be none beyond those allowed, and slack must agree to the picosecond." ""]
+               "Unconstrained endpoints must be none beyond those allowed, and slack must agree to the picosecond and not be negative." ""]
 lappend lines [format "%-26s %-34s %-34s %s" item project standalone result]
 foreach item $rows {
     lassign $item name project_text standalone_text verdict
