@@ -347,6 +347,17 @@ caught. The timing cases run on the lane alone.
      - each bypass case, with the RTL assertion on the early entry and an
        expectation not seen
 
+``make tracker-mutants`` applies each ``tests/cases/tracker_mutant_N.patch``,
+a survivor of the sign-off's mutant check of ``frx_top``, to a copy of the
+tracker in ``build/tracker/mutants/N/`` and runs every tracker case on it.
+Each mutant must fail a case that passes on the RTL, by a missed expectation
+or an RTL assertion, and the target names the cases that catch it. A patch
+that does not apply fails. Mutant 98 of run 28
+(``tracker_equivalent_98.patch``) only lets source 11's gap age run while no
+reader takes it, so no case can catch it. ``make tracker-equivalent`` runs it
+beside the RTL under random heads, and the outputs and every other flop must
+agree in every cycle.
+
 The hand-off's checks have bad inputs of their own. Each runs by its own
 target, and ``make own-checks-bad`` does not take them.
 

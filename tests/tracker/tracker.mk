@@ -5,8 +5,13 @@ TRACKER_CASES ?= $(sort $(wildcard tests/cases/tracker_*.case))
 TRACKER_BYPASS_CASES ?= $(sort $(wildcard tests/cases/tracker_bypass_*.case))
 TRACKER_BENCH := rtl/frx_top_window.v tests/tracker/frx_tracker_tb.sv
 TRACKER_NARROW_PATCH := tests/cases/tracker_narrow_bypass.patch
+TRACKER_MUTANTS ?= $(sort $(wildcard tests/cases/tracker_mutant_*.patch))
+TRACKER_EQUIVALENT_PATCH := tests/cases/tracker_equivalent_98.patch
+TRACKER_PAIR_BENCH := rtl/frx_top_window.v tests/tracker/frx_tracker_pair_tb.sv
+TRACKER_PAIR_SEEDS ?= 1 2 3 4
+TRACKER_PAIR_CYCLES ?= 1000000
 
-.PHONY: tracker-cases tracker-cases-bad
+.PHONY: tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent
 
 # Run every case on the RTL, each of which must end with RESULT PASS
 # $(1): tracker source, $(2): log folder, $(3): cases
@@ -49,6 +54,82 @@ tracker-cases-bad:
 	        echo "tracker-cases-bad: $$name: FAIL, the run failed without the assertion and a missed expectation, see $$log"; failed=1; \
 	    else \
 	        echo "tracker-cases-bad: $$name: PASS, failed as it must"; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Run every case on a copy of the tracker for each mutant patch
+# (tracker_mutant_N.patch, into $(TRACKER_BUILD)/mutants/N/), where at least
+# one case must run to its end and fail with a missed expectation or an RTL
+# assertion. A case counts only if it passed on the RTL in the same run. A
+# patch that does not apply fails.
+tracker-mutants:
+	@test -n "$(SIM)" || { echo "tracker-mutants: SIM is not set, so there is no simulator to run"; exit 1; }
+	@test -n "$(TRACKER_MUTANTS)" || { echo "tracker-mutants: no mutant patch in tests/cases"; exit 1; }
+	@test -n "$(TRACKER_CASES)" || { echo "tracker-mutants: no case in tests/cases"; exit 1; }
+	@rm -rf $(TRACKER_BUILD)/mutants
+	@mkdir -p $(TRACKER_BUILD)/mutants/rtl
+	@good=""; \
+	for case in $(TRACKER_CASES); do \
+	    name=$$(basename $$case .case); \
+	    if $(SIM) rtl/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $(TRACKER_BUILD)/mutants/rtl/$$name.log 2>&1 \
+	       && grep -q '^RESULT PASS' $(TRACKER_BUILD)/mutants/rtl/$$name.log; then \
+	        good="$$good $$case"; \
+	    else \
+	        echo "tracker-mutants: $$name fails on the RTL and catches nothing, see $(TRACKER_BUILD)/mutants/rtl/$$name.log"; \
+	    fi; \
+	done; \
+	failed=0; \
+	for mutant in $(TRACKER_MUTANTS); do \
+	    number=$$(basename $$mutant .patch | sed 's/^tracker_mutant_//'); \
+	    folder=$(TRACKER_BUILD)/mutants/$$number; \
+	    mkdir -p $$folder; \
+	    if ! patch --quiet --reject-file=- -o - rtl/frx_top_tracker.v $$mutant > $$folder/frx_top_tracker.v 2> $$folder/patch.log; then \
+	        echo "tracker-mutants: mutant $$number: FAIL, $$mutant does not apply to rtl/frx_top_tracker.v, see $$folder/patch.log"; failed=1; continue; \
+	    fi; \
+	    caught=""; \
+	    for case in $$good; do \
+	        name=$$(basename $$case .case); \
+	        log=$$folder/$$name.log; \
+	        if $(SIM) $$folder/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $$log 2>&1 \
+	           && grep -q '^RESULT PASS' $$log; then \
+	            :; \
+	        elif grep -Eq '^[0-9]+ passed, [0-9]+ failed' $$log \
+	             && { grep -q 'expected, not seen' $$log || grep -q "^ERROR: $$folder/frx_top_tracker.v" $$log; }; then \
+	            caught="$$caught $$name"; \
+	        else \
+	            echo "tracker-mutants: mutant $$number: $$name failed without a missed expectation or an assertion, see $$log"; \
+	        fi; \
+	    done; \
+	    if test -n "$$caught"; then \
+	        echo "tracker-mutants: mutant $$number: PASS, caught by$$caught"; \
+	    else \
+	        echo "tracker-mutants: mutant $$number: FAIL, caught by no case, see $$folder"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Run the tracker beside mutant 98 of run 28, which no sequence at the
+# tracker's ports can show, under random heads for each seed: the outputs and
+# the state must agree in every cycle but source 11's gap age, which must
+# agree whenever source 11 holds no stored head that is no start with no
+# packet open and no discard. No RTL assertion may fail.
+tracker-equivalent:
+	@test -n "$(SIM)" || { echo "tracker-equivalent: SIM is not set, so there is no simulator to run"; exit 1; }
+	@mkdir -p $(TRACKER_BUILD)/equivalent
+	@patch --quiet --reject-file=- -o - rtl/frx_top_tracker.v $(TRACKER_EQUIVALENT_PATCH) > $(TRACKER_BUILD)/equivalent/mutant.v \
+	    || { echo "tracker-equivalent: $(TRACKER_EQUIVALENT_PATCH) does not apply to rtl/frx_top_tracker.v"; exit 1; }
+	@tests/tracker/probe_tracker.sh rtl/frx_top_tracker.v frx_top_tracker_a $(TRACKER_BUILD)/equivalent/rtl_probed.v
+	@tests/tracker/probe_tracker.sh $(TRACKER_BUILD)/equivalent/mutant.v frx_top_tracker_b $(TRACKER_BUILD)/equivalent/mutant_probed.v
+	@failed=0; \
+	for seed in $(TRACKER_PAIR_SEEDS); do \
+	    log=$(TRACKER_BUILD)/equivalent/seed_$$seed.log; \
+	    if $(SIM) $(TRACKER_BUILD)/equivalent/rtl_probed.v $(TRACKER_BUILD)/equivalent/mutant_probed.v $(TRACKER_PAIR_BENCH) \
+	           --top frx_tracker_pair_tb +cycles=$(TRACKER_PAIR_CYCLES) +seed=$$seed > $$log 2>&1 \
+	       && grep -q '^RESULT PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	        echo "tracker-equivalent: seed $$seed: PASS, $$(grep ' cycles: ' $$log)"; \
+	    else \
+	        echo "tracker-equivalent: seed $$seed: FAIL, see $$log"; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed
