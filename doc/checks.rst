@@ -356,7 +356,9 @@ that does not apply fails. Mutant 98 of run 28
 (``tracker_equivalent_98.patch``) only lets source 11's gap age run while no
 reader takes it, so no case can catch it. ``make tracker-equivalent`` runs it
 beside the RTL under random heads, and the outputs and every other flop must
-agree in every cycle.
+agree in every cycle. ``make tracker-equivalent-bad`` runs the same pair with
+mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
+three targets.
 
 The hand-off's checks have bad inputs of their own. Each runs by its own
 target, and ``make own-checks-bad`` does not take them.

@@ -11,7 +11,7 @@ TRACKER_PAIR_BENCH := rtl/frx_top_window.v tests/tracker/frx_tracker_pair_tb.sv
 TRACKER_PAIR_SEEDS ?= 1 2 3 4
 TRACKER_PAIR_CYCLES ?= 1000000
 
-.PHONY: tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent
+.PHONY: tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad
 
 # Run every case on the RTL, each of which must end with RESULT PASS
 # $(1): tracker source, $(2): log folder, $(3): cases
@@ -133,3 +133,16 @@ tracker-equivalent:
 	    fi; \
 	done; \
 	exit $$failed
+
+# Run the pair bench with mutant 94, which the cases catch, in place of
+# mutant 98, where it must fail
+tracker-equivalent-bad:
+	@echo "tracker-equivalent-bad: running the pair with mutant 94 in place of mutant 98"
+	@if $(MAKE) --no-print-directory tracker-equivalent TRACKER_EQUIVALENT_PATCH=tests/cases/tracker_mutant_94.patch \
+	        TRACKER_PAIR_SEEDS=1 TRACKER_BUILD=$(TRACKER_BUILD)/equivalent_bad > $(TRACKER_BUILD)/equivalent_bad.log 2>&1; then \
+	    echo "tracker-equivalent-bad: FAIL, the pair passed with mutant 94, see $(TRACKER_BUILD)/equivalent_bad.log"; exit 1; \
+	elif ! grep -q 'seed 1: FAIL' $(TRACKER_BUILD)/equivalent_bad.log; then \
+	    echo "tracker-equivalent-bad: FAIL, the pair stopped before its run, see $(TRACKER_BUILD)/equivalent_bad.log"; exit 1; \
+	else \
+	    echo "tracker-equivalent-bad: PASS, the pair failed as it must"; \
+	fi
