@@ -1,12 +1,9 @@
-// Tracker beside a mutant of it, under random heads
-// Both copies come from probe_tracker.sh and take the same inputs, driven
-// as the merge and the predictor drive them. The heads are biased towards
-// source 11, a few cells ahead of E, with a small gap timeout, so that
-// source 11's entry is often held (a stored head that is no start, with no
-// packet open and no discard) and its gap age is read. Every cycle the
-// outputs and the state of the two copies must agree, but source 11's gap
-// age, which must agree whenever source 11 is not held.
+// Tracker pair bench
 
+// The heads lean towards source 11, a few cells ahead of E, with a small gap
+// timeout, so that source 11 is often held (a stored head that is no start,
+// with no packet open and no discard) while its gap age is read. Only that
+// gap age may differ between the copies, and only while source 11 is held.
 module frx_tracker_pair_tb;
 
     reg          clk = 1'b0;

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Copy a tracker source under a new module name, with its state brought out
-# for frx_tracker_pair_tb.sv: every flop but source 11's gap age, that gap
-# age, and whether source 11 is held (a stored head that is no start, with
-# no packet open and no discard)
-# Arguments: tracker source, module name, output file
+# Tracker copy with probes
+
+# Arguments: tracker source, module name, output file. The probes bring out
+# every flop but source 11's gap age, that gap age, and whether source 11 is
+# held, for the pair bench.
 set -euo pipefail
 sed -e "s/^module frx_top_tracker (/module $2 (\n    output wire [2666:0] probe_state,\n    output wire [15:0]   probe_gap11,\n    output wire          probe_held11,/" \
     -e '/^endmodule/i\
