@@ -418,64 +418,54 @@ targets run.
 Last run
 --------
 
-The last run of every check was release 2.1's (run 23), in ``make signoff``
-on release 2.0's rebuilt layouts and on ECO 2's changed top. Every check
-passed on both tops.
+The last run of every check was release 3.0's (run 28), in ``make signoff``
+on the layouts at 150 MHz. Every check passed. ``make own-checks-bad`` then
+ran on the same build and caught each of its 15 bad inputs.
 
-.. list-table:: Results (run 23)
+.. list-table:: Results (run 28)
    :header-rows: 1
 
    * - check
-     - release 2.0's top
-     - ECO 2's top
+     - result
      - limit
    * - flat timing, ``func``, setup (slow) and hold (fast)
-     - 0.148 ns, 0.057 ns
-     - 0.148 ns, 0.057 ns
+     - 0.114 ns, 0.018 ns
      - 0
    * - flat timing, ``shift``, setup (slow) and hold (fast)
-     - 1.499 ns, 0.043 ns
-     - 1.499 ns, 0.043 ns
+     - 1.359 ns, 0.018 ns
      - 0
    * - ``core_clk`` insertion and skew, slow
-     - 1.957 to 2.333 ns, skew 0.376 ns
-     - 1.957 to 2.382 ns, skew 0.426 ns
+     - 1.960 to 2.296 ns, skew 0.336 ns
      - 5.1 ns, 0.6 ns
    * - ``rxclkN`` insertion and skew, slow
-     - 0.736 to 0.903 ns, skew 0.165 ns at the most
-     - the same
+     - 0.737 to 0.843 ns, skew 0.106 ns at the most
      - 2.7 ns, 0.5 ns
    * - ``reg_clk`` insertion and skew, slow
-     - 0.475 to 0.497 ns, skew 0.022 ns
-     - the same
+     - 0.463 to 0.484 ns, skew 0.021 ns
      - 2.7 ns, 0.5 ns
    * - Gray pointer buses, all eight at both corners
-     - datapath 0.454 ns, spread 0.081 ns at the most
-     - the same
+     - datapath 0.416 ns, spread 0.041 ns at the most
      - 4.0 ns, 1.0 ns
    * - TopMetal2 spacing
      - 78 wide lines, closest 15.0 um
-     - the same
      - 5.0 um
    * - scan shift, top
-     - chains 0 to 4 of 1,829, 1,829, 1,829, 1,829 and 140 flops
-     - 1,829, 1,829, 1,830, 1,830 and 140
+     - chains 0 to 4 of 1,896, 1,896, 1,896, 1,894 and 141 flops
      - exact length
    * - scan shift, lane
-     - chains of 686 and 2,262 flops
-     - 
+     - chains of 695 and 2,274 flops
      - exact length
    * - unknown outputs after reset
      - none
      - none
-     - none
-   * - floorplan, spares
-     - 520 unused spares on their ties, none used
-     - 502 unused on their ties, 18 used, none against the rule
-     - 
+   * - floorplan, spares of the top
+     - 67 clusters, 603 unused spares on their ties, 67 spare flops on
+       their domain's tree and in a chain, reach 196.7 um, 1.67% of cells
+     - 200 um, 2%
+   * - floorplan, spares of the lane
+     - 21 clusters, 189 unused spares on their ties, 21 spare flops on
+       their domain's tree and in a chain, reach 191.4 um, 1.90% of cells
+     - 200 um, 2%
 
-In release 2.0's layouts the unused spare flops stood in no chain (21 in a
-lane, 65 in release 2.0's top and 63 in ECO 2's), and the floorplan check of
-that release set them apart by name. ``make own-checks-bad`` then ran on
-the same build and caught each of its bad inputs. Release 3.0's checks, with
-every spare flop in a chain, run in its release run (run 28).
+The scan chains count every spare flop: 66 ``core_clk`` and 1 ``reg_clk``
+spare flop in the top, and 12 ``core_clk`` and 9 ``rxclk`` in each lane.

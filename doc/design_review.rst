@@ -530,8 +530,8 @@ run 28 the release run.
        budget reaches the head within it. The locked bench looks up cells
        at most about 10 slots from the head, so it cannot show the fault
        itself.
-     - the assertion in every bench run at 6.6667 and 7.2727 ns (runs 26
-       and 28)
+     - the assertion in every bench run at 6.6667 ns (runs 26 and 28)
+       and at 7.2727 ns (``make bench``, in continuous integration)
    * - U4, a bench period that sign-off does not read
      - Sign-off appends ``+period_ns`` from the design file to every bench
        run, so a period given elsewhere either loses or fails the check,

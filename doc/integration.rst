@@ -17,18 +17,87 @@ interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
 Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
-new base layers, so every view of both levels is new. Its figures come with
-its release run (run 28), and until then the figures in these notes are
-those of the earlier releases that each table or line names. Release 2.1
-(run 23) is the last release signed off. It is release 2.0 with one change
-made in metal alone, so every figure of release 2.0 holds for it except
-those that the next section gives. Release 2.0's own figures are in the
-section after that, in the power and scan sections, and in the README. The
+new base layers, so every view of both levels is new. The figures of the
+next section and of the hand-off views come from its release run (run 28).
+Release 2.1 (run 23) is release 2.0 with one change made in metal alone, and
+the sections after that give what changed in each earlier release. The
 other layout, timing and IR figures in these notes come from run 15, the
 sign-off of record of release 1.0, or from run 19 (release 1.1) where a
 table or line names it, and the figures of the views from those runs'
-hand-offs. Release 2.0's layouts are new, so their detailed figures differ
-slightly from those tables. Run 21's sign-off reports hold them.
+hand-offs. Release 3.0's layouts are new, so their detailed figures differ
+from those tables, and run 28's sign-off reports hold them.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 runs ``core_clk`` at 150 MHz (6.6667 ns). Its function is
+release 2.1's: ``STATUS`` bit 10, ``EGRESS_HELD``, is now part of the RTL
+and behaves as in release 2.1, and every other register, port and counter
+behaves as before. The pins, the outline and the abstract are those of
+release 1.1's pin table, and the hand-off compares both abstracts with it.
+``rxclkN``, ``reg_clk``, shift and every port budget in ns are unchanged.
+Every mask layer is new, since both levels were built again from the RTL.
+
+.. list-table:: Release 3.0 against release 2.1 (runs 23 and 28)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - ``core_clk`` period of the constraints and views
+     - 7.2727 ns
+     - 6.6667 ns
+   * - minimum ``core_clk`` period in the top's Liberty view, slow corner
+     - 
+     - 6.492 ns
+   * - setup and hold of the top, sign-off
+     - +0.412 ns, +0.054 ns
+     - +0.251 ns, +0.054 ns
+   * - setup and hold of the lane, sign-off
+     - +0.027 ns, +0.066 ns
+     - +0.156 ns, +0.056 ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.382 ns, 0.426 ns
+     - 2.296 ns, 0.336 ns
+   * - cells placed, top and lane
+     - 45,850 and 13,214
+     - 48,057 and 13,269
+   * - spare cells, top and lane
+     - 65 clusters (715 cells, 18 used) and 21 clusters (231 cells)
+     - 67 clusters (804 cells) and 21 clusters (252 cells), none used
+   * - ``core_clk`` scan chains 0 to 3 of the top, ``reg_clk`` chain 4
+     - 1,829, 1,829, 1,830, 1,830 and 140
+     - 1,896, 1,896, 1,896, 1,894 and 141
+   * - lane chains, ``rxclk`` and ``core_clk``
+     - 686 and 2,262
+     - 695 and 2,274
+   * - power at the typical corner on the bench workload (estimate)
+     - 146.70 mW with the lanes, 71.17 mW own, 18.88 mW a lane
+     - 156.72 mW with the lanes, 79.32 mW own, 19.35 mW a lane
+   * - static IR drop of the top (estimate)
+     - 0.82%
+     - 0.68%
+
+Every spare flop is now a sink of its domain's clock tree and a member of
+its scan chain, with its reset held off and its data tied low, and each
+cluster holds a ``sg13g2_buf_4`` as a repeater (Lowick-FRX specification,
+Spare cells). A test program for the scan chains must take the new lengths,
+which count the spare flops. A later change made on the spares leaves them
+as they are.
+
+A chip that runs ``core_clk`` at 137.5 MHz takes release 3.0 as it stands.
+Every bench test passes with ``core_clk`` at 7.2727 ns (``make bench`` in
+continuous integration on commit ``13ec00d``), and every ``core_clk`` path
+has 0.606 ns more than at 150 MHz. The standalone constraints and the
+Liberty views are written for 6.6667 ns, so such a chip times the block
+with its own ``core_clk`` period and keeps the port budgets in ns as they
+are. The counts of ``core_clk`` cycles that stand for a time are given at
+both clocks in the Lowick-FRX specification (Cycle counts at both clocks).
+At 137.5 MHz the lockstep timeout is 2.00 us, the gap timeout after reset
+14.9 us and the predictor budget after reset 7.45 us. The predictor's slot
+time of 20 cycles is then 145 ns against a slot's 128 ns, so a cell counted
+due arrives with more margin within the budget than at 150 MHz. The egress
+carries at most 17.6 Gb/s at 137.5 MHz. Power at that clock was not run.
 
 Changes in release 2.1
 ----------------------
@@ -498,7 +567,7 @@ pins, and each lane 1.5% from its own TopMetal1 pins. Your grid's drop to
 the block's TopMetal2 pins is outside the 3%, so budget it in your own
 supply plan.
 
-.. list-table:: Static IR drop, estimate with ideal supplies (run 15)
+.. list-table:: Static IR drop, estimate with ideal supplies (run 28)
    :header-rows: 1
 
    * - level
@@ -508,26 +577,27 @@ supply plan.
      - supplies held ideal at
    * - ``frx_top``
      - 1.5%
-     - 0.052% (0.619 mV)
-     - 0.732% (8.78 mV)
+     - 0.062% (0.741 mV)
+     - 0.684% (8.21 mV)
      - each of the 39 TopMetal2 straps of the net, along its whole length
    * - ``frx_lane``
      - 1.5%
-     - 0.051% (0.616 mV)
-     - 0.041% (0.495 mV)
+     - 0.060% (0.719 mV)
+     - 0.041% (0.494 mV)
      - each of the 14 TopMetal1 straps of the net in the lane
 
 The drops are estimates. They take every supply pin as an ideal source
 along its whole length, because the chip's feed points are not known inside
 the block, so they show the block's own grid only. The drop along each
 TopMetal2 strap from your feed points is not in them. The sum of the two
-levels, an upper bound on what a lane cell sees, is 0.10% on ``VDD`` and
-0.77% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
+levels, an upper bound on what a lane cell sees, is 0.12% on ``VDD`` and
+0.73% on ``VSS``. The top's worst ``VSS`` drop lies at a PHY input buffer
 in the rows below lane 1.
 
-The block takes about 146.7 mW at the typical corner (release 2.0 at
-137.5 MHz, run 21), of which each lane takes 18.88 mW and the top's own
-cells and SRAMs 71.14 mW (release 1.1: 145.3, 18.52 and 71.23 mW). This is
+The block takes about 156.7 mW at the typical corner (release 3.0 at
+150 MHz, run 28), of which each lane takes 19.35 mW and the top's own
+cells and SRAMs 79.32 mW (release 2.1 at 137.5 MHz: 146.7, 18.88 and
+71.17 mW). This is
 an estimate on the bench's workload test, with activity from a simulation
 without cell delays, so glitch power is left out. ``make handoff-power``
 prints both levels' figures from a sign-off folder (``HANDOFF_SIGNOFF``, by
@@ -664,8 +734,8 @@ The ``rxclkN`` rows span all four lanes, whose figures differ by at most
 
 The minimum period of ``core_clk`` at the slow corner is the clock period
 less the block's worst setup slack. Run 15's figure held release 1.0 to
-137.5 MHz. Run ``core_clk`` no faster than 150 MHz, and take release 3.0's
-figure from its Liberty.
+137.5 MHz. Release 3.0's top Liberty gives 6.492 ns at the slow corner
+(the hand-off of run 28), so run ``core_clk`` no faster than 150 MHz.
 
 Resets
 ------
@@ -847,41 +917,42 @@ The block has 13 scan chains, each holding one clock domain of one level.
 Connect each ``scan_in`` and ``scan_out`` pair to the chip's test
 controller.
 
-.. list-table:: Scan chains (release 2.0, run 21)
+.. list-table:: Scan chains (release 3.0, run 28)
    :header-rows: 1
 
    * - bits
      - level
      - clock
      - flops each
-   * - 0 to 3
+   * - 0 to 2
      - top
      - ``core_clk``
-     - 1,829
+     - 1,896
+   * - 3
+     - top
+     - ``core_clk``
+     - 1,894
    * - 4
      - top
      - ``reg_clk``
-     - 140
+     - 141
    * - 5 + 2N
      - lane N
      - ``rxclkN``
-     - 686
+     - 695
    * - 6 + 2N
      - lane N
      - ``core_clk``
-     - 2,262
+     - 2,274
 
-No chain inverts its data. In release 2.0 the longest chain held 2,262
-flops, so a full load took 2,262 shifts (90.5 us at 25 MHz). In run 15's
-shift check every chain returned its pattern after exactly its length, and
-in run 21's too. The reset synchronizer flops are in no chain.
+No chain inverts its data. The longest chain holds 2,274 flops, so a full
+load takes 2,274 shifts (91.0 us at 25 MHz). In run 28's shift check every
+chain returned its pattern after exactly its length. The reset synchronizer
+flops are in no chain.
 
 From release 3.0 every spare flop, used or not, is a member of its domain's
-chain (Lowick-FRX specification, Spare cells). Release 3.0's chains are
-therefore longer than the table's by their spare flops, and at the top by
-the registers that release 3.0 added. A later change made on the spares
-leaves every length as it is. Release 3.0's lengths come with its release
-run (run 28).
+chain (Lowick-FRX specification, Spare cells), and the lengths above count
+them. A later change made on the spares leaves every length as it is.
 
 .. list-table:: Test controls
    :header-rows: 1

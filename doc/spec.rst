@@ -1019,35 +1019,32 @@ the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares as placed at 150 MHz, before the egress and tracker changes
+.. list-table:: Spares in release 3.0's final layouts (run 28)
    :header-rows: 1
 
    * - level
      - clusters (least in the settings)
      - spare cells
-     - share of the placed standard cells
+     - share of the standard cells
      - area (share)
      - farthest register
    * - ``frx_top``
      - 67 (35)
      - 804
-     - 1.73% of 46,524
-     - 11,184 um2 (1.36%)
-     - 196.0 um
+     - 1.67% of 48,057
+     - 11,184 um2 (1.31%)
+     - 196.7 um
    * - ``frx_lane``
-     - 20 (10)
-     - 240
-     - 1.70% of 14,099
-     - 3,338 um2 (1.15%)
-     - 189.7 um
+     - 21 (10)
+     - 252
+     - 1.90% of 13,269
+     - 3,505 um2 (1.18%)
+     - 191.4 um
 
 Spares may take at most 2% of a level's standard cells, fill cells aside.
-The final layouts count fewer standard cells in the lane and more in the
-top, so the share there is 1.81% in the lane and 1.62% in the top. The
-buffer and the tie-high cell took the cluster from 11 to 12 cells, since the
-tie-high cell's spare room holds five gate inputs and saves a tie-low cell.
-A thirteenth cell would have put the final lane at 1.97%, and a lane with
-one more cluster over the limit.
+The buffer and the tie-high cell took the cluster from 11 to 12 cells, since
+the tie-high cell's spare room holds five gate inputs and saves a tie-low
+cell. A thirteenth cell would put the lane at 2.05%, over the limit.
 
 Names
 ~~~~~
@@ -1112,7 +1109,7 @@ is stitched by its place, as any flop of the domain, except that it never
 stands first or last in a chain, because the routing stage buffers the scan
 ports and cannot split the output net of a ``dont_touch`` flop.
 
-.. list-table:: Spare flops by domain, as placed at 150 MHz, before the egress and tracker changes
+.. list-table:: Spare flops by domain in release 3.0 (run 28)
    :header-rows: 1
 
    * - level
@@ -1125,21 +1122,16 @@ ports and cannot split the output net of a ``dont_touch`` flop.
      - chain 0, 695 flops
    * - ``frx_lane``
      - ``core_clk``
-     - 11
-     - chain 1, 2,273 flops
+     - 12
+     - chain 1, 2,274 flops
    * - ``frx_top``
      - ``core_clk``
-     - 65
-     - chains 0 to 3, 1,846, 1,846, 1,846 and 1,845 flops
+     - 66
+     - chains 0 to 3, 1,896, 1,896, 1,896 and 1,894 flops
    * - ``frx_top``
      - ``reg_clk``
-     - 2
-     - chain 4, 142 flops
-
-The egress and tracker changes that followed added about 200 registers to
-the top's ``core_clk`` logic and left the lane's registers as they were, so
-the top's chains of release 3.0 are longer than the table gives. Its
-release run (run 28) gives the final counts of both tables.
+     - 1
+     - chain 4, 141 flops
 
 In functional use the flop loads its tied ``D`` on every edge, so ``Q`` is 0
 from the first clock edge on. It holds no reset, so ``Q`` is unknown before

@@ -245,3 +245,51 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918, 6.918
+   * - `24 <24_first_150mhz.rst>`_
+     - lane, top
+     - routed and extracted at 150 MHz with release 2.1's RTL; sign-off
+       slack and electrical checks only
+     - +0.132, -0.177
+     - top 73 ends, 2.902
+     - +0.066, +0.045
+     - none
+     - 
+     - 0.922, 6.918
+   * - `25 <25_lane_capture.rst>`_
+     - lane
+     - lane SRAM capture flops at their pins, four layouts; global route
+       fails on the released channel
+     - +0.252 (read paths, three-level read clock)
+     - 
+     - 
+     - 225 tracks for up to 429 nets
+     - 
+     - 0.922
+   * - `26 <26_rtl_150mhz.rst>`_
+     - lane, top
+     - RTL and base changes for 150 MHz, routed; sign-off slack and
+       electrical checks only
+     - top +0.444
+     - 0
+     - top +0.032
+     - none
+     - 
+     - 0.922, 6.918
+   * - `27 <27_eco_trial.rst>`_
+     - ECO top (trial)
+     - the metal-only stage on the new spares, a trial change
+     - +0.32 on the patch paths (estimate)
+     - 
+     - +0.35
+     - none
+     - 
+     - 6.918
+   * - `28 <28_release_3_0.rst>`_
+     - lane, top
+     - release 3.0
+     - +0.156, +0.251
+     - 0
+     - +0.056, +0.054
+     - none
+     - 0
+     - 0.922, 6.918
