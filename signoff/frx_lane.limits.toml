@@ -42,3 +42,8 @@ uncertainty_ns = [0.05, 0.24]
 [[goal]]
 figure = "die_area_um2"
 max = 930000
+
+# lane power, typical corner, on the bench's workload at 150 MHz: release 3.0 less 10%
+[[goal]]
+figure = "power_mw"
+max = 17.5

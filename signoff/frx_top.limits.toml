@@ -101,3 +101,8 @@ min = 15.9
 [[goal]]
 figure = "die_area_um2"
 max = 6950000
+
+# block power with its four lanes, typical corner, on the bench's workload at 150 MHz: release 3.0 less 27%
+[[goal]]
+figure = "power_mw"
+max = 115.0
