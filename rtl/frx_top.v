@@ -65,6 +65,9 @@ module frx_top (
         .rst_out_n (reg_rst_n)
     );
 
+    // Open every clock gate in shift and scan capture
+    wire test_enable = scan_en | test_mode;
+
     // Lane buses, lane N at bits N*W +: W
     wire [3:0]   head_valid;
     wire [7:0]   head_kind;
@@ -309,6 +312,7 @@ module frx_top (
     frx_top_counters u_counters (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .test_enable  (test_enable),
         .count_event  (count_event),
         .lost_amount  (lost_amount),
         .clear        (counter_clear),
@@ -359,6 +363,7 @@ module frx_top (
     frx_top_config_sync u_config_sync (
         .clk                   (core_clk),
         .rst_n                 (core_rst_n),
+        .test_enable           (test_enable),
         .cfg_req               (cfg_req),
         .cfg_ack               (cfg_ack),
         .transfer_merge_enable (transfer_merge_enable),
@@ -376,6 +381,7 @@ module frx_top (
     frx_top_status_port u_status_port (
         .clk                 (core_clk),
         .rst_n               (core_rst_n),
+        .test_enable         (test_enable),
         .access_req          (access_req),
         .access_ack          (access_ack),
         .access_clear        (access_clear),

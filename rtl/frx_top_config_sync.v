@@ -3,6 +3,7 @@
 module frx_top_config_sync (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     input  wire        cfg_req,
     output reg         cfg_ack,

@@ -49,6 +49,9 @@ module frx_top_core (
     output wire [11:0]  lost_amount
 );
 
+    // Open every clock gate in shift and scan capture
+    wire         test_enable = scan_en | test_mode;
+
     // Register lane inputs at the edge
     reg  [3:0]   lane_up_in;
     reg  [3:0]   head_valid_in;
@@ -205,6 +208,7 @@ module frx_top_core (
     frx_top_tracker u_tracker (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (test_enable),
         .cfg_gap_timeout  (cfg_gap_timeout),
         .judge_valid      (judge_valid),
         .judge_lane       (judge_lane),
@@ -297,6 +301,7 @@ module frx_top_core (
     frx_top_reorder u_reorder (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_enable         (test_enable),
         .store_valid         (command_valid & command_store),
         .store_source        (command_source),
         .store_index         (command_index),
@@ -329,6 +334,7 @@ module frx_top_core (
     frx_top_egress u_egress (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_enable         (test_enable),
         .beat_valid          (beat_valid_in),
         .beat_select         (beat_select_in),
         .beat_data           (beat_data_in),

@@ -3,6 +3,7 @@
 module frx_top_counters (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire [13:0] count_event,
     input  wire [11:0] lost_amount,
     input  wire        clear,

@@ -3,6 +3,7 @@
 module frx_top_egress (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire [3:0]   beat_valid,
     input  wire [3:0]   beat_select,
@@ -278,6 +279,7 @@ module frx_top_egress (
     frx_top_egress_fifo u_fifo (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .write_valid  (port_valid),
         .write_data   (port_data),
         .write_start  (port_start),

@@ -3,6 +3,7 @@
 module frx_top_egress_fifo (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         write_valid,
     input  wire [127:0] write_data,
     input  wire         write_start,

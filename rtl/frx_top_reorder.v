@@ -3,6 +3,7 @@
 module frx_top_reorder (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         store_valid,
     input  wire [4:0]   store_source,

@@ -3,6 +3,7 @@
 module frx_top_status_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     input  wire        access_req,
     output reg         access_ack,

@@ -3,6 +3,7 @@
 module frx_top_tracker (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire [15:0]  cfg_gap_timeout,
 
     input  wire         judge_valid,

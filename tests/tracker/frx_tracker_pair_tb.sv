@@ -51,7 +51,7 @@ module frx_tracker_pair_tb;
     end
 
 `define TRACKER_PORTS(out) \
-        .clk (clk), .rst_n (rst_n), .cfg_gap_timeout (cfg_gap_timeout), \
+        .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .cfg_gap_timeout (cfg_gap_timeout), \
         .judge_valid (judge_valid), .judge_lane (judge_lane), .judge_error (judge_error), \
         .judge_source (judge_source), .judge_sequence (judge_sequence), .judge_start (judge_start), \
         .judge_length (judge_length), .next_source (next_source), .merge_pass (pass), \

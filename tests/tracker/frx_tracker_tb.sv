@@ -65,6 +65,7 @@ module frx_tracker_tb;
     frx_top_tracker dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (1'b0),
         .cfg_gap_timeout  (cfg_gap_timeout),
         .judge_valid      (judge_valid),
         .judge_lane       (judge_lane),
