@@ -51,7 +51,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad
+.PHONY: handoff handoff-views handoff-power handoff-power-figures power-table power-reference sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -235,10 +235,41 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_POWER_BASE ?= frx_top
 HANDOFF_POWER_TOP ?= $(if $(RELEASE_ECO),frx_top_$(RELEASE_ECO),frx_top)
 
-handoff-power:
+handoff-power-figures:
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power.py --top $(HANDOFF_POWER_TOP) --before $(HANDOFF_POWER_BASE) \
 	    --liberty $(HANDOFF_TYP_LIBERTY) --def frx_lane=$(HANDOFF_LANE)/final.def --def $(HANDOFF_POWER_BASE)=$(HANDOFF_BASE)/final.def \
 	    --def $(HANDOFF_POWER_TOP)=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
+
+# Power of both levels by group and register bank, against release 3.0
+# The reference tables are taken once from release 3.0's sign-off of record,
+# so a comparison needs no build of that release.
+POWER_REFERENCE := flow/handoff/power_release_3_0.tsv
+POWER_REFERENCE_SOURCE := sign-off of record, run 28, commit 13ec00d
+POWER_BANKS ?= 20
+POWER_TABLES := $(BUILD)/power
+
+handoff-power:
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) --banks $(POWER_BANKS) \
+	    --report $(POWER_TABLES)/handoff_power.txt $(HANDOFF_SIGNOFF)/frx_lane \
+	    $(HANDOFF_SIGNOFF)/$(HANDOFF_POWER_TOP),$(POWER_TABLES)/handoff_power.log)
+
+# One level's sign-off folder alone, such as one of signoff run --only power
+POWER_SIGNOFF ?=
+POWER_SIGNOFF_NAME = $(notdir $(patsubst %/,%,$(POWER_SIGNOFF)))
+
+power-table:
+	@test -n "$(POWER_SIGNOFF)" || { echo "power-table: name a sign-off folder in POWER_SIGNOFF"; exit 1; }
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) --banks $(POWER_BANKS) \
+	    --report $(POWER_TABLES)/$(POWER_SIGNOFF_NAME).txt $(POWER_SIGNOFF),$(POWER_TABLES)/$(POWER_SIGNOFF_NAME).log)
+
+# Rewrite the reference tables from release 3.0's sign-off folder
+POWER_REFERENCE_FROM ?=
+
+power-reference:
+	@test -n "$(POWER_REFERENCE_FROM)" || { echo "power-reference: name release 3.0's sign-off folder in POWER_REFERENCE_FROM"; exit 1; }
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --write-reference $(POWER_REFERENCE) --release 3.0 \
+	    --source "$(POWER_REFERENCE_SOURCE)" $(POWER_REFERENCE_FROM)/frx_lane \
+	    $(POWER_REFERENCE_FROM)/frx_top,$(POWER_TABLES)/power_reference.log)
 
 # Read-back check on its bad inputs: the lane's constraints with one clock
 # removed, and the lane's own constraints held to a least slack of 10 ns
