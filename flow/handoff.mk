@@ -51,7 +51,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power handoff-power-figures power-table power-reference sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad
+.PHONY: handoff handoff-views handoff-power handoff-power-figures power-table power-reference sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad handoff-power-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -336,4 +336,19 @@ scan-chains-bad:
 	    $(HANDOFF_BASE)/9_eco.v --spare-prefix top_spare --report $(CHECKS_BUILD)/bad/scan_chains/report.txt, \
 	    $(CHECKS_BUILD)/bad/scan_chains.log,tests/cases/scan_chains_bad.expect)
 
-CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period
+# Power tables on their bad inputs: a lane whose clock buffer _0412_ is named
+# as logic, its instance table cut inside the last line, and its report
+# without the power check
+POWER_TABLE_BAD := $(CHECKS_BUILD)/bad/power_table
+
+handoff-power-bad:
+	$(CHECKS_PYTHON) tests/cases/power_table_bad.py tests/cases/power_table_bad_lane.json tests/cases/power_table_bad_lane.tsv \
+	    $(POWER_TABLE_BAD)
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) $(POWER_TABLE_BAD)/misplaced, \
+	    $(CHECKS_BUILD)/bad/power_table_misplaced.log,tests/cases/power_table_misplaced.expect)
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) $(POWER_TABLE_BAD)/truncated, \
+	    $(CHECKS_BUILD)/bad/power_table_truncated.log,tests/cases/power_table_truncated.expect)
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) $(POWER_TABLE_BAD)/no_power, \
+	    $(CHECKS_BUILD)/bad/power_table_no_power.log,tests/cases/power_table_no_power.expect)
+
+CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period handoff-power
