@@ -361,7 +361,7 @@ mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
 three targets.
 
 The hand-off's checks have bad inputs of their own. Each runs by its own
-target, and ``make own-checks-bad`` does not take them.
+target, and ``make own-checks-bad`` runs them as well.
 
 .. list-table:: Bad inputs of the hand-off's checks
    :header-rows: 1
@@ -393,6 +393,15 @@ target, and ``make own-checks-bad`` does not take them.
      - ``scan_chains_bad.py``, which copies the base top's netlist with
        ``top_spare_c00_sdfrbpq_0`` taken out of its chain
      - the spare flop in no chain, and the chain that lost it
+   * - ``handoff-power-bad``
+     - ``power_table_bad.py``, which writes three lane sign-off folders
+       from ``power_table_bad_lane.json`` and ``power_table_bad_lane.tsv``.
+       In the first the report counts the buffer ``_0412_`` in the clock
+       tree, where its name puts it in the logic. The second has the
+       instance table cut inside its last line, and the third a report
+       without the power check.
+     - the clock tree and logic each 0.0135 mW off, with the other groups
+       passing, the line cut short, and the missing power check
 
 The flow's floorplan check has two bad cases of its own, which the flow
 targets run.

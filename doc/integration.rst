@@ -599,10 +599,61 @@ The block takes about 156.7 mW at the typical corner (release 3.0 at
 cells and SRAMs 79.32 mW (release 2.1 at 137.5 MHz: 146.7, 18.88 and
 71.17 mW). This is
 an estimate on the bench's workload test, with activity from a simulation
-without cell delays, so glitch power is left out. ``make handoff-power``
-prints both levels' figures from a sign-off folder (``HANDOFF_SIGNOFF``, by
-default ``build/signoff``), with the report, sign-off version and layout
-that each comes from. For a change on the routed top it gives the top before
+without cell delays, so glitch power is left out. The power splits by
+group as follows.
+
+.. list-table:: Power by group at the typical corner, release 3.0 (run 28), mW
+   :header-rows: 1
+
+   * - group
+     - lane
+     - top's own cells
+     - block with four lanes
+   * - clock tree buffers
+     - 4.766
+     - 23.552
+     - 42.617
+   * - clock gates
+     - 0.096
+     - 0
+     - 0.385
+   * - flops
+     - 9.520
+     - 47.496
+     - 85.575
+   * - logic
+     - 1.604
+     - 7.171
+     - 13.589
+   * - SRAMs
+     - 3.362
+     - 1.104
+     - 14.553
+   * - total
+     - 19.349
+     - 79.323
+     - 156.719
+
+``make handoff-power`` gives this table for the sign-off folders of both
+levels (``HANDOFF_SIGNOFF``, by default ``build/signoff``) beside release
+3.0's, with the largest register banks of each level and every bank of
+clock gates. A flop or clock gate is placed in a bank by its instance path
+with indices and the ``_reg`` suffix taken off (for example
+``u_core.u_egress.u_fifo.entry_data``). Clock tree buffers are known by
+name (``clkbuf_`` or ``clock_`` at the start or ``_clock`` at the end),
+fillers, decaps and antenna diodes are counted with the logic, as sign-off
+counts them, and the top counts each lane at the lane's own figure.
+Release 3.0's figures are kept in ``flow/handoff/power_release_3_0.tsv``,
+which ``make power-reference`` wrote from its sign-off of record, so you
+need no build of release 3.0. The target fails unless every group agrees
+with the sign-off report's figure to 1 nW, and on a missing file, report
+section or unreadable line. ``make power-table POWER_SIGNOFF=FOLDER``
+gives the same tables for one level's sign-off folder, such as that of a
+run of the power check alone.
+
+``make handoff-power-figures`` prints both levels' figures from the same
+sign-off folder, with the report, sign-off version and layout that each
+comes from. For a change on the routed top it gives the top before
 (sign-off run ``frx_top``) and after (``frx_top_NAME``) and the difference,
 which must come from the same workload and corner.
 
