@@ -241,7 +241,7 @@ floorplan-bad:
 # The constraint read-back runs on the final layout in make handoff, and here
 # on its bad input only.
 CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
-CHECKS_BAD := $(CHECKS_ALL) sdc-readback eco-checks tracker-cases
+CHECKS_BAD := $(CHECKS_ALL) sdc-readback eco-checks tracker-cases predictor-cases
 
 own-checks:
 	@failed=""; for check in $(CHECKS_ALL); do \

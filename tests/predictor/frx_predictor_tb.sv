@@ -1,0 +1,377 @@
+// Predictor case bench
+
+`timescale 1ns/1ps
+
+module frx_predictor_tb #(
+    parameter SLOT_CYCLES = 20
+);
+
+    localparam real    SLOT_NS = 128.0;
+    localparam real    EDGE_SLACK_NS = 0.0005;
+    localparam integer READ_EDGES = 5;
+    localparam integer WATCHDOG_CYCLES = 4096;
+
+    real         period_ns = 6.6667;
+    real         half_ns = 3.333;
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b0;
+    reg  [15:0]  cfg_budget = 16'd1024;
+
+    reg  [5:0]   current_slot = 6'd0;
+    real         slot_end = SLOT_NS;
+    integer      slot_cycle = 0;
+    integer      cycle = 0;
+
+    reg          handoff_valid = 1'b0;
+    reg  [4:0]   handoff_source = 5'd0;
+    reg  [11:0]  handoff_expected = 12'd0;
+    reg  [7:0]   handoff_missing = 8'd0;
+
+    wire         idle;
+    wire         lookup_valid;
+    wire [4:0]   lookup_source;
+    wire [11:0]  lookup_sequence;
+    reg  [3:0]   lookup_done = 4'd0;
+    reg  [3:0]   lookup_hit = 4'd0;
+    reg  [23:0]  lookup_slot = 24'd0;
+    reg  [3:0]   lookup_start = 4'd0;
+    reg  [23:0]  lookup_length = 24'd0;
+    wire         release_valid;
+    wire [4:0]   release_source;
+
+    frx_top_predictor #(
+        .SLOT_CYCLES (SLOT_CYCLES)
+    ) dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .cfg_budget       (cfg_budget),
+        .current_slot     (current_slot),
+        .handoff_valid    (handoff_valid),
+        .handoff_source   (handoff_source),
+        .handoff_expected (handoff_expected),
+        .handoff_missing  (handoff_missing),
+        .write_valid      (1'b0),
+        .write_source     (5'd0),
+        .write_change     (1'b0),
+        .idle             (idle),
+        .lookup_valid     (lookup_valid),
+        .lookup_source    (lookup_source),
+        .lookup_sequence  (lookup_sequence),
+        .lookup_done      (lookup_done),
+        .lookup_hit       (lookup_hit),
+        .lookup_slot      (lookup_slot),
+        .lookup_start     (lookup_start),
+        .lookup_length    (lookup_length),
+        .release_valid    (release_valid),
+        .release_source   (release_source)
+    );
+
+    // Round the half period to the time precision, so that the bench's
+    // forecast of the slot steps sees the same edges as the clock
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+        // verilator lint_off ZERODLY
+        forever #(half_ns) clk = ~clk;
+        // verilator lint_on ZERODLY
+    end
+
+    // Step the merge's current slot every 128 ns of real time
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if ($realtime >= slot_end - EDGE_SLACK_NS) begin
+            current_slot <= current_slot + 6'd1;
+            slot_end = slot_end + SLOT_NS;
+            slot_cycle <= 0;
+        end else begin
+            slot_cycle <= slot_cycle + 1;
+        end
+    end
+
+    // Delay each lookup as the lane queue and the top's input registers do
+    reg  [3:0]   request_valid = 4'd0;
+    reg  [47:0]  request_sequence = 48'd0;
+    reg  [19:0]  request_source = 20'd0;
+    always @(posedge clk) begin
+        request_valid <= {request_valid[2:0], lookup_valid};
+        request_sequence <= {request_sequence[35:0], lookup_sequence};
+        request_source <= {request_source[14:0], lookup_source};
+    end
+
+    // Missing cells of the next handoff, by offset from E
+    // A missing cell in no lane (lane -1) is looked up and not found.
+    bit     cell_missing[0:7];
+    integer cell_lane[0:7];
+    integer cell_distance[0:7];
+    integer cell_start[0:7];
+    integer cell_length[0:7];
+
+    // What each handoff saw
+    bit     cell_read[0:7];
+    bit     cell_reached[0:7];
+    integer read_cycle[0:7];
+    integer read_phase[0:7];
+    integer head_slot[0:7];
+    integer head_cycle[0:7];
+    bit     released;
+
+    string  case_file;
+    string  words[$];
+    integer packets;
+    integer failures;
+    integer due_cells;
+    integer late_cells;
+    integer farthest_due;
+
+    // Split a line into words, dropping a comment
+    function automatic void split(input string line);
+        integer start;
+        bit     blank;
+        words.delete();
+        start = 0;
+        for (int position = 0; position <= line.len(); position++) begin
+            if (position == line.len() || line[position] == "#")
+                blank = 1'b1;
+            else
+                blank = (line[position] <= 8'd32);
+            if (blank) begin
+                if (position > start)
+                    words.push_back(line.substr(start, position - 1));
+                start = position + 1;
+                if (position < line.len() && line[position] == "#")
+                    break;
+            end
+        end
+    endfunction
+
+    // Read the value of key=value among the words of a line
+    function automatic integer value(input string key, input integer otherwise);
+        value = otherwise;
+        for (int index = 1; index < words.size(); index++) begin
+            if (words[index].len() > key.len() && words[index].substr(0, key.len()) == {key, "="})
+                value = words[index].substr(key.len() + 1, words[index].len() - 1).atoi();
+        end
+    endfunction
+
+    // Count the rising edges from the coming one to the next slot step
+    function automatic integer edges_to_step();
+        real edge_time;
+        edge_time = $realtime + half_ns;
+        edges_to_step = 0;
+        while (edge_time < slot_end - EDGE_SLACK_NS) begin
+            edge_time = edge_time + 2.0 * half_ns;
+            edges_to_step = edges_to_step + 1;
+        end
+    endfunction
+
+    function automatic void clear_cells();
+        for (int offset = 0; offset < 8; offset++) begin
+            cell_missing[offset] = 1'b0;
+            cell_lane[offset] = -1;
+        end
+    endfunction
+
+    task automatic fail(input string message);
+        failures = failures + 1;
+        $error("cycle %0d: %s", cycle, message);
+    endtask
+
+    // Move to the next cycle, answer the lookups and note releases and heads
+    task automatic next_cycle();
+        integer offset;
+        integer lane;
+        @(negedge clk);
+        handoff_valid = 1'b0;
+
+        lookup_done = {4{request_valid[3]}};
+        lookup_hit = 4'd0;
+        lookup_slot = 24'd0;
+        lookup_start = 4'd0;
+        lookup_length = 24'd0;
+        if (request_valid[3]) begin
+            offset = int'(request_sequence[47:36]) - int'(handoff_expected);
+            if (request_source[19:15] != handoff_source || offset < 0 || offset > 7 || !cell_missing[offset]) begin
+                fail($sformatf("lookup of source %0d sequence %0d is outside the range handed off",
+                               request_source[19:15], request_sequence[47:36]));
+            end else if (cell_lane[offset] >= 0) begin
+                lane = cell_lane[offset];
+                lookup_hit[lane] = 1'b1;
+                lookup_slot[lane*6 +: 6] = current_slot + cell_distance[offset][5:0];
+                lookup_start[lane] = cell_start[offset][0];
+                lookup_length[lane*6 +: 6] = cell_length[offset][5:0];
+                cell_read[offset] = 1'b1;
+                read_cycle[offset] = cycle;
+                read_phase[offset] = slot_cycle;
+                head_slot[offset] = (int'(current_slot) + cell_distance[offset] + 1) % 64;
+                $display("cycle %0d: sequence %0d read in lane %0d, %0d slots from the head (current slot %0d, cycle %0d of it)",
+                         cycle, int'(handoff_expected) + offset, lane, cell_distance[offset], current_slot, slot_cycle);
+            end else begin
+                $display("cycle %0d: sequence %0d is in no lane queue", cycle, int'(handoff_expected) + offset);
+            end
+        end
+
+        if (release_valid) begin
+            released = 1'b1;
+            $display("cycle %0d: release of source %0d", cycle, release_source);
+            if (release_source != handoff_source)
+                fail($sformatf("release of source %0d, not of source %0d", release_source, handoff_source));
+        end
+
+        for (offset = 0; offset < 8; offset++) begin
+            if (cell_read[offset] && !cell_reached[offset] && current_slot == head_slot[offset][5:0]) begin
+                cell_reached[offset] = 1'b1;
+                head_cycle[offset] = cycle;
+            end
+        end
+    endtask
+
+    // Hand off the packet at E with the missing cells given, so that the
+    // predictor reads the current slot in the first cycle of a slot
+    // That read gives the latest arrival that the count must cover.
+    task automatic handoff(input integer source, input integer expected, input integer release_expected);
+        integer start;
+        integer first;
+        integer counted;
+        integer taken;
+        bit     waiting;
+
+        start = cycle;
+        while (!idle) begin
+            next_cycle();
+            if (cycle - start > WATCHDOG_CYCLES)
+                $fatal(1, "watchdog: the predictor stayed busy for %0d cycles", WATCHDOG_CYCLES);
+        end
+        while (edges_to_step() != READ_EDGES)
+            next_cycle();
+
+        handoff_missing = 8'd0;
+        for (int offset = 0; offset < 8; offset++) begin
+            cell_read[offset] = 1'b0;
+            cell_reached[offset] = 1'b0;
+            handoff_missing[offset] = cell_missing[offset];
+        end
+        released = 1'b0;
+        packets = packets + 1;
+        handoff_valid = 1'b1;
+        handoff_source = source[4:0];
+        handoff_expected = expected[11:0];
+        $display("cycle %0d: handoff of source %0d at E = %0d, missing 0x%02h, budget %0d, slot time %0d cycles",
+                 cycle, source, expected, handoff_missing, cfg_budget, SLOT_CYCLES);
+
+        // Wait until the predictor is done and every cell read has reached
+        // the head
+        start = cycle;
+        do begin
+            next_cycle();
+            if (cycle - start > WATCHDOG_CYCLES)
+                $fatal(1, "watchdog: handoff of source %0d not done in %0d cycles", source, WATCHDOG_CYCLES);
+            waiting = !idle;
+            for (int offset = 0; offset < 8; offset++)
+                waiting = waiting || (cell_read[offset] && !cell_reached[offset]);
+        end while (waiting);
+
+        // Report each cell read, and check those counted due against the
+        // budget
+        for (int offset = 0; offset < 8; offset++) begin
+            if (cell_read[offset]) begin
+                counted = (cell_distance[offset] + 1) * SLOT_CYCLES;
+                taken = head_cycle[offset] - read_cycle[offset];
+                if (counted <= cfg_budget) begin
+                    due_cells = due_cells + 1;
+                    if (cell_distance[offset] > farthest_due)
+                        farthest_due = cell_distance[offset];
+                end
+                $display("sequence %0d, %0d slots from the head: counted %0d cycles against a budget of %0d, %0s, reached the head %0d cycles after the read",
+                         expected + offset, cell_distance[offset], counted, cfg_budget,
+                         counted <= cfg_budget ? "due" : "not due", taken);
+                if (counted <= cfg_budget && taken > cfg_budget) begin
+                    late_cells = late_cells + 1;
+                    fail($sformatf("sequence %0d, %0d slots from the head, was counted due in %0d cycles and reached the head %0d cycles after the read, past the budget of %0d",
+                                   expected + offset, cell_distance[offset], counted, taken, cfg_budget));
+                end
+            end
+        end
+
+        // Check the read phase and the release
+        first = -1;
+        for (int offset = 7; offset >= 0; offset--) begin
+            if (cell_read[offset])
+                first = offset;
+        end
+        if (first >= 0 && read_phase[first] != 0)
+            fail($sformatf("the first read fell in cycle %0d of its slot, not in the first", read_phase[first]));
+        if (release_expected >= 0 && released != release_expected[0])
+            fail($sformatf("source %0d %0s, expected %0s", source, released ? "released" : "held",
+                           release_expected != 0 ? "a release" : "no release"));
+        $display("cycle %0d: source %0d %0s", cycle, source, released ? "released" : "held");
+    endtask
+
+    // Run the case file
+    // The cells of "missing" lines go with the next handoff.
+    initial begin
+        integer file;
+        string  line;
+        integer offset;
+
+        packets = 0;
+        failures = 0;
+        due_cells = 0;
+        late_cells = 0;
+        farthest_due = -1;
+        if (!$value$plusargs("case=%s", case_file))
+            $fatal(1, "no case file given (+case=FILE)");
+        file = $fopen(case_file, "r");
+        if (file == 0)
+            $fatal(1, "%s: cannot be read", case_file);
+        $display("case %s, core period %0.4f ns, slot of 128 ns in %0.2f cycles, SLOT_CYCLES %0d",
+                 case_file, period_ns, SLOT_NS / period_ns, SLOT_CYCLES);
+
+        clear_cells();
+        repeat (3) next_cycle();
+        rst_n = 1'b1;
+        next_cycle();
+
+        while (!$feof(file)) begin
+            line = "";
+            if ($fgets(line, file) == 0)
+                break;
+            split(line);
+            if (words.size() == 0)
+                continue;
+
+            if (words[0] == "set") begin
+                cfg_budget = 16'(value("budget", int'(cfg_budget)));
+            end else if (words[0] == "missing") begin
+                offset = value("offset", -1);
+                if (offset < 0 || offset > 7)
+                    $fatal(1, "%s: missing cell needs an offset from 0 to 7: %s", case_file, line);
+                cell_missing[offset] = 1'b1;
+                cell_lane[offset] = value("lane", -1);
+                cell_distance[offset] = value("distance", 0);
+                cell_start[offset] = value("start", 0);
+                cell_length[offset] = value("length", 0);
+                if (cell_lane[offset] > 3 || cell_distance[offset] < 0 || cell_distance[offset] > 62)
+                    $fatal(1, "%s: lane from 0 to 3 and distance from 0 to 62: %s", case_file, line);
+            end else if (words[0] == "handoff") begin
+                if (value("source", -1) < 0 || value("expected", -1) < 0)
+                    $fatal(1, "%s: handoff needs a source and E: %s", case_file, line);
+                handoff(value("source", 0), value("expected", 0), value("release", -1));
+                clear_cells();
+            end else begin
+                $fatal(1, "%s: unknown item %s", case_file, words[0]);
+            end
+        end
+        $fclose(file);
+
+        repeat (3) next_cycle();
+        $display("%0d handoffs, %0d cells counted due, the farthest %0d slots from the head, %0d late",
+                 packets, due_cells, farthest_due, late_cells);
+        if (failures == 0 && packets > 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failures", failures);
+        end
+        $finish;
+    end
+
+endmodule
