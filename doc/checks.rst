@@ -285,8 +285,8 @@ Bad inputs
 Each check must fail on a bad input in ``tests/cases/``, for every line of
 the case's ``.expect`` file. ``make own-checks-bad`` runs the bad input of
 each check of ``make own-checks``, and those of the constraint read-back,
-the metal-only ECO stage and the tracker cases, and fails unless each is
-caught. The timing cases run on the lane alone.
+the metal-only ECO stage, the tracker cases and the predictor cases, and
+fails unless each is caught. The timing cases run on the lane alone.
 
 .. list-table:: Bad inputs of ``make own-checks-bad``
    :header-rows: 1
@@ -346,6 +346,12 @@ caught. The timing cases run on the lane alone.
        ``tracker_bypass_*.case``
      - each bypass case, with the RTL assertion on the early entry and an
        expectation not seen
+   * - ``predictor-cases-bad``
+     - ``predictor_far_cell.case`` on the predictor with an 18-cycle slot,
+       at 6.6667 ns
+     - the RTL assertion on the cells counted due, and the bench's own
+       check of the cells 11, 12 and 55 slots from the head
+       (``predictor_slot_18.expect``)
 
 ``make tracker-mutants`` applies each ``tests/cases/tracker_mutant_N.patch``,
 a survivor of the sign-off's mutant check of ``frx_top``, to a copy of the
@@ -359,6 +365,22 @@ beside the RTL under random heads, and the outputs and every other flop must
 agree in every cycle. ``make tracker-equivalent-bad`` runs the same pair with
 mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
 three targets.
+
+``make predictor-cases`` runs the predictor alone on each
+``tests/cases/predictor_*.case``, at 6.6667 ns and at 7.2727 ns, with the
+RTL's slot time of 20 cycles. The bench steps the merge's current slot every
+128 ns of simulated time and answers each lookup with the lane and the slot
+distance that the case gives. Every handoff is placed so that the predictor
+reads the current slot in the first cycle of a slot, which gives a cell the
+latest arrival that the count must cover. For each cell found, the bench
+prints the distance, the count and the cycles until the merge steps past the
+cell's slot. It fails where a cell counted due reaches the head after the
+budget, as the RTL assertion does. ``predictor_far_cell.case`` looks up
+cells 4 to 55 slots from the head, at budgets from 216 to 1,024 cycles. With
+an 18-cycle slot at 6.6667 ns, the cells 11, 12 and 55 slots away are counted
+due and reach the head 15 to 51 cycles after the budget, and
+``make predictor-cases-bad`` must fail on them. ``make ci`` runs both
+targets.
 
 The hand-off's checks have bad inputs of their own. Each runs by its own
 target, and ``make own-checks-bad`` does not take them.
