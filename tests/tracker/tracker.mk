@@ -3,15 +3,22 @@
 TRACKER_BUILD ?= $(BUILD)/tracker
 TRACKER_CASES ?= $(sort $(wildcard tests/cases/tracker_*.case))
 TRACKER_BYPASS_CASES ?= $(sort $(wildcard tests/cases/tracker_bypass_*.case))
-TRACKER_BENCH := rtl/frx_top_window.v tests/tracker/frx_tracker_tb.sv
+TRACKER_CELLS := $(TRACKER_BUILD)/cells.v
+TRACKER_BENCH := rtl/frx_top_window.v rtl/frx_clock_gate.v tests/tracker/frx_tracker_tb.sv
 TRACKER_NARROW_PATCH := tests/cases/tracker_narrow_bypass.patch
 TRACKER_MUTANTS ?= $(sort $(wildcard tests/cases/tracker_mutant_*.patch))
 TRACKER_EQUIVALENT_PATCH := tests/cases/tracker_equivalent_98.patch
-TRACKER_PAIR_BENCH := rtl/frx_top_window.v tests/tracker/frx_tracker_pair_tb.sv
+TRACKER_PAIR_BENCH := rtl/frx_top_window.v rtl/frx_clock_gate.v tests/tracker/frx_tracker_pair_tb.sv
 TRACKER_PAIR_SEEDS ?= 1 2 3 4
 TRACKER_PAIR_CYCLES ?= 1000000
 
 .PHONY: tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad
+
+# Write the clock gate cell's model from the kit's Liberty
+# The model leads every file list, so its time unit holds for every file.
+$(TRACKER_CELLS): $(CHECKS_LIBERTY) scripts/scan_shift/liberty.py
+	@mkdir -p $(@D)
+	@$(CHECKS_PYTHON) scripts/scan_shift/liberty.py $(CHECKS_LIBERTY) $@ sg13g2_slgcp_1
 
 # Run every case on the RTL, each of which must end with RESULT PASS
 # $(1): tracker source, $(2): log folder, $(3): cases
@@ -22,7 +29,7 @@ define tracker_run_cases
 	for case in $(3); do \
 	    name=$$(basename $$case .case); \
 	    echo "tracker-cases: running $$name on $(1)"; \
-	    if $(SIM) $(1) $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $(2)/$$name.log 2>&1 \
+	    if $(SIM) $(TRACKER_CELLS) $(1) $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $(2)/$$name.log 2>&1 \
 	       && grep -q '^RESULT PASS' $(2)/$$name.log; then \
 	        echo "tracker-cases: $$name: PASS"; \
 	    else \
@@ -32,13 +39,13 @@ define tracker_run_cases
 	exit $$failed
 endef
 
-tracker-cases:
+tracker-cases: $(TRACKER_CELLS)
 	@test -n "$(TRACKER_CASES)" || { echo "tracker-cases: no case in tests/cases"; exit 1; }
 	$(call tracker_run_cases,rtl/frx_top_tracker.v,$(TRACKER_BUILD),$(TRACKER_CASES))
 
 # Run the bypass cases on a tracker whose early read bypasses only a decision
 # on the same source, where each must fail with its own message
-tracker-cases-bad:
+tracker-cases-bad: $(TRACKER_CELLS)
 	@test -n "$(TRACKER_BYPASS_CASES)" || { echo "tracker-cases-bad: no bypass case in tests/cases"; exit 1; }
 	@mkdir -p $(TRACKER_BUILD)/bad
 	@patch --quiet --reject-file=- -o - rtl/frx_top_tracker.v $(TRACKER_NARROW_PATCH) > $(TRACKER_BUILD)/bad/frx_top_tracker.v \
@@ -48,7 +55,7 @@ tracker-cases-bad:
 	    name=$$(basename $$case .case); \
 	    log=$(TRACKER_BUILD)/bad/$$name.log; \
 	    echo "tracker-cases-bad: running $$name on the narrow bypass"; \
-	    if $(SIM) $(TRACKER_BUILD)/bad/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $$log 2>&1; then \
+	    if $(SIM) $(TRACKER_CELLS) $(TRACKER_BUILD)/bad/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $$log 2>&1; then \
 	        echo "tracker-cases-bad: $$name: FAIL, the narrow bypass passed, see $$log"; failed=1; \
 	    elif ! grep -q 'early entry differs from the table' $$log || ! grep -q 'expected, not seen' $$log; then \
 	        echo "tracker-cases-bad: $$name: FAIL, the run failed without the assertion and a missed expectation, see $$log"; failed=1; \
@@ -63,7 +70,7 @@ tracker-cases-bad:
 # one case must run to its end and fail with a missed expectation or an RTL
 # assertion. A case counts only if it passed on the RTL in the same run. A
 # patch that does not apply fails.
-tracker-mutants:
+tracker-mutants: $(TRACKER_CELLS)
 	@test -n "$(SIM)" || { echo "tracker-mutants: SIM is not set, so there is no simulator to run"; exit 1; }
 	@test -n "$(TRACKER_MUTANTS)" || { echo "tracker-mutants: no mutant patch in tests/cases"; exit 1; }
 	@test -n "$(TRACKER_CASES)" || { echo "tracker-mutants: no case in tests/cases"; exit 1; }
@@ -72,7 +79,7 @@ tracker-mutants:
 	@good=""; \
 	for case in $(TRACKER_CASES); do \
 	    name=$$(basename $$case .case); \
-	    if $(SIM) rtl/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $(TRACKER_BUILD)/mutants/rtl/$$name.log 2>&1 \
+	    if $(SIM) $(TRACKER_CELLS) rtl/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $(TRACKER_BUILD)/mutants/rtl/$$name.log 2>&1 \
 	       && grep -q '^RESULT PASS' $(TRACKER_BUILD)/mutants/rtl/$$name.log; then \
 	        good="$$good $$case"; \
 	    else \
@@ -91,7 +98,7 @@ tracker-mutants:
 	    for case in $$good; do \
 	        name=$$(basename $$case .case); \
 	        log=$$folder/$$name.log; \
-	        if $(SIM) $$folder/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $$log 2>&1 \
+	        if $(SIM) $(TRACKER_CELLS) $$folder/frx_top_tracker.v $(TRACKER_BENCH) --top frx_tracker_tb +case=$$case > $$log 2>&1 \
 	           && grep -q '^RESULT PASS' $$log; then \
 	            :; \
 	        elif grep -Eq '^[0-9]+ passed, [0-9]+ failed' $$log \
@@ -114,7 +121,7 @@ tracker-mutants:
 # the state must agree in every cycle but source 11's gap age, which must
 # agree whenever source 11 holds no stored head that is no start with no
 # packet open and no discard. No RTL assertion may fail.
-tracker-equivalent:
+tracker-equivalent: $(TRACKER_CELLS)
 	@test -n "$(SIM)" || { echo "tracker-equivalent: SIM is not set, so there is no simulator to run"; exit 1; }
 	@mkdir -p $(TRACKER_BUILD)/equivalent
 	@patch --quiet --reject-file=- -o - rtl/frx_top_tracker.v $(TRACKER_EQUIVALENT_PATCH) > $(TRACKER_BUILD)/equivalent/mutant.v \
@@ -124,7 +131,7 @@ tracker-equivalent:
 	@failed=0; \
 	for seed in $(TRACKER_PAIR_SEEDS); do \
 	    log=$(TRACKER_BUILD)/equivalent/seed_$$seed.log; \
-	    if $(SIM) $(TRACKER_BUILD)/equivalent/rtl_probed.v $(TRACKER_BUILD)/equivalent/mutant_probed.v $(TRACKER_PAIR_BENCH) \
+	    if $(SIM) $(TRACKER_CELLS) $(TRACKER_BUILD)/equivalent/rtl_probed.v $(TRACKER_BUILD)/equivalent/mutant_probed.v $(TRACKER_PAIR_BENCH) \
 	           --top frx_tracker_pair_tb +cycles=$(TRACKER_PAIR_CYCLES) +seed=$$seed > $$log 2>&1 \
 	       && grep -q '^RESULT PASS' $$log && ! grep -q '^ERROR' $$log; then \
 	        echo "tracker-equivalent: seed $$seed: PASS, $$(grep ' cycles: ' $$log)"; \
