@@ -576,54 +576,98 @@ module frx_top_tracker (
         end
     end
 
-    // Write the state table
+    // Gate each source's entry and gap age
+    // The enables come from registers alone. The decision (w_change, w_abort)
+    // stays a data enable behind the gates, because a gate takes its enable's
+    // setup at an early clock and would otherwise join the one-cycle loop.
+    // The gates also open in reset. A reset synchronizer that starts low gives
+    // rst_n no falling edge, and the simulator then clears these flops only on
+    // a clock edge.
+    genvar gate_source;
+    generate
+        for (gate_source = 0; gate_source < 32; gate_source = gate_source + 1) begin : source_clock
+            wire entry_load = w_select[gate_source] | ~rst_n;
+            wire age_load   = tick | w_select[gate_source] | ~rst_n;
+            wire entry_clk;
+            wire age_clk;
+
+            frx_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_load),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            frx_clock_gate u_age_gate (
+                .clk         (clk),
+                .enable      (age_load),
+                .test_enable (test_enable),
+                .gated_clk   (age_clk)
+            );
+
+            // Write the entry
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    synced[gate_source] <= 1'b0;
+                    expected[gate_source*12 +: 12] <= 12'd0;
+                    stored[gate_source*8 +: 8] <= 8'd0;
+                    lost[gate_source*8 +: 8] <= 8'd0;
+                    starts[gate_source*8 +: 8] <= 8'd0;
+                    ends[gate_source*8 +: 8] <= 8'd0;
+                    open_flag[gate_source] <= 1'b0;
+                    discard_flag[gate_source] <= 1'b0;
+                    abort_first[gate_source*12 +: 12] <= 12'd0;
+                end else begin
+                    if (w_select[gate_source]) begin
+                        synced[gate_source] <= w_synced;
+                        expected[gate_source*12 +: 12] <= w_expected;
+                        stored[gate_source*8 +: 8] <= w_stored;
+                        lost[gate_source*8 +: 8] <= w_lost;
+                        starts[gate_source*8 +: 8] <= w_starts;
+                        ends[gate_source*8 +: 8] <= w_ends;
+                        open_flag[gate_source] <= w_open;
+                        discard_flag[gate_source] <= w_discard;
+                    end
+
+                    if (w_select[gate_source] && w_abort)
+                        abort_first[gate_source*12 +: 12] <= w_first;
+                end
+            end
+
+            // Clear the gap age on a change of E, count it on the tick
+            always @(posedge age_clk or negedge rst_n) begin
+                if (!rst_n)
+                    gap_age[gate_source*16 +: 16] <= 16'd0;
+                else if (w_select[gate_source] && w_change)
+                    gap_age[gate_source*16 +: 16] <= 16'd0;
+                else if (tick && age_running[gate_source] && gap_age[gate_source*16 +: 16] != 16'hffff)
+                    gap_age[gate_source*16 +: 16] <= gap_age[gate_source*16 +: 16] + 16'd1;
+            end
+        end
+    endgenerate
+
+    // Write the flags that change outside the entry's select
+    // A release or an abort issue names a source that the write port need
+    // not select in that cycle, so these flags stay on the free-running clock.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            synced <= 32'd0;
-            expected <= {32*12{1'b0}};
-            stored <= {32*8{1'b0}};
-            lost <= {32*8{1'b0}};
-            starts <= {32*8{1'b0}};
-            ends <= {32*8{1'b0}};
-            open_flag <= 32'd0;
-            discard_flag <= 32'd0;
             release_flag <= 32'd0;
             abort_pending <= 32'd0;
-            abort_first <= {32*12{1'b0}};
-            gap_age <= {32*16{1'b0}};
             tick_count <= 4'd0;
             tick <= 1'b0;
         end else begin
             tick_count <= tick_count + 4'd1;
             tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (w_select[entry]) begin
-                    synced[entry] <= w_synced;
-                    expected[entry*12 +: 12] <= w_expected;
-                    stored[entry*8 +: 8] <= w_stored;
-                    lost[entry*8 +: 8] <= w_lost;
-                    starts[entry*8 +: 8] <= w_starts;
-                    ends[entry*8 +: 8] <= w_ends;
-                    open_flag[entry] <= w_open;
-                    discard_flag[entry] <= w_discard;
-                end
-
-                if (w_select[entry] && w_change)
-                    gap_age[entry*16 +: 16] <= 16'd0;
-                else if (tick && age_running[entry] && gap_age[entry*16 +: 16] != 16'hffff)
-                    gap_age[entry*16 +: 16] <= gap_age[entry*16 +: 16] + 16'd1;
-
                 if (w_select[entry] && w_change)
                     release_flag[entry] <= 1'b0;
                 else if (release_valid && release_source == entry[4:0])
                     release_flag[entry] <= 1'b1;
 
-                if (w_select[entry] && w_abort) begin
+                if (w_select[entry] && w_abort)
                     abort_pending[entry] <= 1'b1;
-                    abort_first[entry*12 +: 12] <= w_first;
-                end else if (abort_issue && abort_pick == entry[4:0]) begin
+                else if (abort_issue && abort_pick == entry[4:0])
                     abort_pending[entry] <= 1'b0;
-                end
             end
         end
     end
