@@ -5,6 +5,7 @@ module frx_tracker_tb;
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
     reg  [15:0]  cfg_gap_timeout = 16'd0;
+    reg          test_enable = 1'b0;
 
     reg          pass_valid = 1'b0;
     reg  [1:0]   pass_lane = 2'd0;
@@ -65,7 +66,7 @@ module frx_tracker_tb;
     frx_top_tracker dut (
         .clk              (clk),
         .rst_n            (rst_n),
-        .test_enable      (1'b0),
+        .test_enable      (test_enable),
         .cfg_gap_timeout  (cfg_gap_timeout),
         .judge_valid      (judge_valid),
         .judge_lane       (judge_lane),
@@ -242,6 +243,7 @@ module frx_tracker_tb;
             credit_free = value(first, last, "credit", credit_free);
             cfg_gap_timeout = value(first, last, "timeout", cfg_gap_timeout);
             free_any = value(first, last, "free", free_any);
+            test_enable = value(first, last, "test_enable", test_enable);
         end
     endtask
 
