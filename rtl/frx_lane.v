@@ -226,6 +226,7 @@ module frx_lane #(
 
     frx_lane_slot_status u_slot_status (
         .write_clk         (rxclk),
+        .test_enable       (test_enable),
         .write_enable      (status_write),
         .write_position    (status_position),
         .write_entry       (status_entry),
@@ -463,6 +464,7 @@ module frx_lane #(
     frx_lane_counters u_counters (
         .clk                (core_clk),
         .reset_n            (core_reset_n),
+        .test_enable        (test_enable),
         .count_header_error (count_header_error),
         .count_cell_error   (count_cell_error),
         .count_idle         (count_idle),

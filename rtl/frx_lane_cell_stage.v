@@ -41,6 +41,7 @@ module frx_lane_cell_stage (
     wire [511:0] staged;
     wire        beat_load;
     wire [1:0]  beat_select;
+    wire        beat_clk;
 
     // Start the next cell in the cycle its predecessor is released, so that
     // each word pair lands on a beat that has already left.
@@ -147,15 +148,21 @@ module frx_lane_cell_stage (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_load) begin
-            case (beat_select)
-                2'd0: beat_data <= staged[127:0];
-                2'd1: beat_data <= staged[255:128];
-                2'd2: beat_data <= staged[383:256];
-                default: beat_data <= staged[511:384];
-            endcase
-        end
+    // Clock the beat register only while beats are sent
+    frx_clock_gate u_beat_clock_gate (
+        .clk         (clk),
+        .enable      (beat_load),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        case (beat_select)
+            2'd0: beat_data <= staged[127:0];
+            2'd1: beat_data <= staged[255:128];
+            2'd2: beat_data <= staged[383:256];
+            default: beat_data <= staged[511:384];
+        endcase
     end
 
 endmodule

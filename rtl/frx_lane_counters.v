@@ -3,6 +3,7 @@
 module frx_lane_counters (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        count_header_error,
     input  wire        count_cell_error,
     input  wire        count_idle,
@@ -46,13 +47,25 @@ module frx_lane_counters (
     assign level_rise = {marker_loss, alignment_loss, overrun} & ~level_previous;
     assign event_pulse = {count_good, count_discard, level_rise, count_idle, count_cell_error, count_header_error};
 
-    // Saturate at 0xFFFF, and let a clear win over an event
+    // Saturate at 0xFFFF, and let a clear win over an event. Each counter
+    // is clocked only by a clear or its own event, so the event inputs must
+    // stay flop outputs or a gate of flops. The gate is also open in reset,
+    // because a reset that starts low in a two-state simulation has no
+    // falling edge and clears the count only at a clock edge.
     genvar counter_index;
     generate
         for (counter_index = 0; counter_index < 8; counter_index = counter_index + 1) begin : counter
+            wire       gated_clk;
             reg [15:0] count;
 
-            always @(posedge clk or negedge reset_n) begin
+            frx_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (clear | event_pulse[counter_index] | ~reset_n),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge reset_n) begin
                 if (!reset_n)
                     count <= 16'd0;
                 else if (clear)

@@ -2,6 +2,7 @@
 
 module frx_lane_slot_status (
     input  wire       write_clk,
+    input  wire       test_enable,
     input  wire       write_enable,
     input  wire [4:0] write_position,
     input  wire [8:0] write_entry,
@@ -15,10 +16,25 @@ module frx_lane_slot_status (
     // pointer has passed its slot, so the entry is stable by then.
     reg [8:0] entry [0:31];
 
-    always @(posedge write_clk) begin
-        if (write_enable)
-            entry[write_position] <= write_entry;
-    end
+    // Clock each entry only in the cycle of its write
+    genvar position;
+    generate
+        for (position = 0; position < 32; position = position + 1) begin : slot
+            localparam [4:0] POSITION = position;
+            wire gated_clk;
+
+            frx_clock_gate u_clock_gate (
+                .clk         (write_clk),
+                .enable      (write_enable & (write_position == POSITION)),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry[position] <= write_entry;
+            end
+        end
+    endgenerate
 
     assign head_entry = entry[head_position];
     assign prefetch_entry = entry[prefetch_position][7:0];
