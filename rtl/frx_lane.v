@@ -190,6 +190,7 @@ module frx_lane #(
     frx_lane_buffer_write u_buffer_write (
         .clk                (rxclk),
         .reset_n            (rx_reset_n),
+        .test_enable        (test_enable),
         .word_valid         (word_valid),
         .word_index         (word_index),
         .frame_slot         (frame_slot),
@@ -353,6 +354,7 @@ module frx_lane #(
     frx_lane_head_control u_head_control (
         .clk                (core_clk),
         .reset_n            (core_reset_n),
+        .test_enable        (test_enable),
         .running            (running),
         .committed_slots    (committed_slots),
         .lead_over          (lead_over),

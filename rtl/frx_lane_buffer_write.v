@@ -3,6 +3,7 @@
 module frx_lane_buffer_write (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        word_valid,
     input  wire [3:0]  word_index,
     input  wire [5:0]  frame_slot,
@@ -52,6 +53,7 @@ module frx_lane_buffer_write (
     wire       write_word;
     wire [9:0] committed_words;
     wire [9:0] next_pointer;
+    wire       closing_clk;
 
     function [9:0] gray_to_binary;
         input [9:0] gray;
@@ -166,12 +168,18 @@ module frx_lane_buffer_write (
         end
     end
 
-    always @(posedge clk) begin
-        if (last_word) begin
-            status_position <= slot_position;
-            closing_slot <= frame_slot;
-            closing_gap <= slot_gap;
-        end
+    // Clock the closing slot's fields only at its last word
+    frx_clock_gate u_closing_clock_gate (
+        .clk         (clk),
+        .enable      (last_word),
+        .test_enable (test_enable),
+        .gated_clk   (closing_clk)
+    );
+
+    always @(posedge closing_clk) begin
+        status_position <= slot_position;
+        closing_slot <= frame_slot;
+        closing_gap <= slot_gap;
     end
 
     // Step the published write pointer one word a cycle. It has no reset,

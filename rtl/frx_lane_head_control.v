@@ -3,6 +3,7 @@
 module frx_lane_head_control (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        running,
     input  wire [5:0]  committed_slots,
     input  wire        lead_over,
@@ -58,6 +59,7 @@ module frx_lane_head_control (
     wire       present;
     wire       release_slot;
     wire       head_committed;
+    wire       head_clk;
 
     // Register the commands at the lane edge
     always @(posedge clk or negedge reset_n) begin
@@ -160,8 +162,18 @@ module frx_lane_head_control (
             withdraw_count <= 2'd0;
     end
 
-    // Present the head fields, with the header only for slots with a cell
-    always @(posedge clk or negedge reset_n) begin
+    // Present the head fields, with the header only for slots with a cell.
+    // Their clock runs in the wait state, the only one that presents, and in
+    // reset, so that a reset that starts low in a two-state simulation still
+    // clears them at a clock edge.
+    frx_clock_gate u_head_clock_gate (
+        .clk         (clk),
+        .enable      ((state == STATE_WAIT) | ~reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk or negedge reset_n) begin
         if (!reset_n) begin
             head_kind <= 2'd0;
             head_slot <= 6'd0;

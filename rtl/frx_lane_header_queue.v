@@ -74,6 +74,8 @@ module frx_lane_header_queue #(
     reg  [DEPTH-1:0]       earlier;
     reg  [DEPTH-1:0]       selected;
     reg  [12:0]            selected_fields;
+    wire                   match_clk;
+    wire                   result_clk;
     integer                index;
     integer                shift;
 
@@ -173,16 +175,29 @@ module frx_lane_header_queue #(
     assign upper_match = request_match & from_oldest;
 
     always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+        if (!reset_n)
             match_valid <= 1'b0;
+        else
+            match_valid <= request_valid;
+    end
+
+    // Clock the matches only for a request. This gate and the result's are
+    // open in reset too, so that a reset that starts low in a two-state
+    // simulation still clears their flops at a clock edge.
+    frx_clock_gate u_match_clock_gate (
+        .clk         (clk),
+        .enable      (request_valid | ~reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (match_clk)
+    );
+
+    always @(posedge match_clk or negedge reset_n) begin
+        if (!reset_n) begin
             match_any <= 1'b0;
             candidates <= {DEPTH{1'b0}};
         end else begin
-            match_valid <= request_valid;
-            if (request_valid) begin
-                match_any <= |request_match;
-                candidates <= (|upper_match) ? upper_match : request_match;
-            end
+            match_any <= |request_match;
+            candidates <= (|upper_match) ? upper_match : request_match;
         end
     end
 
@@ -201,17 +216,29 @@ module frx_lane_header_queue #(
         if (!reset_n) begin
             lookup_done <= 1'b0;
             lookup_hit <= 1'b0;
+        end else begin
+            lookup_done <= match_valid;
+            lookup_hit <= match_valid & match_any;
+        end
+    end
+
+    // Clock the result fields only for a match
+    frx_clock_gate u_result_clock_gate (
+        .clk         (clk),
+        .enable      (match_valid | ~reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk or negedge reset_n) begin
+        if (!reset_n) begin
             lookup_start <= 1'b0;
             lookup_length <= 6'd0;
             lookup_slot <= 6'd0;
         end else begin
-            lookup_done <= match_valid;
-            lookup_hit <= match_valid & match_any;
-            if (match_valid) begin
-                lookup_start <= selected_fields[0];
-                lookup_length <= selected_fields[6:1];
-                lookup_slot <= selected_fields[12:7];
-            end
+            lookup_start <= selected_fields[0];
+            lookup_length <= selected_fields[6:1];
+            lookup_slot <= selected_fields[12:7];
         end
     end
 
