@@ -14,14 +14,15 @@ module frx_lane_slot_status (
 
     // The core side reads an entry only after the synchronized write
     // pointer has passed its slot, so the entry is stable by then.
-    reg [8:0] entry [0:31];
+    wire [8:0] entries [0:31];
 
     // Clock each entry only in the cycle of its write
     genvar position;
     generate
-        for (position = 0; position < 32; position = position + 1) begin : slot
+        for (position = 0; position < 32; position = position + 1) begin : entry
             localparam [4:0] POSITION = position;
-            wire gated_clk;
+            wire       gated_clk;
+            reg  [8:0] fields;
 
             frx_clock_gate u_clock_gate (
                 .clk         (write_clk),
@@ -31,12 +32,14 @@ module frx_lane_slot_status (
             );
 
             always @(posedge gated_clk) begin
-                entry[position] <= write_entry;
+                fields <= write_entry;
             end
+
+            assign entries[position] = fields;
         end
     endgenerate
 
-    assign head_entry = entry[head_position];
-    assign prefetch_entry = entry[prefetch_position][7:0];
+    assign head_entry = entries[head_position];
+    assign prefetch_entry = entries[prefetch_position][7:0];
 
 endmodule
