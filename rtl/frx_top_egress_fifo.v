@@ -33,13 +33,28 @@ module frx_top_egress_fifo (
 
     assign empty = (count == 5'd0);
 
-    // Store beats in issue order
-    always @(posedge clk) begin
-        if (write_valid) begin
-            entry_data[write_pointer] <= write_data;
-            entry_flags[write_pointer] <= {write_start, write_end, write_bytes, write_error};
+    // Store beats in issue order, each entry on its own gated clock
+    // write_valid opens the gates, so it must stay the output of a flop
+    // (port_valid in the egress).
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin : entry
+            localparam [3:0] SLOT = entry_index;
+            wire gated_clk;
+
+            frx_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (write_valid & (write_pointer == SLOT)),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry_data[entry_index] <= write_data;
+                entry_flags[entry_index] <= {write_start, write_end, write_bytes, write_error};
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
