@@ -3,11 +3,8 @@
 module frx_top_core (
     input  wire         clk,
     input  wire         rst_n,
-    // verilator lint_off UNUSEDSIGNAL
-    // No clock gate or scan logic is instantiated in this block.
     input  wire         test_mode,
     input  wire         scan_en,
-    // verilator lint_on UNUSEDSIGNAL
     input  wire         cfg_valid,
     input  wire         cfg_merge_enable,
     input  wire [3:0]   cfg_lane_enable,
@@ -112,10 +109,6 @@ module frx_top_core (
             lookup_start_in <= lookup_start;
             lookup_length_in <= lookup_length;
         end
-    end
-
-    always @(posedge clk) begin
-        beat_data_in <= beat_data;
     end
 
     // Merge
@@ -391,6 +384,49 @@ module frx_top_core (
             event_out <= {event_skip, tracker_report, event_leave, tracker_events};
             lost_out <= tracker_events[7] ? tracker_lost : 12'd0;
         end
+    end
+
+    // Follow each pop to the beats that it brings
+    // A lane drives the four beats of a popped cell on beat_data two to five
+    // cycles after its head_pop, so beat_due is the lane's beat_valid rebuilt
+    // from the top's own pops. A change of the lane's beat timing must be
+    // matched here.
+    reg  [15:0]  pop_delay;
+    reg  [3:0]   beat_due;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_delay <= 16'd0;
+            beat_due <= 4'd0;
+        end else begin
+            pop_delay <= {pop_delay[11:0], pop_out};
+            beat_due <= pop_delay[3:0] | pop_delay[7:4] | pop_delay[11:8] | pop_delay[15:12];
+        end
+    end
+
+    // Load each lane's beat on its own gated clock, only as it arrives
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : lane_beat
+            wire gated_clk;
+
+            frx_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (beat_due[lane_index]),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                beat_data_in[lane_index*128 +: 128] <= beat_data[lane_index*128 +: 128];
+            end
+        end
+    endgenerate
+
+    // Check that no beat arrives while its gate is shut
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((beat_valid & ~beat_due) == 4'd0) else $error("lane beat outside its gated load");
     end
 
     assign head_pop = pop_out;
