@@ -295,6 +295,7 @@ module frx_top_core (
         .clk                 (clk),
         .rst_n               (rst_n),
         .test_enable         (test_enable),
+        .command_valid       (command_valid),
         .store_valid         (command_valid & command_store),
         .store_source        (command_source),
         .store_index         (command_index),

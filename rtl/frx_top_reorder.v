@@ -5,6 +5,7 @@ module frx_top_reorder (
     input  wire         rst_n,
     input  wire         test_enable,
 
+    input  wire         command_valid,
     input  wire         store_valid,
     input  wire [4:0]   store_source,
     input  wire [2:0]   store_index,
@@ -149,6 +150,7 @@ module frx_top_reorder (
     reg  [6:0]   lowest;
     reg          lowest_any;
     reg  [6:0]   lowest_next;
+    wire         free_clk;
 
     always @* begin
         lowest_next = 7'd0;
@@ -158,16 +160,33 @@ module frx_top_reorder (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Clock the map on every judged cell and every drained entry
+    // store_valid holds the tracker's store decision, which settles late in
+    // the cycle, so the gate opens on command_valid and store_valid stays the
+    // enable of the cleared bit.
+    frx_clock_gate u_free_clock_gate (
+        .clk         (clk),
+        .enable      (command_valid | entry_valid),
+        .test_enable (test_enable),
+        .gated_clk   (free_clk)
+    );
+
+    always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             free_map <= {128{1'b1}};
-            lowest <= 7'd0;
-            lowest_any <= 1'b0;
         end else begin
             if (store_valid)
                 free_map[store_slot] <= 1'b0;
             if (entry_valid)
                 free_map[entry_slot] <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lowest <= 7'd0;
+            lowest_any <= 1'b0;
+        end else begin
             lowest <= lowest_next;
             lowest_any <= free_map != 128'd0;
         end
@@ -329,10 +348,25 @@ module frx_top_reorder (
         end
     end
 
-    // Capture both banks' read data straight into flops
-    always @(posedge clk) begin
-        capture_data <= buffer_read_data;
-    end
+    // Capture each bank's read data straight into flops
+    // A bank's clock runs only in the cycle after a read of that bank, which
+    // is the only capture that drain_beat_data passes on.
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : g_capture
+            wire gated_clk;
+
+            frx_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (read_stage_valid && (read_stage_bank == bank)),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                capture_data[bank*128 +: 128] <= buffer_read_data[bank*128 +: 128];
+            end
+        end
+    endgenerate
 
     assign drain_beat_data = capture_bank ? capture_data[255:128] : capture_data[127:0];
 
