@@ -153,7 +153,17 @@ module frx_top_egress (
         end
     end
 
-    always @(posedge clk) begin
+    // Load the beat only in cycles in which a lane streams
+    wire merged_clk;
+
+    frx_clock_gate u_merged_clock_gate (
+        .clk         (clk),
+        .enable      (beat_valid != 4'd0),
+        .test_enable (test_enable),
+        .gated_clk   (merged_clk)
+    );
+
+    always @(posedge merged_clk) begin
         merged_data <= lane_data;
     end
 
@@ -170,22 +180,49 @@ module frx_top_egress (
         end
     end
 
-    always @(posedge clk) begin
+    wire store_clk;
+
+    frx_clock_gate u_store_clock_gate (
+        .clk         (clk),
+        .enable      (merged_valid && merged_store),
+        .test_enable (test_enable),
+        .gated_clk   (store_clk)
+    );
+
+    always @(posedge store_clk) begin
         store_write_data <= merged_data;
     end
 
     // Delay abort beats to the common issue latency
+    // The first stage takes the tracker's pick in every cycle. The later
+    // stages shift on a gated clock only while an abort is on its way, so
+    // they hold between aborts.
     reg  [4:0]  abort_stage_valid;
     reg  [84:0] abort_stage_header;
+    wire        abort_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             abort_stage_valid <= 5'd0;
-            abort_stage_header <= 85'd0;
+            abort_stage_header[16:0] <= 17'd0;
         end else begin
             abort_stage_valid <= {abort_stage_valid[3:0], abort_valid};
-            abort_stage_header <= {abort_stage_header[67:0], abort_source, abort_sequence};
+            abort_stage_header[16:0] <= {abort_source, abort_sequence};
         end
+    end
+
+    frx_clock_gate u_abort_clock_gate (
+        .clk         (clk),
+        .enable      (abort_stage_valid[3:0] != 4'd0),
+        .test_enable (test_enable),
+        .gated_clk   (abort_clk)
+    );
+
+    always @(posedge abort_clk or negedge rst_n) begin
+        if (!rst_n)
+            abort_stage_header[84:17] <= 68'd0;
+        else
+            abort_stage_header[84:17] <= abort_stage_header[67:0];
     end
 
     wire [16:0] abort_header = abort_stage_header[84:68];
@@ -195,6 +232,7 @@ module frx_top_egress (
     wire forward_last = merged_end && (merged_beat == merged_last_beat);
     wire abort_ready = abort_stage_valid[4];
 
+    wire         port_load = forward_valid | drain_beat_valid | abort_ready;
     reg          port_valid;
     reg  [127:0] port_data;
     reg          port_start;
@@ -210,7 +248,7 @@ module frx_top_egress (
             port_bytes <= 5'd0;
             port_error <= 1'b0;
         end else begin
-            port_valid <= forward_valid | drain_beat_valid | abort_ready;
+            port_valid <= port_load;
             if (forward_valid) begin
                 port_start <= merged_start && (merged_beat == 2'd0);
                 port_end <= forward_last;
@@ -230,7 +268,16 @@ module frx_top_egress (
         end
     end
 
-    always @(posedge clk) begin
+    wire port_clk;
+
+    frx_clock_gate u_port_clock_gate (
+        .clk         (clk),
+        .enable      (port_load),
+        .test_enable (test_enable),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
         if (forward_valid)
             port_data <= merged_data;
         else if (drain_beat_valid)
