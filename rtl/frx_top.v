@@ -305,6 +305,7 @@ module frx_top (
     // Top counters
     wire [3:0]  top_counter_select;
     wire [15:0] top_counter_value;
+    wire        top_counter_load;
     wire        drop_seen;
     wire        egress_held;
     wire        egress_stall = egress_valid && !egress_ready;
@@ -318,6 +319,7 @@ module frx_top (
         .clear        (counter_clear),
         .egress_stall (egress_stall),
         .select       (top_counter_select),
+        .value_load   (top_counter_load),
         .value        (top_counter_value),
         .drop_seen    (drop_seen),
         .egress_held  (egress_held)
@@ -340,6 +342,7 @@ module frx_top (
     frx_top_regs u_regs (
         .clk                   (reg_clk),
         .rst_n                 (reg_rst_n),
+        .test_enable           (test_enable),
         .reg_req               (reg_req),
         .reg_write             (reg_write),
         .reg_addr              (reg_addr),
@@ -396,6 +399,7 @@ module frx_top (
         .lane_counter_value  (lane_counter_value),
         .top_counter_select  (top_counter_select),
         .top_counter_value   (top_counter_value),
+        .top_counter_load    (top_counter_load),
         .counter_clear       (counter_clear)
     );
 

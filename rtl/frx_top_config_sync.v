@@ -56,13 +56,24 @@ module frx_top_config_sync (
     end
 
     // Capture the held configuration
-    always @(posedge clk or negedge rst_n) begin
+    // Keep the gate open in reset, so that a reset low from the start, which
+    // has no falling edge, still clears the copies through the clock.
+    wire capture_clk;
+
+    frx_clock_gate u_capture_clock_gate (
+        .clk         (clk),
+        .enable      (!rst_n | capture),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_merge_enable <= RESET_MERGE_ENABLE;
             cfg_lane_enable  <= RESET_LANE_ENABLE;
             cfg_budget       <= RESET_BUDGET;
             cfg_gap_timeout  <= RESET_GAP_TIMEOUT;
-        end else if (capture) begin
+        end else begin
             cfg_merge_enable <= transfer_merge_enable;
             cfg_lane_enable  <= transfer_lane_enable;
             cfg_budget       <= transfer_budget;
