@@ -31,6 +31,9 @@ include model/model.mk
 # Tracker cases
 include tests/tracker/tracker.mk
 
+# Top clock gate runs
+include tests/gates/gates.mk
+
 # What the layout flow hands on
 LANE_PLACE_TARGET ?= lane-place
 LANE_BUILD ?= $(BUILD)/flow/frx_lane
@@ -180,7 +183,7 @@ early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
 
 # Continuous integration
-ci: bench tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad ci-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: bench tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad gate-test gate-test-bad ci-bench ci-place ci-equivalence ci-early ci-floorplan
 	@echo "ci: every part passed"
 
 ci-bench:

@@ -360,6 +360,19 @@ agree in every cycle. ``make tracker-equivalent-bad`` runs the same pair with
 mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
 three targets.
 
+``make gate-test`` runs the gate bench (``tests/gates/frx_gates_tb.sv``) on
+the top's RTL with an idle line. In each step it counts the edges that every
+clock gate of the top passes and compares them with the step's count. No
+gate may pass an edge while the line and the port are idle, and each bank
+that a ``BUDGET`` write, a top counter read or a ``COUNTER_CLEAR`` write
+loads must take exactly one. With ``scan_en`` alone and with ``test_mode``
+alone, every gate must pass every edge of its clock. The locked bench holds
+both test controls low, so a mutant that drops ``scan_en`` from the test
+enable survives the sign-off's mutant check.
+``make gate-test-bad`` runs the gate bench with that mutant
+(``gates_mutant_24.patch``), and the ``scan_en`` step must fail while the
+other five pass. ``make ci`` runs both targets.
+
 The hand-off's checks have bad inputs of their own. Each runs by its own
 target, and ``make own-checks-bad`` does not take them.
 
