@@ -38,6 +38,52 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 progress "Sinks by clock: [join $clock_sinks {, }]"
 
+# Follow each clock gate through its buffers to its register clock pins
+# A gated sink that no clock reaches is left out of the latency report,
+# so it is counted here and fails the check.
+proc sinks_behind {pin} {
+    set sinks {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_sequential] || [string match RM_* [get_property $cell ref_name]]} {
+            lappend sinks $load
+        } elseif {[string match sg13g2_buf* [get_property $cell ref_name]] || [string match sg13g2_slgcp* [get_property $cell ref_name]]} {
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                lappend sinks {*}[sinks_behind $output]
+            }
+        }
+    }
+    return $sinks
+}
+
+set clocked [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] [get_name $clock]
+    }
+}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+set gated_sinks 0
+set unreached {}
+foreach gate $gates {
+    foreach sink [sinks_behind [get_pins [get_full_name $gate]/GCLK]] {
+        incr gated_sinks
+        if {![dict exists $clocked [get_full_name $sink]]} {
+            lappend unreached "[get_full_name $sink] behind [get_full_name $gate]"
+        }
+    }
+}
+progress "[llength $gates] clock gates drive $gated_sinks register clock pins"
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $gates] > 0 && $gated_sinks == 0} {
+    cannot_run "no register clock pin was found behind the [llength $gates] clock gates"
+}
+
 # Report the latency of every clock at each corner
 # The report is written to a file and read back, because capturing it in a
 # variable loses the corner option.
@@ -88,10 +134,21 @@ foreach corner $corners {
     }
 }
 
+# Fail on every sink that no clock reaches
+if {[llength $unreached] > 0} {
+    puts "FAIL gated sinks: [llength $unreached] register clock pins behind a clock gate are reached by no clock, first [lindex $unreached 0]"
+    incr failures
+}
+if {[llength $unclocked] > 0} {
+    puts "FAIL unclocked sinks: [llength $unclocked] register clock pins are reached by no clock, first [lindex $unclocked 0]"
+    incr failures
+}
+
 # Print the table
 set lines {}
 lappend lines "Clock insertion and skew of $design, mode $mode, without derate, $sinks sinks"
 lappend lines "Sinks by clock: [join $clock_sinks {, }]"
+lappend lines "Clock gates: [llength $gates], driving $gated_sinks sinks, [llength $unreached] of them reached by no clock; [llength $unclocked] sinks in all reached by no clock"
 lappend lines [format "%-9s %-5s %9s %9s %9s %11s %11s  %s" clock corner "min (ns)" "max (ns)" "skew (ns)" "max ins (ns)" "max skew (ns)" result]
 foreach row [lsort -index 0 $rows] {
     lappend lines [format "%-9s %-5s %9.3f %9.3f %9.3f %11.1f %11.1f  %s" {*}[lrange $row 0 7]]
