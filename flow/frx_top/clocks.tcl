@@ -1,6 +1,7 @@
 # Top clock tree reports
 
-# Clock sinks behind a net, through the buffers of the tree
+# Clock sinks behind a net, through the buffers of the tree and the clock gates
+# A gate's clock pin is no sink: its flops are, a subtree later.
 proc clock_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -8,6 +9,12 @@ proc clock_leaves {net} {
             continue
         }
         set output [[$iterm getInst] findITerm X]
+        if {[is_clock_gate [$iterm getInst]]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set output [[$iterm getInst] findITerm GCLK]
+        }
         if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
             lappend leaves {*}[clock_leaves [$output getNet]]
         } else {
@@ -17,17 +24,42 @@ proc clock_leaves {net} {
     return $leaves
 }
 
+# Clock gates behind a net, through the buffers of the tree
+proc gates_below {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            lappend gates $inst
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend gates {*}[gates_below [$output getNet]]
+        }
+    }
+    return $gates
+}
+
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
 proc leaf_arrival {iterm} {
     set inst [$iterm getInst]
     return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Mean late arrival behind a tap, with the lane's own tree added at a lane pin
+# Mean late arrival behind a tap or a clock gate, with the lane's own tree added at a lane pin
 proc tap_arrival {tap} {
     global lane_insertion_min lane_insertion_max
     set sum 0.0
     set count 0
-    foreach iterm [clock_leaves [[$tap findITerm X] getNet]] {
+    set output [expr {[is_clock_gate $tap] ? "GCLK" : "X"}]
+    foreach iterm [clock_leaves [[$tap findITerm $output] getNet]] {
         set arrival [leaf_arrival $iterm]
         if {[[[$iterm getInst] getMaster] getName] eq "frx_lane"} {
             set arrival [expr {$arrival + ($lane_insertion_min + $lane_insertion_max) / 2}]

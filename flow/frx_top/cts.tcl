@@ -64,8 +64,10 @@ set column_width [expr {($core_east - $core_west) / $column_count}]
 set clock_net [$block findNet core_clk]
 set corner_sinks {}
 set lane_sinks {}
+set corner_gates {}
 for {set column 0} {$column < $column_count} {incr column} {
     set column_sinks($column) {}
+    set column_gates($column) {}
 }
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -74,15 +76,33 @@ foreach iterm [$clock_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     set x [microns $x]
     set y [microns $y]
+    set gate [is_clock_gate [$iterm getInst]]
     if {[[$iterm getInst] getMaster] eq [[lindex $lanes 0] getMaster]} {
         lappend lane_sinks $iterm
     } elseif {$x >= $corner_west && $y >= $corner_south} {
-        lappend corner_sinks $iterm
+        if {$gate} {
+            lappend corner_gates $iterm
+        } else {
+            lappend corner_sinks $iterm
+        }
     } else {
         set column [expr {min($column_count - 1, int(($x - $core_west) / $column_width))}]
-        lappend column_sinks($column) $iterm
+        if {$gate} {
+            lappend column_gates($column) $iterm
+        } else {
+            lappend column_sinks($column) $iterm
+        }
     }
 }
+
+# Mark the gated nets as clock nets, so the tree is built and followed through them
+set gated_nets {}
+foreach gate [instances_of sg13g2_slgcp*] {
+    set net [[$gate findITerm GCLK] getNet]
+    $net setSigType CLOCK
+    lappend gated_nets [$net getName]
+}
+puts "Clock gates: [llength $gated_nets]"
 
 # Centre of a group of sinks
 proc sink_centre {iterms} {
@@ -170,6 +190,29 @@ move_sinks $corner_sinks $tap
 lappend tap_nets $tap
 puts [format "Egress corner: %d sinks, tap at (%.1f, %.1f) um" [llength $corner_sinks] $x $y]
 
+# Give the clock gates of each column a tap of their own beside the flops' tap
+# A gate's flops lie a subtree behind its clock pin, so the gates hang on a
+# shallower tree than the flops and are balanced to the flops behind them.
+set gate_tap_buffer sg13g2_buf_8
+for {set column 0} {$column < $column_count} {incr column} {
+    if {[llength $column_gates($column)] == 0} {
+        continue
+    }
+    lassign [sink_centre $column_gates($column)] x y
+    set half_net [[[$block findInst clock_h1_[expr {$column / 4}]] findITerm X] getNet]
+    set tap [clock_buffer clock_tap_gates$column $gate_tap_buffer $half_net $x $y]
+    move_sinks $column_gates($column) $tap
+    lappend tap_nets $tap
+    puts [format "Column %d: %d clock gates, tap at (%.1f, %.1f) um" $column [llength $column_gates($column)] $x $y]
+}
+if {[llength $corner_gates] > 0} {
+    lassign [sink_centre $corner_gates] x y
+    set tap [clock_buffer clock_tap_gates_egress $gate_tap_buffer [$corner_parent getNet] $x $y]
+    move_sinks $corner_gates $tap
+    lappend tap_nets $tap
+    puts [format "Egress corner: %d clock gates, tap at (%.1f, %.1f) um" [llength $corner_gates] $x $y]
+}
+
 # Branch the lane pins off the trunk one repeater ahead of the H-tree
 # The lane's own tree delays its flops, so its pin must be reached that much
 # ahead of the top's sinks.
@@ -204,7 +247,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.2
 clock_tree_synthesis \
-    -clk_nets [concat [lmap net $tap_nets {$net getName}] reg_clk] \
+    -clk_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets reg_clk] \
     -buf_list $clock_buffers \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_size $clock_cluster_size \
@@ -225,13 +268,45 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
 
+# Delay the early gates of each gate tap toward its latest gate
+# A gate with few flops has a shallower subtree than one with many, so its
+# flops would see the clock early.
+set delay_buffer sg13g2_buf_4
+set half_delay 0.07
+foreach tap [clock_taps] {
+    if {![string match clock_tap_gates* [$tap getName]]} {
+        continue
+    }
+    set gates [gates_below [[$tap findITerm X] getNet]]
+    set gate_aim 0.0
+    foreach gate $gates {
+        set gate_aim [expr {max($gate_aim, [tap_arrival $gate])}]
+    }
+    for {set round 1} {$round <= 6} {incr round} {
+        set added 0
+        foreach gate $gates {
+            if {$gate_aim - [tap_arrival $gate] > $half_delay} {
+                set location [$gate getLocation]
+                set delay [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                    -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+                    -buffer_name clock_gate_delay -net_name clock_gate_delay_net]
+                [[[$block findInst [get_name $delay]] findITerm X] getNet] setSigType CLOCK
+                incr added
+            }
+        }
+        puts [format "Gate balance %s round %d: aim %.3f ns, %d delay buffers added" [$tap getName] $round $gate_aim $added]
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
 # Delay the early taps toward the latest one
 # The aim stays fixed, and a tap gets a buffer only while it lies over half a
 # buffer's delay early, so no tap passes the latest.
 set taps [clock_taps]
 report_taps
-set delay_buffer sg13g2_buf_4
-set half_delay 0.07
 set latest 0.0
 foreach tap $taps {
     set latest [expr {max($latest, [tap_arrival $tap])}]
