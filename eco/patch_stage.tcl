@@ -303,11 +303,15 @@ foreach inst $new_cells {
 }
 
 # Hang each new register on a nearby leaf of its clock tree
-# A leaf is a net that clocks flops of the same clock port.
+# A leaf is a net that clocks flops of the same clock port, and no leaf
+# behind a clock gate, which would clock the new register only with its bank.
 set clock_leaves [dict create]
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_cells $inst] >= 0} {
+        continue
+    }
+    if {[clock_gated $clock_pin]} {
         continue
     }
     set net [$clock_pin getNet]

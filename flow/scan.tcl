@@ -131,6 +131,34 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Whether a clock pin lies behind a clock gate
+proc clock_gated {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Scan flops of one clock port, for chains
 proc scan_flops_of {clock} {
     set flops {}

@@ -250,6 +250,9 @@ proc protect_spare_flops {} {
     set roots [dict create]
     foreach inst $flops {
         $inst setDoNotTouch 1
+        if {[clock_gated [$inst findITerm CLK]]} {
+            error "spare flop [$inst getName] lies behind a clock gate"
+        }
         set root [clock_root [$inst findITerm CLK]]
         dict incr roots [expr {$root eq "" ? "no clock" : $root}]
     }
