@@ -735,6 +735,170 @@ one ``core_clk`` chain, at the top four ``core_clk`` chains and one
 spare flop is a member of its domain's chain from the base on, used or not
 (Spare cells).
 
+Clock gating
+------------
+
+Register banks that load together take their clock through the clock gate
+wrapper (``frx_clock_gate``, the kit's latch-based integrated gate
+``sg13g2_slgcp_1``). A gate's enable is sampled while its clock is low, so
+it must come from flops or a shallow decode of flops, settled a clock
+subtree ahead of the bank's own clock. No enable is taken from the tracker's
+decision (``j_change``, ``w_change``), from ``egress_ready`` or from a
+lane's input pins. Where a bank's load condition involves one of them, the
+gate opens on a wider condition from registers and the bank keeps its own
+condition as a data enable behind the gate. Every gate takes ``scan_en`` or
+``test_mode`` as its test enable, so every flop is clocked in ``shift`` and
+in scan capture. Gates in front of flops with a reset also open while their
+domain is in reset, so the enables are known during reset and every
+gated flop sees a clock edge while its reset is asserted.
+
+The gates change no latency and no port. A bank whose enable is wider than
+its load condition still loads only on that condition, and a bank whose
+enable equals it has no data enable behind the gate.
+
+.. list-table:: Clock gates of the top (115 gates, 6,315 of its 7,660 flops)
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - flops
+     - enable
+     - why the enable covers every load
+   * - egress FIFO entries (``entry_data``, ``entry_flags``)
+     - 16
+     - 2,176
+     - ``write_valid`` and the write pointer's decode
+     - the entry written is the one that the write pointer names, and only
+       on a write
+   * - lane beats into the top (``beat_data_in``)
+     - 4
+     - 512
+     - ``beat_due``, the top's own ``head_pop`` delayed two to five cycles
+     - a lane drives the four beats of a popped cell in those cycles; an
+       assertion checks that no ``beat_valid`` arrives outside them
+   * - tracker entries (``expected``, ``stored``, ``lost``, ``starts``,
+       ``ends``, ``synced``, ``open_flag``, ``discard_flag``,
+       ``abort_first``)
+     - 32
+     - 1,888
+     - ``w_select[source]``, or reset
+     - every field of an entry is written only under its select;
+       ``w_change`` and ``w_abort`` stay data enables
+   * - tracker gap ages (``gap_age``)
+     - 32
+     - 512
+     - ``tick`` or ``w_select[source]``, or reset
+     - an age counts on ``tick`` and clears on ``w_select`` with
+       ``w_change``, which stays a data enable
+   * - reorder read capture (``capture_data``), by bank
+     - 2
+     - 256
+     - the registered read valid of that bank
+     - the capture is passed on only in the cycle after a read of its bank
+   * - reorder free map (``free_map``)
+     - 1
+     - 128
+     - ``command_valid`` or the drained entry's valid
+     - a bit clears on a store, which only a command gives, and sets on a
+       drained entry; ``store_valid`` stays a data enable
+   * - egress merged beat, store data, port data and abort stages
+     - 4
+     - 452
+     - a lane beat, a store, a port write (``port_load``) and an abort in
+       flight
+     - each is the register's own load condition, from registers
+   * - top counters, event and amount registers
+     - 16
+     - 250
+     - the clear or the counter's registered event, or a nonzero event or
+       amount, or reset
+     - a counter changes only on a clear or its event; the event and
+       amount registers change only when the new or old value is nonzero
+   * - counter value, lane values, status port address and read data
+     - 4
+     - 104
+     - the status port's settle step before its read data loads, the
+       access start, and the read data load
+     - the values are read only by the status port's read data, one cycle
+       after they load
+   * - configuration copies (core side)
+     - 1
+     - 37
+     - the configuration capture, or reset
+     - the copies load only on a capture
+
+.. list-table:: Clock gates of the lane (85 gates, 2,299 of its 2,952 flops)
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - flops
+     - enable
+     - why the enable covers every load
+   * - header queue entries (as in release 3.0)
+     - 32
+     - 1,152
+     - the push and the write index's decode
+     - an entry loads only on a push to it
+   * - cell stage groups (as in release 3.0)
+     - 8
+     - 512
+     - the capture of that group
+     - a group loads only on its capture
+   * - slot status entries (``rxclk``)
+     - 32
+     - 288
+     - the status write and the position's decode
+     - an entry loads only on a write to its position
+   * - event counters
+     - 8
+     - 128
+     - the clear or the counter's event, or reset
+     - a counter changes only on a clear or its event; every event is a
+       flop or a synchronized level against its previous value
+   * - cell stage beat register
+     - 1
+     - 128
+     - a pop command or a beat in progress
+     - the register's own load condition
+   * - lookup candidates and result, head fields, closing slot fields
+     - 4
+     - 91
+     - the lookup request, the lookup match, the head control's wait state,
+       the last word of a cell (``rxclk``)
+     - each is the register's load condition or a wider one from
+       registers, with the condition kept as a data enable
+
+These registers stay on the free clock:
+
+.. list-table:: Registers left ungated
+   :header-rows: 1
+
+   * - registers
+     - reason
+   * - tracker ``release_flag`` and ``abort_pending``
+     - a release of any source sets the flag, and an abort issue of any
+       source clears its pending bit, in cycles whose select names another
+       source
+   * - egress output register, FIFO read side, ``EGRESS_HELD``
+     - they load from ``egress_ready``, a pin that arrives late in the
+       cycle
+   * - tracker early-read registers, drain row, ``tick``
+     - they load in every cycle
+   * - Gray pointers, synchronizers, reset synchronizers
+     - a gate would add its delay to a crossing
+   * - the register file (``reg_clk``)
+     - its tree has no taps to balance a gated branch against, and a gate
+       there saves about 0.1 mW at 40 MHz
+   * - the lane's receive data path, its request registers and the top's
+       register port request
+     - they load every word or every cycle from a port
+   * - the lane's header prefetch capture
+     - an SRAM read capture whose clock the lane's tree takes early
+   * - spare flops
+     - they stay on an ungated leaf of their domain's tree, so an ECO
+       can use them as plain flops
+
 Cycle counts at both clocks
 ---------------------------
 

@@ -342,7 +342,6 @@ module frx_top (
     frx_top_regs u_regs (
         .clk                   (reg_clk),
         .rst_n                 (reg_rst_n),
-        .test_enable           (test_enable),
         .reg_req               (reg_req),
         .reg_write             (reg_write),
         .reg_addr              (reg_addr),

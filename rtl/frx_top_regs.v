@@ -3,7 +3,6 @@
 module frx_top_regs (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_enable,
 
     input  wire        reg_req,
     input  wire        reg_write,
@@ -130,48 +129,19 @@ module frx_top_regs (
         if (!rst_n) begin
             merge_enable <= RESET_MERGE_ENABLE;
             lane_enable  <= RESET_LANE_ENABLE;
-        end else if (register_write && request_address == ADDR_CTRL) begin
-            merge_enable <= request_data[0];
-            lane_enable  <= request_data[7:4];
-        end
-    end
-
-    // Clock the budget and the gap timeout on their own writes
-    // Both gates stay open in reset. A reset that is low from the start has
-    // no falling edge, and only the clocked reset branch then clears the
-    // flops in a simulation from a random start state.
-    wire budget_write      = register_write && request_address == ADDR_BUDGET;
-    wire gap_timeout_write = register_write && request_address == ADDR_GAP_TIMEOUT;
-    wire budget_clk;
-    wire gap_timeout_clk;
-
-    frx_clock_gate u_budget_clock_gate (
-        .clk         (clk),
-        .enable      (!rst_n || budget_write),
-        .test_enable (test_enable),
-        .gated_clk   (budget_clk)
-    );
-
-    frx_clock_gate u_gap_timeout_clock_gate (
-        .clk         (clk),
-        .enable      (!rst_n || gap_timeout_write),
-        .test_enable (test_enable),
-        .gated_clk   (gap_timeout_clk)
-    );
-
-    always @(posedge budget_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            budget <= RESET_BUDGET;
-        end else begin
-            budget <= request_data;
-        end
-    end
-
-    always @(posedge gap_timeout_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            gap_timeout <= RESET_GAP_TIMEOUT;
-        end else begin
-            gap_timeout <= request_data;
+            budget       <= RESET_BUDGET;
+            gap_timeout  <= RESET_GAP_TIMEOUT;
+        end else if (register_write) begin
+            if (request_address == ADDR_CTRL) begin
+                merge_enable <= request_data[0];
+                lane_enable  <= request_data[7:4];
+            end
+            if (request_address == ADDR_BUDGET) begin
+                budget <= request_data;
+            end
+            if (request_address == ADDR_GAP_TIMEOUT) begin
+                gap_timeout <= request_data;
+            end
         end
     end
 
@@ -275,20 +245,13 @@ module frx_top_regs (
 
     // Snapshot the configuration for the transfer
     // No reset here either, for the same reason as the access request.
-    wire transfer_clk;
-
-    frx_clock_gate u_transfer_clock_gate (
-        .clk         (clk),
-        .enable      (cfg_start),
-        .test_enable (test_enable),
-        .gated_clk   (transfer_clk)
-    );
-
-    always @(posedge transfer_clk) begin
-        transfer_merge_enable <= merge_enable;
-        transfer_lane_enable  <= lane_enable;
-        transfer_budget       <= budget;
-        transfer_gap_timeout  <= gap_timeout;
+    always @(posedge clk) begin
+        if (cfg_start) begin
+            transfer_merge_enable <= merge_enable;
+            transfer_lane_enable  <= lane_enable;
+            transfer_budget       <= budget;
+            transfer_gap_timeout  <= gap_timeout;
+        end
     end
 
 endmodule

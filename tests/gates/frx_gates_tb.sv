@@ -6,8 +6,7 @@ module frx_gates_tb;
 
     localparam int COUNTERS   = 14;
     localparam int CORE_GATES = COUNTERS + 7;
-    localparam int REG_GATES  = 3;
-    localparam int GATES      = CORE_GATES + REG_GATES;
+    localparam int GATES      = CORE_GATES;
 
     // Expect a gate to pass every edge of its clock
     localparam int OPEN       = -1;
@@ -19,9 +18,6 @@ module frx_gates_tb;
     localparam int LANE_VALUE  = COUNTERS + 4;
     localparam int DATA        = COUNTERS + 5;
     localparam int CAPTURE     = COUNTERS + 6;
-    localparam int BUDGET      = CORE_GATES;
-    localparam int GAP_TIMEOUT = CORE_GATES + 1;
-    localparam int TRANSFER    = CORE_GATES + 2;
 
     real core_period = 6.6667;
     real reg_period  = 25.0;
@@ -114,9 +110,6 @@ module frx_gates_tb;
     assign gated[LANE_VALUE]  = dut.u_status_port.lane_value_clk;
     assign gated[DATA]        = dut.u_status_port.data_clk;
     assign gated[CAPTURE]     = dut.u_config_sync.capture_clk;
-    assign gated[BUDGET]      = dut.u_regs.budget_clk;
-    assign gated[GAP_TIMEOUT] = dut.u_regs.gap_timeout_clk;
-    assign gated[TRANSFER]    = dut.u_regs.transfer_clk;
 
     initial begin
         names[EVENT]       = "u_counters.u_event_clock_gate";
@@ -126,9 +119,6 @@ module frx_gates_tb;
         names[LANE_VALUE]  = "u_status_port.u_lane_value_clock_gate";
         names[DATA]        = "u_status_port.u_data_clock_gate";
         names[CAPTURE]     = "u_config_sync.u_capture_clock_gate";
-        names[BUDGET]      = "u_regs.u_budget_clock_gate";
-        names[GAP_TIMEOUT] = "u_regs.u_gap_timeout_clock_gate";
-        names[TRANSFER]    = "u_regs.u_transfer_clock_gate";
     end
 
     // Count edges while a window is open
@@ -246,8 +236,6 @@ module frx_gates_tb;
         idle_reg_cycles(32);
         close_window();
         expected = '{default: 0};
-        expected[BUDGET] = 1;
-        expected[TRANSFER] = 1;
         expected[CAPTURE] = 1;
         check_window("BUDGET write", expected);
 
@@ -276,7 +264,6 @@ module frx_gates_tb;
         expected[VALUE] = 1;
         expected[LANE_VALUE] = 1;
         expected[DATA] = 1;
-        expected[TRANSFER] = 1;
         expected[CAPTURE] = 1;
         check_window("COUNTER_CLEAR write", expected);
 
