@@ -196,7 +196,9 @@ module frx_top_egress (
     // Delay abort beats to the common issue latency
     // The first stage takes the tracker's pick in every cycle. The later
     // stages shift on a gated clock only while an abort is on its way, so
-    // they hold between aborts.
+    // they hold between aborts. Their gate also opens in reset, as the free
+    // map's does in the reorder buffer, so that they clear in a simulation
+    // that starts with rst_n already low.
     reg  [4:0]  abort_stage_valid;
     reg  [84:0] abort_stage_header;
     wire        abort_clk;
@@ -213,7 +215,7 @@ module frx_top_egress (
 
     frx_clock_gate u_abort_clock_gate (
         .clk         (clk),
-        .enable      (abort_stage_valid[3:0] != 4'd0),
+        .enable      (!rst_n || abort_stage_valid[3:0] != 4'd0),
         .test_enable (test_enable),
         .gated_clk   (abort_clk)
     );

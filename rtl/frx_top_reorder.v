@@ -163,10 +163,12 @@ module frx_top_reorder (
     // Clock the map on every judged cell and every drained entry
     // store_valid holds the tracker's store decision, which settles late in
     // the cycle, so the gate opens on command_valid and store_valid stays the
-    // enable of the cleared bit.
+    // enable of the cleared bit. The gate also opens in reset, because a
+    // simulation that starts with rst_n already low sees no falling edge and
+    // clears the map only on a clock edge.
     frx_clock_gate u_free_clock_gate (
         .clk         (clk),
-        .enable      (command_valid | entry_valid),
+        .enable      (!rst_n | command_valid | entry_valid),
         .test_enable (test_enable),
         .gated_clk   (free_clk)
     );
