@@ -22,8 +22,8 @@ module frx_top_egress_fifo (
     input  wire         egress_ready
 );
 
-    reg  [127:0] entry_data [0:15];
-    reg  [7:0]   entry_flags [0:15];
+    wire [127:0] entry_data [0:15];
+    wire [7:0]   entry_flags [0:15];
     reg  [3:0]   write_pointer;
     reg  [3:0]   read_pointer;
     reg  [4:0]   count;
@@ -35,7 +35,9 @@ module frx_top_egress_fifo (
 
     // Store beats in issue order, each entry on its own gated clock
     // write_valid opens the gates, so it must stay the output of a flop
-    // (port_valid in the egress).
+    // (port_valid in the egress). Each entry is a register of its own rather
+    // than a word of one array, since an array written under several clocks
+    // stays a memory that the mutant prover cannot model.
     genvar entry_index;
     generate
         for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin : entry
@@ -49,10 +51,16 @@ module frx_top_egress_fifo (
                 .gated_clk   (gated_clk)
             );
 
+            reg [127:0] data;
+            reg [7:0]   flags;
+
             always @(posedge gated_clk) begin
-                entry_data[entry_index] <= write_data;
-                entry_flags[entry_index] <= {write_start, write_end, write_bytes, write_error};
+                data <= write_data;
+                flags <= {write_start, write_end, write_bytes, write_error};
             end
+
+            assign entry_data[entry_index] = data;
+            assign entry_flags[entry_index] = flags;
         end
     endgenerate
 
