@@ -554,3 +554,78 @@ run 28 the release run.
        its leaf. The plan's 50 um goal stays open (README).
      - sign-off's electrical and setup checks of ``frx_lane`` (runs 25 and
        28)
+
+Release 3.1
+-----------
+
+The plan of release 3.1 gates the clocks of the register banks that load
+together, in both levels, to bring the block to at most 115 mW and a lane to
+at most 17.5 mW at 150 MHz, with release 3.0's function, ports and timing
+limits. It was read against release 3.0's RTL, flow scripts and sign-off
+power report by instance before the work, and the review found the five
+faults below. Run 29 gives release 3.0's power by group and bank, runs 30
+and 31 the gated layouts, and run 32 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - V1, two tracker flags that load outside their entry's select
+     - ``release_flag[e]`` is set by a release of source *e* and
+       ``abort_pending[e]`` is cleared by an abort issue for *e*, in cycles
+       whose select names another source. Behind the entry's gate the
+       release is lost, so the drain row differs from the table, or the
+       abort stays pending and a second abort beat goes out.
+     - serious
+     - Both flags stay on the free clock (64 flops). The rule is stated for
+       every bank: a register that can change outside its gate's enable
+       stays off that gate.
+     - the locked bench with the tracker's assertions, the tracker's cases
+       (``make tracker-cases``, ``tracker_gates_open`` among them), and the
+       tracker beside release 3.0's tracker for 4 million random cycles
+       with every output and flop equal (not kept as a target)
+   * - V2, tap balancing that stops at the gates
+     - The top's tap balancing took a gate's clock pin as a leaf. Balanced
+       to the gate pins, the FIFO's 2,176 flops would land a gate subtree
+       late, 0.64 to 0.94 ns from the earliest sink against the 0.6 ns
+       limit, and hold from the ungated ``port_data`` would lose as much.
+     - serious
+     - The gates hang on taps of their own from the H-tree's halves, the
+       tree builder builds a subtree under each gate, and the balancing
+       follows the clock through every gate to its flops, first among the
+       gates of a tap and then across the taps. The own clock-tree check
+       follows every gate to its flops and fails on a gated sink that no
+       clock reaches (``make clock-tree-bad``).
+     - the own clock-tree and flat timing checks of the final layouts
+       (run 32), and ``make own-checks-bad``
+   * - V3, a power estimate about 9 mW short
+     - The plan's table left out 4.7 mW of the core's own flops and counted
+       a gated flop at a tenth of its power, where the lane's gated banks
+       measure 0.7 to 1.3 uW a flop against about 6.4 uW ungated.
+     - moderate
+     - ``beat_data_in`` and the reorder's ``capture_data`` joined the
+       banks, the estimate was made per bank at 1.2 uW a gated flop, and
+       the block's goal was set at 115 mW.
+     - sign-off's power check of both levels against the locked goals
+       (runs 30 to 32), and ``make handoff-power``
+   * - V4, a gap-age gate on the loop's decision
+     - A gap age clears on ``w_select[e]`` with ``w_change``, and
+       ``w_change`` is the decision of the one-cycle loop, which would put
+       the gate's early clock and setup into that loop.
+     - moderate
+     - The gate opens on ``tick`` or ``w_select[e]``, from registers, and
+       the clear stays a data enable behind it.
+     - sign-off's setup check of ``frx_top`` and the locked bench (run 32)
+   * - V5, ``EGRESS_HELD`` loaded from a pin
+     - ``EGRESS_HELD`` sets on ``egress_valid`` with ``egress_ready`` low,
+       and ``egress_ready`` arrives 3.6 ns into the cycle, which leaves no
+       room for a gate's early setup.
+     - moderate
+     - ``EGRESS_HELD``, the egress output register and the FIFO's read side
+       stay on the free clock.
+     - sign-off's setup check of ``frx_top`` on the egress ports (run 32)
