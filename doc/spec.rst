@@ -756,7 +756,7 @@ The gates change no latency and no port. A bank whose enable is wider than
 its load condition still loads only on that condition, and a bank whose
 enable equals it has no data enable behind the gate.
 
-.. list-table:: Clock gates of the top (115 gates, 6,315 of its 7,660 flops)
+.. list-table:: Clock gates of the top (112 gates, 6,315 of its 7,660 flops)
    :header-rows: 1
 
    * - bank
