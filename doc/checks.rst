@@ -108,7 +108,11 @@ Clock tree
 ``clock_tree_report.tcl`` reports the insertion delay of every clock at each
 corner, over every register and SRAM clock pin of the flat design, so
 ``core_clk`` is measured across the top and all four lanes together. Clock
-gates are no sinks. The figures are taken without the on-chip derate, since
+gates are no sinks: the timer follows the clock through every gate to the
+flops behind it, so a gated flop counts with its subtree's insertion. The
+check also follows each gate through its buffers to its register clock
+pins and fails on any of them, and on any register clock pin at all, that
+no clock reaches. The figures are taken without the on-chip derate, since
 they describe the tree at the corner. Skew is the latest sink's insertion
 less the earliest one's. The report also gives each clock's count of sinks.
 Every spare flop is a sink of its domain's tree from the base on, so a
@@ -300,8 +304,10 @@ fails unless each is caught. The timing cases run on the lane alone.
      - setup and hold at both corners
    * - ``clock-tree-bad``
      - ``clock_tree_bad.sdc``, one leaf buffer of each tree slowed 30 and
-       50 times
-     - insertion and skew of both clocks
+       50 times, and the timing arcs of one clock gate of the cell stage
+       disabled
+     - insertion and skew of both clocks, and the 64 flops behind the gate
+       as gated sinks and as sinks that no clock reaches
    * - ``gray-report-bad``
      - ``gray_report_bad.sdc``, the launch register of write pointer bit 3
        slowed 15 times

@@ -27,6 +27,84 @@ table or line names it, and the figures of the views from those runs'
 hand-offs. Release 3.0's layouts are new, so their detailed figures differ
 from those tables, and run 28's sign-off reports hold them.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 is release 3.0 with the clocks of its register banks gated, on
+new base layers of both levels. Its function, ports, pins (release 1.1's
+table), outline, floorplan, SRAMs, spare clusters, clocks and timing limits
+are release 3.0's, so a chip takes it in place of release 3.0 with no change
+at the ports. Every mask layer is new.
+
+.. list-table:: Release 3.1 against release 3.0 (runs 28 and 32)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - power at the typical corner on the bench workload (estimate), block
+       with its lanes
+     - 156.72 mW
+     - {block_mw} mW
+   * - the top's own cells and SRAMs, and a lane
+     - 79.32 mW and 19.35 mW
+     - {top_mw} mW and {lane_mw} mW
+   * - clock gates, top and lane
+     - none and 40
+     - 112 and 85
+   * - setup and hold of the top, sign-off
+     - +0.251 ns, +0.054 ns
+     - {top_setup} ns, {top_hold} ns
+   * - setup and hold of the lane, sign-off
+     - +0.156 ns, +0.056 ns
+     - {lane_setup} ns, {lane_hold} ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.296 ns, 0.336 ns
+     - {ins_max} ns, {ins_skew} ns
+   * - ``core_clk`` insertion of the top's Liberty view, slow corner
+     - 1.939 to 2.276 ns
+     - {lib_ins}
+   * - minimum ``core_clk`` period in the top's Liberty view, slow corner
+     - 6.492 ns
+     - {lib_period} ns
+   * - ``rxclkN`` insertion, slow corner
+     - 0.843 ns
+     - {rx_ins} ns
+   * - cells placed, top and lane
+     - 48,057 and 13,269
+     - {top_cells} and {lane_cells}
+   * - scan chains of the top, ``core_clk`` 0 to 3 and ``reg_clk`` 4
+     - 1,896, 1,896, 1,896, 1,894 and 141
+     - {top_chains}
+   * - lane chains, ``rxclk`` and ``core_clk``
+     - 695 and 2,274
+     - {lane_chains}
+   * - static IR drop of the top (estimate)
+     - 0.68%
+     - {top_ir}
+
+The gates are the kit's latch-based integrated gate with a test enable
+(Lowick-FRX specification, Clock gating). Their test enable is ``scan_en``
+or ``test_mode``, so every flop is clocked in ``shift`` and in scan
+capture, and the scan chains hold the same flops as in release 3.0. A test
+program needs no change beyond the new chain lengths above.
+
+The clock trees balance the flops behind the gates with the rest, so a
+gated flop sees ``core_clk`` at the same time as the others. The insertion
+at the flops is about 0.7 ns longer than release 3.0's, because the gated
+branches are a subtree deeper and the other branches are delayed to meet
+them. A chip that balances ``core_clk`` against the block takes the longer
+insertion from the top's Liberty view, as before. ``reg_clk`` and the
+``rxclkN`` trees keep their limits, with the lanes' slot status gated on
+``rxclkN``.
+
+The power figures are estimates on the bench's workload, with activity from
+a simulation without cell delays. In that workload every cell reaches the
+egress in order, so the reorder buffer stores none, and a traffic mix with
+more reordering moves more data through the gated banks. ``make
+handoff-power`` gives both levels' power by group and register bank
+against release 3.0.
+
 Changes in release 3.0
 ----------------------
 
