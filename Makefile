@@ -139,6 +139,9 @@ $(BENCH)/random_start_%.pass: $(BENCH)/files.f
 	@$(call simulate_random,$(BENCH_TOP),$<,reset_alone,$*,$(BENCH)/random_start_$*.log,$(DESIGN_TOP))
 	@touch $@
 
+# Surviving mutants of the lane, on the bench's runs
+include tests/mutants/mutants.mk
+
 # Functional ECOs on the routed top, after the bench's run lists that they take
 include eco/eco.mk
 
