@@ -366,6 +366,42 @@ agree in every cycle. ``make tracker-equivalent-bad`` runs the same pair with
 mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
 three targets.
 
+Mutant 4 of the sign-off's mutant check of release 3.1 removes the reset of
+``head_sequence`` from the lane's gated head-field register, so the field
+keeps its value through a reset until the next head is presented. No output
+of ``frx_top`` can differ. The head fields load at the edge where
+``head_valid`` rises and hold while it stays high, and ``head_valid`` clears
+in every reset, so the mutant's ``head_sequence`` differs only while
+``head_valid`` is low. The top's input register takes both in the same cycle.
+The merge's ``judge_sequence`` takes the field of the lane in turn in every
+cycle, but ``judge_valid`` is set only by a pass, which needs that lane's
+``head_valid``. The tracker uses ``judge_sequence`` only behind
+``judge_valid``, in the write port's select, ``lost_amount``, the events, the
+issue and ``command_valid``. The reorder buffer's table write address takes
+the command's index in every cycle, and the SRAM and the bypass read it only
+with the write enable. At the lane's port the field does differ after a
+reset, but the header fields are defined only for a presented head
+(Lowick-FRX specification, Lane to top interface), and ``frx_top_core`` is
+their only reader.
+
+``make lane-mutant-4`` supports the argument. It applies
+``tests/cases/lane_mutant_4.patch`` to a copy of the head control in
+``build/mutants/lane_4/`` and fails if the reset branch still assigns
+``head_sequence``. It then runs the locked bench's twelve tests and its
+random-start runs of ``reset_alone`` (seeds 1 to 5) on the copy, with every
+lane patched, and each run must pass. A watcher bound into each head control
+(``tests/mutants/frx_head_sequence_watch.sv``) prints the value that each
+reset leaves, and every run must show at least one reset that left the field
+unknown or nonzero. In the bench's four-state runs the field stays unknown
+for more than 200 cycles after power-up, and in the random starts it keeps a
+random value. No equivalence proof of the mutant was run.
+``make lane-mutant-4-bad`` runs ``workload`` with
+``lane_mutant_4_kept.patch``, which still clears the field, and both the
+reset check and the count of stale resets must fail. The 17 runs take 100 to
+120 s with three jobs, so ``make ci`` runs neither target, and you run them
+by hand after a change to the lane's head control or to the top's merge,
+tracker or reorder buffer.
+
 ``make predictor-cases`` runs the predictor alone on each
 ``tests/cases/predictor_*.case``, at 6.6667 ns and at 7.2727 ns, with the
 RTL's slot time of 20 cycles. The bench steps the merge's current slot every
