@@ -80,7 +80,21 @@ ECO 2 to copies under ``build/eco2`` and signs it off as ``frx_top_eco2``
 beside ``frx_lane`` and release 2.0's ``frx_top``. Release 2.0 itself is
 commit ``1f70e63``.
 
-Making a change on release 3.0
+Rebuilding release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is commit ``d209219``, whose layouts were built from
+``13ec00d`` in run 28. Point ``build/`` at an empty folder and run::
+
+   git checkout d209219
+   make signoff
+   make release
+   make handoff
+
+At that commit ``make signoff`` rebuilds release 3.0's layouts of both
+levels, with no clock gate at the top.
+
+Making a change on release 3.1
 ------------------------------
 
 You give the change a name, which every file and target of it carries.
@@ -139,7 +153,7 @@ Spares of the base
 ~~~~~~~~~~~~~~~~~~
 
 Every spare cluster of the top holds 12 cells (Lowick-FRX specification,
-Spare cells). In release 3.0's base each spare flop is a sink of its domain's
+Spare cells). Since release 3.0 each spare flop is a sink of its domain's
 clock tree and a member of that domain's scan chain, with ``D`` on a
 tie-low and ``RESET_B`` on a tie-high. The nand2 and o21ai inputs are held
 high on the cluster's ``sg13g2_tiehi``, every other gate input is held low,
