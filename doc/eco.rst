@@ -154,7 +154,8 @@ Spares of the base
 
 Every spare cluster of the top holds 12 cells (Lowick-FRX specification,
 Spare cells). Since release 3.0 each spare flop is a sink of its domain's
-clock tree and a member of that domain's scan chain, with ``D`` on a
+clock tree, on a leaf that no clock gate drives, and a member of that
+domain's scan chain, with ``D`` on a
 tie-low and ``RESET_B`` on a tie-high. The nand2 and o21ai inputs are held
 high on the cluster's ``sg13g2_tiehi``, every other gate input is held low,
 and the ``sg13g2_buf_4`` is the repeater. A spare counts as unused while
