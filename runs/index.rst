@@ -293,3 +293,32 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `29 <29_power_baseline.rst>`_
+     - lane, top
+     - release 3.0's power by group and register bank (run 28's sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `30 <30_gate_trees.rst>`_
+     - top (trial)
+     - the FIFO's entries gated, three ways to hang the gates on the tree;
+       routed once for power
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 6.918
+   * - `31 <31_gated_closure.rst>`_
+     - lane, top
+     - both levels gated, four routed runs; sign-off slack, clocks, power,
+       bench and mutants
+     - top +0.186, +0.127
+     - 0
+     - top +0.056
+     - none
+     - 
+     - 0.922, 6.918
