@@ -328,8 +328,8 @@ foreach entry $patch_registers {
 
 # A gate can also take a spare of a kind that computes the same with joined
 # inputs or with an input left on its tie (a nand2 with B on tie-high as an
-# inverter), so that a cone stays in the cluster nearest its anchor. A form
-# is kept only where the base ties the left input at the level it needs.
+# inverter), so that more of a cone fits in one cluster. A form is kept only
+# where the base ties the left input at the level it needs.
 set substitute_forms {
     sg13g2_inv_1 {
         {sg13g2_nand2_1 {A A Y Y} {B high}}
@@ -365,16 +365,205 @@ dict for {master forms} $substitute_forms {
         }
     }
 }
+
+# Index the patch nets by driver and loads
+# A changed register input counts as a load at its register.
+set patch_gates [dict create]
+set net_driver [dict create]
+set net_loads [dict create]
 foreach entry $patch_cells {
+    dict set patch_gates [lindex $entry 0] $entry
+}
+foreach entry [concat $patch_registers $patch_cells] {
     lassign $entry name master pins
+    set master_object [$db findMaster $master]
+    dict for {pin reference} $pins {
+        if {[lindex $reference 0] ne "net"} {
+            continue
+        }
+        if {[[$master_object findMTerm $pin] getIoType] eq "OUTPUT"} {
+            dict set net_driver [lindex $reference 1] $name
+        } else {
+            dict lappend net_loads [lindex $reference 1] $name
+        }
+    }
+}
+foreach entry $patch_rewired {
+    lassign $entry name pin reference
+    if {[lindex $reference 0] eq "net"} {
+        dict lappend net_loads [lindex $reference 1] $name
+    }
+}
+
+proc gate_loads {name} {
+    global patch_gates net_loads
+    set loads {}
+    dict for {pin reference} [lindex [dict get $patch_gates $name] 2] {
+        if {[lindex $reference 0] eq "net" && [dict exists $net_loads [lindex $reference 1]]} {
+            lappend loads {*}[dict get $net_loads [lindex $reference 1]]
+        }
+    }
+    return [lsort -unique $loads]
+}
+
+# Order the gates from the registers back to the layout nets
+# Each level holds the gates that feed the level before it, so every gate
+# comes after one of its loads and the gates that read layout nets come last.
+set gate_order {}
+set targets [concat [lmap entry $patch_registers {lindex $entry 0}] [lmap entry $patch_rewired {lindex $entry 0}]]
+while {[llength $targets]} {
+    set level {}
+    foreach name [dict keys $patch_gates] {
+        if {[lsearch -exact $gate_order $name] >= 0} {
+            continue
+        }
+        foreach load [gate_loads $name] {
+            if {[lsearch -exact $targets $load] >= 0} {
+                lappend level $name
+                break
+            }
+        }
+    }
+    lappend gate_order {*}$level
+    set targets $level
+}
+foreach name [dict keys $patch_gates] {
+    if {[lsearch -exact $gate_order $name] < 0} {
+        lappend gate_order $name
+    }
+}
+
+# Points that a gate's spare must reach
+# These are its bound loads, a changed register that it feeds, its bound
+# drivers, and the pins of the layout nets that it reads. A net carried in
+# several copies counts at its nearest copy with room under the fanout limit,
+# as the tap takes it.
+proc net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [centre [$iterm getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+proc gate_terms {name} {
+    global patch_gates net_driver bound block max_fanout
+    set terms {}
+    foreach load [gate_loads $name] {
+        if {[dict exists $bound $load]} {
+            lappend terms [list [centre [dict get $bound $load]]]
+        } elseif {![dict exists $patch_gates $load]} {
+            lappend terms [list [place_of $load]]
+        }
+    }
+    dict for {pin reference} [lindex [dict get $patch_gates $name] 2] {
+        set kind [lindex $reference 0]
+        if {$kind eq "net" && [dict exists $net_driver [lindex $reference 1]]} {
+            set driver [dict get $net_driver [lindex $reference 1]]
+            if {$driver ne $name && [dict exists $bound $driver]} {
+                lappend terms [list [centre [dict get $bound $driver]]]
+            }
+        } elseif {$kind eq "layout" || $kind eq "old"} {
+            set points {}
+            foreach net_name [lrange $reference 1 end] {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && ($kind eq "old" || [fanout $net] < $max_fanout)} {
+                    lappend points {*}[net_points $net]
+                }
+            }
+            if {[llength $points]} {
+                lappend terms $points
+            }
+        }
+    }
+    return $terms
+}
+
+proc new_wire {point terms} {
+    set total 0
+    foreach points $terms {
+        set least ""
+        foreach other $points {
+            set gap [distance $point $other]
+            if {$least eq "" || $gap < $least} {
+                set least $gap
+            }
+        }
+        incr total $least
+    }
+    return $total
+}
+
+# Take the spare of a gate
+# The gate stays in the cluster of a bound load while one of its kinds is
+# left there, and otherwise goes to the cluster that needs the least new
+# wire. In that cluster its own kind goes before the substitutes.
+proc take_gate {kinds terms homes} {
+    global pool used
+    set candidates {}
+    set beside {}
+    foreach inst $pool {
+        set kind [[$inst getMaster] getName]
+        if {[lsearch -exact $used $inst] >= 0 || [lsearch -exact $kinds $kind] < 0} {
+            continue
+        }
+        set cluster [cluster_of [$inst getName]]
+        if {$cluster eq ""} {
+            set cluster [$inst getName]
+        }
+        set candidate [list $inst $cluster $kind [new_wire [centre $inst] $terms]]
+        lappend candidates $candidate
+        if {[lsearch -exact $homes $cluster] >= 0} {
+            lappend beside $candidate
+        }
+    }
+    if {[llength $beside]} {
+        set candidates $beside
+    }
+    if {![llength $candidates]} {
+        return ""
+    }
+    set candidates [lsort -integer -index 3 $candidates]
+    set cluster [lindex $candidates 0 1]
+    foreach kind $kinds {
+        foreach candidate $candidates {
+            if {[lindex $candidate 1] eq $cluster && [lindex $candidate 2] eq $kind} {
+                lappend used [lindex $candidate 0]
+                return [list [lindex $candidate 0] [llength $beside] [lindex $candidate 3]]
+            }
+        }
+    }
+}
+
+# Bind the gates in that order
+foreach name $gate_order {
+    lassign [dict get $patch_gates $name] name master pins
     set kinds [list $master]
     if {[dict exists $substitutes $master]} {
         lappend kinds {*}[dict keys [dict get $substitutes $master]]
     }
-    set spare [take $kinds [dict get $anchors $name]]
+    set homes {}
+    foreach load [gate_loads $name] {
+        if {[dict exists $bound $load]} {
+            lappend homes [cluster_of [[dict get $bound $load] getName]]
+        }
+    }
+    set terms [gate_terms $name]
+    if {![llength $terms]} {
+        set terms [list [list [dict get $anchors $name]]]
+    }
+    lassign [take_gate $kinds $terms $homes] spare beside wire
     if {$spare eq ""} {
         error "no unused $master or equivalent is left for patch cell $name"
     }
+    puts [format "Gate %s takes %s in the cluster %s (%s um of new wire to its loads and inputs)" $name \
+        [$spare getName] [expr {$beside ? "of its load" : "with the least new wire"}] [um $wire]]
     set kind [[$spare getMaster] getName]
     if {$kind ne $master} {
         set mapped {}
@@ -387,6 +576,22 @@ foreach entry $patch_cells {
     dict set bound $name $spare
     dict set connections $name $pins
 }
+
+# Count the patch nets that leave their driver's cluster
+set crossings {}
+dict for {net driver} $net_driver {
+    if {![dict exists $bound $driver] || ![dict exists $net_loads $net]} {
+        continue
+    }
+    set home [cluster_of [[dict get $bound $driver] getName]]
+    foreach load [dict get $net_loads $net] {
+        if {[dict exists $bound $load] && [cluster_of [[dict get $bound $load] getName]] ne $home} {
+            lappend crossings $net
+            break
+        }
+    }
+}
+puts "Patch nets between clusters: [llength $crossings][expr {[llength $crossings] ? " ([join $crossings {, }])" : ""}]"
 
 # Lift the inputs that the patch wires from their ties
 # A clock pin is checked against the spare's tree, and a tie-high reset is
