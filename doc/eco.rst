@@ -180,19 +180,28 @@ changed:
    a gate that has no such form.
 5. Each patch cell gets an anchor, the median of the registers and ports
    that its function reads. A cell that feeds a changed input is anchored at
-   that register.
+   that register. The anchor places the new registers, and a gate only
+   where it has neither a bound load nor a layout input.
 6. ``metal_stage.tcl`` opens the routed top and gives each new register the
    unused spare flop on its clock's tree nearest its anchor. The flop keeps
    its ``CLK``, ``SCE``, ``SCD`` and the net on its ``Q``, so its chain is
    unchanged. Only ``D`` is rewired, and ``RESET_B`` from the nearest copy
    of the synchronized core reset with room, or left on its tie-high where
    the new register has no reset.
-7. Each gate gets the unused spare of its kind, or of a kind that computes
-   the same with joined inputs or with an input left on its tie, nearest
-   its anchor. ``dont_touch`` is lifted from the chosen spares and the tie
-   nets that they leave. A carried net is tapped at its copy nearest the
-   spare that has room under the fanout limit of 8, and the stage stops if
-   no copy has room.
+7. The gates are bound from the registers back to the layout nets, one
+   logic level at a time, so that each gate comes after one of its loads.
+   A gate takes a spare in the cluster of a bound load while one of its
+   kinds is left there. Its own kind goes first, then a kind that computes
+   the same with joined inputs or with an input left on its tie. Where the
+   load's cluster has none left, the gate goes to the cluster that needs
+   the least new wire to its bound loads and drivers and to the nearest
+   copy of each layout net that it reads. A cone therefore stays in its
+   register's cluster, and only the gates nearest the layout nets spill
+   into a second one. The log names each gate's cluster and counts the
+   patch nets between clusters. ``dont_touch`` is lifted from the chosen
+   spares and the tie nets that they leave. A carried net is tapped at its
+   copy nearest the spare that has room under the fanout limit of 8, and
+   the stage stops if no copy has room.
 8. A wired net whose nearest pin lies more than the stage reach from a load
    is carried through repeater stages, each within reach of the last and
    nearest the load. The stage takes a ``sg13g2_buf_4`` where one lies
@@ -231,40 +240,60 @@ released. Run it with::
    make eco-checks-bad
 
 ``make own-checks-bad`` runs the last of these. Without the pool the finder
-stops on the 65 spare flops as registers gone from the new netlist, and with
-a reach of 50 um the stage stops before it routes, with ``no unused
-repeater spare within 50.0 um``.
+stops on the spare flops (66 on release 3.1's base) as registers gone from
+the new netlist, and with a reach of 50 um the stage stops before it
+routes, with ``no unused repeater spare within 50.0 um``.
 
-.. list-table:: The trial on release 3.0's base
+.. list-table:: The trial on release 3.0's and release 3.1's bases
    :header-rows: 1
 
    * - figure
-     - reach 400 um
-     - reach 300 um
+     - 3.0, reach 400 um
+     - 3.0, reach 300 um
+     - 3.1, reach 400 um
    * - patch: changed inputs, new registers, gates
      - 1, 1, 14
      - 1, 1, 14
-   * - spares used (of 585 unused)
-     - 15
-     - 17
+     - 1, 1, 14
+   * - spares used, of those unused
+     - 15 of 585
+     - 17 of 585
+     - 16 of 594
    * - repeater stages
      - 0
+     - 2 (``sg13g2_buf_4``)
      - 2 (``sg13g2_buf_4``)
    * - nets routed again
      - 37
      - 41
+     - 38
    * - worst setup slack through the patch, slow corner
      - +0.32 ns
      - +0.40 ns
+     - +1.00 ns
    * - worst hold slack through the patch, fast corner
      - +0.35 ns
      - +0.28 ns
+     - +0.29 ns
    * - cells added, removed, resized or moved
+     - 0
      - 0
      - 0
    * - antenna violations
      - 0
      - 0
+     - 0
+
+Every cluster of release 3.1's base holds one spare of each gate kind, and
+the new flop's cone has ten gates, five of them inverters. When each gate
+took the spare nearest its own anchor, the cone alternated between clusters
+c03 and c10 and crossed between them four times on drive-1 spares. The path
+from lane 2's ``lane_up`` then missed flat setup at the slow corner by
+0.288 ns. Bound from the flop back, six of the cone's gates stay in the
+flop's cluster c03, three go to c09 and one to c10, and four patch nets
+cross between clusters. The worst path into the flop, from lane 3's
+``lane_up``, stays in c03 and meets flat setup with 1.467 ns to spare. The
+worst setup slack through the patch is now on the read of bit 11 (+1.00 ns).
 
 Sign-off
 --------
@@ -289,4 +318,11 @@ A spare flop serves only the domain of its cluster, so a new register far
 from every spare flop of its clock takes a distant one. The reach counts
 Manhattan distance between cell centres. Neighbouring clusters can stand
 more than 300 um apart across the SRAMs, so a reach below that can stop the
-stage where a patch net crosses such a gap, as the trial does at 250 um.
+stage where a patch net crosses such a gap, as the trial did at 250 um on
+release 3.0's base.
+
+The binding follows the logic and the wire, not the timing. A gate that
+spills out of its load's cluster can sit on a late path. In the trial on
+release 3.1 the inverter of lane 2's ``lane_up`` takes 1.1 ns on a drive-1
+spare in c10, and that path keeps 2.07 ns. Read the patch paths in the log
+before a change is signed off.
