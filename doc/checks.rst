@@ -504,54 +504,54 @@ targets run.
 Last run
 --------
 
-The last run of every check was release 3.0's (run 28), in ``make signoff``
-on the layouts at 150 MHz. Every check passed. ``make own-checks-bad`` then
-ran on the same build and caught each of its 15 bad inputs.
+The last run of every check was release 3.1's (run 32), in ``make signoff``
+on the gated layouts at 150 MHz. Every check passed.
 
-.. list-table:: Results (run 28)
+.. list-table:: Results (run 32)
    :header-rows: 1
 
    * - check
      - result
      - limit
    * - flat timing, ``func``, setup (slow) and hold (fast)
-     - 0.114 ns, 0.018 ns
+     - 0.068 ns, 0.058 ns
      - 0
    * - flat timing, ``shift``, setup (slow) and hold (fast)
-     - 1.359 ns, 0.018 ns
+     - 1.277 ns, 0.056 ns
      - 0
-   * - ``core_clk`` insertion and skew, slow
-     - 1.960 to 2.296 ns, skew 0.336 ns
+   * - ``core_clk`` insertion and skew, slow, through 452 clock gates to
+       15,511 gated sinks, none unreached
+     - 2.620 to 3.020 ns, skew 0.401 ns
      - 5.1 ns, 0.6 ns
    * - ``rxclkN`` insertion and skew, slow
-     - 0.737 to 0.843 ns, skew 0.106 ns at the most
+     - 0.868 to 1.062 ns, skew 0.193 ns at the most
      - 2.7 ns, 0.5 ns
    * - ``reg_clk`` insertion and skew, slow
-     - 0.463 to 0.484 ns, skew 0.021 ns
+     - 0.473 to 0.499 ns, skew 0.026 ns
      - 2.7 ns, 0.5 ns
    * - Gray pointer buses, all eight at both corners
-     - datapath 0.416 ns, spread 0.041 ns at the most
+     - datapath 0.464 ns, spread 0.077 ns at the most
      - 4.0 ns, 1.0 ns
    * - TopMetal2 spacing
      - 78 wide lines, closest 15.0 um
      - 5.0 um
    * - scan shift, top
-     - chains 0 to 4 of 1,896, 1,896, 1,896, 1,894 and 141 flops
+     - chains 0 to 4 of 1,901, 1,901, 1,901, 1,898 and 141 flops
      - exact length
    * - scan shift, lane
-     - chains of 695 and 2,274 flops
+     - chains of 692 and 2,276 flops
      - exact length
    * - unknown outputs after reset
      - none
      - none
    * - floorplan, spares of the top
-     - 67 clusters, 603 unused spares on their ties, 67 spare flops on
-       their domain's tree and in a chain, reach 196.7 um, 1.67% of cells
+     - 66 clusters, 594 unused spares on their ties, 66 spare flops on
+       their domain's tree and in a chain, reach 192.3 um, 1.71% of cells
      - 200 um, 2%
    * - floorplan, spares of the lane
-     - 21 clusters, 189 unused spares on their ties, 21 spare flops on
-       their domain's tree and in a chain, reach 191.4 um, 1.90% of cells
+     - 20 clusters, 180 unused spares on their ties, 20 spare flops on
+       their domain's tree and in a chain, reach 191.7 um, 1.93% of cells
      - 200 um, 2%
 
-The scan chains count every spare flop: 66 ``core_clk`` and 1 ``reg_clk``
-spare flop in the top, and 12 ``core_clk`` and 9 ``rxclk`` in each lane.
+The scan chains count every spare flop. The gates leave the chains as they
+were, since every gate is open in ``shift``.
