@@ -45,22 +45,22 @@ at the ports. Every mask layer is new.
    * - power at the typical corner on the bench workload (estimate), block
        with its lanes
      - 156.72 mW
-     - {block_mw} mW
+     - 95.60 mW
    * - the top's own cells and SRAMs, and a lane
      - 79.32 mW and 19.35 mW
-     - {top_mw} mW and {lane_mw} mW
+     - 37.98 mW and 14.41 mW
    * - clock gates, top and lane
      - none and 40
      - 112 and 85
    * - setup and hold of the top, sign-off
      - +0.251 ns, +0.054 ns
-     - {top_setup} ns, {top_hold} ns
+     - +0.231 ns, +0.067 ns
    * - setup and hold of the lane, sign-off
      - +0.156 ns, +0.056 ns
-     - {lane_setup} ns, {lane_hold} ns
+     - +0.148 ns, +0.066 ns
    * - ``core_clk`` insertion and skew, flat, slow corner
      - 2.296 ns, 0.336 ns
-     - {ins_max} ns, {ins_skew} ns
+     - 3.020 ns, 0.401 ns
    * - ``core_clk`` insertion of the top's Liberty view, slow corner
      - 1.939 to 2.276 ns
      - {lib_ins}
@@ -69,19 +69,19 @@ at the ports. Every mask layer is new.
      - {lib_period} ns
    * - ``rxclkN`` insertion, slow corner
      - 0.843 ns
-     - {rx_ins} ns
+     - 1.062 ns
    * - cells placed, top and lane
      - 48,057 and 13,269
-     - {top_cells} and {lane_cells}
+     - 46,354 and 12,460
    * - scan chains of the top, ``core_clk`` 0 to 3 and ``reg_clk`` 4
      - 1,896, 1,896, 1,896, 1,894 and 141
-     - {top_chains}
+     - 1,901, 1,901, 1,901, 1,898 and 141
    * - lane chains, ``rxclk`` and ``core_clk``
      - 695 and 2,274
-     - {lane_chains}
+     - 692 and 2,276
    * - static IR drop of the top (estimate)
      - 0.68%
-     - {top_ir}
+     - 0.71%
 
 The gates are the kit's latch-based integrated gate with a test enable
 (Lowick-FRX specification, Clock gating). Their test enable is ``scan_en``

@@ -1,10 +1,10 @@
 # Hand-off views for chip integration
 
-# Release 3.0 hands off both levels as built. A later change in metal alone
-# on release 3.0's routed top is named in RELEASE_ECO and RELEASE_NAME, and
+# Release 3.1 hands off both levels as built. A later change in metal alone
+# on release 3.1's routed top is named in RELEASE_ECO and RELEASE_NAME, and
 # the top's folder and its sign-off run follow from it.
 RELEASE_ECO ?=
-RELEASE_NAME ?= 3.0
+RELEASE_NAME ?= 3.1
 
 # The lane, the base top and the top to hand off, by default this checkout's
 # own. Only the own layout is brought up to date first, and any other is
