@@ -108,7 +108,11 @@ Clock tree
 ``clock_tree_report.tcl`` reports the insertion delay of every clock at each
 corner, over every register and SRAM clock pin of the flat design, so
 ``core_clk`` is measured across the top and all four lanes together. Clock
-gates are no sinks. The figures are taken without the on-chip derate, since
+gates are no sinks: the timer follows the clock through every gate to the
+flops behind it, so a gated flop counts with its subtree's insertion. The
+check also follows each gate through its buffers to its register clock
+pins and fails on any of them, and on any register clock pin at all, that
+no clock reaches. The figures are taken without the on-chip derate, since
 they describe the tree at the corner. Skew is the latest sink's insertion
 less the earliest one's. The report also gives each clock's count of sinks.
 Every spare flop is a sink of its domain's tree from the base on, so a
@@ -300,8 +304,10 @@ fails unless each is caught. The timing cases run on the lane alone.
      - setup and hold at both corners
    * - ``clock-tree-bad``
      - ``clock_tree_bad.sdc``, one leaf buffer of each tree slowed 30 and
-       50 times
-     - insertion and skew of both clocks
+       50 times, and the timing arcs of one clock gate of the cell stage
+       disabled
+     - insertion and skew of both clocks, and the 64 flops behind the gate
+       as gated sinks and as sinks that no clock reaches
    * - ``gray-report-bad``
      - ``gray_report_bad.sdc``, the launch register of write pointer bit 3
        slowed 15 times
@@ -365,6 +371,42 @@ beside the RTL under random heads, and the outputs and every other flop must
 agree in every cycle. ``make tracker-equivalent-bad`` runs the same pair with
 mutant 94 in place of mutant 98, and the pair must fail. ``make ci`` runs all
 three targets.
+
+Mutant 4 of the sign-off's mutant check of release 3.1 removes the reset of
+``head_sequence`` from the lane's gated head-field register, so the field
+keeps its value through a reset until the next head is presented. No output
+of ``frx_top`` can differ. The head fields load at the edge where
+``head_valid`` rises and hold while it stays high, and ``head_valid`` clears
+in every reset, so the mutant's ``head_sequence`` differs only while
+``head_valid`` is low. The top's input register takes both in the same cycle.
+The merge's ``judge_sequence`` takes the field of the lane in turn in every
+cycle, but ``judge_valid`` is set only by a pass, which needs that lane's
+``head_valid``. The tracker uses ``judge_sequence`` only behind
+``judge_valid``, in the write port's select, ``lost_amount``, the events, the
+issue and ``command_valid``. The reorder buffer's table write address takes
+the command's index in every cycle, and the SRAM and the bypass read it only
+with the write enable. At the lane's port the field does differ after a
+reset, but the header fields are defined only for a presented head
+(Lowick-FRX specification, Lane to top interface), and ``frx_top_core`` is
+their only reader.
+
+``make lane-mutant-4`` supports the argument. It applies
+``tests/cases/lane_mutant_4.patch`` to a copy of the head control in
+``build/mutants/lane_4/`` and fails if the reset branch still assigns
+``head_sequence``. It then runs the locked bench's twelve tests and its
+random-start runs of ``reset_alone`` (seeds 1 to 5) on the copy, with every
+lane patched, and each run must pass. A watcher bound into each head control
+(``tests/mutants/frx_head_sequence_watch.sv``) prints the value that each
+reset leaves, and every run must show at least one reset that left the field
+unknown or nonzero. In the bench's four-state runs the field stays unknown
+for more than 200 cycles after power-up, and in the random starts it keeps a
+random value. No equivalence proof of the mutant was run.
+``make lane-mutant-4-bad`` runs ``workload`` with
+``lane_mutant_4_kept.patch``, which still clears the field, and both the
+reset check and the count of stale resets must fail. The 17 runs take 100 to
+120 s with three jobs, so ``make ci`` runs neither target, and you run them
+by hand after a change to the lane's head control or to the top's merge,
+tracker or reorder buffer.
 
 ``make predictor-cases`` runs the predictor alone on each
 ``tests/cases/predictor_*.case``, at 6.6667 ns and at 7.2727 ns, with the
@@ -462,54 +504,54 @@ targets run.
 Last run
 --------
 
-The last run of every check was release 3.0's (run 28), in ``make signoff``
-on the layouts at 150 MHz. Every check passed. ``make own-checks-bad`` then
-ran on the same build and caught each of its 15 bad inputs.
+The last run of every check was release 3.1's (run 32), in ``make signoff``
+on the gated layouts at 150 MHz. Every check passed.
 
-.. list-table:: Results (run 28)
+.. list-table:: Results (run 32)
    :header-rows: 1
 
    * - check
      - result
      - limit
    * - flat timing, ``func``, setup (slow) and hold (fast)
-     - 0.114 ns, 0.018 ns
+     - 0.068 ns, 0.058 ns
      - 0
    * - flat timing, ``shift``, setup (slow) and hold (fast)
-     - 1.359 ns, 0.018 ns
+     - 1.277 ns, 0.056 ns
      - 0
-   * - ``core_clk`` insertion and skew, slow
-     - 1.960 to 2.296 ns, skew 0.336 ns
+   * - ``core_clk`` insertion and skew, slow, through 452 clock gates to
+       15,511 gated sinks, none unreached
+     - 2.620 to 3.020 ns, skew 0.401 ns
      - 5.1 ns, 0.6 ns
    * - ``rxclkN`` insertion and skew, slow
-     - 0.737 to 0.843 ns, skew 0.106 ns at the most
+     - 0.868 to 1.062 ns, skew 0.193 ns at the most
      - 2.7 ns, 0.5 ns
    * - ``reg_clk`` insertion and skew, slow
-     - 0.463 to 0.484 ns, skew 0.021 ns
+     - 0.473 to 0.499 ns, skew 0.026 ns
      - 2.7 ns, 0.5 ns
    * - Gray pointer buses, all eight at both corners
-     - datapath 0.416 ns, spread 0.041 ns at the most
+     - datapath 0.464 ns, spread 0.077 ns at the most
      - 4.0 ns, 1.0 ns
    * - TopMetal2 spacing
      - 78 wide lines, closest 15.0 um
      - 5.0 um
    * - scan shift, top
-     - chains 0 to 4 of 1,896, 1,896, 1,896, 1,894 and 141 flops
+     - chains 0 to 4 of 1,901, 1,901, 1,901, 1,898 and 141 flops
      - exact length
    * - scan shift, lane
-     - chains of 695 and 2,274 flops
+     - chains of 692 and 2,276 flops
      - exact length
    * - unknown outputs after reset
      - none
      - none
    * - floorplan, spares of the top
-     - 67 clusters, 603 unused spares on their ties, 67 spare flops on
-       their domain's tree and in a chain, reach 196.7 um, 1.67% of cells
+     - 66 clusters, 594 unused spares on their ties, 66 spare flops on
+       their domain's tree and in a chain, reach 192.3 um, 1.71% of cells
      - 200 um, 2%
    * - floorplan, spares of the lane
-     - 21 clusters, 189 unused spares on their ties, 21 spare flops on
-       their domain's tree and in a chain, reach 191.4 um, 1.90% of cells
+     - 20 clusters, 180 unused spares on their ties, 20 spare flops on
+       their domain's tree and in a chain, reach 191.7 um, 1.93% of cells
      - 200 um, 2%
 
-The scan chains count every spare flop: 66 ``core_clk`` and 1 ``reg_clk``
-spare flop in the top, and 12 ``core_clk`` and 9 ``rxclk`` in each lane.
+The scan chains count every spare flop. The gates leave the chains as they
+were, since every gate is open in ``shift``.
