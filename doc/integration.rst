@@ -63,10 +63,10 @@ at the ports. Every mask layer is new.
      - 3.020 ns, 0.401 ns
    * - ``core_clk`` insertion of the top's Liberty view, slow corner
      - 1.939 to 2.276 ns
-     - {lib_ins}
+     - 2.607 to 2.995 ns
    * - minimum ``core_clk`` period in the top's Liberty view, slow corner
      - 6.492 ns
-     - {lib_period} ns
+     - 6.588 ns
    * - ``rxclkN`` insertion, slow corner
      - 0.843 ns
      - 1.062 ns

@@ -8,17 +8,25 @@ compared, with ``git status`` clean and ``build/`` pointing at an empty
 folder, on commit ``d83bf53``, by three commands in turn: ``make signoff
 SIGNOFF_FLAGS=--record``, ``make release`` and ``make handoff``. The
 recorded figures and the redrawn layout pictures were committed between the
-first and the second command (``44b5014``). Every step passed at the first
-attempt.
+first and the second command (``44b5014``). Every sign-off step passed at
+the first attempt.
 
-``make signoff`` (62 minutes) built both levels from the RTL, passed the
+``make signoff`` (63 minutes) built both levels from the RTL, passed the
 floorplan check of both, and signed them off with the locked power goals::
 
    SIGNOFF PASS frx_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS frx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
    own-checks: every check passed
 
-{release_block}
+Its goals check held both power goals::
+
+   frx_lane power_mw 14.406 (at most 17.5)
+   frx_top power_mw 95.603 (at most 115)
+
+``make release`` (40 minutes) passed the release bars at both levels::
+
+   SIGNOFF PASS frx_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS frx_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 .. list-table:: Release 3.1 against release 3.0 (runs 28 and 32)
    :header-rows: 1
@@ -76,16 +84,86 @@ floorplan check of both, and signed them off with the locked power goals::
 The power falls by group as the plan expected, most in the flops and the
 leaf buffers that clock them:
 
-{power_groups}
+.. list-table:: Power by group at the typical corner, mW (``make handoff-power``)
+   :header-rows: 1
+
+   * - group
+     - lane, 3.0
+     - lane, 3.1
+     - top's own, 3.0
+     - top's own, 3.1
+   * - clock tree buffers
+     - 4.766
+     - 3.012
+     - 23.552
+     - 13.876
+   * - clock gates
+     - 0.096
+     - 0.191
+     - 0
+     - 0.360
+   * - flops
+     - 9.520
+     - 6.248
+     - 47.496
+     - 17.659
+   * - logic
+     - 1.604
+     - 1.592
+     - 7.171
+     - 6.063
+   * - SRAMs
+     - 3.362
+     - 3.363
+     - 1.104
+     - 0.020
+   * - total
+     - 19.349
+     - 14.406
+     - 79.323
+     - 37.978
+
+The top's balancing delay buffers, 319 ``sg13g2_buf_4``, take 2.12 mW of
+its clock tree.
 
 The worst setup end of the top is a tracker path from a registered head
 field, ``u_core.head_source_in[0]`` to ``u_core.u_tracker.j_expected[3]``
 (+0.231 ns), and of the lane ``scan_en`` into the word aligner's scan input
 (+0.148 ns). The top's worst hold end is the egress's store data into a
-gated FIFO entry's scan input (+0.087 ns at the fast corner), a path that
-the gates made cross between ungated and gated leaves.
+FIFO entry's scan input (+0.087 ns at the fast corner), both behind gates.
 
-{handoff_block}
+``make handoff`` (2 minutes) built release 3.1's views, and every check
+passed (36 results). Its manifest first named release 3.0, from a stale
+default of the hand-off's make file. That default was set to 3.1 and the
+hand-off ran again on commit ``1d407cb``, with no change to any layout, and
+its manifest names release 3.1 and that commit with a clean tree. Both
+abstracts equal release 1.1's pin table. The standalone constraints of both
+modes read back with the project's slack, none negative:
+
+.. list-table:: Read-back of the standalone constraints, worst slack (ns)
+   :header-rows: 1
+
+   * - level, mode
+     - slow setup
+     - fast hold
+   * - ``frx_top``, func
+     - +0.066
+     - +0.058
+   * - ``frx_top``, shift
+     - +5.217
+     - +0.056
+   * - ``frx_lane``, func
+     - +0.069
+     - +0.073
+   * - ``frx_lane``, shift
+     - +1.277
+     - +0.042
+
+The top's Liberty view gives ``core_clk`` a minimum period of 6.588 ns,
+with an insertion of 2.607 to 2.995 ns. ``make own-checks-bad`` then ran on
+the same build and caught each of its 17 bad inputs, among them the clock
+tree with one gate's flops unclocked, the predictor with an 18-cycle slot
+and the power tables on a misnamed clock buffer.
 
 {extra_block}
 

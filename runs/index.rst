@@ -322,3 +322,21 @@ clocks. Area is the die area.
      - none
      - 
      - 0.922, 6.918
+   * - `32 <32_release_3_1.rst>`_
+     - lane, top
+     - release 3.1
+     - +0.148, +0.231
+     - 0
+     - +0.066, +0.067
+     - none
+     - 0
+     - 0.922, 6.918
+   * - `33 <33_eco_trial_3_1.rst>`_
+     - ECO top (trial)
+     - the metal-only stage on release 3.1's top, binding by logic order
+     - +1.467 on the patch paths (own flat check)
+     - 
+     - 
+     - none
+     - 
+     - 6.918
