@@ -1183,7 +1183,7 @@ the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares in release 3.0's final layouts (run 28)
+.. list-table:: Spares in release 3.1's final layouts (run 32)
    :header-rows: 1
 
    * - level
@@ -1193,17 +1193,17 @@ placement needs more.
      - area (share)
      - farthest register
    * - ``frx_top``
-     - 67 (35)
-     - 804
-     - 1.67% of 48,057
-     - 11,184 um2 (1.31%)
-     - 196.7 um
+     - 66 (35)
+     - 792
+     - 1.71% of 46,354
+     - 11,017 um2 (1.26%)
+     - 192.3 um
    * - ``frx_lane``
-     - 21 (10)
-     - 252
-     - 1.90% of 13,269
-     - 3,505 um2 (1.18%)
-     - 191.4 um
+     - 20 (10)
+     - 240
+     - 1.93% of 12,460
+     - 3,338 um2 (1.14%)
+     - 191.7 um
 
 Spares may take at most 2% of a level's standard cells, fill cells aside.
 The buffer and the tie-high cell took the cluster from 11 to 12 cells, since
@@ -1273,7 +1273,7 @@ is stitched by its place, as any flop of the domain, except that it never
 stands first or last in a chain, because the routing stage buffers the scan
 ports and cannot split the output net of a ``dont_touch`` flop.
 
-.. list-table:: Spare flops by domain in release 3.0 (run 28)
+.. list-table:: Spare flops by domain in release 3.1 (run 32)
    :header-rows: 1
 
    * - level
@@ -1282,16 +1282,16 @@ ports and cannot split the output net of a ``dont_touch`` flop.
      - chains and their lengths with the spares
    * - ``frx_lane``
      - ``rxclk``
-     - 9
-     - chain 0, 695 flops
+     - 6
+     - chain 0, 692 flops
    * - ``frx_lane``
      - ``core_clk``
-     - 12
-     - chain 1, 2,274 flops
+     - 14
+     - chain 1, 2,276 flops
    * - ``frx_top``
      - ``core_clk``
-     - 66
-     - chains 0 to 3, 1,896, 1,896, 1,896 and 1,894 flops
+     - 65
+     - chains 0 to 3, 1,901, 1,901, 1,901 and 1,898 flops
    * - ``frx_top``
      - ``reg_clk``
      - 1
