@@ -86,8 +86,10 @@ at the ports. Every mask layer is new.
 The gates are the kit's latch-based integrated gate with a test enable
 (Lowick-FRX specification, Clock gating). Their test enable is ``scan_en``
 or ``test_mode``, so every flop is clocked in ``shift`` and in scan
-capture, and the scan chains hold the same flops as in release 3.0. A test
-program needs no change beyond the new chain lengths above.
+capture. The chains hold every flop, the spare flops included, but their
+lengths differ from release 3.0's: the top has 20 more flops (the delayed
+pops that open the lane beat gates) and one spare cluster less, and the
+lane one spare cluster less. A test program takes the chain lengths above.
 
 The clock trees balance the flops behind the gates with the rest, so a
 gated flop sees ``core_clk`` at the same time as the others. The insertion
