@@ -165,7 +165,23 @@ the same build and caught each of its 17 bad inputs, among them the clock
 tree with one gate's flops unclocked, the predictor with an 18-cycle slot
 and the power tables on a misnamed clock buffer.
 
-{extra_block}
+The kit's extra DRC rules ran after the hand-off on both levels, each with
+an output folder of its own and with no other sign-off running::
+
+   PASS  drc          3 of 3 items passed, 4394 s
+   deck ran 862 KLayout rules; markers in .../signoff-extra/frx_top/drc (none)
+   PASS  drc          3 of 3 items passed, 684 s
+   deck ran 862 KLayout rules; markers in .../signoff-extra/frx_lane/drc (none)
+
+The lane's run was first started with a deck option that only the top's
+configuration has, and stopped at once with ``-D decks: [vars] has no such
+entry``, so it ran again after the top's, as release 3.0's had run, without
+that option.
+
+``make ci`` (``.ci/run`` in a fresh clone of the release commit merged with
+the documents, empty HOME) passed every part in 1243 s, with the release
+run's ``make release`` sharing the machine, so the figure is not the CI's
+own time.
 
 Not checked in this run: the metal-only stage's trial (run 33, on the same
 layouts), the lane's mutant 4 run (``make lane-mutant-4``, run beside it),
