@@ -204,9 +204,6 @@ report [expr {$intruders == 0}] keepout "$intruders cells inside a block halo $f
 foreach inst $memories {
     set orient [$inst getOrient]
     set expected {R0 MX}
-    if {$design eq "frx_lane"} {
-        set expected MX
-    }
     report [expr {[lsearch -exact $expected $orient] >= 0}] orientation "[$inst getName] is $orient"
 }
 
