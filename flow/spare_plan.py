@@ -125,38 +125,68 @@ def lattice(points, candidates, reach, phase_x, phase_y):
     return centres
 
 
-# Choose cluster centres over the registers
-# The lattice phase that needs the fewest centres wins, and a cover then
-# reaches any register that the moves to free sites left out. A cluster
-# serves at most its capacity, so the busiest cluster gets a second centre
-# between it and its farthest register until none is over: dense areas
-# thus get clusters closer together.
-def plan_clusters(registers, candidates, reach, capacity, least, pitch):
-    points = numpy.array([(x, y) for x, y, _, _ in registers], dtype=float)
-    counter = WindowCounter(points, candidates, reach, pitch)
-    best = None
-    steps = 4
-    for step_x in range(steps):
-        for step_y in range(steps):
-            centres = lattice(points, candidates, reach, 2 * reach * step_x / steps, reach * step_y / steps)
-            centres = cover(points, centres, candidates, counter, reach)
-            if best is None or len(centres) < len(best):
-                best = centres
-    centres = best
-    print(f"spare plan: {len(centres)} clusters reach every register")
+# Split clusters over capacity and drop those that others can stand for
+# A cluster serves at most its capacity, so the busiest cluster gets a second
+# centre between it and its farthest register until none is over: dense areas
+# thus get clusters closer together. Centres are then dropped, the least
+# busy first, while every register stays within reach and no cluster goes
+# over capacity.
+def owners(points, centres):
+    return numpy.argmin(numpy.array([manhattan(points, centre) for centre in centres]), axis=0)
 
-    def owners():
-        return numpy.argmin(numpy.array([manhattan(points, centre) for centre in centres]), axis=0)
 
-    owner = owners()
+def fits(points, centres, reach, capacity):
+    distances = numpy.array([manhattan(points, centre) for centre in centres])
+    served = numpy.bincount(distances.argmin(axis=0), minlength=len(centres))
+    return distances.min(axis=0).max() <= reach and served.max() <= capacity
+
+
+def balance(points, centres, candidates, reach, capacity, least):
+    centres = list(centres)
+    owner = owners(points, centres)
     served = numpy.bincount(owner, minlength=len(centres))
     while served.max() > capacity or len(centres) < least:
         busiest = int(served.argmax())
         members = points[owner == busiest]
         far = members[int(numpy.argmax(manhattan(members, centres[busiest])))]
         centres.append(nearest_candidate(candidates, (far + centres[busiest]) / 2))
-        owner = owners()
+        owner = owners(points, centres)
         served = numpy.bincount(owner, minlength=len(centres))
+    dropped = True
+    while dropped and len(centres) > least:
+        dropped = False
+        served = numpy.bincount(owners(points, centres), minlength=len(centres))
+        for index in numpy.argsort(served, kind="stable"):
+            trial = centres[:index] + centres[index + 1:]
+            if fits(points, trial, reach, capacity):
+                centres = trial
+                dropped = True
+                break
+    return centres
+
+
+# Choose cluster centres over the registers
+# Every lattice phase and a cover from no centre at all are tried, each split
+# and thinned as above, and the plan with the fewest centres wins.
+def plan_clusters(registers, candidates, reach, capacity, least, pitch):
+    points = numpy.array([(x, y) for x, y, _, _ in registers], dtype=float)
+    counter = WindowCounter(points, candidates, reach, pitch)
+    starts = [[]]
+    steps = 4
+    for step_x in range(steps):
+        for step_y in range(steps):
+            starts.append(lattice(points, candidates, reach, 2 * reach * step_x / steps, reach * step_y / steps))
+    best = None
+    fewest_cover = None
+    for start in starts:
+        centres = cover(points, start, candidates, counter, reach)
+        fewest_cover = len(centres) if fewest_cover is None else min(fewest_cover, len(centres))
+        centres = balance(points, centres, candidates, reach, capacity, least)
+        if best is None or len(centres) < len(best):
+            best = centres
+    centres = best
+    print(f"spare plan: {fewest_cover} clusters reach every register, {len(centres)} after capacity and thinning")
+    served = numpy.bincount(owners(points, centres), minlength=len(centres))
     return [(float(centre[0]), float(centre[1]), int(count)) for centre, count in zip(centres, served)]
 
 
