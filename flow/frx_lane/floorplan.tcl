@@ -66,15 +66,20 @@ foreach tie [instances_of sg13g2_tie*] {
     $tie setPlacementStatus NONE
 }
 
-# Stack both SRAMs at the southwest corner, pins facing north
-set x $core_margin_x
-set y $core_margin_y
-foreach memory $memories {
-    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation MX -exact
+# Place both SRAMs at their settings' places
+foreach {name orientation x y} $memory_places {
+    set memory [$block findInst $name]
+    if {$memory eq "NULL" || [lsearch -exact $memories $memory] < 0} {
+        error "no buffer SRAM $name"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $memory setPlacementStatus FIRM
-    set y [expr {$y + $memory_height + $buffer_channel}]
 }
-set memory_top [expr {$y - $buffer_channel}]
+foreach memory $memories {
+    if {[$memory getPlacementStatus] ne "FIRM"} {
+        error "buffer SRAM [$memory getName] has no place in the settings"
+    }
+}
 
 # Keep cells off a ring around each SRAM
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

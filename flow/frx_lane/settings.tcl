@@ -12,8 +12,25 @@ set target_utilization 0.52
 set core_margin_x      4.8
 set core_margin_y      3.78
 set phy_corridor       140.0
-set buffer_channel     60.0
 set macro_halo         10.0
+
+# SRAM places, as {instance orientation x y} with the origin at the lower left
+# Both SRAMs stand against the core's west edge and face each other across a
+# band: the even SRAM at the south edge in FS with its pins north, the odd SRAM
+# in N with its pins south. The band holds both SRAMs' port registers and read
+# capture flops and the receive logic, beside the PHY pins, so that the PHY
+# wires cross no strip beside a macro. The odd SRAM stands between the
+# west-edge scan pins: scan_in at y = 347.66 and 348.50 um below it, scan_out
+# at 538.34 um above it. Its bottom at 365.32 um puts its lower halo edge on a
+# row edge (3.78 um rows from y = 3.78 um) 6.8 um above scan_in, and its upper
+# halo edge at 512.29 um, 26 um below scan_out. The band's rows run from
+# 151.20 to 355.32 um (204 um). Both stand as far east as the PHY pins allow
+# (east edge 717.95 um, the first PHY pin at 717.98 um), which leaves a
+# 10.3 um slot west of them for wires.
+set memory_places {
+    u_buffer_even.u_macro MX 15.12 3.78
+    u_buffer_odd.u_macro  R0 15.12 365.32
+}
 
 # Routing and supply
 set min_signal_layer Metal2
@@ -23,13 +40,39 @@ set supply_pin_layer TopMetal1
 # Placement
 set place_density 0.60
 
+# SRAM read capture
+# The kit's fanout limit is 8, so a read data bit with more loads drives
+# seven of them and one buffer for the rest.
+set capture_fanout 8
+set capture_buffer sg13g2_buf_2
+
+# The header prefetch flop stays on the pin and the buffer takes two capture
+# group flops, whose gated clock arrives later.
+set capture_direct      u_header_prefetch.*
+set capture_scan_buffer sg13g2_buf_8
+set receive_scan_buffer sg13g2_buf_16
+
+# Read capture clock
+# The eight capture gates hang from the even SRAM's branch this many levels
+# below the clock pin's net, through one buffer. At level 1, the root
+# buffer's output, the capture flops arrive 0.1 ns after the latest other
+# core_clk flop, and at level 2 they arrive 0.3 ns after it.
+set capture_gate_pattern    {u_cell_stage.group*.u_clock_gate.u_gate}
+set capture_clock_tap_level 1
+set capture_clock_buffer    sg13g2_buf_16
+
 # SRAM read clock
-# B_CLK is driven from this many levels above its leaf, which sets it early
-# against its capture flops by about 0.1 to 0.15 ns a level. Three levels
-# made the even SRAM's B_CLK the earliest core_clk sink of the chip, and
-# core_clk's skew across the top and lanes rose to 0.724 ns against the
-# limit of 0.6, so one level is taken.
-set memory_clock_levels 1
+# B_CLK is driven from this many levels above its leaf, through a buffer of
+# its own beside the pin, or stays on its leaf at zero. With the buffer, one
+# level arrives at the leaf's time, and two make the even B_CLK 0.2 ns early
+# against its flops, which its buffered read bits need. Three levels made
+# the even B_CLK the earliest core_clk sink of the chip in release 3.0, with
+# a skew of 0.724 ns against the limit of 0.6. The odd SRAM's read paths
+# close on its leaf.
+set memory_clock_levels {
+    u_buffer_even.u_macro 2
+    u_buffer_odd.u_macro  0
+}
 set memory_clock_buffer sg13g2_buf_8
 
 # Spare cells
