@@ -49,6 +49,9 @@ floorplan (``TOP_START_DEF``) for the starting utilization.
    * - ``floorplan``
      - ``check_floorplan.tcl``
      - the final DEF of both levels, and their scan-replaced floorplans
+   * - ``read-capture``
+     - ``check_read_capture.tcl``
+     - the lane's final DEF
 
 The timing scripts run in the layout tool, which takes OpenROAD's Tcl. The
 simulations need ``SIM``, the simulator's command line from the tool
@@ -244,6 +247,35 @@ The cluster contents, tie fanout, cluster count, reach and share
 (``spare_complete``, ``spare_tie_fanout``, ``spare_clusters``,
 ``spare_reach`` and ``spare_share``) count used spares as well, since they
 stay where they were placed.
+
+Read capture
+------------
+
+``check_read_capture.tcl`` reads the lane's final DEF with the kit's
+technology, cell and SRAM LEF files, as the floorplan check does. It takes
+each read data pin, ``B_DOUT[0]`` to ``B_DOUT[31]``, of both buffer SRAMs
+(``u_buffer_even.u_macro`` and ``u_buffer_odd.u_macro``, each an
+``RM_IHPSG13_2P_256x32_c2_bm_bist``) and follows its net to the flops that
+capture it. Distances are Manhattan, from the centre of the pin's shape to
+the centre of each flop's ``D`` pin. A bit passes when all of the following
+hold:
+
+* Every load of the pin is a flop's ``D`` pin. Bits 0 to 23 of the even
+  SRAM also feed the header prefetch, which gives them nine loads against
+  the kit's fanout limit of 8, so these bits alone may drive one buffer
+  (``sg13g2_buf_N``) whose loads are all flops' ``D`` pins.
+* Every capture flop, a flop behind that buffer included, lies within
+  50 um of the pin.
+* At least one flop captures the bit.
+
+An inverter, a second buffer, a buffer on any other bit, a port or a logic
+input on the read net fails the bit, and so do a missing SRAM, pin or
+connection and an unplaced flop. The check still follows buffers and
+inverters up to eight deep, so that on a failing layout the table shows
+where the flops are and what lies between. For each bit it gives the
+number of capture flops, the farthest ``D`` pin and the cells between the
+pin and that flop. It ends with the count of buffers and inverters on each
+SRAM's read nets and the worst distance of both.
 
 Constraint read-back
 --------------------

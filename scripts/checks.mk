@@ -35,6 +35,7 @@ CHECKS_MEMORY_MODELS := tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-bad check-parasitics views-vs-flat flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
+.PHONY: read-capture
 .PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad floorplan-bad
 
 # Run a check into its log, keeping its status
@@ -236,6 +237,10 @@ floorplan-bad:
 	if [ -z "$$used" ] || ! grep -qx "  $$used" $(CHECKS_SPARES_BAD)/check.log; then \
 	    echo "FAIL: the used inverter $$used is not listed among the used spares"; exit 1; fi
 	@echo "PASS: the bad input failed for each planted fault"
+
+# Read capture at the lane SRAMs
+read-capture:
+	$(call checks_run,CHECK_DEF=$(LANE_FINAL_DEF) $(CHECKS_OPENROAD) scripts/check_read_capture.tcl,$(CHECKS_BUILD)/read_capture.log)
 
 # Every check, and every check on its bad input
 # The constraint read-back runs on the final layout in make handoff, and here
