@@ -366,6 +366,12 @@ fails unless each is caught. The timing cases run on the lane alone.
        ``spare_use``, ``spare_clock`` and ``spare_scan``
        (``floorplan_spares_used_lane.expect``), each of which passes on the
        placed lane, no other item, and the inverter listed as used
+   * - ``read-capture-bad``
+     - the final lane, rewritten by ``read_capture_far_flop.tcl`` with the
+       first capture flop by name of the odd SRAM's ``B_DOUT[5]`` moved so
+       that its ``D`` pin lies 100 um from the pin
+     - that bit and the odd SRAM, and no other item, so the final lane must
+       pass the check first
    * - ``sdc-readback-bad``
      - ``sdc_readback_bad.sdc``, the lane's standalone ``func``
        constraints with ``rxclk`` removed

@@ -36,7 +36,7 @@ CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-bad check-parasitics views-vs-flat flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
 .PHONY: read-capture
-.PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad floorplan-bad
+.PHONY: flat-timing-bad clock-tree-bad gray-report-bad tm2-spacing-bad scan-shift-bad xcheck-bad floorplan-bad read-capture-bad
 
 # Run a check into its log, keeping its status
 # $(1): environment and command, $(2): log
@@ -242,10 +242,27 @@ floorplan-bad:
 read-capture:
 	$(call checks_run,CHECK_DEF=$(LANE_FINAL_DEF) $(CHECKS_OPENROAD) scripts/check_read_capture.tcl,$(CHECKS_BUILD)/read_capture.log)
 
+# The bad layout is written from the final lane at each run. It must fail on
+# the moved flop and on nothing else, so the final lane has to pass first.
+CHECKS_CAPTURE_BAD := $(CHECKS_BUILD)/bad/read_capture_far_flop
+
+read-capture-bad:
+	@mkdir -p $(dir $(CHECKS_CAPTURE_BAD))
+	@echo "Writing $(CHECKS_CAPTURE_BAD).def from $(LANE_FINAL_DEF)"
+	@CHECK_DEF=$(LANE_FINAL_DEF) BAD_DEF=$(CHECKS_CAPTURE_BAD).def $(CHECKS_OPENROAD) tests/cases/read_capture_far_flop.tcl \
+	    > $(CHECKS_CAPTURE_BAD).log 2>&1 \
+	    || { grep -v '^\[INFO' $(CHECKS_CAPTURE_BAD).log; echo "FAIL: no layout to check"; exit 1; }
+	@grep -v '^\[INFO' $(CHECKS_CAPTURE_BAD).log
+	$(call checks_run_bad,CHECK_DEF=$(CHECKS_CAPTURE_BAD).def $(CHECKS_OPENROAD) scripts/check_read_capture.tcl, \
+	    $(CHECKS_BUILD)/bad/read_capture.log,tests/cases/read_capture_far_flop.expect)
+	@extra=$$(grep '^FAIL' $(CHECKS_BUILD)/bad/read_capture.log | grep -vF -f tests/cases/read_capture_far_flop.expect || true); \
+	if [ -n "$$extra" ]; then echo "$$extra"; echo "FAIL: the bad input failed beyond the planted fault"; exit 1; fi; \
+	echo "PASS: the moved flop is the only fault reported"
+
 # Every check, and every check on its bad input
 # The constraint read-back runs on the final layout in make handoff, and here
 # on its bad input only.
-CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan
+CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan read-capture
 CHECKS_BAD := $(CHECKS_ALL) sdc-readback eco-checks tracker-cases predictor-cases
 
 own-checks:
