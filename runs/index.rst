@@ -340,3 +340,14 @@ clocks. Area is the die area.
      - none
      - 
      - 6.918
+   * - `34 <34_read_paths_3_1.rst>`_
+     - lane (own check)
+     - release 3.1's final lane against the read capture rule of release
+       3.2 (fails, flops up to 1106.4 um behind 2 to 4 inverters); read
+       paths at sign-off
+     - +0.159, +0.214 (read paths of the even and odd SRAM)
+     - 
+     - 
+     - 
+     - 
+     - 0.922
