@@ -51,7 +51,7 @@ HANDOFF_CHECKS := $(foreach level,frx_top frx_lane,$(foreach mode,$(HANDOFF_MODE
 	$(HANDOFF_REPORTS)/views_frx_top.txt $(HANDOFF_REPORTS)/views_frx_lane.txt \
 	$(HANDOFF_REPORTS)/lef_frx_top.txt $(HANDOFF_REPORTS)/lef_frx_lane.txt
 
-.PHONY: handoff handoff-views handoff-power handoff-power-figures power-table power-reference sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad handoff-power-bad
+.PHONY: handoff handoff-views handoff-power handoff-power-figures power-table power-reference power-reorder power-reorder-bad sdc-readback-bad lef-pins-bad spare-inventory-bad gds-layers-bad scan-chains-bad liberty-period-bad handoff-power-bad
 
 handoff:
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: name the release in HANDOFF_RELEASE, because the layout is not this checkout's own"; exit 1; }
@@ -271,6 +271,49 @@ power-reference:
 	    --source "$(POWER_REFERENCE_SOURCE)" $(POWER_REFERENCE_FROM)/frx_lane \
 	    $(POWER_REFERENCE_FROM)/frx_top,$(POWER_TABLES)/power_reference.log)
 
+# Power of both levels on the bench's reorder run, beside the goals
+# The goals hold for the bench's workload run, in which the reorder buffer
+# stores nothing. Sign-off's power check runs again on copies of the two
+# configurations that differ only in the workload, except that the top's copy
+# counts each lane at the lane's own reorder run and not at its sign-off.
+POWER_REORDER := $(BUILD)/power-reorder
+POWER_REORDER_RUN := test=reorder
+POWER_REORDER_CONFIG := $(POWER_REORDER)/config
+POWER_REORDER_JOBS ?= 4
+POWER_REORDER_GOALS := --goal frx_lane=signoff/frx_lane.limits.toml --goal frx_top=signoff/frx_top.limits.toml
+power_reorder_summary = $(CHECKS_PYTHON) flow/handoff/workload_power.py --workload $(POWER_REORDER_RUN) \
+	--title "Power for reordering traffic" $(POWER_REORDER_GOALS) $(1)
+
+# Run the power check of a level, and on failure show the check's own items
+# $(1): level, $(2): layout variables, $(3): levels for the summary
+define power_reorder_level
+	@echo "power-reorder: $(1) on $(POWER_REORDER_RUN), log in $(POWER_REORDER)/$(1).log"
+	@started=$$(date +%s); status=0; \
+	signoff run $(POWER_REORDER_CONFIG)/$(1).toml --only power $(2) -D synth=$(SYNTH) --out $(POWER_REORDER)/$(1) \
+	    -j $(POWER_REORDER_JOBS) > $(POWER_REORDER)/$(1).log 2>&1 || status=$$?; \
+	tail -n 4 $(POWER_REORDER)/$(1).log; \
+	echo "power-reorder: $(1) took $$(( $$(date +%s) - started )) s, exit $$status"; \
+	if [ $$status != 0 ]; then \
+	    $(call power_reorder_summary,$(3)) || true; \
+	    echo "power-reorder: the power check of $(1) failed on $(POWER_REORDER_RUN), see $(POWER_REORDER)/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+power-reorder:
+	@echo "power-reorder: lane $(LANE_BUILD), top $(TOP_BUILD), netlists $(SYNTH)"
+	@rm -rf $(POWER_REORDER_CONFIG)
+	$(CHECKS_PYTHON) flow/handoff/workload_config.py --workload $(POWER_REORDER_RUN) \
+	    --report frx_lane=$(POWER_REORDER)/frx_lane/report.json --out $(POWER_REORDER_CONFIG) signoff/frx_lane.toml signoff/frx_top.toml
+	signoff validate $(POWER_REORDER_CONFIG)/frx_lane.toml
+	signoff validate $(POWER_REORDER_CONFIG)/frx_top.toml
+	$(call power_reorder_level,frx_lane,-D layout=$(LANE_BUILD),--level frx_lane=$(POWER_REORDER)/frx_lane)
+	$(call power_reorder_level,frx_top,-D lane=$(LANE_BUILD) -D layout=$(TOP_BUILD),\
+	    --level frx_lane=$(POWER_REORDER)/frx_lane --level frx_top=$(POWER_REORDER)/frx_top)
+	$(call checks_run,$(call power_reorder_summary,--level frx_lane=$(POWER_REORDER)/frx_lane \
+	    --level frx_top=$(POWER_REORDER)/frx_top $(if $(wildcard $(HANDOFF_SIGNOFF)/frx_top/report.json),--before $(HANDOFF_SIGNOFF)) \
+	    --report $(POWER_REORDER)/power.txt),$(POWER_REORDER)/summary.log)
+
 # Read-back check on its bad inputs: the lane's constraints with one clock
 # removed, and the lane's own constraints held to a least slack of 10 ns
 sdc-readback-bad: $(CHECKS_BUILD)/frx_lane.spef.done
@@ -351,4 +394,23 @@ handoff-power-bad:
 	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) $(POWER_TABLE_BAD)/no_power, \
 	    $(CHECKS_BUILD)/bad/power_table_no_power.log,tests/cases/power_table_no_power.expect)
 
-CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period handoff-power
+CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period handoff-power power-reorder
+
+# Reorder power on its bad inputs: the lane's report of the workload run, a
+# power check that failed on too few annotated pins, a run that left no
+# report, a top that counts its lanes at another figure than the lane run's,
+# and a lane configuration that sets the workload already
+POWER_REORDER_BAD := $(CHECKS_BUILD)/bad/power_reorder
+power_reorder_bad = $(call checks_run_bad,$(call power_reorder_summary,$(1)),$(CHECKS_BUILD)/bad/power_reorder_$(2).log,tests/cases/power_reorder_$(2).expect)
+
+power-reorder-bad:
+	@rm -rf $(POWER_REORDER_BAD)
+	$(CHECKS_PYTHON) tests/cases/power_reorder_bad.py tests/cases/power_table_bad_lane.json tests/cases/power_table_bad_lane.tsv \
+	    signoff/frx_lane.toml $(POWER_REORDER_BAD)
+	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/workload,workload)
+	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/failed,failed)
+	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/missing,missing)
+	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/lane --level frx_top=$(POWER_REORDER_BAD)/top,lanes)
+	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/workload_config.py --workload $(POWER_REORDER_RUN) \
+	    --out $(POWER_REORDER_BAD)/config $(POWER_REORDER_BAD)/frx_lane.toml,$(CHECKS_BUILD)/bad/power_reorder_config.log,\
+	    tests/cases/power_reorder_config.expect)
