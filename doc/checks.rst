@@ -480,14 +480,17 @@ target, and ``make own-checks-bad`` runs them as well.
      - the clock tree and logic each 0.0135 mW off, with the other groups
        passing, the line cut short, and the missing power check
    * - ``power-reorder-bad``
-     - ``power_reorder_bad.py``, which writes five inputs from the same
+     - ``power_reorder_bad.py``, which writes six inputs from the same
        lane report: the report of the workload run, a power check that
        failed on 61% of the pins annotated, a folder with no report, a top
-       that counts its lanes at 14.41 mW beside a lane run of 1.79 mW, and
-       a copy of ``signoff/frx_lane.toml`` that sets the workload already
+       that counts its lanes at 14.41 mW beside a lane run of 1.79 mW, a
+       top of 60 mW whose instances sum to 1.79 mW and that names no lane
+       figure, and a copy of ``signoff/frx_lane.toml`` that sets the
+       workload already
      - the run that is not ``test=reorder``, the check's own failed item,
-       the missing report, the lanes counted at another figure, and the
-       configuration that is not copied
+       the missing report, the lanes counted at another figure, the top
+       whose lanes can't be accounted for, and the configuration that is
+       not copied
 
 The flow's floorplan check has two bad cases of its own, which the flow
 targets run.

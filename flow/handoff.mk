@@ -274,8 +274,11 @@ power-reference:
 # Power of both levels on the bench's reorder run, beside the goals
 # The goals hold for the bench's workload run, in which the reorder buffer
 # stores nothing. Sign-off's power check runs again on copies of the two
-# configurations that differ only in the workload, except that the top's copy
-# counts each lane at the lane's own reorder run and not at its sign-off.
+# configurations that differ only in the workload and in the top's lane
+# report, which is the lane's reorder run, so that no lane counts at its
+# workload figure. On a lane run of the power check alone, the top's check
+# counts each lane at its Liberty power (0 mW) and says so in a note, so the
+# summary puts the lane run's figure in its place.
 POWER_REORDER := $(BUILD)/power-reorder
 POWER_REORDER_RUN := test=reorder
 POWER_REORDER_CONFIG := $(POWER_REORDER)/config
@@ -399,7 +402,8 @@ CHECKS_BAD += lef-pins spare-inventory gds-layers scan-chains liberty-period han
 # Reorder power on its bad inputs: the lane's report of the workload run, a
 # power check that failed on too few annotated pins, a run that left no
 # report, a top that counts its lanes at another figure than the lane run's,
-# and a lane configuration that sets the workload already
+# a top whose total is not its instances' and names no lane figure, and a
+# lane configuration that sets the workload already
 POWER_REORDER_BAD := $(CHECKS_BUILD)/bad/power_reorder
 power_reorder_bad = $(call checks_run_bad,$(call power_reorder_summary,$(1)),$(CHECKS_BUILD)/bad/power_reorder_$(2).log,tests/cases/power_reorder_$(2).expect)
 
@@ -411,6 +415,7 @@ power-reorder-bad:
 	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/failed,failed)
 	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/missing,missing)
 	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/lane --level frx_top=$(POWER_REORDER_BAD)/top,lanes)
+	$(call power_reorder_bad,--level frx_lane=$(POWER_REORDER_BAD)/lane --level frx_top=$(POWER_REORDER_BAD)/silent,silent)
 	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/workload_config.py --workload $(POWER_REORDER_RUN) \
 	    --out $(POWER_REORDER_BAD)/config $(POWER_REORDER_BAD)/frx_lane.toml,$(CHECKS_BUILD)/bad/power_reorder_config.log,\
 	    tests/cases/power_reorder_config.expect)

@@ -57,6 +57,12 @@ top["checks"]["power"]["notes"] = ["each frx_lane counts with the 14.41 mW of it
 lanes = "".join(f"u_lane{index}\tfrx_lane\t0\t0\t0\t0\n" for index in range(4))
 write("top", top, table + lanes)
 
+# A top whose total is neither its instances' sum nor says what its lanes count at
+silent = copy.deepcopy(top)
+silent["checks"]["power"]["notes"] = []
+silent["figures"]["power_mw"] = 60.0
+write("silent", silent, table + lanes)
+
 # A lane configuration that sets the workload already
 with open(config_path) as handle:
     config = handle.read()
