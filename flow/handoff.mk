@@ -294,7 +294,7 @@ define power_reorder_level
 	@started=$$(date +%s); status=0; \
 	signoff run $(POWER_REORDER_CONFIG)/$(1).toml --only power $(2) -D synth=$(SYNTH) --out $(POWER_REORDER)/$(1) \
 	    -j $(POWER_REORDER_JOBS) > $(POWER_REORDER)/$(1).log 2>&1 || status=$$?; \
-	tail -n 4 $(POWER_REORDER)/$(1).log; \
+	cat $(POWER_REORDER)/$(1).log; \
 	echo "power-reorder: $(1) took $$(( $$(date +%s) - started )) s, exit $$status"; \
 	if [ $$status != 0 ]; then \
 	    $(call power_reorder_summary,$(3)) || true; \
