@@ -340,3 +340,13 @@ clocks. Area is the die area.
      - none
      - 
      - 6.918
+   * - `34 <34_power_reorder.rst>`_
+     - lane, top
+     - sign-off's power check of release 3.1 on the bench's reorder run,
+       an estimate for reordering traffic: lane 10.96 mW, block 70.84 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
