@@ -105,7 +105,8 @@ a simulation without cell delays. In that workload every cell reaches the
 egress in order, so the reorder buffer stores none, and a traffic mix with
 more reordering moves more data through the gated banks. ``make
 handoff-power`` gives both levels' power by group and register bank
-against release 3.0.
+against release 3.0, and ``make power-reorder`` gives an estimate for
+reordering traffic from the bench's reorder run (Supply connection).
 
 Changes in release 3.0
 ----------------------
@@ -730,6 +731,60 @@ with the sign-off report's figure to 1 nW, and on a missing file, report
 section or unreadable line. ``make power-table POWER_SIGNOFF=FOLDER``
 gives the same tables for one level's sign-off folder, such as that of a
 run of the power check alone.
+
+In the bench's workload every cell reaches the egress in order, so the
+reorder buffer stores nothing. For an estimate with reordering traffic,
+``make power-reorder`` runs sign-off's power check of both levels again on
+the layouts in ``build/flow`` (or ``LANE_BUILD`` and ``TOP_BUILD``), with the
+bench's reorder run (``test=reorder``) as the workload, and prints the
+figures beside the power goals and the sign-off figures in
+``build/signoff``. It writes copies of the two sign-off configurations to
+``build/power-reorder/config`` that differ only in the workload and in the
+lane report that the top reads, which is the lane's reorder run. Where the
+lane's report comes from a run of the power check alone, the top's check
+counts each lane at its Liberty power, which is 0 mW, and says so in a note ("the power of frx_lane is only what Liberty and
+power.macro_mw state"), so the block's figure is the top's own cells and
+SRAMs with each lane at the lane run's figure. The target fails where either
+check fails or leaves no report, with the check's failed items, and where
+the top's total can't be split into its own cells and its lanes.
+
+.. list-table:: Power at the typical corner on two bench runs, release 3.1 (runs 32 and 34), estimates
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - workload (``test=workload``, sign-off)
+     - reorder run (``test=reorder``)
+   * - block with its four lanes
+     - at most 115 mW
+     - 95.60 mW
+     - 70.84 mW
+   * - a lane
+     - at most 17.5 mW
+     - 14.41 mW
+     - 10.96 mW
+   * - the top's own cells and SRAMs
+     -
+     - 37.98 mW
+     - 27.02 mW
+   * - the top's SRAMs
+     -
+     - 0.02 mW
+     - 0.45 mW
+   * - cells carried, and stored in the reorder buffer
+     -
+     - 1,420 and 0
+     - 215 and 145
+   * - simulated time
+     -
+     - 59.2 us
+     - 36.0 us
+
+The reorder run stores 145 cells and sends 140 of them from the reorder
+buffer, which raises the top's SRAMs from 0.02 to 0.45 mW. It carries a
+quarter of the workload's cells per microsecond, so every other group draws
+less than in the workload, and the figures do not bound reordering at full
+load. The goals are judged on the workload alone.
 
 ``make handoff-power-figures`` prints both levels' figures from the same
 sign-off folder, with the report, sign-off version and layout that each
