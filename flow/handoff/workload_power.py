@@ -110,9 +110,6 @@ def read_level(level, folder, workload, failures):
     figure = report.get("figures", {}).get("power_mw")
     if not isinstance(figure, (int, float)):
         cannot_run(f"{path} gives no power_mw")
-    macro = report.get("figures", {}).get("macro_power_mw")
-    if not isinstance(macro, (int, float)):
-        cannot_run(f"{path} gives no macro_power_mw")
     annotated = next((item.get("text", "") for item in power.get("items", []) if item.get("name") == "annotated"), "?")
     print(f"PASS {level}: {total}, activity on {annotated}, {power.get('seconds', '?')} s in the check")
     return {
@@ -121,7 +118,6 @@ def read_level(level, folder, workload, failures):
         "report": report,
         "power": power,
         "power_mw": float(figure),
-        "macro_mw": float(macro),
         "condition": re.sub(r"^[\d.]+\s*\w*W on the run \S+, ", "", total),
         "version": report.get("version", "?"),
     }
