@@ -748,7 +748,7 @@ SRAMs with each lane at the lane run's figure. The target fails where either
 check fails or leaves no report, with the check's failed items, and where
 the top's total can't be split into its own cells and its lanes.
 
-.. list-table:: Power at the typical corner on two bench runs, release 3.1 (runs 32 and 34), estimates
+.. list-table:: Power at the typical corner on two bench runs, release 3.1 (runs 32 and 35), estimates
    :header-rows: 1
 
    * - figure
