@@ -132,6 +132,17 @@ top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
+# Hold cells of the top by the pins they delay, and its scan links by clock branch
+.PHONY: top-hold-classes
+TOP_HOLD_LEFS := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach memory,$(TOP_MEMORIES),$(KIT_REFS)/sg13g2_sram/lef/$(memory).lef) $(LANE_BUILD)/views/frx_lane.lef
+
+$(TOP_BUILD)/hold_classes.txt: $(TOP_BUILD)/9_eco.odb scripts/hold_classes.py
+	python3 scripts/hold_classes.py $(addprefix --lef ,$(TOP_HOLD_LEFS)) \
+	    --stage 6_cts=$(TOP_BUILD)/6_cts.def --stage 7_route=$(TOP_BUILD)/7_route.def --report $@ $(TOP_BUILD)/9_eco.def
+
+top-hold-classes: $(TOP_BUILD)/hold_classes.txt
+
 # Pictures for the documents
 # flow/gds_picture.py draws them from each level's final GDS and DEF. The PNGs
 # in doc/images are generated files that are committed, so a new layout
