@@ -87,6 +87,11 @@ set scan_chains {
 }
 set scan_band 40.0
 
+# Stitch the flops of one clock net after another, each net's nearest
+# first, so that scan links stay on one branch of the clock tree. The value
+# location gives release 3.1's serpentine over bands of scan_band.
+set scan_order clock_net
+
 # Clock tree
 # The lane's own core_clk insertion comes from the routed lane's view stage
 # (lane_insertion_min and lane_insertion_max), so a lane change moves the
