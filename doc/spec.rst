@@ -733,7 +733,9 @@ Each chain holds one clock domain of one level: in each lane one ``rxclk`` and
 one ``core_clk`` chain, at the top four ``core_clk`` chains and one
 ``reg_clk`` chain. No chain ends on a synchronizer's first stage. Every
 spare flop is a member of its domain's chain from the base on, used or not
-(Spare cells).
+(Spare cells). At the top, the flops behind one clock gate follow each
+other in a chain, nearest first, because a scan link between two branches
+of the clock tree needs hold buffers (run 35).
 
 Clock gating
 ------------

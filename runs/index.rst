@@ -340,3 +340,13 @@ clocks. Area is the die area.
      - none
      - 
      - 6.918
+   * - `35 <35_top_hold_by_class.rst>`_
+     - top
+     - hold cells by class, and chains stitched by clock net, routed
+       through the ECO stage with sign-off's slack check only
+     - -0.170 (flow), +0.076 (sign-off)
+     - -0.719 (flow)
+     - +0.071 (flow), +0.066 (sign-off)
+     - none
+     - 
+     - 6.918
