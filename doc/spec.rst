@@ -735,7 +735,7 @@ one ``core_clk`` chain, at the top four ``core_clk`` chains and one
 spare flop is a member of its domain's chain from the base on, used or not
 (Spare cells). At the top, the flops behind one clock gate follow each
 other in a chain, nearest first, because a scan link between two branches
-of the clock tree needs hold buffers (run 35).
+of the clock tree needs hold buffers (run 36).
 
 Clock gating
 ------------
