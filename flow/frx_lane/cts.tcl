@@ -139,6 +139,36 @@ report_stage_timing
 # Repair setup first, then hold with margin into the SRAMs
 repair_design
 
+# Keep the scan enable trees of the receive flops as built
+# Setup repair strings chains of inverters on them, which reach the rxclk
+# flops late, so their nets take no more buffers. Their cells can still be
+# sized.
+set kept 0
+set pending {}
+foreach name {receive_scan_trunk_net receive_scan_root_net_band receive_scan_root_net_pin} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no scan enable root net $name"
+    }
+    lappend pending $net
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr kept
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "Scan enable trees of the receive flops kept: $kept repeaters"
 repair_timing -setup -setup_margin 0.1
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin

@@ -5,6 +5,80 @@ source [file join [file dirname [info script]] .. common.tcl]
 open_stage 3_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Split items of {x y object} across their wider spread into parts of size, the last part smaller
+proc bisect {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 0 : 1}] $items]
+    set half [expr {$size * int(ceil([llength $sorted] / (2.0 * $size)))}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# Drive a net's loads through two levels of inverters at the centres of their groups
+proc build_inverter_tree {net size upper_master lower_master prefix} {
+    global block
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set tree_nets {}
+    set lower_cells {}
+    set index 0
+    foreach group [bisect $loads $size] {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set cell [odb::dbInst_create $block $lower_master ${prefix}_lower_$index]
+        set cell_net [odb::dbNet_create $block ${prefix}_lower_net_$index]
+        [$cell findITerm Y] connect $cell_net
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $cell_net
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend lower_cells [list $x $y $cell]
+        lappend tree_nets $cell_net
+        incr index
+    }
+    set index 0
+    foreach group [bisect $lower_cells $size] {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set cell [odb::dbInst_create $block $upper_master ${prefix}_upper_$index]
+        set cell_net [odb::dbNet_create $block ${prefix}_upper_net_$index]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $cell_net
+        foreach item $group {
+            [[lindex $item 2] findITerm A] connect $cell_net
+        }
+        $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $cell setPlacementStatus PLACED
+        lappend tree_nets $cell_net
+        incr index
+    }
+    puts "[$net getName]: [llength $loads] loads behind [llength $lower_cells] inverters under $index"
+    return $tree_nets
+}
+
 # Set the read capture flops of each buffer SRAM in columns at its pins
 # At 150 MHz the SRAM's clock to output leaves about 0.6 ns for wire and
 # capture, so each B_DOUT bit drives its flops in a column at its pin, one
@@ -15,9 +89,39 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # from repair, which would otherwise rebuffer them.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Find the free row site nearest a point for a cell of the given width
+proc free_site_near {x y width} {
+    global block site_width
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_x [expr {[$box xMin] + max(0, min([$box xMax] - [$box xMin] - $width,
+            round(double($x - [$box xMin]) / $site_width) * $site_width))}]
+        lappend candidates [list [expr {abs($site_x - $x) + abs([$box yMin] - $y)}] $site_x [$box yMin] [$row getOrient]]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance site_x site_y orient
+        set taken 0
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] == $site_y && [$other_box xMin] < $site_x + $width && [$other_box xMax] > $site_x
+                && [$other getPlacementStatus] in {FIRM FIXED LOCKED}} {
+                set taken 1
+                break
+            }
+        }
+        if {!$taken} {
+            return [list $site_x $site_y $orient]
+        }
+    }
+    return ""
+}
 set buffer_master [[ord::get_db] findMaster $capture_buffer]
 set capture_flops 0
 set capture_buffers 0
+set capture_scan_roots {}
+set capture_scan_nets {}
 set farthest 0.0
 foreach memory [instances_of RM_IHPSG13_2P_256x32*] {
     set memory_box [$memory getBBox]
@@ -179,48 +283,130 @@ foreach memory [instances_of RM_IHPSG13_2P_256x32*] {
             $scan_pin connect $root_net
         }
         $root setLocation [expr {$sum_x / [llength $scan_loads]}] [expr {$sum_y / [llength $scan_loads]}]
-        $root setPlacementStatus PLACED
+        lappend capture_scan_roots $root
+        lappend capture_scan_nets $root_net
         puts "[$memory getName]: [llength $scan_loads] capture flops on a scan enable root of their own"
     }
 }
 puts [format "Read capture: %d flops and %d buffers fixed at their pins, farthest input %.1f um from its pin" \
     $capture_flops $capture_buffers $farthest]
 
-# Give the receive flops a scan enable tree of their own
-# Their stage budget into rxclk leaves about 0.7 ns from the scan_en pin, and
+# Give the receive flops scan enable trees of their own
+# Their stage budget into rxclk leaves about 0.65 ns from the scan_en pin, and
 # sharing one tree with the core flops made repair string inverter chains on
-# their branch. The root stands at the pin.
+# their branch. The receive logic's flops, which lie in the band, hang from
+# a root at the south end of the west slot, fed by a buffer at its north end,
+# so that the wire runs straight down the west edge past the odd SRAM. The
+# other receive flops hang from a root at the pin. The roots are kept from
+# the placer's repair, which took them out and strung the loads again.
 source $flow_dir/scan.tcl
 set scan_enable [$block findNet scan_en]
-set receive_loads {}
+set pin_box [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set upper_memory [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [instances_of RM_IHPSG13_2P_256x32*]] end]
+set slot_south [expr {[[$upper_memory getBBox] yMin] - [dbu $macro_halo] - $row_height}]
+set slot_north [expr {[[$upper_memory getBBox] yMax] + [dbu $macro_halo]}]
+set receive_loads [dict create band {} pin {}]
 foreach iterm [$scan_enable getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
-    set clock_pin [[$iterm getInst] findITerm CLK]
-    if {$clock_pin ne "NULL" && [clock_root $clock_pin] eq "rxclk"} {
-        lappend receive_loads $iterm
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [clock_root $clock_pin] ne "rxclk"} {
+        continue
     }
+    dict lappend receive_loads [expr {[regexp $receive_modules [$inst getName]] ? "band" : "pin"}] $iterm
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $receive_scan_buffer] receive_scan_root]
-set root_net [odb::dbNet_create $block receive_scan_root_net]
-[$root findITerm A] connect $scan_enable
-[$root findITerm X] connect $root_net
-foreach iterm $receive_loads {
-    $iterm disconnect
-    $iterm connect $root_net
+set scan_master [[ord::get_db] findMaster $receive_scan_buffer]
+set trunk [odb::dbInst_create $block $scan_master receive_scan_trunk]
+set trunk_net [odb::dbNet_create $block receive_scan_trunk_net]
+[$trunk findITerm A] connect $scan_enable
+[$trunk findITerm X] connect $trunk_net
+$trunk setLocation [$core xMin] $slot_north
+set scan_roots [dict create \
+    band [list $trunk_net [$core xMin] $slot_south] \
+    pin  [list $scan_enable [expr {max([$pin_box xMax], [$core xMin])}] [expr {[$pin_box yMin] - $row_height / 2}]]]
+set held_nets [list $trunk_net]
+set held_cells [list $trunk]
+dict for {place loads} $receive_loads {
+    lassign [dict get $scan_roots $place] feed x y
+    set root [odb::dbInst_create $block $scan_master receive_scan_root_$place]
+    set root_net [odb::dbNet_create $block receive_scan_root_net_$place]
+    [$root findITerm A] connect $feed
+    [$root findITerm X] connect $root_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    $root setLocation $x $y
+    lappend held_nets $root_net
+    lappend held_cells $root
+    puts "Receive flops on the scan enable root at the $place: [llength $loads]"
 }
-set pin_box [[$block findBTerm scan_en] getBBox]
-set core [$block getCoreArea]
-$root setLocation [expr {max([$pin_box xMax], [$core xMin])}] [expr {[$pin_box yMin] - [[$root getMaster] getHeight] / 2}]
-$root setPlacementStatus PLACED
-puts "Receive flops on a scan enable root of their own: [llength $receive_loads]"
+foreach cell [concat $held_cells $capture_scan_roots] {
+    lassign [$cell getLocation] x y
+    set free [free_site_near $x $y [[$cell getMaster] getWidth]]
+    if {$free eq ""} {
+        error "no free site for [$cell getName] near ([microns $x], [microns $y]) um"
+    }
+    lassign $free x y orient
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+}
+foreach net [concat $held_nets $capture_scan_nets] {
+    $net setDoNotTouch 1
+}
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_design_area
+
+# Sort the receive flops between their roots by where they were placed
+# The roots' nets are let go here for the tree stage's repair.
+set band_top [expr {[[$upper_memory getBBox] yMin] - [dbu $macro_halo]}]
+set band_net [$block findNet receive_scan_root_net_band]
+set pin_net [$block findNet receive_scan_root_net_pin]
+set moved 0
+foreach net [concat $held_nets $capture_scan_nets] {
+    $net setDoNotTouch 0
+}
+foreach net [list $band_net $pin_net] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set target [expr {$y < $band_top ? $band_net : $pin_net}]
+        if {$target ne $net} {
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+        }
+    }
+}
+puts "Receive flops moved to the root on their side of the odd SRAM: $moved"
+
+# Build each root's tree of inverter pairs
+# Repair built these trees of buffers four levels deep, chained where the
+# loads are dense, and 0.2 ns too slow for the budget. The trees' nets take
+# no buffers from here on, and their cells are left to sizing.
+set scan_tree_nets {}
+foreach net [list $band_net $pin_net] {
+    set master_upper [[ord::get_db] findMaster $scan_tree_upper]
+    set master_lower [[ord::get_db] findMaster $scan_tree_lower]
+    lappend scan_tree_nets {*}[build_inverter_tree $net $scan_tree_fanout $master_upper $master_lower [$net getName]]
+    lappend scan_tree_nets $net
+}
+foreach net $scan_tree_nets {
+    $net setDoNotTouch 1
+}
 
 # Legalize, then set the spare clusters into free sites
 detailed_placement

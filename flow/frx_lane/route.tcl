@@ -17,8 +17,11 @@ estimate_parasitics -global_routing
 report_stage_timing
 
 # Repair timing on the global routes
+# The scan_en trunk through the west slot and the receive logic's long nets
+# read up to 0.3 ns slower once extracted than on the global routes, so
+# setup is repaired with that much margin.
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 
 # Buffer each port that still meets logic directly

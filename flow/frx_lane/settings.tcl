@@ -51,6 +51,12 @@ set capture_buffer sg13g2_buf_2
 set capture_direct      u_header_prefetch.*
 set capture_scan_buffer sg13g2_buf_8
 set receive_scan_buffer sg13g2_buf_16
+set scan_tree_upper     sg13g2_inv_16
+set scan_tree_lower     sg13g2_inv_8
+set scan_tree_fanout    8
+
+# Receive logic whose flops lie in the band
+set receive_modules {^(u_word_align|u_delineate|u_crc_check|u_buffer_write|u_flush_rx|u_rx_reset_sync)\.}
 
 # Read capture clock
 # The eight capture gates hang from the even SRAM's branch this many levels
