@@ -629,3 +629,61 @@ and 31 the gated layouts, and run 32 the release run.
      - ``EGRESS_HELD``, the egress output register and the FIFO's read side
        stay on the free clock.
      - sign-off's setup check of ``frx_top`` on the egress ports (run 32)
+
+Release 3.2
+-----------
+
+The plan of release 3.2 gives the lane a floorplan in which both SRAMs' read
+data is captured within 50 um of ``B_DOUT``, with release 3.1's function,
+RTL, pins, outline and timing limits, and lays the top out again around the
+new lane views. It was read against release 3.1's lane floorplan, the pin
+table of release 1.1, run 25 and the kit's SRAM LEF before the work, and
+the review found the four faults below. Run 34 gives release 3.1's read
+paths, run 37 the candidate layouts and run 38 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - W1, the channel's west end cannot open
+     - The first PHY pins (``rst_rx_n``, ``rx_data[10]``) stand at
+       x = 717.98 um and must lie east of the SRAMs, so the macros can move
+       east by 10.35 um at most. A west slot that wide lies inside the halo
+       and adds about 43 tracks.
+     - serious
+     - Every region that a pin edge faces is sized on its east end alone,
+       and the west slot carries only trunks (the band's ``scan_en``
+       trunk). The SRAMs end at 717.95 um.
+     - the floorplan check of the lane (``phy_corridor``) and global route
+       of the chosen layout (run 37)
+   * - W2, the strip beside the upper macro is an exit of fixed size
+     - Every net between the core south and north of the upper macro passes
+       the strip east of it, about 583 tracks less 55 under the strap vias,
+       and the PHY wires cross it too while the receive logic sits north.
+     - serious
+     - The strip is counted as an exit. The parted layout puts the receive
+       logic in the band beside the PHY pins, and ``scan_en`` reaches the
+       band through the west slot.
+     - the counts after the clock tree in run 37 (strip 46%) and global
+       route
+   * - W3, a count at floorplan misses the trees
+     - Run 25's fixed rows had 311 crossing nets at placement and 411 after
+       the tree, so a layout sized to 70% at floorplan ends near 92%.
+     - moderate
+     - Candidates are counted on the layout after the clock tree and its
+       repair.
+     - the counts of both candidates in run 37
+   * - W4, a taller stack meets the west-edge scan pins
+     - ``scan_in`` stands at y = 347.66 and 348.50 um, and a channel of
+       134 to 152 um puts the upper macro beside those pins, whose wires can
+       then turn only in the 10 um halo.
+     - moderate
+     - The odd SRAM stands between ``scan_in`` and ``scan_out``, its halo
+       6.8 um above ``scan_in`` and 26 um below ``scan_out``.
+     - the floorplan check and the detailed route of the lane (runs 37 and
+       38)

@@ -69,36 +69,71 @@ Lane placement
    :width: 640
    :alt: Outline of the lane with its two buffer SRAMs and port sides
 
-The picture shows the lane's final layout (run 10), drawn like the top's in
+The picture shows the lane's final layout (run 38), drawn like the top's in
 the README, with the pins of each port group as a coloured bar outside the
 die.
 
-Both buffer SRAMs are placed in the southwest corner of the lane in
-orientation FS, with their pins facing north. The lower macro sits at the
-south edge and the upper one 60 um above it. The 60 um channel between them
-holds the lower macro's port registers, and the upper macro's port registers
-lie just north of it.
+Both buffer SRAMs stand against the lane's west side and face each other
+across a band. The even SRAM is placed at the south edge in orientation FS,
+with its pins north, and the odd SRAM in orientation N with its bottom at
+365.32 um, with its pins south. The band between their halos holds 54 rows
+(151.20 to 355.32 um, 204 um). It contains both SRAMs' port registers, their
+read capture flops and the receive logic, which lies beside the PHY pins.
+The PHY pins (``rx_data``, ``rx_k``, ``rxclk`` and ``rst_rx_n``) enter on the
+south edge east of the SRAMs, so their wires cross no macro. The core side
+lies north of the odd SRAM, and all other core-side pins, ``core_clk`` among
+them, are on the north edge, facing the top's logic band.
 
-The read capture flops are left to the placer, which puts many of them far
-from their pins (up to about 1.2 mm, behind up to four inverters), so the
-clock tree gives the read data the time that the wire takes. Each SRAM's
-``B_CLK`` is driven by a buffer of its own beside the pin, fed from one
-level above the leaf of the flops, which makes it early against its capture
-flops by roughly 0.1 to 0.15 ns. Three levels gave about 0.3 ns (even SRAM)
-and 0.15 ns (odd SRAM), but made the even SRAM's ``B_CLK`` the earliest
-``core_clk`` sink and took the flat ``core_clk`` skew over its limit
-(run 25). Note that the capture flops cannot simply be gathered in the
-channel. The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so
-every net that leaves the channel crosses its east end, where the router
-counts 225 tracks.
+The odd SRAM's place follows from the west-edge test pins. A macro beside a
+pin leaves its wire only the 10 um halo to turn in, so the odd SRAM stands
+between ``scan_in`` (y = 347.66 and 348.50 um) and ``scan_out`` (y = 538.34
+and 543.38 um). Its lower halo edge lies on a row edge 6.8 um above
+``scan_in``, and its upper halo edge at 512.29 um, 26 um below ``scan_out``.
+Both SRAMs stand as far east as the PHY pins allow: their east edge is at
+717.95 um and the first PHY pin at 717.98 um. The 10.3 um slot west of them
+holds no cell, but carries wires, among them the ``scan_en`` trunk of the
+band.
 
-East of the macros a corridor of about 140 um stays free. The PHY pins
-(``rx_data``, ``rx_k``, ``rxclk`` and ``rst_rx_n``) enter on the south edge
-inside this corridor, and the input wires run north through it past the
-macros. The receive logic lies just north of the upper macro, and the core
-side above it. The scan pins and ``test_mode`` are on the west edge above the
-macros. All other core-side pins, ``core_clk`` among them, are on the north
-edge, facing the top's logic band.
+Nothing crosses a macro north to south, so a net between the band and the
+core north of the odd SRAM passes either the slot or the strip east of the
+odd SRAM (about 130 um of rows). The counts after the clock tree are below
+the 70% that the floorplan aims for (run 37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - exit
+     - tracks
+     - nets after the tree
+   * - strip east of the odd SRAM (Metal2, Metal4)
+     - about 481
+     - 222 (46%)
+   * - the band's east end (Metal3, Metal5)
+     - about 842
+     - 365 (43%)
+
+Every ``B_DOUT`` bit is captured at its pin. Its loads stand in a column
+above or below the pin, one flop a row in the rows nearest the halo, the
+farthest D pin 46.4 um from its pin. Each bit feeds the eight capture
+groups of the cell stage, and the even SRAM's bits 0 to 23 also feed the
+header prefetch. The kit's fanout limit of 8 leaves those 24 bits with one
+``sg13g2_buf_2`` for two capture group flops, and the header prefetch flop
+stays on the pin. The own read capture check measures this on the final
+layout (Lowick-FRX checks guide, section "Read capture").
+
+Three parts of the clock and scan trees follow from the capture columns.
+Each capture group's 64 flops lie along both pin rows, so its gated subtree
+is deeper than any other, and balanced with the rest it made the whole
+``core_clk`` tree 0.3 ns later. The eight capture gates are therefore built
+on their own and hang from the root buffer's output through one buffer, and
+their flops arrive about 0.1 ns after the latest other ``core_clk`` flop.
+The even SRAM's ``B_CLK`` is driven by a buffer of its own beside the pin,
+fed from two levels above its leaf, which makes it about 0.2 ns early. The
+odd SRAM's ``B_CLK`` stays on its leaf. The ``scan_en`` stage budget into
+``rxclk`` leaves about 0.76 ns from the pin, so the receive flops get
+``scan_en`` trees of their own: the band's from a root at the south end of
+the west slot, the rest from a root at the pin, each with two levels of
+inverters below it.
 
 Top-level placement
 ~~~~~~~~~~~~~~~~~~~
