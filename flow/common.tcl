@@ -294,3 +294,32 @@ proc extract_for_timing {prefix} {
     # Read the constraints again, so the port budgets follow the extracted clock arrivals
     read_timing
 }
+
+# Find the free row site nearest a point for a cell of the given width
+proc free_site_near {x y width} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_x [expr {[$box xMin] + max(0, min([$box xMax] - [$box xMin] - $width,
+            round(double($x - [$box xMin]) / $site_width) * $site_width))}]
+        lappend candidates [list [expr {abs($site_x - $x) + abs([$box yMin] - $y)}] $site_x [$box yMin] [$row getOrient]]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance site_x site_y orient
+        set taken 0
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] == $site_y && [$other_box xMin] < $site_x + $width && [$other_box xMax] > $site_x
+                && [$other getPlacementStatus] in {FIRM FIXED LOCKED}} {
+                set taken 1
+                break
+            }
+        }
+        if {!$taken} {
+            return [list $site_x $site_y $orient]
+        }
+    }
+    return ""
+}

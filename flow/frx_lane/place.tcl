@@ -31,6 +31,10 @@ proc build_inverter_tree {net size upper_master lower_master prefix} {
     }
     set tree_nets {}
     set lower_cells {}
+    if {[llength $loads] == 0} {
+        puts "[$net getName]: no loads"
+        return {}
+    }
     set index 0
     foreach group [bisect $loads $size] {
         set sum_x 0
@@ -90,33 +94,6 @@ proc build_inverter_tree {net size upper_master lower_master prefix} {
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Find the free row site nearest a point for a cell of the given width
-proc free_site_near {x y width} {
-    global block site_width
-    set candidates {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set site_x [expr {[$box xMin] + max(0, min([$box xMax] - [$box xMin] - $width,
-            round(double($x - [$box xMin]) / $site_width) * $site_width))}]
-        lappend candidates [list [expr {abs($site_x - $x) + abs([$box yMin] - $y)}] $site_x [$box yMin] [$row getOrient]]
-    }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate distance site_x site_y orient
-        set taken 0
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box yMin] == $site_y && [$other_box xMin] < $site_x + $width && [$other_box xMax] > $site_x
-                && [$other getPlacementStatus] in {FIRM FIXED LOCKED}} {
-                set taken 1
-                break
-            }
-        }
-        if {!$taken} {
-            return [list $site_x $site_y $orient]
-        }
-    }
-    return ""
-}
 set buffer_master [[ord::get_db] findMaster $capture_buffer]
 set capture_flops 0
 set capture_buffers 0
