@@ -108,7 +108,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 $(TOP_BUILD)/4_place.inputs: FORCE | $(TOP_BUILD)/3_pdn.odb
-	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) $(SPARE_FLOW) flow/frx_top/place.tcl flow/frx_top/egress_ready.tcl)
+	$(call stage_inputs,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_COMMON) $(SPARE_FLOW) flow/frx_top/place.tcl flow/frx_top/egress_ready.tcl flow/frx_top/lane_scan.tcl)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.inputs
 	$(call run_stage,$(TOP_ENV),flow/frx_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)

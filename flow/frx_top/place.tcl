@@ -57,6 +57,9 @@ foreach lane [instances_of frx_lane] {
 }
 set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $lane_bottom]
 
+# Give the lanes' scan_en a trunk of its own
+source $flow_dir/frx_top/lane_scan.tcl
+
 global_placement -timing_driven -density $place_density
 foreach inst $root_cells {
     $inst setPlacementStatus PLACED
