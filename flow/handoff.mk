@@ -1,10 +1,10 @@
 # Hand-off views for chip integration
 
-# Release 3.1 hands off both levels as built. A later change in metal alone
-# on release 3.1's routed top is named in RELEASE_ECO and RELEASE_NAME, and
+# Release 3.2 hands off both levels as built. A later change in metal alone
+# on release 3.2's routed top is named in RELEASE_ECO and RELEASE_NAME, and
 # the top's folder and its sign-off run follow from it.
 RELEASE_ECO ?=
-RELEASE_NAME ?= 3.1
+RELEASE_NAME ?= 3.2
 
 # The lane, the base top and the top to hand off, by default this checkout's
 # own. Only the own layout is brought up to date first, and any other is
@@ -240,11 +240,13 @@ handoff-power-figures:
 	    --liberty $(HANDOFF_TYP_LIBERTY) --def frx_lane=$(HANDOFF_LANE)/final.def --def $(HANDOFF_POWER_BASE)=$(HANDOFF_BASE)/final.def \
 	    --def $(HANDOFF_POWER_TOP)=$(HANDOFF_TOP)/final.def $(HANDOFF_SIGNOFF),$(BUILD)/power_figures.log)
 
-# Power of both levels by group and register bank, against release 3.0
-# The reference tables are taken once from release 3.0's sign-off of record,
-# so a comparison needs no build of that release.
-POWER_REFERENCE := flow/handoff/power_release_3_0.tsv
-POWER_REFERENCE_SOURCE := sign-off of record, run 28, commit 13ec00d
+# Power of both levels by group and register bank, against release 3.1
+# The reference tables are taken once from release 3.1's sign-off of record,
+# so a comparison needs no build of that release. Release 3.0's tables stay
+# beside them for release 3.1's comparison.
+POWER_REFERENCE_RELEASE := 3.1
+POWER_REFERENCE := flow/handoff/power_release_3_1.tsv
+POWER_REFERENCE_SOURCE := sign-off of record, run 32, commit d83bf53
 POWER_BANKS ?= 20
 POWER_TABLES := $(BUILD)/power
 
@@ -262,12 +264,12 @@ power-table:
 	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --reference $(POWER_REFERENCE) --banks $(POWER_BANKS) \
 	    --report $(POWER_TABLES)/$(POWER_SIGNOFF_NAME).txt $(POWER_SIGNOFF),$(POWER_TABLES)/$(POWER_SIGNOFF_NAME).log)
 
-# Rewrite the reference tables from release 3.0's sign-off folder
+# Rewrite the reference tables from the reference release's sign-off folder
 POWER_REFERENCE_FROM ?=
 
 power-reference:
-	@test -n "$(POWER_REFERENCE_FROM)" || { echo "power-reference: name release 3.0's sign-off folder in POWER_REFERENCE_FROM"; exit 1; }
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --write-reference $(POWER_REFERENCE) --release 3.0 \
+	@test -n "$(POWER_REFERENCE_FROM)" || { echo "power-reference: name release $(POWER_REFERENCE_RELEASE)'s sign-off folder in POWER_REFERENCE_FROM"; exit 1; }
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/power_table.py --write-reference $(POWER_REFERENCE) --release $(POWER_REFERENCE_RELEASE) \
 	    --source "$(POWER_REFERENCE_SOURCE)" $(POWER_REFERENCE_FROM)/frx_lane \
 	    $(POWER_REFERENCE_FROM)/frx_top,$(POWER_TABLES)/power_reference.log)
 
