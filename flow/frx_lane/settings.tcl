@@ -61,24 +61,26 @@ set receive_modules {^(u_word_align|u_delineate|u_crc_check|u_buffer_write|u_flu
 # Read capture clock
 # The eight capture gates hang from the even SRAM's branch this many levels
 # below the clock pin's net, through one buffer. At level 1, the root
-# buffer's output, the routed capture flops arrived 0.23 ns after the latest
-# other core_clk flop, which took the lane's insertion to 0.93 to 1.34 ns
-# and the top's tree with it, so they hang from the pin's net.
+# buffer's output, the routed capture flops arrive about 0.23 ns after the
+# latest other core_clk flop, which the read paths use. At level 0 the
+# lane's insertion narrows from 0.93 to 1.34 ns to 0.93 to 1.19 ns, but the
+# mean arrival that the port budgets follow stayed as late, and scan_en
+# into rxclk ended at -0.015 ns in sign-off (run 37).
 set capture_gate_pattern    {u_cell_stage.group*.u_clock_gate.u_gate}
-set capture_clock_tap_level 0
+set capture_clock_tap_level 1
 set capture_clock_buffer    sg13g2_buf_16
 
 # SRAM read clock
 # B_CLK is driven from this many levels above its leaf, through a buffer of
 # its own beside the pin, or stays on its leaf at zero. With the buffer, one
-# level arrives at the leaf's time, and two make B_CLK about 0.2 ns early
-# against its flops, which the read paths need once the capture flops hang
-# from the pin's net. Three levels made the even B_CLK the earliest core_clk
-# sink of the chip in release 3.0, with a skew of 0.724 ns against the limit
-# of 0.6.
+# level arrives at the leaf's time, and two make the even B_CLK 0.2 ns early
+# against its flops, which its buffered read bits need. Three levels made
+# the even B_CLK the earliest core_clk sink of the chip in release 3.0, with
+# a skew of 0.724 ns against the limit of 0.6. The odd SRAM's read paths
+# close on its leaf.
 set memory_clock_levels {
     u_buffer_even.u_macro 2
-    u_buffer_odd.u_macro  2
+    u_buffer_odd.u_macro  0
 }
 set memory_clock_buffer sg13g2_buf_8
 
