@@ -370,3 +370,15 @@ clocks. Area is the die area.
      - none
      - 
      - 6.918
+   * - `37 <37_lane_band_floorplan.rst>`_
+     - lane (trials)
+     - release 3.2's lane floorplan: parted SRAMs facing a band, read
+       capture at the pins; candidates counted after the tree, trials
+       through the routed ECO stage
+     - -0.018 (flow, both corners), +0.046 (sign-off slack check)
+     - -0.146 (flow)
+     - +0.045 (flow), +0.071 (sign-off)
+     - none
+     - 0
+     - 0.922
+
