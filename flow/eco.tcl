@@ -27,6 +27,41 @@ set before [cell_states]
 # than the extraction, so the routed database gets one repair pass with
 # margin. Only the nets of new, resized or moved cells are routed again.
 set setup_margin 0.05
+
+# Size up weak drivers on the paths that miss
+# Repair weighs area against slack and left buf_1 and inv_1 cells driving
+# 80 to 130 fF on the top's egress and tracker paths, 0.5 to 0.9 ns each.
+# On a path below the margin, a buffer or inverter of drive 1 or 2 takes
+# drive 4, and any other cell of drive 1 takes drive 2 where the kit has it.
+if {[info exists eco_upsize] && $eco_upsize} {
+    set upsized 0
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(sg13g2_(buf|inv))_[12]$} $master -> base]} {
+                set stronger ${base}_4
+            } elseif {[regexp {^(sg13g2_\w+)_1$} $master -> base]} {
+                set stronger ${base}_2
+            } else {
+                continue
+            }
+            if {[[ord::get_db] findMaster $stronger] ne "NULL"} {
+                replace_cell [$inst getName] $stronger
+                incr upsized
+            }
+        }
+    }
+    puts "Weak drivers sized up on the missing paths: $upsized"
+}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Collect the hold ends below the margin at the fast corner

@@ -117,3 +117,7 @@ proc design_constraints {} {
     }
     puts [format "Stage bound on core_clk to rxclk crossings: %.3f ns" $bound]
 }
+
+# Routed ECO
+# Weak drivers on the paths below the ECO's margin take a stronger drive.
+set eco_upsize 1
