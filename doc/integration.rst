@@ -27,6 +27,73 @@ table or line names it, and the figures of the views from those runs'
 hand-offs. Release 3.0's layouts are new, so their detailed figures differ
 from those tables, and run 28's sign-off reports hold them.
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 is release 3.1 with a new lane floorplan, on new base layers of
+both levels. The lane's function, RTL, clock gates, ports, pins (release
+1.1's table), outline and SRAMs are release 3.1's, and so are the top's RTL
+and ports, so nothing at the ports changes and a chip could take it in
+place of release 3.1. Every mask layer is new. Release 3.2 is signed off at
+both levels but not released, since the project's flat timing still misses
+setup by 0.188 ns (run 38), so a chip takes release 3.1 for now.
+
+Both lane SRAMs now face a band between them, the even SRAM at the south
+edge in FS and the odd SRAM in N above the band, and every ``B_DOUT`` bit is
+captured by flops within 50 um of its pin (Lowick-FRX floorplan guide, Lane
+placement). The receive logic lies in the band beside the PHY pins.
+
+.. list-table:: Release 3.2 against release 3.1 (runs 32 and 38)
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - release 3.2
+   * - lane read paths at sign-off's slow corner, even and odd SRAM
+     - +0.159 ns, +0.214 ns
+     - +0.617 ns, +0.528 ns
+   * - setup and hold of the lane, sign-off
+     - +0.148 ns, +0.066 ns
+     - +0.046 ns, +0.071 ns
+   * - setup and hold of the top, sign-off
+     - +0.231 ns, +0.067 ns
+     - +0.006 ns, +0.058 ns
+   * - ``core_clk`` insertion of the lane's slow view
+     - 0.948 to 1.074 ns
+     - 0.926 to 1.339 ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.620 to 3.020 ns, 0.401 ns
+     - 2.558 to 3.142 ns, 0.585 ns
+   * - power of the block and a lane, typical corner, bench workload
+     - 95.60 mW, 14.41 mW
+     - 95.81 mW, 14.36 mW
+   * - spare clusters, top and lane
+     - 66 and 20
+     - 60 and 18
+   * - minimum ``core_clk`` period of the top's Liberty view, slow corner
+     - 6.588 ns
+     - 6.855 ns, over the period
+   * - the lane's standalone constraints read back, func setup
+     - +0.069 ns
+     - -0.018 ns
+
+What changes in the lane's timing views:
+
+* The read capture flops hang from their own branch of ``core_clk`` and
+  arrive last, about 0.23 ns after the lane's other flops, so the slow
+  view's insertion spans 0.926 to 1.339 ns. A chip that balances
+  ``core_clk`` against the block takes the wider span from the views.
+* ``scan_en`` reaches the receive flops through trees of their own, and its
+  setup arc into ``rxclk`` in the lane's view allows for the longer way
+  past the odd SRAM. The top drives each lane's ``scan_en`` pin from a
+  buffer of its own.
+* The read paths no longer bound the lane at the slow corner.
+
+The lane has 18 spare clusters (20 in release 3.1) and the top 60 (66),
+from a spare plan that drops clusters that others can stand for. The top's
+scan chains are stitched one clock net after another (run 36), so a test
+program takes the chains from release 3.2's hand-off.
+
 Changes in release 3.1
 ----------------------
 

@@ -1170,9 +1170,13 @@ legalized, in these steps:
    registers, drops the points that reach no register, moves the rest to the
    nearest free site, and keeps the phase that needs the fewest clusters.
 2. Registers that the moves left out of reach get a cluster where the most of
-   them lie within reach, until every register is reached.
+   them lie within reach, until every register is reached. A cover from no
+   lattice at all is tried beside the 16 phases.
 3. While a cluster serves more registers than its capacity, a second cluster
-   goes halfway between it and its farthest register.
+   goes halfway between it and its farthest register. Clusters are then
+   dropped, the least busy first, while every register stays within the
+   planning reach and no cluster goes over capacity, and the plan with the
+   fewest clusters is kept.
 4. Each cluster's cells go into the free sites nearest its centre, the widest
    first, as FIRM, outside the macro halos and the channels between lanes.
    A register that is still over 200 um from every cluster's middle gets one
@@ -1185,7 +1189,7 @@ the top and 10 for a lane. The levels' standard-cell areas are narrow bands
 beside the SRAMs and lanes, where most of a diamond falls outside, so the
 placement needs more.
 
-.. list-table:: Spares in release 3.1's final layouts (run 32)
+.. list-table:: Spares in release 3.2's final layouts (run 38)
    :header-rows: 1
 
    * - level
@@ -1195,22 +1199,24 @@ placement needs more.
      - area (share)
      - farthest register
    * - ``frx_top``
-     - 66 (35)
-     - 792
-     - 1.71% of 46,354
-     - 11,017 um2 (1.26%)
-     - 192.3 um
+     - 60 (35)
+     - 720
+     - 1.72% of 41,760
+     - 10,015 um2 (1.26%)
+     - 192.2 um
    * - ``frx_lane``
-     - 20 (10)
-     - 240
-     - 1.93% of 12,460
-     - 3,338 um2 (1.14%)
-     - 191.7 um
+     - 18 (10)
+     - 216
+     - 1.67% of 12,904
+     - 3,005 um2 (1.07%)
+     - 191.6 um
 
 Spares may take at most 2% of a level's standard cells, fill cells aside.
 The buffer and the tie-high cell took the cluster from 11 to 12 cells, since
 the tie-high cell's spare room holds five gate inputs and saves a tie-low
-cell. A thirteenth cell would put the lane at 2.05%, over the limit.
+cell. With release 3.1's 20 lane clusters a thirteenth cell would have put
+the lane at 2.05%, over the limit, and with release 3.2's 18 it would put it
+at 1.81%.
 
 Names
 ~~~~~

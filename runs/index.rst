@@ -381,4 +381,13 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922
-
+   * - `38 <38_release_3_2.rst>`_
+     - lane, top (release run)
+     - release 3.2: sign-off of record of both levels (PASS), own checks
+       but flat timing, which misses func setup
+     - lane +0.046, top +0.006 (sign-off); -0.188 (flat)
+     - -0.889 (flat)
+     - +0.071, +0.058 (sign-off)
+     - none
+     - 0
+     - 0.922, 6.918
