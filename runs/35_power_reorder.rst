@@ -1,5 +1,5 @@
 35: Release 3.1's power on the bench's reorder run
-=================================================
+==================================================
 
 Release 3.1's power goals are judged on the bench's workload run, in which
 the reorder buffer stores nothing. This run gives an estimate for

@@ -360,6 +360,7 @@ clocks. Area is the die area.
      - 
      - 
      - 
+     - 
    * - `36 <36_top_hold_by_class.rst>`_
      - top
      - hold cells by class, and chains stitched by clock net, routed
