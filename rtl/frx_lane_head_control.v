@@ -53,6 +53,7 @@ module frx_lane_head_control (
     reg        staged;
     wire       status_cell;
     wire       command;
+    wire       slot_command;
     wire       withdraw;
     wire       withdraw_done;
     wire       discard;
@@ -76,6 +77,7 @@ module frx_lane_head_control (
     assign status_cell = status_kind[0];
     assign head_committed = (committed_slots != head_count);
     assign command = ((state == STATE_PRESENT) | (state == STATE_WITHDRAW)) & (pop_command | skip_command);
+    assign slot_command = pop_command | skip_command;
     assign withdraw = (state == STATE_PRESENT) & ~command & lead_over;
     assign withdraw_done = (state == STATE_WITHDRAW) & ~command & (withdraw_count == 2'd3);
     assign discard = ((state == STATE_WAIT) & lead_over & (~status_cell | (stage_ready & staged))) | withdraw_done;
@@ -193,7 +195,9 @@ module frx_lane_head_control (
         end
     end
 
-    // Count slot kinds as slots leave
+    // Count slot kinds as slots leave. Every registered pop or skip counts,
+    // also one that meets the flush after running falls, since the cell
+    // stage delivers a popped cell's beats in either case.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             count_header_error <= 1'b0;
@@ -202,10 +206,10 @@ module frx_lane_head_control (
             count_good <= 1'b0;
             count_discard <= 1'b0;
         end else begin
-            count_header_error <= command & (status_kind == KIND_HEADER_ERROR);
-            count_cell_error <= command & (status_kind == KIND_CELL_ERROR);
-            count_idle <= command & (status_kind == KIND_IDLE);
-            count_good <= command & (status_kind == KIND_GOOD);
+            count_header_error <= slot_command & (status_kind == KIND_HEADER_ERROR);
+            count_cell_error <= slot_command & (status_kind == KIND_CELL_ERROR);
+            count_idle <= slot_command & (status_kind == KIND_IDLE);
+            count_good <= slot_command & (status_kind == KIND_GOOD);
             count_discard <= discard;
         end
     end
