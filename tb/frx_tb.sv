@@ -1766,6 +1766,7 @@ module frx_tb;
   `include "frx_tb_reset_cases.svh"
   `include "frx_tb_corners.svh"
   `include "frx_tb_flush_frame.svh"
+  `include "frx_tb_window_cases.svh"
 
   // Run selection and verdict
   initial begin
@@ -1802,6 +1803,12 @@ module frx_tb;
       "reset_access":     run_reset_access();
       "reset_rejoin":     run_reset_rejoin();
       "corners":      run_corners();
+      "reorder_slot":   run_reorder_slot();
+      "reorder_load":   run_reorder_load();
+      "lost_ahead":     run_lost_ahead();
+      "lost_stored":    run_lost_stored();
+      "lookup_skipped": run_lookup_skipped();
+      "lane_outage":    run_lane_outage();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
