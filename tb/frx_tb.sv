@@ -1802,6 +1802,7 @@ module frx_tb;
       "reset_counters":   run_reset_counters();
       "reset_access":     run_reset_access();
       "reset_rejoin":     run_reset_rejoin();
+      "flush_pop":        run_flush_pop();
       "corners":      run_corners();
       "reorder_slot":   run_reorder_slot();
       "reorder_load":   run_reorder_load();

@@ -763,3 +763,101 @@
     wait_frame(frame + 3);
     reset_finish();
   endtask
+
+
+  // 18: receive resets that meet a pop of the lane's head. Lanes 0 to 2
+  // lead lane 3, so each rejoins at the next slot 0. In each frame every
+  // one of them carries four single-cell packets of a source of its own,
+  // up to the slot whose pop the reset is to meet, and idle slots after it.
+  // The reset is placed from the egress time of the cell one slot before.
+  localparam int POP_FRAMES = 8;
+  localparam int POP_SLOTS [3] = '{20, 32, 48};
+  localparam real POP_FIRST_CYCLES = 12.0;
+
+  task automatic run_flush_pop();
+    int  counted [3];
+    int  met_cases = 0;
+    real slot_ns = SLOT_WORDS * rx_period[LATEST_LANE];
+    watchdog_us = 40.0 + 8.5 * POP_FRAMES;
+
+    // Four cells before each reset, source 8 + 3 * frame + lane
+    for (int frame = 1; frame <= POP_FRAMES; frame++)
+      for (int lane = 0; lane < 3; lane++)
+        for (int position = 0; position < 4; position++)
+          void'(place(frame * SLOTS + POP_SLOTS[lane] - 3 + position, lane, 5 + 3 * frame + lane, 1,
+                      56, position));
+    reset_setup(POP_FRAMES + 2, 4'b0000, 0);
+
+    for (int frame = 1; frame <= POP_FRAMES + 1; frame++) begin
+      int earlier [3];
+
+      // Good cells of each lane, which carries none in slots 0 to 16
+      wait_slot(frame * SLOTS + 4);
+      foreach (counted[lane]) begin
+        earlier[lane] = counted[lane];
+        read_lane_counter(lane, LANE_GOOD_CELLS, counted[lane]);
+      end
+
+      // Judge the cases of the last frame
+      if (frame > 1)
+        for (int lane = 0; lane < 3; lane++) begin
+          int source = 5 + 3 * (frame - 1) + lane;
+          int left = 0;
+          for (int position = 0; position < 4; position++)
+            if (model.delivered_at.exists(frx_ref_model::key_of(5'(source), 12'(position)))) left++;
+          $display("[tb] flush_pop: frame %0d lane %0d: %0d of 4 cells left, %0d counted",
+                   frame - 1, lane, left, counted[lane] - earlier[lane]);
+          check(counted[lane] - earlier[lane] == left,
+                $sformatf("flush_pop: lane %0d counted %0d good cells in frame %0d, %0d of them left on egress",
+                          lane, counted[lane] - earlier[lane], frame - 1, left));
+        end
+      if (frame > POP_FRAMES) break;
+
+      // A receive reset of each lane, timed from the cell before
+      for (int lane = 0; lane < 3; lane++) begin
+        int  source = 5 + 3 * frame + lane;
+        int  key_before = frx_ref_model::key_of(5'(source), 12'd2);
+        int  key_met = frx_ref_model::key_of(5'(source), 12'd3);
+        real offset = core_period * (POP_FIRST_CYCLES + (3 * (frame - 1) + lane) / 5.0);
+        real assert_at;
+        while (!model.delivered_at.exists(key_before) && lane_slot_now(LATEST_LANE) < frame * SLOTS + POP_SLOTS[lane] + 2)
+          @(posedge core_clk);
+        if (!model.delivered_at.exists(key_before)) begin
+          fail($sformatf("flush_pop: frame %0d lane %0d: the cell of slot %0d did not leave",
+                         frame, lane, POP_SLOTS[lane] - 1));
+          continue;
+        end
+        assert_at = model.delivered_at[key_before] + slot_ns - offset;
+        if (assert_at > $realtime) #(assert_at - $realtime);
+        loosen(key_met, 1);
+        rst_rx_n[lane] = 0;
+        #(RX_RESET_CYCLES * rx_period[lane] + 0.5);
+        rst_rx_n[lane] = 1;
+        core_cycles(40);
+        $display("[tb] flush_pop: frame %0d lane %0d: reset %0.2f cycles before the expected egress, the cell %0s",
+                 frame, lane, offset / core_period, model.delivered_at.exists(key_met) ?
+                 $sformatf("left %0.2f cycles after it", (model.delivered_at[key_met] - assert_at) / core_period) :
+                 "did not leave");
+      end
+    end
+    reset_finish();
+
+    // The lanes' good cells are the top's judged ones, since no good head is skipped
+    begin
+      int lane_total = 0;
+      int top_total = 0;
+      int value;
+      int judged [6] = '{TOP_FORWARDED, TOP_STORED, TOP_DUPLICATES, TOP_BEYOND, TOP_UNSYNCED, TOP_BUFFER_FULL};
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_lane_counter(lane, LANE_GOOD_CELLS, value);
+        lane_total += value;
+      end
+      foreach (judged[index]) begin
+        read_top_counter(judged[index], value);
+        top_total += value;
+      end
+      $display("[tb] flush_pop: %0d good cells counted by the lanes, %0d judged by the top", lane_total, top_total);
+      check(lane_total == top_total, $sformatf("flush_pop: lanes counted %0d good cells, the top judged %0d",
+                                               lane_total, top_total));
+    end
+  endtask
