@@ -125,6 +125,7 @@ module frx_top_core (
     wire [5:0]   judge_length;
     wire [4:0]   next_source;
     wire [5:0]   current_slot;
+    wire [3:0]   waiting;
     wire         event_leave;
     wire         event_skip;
 
@@ -154,10 +155,25 @@ module frx_top_core (
         .judge_length   (judge_length),
         .next_source    (next_source),
         .lockstep       (lockstep),
+        .waiting        (waiting),
         .current_slot   (current_slot),
         .event_leave    (event_leave),
         .event_skip     (event_skip)
     );
+
+    // Count the cycles in which no lane is in lockstep
+    // After 4,096 of them the tracker's sources start afresh. The count
+    // stops there and clears when a lane is in lockstep again.
+    reg  [12:0]  outage_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            outage_count <= 13'd0;
+        else if (lockstep != 4'd0)
+            outage_count <= 13'd0;
+        else if (!outage_count[12])
+            outage_count <= outage_count + 13'd1;
+    end
 
     // Sequence tracker and drain engine
     wire         command_valid;
@@ -194,6 +210,9 @@ module frx_top_core (
     wire         write_valid;
     wire [4:0]   write_source;
     wire         write_change;
+    wire         engine_write_valid;
+    wire [4:0]   engine_write_source;
+    wire         engine_write_change;
     wire [10:0]  tracker_events;
     wire         tracker_report;
     wire [11:0]  tracker_lost;
@@ -212,6 +231,7 @@ module frx_top_core (
         .judge_length     (judge_length),
         .next_source      (next_source),
         .merge_pass       (merge_pass),
+        .flush            (outage_count[12]),
         .command_valid    (command_valid),
         .command_lane     (command_lane),
         .command_pop      (command_pop),
@@ -247,12 +267,17 @@ module frx_top_core (
         .write_valid      (write_valid),
         .write_source     (write_source),
         .write_change     (write_change),
+        .engine_write_valid  (engine_write_valid),
+        .engine_write_source (engine_write_source),
+        .engine_write_change (engine_write_change),
         .events           (tracker_events),
         .event_report     (tracker_report),
         .lost_amount      (tracker_lost)
     );
 
     // Underrun predictor
+    // Only a lane in lockstep brings its queued cells to the head, so the
+    // predictor counts lookup hits from those lanes alone.
     frx_top_predictor u_predictor (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -265,12 +290,19 @@ module frx_top_core (
         .write_valid      (write_valid),
         .write_source     (write_source),
         .write_change     (write_change),
+        .engine_write_valid  (engine_write_valid),
+        .engine_write_source (engine_write_source),
+        .engine_write_change (engine_write_change),
         .idle             (predictor_idle),
+        .head_waiting     (waiting),
+        .head_source      (head_source_in),
+        .head_sequence    (head_sequence_in),
+        .head_slot        (head_slot_in),
         .lookup_valid     (lookup_valid),
         .lookup_source    (lookup_source),
         .lookup_sequence  (lookup_sequence),
         .lookup_done      (lookup_done_in),
-        .lookup_hit       (lookup_hit_in),
+        .lookup_hit       (lookup_hit_in & lockstep),
         .lookup_slot      (lookup_slot_in),
         .lookup_start     (lookup_start_in),
         .lookup_length    (lookup_length_in),

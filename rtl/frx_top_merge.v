@@ -28,6 +28,7 @@ module frx_top_merge (
     output wire [4:0]   next_source,
 
     output wire [3:0]   lockstep,
+    output wire [3:0]   waiting,
     output wire [5:0]   current_slot,
     output wire         event_leave,
     output wire         event_skip
@@ -66,6 +67,7 @@ module frx_top_merge (
     end
 
     wire [1:0] turn_kind = head_kind[turn*2 +: 2];
+    wire [3:0] good_head = {head_kind[7:6] == KIND_GOOD, head_kind[5:4] == KIND_GOOD, head_kind[3:2] == KIND_GOOD, head_kind[1:0] == KIND_GOOD};
     wire       late = timer_run && (timer >= LATE_CYCLES);
     wire       pop_ok = (pop_gap == 2'd0) && (port_wait <= 2'd1);
     wire [3:0] presenting = (member | joining) & eligible & ready & slot_match;
@@ -294,6 +296,7 @@ module frx_top_merge (
     assign skip = skip_other | direct_skip;
     assign merge_pass = pass;
     assign lockstep = member;
+    assign waiting = good_head & member & eligible & ready & ~issued;
     assign current_slot = slot_k;
     assign event_leave = leave | drop;
     assign event_skip = skip_other != 4'd0;

@@ -15,7 +15,15 @@ module frx_top_predictor #(
     input  wire         write_valid,
     input  wire [4:0]   write_source,
     input  wire         write_change,
+    input  wire         engine_write_valid,
+    input  wire [4:0]   engine_write_source,
+    input  wire         engine_write_change,
     output wire         idle,
+
+    input  wire [3:0]   head_waiting,
+    input  wire [19:0]  head_source,
+    input  wire [47:0]  head_sequence,
+    input  wire [23:0]  head_slot,
 
     output reg          lookup_valid,
     output reg  [4:0]   lookup_source,
@@ -40,6 +48,7 @@ module frx_top_predictor #(
     integer lane_a;
     integer lane_b;
     integer lane_c;
+    integer lane_d;
     integer position;
     integer slot_index;
 
@@ -63,7 +72,38 @@ module frx_top_predictor #(
         end
     end
 
-    wire issue = busy && (remaining != 8'd0) && !range_closed;
+    // Count a missing cell due at once when a lane in lockstep presents it
+    // at its head, by the same rule as a lookup. When every missing cell of
+    // the range is at a head, the packet is released without lookups.
+    reg  [11:0] head_offset;
+    reg  [5:0]  head_distance;
+    reg  [6:0]  head_slots;
+    reg  [11:0] head_cycles;
+    reg  [7:0]  head_cover;
+    reg         quick;
+    always @* begin
+        head_cover = 8'd0;
+        for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
+            head_offset = head_sequence[lane_d*12 +: 12] - handoff_expected;
+            head_distance = head_slot[lane_d*6 +: 6] - current_slot;
+            head_slots = {1'b0, head_distance} + 7'd1;
+            head_cycles = {5'd0, head_slots} * SLOT_COUNT;
+            for (position = 0; position < 8; position = position + 1) begin
+                if (head_waiting[lane_d] && (head_source[lane_d*5 +: 5] == handoff_source) && (head_offset == position)
+                    && ({4'd0, head_cycles} <= cfg_budget))
+                    head_cover[position] = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            quick <= 1'b0;
+        else
+            quick <= !busy && handoff_valid && ((handoff_missing & ~head_cover) == 8'd0);
+    end
+
+    wire issue = busy && (remaining != 8'd0) && !range_closed && !quick;
     wire result = result_tag[4];
 
     // Count a cell in slot s due ((s - k) mod 64 + 1) slot times from now
@@ -115,7 +155,8 @@ module frx_top_predictor #(
     end
 
     wire finish = busy && ((remaining == 8'd0) || range_closed) && (outstanding == 3'd0) && !result;
-    wire changed = write_valid && (write_source == source) && write_change;
+    wire changed = (write_valid && (write_source == source) && write_change) ||
+                   (engine_write_valid && (engine_write_source == source) && engine_write_change);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,7 +197,7 @@ module frx_top_predictor #(
             end
             if (changed)
                 stale <= 1'b1;
-            if (finish)
+            if (finish || quick)
                 busy <= 1'b0;
         end
     end
@@ -240,7 +281,7 @@ module frx_top_predictor #(
     end
 
     assign idle = !busy;
-    assign release_valid = finish && all_due && !stale && !changed;
+    assign release_valid = ((finish && all_due) || (busy && quick)) && !stale && !changed;
     assign release_source = source;
 
 endmodule

@@ -220,7 +220,9 @@ module frx_top_reorder (
         end
     end
 
-    wire store_done = store_write_valid && (store_write_beat == 2'd3);
+    // A drain reads beat b three cycles after its issue plus b, so once beat
+    // 0 is written every later beat is written before it is read
+    wire store_done = store_write_valid && (store_write_beat == 2'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

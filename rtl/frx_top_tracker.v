@@ -15,6 +15,7 @@ module frx_top_tracker (
     input  wire [5:0]   judge_length,
     input  wire [4:0]   next_source,
     input  wire         merge_pass,
+    input  wire         flush,
 
     output reg          command_valid,
     output reg  [1:0]   command_lane,
@@ -54,6 +55,9 @@ module frx_top_tracker (
     output wire         write_valid,
     output wire [4:0]   write_source,
     output wire         write_change,
+    output wire         engine_write_valid,
+    output wire [4:0]   engine_write_source,
+    output wire         engine_write_change,
 
     output wire [10:0]  events,
     output wire         event_report,
@@ -107,13 +111,13 @@ module frx_top_tracker (
     wire        j_last     = (judge_length != 6'd0);
     wire [5:0]  j_length   = (judge_length > 6'd56) ? 6'd56 : judge_length;
     wire [2:0]  j_beats    = !j_last ? 3'd4 : (j_length <= 6'd8) ? 3'd1 : (j_length <= 6'd24) ? 3'd2 : (j_length <= 6'd40) ? 3'd3 : 3'd4;
-    wire [7:0]  j_occupied = j_stored | j_lost;
 
+    // Find the first stored cell, which a far-ahead cell never passes
     reg  [2:0]  j_first;
     always @* begin
         j_first = 3'd0;
         for (judge_bit = 7; judge_bit >= 0; judge_bit = judge_bit - 1) begin
-            if (j_occupied[judge_bit])
+            if (j_stored[judge_bit])
                 j_first = judge_bit[2:0];
         end
     end
@@ -142,6 +146,11 @@ module frx_top_tracker (
         .lost_in_range (j_lost_range),
         .missing       (j_missing)
     );
+
+    // A head that can neither forward nor move E lets the engine drain
+    wire        j_passive = j_synced && !j_zero && (j_old || j_inside);
+    wire        drain_beside;
+    wire        port_taken = (port_wait != 2'd0);
 
     // Decide the head cell
     reg         n_synced;
@@ -218,7 +227,8 @@ module frx_top_tracker (
             ev_duplicate = ~judge_error;
         end else if (j_inside) begin
             if (judge_error) begin
-                if (j_zero)
+                // A report for a stored cell is only counted
+                if (!j_stored[j_position] && j_zero)
                     j_front = 1'b1;
                 else if (!j_stored[j_position])
                     n_lost[j_position] = 1'b1;
@@ -229,8 +239,9 @@ module frx_top_tracker (
             end else begin
                 j_store = 1'b1;
             end
-        end else if (j_occupied == 8'd0) begin
-            // Far ahead of an empty window: close the gap up to the cell
+        end else if (j_stored == 8'd0) begin
+            // Far ahead of a window with no stored cell: close the gap up to
+            // the cell, passing lost reports like missing cells
             j_change = 1'b1;
             j_lost_count = j_distance;
             n_expected = judge_sequence;
@@ -247,7 +258,7 @@ module frx_top_tracker (
             j_fresh = 1'b1;
             j_released = 1'b1;
         end else begin
-            // Far ahead of stored or lost cells: move only past missing ones
+            // Far ahead of stored cells: move only past missing and lost ones
             j_change = (j_first != 3'd0);
             j_lost_count = {9'd0, j_first};
             n_expected = j_expected_first;
@@ -288,7 +299,7 @@ module frx_top_tracker (
             end else begin
                 if (judge_start)
                     n_discard = 1'b0;
-                if (!n_discard && (n_open || (judge_start && j_released)) && (credit_free >= {2'd0, j_beats}) && !j_aborting && !j_abort) begin
+                if (!n_discard && (n_open || (judge_start && j_released)) && (credit_free >= {2'd0, j_beats}) && !j_aborting && !j_abort && !port_taken) begin
                     j_forward = 1'b1;
                     j_change = 1'b1;
                     ev_forward = 1'b1;
@@ -325,9 +336,20 @@ module frx_top_tracker (
                 ev_full = 1'b1;
             end
         end
+
+        // Take in the engine's drain of cell E of the same source
+        if (drain_beside) begin
+            j_change = 1'b1;
+            n_expected = j_expected_next;
+            n_stored = n_stored >> 1;
+            n_lost = n_lost >> 1;
+            n_starts = n_starts >> 1;
+            n_ends = n_ends >> 1;
+            n_open = (j_starts[0] | j_open) & ~j_ends[0];
+        end
     end
 
-    // Hold the scanned source's entry in registers
+    // Hold the entry of the engine's source in registers
     reg  [46:0] drain_row;
     reg         d_release;
     reg         d_aborting;
@@ -373,24 +395,35 @@ module frx_top_tracker (
         end
     end
 
-    // Decide the drain as if no head were judged, and gate what leaves
-    // The write port takes the decision's values whenever a head is judged,
-    // so judge_valid only selects at the end of the engine's paths.
-    wire drain_port_free = (port_wait == 2'd0) && !merge_pass;
+    // Compare every source's gap age with the timeout
+    reg  [31:0] expired;
+    always @* begin
+        for (age_source = 0; age_source < 32; age_source = age_source + 1) begin
+            expired[age_source] = (cfg_gap_timeout != 16'd0) && (gap_age[age_source*16 +: 16] > cfg_gap_timeout);
+        end
+    end
+
+    // Decide the engine's action as if no head were judged, and gate it
+    // A drain may take the egress port beside a decision on a head that can
+    // neither forward nor move E, and the decision takes it in when both are
+    // on one source. Every other action of the engine waits for a cycle
+    // without a decision.
+    wire engine_beside = judge_valid && (judge_source == scan);
+    wire drain_port_free = (port_wait == 2'd0) && (!merge_pass || free_any);
     wire abort_ready = drain_port_free && (abort_pending != 32'd0) && (credit_free != 5'd0);
     wire abort_issue = abort_ready && !judge_valid;
 
     wire d_single   = d_ends[0];
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
-    wire [15:0] d_age = gap_age[scan*16 +: 16];
-    wire d_expired  = (cfg_gap_timeout != 16'd0) && (d_age > cfg_gap_timeout);
-    wire d_port_ok  = drain_port_free && !abort_ready && (credit_free >= 5'd4) && !d_aborting;
+    wire d_expired  = (expired & scan_select) != 32'd0;
+    wire d_timed    = d_expired | flush;
+    wire d_port_ok  = drain_port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
     wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
     wire [11:0] d_expected_next = d_expected + 12'd1;
     wire [11:0] d_expected_first = d_expected + {9'd0, d_first};
 
-    // Act at the front of the scanned window
+    // Act at the front of the engine's window
     reg  [2:0]  d_step;
     reg  [11:0] d_new_expected;
     reg         m_open;
@@ -400,9 +433,9 @@ module frx_top_tracker (
     reg         d_free;
     reg         d_stay;
     reg         d_abort;
+    reg         d_unsync;
     reg  [11:0] d_lost_count;
     reg         d_handoff;
-    reg         ev_sent;
     reg         ev_drain_stranded;
     reg         ev_timeout;
 
@@ -416,19 +449,19 @@ module frx_top_tracker (
         d_free = 1'b0;
         d_stay = 1'b0;
         d_abort = 1'b0;
+        d_unsync = 1'b0;
         d_lost_count = 12'd0;
         d_handoff = 1'b0;
-        ev_sent = 1'b0;
         ev_drain_stranded = 1'b0;
         ev_timeout = 1'b0;
 
         if (d_synced) begin
             if (d_stored[0]) begin
-                if (pending_match) begin
-                    d_stay = 1'b1;
-                end else if (d_discard && d_starts[0]) begin
+                if (d_discard && d_starts[0]) begin
                     d_act = 1'b1;
                     m_discard = 1'b0;
+                end else if (pending_match && (d_discard || d_open || d_released || d_timed || !d_starts[0])) begin
+                    d_stay = 1'b1;
                 end else if (d_discard || (!d_open && !d_starts[0]) || (!d_open && d_lost_range && !d_single)) begin
                     d_act = 1'b1;
                     d_free = 1'b1;
@@ -443,18 +476,17 @@ module frx_top_tracker (
                         d_step = 3'd1;
                         d_new_expected = d_expected_next;
                         m_open = (d_starts[0] | d_open) & ~d_ends[0];
-                        ev_sent = 1'b1;
                     end else begin
                         d_stay = d_credit;
                     end
-                end else if (d_expired) begin
+                end else if (d_timed) begin
                     d_act = 1'b1;
                     d_free = 1'b1;
                     d_step = 3'd1;
                     d_new_expected = d_expected_next;
                     m_discard = 1'b1;
                     ev_drain_stranded = 1'b1;
-                    ev_timeout = 1'b1;
+                    ev_timeout = d_expired;
                 end else begin
                     d_handoff = d_gap && predictor_idle && !d_release && !d_aborting;
                 end
@@ -463,12 +495,17 @@ module frx_top_tracker (
                 d_step = 3'd1;
                 d_new_expected = d_expected_next;
                 d_lost_count = 12'd1;
-            end else if (d_expired && (d_open || d_stored != 8'd0)) begin
+            end else if (d_timed && (d_open || (flush ? d_occupied : d_stored) != 8'd0)) begin
                 d_act = 1'b1;
                 d_step = (d_occupied != 8'd0) ? d_first : 3'd1;
                 d_new_expected = (d_occupied != 8'd0) ? d_expected_first : d_expected_next;
                 d_lost_count = {9'd0, d_step};
-                ev_timeout = 1'b1;
+                ev_timeout = d_expired;
+            end else if (flush) begin
+                // With no lane in lockstep, a source left empty starts afresh
+                d_act = 1'b1;
+                d_unsync = 1'b1;
+                m_discard = 1'b0;
             end
             if (d_lost_count != 12'd0 && d_open) begin
                 d_abort = 1'b1;
@@ -478,24 +515,20 @@ module frx_top_tracker (
         end
     end
 
-    // Merge the two writers onto one write port
-    // The drain engine writes its source in every cycle without a decision.
-    // An idle engine writes back what it read, so the write enables come
-    // from registers alone.
-    wire        w_valid    = judge_valid | d_act;
-    wire [4:0]  w_source   = judge_valid ? judge_source : scan;
-    wire [31:0] w_select   = judge_valid ? judge_select : scan_select;
-    wire        w_synced   = judge_valid ? n_synced : d_synced;
-    wire [11:0] w_expected = judge_valid ? n_expected : d_new_expected;
-    wire [7:0]  w_stored   = judge_valid ? n_stored : (d_stored >> d_step);
-    wire [7:0]  w_lost     = judge_valid ? n_lost : (d_lost >> d_step);
-    wire [7:0]  w_starts   = judge_valid ? n_starts : (d_starts >> d_step);
-    wire [7:0]  w_ends     = judge_valid ? n_ends : (d_ends >> d_step);
-    wire        w_open     = judge_valid ? n_open : m_open;
-    wire        w_discard  = judge_valid ? n_discard : m_discard;
-    wire        w_abort    = judge_valid ? j_abort : d_abort;
-    wire [11:0] w_first    = judge_valid ? j_expected : d_expected;
-    wire        w_change   = judge_valid ? j_change : (d_step != 3'd0);
+    wire        engine_send   = d_send && (!judge_valid || j_passive);
+    wire        engine_act    = judge_valid ? engine_send : d_act;
+    wire        engine_stay   = d_stay || (judge_valid && d_act && !engine_send);
+    wire        engine_change = engine_act && ((d_step != 3'd0) || d_unsync);
+    wire        engine_abort  = engine_act && d_abort;
+    assign drain_beside = engine_send && engine_beside;
+
+    // Form the entries that the two writers put into the table
+    // The engine writes its source in every cycle, and an idle engine writes
+    // back what it read, so the write enables come from registers alone.
+    wire [46:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard};
+    wire [46:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
+                                             d_starts >> d_step, d_ends >> d_step, m_open, m_discard} : drain_row;
+    wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
 
     // Count gap age per source
     reg  [31:0] age_running;
@@ -509,8 +542,8 @@ module frx_top_tracker (
 
     // Read the next head's entry and bypass this cycle's writes to it
     // The bypass takes every write to that source in this cycle, from the
-    // decision or the drain engine on the shared port, and the clear of its
-    // abort flag by an abort issue.
+    // decision or the engine, and the clear of its abort flag by an abort
+    // issue.
     wire [31:0] next_select = 32'd1 << next_source;
     reg         r_synced;
     reg  [11:0] r_expected;
@@ -547,8 +580,11 @@ module frx_top_tracker (
         end
     end
 
-    wire        r_write    = judge_valid ? (judge_source == next_source) : (scan == next_source);
-    wire        r_issued   = abort_issue && (abort_pick == next_source);
+    wire        r_judge  = judge_valid && (judge_source == next_source);
+    wire        r_engine = !r_judge && (scan == next_source);
+    wire        r_issued = abort_issue && (abort_pick == next_source);
+    wire [46:0] r_entry  = r_judge ? judge_entry : r_engine ? engine_entry :
+                           {r_synced, r_expected, r_stored, r_lost, r_starts, r_ends, r_open, r_discard};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -564,20 +600,13 @@ module frx_top_tracker (
             j_aborting <= 1'b0;
         end else begin
             judge_select <= next_select;
-            j_synced <= r_write ? w_synced : r_synced;
-            j_expected <= r_write ? w_expected : r_expected;
-            j_stored <= r_write ? w_stored : r_stored;
-            j_lost <= r_write ? w_lost : r_lost;
-            j_starts <= r_write ? w_starts : r_starts;
-            j_ends <= r_write ? w_ends : r_ends;
-            j_open <= r_write ? w_open : r_open;
-            j_discard <= r_write ? w_discard : r_discard;
-            j_aborting <= (r_write & w_abort) | (r_aborting & ~r_issued);
+            {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard} <= r_entry;
+            j_aborting <= (r_judge & j_abort) | (r_engine & engine_abort) | (r_aborting & ~r_issued);
         end
     end
 
     // Gate each source's entry and gap age
-    // The enables come from registers alone. The decision (w_change, w_abort)
+    // The enables come from registers alone. The decision (j_change, j_abort)
     // stays a data enable behind the gates, because a gate takes its enable's
     // setup at an early clock and would otherwise join the one-cycle loop.
     // The gates also open in reset. A reset synchronizer that starts low gives
@@ -586,8 +615,12 @@ module frx_top_tracker (
     genvar gate_source;
     generate
         for (gate_source = 0; gate_source < 32; gate_source = gate_source + 1) begin : source_clock
-            wire entry_load = w_select[gate_source] | ~rst_n;
-            wire age_load   = tick | w_select[gate_source] | ~rst_n;
+            wire by_judge   = judge_write[gate_source];
+            wire by_engine  = scan_select[gate_source];
+            wire entry_load = by_judge | by_engine | ~rst_n;
+            wire age_load   = tick | by_judge | by_engine | ~rst_n;
+            wire change     = by_judge ? j_change : (by_engine & engine_change);
+            wire [46:0] entry_data = by_judge ? judge_entry : engine_entry;
             wire entry_clk;
             wire age_clk;
 
@@ -618,19 +651,15 @@ module frx_top_tracker (
                     discard_flag[gate_source] <= 1'b0;
                     abort_first[gate_source*12 +: 12] <= 12'd0;
                 end else begin
-                    if (w_select[gate_source]) begin
-                        synced[gate_source] <= w_synced;
-                        expected[gate_source*12 +: 12] <= w_expected;
-                        stored[gate_source*8 +: 8] <= w_stored;
-                        lost[gate_source*8 +: 8] <= w_lost;
-                        starts[gate_source*8 +: 8] <= w_starts;
-                        ends[gate_source*8 +: 8] <= w_ends;
-                        open_flag[gate_source] <= w_open;
-                        discard_flag[gate_source] <= w_discard;
+                    if (by_judge || by_engine) begin
+                        {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8], lost[gate_source*8 +: 8],
+                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]} <= entry_data;
                     end
 
-                    if (w_select[gate_source] && w_abort)
-                        abort_first[gate_source*12 +: 12] <= w_first;
+                    if (by_judge && j_abort)
+                        abort_first[gate_source*12 +: 12] <= j_expected;
+                    else if (!by_judge && by_engine && engine_abort)
+                        abort_first[gate_source*12 +: 12] <= d_expected;
                 end
             end
 
@@ -638,7 +667,7 @@ module frx_top_tracker (
             always @(posedge age_clk or negedge rst_n) begin
                 if (!rst_n)
                     gap_age[gate_source*16 +: 16] <= 16'd0;
-                else if (w_select[gate_source] && w_change)
+                else if (change)
                     gap_age[gate_source*16 +: 16] <= 16'd0;
                 else if (tick && age_running[gate_source] && gap_age[gate_source*16 +: 16] != 16'hffff)
                     gap_age[gate_source*16 +: 16] <= gap_age[gate_source*16 +: 16] + 16'd1;
@@ -647,8 +676,11 @@ module frx_top_tracker (
     endgenerate
 
     // Write the flags that change outside the entry's select
-    // A release or an abort issue names a source that the write port need
-    // not select in that cycle, so these flags stay on the free-running clock.
+    // A release or an abort issue names a source that neither writer need
+    // select in that cycle, so these flags stay on the free-running clock.
+    wire [31:0] change_any = (judge_write & {32{j_change}}) | (scan_select & ~judge_write & {32{engine_change}});
+    wire [31:0] abort_any  = (judge_write & {32{j_abort}}) | (scan_select & ~judge_write & {32{engine_abort}});
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_flag <= 32'd0;
@@ -659,12 +691,12 @@ module frx_top_tracker (
             tick_count <= tick_count + 4'd1;
             tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (w_select[entry] && w_change)
+                if (change_any[entry])
                     release_flag[entry] <= 1'b0;
                 else if (release_valid && release_source == entry[4:0])
                     release_flag[entry] <= 1'b1;
 
-                if (w_select[entry] && w_abort)
+                if (abort_any[entry])
                     abort_pending[entry] <= 1'b1;
                 else if (abort_issue && abort_pick == entry[4:0])
                     abort_pending[entry] <= 1'b0;
@@ -672,9 +704,53 @@ module frx_top_tracker (
         end
     end
 
-    // Move the drain scan on when the source has nothing to do, straight to
-    // a source that the predictor has just released
-    wire scan_hold = judge_valid || d_act || d_stay;
+    // Find the sources that have work for the engine
+    reg  [31:0] need;
+    always @* begin
+        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+            need[row_source] = synced[row_source] & (stored[row_source*8] | lost[row_source*8] | flush |
+                (expired[row_source] & (open_flag[row_source] | (stored[row_source*8 +: 8] != 8'd0))));
+        end
+    end
+
+    // Take the next such source in turn, after the engine's own, or after
+    // the last source handed to the predictor while the predictor is idle.
+    // Held starts then reach the predictor in turn, whatever its latency.
+    wire [31:0] turn_select = predictor_idle ? release_select : scan_select;
+    reg  [31:0] above;
+    reg  [31:0] need_first;
+    reg  [31:0] above_first;
+    reg         above_seen;
+    reg         need_seen;
+    reg         scan_seen;
+    always @* begin
+        scan_seen = 1'b0;
+        need_seen = 1'b0;
+        above_seen = 1'b0;
+        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+            above[row_source] = scan_seen;
+            need_first[row_source] = need[row_source] & ~need_seen;
+            above_first[row_source] = need[row_source] & scan_seen & ~above_seen;
+            scan_seen = scan_seen | turn_select[row_source];
+            need_seen = need_seen | need[row_source];
+            above_seen = above_seen | (need[row_source] & above[row_source]);
+        end
+    end
+
+    wire [31:0] step_select = {scan_select[30:0], scan_select[31]};
+    wire [31:0] pick_select = above_seen ? above_first : need_seen ? need_first : step_select;
+    reg  [4:0]  pick;
+    always @* begin
+        pick = 5'd0;
+        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+            if (pick_select[row_source])
+                pick = pick | row_source[4:0];
+        end
+    end
+
+    // Move the engine on when its source has nothing to do, straight to a
+    // source that the predictor has just released
+    wire scan_hold = engine_beside || engine_act || engine_stay;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -687,8 +763,8 @@ module frx_top_tracker (
             scan <= release_source;
             scan_select <= release_select;
         end else begin
-            scan <= scan + 5'd1;
-            scan_select <= {scan_select[30:0], scan_select[31]};
+            scan <= pick;
+            scan_select <= pick_select;
         end
     end
 
@@ -702,8 +778,7 @@ module frx_top_tracker (
             release_select <= scan_select;
     end
 
-    // Read the entries that the scan can move to
-    wire [31:0] step_select = {scan_select[30:0], scan_select[31]};
+    // Read the entries that the engine can move to
     reg  [46:0] step_entry;
     reg  [46:0] release_entry;
     reg         step_release;
@@ -717,7 +792,7 @@ module frx_top_tracker (
         step_aborting = 1'b0;
         release_aborting = 1'b0;
         for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
-            if (step_select[row_source]) begin
+            if (pick_select[row_source]) begin
                 step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
                                            starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
                 step_release = step_release | release_flag[row_source];
@@ -732,14 +807,14 @@ module frx_top_tracker (
     end
 
     // Bypass this cycle's writes into the row, as the table takes them
-    // The scan moves on only in a cycle with no decision in which the engine
-    // writes back what it read, so a moving row takes no entry write. The
+    // The engine moves on only in a cycle in which it changed nothing, so the
+    // source that it moves to can take only the decision's write then. The
     // release and abort flags can still change there.
-    wire [46:0] w_entry = {w_synced, w_expected, w_stored, w_lost, w_starts, w_ends, w_open, w_discard};
-    wire        hold_write = |(w_select & scan_select);
     wire        hold_flag = release_valid && (release_source == scan);
     wire        hold_issued = abort_issue && (abort_pick == scan);
-    wire        step_issued = abort_issue && (abort_pick == scan + 5'd1);
+    wire        step_judge = (judge_write & pick_select) != 32'd0;
+    wire        step_issued = abort_issue && (abort_pick == pick);
+    wire        release_judge = judge_valid && (judge_source == release_source);
     wire        release_issued = abort_issue && (abort_pick == release_source);
 
     always @(posedge clk or negedge rst_n) begin
@@ -748,17 +823,17 @@ module frx_top_tracker (
             d_release <= 1'b0;
             d_aborting <= 1'b0;
         end else if (scan_hold) begin
-            drain_row <= hold_write ? w_entry : drain_row;
-            d_release <= (hold_write && w_change) ? 1'b0 : (hold_flag | d_release);
-            d_aborting <= (hold_write && w_abort) | (d_aborting & ~hold_issued);
+            drain_row <= engine_beside ? judge_entry : engine_entry;
+            d_release <= (engine_beside ? j_change : engine_change) ? 1'b0 : (hold_flag | d_release);
+            d_aborting <= (engine_beside ? j_abort : engine_abort) | (d_aborting & ~hold_issued);
         end else if (release_valid) begin
-            drain_row <= release_entry;
-            d_release <= 1'b1;
-            d_aborting <= release_aborting & ~release_issued;
+            drain_row <= release_judge ? judge_entry : release_entry;
+            d_release <= !(release_judge && j_change);
+            d_aborting <= (release_judge & j_abort) | (release_aborting & ~release_issued);
         end else begin
-            drain_row <= step_entry;
-            d_release <= step_release;
-            d_aborting <= step_aborting & ~step_issued;
+            drain_row <= step_judge ? judge_entry : step_entry;
+            d_release <= !(step_judge && j_change) & step_release;
+            d_aborting <= (step_judge & j_abort) | (step_aborting & ~step_issued);
         end
     end
 
@@ -775,27 +850,30 @@ module frx_top_tracker (
         command_index = judge_sequence[2:0];
     end
 
-    assign drain_valid = (d_send | d_free) & ~judge_valid;
-    assign drain_send = d_send & ~judge_valid;
+    assign drain_valid = engine_send | (d_free & ~judge_valid);
+    assign drain_send = engine_send;
     assign drain_source = scan;
     assign drain_index = d_expected[2:0];
     assign pending_source = scan;
     assign pending_index = d_expected[2:0];
 
-    assign issue_valid = (judge_valid & j_forward) | abort_issue | (d_send & ~judge_valid);
+    assign issue_valid = (judge_valid & j_forward) | abort_issue | engine_send;
     assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
     assign abort_valid = abort_issue;
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
 
-    assign handoff_valid = d_handoff & ~judge_valid;
+    assign handoff_valid = d_handoff & ~engine_beside;
     assign handoff_source = scan;
     assign handoff_expected = d_expected;
     assign handoff_missing = d_missing;
 
-    assign write_valid = w_valid;
-    assign write_source = w_source;
-    assign write_change = w_change;
+    assign write_valid = judge_valid;
+    assign write_source = judge_source;
+    assign write_change = j_change;
+    assign engine_write_valid = engine_act & ~engine_beside;
+    assign engine_write_source = scan;
+    assign engine_write_change = engine_change;
 
     // Check the early entry and the drain row against the table
     always @(posedge clk) begin
@@ -812,6 +890,8 @@ module frx_top_tracker (
                 {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
                  starts[judge_source*8 +: 8], ends[judge_source*8 +: 8], open_flag[judge_source], discard_flag[judge_source],
                  abort_pending[judge_source]}) else $error("early entry differs from the table");
+        if (rst_n)
+            assert (!(judge_valid && j_forward && engine_send)) else $error("forward and drain issued together");
     end
 
     // Top counter events 0 to 10 and 12
@@ -820,7 +900,7 @@ module frx_top_tracker (
 
     assign events[0]  = judge_valid & ev_forward;
     assign events[1]  = judge_valid & ev_stored;
-    assign events[2]  = ev_sent & ~judge_valid;
+    assign events[2]  = engine_send;
     assign events[3]  = judge_valid & ev_duplicate;
     assign events[4]  = judge_valid & ev_beyond;
     assign events[5]  = judge_valid & ev_unsynced;
