@@ -331,9 +331,10 @@ All signals are on ``core_clk`` and registered at both ends.
      - out
      - flushed, aligned and frame-locked
 
-``head_valid`` falls in the cycle after the lane's input register captures
-``head_pop`` or ``head_skip``, and stays low for at least one cycle before the
-next head is presented. The top issues no second command to a lane until it
+With ``head_pop`` or ``head_skip`` high at the lane's port in cycle *c*,
+``head_valid`` is low in cycle *c* + 2 and stays low for at least one cycle
+before the next head is presented, and a popped cell's beats are at the port
+in cycles *c* + 2 to *c* + 5. The top issues no second command to a lane until it
 has seen that lane's ``head_valid`` low. A presented head can be withdrawn
 when the lane discards its slot (write pointer more than 496 words ahead):
 ``head_valid`` then falls without a command, and a command that reaches the
