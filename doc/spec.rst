@@ -114,13 +114,17 @@ different word, it locks to that position. Once locked it rotates the stream
 so that the comma position becomes byte 0: the aligned word is bytes *p* to
 *p*\ +3 of the previous and current raw words taken as one 8-byte stream, the
 previous word first. It loses lock when a comma is seen at another position
-four times in a row. Loss of lock is reported to the core side.
+four times in a row. These four commas do not start a new lock, and the
+aligner locks again after four more commas at one position. Loss of lock is
+reported to the core side.
 
 **Frame and slot delineation.** A marker word in byte 0 while aligned starts
 a frame. The delineator then counts 64 slots of 16 words, and expects the
 next marker exactly 1,024 words after the last marker word. The frame is
 locked from the first marker on. A marker that is missing or early counts as
-a marker-lock loss, drops frame lock and clears word alignment. Any marker
+a marker-lock loss, drops frame lock and clears word alignment. A loss of
+word alignment also ends frame lock, without counting a marker-lock loss, and
+the first marker after the aligner locks again starts a frame. Any marker
 restarts the slot count.
 
 **CRC checks.** The CRC unit computes CRC-8 over header bytes 0 to 6 and
