@@ -541,7 +541,10 @@ cycle, and yields to the decision when both would write the same source:
 
 The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
-*E* clears it. A gap timeout of 0 turns the timeout off.
+*E* clears it. The tick runs free, so the age exceeds ``GAP_TIMEOUT`` between
+16 x ``GAP_TIMEOUT`` + 1 and 16 x (``GAP_TIMEOUT`` + 1) cycles after the gap
+opens. A gap timeout of 0 turns the timeout off. The age saturates at 0xFFFF,
+so a timeout of 0xFFFF never expires.
 
 The drain engine also works from registers. It holds the entry of the
 source that it stands at, with the released and abort flags, and compares
@@ -577,8 +580,10 @@ counted due before it can arrive. The lookups go in sequence order. A queued
 cell whose start flag is set ends the range before it, and a queued end cell
 (length not 0) that is due ends the range after it, so no later cell is looked
 up. The packet is released when every missing cell of its range is due within
-the budget. Each result is tied to the start sequence it was computed for, and
-is void once *E* changes.
+the budget. A held start is looked up again each time the drain engine reaches
+its source while the predictor is idle, so it is released once its missing
+cells are due within the budget. Each result is tied to the start sequence it
+was computed for, and is void once *E* changes.
 
 An assertion in the RTL checks in every bench run that each cell counted due
 reaches the head within the budget. The time runs from the cycle in which the
