@@ -160,8 +160,9 @@ counter clear completes without effect.
      - ``CTRL``
      - RW
      - 0x00F1
-     - bit 0 merge enable; bits 7:4 lane enable, bit 4 for lane 0; other bits
-       read 0
+     - bit 0 merge enable, and while it is 0 the merge takes no head, so the
+       lane buffers fill, overrun and discard (lane counters 3 and 6); bits 7:4
+       lane enable, bit 4 for lane 0; other bits read 0
    * - 0x02
      - ``BUDGET``
      - RW
@@ -264,7 +265,8 @@ by ``COUNTER_CLEAR``.
    * - 10
      - stranded cells freed or dropped
    * - 11
-     - lanes leaving lockstep
+     - every lane that leaves lockstep while the merge is enabled, also one
+       that goes down or is disabled
    * - 12
      - lost-cell reports from the lanes (cell error slots)
    * - 13
