@@ -190,10 +190,11 @@ counter clear completes without effect.
      - RO
      - 0
      - bits 3:0 lane up; bits 7:4 lane in lockstep; bit 8 configuration
-       applied in ``core_clk``; bit 9 ``DROP_SEEN`` (added in release 1.1),
-       a cell dropped or declared lost (top counters 3 to 7) since the later
-       of the last core reset and the last counter clear; bit 10
-       ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
+       applied in ``core_clk``, 0 from a core reset until the first
+       configuration transfer completes, then 1; bit 9 ``DROP_SEEN`` (added
+       in release 1.1), a cell dropped or declared lost (top counters 3 to
+       7) since the later of the last core reset and the last counter clear;
+       bit 10 ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
        ``egress_valid`` high and ``egress_ready`` low since the later of the
        last core reset and the last counter clear, seen by a read from the
        second ``core_clk`` cycle after it; other bits read 0
@@ -309,7 +310,7 @@ Requests that meet
      - it waits up to three ``reg_clk`` cycles, then reads or clears the core
        side as usual; it returns 0, or clears nothing, only while the core
        side is in reset
-   * - a ``STATUS`` read and the configuration transfer after a reset
+   * - a ``STATUS`` read and the configuration transfer after a core reset
      - bit 8 shows whether the transfer has completed; the order is free
    * - ``egress_ready`` falling while a beat is offered
      - the beat holds until taken; nothing is lost or repeated
