@@ -252,7 +252,8 @@ by ``COUNTER_CLEAR``.
    * - 3
      - duplicates dropped
    * - 4
-     - cells dropped beyond the window
+     - cells dropped beyond the window. A lost report that still lies beyond
+       the window is not counted here, only in counter 12.
    * - 5
      - cells dropped before their source was synchronized
    * - 6
