@@ -191,6 +191,8 @@ What the models leave out
   directly, while the RTL holds its source's entry in registers. That copy
   is not modelled, and an RTL assertion checks it against the table in every
   cycle of every bench run.
+* A good cell whose *X* bit is set is dropped as a duplicate in both
+  models, so *W* and *X* never share a bit there, while in the RTL they can.
 
 Rules decided for the models
 ----------------------------
@@ -204,7 +206,8 @@ given, and the RTL and the testbench must use the same or record another.
    * - case
      - rule used
    * - a good cell whose *X* bit is set
-     - dropped as a duplicate
+     - judged as if the bit were clear (stored, or forwarded at *d* = 0), and
+       the report only counted
    * - a lost report for a cell already stored or already reported
      - only counted
    * - a start cell at *d* = 0 while discarding
