@@ -396,10 +396,19 @@ module frx_top_tracker (
     end
 
     // Compare every source's gap age with the timeout
+    // The flags are registered to keep the comparators off the engine's
+    // move, and cleared with the age on a change of E, so an expiry is
+    // seen at most one cycle late and never after E has moved.
     reg  [31:0] expired;
-    always @* begin
-        for (age_source = 0; age_source < 32; age_source = age_source + 1) begin
-            expired[age_source] = (cfg_gap_timeout != 16'd0) && (gap_age[age_source*16 +: 16] > cfg_gap_timeout);
+    wire [31:0] change_any;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expired <= 32'd0;
+        end else begin
+            for (age_source = 0; age_source < 32; age_source = age_source + 1) begin
+                expired[age_source] <= !change_any[age_source] && (cfg_gap_timeout != 16'd0) &&
+                                       (gap_age[age_source*16 +: 16] > cfg_gap_timeout);
+            end
         end
     end
 
@@ -678,7 +687,7 @@ module frx_top_tracker (
     // Write the flags that change outside the entry's select
     // A release or an abort issue names a source that neither writer need
     // select in that cycle, so these flags stay on the free-running clock.
-    wire [31:0] change_any = (judge_write & {32{j_change}}) | (scan_select & ~judge_write & {32{engine_change}});
+    assign change_any = (judge_write & {32{j_change}}) | (scan_select & ~judge_write & {32{engine_change}});
     wire [31:0] abort_any  = (judge_write & {32{j_abort}}) | (scan_select & ~judge_write & {32{engine_abort}});
 
     always @(posedge clk or negedge rst_n) begin
