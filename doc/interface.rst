@@ -160,8 +160,9 @@ counter clear completes without effect.
      - ``CTRL``
      - RW
      - 0x00F1
-     - bit 0 merge enable; bits 7:4 lane enable, bit 4 for lane 0; other bits
-       read 0
+     - bit 0 merge enable, and while it is 0 the merge takes no head, so the
+       lane buffers fill, overrun and discard (lane counters 3 and 6); bits 7:4
+       lane enable, bit 4 for lane 0; other bits read 0
    * - 0x02
      - ``BUDGET``
      - RW
@@ -189,10 +190,11 @@ counter clear completes without effect.
      - RO
      - 0
      - bits 3:0 lane up; bits 7:4 lane in lockstep; bit 8 configuration
-       applied in ``core_clk``; bit 9 ``DROP_SEEN`` (added in release 1.1),
-       a cell dropped or declared lost (top counters 3 to 7) since the later
-       of the last core reset and the last counter clear; bit 10
-       ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
+       applied in ``core_clk``, 0 from a core reset until the first
+       configuration transfer completes, then 1; bit 9 ``DROP_SEEN`` (added
+       in release 1.1), a cell dropped or declared lost (top counters 3 to
+       7) since the later of the last core reset and the last counter clear;
+       bit 10 ``EGRESS_HELD`` (added in release 2.1), a ``core_clk`` cycle with
        ``egress_valid`` high and ``egress_ready`` low since the later of the
        last core reset and the last counter clear, seen by a read from the
        second ``core_clk`` cycle after it; other bits read 0
@@ -250,7 +252,8 @@ by ``COUNTER_CLEAR``.
    * - 3
      - duplicates dropped
    * - 4
-     - cells dropped beyond the window
+     - cells dropped beyond the window. A lost report that still lies beyond
+       the window is not counted here, only in counter 12.
    * - 5
      - cells dropped before their source was synchronized
    * - 6
@@ -264,7 +267,8 @@ by ``COUNTER_CLEAR``.
    * - 10
      - stranded cells freed or dropped
    * - 11
-     - lanes leaving lockstep
+     - every lane that leaves lockstep while the merge is enabled, also one
+       that goes down or is disabled
    * - 12
      - lost-cell reports from the lanes (cell error slots)
    * - 13
@@ -307,7 +311,7 @@ Requests that meet
      - it waits up to three ``reg_clk`` cycles, then reads or clears the core
        side as usual; it returns 0, or clears nothing, only while the core
        side is in reset
-   * - a ``STATUS`` read and the configuration transfer after a reset
+   * - a ``STATUS`` read and the configuration transfer after a core reset
      - bit 8 shows whether the transfer has completed; the order is free
    * - ``egress_ready`` falling while a beat is offered
      - the beat holds until taken; nothing is lost or repeated

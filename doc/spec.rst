@@ -114,13 +114,17 @@ different word, it locks to that position. Once locked it rotates the stream
 so that the comma position becomes byte 0: the aligned word is bytes *p* to
 *p*\ +3 of the previous and current raw words taken as one 8-byte stream, the
 previous word first. It loses lock when a comma is seen at another position
-four times in a row. Loss of lock is reported to the core side.
+four times in a row. These four commas do not start a new lock, and the
+aligner locks again after four more commas at one position. Loss of lock is
+reported to the core side.
 
 **Frame and slot delineation.** A marker word in byte 0 while aligned starts
 a frame. The delineator then counts 64 slots of 16 words, and expects the
 next marker exactly 1,024 words after the last marker word. The frame is
 locked from the first marker on. A marker that is missing or early counts as
-a marker-lock loss, drops frame lock and clears word alignment. Any marker
+a marker-lock loss, drops frame lock and clears word alignment. A loss of
+word alignment also ends frame lock, without counting a marker-lock loss, and
+the first marker after the aligner locks again starts a frame. Any marker
 restarts the slot count.
 
 **CRC checks.** The CRC unit computes CRC-8 over header bytes 0 to 6 and
@@ -331,9 +335,10 @@ All signals are on ``core_clk`` and registered at both ends.
      - out
      - flushed, aligned and frame-locked
 
-``head_valid`` falls in the cycle after the lane's input register captures
-``head_pop`` or ``head_skip``, and stays low for at least one cycle before the
-next head is presented. The top issues no second command to a lane until it
+With ``head_pop`` or ``head_skip`` high at the lane's port in cycle *c*,
+``head_valid`` is low in cycle *c* + 2 and stays low for at least one cycle
+before the next head is presented, and a popped cell's beats are at the port
+in cycles *c* + 2 to *c* + 5. The top issues no second command to a lane until it
 has seen that lane's ``head_valid`` low. A presented head can be withdrawn
 when the lane discards its slot (write pointer more than 496 words ahead):
 ``head_valid`` then falls without a command, and a command that reaches the
@@ -536,7 +541,10 @@ cycle, and yields to the decision when both would write the same source:
 
 The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
-*E* clears it. A gap timeout of 0 turns the timeout off.
+*E* clears it. The tick runs free, so the age exceeds ``GAP_TIMEOUT`` between
+16 x ``GAP_TIMEOUT`` + 1 and 16 x (``GAP_TIMEOUT`` + 1) cycles after the gap
+opens. A gap timeout of 0 turns the timeout off. The age saturates at 0xFFFF,
+so a timeout of 0xFFFF never expires.
 
 The drain engine also works from registers. It holds the entry of the
 source that it stands at, with the released and abort flags, and compares
@@ -572,8 +580,10 @@ counted due before it can arrive. The lookups go in sequence order. A queued
 cell whose start flag is set ends the range before it, and a queued end cell
 (length not 0) that is due ends the range after it, so no later cell is looked
 up. The packet is released when every missing cell of its range is due within
-the budget. Each result is tied to the start sequence it was computed for, and
-is void once *E* changes.
+the budget. A held start is looked up again each time the drain engine reaches
+its source while the predictor is idle, so it is released once its missing
+cells are due within the budget. Each result is tied to the start sequence it
+was computed for, and is void once *E* changes.
 
 An assertion in the RTL checks in every bench run that each cell counted due
 reaches the head within the budget. The time runs from the cycle in which the
