@@ -92,6 +92,12 @@ package frx_ref_model_pkg;
       beat_index = 0;
     endfunction
 
+    // Let every source without an open packet resume at any start cell, as
+    // after an outage of every lane longer than 4,096 core_clk cycles
+    function void restart_sources();
+      foreach (synced[source]) if (!open[source]) synced[source] = 0;
+    endfunction
+
     // Note a cell put on a lane
     function void sent(bit [511:0] data, int slot_number, int lane, bit bad, bit must);
       int key = key_of(data[16:12], data[11:0]);

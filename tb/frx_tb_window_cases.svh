@@ -24,14 +24,20 @@
     traffic.next_seq[source]++;
   endfunction
 
-  // Top counters of cells dropped, lost, timed out, aborted or stranded
+  // Top counters of cells dropped, lost, timed out, aborted or stranded,
+  // which must not have moved since the last call
+  localparam int LOSS_COUNTERS = 8;
+  int loss_counters [LOSS_COUNTERS] = '{TOP_DUPLICATES, TOP_BEYOND, TOP_UNSYNCED, TOP_BUFFER_FULL, TOP_LOST,
+                                        TOP_TIMEOUTS, TOP_ABORTS, TOP_STRANDED};
+  int loss_seen [LOSS_COUNTERS] = '{default: 0};
+
   task automatic expect_no_losses(string what);
     int value;
-    int counters [8] = '{TOP_DUPLICATES, TOP_BEYOND, TOP_UNSYNCED, TOP_BUFFER_FULL, TOP_LOST,
-                         TOP_TIMEOUTS, TOP_ABORTS, TOP_STRANDED};
-    foreach (counters[index]) begin
-      read_top_counter(counters[index], value);
-      check(value == 0, $sformatf("%s: top counter %0d is %0d, expected 0", what, counters[index], value));
+    foreach (loss_counters[index]) begin
+      read_top_counter(loss_counters[index], value);
+      check(value == loss_seen[index], $sformatf("%s: top counter %0d rose by %0d, expected 0", what,
+                                                 loss_counters[index], value - loss_seen[index]));
+      loss_seen[index] = value;
     end
   endtask
 
@@ -45,13 +51,14 @@
     return $sformatf("source %0d: %0d of %0d cells left", source, model.cells_by_source[source], sent);
   endfunction
 
-  // Reordered cells within a slot, one source at a time. A single-cell
+  // Reordered cells within a slot, one source at a time, each case in
+  // frames of its own so that its losses are counted apart. A single-cell
   // packet at n - 1 synchronizes each source first.
   task automatic run_reorder_slot();
     int short_source  = 3;
     int every_source  = 9;
     int second_source = 14;
-    watchdog_us = 90.0;
+    watchdog_us = 70.0;
     phy_offset = '{0, 2, 3, 1};
     traffic.min_cells = 1;
     traffic.max_cells = 4;
@@ -70,29 +77,29 @@
       place_slot_cells(slot_number, every_source, ORDER_RANDOM);
     void'(traffic.close_packets(2 * SLOTS));
 
-    // Every second slot of frames 2 and 3 in reverse lane order
+    // Every second slot of frames 3 and 4 in reverse lane order
     place_sync(41, 2, second_source);
-    for (int slot_number = 2 * SLOTS; slot_number < 4 * SLOTS; slot_number += 2)
+    for (int slot_number = 3 * SLOTS; slot_number < 5 * SLOTS; slot_number += 2)
       place_slot_cells(slot_number, second_source, ORDER_REVERSE);
-    void'(traffic.close_packets(4 * SLOTS));
+    void'(traffic.close_packets(5 * SLOTS));
 
+    // A gap timeout of 512 cycles ends what a case leaves open before the next one
     set_skew(0, 3, 6, 9);
     power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0020);
     $display("[tb] reorder_slot: source %0d, six slots of four cells in reverse lane order", short_source);
-    wait_slot(30);
-    drain(100);
+    wait_slot(60);
     $display("[tb] %s", source_tally(short_source));
-    expect_no_losses("six reversed slots");
+    expect_no_losses("six slots in reverse lane order");
 
     $display("[tb] reorder_slot: source %0d on every slot of frame 1, random lane order", every_source);
-    wait_slot(2 * SLOTS + 4);
-    drain(100);
+    wait_slot(2 * SLOTS + 60);
     $display("[tb] %s", source_tally(every_source));
     expect_no_losses("one source on every slot");
 
-    $display("[tb] reorder_slot: source %0d on every second slot of frames 2 and 3, reverse lane order",
+    $display("[tb] reorder_slot: source %0d on every second slot of frames 3 and 4, reverse lane order",
              second_source);
-    wait_frame(4);
+    wait_frame(5);
     finish_traffic(1, 600);
     $display("[tb] %s", source_tally(second_source));
     expect_no_losses("one source on every second slot");
@@ -269,8 +276,11 @@
     read_top_counter(TOP_FORWARDED, forwarded);
     $display("[tb] stored %0d, sent from the reorder buffer %0d, forwarded %0d", stored, drained, forwarded);
     check(drained == stored, $sformatf("%0d cells stored and %0d sent from the reorder buffer", stored, drained));
-    check(stored == 3 * SOURCES * STORED_ROUNDS,
-          $sformatf("%0d cells stored, expected %0d", stored, 3 * SOURCES * STORED_ROUNDS));
+    // Ends and held starts are stored, and q + 1 is forwarded when the start
+    // is released as it comes
+    check(stored >= 2 * SOURCES * STORED_ROUNDS && stored <= 3 * SOURCES * STORED_ROUNDS + SOURCES,
+          $sformatf("%0d cells stored, expected %0d to %0d", stored, 2 * SOURCES * STORED_ROUNDS,
+                    3 * SOURCES * STORED_ROUNDS + SOURCES));
     check(forwarded + drained == model.cells_delivered,
           $sformatf("forwarded %0d + drained %0d differ from %0d cells delivered",
                     forwarded, drained, model.cells_delivered));
@@ -374,15 +384,19 @@
       void'(place(slot_number + 2, (index + 1) % LANES, sources[index], 1, 8, next + 2));
     end
 
+    // The gap timeout is off, so the outage alone ends what the sources hold
     set_skew(0, 2, 4, 6);
     power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0000);
     wait_slot(20);
     check(model.open[20], "source 20: packet not open before the outage");
-    $display("[tb] lane_outage: every rst_rxN_n low for 70 us from slot 20");
+    $display("[tb] lane_outage: every rst_rxN_n low for 70 us from slot 20, gap timeout off");
     foreach (rst_rx_n[lane]) rst_rx_n[lane] = 0;
     wait_us(70.0);
     foreach (rst_rx_n[lane]) rst_rx_n[lane] = 1;
-    $display("[tb] lane_outage: receive resets released in frame %0d", phy_frame[0]);
+    model.restart_sources();
+    $display("[tb] lane_outage: receive resets released in frame %0d, %0d abort beats so far", phy_frame[0],
+             model.aborts);
     check(phy_frame[0] < back_frame - 1, $sformatf("outage ended in frame %0d, too late", phy_frame[0]));
     wait_lockstep(4'b1111, 12.0, "after the outage");
     wait_frame(back_frame + 1);
@@ -395,5 +409,5 @@
     expect_top_counter(TOP_TIMEOUTS, 0, 0, "gap timeouts");
     expect_top_counter(TOP_STRANDED, 2, 2, "stranded");
     expect_top_counter(TOP_BEYOND, 0, 0, "beyond the window");
-    expect_top_counter(TOP_LOST, 1, 16, "cells declared lost");
+    expect_top_counter(TOP_LOST, 4, 4, "cells declared lost");
   endtask
