@@ -236,7 +236,7 @@ by ``COUNTER_CLEAR``.
    * - 6
      - slots discarded because the write pointer led by more than 496 words
    * - 7
-     - good cells
+     - good cells, each one popped, also as a receive reset flushes the lane
 
 .. list-table:: Top counters
    :header-rows: 1
@@ -261,7 +261,8 @@ by ``COUNTER_CLEAR``.
    * - 7
      - cells declared lost
    * - 8
-     - gap timeouts
+     - gap timeouts, not counting the sources handled as timed out after a
+       long outage of every lane
    * - 9
      - abort beats
    * - 10

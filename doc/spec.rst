@@ -275,7 +275,8 @@ released in one cycle.
 
 **Counters.** Eight 16-bit counters in ``core_clk``, saturating at 0xFFFF,
 cleared together by the counter clear input. Slot kinds are counted as the
-slot is popped or skipped. Receive-side events (overrun, loss of alignment,
+slot is popped or skipped, also by a pop or skip that reaches the lane as a
+receive reset flushes it, since the lane still sends a popped cell's beats. Receive-side events (overrun, loss of alignment,
 loss of marker lock) cross as levels or toggles through two-flop
 synchronizers and are counted on their edges. The top reads them by a select
 and value port. See the interface description for the list.
@@ -462,10 +463,11 @@ writes the entry back, a loop of one cycle that has no table lookup in it.
 The head cell's 8-cycle latency to egress is not changed by the early read.
 
 The early read must see every write to its source in the cycle in which it
-is made, so each such write is bypassed into the registers. The table has one
-write port, which the decision and the drain engine share (the engine writes
-in every cycle without a decision), and an abort issue clears the source's
-abort flag beside it. A bypass of only a decision on the same source is not
+is made, so each such write is bypassed into the registers. The table takes
+the decision's write and the drain engine's in one cycle when they are on
+different sources (the engine writes its source in every cycle, an idle
+engine what it read), and an abort issue clears the source's abort flag
+beside them. A bypass of only a decision on the same source is not
 enough, because the drain engine can free a cell at *E*, declare a lost cell
 at *E* or time out a gap in the cycle in which the merge selects that
 source's next head. The decision reads neither the released flag nor the gap
@@ -495,19 +497,20 @@ With *d* = (sequence - *E*) mod 4,096:
      - dropped as stranded, *E* advances
    * - *d* from 0 to 7, otherwise
      - stored, if a buffer slot is free; else dropped as buffer full
-   * - *d* from 8 to 2,047, *W* and *X* empty
+   * - *d* from 8 to 2,047, *W* empty
      - cells *E* to sequence - 1 are declared lost, *E* becomes the sequence,
        then as *d* = 0
-   * - *d* from 8 to 2,047, *W* or *X* not empty
-     - the missing cells in front of the first stored or lost one are declared
-       lost; the cell is then stored if it lies within the window, else
-       dropped as beyond the window
+   * - *d* from 8 to 2,047, *W* not empty
+     - the missing and lost cells in front of the first stored one are
+       declared lost; the cell is then stored if it lies within the window,
+       else dropped as beyond the window
 
 A start cell clears the discard flag. A cell at *d* = 0 is forwardable when
 the source is not discarding, the egress FIFO has room for all its beats and
-every beat in flight, and either the packet is open or the cell is a start
-cell that is released (below). A far-ahead cell moves the window only past
-missing cells, never past stored ones.
+every beat in flight, no drain holds the egress write port, and either the
+packet is open or the cell is a start cell that is released (below). A
+far-ahead cell moves the window past missing cells and lost reports, never
+past stored cells, because nothing waits for a lost cell.
 
 When cells are declared lost while the source's packet is open, the packet is
 ended by one abort beat naming the first lost sequence, and the discard flag
@@ -517,13 +520,14 @@ counted as stranded, until a start cell.
 A cell-error head (good header, bad CRC-32) is skipped and reported to the
 tracker as lost: at *d* = 0 it closes the gap at once, within the window it
 sets *X* bit *d*, further ahead it acts as a far-ahead cell. Before
-synchronization, or at *d* of 2,048 or more, it is only counted.
+synchronization, at *d* of 2,048 or more, or for a cell already stored (at
+*E* included), it is only counted.
 
 Front of window
 ~~~~~~~~~~~~~~~
 
-A drain engine works at the front of each source's window, one source per
-cycle, and yields to the decision when both would write the same source:
+A drain engine works at the front of each source's window. It takes these
+actions at the source it stands at:
 
 * *W* bit 0 set, not discarding, and the packet open or the cell a released
   start: the cell is read from the reorder buffer into the egress FIFO once
@@ -538,22 +542,48 @@ cycle, and yields to the decision when both would write the same source:
   the first stored or lost one (at least one cell) are declared lost. A held
   start at *E* that times out is freed as stranded and the discard flag is
   set.
+* No lane has been in lockstep for 4,096 cycles (27.3 us at 150 MHz, 29.8 us
+  at 137.5 MHz): every synchronized source is handled as if its gap age
+  exceeded the timeout, without counting a gap timeout, and a source with no
+  stored cell, no lost report and no open packet becomes unsynchronized. A
+  source therefore resumes at its next start cell after a long outage of
+  every lane, whatever its sequence. The count clears when a lane is in
+  lockstep again.
+
+The engine serves the sources that have work, a stored or lost cell at *E*,
+an expired gap age or the outage above, in turn in source order. The turn
+starts after the source that the engine stands at, or, while the predictor
+is idle, after the last source handed to the predictor, so that held starts
+reach the predictor in turn. The engine moves in the cycle after it has
+finished at its source and acts from the next cycle. It stays while it acts,
+while the cell at *E* waits for its beat 0 to be written, and while a drain
+waits for the write port with FIFO room. A drain issues at most every 4
+cycles, because each reserves the write port for its beats (see Egress). It
+may issue beside a decision on a head that can neither forward nor move *E*
+(a head within the window but not at *E*, a duplicate, or a cell-error head
+not at *E*), and when that head is of the engine's own source the decision
+takes the drain into its write. Every other action takes one cycle without a
+decision. With ``egress_ready`` high a source with work is therefore reached
+after at most one visit to each other source with work, where a visit lasts
+one cycle with nothing to do and about 4 cycles for each cell drained.
 
 The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
 *E* clears it. The tick runs free, so the age exceeds ``GAP_TIMEOUT`` between
 16 x ``GAP_TIMEOUT`` + 1 and 16 x (``GAP_TIMEOUT`` + 1) cycles after the gap
 opens. A gap timeout of 0 turns the timeout off. The age saturates at 0xFFFF,
-so a timeout of 0xFFFF never expires.
+so a timeout of 0xFFFF never expires. The engine sees the expiry one cycle
+later, through a flag per source, and declares the loss in its first cycle
+without a decision at the source, which it reaches in turn as above.
 
 The drain engine also works from registers. It holds the entry of the
-source that it stands at, with the released and abort flags, and compares
-that source's gap age with the timeout. When the engine stays
-at its source, the held entry takes that cycle's write to the source. When
-it moves on, it reads the entry of the next source, or of the source that
-the predictor has just released. The engine moves on only in a cycle
-without a decision in which it changed nothing, so no entry write reaches
-the new source then, but a release or an abort issue in that cycle is
+source that it stands at, with the released and abort flags. When the
+engine stays at its source, the held entry takes that cycle's write to the
+source. When it moves on, it reads the entry of the next source with work,
+or of the source that the predictor has just released, and takes in the
+decision's write to that source in the same cycle. The engine moves on only
+in a cycle in which it changed nothing, so the engine itself writes nothing
+to the new source then, and a release or an abort issue in that cycle is
 taken into the held flags. An assertion in the RTL checks the held entry
 against the table in every cycle.
 
@@ -579,8 +609,15 @@ slot's 128 ns in cycles of the clock in use, rounded up, so that no cell is
 counted due before it can arrive. The lookups go in sequence order. A queued
 cell whose start flag is set ends the range before it, and a queued end cell
 (length not 0) that is due ends the range after it, so no later cell is looked
-up. The packet is released when every missing cell of its range is due within
-the budget. A held start is looked up again each time the drain engine reaches
+up. Hits from a lane out of lockstep are not counted, because the merge skips
+that lane's heads. The packet is released when every missing cell of its range
+is due within the budget.
+
+A missing cell that a lane in lockstep presents as a good head, not yet passed
+by the merge, is counted due by the same rule from the head's slot number,
+without a lookup. When every missing cell of the range is at such a head, the
+packet is released in the cycle after the handoff. A held start is handed to
+the predictor also while its own beats are still being written. A held start is looked up again each time the drain engine reaches
 its source while the predictor is idle, so it is released once its missing
 cells are due within the budget. Each result is tied to the start sequence it
 was computed for, and is void once *E* changes.
@@ -593,7 +630,8 @@ lane in lockstep before it moves on. A change of the current slot other than
 one step (the merge turned off or restarted) cancels the checks of the cells
 counted before it. The check follows the merge's slot and not the cell's
 lane, so a cell that the merge skips because its lane has left lockstep still
-passes once the merge steps past its slot. It is held to the budget and not
+passes once the merge steps past its slot. A cell counted due at a head is
+not watched, since it has already reached the head. It is held to the budget and not
 to the cell's own count, because the merge can fall a few cycles behind the
 line while drains and abort beats share the egress write port.
 
@@ -611,7 +649,9 @@ The slot pointer table is one ``RM_IHPSG13_2P_256x16_c2_bm_bist``, indexed by
 length. The decision writes an entry when it stores a cell. A read of an
 entry in the same cycle as its write returns the written value through a
 bypass register, since the macro returns the old value there. A stored cell
-is read only once all four of its beats are written.
+is drained once its beat 0 is written. Its beats are written in consecutive
+cycles and a drain reads beat *b* 3 + *b* cycles after its issue, so no beat
+is read before it is written.
 
 Egress
 ~~~~~~
@@ -634,8 +674,11 @@ beats, drained beats and abort beats, through one write port in the order of
 issue. A forward is issued only when the FIFO has room for the whole cell and
 every beat already in flight. Forwards, drains and abort beats all reach the
 FIFO write port six cycles after issue, which keeps the order of issue.
-Drains and abort beats issue only in cycles with no decision, so a good head
-can wait up to one cycle for the write port. Every issue reserves the write
+An abort beat issues only in a cycle with no decision and no merge pass. A
+drain issues in a cycle without a merge pass, or in one while a buffer slot
+is free, and beside a decision only when the judged head can neither forward
+nor move *E*. A head judged while a drain holds the write port is stored
+instead of forwarded, and drained later in order. Every issue reserves the write
 port for its beats, and its credit check counts every beat already in the
 FIFO or in flight, including those issued in the same cycle. An abort beat
 waits in a register of its source until the FIFO has room for it, and the
