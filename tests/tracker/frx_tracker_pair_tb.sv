@@ -23,6 +23,7 @@ module frx_tracker_pair_tb;
     reg  [1:0]   port_wait = 2'd0;
     reg          predictor_idle = 1'b1;
     reg          release_valid = 1'b0;
+    reg          flush = 1'b0;
 
     reg          judge_valid = 1'b0;
     reg  [1:0]   judge_lane = 2'd0;
@@ -33,7 +34,7 @@ module frx_tracker_pair_tb;
     reg  [5:0]   judge_length = 6'd0;
     reg  [4:0]   release_source = 5'd0;
 
-    wire [123:0]  out_a, out_b;
+    wire [130:0]  out_a, out_b;
     wire [2666:0] state_a, state_b;
     wire [15:0]   gap_a, gap_b;
     wire          held_a, held_b;
@@ -54,7 +55,7 @@ module frx_tracker_pair_tb;
         .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .cfg_gap_timeout (cfg_gap_timeout), \
         .judge_valid (judge_valid), .judge_lane (judge_lane), .judge_error (judge_error), \
         .judge_source (judge_source), .judge_sequence (judge_sequence), .judge_start (judge_start), \
-        .judge_length (judge_length), .next_source (next_source), .merge_pass (pass), \
+        .judge_length (judge_length), .next_source (next_source), .merge_pass (pass), .flush (flush), \
         .free_slot (free_slot), .free_any (free_any), .pending_match (pending_match), \
         .credit_free (credit_free), .port_wait (port_wait), .predictor_idle (predictor_idle), \
         .release_valid (release_valid), .release_source (release_source), \
@@ -67,7 +68,8 @@ module frx_tracker_pair_tb;
         .pending_index (out[70:68]), .issue_valid (out[71]), .issue_beats (out[74:72]), \
         .abort_valid (out[75]), .abort_source (out[80:76]), .abort_sequence (out[92:81]), \
         .write_valid (out[93]), .write_source (out[98:94]), .write_change (out[99]), \
-        .events (out[110:100]), .event_report (out[111]), .lost_amount (out[123:112])
+        .events (out[110:100]), .event_report (out[111]), .lost_amount (out[123:112]), \
+        .engine_write_valid (out[124]), .engine_write_source (out[129:125]), .engine_write_change (out[130])
 
     frx_top_tracker_a u_rtl (
         `TRACKER_PORTS(out_a),
@@ -87,6 +89,9 @@ module frx_tracker_pair_tb;
     integer apart = 0;
     integer read_apart = 0;
     integer expired_apart = 0;
+    integer need_apart = 0;
+    integer flush_left = 0;
+    integer flushed = 0;
     integer source;
     integer seed;
 
@@ -103,6 +108,8 @@ module frx_tracker_pair_tb;
             apart = apart + (gap_a != gap_b);
             read_apart = read_apart + (gap_a != gap_b && u_rtl.scan == 5'd11);
             expired_apart = expired_apart + (u_rtl.d_expired != u_mutant.d_expired);
+            need_apart = need_apart + (u_rtl.expired[11] != u_mutant.expired[11]);
+            flushed = flushed + flush;
         end
     end
 
@@ -130,14 +137,26 @@ module frx_tracker_pair_tb;
             pass_length = ($urandom_range(0, 1) == 0) ? 6'd0 : $urandom_range(1, 63);
             free_slot = $urandom;
             free_any = ($urandom_range(0, 9) != 0);
-            pending_match = ($urandom_range(0, 9) == 0);
+
+            // Hold a pending match for runs of cycles. The engine goes
+            // straight to a held source 11 and frees its cell, so only a
+            // match that lasts keeps it held across a tick of the gap age.
+            if ($urandom_range(0, 49) == 0)
+                pending_match = ($urandom_range(0, 2) == 0);
             credit_free = ($urandom_range(0, 4) == 0) ? $urandom_range(0, 5) : 5'd16;
             port_wait = ($urandom_range(0, 4) == 0) ? $urandom : 2'd0;
             predictor_idle = ($urandom_range(0, 4) != 0);
             release_valid = ($urandom_range(0, 19) == 0);
+
+            // Hold flush now and then for a burst, as a long outage does
+            if (flush_left > 0)
+                flush_left = flush_left - 1;
+            else if ($urandom_range(0, 1999) == 0)
+                flush_left = $urandom_range(1, 64);
+            flush = (flush_left > 0);
         end
-        $display("%0d cycles: source 11 held in %0d, gap ages apart in %0d, of which %0d with the engine at source 11; d_expired apart in %0d",
-                 cycles, held, apart, read_apart, expired_apart);
+        $display("%0d cycles: source 11 held in %0d, gap ages apart in %0d, of which %0d with the engine at source 11; d_expired apart in %0d, source 11's expired flag apart in %0d, flush in %0d",
+                 cycles, held, apart, read_apart, expired_apart, need_apart, flushed);
         if (failures == 0)
             $display("RESULT PASS");
         else

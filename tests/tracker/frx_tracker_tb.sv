@@ -6,6 +6,7 @@ module frx_tracker_tb;
     reg          rst_n = 1'b0;
     reg  [15:0]  cfg_gap_timeout = 16'd0;
     reg          test_enable = 1'b0;
+    reg          flush = 1'b0;
 
     reg          pass_valid = 1'b0;
     reg  [1:0]   pass_lane = 2'd0;
@@ -59,6 +60,9 @@ module frx_tracker_tb;
     wire         write_valid;
     wire [4:0]   write_source;
     wire         write_change;
+    wire         engine_write_valid;
+    wire [4:0]   engine_write_source;
+    wire         engine_write_change;
     wire [10:0]  events;
     wire         event_report;
     wire [11:0]  lost_amount;
@@ -77,6 +81,7 @@ module frx_tracker_tb;
         .judge_length     (judge_length),
         .next_source      (next_source),
         .merge_pass       (pass_valid),
+        .flush            (flush),
         .command_valid    (command_valid),
         .command_lane     (command_lane),
         .command_pop      (command_pop),
@@ -112,6 +117,9 @@ module frx_tracker_tb;
         .write_valid      (write_valid),
         .write_source     (write_source),
         .write_change     (write_change),
+        .engine_write_valid  (engine_write_valid),
+        .engine_write_source (engine_write_source),
+        .engine_write_change (engine_write_change),
         .events           (events),
         .event_report     (event_report),
         .lost_amount      (lost_amount)
@@ -186,8 +194,9 @@ module frx_tracker_tb;
             $display("cycle %0d: %s seen", cycle, what);
         end else begin
             failures = failures + 1;
-            $error("cycle %0d: %s expected, not seen (command valid %0b pop %0b store %0b, drain valid %0b send %0b source %0d index %0d)",
-                   cycle, what, command_valid, command_pop, command_store, drain_valid, drain_send, drain_source, drain_index);
+            $error("cycle %0d: %s expected, not seen (command valid %0b pop %0b store %0b, drain valid %0b send %0b source %0d index %0d, engine write valid %0b source %0d change %0b)",
+                   cycle, what, command_valid, command_pop, command_store, drain_valid, drain_send, drain_source, drain_index,
+                   engine_write_valid, engine_write_source, engine_write_change);
         end
     endtask
 
@@ -215,11 +224,19 @@ module frx_tracker_tb;
         end else if (kind == "abort") begin
             expect_true(abort_valid && abort_source == source[4:0] && abort_sequence == number[11:0],
                         $sformatf("abort beat of source %0d naming sequence %0d", source, number));
+        end else if (kind == "handoff") begin
+            number = value(first, last, "expected", -1);
+            expect_true(handoff_valid && handoff_source == source[4:0] && handoff_expected == number[11:0],
+                        $sformatf("handoff of source %0d at E = %0d", source, number));
         end else if (kind == "lost") begin
             number = value(first, last, "amount", -1);
             expect_true(events[7] && lost_amount == number[11:0], $sformatf("%0d cells declared lost", number));
+        end else if (kind == "write") begin
+            number = value(first, last, "change", -1);
+            expect_true(engine_write_valid && engine_write_source == source[4:0] && engine_write_change == number[0],
+                        $sformatf("engine write of source %0d with change %0d", source, number));
         end else if (kind == "quiet") begin
-            expect_true(!command_valid && !drain_valid, "no command and no drain");
+            expect_true(!command_valid && !drain_valid && !engine_write_valid, "no command, no drain and no engine write");
         end else if (kind == "nodrain") begin
             expect_true(!drain_valid, "no drain");
         end else if (kind != "pass" && kind != "release" && kind != "scan" && kind != "set") begin
@@ -244,6 +261,7 @@ module frx_tracker_tb;
             cfg_gap_timeout = value(first, last, "timeout", cfg_gap_timeout);
             free_any = value(first, last, "free", free_any);
             test_enable = value(first, last, "test_enable", test_enable);
+            flush = value(first, last, "flush", flush);
         end
     endtask
 
@@ -299,7 +317,10 @@ module frx_tracker_tb;
             // engine stands at source S.
             next_cycle();
             if (words[0] == "scan") begin
-                source = value(1, words.size(), "source", 0);
+                first = 1;
+                while (first < words.size() && words[first] != ";")
+                    first++;
+                source = value(1, first, "source", 0);
                 repeat (64) begin
                     if (drain_source != source[4:0])
                         next_cycle();
