@@ -27,6 +27,11 @@ module frx_predictor_tb #(
     reg  [11:0]  handoff_expected = 12'd0;
     reg  [7:0]   handoff_missing = 8'd0;
 
+    reg  [3:0]   head_waiting = 4'd0;
+    reg  [19:0]  head_source = 20'd0;
+    reg  [47:0]  head_sequence = 48'd0;
+    reg  [23:0]  head_slot_port = 24'd0;
+
     wire         idle;
     wire         lookup_valid;
     wire [4:0]   lookup_source;
@@ -53,7 +58,14 @@ module frx_predictor_tb #(
         .write_valid      (1'b0),
         .write_source     (5'd0),
         .write_change     (1'b0),
+        .engine_write_valid  (1'b0),
+        .engine_write_source (5'd0),
+        .engine_write_change (1'b0),
         .idle             (idle),
+        .head_waiting     (head_waiting),
+        .head_source      (head_source),
+        .head_sequence    (head_sequence),
+        .head_slot        (head_slot_port),
         .lookup_valid     (lookup_valid),
         .lookup_source    (lookup_source),
         .lookup_sequence  (lookup_sequence),
@@ -99,8 +111,11 @@ module frx_predictor_tb #(
     end
 
     // Missing cells of the next handoff, by offset from E
-    // A missing cell in no lane (lane -1) is looked up and not found.
+    // A missing cell in no lane (lane -1) is looked up and not found. A cell
+    // at a head waits at the head of its lane, which is in lockstep, from
+    // the handoff until the merge steps past its slot.
     bit     cell_missing[0:7];
+    bit     cell_head[0:7];
     integer cell_lane[0:7];
     integer cell_distance[0:7];
     integer cell_start[0:7];
@@ -114,6 +129,8 @@ module frx_predictor_tb #(
     integer head_slot[0:7];
     integer head_cycle[0:7];
     bit     released;
+    bit     heads_shown;
+    integer lookups;
 
     string  case_file;
     string  words[$];
@@ -167,6 +184,7 @@ module frx_predictor_tb #(
     function automatic void clear_cells();
         for (int offset = 0; offset < 8; offset++) begin
             cell_missing[offset] = 1'b0;
+            cell_head[offset] = 1'b0;
             cell_lane[offset] = -1;
         end
     endfunction
@@ -189,6 +207,7 @@ module frx_predictor_tb #(
         lookup_start = 4'd0;
         lookup_length = 24'd0;
         if (request_valid[3]) begin
+            lookups = lookups + 1;
             offset = int'(request_sequence[47:36]) - int'(handoff_expected);
             if (request_source[19:15] != handoff_source || offset < 0 || offset > 7 || !cell_missing[offset]) begin
                 fail($sformatf("lookup of source %0d sequence %0d is outside the range handed off",
@@ -223,17 +242,41 @@ module frx_predictor_tb #(
                 head_cycle[offset] = cycle;
             end
         end
+        show_heads();
     endtask
+
+    // Present each cell at a head until the merge steps past its slot
+    function automatic void show_heads();
+        head_waiting = 4'd0;
+        head_source = 20'd0;
+        head_sequence = 48'd0;
+        head_slot_port = 24'd0;
+        if (heads_shown) begin
+            for (int offset = 0; offset < 8; offset++) begin
+                if (cell_missing[offset] && cell_head[offset] && !cell_reached[offset]) begin
+                    head_waiting[cell_lane[offset]] = 1'b1;
+                    head_source[cell_lane[offset]*5 +: 5] = handoff_source;
+                    head_sequence[cell_lane[offset]*12 +: 12] = handoff_expected + 12'(offset);
+                    head_slot_port[cell_lane[offset]*6 +: 6] = 6'((head_slot[offset] + 63) % 64);
+                end
+            end
+        end
+    endfunction
 
     // Hand off the packet at E with the missing cells given, so that the
     // predictor reads the current slot in the first cycle of a slot
     // That read gives the latest arrival that the count must cover.
-    task automatic handoff(input integer source, input integer expected, input integer release_expected);
+    // When every missing cell is at a head and due, the predictor reads the
+    // current slot in the handoff cycle instead, so the handoff then falls in
+    // the first cycle of a slot.
+    task automatic handoff(input integer source, input integer expected, input integer release_expected,
+                           input integer lookups_expected);
         integer start;
         integer first;
         integer counted;
         integer taken;
         bit     waiting;
+        bit     at_heads;
 
         start = cycle;
         while (!idle) begin
@@ -241,8 +284,19 @@ module frx_predictor_tb #(
             if (cycle - start > WATCHDOG_CYCLES)
                 $fatal(1, "watchdog: the predictor stayed busy for %0d cycles", WATCHDOG_CYCLES);
         end
-        while (edges_to_step() != READ_EDGES)
-            next_cycle();
+        at_heads = 1'b1;
+        for (int offset = 0; offset < 8; offset++) begin
+            at_heads = at_heads && (!cell_missing[offset] ||
+                                    (cell_head[offset] && (cell_distance[offset] + 1) * SLOT_CYCLES <= cfg_budget));
+        end
+        if (at_heads) begin
+            do
+                next_cycle();
+            while (slot_cycle != 0);
+        end else begin
+            while (edges_to_step() != READ_EDGES)
+                next_cycle();
+        end
 
         handoff_missing = 8'd0;
         for (int offset = 0; offset < 8; offset++) begin
@@ -251,12 +305,27 @@ module frx_predictor_tb #(
             handoff_missing[offset] = cell_missing[offset];
         end
         released = 1'b0;
+        lookups = 0;
         packets = packets + 1;
         handoff_valid = 1'b1;
         handoff_source = source[4:0];
         handoff_expected = expected[11:0];
         $display("cycle %0d: handoff of source %0d at E = %0d, missing 0x%02h, budget %0d, slot time %0d cycles",
                  cycle, source, expected, handoff_missing, cfg_budget, SLOT_CYCLES);
+
+        // Show the cells at heads from the handoff cycle on
+        for (int offset = 0; offset < 8; offset++) begin
+            if (cell_missing[offset] && cell_head[offset]) begin
+                cell_read[offset] = 1'b1;
+                read_cycle[offset] = cycle;
+                read_phase[offset] = slot_cycle;
+                head_slot[offset] = (int'(current_slot) + cell_distance[offset] + 1) % 64;
+                $display("cycle %0d: sequence %0d waits at the head of lane %0d, %0d slots from the head (current slot %0d, cycle %0d of it)",
+                         cycle, expected + offset, cell_lane[offset], cell_distance[offset], current_slot, slot_cycle);
+            end
+        end
+        heads_shown = 1'b1;
+        show_heads();
 
         // Wait until the predictor is done and every cell read has reached
         // the head
@@ -269,6 +338,8 @@ module frx_predictor_tb #(
             for (int offset = 0; offset < 8; offset++)
                 waiting = waiting || (cell_read[offset] && !cell_reached[offset]);
         end while (waiting);
+        heads_shown = 1'b0;
+        show_heads();
 
         // Report each cell read, and check those counted due against the
         // budget
@@ -303,7 +374,9 @@ module frx_predictor_tb #(
         if (release_expected >= 0 && released != release_expected[0])
             fail($sformatf("source %0d %0s, expected %0s", source, released ? "released" : "held",
                            release_expected != 0 ? "a release" : "no release"));
-        $display("cycle %0d: source %0d %0s", cycle, source, released ? "released" : "held");
+        if (lookups_expected >= 0 && lookups != lookups_expected)
+            fail($sformatf("source %0d took %0d lookups, expected %0d", source, lookups, lookups_expected));
+        $display("cycle %0d: source %0d %0s after %0d lookups", cycle, source, released ? "released" : "held", lookups);
     endtask
 
     // Run the case file
@@ -314,6 +387,8 @@ module frx_predictor_tb #(
         integer offset;
 
         packets = 0;
+        lookups = 0;
+        heads_shown = 1'b0;
         failures = 0;
         due_cells = 0;
         late_cells = 0;
@@ -350,12 +425,19 @@ module frx_predictor_tb #(
                 cell_distance[offset] = value("distance", 0);
                 cell_start[offset] = value("start", 0);
                 cell_length[offset] = value("length", 0);
+                cell_head[offset] = (value("head", 0) != 0);
                 if (cell_lane[offset] > 3 || cell_distance[offset] < 0 || cell_distance[offset] > 62)
                     $fatal(1, "%s: lane from 0 to 3 and distance from 0 to 62: %s", case_file, line);
+                if (cell_head[offset] && cell_lane[offset] < 0)
+                    $fatal(1, "%s: a cell at a head needs a lane: %s", case_file, line);
+                for (int other = 0; other < 8; other++) begin
+                    if (other != offset && cell_head[offset] && cell_missing[other] && cell_head[other] && cell_lane[other] == cell_lane[offset])
+                        $fatal(1, "%s: lane %0d has one head: %s", case_file, cell_lane[offset], line);
+                end
             end else if (words[0] == "handoff") begin
                 if (value("source", -1) < 0 || value("expected", -1) < 0)
                     $fatal(1, "%s: handoff needs a source and E: %s", case_file, line);
-                handoff(value("source", 0), value("expected", 0), value("release", -1));
+                handoff(value("source", 0), value("expected", 0), value("release", -1), value("lookups", -1));
                 clear_cells();
             end else begin
                 $fatal(1, "%s: unknown item %s", case_file, words[0]);
