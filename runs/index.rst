@@ -392,3 +392,13 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `39 <39_rtl_faults_bench.rst>`_
+     - top, lanes
+     - RTL bench, seven runs for six faults of the RTL, before and after
+       their mend (``reorder_slot`` still fails)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
