@@ -764,7 +764,6 @@
     reset_finish();
   endtask
 
-
   // 18: receive resets that meet a pop of the lane's head. Lanes 0 to 2
   // lead lane 3, so each rejoins at the next slot 0. In each frame every
   // one of them carries four single-cell packets of a source of its own,
@@ -776,11 +775,10 @@
 
   task automatic run_flush_pop();
     int  counted [3];
-    int  met_cases = 0;
     real slot_ns = SLOT_WORDS * rx_period[LATEST_LANE];
     watchdog_us = 40.0 + 8.5 * POP_FRAMES;
 
-    // Four cells before each reset, source 8 + 3 * frame + lane
+    // Four cells before each reset, from source 5 + 3 * frame + lane
     for (int frame = 1; frame <= POP_FRAMES; frame++)
       for (int lane = 0; lane < 3; lane++)
         for (int position = 0; position < 4; position++)
