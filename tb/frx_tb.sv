@@ -1766,6 +1766,7 @@ module frx_tb;
   `include "frx_tb_reset_cases.svh"
   `include "frx_tb_corners.svh"
   `include "frx_tb_flush_frame.svh"
+  `include "frx_tb_window_cases.svh"
 
   // Run selection and verdict
   initial begin
@@ -1801,7 +1802,14 @@ module frx_tb;
       "reset_counters":   run_reset_counters();
       "reset_access":     run_reset_access();
       "reset_rejoin":     run_reset_rejoin();
+      "flush_pop":        run_flush_pop();
       "corners":      run_corners();
+      "reorder_slot":   run_reorder_slot();
+      "reorder_load":   run_reorder_load();
+      "lost_ahead":     run_lost_ahead();
+      "lost_stored":    run_lost_stored();
+      "lookup_skipped": run_lookup_skipped();
+      "lane_outage":    run_lane_outage();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
