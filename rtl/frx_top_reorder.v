@@ -197,11 +197,15 @@ module frx_top_reorder (
     assign free_slot = lowest;
     assign free_any = lowest_any;
 
-    // Cells whose beats are still being written
+    // Cells stored in the last three cycles
+    // A cell's beat b is written six cycles after its store plus b, and a
+    // drain reads beat b three cycles after its issue plus b, so a drain
+    // issued four or more cycles after the store reads each beat after its
+    // write.
     reg  [3:0]  pending_valid;
+    reg  [7:0]  pending_age;
     reg  [19:0] pending_source_list;
     reg  [11:0] pending_index_list;
-    reg  [27:0] pending_slot_list;
     reg  [1:0]  pending_free;
     reg         pending_full;
     reg         pending_hit;
@@ -220,19 +224,16 @@ module frx_top_reorder (
         end
     end
 
-    // A drain reads beat b three cycles after its issue plus b, so once beat
-    // 0 is written every later beat is written before it is read
-    wire store_done = store_write_valid && (store_write_beat == 2'd0);
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 4'd0;
+            pending_age <= 8'd0;
             pending_source_list <= 20'd0;
             pending_index_list <= 12'd0;
-            pending_slot_list <= 28'd0;
         end else begin
             for (clear_position = 0; clear_position < 4; clear_position = clear_position + 1) begin
-                if (store_done && pending_valid[clear_position] && pending_slot_list[clear_position*7 +: 7] == store_write_slot)
+                pending_age[clear_position*2 +: 2] <= pending_age[clear_position*2 +: 2] + 2'd1;
+                if (pending_age[clear_position*2 +: 2] == 2'd2)
                     pending_valid[clear_position] <= 1'b0;
             end
             // Write the free entry through a loop of fixed positions. Synthesis
@@ -242,9 +243,9 @@ module frx_top_reorder (
             for (store_position = 0; store_position < 4; store_position = store_position + 1) begin
                 if (store_valid && pending_free == store_position[1:0]) begin
                     pending_valid[store_position] <= 1'b1;
+                    pending_age[store_position*2 +: 2] <= 2'd0;
                     pending_source_list[store_position*5 +: 5] <= store_source;
                     pending_index_list[store_position*3 +: 3] <= store_index;
-                    pending_slot_list[store_position*7 +: 7] <= store_slot;
                 end
             end
         end

@@ -350,7 +350,11 @@ module frx_top_tracker (
     end
 
     // Hold the entry of the engine's source in registers
+    // The engine hands a held start to the predictor only at a source that
+    // it reached while the predictor was idle, so that it came there by the
+    // predictor's turn and not by a latency that matches the predictor's.
     reg  [46:0] drain_row;
+    reg         handoff_turn;
     reg         d_release;
     reg         d_aborting;
     wire        d_synced   = drain_row[46];
@@ -497,7 +501,7 @@ module frx_top_tracker (
                     ev_drain_stranded = 1'b1;
                     ev_timeout = d_expired;
                 end else begin
-                    d_handoff = d_gap && predictor_idle && !d_release && !d_aborting;
+                    d_handoff = d_gap && predictor_idle && handoff_turn && !d_release && !d_aborting;
                 end
             end else if (d_lost[0]) begin
                 d_act = 1'b1;
@@ -714,11 +718,18 @@ module frx_top_tracker (
     end
 
     // Find the sources that have work for the engine
+    // The flags are registered to keep the table's fanout off the engine's
+    // move. A flag one cycle old can send the engine to a source whose work
+    // has just ended, where it finds nothing and moves on.
     reg  [31:0] need;
-    always @* begin
-        for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
-            need[row_source] = synced[row_source] & (stored[row_source*8] | lost[row_source*8] | flush |
-                (expired[row_source] & (open_flag[row_source] | (stored[row_source*8 +: 8] != 8'd0))));
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            need <= 32'd0;
+        end else begin
+            for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
+                need[row_source] <= synced[row_source] & (stored[row_source*8] | lost[row_source*8] | flush |
+                    (expired[row_source] & (open_flag[row_source] | (stored[row_source*8 +: 8] != 8'd0))));
+            end
         end
     end
 
@@ -760,6 +771,13 @@ module frx_top_tracker (
     // Move the engine on when its source has nothing to do, straight to a
     // source that the predictor has just released
     wire scan_hold = engine_beside || engine_act || engine_stay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            handoff_turn <= 1'b0;
+        else if (!scan_hold)
+            handoff_turn <= predictor_idle;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
