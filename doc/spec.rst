@@ -556,8 +556,12 @@ starts after the source that the engine stands at, or, while the predictor
 is idle, after the last source handed to the predictor, so that held starts
 reach the predictor in turn. The engine moves in the cycle after it has
 finished at its source and acts from the next cycle. It stays while it acts,
-while the cell at *E* waits for its beat 0 to be written, and while a drain
-waits for the write port with FIFO room. A drain issues at most every 4
+while the cell at *E* was stored less than four cycles ago (see Reorder
+buffer), and while a drain waits for the write port with FIFO room. It hands
+a held start to the predictor only at a source that it reached while the
+predictor was idle, so that each held start gets its turn. The flags of the
+sources with work are registered, so the engine may visit a source one cycle
+after its work has ended and find nothing to do. A drain issues at most every 4
 cycles, because each reserves the write port for its beats (see Egress). It
 may issue beside a decision on a head that can neither forward nor move *E*
 (a head within the window but not at *E*, a duplicate, or a cell-error head
@@ -649,9 +653,9 @@ The slot pointer table is one ``RM_IHPSG13_2P_256x16_c2_bm_bist``, indexed by
 length. The decision writes an entry when it stores a cell. A read of an
 entry in the same cycle as its write returns the written value through a
 bypass register, since the macro returns the old value there. A stored cell
-is drained once its beat 0 is written. Its beats are written in consecutive
-cycles and a drain reads beat *b* 3 + *b* cycles after its issue, so no beat
-is read before it is written.
+may be drained from the fourth cycle after its store. Its beat *b* is written
+6 + *b* cycles after the store and a drain reads it 3 + *b* cycles after its
+issue, so no beat is read before it is written.
 
 Egress
 ~~~~~~
