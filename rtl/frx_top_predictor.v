@@ -75,22 +75,36 @@ module frx_top_predictor #(
     // Count a missing cell due at once when a lane in lockstep presents it
     // at its head, by the same rule as a lookup. When every missing cell of
     // the range is at a head, the packet is released without lookups.
+    // The due flags are registered, so a head is counted from its second
+    // cycle at the lane's head and against the slot of one cycle before,
+    // which can only count it later.
     reg  [11:0] head_offset;
     reg  [5:0]  head_distance;
     reg  [6:0]  head_slots;
     reg  [11:0] head_cycles;
+    reg  [3:0]  head_due;
     reg  [7:0]  head_cover;
     reg         quick;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_due <= 4'd0;
+        end else begin
+            for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
+                head_distance = head_slot[lane_d*6 +: 6] - current_slot;
+                head_slots = {1'b0, head_distance} + 7'd1;
+                head_cycles = {5'd0, head_slots} * SLOT_COUNT;
+                head_due[lane_d] <= head_waiting[lane_d] && ({4'd0, head_cycles} <= cfg_budget);
+            end
+        end
+    end
+
     always @* begin
         head_cover = 8'd0;
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
             head_offset = head_sequence[lane_d*12 +: 12] - handoff_expected;
-            head_distance = head_slot[lane_d*6 +: 6] - current_slot;
-            head_slots = {1'b0, head_distance} + 7'd1;
-            head_cycles = {5'd0, head_slots} * SLOT_COUNT;
             for (position = 0; position < 8; position = position + 1) begin
-                if (head_waiting[lane_d] && (head_source[lane_d*5 +: 5] == handoff_source) && (head_offset == position)
-                    && ({4'd0, head_cycles} <= cfg_budget))
+                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == handoff_source)
+                    && (head_offset == position))
                     head_cover[position] = 1'b1;
             end
         end

@@ -245,6 +245,24 @@ module frx_predictor_tb #(
         show_heads();
     endtask
 
+    // Mark the cells at heads as read in this cycle and show them
+    function automatic void show_cells_at_heads(input integer expected);
+        for (int offset = 0; offset < 8; offset++) begin
+            cell_read[offset] = 1'b0;
+            cell_reached[offset] = 1'b0;
+            if (cell_missing[offset] && cell_head[offset]) begin
+                cell_read[offset] = 1'b1;
+                read_cycle[offset] = cycle;
+                read_phase[offset] = slot_cycle;
+                head_slot[offset] = (int'(current_slot) + cell_distance[offset] + 1) % 64;
+                $display("cycle %0d: sequence %0d waits at the head of lane %0d, %0d slots from the head (current slot %0d, cycle %0d of it)",
+                         cycle, expected + offset, cell_lane[offset], cell_distance[offset], current_slot, slot_cycle);
+            end
+        end
+        heads_shown = 1'b1;
+        show_heads();
+    endfunction
+
     // Present each cell at a head until the merge steps past its slot
     function automatic void show_heads();
         head_waiting = 4'd0;
@@ -267,8 +285,9 @@ module frx_predictor_tb #(
     // predictor reads the current slot in the first cycle of a slot
     // That read gives the latest arrival that the count must cover.
     // When every missing cell is at a head and due, the predictor reads the
-    // current slot in the handoff cycle instead, so the handoff then falls in
-    // the first cycle of a slot.
+    // current slot for a head's due flag in the cycle before the handoff,
+    // so the heads are shown from the first cycle of a slot and the handoff
+    // follows one cycle later.
     task automatic handoff(input integer source, input integer expected, input integer release_expected,
                            input integer lookups_expected);
         integer start;
@@ -293,6 +312,10 @@ module frx_predictor_tb #(
             do
                 next_cycle();
             while (slot_cycle != 0);
+            handoff_source = source[4:0];
+            handoff_expected = expected[11:0];
+            show_cells_at_heads(expected);
+            next_cycle();
         end else begin
             while (edges_to_step() != READ_EDGES)
                 next_cycle();
@@ -300,8 +323,10 @@ module frx_predictor_tb #(
 
         handoff_missing = 8'd0;
         for (int offset = 0; offset < 8; offset++) begin
-            cell_read[offset] = 1'b0;
-            cell_reached[offset] = 1'b0;
+            if (!heads_shown) begin
+                cell_read[offset] = 1'b0;
+                cell_reached[offset] = 1'b0;
+            end
             handoff_missing[offset] = cell_missing[offset];
         end
         released = 1'b0;
@@ -313,19 +338,9 @@ module frx_predictor_tb #(
         $display("cycle %0d: handoff of source %0d at E = %0d, missing 0x%02h, budget %0d, slot time %0d cycles",
                  cycle, source, expected, handoff_missing, cfg_budget, SLOT_CYCLES);
 
-        // Show the cells at heads from the handoff cycle on
-        for (int offset = 0; offset < 8; offset++) begin
-            if (cell_missing[offset] && cell_head[offset]) begin
-                cell_read[offset] = 1'b1;
-                read_cycle[offset] = cycle;
-                read_phase[offset] = slot_cycle;
-                head_slot[offset] = (int'(current_slot) + cell_distance[offset] + 1) % 64;
-                $display("cycle %0d: sequence %0d waits at the head of lane %0d, %0d slots from the head (current slot %0d, cycle %0d of it)",
-                         cycle, expected + offset, cell_lane[offset], cell_distance[offset], current_slot, slot_cycle);
-            end
-        end
-        heads_shown = 1'b1;
-        show_heads();
+        // Show the cells at heads from the handoff cycle on, unless shown
+        if (!heads_shown)
+            show_cells_at_heads(expected);
 
         // Wait until the predictor is done and every cell read has reached
         // the head
