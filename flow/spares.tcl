@@ -49,6 +49,9 @@ proc spare_flops {} {
     return $flops
 }
 
+# Net that takes the spare flops' scan enable, unless a block names another
+set spare_scan_net scan_en
+
 # Write what the plan needs, run it and build the clusters it returns
 proc place_spare_clusters {} {
     global spare_kinds spare_tie_master spare_tie_high_master spare_tie_fanout spare_plan_reach spare_reach
@@ -178,9 +181,10 @@ proc place_spare_clusters {} {
     # the clock and scan enable of its domain
     # The flop's SCD is left open for the scan stitching, which chains the
     # flop by its place as any other flop of the domain.
-    set scan_enable [$block findNet scan_en]
+    global spare_scan_net
+    set scan_enable [$block findNet $spare_scan_net]
     if {$scan_enable eq "NULL"} {
-        error "no scan_en net for the spare flops"
+        error "no $spare_scan_net net for the spare flops"
     }
     set flop_domains [dict create]
     foreach cluster $clusters {

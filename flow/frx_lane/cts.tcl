@@ -137,6 +137,7 @@ report_clock_trees
 report_stage_timing
 
 # Repair setup first, then hold with margin into the SRAMs
+[$block findNet scan_en] setDoNotTouch 1
 repair_design
 
 # Keep the scan enable trees of the receive flops as built
@@ -145,7 +146,7 @@ repair_design
 # sized.
 set kept 0
 set pending {}
-foreach name {receive_scan_trunk_net receive_scan_root_net_band receive_scan_root_net_pin} {
+foreach name {receive_scan_root_net_band receive_scan_root_net_pin} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "no scan enable root net $name"

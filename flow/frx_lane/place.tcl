@@ -272,10 +272,11 @@ puts [format "Read capture: %d flops and %d buffers fixed at their pins, farthes
 # Their stage budget into rxclk leaves about 0.65 ns from the scan_en pin, and
 # sharing one tree with the core flops made repair string inverter chains on
 # their branch. The receive logic's flops, which lie in the band, hang from
-# a root at the south end of the west slot, fed by a buffer at its north end,
-# so that the wire runs straight down the west edge past the odd SRAM. The
-# other receive flops hang from a root at the pin. The roots are kept from
-# the placer's repair, which took them out and strung the loads again.
+# a root at the north end of the west slot, fed by the pin, which drives the
+# wire straight down the west edge past the odd SRAM to the tree's upper
+# inverters. A second buffer at the south end cost 0.15 ns. The other
+# receive flops hang from a root at the pin. The roots are kept from the
+# placer's repair, which took them out and strung the loads again.
 source $flow_dir/scan.tcl
 set scan_enable [$block findNet scan_en]
 set pin_box [[$block findBTerm scan_en] getBBox]
@@ -298,16 +299,39 @@ foreach iterm [$scan_enable getITerms] {
     dict lappend receive_loads [expr {[regexp $receive_modules [$inst getName]] ? "band" : "pin"}] $iterm
 }
 set scan_master [[ord::get_db] findMaster $receive_scan_buffer]
-set trunk [odb::dbInst_create $block $scan_master receive_scan_trunk]
-set trunk_net [odb::dbNet_create $block receive_scan_trunk_net]
-[$trunk findITerm A] connect $scan_enable
-[$trunk findITerm X] connect $trunk_net
-$trunk setLocation [$core xMin] $slot_north
 set scan_roots [dict create \
-    band [list $trunk_net [$core xMin] $slot_south] \
+    band [list $scan_enable [$core xMin] $slot_north] \
     pin  [list $scan_enable [expr {max([$pin_box xMax], [$core xMin])}] [expr {[$pin_box yMin] - $row_height / 2}]]]
-set held_nets [list $trunk_net]
-set held_cells [list $trunk]
+set held_nets {}
+set held_cells {}
+
+# Move the core side's loads behind a root of their own at the pin
+# The core flops, the read capture roots and the spare flops hang from it,
+# so the pin drives only the roots, and its net is kept as built. Timing
+# driven placement had put the receive trunk behind two inverters of the
+# core side's tree, which cost the rxclk flops 0.11 ns of their budget.
+set core_root [odb::dbInst_create $block $scan_master core_scan_root]
+set core_root_net [odb::dbNet_create $block core_scan_root_net]
+set core_loads 0
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [clock_root $clock_pin] eq "rxclk"} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $core_root_net
+    incr core_loads
+}
+[$core_root findITerm A] connect $scan_enable
+[$core_root findITerm X] connect $core_root_net
+$core_root setLocation [expr {max([$pin_box xMax], [$core xMin])}] [expr {[$pin_box yMin] + $row_height / 2}]
+lappend held_cells $core_root
+lappend held_nets $scan_enable
+puts "Core flops on the scan enable root at the pin: $core_loads"
 dict for {place loads} $receive_loads {
     lassign [dict get $scan_roots $place] feed x y
     set root [odb::dbInst_create $block $scan_master receive_scan_root_$place]
@@ -354,6 +378,7 @@ set moved 0
 foreach net [concat $held_nets $capture_scan_nets] {
     $net setDoNotTouch 0
 }
+$scan_enable setDoNotTouch 1
 foreach net [list $band_net $pin_net] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -385,9 +410,24 @@ foreach net $scan_tree_nets {
     $net setDoNotTouch 1
 }
 
+# Keep the trees' inverters at their sizes
+# Repair sized the upper inverters down to drive 8, which then took 0.32 ns
+# to drive their lower inverters.
+set kept_inverters 0
+foreach net $scan_tree_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept_inverters
+        }
+    }
+}
+puts "Scan enable tree cells kept at their sizes: $kept_inverters"
+
 # Legalize, then set the spare clusters into free sites
 detailed_placement
 source $flow_dir/spares.tcl
+set spare_scan_net core_scan_root_net
 place_spare_clusters
 check_placement
 report_design_area
