@@ -16,6 +16,7 @@ module frx_tb;
   bit   core_run = 1;
 
   logic core_clk = 0;
+  logic scan_enable = 0;
   logic reg_clk  = 0;
   logic rxclk [LANES] = '{default: 0};
 
@@ -78,7 +79,7 @@ module frx_tb;
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .test_mode    (1'b0),
-    .scan_en      (1'b0),
+    .scan_en      (scan_enable),
     .scan_in      (13'd0),
     .scan_out     (scan_out)
   );
@@ -1758,6 +1759,24 @@ module frx_tb;
       expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards after clear");
     end
     run_drop_seen();
+
+    // scan_en alone opens every clock gate of the top's counters, which then
+    // count in every cycle, test_mode staying low. Counter 7 adds the lost
+    // amount, which is 0 here.
+    $display("[tb] registers: scan_en alone for 64 core_clk cycles");
+    write_reg(REG_CLEAR, 16'h0001);
+    @(posedge core_clk);
+    scan_enable = 1;
+    repeat (64) @(posedge core_clk);
+    scan_enable = 0;
+    for (int index = TOP_FORWARDED; index <= TOP_SKIPPED; index++) begin
+      int value;
+      if (index == TOP_LOST) continue;
+      read_top_counter(index, value);
+      check(value >= 64, $sformatf("top counter %0d is %0d after 64 cycles of scan_en, expected 64 or more",
+                                   index, value));
+    end
+    write_reg(REG_CLEAR, 16'h0001);
   endtask
 
   `include "frx_tb_drop_seen.svh"
