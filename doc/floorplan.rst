@@ -91,8 +91,7 @@ and 543.38 um). Its lower halo edge lies on a row edge 6.8 um above
 ``scan_in``, and its upper halo edge at 512.29 um, 26 um below ``scan_out``.
 Both SRAMs stand as far east as the PHY pins allow: their east edge is at
 717.95 um and the first PHY pin at 717.98 um. The 10.3 um slot west of them
-holds no cell, but carries wires, among them the ``scan_en`` trunk of the
-band.
+holds no cell, but carries wires, among them the band's ``scan_en`` wire.
 
 Nothing crosses a macro north to south, so a net between the band and the
 core north of the odd SRAM passes either the slot or the strip east of the
@@ -130,10 +129,13 @@ their flops arrive about 0.1 ns after the latest other ``core_clk`` flop.
 The even SRAM's ``B_CLK`` is driven by a buffer of its own beside the pin,
 fed from two levels above its leaf, which makes it about 0.2 ns early. The
 odd SRAM's ``B_CLK`` stays on its leaf. The ``scan_en`` stage budget into
-``rxclk`` leaves about 0.76 ns from the pin, so the receive flops get
-``scan_en`` trees of their own: the band's from a root at the south end of
-the west slot, the rest from a root at the pin, each with two levels of
-inverters below it.
+``rxclk`` leaves about 0.7 ns from the pin, so the receive flops get
+``scan_en`` trees of their own: the band's from a root at the north end of
+the west slot, whose wire runs down the slot to the band, the rest from a
+root at the pin, each with two levels of inverters below it that keep their
+drive of 16 and 8. The core flops, the read capture roots and the spare
+flops hang from a third root at the pin, so the pin drives only the three
+roots.
 
 Top-level placement
 ~~~~~~~~~~~~~~~~~~~
