@@ -200,6 +200,23 @@ lane's head, and not when it first came due. The run's expectation is
 unchanged, and ``run.test=predictor.log.cmd`` in the sign-off's bench folder
 repeats it.
 
+After the engine's last changes
+-------------------------------
+
+The engine's three further changes of ``2c97a6f`` (a drain four cycles after
+a store, held starts handed to the predictor in its turn, registered work
+flags) and the predictor's registered due flags of ``dd88156`` remove both
+failures. ``make -j10 bench`` on ``dd88156`` passed every run at both clocks,
+``reorder_slot`` among them::
+
+   [tb] source 3: 26 of 26 cells left
+   [tb] source 9: 257 of 257 cells left
+   [tb] source 14: 266 of 266 cells left
+
+``predictor`` passed in the simulator at both clocks, and the sign-off's
+bench check (Verilator, ``make ci-bench``) passed its twelve runs on
+``2c97a6f``.
+
 Not checked
 -----------
 
