@@ -395,10 +395,20 @@ clocks. Area is the die area.
    * - `39 <39_rtl_faults_bench.rst>`_
      - top, lanes
      - RTL bench, seven runs for six faults of the RTL, before and after
-       their mend (``reorder_slot`` still fails)
+       their mend (all pass after ``dd88156``)
      - 
      - 
      - 
      - 
      - 
      - 
+   * - `40 <40_front_of_window.rst>`_
+     - top, lane
+     - RTL bench trials of the front-of-window engine, sign-off slack
+       checks of trial layouts (lane trials through the routed ECO stage)
+     - lane -0.053 to +0.090, top -0.144 to -0.097 (sign-off slack check)
+     - 
+     - lane +0.071 (sign-off slack check)
+     - none
+     - 
+     - 0.922, 6.918
