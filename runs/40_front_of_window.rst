@@ -30,7 +30,7 @@ the window in brackets:
      - 137.5 MHz after
    * - 32 sources by slot, random lane order
      - 16.03
-     - 15.99
+     - 16.01
      - 15.07
      - 16.01
    * - 32 sources by slot, reverse lane order
@@ -50,14 +50,14 @@ the window in brackets:
      - 7.99 (0)
    * - one source, every slot, random order
      - 1.98 (985)
-     - 15.65 (3)
+     - 15.80 (2)
      - 0.96 (1,064)
-     - 3.02 (872)
+     - 2.94 (874)
    * - one source, every slot, reverse order
      - 0.96 (1,006)
-     - 11.05 (434)
+     - 9.62 (449)
      - 0.27 (1,117)
-     - 1.71 (944)
+     - 1.71 (949)
 
 The bench's own runs (run 39) pass after ``dd88156``: ``reorder_load`` at
 16.03 Gb/s at both clocks, and ``reorder_slot``'s six slots of one source,
