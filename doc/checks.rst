@@ -459,8 +459,18 @@ budget, as the RTL assertion does. ``predictor_far_cell.case`` looks up
 cells 4 to 55 slots from the head, at budgets from 216 to 1,024 cycles. With
 an 18-cycle slot at 6.6667 ns, the cells 11, 12 and 55 slots away are counted
 due and reach the head 15 to 51 cycles after the budget, and
-``make predictor-cases-bad`` must fail on them. ``make ci`` runs both
-targets.
+``make predictor-cases-bad`` must fail on them. ``predictor_head_cells.case``
+shows missing cells at the heads of lanes in lockstep from the cycle before
+the handoff: with every missing cell at a head and due the predictor must
+release in the cycle after the handoff without a lookup, and with one cell
+missing from the heads or past the budget it must look the cells up as
+before. ``make ci`` runs both targets.
+
+Among the tracker's cases, ``tracker_flush.case`` raises the outage flag on a
+source with an open packet and a stored cell: the gap at *E* must be declared
+lost with one abort beat, the stored cell freed while discarding, the empty
+source marked unsynchronized, a head that is no start then dropped and the
+next start forwarded.
 
 ``make gate-test`` runs the gate bench (``tests/gates/frx_gates_tb.sv``) on
 the top's RTL with an idle line. In each step it counts the edges that every
