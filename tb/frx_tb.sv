@@ -1762,7 +1762,10 @@ module frx_tb;
 
     // scan_en alone opens every clock gate of the top's counters, which then
     // count in every cycle, test_mode staying low. Counter 7 adds the lost
-    // amount, which is 0 here.
+    // amount, which is 0 here. A run of netlists from a random start state
+    // (+verilator+rand+reset) skips the step, because there scan_en also
+    // selects every scan flop's scan input and the state becomes the chains'.
+    if ($test$plusargs("verilator+rand+reset")) return;
     $display("[tb] registers: scan_en alone for 64 core_clk cycles");
     write_reg(REG_CLEAR, 16'h0001);
     @(posedge core_clk);
