@@ -26,8 +26,9 @@ model:
 	    if ! $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; then \
 	      echo "model: $$name: FAIL (compiler)"; failed=1; continue; \
 	    fi; \
+	    case $$base in /*) program=$$base ;; *) program=./$$base ;; esac; \
 	    start=$$(date +%s); \
-	    timeout $(MODEL_SECONDS) ./$$base > $$base.log 2>&1; status=$$?; \
+	    timeout $(MODEL_SECONDS) $$program > $$base.log 2>&1; status=$$?; \
 	    seconds=$$(( $$(date +%s) - start )); \
 	    states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $$base.log | tail -1); \
 	    if [ $$status -eq 0 ] && grep -q "No error found" $$base.log; then \
