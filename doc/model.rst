@@ -30,7 +30,7 @@ The first version of the specification failed in both models. Its
 counterexamples are listed below, and the specification took up the three
 rules that remove them. Each rule stands behind a constant in the models'
 "Rules" group, now true. Setting one to false shows its counterexample
-again.
+again in the model that found it.
 
 Deadlock is checked with rumur's ``stuck`` mode. Each model has a rule
 "sources stop", after which the sender sends nothing more, and a rule
@@ -39,7 +39,8 @@ packet open, no abort beat waiting, the lanes and the FIFO empty. Every
 other state must have a move, so a source whose cells stop must always
 reach a quiet state, by gap timeouts and the discard rule alone. After
 "sources stop" every move makes progress (cells leave, slots free, *E*
-advances), so no livelock can hide behind this check.
+advances, a source is unsynchronized), so no livelock can hide behind this
+check.
 
 Message model
 -------------
@@ -51,18 +52,29 @@ predictor release. The sender numbers its cells in order and picks the end
 flag of each cell freely, so packets of any length occur. Each cell goes to
 either lane, or fails its cell CRC (a lost report reaches the tracker) or
 its header CRC (the cell vanishes). One cell can be copied to the other
-lane as a duplicate. The merge takes the head of either lane, which covers
-every skew between the lanes.
+lane as a duplicate, and the copy may fail its cell CRC. The merge takes
+the head of either lane, which covers every skew between the lanes.
+
+The rule "outage" stands for 4,096 cycles with no lane in lockstep. The
+merge skips every queued head long before that, so the lanes are emptied,
+and the sender breaks off its packet and sends nothing while the outage
+lasts. The front of window then treats the source as timed out. A gap
+timeout may also fire for a window that holds only lost cells, and a source
+with nothing stored, no lost cell and no open packet is unsynchronized. The
+outage ends once the source is unsynchronized and its abort beat has left,
+and the sender's next start cell is then taken as a new synchronization.
 
 Egress is checked as cells are issued into the FIFO, because the FIFO keeps
 their order. For the source it checks that sequences rise and never repeat,
 that a packet's cells follow one another from a start cell, that no cell
 leaves outside a packet, and that an abort beat ends an open packet and
-names the sequence after the last cell sent. The invariants check that each
-buffer slot is free or owned by exactly one stored cell, that the pointer
-table holds an entry for each stored cell and none other, that the slot
-holds the cell named by the entry, that *W* and *X* never share a bit, and
-that the tracker's open flag agrees with the egress checker.
+names the sequence after the last cell sent. The order check starts afresh
+after an outage, because the sender's first start cell may then take the
+sequence that the source's last abort beat named. The invariants check that
+each buffer slot is free or owned by exactly one stored cell, that the
+pointer table holds an entry for each stored cell and none other, that the
+slot holds the cell named by the entry, that *W* and *X* never share a bit,
+and that the tracker's open flag agrees with the egress checker.
 
 Tracker model
 -------------
@@ -78,23 +90,36 @@ values at the start of the cycle, in this order:
 #. The pointer table write of the last cycle goes to the macro port. A read
    of that entry in this cycle gets the old macro value, so it takes the
    value from the write register (the bypass of the specification).
-#. The buffer read of a drained cell reads one beat. The model checks that
-   the beat was written in an earlier cycle by the same cell, or, if the
-   slot has a new owner, that the new owner has not yet overwritten it.
-#. A table read issued in the last cycle returns its slot. A read for a
-   drain starts the buffer read once all beats of the cell are written and
-   frees the slot. A read for a stranded cell frees the slot at once.
+#. The buffer read of a drained cell reads one beat. If the slot has a new
+   owner, the model checks that the new owner has not yet overwritten it.
+#. A table read issued in the last cycle returns its slot and frees it. A
+   read for a drain starts the buffer read at once, and its beats take the
+   FIFO port two and three cycles later. The model checks here that every
+   beat of the cell will be written before it is read.
+#. The drain engine decides from the entry at the start of the cycle
+   whether it drains beside the decision below. It may do so only when the
+   judged head can neither forward nor move *E*: a duplicate, an old cell,
+   or a cell inside the window but not at *E*.
 #. The decision judges the head cell passed in the last cycle. It starts
    from the entry read when the head was passed, not from the tracker's
    flops, and writes the whole entry back, as the RTL does. It stores the
-   cell (lowest free slot, table write in the next cycle, beats written two
-   to five cycles after the pop) or forwards it (beats at the FIFO port two
-   to five cycles later).
-#. The drain engine acts on the source only in a cycle with no decision. A
-   drain or a free reads the table entry at *E*, and *E* advances at once.
-   The table read pipeline holds one read. A drain and an abort beat wait
-   while the merge passes a head, since the decision of the next cycle may
-   take the FIFO port.
+   cell (lowest free slot, table write in the next cycle, beat *b* written
+   2 + *b* cycles after the pop, set by ``WRITE_DELAY``) or forwards it
+   (beats at the FIFO port two and three cycles later). It forwards only
+   while no earlier issue holds the port in the cycles of its beats.
+#. The drain engine acts. Beside a decision it may only drain, and the
+   decision's write takes the drain in: *E* advances by one, and *W*, *X*
+   and the start and end flags shift by one after the decision's store. In
+   a cycle without a decision it may also free, declare lost cells or issue
+   an abort beat. A drain or a free reads the table entry at *E*, and *E*
+   advances at once. The table read pipeline holds one read. The engine
+   leaves a cell at *E* alone until its beat 0 is written, except to clear
+   the discard flag at a start or to free a held start with a lost cell in
+   its range. A drain issues only when no earlier issue holds the FIFO port
+   in the cycle of its first beat. While the merge passes a head, a drain
+   or an abort beat issues only if a buffer slot is free, because the head
+   judged in the next cycle then finds the port taken and is stored rather
+   than forwarded.
 #. The gap age, the FIFO port, the FIFO fill and egress advance.
 #. The merge passes the chosen head, and its source's entry is read for the
    next cycle's decision. Every write of this cycle to the entry, from the
@@ -104,10 +129,11 @@ values at the start of the cycle, in this order:
 The tracker model adds these checks to those of the message model: no two
 beats reach the FIFO port in one cycle, the FIFO never overflows, an abort
 beat is issued only with FIFO room, no beat is read before it is written or
-after a new owner has overwritten it, each table read returns the slot of
-the cell at *E*, each stored cell is found either in the macro or in the
-write register, and each decision starts from an entry equal to the
-tracker's flops (the RTL assertion).
+after a new owner has overwritten it, the buffer reads of two drains never
+overlap, each table read returns the slot of the cell at *E*, each stored
+cell is found either in the macro or in the write register, and each
+decision starts from an entry equal to the tracker's flops (the RTL
+assertion).
 
 Sizes
 -----
@@ -178,6 +204,9 @@ What the models leave out
 * Resets. Every run starts with all sources unsynchronized.
 * In the message model, every cycle-level limit: one decision per cycle,
   table latency, the FIFO port and beats in flight.
+* In the message model, an outage that ends before the source is
+  unsynchronized or before its abort beat has left, and cells sent during
+  an outage. A shorter stop of the merge is ordinary operation in the model.
 * In the tracker model, duplicates and a second lost cell, three buffer
   slots, four beats per cell and the 16-cycle tick period, which were cut
   to finish within five minutes. A good head is passed only while the merge
@@ -187,10 +216,17 @@ What the models leave out
   FIFO. The second source's heads are not read early, and its forward
   takes the decision of a cycle in which this source has none and passes
   no head. The released flag and the gap age are not part of the early
-  read, because the decision reads neither. The drain engine reads the tracker's flops
-  directly, while the RTL holds its source's entry in registers. That copy
-  is not modelled, and an RTL assertion checks it against the table in every
-  cycle of every bench run.
+  read, because the decision reads neither. The drain engine reads the
+  tracker's flops directly, while the RTL holds its source's entry in
+  registers. That copy is not modelled, and an RTL assertion checks it
+  against the table in every cycle of every bench run.
+* In the tracker model, the outage and the engine's way from source to
+  source. The engine may serve this source in any cycle, and a drain beside
+  a decision of the second source is the same as one in a cycle without a
+  decision. ``WRITE_DELAY`` is 2, so every beat is written before a drain
+  can read it even without the wait for beat 0, and the model does not
+  check the RTL's own margin. A delay of 3, at which the wait is needed,
+  did not fit in five minutes.
 * A good cell whose *X* bit is set is dropped as a duplicate in both
   models, so *W* and *X* never share a bit there, while in the RTL they can.
 
@@ -208,7 +244,8 @@ given, and the RTL and the testbench must use the same or record another.
    * - a good cell whose *X* bit is set
      - judged as if the bit were clear (stored, or forwarded at *d* = 0), and
        the report only counted
-   * - a lost report for a cell already stored or already reported
+   * - a lost report for a cell already stored, at *E* too, or already
+       reported
      - only counted
    * - a start cell at *d* = 0 while discarding
      - the discard flag is cleared first, so the cell can be forwarded at
@@ -218,9 +255,13 @@ given, and the RTL and the testbench must use the same or record another.
        stranded by the front of window
    * - a gap timeout with nothing stored or lost
      - exactly one cell, *E*, is declared lost
-   * - a lost report far ahead with *W* and *X* empty
-     - cells *E* to the reported sequence are declared lost, and *E* moves
-       past it
+   * - a lost report far ahead with *W* empty
+     - cells *E* to the reported sequence are declared lost, passing lost
+       cells like missing ones, and *E* moves past it
+   * - a lost report far ahead with *W* not empty
+     - the missing and lost cells in front of the first stored one are
+       declared lost, and the reported cell's *X* bit is set if it lies
+       within the window
    * - the gap age of a start at *E*
      - counts only while the start is not released, so a released start
        that waits for FIFO room never times out
@@ -228,9 +269,9 @@ given, and the RTL and the testbench must use the same or record another.
      - registered, so it reaches the macro in the cycle after the decision,
        which is where the bypass is needed
    * - a drain
-     - *E* advances and the table entry is read when the drain is issued.
-       The slot is freed when the entry returns and the buffer read starts,
-       and the read waits until every beat of the cell is written
+     - issued once beat 0 of the cell is written. *E* advances and the
+       table entry is read when the drain is issued. The slot is freed when
+       the entry returns, and the buffer read starts then
    * - the merge bus
      - a second cell is popped only after the beats of the last one have
        left the bus
@@ -253,20 +294,21 @@ with other jobs running beside them.
      - time
    * - message
      - no error found
-     - 11,802,288
-     - 141 s
+     - 16,704,000
+     - 226 s
    * - tracker
      - no error found
-     - 8,495,890
-     - 217 s
+     - 6,973,530
+     - 186 s
 
-With the rules of the first version, the message model failed after 820
+With the rules of the first version, the message model failed after 1,555
 states (an abort beat issued into a full egress FIFO) and the tracker model
-after 555 (an abort beat issued without FIFO room), each in under a second.
+after 333 (two beats at the FIFO port in one cycle), each in under a second.
 
 The runs below were made by hand with rumur and the same compiler options,
 with some constants changed, to find which counterexample each adopted
-rule removes. The first error found is given.
+rule removes. The first error found is given. With four threads the first
+error and its state count can differ from run to run.
 
 .. list-table:: Runs with single rules
    :header-rows: 1
@@ -278,40 +320,95 @@ rule removes. The first error found is given.
    * - message
      - ``ABORT_WAITS``
      - deadlock (counterexample 3)
-     - 140,261
+     - 211,234
    * - tracker
      - ``ABORT_WAITS``
-     - egress FIFO overflow (counterexample 4)
-     - 14,735
+     - two beats at the FIFO port in one cycle, from forwards of the two
+       sources
+     - 512
    * - tracker
      - ``ISSUE_ORDERED``
-     - two beats at the FIFO port in one cycle (counterexample 2)
-     - 1,873
+     - an abort beat issued without FIFO room (counterexample 1)
+     - 912
    * - tracker
      - ``ABORT_WAITS``, ``STRANDED_AT_FRONT``
-     - two beats at the FIFO port in one cycle (counterexample 2)
-     - 4,832
+     - two beats at the FIFO port in one cycle, from forwards of the two
+       sources
+     - 284
    * - tracker
      - every adopted rule, ``BYPASS`` off
-     - the drain reads the table entry of a cell in the cycle of its
-       write and gets no slot
-     - 5,603
+     - a free reads the table entry of a cell in the cycle of its write and
+       gets no slot
+     - 31,662
    * - tracker
      - every adopted rule, ``BYPASS_EVERY_WRITE`` off
      - early entry differs from the table (counterexample 5)
-     - 7,331
+     - 555
    * - tracker
      - every adopted rule, ``BYPASS_EVERY_WRITE`` and
        ``CHECK_EARLY_ENTRY`` off
      - the open packet disagrees with egress (counterexample 5)
-     - 7,186
+     - 510
 
 The ``BYPASS`` run shows that the bypass register of the specification is
-needed: a cell stored in one cycle can be drained from the next, when its
-entry is still being written. The last two show that the early read must
-bypass the drain engine's writes too, and that without the assertion a stale
-entry still breaks the egress order. Before the early read was modelled,
-the tracker model passed with 5,257,214 states in 126 s.
+still needed, although a drain waits for beat 0 of its cell: a held start
+with a lost cell in its range is freed in the cycle after it is stored,
+when its entry is still being written. The last two show that the early
+read must bypass the drain engine's writes too, and that without the
+assertion a stale entry still breaks the egress order. Before the early
+read was modelled, the tracker model passed with 5,257,214 states in 126 s.
+
+The runs below undo one rule of the RTL at a time in a copy of a model.
+
+.. list-table:: Runs with one RTL rule undone
+   :header-rows: 1
+
+   * - model
+     - rule undone
+     - first error
+     - states
+   * - message
+     - a far-ahead cell stops at the first lost cell as well as at the
+       first stored one
+     - none
+     - 17,544,576
+   * - tracker
+     - the same
+     - none
+     - 7,026,746
+   * - message
+     - a lost report at *E* declares a stored cell lost
+     - a stored cell left behind the window
+     - 12,335
+   * - tracker
+     - the drain does not wait for beat 0, with ``WRITE_DELAY`` of 3
+     - a beat read before it is written
+     - 33,491
+   * - tracker
+     - the decision overwrites a drain beside it instead of taking it in
+     - early entry differs from the table
+     - 18,875
+   * - tracker
+     - a drain or abort beat issues in a pass cycle with no buffer slot free
+     - none
+     - 7,158,262
+   * - message
+     - an outage unsynchronizes a source that holds cells
+     - a buffer slot held by an unsynchronized source
+     - 627
+   * - message
+     - the outage leaves queued heads in the lanes
+     - a start cell inside an open packet
+     - 10,293
+
+The old far-ahead rule gives no error in either model, because it only drops
+the far-ahead cell as beyond the window, which loses the cell but keeps the
+order. The tracker model has no duplicates, so a lost report never meets a
+stored cell there. Without a free buffer slot, the head judged after a
+drain in a pass cycle can be dropped as buffer full, which the checks allow
+as a loss. In the last run a cell that was queued before the outage
+reaches the tracker after the sender has broken off its packet, which the
+merge prevents by skipping every queued head.
 
 Counterexamples
 ---------------

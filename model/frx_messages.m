@@ -84,6 +84,7 @@ var
   sender: array [source_t] of sender_t;
   receiver: array [source_t] of receiver_t;
   stopped: boolean;
+  outage: boolean;
   losses: 0..LOSSES;
   duplicates: 0..DUPLICATES;
 
@@ -115,6 +116,24 @@ end;
 function any_stored(s: source_t): boolean;
 begin
   return exists i: offset_t do tracker[s].stored[i] end;
+end;
+
+function any_lost(s: source_t): boolean;
+begin
+  return exists i: offset_t do tracker[s].lost[i] end;
+end;
+
+-- Index of the first stored cell, WINDOW when there is none.
+function first_stored(s: source_t): count_t;
+var found: count_t;
+begin
+  found := WINDOW;
+  for i: offset_t do
+    if found = WINDOW & tracker[s].stored[i] then
+      found := i;
+    end;
+  end;
+  return found;
 end;
 
 -- Index of the first stored or lost cell, WINDOW when there is none.
@@ -360,17 +379,20 @@ begin
     end;
     return;
   end;
-  if window_empty(s) then
+  -- a far-ahead report passes missing and lost cells, never stored ones
+  if !any_stored(s) then
     declare_lost(s, d + 1);
     return;
   end;
-  first := first_known(s);
+  first := first_stored(s);
   if first > 0 then
     declare_lost(s, first);
   end;
   d := distance(c.sequence, tracker[s].expected);
   if d < WINDOW then
-    tracker[s].lost[d] := true;
+    if !tracker[s].stored[d] then
+      tracker[s].lost[d] := true;
+    end;
   end;
 end;
 
@@ -405,12 +427,12 @@ begin
   end;
 
   if d >= WINDOW then
-    if window_empty(s) then
+    if !any_stored(s) then
       declare_lost(s, d);
       judge_front(c);
       return;
     end;
-    first := first_known(s);
+    first := first_stored(s);
     if first > 0 then
       declare_lost(s, first);
     end;
@@ -509,6 +531,17 @@ begin
   end;
 end;
 
+-- Pull the receiver's last sequence up behind the oldest cell that can
+-- still leave, so that the order check never wraps.
+procedure pull_receiver(s: source_t);
+begin
+  if receiver[s].seen & !receiver[s].in_packet then
+    if behind(receiver[s].last_sequence) > HALF + 1 then
+      receiver[s].last_sequence := SEQUENCES - (HALF + 1);
+    end;
+  end;
+end;
+
 function quiet(): boolean;
 begin
   return fifo_fill = 0 &
@@ -554,6 +587,7 @@ begin
   end;
   fifo_fill := 0;
   stopped := false;
+  outage := false;
   losses := 0;
   duplicates := 0;
 end;
@@ -564,7 +598,7 @@ end;
 -- lost, 2 a cell whose header fails and that vanishes
 ruleset s: source_t; l: lane_t; last: boolean; fate: 0..2 do
   rule "send"
-    !stopped & send_allowed(s) &
+    !stopped & !outage & send_allowed(s) &
     (fate = 0 | losses < LOSSES) &
     (fate = 2 -> l = 0) &
     (fate != 2 -> lanes[l].count < LANE_DEPTH)
@@ -589,24 +623,21 @@ ruleset s: source_t; l: lane_t; last: boolean; fate: 0..2 do
     end;
     sender[s].in_packet := !last;
     renumber(s);
-
-    -- Pull the receiver's last sequence up behind the oldest cell that can
-    -- still leave, so that the order check never wraps.
-    if receiver[s].seen & !receiver[s].in_packet then
-      if behind(receiver[s].last_sequence) > HALF + 1 then
-        receiver[s].last_sequence := SEQUENCES - (HALF + 1);
-      end;
-    end;
+    pull_receiver(s);
   end;
 end;
 
-ruleset from: lane_t; p: position_t; target: lane_t do
+-- The copy may fail its cell CRC where the first did not
+ruleset from: lane_t; p: position_t; target: lane_t; failed: boolean do
   rule "duplicate"
     !stopped & duplicates < DUPLICATES & from != target &
     p < lanes[from].count & lanes[target].count < LANE_DEPTH
   ==>
   begin
     lanes[target].cells[lanes[target].count] := lanes[from].cells[p];
+    if failed then
+      lanes[target].cells[lanes[target].count].kind := CELL_ERROR;
+    end;
     lanes[target].count := lanes[target].count + 1;
     duplicates := duplicates + 1;
   end;
@@ -617,6 +648,42 @@ rule "sources stop"
 ==>
 begin
   stopped := true;
+end;
+
+-- A long outage with no lane in lockstep. The merge skips every queued
+-- head long before the front of window starts to treat each synchronized
+-- source as timed out. The sender breaks off its packet and sends nothing
+-- until the outage ends.
+rule "outage"
+  !stopped & !outage
+==>
+begin
+  outage := true;
+  for s: source_t do
+    sender[s].in_packet := false;
+  end;
+  for l: lane_t do
+    lanes[l].count := 0;
+    for p: position_t do
+      undefine lanes[l].cells[p];
+    end;
+  end;
+end;
+
+-- The outage ends once every source is unsynchronized and its abort beat
+-- has left. The sender's next start cell is then a new synchronization and
+-- may take the sequence that the abort beat named, so the order check
+-- starts afresh.
+rule "outage ends"
+  !stopped & outage &
+  forall s: source_t do !tracker[s].synced & !tracker[s].abort_waiting end
+==>
+begin
+  outage := false;
+  for s: source_t do
+    receiver[s].seen := false;
+    undefine receiver[s].last_sequence;
+  end;
 end;
 
 -- Once the sources stop, every path must end in a quiet state, so any other
@@ -734,9 +801,10 @@ ruleset s: source_t do
     declare_lost(s, 1);
   end;
 
+  -- In an outage, a window that holds only lost cells times out as well
   rule "gap timeout"
     tracker[s].synced & !tracker[s].stored[0] & !tracker[s].lost[0] &
-    (tracker[s].open | any_stored(s))
+    (tracker[s].open | any_stored(s) | (outage & any_lost(s)))
   ==>
   var first: count_t;
   begin
@@ -785,6 +853,17 @@ ruleset s: source_t do
     tracker[s].stored[0] := false;
     tracker[s].discard := true;
     advance(s, 1);
+  end;
+
+  -- In an outage, a source that holds nothing starts afresh
+  rule "outage unsynchronizes"
+    outage & tracker[s].synced & !tracker[s].open & window_empty(s)
+  ==>
+  begin
+    tracker[s].synced := false;
+    undefine tracker[s].expected;
+    tracker[s].discard := false;
+    tracker[s].released := false;
   end;
 
   rule "abort beat issued"

@@ -12,6 +12,12 @@ const
   BEATS: 2;
   FIFO_BEATS: 4;
   PORT_AHEAD: 4;
+  -- Cycles from the pop to the write of beat 0. A drain reads beat b two
+  -- cycles after its issue plus b, so at 2 every read follows its write
+  -- even without the wait for beat 0, and at 3 a drain issued in the cycle
+  -- after the pop would read beat 0 too early. The RTL writes beat b six
+  -- cycles after the pop plus b and reads it three after the issue plus b.
+  WRITE_DELAY: 2;
   TIMEOUT: 1;
   LANES: 2;
   LOSSES: 1;
@@ -39,7 +45,7 @@ type
   count_t: 0..SEQUENCES;
   slot_t: 0..SLOTS-1;
   beat_t: 0..BEATS-1;
-  fill_t: 0..BEATS+2;
+  fill_t: 0..BEATS+WRITE_DELAY;
   fifo_t: 0..FIFO_BEATS;
   ahead_t: 0..PORT_AHEAD-1;
   age_t: 0..TIMEOUT+1;
@@ -282,6 +288,18 @@ begin
   return exists i: offset_t do stored[i] end;
 end;
 
+function first_stored(): count_t;
+var found: count_t;
+begin
+  found := WINDOW;
+  for i: offset_t do
+    if found = WINDOW & stored[i] then
+      found := i;
+    end;
+  end;
+  return found;
+end;
+
 function first_known(): count_t;
 var found: count_t;
 begin
@@ -372,17 +390,17 @@ begin
 end;
 
 -- Beats of a stored cell written before the current cycle. The pop is in
--- the cycle of the decision and its beats are written two to five cycles
+-- the cycle of the decision, and beat b is written WRITE_DELAY + b cycles
 -- later.
 function written(fill: fill_t): fill_t;
 begin
-  if fill <= 2 then
+  if fill <= WRITE_DELAY then
     return 0;
   end;
-  if fill - 2 > BEATS then
+  if fill - WRITE_DELAY > BEATS then
     return BEATS;
   end;
-  return fill - 2;
+  return fill - WRITE_DELAY;
 end;
 
 -- The gap age counts while E is missing behind an open packet or a stored
@@ -590,17 +608,20 @@ begin
     end;
     return;
   end;
-  if window_empty() then
+  -- a far-ahead report passes missing and lost cells, never stored ones
+  if !any_stored() then
     declare_lost(d + 1);
     return;
   end;
-  first := first_known();
+  first := first_stored();
   if first > 0 then
     declare_lost(first);
   end;
   d := distance(c.sequence, expected);
   if d < WINDOW then
-    lost[d] := true;
+    if !stored[d] then
+      lost[d] := true;
+    end;
   end;
 end;
 
@@ -631,14 +652,14 @@ begin
     end;
   end;
   if d >= WINDOW then
-    if window_empty() then
+    if !any_stored() then
       -- An abort set by this decision also holds the cell back
       opened := open;
       declare_lost(d);
       judge_front(c, fifo_room, aborting | (ABORT_WAITS & opened));
       return;
     end;
-    first := first_known();
+    first := first_stored();
     if first > 0 then
       declare_lost(first);
     end;
@@ -655,13 +676,62 @@ begin
   end;
 end;
 
+-- Beat 0 of the cell at E is not yet written
+function front_pending(): boolean;
+begin
+  return exists i: slot_t do
+           slots[i].owned & slots[i].sequence = expected &
+           written(slots[i].fill) = 0
+         end;
+end;
+
+-- The engine waits on a pending cell at E, unless it frees a held start
+-- whose range has a lost cell
+function front_waits(): boolean;
+begin
+  return front_pending() &
+         (discard | open | front_released() | age > TIMEOUT | !start[0]);
+end;
+
+-- A drain issues only while no earlier issue holds the FIFO port in the
+-- cycle of its first beat
+function send_ready(room: boolean; blocked: boolean): boolean;
+begin
+  return synced & !(ABORT_WAITS & abort_waiting) & stored[0] &
+         !table_read.valid & !discard & !front_waits() &
+         !(STRANDED_AT_FRONT & !start[0] & !open) &
+         (open | (start[0] & front_released())) & !blocked &
+         ((ISSUE_ORDERED & credit(BEATS) & port_free(3, 1)) |
+          (!ISSUE_ORDERED & room));
+end;
+
+procedure drain_send();
+begin
+  check_cell(expected, start[0], last[0]);
+  open := !last[0];
+  read_front(SEND);
+  advance(1);
+end;
+
+-- A head that can neither forward nor move E: a duplicate, an old cell, or
+-- a cell inside the window but not at E
+function head_passive(): boolean;
+var d: sequence_t;
+begin
+  if !judged.full | !early.synced then
+    return false;
+  end;
+  d := distance(judged.cell.sequence, early.expected);
+  return d != 0 & (d >= HALF | d < WINDOW);
+end;
+
 -- One step of the drain engine on the source. The table read pipeline
 -- holds one read, so the engine waits while it is busy.
-procedure drain_step(room: boolean; passing: boolean);
+procedure drain_step(room: boolean; blocked: boolean);
 var first: count_t;
 begin
   if ABORT_WAITS & abort_waiting then
-    if !passing & credit(1) & port_free(1, 1) then
+    if !blocked & credit(1) & port_free(1, 1) then
       check_abort(abort_sequence);
       reserve(1, 1);
       abort_waiting := false;
@@ -673,23 +743,23 @@ begin
     if table_read.valid then
       return;
     end;
+    if discard & start[0] then
+      discard := false;
+      return;
+    end;
+    if front_waits() then
+      return;
+    end;
     if discard then
-      if start[0] then
-        discard := false;
-      else
-        read_front(FREE);
-        advance(1);
-      end;
+      read_front(FREE);
+      advance(1);
     elsif STRANDED_AT_FRONT & !start[0] & !open then
       read_front(FREE);
       discard := true;
       advance(1);
     elsif open | (start[0] & front_released()) then
-      if !passing & ((ISSUE_ORDERED & credit(BEATS)) | (!ISSUE_ORDERED & room)) then
-        check_cell(expected, start[0], last[0]);
-        open := !last[0];
-        read_front(SEND);
-        advance(1);
+      if send_ready(room, blocked) then
+        drain_send();
       end;
     elsif start[0] & !open & loss_in_range() then
       read_front(FREE);
@@ -935,7 +1005,7 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
     (head < LANES -> (lanes[head].full &
                       (lanes[head].cell.kind = CELL_ERROR | bus_busy = 0))) &
     (other_forward -> (head = LANES & !judged.full)) &
-    (drain -> !judged.full) &
+    (drain -> (!other_forward & (!judged.full | head_passive()))) &
     (ready -> fifo > 0) &
     (tick -> (age_counting() & age <= TIMEOUT))
   ==>
@@ -950,6 +1020,8 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
   var read_slot: slot_t;
   var before: entry_t;
   var decided: boolean;
+  var blocked: boolean;
+  var beside: boolean;
   begin
     -- Sample the start of the cycle
     read_entry(before);
@@ -962,6 +1034,7 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
       old_expected := expected;
     end;
     bus_free := bus_busy = 0;
+    blocked := head < LANES & forall i: slot_t do !free[i] end;
     if bus_busy > 0 then
       bus_busy := bus_busy - 1;
     end;
@@ -973,15 +1046,12 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
     undefine table_write.index;
     undefine table_write.slot;
 
-    -- Read one beat from the buffer
+    -- Read one beat from the buffer. The slot was freed when the read
+    -- started, so only a new owner can have written it since.
     if buffer_read.valid then
       read_slot := buffer_read.slot;
-      if slots[read_slot].owned & slots[read_slot].sequence = buffer_read.sequence then
-        assert written(slots[read_slot].fill) > buffer_read.beat "beat read before it is written";
-      else
-        assert !slots[read_slot].owned | written(slots[read_slot].fill) <= buffer_read.beat
-          "beat overwritten before it is read";
-      end;
+      assert !slots[read_slot].owned | written(slots[read_slot].fill) <= buffer_read.beat
+        "beat overwritten before it is read";
       if buffer_read.beat = BEATS - 1 then
         undefine buffer_read;
         buffer_read.valid := false;
@@ -990,9 +1060,9 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
       end;
     end;
 
-    -- Return of the table read. A send starts the buffer read once every
-    -- beat of the cell is written, and reserves the FIFO port for its beats.
-    if table_read.valid & !buffer_read.valid then
+    -- Return of the table read. A send starts the buffer read at once and
+    -- its beats take the FIFO port from two cycles later.
+    if table_read.valid then
       read_slot := table_read.slot;
       assert slots[read_slot].owned & slots[read_slot].sequence = table_read.sequence
         "pointer entry names another cell";
@@ -1001,8 +1071,13 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
         freed := read_slot;
         undefine table_read;
         table_read.valid := false;
-      elsif written(slots[read_slot].fill) = BEATS &
-            (!ISSUE_ORDERED | port_free(2, BEATS)) then
+      else
+        -- Beat b is read b + 1 cycles from now and written WRITE_DELAY + b
+        -- cycles after the pop, so every beat is read after its write once
+        -- the fill count has reached WRITE_DELAY
+        assert slots[read_slot].fill >= WRITE_DELAY
+          "beat read before it is written";
+        assert !buffer_read.valid "buffer read overlap";
         reserve(2, BEATS);
         freeing := true;
         freed := read_slot;
@@ -1014,6 +1089,9 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
         table_read.valid := false;
       end;
     end;
+
+    -- A drain beside a decision, judged from the entry before it
+    beside := drain & decided & send_ready(room, blocked);
 
     -- Decision on the head passed last cycle, from its early entry
     if judged.full then
@@ -1031,10 +1109,14 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
       undefine early;
     end;
 
-    -- Drain engine, in cycles without a decision. Its sends and abort
-    -- beats wait while the merge passes a head.
+    -- Drain engine. Beside a decision it may only drain, and the decision's
+    -- write takes the drain in. Its sends and abort beats wait while the
+    -- merge passes a head and no buffer slot is free.
     if drain & !decided & synced then
-      drain_step(room, head < LANES);
+      drain_step(room, blocked);
+    end;
+    if beside then
+      drain_send();
     end;
 
     -- Second source
@@ -1110,7 +1192,7 @@ ruleset head: 0..LANES; drain: boolean; ready: boolean; tick: boolean;
       end;
     end;
     for i: slot_t do
-      if slots[i].owned & slots[i].fill < BEATS + 2 then
+      if slots[i].owned & slots[i].fill < BEATS + WRITE_DELAY then
         slots[i].fill := slots[i].fill + 1;
       end;
     end;
