@@ -61,6 +61,42 @@ if {[info exists eco_upsize] && $eco_upsize} {
         }
     }
     puts "Weak drivers sized up on the missing paths: $upsized"
+
+    # Buffer the output of a weak cell that has no stronger kind
+    # An o21ai_1 on a tracker path took 1.4 ns to drive 119 fF of wire to
+    # its flop, and the kit has that cell in drive 1 alone. Sign-off's
+    # extraction read that path 0.2 ns slower than the flow, so paths within
+    # 0.3 ns of the margin are searched, and a drive 1 cell that has no
+    # stronger kind and takes more than 0.5 ns there gets a buf_4 beside it.
+    set buffered 0
+    set weak_cells {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.3}] \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output" && $arrival - $previous > 0.5} {
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst ne "NULL" && ![$inst isDoNotTouch] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}
+                    && [lsearch -exact $weak_cells [$inst getName]] < 0
+                    && [regexp {^(sg13g2_\w+)_1$} [[$inst getMaster] getName] -> base]
+                    && [[ord::get_db] findMaster ${base}_2] eq "NULL" && [[ord::get_db] findMaster ${base}_4] eq "NULL"} {
+                    lappend weak_cells [$inst getName]
+                    set net [get_full_name [get_nets -of_objects $pin]]
+                    lassign [$inst getLocation] x y
+                    set units [$block getDbUnitsPerMicron]
+                    puts "Buffering $net behind [$inst getName] ([[$inst getMaster] getName], [format %.3f [expr {$arrival - $previous}]] ns)"
+                    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+                        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                        -buffer_name eco_weak_$buffered -net_name eco_weak_net_$buffered
+                    incr buffered
+                }
+            }
+            set previous $arrival
+        }
+    }
+    puts "Weak cells buffered on the paths near the margin: $buffered"
 }
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
