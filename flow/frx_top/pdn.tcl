@@ -216,6 +216,35 @@ foreach row [list $row1 $row2] {
 }
 puts "Row stripes joined to the gap pairs by $memory_vias vias"
 
+# Give the strip below the lanes a VSS strap of its own
+# The first TopMetal2 strap, VDD, covers the strip, so the strip's VSS
+# TopMetal1 straps reached no VSS strap, and its rails were fed along Metal1
+# from the block's ends: 1.59% drop at the port buffers under lane 1. A
+# narrow VSS strap at the strip's foot joins those straps and becomes a
+# supply pin, keeping 5 um from the VDD strap above it.
+set top_metal2 [$tech findLayer TopMetal2]
+set strip_y0 [$core yMin]
+set strip_y1 [expr {$strip_y0 + [dbu $strip_strap_width]}]
+set first_vdd [lindex [lsort -integer [lmap box [supply_boxes TopMetal2] {
+    expr {[lindex $box 0] eq "VDD" ? [lindex $box 2] : 1000000000}}]] 0]
+if {$first_vdd - $strip_y1 < [dbu $wide_spacing]} {
+    error [format "the strip's VSS strap would come %.2f um from the first VDD strap" [microns [expr {$first_vdd - $strip_y1}]]]
+}
+odb::dbSBox_create [supply_wire VSS] $top_metal2 [$core xMin] $strip_y0 [$core xMax] $strip_y1 STRIPE
+set strip_pin [odb::dbBPin_create [lindex [[$block findNet VSS] getBTerms] 0]]
+odb::dbBox_create $strip_pin $top_metal2 [$core xMin] $strip_y0 [$core xMax] $strip_y1
+$strip_pin setPlacementStatus FIRM
+set strip_via [$tech findVia TopVia2EWNS]
+set strip_vias 0
+foreach strap [supply_boxes TopMetal1] {
+    lassign $strap net sx0 sy0 sx1 sy1
+    if {$net eq "VSS" && $sy0 <= $strip_y0 && $sy1 >= $strip_y1} {
+        odb::dbSBox_create [supply_wire VSS] $strip_via [expr {($sx0 + $sx1) / 2}] [expr {($strip_y0 + $strip_y1) / 2}] STRIPE
+        incr strip_vias
+    }
+}
+puts "Strip VSS strap: [format %.2f [microns $strip_y0]] to [format %.2f [microns $strip_y1]] um, $strip_vias vias to TopMetal1"
+
 check_power_grid -net VDD -error_file $build_dir/pdn_VDD.rpt
 check_power_grid -net VSS -error_file $build_dir/pdn_VSS.rpt
 

@@ -36,6 +36,8 @@ set strap_spacing        4.0
 set strap_pitch          60.0
 set top_strap_width      10.0
 set top_strap_pitch      50.0
+set strip_strap_width    2.4
+set wide_spacing         5.0
 set memory_stripe_width  2.0
 set memory_stripe_pitch  10.0
 set memory_stripe_offset 3.0
