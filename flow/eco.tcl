@@ -28,14 +28,16 @@ set before [cell_states]
 # margin. Only the nets of new, resized or moved cells are routed again.
 set setup_margin 0.05
 
-# Size up weak drivers on the paths that miss
+# Size up weak drivers on the paths near the margin
 # Repair weighs area against slack and left buf_1 and inv_1 cells driving
 # 80 to 130 fF on the top's egress and tracker paths, 0.5 to 0.9 ns each.
-# On a path below the margin, a buffer or inverter of drive 1 or 2 takes
-# drive 4, and any other cell of drive 1 takes drive 2 where the kit has it.
+# Sign-off's extraction has read such paths up to 0.2 ns slower than the
+# flow, so on a path within 0.3 ns of the margin a buffer or inverter of
+# drive 1 or 2 takes drive 4, and any other cell of drive 1 takes drive 2
+# where the kit has it.
 if {[info exists eco_upsize] && $eco_upsize} {
     set upsized 0
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.3}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -64,10 +66,9 @@ if {[info exists eco_upsize] && $eco_upsize} {
 
     # Buffer the output of a weak cell that has no stronger kind
     # An o21ai_1 on a tracker path took 1.4 ns to drive 119 fF of wire to
-    # its flop, and the kit has that cell in drive 1 alone. Sign-off's
-    # extraction read that path 0.2 ns slower than the flow, so paths within
-    # 0.3 ns of the margin are searched, and a drive 1 cell that has no
-    # stronger kind and takes more than 0.5 ns there gets a buf_4 beside it.
+    # its flop, and the kit has that cell in drive 1 alone. On the same
+    # paths, a drive 1 cell that has no stronger kind and takes more than
+    # 0.5 ns gets a buf_4 beside it.
     set buffered 0
     set weak_cells {}
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.3}] \
