@@ -43,6 +43,7 @@ module frx_tb;
   logic         reg_ack;
   logic [15:0]  reg_rdata;
   logic [12:0]  scan_out;
+  bit           chains_seen = 0;
 
   frx_top dut (
     .rxclk0       (rxclk[0]),
@@ -1762,10 +1763,13 @@ module frx_tb;
 
     // scan_en alone opens every clock gate of the top's counters, which then
     // count in every cycle, test_mode staying low. Counter 7 adds the lost
-    // amount, which is 0 here. A run of netlists from a random start state
-    // (+verilator+rand+reset) skips the step, because there scan_en also
-    // selects every scan flop's scan input and the state becomes the chains'.
-    if ($test$plusargs("verilator+rand+reset")) return;
+    // amount, which is 0 here. Where scan_out has ever left 0 the block has
+    // stitched chains, so scan_en also selects every scan flop's scan input,
+    // and the step is skipped.
+    if (chains_seen) begin
+      $display("[tb] registers: scan_out has left 0, so the chains are stitched and the scan_en step is skipped");
+      return;
+    end
     $display("[tb] registers: scan_en alone for 64 core_clk cycles");
     write_reg(REG_CLEAR, 16'h0001);
     @(posedge core_clk);
@@ -1789,6 +1793,10 @@ module frx_tb;
   `include "frx_tb_corners.svh"
   `include "frx_tb_flush_frame.svh"
   `include "frx_tb_window_cases.svh"
+
+  // Note stitched scan chains, whose ends the RTL ties to 0
+  always @(scan_out)
+    if (scan_out !== 13'd0) chains_seen = 1;
 
   // Run selection and verdict
   initial begin
