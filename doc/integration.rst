@@ -27,6 +27,34 @@ table or line names it, and the figures of the views from those runs'
 hand-offs. Release 3.0's layouts are new, so their detailed figures differ
 from those tables, and run 28's sign-off reports hold them.
 
+Changes in release 3.3
+----------------------
+
+Release 3.3 mends six faults of release 3.2's RTL, on release 3.2's
+floorplans and new base layers of both levels. Ports, pins (release 1.1's
+table), outlines, SRAMs, clocks and timing limits are release 3.2's. The
+top's ``VSS`` supply gains a 2.40 um strap at the foot of the strip below
+the lanes (Supply connection), which your grid connects as any other.
+
+What a chip sees of the mends (Lowick-FRX specification, Sequence tracking,
+Front of window, Underrun predictor, Reorder buffer and Egress):
+
+* Reordered traffic at full load leaves at the line's rate. Drains now
+  issue beside decisions that neither forward nor move *E*, so a head at
+  *E* can be stored and drained later instead of forwarded, and the engine
+  goes straight to the next source with work.
+* A far-ahead cell passes lost reports as it passes missing cells, and a
+  lost report for a cell already stored is only counted.
+* The predictor counts hits only from lanes in lockstep, and releases a
+  packet whose missing cells all wait at the heads of lanes in lockstep
+  without lookups.
+* After 4,096 ``core_clk`` cycles with no lane in lockstep, every source
+  restarts: open packets end with an abort beat, stored cells are freed and
+  a source resumes at its next start cell. Top counter 8 does not count
+  these.
+* Lane counter 7 counts a good cell whose pop meets the receive reset's
+  flush.
+
 Changes in release 3.2
 ----------------------
 
@@ -679,7 +707,7 @@ pins are horizontal TopMetal2 straps that cross the whole block, lanes
 included. Below them they join the top's TopMetal1 straps and each lane's
 TopMetal1 supply pins.
 
-.. list-table:: Supply straps (run 15)
+.. list-table:: Supply straps (run 15, the foot strap from run 41)
    :header-rows: 1
 
    * - item
@@ -690,21 +718,23 @@ TopMetal1 supply pins.
      - TopMetal2
    * - straps
      - 39
-     - 39
+     - 39, and one at the foot of the strip below the lanes
    * - width
      - 10.00 um
-     - 10.00 um
+     - 10.00 um, the foot strap 2.40 um
    * - pitch
      - 50 um
      - 50 um
    * - centre lines
      - y = 20.06 to 1,920.06 um
-     - y = 45.06 to 1,945.06 um
+     - y = 45.06 to 1,945.06 um, the foot strap y = 8.76 um
    * - span
      - x = 4.80 to 3,528.00 um
      - x = 4.80 to 3,528.00 um
 
-``VDD`` and ``VSS`` alternate every 25 um, 15 um apart edge to edge.
+``VDD`` and ``VSS`` alternate every 25 um, 15 um apart edge to edge. The
+foot strap feeds the ``VSS`` straps of the strip below the lanes, which
+the first ``VDD`` strap covers, and keeps 5.10 um from it.
 Connect your grid to every strap. No layer lies above TopMetal2, so you
 feed each strap from its west end, its east end or both, in TopMetal2.
 
