@@ -412,3 +412,23 @@ clocks. Area is the die area.
      - none
      - 
      - 0.922, 6.918
+   * - `41 <41_release_3_3.rst>`_
+     - lane, top (release run)
+     - release 3.3: sign-off of record of both levels (PASS), release bars
+       (PASS); own checks but flat timing and flat skew, which miss
+     - lane +0.090, top +0.060 (sign-off); -0.110 (flat)
+     - -0.179 (flat)
+     - +0.071, +0.057 (sign-off)
+     - none
+     - 0
+     - 0.922, 6.918
+   * - `42 <42_skew_trial.rst>`_
+     - lane, top (trials)
+     - the lane's even read clock one level lower and wider routed ECO
+       searches, own checks only
+     - lane +0.096 (sign-off slack check); -0.036 to -0.048 (flat)
+     - 
+     - lane +0.069 (sign-off slack check)
+     - none
+     - 
+     - 0.922, 6.918
