@@ -77,3 +77,7 @@ passed. Three failed:
 block 97.189 mW (+1.7%), the top's combinational power up 12.6% with the
 tracker's new engine. ``make own-checks-bad`` caught every bad input but the
 Liberty period's, whose check needs the real view to pass first.
+
+``make power-reorder`` on the same layouts, with the bench's reorder run as
+the workload (estimates): lane 10.885 mW, block 71.944 mW summed from the
+top's own 28.403 mW and four lanes, the top's SRAMs 0.459 mW.
