@@ -55,6 +55,41 @@ Front of window, Underrun predictor, Reorder buffer and Egress):
 * Lane counter 7 counts a good cell whose pop meets the receive reset's
   flush.
 
+Release 3.3 is signed off at both levels but not released, since the
+project's flat timing misses setup by 0.110 ns and its flat ``core_clk``
+skew is 0.662 ns against 0.6 (run 41), so a chip takes release 3.1 for now.
+
+.. list-table:: Release 3.3 against release 3.2 (runs 38 and 41)
+   :header-rows: 1
+
+   * - figure
+     - release 3.2
+     - release 3.3
+   * - setup and hold of the lane, sign-off
+     - +0.046 ns, +0.071 ns
+     - +0.090 ns, +0.071 ns
+   * - setup and hold of the top, sign-off
+     - +0.006 ns, +0.058 ns
+     - +0.060 ns, +0.057 ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.558 to 3.142 ns, 0.585 ns
+     - 2.616 to 3.278 ns, 0.662 ns
+   * - power of the block and a lane, typical corner, bench workload
+     - 95.81 mW, 14.36 mW
+     - 97.19 mW, 14.30 mW
+   * - static drop of the top on ``VSS``
+     - 1.30%
+     - 0.06%
+   * - spare clusters, top and lane
+     - 60 and 18
+     - 61 and 17
+   * - minimum ``core_clk`` period of the top's Liberty view, slow corner
+     - 6.855 ns, over the period
+     - 6.777 ns, over the period
+   * - the lane's standalone constraints read back, func setup
+     - -0.018 ns
+     - +0.031 ns
+
 Changes in release 3.2
 ----------------------
 
