@@ -678,10 +678,9 @@ beats, drained beats and abort beats, through one write port in the order of
 issue. A forward is issued only when the FIFO has room for the whole cell and
 every beat already in flight. Forwards, drains and abort beats all reach the
 FIFO write port six cycles after issue, which keeps the order of issue.
-An abort beat issues only in a cycle with no decision and no merge pass. A
-drain issues in a cycle without a merge pass, or in one while a buffer slot
-is free, and beside a decision only when the judged head can neither forward
-nor move *E*. A head judged while a drain holds the write port is stored
+An abort beat or a drain issues in a cycle without a merge pass, or in one
+while a buffer slot is free. An abort beat never issues beside a decision,
+and a drain only when the judged head can neither forward nor move *E*. A head judged while a drain holds the write port is stored
 instead of forwarded, and drained later in order. Every issue reserves the write
 port for its beats, and its credit check counts every beat already in the
 FIFO or in flight, including those issued in the same cycle. An abort beat
