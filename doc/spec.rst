@@ -619,7 +619,8 @@ is due within the budget.
 
 A missing cell that a lane in lockstep presents as a good head, not yet passed
 by the merge, is counted due by the same rule from the head's slot number,
-without a lookup. When every missing cell of the range is at such a head, the
+without a lookup, from the head's second cycle there and against the slot of
+one cycle before. When every missing cell of the range is at such a head, the
 packet is released in the cycle after the handoff. A held start is handed to
 the predictor also while its own beats are still being written. A held start is looked up again each time the drain engine reaches
 its source while the predictor is idle, so it is released once its missing
