@@ -564,8 +564,8 @@ sources with work are registered, so the engine may visit a source one cycle
 after its work has ended and find nothing to do. A drain issues at most every 4
 cycles, because each reserves the write port for its beats (see Egress). It
 may issue beside a decision on a head that can neither forward nor move *E*
-(a head within the window but not at *E*, a duplicate, or a cell-error head
-not at *E*), and when that head is of the engine's own source the decision
+(a good or cell-error head within the window but not at *E*, or one of *d*
+of 2,048 or more), and when that head is of the engine's own source the decision
 takes the drain into its write. Every other action takes one cycle without a
 decision. With ``egress_ready`` high a source with work is therefore reached
 after at most one visit to each other source with work, where a visit lasts
