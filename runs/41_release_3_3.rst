@@ -81,3 +81,13 @@ Liberty period's, whose check needs the real view to pass first.
 ``make power-reorder`` on the same layouts, with the bench's reorder run as
 the workload (estimates): lane 10.885 mW, block 71.944 mW summed from the
 top's own 28.403 mW and four lanes, the top's SRAMs 0.459 mW.
+
+The kit's extra DRC rules ran on the top after the hand-off, with an output
+folder of its own, beside other jobs for its first half, and found no
+marker::
+
+   PASS  drc          3 of 3 items passed, 6793 s
+   deck ran 862 KLayout rules; markers in .../signoff-extra/frx_top/drc (none)
+
+The lane's sign-off of record runs its extra rules in its own DRC check
+(862 rules, no marker).
