@@ -1786,6 +1786,94 @@ module frx_tb;
     write_reg(REG_CLEAR, 16'h0001);
   endtask
 
+  // One source at full load, its four cells of each slot out of order
+  // The short case puts the highest sequence of each slot on lane 0 for six
+  // slots from slot b, after a single-cell packet at q - 1 in slot 1. Each
+  // row: slot offset, lane, sequence offset, start, end.
+  function automatic void place_source_short(int frame, int b, int source, int q);
+    int cells [24][5] = '{
+      '{0, 0,  3, 0, 1}, '{0, 1,  2, 0, 0}, '{0, 2,  1, 1, 0}, '{0, 3,  0, 1, 1},
+      '{1, 0,  7, 0, 1}, '{1, 1,  6, 1, 0}, '{1, 2,  5, 0, 1}, '{1, 3,  4, 1, 0},
+      '{2, 0, 11, 1, 0}, '{2, 1, 10, 1, 1}, '{2, 2,  9, 1, 1}, '{2, 3,  8, 1, 1},
+      '{3, 0, 15, 0, 0}, '{3, 1, 14, 0, 0}, '{3, 2, 13, 1, 0}, '{3, 3, 12, 0, 1},
+      '{4, 0, 19, 1, 0}, '{4, 1, 18, 0, 1}, '{4, 2, 17, 0, 0}, '{4, 3, 16, 0, 0},
+      '{5, 0, 23, 0, 1}, '{5, 1, 22, 0, 0}, '{5, 2, 21, 0, 0}, '{5, 3, 20, 0, 0}};
+    void'(place(frame * SLOTS + 1, 0, source, 1, 12, (q + 4095) % 4096));
+    foreach (cells[index])
+      void'(place(frame * SLOTS + b + cells[index][0], cells[index][1], source, cells[index][3] != 0,
+                  (cells[index][4] != 0) ? 20 + index : 0, (q + cells[index][2]) % 4096));
+  endfunction
+
+  // One source sends four cells in every slot, its whole line rate, for
+  // several frames, each slot's cells in a random or reversed lane order
+  task automatic run_reorder_source();
+    int  short_source [4] = '{5, 6, 7, 8};
+    int  short_q [4]      = '{100, 4084, 2000, 7};
+    int  random_source    = 20;
+    int  reverse_source   = 21;
+    int  first_random     = 4 * SLOTS;
+    int  first_reverse    = 10 * SLOTS + 8;
+    real window_start;
+    real window_ns;
+    int  in_window;
+    real gbps;
+    watchdog_us = 170.0;
+    phy_offset = '{0, 2, 3, 1};
+
+    // Frames 0 to 3: the short case with b from 8 to 11
+    foreach (short_source[index])
+      place_source_short(index, 8 + index, short_source[index], short_q[index]);
+
+    // Frames 4 to 9: random lane order, packets of one to sixteen cells
+    traffic.min_cells = 1;
+    traffic.max_cells = 16;
+    place_sync(first_random, 0, random_source);
+    for (int slot_number = first_random + 1; slot_number < 10 * SLOTS; slot_number++)
+      place_slot_cells(slot_number, random_source, ORDER_RANDOM);
+    void'(traffic.close_packets(10 * SLOTS));
+
+    // Frames 10 to 12: reverse lane order
+    place_sync(first_reverse, 0, reverse_source);
+    for (int slot_number = first_reverse + 1; slot_number < 13 * SLOTS; slot_number++)
+      place_slot_cells(slot_number, reverse_source, ORDER_REVERSE);
+    void'(traffic.close_packets(13 * SLOTS));
+
+    set_skew(0, 122, 183, 117);
+    power_up();
+    foreach (short_source[index]) begin
+      $display("[tb] reorder_source: short case in slots %0d to %0d, source %0d from sequence %0d",
+               index * SLOTS + 8 + index, index * SLOTS + 13 + index, short_source[index], short_q[index]);
+      wait_slot((index + 1) * SLOTS);
+      $display("[tb] %s", source_tally(short_source[index]));
+      expect_no_losses($sformatf("short case from slot %0d", index * SLOTS + 8 + index));
+    end
+
+    $display("[tb] reorder_source: source %0d on every slot of frames 4 to 9, random lane order", random_source);
+    wait_slot(10 * SLOTS + 8);
+    $display("[tb] %s", source_tally(random_source));
+    expect_no_losses("one source at full load, random lane order");
+
+    // Rate over three whole frames from the first cell of frame 5
+    window_start = 1.0e12;
+    foreach (model.delivery_slot[index])
+      if (model.delivery_slot[index] >= 5 * SLOTS && model.delivery_time[index] < window_start)
+        window_start = model.delivery_time[index];
+    window_ns = 3 * frame_ns();
+    in_window = cells_between(window_start, window_start + window_ns);
+    gbps = in_window * 512.0 / window_ns;
+    $display("[tb] one source: %0d cells in %0.1f ns from %0.1f ns, %0.3f Gb/s", in_window, window_ns,
+             window_start, gbps);
+    check(gbps >= 15.9, $sformatf("one source's reordered egress rate %0.3f Gb/s is below 15.9", gbps));
+
+    $display("[tb] reorder_source: source %0d on every slot of frames 10 to 12, reverse lane order",
+             reverse_source);
+    wait_frame(13);
+    finish_traffic(1, 600);
+    $display("[tb] %s", source_tally(reverse_source));
+    expect_no_losses("one source at full load, reverse lane order");
+    expect_no_drops("reorder_source");
+  endtask
+
   `include "frx_tb_drop_seen.svh"
   `include "frx_tb_egress_held.svh"
   `include "frx_tb_rejoin.svh"
@@ -1836,6 +1924,7 @@ module frx_tb;
       "corners":      run_corners();
       "reorder_slot":   run_reorder_slot();
       "reorder_load":   run_reorder_load();
+      "reorder_source": run_reorder_source();
       "lost_ahead":     run_lost_ahead();
       "lost_stored":    run_lost_stored();
       "lookup_skipped": run_lookup_skipped();
