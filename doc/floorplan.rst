@@ -127,8 +127,9 @@ is deeper than any other, and balanced with the rest it made the whole
 on their own and hang from the root buffer's output through one buffer, and
 their flops arrive about 0.1 ns after the latest other ``core_clk`` flop.
 The even SRAM's ``B_CLK`` is driven by a buffer of its own beside the pin,
-fed from two levels above its leaf, which makes it about 0.2 ns early. The
-odd SRAM's ``B_CLK`` stays on its leaf. The ``scan_en`` stage budget into
+fed from one level above its leaf, so that it comes at about the leaf's
+time; fed from two levels it came 0.2 ns early and was the earliest
+``core_clk`` sink of the block. The odd SRAM's ``B_CLK`` stays on its leaf. The ``scan_en`` stage budget into
 ``rxclk`` leaves about 0.7 ns from the pin, so the receive flops get
 ``scan_en`` trees of their own: the band's from a root at the north end of
 the west slot, whose wire runs down the slot to the band, the rest from a

@@ -73,13 +73,13 @@ set capture_clock_buffer    sg13g2_buf_16
 # SRAM read clock
 # B_CLK is driven from this many levels above its leaf, through a buffer of
 # its own beside the pin, or stays on its leaf at zero. With the buffer, one
-# level arrives at the leaf's time, and two make the even B_CLK 0.2 ns early
-# against its flops, which its buffered read bits need. Three levels made
-# the even B_CLK the earliest core_clk sink of the chip in release 3.0, with
-# a skew of 0.724 ns against the limit of 0.6. The odd SRAM's read paths
-# close on its leaf.
+# level arrives at the leaf's time. Two made the even B_CLK 0.2 ns early
+# against its flops and the earliest core_clk sink of the chip, with a flat
+# skew of 0.662 ns against the limit of 0.6 once the lane's placement
+# changed, and three gave 0.724 ns. The even SRAM's read paths close with
+# one level, the odd SRAM's on its leaf.
 set memory_clock_levels {
-    u_buffer_even.u_macro 2
+    u_buffer_even.u_macro 1
     u_buffer_odd.u_macro  0
 }
 set memory_clock_buffer sg13g2_buf_8
