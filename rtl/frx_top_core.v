@@ -124,6 +124,8 @@ module frx_top_core (
     wire         judge_start;
     wire [5:0]   judge_length;
     wire [4:0]   next_source;
+    wire [11:0]  next_sequence;
+    wire         head_hold;
     wire [5:0]   current_slot;
     wire [3:0]   waiting;
     wire         event_leave;
@@ -144,6 +146,7 @@ module frx_top_core (
         .head_source    (head_source_in),
         .head_sequence  (head_sequence_in),
         .port_wait      (port_wait),
+        .head_hold      (head_hold),
         .skip           (merge_skip),
         .merge_pass     (merge_pass),
         .judge_valid    (judge_valid),
@@ -154,6 +157,7 @@ module frx_top_core (
         .judge_start    (judge_start),
         .judge_length   (judge_length),
         .next_source    (next_source),
+        .next_sequence  (next_sequence),
         .lockstep       (lockstep),
         .waiting        (waiting),
         .current_slot   (current_slot),
@@ -207,12 +211,13 @@ module frx_top_core (
     wire [7:0]   handoff_missing;
     wire         release_valid;
     wire [4:0]   release_source;
-    wire         write_valid;
-    wire [4:0]   write_source;
-    wire         write_change;
-    wire         engine_write_valid;
-    wire [4:0]   engine_write_source;
-    wire         engine_write_change;
+    wire [2:0]   release_index;
+    wire         store_valid;
+    wire [4:0]   store_source;
+    wire [11:0]  store_sequence;
+    wire         pass_valid;
+    wire [4:0]   pass_source;
+    wire [11:0]  pass_sequence;
     wire [10:0]  tracker_events;
     wire         tracker_report;
     wire [11:0]  tracker_lost;
@@ -230,6 +235,8 @@ module frx_top_core (
         .judge_start      (judge_start),
         .judge_length     (judge_length),
         .next_source      (next_source),
+        .next_sequence    (next_sequence),
+        .head_hold        (head_hold),
         .merge_pass       (merge_pass),
         .flush            (outage_count[12]),
         .command_valid    (command_valid),
@@ -264,12 +271,13 @@ module frx_top_core (
         .handoff_missing  (handoff_missing),
         .release_valid    (release_valid),
         .release_source   (release_source),
-        .write_valid      (write_valid),
-        .write_source     (write_source),
-        .write_change     (write_change),
-        .engine_write_valid  (engine_write_valid),
-        .engine_write_source (engine_write_source),
-        .engine_write_change (engine_write_change),
+        .release_index    (release_index),
+        .store_valid      (store_valid),
+        .store_source     (store_source),
+        .store_sequence   (store_sequence),
+        .pass_valid       (pass_valid),
+        .pass_source      (pass_source),
+        .pass_sequence    (pass_sequence),
         .events           (tracker_events),
         .event_report     (tracker_report),
         .lost_amount      (tracker_lost)
@@ -287,16 +295,18 @@ module frx_top_core (
         .handoff_source   (handoff_source),
         .handoff_expected (handoff_expected),
         .handoff_missing  (handoff_missing),
-        .write_valid      (write_valid),
-        .write_source     (write_source),
-        .write_change     (write_change),
-        .engine_write_valid  (engine_write_valid),
-        .engine_write_source (engine_write_source),
-        .engine_write_change (engine_write_change),
+        .store_valid      (store_valid),
+        .store_source     (store_source),
+        .store_sequence   (store_sequence),
+        .pass_valid       (pass_valid),
+        .pass_source      (pass_source),
+        .pass_sequence    (pass_sequence),
         .idle             (predictor_idle),
         .head_waiting     (waiting),
         .head_source      (head_source_in),
         .head_sequence    (head_sequence_in),
+        .head_start       (head_start_in),
+        .head_length      (head_length_in),
         .head_slot        (head_slot_in),
         .lookup_valid     (lookup_valid),
         .lookup_source    (lookup_source),
@@ -307,7 +317,8 @@ module frx_top_core (
         .lookup_start     (lookup_start_in),
         .lookup_length    (lookup_length_in),
         .release_valid    (release_valid),
-        .release_source   (release_source)
+        .release_source   (release_source),
+        .release_index    (release_index)
     );
 
     // Reorder buffer
@@ -320,8 +331,6 @@ module frx_top_core (
     wire         drain_beat_start;
     wire         drain_beat_end;
     wire [4:0]   drain_beat_bytes;
-    wire         credit_return_valid;
-    wire [1:0]   credit_return_beats;
 
     frx_top_reorder u_reorder (
         .clk                 (clk),
@@ -351,9 +360,7 @@ module frx_top_core (
         .drain_beat_data     (drain_beat_data),
         .drain_beat_start    (drain_beat_start),
         .drain_beat_end      (drain_beat_end),
-        .drain_beat_bytes    (drain_beat_bytes),
-        .credit_return_valid (credit_return_valid),
-        .credit_return_beats (credit_return_beats)
+        .drain_beat_bytes    (drain_beat_bytes)
     );
 
     // Egress
@@ -381,8 +388,6 @@ module frx_top_core (
         .abort_sequence      (abort_sequence),
         .issue_valid         (issue_valid),
         .issue_beats         (issue_beats),
-        .credit_return_valid (credit_return_valid),
-        .credit_return_beats (credit_return_beats),
         .credit_free         (credit_free),
         .port_wait           (port_wait),
         .store_write_valid   (store_write_valid),

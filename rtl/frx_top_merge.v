@@ -15,6 +15,7 @@ module frx_top_merge (
     input  wire [19:0]  head_source,
     input  wire [47:0]  head_sequence,
     input  wire [1:0]   port_wait,
+    input  wire         head_hold,
 
     output wire [3:0]   skip,
     output wire         merge_pass,
@@ -26,6 +27,7 @@ module frx_top_merge (
     output reg          judge_start,
     output reg  [5:0]   judge_length,
     output wire [4:0]   next_source,
+    output wire [11:0]  next_sequence,
 
     output wire [3:0]   lockstep,
     output wire [3:0]   waiting,
@@ -38,6 +40,8 @@ module frx_top_merge (
     localparam KIND_CELL_ERROR = 2'd3;
     localparam LATE_CYCLES = 9'd275;
 
+    localparam [4:0] HOLD_LIMIT = 5'd20;
+
     reg  [5:0]  slot_k;
     reg  [1:0]  turn;
     reg  [3:0]  member;
@@ -47,6 +51,7 @@ module frx_top_merge (
     reg  [3:0]  busy;
     reg  [3:0]  tail_seen;
     reg  [1:0]  pop_gap;
+    reg  [4:0]  hold_count;
     integer lane_a;
     integer lane_b;
     integer lane_c;
@@ -97,8 +102,8 @@ module frx_top_merge (
                         leave = 1'b1;
                         advance = 1'b1;
                     end else if (turn_kind == KIND_GOOD) begin
-                        pass = pop_ok;
-                        advance = pop_ok;
+                        pass = pop_ok && !(head_hold && hold_count != HOLD_LIMIT);
+                        advance = pass;
                     end else if (turn_kind == KIND_CELL_ERROR) begin
                         pass = 1'b1;
                         advance = 1'b1;
@@ -259,6 +264,16 @@ module frx_top_merge (
             tail_seen <= ((tail_seen & ~skip_other) | (skip_other & slot_tail)) & eligible & ~member & ~{4{frame_wrap}};
     end
 
+    // Count the cycles that a head beyond its source's window waits
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            hold_count <= 5'd0;
+        else if (pass || advance || !head_hold)
+            hold_count <= 5'd0;
+        else if (hold_count != HOLD_LIMIT)
+            hold_count <= hold_count + 5'd1;
+    end
+
     // Space pops by one cell of beats
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -292,6 +307,7 @@ module frx_top_merge (
 
     // Pass the next head's source on for the tracker's early read
     assign next_source = head_source[turn*5 +: 5];
+    assign next_sequence = head_sequence[turn*12 +: 12];
 
     assign skip = skip_other | direct_skip;
     assign merge_pass = pass;

@@ -12,17 +12,19 @@ module frx_top_predictor #(
     input  wire [4:0]   handoff_source,
     input  wire [11:0]  handoff_expected,
     input  wire [7:0]   handoff_missing,
-    input  wire         write_valid,
-    input  wire [4:0]   write_source,
-    input  wire         write_change,
-    input  wire         engine_write_valid,
-    input  wire [4:0]   engine_write_source,
-    input  wire         engine_write_change,
+    input  wire         store_valid,
+    input  wire [4:0]   store_source,
+    input  wire [11:0]  store_sequence,
+    input  wire         pass_valid,
+    input  wire [4:0]   pass_source,
+    input  wire [11:0]  pass_sequence,
     output wire         idle,
 
     input  wire [3:0]   head_waiting,
     input  wire [19:0]  head_source,
     input  wire [47:0]  head_sequence,
+    input  wire [3:0]   head_start,
+    input  wire [23:0]  head_length,
     input  wire [23:0]  head_slot,
 
     output reg          lookup_valid,
@@ -35,7 +37,8 @@ module frx_top_predictor #(
     input  wire [23:0]  lookup_length,
 
     output wire         release_valid,
-    output wire [4:0]   release_source
+    output wire [4:0]   release_source,
+    output wire [2:0]   release_index
 );
 
     // Count no less than a slot's 128 ns at the clock in use
@@ -56,25 +59,27 @@ module frx_top_predictor #(
     reg  [4:0]  source;
     reg  [11:0] expected;
     reg  [7:0]  remaining;
+    reg  [7:0]  pending;
     reg  [2:0]  outstanding;
-    reg         all_due;
-    reg         range_closed;
+    reg         released;
     reg         stale;
     reg  [4:0]  result_tag;
+    reg  [2:0]  lookup_position;
+    reg  [14:0] result_position;
 
-    // Pick the next missing cell of the range
+    // Pick the next gap cell of the range that is still to be shown due
     reg  [2:0]  next_position;
     always @* begin
         next_position = 3'd0;
         for (position = 7; position >= 0; position = position - 1) begin
-            if (remaining[position])
+            if (remaining[position] & pending[position])
                 next_position = position[2:0];
         end
     end
 
-    // Count a missing cell due at once when a lane in lockstep presents it
-    // at its head, by the same rule as a lookup. When every missing cell of
-    // the range is at a head, the packet is released without lookups.
+    // Count a gap cell due at once when a lane in lockstep presents it at
+    // its head, by the same rule as a lookup. When every gap cell of the
+    // range is at a head, the packet is released without lookups.
     // The due flags are registered, so a head is counted from its second
     // cycle at the lane's head and against the slot of one cycle before,
     // which can only count it later.
@@ -84,7 +89,6 @@ module frx_top_predictor #(
     reg  [11:0] head_cycles;
     reg  [3:0]  head_due;
     reg  [7:0]  head_cover;
-    reg         quick;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_due <= 4'd0;
@@ -98,27 +102,43 @@ module frx_top_predictor #(
         end
     end
 
+    // Compare the heads with the handoff while idle and with the packet
+    // being judged while busy, so a gap cell that comes to a head later
+    // counts too
+    wire [11:0] head_base = busy ? expected : handoff_expected;
+    wire [4:0]  head_source_now = busy ? source : handoff_source;
+    reg  [7:0]  head_cover_start;
+    reg  [7:0]  head_cover_end;
+    reg  [7:0]  head_range;
     always @* begin
         head_cover = 8'd0;
+        head_cover_start = 8'd0;
+        head_cover_end = 8'd0;
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
-            head_offset = head_sequence[lane_d*12 +: 12] - handoff_expected;
+            head_offset = head_sequence[lane_d*12 +: 12] - head_base;
             for (position = 0; position < 8; position = position + 1) begin
-                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == handoff_source)
-                    && (head_offset == position))
+                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == head_source_now)
+                    && (head_offset == position)) begin
                     head_cover[position] = 1'b1;
+                    head_cover_start[position] = head_start[lane_d];
+                    head_cover_end[position] = (head_length[lane_d*6 +: 6] != 6'd0);
+                end
             end
+        end
+        // A head that starts a packet ends the range before it, and a head
+        // that ends one ends the range after it, as for queued cells
+        head_range[0] = 1'b1;
+        for (position = 1; position < 8; position = position + 1) begin
+            head_range[position] = head_range[position - 1] & ~head_cover_end[position - 1] & ~head_cover_start[position];
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            quick <= 1'b0;
-        else
-            quick <= !busy && handoff_valid && ((handoff_missing & ~head_cover) == 8'd0);
-    end
+    // Look up only the gap cells of the range that no head presents
+    wire [7:0] handoff_left = handoff_missing & head_range & ~head_cover;
 
-    wire issue = busy && (remaining != 8'd0) && !range_closed && !quick;
+    wire issue = busy && ((remaining & pending) != 8'd0);
     wire result = result_tag[4];
+    wire [2:0] result_at = result_position[14:12];
 
     // Count a cell in slot s due ((s - k) mod 64 + 1) slot times from now
     reg  [5:0]  distance;
@@ -168,9 +188,39 @@ module frx_top_predictor #(
         end
     end
 
-    wire finish = busy && ((remaining == 8'd0) || range_closed) && (outstanding == 3'd0) && !result;
-    wire changed = (write_valid && (write_source == source) && write_change) ||
-                   (engine_write_valid && (engine_write_source == source) && engine_write_change);
+    // Count a gap cell due once a lookup finds it due or once it is stored
+    // A queued start ends the range before it, and a queued end cell that
+    // is due ends the range after it.
+    reg  [7:0]  above_result;
+    reg  [7:0]  from_result;
+    always @* begin
+        for (position = 0; position < 8; position = position + 1) begin
+            above_result[position] = (position > result_at);
+            from_result[position] = (position >= result_at);
+        end
+    end
+
+    wire [11:0] store_offset = store_sequence - expected;
+    wire        store_hit = store_valid && (store_source == source) && (store_offset[11:3] == 9'd0);
+    wire [7:0]  store_clear = store_hit ? (8'd1 << store_offset[2:0]) : 8'd0;
+
+    reg  [7:0]  result_clear;
+    always @* begin
+        result_clear = 8'd0;
+        if (result) begin
+            if (start_held != 4'd0)
+                result_clear = from_result;
+            else if (due_lane != 4'd0)
+                result_clear = ((due_lane & end_held) != 4'd0) ? (above_result | (8'd1 << result_at)) : (8'd1 << result_at);
+        end
+    end
+
+    wire [7:0] pending_next = pending & ~store_clear & ~result_clear & ~head_cover & head_range;
+
+    // The result is void once the start leaves E, and a release marks the
+    // start, which may still lie ahead of E
+    wire changed = pass_valid && (pass_source == source) && (pass_sequence == expected);
+    wire finish = busy && (outstanding == 3'd0) && ((pending & remaining) == 8'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,40 +228,31 @@ module frx_top_predictor #(
             source <= 5'd0;
             expected <= 12'd0;
             remaining <= 8'd0;
+            pending <= 8'd0;
             outstanding <= 3'd0;
-            all_due <= 1'b0;
-            range_closed <= 1'b0;
+            released <= 1'b0;
             stale <= 1'b0;
         end else if (!busy) begin
             if (handoff_valid) begin
                 busy <= 1'b1;
                 source <= handoff_source;
                 expected <= handoff_expected;
-                remaining <= handoff_missing;
+                remaining <= handoff_left;
+                pending <= handoff_left;
                 outstanding <= 3'd0;
-                all_due <= 1'b1;
-                range_closed <= 1'b0;
+                released <= 1'b0;
                 stale <= 1'b0;
             end
         end else begin
             if (issue)
                 remaining[next_position] <= 1'b0;
             outstanding <= outstanding + {2'd0, issue} - {2'd0, result};
-            // Close the range at a queued start, which begins the next
-            // packet, or after a queued end cell that is due
-            if (result && !range_closed) begin
-                if (start_held != 4'd0) begin
-                    range_closed <= 1'b1;
-                end else begin
-                    if (due_lane == 4'd0)
-                        all_due <= 1'b0;
-                    if ((due_lane & end_held) != 4'd0)
-                        range_closed <= 1'b1;
-                end
-            end
+            pending <= pending_next;
+            if (release_valid)
+                released <= 1'b1;
             if (changed)
                 stale <= 1'b1;
-            if (finish || quick)
+            if (finish)
                 busy <= 1'b0;
         end
     end
@@ -223,11 +264,15 @@ module frx_top_predictor #(
             lookup_source <= 5'd0;
             lookup_sequence <= 12'd0;
             result_tag <= 5'd0;
+            lookup_position <= 3'd0;
+            result_position <= 15'd0;
         end else begin
             lookup_valid <= issue;
             lookup_source <= source;
             lookup_sequence <= expected + {9'd0, next_position};
             result_tag <= {result_tag[3:0], lookup_valid};
+            lookup_position <= next_position;
+            result_position <= {result_position[11:0], lookup_position};
         end
     end
 
@@ -295,7 +340,8 @@ module frx_top_predictor #(
     end
 
     assign idle = !busy;
-    assign release_valid = ((finish && all_due) || (busy && quick)) && !stale && !changed;
+    assign release_valid = busy && (pending == 8'd0) && !released && !stale && !changed;
     assign release_source = source;
+    assign release_index = expected[2:0];
 
 endmodule

@@ -14,6 +14,8 @@ module frx_top_tracker (
     input  wire         judge_start,
     input  wire [5:0]   judge_length,
     input  wire [4:0]   next_source,
+    input  wire [11:0]  next_sequence,
+    output wire         head_hold,
     input  wire         merge_pass,
     input  wire         flush,
 
@@ -52,12 +54,13 @@ module frx_top_tracker (
     output wire [7:0]   handoff_missing,
     input  wire         release_valid,
     input  wire [4:0]   release_source,
-    output wire         write_valid,
-    output wire [4:0]   write_source,
-    output wire         write_change,
-    output wire         engine_write_valid,
-    output wire [4:0]   engine_write_source,
-    output wire         engine_write_change,
+    input  wire [2:0]   release_index,
+    output wire         store_valid,
+    output wire [4:0]   store_source,
+    output wire [11:0]  store_sequence,
+    output wire         pass_valid,
+    output wire [4:0]   pass_source,
+    output wire [11:0]  pass_sequence,
 
     output wire [10:0]  events,
     output wire         event_report,
@@ -71,9 +74,11 @@ module frx_top_tracker (
     reg  [32*8-1:0] lost;
     reg  [32*8-1:0] starts;
     reg  [32*8-1:0] ends;
+    reg  [32*16-1:0] lasts;
     reg  [31:0]     open_flag;
     reg  [31:0]     discard_flag;
     reg  [31:0]     release_flag;
+    reg  [32*3-1:0] release_position;
     reg  [31:0]     abort_pending;
     reg  [32*12-1:0] abort_first;
     reg  [32*16-1:0] gap_age;
@@ -98,6 +103,7 @@ module frx_top_tracker (
     reg  [7:0]  j_lost;
     reg  [7:0]  j_starts;
     reg  [7:0]  j_ends;
+    reg  [15:0] j_lasts;
     reg         j_open;
     reg         j_discard;
     reg         j_aborting;
@@ -135,7 +141,7 @@ module frx_top_tracker (
     wire        j_lost_range;
     // verilator lint_off UNUSEDSIGNAL
     // The judge needs only the gap flags of the range.
-    wire [7:0]  j_missing;
+    wire [7:0]  j_gap_cells;
     // verilator lint_on UNUSEDSIGNAL
 
     frx_top_window u_judge_window (
@@ -144,7 +150,7 @@ module frx_top_tracker (
         .ends          (j_ends),
         .known_gap     (j_gap),
         .lost_in_range (j_lost_range),
-        .missing       (j_missing)
+        .gap_cells     (j_gap_cells)
     );
 
     // A head that can neither forward nor move E lets the engine drain
@@ -159,6 +165,7 @@ module frx_top_tracker (
     reg  [7:0]  n_lost;
     reg  [7:0]  n_starts;
     reg  [7:0]  n_ends;
+    reg  [15:0] n_lasts;
     reg         n_open;
     reg         n_discard;
     reg         j_abort;
@@ -186,6 +193,7 @@ module frx_top_tracker (
         n_lost = j_lost;
         n_starts = j_starts;
         n_ends = j_ends;
+        n_lasts = j_lasts;
         n_open = j_open;
         n_discard = j_discard;
         j_abort = 1'b0;
@@ -217,6 +225,8 @@ module frx_top_tracker (
                 n_lost = 8'd0;
                 n_starts = 8'd0;
                 n_ends = 8'd0;
+            n_lasts = 16'd0;
+                n_lasts = 16'd0;
                 n_open = 1'b0;
                 n_discard = 1'b0;
                 j_front = 1'b1;
@@ -249,6 +259,7 @@ module frx_top_tracker (
             n_lost = 8'd0;
             n_starts = 8'd0;
             n_ends = 8'd0;
+            n_lasts = 16'd0;
             if (j_open) begin
                 j_abort = 1'b1;
                 n_open = 1'b0;
@@ -266,6 +277,7 @@ module frx_top_tracker (
             n_lost = j_lost >> j_first;
             n_starts = j_starts >> j_first;
             n_ends = j_ends >> j_first;
+            n_lasts = j_lasts >> {j_first, 1'b0};
             if (j_open && j_first != 3'd0) begin
                 j_abort = 1'b1;
                 n_open = 1'b0;
@@ -291,6 +303,7 @@ module frx_top_tracker (
                 n_lost = n_lost >> 1;
                 n_starts = n_starts >> 1;
                 n_ends = n_ends >> 1;
+                n_lasts = n_lasts >> 2;
                 if (n_open) begin
                     j_abort = 1'b1;
                     n_open = 1'b0;
@@ -308,6 +321,7 @@ module frx_top_tracker (
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
                     n_ends = n_ends >> 1;
+                    n_lasts = n_lasts >> 2;
                     n_open = (judge_start | n_open) & ~j_last;
                 end else if (!judge_start && (n_discard || !n_open)) begin
                     ev_judge_stranded = 1'b1;
@@ -317,6 +331,7 @@ module frx_top_tracker (
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
                     n_ends = n_ends >> 1;
+                    n_lasts = n_lasts >> 2;
                     n_discard = 1'b1;
                 end else begin
                     j_store = 1'b1;
@@ -331,6 +346,10 @@ module frx_top_tracker (
                 n_stored[j_store_position] = 1'b1;
                 n_starts[j_store_position] = judge_start;
                 n_ends[j_store_position] = j_last;
+                for (judge_bit = 0; judge_bit < 8; judge_bit = judge_bit + 1) begin
+                    if (j_store_position == judge_bit[2:0])
+                        n_lasts[judge_bit*2 +: 2] = j_beats[1:0] - 2'd1;
+                end
             end else begin
                 j_store = 1'b0;
                 ev_full = 1'b1;
@@ -345,6 +364,7 @@ module frx_top_tracker (
             n_lost = n_lost >> 1;
             n_starts = n_starts >> 1;
             n_ends = n_ends >> 1;
+            n_lasts = n_lasts >> 2;
             n_open = (j_starts[0] | j_open) & ~j_ends[0];
         end
     end
@@ -353,18 +373,22 @@ module frx_top_tracker (
     // The engine hands a held start to the predictor only at a source that
     // it reached while the predictor was idle, so that it came there by the
     // predictor's turn and not by a latency that matches the predictor's.
-    reg  [46:0] drain_row;
+    reg  [62:0] drain_row;
     reg         handoff_turn;
-    reg         d_release;
+    reg         d_release_flag;
+    reg  [2:0]  d_release_position;
     reg         d_aborting;
-    wire        d_synced   = drain_row[46];
-    wire [11:0] d_expected = drain_row[45:34];
-    wire [7:0]  d_stored   = drain_row[33:26];
-    wire [7:0]  d_lost     = drain_row[25:18];
-    wire [7:0]  d_starts   = drain_row[17:10];
-    wire [7:0]  d_ends     = drain_row[9:2];
-    wire        d_open     = drain_row[1];
-    wire        d_discard  = drain_row[0];
+    wire        d_synced   = drain_row[62];
+    wire [11:0] d_expected = drain_row[61:50];
+    wire [7:0]  d_stored   = drain_row[49:42];
+    wire [7:0]  d_lost     = drain_row[41:34];
+    wire [7:0]  d_starts   = drain_row[33:26];
+    wire [7:0]  d_ends     = drain_row[25:18];
+    wire        d_open     = drain_row[17];
+    wire        d_discard  = drain_row[16];
+    wire [15:0] d_lasts    = drain_row[15:0];
+    // A drained cell takes the write port for its own beats only
+    wire [2:0]  d_beats    = {1'b0, d_lasts[1:0]} + 3'd1;
     wire [7:0]  d_occupied = d_stored | d_lost;
 
     reg  [2:0]  d_first;
@@ -376,9 +400,13 @@ module frx_top_tracker (
         end
     end
 
+    // The release marks a start cell of the window by its sequence's low
+    // bits, so a start released before E reaches it stays released
+    wire        d_release = d_release_flag & (d_release_position == d_expected[2:0]);
+
     wire        d_gap;
     wire        d_lost_range;
-    wire [7:0]  d_missing;
+    wire [7:0]  d_gap_cells;
 
     frx_top_window u_drain_window (
         .stored        (d_stored),
@@ -386,7 +414,35 @@ module frx_top_tracker (
         .ends          (d_ends),
         .known_gap     (d_gap),
         .lost_in_range (d_lost_range),
-        .missing       (d_missing)
+        .gap_cells     (d_gap_cells)
+    );
+
+    // Find the first stored start ahead of E, and its packet's range
+    // The predictor can judge it before E reaches it.
+    wire [7:0]  a_candidates = d_stored & d_starts & 8'hfe;
+    reg  [2:0]  a_position;
+    always @* begin
+        a_position = 3'd0;
+        for (drain_bit = 7; drain_bit >= 1; drain_bit = drain_bit - 1) begin
+            if (a_candidates[drain_bit])
+                a_position = drain_bit[2:0];
+        end
+    end
+
+    wire [7:0]  a_stored = d_stored >> a_position;
+    wire [7:0]  a_lost   = d_lost >> a_position;
+    wire [7:0]  a_ends   = d_ends >> a_position;
+    wire        a_gap;
+    wire        a_lost_range;
+    wire [7:0]  a_gap_cells;
+
+    frx_top_window u_ahead_window (
+        .stored        (a_stored),
+        .lost          (a_lost),
+        .ends          (a_ends),
+        .known_gap     (a_gap),
+        .lost_in_range (a_lost_range),
+        .gap_cells     (a_gap_cells)
     );
 
     // Pick the oldest abort waiting for the port
@@ -430,8 +486,8 @@ module frx_top_tracker (
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
     wire d_expired  = (expired & scan_select) != 32'd0;
     wire d_timed    = d_expired | flush;
-    wire d_port_ok  = drain_port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
-    wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
+    wire d_port_ok  = drain_port_free && !abort_issue && (credit_free >= {2'd0, d_beats}) && !d_aborting;
+    wire d_credit   = (credit_free >= {2'd0, d_beats}) && !d_aborting;
 
     wire [11:0] d_expected_next = d_expected + 12'd1;
     wire [11:0] d_expected_first = d_expected + {9'd0, d_first};
@@ -528,19 +584,25 @@ module frx_top_tracker (
         end
     end
 
+    // Hand the first start ahead to the predictor while the engine has no
+    // held start at E to hand off and no release is marked for the source
+    wire        a_handoff = d_synced && (a_candidates != 8'd0) && a_gap && !a_lost_range && !d_release_flag &&
+                            predictor_idle && handoff_turn && !d_aborting && !d_handoff;
+
     wire        engine_send   = d_send && (!judge_valid || j_passive);
     wire        engine_act    = judge_valid ? engine_send : d_act;
     wire        engine_stay   = d_stay || (judge_valid && d_act && !engine_send);
     wire        engine_change = engine_act && ((d_step != 3'd0) || d_unsync);
     wire        engine_abort  = engine_act && d_abort;
+    wire        engine_pass   = engine_act && (d_step != 3'd0);
     assign drain_beside = engine_send && engine_beside;
 
     // Form the entries that the two writers put into the table
     // The engine writes its source in every cycle, and an idle engine writes
     // back what it read, so the write enables come from registers alone.
-    wire [46:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard};
-    wire [46:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
-                                             d_starts >> d_step, d_ends >> d_step, m_open, m_discard} : drain_row;
+    wire [62:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard, n_lasts};
+    wire [62:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
+                                             d_starts >> d_step, d_ends >> d_step, m_open, m_discard, d_lasts >> {d_step, 1'b0}} : drain_row;
     wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
 
     // Count gap age per source
@@ -564,6 +626,7 @@ module frx_top_tracker (
     reg  [7:0]  r_lost;
     reg  [7:0]  r_starts;
     reg  [7:0]  r_ends;
+    reg  [15:0] r_lasts;
     reg         r_open;
     reg         r_discard;
     reg         r_aborting;
@@ -575,6 +638,7 @@ module frx_top_tracker (
         r_lost = 8'd0;
         r_starts = 8'd0;
         r_ends = 8'd0;
+        r_lasts = 16'd0;
         r_open = 1'b0;
         r_discard = 1'b0;
         r_aborting = 1'b0;
@@ -586,6 +650,7 @@ module frx_top_tracker (
                 r_lost = r_lost | lost[read_source*8 +: 8];
                 r_starts = r_starts | starts[read_source*8 +: 8];
                 r_ends = r_ends | ends[read_source*8 +: 8];
+                r_lasts = r_lasts | lasts[read_source*16 +: 16];
                 r_open = r_open | open_flag[read_source];
                 r_discard = r_discard | discard_flag[read_source];
                 r_aborting = r_aborting | abort_pending[read_source];
@@ -596,8 +661,8 @@ module frx_top_tracker (
     wire        r_judge  = judge_valid && (judge_source == next_source);
     wire        r_engine = !r_judge && (scan == next_source);
     wire        r_issued = abort_issue && (abort_pick == next_source);
-    wire [46:0] r_entry  = r_judge ? judge_entry : r_engine ? engine_entry :
-                           {r_synced, r_expected, r_stored, r_lost, r_starts, r_ends, r_open, r_discard};
+    wire [62:0] r_entry  = r_judge ? judge_entry : r_engine ? engine_entry :
+                           {r_synced, r_expected, r_stored, r_lost, r_starts, r_ends, r_open, r_discard, r_lasts};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -608,12 +673,13 @@ module frx_top_tracker (
             j_lost <= 8'd0;
             j_starts <= 8'd0;
             j_ends <= 8'd0;
+            j_lasts <= 16'd0;
             j_open <= 1'b0;
             j_discard <= 1'b0;
             j_aborting <= 1'b0;
         end else begin
             judge_select <= next_select;
-            {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard} <= r_entry;
+            {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts} <= r_entry;
             j_aborting <= (r_judge & j_abort) | (r_engine & engine_abort) | (r_aborting & ~r_issued);
         end
     end
@@ -633,7 +699,7 @@ module frx_top_tracker (
             wire entry_load = by_judge | by_engine | ~rst_n;
             wire age_load   = tick | by_judge | by_engine | ~rst_n;
             wire change     = by_judge ? j_change : (by_engine & engine_change);
-            wire [46:0] entry_data = by_judge ? judge_entry : engine_entry;
+            wire [62:0] entry_data = by_judge ? judge_entry : engine_entry;
             wire entry_clk;
             wire age_clk;
 
@@ -660,13 +726,15 @@ module frx_top_tracker (
                     lost[gate_source*8 +: 8] <= 8'd0;
                     starts[gate_source*8 +: 8] <= 8'd0;
                     ends[gate_source*8 +: 8] <= 8'd0;
+                    lasts[gate_source*16 +: 16] <= 16'd0;
                     open_flag[gate_source] <= 1'b0;
                     discard_flag[gate_source] <= 1'b0;
                     abort_first[gate_source*12 +: 12] <= 12'd0;
                 end else begin
                     if (by_judge || by_engine) begin
                         {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8], lost[gate_source*8 +: 8],
-                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]} <= entry_data;
+                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source],
+                         lasts[gate_source*16 +: 16]} <= entry_data;
                     end
 
                     if (by_judge && j_abort)
@@ -697,6 +765,7 @@ module frx_top_tracker (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_flag <= 32'd0;
+            release_position <= 96'd0;
             abort_pending <= 32'd0;
             tick_count <= 4'd0;
             tick <= 1'b0;
@@ -704,10 +773,14 @@ module frx_top_tracker (
             tick_count <= tick_count + 4'd1;
             tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (change_any[entry])
-                    release_flag[entry] <= 1'b0;
-                else if (release_valid && release_source == entry[4:0])
+                // A release marks its start; the engine clears the mark when
+                // the marked start leaves E
+                if (release_valid && release_source == entry[4:0]) begin
                     release_flag[entry] <= 1'b1;
+                    release_position[entry*3 +: 3] <= release_index;
+                end else if (scan_select[entry] && engine_pass && d_release) begin
+                    release_flag[entry] <= 1'b0;
+                end
 
                 if (abort_any[entry])
                     abort_pending[entry] <= 1'b1;
@@ -806,28 +879,33 @@ module frx_top_tracker (
     end
 
     // Read the entries that the engine can move to
-    reg  [46:0] step_entry;
-    reg  [46:0] release_entry;
+    reg  [62:0] step_entry;
+    reg  [62:0] release_entry;
     reg         step_release;
+    reg  [2:0]  step_position;
     reg         step_aborting;
     reg         release_aborting;
 
     always @* begin
-        step_entry = 47'd0;
-        release_entry = 47'd0;
+        step_entry = 63'd0;
+        release_entry = 63'd0;
         step_release = 1'b0;
+        step_position = 3'd0;
         step_aborting = 1'b0;
         release_aborting = 1'b0;
         for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
             if (pick_select[row_source]) begin
                 step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
-                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source],
+                                           lasts[row_source*16 +: 16]};
                 step_release = step_release | release_flag[row_source];
+                step_position = step_position | release_position[row_source*3 +: 3];
                 step_aborting = step_aborting | abort_pending[row_source];
             end
             if (release_select[row_source]) begin
                 release_entry = release_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
-                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
+                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source],
+                                           lasts[row_source*16 +: 16]};
                 release_aborting = release_aborting | abort_pending[row_source];
             end
         end
@@ -846,20 +924,24 @@ module frx_top_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_row <= 47'd0;
-            d_release <= 1'b0;
+            drain_row <= 63'd0;
+            d_release_flag <= 1'b0;
+            d_release_position <= 3'd0;
             d_aborting <= 1'b0;
         end else if (scan_hold) begin
             drain_row <= engine_beside ? judge_entry : engine_entry;
-            d_release <= (engine_beside ? j_change : engine_change) ? 1'b0 : (hold_flag | d_release);
+            d_release_flag <= hold_flag | (d_release_flag & ~(engine_pass & d_release));
+            d_release_position <= hold_flag ? release_index : d_release_position;
             d_aborting <= (engine_beside ? j_abort : engine_abort) | (d_aborting & ~hold_issued);
         end else if (release_valid) begin
             drain_row <= release_judge ? judge_entry : release_entry;
-            d_release <= !(release_judge && j_change);
+            d_release_flag <= 1'b1;
+            d_release_position <= release_index;
             d_aborting <= (release_judge & j_abort) | (release_aborting & ~release_issued);
         end else begin
             drain_row <= step_judge ? judge_entry : step_entry;
-            d_release <= !(step_judge && j_change) & step_release;
+            d_release_flag <= step_release;
+            d_release_position <= step_position;
             d_aborting <= (step_judge & j_abort) | (step_aborting & ~step_issued);
         end
     end
@@ -877,6 +959,14 @@ module frx_top_tracker (
         command_index = judge_sequence[2:0];
     end
 
+    // Hold a head that would lie beyond its source's window while the
+    // stored cell at E can leave and the egress FIFO has room for it
+    wire [11:0] h_distance = next_sequence - j_expected;
+    wire [11:0] h_after = next_sequence - j_expected_first;
+    wire        h_leaving = j_stored[0] && (j_discard || j_open || !j_starts[0]) && (credit_free >= 5'd8);
+    assign head_hold = (judge_select == next_select) && j_synced && h_leaving && !h_distance[11] &&
+                       (h_distance[11:3] != 9'd0) && (h_after[11:3] != 9'd0);
+
     assign drain_valid = engine_send | (d_free & ~judge_valid);
     assign drain_send = engine_send;
     assign drain_source = scan;
@@ -885,38 +975,40 @@ module frx_top_tracker (
     assign pending_index = d_expected[2:0];
 
     assign issue_valid = (judge_valid & j_forward) | abort_issue | engine_send;
-    assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
+    assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : d_beats);
     assign abort_valid = abort_issue;
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
 
-    assign handoff_valid = d_handoff & ~engine_beside;
+    assign handoff_valid = (d_handoff | a_handoff) & ~engine_beside;
     assign handoff_source = scan;
-    assign handoff_expected = d_expected;
-    assign handoff_missing = d_missing;
+    assign handoff_expected = d_handoff ? d_expected : d_expected + {9'd0, a_position};
+    assign handoff_missing = d_handoff ? d_gap_cells : a_gap_cells;
 
-    assign write_valid = judge_valid;
-    assign write_source = judge_source;
-    assign write_change = j_change;
-    assign engine_write_valid = engine_act & ~engine_beside;
-    assign engine_write_source = scan;
-    assign engine_write_change = engine_change;
+    assign store_valid = judge_valid & ev_stored;
+    assign store_source = judge_source;
+    assign store_sequence = judge_sequence;
+    assign pass_valid = engine_pass;
+    assign pass_source = scan;
+    assign pass_sequence = d_expected;
 
     // Check the early entry and the drain row against the table
     always @(posedge clk) begin
         if (rst_n)
             assert (scan_select == (32'd1 << scan) && release_select == (32'd1 << release_source)) else $error("one-hot source copy differs");
         if (rst_n)
-            assert ({drain_row, d_release, d_aborting} ==
+            assert ({drain_row, d_release_flag, d_release_position, d_aborting} ==
                 {synced[scan], expected[scan*12 +: 12], stored[scan*8 +: 8], lost[scan*8 +: 8], starts[scan*8 +: 8], ends[scan*8 +: 8],
-                 open_flag[scan], discard_flag[scan], release_flag[scan], abort_pending[scan]}) else $error("drain row differs from the table");
+                 open_flag[scan], discard_flag[scan], lasts[scan*16 +: 16], release_flag[scan], release_position[scan*3 +: 3],
+                 abort_pending[scan]})
+                else $error("drain row differs from the table");
         if (rst_n)
             assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
         if (rst_n)
-            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_aborting} ==
+            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts, j_aborting} ==
                 {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
                  starts[judge_source*8 +: 8], ends[judge_source*8 +: 8], open_flag[judge_source], discard_flag[judge_source],
-                 abort_pending[judge_source]}) else $error("early entry differs from the table");
+                 lasts[judge_source*16 +: 16], abort_pending[judge_source]}) else $error("early entry differs from the table");
         if (rst_n)
             assert (!(judge_valid && j_forward && engine_send)) else $error("forward and drain issued together");
     end

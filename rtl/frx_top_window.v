@@ -6,7 +6,7 @@ module frx_top_window (
     input  wire [7:0] ends,
     output wire       known_gap,
     output wire       lost_in_range,
-    output wire [7:0] missing
+    output wire [7:0] gap_cells
 );
 
     reg [7:0] in_range;
@@ -37,6 +37,6 @@ module frx_top_window (
 
     assign known_gap = |(missing_bits & above);
     assign lost_in_range = |(lost & ~stored & in_range);
-    assign missing = missing_bits;
+    assign gap_cells = missing_bits & above;
 
 endmodule
