@@ -265,12 +265,14 @@ module frx_top_merge (
     end
 
     // Count the cycles that a head beyond its source's window waits
+    // The count clears only when the turn moves on, so one head waits for
+    // at most HOLD_LIMIT cycles in all.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             hold_count <= 5'd0;
-        else if (pass || advance || !head_hold)
+        else if (advance || !merge_on)
             hold_count <= 5'd0;
-        else if (hold_count != HOLD_LIMIT)
+        else if (head_hold && hold_count != HOLD_LIMIT)
             hold_count <= hold_count + 5'd1;
     end
 
