@@ -317,8 +317,9 @@ Requests that meet
    * - ``egress_ready`` falling while a beat is offered
      - the beat holds until taken; nothing is lost or repeated
    * - a head cell and the drain engine on one source in one cycle
-     - the head cell is judged first; the drain engine acts on that source in
-       a later cycle
+     - the head cell is judged first; in the same cycle the engine may drain
+       that source's cell at *E* when the head can neither forward nor move
+       *E*, and takes any other action on that source in a later cycle
    * - a pointer table read and write of one entry in one cycle
      - the read returns the written value
 
