@@ -397,9 +397,15 @@ waits in its buffer for the latest, which is the deskew.
 * A disabled lane, or one that is not up, is out of lockstep and its heads
   are skipped.
 
-The merge never stops for lack of room. A cell that can neither be forwarded
-nor stored is skipped and counted as dropped, so the lane buffers hold no more
-than the skew.
+The merge waits at most 20 cycles for lack of room. A good head that would
+lie beyond its source's window (see Sequence tracking), even after the window
+moves past the missing and lost cells in front of its first stored cell, is
+not passed in a cycle in which the stored cell at that source's *E* can leave
+(the source discards, its packet is open, or the cell is not a start) and the
+egress FIFO has room for 8 beats, so that *E* can move up to it. One head waits
+so for 20 cycles at most in all. A cell that can neither be forwarded nor
+stored is then skipped and counted as dropped, so the lane buffers hold no more
+than the skew and those waits.
 
 Sequence tracking
 ~~~~~~~~~~~~~~~~~
@@ -434,6 +440,10 @@ The tracker holds an entry in flops for each of 32 sources.
      - 8 each
      - start and end flags of the stored cells
      - yes
+   * - beats
+     - 16
+     - the last beat of each stored cell, 2 bits a cell
+     - yes
    * - open
      - 1
      - a packet of the source has started on egress and not ended
@@ -446,9 +456,10 @@ The tracker holds an entry in flops for each of 32 sources.
      - 1, 12
      - an abort beat waits to be issued, and the sequence that it names
      - flag only
-   * - released
-     - 1
-     - the predictor has released the start cell at *E*
+   * - release mark
+     - 1, 3
+     - the predictor has released the stored start cell whose sequence ends
+       in these three bits, at *E* or ahead of it
      - no
    * - gap age
      - 16
@@ -470,7 +481,7 @@ engine what it read), and an abort issue clears the source's abort flag
 beside them. A bypass of only a decision on the same source is not
 enough, because the drain engine can free a cell at *E*, declare a lost cell
 at *E* or time out a gap in the cycle in which the merge selects that
-source's next head. The decision reads neither the released flag nor the gap
+source's next head. The decision reads neither the release mark nor the gap
 age, so neither is read early. An assertion in the RTL checks at every
 decision that the registers equal the table's entry for the judged source.
 
@@ -531,7 +542,7 @@ actions at the source it stands at:
 
 * *W* bit 0 set, not discarding, and the packet open or the cell a released
   start: the cell is read from the reorder buffer into the egress FIFO once
-  the FIFO has room for it, its slot is freed and *E* advances.
+  the FIFO has room for its beats, its slot is freed and *E* advances.
 * *W* bit 0 set while discarding: a start cell clears the flag; any other
   cell is freed and *E* advances.
 * *W* bit 0 set, a cell that is not a start, with no packet open and not
@@ -559,17 +570,21 @@ finished at its source and acts from the next cycle. It stays while it acts,
 while the cell at *E* was stored less than four cycles ago (see Reorder
 buffer), and while a drain waits for the write port with FIFO room. It hands
 a held start to the predictor only at a source that it reached while the
-predictor was idle, so that each held start gets its turn. The flags of the
+predictor was idle, so that each held start gets its turn. On the same terms,
+while it has no held start at *E* to hand over, it hands the predictor the
+first stored start ahead of *E* whose range has a known gap and no lost cell,
+if the source has no release mark (see Underrun predictor). The flags of the
 sources with work are registered, so the engine may visit a source one cycle
-after its work has ended and find nothing to do. A drain issues at most every 4
-cycles, because each reserves the write port for its beats (see Egress). It
+after its work has ended and find nothing to do. A drain reserves the write
+port for the beats of its cell, one to four as the tracker keeps them (see
+Egress), so the next drain or forward issues that many cycles later. It
 may issue beside a decision on a head that can neither forward nor move *E*
 (a good or cell-error head within the window but not at *E*, or one of *d*
 of 2,048 or more), and when that head is of the engine's own source the decision
 takes the drain into its write. Every other action takes one cycle without a
 decision. With ``egress_ready`` high a source with work is therefore reached
 after at most one visit to each other source with work, where a visit lasts
-one cycle with nothing to do and about 4 cycles for each cell drained.
+one cycle with nothing to do and a cycle for each beat drained.
 
 The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
@@ -581,51 +596,65 @@ later, through a flag per source, and declares the loss in its first cycle
 without a decision at the source, which it reaches in turn as above.
 
 The drain engine also works from registers. It holds the entry of the
-source that it stands at, with the released and abort flags. When the
+source that it stands at, with the release mark and the abort flag. When the
 engine stays at its source, the held entry takes that cycle's write to the
 source. When it moves on, it reads the entry of the next source with work,
 or of the source that the predictor has just released, and takes in the
 decision's write to that source in the same cycle. The engine moves on only
 in a cycle in which it changed nothing, so the engine itself writes nothing
 to the new source then, and a release or an abort issue in that cycle is
-taken into the held flags. An assertion in the RTL checks the held entry
+taken into the held mark and flag. An assertion in the RTL checks the held entry
 against the table in every cycle.
 
 Underrun predictor
 ~~~~~~~~~~~~~~~~~~
 
-A packet may start on egress only when the receiver will not run dry. The
-start cell at *E* is released directly from the tracker's state when the
-packet has no known gap: no cell of the packet's range is missing below a
-stored or lost cell. The packet's range runs from *E* to the first stored
-cell with its end flag set, or to the window's end. A single-cell packet and
-an in-order start with nothing stored behind it are therefore released at
-once. A lost cell inside the range frees the held packet as stranded.
+A packet may start on egress only when the receiver will not run dry. A
+packet's range runs from its start cell to the first stored cell with its end
+flag set, or to the window's end. Its gap cells are the missing cells of the
+range below a stored or lost cell of the range, and the packet has a known gap
+when it has any. The start cell at *E* is released directly from the tracker's
+state when the packet has no known gap, so a single-cell packet and an
+in-order start with nothing stored behind it are released at once. A lost cell
+inside the range frees the held packet as stranded.
 
-For a packet with a known gap, the predictor looks up each missing cell of the
-range in all four lanes' header queues, one lookup per cycle. A cell found in
-a lane queue with slot number *s* is counted due in ((*s* - *k*) mod 64 + 1) x
-20 ``core_clk`` cycles, *k* being the merge's current slot, and is due within
-the budget when that count is at most the budget register. The 20 cycles stand
-for one slot time, which is 19.2 cycles at 150 MHz and 17.6 at 137.5 MHz. They
-are set by the RTL parameter ``SLOT_CYCLES``, which must be no less than the
-slot's 128 ns in cycles of the clock in use, rounded up, so that no cell is
-counted due before it can arrive. The lookups go in sequence order. A queued
-cell whose start flag is set ends the range before it, and a queued end cell
-(length not 0) that is due ends the range after it, so no later cell is looked
-up. Hits from a lane out of lockstep are not counted, because the merge skips
-that lane's heads. The packet is released when every missing cell of its range
-is due within the budget.
+For a packet with a known gap, the predictor judges the gap cells alone, the
+missing cells that the tracker itself counts against the packet. A gap cell
+counts due in three ways:
 
-A missing cell that a lane in lockstep presents as a good head, not yet passed
-by the merge, is counted due by the same rule from the head's slot number,
-without a lookup, from the head's second cycle there and against the slot of
-one cycle before. When every missing cell of the range is at such a head, the
-packet is released in the cycle after the handoff. A held start is handed to
-the predictor also while its own beats are still being written. A held start is looked up again each time the drain engine reaches
-its source while the predictor is idle, so it is released once its missing
-cells are due within the budget. Each result is tied to the start sequence it
-was computed for, and is void once *E* changes.
+* A lookup in all four lanes' header queues, one lookup per cycle in sequence
+  order, finds it with slot number *s*. It is then counted due in
+  ((*s* - *k*) mod 64 + 1) x 20 ``core_clk`` cycles, *k* being the merge's
+  current slot, and is due when that count is at most the budget register.
+* A lane in lockstep presents it as a good head, not yet passed by the merge.
+  It counts by the same rule from the head's slot number, without a lookup,
+  from the head's second cycle there and against the slot of one cycle
+  before. The predictor compares the heads with the packet in every cycle of
+  its judgment, so a cell that comes to a head later counts too.
+* The decision stores it.
+
+The 20 cycles stand for one slot time, which is 19.2 cycles at 150 MHz and 17.6
+at 137.5 MHz. They are set by the RTL parameter ``SLOT_CYCLES``, which must be
+no less than the slot's 128 ns in cycles of the clock in use, rounded up, so
+that no cell is counted due before it can arrive. A queued cell whose start
+flag is set ends the range before it, as does such a head that counts due, and
+a queued or head end cell (length not 0) that counts due ends the range after
+it, so no later cell is looked up. Hits from a lane out of lockstep are not counted, because the merge skips
+that lane's heads. The packet is released as soon as every gap cell of its
+range counts due, without waiting for lookups still in flight; when every gap
+cell is at such a head at the handoff, in the cycle after it. A judgment ends
+once its lookups have returned, and one that leaves a gap cell not due
+releases nothing.
+
+The drain engine hands the predictor a held start at *E* or, with none to hand
+over, the first stored start ahead of *E* whose range has a known gap (Front of
+window). A release marks the start by the low three bits of its sequence, and
+the mark stays until that start leaves *E*, so a start judged ahead of *E* is
+released when *E* reaches it. A source keeps one mark, so a start ahead is
+handed over only while its source has none. A held start is handed to the
+predictor also while its own beats are still being written, and is judged
+again each time the drain engine reaches its source while the predictor is
+idle. A judgment is void once its start has left *E*.
 
 An assertion in the RTL checks in every bench run that each cell counted due
 reaches the head within the budget. The time runs from the cycle in which the
@@ -683,8 +712,9 @@ An abort beat or a drain issues in a cycle without a merge pass, or in one
 while a buffer slot is free. An abort beat never issues beside a decision,
 and a drain only when the judged head can neither forward nor move *E*. A head judged while a drain holds the write port is stored
 instead of forwarded, and drained later in order. Every issue reserves the write
-port for its beats, and its credit check counts every beat already in the
-FIFO or in flight, including those issued in the same cycle. An abort beat
+port for its beats, a drain's as the tracker keeps them for the cell, and its
+credit check counts every beat already in the FIFO or in flight, including
+those issued in the same cycle. An abort beat
 waits in a register of its source until the FIFO has room for it, and the
 source sends nothing else until it has been issued, so its cells are stored
 rather than forwarded meanwhile.
@@ -695,8 +725,8 @@ FIFO read pointer and the FIFO count are therefore worked out for both levels
 of ``egress_ready`` from flops alone, and the pin only selects one of the two
 at each flop. The credit count is summed both with and without a taken beat,
 and the take, which the pin selects from two values of flops, picks the sum
-last. This keeps the pin out of the adders, where the decision's issue and
-the returned credit also arrive late.
+last. This keeps the pin out of the adders, where the decision's issue also
+arrives late.
 
 An in-order head cell is registered at the top's lane input (cycle 0),
 selected by the merge multiplexer (1), pipelined toward the northeast corner
@@ -1004,6 +1034,11 @@ cycles and take less time at 150 MHz.
      - 145 ns
      - 133 ns
      - ``SLOT_CYCLES`` of ``frx_top_predictor``
+   * - longest wait of a head beyond its source's window
+     - 20
+     - 145 ns
+     - 133 ns
+     - ``frx_top_merge``, fixed
    * - in-order head cell to ``egress_data``
      - 8
      - 58.2 ns

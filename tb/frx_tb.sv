@@ -1817,7 +1817,7 @@ module frx_tb;
     real window_ns;
     int  in_window;
     real gbps;
-    watchdog_us = 170.0;
+    watchdog_us = 200.0;
     phy_offset = '{0, 2, 3, 1};
 
     // Frames 0 to 3: the short case with b from 8 to 11
@@ -1832,11 +1832,11 @@ module frx_tb;
       place_slot_cells(slot_number, random_source, ORDER_RANDOM);
     void'(traffic.close_packets(10 * SLOTS));
 
-    // Frames 10 to 12: reverse lane order
+    // Frames 10 to 15: reverse lane order
     place_sync(first_reverse, 0, reverse_source);
-    for (int slot_number = first_reverse + 1; slot_number < 13 * SLOTS; slot_number++)
+    for (int slot_number = first_reverse + 1; slot_number < 16 * SLOTS; slot_number++)
       place_slot_cells(slot_number, reverse_source, ORDER_REVERSE);
-    void'(traffic.close_packets(13 * SLOTS));
+    void'(traffic.close_packets(16 * SLOTS));
 
     set_skew(0, 122, 183, 117);
     power_up();
@@ -1865,9 +1865,9 @@ module frx_tb;
              window_start, gbps);
     check(gbps >= 15.9, $sformatf("one source's reordered egress rate %0.3f Gb/s is below 15.9", gbps));
 
-    $display("[tb] reorder_source: source %0d on every slot of frames 10 to 12, reverse lane order",
+    $display("[tb] reorder_source: source %0d on every slot of frames 10 to 15, reverse lane order",
              reverse_source);
-    wait_frame(13);
+    wait_frame(16);
     finish_traffic(1, 600);
     $display("[tb] %s", source_tally(reverse_source));
     expect_no_losses("one source at full load, reverse lane order");
