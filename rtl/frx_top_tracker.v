@@ -225,7 +225,6 @@ module frx_top_tracker (
                 n_lost = 8'd0;
                 n_starts = 8'd0;
                 n_ends = 8'd0;
-            n_lasts = 16'd0;
                 n_lasts = 16'd0;
                 n_open = 1'b0;
                 n_discard = 1'b0;
