@@ -26,10 +26,18 @@ module frx_predictor_tb #(
     reg  [4:0]   handoff_source = 5'd0;
     reg  [11:0]  handoff_expected = 12'd0;
     reg  [7:0]   handoff_missing = 8'd0;
+    reg          store_valid = 1'b0;
+    reg  [4:0]   store_source = 5'd0;
+    reg  [11:0]  store_sequence = 12'd0;
+    reg          pass_valid = 1'b0;
+    reg  [4:0]   pass_source = 5'd0;
+    reg  [11:0]  pass_sequence = 12'd0;
 
     reg  [3:0]   head_waiting = 4'd0;
     reg  [19:0]  head_source = 20'd0;
     reg  [47:0]  head_sequence = 48'd0;
+    reg  [3:0]   head_start = 4'd0;
+    reg  [23:0]  head_length = 24'd0;
     reg  [23:0]  head_slot_port = 24'd0;
 
     wire         idle;
@@ -43,6 +51,7 @@ module frx_predictor_tb #(
     reg  [23:0]  lookup_length = 24'd0;
     wire         release_valid;
     wire [4:0]   release_source;
+    wire [2:0]   release_index;
 
     frx_top_predictor #(
         .SLOT_CYCLES (SLOT_CYCLES)
@@ -55,16 +64,18 @@ module frx_predictor_tb #(
         .handoff_source   (handoff_source),
         .handoff_expected (handoff_expected),
         .handoff_missing  (handoff_missing),
-        .write_valid      (1'b0),
-        .write_source     (5'd0),
-        .write_change     (1'b0),
-        .engine_write_valid  (1'b0),
-        .engine_write_source (5'd0),
-        .engine_write_change (1'b0),
+        .store_valid      (store_valid),
+        .store_source     (store_source),
+        .store_sequence   (store_sequence),
+        .pass_valid       (pass_valid),
+        .pass_source      (pass_source),
+        .pass_sequence    (pass_sequence),
         .idle             (idle),
         .head_waiting     (head_waiting),
         .head_source      (head_source),
         .head_sequence    (head_sequence),
+        .head_start       (head_start),
+        .head_length      (head_length),
         .head_slot        (head_slot_port),
         .lookup_valid     (lookup_valid),
         .lookup_source    (lookup_source),
@@ -75,7 +86,8 @@ module frx_predictor_tb #(
         .lookup_start     (lookup_start),
         .lookup_length    (lookup_length),
         .release_valid    (release_valid),
-        .release_source   (release_source)
+        .release_source   (release_source),
+        .release_index    (release_index)
     );
 
     // Round the half period to the time precision, so that the bench's
@@ -110,16 +122,23 @@ module frx_predictor_tb #(
         request_source <= {request_source[14:0], lookup_source};
     end
 
-    // Missing cells of the next handoff, by offset from E
-    // A missing cell in no lane (lane -1) is looked up and not found. A cell
-    // at a head waits at the head of its lane, which is in lockstep, from
-    // the handoff until the merge steps past its slot.
+    // Gap cells of the next handoff, by offset from E
+    // A gap cell in no lane (lane -1) is looked up and not found. A cell at
+    // a head waits at the head of its lane, which is in lockstep, from the
+    // handoff until the merge steps past its slot. A cell with a store time
+    // is stored by the decision that many cycles after the handoff. A pass
+    // time moves E that many cycles after the handoff, past the start or
+    // past the cell pass_below cells below it.
     bit     cell_missing[0:7];
     bit     cell_head[0:7];
     integer cell_lane[0:7];
     integer cell_distance[0:7];
     integer cell_start[0:7];
     integer cell_length[0:7];
+    integer cell_store[0:7];
+    integer pass_delay;
+    integer pass_below;
+    integer handoff_cycle;
 
     // What each handoff saw
     bit     cell_read[0:7];
@@ -186,7 +205,11 @@ module frx_predictor_tb #(
             cell_missing[offset] = 1'b0;
             cell_head[offset] = 1'b0;
             cell_lane[offset] = -1;
+            cell_store[offset] = 0;
         end
+        pass_delay = 0;
+        pass_below = 0;
+        handoff_cycle = -1;
     endfunction
 
     task automatic fail(input string message);
@@ -200,6 +223,26 @@ module frx_predictor_tb #(
         integer lane;
         @(negedge clk);
         handoff_valid = 1'b0;
+
+        // Store a gap cell or move E when the case says
+        store_valid = 1'b0;
+        pass_valid = 1'b0;
+        if (handoff_cycle >= 0) begin
+            for (offset = 0; offset < 8; offset++) begin
+                if (cell_missing[offset] && cell_store[offset] > 0 && cycle - handoff_cycle == cell_store[offset]) begin
+                    store_valid = 1'b1;
+                    store_source = handoff_source;
+                    store_sequence = handoff_expected + 12'(offset);
+                    $display("cycle %0d: sequence %0d stored", cycle, int'(handoff_expected) + offset);
+                end
+            end
+            if (pass_delay > 0 && cycle - handoff_cycle == pass_delay) begin
+                pass_valid = 1'b1;
+                pass_source = handoff_source;
+                pass_sequence = handoff_expected - 12'(pass_below);
+                $display("cycle %0d: E moves past sequence %0d", cycle, pass_sequence);
+            end
+        end
 
         lookup_done = {4{request_valid[3]}};
         lookup_hit = 4'd0;
@@ -232,8 +275,9 @@ module frx_predictor_tb #(
         if (release_valid) begin
             released = 1'b1;
             $display("cycle %0d: release of source %0d", cycle, release_source);
-            if (release_source != handoff_source)
-                fail($sformatf("release of source %0d, not of source %0d", release_source, handoff_source));
+            if (release_source != handoff_source || release_index != handoff_expected[2:0])
+                fail($sformatf("release of source %0d index %0d, not of source %0d index %0d",
+                               release_source, release_index, handoff_source, handoff_expected[2:0]));
         end
 
         for (offset = 0; offset < 8; offset++) begin
@@ -268,6 +312,8 @@ module frx_predictor_tb #(
         head_waiting = 4'd0;
         head_source = 20'd0;
         head_sequence = 48'd0;
+        head_start = 4'd0;
+        head_length = 24'd0;
         head_slot_port = 24'd0;
         if (heads_shown) begin
             for (int offset = 0; offset < 8; offset++) begin
@@ -275,6 +321,8 @@ module frx_predictor_tb #(
                     head_waiting[cell_lane[offset]] = 1'b1;
                     head_source[cell_lane[offset]*5 +: 5] = handoff_source;
                     head_sequence[cell_lane[offset]*12 +: 12] = handoff_expected + 12'(offset);
+                    head_start[cell_lane[offset]] = cell_start[offset][0];
+                    head_length[cell_lane[offset]*6 +: 6] = cell_length[offset][5:0];
                     head_slot_port[cell_lane[offset]*6 +: 6] = 6'((head_slot[offset] + 63) % 64);
                 end
             end
@@ -335,6 +383,7 @@ module frx_predictor_tb #(
         handoff_valid = 1'b1;
         handoff_source = source[4:0];
         handoff_expected = expected[11:0];
+        handoff_cycle = cycle;
         $display("cycle %0d: handoff of source %0d at E = %0d, missing 0x%02h, budget %0d, slot time %0d cycles",
                  cycle, source, expected, handoff_missing, cfg_budget, SLOT_CYCLES);
 
@@ -440,6 +489,7 @@ module frx_predictor_tb #(
                 cell_distance[offset] = value("distance", 0);
                 cell_start[offset] = value("start", 0);
                 cell_length[offset] = value("length", 0);
+                cell_store[offset] = value("store", 0);
                 cell_head[offset] = (value("head", 0) != 0);
                 if (cell_lane[offset] > 3 || cell_distance[offset] < 0 || cell_distance[offset] > 62)
                     $fatal(1, "%s: lane from 0 to 3 and distance from 0 to 62: %s", case_file, line);
@@ -452,6 +502,8 @@ module frx_predictor_tb #(
             end else if (words[0] == "handoff") begin
                 if (value("source", -1) < 0 || value("expected", -1) < 0)
                     $fatal(1, "%s: handoff needs a source and E: %s", case_file, line);
+                pass_delay = value("pass", 0);
+                pass_below = value("pass_below", 0);
                 handoff(value("source", 0), value("expected", 0), value("release", -1), value("lookups", -1));
                 clear_cells();
             end else begin

@@ -33,9 +33,10 @@ module frx_tracker_pair_tb;
     reg          judge_start = 1'b0;
     reg  [5:0]   judge_length = 6'd0;
     reg  [4:0]   release_source = 5'd0;
+    reg  [2:0]   release_index = 3'd0;
 
-    wire [130:0]  out_a, out_b;
-    wire [2666:0] state_a, state_b;
+    wire [153:0]  out_a, out_b;
+    wire [3309:0] state_a, state_b;
     wire [15:0]   gap_a, gap_b;
     wire          held_a, held_b;
 
@@ -47,18 +48,21 @@ module frx_tracker_pair_tb;
         judge_sequence <= pass_sequence;
         judge_start <= pass_start;
         judge_length <= pass_length;
-        if (out_a[0] && predictor_idle)
+        if (out_a[0] && predictor_idle) begin
             release_source <= out_a[5:1];
+            release_index <= out_a[8:6];
+        end
     end
 
 `define TRACKER_PORTS(out) \
         .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .cfg_gap_timeout (cfg_gap_timeout), \
         .judge_valid (judge_valid), .judge_lane (judge_lane), .judge_error (judge_error), \
         .judge_source (judge_source), .judge_sequence (judge_sequence), .judge_start (judge_start), \
-        .judge_length (judge_length), .next_source (next_source), .merge_pass (pass), .flush (flush), \
+        .judge_length (judge_length), .next_source (next_source), .next_sequence (pass_sequence), \
+        .merge_pass (pass), .flush (flush), \
         .free_slot (free_slot), .free_any (free_any), .pending_match (pending_match), \
         .credit_free (credit_free), .port_wait (port_wait), .predictor_idle (predictor_idle), \
-        .release_valid (release_valid), .release_source (release_source), \
+        .release_valid (release_valid), .release_source (release_source), .release_index (release_index), \
         .handoff_valid (out[0]), .handoff_source (out[5:1]), .handoff_expected (out[17:6]), \
         .handoff_missing (out[25:18]), .command_valid (out[26]), .command_lane (out[28:27]), \
         .command_pop (out[29]), .command_store (out[30]), .command_slot (out[37:31]), \
@@ -67,9 +71,10 @@ module frx_tracker_pair_tb;
         .drain_source (out[59:55]), .drain_index (out[62:60]), .pending_source (out[67:63]), \
         .pending_index (out[70:68]), .issue_valid (out[71]), .issue_beats (out[74:72]), \
         .abort_valid (out[75]), .abort_source (out[80:76]), .abort_sequence (out[92:81]), \
-        .write_valid (out[93]), .write_source (out[98:94]), .write_change (out[99]), \
-        .events (out[110:100]), .event_report (out[111]), .lost_amount (out[123:112]), \
-        .engine_write_valid (out[124]), .engine_write_source (out[129:125]), .engine_write_change (out[130])
+        .store_valid (out[93]), .store_source (out[98:94]), .store_sequence (out[110:99]), \
+        .events (out[121:111]), .event_report (out[122]), .lost_amount (out[134:123]), \
+        .pass_valid (out[135]), .pass_source (out[140:136]), .pass_sequence (out[152:141]), \
+        .head_hold (out[153])
 
     frx_top_tracker_a u_rtl (
         `TRACKER_PORTS(out_a),

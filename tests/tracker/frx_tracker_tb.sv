@@ -32,6 +32,7 @@ module frx_tracker_tb;
     reg          predictor_idle = 1'b1;
     reg          release_valid = 1'b0;
     reg  [4:0]   release_source = 5'd0;
+    reg  [2:0]   release_index = 3'd0;
 
     wire         command_valid;
     wire [1:0]   command_lane;
@@ -57,12 +58,13 @@ module frx_tracker_tb;
     wire [4:0]   handoff_source;
     wire [11:0]  handoff_expected;
     wire [7:0]   handoff_missing;
-    wire         write_valid;
-    wire [4:0]   write_source;
-    wire         write_change;
-    wire         engine_write_valid;
-    wire [4:0]   engine_write_source;
-    wire         engine_write_change;
+    wire         head_hold;
+    wire         store_valid;
+    wire [4:0]   store_source;
+    wire [11:0]  store_sequence;
+    wire         move_valid;
+    wire [4:0]   move_source;
+    wire [11:0]  move_sequence;
     wire [10:0]  events;
     wire         event_report;
     wire [11:0]  lost_amount;
@@ -80,6 +82,8 @@ module frx_tracker_tb;
         .judge_start      (judge_start),
         .judge_length     (judge_length),
         .next_source      (next_source),
+        .next_sequence    (pass_sequence),
+        .head_hold        (head_hold),
         .merge_pass       (pass_valid),
         .flush            (flush),
         .command_valid    (command_valid),
@@ -114,12 +118,13 @@ module frx_tracker_tb;
         .handoff_missing  (handoff_missing),
         .release_valid    (release_valid),
         .release_source   (release_source),
-        .write_valid      (write_valid),
-        .write_source     (write_source),
-        .write_change     (write_change),
-        .engine_write_valid  (engine_write_valid),
-        .engine_write_source (engine_write_source),
-        .engine_write_change (engine_write_change),
+        .release_index    (release_index),
+        .store_valid      (store_valid),
+        .store_source     (store_source),
+        .store_sequence   (store_sequence),
+        .pass_valid       (move_valid),
+        .pass_source      (move_source),
+        .pass_sequence    (move_sequence),
         .events           (events),
         .event_report     (event_report),
         .lost_amount      (lost_amount)
@@ -138,10 +143,14 @@ module frx_tracker_tb;
         judge_length <= pass_length;
     end
 
-    // Take the source of each handoff, as the predictor does when idle
+    // Take the source and E of each handoff, as the predictor does when idle
+    // A release names the start at the handoff's E by its low three bits.
+    reg  [2:0]   handoff_index = 3'd0;
     always @(posedge clk) begin
-        if (handoff_valid && predictor_idle)
+        if (handoff_valid && predictor_idle) begin
             release_source <= handoff_source;
+            handoff_index <= handoff_expected[2:0];
+        end
     end
 
     // Hand out buffer slots in turn
@@ -194,9 +203,9 @@ module frx_tracker_tb;
             $display("cycle %0d: %s seen", cycle, what);
         end else begin
             failures = failures + 1;
-            $error("cycle %0d: %s expected, not seen (command valid %0b pop %0b store %0b, drain valid %0b send %0b source %0d index %0d, engine write valid %0b source %0d change %0b)",
+            $error("cycle %0d: %s expected, not seen (command valid %0b pop %0b store %0b, drain valid %0b send %0b source %0d index %0d, engine move valid %0b source %0d sequence %0d, head hold %0b)",
                    cycle, what, command_valid, command_pop, command_store, drain_valid, drain_send, drain_source, drain_index,
-                   engine_write_valid, engine_write_source, engine_write_change);
+                   move_valid, move_source, move_sequence, head_hold);
         end
     endtask
 
@@ -204,20 +213,26 @@ module frx_tracker_tb;
     task automatic check_item(input string kind, input integer first, input integer last);
         integer source;
         integer number;
+        integer beats;
+        integer gaps;
         source = value(first, last, "source", -1);
         number = value(first, last, "sequence", -1);
         if (kind == "forward") begin
             expect_true(command_valid && command_pop && !command_store && command_source == source[4:0] && judge_sequence == number[11:0],
                         $sformatf("forward of source %0d sequence %0d", source, number));
         end else if (kind == "store") begin
-            expect_true(command_valid && command_store && command_source == source[4:0] && judge_sequence == number[11:0],
+            expect_true(command_valid && command_store && command_source == source[4:0] && judge_sequence == number[11:0] &&
+                        store_valid && store_source == source[4:0] && store_sequence == number[11:0],
                         $sformatf("store of source %0d sequence %0d", source, number));
         end else if (kind == "skip") begin
             expect_true(command_valid && !command_pop && command_source == source[4:0] && judge_sequence == number[11:0],
                         $sformatf("skip of source %0d sequence %0d", source, number));
         end else if (kind == "send") begin
-            expect_true(drain_valid && drain_send && drain_source == source[4:0] && drain_index == number[2:0],
-                        $sformatf("drain send of source %0d sequence %0d", source, number));
+            beats = value(first, last, "beats", 0);
+            expect_true(drain_valid && drain_send && drain_source == source[4:0] && drain_index == number[2:0] &&
+                        issue_valid && (beats == 0 || issue_beats == beats[2:0]),
+                        $sformatf("drain send of source %0d sequence %0d%0s", source, number,
+                                  beats == 0 ? "" : $sformatf(" of %0d beat%0s", beats, beats == 1 ? "" : "s")));
         end else if (kind == "free") begin
             expect_true(drain_valid && !drain_send && drain_source == source[4:0] && drain_index == number[2:0],
                         $sformatf("drain free of source %0d sequence %0d", source, number));
@@ -226,28 +241,34 @@ module frx_tracker_tb;
                         $sformatf("abort beat of source %0d naming sequence %0d", source, number));
         end else if (kind == "handoff") begin
             number = value(first, last, "expected", -1);
-            expect_true(handoff_valid && handoff_source == source[4:0] && handoff_expected == number[11:0],
-                        $sformatf("handoff of source %0d at E = %0d", source, number));
+            gaps = value(first, last, "missing", -1);
+            expect_true(handoff_valid && handoff_source == source[4:0] && handoff_expected == number[11:0] &&
+                        (gaps < 0 || handoff_missing == gaps[7:0]),
+                        $sformatf("handoff of source %0d at E = %0d%0s", source, number,
+                                  gaps < 0 ? "" : $sformatf(" with gap cells 0x%02h", gaps)));
         end else if (kind == "lost") begin
             number = value(first, last, "amount", -1);
             expect_true(events[7] && lost_amount == number[11:0], $sformatf("%0d cells declared lost", number));
-        end else if (kind == "write") begin
-            number = value(first, last, "change", -1);
-            expect_true(engine_write_valid && engine_write_source == source[4:0] && engine_write_change == number[0],
-                        $sformatf("engine write of source %0d with change %0d", source, number));
+        end else if (kind == "move") begin
+            expect_true(move_valid && move_source == source[4:0] && move_sequence == number[11:0],
+                        $sformatf("engine move of source %0d past sequence %0d", source, number));
+        end else if (kind == "hold") begin
+            expect_true(head_hold, "head hold");
         end else if (kind == "quiet") begin
-            expect_true(!command_valid && !drain_valid && !engine_write_valid, "no command, no drain and no engine write");
+            expect_true(!command_valid && !drain_valid && !move_valid, "no command, no drain and no engine move");
         end else if (kind == "nodrain") begin
             expect_true(!drain_valid, "no drain");
-        end else if (kind != "pass" && kind != "release" && kind != "scan" && kind != "set") begin
+        end else if (kind != "pass" && kind != "head" && kind != "release" && kind != "scan" && kind != "set") begin
             $fatal(1, "%s: unknown item %s", case_file, kind);
         end
     endtask
 
     // Apply one item's inputs for this cycle
     task automatic apply_item(input string kind, input integer first, input integer last);
-        if (kind == "pass") begin
-            pass_valid = 1'b1;
+        // Present the merge's next head, and pass it unless the item is a
+        // bare head
+        if (kind == "pass" || kind == "head") begin
+            pass_valid = (kind == "pass");
             pass_lane = value(first, last, "lane", 0);
             pass_error = value(first, last, "error", 0);
             next_source = value(first, last, "source", 0);
@@ -256,6 +277,7 @@ module frx_tracker_tb;
             pass_length = value(first, last, "length", 0);
         end else if (kind == "release") begin
             release_valid = 1'b1;
+            release_index = 3'(value(first, last, "sequence", handoff_index));
         end else if (kind == "set") begin
             credit_free = value(first, last, "credit", credit_free);
             cfg_gap_timeout = value(first, last, "timeout", cfg_gap_timeout);
@@ -279,6 +301,7 @@ module frx_tracker_tb;
         integer first;
         string line;
         integer source;
+        bit     held;
         checks = 0;
         failures = 0;
         cycle = 0;
@@ -339,13 +362,20 @@ module frx_tracker_tb;
             end
             #1;
             first = 0;
+            held = 1'b0;
             for (int index = 0; index <= words.size(); index++) begin
                 if (index == words.size() || words[index] == ";") begin
                     if (index > first)
                         check_item(words[first], first + 1, index);
+                    held = held | (index > first && words[first] == "hold");
                     first = index + 1;
                 end
             end
+
+            // Flag a good head passed under a hold, which the merge would
+            // keep back
+            if (pass_valid && !pass_error && head_hold && !held)
+                expect_true(1'b0, $sformatf("pass of source %0d sequence %0d with no head hold", next_source, pass_sequence));
         end
         $fclose(file);
 
