@@ -602,9 +602,7 @@ module frx_top_tracker (
     wire [62:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard, n_lasts};
     wire [62:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
                                              d_starts >> d_step, d_ends >> d_step, m_open, m_discard, d_lasts >> {d_step, 1'b0}} : drain_row;
-    // One register a source for the decision's write, so that no single
-    // flop selects every entry's data
-    reg  [31:0] judge_write;
+    wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
 
     // Count gap age per source
     reg  [31:0] age_running;
@@ -668,7 +666,6 @@ module frx_top_tracker (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             judge_select <= 32'd1;
-            judge_write <= 32'd0;
             j_synced <= 1'b0;
             j_expected <= 12'd0;
             j_stored <= 8'd0;
@@ -681,7 +678,6 @@ module frx_top_tracker (
             j_aborting <= 1'b0;
         end else begin
             judge_select <= next_select;
-            judge_write <= merge_pass ? next_select : 32'd0;
             {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts} <= r_entry;
             j_aborting <= (r_judge & j_abort) | (r_engine & engine_abort) | (r_aborting & ~r_issued);
         end
@@ -1007,8 +1003,6 @@ module frx_top_tracker (
                 else $error("drain row differs from the table");
         if (rst_n)
             assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
-        if (rst_n)
-            assert (judge_write == (judge_valid ? judge_select : 32'd0)) else $error("decision's write select differs");
         if (rst_n)
             assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts, j_aborting} ==
                 {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
