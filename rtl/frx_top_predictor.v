@@ -72,7 +72,7 @@ module frx_top_predictor #(
     always @* begin
         next_position = 3'd0;
         for (position = 7; position >= 0; position = position - 1) begin
-            if (remaining[position] & pending[position])
+            if (remaining[position] & pending_now[position])
                 next_position = position[2:0];
         end
     end
@@ -102,11 +102,9 @@ module frx_top_predictor #(
         end
     end
 
-    // Compare the heads with the handoff while idle and with the packet
-    // being judged while busy, so a gap cell that comes to a head later
-    // counts too
-    wire [11:0] head_base = busy ? expected : handoff_expected;
-    wire [4:0]  head_source_now = busy ? source : handoff_source;
+    // Compare the heads with the packet in every cycle of its judgment, so
+    // a gap cell that comes to a head later counts too. The handoff itself
+    // is only registered, which keeps the heads off the tracker's path.
     reg  [7:0]  head_cover_start;
     reg  [7:0]  head_cover_end;
     reg  [7:0]  head_range;
@@ -115,9 +113,9 @@ module frx_top_predictor #(
         head_cover_start = 8'd0;
         head_cover_end = 8'd0;
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
-            head_offset = head_sequence[lane_d*12 +: 12] - head_base;
+            head_offset = head_sequence[lane_d*12 +: 12] - expected;
             for (position = 0; position < 8; position = position + 1) begin
-                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == head_source_now)
+                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == source)
                     && (head_offset == position)) begin
                     head_cover[position] = 1'b1;
                     head_cover_start[position] = head_start[lane_d];
@@ -134,9 +132,9 @@ module frx_top_predictor #(
     end
 
     // Look up only the gap cells of the range that no head presents
-    wire [7:0] handoff_left = handoff_missing & head_range & ~head_cover;
+    wire [7:0] pending_now = pending & head_range & ~head_cover;
 
-    wire issue = busy && ((remaining & pending) != 8'd0);
+    wire issue = busy && ((remaining & pending_now) != 8'd0);
     wire result = result_tag[4];
     wire [2:0] result_at = result_position[14:12];
 
@@ -215,12 +213,12 @@ module frx_top_predictor #(
         end
     end
 
-    wire [7:0] pending_next = pending & ~store_clear & ~result_clear & ~head_cover & head_range;
+    wire [7:0] pending_next = pending_now & ~store_clear & ~result_clear;
 
     // The result is void once the start leaves E, and a release marks the
     // start, which may still lie ahead of E
     wire changed = pass_valid && (pass_source == source) && (pass_sequence == expected);
-    wire finish = busy && (outstanding == 3'd0) && ((pending & remaining) == 8'd0);
+    wire finish = busy && (outstanding == 3'd0) && ((pending_now & remaining) == 8'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,8 +235,8 @@ module frx_top_predictor #(
                 busy <= 1'b1;
                 source <= handoff_source;
                 expected <= handoff_expected;
-                remaining <= handoff_left;
-                pending <= handoff_left;
+                remaining <= handoff_missing;
+                pending <= handoff_missing;
                 outstanding <= 3'd0;
                 released <= 1'b0;
                 stale <= 1'b0;
