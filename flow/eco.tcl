@@ -99,7 +99,9 @@ if {[info exists eco_upsize] && $eco_upsize} {
     }
     puts "Weak cells buffered on the paths near the margin: $buffered"
 }
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# The repair keeps every size, since it gave back 1,473 of the cells sized
+# up above, by its own timing, on a trial of release 3.4's top.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_size_down
 
 # Collect the hold ends below the margin at the fast corner
 # Sign-off's extraction has read hold on the top's port-to-lane paths up to
