@@ -564,8 +564,8 @@ actions at the source it stands at:
 The engine serves the sources that have work, a stored or lost cell at *E*,
 an expired gap age or the outage above, in turn in source order. The turn
 starts after the source that the engine stands at, or, while the predictor
-is idle, after the last source handed to the predictor, so that held starts
-reach the predictor in turn. The engine moves in the cycle after it has
+was idle in the cycle before, after the last source handed to the predictor,
+so that held starts reach the predictor in turn. The engine moves in the cycle after it has
 finished at its source and acts from the next cycle. It stays while it acts,
 while the cell at *E* was stored less than four cycles ago (see Reorder
 buffer), and while a drain waits for the write port with FIFO room. It hands
@@ -639,12 +639,12 @@ no less than the slot's 128 ns in cycles of the clock in use, rounded up, so
 that no cell is counted due before it can arrive. A queued cell whose start
 flag is set ends the range before it, as does such a head that counts due, and
 a queued or head end cell (length not 0) that counts due ends the range after
-it, so no later cell is looked up. Hits from a lane out of lockstep are not counted, because the merge skips
-that lane's heads. The packet is released as soon as every gap cell of its
-range counts due, without waiting for lookups still in flight; when every gap
-cell is at such a head at the handoff, in the cycle after it. A judgment ends
-once its lookups have returned, and one that leaves a gap cell not due
-releases nothing.
+it, so no later cell is looked up. Hits from a lane out of lockstep are not
+counted, because the merge skips that lane's heads. The packet is released in
+the cycle after every gap cell of its range has counted due, without waiting
+for lookups still in flight; when every gap cell is at such a head at the
+handoff, in the second cycle after it. A judgment ends once its lookups have
+returned, and one that leaves a gap cell not due releases nothing.
 
 The drain engine hands the predictor a held start at *E* or, with none to hand
 over, the first stored start ahead of *E* whose range has a known gap (Front of
