@@ -218,7 +218,7 @@ module frx_top_predictor #(
     // The result is void once the start leaves E, and a release marks the
     // start, which may still lie ahead of E
     wire changed = pass_valid && (pass_source == source) && (pass_sequence == expected);
-    wire finish = busy && (outstanding == 3'd0) && ((pending_now & remaining) == 8'd0);
+    wire finish = busy && (outstanding == 3'd0) && ((pending & remaining) == 8'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
