@@ -142,6 +142,7 @@ module frx_predictor_tb #(
 
     // What each handoff saw
     bit     cell_read[0:7];
+    bit     cell_looked_up[0:7];
     bit     cell_reached[0:7];
     integer read_cycle[0:7];
     integer read_phase[0:7];
@@ -262,6 +263,7 @@ module frx_predictor_tb #(
                 lookup_start[lane] = cell_start[offset][0];
                 lookup_length[lane*6 +: 6] = cell_length[offset][5:0];
                 cell_read[offset] = 1'b1;
+                cell_looked_up[offset] = 1'b1;
                 read_cycle[offset] = cycle;
                 read_phase[offset] = slot_cycle;
                 head_slot[offset] = (int'(current_slot) + cell_distance[offset] + 1) % 64;
@@ -293,6 +295,7 @@ module frx_predictor_tb #(
     function automatic void show_cells_at_heads(input integer expected);
         for (int offset = 0; offset < 8; offset++) begin
             cell_read[offset] = 1'b0;
+            cell_looked_up[offset] = 1'b0;
             cell_reached[offset] = 1'b0;
             if (cell_missing[offset] && cell_head[offset]) begin
                 cell_read[offset] = 1'b1;
@@ -373,6 +376,7 @@ module frx_predictor_tb #(
         for (int offset = 0; offset < 8; offset++) begin
             if (!heads_shown) begin
                 cell_read[offset] = 1'b0;
+                cell_looked_up[offset] = 1'b0;
                 cell_reached[offset] = 1'b0;
             end
             handoff_missing[offset] = cell_missing[offset];
@@ -427,14 +431,16 @@ module frx_predictor_tb #(
             end
         end
 
-        // Check the read phase and the release
+        // Check the read phase of the first lookup and the release
+        // The handoff is timed for the lookups; a cell at a head is read in
+        // the handoff's cycle, whatever its phase.
         first = -1;
         for (int offset = 7; offset >= 0; offset--) begin
-            if (cell_read[offset])
+            if (cell_looked_up[offset])
                 first = offset;
         end
         if (first >= 0 && read_phase[first] != 0)
-            fail($sformatf("the first read fell in cycle %0d of its slot, not in the first", read_phase[first]));
+            fail($sformatf("the first lookup fell in cycle %0d of its slot, not in the first", read_phase[first]));
         if (release_expected >= 0 && released != release_expected[0])
             fail($sformatf("source %0d %0s, expected %0s", source, released ? "released" : "held",
                            release_expected != 0 ? "a release" : "no release"));
