@@ -60,6 +60,31 @@ set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] 
 # Give the lanes' scan_en a trunk of its own
 source $flow_dir/frx_top/lane_scan.tcl
 
+# Keep the register file beside its port
+# Left to the placer, its configuration transfer registers went 2.4 mm east
+# on one layout of release 3.4, toward the core's synchronizers, and
+# scan_en then reached their scan enables 0.19 ns past the bound of the
+# crossing from core_clk into reg_clk. A region beside the register port
+# holds every cell of u_regs; other cells may share it.
+set regs_pin [[$block findBTerm reg_clk] getBBox]
+set regs_y [expr {([$regs_pin yMin] + [$regs_pin yMax]) / 2}]
+set regs_region [odb::dbRegion_create $block regs_beside_port]
+$regs_region setRegionType INCLUSIVE
+odb::dbBox_create $regs_region [$core xMin] [expr {$regs_y - [dbu $regs_region_half_height]}] \
+    [expr {[$core xMin] + [dbu $regs_region_width]}] [expr {$regs_y + [dbu $regs_region_half_height]}]
+set regs_group [odb::dbGroup_create $regs_region regs_beside_port]
+set regs_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_regs.* [$inst getName]]} {
+        $regs_group addInst $inst
+        incr regs_cells
+    }
+}
+if {$regs_cells == 0} {
+    error "no cell of u_regs to keep beside the register port"
+}
+puts "Register file: $regs_cells cells held within [microns [dbu $regs_region_width]] um of the west edge"
+
 global_placement -timing_driven -density $place_density
 foreach inst $root_cells {
     $inst setPlacementStatus PLACED

@@ -46,6 +46,10 @@ set memory_reach         16.0
 # Placement
 set place_density 0.60
 
+# Region of the register file beside its port, from the west edge
+set regs_region_width       400.0
+set regs_region_half_height 250.0
+
 # Spare cells
 # Every cluster holds these spares, each gate input tied through a tie cell of
 # its own cluster. The mix and spacing are derived in the specification.
