@@ -58,3 +58,33 @@ foreach {cell x y} $lane_scan_cells {
     $cell setDoNotTouch 1
 }
 puts "Lane scan enable trunk: root at the pin, a $lane_scan_cell beside each of $lanes lane pins"
+
+# Move the top's own loads behind a root of their own at the pin
+# The pin then drives only the two roots, and its net is kept as built.
+# Left on the pin's net, the top's flops drew repair's buffers in front of
+# the lane trunk's root: four cells and 0.62 ns on one layout of release
+# 3.4, where the lanes' receive flops missed their 7.0 ns bound flat.
+set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $lane_scan_cell] top_scan_root]
+set top_root_net [odb::dbNet_create $block top_scan_root_net]
+set top_loads 0
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq [$root getName]} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $top_root_net
+    incr top_loads
+}
+[$top_root findITerm A] connect $scan_enable
+[$top_root findITerm X] connect $top_root_net
+set free [free_site_near [$pin_box xMax] [$pin_box yMax] [[$top_root getMaster] getWidth]]
+if {$free eq ""} {
+    error "no free site for [$top_root getName]"
+}
+lassign $free x y orient
+$top_root setOrient $orient
+$top_root setLocation $x $y
+$top_root setPlacementStatus FIRM
+$top_root setDoNotTouch 1
+$scan_enable setDoNotTouch 1
+puts "Top scan enable loads on their own root at the pin: $top_loads"

@@ -100,6 +100,7 @@ report_design_area
 # Legalize, then set the spare clusters into free sites
 detailed_placement
 source $flow_dir/spares.tcl
+set spare_scan_net top_scan_root_net
 place_spare_clusters
 odb::dbBlockage_destroy $strip
 check_placement
