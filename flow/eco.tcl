@@ -32,12 +32,13 @@ set setup_margin 0.05
 # Repair weighs area against slack and left buf_1 and inv_1 cells driving
 # 80 to 130 fF on the top's egress and tracker paths, 0.5 to 0.9 ns each.
 # Sign-off's extraction has read such paths up to 0.2 ns slower than the
-# flow, so on a path within 0.3 ns of the margin a buffer or inverter of
-# drive 1 or 2 takes drive 4, and any other cell of drive 1 takes drive 2
-# where the kit has it.
+# flow, and the project's flat timing, on the kit's stricter Liberty, up to
+# 0.4 ns slower, so on a path within 0.5 ns of the margin a buffer or
+# inverter of drive 1 or 2 takes drive 4, and any other cell of drive 1
+# takes drive 2 where the kit has it.
 if {[info exists eco_upsize] && $eco_upsize} {
     set upsized 0
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.3}] \
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.5}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
