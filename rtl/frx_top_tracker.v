@@ -88,7 +88,6 @@ module frx_top_tracker (
     reg  [31:0]     scan_select;
     reg  [31:0]     release_select;
     integer         judge_bit;
-    integer         drain_bit;
     integer         abort_bit;
     integer         age_source;
     integer         read_source;
@@ -118,15 +117,21 @@ module frx_top_tracker (
     wire [5:0]  j_length   = (judge_length > 6'd56) ? 6'd56 : judge_length;
     wire [2:0]  j_beats    = !j_last ? 3'd4 : (j_length <= 6'd8) ? 3'd1 : (j_length <= 6'd24) ? 3'd2 : (j_length <= 6'd40) ? 3'd3 : 3'd4;
 
-    // Find the first stored cell, which a far-ahead cell never passes
-    reg  [2:0]  j_first;
-    always @* begin
-        j_first = 3'd0;
-        for (judge_bit = 7; judge_bit >= 0; judge_bit = judge_bit - 1) begin
-            if (j_stored[judge_bit])
-                j_first = judge_bit[2:0];
+    // Lowest set position of a window bitmap, 0 for none
+    function automatic [2:0] lowest_set;
+        input [7:0] bits;
+        integer position;
+        begin
+            lowest_set = 3'd0;
+            for (position = 7; position >= 0; position = position - 1) begin
+                if (bits[position])
+                    lowest_set = position[2:0];
+            end
         end
-    end
+    endfunction
+
+    // Find the first stored cell, which a far-ahead cell never passes
+    wire [2:0]  j_first = lowest_set(j_stored);
 
     wire [11:0] j_after = judge_sequence - j_expected - {9'd0, j_first};
     wire        j_after_inside = (j_after[11:3] == 9'd0);
@@ -390,14 +395,7 @@ module frx_top_tracker (
     wire [2:0]  d_beats    = {1'b0, d_lasts[1:0]} + 3'd1;
     wire [7:0]  d_occupied = d_stored | d_lost;
 
-    reg  [2:0]  d_first;
-    always @* begin
-        d_first = 3'd0;
-        for (drain_bit = 7; drain_bit >= 0; drain_bit = drain_bit - 1) begin
-            if (d_occupied[drain_bit])
-                d_first = drain_bit[2:0];
-        end
-    end
+    wire [2:0]  d_first = lowest_set(d_occupied);
 
     // The release marks a start cell of the window by its sequence's low
     // bits, so a start released before E reaches it stays released
@@ -419,14 +417,7 @@ module frx_top_tracker (
     // Find the first stored start ahead of E, and its packet's range
     // The predictor can judge it before E reaches it.
     wire [7:0]  a_candidates = d_stored & d_starts & 8'hfe;
-    reg  [2:0]  a_position;
-    always @* begin
-        a_position = 3'd0;
-        for (drain_bit = 7; drain_bit >= 1; drain_bit = drain_bit - 1) begin
-            if (a_candidates[drain_bit])
-                a_position = drain_bit[2:0];
-        end
-    end
+    wire [2:0]  a_position = lowest_set(a_candidates);
 
     wire [7:0]  a_stored = d_stored >> a_position;
     wire [7:0]  a_lost   = d_lost >> a_position;
