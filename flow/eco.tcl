@@ -36,7 +36,8 @@ set setup_margin 0.05
 # 0.4 ns slower, so on a path within 0.5 ns of the margin a buffer or
 # inverter of drive 1 or 2 takes drive 4, and any other cell of drive 1
 # takes drive 2 where the kit has it.
-if {[info exists eco_upsize] && $eco_upsize} {
+proc size_up_weak_drivers {setup_margin} {
+    set block [ord::get_db_block]
     set upsized 0
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.5}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
@@ -64,6 +65,11 @@ if {[info exists eco_upsize] && $eco_upsize} {
         }
     }
     puts "Weak drivers sized up on the missing paths: $upsized"
+    return $upsized
+}
+
+if {[info exists eco_upsize] && $eco_upsize} {
+    size_up_weak_drivers $setup_margin
 
     # Buffer the output of a weak cell that has no stronger kind
     # An o21ai_1 on a tracker path took 1.4 ns to drive 119 fF of wire to
@@ -100,9 +106,30 @@ if {[info exists eco_upsize] && $eco_upsize} {
     }
     puts "Weak cells buffered on the paths near the margin: $buffered"
 }
+# Leave the partitions' scan enables out of the repair's aim
+# The lane's view reads its scan enable's setup about 0.6 ns above flat
+# timing, so the top missed it at every stage by the view alone, and the
+# repair, which goes by its worst end, stopped there with 57 core_clk ends
+# still missing on a trial of release 3.4's top. Sign-off and the project's
+# flat timing time these paths against the full bound.
+set partition_scan_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm scan_en] ne "NULL"} {
+        lappend partition_scan_pins [get_pins [$inst getName]/scan_en]
+    }
+}
+if {[llength $partition_scan_pins]} {
+    set_false_path -setup -to $partition_scan_pins
+}
+
 # The repair keeps every size, since it gave back 1,473 of the cells sized
-# up above, by its own timing, on a trial of release 3.4's top.
+# up above, by its own timing, on a trial of release 3.4's top. The weak
+# drivers that its own rebuilding leaves near the margin are sized up after
+# it.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_size_down
+if {[info exists eco_upsize] && $eco_upsize} {
+    size_up_weak_drivers $setup_margin
+}
 
 # Collect the hold ends below the margin at the fast corner
 # Sign-off's extraction has read hold on the top's port-to-lane paths up to
