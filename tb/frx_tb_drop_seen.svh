@@ -358,7 +358,7 @@
     end
     $display("[tb] drop_seen: the cell counts after a clear sampled up to %0.1f ns, not from %0.1f ns", low, high);
     for (int trial = 0; trial < DROP_SWEEP_TRIALS; trial++) begin
-      drop_trial(low - 10.0 + trial * (high - low + 20.0) / DROP_SWEEP_TRIALS, high + 400.0, actual, counted);
+      drop_trial(low - 2.0 + trial * (high - low + 12.0) / DROP_SWEEP_TRIALS, high + 400.0, actual, counted);
       if (counted > 0) ahead++;
       else behind++;
     end
