@@ -650,7 +650,10 @@ The drain engine hands the predictor a held start at *E* or, with none to hand
 over, the first stored start ahead of *E* whose range has a known gap (Front of
 window). A release marks the start by the low three bits of its sequence, and
 the mark stays until that start leaves *E*, so a start judged ahead of *E* is
-released when *E* reaches it. A source keeps one mark, so a start ahead is
+released when *E* reaches it. A cell of the source stored more than one place
+above the highest stored or lost cell of the window leaves missing cells below
+it that the judgment did not see, so it clears the mark, also one set in the
+same cycle, and the start is judged again. A source keeps one mark, so a start ahead is
 handed over only while its source has none. A held start is handed to the
 predictor also while its own beats are still being written, and is judged
 again each time the drain engine reaches its source while the predictor is

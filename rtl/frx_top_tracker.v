@@ -130,6 +130,19 @@ module frx_top_tracker (
         end
     endfunction
 
+    // Highest set position of a window bitmap, 0 for none
+    function automatic [2:0] highest_set;
+        input [7:0] bits;
+        integer position;
+        begin
+            highest_set = 3'd0;
+            for (position = 0; position < 8; position = position + 1) begin
+                if (bits[position])
+                    highest_set = position[2:0];
+            end
+        end
+    endfunction
+
     // Find the first stored cell, which a far-ahead cell never passes
     wire [2:0]  j_first = lowest_set(j_stored);
 
@@ -595,6 +608,15 @@ module frx_top_tracker (
                                              d_starts >> d_step, d_ends >> d_step, m_open, m_discard, d_lasts >> {d_step, 1'b0}} : drain_row;
     wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
 
+    // Find a store that can add a gap cell to a marked start's range
+    // A cell stored more than one place above the highest stored or lost
+    // cell leaves missing cells below it that the start's judgment did not
+    // see, so the mark goes and the start is judged again.
+    wire [2:0]  j_highest = highest_set(j_stored | j_lost);
+    wire        j_marked = (release_flag & judge_select) != 32'd0;
+    wire        new_gap = judge_valid && ev_stored && j_marked && (j_distance[11:4] == 8'd0) &&
+                          (j_distance[3:0] > {1'b0, j_highest} + 4'd1);
+
     // Count gap age per source
     reg  [31:0] age_running;
     always @* begin
@@ -781,13 +803,16 @@ module frx_top_tracker (
             tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
                 // A release marks its start; the engine clears the mark when
-                // the marked start leaves E
-                if (release_valid && release_source == entry[4:0]) begin
-                    release_flag[entry] <= 1'b1;
-                    release_position[entry*3 +: 3] <= release_index;
-                end else if (scan_select[entry] && engine_pass && d_release) begin
+                // the marked start leaves E, and a store that can add a gap
+                // cell clears it before any release of that cycle
+                if (judge_write[entry] && new_gap)
                     release_flag[entry] <= 1'b0;
-                end
+                else if (release_valid && release_source == entry[4:0])
+                    release_flag[entry] <= 1'b1;
+                else if (scan_select[entry] && engine_pass && d_release)
+                    release_flag[entry] <= 1'b0;
+                if (release_valid && release_source == entry[4:0])
+                    release_position[entry*3 +: 3] <= release_index;
 
                 if (abort_any[entry])
                     abort_pending[entry] <= 1'b1;
@@ -947,17 +972,17 @@ module frx_top_tracker (
             d_aborting <= 1'b0;
         end else if (scan_hold) begin
             drain_row <= engine_beside ? judge_entry : engine_entry;
-            d_release_flag <= hold_flag | (d_release_flag & ~(engine_pass & d_release));
+            d_release_flag <= !(engine_beside && new_gap) && (hold_flag | (d_release_flag & ~(engine_pass & d_release)));
             d_release_position <= hold_flag ? release_index : d_release_position;
             d_aborting <= (engine_beside ? j_abort : engine_abort) | (d_aborting & ~hold_issued);
         end else if (release_valid) begin
             drain_row <= release_judge ? judge_entry : release_entry;
-            d_release_flag <= 1'b1;
+            d_release_flag <= !(release_judge && new_gap);
             d_release_position <= release_index;
             d_aborting <= (release_judge & j_abort) | (release_aborting & ~release_issued);
         end else begin
             drain_row <= step_judge ? judge_entry : step_entry;
-            d_release_flag <= step_release;
+            d_release_flag <= !(step_judge && new_gap) && step_release;
             d_release_position <= step_position;
             d_aborting <= (step_judge & j_abort) | (step_aborting & ~step_issued);
         end

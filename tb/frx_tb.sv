@@ -1786,6 +1786,37 @@ module frx_tb;
     write_reg(REG_CLEAR, 16'h0001);
   endtask
 
+  // A start released ahead of E that then meets a new gap
+  // The start judged with its gap cell 5 found in lane 1's queue must be
+  // judged again once cell 9 is stored above the missing cells 7 and 8,
+  // which never come, so it is freed at the gap timeout and no packet starts
+  // and ends in an abort beat.
+  task automatic run_release_ahead();
+    int source = 10;
+    int aborts;
+    watchdog_us = 80.0;
+    phy_offset = '{0, 1, 2, 3};
+    void'(place(10, 0, source, 1, 12, 0));
+    void'(place(11, 0, source, 1, 0, 1));
+    void'(place(12, 0, source, 0, 20, 3, FAULT_NONE, 0));
+    void'(place(13, 0, source, 1, 0, 4, FAULT_NONE, 0));
+    void'(place(14, 0, source, 0, 0, 6, FAULT_NONE, 0));
+    void'(place(16, 0, source, 0, 0, 9, FAULT_NONE, 0));
+    void'(place(16, 1, source, 0, 0, 5, FAULT_NONE, 0));
+    void'(place(22, 0, source, 0, 0, 2));
+    void'(place(40, 2, source, 1, 5, 11, FAULT_NONE, 0));
+    set_skew(120, 0, 120, 120);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0010);
+    $display("[tb] release_ahead: start 4 judged ahead of E, then cells 7 and 8 missing below a stored 9");
+    wait_frame(2);
+    finish_traffic(1, 600);
+    read_top_counter(TOP_ABORTS, aborts);
+    $display("[tb] release_ahead: %0d abort beats, %0d in the model", aborts, model.aborts);
+    check(aborts == 0 && model.aborts == 0,
+          $sformatf("%0d abort beats: a released packet ran dry on a gap cell that its judgment did not see", aborts));
+  endtask
+
   // One source at full load, its four cells of each slot out of order
   // The short case puts the highest sequence of each slot on lane 0 for six
   // slots from slot b, after a single-cell packet at q - 1 in slot 1. Each
@@ -1925,6 +1956,7 @@ module frx_tb;
       "reorder_slot":   run_reorder_slot();
       "reorder_load":   run_reorder_load();
       "reorder_source": run_reorder_source();
+      "release_ahead":  run_release_ahead();
       "lost_ahead":     run_lost_ahead();
       "lost_stored":    run_lost_stored();
       "lookup_skipped": run_lookup_skipped();
