@@ -82,7 +82,9 @@ module frx_top_predictor #(
     // range is at a head, the packet is released without lookups.
     // The due flags are registered, so a head is counted from its second
     // cycle at the lane's head and against the slot of one cycle before,
-    // which can only count it later.
+    // which can only count it later. A head that the merge takes in that
+    // second cycle still counts, since it has reached the head; the merge's
+    // take of this cycle stays off the comparison.
     reg  [11:0] head_offset;
     reg  [5:0]  head_distance;
     reg  [6:0]  head_slots;
@@ -115,7 +117,7 @@ module frx_top_predictor #(
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
             head_offset = head_sequence[lane_d*12 +: 12] - expected;
             for (position = 0; position < 8; position = position + 1) begin
-                if (head_waiting[lane_d] && head_due[lane_d] && (head_source[lane_d*5 +: 5] == source)
+                if (head_due[lane_d] && (head_source[lane_d*5 +: 5] == source)
                     && (head_offset == position)) begin
                     head_cover[position] = 1'b1;
                     head_cover_start[position] = head_start[lane_d];
