@@ -713,13 +713,9 @@ module frx_top_tracker (
             wire change     = by_judge ? j_change : (by_engine & engine_change);
             wire [62:0] entry_data = by_judge ? judge_entry : engine_entry;
             wire entry_clk;
-            wire flags_clk;
             wire beats_clk;
             wire age_clk;
 
-            // Split the entry over three gates of the same enable
-            // With some 60 flops a gate, the entry's subtrees came a level
-            // deeper than any other gate's and were the latest core_clk sinks.
             frx_clock_gate u_entry_gate (
                 .clk         (clk),
                 .enable      (entry_load),
@@ -727,13 +723,8 @@ module frx_top_tracker (
                 .gated_clk   (entry_clk)
             );
 
-            frx_clock_gate u_flags_gate (
-                .clk         (clk),
-                .enable      (entry_load),
-                .test_enable (test_enable),
-                .gated_clk   (flags_clk)
-            );
-
+            // The beats take a gate of their own beside the entry's, which
+            // keeps each gate's subtree as shallow as before they came
             frx_clock_gate u_beats_gate (
                 .clk         (clk),
                 .enable      (entry_load),
@@ -755,15 +746,6 @@ module frx_top_tracker (
                     expected[gate_source*12 +: 12] <= 12'd0;
                     stored[gate_source*8 +: 8] <= 8'd0;
                     lost[gate_source*8 +: 8] <= 8'd0;
-                end else if (by_judge || by_engine) begin
-                    {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8],
-                     lost[gate_source*8 +: 8]} <= entry_data[62:34];
-                end
-            end
-
-            // Write the flags and the abort's first sequence
-            always @(posedge flags_clk or negedge rst_n) begin
-                if (!rst_n) begin
                     starts[gate_source*8 +: 8] <= 8'd0;
                     ends[gate_source*8 +: 8] <= 8'd0;
                     open_flag[gate_source] <= 1'b0;
@@ -771,8 +753,9 @@ module frx_top_tracker (
                     abort_first[gate_source*12 +: 12] <= 12'd0;
                 end else begin
                     if (by_judge || by_engine) begin
-                        {starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]}
-                            <= entry_data[33:16];
+                        {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8], lost[gate_source*8 +: 8],
+                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]}
+                            <= entry_data[62:16];
                     end
 
                     if (by_judge && j_abort)
