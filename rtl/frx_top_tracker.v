@@ -713,7 +713,6 @@ module frx_top_tracker (
             wire change     = by_judge ? j_change : (by_engine & engine_change);
             wire [62:0] entry_data = by_judge ? judge_entry : engine_entry;
             wire entry_clk;
-            wire beats_clk;
             wire age_clk;
 
             frx_clock_gate u_entry_gate (
@@ -721,15 +720,6 @@ module frx_top_tracker (
                 .enable      (entry_load),
                 .test_enable (test_enable),
                 .gated_clk   (entry_clk)
-            );
-
-            // The beats take a gate of their own beside the entry's, which
-            // keeps each gate's subtree as shallow as before they came
-            frx_clock_gate u_beats_gate (
-                .clk         (clk),
-                .enable      (entry_load),
-                .test_enable (test_enable),
-                .gated_clk   (beats_clk)
             );
 
             frx_clock_gate u_age_gate (
@@ -748,14 +738,15 @@ module frx_top_tracker (
                     lost[gate_source*8 +: 8] <= 8'd0;
                     starts[gate_source*8 +: 8] <= 8'd0;
                     ends[gate_source*8 +: 8] <= 8'd0;
+                    lasts[gate_source*16 +: 16] <= 16'd0;
                     open_flag[gate_source] <= 1'b0;
                     discard_flag[gate_source] <= 1'b0;
                     abort_first[gate_source*12 +: 12] <= 12'd0;
                 end else begin
                     if (by_judge || by_engine) begin
                         {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8], lost[gate_source*8 +: 8],
-                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]}
-                            <= entry_data[62:16];
+                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source],
+                         lasts[gate_source*16 +: 16]} <= entry_data;
                     end
 
                     if (by_judge && j_abort)
@@ -763,14 +754,6 @@ module frx_top_tracker (
                     else if (!by_judge && by_engine && engine_abort)
                         abort_first[gate_source*12 +: 12] <= d_expected;
                 end
-            end
-
-            // Write the beats
-            always @(posedge beats_clk or negedge rst_n) begin
-                if (!rst_n)
-                    lasts[gate_source*16 +: 16] <= 16'd0;
-                else if (by_judge || by_engine)
-                    lasts[gate_source*16 +: 16] <= entry_data[15:0];
             end
 
             // Clear the gap age on a change of E, count it on the tick
