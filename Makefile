@@ -127,31 +127,11 @@ $(BENCH)/%.pass: $(BENCH)/files.f
 	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH)/$*.log)
 	@touch $@
 
-# Runs at 137.5 MHz that fail and stay in as listed misses (README, Open
-# items), each with the one failure that it may show
-# The registers run's sweep of clears across an unsynchronized cell is a
-# locked part of the bench. With seed 1 at 137.5 MHz every clear of the
-# sweep lands after the cell, since the cell's decision moves by a core_clk
-# cycle from slot to slot and the sweep starts 2 ns below the bound that
-# its search found. A listed run that passes, or fails otherwise, fails.
-BENCH_MISSES_137 := registers
-BENCH_MISS_registers := sweep: the clears did not cross the cell
-
 $(BENCH_137)/%.pass: BENCH_PLUSARGS = +period_ns=$(CORE_PERIOD_137)
 $(BENCH_137)/%.pass: $(BENCH)/files.f
 	@echo "bench: $* at $(CORE_PERIOD_137) ns (seed $(BENCH_SEED))"
 	@mkdir -p $(@D)
-	@if echo " $(BENCH_MISSES_137) " | grep -q " $* "; then \
-	    if ($(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH_137)/$*.log)); then \
-	        echo "bench: $* at $(CORE_PERIOD_137) ns passed but is a listed miss; take it off the list"; exit 1; \
-	    fi; \
-	    failures=$$(grep -c "^BENCH FAIL: " $(BENCH_137)/$*.log); \
-	    grep -q "^BENCH FAIL: $(BENCH_MISS_$*) " $(BENCH_137)/$*.log && test "$$failures" -eq 2 \
-	        || { echo "bench: $* at $(CORE_PERIOD_137) ns failed otherwise than its listed miss"; exit 1; }; \
-	    echo "bench: $* at $(CORE_PERIOD_137) ns: listed miss, '$(BENCH_MISS_$*)'"; \
-	else \
-	    $(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH_137)/$*.log); \
-	fi
+	@$(call simulate,$(BENCH_TOP),$<,$*,$(BENCH_SEED),$(BENCH_137)/$*.log)
 	@grep -q "core period $(CORE_PERIOD_137) ns" $(BENCH_137)/$*.log || { echo "bench: $* did not run at $(CORE_PERIOD_137) ns"; exit 1; }
 	@touch $@
 
