@@ -401,8 +401,10 @@ The merge waits at most 20 cycles for lack of room. A good head that would
 lie beyond its source's window (see Sequence tracking), even after the window
 moves past the missing and lost cells in front of its first stored cell, is
 not passed in a cycle in which the stored cell at that source's *E* can leave
-(the source discards, its packet is open, or the cell is not a start) and the
-egress FIFO has room for 8 beats, so that *E* can move up to it. One head waits
+and the egress FIFO has room for 8 beats, so that *E* can move up to it. The
+cell can leave when the source discards, its packet is open, the cell is not
+a start, or it is a start that is released (Underrun predictor) by its own
+state or by the source's release mark. One head waits
 so for 20 cycles at most in all. A cell that can neither be forwarded nor
 stored is then skipped and counted as dropped, so the lane buffers hold no more
 than the skew and those waits.
@@ -439,10 +441,6 @@ The tracker holds an entry in flops for each of 32 sources.
    * - start, end
      - 8 each
      - start and end flags of the stored cells
-     - yes
-   * - beats
-     - 16
-     - the last beat of each stored cell, 2 bits a cell
      - yes
    * - open
      - 1
@@ -542,7 +540,7 @@ actions at the source it stands at:
 
 * *W* bit 0 set, not discarding, and the packet open or the cell a released
   start: the cell is read from the reorder buffer into the egress FIFO once
-  the FIFO has room for its beats, its slot is freed and *E* advances.
+  the FIFO has room for it, its slot is freed and *E* advances.
 * *W* bit 0 set while discarding: a start cell clears the flag; any other
   cell is freed and *E* advances.
 * *W* bit 0 set, a cell that is not a start, with no packet open and not
@@ -575,16 +573,15 @@ while it has no held start at *E* to hand over, it hands the predictor the
 first stored start ahead of *E* whose range has a known gap and no lost cell,
 if the source has no release mark (see Underrun predictor). The flags of the
 sources with work are registered, so the engine may visit a source one cycle
-after its work has ended and find nothing to do. A drain reserves the write
-port for the beats of its cell, one to four as the tracker keeps them (see
-Egress), so the next drain or forward issues that many cycles later. It
+after its work has ended and find nothing to do. A drain issues at most every 4
+cycles, because each reserves the write port for its beats (see Egress). It
 may issue beside a decision on a head that can neither forward nor move *E*
 (a good or cell-error head within the window but not at *E*, or one of *d*
 of 2,048 or more), and when that head is of the engine's own source the decision
 takes the drain into its write. Every other action takes one cycle without a
 decision. With ``egress_ready`` high a source with work is therefore reached
 after at most one visit to each other source with work, where a visit lasts
-one cycle with nothing to do and a cycle for each beat drained.
+one cycle with nothing to do and about 4 cycles for each cell drained.
 
 The gap age counts in ticks of 16 cycles while *E* is missing and the packet
 is open or *W* is not empty, or while a start at *E* is held. Any change of
@@ -715,9 +712,8 @@ An abort beat or a drain issues in a cycle without a merge pass, or in one
 while a buffer slot is free. An abort beat never issues beside a decision,
 and a drain only when the judged head can neither forward nor move *E*. A head judged while a drain holds the write port is stored
 instead of forwarded, and drained later in order. Every issue reserves the write
-port for its beats, a drain's as the tracker keeps them for the cell, and its
-credit check counts every beat already in the FIFO or in flight, including
-those issued in the same cycle. An abort beat
+port for its beats, and its credit check counts every beat already in the
+FIFO or in flight, including those issued in the same cycle. An abort beat
 waits in a register of its source until the FIFO has room for it, and the
 source sends nothing else until it has been issued, so its cells are stored
 rather than forwarded meanwhile.
@@ -728,8 +724,8 @@ FIFO read pointer and the FIFO count are therefore worked out for both levels
 of ``egress_ready`` from flops alone, and the pin only selects one of the two
 at each flop. The credit count is summed both with and without a taken beat,
 and the take, which the pin selects from two values of flops, picks the sum
-last. This keeps the pin out of the adders, where the decision's issue also
-arrives late.
+last. This keeps the pin out of the adders, where the decision's issue and
+the returned credit also arrive late.
 
 An in-order head cell is registered at the top's lane input (cycle 0),
 selected by the merge multiplexer (1), pipelined toward the northeast corner

@@ -331,6 +331,8 @@ module frx_top_core (
     wire         drain_beat_start;
     wire         drain_beat_end;
     wire [4:0]   drain_beat_bytes;
+    wire         credit_return_valid;
+    wire [1:0]   credit_return_beats;
 
     frx_top_reorder u_reorder (
         .clk                 (clk),
@@ -360,7 +362,9 @@ module frx_top_core (
         .drain_beat_data     (drain_beat_data),
         .drain_beat_start    (drain_beat_start),
         .drain_beat_end      (drain_beat_end),
-        .drain_beat_bytes    (drain_beat_bytes)
+        .drain_beat_bytes    (drain_beat_bytes),
+        .credit_return_valid (credit_return_valid),
+        .credit_return_beats (credit_return_beats)
     );
 
     // Egress
@@ -388,6 +392,8 @@ module frx_top_core (
         .abort_sequence      (abort_sequence),
         .issue_valid         (issue_valid),
         .issue_beats         (issue_beats),
+        .credit_return_valid (credit_return_valid),
+        .credit_return_beats (credit_return_beats),
         .credit_free         (credit_free),
         .port_wait           (port_wait),
         .store_write_valid   (store_write_valid),

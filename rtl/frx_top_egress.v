@@ -28,6 +28,8 @@ module frx_top_egress (
 
     input  wire         issue_valid,
     input  wire [2:0]   issue_beats,
+    input  wire         credit_return_valid,
+    input  wire [1:0]   credit_return_beats,
     output wire [4:0]   credit_free,
     output reg  [1:0]   port_wait,
 
@@ -296,16 +298,16 @@ module frx_top_egress (
     // The count is summed both with and without a beat taken, and the take
     // picks the sum last. egress_ready picks the take from two values of
     // flops alone, which keeps the pin out of the adders, where the issue
-    // arrives late too. Every issue adds the beats that it writes, a drain's
-    // as the tracker holds them, so no credit comes back.
+    // and the returned credit arrive late too.
     wire        fifo_take_ready;
     wire        fifo_take_held;
     wire        fifo_empty;
     reg  [4:0]  credit_used;
     wire [4:0]  credit_add = issue_valid ? {2'd0, issue_beats} : 5'd0;
+    wire [4:0]  credit_back = credit_return_valid ? {3'd0, credit_return_beats} : 5'd0;
     wire [4:0]  credit_used_less = credit_used - 5'd1;
-    (* keep *) wire [4:0]  credit_kept = credit_used + credit_add;
-    (* keep *) wire [4:0]  credit_taken = credit_used_less + credit_add;
+    (* keep *) wire [4:0]  credit_kept = credit_used + credit_add - credit_back;
+    (* keep *) wire [4:0]  credit_taken = credit_used_less + credit_add - credit_back;
     wire        fifo_take = egress_ready ? fifo_take_ready : fifo_take_held;
 
     always @(posedge clk or negedge rst_n) begin

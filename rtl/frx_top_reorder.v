@@ -33,7 +33,9 @@ module frx_top_reorder (
     output wire [127:0] drain_beat_data,
     output reg          drain_beat_start,
     output reg          drain_beat_end,
-    output reg  [4:0]   drain_beat_bytes
+    output reg  [4:0]   drain_beat_bytes,
+    output wire         credit_return_valid,
+    output wire [1:0]   credit_return_beats
 );
 
     integer free_position;
@@ -290,6 +292,8 @@ module frx_top_reorder (
     wire [4:0]  read_bytes = entry_go ? ({1'b0, entry_span[3:0]} + 5'd1) : sequence_bytes;
     wire [7:0]  read_address = {read_slot[5:0], read_beat};
 
+    assign credit_return_valid = entry_go;
+    assign credit_return_beats = 2'd3 - entry_last_beat;
 
     // Reorder buffer macros, bank 0 for slots 0 to 63 and bank 1 for 64 to 127
     wire [255:0] buffer_read_data;

@@ -74,7 +74,6 @@ module frx_top_tracker (
     reg  [32*8-1:0] lost;
     reg  [32*8-1:0] starts;
     reg  [32*8-1:0] ends;
-    reg  [32*16-1:0] lasts;
     reg  [31:0]     open_flag;
     reg  [31:0]     discard_flag;
     reg  [31:0]     release_flag;
@@ -102,7 +101,6 @@ module frx_top_tracker (
     reg  [7:0]  j_lost;
     reg  [7:0]  j_starts;
     reg  [7:0]  j_ends;
-    reg  [15:0] j_lasts;
     reg         j_open;
     reg         j_discard;
     reg         j_aborting;
@@ -126,6 +124,19 @@ module frx_top_tracker (
             for (position = 7; position >= 0; position = position - 1) begin
                 if (bits[position])
                     lowest_set = position[2:0];
+            end
+        end
+    endfunction
+
+    // Release mark position of the source in a one-hot select
+    function automatic [2:0] mark_position_of;
+        input [31:0] select;
+        integer index;
+        begin
+            mark_position_of = 3'd0;
+            for (index = 0; index < 32; index = index + 1) begin
+                if (select[index])
+                    mark_position_of = mark_position_of | release_position[index*3 +: 3];
             end
         end
     endfunction
@@ -183,7 +194,6 @@ module frx_top_tracker (
     reg  [7:0]  n_lost;
     reg  [7:0]  n_starts;
     reg  [7:0]  n_ends;
-    reg  [15:0] n_lasts;
     reg         n_open;
     reg         n_discard;
     reg         j_abort;
@@ -211,7 +221,6 @@ module frx_top_tracker (
         n_lost = j_lost;
         n_starts = j_starts;
         n_ends = j_ends;
-        n_lasts = j_lasts;
         n_open = j_open;
         n_discard = j_discard;
         j_abort = 1'b0;
@@ -243,7 +252,6 @@ module frx_top_tracker (
                 n_lost = 8'd0;
                 n_starts = 8'd0;
                 n_ends = 8'd0;
-                n_lasts = 16'd0;
                 n_open = 1'b0;
                 n_discard = 1'b0;
                 j_front = 1'b1;
@@ -276,7 +284,6 @@ module frx_top_tracker (
             n_lost = 8'd0;
             n_starts = 8'd0;
             n_ends = 8'd0;
-            n_lasts = 16'd0;
             if (j_open) begin
                 j_abort = 1'b1;
                 n_open = 1'b0;
@@ -294,7 +301,6 @@ module frx_top_tracker (
             n_lost = j_lost >> j_first;
             n_starts = j_starts >> j_first;
             n_ends = j_ends >> j_first;
-            n_lasts = j_lasts >> {j_first, 1'b0};
             if (j_open && j_first != 3'd0) begin
                 j_abort = 1'b1;
                 n_open = 1'b0;
@@ -320,7 +326,6 @@ module frx_top_tracker (
                 n_lost = n_lost >> 1;
                 n_starts = n_starts >> 1;
                 n_ends = n_ends >> 1;
-                n_lasts = n_lasts >> 2;
                 if (n_open) begin
                     j_abort = 1'b1;
                     n_open = 1'b0;
@@ -338,7 +343,6 @@ module frx_top_tracker (
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
                     n_ends = n_ends >> 1;
-                    n_lasts = n_lasts >> 2;
                     n_open = (judge_start | n_open) & ~j_last;
                 end else if (!judge_start && (n_discard || !n_open)) begin
                     ev_judge_stranded = 1'b1;
@@ -348,7 +352,6 @@ module frx_top_tracker (
                     n_lost = n_lost >> 1;
                     n_starts = n_starts >> 1;
                     n_ends = n_ends >> 1;
-                    n_lasts = n_lasts >> 2;
                     n_discard = 1'b1;
                 end else begin
                     j_store = 1'b1;
@@ -363,10 +366,6 @@ module frx_top_tracker (
                 n_stored[j_store_position] = 1'b1;
                 n_starts[j_store_position] = judge_start;
                 n_ends[j_store_position] = j_last;
-                for (judge_bit = 0; judge_bit < 8; judge_bit = judge_bit + 1) begin
-                    if (j_store_position == judge_bit[2:0])
-                        n_lasts[judge_bit*2 +: 2] = j_beats[1:0] - 2'd1;
-                end
             end else begin
                 j_store = 1'b0;
                 ev_full = 1'b1;
@@ -381,7 +380,6 @@ module frx_top_tracker (
             n_lost = n_lost >> 1;
             n_starts = n_starts >> 1;
             n_ends = n_ends >> 1;
-            n_lasts = n_lasts >> 2;
             n_open = (j_starts[0] | j_open) & ~j_ends[0];
         end
     end
@@ -390,22 +388,19 @@ module frx_top_tracker (
     // The engine hands a held start to the predictor only at a source that
     // it reached while the predictor was idle, so that it came there by the
     // predictor's turn and not by a latency that matches the predictor's.
-    reg  [62:0] drain_row;
+    reg  [46:0] drain_row;
     reg         handoff_turn;
     reg         d_release_flag;
     reg  [2:0]  d_release_position;
     reg         d_aborting;
-    wire        d_synced   = drain_row[62];
-    wire [11:0] d_expected = drain_row[61:50];
-    wire [7:0]  d_stored   = drain_row[49:42];
-    wire [7:0]  d_lost     = drain_row[41:34];
-    wire [7:0]  d_starts   = drain_row[33:26];
-    wire [7:0]  d_ends     = drain_row[25:18];
-    wire        d_open     = drain_row[17];
-    wire        d_discard  = drain_row[16];
-    wire [15:0] d_lasts    = drain_row[15:0];
-    // A drained cell takes the write port for its own beats only
-    wire [2:0]  d_beats    = {1'b0, d_lasts[1:0]} + 3'd1;
+    wire        d_synced   = drain_row[46];
+    wire [11:0] d_expected = drain_row[45:34];
+    wire [7:0]  d_stored   = drain_row[33:26];
+    wire [7:0]  d_lost     = drain_row[25:18];
+    wire [7:0]  d_starts   = drain_row[17:10];
+    wire [7:0]  d_ends     = drain_row[9:2];
+    wire        d_open     = drain_row[1];
+    wire        d_discard  = drain_row[0];
     wire [7:0]  d_occupied = d_stored | d_lost;
 
     wire [2:0]  d_first = lowest_set(d_occupied);
@@ -489,8 +484,8 @@ module frx_top_tracker (
     wire d_released = d_single | (~d_lost_range & (~d_gap | d_release));
     wire d_expired  = (expired & scan_select) != 32'd0;
     wire d_timed    = d_expired | flush;
-    wire d_port_ok  = drain_port_free && !abort_issue && (credit_free >= {2'd0, d_beats}) && !d_aborting;
-    wire d_credit   = (credit_free >= {2'd0, d_beats}) && !d_aborting;
+    wire d_port_ok  = drain_port_free && !abort_issue && (credit_free >= 5'd4) && !d_aborting;
+    wire d_credit   = (credit_free >= 5'd4) && !d_aborting;
 
     wire [11:0] d_expected_next = d_expected + 12'd1;
     wire [11:0] d_expected_first = d_expected + {9'd0, d_first};
@@ -603,9 +598,9 @@ module frx_top_tracker (
     // Form the entries that the two writers put into the table
     // The engine writes its source in every cycle, and an idle engine writes
     // back what it read, so the write enables come from registers alone.
-    wire [62:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard, n_lasts};
-    wire [62:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
-                                             d_starts >> d_step, d_ends >> d_step, m_open, m_discard, d_lasts >> {d_step, 1'b0}} : drain_row;
+    wire [46:0] judge_entry  = {n_synced, n_expected, n_stored, n_lost, n_starts, n_ends, n_open, n_discard};
+    wire [46:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
+                                             d_starts >> d_step, d_ends >> d_step, m_open, m_discard} : drain_row;
     wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
 
     // Find a store that can add a gap cell to a marked start's range
@@ -638,7 +633,6 @@ module frx_top_tracker (
     reg  [7:0]  r_lost;
     reg  [7:0]  r_starts;
     reg  [7:0]  r_ends;
-    reg  [15:0] r_lasts;
     reg         r_open;
     reg         r_discard;
     reg         r_aborting;
@@ -650,7 +644,6 @@ module frx_top_tracker (
         r_lost = 8'd0;
         r_starts = 8'd0;
         r_ends = 8'd0;
-        r_lasts = 16'd0;
         r_open = 1'b0;
         r_discard = 1'b0;
         r_aborting = 1'b0;
@@ -662,7 +655,6 @@ module frx_top_tracker (
                 r_lost = r_lost | lost[read_source*8 +: 8];
                 r_starts = r_starts | starts[read_source*8 +: 8];
                 r_ends = r_ends | ends[read_source*8 +: 8];
-                r_lasts = r_lasts | lasts[read_source*16 +: 16];
                 r_open = r_open | open_flag[read_source];
                 r_discard = r_discard | discard_flag[read_source];
                 r_aborting = r_aborting | abort_pending[read_source];
@@ -673,8 +665,8 @@ module frx_top_tracker (
     wire        r_judge  = judge_valid && (judge_source == next_source);
     wire        r_engine = !r_judge && (scan == next_source);
     wire        r_issued = abort_issue && (abort_pick == next_source);
-    wire [62:0] r_entry  = r_judge ? judge_entry : r_engine ? engine_entry :
-                           {r_synced, r_expected, r_stored, r_lost, r_starts, r_ends, r_open, r_discard, r_lasts};
+    wire [46:0] r_entry  = r_judge ? judge_entry : r_engine ? engine_entry :
+                           {r_synced, r_expected, r_stored, r_lost, r_starts, r_ends, r_open, r_discard};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -685,13 +677,12 @@ module frx_top_tracker (
             j_lost <= 8'd0;
             j_starts <= 8'd0;
             j_ends <= 8'd0;
-            j_lasts <= 16'd0;
             j_open <= 1'b0;
             j_discard <= 1'b0;
             j_aborting <= 1'b0;
         end else begin
             judge_select <= next_select;
-            {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts} <= r_entry;
+            {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard} <= r_entry;
             j_aborting <= (r_judge & j_abort) | (r_engine & engine_abort) | (r_aborting & ~r_issued);
         end
     end
@@ -711,7 +702,7 @@ module frx_top_tracker (
             wire entry_load = by_judge | by_engine | ~rst_n;
             wire age_load   = tick | by_judge | by_engine | ~rst_n;
             wire change     = by_judge ? j_change : (by_engine & engine_change);
-            wire [62:0] entry_data = by_judge ? judge_entry : engine_entry;
+            wire [46:0] entry_data = by_judge ? judge_entry : engine_entry;
             wire entry_clk;
             wire age_clk;
 
@@ -738,15 +729,13 @@ module frx_top_tracker (
                     lost[gate_source*8 +: 8] <= 8'd0;
                     starts[gate_source*8 +: 8] <= 8'd0;
                     ends[gate_source*8 +: 8] <= 8'd0;
-                    lasts[gate_source*16 +: 16] <= 16'd0;
                     open_flag[gate_source] <= 1'b0;
                     discard_flag[gate_source] <= 1'b0;
                     abort_first[gate_source*12 +: 12] <= 12'd0;
                 end else begin
                     if (by_judge || by_engine) begin
                         {synced[gate_source], expected[gate_source*12 +: 12], stored[gate_source*8 +: 8], lost[gate_source*8 +: 8],
-                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source],
-                         lasts[gate_source*16 +: 16]} <= entry_data;
+                         starts[gate_source*8 +: 8], ends[gate_source*8 +: 8], open_flag[gate_source], discard_flag[gate_source]} <= entry_data;
                     end
 
                     if (by_judge && j_abort)
@@ -904,16 +893,16 @@ module frx_top_tracker (
     end
 
     // Read the entries that the engine can move to
-    reg  [62:0] step_entry;
-    reg  [62:0] release_entry;
+    reg  [46:0] step_entry;
+    reg  [46:0] release_entry;
     reg         step_release;
     reg  [2:0]  step_position;
     reg         step_aborting;
     reg         release_aborting;
 
     always @* begin
-        step_entry = 63'd0;
-        release_entry = 63'd0;
+        step_entry = 47'd0;
+        release_entry = 47'd0;
         step_release = 1'b0;
         step_position = 3'd0;
         step_aborting = 1'b0;
@@ -921,16 +910,14 @@ module frx_top_tracker (
         for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
             if (pick_select[row_source]) begin
                 step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
-                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source],
-                                           lasts[row_source*16 +: 16]};
+                                           starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
                 step_release = step_release | release_flag[row_source];
                 step_position = step_position | release_position[row_source*3 +: 3];
                 step_aborting = step_aborting | abort_pending[row_source];
             end
             if (release_select[row_source]) begin
                 release_entry = release_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
-                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source],
-                                           lasts[row_source*16 +: 16]};
+                                                 starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
                 release_aborting = release_aborting | abort_pending[row_source];
             end
         end
@@ -949,7 +936,7 @@ module frx_top_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_row <= 63'd0;
+            drain_row <= 47'd0;
             d_release_flag <= 1'b0;
             d_release_position <= 3'd0;
             d_aborting <= 1'b0;
@@ -986,9 +973,13 @@ module frx_top_tracker (
 
     // Hold a head that would lie beyond its source's window while the
     // stored cell at E can leave and the egress FIFO has room for it
+    // A start at E can leave when its packet is a single cell, has no known
+    // gap or carries the source's release mark.
     wire [11:0] h_distance = next_sequence - j_expected;
     wire [11:0] h_after = next_sequence - j_expected_first;
-    wire        h_leaving = j_stored[0] && (j_discard || j_open || !j_starts[0]) && (credit_free >= 5'd8);
+    wire [2:0]  j_mark_position = mark_position_of(judge_select);
+    wire        j_start_free = j_ends[0] || (!j_lost_range && (!j_gap || (j_marked && j_mark_position == j_expected[2:0])));
+    wire        h_leaving = j_stored[0] && (j_discard || j_open || !j_starts[0] || j_start_free) && (credit_free >= 5'd8);
     assign head_hold = (judge_select == next_select) && j_synced && h_leaving && !h_distance[11] &&
                        (h_distance[11:3] != 9'd0) && (h_after[11:3] != 9'd0);
 
@@ -1000,7 +991,7 @@ module frx_top_tracker (
     assign pending_index = d_expected[2:0];
 
     assign issue_valid = (judge_valid & j_forward) | abort_issue | engine_send;
-    assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : d_beats);
+    assign issue_beats = (judge_valid & j_forward) ? j_beats : (abort_issue ? 3'd1 : 3'd4);
     assign abort_valid = abort_issue;
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
@@ -1024,16 +1015,15 @@ module frx_top_tracker (
         if (rst_n)
             assert ({drain_row, d_release_flag, d_release_position, d_aborting} ==
                 {synced[scan], expected[scan*12 +: 12], stored[scan*8 +: 8], lost[scan*8 +: 8], starts[scan*8 +: 8], ends[scan*8 +: 8],
-                 open_flag[scan], discard_flag[scan], lasts[scan*16 +: 16], release_flag[scan], release_position[scan*3 +: 3],
-                 abort_pending[scan]})
+                 open_flag[scan], discard_flag[scan], release_flag[scan], release_position[scan*3 +: 3], abort_pending[scan]})
                 else $error("drain row differs from the table");
         if (rst_n)
             assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
         if (rst_n)
-            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_lasts, j_aborting} ==
+            assert (!judge_valid || {j_synced, j_expected, j_stored, j_lost, j_starts, j_ends, j_open, j_discard, j_aborting} ==
                 {synced[judge_source], expected[judge_source*12 +: 12], stored[judge_source*8 +: 8], lost[judge_source*8 +: 8],
                  starts[judge_source*8 +: 8], ends[judge_source*8 +: 8], open_flag[judge_source], discard_flag[judge_source],
-                 lasts[judge_source*16 +: 16], abort_pending[judge_source]}) else $error("early entry differs from the table");
+                 abort_pending[judge_source]}) else $error("early entry differs from the table");
         if (rst_n)
             assert (!(judge_valid && j_forward && engine_send)) else $error("forward and drain issued together");
     end

@@ -36,7 +36,7 @@ module frx_tracker_pair_tb;
     reg  [2:0]   release_index = 3'd0;
 
     wire [153:0]  out_a, out_b;
-    wire [3309:0] state_a, state_b;
+    wire [2765:0] state_a, state_b;
     wire [15:0]   gap_a, gap_b;
     wire          held_a, held_b;
 
