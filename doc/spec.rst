@@ -964,8 +964,8 @@ These registers stay on the free clock:
 
    * - registers
      - reason
-   * - tracker ``release_flag`` and ``abort_pending``
-     - a release of any source sets the flag, and an abort issue of any
+   * - tracker ``release_flag``, ``release_position`` and ``abort_pending``
+     - a release of any source sets its mark, and an abort issue of any
        source clears its pending bit, in cycles whose select names another
        source
    * - egress output register, FIFO read side, ``EGRESS_HELD``
