@@ -1,10 +1,10 @@
 # Hand-off views for chip integration
 
-# Release 3.3 hands off both levels as built. A later change in metal alone
-# on release 3.3's routed top is named in RELEASE_ECO and RELEASE_NAME, and
+# Release 3.4 hands off both levels as built. A later change in metal alone
+# on release 3.4's routed top is named in RELEASE_ECO and RELEASE_NAME, and
 # the top's folder and its sign-off run follow from it.
 RELEASE_ECO ?=
-RELEASE_NAME ?= 3.3
+RELEASE_NAME ?= 3.4
 
 # The lane, the base top and the top to hand off, by default this checkout's
 # own. Only the own layout is brought up to date first, and any other is
