@@ -211,7 +211,6 @@ module frx_top_core (
     wire [7:0]   handoff_missing;
     wire         release_valid;
     wire [4:0]   release_source;
-    wire [2:0]   release_index;
     wire         store_valid;
     wire [4:0]   store_source;
     wire [11:0]  store_sequence;
@@ -271,7 +270,6 @@ module frx_top_core (
         .handoff_missing  (handoff_missing),
         .release_valid    (release_valid),
         .release_source   (release_source),
-        .release_index    (release_index),
         .store_valid      (store_valid),
         .store_source     (store_source),
         .store_sequence   (store_sequence),
@@ -317,8 +315,7 @@ module frx_top_core (
         .lookup_start     (lookup_start_in),
         .lookup_length    (lookup_length_in),
         .release_valid    (release_valid),
-        .release_source   (release_source),
-        .release_index    (release_index)
+        .release_source   (release_source)
     );
 
     // Reorder buffer

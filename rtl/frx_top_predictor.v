@@ -37,8 +37,7 @@ module frx_top_predictor #(
     input  wire [23:0]  lookup_length,
 
     output wire         release_valid,
-    output wire [4:0]   release_source,
-    output wire [2:0]   release_index
+    output wire [4:0]   release_source
 );
 
     // Count no less than a slot's 128 ns at the clock in use
@@ -217,8 +216,7 @@ module frx_top_predictor #(
 
     wire [7:0] pending_next = pending_now & ~store_clear & ~result_clear;
 
-    // The result is void once the start leaves E, and a release marks the
-    // start, which may still lie ahead of E
+    // The result is void once the start leaves E
     wire changed = pass_valid && (pass_source == source) && (pass_sequence == expected);
     wire finish = busy && (outstanding == 3'd0) && ((pending & remaining) == 8'd0);
 
@@ -342,6 +340,5 @@ module frx_top_predictor #(
     assign idle = !busy;
     assign release_valid = busy && (pending == 8'd0) && !released && !stale && !changed;
     assign release_source = source;
-    assign release_index = expected[2:0];
 
 endmodule

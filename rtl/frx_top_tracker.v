@@ -54,7 +54,6 @@ module frx_top_tracker (
     output wire [7:0]   handoff_missing,
     input  wire         release_valid,
     input  wire [4:0]   release_source,
-    input  wire [2:0]   release_index,
     output wire         store_valid,
     output wire [4:0]   store_source,
     output wire [11:0]  store_sequence,
@@ -77,7 +76,6 @@ module frx_top_tracker (
     reg  [31:0]     open_flag;
     reg  [31:0]     discard_flag;
     reg  [31:0]     release_flag;
-    reg  [32*3-1:0] release_position;
     reg  [31:0]     abort_pending;
     reg  [32*12-1:0] abort_first;
     reg  [32*16-1:0] gap_age;
@@ -124,32 +122,6 @@ module frx_top_tracker (
             for (position = 7; position >= 0; position = position - 1) begin
                 if (bits[position])
                     lowest_set = position[2:0];
-            end
-        end
-    endfunction
-
-    // Release mark position of the source in a one-hot select
-    function automatic [2:0] mark_position_of;
-        input [31:0] select;
-        integer index;
-        begin
-            mark_position_of = 3'd0;
-            for (index = 0; index < 32; index = index + 1) begin
-                if (select[index])
-                    mark_position_of = mark_position_of | release_position[index*3 +: 3];
-            end
-        end
-    endfunction
-
-    // Highest set position of a window bitmap, 0 for none
-    function automatic [2:0] highest_set;
-        input [7:0] bits;
-        integer position;
-        begin
-            highest_set = 3'd0;
-            for (position = 0; position < 8; position = position + 1) begin
-                if (bits[position])
-                    highest_set = position[2:0];
             end
         end
     endfunction
@@ -390,8 +362,7 @@ module frx_top_tracker (
     // predictor's turn and not by a latency that matches the predictor's.
     reg  [46:0] drain_row;
     reg         handoff_turn;
-    reg         d_release_flag;
-    reg  [2:0]  d_release_position;
+    reg         d_release;
     reg         d_aborting;
     wire        d_synced   = drain_row[46];
     wire [11:0] d_expected = drain_row[45:34];
@@ -405,10 +376,6 @@ module frx_top_tracker (
 
     wire [2:0]  d_first = lowest_set(d_occupied);
 
-    // The release marks a start cell of the window by its sequence's low
-    // bits, so a start released before E reaches it stays released
-    wire        d_release = d_release_flag & (d_release_position == d_expected[2:0]);
-
     wire        d_gap;
     wire        d_lost_range;
     wire [7:0]  d_gap_cells;
@@ -420,27 +387,6 @@ module frx_top_tracker (
         .known_gap     (d_gap),
         .lost_in_range (d_lost_range),
         .gap_cells     (d_gap_cells)
-    );
-
-    // Find the first stored start ahead of E, and its packet's range
-    // The predictor can judge it before E reaches it.
-    wire [7:0]  a_candidates = d_stored & d_starts & 8'hfe;
-    wire [2:0]  a_position = lowest_set(a_candidates);
-
-    wire [7:0]  a_stored = d_stored >> a_position;
-    wire [7:0]  a_lost   = d_lost >> a_position;
-    wire [7:0]  a_ends   = d_ends >> a_position;
-    wire        a_gap;
-    wire        a_lost_range;
-    wire [7:0]  a_gap_cells;
-
-    frx_top_window u_ahead_window (
-        .stored        (a_stored),
-        .lost          (a_lost),
-        .ends          (a_ends),
-        .known_gap     (a_gap),
-        .lost_in_range (a_lost_range),
-        .gap_cells     (a_gap_cells)
     );
 
     // Pick the oldest abort waiting for the port
@@ -582,11 +528,6 @@ module frx_top_tracker (
         end
     end
 
-    // Hand the first start ahead to the predictor while the engine has no
-    // held start at E to hand off and no release is marked for the source
-    wire        a_handoff = d_synced && (a_candidates != 8'd0) && a_gap && !a_lost_range && !d_release_flag &&
-                            predictor_idle && handoff_turn && !d_aborting && !d_handoff;
-
     wire        engine_send   = d_send && (!judge_valid || j_passive);
     wire        engine_act    = judge_valid ? engine_send : d_act;
     wire        engine_stay   = d_stay || (judge_valid && d_act && !engine_send);
@@ -602,15 +543,6 @@ module frx_top_tracker (
     wire [46:0] engine_entry = engine_act ? {d_synced & ~d_unsync, d_new_expected, d_stored >> d_step, d_lost >> d_step,
                                              d_starts >> d_step, d_ends >> d_step, m_open, m_discard} : drain_row;
     wire [31:0] judge_write  = judge_valid ? judge_select : 32'd0;
-
-    // Find a store that can add a gap cell to a marked start's range
-    // A cell stored more than one place above the highest stored or lost
-    // cell leaves missing cells below it that the start's judgment did not
-    // see, so the mark goes and the start is judged again.
-    wire [2:0]  j_highest = highest_set(j_stored | j_lost);
-    wire        j_marked = (release_flag & judge_select) != 32'd0;
-    wire        new_gap = judge_valid && ev_stored && j_marked && (j_distance[11:4] == 8'd0) &&
-                          (j_distance[3:0] > {1'b0, j_highest} + 4'd1);
 
     // Count gap age per source
     reg  [31:0] age_running;
@@ -766,7 +698,6 @@ module frx_top_tracker (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_flag <= 32'd0;
-            release_position <= 96'd0;
             abort_pending <= 32'd0;
             tick_count <= 4'd0;
             tick <= 1'b0;
@@ -774,17 +705,10 @@ module frx_top_tracker (
             tick_count <= tick_count + 4'd1;
             tick <= (tick_count == 4'd14);
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                // A release marks its start; the engine clears the mark when
-                // the marked start leaves E, and a store that can add a gap
-                // cell clears it before any release of that cycle
-                if (judge_write[entry] && new_gap)
+                if (change_any[entry])
                     release_flag[entry] <= 1'b0;
                 else if (release_valid && release_source == entry[4:0])
                     release_flag[entry] <= 1'b1;
-                else if (scan_select[entry] && engine_pass && d_release)
-                    release_flag[entry] <= 1'b0;
-                if (release_valid && release_source == entry[4:0])
-                    release_position[entry*3 +: 3] <= release_index;
 
                 if (abort_any[entry])
                     abort_pending[entry] <= 1'b1;
@@ -896,7 +820,6 @@ module frx_top_tracker (
     reg  [46:0] step_entry;
     reg  [46:0] release_entry;
     reg         step_release;
-    reg  [2:0]  step_position;
     reg         step_aborting;
     reg         release_aborting;
 
@@ -904,7 +827,6 @@ module frx_top_tracker (
         step_entry = 47'd0;
         release_entry = 47'd0;
         step_release = 1'b0;
-        step_position = 3'd0;
         step_aborting = 1'b0;
         release_aborting = 1'b0;
         for (row_source = 0; row_source < 32; row_source = row_source + 1) begin
@@ -912,7 +834,6 @@ module frx_top_tracker (
                 step_entry = step_entry | {synced[row_source], expected[row_source*12 +: 12], stored[row_source*8 +: 8], lost[row_source*8 +: 8],
                                            starts[row_source*8 +: 8], ends[row_source*8 +: 8], open_flag[row_source], discard_flag[row_source]};
                 step_release = step_release | release_flag[row_source];
-                step_position = step_position | release_position[row_source*3 +: 3];
                 step_aborting = step_aborting | abort_pending[row_source];
             end
             if (release_select[row_source]) begin
@@ -937,23 +858,19 @@ module frx_top_tracker (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_row <= 47'd0;
-            d_release_flag <= 1'b0;
-            d_release_position <= 3'd0;
+            d_release <= 1'b0;
             d_aborting <= 1'b0;
         end else if (scan_hold) begin
             drain_row <= engine_beside ? judge_entry : engine_entry;
-            d_release_flag <= !(engine_beside && new_gap) && (hold_flag | (d_release_flag & ~(engine_pass & d_release)));
-            d_release_position <= hold_flag ? release_index : d_release_position;
+            d_release <= (engine_beside ? j_change : engine_change) ? 1'b0 : (hold_flag | d_release);
             d_aborting <= (engine_beside ? j_abort : engine_abort) | (d_aborting & ~hold_issued);
         end else if (release_valid) begin
             drain_row <= release_judge ? judge_entry : release_entry;
-            d_release_flag <= !(release_judge && new_gap);
-            d_release_position <= release_index;
+            d_release <= !(release_judge && j_change);
             d_aborting <= (release_judge & j_abort) | (release_aborting & ~release_issued);
         end else begin
             drain_row <= step_judge ? judge_entry : step_entry;
-            d_release_flag <= !(step_judge && new_gap) && step_release;
-            d_release_position <= step_position;
+            d_release <= !(step_judge && j_change) & step_release;
             d_aborting <= (step_judge & j_abort) | (step_aborting & ~step_issued);
         end
     end
@@ -974,11 +891,11 @@ module frx_top_tracker (
     // Hold a head that would lie beyond its source's window while the
     // stored cell at E can leave and the egress FIFO has room for it
     // A start at E can leave when its packet is a single cell, has no known
-    // gap or carries the source's release mark.
+    // gap or is released by the predictor.
     wire [11:0] h_distance = next_sequence - j_expected;
     wire [11:0] h_after = next_sequence - j_expected_first;
-    wire [2:0]  j_mark_position = mark_position_of(judge_select);
-    wire        j_start_free = j_ends[0] || (!j_lost_range && (!j_gap || (j_marked && j_mark_position == j_expected[2:0])));
+    wire        j_release = (release_flag & judge_select) != 32'd0;
+    wire        j_start_free = j_ends[0] || (!j_lost_range && (!j_gap || j_release));
     wire        h_leaving = j_stored[0] && (j_discard || j_open || !j_starts[0] || j_start_free) && (credit_free >= 5'd8);
     assign head_hold = (judge_select == next_select) && j_synced && h_leaving && !h_distance[11] &&
                        (h_distance[11:3] != 9'd0) && (h_after[11:3] != 9'd0);
@@ -996,10 +913,10 @@ module frx_top_tracker (
     assign abort_source = abort_pick;
     assign abort_sequence = abort_first[abort_pick*12 +: 12];
 
-    assign handoff_valid = (d_handoff | a_handoff) & ~engine_beside;
+    assign handoff_valid = d_handoff & ~engine_beside;
     assign handoff_source = scan;
-    assign handoff_expected = d_handoff ? d_expected : d_expected + {9'd0, a_position};
-    assign handoff_missing = d_handoff ? d_gap_cells : a_gap_cells;
+    assign handoff_expected = d_expected;
+    assign handoff_missing = d_gap_cells;
 
     assign store_valid = judge_valid & ev_stored;
     assign store_source = judge_source;
@@ -1013,9 +930,9 @@ module frx_top_tracker (
         if (rst_n)
             assert (scan_select == (32'd1 << scan) && release_select == (32'd1 << release_source)) else $error("one-hot source copy differs");
         if (rst_n)
-            assert ({drain_row, d_release_flag, d_release_position, d_aborting} ==
+            assert ({drain_row, d_release, d_aborting} ==
                 {synced[scan], expected[scan*12 +: 12], stored[scan*8 +: 8], lost[scan*8 +: 8], starts[scan*8 +: 8], ends[scan*8 +: 8],
-                 open_flag[scan], discard_flag[scan], release_flag[scan], release_position[scan*3 +: 3], abort_pending[scan]})
+                 open_flag[scan], discard_flag[scan], release_flag[scan], abort_pending[scan]})
                 else $error("drain row differs from the table");
         if (rst_n)
             assert (!judge_valid || judge_select == (32'd1 << judge_source)) else $error("early entry read for another source");
