@@ -51,7 +51,6 @@ module frx_predictor_tb #(
     reg  [23:0]  lookup_length = 24'd0;
     wire         release_valid;
     wire [4:0]   release_source;
-    wire [2:0]   release_index;
 
     frx_top_predictor #(
         .SLOT_CYCLES (SLOT_CYCLES)
@@ -86,8 +85,7 @@ module frx_predictor_tb #(
         .lookup_start     (lookup_start),
         .lookup_length    (lookup_length),
         .release_valid    (release_valid),
-        .release_source   (release_source),
-        .release_index    (release_index)
+        .release_source   (release_source)
     );
 
     // Round the half period to the time precision, so that the bench's
@@ -277,9 +275,8 @@ module frx_predictor_tb #(
         if (release_valid) begin
             released = 1'b1;
             $display("cycle %0d: release of source %0d", cycle, release_source);
-            if (release_source != handoff_source || release_index != handoff_expected[2:0])
-                fail($sformatf("release of source %0d index %0d, not of source %0d index %0d",
-                               release_source, release_index, handoff_source, handoff_expected[2:0]));
+            if (release_source != handoff_source)
+                fail($sformatf("release of source %0d, not of source %0d", release_source, handoff_source));
         end
 
         for (offset = 0; offset < 8; offset++) begin

@@ -33,10 +33,9 @@ module frx_tracker_pair_tb;
     reg          judge_start = 1'b0;
     reg  [5:0]   judge_length = 6'd0;
     reg  [4:0]   release_source = 5'd0;
-    reg  [2:0]   release_index = 3'd0;
 
     wire [153:0]  out_a, out_b;
-    wire [2765:0] state_a, state_b;
+    wire [2666:0] state_a, state_b;
     wire [15:0]   gap_a, gap_b;
     wire          held_a, held_b;
 
@@ -48,10 +47,8 @@ module frx_tracker_pair_tb;
         judge_sequence <= pass_sequence;
         judge_start <= pass_start;
         judge_length <= pass_length;
-        if (out_a[0] && predictor_idle) begin
+        if (out_a[0] && predictor_idle)
             release_source <= out_a[5:1];
-            release_index <= out_a[8:6];
-        end
     end
 
 `define TRACKER_PORTS(out) \
@@ -62,7 +59,7 @@ module frx_tracker_pair_tb;
         .merge_pass (pass), .flush (flush), \
         .free_slot (free_slot), .free_any (free_any), .pending_match (pending_match), \
         .credit_free (credit_free), .port_wait (port_wait), .predictor_idle (predictor_idle), \
-        .release_valid (release_valid), .release_source (release_source), .release_index (release_index), \
+        .release_valid (release_valid), .release_source (release_source), \
         .handoff_valid (out[0]), .handoff_source (out[5:1]), .handoff_expected (out[17:6]), \
         .handoff_missing (out[25:18]), .command_valid (out[26]), .command_lane (out[28:27]), \
         .command_pop (out[29]), .command_store (out[30]), .command_slot (out[37:31]), \

@@ -32,7 +32,6 @@ module frx_tracker_tb;
     reg          predictor_idle = 1'b1;
     reg          release_valid = 1'b0;
     reg  [4:0]   release_source = 5'd0;
-    reg  [2:0]   release_index = 3'd0;
 
     wire         command_valid;
     wire [1:0]   command_lane;
@@ -118,7 +117,6 @@ module frx_tracker_tb;
         .handoff_missing  (handoff_missing),
         .release_valid    (release_valid),
         .release_source   (release_source),
-        .release_index    (release_index),
         .store_valid      (store_valid),
         .store_source     (store_source),
         .store_sequence   (store_sequence),
@@ -143,14 +141,10 @@ module frx_tracker_tb;
         judge_length <= pass_length;
     end
 
-    // Take the source and E of each handoff, as the predictor does when idle
-    // A release names the start at the handoff's E by its low three bits.
-    reg  [2:0]   handoff_index = 3'd0;
+    // Take the source of each handoff, as the predictor does when idle
     always @(posedge clk) begin
-        if (handoff_valid && predictor_idle) begin
+        if (handoff_valid && predictor_idle)
             release_source <= handoff_source;
-            handoff_index <= handoff_expected[2:0];
-        end
     end
 
     // Hand out buffer slots in turn
@@ -277,7 +271,6 @@ module frx_tracker_tb;
             pass_length = value(first, last, "length", 0);
         end else if (kind == "release") begin
             release_valid = 1'b1;
-            release_index = 3'(value(first, last, "sequence", handoff_index));
         end else if (kind == "set") begin
             credit_free = value(first, last, "credit", credit_free);
             cfg_gap_timeout = value(first, last, "timeout", cfg_gap_timeout);
