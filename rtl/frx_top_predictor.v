@@ -51,7 +51,10 @@ module frx_top_predictor #(
     integer lane_b;
     integer lane_c;
     integer lane_d;
-    integer position;
+    integer position_a;
+    integer position_b;
+    integer position_c;
+    integer lane_e;
     integer slot_index;
 
     reg         busy;
@@ -70,9 +73,9 @@ module frx_top_predictor #(
     reg  [2:0]  next_position;
     always @* begin
         next_position = 3'd0;
-        for (position = 7; position >= 0; position = position - 1) begin
-            if (remaining[position] & pending_now[position])
-                next_position = position[2:0];
+        for (position_a = 7; position_a >= 0; position_a = position_a - 1) begin
+            if (remaining[position_a] & pending_now[position_a])
+                next_position = position_a[2:0];
         end
     end
 
@@ -94,11 +97,11 @@ module frx_top_predictor #(
         if (!rst_n) begin
             head_due <= 4'd0;
         end else begin
-            for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
-                head_distance = head_slot[lane_d*6 +: 6] - current_slot;
+            for (lane_e = 0; lane_e < 4; lane_e = lane_e + 1) begin
+                head_distance = head_slot[lane_e*6 +: 6] - current_slot;
                 head_slots = {1'b0, head_distance} + 7'd1;
                 head_cycles = {5'd0, head_slots} * SLOT_COUNT;
-                head_due[lane_d] <= head_waiting[lane_d] && ({4'd0, head_cycles} <= cfg_budget);
+                head_due[lane_e] <= head_waiting[lane_e] && ({4'd0, head_cycles} <= cfg_budget);
             end
         end
     end
@@ -115,20 +118,20 @@ module frx_top_predictor #(
         head_cover_end = 8'd0;
         for (lane_d = 0; lane_d < 4; lane_d = lane_d + 1) begin
             head_offset = head_sequence[lane_d*12 +: 12] - expected;
-            for (position = 0; position < 8; position = position + 1) begin
+            for (position_b = 0; position_b < 8; position_b = position_b + 1) begin
                 if (head_due[lane_d] && (head_source[lane_d*5 +: 5] == source)
-                    && (head_offset == position)) begin
-                    head_cover[position] = 1'b1;
-                    head_cover_start[position] = head_start[lane_d];
-                    head_cover_end[position] = (head_length[lane_d*6 +: 6] != 6'd0);
+                    && (head_offset == position_b)) begin
+                    head_cover[position_b] = 1'b1;
+                    head_cover_start[position_b] = head_start[lane_d];
+                    head_cover_end[position_b] = (head_length[lane_d*6 +: 6] != 6'd0);
                 end
             end
         end
         // A head that starts a packet ends the range before it, and a head
         // that ends one ends the range after it, as for queued cells
         head_range[0] = 1'b1;
-        for (position = 1; position < 8; position = position + 1) begin
-            head_range[position] = head_range[position - 1] & ~head_cover_end[position - 1] & ~head_cover_start[position];
+        for (position_b = 1; position_b < 8; position_b = position_b + 1) begin
+            head_range[position_b] = head_range[position_b - 1] & ~head_cover_end[position_b - 1] & ~head_cover_start[position_b];
         end
     end
 
@@ -193,9 +196,9 @@ module frx_top_predictor #(
     reg  [7:0]  above_result;
     reg  [7:0]  from_result;
     always @* begin
-        for (position = 0; position < 8; position = position + 1) begin
-            above_result[position] = (position > result_at);
-            from_result[position] = (position >= result_at);
+        for (position_c = 0; position_c < 8; position_c = position_c + 1) begin
+            above_result[position_c] = (position_c > result_at);
+            from_result[position_c] = (position_c >= result_at);
         end
     end
 

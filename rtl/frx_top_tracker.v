@@ -737,17 +737,7 @@ module frx_top_tracker (
     // Take the next such source in turn, after the engine's own, or after
     // the last source handed to the predictor while the predictor is idle.
     // Held starts then reach the predictor in turn, whatever its latency.
-    // The turn follows the predictor's idle flag of one cycle before, which
-    // keeps the predictor's state off the engine's move
-    reg         turn_idle;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            turn_idle <= 1'b1;
-        else
-            turn_idle <= predictor_idle;
-    end
-
-    wire [31:0] turn_select = turn_idle ? release_select : scan_select;
+    wire [31:0] turn_select = predictor_idle ? release_select : scan_select;
     reg  [31:0] above;
     reg  [31:0] need_first;
     reg  [31:0] above_first;
