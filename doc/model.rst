@@ -215,7 +215,7 @@ What the models leave out
   which delays egress by one cycle and so can only add pressure on the
   FIFO. The second source's heads are not read early, and its forward
   takes the decision of a cycle in which this source has none and passes
-  no head. The release mark and the gap age are not part of the early
+  no head. The released flag and the gap age are not part of the early
   read, because the decision reads neither. The drain engine reads the
   tracker's flops directly, while the RTL holds its source's entry in
   registers. That copy is not modelled, and an RTL assertion checks it

@@ -404,7 +404,7 @@ not passed in a cycle in which the stored cell at that source's *E* can leave
 and the egress FIFO has room for 8 beats, so that *E* can move up to it. The
 cell can leave when the source discards, its packet is open, the cell is not
 a start, or it is a start that is released (Underrun predictor) by its own
-state or by the source's release mark. One head waits
+state or by the source's released flag. One head waits
 so for 20 cycles at most in all. A cell that can neither be forwarded nor
 stored is then skipped and counted as dropped, so the lane buffers hold no more
 than the skew and those waits.
@@ -454,10 +454,9 @@ The tracker holds an entry in flops for each of 32 sources.
      - 1, 12
      - an abort beat waits to be issued, and the sequence that it names
      - flag only
-   * - release mark
-     - 1, 3
-     - the predictor has released the stored start cell whose sequence ends
-       in these three bits, at *E* or ahead of it
+   * - released
+     - 1
+     - the predictor has released the start cell at *E*
      - no
    * - gap age
      - 16
@@ -479,7 +478,7 @@ engine what it read), and an abort issue clears the source's abort flag
 beside them. A bypass of only a decision on the same source is not
 enough, because the drain engine can free a cell at *E*, declare a lost cell
 at *E* or time out a gap in the cycle in which the merge selects that
-source's next head. The decision reads neither the release mark nor the gap
+source's next head. The decision reads neither the released flag nor the gap
 age, so neither is read early. An assertion in the RTL checks at every
 decision that the registers equal the table's entry for the judged source.
 
@@ -562,16 +561,13 @@ actions at the source it stands at:
 The engine serves the sources that have work, a stored or lost cell at *E*,
 an expired gap age or the outage above, in turn in source order. The turn
 starts after the source that the engine stands at, or, while the predictor
-was idle in the cycle before, after the last source handed to the predictor,
-so that held starts reach the predictor in turn. The engine moves in the cycle after it has
+is idle, after the last source handed to the predictor, so that held starts
+reach the predictor in turn. The engine moves in the cycle after it has
 finished at its source and acts from the next cycle. It stays while it acts,
 while the cell at *E* was stored less than four cycles ago (see Reorder
 buffer), and while a drain waits for the write port with FIFO room. It hands
 a held start to the predictor only at a source that it reached while the
-predictor was idle, so that each held start gets its turn. On the same terms,
-while it has no held start at *E* to hand over, it hands the predictor the
-first stored start ahead of *E* whose range has a known gap and no lost cell,
-if the source has no release mark (see Underrun predictor). The flags of the
+predictor was idle, so that each held start gets its turn. The flags of the
 sources with work are registered, so the engine may visit a source one cycle
 after its work has ended and find nothing to do. A drain issues at most every 4
 cycles, because each reserves the write port for its beats (see Egress). It
@@ -593,14 +589,14 @@ later, through a flag per source, and declares the loss in its first cycle
 without a decision at the source, which it reaches in turn as above.
 
 The drain engine also works from registers. It holds the entry of the
-source that it stands at, with the release mark and the abort flag. When the
+source that it stands at, with the released and abort flags. When the
 engine stays at its source, the held entry takes that cycle's write to the
 source. When it moves on, it reads the entry of the next source with work,
 or of the source that the predictor has just released, and takes in the
 decision's write to that source in the same cycle. The engine moves on only
 in a cycle in which it changed nothing, so the engine itself writes nothing
 to the new source then, and a release or an abort issue in that cycle is
-taken into the held mark and flag. An assertion in the RTL checks the held entry
+taken into the held flags. An assertion in the RTL checks the held entry
 against the table in every cycle.
 
 Underrun predictor
@@ -643,18 +639,12 @@ for lookups still in flight; when every gap cell is at such a head at the
 handoff, in the second cycle after it. A judgment ends once its lookups have
 returned, and one that leaves a gap cell not due releases nothing.
 
-The drain engine hands the predictor a held start at *E* or, with none to hand
-over, the first stored start ahead of *E* whose range has a known gap (Front of
-window). A release marks the start by the low three bits of its sequence, and
-the mark stays until that start leaves *E*, so a start judged ahead of *E* is
-released when *E* reaches it. A cell of the source stored more than one place
-above the highest stored or lost cell of the window leaves missing cells below
-it that the judgment did not see, so it clears the mark, also one set in the
-same cycle, and the start is judged again. A source keeps one mark, so a start ahead is
-handed over only while its source has none. A held start is handed to the
-predictor also while its own beats are still being written, and is judged
-again each time the drain engine reaches its source while the predictor is
-idle. A judgment is void once its start has left *E*.
+The drain engine hands the predictor only a held start at *E* (Front of
+window). A release sets the source's released flag, which stays until *E*
+moves. A held start is handed to the predictor also while its own beats are
+still being written, and is judged again each time the drain engine reaches
+its source while the predictor is idle. A judgment is void once its start has
+left *E*.
 
 An assertion in the RTL checks in every bench run that each cell counted due
 reaches the head within the budget. The time runs from the cycle in which the
@@ -964,8 +954,8 @@ These registers stay on the free clock:
 
    * - registers
      - reason
-   * - tracker ``release_flag``, ``release_position`` and ``abort_pending``
-     - a release of any source sets its mark, and an abort issue of any
+   * - tracker ``release_flag`` and ``abort_pending``
+     - a release of any source sets the flag, and an abort issue of any
        source clears its pending bit, in cycles whose select names another
        source
    * - egress output register, FIFO read side, ``EGRESS_HELD``
