@@ -31,6 +31,9 @@ floorplan (``TOP_START_DEF``) for the starting utilization.
    * - ``flat-timing``
      - ``flat_timing.tcl``
      - netlists and parasitics of both levels, ``constraints/frx_top.sdc``
+   * - ``flat-timing-137``
+     - ``sdc_period.sh``, then ``flat_timing.tcl``
+     - the same, in ``func``, with ``core_clk`` at 7.2727 ns
    * - ``clock-tree``
      - ``clock_tree_report.tcl``
      - the same, in ``func``
@@ -93,6 +96,17 @@ own bound of 4.0 ns from ``rxclkN`` to ``core_clk`` (Lowick-FRX
 specification, Clock-domain crossings). Without it, those paths would be
 timed as synchronous paths between unrelated clocks. The opposite direction
 keeps the top's bound of 7.0 ns.
+
+``flat-timing-137`` times ``func`` again with ``core_clk`` at 137.5 MHz, the
+clock of the releases before 3.0, which a chip may still run. The script
+``sdc_period.sh`` writes a copy of the top's constraints in
+``build/checks/clock_137/`` in which the line that sets the ``func`` period
+of 6.6667 ns sets 7.2727 ns, and fails unless it finds that line exactly
+once. The bounds that the constraints compute from the period follow the
+new one, and every other constraint stays. The reports go to
+``build/checks/clock_137/reports/``. Its bad input,
+``tests/cases/flat_timing_137_bad.sdc``, writes the period another way, and
+the copy fails.
 
 Views against flat
 ~~~~~~~~~~~~~~~~~~

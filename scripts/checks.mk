@@ -105,6 +105,22 @@ flat-timing-bad: $(CHECKS_BUILD)/frx_lane.spef.done
 	$(call checks_run_bad,SIGNOFF_MODE=func $(CHECKS_LANE_ALONE) CHECK_SDC="constraints/frx_lane.sdc tests/cases/flat_timing_bad.sdc" \
 	    $(CHECKS_TIMER) scripts/flat_timing.tcl,$(CHECKS_BUILD)/bad/flat_timing.log,tests/cases/flat_timing_bad.expect)
 
+# Flat timing in func with core_clk at 137.5 MHz
+# A chip may run core_clk at 137.5 MHz, the clock of the releases before
+# 3.0. The check times a copy of the top's constraints whose func period is
+# 7.2727 ns, every other constraint as it is, and keeps its reports apart.
+CHECKS_PERIOD_137 := 7.2727
+
+flat-timing-137: check-parasitics
+	$(checks_timer)
+	@sh scripts/sdc_period.sh constraints/frx_top.sdc $(CHECKS_BUILD)/clock_137/frx_top.sdc $(CHECKS_PERIOD_137)
+	$(call checks_run,SIGNOFF_MODE=func $(CHECKS_FLAT_TOP) CHECK_SDC=$(CHECKS_BUILD)/clock_137/frx_top.sdc \
+	    CHECK_REPORT_DIR=$(CHECKS_BUILD)/clock_137/reports $(CHECKS_TIMER) scripts/flat_timing.tcl,$(CHECKS_BUILD)/clock_137/flat_timing_func.log)
+
+flat-timing-137-bad:
+	$(call checks_run_bad,sh scripts/sdc_period.sh tests/cases/flat_timing_137_bad.sdc $(CHECKS_BUILD)/bad/clock_137.sdc $(CHECKS_PERIOD_137),\
+	    $(CHECKS_BUILD)/bad/flat_timing_137.log,tests/cases/flat_timing_137_bad.expect)
+
 # Slack with the lane views beside slack flat, for the run records
 views-vs-flat: check-parasitics
 	$(checks_timer)
@@ -262,7 +278,7 @@ read-capture-bad:
 # Every check, and every check on its bad input
 # The constraint read-back runs on the final layout in make handoff, and here
 # on its bad input only.
-CHECKS_ALL := flat-timing clock-tree gray-report tm2-spacing scan-shift xcheck floorplan read-capture
+CHECKS_ALL := flat-timing flat-timing-137 clock-tree gray-report tm2-spacing scan-shift xcheck floorplan read-capture
 CHECKS_BAD := $(CHECKS_ALL) sdc-readback eco-checks tracker-cases predictor-cases
 
 own-checks:
