@@ -432,3 +432,25 @@ clocks. Area is the die area.
      - none
      - 
      - 0.922, 6.918
+   * - `43 <43_one_source_full_load.rst>`_
+     - top (RTL), lane, top (trials)
+     - RTL bench of one source at full load reordered within each slot,
+       before and after the mend; sign-off slack checks and own checks of
+       trial layouts
+     - top -0.302 to +0.229 (sign-off slack check); -0.497 to +0.028
+       (flat)
+     - 
+     - top +0.019 to +0.095 (sign-off slack check)
+     - up to 203% (one trial, not routed on)
+     - 
+     - 0.922, 6.918
+   * - `44 <44_release_3_4.rst>`_
+     - lane, top (release run)
+     - release 3.4: sign-off of record of both levels (PASS), release bars
+       (PASS), every own check (PASS), hand-off (PASS)
+     - lane +0.096, top +0.240 (sign-off); +0.033 (flat)
+     - 0 (flat)
+     - +0.069, +0.080 (sign-off)
+     - none
+     - 0
+     - 0.922, 6.918
