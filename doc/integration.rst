@@ -6,8 +6,8 @@ Lowick-FRX integration notes
 each of four switch planes on its south edge, puts each source's cells back
 in sequence order and sends them out of its north edge on one 128-bit egress
 stream. It runs ``core_clk`` at 150 MHz, and a chip that runs ``core_clk``
-at 137.5 MHz, the clock of releases before 3.0, can take release 3.0 as it
-stands. A register port on the west edge configures it. The block holds
+at 137.5 MHz, the clock of releases before 3.0, can take release 3.4 as it
+stands; the project's flat timing checks both clocks. A register port on the west edge configures it. The block holds
 four copies of the hardened lane partition ``frx_lane`` (852.48 x
 1,081.08 um, instances ``u_lane0`` to ``u_lane3``) in a row along the
 south edge, and 17 SRAMs: two 256x32 macros in each
@@ -16,7 +16,8 @@ the pointer table. The ports and registers are given in the Lowick-FRX
 interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
-Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
+Release 3.4 (run 44) is the current release, and its section below gives
+what changed since release 3.3. Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
 new base layers, so every view of both levels is new. The figures of the
 next section and of the hand-off views come from its release run (run 28).
 Release 2.1 (run 23) is release 2.0 with one change made in metal alone, and
@@ -26,6 +27,69 @@ sign-off of record of release 1.0, or from run 19 (release 1.1) where a
 table or line names it, and the figures of the views from those runs'
 hand-offs. Release 3.0's layouts are new, so their detailed figures differ
 from those tables, and run 28's sign-off reports hold them.
+
+Changes in release 3.4
+----------------------
+
+Release 3.4 mends the loss of cells of one source that sends at its full
+line rate with its cells reordered within each slot, and lays both levels
+out again on release 3.3's floorplans. Ports, pins (release 1.1's table),
+outlines, SRAMs, clocks, timing limits and the ``VSS`` foot strap of release
+3.3 stay as they are.
+
+What a chip sees (Lowick-FRX specification, Lockstep merge, Sequence
+tracking, Front of window, Underrun predictor and Egress):
+
+* One source at its full 16 Gb/s, each slot's cells in random or reverse
+  lane order, leaves whole and in order at both clocks in the bench's runs
+  (``reorder_source``), as 32 sources taking turns by slot did in release
+  3.3.
+* The underrun predictor judges only a packet's gap cells, the missing
+  cells below a stored or lost one, counts a gap cell that is stored or
+  waits at a lane head as due, and releases the start at *E* once every
+  gap cell counts due, without waiting for lookups still in flight.
+* The merge may wait up to 20 ``core_clk`` cycles at a head that would lie
+  beyond its source's window while that source's *E* can move, so the lane
+  buffers hold those cycles on top of the skew.
+
+The top's flow gains a second, narrow pass of its routed ECO and the
+lane's even SRAM read clock comes from one level above its leaf (Lowick-FRX
+floorplan guide, Lane placement), which closes release 3.3's flat timing
+and flat ``core_clk`` skew. The top's abstract keeps release 3.3's ``VSS``
+foot strap, which the hand-off's comparison with release 1.1's pin table
+now takes as a declared change. Release 3.4 is signed off and released
+(run 44), and a chip takes it in place of release 3.1.
+
+.. list-table:: Release 3.4 against release 3.3 (runs 41 and 44)
+   :header-rows: 1
+
+   * - figure
+     - release 3.3
+     - release 3.4
+   * - setup and hold of the lane, sign-off
+     - +0.090 ns, +0.071 ns
+     - +0.096 ns, +0.069 ns
+   * - setup and hold of the top, sign-off
+     - +0.060 ns, +0.057 ns
+     - +0.240 ns, +0.080 ns
+   * - flat setup and hold in ``func``, slow and fast corner, own timer
+     - -0.110 ns, +0.075 ns
+     - +0.033 ns, +0.065 ns; at 137.5 MHz +0.035 ns, +0.065 ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.616 to 3.278 ns, 0.662 ns
+     - 2.766 to 3.248 ns, 0.482 ns
+   * - power of the block and a lane, typical corner, bench workload
+     - 97.19 mW, 14.30 mW
+     - 97.35 mW, 14.30 mW
+   * - the top's standard cells in the final layout, and their area
+     - 49,151, 917,538 um2
+     - 51,832, 951,642 um2
+   * - minimum ``core_clk`` period of the top's Liberty view, slow corner
+     - 6.777 ns, over the period
+     - 6.633 ns
+   * - the lane's standalone constraints read back, func setup
+     - +0.031 ns
+     - +0.017 ns
 
 Changes in release 3.3
 ----------------------
@@ -57,7 +121,7 @@ Front of window, Underrun predictor, Reorder buffer and Egress):
 
 Release 3.3 is signed off at both levels but not released, since the
 project's flat timing misses setup by 0.110 ns and its flat ``core_clk``
-skew is 0.662 ns against 0.6 (run 41), so a chip takes release 3.1 for now.
+skew is 0.662 ns against 0.6 (run 41), so a chip took release 3.1 until release 3.4.
 
 .. list-table:: Release 3.3 against release 3.2 (runs 38 and 41)
    :header-rows: 1
@@ -99,7 +163,7 @@ both levels. The lane's function, RTL, clock gates, ports, pins (release
 and ports, so nothing at the ports changes and a chip could take it in
 place of release 3.1. Every mask layer is new. Release 3.2 is signed off at
 both levels but not released, since the project's flat timing still misses
-setup by 0.188 ns (run 38), so a chip takes release 3.1 for now.
+setup by 0.188 ns (run 38), so a chip took release 3.1 until release 3.4.
 
 Both lane SRAMs now face a band between them, the even SRAM at the south
 edge in FS and the odd SRAM in N above the band, and every ``B_DOUT`` bit is
