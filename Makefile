@@ -190,7 +190,7 @@ early: $(SYNTH)/frx_top.v $(SYNTH)/frx_lane.v
 	signoff run signoff/frx_top.toml --early $(SYNTH)/frx_top.v -D lane=$(LANE_BUILD) --out $(BUILD)/signoff-early-frx_top
 
 # Continuous integration
-ci: bench tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad predictor-cases predictor-cases-bad gate-test gate-test-bad handoff-power-bad power-reorder-bad lef-pins-bad flat-timing-137-bad ci-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: bench tracker-cases tracker-cases-bad tracker-mutants tracker-equivalent tracker-equivalent-bad predictor-cases predictor-cases-bad gate-test gate-test-bad handoff-power-bad power-reorder-bad flat-timing-137-bad ci-bench ci-place ci-equivalence ci-early ci-floorplan
 	@echo "ci: every part passed"
 
 ci-bench:

@@ -308,14 +308,9 @@ timing covers the same paths. The reports go to ``build/handoff/reports/``.
 
 In the same run ``flow/handoff/lef_compare.py`` compares the abstract of
 each level with the pin table of release 1.1
-(``flow/handoff/release_1_1_pins.csv``) with the shapes that later releases
-declare in ``flow/handoff/pin_changes.csv`` added, each with its release
-and reason: the outline, every pin's name, direction, use, layers and
-shapes to the nanometre, and the obstructions must be equal, and each
-difference is reported with the pin's name. The one declared change is
-release 3.3's ``VSS`` strap at the foot of the top's strip below the lanes,
-a port of its own; a declared shape that the abstract lacks fails like any
-other difference.
+(``flow/handoff/release_1_1_pins.csv``): the outline, every pin's name,
+direction, use, layers and shapes to the nanometre, and the obstructions
+must be equal, and each difference is reported with the pin's name.
 ``scripts/spare_inventory.py`` lists each level's spare cells from its
 final DEF and checks every cluster against the level's flow settings
 (Lowick-FRX integration notes, Spare cells). A spare counts as used once
@@ -517,10 +512,8 @@ target, and ``make own-checks-bad`` runs them as well.
      - ``lef_pins_bad.py``, which writes the top's abstract from the pin
        table of release 1.1 with one pin moved 0.48 um, one turned into
        an output, one on another layer, one left out, one added and the
-       outline 0.48 um wider, compared once with the table and once with
-       the table and its declared changes
-     - the six changes and no other, and with the declared changes also
-       the foot strap of ``VSS``, which that abstract lacks
+       outline 0.48 um wider
+     - the six changes and no other
    * - ``spare-inventory-bad``
      - ``spare_inventory_bad.def``, two lane clusters read with
        ``spare_inventory_bad_settings.tcl``. One has its inverter misnamed,

@@ -29,7 +29,6 @@ HANDOFF_OWN := $(and $(filter $(FLOW_BUILD)/frx_lane,$(HANDOFF_LANE)),$(filter $
 	$(filter $(if $(RELEASE_ECO),$(BUILD)/$(RELEASE_ECO)/flow/frx_top,$(FLOW_BUILD)/frx_top),$(HANDOFF_TOP)))
 HANDOFF_RELEASE ?= $(if $(HANDOFF_OWN),$(RELEASE_NAME))
 HANDOFF_PINS ?= flow/handoff/release_1_1_pins.csv
-HANDOFF_PIN_CHANGES ?= flow/handoff/pin_changes.csv
 HANDOFF_TYP_LIBERTY := $(CHECKS_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_LAYER_TABLE := $(CHECKS_KIT)/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -151,8 +150,8 @@ $(HANDOFF_REPORTS)/liberty_frx_top_%.txt: $(HANDOFF)/frx_top_%.lib $(HANDOFF)/fr
 	    --max-period core_clk=$(CORE_PERIOD) --report $@,$(HANDOFF_LOGS)/liberty_check_frx_top_$*.log)
 
 # Each level's abstract against the pin table of release 1.1
-$(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF_PINS) $(HANDOFF_PIN_CHANGES)
-	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design $* --table $(HANDOFF_PINS) --changes $(HANDOFF_PIN_CHANGES) \
+$(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF_PINS)
+	$(call checks_run,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design $* --table $(HANDOFF_PINS) \
 	    --lef $(HANDOFF)/$*.lef --source $(call handoff_abstract_source,$*) --report $@,$(HANDOFF_LOGS)/lef_$*.log)
 
 # Spare cells of each level, cluster by cluster
@@ -347,8 +346,7 @@ liberty-period-bad: $(HANDOFF_REPORTS)/liberty_frx_top_slow.txt
 	    --max-period core_clk=$(shell python3 -c "print($(CORE_PERIOD) - 1.0)") --report $(CHECKS_BUILD)/bad/liberty_period.txt, \
 	    $(CHECKS_BUILD)/bad/liberty_period.log,tests/cases/liberty_period_bad.expect)
 
-# Abstract comparison on its bad input: the top's abstract written from the pin table, with pins moved,
-# once against the table and once against the table with the declared changes, which that abstract lacks
+# Abstract comparison on its bad input: the top's abstract written from the pin table, with pins moved
 LEF_PINS_BAD := $(CHECKS_BUILD)/bad/lef_pins
 
 lef-pins-bad:
@@ -357,10 +355,6 @@ lef-pins-bad:
 	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top --table $(HANDOFF_PINS) \
 	    --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py --report $(LEF_PINS_BAD)/report.txt, \
 	    $(CHECKS_BUILD)/bad/lef_pins.log,tests/cases/lef_pins_bad.expect)
-	$(call checks_run_bad,$(CHECKS_PYTHON) flow/handoff/lef_compare.py --design frx_top --table $(HANDOFF_PINS) \
-	    --changes $(HANDOFF_PIN_CHANGES) --lef $(LEF_PINS_BAD)/frx_top_bad.lef --source tests/cases/lef_pins_bad.py \
-	    --report $(LEF_PINS_BAD)/report_changes.txt, \
-	    $(CHECKS_BUILD)/bad/lef_pins_changes.log,tests/cases/lef_pins_bad_changes.expect)
 
 # Spare inventory on its bad input: two lane clusters with a misnamed spare, a missing kind, an overloaded tie net and a flop off its clock
 spare-inventory-bad:

@@ -129,25 +129,7 @@ def table_rows(level, abstract):
     return [{column: row.get(column, "") for column in COLUMNS} for row in rows]
 
 
-# Shapes that later releases add to the table's pins, each with its release and reason
-def read_changes(path, level):
-    if not os.path.isfile(path):
-        cannot_run(f"{path} is missing")
-    with open(path) as handle:
-        reader = csv.DictReader(line for line in handle if not line.startswith("#"))
-        columns = set(reader.fieldnames or [])
-        wanted = set(COLUMNS) | {"release", "reason"}
-        if columns != wanted:
-            cannot_run(f"{path} has the columns {', '.join(sorted(columns)) or 'none'}, not {', '.join(sorted(wanted))}")
-        rows = [row for row in reader if row["level"] == level]
-    for row in rows:
-        empty = [key for key in ("name", "port", "layer", "shape", "points", "release", "reason") if not row[key]]
-        if row["item"] != "pin" or empty or not re.fullmatch(r"\d+|new", row["port"]):
-            cannot_run(f"{path}: a change must add a shape to a pin with all of its fields, not {dict(row)}")
-    return rows
-
-
-def read_table(path, level, changes=()):
+def read_table(path, level):
     if not os.path.isfile(path):
         cannot_run(f"{path} is missing")
     with open(path) as handle:
@@ -157,15 +139,6 @@ def read_table(path, level, changes=()):
     rows = [row for row in csv.DictReader(line for line in lines if not line.startswith("#")) if row["level"] == level]
     if not rows:
         cannot_run(f"{path} holds no row of {level}")
-    # A change's port is a port number of the table, or "new" for a port of its own
-    for change in changes:
-        numbers = [int(row["port"]) for row in rows if row["item"] == "pin" and row["name"] == change["name"]
-                   and row["port"] != ""]
-        if not numbers or (change["port"] != "new" and int(change["port"]) not in numbers):
-            cannot_run(f"{path} has no port {change['port']} of pin {change['name']} for the change of release "
-                       f"{change['release']}")
-        port = str(max(numbers) + 1) if change["port"] == "new" else change["port"]
-        rows.append(dict({column: change[column] for column in COLUMNS}, port=port))
     outline = {}
     pins = {}
     ports = {}
@@ -255,16 +228,12 @@ def main():
     parser.add_argument("--table", required=True, help="pin table of the released abstracts")
     parser.add_argument("--lef", required=True, help="abstract to check")
     parser.add_argument("--source", default="", help="database the abstract came from")
-    parser.add_argument("--changes", default="", help="shapes that later releases add to the table's pins")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
     print(f"Reading {options.table}")
-    changes = read_changes(options.changes, options.design) if options.changes else []
-    header, release, reference = read_table(options.table, options.design, changes)
+    header, release, reference = read_table(options.table, options.design)
     label = f"release {release}" if release else "the table"
-    if changes:
-        label += f" with {len(changes)} declared change{'' if len(changes) == 1 else 's'}"
     print(f"Reading {options.lef}")
     abstract = read_abstract(options.lef, options.design)
     if not reference["pins"] or "SIZE" not in reference["outline"]:
@@ -277,9 +246,7 @@ def main():
     lines = [f"Abstract of {options.design} against {label}",
              "",
              f"table:    {options.table}"] + [f"          {line}" for line in header] + [
-             f"abstract: {options.lef}{source}"] + [
-             f"change:   {row['name']} {row['layer']} {row['shape']} {row['points']} (release {row['release']}: "
-             f"{row['reason']}), from {options.changes}" for row in changes] + [
+             f"abstract: {options.lef}{source}",
              "",
              "The outline, every pin's name, direction, use, layers and shapes, and the obstructions must",
              f"equal those of {label}, with coordinates to the nanometre.",
