@@ -56,9 +56,9 @@ The top's flow gains a second, narrow pass of its routed ECO and the
 lane's even SRAM read clock comes from one level above its leaf (Lowick-FRX
 floorplan guide, Lane placement), which closes release 3.3's flat timing
 and flat ``core_clk`` skew. The top's abstract keeps release 3.3's ``VSS``
-foot strap, which the hand-off's comparison with release 1.1's pin table
-now takes as a declared change. Release 3.4 is signed off and released
-(run 44), and a chip takes it in place of release 3.1.
+foot strap, so it still differs from release 1.1's pin table by that
+strap alone. Release 3.4 is signed off and released (run 44), and a chip
+takes it in place of release 3.1.
 
 .. list-table:: Release 3.4 against release 3.3 (runs 41 and 44)
    :header-rows: 1

@@ -82,11 +82,16 @@ Release bars and hand-off
 -------------------------
 
 ``make release`` passed both levels (frx_lane 30, frx_top 31 checks).
-``make -k handoff`` wrote release 3.4's views, and all 36 of its results
-passed, the manifest included, among them the top's ``func`` constraints read back at +0.033 ns,
-the lane's at +0.017 ns, the top's slow Liberty view with a minimum
-``core_clk`` period of 6.633 ns, and both abstracts against release 1.1's
-pin table with the declared ``VSS`` foot strap (``3a96cf9``).
+``make -k handoff`` wrote release 3.4's views, and 34 of its 35 results
+passed, among them the top's ``func`` constraints read back at +0.033 ns,
+the lane's at +0.017 ns and the top's slow Liberty view with a minimum
+``core_clk`` period of 6.633 ns. The top's abstract differs from release
+1.1's pin table by release 3.3's ``VSS`` foot strap (TopMetal2, 4.8 7.56
+3528 9.96), an intended change, as in release 3.3's hand-off, so no
+manifest was written. A hand-off at ``3a96cf9``, which took that strap as
+a declared change of the table, passed all 36; that change was then
+reverted (``f36f774``) as work outside this release, and the hand-off
+above ran at ``f36f774``.
 
 ``make handoff-power`` passed against release 3.1: lane 14.296 mW (-0.8%),
 block 97.348 mW (+1.8%), the top's combinational power up 16.6%.

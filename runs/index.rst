@@ -447,7 +447,8 @@ clocks. Area is the die area.
    * - `44 <44_release_3_4.rst>`_
      - lane, top (release run)
      - release 3.4: sign-off of record of both levels (PASS), release bars
-       (PASS), every own check (PASS), hand-off (PASS)
+       (PASS), every own check (PASS), hand-off (34 of 35, the top's
+       abstract differs by the intended ``VSS`` foot strap)
      - lane +0.096, top +0.240 (sign-off); +0.033 (flat)
      - 0 (flat)
      - +0.069, +0.080 (sign-off)
