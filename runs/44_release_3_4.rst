@@ -100,7 +100,12 @@ block 97.348 mW (+1.8%), the top's combinational power up 16.6%.
 the workload (estimates): lane 10.885 mW, block 72.073 mW summed from the
 top's own 28.534 mW and four lanes, the top's SRAMs 0.459 mW.
 
-The kit's extra DRC rules on the top were started after the sign-off of
-record, with an output folder of their own, and had not finished when this
-record was written; release 3.3's run of them took 6,793 s. The lane's
-sign-off of record runs its extra rules in its own DRC check (no marker).
+The kit's extra DRC rules ran on the top after the sign-off of record, with
+an output folder of their own, beside the release bars and the hand-off,
+and found no marker::
+
+   PASS  drc          3 of 3 items passed, 2472 s
+   deck ran 862 KLayout rules; markers in .../signoff-extra/frx_top/drc (none)
+
+The lane's sign-off of record runs its extra rules in its own DRC check
+(862 rules, no marker).
