@@ -125,6 +125,7 @@ module frx_top_core (
     wire [5:0]   judge_length;
     wire [4:0]   next_source;
     wire [11:0]  next_sequence;
+    wire         head_read;
     wire         head_hold;
     wire [5:0]   current_slot;
     wire [3:0]   waiting;
@@ -146,6 +147,7 @@ module frx_top_core (
         .head_source    (head_source_in),
         .head_sequence  (head_sequence_in),
         .port_wait      (port_wait),
+        .head_read      (head_read),
         .head_hold      (head_hold),
         .skip           (merge_skip),
         .merge_pass     (merge_pass),
@@ -235,6 +237,7 @@ module frx_top_core (
         .judge_length     (judge_length),
         .next_source      (next_source),
         .next_sequence    (next_sequence),
+        .head_read        (head_read),
         .head_hold        (head_hold),
         .merge_pass       (merge_pass),
         .flush            (outage_count[12]),

@@ -15,6 +15,7 @@ module frx_top_merge (
     input  wire [19:0]  head_source,
     input  wire [47:0]  head_sequence,
     input  wire [1:0]   port_wait,
+    input  wire         head_read,
     input  wire         head_hold,
 
     output wire [3:0]   skip,
@@ -102,7 +103,9 @@ module frx_top_merge (
                         leave = 1'b1;
                         advance = 1'b1;
                     end else if (turn_kind == KIND_GOOD) begin
-                        pass = pop_ok && !(head_hold && hold_count != HOLD_LIMIT);
+                        // Pass only with the source's entry read, so that
+                        // the hold test applies from the head's first cycle
+                        pass = pop_ok && head_read && !(head_hold && hold_count != HOLD_LIMIT);
                         advance = pass;
                     end else if (turn_kind == KIND_CELL_ERROR) begin
                         pass = 1'b1;

@@ -47,6 +47,12 @@ module frx_top_predictor #(
     localparam integer SLOT_SIZE = SLOT_CYCLES;
     localparam [11:0] SLOT_COUNT = SLOT_SIZE[11:0];
 
+    // Add the cycles that the merge takes to reach and serve a slot
+    // The merge can step to slot k up to 12 cycles before the latest lane
+    // has staged its good cell of k, and it then passes one good head every
+    // 4 cycles at most, behind the entry read and the egress write port.
+    localparam [11:0] SERVE_COUNT = 12'd40;
+
     integer lane_a;
     integer lane_b;
     integer lane_c;
@@ -100,7 +106,7 @@ module frx_top_predictor #(
             for (lane_e = 0; lane_e < 4; lane_e = lane_e + 1) begin
                 head_distance = head_slot[lane_e*6 +: 6] - current_slot;
                 head_slots = {1'b0, head_distance} + 7'd1;
-                head_cycles = {5'd0, head_slots} * SLOT_COUNT;
+                head_cycles = {5'd0, head_slots} * SLOT_COUNT + SERVE_COUNT;
                 head_due[lane_e] <= head_waiting[lane_e] && ({4'd0, head_cycles} <= cfg_budget);
             end
         end
@@ -142,7 +148,8 @@ module frx_top_predictor #(
     wire result = result_tag[4];
     wire [2:0] result_at = result_position[14:12];
 
-    // Count a cell in slot s due ((s - k) mod 64 + 1) slot times from now
+    // Count a cell in slot s due ((s - k) mod 64 + 1) slot times and the
+    // serve time from now
     reg  [5:0]  distance;
     reg  [6:0]  slots_away;
     reg  [47:0] cycles_away;
@@ -153,7 +160,7 @@ module frx_top_predictor #(
         for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
             distance = lookup_slot[lane_a*6 +: 6] - current_slot;
             slots_away = {1'b0, distance} + 7'd1;
-            cycles_away[lane_a*12 +: 12] = {5'd0, slots_away} * SLOT_COUNT;
+            cycles_away[lane_a*12 +: 12] = {5'd0, slots_away} * SLOT_COUNT + SERVE_COUNT;
             found[lane_a] = lookup_done[lane_a] && lookup_hit[lane_a];
             found_start[lane_a] = found[lane_a] && lookup_start[lane_a];
             found_end[lane_a] = found[lane_a] && (lookup_length[lane_a*6 +: 6] != 6'd0);

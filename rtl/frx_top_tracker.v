@@ -15,6 +15,7 @@ module frx_top_tracker (
     input  wire [5:0]   judge_length,
     input  wire [4:0]   next_source,
     input  wire [11:0]  next_sequence,
+    output wire         head_read,
     output wire         head_hold,
     input  wire         merge_pass,
     input  wire         flush,
@@ -887,7 +888,11 @@ module frx_top_tracker (
     wire        j_release = (release_flag & judge_select) != 32'd0;
     wire        j_start_free = j_ends[0] || (!j_lost_range && (!j_gap || j_release));
     wire        h_leaving = j_stored[0] && (j_discard || j_open || !j_starts[0] || j_start_free) && (credit_free >= 5'd8);
-    assign head_hold = (judge_select == next_select) && j_synced && h_leaving && !h_distance[11] &&
+    // Flag whether the entry registers belong to the head at the merge's turn
+    // They hold the entry read in the cycle before, so a head whose source
+    // has just come to the turn has no hold test yet, and the merge waits.
+    assign head_read = (judge_select == next_select);
+    assign head_hold = head_read && j_synced && h_leaving && !h_distance[11] &&
                        (h_distance[11:3] != 9'd0) && (h_after[11:3] != 9'd0);
 
     assign drain_valid = engine_send | (d_free & ~judge_valid);
