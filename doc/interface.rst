@@ -168,9 +168,10 @@ counter clear completes without effect.
      - RW
      - 0x0400
      - predictor budget in ``core_clk`` cycles. A queued cell *d* slots
-       from the head is due within it when (*d* + 1) x 20 cycles is at most
-       the budget, because 20 cycles are no less than a slot's 128 ns at
-       150 MHz (19.2 cycles) or at 137.5 MHz (17.6 cycles). The reset value
+       from the head is due within it when (*d* + 1) x 20 + 40 cycles is at
+       most the budget, because 20 cycles are no less than a slot's 128 ns at
+       150 MHz (19.2 cycles) or at 137.5 MHz (17.6 cycles) and the merge
+       takes up to 40 cycles to reach and serve the slot. The reset value
        lasts 6.83 us at 150 MHz and 7.45 us at 137.5 MHz.
    * - 0x03
      - ``GAP_TIMEOUT``

@@ -405,7 +405,11 @@ and the egress FIFO has room for 8 beats, so that *E* can move up to it. The
 cell can leave when the source discards, its packet is open, the cell is not
 a start, or it is a start that is released (Underrun predictor) by its own
 state or by the source's released flag. One head waits
-so for 20 cycles at most in all. A cell that can neither be forwarded nor
+so for 20 cycles at most in all. The test holds from the head's first cycle
+at the merge's turn, because a good head is passed only in a cycle in which
+the tracker holds its source's entry, read in the cycle before (Sequence
+tracking). A head whose source was not at the turn in the cycle before
+therefore waits one cycle. A cell that can neither be forwarded nor
 stored is then skipped and counted as dropped, so the lane buffers hold no more
 than the skew and those waits.
 
@@ -617,8 +621,9 @@ counts due in three ways:
 
 * A lookup in all four lanes' header queues, one lookup per cycle in sequence
   order, finds it with slot number *s*. It is then counted due in
-  ((*s* - *k*) mod 64 + 1) x 20 ``core_clk`` cycles, *k* being the merge's
-  current slot, and is due when that count is at most the budget register.
+  ((*s* - *k*) mod 64 + 1) x 20 + 40 ``core_clk`` cycles, *k* being the
+  merge's current slot, and is due when that count is at most the budget
+  register.
 * A lane in lockstep presents it as a good head, not yet passed by the merge.
   It counts by the same rule from the head's slot number, without a lookup,
   from the head's second cycle there and against the slot of one cycle
@@ -629,7 +634,13 @@ counts due in three ways:
 The 20 cycles stand for one slot time, which is 19.2 cycles at 150 MHz and 17.6
 at 137.5 MHz. They are set by the RTL parameter ``SLOT_CYCLES``, which must be
 no less than the slot's 128 ns in cycles of the clock in use, rounded up, so
-that no cell is counted due before it can arrive. A queued cell whose start
+that no cell is counted due before it can arrive. The 40 cycles are the time
+that the merge takes to reach and serve slot *s* once the line has brought
+it. The merge can step to slot *k* some 12 cycles before the latest lane
+presents its good cell of *k*, since an idle or header-error slot is
+presented as soon as its status is known and a good cell only once it is
+staged. It then passes at most one good head every 4 cycles, behind the
+entry read and the egress write port. A queued cell whose start
 flag is set ends the range before it, as does such a head that counts due, and
 a queued or head end cell (length not 0) that counts due ends the range after
 it, so no later cell is looked up. Hits from a lane out of lockstep are not
@@ -1053,7 +1064,8 @@ cycles and take less time at 150 MHz.
 The lockstep timeout must exceed the 1.5 us deskew reach, and leaves 0.33 us
 above it at 150 MHz against 0.50 us at 137.5 MHz. The predictor's slot time
 must be no less than a slot's 128 ns. With the budget after reset, cells up
-to 50 slots from the head are counted due, since 51 x 20 = 1,020 cycles.
+to 48 slots from the head are counted due, since 49 x 20 + 40 = 1,020
+cycles.
 
 .. include:: floorplan.rst
 
