@@ -408,7 +408,7 @@ fails unless each is caught. The timing cases run on the lane alone.
      - ``predictor_far_cell.case`` on the predictor with an 18-cycle slot,
        at 6.6667 ns
      - the RTL assertion on the cells counted due, and the bench's own
-       check of the cells 11, 12 and 55 slots from the head
+       check of the cells 44, 45 and 53 slots from the head
        (``predictor_slot_18.expect``)
 
 ``make tracker-mutants`` applies each ``tests/cases/tracker_mutant_N.patch``,
@@ -462,23 +462,26 @@ tracker or reorder buffer.
 
 ``make predictor-cases`` runs the predictor alone on each
 ``tests/cases/predictor_*.case``, at 6.6667 ns and at 7.2727 ns, with the
-RTL's slot time of 20 cycles. The bench steps the merge's current slot every
-128 ns of simulated time and answers each lookup with the lane and the slot
-distance that the case gives. Every handoff is placed so that the predictor
-reads the current slot in the first cycle of a slot, which gives a cell the
-latest arrival that the count must cover. For each cell found, the bench
-prints the distance, the count and the cycles until the merge steps past the
-cell's slot. It fails where a cell counted due reaches the head after the
-budget, as the RTL assertion does. ``predictor_far_cell.case`` looks up
-cells 4 to 55 slots from the head, at budgets from 216 to 1,024 cycles. With
-an 18-cycle slot at 6.6667 ns, the cells 11, 12 and 55 slots away are counted
-due and reach the head 15 to 51 cycles after the budget, and
-``make predictor-cases-bad`` must fail on them. ``predictor_head_cells.case``
-shows missing cells at the heads of lanes in lockstep from the cycle before
-the handoff: with every missing cell at a head and due the predictor must
-release in the cycle after the handoff without a lookup, and with one cell
-missing from the heads or past the budget it must look the cells up as
-before. ``make ci`` runs both targets.
+RTL's slot time of 20 cycles and serve time of 40 cycles. The bench steps
+the merge's current slot every 128 ns of simulated time and answers each
+lookup with the lane and the slot distance that the case gives. Every
+handoff is placed so that the predictor reads the current slot in the first
+cycle of a slot, which gives a cell the latest arrival that the count must
+cover. For each cell found, the bench prints the distance, the count and the
+cycles until the merge steps past the cell's slot. It fails where a cell
+counted due reaches the head after the budget, as the RTL assertion does.
+``predictor_far_cell.case`` looks up cells 4 to 53 slots from the head, at
+budgets from 300 to 1,024 cycles. With an 18-cycle slot at 6.6667 ns, the
+cells 44, 45 and 53 slots away are counted due and reach the head 13 to 16
+cycles after the budget, and ``make predictor-cases-bad`` must fail on them.
+At 150 MHz an 18-cycle slot undercounts by 1.2 cycles a slot, which the 40
+cycles of serve time cover up to 32 slots from the head, so the case needs
+cells farther out. ``predictor_head_cells.case`` shows missing cells at the
+heads of lanes in lockstep from the cycle before the handoff: with every
+missing cell at a head and due the predictor must release in the cycle after
+the handoff without a lookup, and with one cell missing from the heads or
+past the budget it must look the cells up as before. ``make ci`` runs both
+targets.
 
 Among the tracker's cases, ``tracker_flush.case`` raises the outage flag on a
 source with an open packet and a stored cell: the gap at *E* must be declared

@@ -11,6 +11,10 @@ module frx_predictor_tb #(
     localparam integer READ_EDGES = 5;
     localparam integer WATCHDOG_CYCLES = 4096;
 
+    // Keep equal to SERVE_COUNT in the predictor, which adds it to every
+    // count and offers no parameter to read it from
+    localparam integer SERVE_CYCLES = 40;
+
     real         period_ns = 6.6667;
     real         half_ns = 3.333;
     reg          clk = 1'b0;
@@ -354,7 +358,7 @@ module frx_predictor_tb #(
         at_heads = 1'b1;
         for (int offset = 0; offset < 8; offset++) begin
             at_heads = at_heads && (!cell_missing[offset] ||
-                                    (cell_head[offset] && (cell_distance[offset] + 1) * SLOT_CYCLES <= cfg_budget));
+                                    (cell_head[offset] && (cell_distance[offset] + 1) * SLOT_CYCLES + SERVE_CYCLES <= cfg_budget));
         end
         if (at_heads) begin
             do
@@ -410,7 +414,7 @@ module frx_predictor_tb #(
         // budget
         for (int offset = 0; offset < 8; offset++) begin
             if (cell_read[offset]) begin
-                counted = (cell_distance[offset] + 1) * SLOT_CYCLES;
+                counted = (cell_distance[offset] + 1) * SLOT_CYCLES + SERVE_CYCLES;
                 taken = head_cycle[offset] - read_cycle[offset];
                 if (counted <= cfg_budget) begin
                     due_cells = due_cells + 1;
