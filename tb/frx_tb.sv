@@ -1913,6 +1913,171 @@ module frx_tb;
   `include "frx_tb_flush_frame.svh"
   `include "frx_tb_window_cases.svh"
 
+  // One source at half load in reverse lane order, at several lane skews
+  localparam int HALF_SETS       = 6;
+  localparam int HALF_SET_FRAMES = 4;
+  localparam int HALF_HOLD_WORDS = 150;
+
+  // Skews of the lanes in words behind the earliest, from one frame's markers
+  function automatic void frame_skews(int frame, output int skews [LANES]);
+    real first = phy_frame_time[0][frame];
+    foreach (skews[lane])
+      if (phy_frame_time[lane][frame] < first) first = phy_frame_time[lane][frame];
+    foreach (skews[lane]) skews[lane] = int'((phy_frame_time[lane][frame] - first) / rx_period[lane]);
+  endfunction
+
+  // Hold back each lane by its own number of words
+  // A lane stops just after a rising edge and restarts between the two edges
+  // that end its last held word, so that its clock keeps its phase.
+  task automatic hold_lanes(int words [LANES]);
+    real restart [LANES];
+    bit  held [LANES] = '{default: 0};
+    foreach (words[lane]) begin
+      if (words[lane] == 0) continue;
+      @(posedge rxclk[lane]);
+      restart[lane] = $realtime + (words[lane] + 0.75) * rx_period[lane];
+      #0.01 rx_run[lane] = 0;
+      held[lane] = 1;
+    end
+    while (held.or()) begin
+      int next = -1;
+      foreach (held[lane]) if (held[lane] && (next < 0 || restart[lane] < restart[next])) next = lane;
+      if (restart[next] > $realtime) #(restart[next] - $realtime);
+      rx_run[next] = 1;
+      held[next] = 0;
+    end
+  endtask
+
+  // Move the lanes from one set of skews to another
+  // A lane held back for more than about 1.6 us leaves lockstep, so the move
+  // goes in steps of at most HALF_HOLD_WORDS. Every pair of lanes stays
+  // between its old and new distance, so the spread never exceeds the
+  // larger of the two sets.
+  task automatic move_skews(int from [LANES], int to [LANES]);
+    int shift [LANES];
+    int least = to[0] - from[0];
+    int longest = 0;
+    int steps;
+    foreach (shift[lane]) if (to[lane] - from[lane] < least) least = to[lane] - from[lane];
+    foreach (shift[lane]) begin
+      shift[lane] = to[lane] - from[lane] - least;
+      if (shift[lane] > longest) longest = shift[lane];
+    end
+    steps = (longest + HALF_HOLD_WORDS - 1) / HALF_HOLD_WORDS;
+    for (int step = 1; step <= steps; step++) begin
+      int words [LANES];
+      foreach (words[lane]) words[lane] = shift[lane] * step / steps - shift[lane] * (step - 1) / steps;
+      $display("[tb] holding back the lanes by %0d %0d %0d %0d words", words[0], words[1], words[2], words[3]);
+      hold_lanes(words);
+      wait_us(0.5);
+    end
+  endtask
+
+  // Packets whose starts fall one lane later in each of three slots in a row
+  // Four cells go in every second slot in reverse lane order, and the cycle
+  // of 16 cells ends a packet. With lane 3 the latest, a start on lane 0, 1
+  // and then 2, each in a packet that runs into the next slot, waits at E
+  // for that slot's lowest cell, which the merge takes last. E then falls
+  // one cell further behind each time, and the fourth slot's cell on lane 0
+  // comes eight ahead of it.
+  function automatic void place_half_chain(int first_slot, int rounds, int source);
+    bit starts [16] = '{1, 0, 0, 1, 0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0};
+    bit ends   [16] = '{0, 0, 1, 0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 1};
+    for (int count = 0; count < 16 * rounds; count++) begin
+      int length = ends[count % 16] ? 1 + count % 56 : 0;
+      void'(place(first_slot + 2 * (count / 4), LANES - 1 - count % 4, source, starts[count % 16], length,
+                  traffic.next_seq[source]));
+      traffic.next_seq[source]++;
+    end
+  endfunction
+
+  task automatic run_reorder_half();
+    int skew_sets [HALF_SETS][LANES] = '{
+      '{110, 88, 126, 166}, '{26, 107, 30, 158}, '{0, 60, 120, 180},
+      '{183, 120, 60, 0}, '{90, 0, 183, 45}, '{5, 170, 95, 140}};
+    int sources [HALF_SETS];
+    int dropped_seen = 0;
+    int beyond_seen = 0;
+    watchdog_us = HALF_SETS * HALF_SET_FRAMES * 8.5 + 20.0;
+    phy_offset = '{0, 2, 3, 1};
+    traffic.min_cells = 1;
+    traffic.max_cells = 16;
+
+    // Plan each set's own source and frames
+    // A single-cell packet synchronizes the source, then the chain fills the
+    // first frame and random packets the second, four cells in every second
+    // slot. The set's last two frames take its checks and the move to the
+    // next set's skews.
+    foreach (sources[set]) begin
+      int first_slot = (1 + HALF_SET_FRAMES * set) * SLOTS;
+      sources[set] = 4 + 5 * set;
+      traffic.next_seq[sources[set]] = 12'(1361 * set);
+      place_sync(first_slot + 1, 0, sources[set]);
+      place_half_chain(first_slot + 4, 7, sources[set]);
+      for (int slot_number = first_slot + SLOTS; slot_number < first_slot + 2 * SLOTS; slot_number += 2)
+        place_slot_cells(slot_number, sources[set], ORDER_REVERSE);
+      void'(traffic.close_packets(first_slot + 2 * SLOTS));
+    end
+
+    set_skew(skew_sets[0][0], skew_sets[0][1], skew_sets[0][2], skew_sets[0][3]);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0000);
+
+    foreach (sources[set]) begin
+      int first_frame = 1 + HALF_SET_FRAMES * set;
+      int measured [LANES];
+      int wanted [LANES];
+      int least = skew_sets[set][0];
+      int dropped = 0;
+      int beyond = 0;
+      int value;
+      string skews = $sformatf("%0d %0d %0d %0d", skew_sets[set][0], skew_sets[set][1], skew_sets[set][2],
+                               skew_sets[set][3]);
+
+      // Check the skews at the set's first markers
+      foreach (phy_frame[lane])
+        check(phy_frame[lane] < first_frame,
+              $sformatf("reorder_half: skews %s planned too late, lane %0d in frame %0d", skews, lane, phy_frame[lane]));
+      foreach (phy_frame[lane])
+        while (phy_frame[lane] < first_frame) @(posedge rxclk[lane]);
+      frame_skews(first_frame, measured);
+      foreach (wanted[lane]) if (skew_sets[set][lane] < least) least = skew_sets[set][lane];
+      foreach (wanted[lane]) begin
+        wanted[lane] = skew_sets[set][lane] - least;
+        check(measured[lane] >= wanted[lane] - 1 && measured[lane] <= wanted[lane] + 1,
+              $sformatf("reorder_half: skews %s: lane %0d is %0d words behind the earliest, expected %0d",
+                        skews, lane, measured[lane], wanted[lane]));
+      end
+      $display("[tb] reorder_half: skews %s words (%0d %0d %0d %0d behind the earliest), source %0d in frames %0d and %0d",
+               skews, measured[0], measured[1], measured[2], measured[3], sources[set], first_frame, first_frame + 1);
+
+      // Tally the set's cells and drops
+      wait_slot((first_frame + 2) * SLOTS + 16);
+      for (int index = TOP_DUPLICATES; index <= TOP_BUFFER_FULL; index++) begin
+        read_top_counter(index, value);
+        dropped += value;
+        if (index == TOP_BEYOND) beyond = value;
+      end
+      $display("[tb] reorder_half: skews %s: %s, %0d dropped, %0d of them beyond the window",
+               skews, source_tally(sources[set]), dropped - dropped_seen, beyond - beyond_seen);
+      dropped_seen = dropped;
+      beyond_seen = beyond;
+      expect_no_losses($sformatf("skews %s", skews));
+
+      // Move to the next set's skews
+      if (set + 1 < HALF_SETS) begin
+        int next [LANES];
+        frame_skews(first_frame + 2, measured);
+        foreach (next[lane]) next[lane] = skew_sets[set + 1][lane];
+        move_skews(measured, next);
+        wait_lockstep(4'b1111, 2.0, $sformatf("skews %0d %0d %0d %0d", next[0], next[1], next[2], next[3]));
+      end
+    end
+
+    finish_traffic(1, 600);
+    expect_no_drops("reorder_half");
+  endtask
+
   // Note stitched scan chains, whose ends the RTL ties to 0
   always @(scan_out)
     if (scan_out !== 13'd0) chains_seen = 1;
@@ -1961,6 +2126,7 @@ module frx_tb;
       "lost_stored":    run_lost_stored();
       "lookup_skipped": run_lookup_skipped();
       "lane_outage":    run_lane_outage();
+      "reorder_half":   run_reorder_half();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
