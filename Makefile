@@ -103,7 +103,8 @@ CORE_PERIOD := $(call json_words,design.json,[str(c['period_ns']) for c in d['cl
 BENCH_PLUSARGS ?= +period_ns=$(CORE_PERIOD)
 
 MAKE_ONLY_TESTS := deskew_start reset_alone reset_flush_rx reset_flush_core reset_config reset_counters reset_access reset_rejoin \
-	reorder_slot reorder_load reorder_source reorder_half release_ahead lost_ahead lost_stored lookup_skipped lane_outage flush_pop
+	reorder_slot reorder_load reorder_source reorder_half release_ahead lost_ahead lost_stored lookup_skipped lane_outage flush_pop \
+	budget_serve
 RANDOM_START_SEEDS ?= 1 2 3 4 5
 DESIGN_TOP := $(call json_words,design.json,[d['top']])
 

@@ -433,6 +433,15 @@ module frx_tb;
     return count;
   endfunction
 
+  // Cells a lane was given with one kind of fault
+  function automatic int planned_faults(int lane, fault_t fault);
+    int count = 0;
+    slot_t plan [int] = lane_plan[lane];
+    foreach (plan[slot_number])
+      if (plan[slot_number].has_cell && plan[slot_number].fault == fault) count++;
+    return count;
+  endfunction
+
   task automatic write_reg(bit [7:0] address, bit [15:0] value);
     u_reg.write(address, value);
   endtask
@@ -2078,6 +2087,170 @@ module frx_tb;
     expect_no_drops("reorder_half");
   endtask
 
+  // Predictor budget against the merge's time to serve a slot
+  localparam int SERVE_CASES   = 8;
+  localparam int SERVE_SPACING = 8;
+
+  // Time before which the merge cannot have judged a slot's cell on a lane
+  // The merge moves to slot s only once every lane in lockstep has sent slot
+  // s - 1, and it serves slot s in lane order.
+  function automatic real earliest_judgment(int slot_number, int lane);
+    real latest = 0.0;
+    for (int other = 0; other < LANES; other++) begin
+      real sent = line_time(other, (slot_number - 1) / SLOTS, (slot_number - 1) % SLOTS, SLOT_WORDS);
+      if (sent > latest) latest = sent;
+      sent = line_time(other, slot_number / SLOTS, slot_number % SLOTS, SLOT_WORDS);
+      if (other <= lane && sent > latest) latest = sent;
+    end
+    return latest;
+  endfunction
+
+  // Place of a sent cell in the merge's order
+  function automatic int merge_place(int key);
+    return model.records[key][0].slot_number * LANES + model.records[key][0].lane;
+  endfunction
+
+  // Count the starts that the predictor released, with every lane in lockstep
+  // No port shows a release. A start of a packet that came whole is held
+  // behind a known gap when a later cell of the packet reached the merge
+  // ahead of it and a cell between them after it. Such a start counts as
+  // released when it left before the cell between could reach the merge,
+  // since the tracker frees it by itself only once the gap is closed. The
+  // count is therefore a lower bound.
+  function automatic int starts_released(int first_slot, int last_slot, output int held);
+    int released = 0;
+    held = 0;
+    foreach (model.records[key]) begin
+      int source = key / 4096;
+      int members [$];
+      bit whole = 1;
+      bit gap = 0;
+      bit early = 0;
+      if (model.records[key].size() != 1 || model.records[key][0].bad || !model.records[key][0].data[23] ||
+          model.records[key][0].delivered == 0 || model.records[key][0].slot_number < first_slot ||
+          model.records[key][0].slot_number > last_slot)
+        continue;
+
+      // Gather the packet, every cell sent once, good and delivered
+      for (int offset = 0; offset < 8; offset++) begin
+        int member = frx_ref_model::key_of(5'(source), 12'(key + offset));
+        if (!model.records.exists(member) || model.records[member].size() != 1 ||
+            model.records[member][0].bad || model.records[member][0].delivered == 0 ||
+            (offset > 0 && model.records[member][0].data[23])) begin
+          whole = 0;
+          break;
+        end
+        members.push_back(member);
+        if (model.records[member][0].data[22:17] != 0) break;
+      end
+      if (!whole || model.records[members[members.size() - 1]][0].data[22:17] == 0) continue;
+
+      // Find a later cell ahead of the start with a cell between them behind it
+      for (int later = 2; later < members.size(); later++) begin
+        if (merge_place(members[later]) > merge_place(key)) continue;
+        for (int between = 1; between < later; between++) begin
+          if (merge_place(members[between]) < merge_place(key)) continue;
+          gap = 1;
+          if (model.delivered_at[key] < earliest_judgment(model.records[members[between]][0].slot_number,
+                                                          model.records[members[between]][0].lane))
+            early = 1;
+        end
+      end
+      if (gap) held++;
+      if (early) released++;
+    end
+    return released;
+  endfunction
+
+  task automatic run_budget_serve();
+    int budgets [8] = '{40, 60, 80, 100, 160, 180, 200, 260};
+    int picks [$];
+    int filler = 16;
+    int first_random = 3 * SLOTS;
+    int end_slot;
+    int header_errors [LANES];
+    int cell_errors [LANES];
+    int held;
+    int released;
+    watchdog_us = 100.0;
+    phy_offset = '{1, 3, 0, 2};
+
+    // Synchronize every source
+    for (int source = 0; source < SOURCES; source++) place_sync(2 + source / 4, source % 4, source);
+
+    // Held starts whose gap cell is in slot k + 1, behind an idle slot k - 1
+    // The start waits at E from slot k - 4 with its end stored above the gap
+    // cell, which lane 0 or 1 holds in its queue. Lane 3 is the latest. It
+    // presents its idle slot k - 1 as soon as the slot's status is known, so
+    // the merge reaches k early, and its good cells of k and k + 1 only once
+    // each is staged. A count of two slot times, 40 cycles, then falls short
+    // of the merge's step past k + 1.
+    for (int index = 0; index < SERVE_CASES; index++) begin
+      int k = SLOTS + 8 + SERVE_SPACING * index;
+      int first = traffic.next_seq[index];
+      void'(place(k - 4, 0, index, 0, 1 + 7 * index, first + 2));
+      void'(place(k - 4, 1, index, 1, 0, first));
+      void'(place(k + 1, index % 2, index, 0, 0, first + 1));
+      traffic.next_seq[index] += 3;
+      for (int slot_number = k; slot_number <= k + 1; slot_number++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (!lane_plan[lane].exists(slot_number)) begin
+            place_sync(slot_number, lane, filler);
+            filler = (filler == SOURCES - 1) ? 16 : filler + 1;
+          end
+    end
+
+    // Random packets of 2 to 8 cells at 40% to 90% load
+    // Each cell is sent up to three places from its turn, 1.5% with a header
+    // error and 1.5% with a cell error, and every second packet that may
+    // not be lost is held for the predictor.
+    traffic.active_count = 1;
+    traffic.min_cells = 2;
+    traffic.max_cells = 8;
+    traffic.short_percent = 0;
+    end_slot = traffic.fill_displaced(first_random, 4 * SLOTS, 40, 90, 3, 15, 2);
+    foreach (header_errors[lane]) begin
+      header_errors[lane] = planned_faults(lane, FAULT_HEADER);
+      cell_errors[lane] = planned_faults(lane, FAULT_CELL);
+    end
+
+    set_skew(0, 90, 170, 175);
+    power_up();
+    write_reg(REG_BUDGET, 16'd40);
+    $display("[tb] budget_serve: %0d held starts, each with its gap cell one slot beyond an idle slot, budget 40",
+             SERVE_CASES);
+    wait_slot(2 * SLOTS + 32);
+    $display("[tb] budget_serve: %0d cells delivered", model.cells_delivered);
+    expect_no_losses("held starts at a budget of 40");
+
+    // Rewrite the budget every 16 slots, each value twice
+    $display("[tb] budget_serve: random traffic from slot %0d to %0d", first_random, end_slot);
+    write_reg(REG_GAP_TIMEOUT, 16'h0020);
+    repeat (2) foreach (budgets[index]) picks.insert(traffic.rng.below(picks.size() + 1), budgets[index]);
+    foreach (picks[index]) begin
+      wait_slot(first_random + 16 * index);
+      write_reg(REG_BUDGET, 16'(picks[index]));
+      $display("[tb] budget %0d from slot %0d", picks[index], first_random + 16 * index);
+    end
+    wait_slot(end_slot + 8);
+    finish_traffic(1, 600);
+
+    // Errors as planned, every lane in lockstep, starts released
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, LANE_HEADER_ERRORS, header_errors[lane], header_errors[lane], "header CRC errors");
+      expect_lane_counter(lane, LANE_CELL_ERRORS, cell_errors[lane], cell_errors[lane], "cell CRC errors");
+      expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns");
+      expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards");
+    end
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized");
+    dump_counters();
+    released = starts_released(first_random, end_slot, held);
+    $display("[tb] budget_serve: %0d starts held behind a known gap, %0d of them seen released by the predictor",
+             held, released);
+    check(released > 0, "no start was seen released by the predictor");
+  endtask
+
   // Note stitched scan chains, whose ends the RTL ties to 0
   always @(scan_out)
     if (scan_out !== 13'd0) chains_seen = 1;
@@ -2127,6 +2300,7 @@ module frx_tb;
       "lookup_skipped": run_lookup_skipped();
       "lane_outage":    run_lane_outage();
       "reorder_half":   run_reorder_half();
+      "budget_serve":   run_budget_serve();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -168,6 +168,156 @@ package frx_tb_traffic_pkg;
       end
     endfunction
 
+    // Fill slots at a load drawn for every 16 slots, each cell sent up to a
+    // few places from its turn, and some with a header or a cell error
+    // Places run in the merge's order, lane by lane within a slot. Every
+    // held_every-th packet of three or more cells that may not be lost is
+    // sent with its third cell ahead of its start and its second cell 6 to
+    // 10 slots later in an idle slot of lane 0. Its source then sends
+    // nothing else for 16 slots, which keeps the packet within the window.
+    // The packets still open at the end are closed in the slots after, which
+    // the caller keeps free, and the first slot after them is returned. A
+    // packet with a faulted cell need not arrive.
+    function int fill_displaced(int first_slot, int slots, int low_percent, int high_percent,
+                                int places, int error_permille, int held_every);
+      int         place_slot [$];
+      int         place_lane [$];
+      bit [511:0] cells [$];
+      int         packets [$];
+      fault_t     faults [$];
+      int         keys [$];
+      int         order [$];
+      int         position_of [$];
+      bit         faulted [int];
+      int         packet_cells [int][$];
+      int         last_packet [int];
+      int         next_slot [int];
+      int         loss_slot [int];
+      bit         excused [int];
+      int         packet_of [SOURCES];
+      int         packet_count = 0;
+      int         held_count = 0;
+      int         load = low_percent;
+      int         slot_number;
+      int         close_lane = 0;
+
+      // Choose the places that carry a cell
+      for (slot_number = first_slot; slot_number < first_slot + slots; slot_number++) begin
+        if ((slot_number - first_slot) % 16 == 0) load = rng.range(low_percent, high_percent);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_plan[lane].exists(slot_number)) continue;
+          if (rng.chance(load)) begin
+            place_slot.push_back(slot_number);
+            place_lane.push_back(lane);
+          end else begin
+            put_idle(slot_number, lane);
+          end
+        end
+      end
+
+      // Make the cells in order
+      foreach (place_slot[index]) begin
+        int source = pick_source();
+        if (remaining[source] == 0) packet_of[source] = packet_count++;
+        packets.push_back(packet_of[source]);
+        cells.push_back(next_cell(source, place_slot[index]));
+        note_sent(source);
+      end
+      active.delete();
+
+      // Close the packets still open, four cells a slot
+      for (int source = 0; source < SOURCES; source++)
+        while (remaining[source] > 0) begin
+          place_slot.push_back(slot_number);
+          place_lane.push_back(close_lane);
+          packets.push_back(packet_of[source]);
+          cells.push_back(next_cell(source, slot_number));
+          close_lane++;
+          if (close_lane == LANES) begin
+            close_lane = 0;
+            slot_number++;
+          end
+        end
+      if (close_lane != 0) slot_number++;
+
+      // Pick the faults
+      foreach (cells[index]) begin
+        int draw = rng.below(1000);
+        fault_t fault = FAULT_NONE;
+        if (draw < error_permille) fault = FAULT_HEADER;
+        else if (draw < 2 * error_permille) fault = FAULT_CELL;
+        faults.push_back(fault);
+        if (fault != FAULT_NONE) faulted[packets[index]] = 1;
+        packet_cells[packets[index]].push_back(index);
+      end
+
+      // Find the slot of each packet's next packet from the same source, and
+      // excuse a packet that starts within 96 slots of a faulted or excused
+      // packet of its source
+      // A lost cell holds its source's window for up to two gap timeouts, so
+      // the next packet's cells can lie beyond the window and be lost too.
+      foreach (packet_cells[packet]) begin
+        int source = cells[packet_cells[packet][0]][16:12];
+        int first = place_slot[packet_cells[packet][0]];
+        if (last_packet.exists(source)) next_slot[last_packet[source]] = first;
+        last_packet[source] = packet;
+        if (loss_slot.exists(source) && first < loss_slot[source] + 96) excused[packet] = 1;
+        if (faulted.exists(packet) || excused.exists(packet)) loss_slot[source] = first;
+      end
+
+      // Order the cells by place plus a random lag of up to the given places,
+      // which moves no cell further than that
+      foreach (cells[index]) begin
+        int key = index + rng.range(0, places);
+        int at = order.size();
+        while (at > 0 && keys[at - 1] > key) at--;
+        keys.insert(at, key);
+        order.insert(at, index);
+      end
+      foreach (order[position]) position_of.push_back(0);
+      foreach (order[position]) position_of[order[position]] = position;
+
+      // Hold back some packets' second cells behind their third
+      foreach (packet_cells[packet]) begin
+        int start_at;
+        int third_at;
+        int late_slot;
+        int offset;
+        if (packet_cells[packet].size() < 3 || faulted.exists(packet) || excused.exists(packet)) continue;
+        if (next_slot.exists(packet) &&
+            next_slot[packet] < place_slot[packet_cells[packet][packet_cells[packet].size() - 1]] + 16) continue;
+        held_count++;
+        if (held_count % held_every != 0) continue;
+        start_at = position_of[packet_cells[packet][0]];
+        third_at = position_of[packet_cells[packet][2]];
+        late_slot = -1;
+        offset = rng.below(5);
+        for (int tried = 0; tried < 5 && late_slot < 0; tried++) begin
+          int candidate = place_slot[start_at > third_at ? start_at : third_at] + 6 + (offset + tried) % 5;
+          if (candidate < first_slot + slots && lane_plan[0].exists(candidate) && !lane_plan[0][candidate].has_cell)
+            late_slot = candidate;
+        end
+        if (late_slot < 0) continue;
+        if (third_at > start_at) begin
+          order[start_at] = packet_cells[packet][2];
+          order[third_at] = packet_cells[packet][0];
+        end
+        order[position_of[packet_cells[packet][1]]] = -1;
+        lane_plan[0].delete(late_slot);
+        place_slot.push_back(late_slot);
+        place_lane.push_back(0);
+        order.push_back(packet_cells[packet][1]);
+      end
+
+      foreach (order[position])
+        if (order[position] < 0)
+          put_idle(place_slot[position], place_lane[position]);
+        else
+          put(place_slot[position], place_lane[position], cells[order[position]], faults[order[position]],
+              !faulted.exists(packets[order[position]]) && !excused.exists(packets[order[position]]));
+      return slot_number;
+    endfunction
+
     // Count idle slots planned on a lane
     function int idle_slots(int lane, int first_slot, int last_slot);
       int count = 0;
