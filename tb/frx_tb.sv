@@ -433,6 +433,15 @@ module frx_tb;
     return count;
   endfunction
 
+  // Cells a lane was given with one kind of fault
+  function automatic int planned_faults(int lane, fault_t fault);
+    int count = 0;
+    slot_t plan [int] = lane_plan[lane];
+    foreach (plan[slot_number])
+      if (plan[slot_number].has_cell && plan[slot_number].fault == fault) count++;
+    return count;
+  endfunction
+
   task automatic write_reg(bit [7:0] address, bit [15:0] value);
     u_reg.write(address, value);
   endtask
@@ -1913,6 +1922,335 @@ module frx_tb;
   `include "frx_tb_flush_frame.svh"
   `include "frx_tb_window_cases.svh"
 
+  // One source at half load in reverse lane order, at several lane skews
+  localparam int HALF_SETS       = 6;
+  localparam int HALF_SET_FRAMES = 4;
+  localparam int HALF_HOLD_WORDS = 150;
+
+  // Skews of the lanes in words behind the earliest, from one frame's markers
+  function automatic void frame_skews(int frame, output int skews [LANES]);
+    real first = phy_frame_time[0][frame];
+    foreach (skews[lane])
+      if (phy_frame_time[lane][frame] < first) first = phy_frame_time[lane][frame];
+    foreach (skews[lane]) skews[lane] = int'((phy_frame_time[lane][frame] - first) / rx_period[lane]);
+  endfunction
+
+  // Hold back each lane by its own number of words
+  // A lane stops just after a rising edge and restarts between the two edges
+  // that end its last held word, so that its clock keeps its phase.
+  task automatic hold_lanes(int words [LANES]);
+    real restart [LANES];
+    bit  held [LANES] = '{default: 0};
+    foreach (words[lane]) begin
+      if (words[lane] == 0) continue;
+      @(posedge rxclk[lane]);
+      restart[lane] = $realtime + (words[lane] + 0.75) * rx_period[lane];
+      #0.01 rx_run[lane] = 0;
+      held[lane] = 1;
+    end
+    while (held.or()) begin
+      int next = -1;
+      foreach (held[lane]) if (held[lane] && (next < 0 || restart[lane] < restart[next])) next = lane;
+      if (restart[next] > $realtime) #(restart[next] - $realtime);
+      rx_run[next] = 1;
+      held[next] = 0;
+    end
+  endtask
+
+  // Move the lanes from one set of skews to another
+  // A lane held back for more than about 1.6 us leaves lockstep, so the move
+  // goes in steps of at most HALF_HOLD_WORDS. Every pair of lanes stays
+  // between its old and new distance, so the spread never exceeds the
+  // larger of the two sets.
+  task automatic move_skews(int from [LANES], int to [LANES]);
+    int shift [LANES];
+    int least = to[0] - from[0];
+    int longest = 0;
+    int steps;
+    foreach (shift[lane]) if (to[lane] - from[lane] < least) least = to[lane] - from[lane];
+    foreach (shift[lane]) begin
+      shift[lane] = to[lane] - from[lane] - least;
+      if (shift[lane] > longest) longest = shift[lane];
+    end
+    steps = (longest + HALF_HOLD_WORDS - 1) / HALF_HOLD_WORDS;
+    for (int step = 1; step <= steps; step++) begin
+      int words [LANES];
+      foreach (words[lane]) words[lane] = shift[lane] * step / steps - shift[lane] * (step - 1) / steps;
+      $display("[tb] holding back the lanes by %0d %0d %0d %0d words", words[0], words[1], words[2], words[3]);
+      hold_lanes(words);
+      wait_us(0.5);
+    end
+  endtask
+
+  // Packets whose starts fall one lane later in each of three slots in a row
+  // Four cells go in every second slot in reverse lane order, and the cycle
+  // of 16 cells ends a packet. With lane 3 the latest, a start on lane 0, 1
+  // and then 2, each in a packet that runs into the next slot, waits at E
+  // for that slot's lowest cell, which the merge takes last. E then falls
+  // one cell further behind each time, and the fourth slot's cell on lane 0
+  // comes eight ahead of it.
+  function automatic void place_half_chain(int first_slot, int rounds, int source);
+    bit starts [16] = '{1, 0, 0, 1, 0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0};
+    bit ends   [16] = '{0, 0, 1, 0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 1};
+    for (int count = 0; count < 16 * rounds; count++) begin
+      int length = ends[count % 16] ? 1 + count % 56 : 0;
+      void'(place(first_slot + 2 * (count / 4), LANES - 1 - count % 4, source, starts[count % 16], length,
+                  traffic.next_seq[source]));
+      traffic.next_seq[source]++;
+    end
+  endfunction
+
+  task automatic run_reorder_half();
+    int skew_sets [HALF_SETS][LANES] = '{
+      '{110, 88, 126, 166}, '{26, 107, 30, 158}, '{0, 60, 120, 180},
+      '{183, 120, 60, 0}, '{90, 0, 183, 45}, '{5, 170, 95, 140}};
+    int sources [HALF_SETS];
+    int dropped_seen = 0;
+    int beyond_seen = 0;
+    watchdog_us = HALF_SETS * HALF_SET_FRAMES * 8.5 + 20.0;
+    phy_offset = '{0, 2, 3, 1};
+    traffic.min_cells = 1;
+    traffic.max_cells = 16;
+
+    // Plan each set's own source and frames
+    // A single-cell packet synchronizes the source, then the chain fills the
+    // first frame and random packets the second, four cells in every second
+    // slot. The set's last two frames take its checks and the move to the
+    // next set's skews.
+    foreach (sources[set]) begin
+      int first_slot = (1 + HALF_SET_FRAMES * set) * SLOTS;
+      sources[set] = 4 + 5 * set;
+      traffic.next_seq[sources[set]] = 12'(1361 * set);
+      place_sync(first_slot + 1, 0, sources[set]);
+      place_half_chain(first_slot + 4, 7, sources[set]);
+      for (int slot_number = first_slot + SLOTS; slot_number < first_slot + 2 * SLOTS; slot_number += 2)
+        place_slot_cells(slot_number, sources[set], ORDER_REVERSE);
+      void'(traffic.close_packets(first_slot + 2 * SLOTS));
+    end
+
+    set_skew(skew_sets[0][0], skew_sets[0][1], skew_sets[0][2], skew_sets[0][3]);
+    power_up();
+    write_reg(REG_GAP_TIMEOUT, 16'h0000);
+
+    foreach (sources[set]) begin
+      int first_frame = 1 + HALF_SET_FRAMES * set;
+      int measured [LANES];
+      int wanted [LANES];
+      int least = skew_sets[set][0];
+      int dropped = 0;
+      int beyond = 0;
+      int value;
+      string skews = $sformatf("%0d %0d %0d %0d", skew_sets[set][0], skew_sets[set][1], skew_sets[set][2],
+                               skew_sets[set][3]);
+
+      // Check the skews at the set's first markers
+      foreach (phy_frame[lane])
+        check(phy_frame[lane] < first_frame,
+              $sformatf("reorder_half: skews %s planned too late, lane %0d in frame %0d", skews, lane, phy_frame[lane]));
+      foreach (phy_frame[lane])
+        while (phy_frame[lane] < first_frame) @(posedge rxclk[lane]);
+      frame_skews(first_frame, measured);
+      foreach (wanted[lane]) if (skew_sets[set][lane] < least) least = skew_sets[set][lane];
+      foreach (wanted[lane]) begin
+        wanted[lane] = skew_sets[set][lane] - least;
+        check(measured[lane] >= wanted[lane] - 1 && measured[lane] <= wanted[lane] + 1,
+              $sformatf("reorder_half: skews %s: lane %0d is %0d words behind the earliest, expected %0d",
+                        skews, lane, measured[lane], wanted[lane]));
+      end
+      $display("[tb] reorder_half: skews %s words (%0d %0d %0d %0d behind the earliest), source %0d in frames %0d and %0d",
+               skews, measured[0], measured[1], measured[2], measured[3], sources[set], first_frame, first_frame + 1);
+
+      // Tally the set's cells and drops
+      wait_slot((first_frame + 2) * SLOTS + 16);
+      for (int index = TOP_DUPLICATES; index <= TOP_BUFFER_FULL; index++) begin
+        read_top_counter(index, value);
+        dropped += value;
+        if (index == TOP_BEYOND) beyond = value;
+      end
+      $display("[tb] reorder_half: skews %s: %s, %0d dropped, %0d of them beyond the window",
+               skews, source_tally(sources[set]), dropped - dropped_seen, beyond - beyond_seen);
+      dropped_seen = dropped;
+      beyond_seen = beyond;
+      expect_no_losses($sformatf("skews %s", skews));
+
+      // Move to the next set's skews
+      if (set + 1 < HALF_SETS) begin
+        int next [LANES];
+        frame_skews(first_frame + 2, measured);
+        foreach (next[lane]) next[lane] = skew_sets[set + 1][lane];
+        move_skews(measured, next);
+        wait_lockstep(4'b1111, 2.0, $sformatf("skews %0d %0d %0d %0d", next[0], next[1], next[2], next[3]));
+      end
+    end
+
+    finish_traffic(1, 600);
+    expect_no_drops("reorder_half");
+  endtask
+
+  // Predictor budget against the merge's time to serve a slot
+  localparam int SERVE_CASES   = 8;
+  localparam int SERVE_SPACING = 8;
+
+  // Time before which the merge cannot have judged a slot's cell on a lane
+  // The merge moves to slot s only once every lane in lockstep has sent slot
+  // s - 1, and it serves slot s in lane order.
+  function automatic real earliest_judgment(int slot_number, int lane);
+    real latest = 0.0;
+    for (int other = 0; other < LANES; other++) begin
+      real sent = line_time(other, (slot_number - 1) / SLOTS, (slot_number - 1) % SLOTS, SLOT_WORDS);
+      if (sent > latest) latest = sent;
+      sent = line_time(other, slot_number / SLOTS, slot_number % SLOTS, SLOT_WORDS);
+      if (other <= lane && sent > latest) latest = sent;
+    end
+    return latest;
+  endfunction
+
+  // Place of a sent cell in the merge's order
+  function automatic int merge_place(int key);
+    return model.records[key][0].slot_number * LANES + model.records[key][0].lane;
+  endfunction
+
+  // Count the starts that the predictor released, with every lane in lockstep
+  // No port shows a release. A start of a packet that came whole is held
+  // behind a known gap when a later cell of the packet reached the merge
+  // ahead of it and a cell between them after it. Such a start counts as
+  // released when it left before the cell between could reach the merge,
+  // since the tracker frees it by itself only once the gap is closed. The
+  // count is therefore a lower bound.
+  function automatic int starts_released(int first_slot, int last_slot, output int held);
+    int released = 0;
+    held = 0;
+    foreach (model.records[key]) begin
+      int source = key / 4096;
+      int members [$];
+      bit whole = 1;
+      bit gap = 0;
+      bit early = 0;
+      if (model.records[key].size() != 1 || model.records[key][0].bad || !model.records[key][0].data[23] ||
+          model.records[key][0].delivered == 0 || model.records[key][0].slot_number < first_slot ||
+          model.records[key][0].slot_number > last_slot)
+        continue;
+
+      // Gather the packet, every cell sent once, good and delivered
+      for (int offset = 0; offset < 8; offset++) begin
+        int member = frx_ref_model::key_of(5'(source), 12'(key + offset));
+        if (!model.records.exists(member) || model.records[member].size() != 1 ||
+            model.records[member][0].bad || model.records[member][0].delivered == 0 ||
+            (offset > 0 && model.records[member][0].data[23])) begin
+          whole = 0;
+          break;
+        end
+        members.push_back(member);
+        if (model.records[member][0].data[22:17] != 0) break;
+      end
+      if (!whole || model.records[members[members.size() - 1]][0].data[22:17] == 0) continue;
+
+      // Find a later cell ahead of the start with a cell between them behind it
+      for (int later = 2; later < members.size(); later++) begin
+        if (merge_place(members[later]) > merge_place(key)) continue;
+        for (int between = 1; between < later; between++) begin
+          if (merge_place(members[between]) < merge_place(key)) continue;
+          gap = 1;
+          if (model.delivered_at[key] < earliest_judgment(model.records[members[between]][0].slot_number,
+                                                          model.records[members[between]][0].lane))
+            early = 1;
+        end
+      end
+      if (gap) held++;
+      if (early) released++;
+    end
+    return released;
+  endfunction
+
+  task automatic run_budget_serve();
+    int budgets [8] = '{40, 60, 80, 100, 160, 180, 200, 260};
+    int picks [$];
+    int filler = 16;
+    int first_random = 3 * SLOTS;
+    int end_slot;
+    int header_errors [LANES];
+    int cell_errors [LANES];
+    int held;
+    int released;
+    watchdog_us = 100.0;
+    phy_offset = '{1, 3, 0, 2};
+
+    // Synchronize every source
+    for (int source = 0; source < SOURCES; source++) place_sync(2 + source / 4, source % 4, source);
+
+    // Held starts whose gap cell is in slot k + 1, behind an idle slot k - 1
+    // The start waits at E from slot k - 4 with its end stored above the gap
+    // cell, which lane 0 or 1 holds in its queue. Lane 3 is the latest. It
+    // presents its idle slot k - 1 as soon as the slot's status is known, so
+    // the merge reaches k early, and its good cells of k and k + 1 only once
+    // each is staged. A count of two slot times, 40 cycles, then falls short
+    // of the merge's step past k + 1.
+    for (int index = 0; index < SERVE_CASES; index++) begin
+      int k = SLOTS + 8 + SERVE_SPACING * index;
+      int first = traffic.next_seq[index];
+      void'(place(k - 4, 0, index, 0, 1 + 7 * index, first + 2));
+      void'(place(k - 4, 1, index, 1, 0, first));
+      void'(place(k + 1, index % 2, index, 0, 0, first + 1));
+      traffic.next_seq[index] += 3;
+      for (int slot_number = k; slot_number <= k + 1; slot_number++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (!lane_plan[lane].exists(slot_number)) begin
+            place_sync(slot_number, lane, filler);
+            filler = (filler == SOURCES - 1) ? 16 : filler + 1;
+          end
+    end
+
+    // Random packets of 2 to 8 cells at 40% to 90% load
+    // Each cell is sent up to three places from its turn, 1.5% with a header
+    // error and 1.5% with a cell error, and every second packet that may
+    // not be lost is held for the predictor.
+    traffic.active_count = 1;
+    traffic.min_cells = 2;
+    traffic.max_cells = 8;
+    traffic.short_percent = 0;
+    end_slot = traffic.fill_displaced(first_random, 4 * SLOTS, 40, 90, 3, 15, 2);
+    foreach (header_errors[lane]) begin
+      header_errors[lane] = planned_faults(lane, FAULT_HEADER);
+      cell_errors[lane] = planned_faults(lane, FAULT_CELL);
+    end
+
+    set_skew(0, 90, 170, 175);
+    power_up();
+    write_reg(REG_BUDGET, 16'd40);
+    $display("[tb] budget_serve: %0d held starts, each with its gap cell one slot beyond an idle slot, budget 40",
+             SERVE_CASES);
+    wait_slot(2 * SLOTS + 32);
+    $display("[tb] budget_serve: %0d cells delivered", model.cells_delivered);
+    expect_no_losses("held starts at a budget of 40");
+
+    // Rewrite the budget every 16 slots, each value twice
+    $display("[tb] budget_serve: random traffic from slot %0d to %0d", first_random, end_slot);
+    write_reg(REG_GAP_TIMEOUT, 16'h0020);
+    repeat (2) foreach (budgets[index]) picks.insert(traffic.rng.below(picks.size() + 1), budgets[index]);
+    foreach (picks[index]) begin
+      wait_slot(first_random + 16 * index);
+      write_reg(REG_BUDGET, 16'(picks[index]));
+      $display("[tb] budget %0d from slot %0d", picks[index], first_random + 16 * index);
+    end
+    wait_slot(end_slot + 8);
+    finish_traffic(1, 600);
+
+    // Errors as planned, every lane in lockstep, starts released
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, LANE_HEADER_ERRORS, header_errors[lane], header_errors[lane], "header CRC errors");
+      expect_lane_counter(lane, LANE_CELL_ERRORS, cell_errors[lane], cell_errors[lane], "cell CRC errors");
+      expect_lane_counter(lane, LANE_OVERRUNS, 0, 0, "overruns");
+      expect_lane_counter(lane, LANE_DISCARDS, 0, 0, "discards");
+    end
+    expect_top_counter(TOP_LOCKSTEP_OUT, 0, 0, "lanes leaving lockstep");
+    expect_top_counter(TOP_UNSYNCED, 0, 0, "unsynchronized");
+    dump_counters();
+    released = starts_released(first_random, end_slot, held);
+    $display("[tb] budget_serve: %0d starts held behind a known gap, %0d of them seen released by the predictor",
+             held, released);
+    check(released > 0, "no start was seen released by the predictor");
+  endtask
+
   // Note stitched scan chains, whose ends the RTL ties to 0
   always @(scan_out)
     if (scan_out !== 13'd0) chains_seen = 1;
@@ -1961,6 +2299,8 @@ module frx_tb;
       "lost_stored":    run_lost_stored();
       "lookup_skipped": run_lookup_skipped();
       "lane_outage":    run_lane_outage();
+      "reorder_half":   run_reorder_half();
+      "budget_serve":   run_budget_serve();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
