@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # Give the lane master its pins' antenna areas from the lane's final abstract
 # The database took the lane from the placed abstract, which has none, so
 # without them antenna repair and checks miss the gates behind lane inputs.
-set tech [[ord::get_db] getTech]
+# The areas go in for every layer, as the sign-off's antenna check reads
+# them. Entered on the abstract's layer alone (Metal5 for most inputs), they
+# hid a lower-metal wire to a lane input that the sign-off counts (run 45).
 foreach partition $partition_masters {
     set master [[ord::get_db] findMaster $partition]
     set lef [open $::env(PARTITION_DIR)/$partition/$partition.lef]
@@ -23,17 +25,17 @@ foreach partition $partition_masters {
             set model ""
         } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $pin ne "" && $pin ne "NULL" && $name eq [$pin getName]} {
             set pin ""
-        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
             if {$model eq ""} {
                 set model [$pin getDefaultAntennaModel]
                 if {$model eq "NULL"} {
                     set model [$pin createDefaultAntennaModel]
                 }
             }
-            $model addGateAreaEntry $area [$tech findLayer $layer]
+            $model addGateAreaEntry $area
             incr areas
-        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNADIFFAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
-            $pin addDiffAreaEntry $area [$tech findLayer $layer]
+        } elseif {$pin ne "" && $pin ne "NULL" && [regexp {ANTENNADIFFAREA\s+(\S+)} $line -> area]} {
+            $pin addDiffAreaEntry $area
             incr areas
         }
     }
