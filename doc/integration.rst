@@ -6,7 +6,7 @@ Lowick-FRX integration notes
 each of four switch planes on its south edge, puts each source's cells back
 in sequence order and sends them out of its north edge on one 128-bit egress
 stream. It runs ``core_clk`` at 150 MHz, and a chip that runs ``core_clk``
-at 137.5 MHz, the clock of releases before 3.0, can take release 3.4 as it
+at 137.5 MHz, the clock of releases before 3.0, can take release 3.5 as it
 stands; the project's flat timing checks both clocks. A register port on the west edge configures it. The block holds
 four copies of the hardened lane partition ``frx_lane`` (852.48 x
 1,081.08 um, instances ``u_lane0`` to ``u_lane3``) in a row along the
@@ -16,8 +16,8 @@ the pointer table. The ports and registers are given in the Lowick-FRX
 interface description, and the behaviour, floorplan and budgets in the
 Lowick-FRX specification.
 
-Release 3.4 (run 44) is the current release, and its section below gives
-what changed since release 3.3. Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
+Release 3.5 (run 45) is the current release, and its section below gives
+what changed since release 3.4. Release 3.0 is release 2.1's function, now in the RTL, timed at 150 MHz on
 new base layers, so every view of both levels is new. The figures of the
 next section and of the hand-off views come from its release run (run 28).
 Release 2.1 (run 23) is release 2.0 with one change made in metal alone, and
@@ -27,6 +27,60 @@ sign-off of record of release 1.0, or from run 19 (release 1.1) where a
 table or line names it, and the figures of the views from those runs'
 hand-offs. Release 3.0's layouts are new, so their detailed figures differ
 from those tables, and run 28's sign-off reports hold them.
+
+Changes in release 3.5
+----------------------
+
+Release 3.5 mends two faults of the top's RTL and lays the top out again on
+release 3.4's floorplan. The lane is release 3.4's layout, built again from
+the same RTL and scripts into the same DEF and netlist. Ports, pins,
+outlines, SRAMs, clocks and timing limits stay as they are.
+
+What a chip sees (Lowick-FRX specification, Lockstep merge and Underrun
+predictor, and the ``BUDGET`` register in the interface description):
+
+* The merge passes a good head only once the tracker holds its source's
+  entry, so a head whose source was not at the merge's turn in the cycle
+  before waits one cycle there. A head that would lie beyond its source's
+  window is then held from its first cycle, and one source at half load in
+  reverse lane order no longer loses cells (bench run ``reorder_half``).
+  The bench's rates are those of release 3.4.
+* The underrun predictor counts a gap cell *d* slots from the head due in
+  (*d* + 1) x 20 + 40 ``core_clk`` cycles, where release 3.4 counted
+  (*d* + 1) x 20. A budget set for cells a given number of slots out must
+  therefore be 40 cycles larger, and with the budget after reset cells up
+  to 48 slots out count due. Every cell counted due now reaches the head
+  within the budget in the bench's runs (``budget_serve``).
+
+The top's route stage enters the lane pins' antenna areas for every layer,
+as the sign-off reads them, which found and cured one long Metal4 wire to a
+lane input in the new layout (run 45). Release 3.5 is signed off and
+released (run 45), and a chip takes it in place of release 3.4.
+
+.. list-table:: Release 3.5 against release 3.4 (runs 44 and 45)
+   :header-rows: 1
+
+   * - figure
+     - release 3.4
+     - release 3.5
+   * - setup and hold of the top, sign-off
+     - +0.240 ns, +0.080 ns
+     - +0.195 ns, +0.107 ns
+   * - flat setup and hold in ``func``, slow and fast corner, own timer
+     - +0.033 ns, +0.065 ns; at 137.5 MHz +0.035 ns, +0.065 ns
+     - +0.035 ns, +0.080 ns; at 137.5 MHz +0.035 ns, +0.080 ns
+   * - ``core_clk`` insertion and skew, flat, slow corner
+     - 2.766 to 3.248 ns, 0.482 ns
+     - 2.650 to 3.084 ns, 0.434 ns
+   * - power of the block and a lane, typical corner, bench workload
+     - 97.35 mW, 14.30 mW
+     - 97.34 mW, 14.30 mW
+   * - the top's standard cells in the final layout, and their area
+     - 51,832, 951,642 um2
+     - 49,288, 927,951 um2
+   * - minimum ``core_clk`` period of the top's Liberty view, slow corner
+     - 6.633 ns
+     - 6.612 ns
 
 Changes in release 3.4
 ----------------------
@@ -57,8 +111,8 @@ lane's even SRAM read clock comes from one level above its leaf (Lowick-FRX
 floorplan guide, Lane placement), which closes release 3.3's flat timing
 and flat ``core_clk`` skew. The top's abstract keeps release 3.3's ``VSS``
 foot strap, so it still differs from release 1.1's pin table by that
-strap alone. Release 3.4 is signed off and released (run 44), and a chip
-takes it in place of release 3.1.
+strap alone. Release 3.4 was signed off and released (run 44), and a chip
+took it in place of release 3.1 until release 3.5.
 
 .. list-table:: Release 3.4 against release 3.3 (runs 41 and 44)
    :header-rows: 1

@@ -455,3 +455,15 @@ clocks. Area is the die area.
      - none
      - 0
      - 0.922, 6.918
+   * - `45 <45_release_3_5.rst>`_
+     - top (RTL), lane, top (release run)
+     - release 3.5: RTL bench of the merge's hold and the predictor's count
+       before and after the mends; a first sign-off of the new top that
+       failed one antenna; sign-off of record of both levels (PASS),
+       release bars, every own check (PASS), hand-off
+     - lane +0.096, top +0.195 (sign-off); +0.035 (flat)
+     - 0 (flat)
+     - +0.069, +0.107 (sign-off)
+     - none
+     - 0
+     - 0.922, 6.918
